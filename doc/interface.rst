@@ -1,0 +1,283 @@
+Interface
+=========
+
+This document gives what is seen at the ports and registers of ``mtc_top`` and of the hardened partition ``mtc_partition``. It is written to verify from. Every number that a testbench needs is given once, here. Constants named in capitals are those of ``rtl/mtc_pkg.sv``.
+
+Top ports
+---------
+
+====================  =====  ======  ==========  ====================================================
+Port                  Dir    Width   Clock       Function
+====================  =====  ======  ==========  ====================================================
+``core_clk``          in     1       --          Core clock, 7.30 ns
+``core_rst_n``        in     1       async       Core reset, active low
+``cfg_clk``           in     1       --          Register port clock, 20 ns
+``cfg_rst_n``         in     1       async       Register port reset, active low
+``tck``               in     1       --          Test clock, 50 ns
+``trst_n``            in     1       async       Test reset, active low
+``evN_valid``         in     1       core_clk    Event stream N valid (N = 0 to 3)
+``evN_ready``         out    1       core_clk    Event stream N ready
+``evN_data``          in     32      core_clk    Event stream N word
+``res_tvalid``        out    1       core_clk    Result stream valid
+``res_tready``        in     1       core_clk    Result stream ready
+``res_tdata``         out    64      core_clk    Result stream data, two sums per beat
+``res_tlast``         out    1       core_clk    Last beat of a period's packet
+``reg_req``           in     1       cfg_clk     Register request
+``reg_write``         in     1       cfg_clk     1 for a write, 0 for a read
+``reg_addr``          in     16      cfg_clk     Byte address
+``reg_wdata``         in     32      cfg_clk     Write data
+``reg_ack``           out    1       cfg_clk     Register acknowledge
+``reg_rdata``         out    32      cfg_clk     Read data, valid while ``reg_ack`` is high
+``tms``               in     1       tck         Test mode select
+``tdi``               in     1       tck         Test data in
+``tdo``               out    1       tck         Test data out, changes on the falling edge of ``tck``
+``scan_en``           in     1       --          Scan shift enable
+``scan_mode``         in     1       --          Scan test mode
+``scan_in``           in     16      --          Scan chain inputs
+``scan_out``          out    16      --          Scan chain outputs
+====================  =====  ======  ==========  ====================================================
+
+``scan_en`` and ``scan_mode`` are held low in every mode but ``shift`` and ``capture``. ``trst_n`` is held low in ``func`` mode.
+
+Event input
+-----------
+
+Each of the four streams is a valid/ready interface. A word is transferred on a rising edge of ``core_clk`` at which both ``evN_valid`` and ``evN_ready`` are high. The source holds the word and ``evN_valid`` until the transfer.
+
+============  =============================================================
+Bits          Field
+============  =============================================================
+13:0          Frame stamp, counting frames modulo 16,384
+24:14         Pixel address: column in bits 19:14 (0 to 63), row in bits 24:20 (0 to 31)
+26:25         Count of photons, 0 to 3
+27            End of frame
+31:28         Zero
+============  =============================================================
+
+Within one frame a stream carries its words in rising pixel order, all with the frame's stamp, and ends the frame with exactly one word that has bit 27 set. A word with count 0 carries no photon. It is the end-of-frame word of a stream that had no event in the frame. A count-0 word without bit 27 is discarded. Bits 31:28 are ignored.
+
+Merge
+~~~~~
+
+The merge passes on the events of one frame in rising pixel order. Events on one pixel in several streams go in rising stream number. It moves to the next frame only when every stream has ended the current one. In each cycle it takes at most one event, together with every no-photon word at a stream head, so an empty frame takes one cycle and evenly spread traffic runs at one event per cycle.
+
+After the input opens (see Configuration), and again after every core reset and BIST run, the streams are aligned before any event is used:
+
+1. Each stream discards its words up to and including its first end-of-frame word.
+2. Once all four streams offer a word, any stream whose head stamp is older than the newest head stamp discards its words through its next end-of-frame word. A stamp ``a`` is older than ``b`` when ``(b - a) mod 16384`` lies in 1 to 8,191. This step repeats until all four heads carry the same stamp.
+
+The first frame that all four streams then carry is the first frame of the first period.
+
+Periods
+~~~~~~~
+
+The merge counts frames against the accumulation period ``PERIOD`` (frames). After the end-of-frame words of the last frame of a period it sends a period marker to all four partitions. It then takes no further word until the readout of that period has finished in all four partitions. The input stall at a period end is therefore the readout time, about 280 cycles when ``res_tready`` is held high, and longer under back-pressure (see Result stream).
+
+Processing
+----------
+
+Each event (stamp ``s``, pixel ``p``, count ``c`` from 1 to 3) is processed as follows.
+
+Ring
+    The pixel center in quarter pixels is ``x = 4*column + 2`` and ``y = 4*row + 2``. With the center ``(CX, CY)`` (signed, quarter pixels), the squared radius is ``r2 = (x - CX)^2 + (y - CY)^2``, which fits in 24 bits. The ring is the number of thresholds ``THRESHOLDk`` (k = 1 to 15) for which ``r2 >= THRESHOLDk``, so 0 to 15. The thresholds need not be in order.
+
+Intensity
+    ``c`` is added to the ring's intensity sum.
+
+Correlation
+    Pixel ``p`` keeps its last four events (stamp and count), newest first. For each kept entry (``s'``, ``c'``) the lag is ``L = s - s'``, counted in true frames. An entry with ``L`` from 1 to 512 adds ``c * c'`` to the accumulator (ring, bin). An entry with ``L = 0`` (the same pixel twice in one frame) or ``L > 512`` adds nothing. The event then becomes the pixel's newest entry, and the oldest of four is dropped.
+
+Bins
+    With ``m = L - 1``, the bin is ``m`` for ``m`` below 8. Above that, with ``j = floor(log2(m)) - 2`` (1 to 6), the bin is ``4*j + (m >> j)``. The bins are therefore 8 of width 1 (lags 1 to 8), then four each of width 2, 4, 8, 16, 32 and 64, and bin 31 ends at lag 512.
+
+Sums
+    Accumulators and intensity sums are 32 bits and wrap. Each period starts them at zero.
+
+The history is not cleared at a period end, so lags reach back into the previous period. It is cleared by a core reset and by a BIST run. Stamps wrap at 16,384 frames, but an entry older than 512 frames never contributes, however long the pixel has been silent.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+===================================================  ==================================================================
+Case                                                 Outcome
+===================================================  ==================================================================
+Two updates to one accumulator, from one event or    Both are added. The order is free.
+from several
+Several events on one pixel, back to back            Each sees the entries of those before it, in merge order.
+An event and the stamp-wrap scrub on one history     The order is free. The scrub empties only entries that no waiting
+word                                                 or later event can use.
+A register write and a period marker                 Staging registers take effect only through ``COMMIT``, see below.
+A ``COMMIT`` and a period marker                     The new set applies from the period after that marker if the
+                                                     commit is taken first, else from the period after the next one.
+                                                     Either way it applies at the same event in every partition.
+A readout and back-pressure                          No beat is lost or repeated. The input stalls instead.
+===================================================  ==================================================================
+
+Result stream
+-------------
+
+The result stream is an AXI4-Stream source without ``TKEEP`` or ``TSTRB``. A beat is transferred when ``res_tvalid`` and ``res_tready`` are high at a rising edge of ``core_clk``. Once ``res_tvalid`` is high it stays high, with the beat unchanged, until the transfer, except when a core reset or a BIST run starts.
+
+Each period gives one packet of 264 beats, the sums of all four partitions added together:
+
+=============  ===============================================  ============================
+Beats          ``res_tdata[31:0]``                              ``res_tdata[63:32]``
+=============  ===============================================  ============================
+0 to 127       Ring ``b/16``, bin ``2*(b%16)``                  Ring ``b/16``, bin ``2*(b%16)+1``
+128 to 255     Ring ``8 + (b-128)/16``, bin ``2*(b%16)``        The same ring, next bin
+256 to 263     Intensity of ring ``2*(b-256)``                  Intensity of ring ``2*(b-256)+1``
+=============  ===============================================  ============================
+
+``res_tlast`` is high on beat 263 only.
+
+The readout runs in three phases that follow from the two collector buffers (one per half) and the one set of intensity registers. Phase 0 collects rings 0 to 7 into buffer 0, phase 1 rings 8 to 15 into buffer 1, and phase 2 the intensity sums. Each phase starts only when its own store has been completely sent for the previous period. The partitions take no event from the period marker until phase 2 ends. With ``res_tready`` held high this takes about 280 cycles. With back-pressure it takes longer, and nothing is overwritten before it is sent.
+
+Register port
+-------------
+
+A transfer is a four-phase handshake on ``cfg_clk``. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until ``reg_ack`` rises. It then lowers ``reg_req``. ``reg_ack`` falls after ``reg_req`` has fallen, and the master must see ``reg_ack`` low before it raises ``reg_req`` again. ``reg_rdata`` is valid while ``reg_ack`` is high and zero otherwise. Registers in the ``cfg_clk`` domain acknowledge within 3 cycles. ``CONTROL`` and ``STATUS`` cross into the core and acknowledge within 16 ``cfg_clk`` cycles.
+
+==========  =============  ======  ======  =======================================================
+Address     Name           Bits    Reset   Function
+==========  =============  ======  ======  =======================================================
+``0x0000``  CENTER_X       11:0    0       Beam center column, signed, quarter pixels (staging)
+``0x0004``  CENTER_Y       11:0    0       Beam center row, signed, quarter pixels (staging)
+``0x0008``  PERIOD         15:0    1       Frames per period, 0 meaning 65,536 (staging)
+``0x000C``  CONTROL        0       --      Write 1 to commit the staging registers. Reads 0
+``0x0010``  STATUS         2:0     0       Bit 0 commit pending, bit 1 running, bit 2 core ready
+``0x0040``  THRESHOLD1     23:0    0       Ring threshold 1 on ``r2`` (staging)
+``...``     ...            23:0    0       Threshold k at ``0x0040 + 4*(k-1)``
+``0x0078``  THRESHOLD15    23:0    0       Ring threshold 15 (staging)
+==========  =============  ======  ======  =======================================================
+
+Unused bits read 0. An access to any other address is acknowledged, a read returns 0 and a write has no effect.
+
+Configuration
+~~~~~~~~~~~~~
+
+The staging registers are only written and read back. Writing 1 to ``CONTROL`` takes a copy of all of them into the core (a commit):
+
+- After a core reset or a BIST run the input is closed (``evN_ready`` low). The first commit loads the center, thresholds and period into every partition and the merge, and then opens the input. ``STATUS`` bit 1 (running) is then set.
+- While running, a commit is held (``STATUS`` bit 0) and applied at the next period marker, so the whole of the next period uses the new set, in every partition and in the merge. A second commit before that replaces the first.
+
+``STATUS`` bit 2 (core ready) is set when the core is out of reset, its memories are cleared and no BIST run is active.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through two flip-flops of its own clock. No port accepts a transfer while the logic behind it is in reset.
+
+==============  ============================================================================================
+Reset           Effect when asserted alone
+==============  ============================================================================================
+``core_rst_n``  All core state is lost: events in flight, sums, the history, a commit, the readout in progress
+                and the BIST results. ``evN_ready`` and ``res_tvalid`` fall at once. After release the memories
+                are cleared (256 cycles), and the input stays closed until the next commit. The staging registers
+                keep their values, so a single write of ``CONTROL`` restarts the block. A ``CONTROL`` write or
+                ``STATUS`` read while the core is in reset is acknowledged, the write has no effect and the read
+                returns 0.
+``cfg_rst_n``   The staging registers return to their reset values and ``reg_ack`` stays low. The core keeps
+                running with the set it has. A request that is in progress is abandoned. A commit already taken
+                by the core is applied.
+``trst_n``      The TAP enters Test-Logic-Reset with ``IDCODE`` selected. A BIST run in progress continues and
+                its results can be read once the TAP is out of reset.
+==============  ============================================================================================
+
+An access in the first cycle after a reset's release is held off until its synchronizer releases the logic (two cycles), and then completes normally.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads ``0001``. Test-Logic-Reset selects ``IDCODE``.
+
+===============  ========  ======  ==========================================================================
+Instruction      Code      Length  Data register
+===============  ========  ======  ==========================================================================
+``IDCODE``       ``0001``  32      ``0x14D54001``: version 1, part ``0x4D54``, manufacturer field 0
+``BIST_CTRL``    ``0010``  1       Update-DR with 1 starts a BIST run. Capture-DR loads 0
+``BIST_STATUS``  ``0011``  164     Capture-DR loads the status below
+``BYPASS``       ``1111``  1       Bypass. Every other code also selects it
+===============  ========  ======  ==========================================================================
+
+Data is shifted in and out least significant bit first. ``BIST_STATUS``:
+
+==============  ===========================================================
+Bits            Field
+==============  ===========================================================
+0               Done: the last run has finished
+1               Pass: done, and no macro failed
+2 + 9m          Macro ``m`` failed
+10:3 + 9m       First failing address of macro ``m``, 0 where it passed
+==============  ===========================================================
+
+Macros are numbered ``m = 4*N + k`` for ``u_partitionN`` with ``k`` = 0 for ``u_history0``, 1 for ``u_history1``, 2 for ``u_accum0`` and 3 for ``u_accum1``. Macro 16 is ``u_collector.u_buffer0`` and 17 is ``u_collector.u_buffer1``. Fields other than done read 0 until the first run has finished, and stay valid until the next run starts or the core is reset.
+
+Memory BIST
+~~~~~~~~~~~
+
+A run applies March C- to all 18 macros at once: write 0 up, read 0 and write 1 up, read 1 and write 0 up, read 0 and write 1 down, read 1 and write 0 down, read 0. It runs with a solid background (all ones for 1) and then a checkerboard (bit ``i`` of address ``a`` inverted where ``i + a`` is odd), first through port A and then port B of each two-port macro. A single-port macro runs the same operations in both passes. A run takes about 10,500 core cycles.
+
+A run stops the data path, and traffic in flight is lost. Start it with the input idle. At the end the memories are cleared, and the block is left as after a core reset but for the BIST results: the input stays closed until the next commit.
+
+Partition ports
+---------------
+
+``mtc_partition`` is placed four times (``u_partition0`` to ``u_partition3``). Its ports are on its south edge.
+
+=======================  =====  ======  ====================================================================
+Port                     Dir    Width   Function
+=======================  =====  ======  ====================================================================
+``core_clk``             in     1       Core clock
+``core_rst_n``           in     1       Core reset from the top's synchronizer, active low
+``ev_valid``             in     1       Bus entry for this partition: an event or a period marker
+``ev_marker``            in     1       With ``ev_valid``, the entry is a period marker
+``ev_frame_end``         in     1       Frame-end strobe, seen by every partition
+``ev_data``              in     32      Event word. With ``ev_frame_end``, bits 13:0 give the ending stamp
+``ev_credit``            out    1       One pulse for each input buffer entry freed
+``cfg_valid``            in     1       Configuration write
+``cfg_addr``             in     5       0 center x, 1 center y, 2 to 16 thresholds 1 to 15
+``cfg_data``             in     24      Write data (center in bits 11:0)
+``dump_ready``           out    1       The partition holds a marker and all its updates are written
+``dump_start``           in     1       Start a readout phase
+``dump_phase``           in     2       With ``dump_start``: 0 rings 0 to 7, 1 rings 8 to 15, 2 intensity
+``res_valid``            out    1       Readout word valid
+``res_data``             out    64      Readout word, in the order of the result stream
+``bist_mode``            in     1       A BIST run is active
+``bist_en``              in     1       Drives the macros' BIST_EN pins
+``bist_men``             in     1       Operation valid
+``bist_wen``             in     1       Write (else read)
+``bist_port_b``          in     1       The operation is on port B of the two-port macros
+``bist_addr``            in     8       Address
+``bist_value``           in     1       Data value of the March element
+``bist_checker``         in     1       Checkerboard background
+``bist_fail``            out    4       Per macro (k = 0 to 3): a read miscompared
+``bist_fail_addr``       out    32      Per macro, bits ``8k+7:8k``: first failing address
+``scan_en``              in     1       Scan shift enable
+``scan_mode``            in     1       Scan test mode
+``scan_in``              in     4       Scan segment inputs
+``scan_out``             out    4       Scan segment outputs
+=======================  =====  ======  ====================================================================
+
+Event bus
+~~~~~~~~~
+
+Every bus input is registered at the partition's edge. An event entry takes one input buffer place of ``INPUT_BUFFER_DEPTH``, and so does a marker. The distributor keeps one credit counter for each partition, which starts at 0. After every reset and BIST run, once its memories are cleared, the partition returns ``INPUT_BUFFER_DEPTH`` credits, one pulse a cycle. It then returns one credit for each entry that leaves its buffer. The distributor sends an entry only against a credit, and a marker only when all four partitions have one.
+
+``ev_frame_end`` takes no buffer place and may come with an entry or alone. The partition's current frame is the ending stamp plus 1.
+
+Scrub
+~~~~~
+
+Each frame-end strobe adds one pending scrub, up to 256. A pending scrub reads the next word of each history memory, empties in place every entry whose lag exceeds 512, and writes it back. The lag is taken against the stamp of the oldest event in the input buffer, or the current frame when the buffer holds no event. Scrubs take slots ahead of events and also run while the partition waits for a readout, so every word is visited well within the 15,872 frames after which a stamp could alias.
+
+Readout
+~~~~~~~
+
+A partition that takes a marker from its buffer finishes its updates and raises ``dump_ready``. The collector starts each phase with ``dump_start`` and ``dump_phase``, in the same cycle at all four partitions, delayed by one cycle for each partition east of the first. ``res_valid`` rises exactly ``RES_LATENCY`` cycles after ``dump_start`` and stays high for 128 cycles (phases 0 and 1) or 8 cycles (phase 2). Each word is one beat of the result stream, from this partition alone. The accumulators and intensity sums read are set to zero. At the end of phase 2 the partition lowers ``dump_ready`` and takes events again.
+
+Configuration writes arrive only while the partition is idle after reset or waits in a readout, and take effect at once.
+
+Memory BIST
+~~~~~~~~~~~
+
+While ``bist_mode`` is high the partition takes no event and drives its macros' BIST pins from the registered ``bist_`` inputs, with ``A_BIST_EN`` and ``B_BIST_EN`` equal to ``bist_en``. The controller raises ``bist_mode`` at least two cycles before ``bist_en`` and lowers it at least two cycles after ``bist_en`` falls, and it keeps ``bist_men`` low for a cycle on each side of a change of ``bist_en``. The partition holds its functional memory enables low while ``bist_mode`` is high. The write data and the expected read data are ``bist_pattern(bist_addr, bist_value, bist_checker)`` of ``mtc_pkg``, cut to the macro's width. A read at address ``a`` is compared with the expected word two cycles later. The first miscompare of each macro sets its ``bist_fail`` bit and records ``a``. The records are cleared when ``bist_mode`` rises and are held after it falls. When ``bist_mode`` falls, the partition clears its memories and state as after a reset, and then returns its credits.
