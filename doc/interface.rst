@@ -54,7 +54,7 @@ Bits          Field
 31:28         Zero
 ============  =============================================================
 
-Within one frame a stream carries its words in rising pixel order, all with the frame's stamp, and ends the frame with exactly one word that has bit 27 set. A word with count 0 carries no photon. It is the end-of-frame word of a stream that had no event in the frame. A count-0 word without bit 27 is discarded. Bits 31:28 are ignored.
+Within one frame a stream carries its words in rising pixel order (a pixel may repeat), all with the frame's stamp, and ends the frame with exactly one word that has bit 27 set. Consecutive frames normally step the stamp by 1, and the four streams stay within 8,191 frames of each other. A word with count 0 carries no photon, and its pixel field is ignored. It is normally the end-of-frame word of a stream that had no event in the frame, but a stream may also end a frame with a count-0 end-of-frame word after its events. A count-0 word without bit 27 is discarded. Bits 31:28 are ignored.
 
 Merge
 ~~~~~
@@ -64,7 +64,7 @@ The merge passes on the events of one frame in rising pixel order. Events on one
 After the input opens (see Configuration), and again after every core reset and BIST run, the streams are aligned before any event is used:
 
 1. Each stream discards its words up to and including its first end-of-frame word.
-2. Once all four streams offer a word, any stream whose head stamp is older than the newest head stamp discards its words through its next end-of-frame word. A stamp ``a`` is older than ``b`` when ``(b - a) mod 16384`` lies in 1 to 8,191. This step repeats until all four heads carry the same stamp.
+2. Once all four streams offer a word, any stream whose head stamp is older than the newest head stamp discards its words through its next end-of-frame word. Every head word counts here, whatever its count. A stamp ``a`` is older than ``b`` when ``(b - a) mod 16384`` lies in 1 to 8,191. This step repeats until all four heads carry the same stamp.
 
 The first frame that all four streams then carry is the first frame of the first period.
 
@@ -93,7 +93,7 @@ Bins
 Sums
     Accumulators and intensity sums are 32 bits and wrap. Each period starts them at zero.
 
-The history is not cleared at a period end, so lags reach back into the previous period. It is cleared by a core reset and by a BIST run. Stamps wrap at 16,384 frames, but an entry older than 512 frames never contributes, however long the pixel has been silent.
+The ring is always that of the current event under the configuration in force, so an entry from before a commit still pairs with it. The history is not cleared at a period end, so lags reach back into the previous period. It is cleared by a core reset and by a BIST run. Stamps wrap at 16,384 frames, but an entry older than 512 frames never contributes, however long the pixel has been silent.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -150,7 +150,7 @@ Address     Name           Bits    Reset   Function
 ``0x0078``  THRESHOLD15    23:0    0       Ring threshold 15 (staging)
 ==========  =============  ======  ======  =======================================================
 
-Unused bits read 0. An access to any other address is acknowledged, a read returns 0 and a write has no effect.
+Writes to unused bits are ignored and they read 0. Bit 11 is the sign of a center coordinate. An access to any other address is acknowledged, a read returns 0 and a write has no effect.
 
 Configuration
 ~~~~~~~~~~~~~
