@@ -332,7 +332,7 @@ The reference model ``model/mtc_model.py`` computes the result packets from an e
    * - ``+test=alternate``
      - Pixels hit every second frame. Reports its rate.
    * - ``+test=vectors``
-     - Directed event lists from ``tests/cases``.
+     - The cross-check cases in ``tests/cases``, which ``model/make_cases.py`` generates with the model's expected beats.
 
 The bench prints these figures, which the top's limits hold:
 
