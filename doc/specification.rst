@@ -62,7 +62,7 @@ Scrub and clear
 
 Stamps wrap at 16,384 frames, so an entry left in a silent pixel's word would alias into a short lag. The scrub removes such entries. Each frame-end strobe adds one pending scrub, up to 256. A scrub reads the next word of both history memories, empties every entry whose lag exceeds 512, and writes the words back. It takes the lag against the stamp of the oldest event in the input buffer, or against the current frame when the buffer holds no event. It therefore removes only entries that no waiting or later event can use. Scrubs pass through the same loop and forwarding register as events, so an event and a scrub on one word do not lose each other's write. Scrubs take their slots ahead of events and also run while the partition waits for a readout.
 
-A full sweep takes 256 scrubs. A scrub costs a read and a write cycle of each history memory, and at most one frame ends per cycle, so at least one scrub runs for every two frames. An entry is then emptied within about 1,030 frames of its event, far inside the 16,384 frames at which it would alias.
+A full sweep takes 256 scrubs. A scrub costs a read and a write cycle of each history memory, and at most one frame ends per cycle, so at least one scrub runs for every two frames and a sweep ends within 512 frames. With the stamp stepping by 1 per frame, an entry is emptied within about 1,030 frames of its event, far inside the 16,384 at which it would alias. The scrub keeps up as long as the stamp advances by at most about 30 per frame on average, because 512 + 512 x 31 reaches 16,384.
 
 After every release of ``core_rst_n`` and at the end of every BIST run, the partition writes zeros to both history memories and both accumulator banks, one word per cycle for 256 cycles, and clears its intensity sums. Only then does it return its credits. The collector clears its two buffers at the same time. Without the clear, the first period would start from random contents after power-up, or from the last March pattern after BIST.
 

@@ -1,0 +1,15 @@
+Documents
+=========
+
+The documents of the multi-tau correlator block are listed below by title.
+
+================== ============================================================================
+Title              Content
+================== ============================================================================
+Specification      The design, its units, pipeline, memories, clocks, test and derived budgets
+Interface          Ports, registers, result stream, resets and TAP, written to verify from
+Floorplan          Placement of partitions, macros and pins, the power grid and the clock tree
+Constraints        Timing constraints by mode, clock and interface
+Design review      Faults found in the plan, each with its fix and covering run
+Integration notes  Clock entry, port budgets, start-up, BIST, scan, power and hand-off views
+================== ============================================================================
