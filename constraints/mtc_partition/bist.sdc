@@ -1,0 +1,4 @@
+# Partition constraints, memory BIST mode
+
+set sdc_mode bist
+source [file join [file dirname [info script]] func.sdc]

@@ -1,0 +1,4 @@
+# Partition constraints, scan shift mode
+
+set sdc_mode shift
+source [file join [file dirname [info script]] func.sdc]

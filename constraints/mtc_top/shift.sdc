@@ -1,0 +1,4 @@
+# Top-level constraints, scan shift mode
+
+set sdc_mode shift
+source [file join [file dirname [info script]] func.sdc]

@@ -1,0 +1,99 @@
+{
+  "top": "mtc_partition",
+  "files": [
+    "rtl/mtc_pkg.sv",
+    "rtl/mtc_sram_sp256x64.sv",
+    "rtl/mtc_sram_tp256x32.sv",
+    "rtl/mtc_clock_gate.sv",
+    "rtl/mtc_bist_compare.sv",
+    "rtl/mtc_input_buffer.sv",
+    "rtl/mtc_partition_control.sv",
+    "rtl/mtc_history.sv",
+    "rtl/mtc_classifier.sv",
+    "rtl/mtc_lag_lane.sv",
+    "rtl/mtc_accum_bank.sv",
+    "rtl/mtc_scatter_add.sv",
+    "rtl/mtc_intensity_sums.sv",
+    "rtl/mtc_partition_readout.sv",
+    "rtl/mtc_partition_bist.sv",
+    "rtl/mtc_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 7.3,
+      "target_ns": 7.3
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "mtc_tb",
+    "files": [
+      "rtl/mtc_sync.sv",
+      "rtl/mtc_reset_sync.sv",
+      "rtl/mtc_handshake_source.sv",
+      "rtl/mtc_handshake_sink.sv",
+      "rtl/mtc_input_skid.sv",
+      "rtl/mtc_merge.sv",
+      "rtl/mtc_distributor.sv",
+      "rtl/mtc_event_bus_stage.sv",
+      "rtl/mtc_control_stage.sv",
+      "rtl/mtc_config.sv",
+      "rtl/mtc_reduction_stage.sv",
+      "rtl/mtc_result_queue.sv",
+      "rtl/mtc_collector.sv",
+      "rtl/mtc_reg_port.sv",
+      "rtl/mtc_top.sv",
+      "tb/mtc_tb_pkg.sv",
+      "tb/mtc_tb_model.sv",
+      "tb/mtc_tb_scoreboard.sv",
+      "tb/mtc_tb_stream.sv",
+      "tb/mtc_tb_reg_master.sv",
+      "tb/mtc_tb_tap.sv",
+      "tb/mtc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_partition0",
+    "plusargs": [
+      "+test=workload",
+      "+test=partition",
+      "+test=hot",
+      "+test=bist",
+      "+test=resets",
+      "+test=registers",
+      "+test=backpressure",
+      "+test=wrap",
+      "+test=alternate",
+      "+test=vectors"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/mtc_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/mtc_partition/config.mk",
+    "sdc": [
+      "constraints/mtc_partition/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_partition_cycles_per_event",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,73 @@
+# Correlator partition sign-off
+
+include = "signoff/mtc_partition.limits.toml"
+design = "designs/mtc_partition.json"
+
+[files]
+synth = "build/flow/mtc_partition/results/ihp-sg13g2/mtc_partition/base/1_2_yosys.v"
+odb = "build/flow/mtc_partition/results/ihp-sg13g2/mtc_partition/base/6_final.odb"
+gds = "build/flow/mtc_partition/results/ihp-sg13g2/mtc_partition/base/6_final.gds"
+
+# Modes, functional first
+[[mode]]
+name = "func"
+sdc = ["constraints/mtc_partition/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mtc_partition/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/mtc_partition/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/mtc_partition/bist.sdc"]
+
+# Pixel history and accumulator memories
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Drive and load of every port: a repeater of the top's bus and its last wire segment
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# Ports that the top registers in its strip, up to 1.38 mm away
+[[timing.port]]
+name = ["ev_*", "cfg_*", "dump_*", "res_*", "bist_*", "core_rst_n"]
+input_ns = [0.0, 2.7]
+output_ns = [0.0, 2.3]
+
+# Scan segment inputs, launched by the top's lockup latches on the falling edge
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.0, 2.7]
+
+# Scan segment outputs, on to the tester through the top's west edge
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 14.5]
+
+# Scan segment outputs outside shift, one period from the falling edge
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "capture", "bist"]
+output_ns = [0.0, 4.5]
+
+# Scan is stitched in the flow
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces flip-flops by scan flip-flops and stitches the four segments after placement"
+
+# The partition's power comes from the top's sustained workload
+[power]
+workload = "test=workload"
