@@ -113,7 +113,7 @@ The SRAM models have their fast views at -55 C, and these stand in for the fast 
 Not yet done
 ------------
 
-- No routed run exists yet. The insertion delay, outline, tap positions and power above are estimates from the plan.
+- No routed run exists yet. The insertion delay, outline and tap positions above are first estimates, and the power has not been measured.
 - The RTL freeze has not been declared.
 - Neither level has been signed off, and no hand-off view has been built.
 - The scan chain definition and the scan shift simulation through every chain have not been written.

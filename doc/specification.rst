@@ -1,7 +1,7 @@
 Specification
 =============
 
-The multi-tau correlator reduces the photon events of one 64 x 32-pixel sensor tile (2,048 pixels) to multi-tau correlation sums for X-ray photon correlation spectroscopy. For every new photon event it looks up the pixel's last four events, and for each of them it adds the product of the two photon counts to an accumulator chosen by the pixel's q-ring and by the lag between the two frames. At the end of each accumulation period the sums of 16 rings and 32 lag bins, with the photon count of each ring, leave the block as one packet on a 64-bit AXI4-Stream.
+The multi-tau correlator reduces the photon events of one 64 x 32-pixel sensor tile (2,048 pixels) to multi-tau correlation sums for X-ray photon correlation spectroscopy. For each new photon event it looks up the pixel's last four events, and for each of them it adds the product of the two photon counts to an accumulator chosen by the pixel's q-ring and by the lag between the two frames. At the end of each accumulation period the sums of 16 rings and 32 lag bins, with the photon count of each ring, leave the block as one packet on a 64-bit AXI4-Stream.
 
 The block runs on ``core_clk`` at 137 MHz (7.30 ns) in IHP SG13G2 and is built at two levels. The partition ``mtc_partition`` serves 512 pixels. It is hardened once and placed four times, as ``u_partition0`` to ``u_partition3`` from west to east. The top ``mtc_top`` holds the input merge, the distributor, the result collector, the register port, the TAP and the memory BIST controller in a strip along the south edge. The block contains about 76,000 instances and 18 SRAM macros.
 
@@ -18,9 +18,9 @@ Data flow
 
 Four event streams from the sensor front-end enter on the south edge, each sorted by pixel within a frame. The merge turns them into one pixel-ordered stream of at most one event per cycle. It moves to the next frame only when all four streams have ended the current one, and it inserts a period marker after the last frame of each period.
 
-The distributor sends each event to partition ``pixel[1:0]`` over one event bus along the strip, against a credit count for each partition's input buffer. A frame-end strobe on the same bus reaches all four partitions, so each of them knows the current frame without spending a bus cycle on it.
+The distributor sends each event to partition ``pixel[1:0]`` over one event bus along the strip, against a credit count for each partition's input buffer. A frame-end strobe on the same bus reaches all four partitions and lets each of them track the current frame without spending a bus cycle on it.
 
-In a partition, each event reads its pixel's history word, forms the lag to each of the four earlier events, shifts itself into the word and writes the word back. The classifier finds the pixel's ring at the same time. The lag lanes turn every lag of 1 to 512 frames into a bin and a count product, and the scatter-add adds the products to the accumulators (ring, bin) in two memory banks. The event's count also goes into its ring's intensity sum.
+In a partition, each event reads its pixel's history word, forms the lag to each of the four earlier events, shifts itself into the word and writes the word back. The classifier finds the pixel's ring at the same time. The lag lanes turn each lag of 1 to 512 frames into a bin and a count product, and the scatter-add adds the products to the accumulators (ring, bin) in two memory banks. The event's count also goes into its ring's intensity sum.
 
 At a period marker each partition finishes its updates and waits. The collector reads the four partitions out in three phases, adds their words in a reduction chain along the strip, and buffers the sums in two memories, from which it sends the 264-beat packet on the result stream. The partitions take events again when the third phase has ended.
 
@@ -39,7 +39,7 @@ The input opens at the first commit after a core reset or a BIST run (see Regist
 Distributor and event bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The distributor registers each event and drives it on the event bus with the valid bit of partition ``pixel[1:0]``. A period marker goes out with all four valid bits and ``ev_marker`` set, and it is sent only when every partition holds a credit. The bus is registered at the distributor and again at each partition's edge, with no stage in between, so the four partitions see a bus entry in the same cycle. At the first floorplan estimate the bus runs about 2 mm from the merge under the middle of the strip to the farthest partition port.
+The distributor registers each event and drives it on the event bus with the valid bit of partition ``pixel[1:0]``. A period marker goes out with all four valid bits and ``ev_marker`` set, and it is sent only when all four partitions hold a credit. The bus is registered at the distributor and again at each partition's edge, with no stage in between. The four partitions therefore see a bus entry in the same cycle. At the first floorplan estimate the bus runs about 2 mm from the merge under the middle of the strip to the farthest partition port.
 
 Each partition has an input buffer of ``INPUT_BUFFER_DEPTH`` (8) places, and the distributor keeps a credit counter for each partition. A counter is zero after reset. Once its memories are cleared, the partition returns eight credits, one per cycle, and after that one credit for each entry that leaves its buffer. An event or a marker takes one place. The credit loop is a few cycles long and a partition uses at most one place every two cycles, so eight places do not limit its rate.
 
@@ -48,19 +48,19 @@ The frame-end strobe ``ev_frame_end`` goes to all four partitions, with the stam
 Partition input buffer
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every bus input is registered at the partition's south edge. Events and markers leave the input register through the buffer in arrival order. An entry that finds the buffer empty passes straight through, so the history read is issued in the cycle after the input register. A marker leaves the buffer only after the events ahead of it.
+Every bus input is registered at the partition's south edge. Events and markers leave the input register through the buffer in arrival order. An entry that finds the buffer empty passes straight through, and its history read is issued in the cycle after the input register. A marker leaves the buffer only after the events ahead of it.
 
 Pixel history
 ~~~~~~~~~~~~~
 
 The local pixel index is ``pixel[10:2]``. Bit 2 selects ``u_history0`` (even local pixels) or ``u_history1`` (odd local pixels), and bits 10:3 address the word. A 64-bit word holds the pixel's last four events, newest first, as 16-bit entries of a 14-bit stamp and a 2-bit count. An entry with count 0 is empty.
 
-Each event runs a loop of four cycles on its memory. The read is issued, the read data is registered at the macro pins, the lags are formed while the new word is built (the event shifted in, the oldest entry dropped), and the word is written back. An event on a pixel whose word is still in the loop waits for the write and then takes the word from the forwarding register in place of a memory read. A run of events on one pixel therefore goes at one event every four cycles. Events on other pixels use the cycles in between. An event takes a read and a write cycle of its single-port memory, so the history allows one event every two cycles even when all events fall in one memory.
+Each event runs a loop of four cycles on its memory. The read is issued, the read data is registered at the macro pins, the lags are formed while the new word is built (the event shifted in, the oldest entry dropped), and the word is written back. An event on a pixel whose word is still in the loop waits for the write and then takes the word from the forwarding register in place of a memory read. A run of events on one pixel therefore goes at one event every four cycles. Events on other pixels use the cycles in between. Because an event takes one read and one write cycle of its single-port memory, the history allows one event every two cycles even when all events fall in one memory.
 
 Scrub and clear
 ~~~~~~~~~~~~~~~
 
-Stamps wrap at 16,384 frames, so an entry left in a silent pixel's word would alias into a short lag. The scrub removes such entries. Each frame-end strobe adds one pending scrub, up to 256. A scrub reads the next word of both history memories, empties every entry whose lag exceeds 512, and writes the words back. It takes the lag against the stamp of the oldest event in the input buffer, or against the current frame when the buffer holds no event. It therefore removes only entries that no waiting or later event can use. Scrubs pass through the same loop and forwarding register as events, so an event and a scrub on one word do not lose each other's write. Scrubs take their slots ahead of events and also run while the partition waits for a readout.
+Stamps wrap at 16,384 frames, so an entry left in a silent pixel's word would alias into a short lag. The scrub removes such entries. Each frame-end strobe adds one pending scrub, up to 256. A scrub reads the next word of both history memories, empties each entry whose lag exceeds 512, and writes the words back. It takes the lag against the stamp of the oldest event in the input buffer, or against the current frame when the buffer holds no event. It therefore removes only entries that no waiting or later event can use. Scrubs pass through the same loop and forwarding register as events, which keeps an event and a scrub on one word from losing each other's write. Scrubs take their slots ahead of events and also run while the partition waits for a readout.
 
 A full sweep takes 256 scrubs. A scrub costs a read and a write cycle of each history memory, and at most one frame ends per cycle, so at least one scrub runs for every two frames and a sweep ends within 512 frames. With the stamp stepping by 1 per frame, an entry is emptied within about 1,030 frames of its event, far inside the 16,384 at which it would alias. The scrub keeps up as long as the stamp advances by at most about 30 per frame on average, because 512 + 512 x 31 reaches 16,384.
 
@@ -74,7 +74,7 @@ The classifier runs beside the history read. It places the pixel center at ``x =
 Lag lanes
 ~~~~~~~~~
 
-For each non-empty entry the lane forms the lag ``L = s - s'`` modulo 16,384. An entry with ``L`` from 1 to 512 gives one update, and one with ``L = 0`` (a second event on the pixel in one frame) or above 512 gives none. Because the scrub empties old entries long before they alias, the modular lag equals the true lag for every entry that gives an update. Lags 1 to 8 map to bins 0 to 7, followed by six levels of four bins each at widths 2, 4, 8, 16, 32 and 64 frames, so bin 31 ends at lag 512. The exact mapping is given in Interface, section Processing. The update value is the product of the two counts, 1 to 9.
+For each non-empty entry the lane forms the lag ``L = s - s'`` modulo 16,384. An entry with ``L`` from 1 to 512 gives one update, and one with ``L = 0`` (a second event on the pixel in one frame) or above 512 gives none. Because the scrub empties old entries long before they alias, the modular lag equals the true lag for each entry that gives an update. Lags 1 to 8 map to bins 0 to 7. Six levels of four bins follow at widths 2, 4, 8, 16, 32 and 64 frames, and bin 31 ends at lag 512. The exact mapping is given in Interface, section Processing. The update value is the product of the two counts, 1 to 9.
 
 ``LANES`` (2) lanes issue two updates per cycle, so an event with four updates takes two cycles. ``LANES`` may be set from 1 to 4, and a partition then takes ``LANES/4`` events per cycle. Two lanes already use the four ports of the two banks, so 3 or 4 lanes add logic without throughput, and 1 lane would meet the partition's share of the input (one event per four cycles) with no margin. The design keeps 2.
 
@@ -94,7 +94,7 @@ Hit every       Lags            Bins            Banks        Cycles
 
 With ``bin[0]`` alone as the bank, the hits every second frame would all fall in bank 1 and take four cycles.
 
-A bank is one two-port memory. Port A reads the accumulator and port B writes the sum two cycles later. The add, the compare against the updates in flight and the write-data select share the one cycle after the registered read data. An update whose address matches an update in flight takes the sum from the forwarding path instead of the memory's stale word. The memory does not handle a read and a write of one word in the same cycle, so such a read is not issued and the forwarding path supplies the value.
+A bank is one two-port memory. Port A reads the accumulator and port B writes the sum two cycles later. The add, the compare against the updates in flight and the write-data select share the one cycle after the registered read data. An update whose address matches an update in flight takes the sum from the forwarding path instead of the memory's stale word. The memory does not handle a read and a write of one word in the same cycle. Such a read is therefore not issued, and the forwarding path supplies the value.
 
 The lanes take pairs of updates in different banks. A short queue in front of each bank lets the next event's updates use a slot that the current event leaves free. Updates that still meet in one bank are serialized, so an event costs as many cycles as its busier bank has updates. Two updates to one accumulator, from one event or from several, are both added in either order.
 
@@ -106,14 +106,14 @@ A partition keeps its 16 intensity sums of 32 bits in flip-flops and adds each e
 Partition readout
 ~~~~~~~~~~~~~~~~~
 
-A partition that takes a marker from its buffer finishes its updates in flight and raises ``dump_ready``. The collector then starts each phase with ``dump_start`` and ``dump_phase``. In phases 0 and 1 (rings 0 to 7, then 8 to 15) the partition reads one word of each bank per cycle at the same address ``{ring, k}`` on port A and writes zero to it on port B two cycles later. The two words hold bins 2k and 2k+1, and the even bin is in bank ``k[0] ^ k[1]``. The partition swaps the two halves where that bank is 1, so ``res_data`` carries the even bin in bits 31:0, as the result stream does. Phase 2 sends the 16 intensity sums, two per cycle, and clears them. In every phase ``res_valid`` rises ``RES_LATENCY`` (5) cycles after ``dump_start``. At the end of phase 2 the partition lowers ``dump_ready`` and takes events again.
+A partition that takes a marker from its buffer finishes its updates in flight and raises ``dump_ready``. The collector then starts each phase with ``dump_start`` and ``dump_phase``. In phases 0 and 1 (rings 0 to 7, then 8 to 15) the partition reads one word of each bank per cycle at the same address ``{ring, k}`` on port A and writes zero to it on port B two cycles later. The two words hold bins 2k and 2k+1, and the even bin is in bank ``k[0] ^ k[1]``. The partition swaps the two halves where that bank is 1, and ``res_data`` then carries the even bin in bits 31:0, as the result stream does. Phase 2 sends the 16 intensity sums, two per cycle, and clears them. In each phase ``res_valid`` rises ``RES_LATENCY`` (5) cycles after ``dump_start``. At the end of phase 2 the partition lowers ``dump_ready`` and takes events again.
 
 Collector
 ~~~~~~~~~
 
-The collector issues ``dump_start`` to partition N exactly N cycles after partition 0, so the word of partition N reaches stage N of the reduction chain together with the running sum from the west. Each stage adds the two 32-bit halves separately, with wrap-around, and registers the result. The last stage feeds the collector at the east end, and one 64-bit bus runs along the strip in place of four.
+The collector issues ``dump_start`` to partition N by N cycles later than to partition 0, and the word of partition N then reaches stage N of the reduction chain together with the running sum from the west. Each stage adds the two 32-bit halves separately, with wrap-around, and registers the result. The last stage feeds the collector at the east end, and one 64-bit bus runs along the strip in place of four.
 
-Each collector buffer is a 256 x 32 two-port memory that holds one half of the packet (8 rings x 32 bins). ``u_buffer0`` takes phase 0 (beats 0 to 127) and ``u_buffer1`` phase 1 (beats 128 to 255). During collection both ports write, which stores the two sums of a beat in one cycle. During the drain both ports read, which gives one 64-bit beat per cycle. The reduced intensity sums go into 16 x 32 flip-flops and are sent as beats 256 to 263, with ``res_tlast`` on the last. A short output queue covers the memory read latency, so the stream can move one beat per cycle under back-pressure.
+Each collector buffer is a 256 x 32 two-port memory that holds one half of the packet (8 rings x 32 bins). ``u_buffer0`` takes phase 0 (beats 0 to 127) and ``u_buffer1`` phase 1 (beats 128 to 255). During collection both ports write, which stores the two sums of a beat in one cycle. During the drain both ports read, which gives one 64-bit beat per cycle. The reduced intensity sums go into 16 x 32 flip-flops and are sent as beats 256 to 263, with ``res_tlast`` on the last. A short output queue covers the memory read latency and keeps the stream at one beat per cycle under back-pressure.
 
 While one buffer drains, the other fills. Each phase starts only when its own store (buffer 0, buffer 1 or the intensity registers) has been sent completely for the previous period. Phase 2 therefore waits until the sink has accepted all eight intensity beats of the previous period. No beat is overwritten before it is sent, and under back-pressure the input stalls instead.
 
@@ -124,8 +124,8 @@ The register port runs on ``cfg_clk`` and holds the staging registers for the ce
 
 A write of 1 to ``CONTROL`` is a commit. The port takes one transfer at a time, so the staging registers cannot change while the commit crosses, and the core copies them as static data into its committed set. What happens next depends on the state of the input:
 
-- After a core reset or a BIST run the input is closed. The first commit writes the committed set into every partition (17 writes on ``cfg_valid``, ``cfg_addr`` and ``cfg_data``) and loads the merge's period. It then opens the input and sets ``STATUS`` bit 1 (running).
-- While running, the commit is held as pending (``STATUS`` bit 0). When the merge sends the next marker it takes the pending set with it. The set is written into every partition while all four wait in the readout, which takes 17 cycles of the roughly 280, and the merge counts the following period with the new period. A second commit before that marker replaces the first, and a commit that arrives after the marker waits for the next one.
+- After a core reset or a BIST run the input is closed. The first commit writes the committed set into all four partitions (17 writes on ``cfg_valid``, ``cfg_addr`` and ``cfg_data``) and loads the merge's period. It then opens the input and sets ``STATUS`` bit 1 (running).
+- While running, the commit is held as pending (``STATUS`` bit 0). When the merge sends the next marker it takes the pending set with it. The set is written into the partitions while all four wait in the readout, which takes 17 cycles of the roughly 280, and the merge counts the following period with the new period. A second commit before that marker replaces the first, and a commit that arrives after the marker waits for the next one.
 
 A period therefore runs with one complete set, the same in every partition and in the merge.
 
@@ -137,7 +137,7 @@ The TAP follows IEEE 1149.1 on ``tck`` with a 4-bit instruction register. Its in
 Memory BIST
 ~~~~~~~~~~~
 
-The BIST controller runs March C- on all 18 macros at once. It broadcasts the operation, address and data background on a narrow bus (the ``bist_`` ports of each partition, and the same signals to the collector). A comparator next to each macro (``mtc_bist_compare``) checks every read two cycles after it is issued and records a fail flag and the first failing address. These records return to the controller as static signals after the run, and the TAP reads them.
+The BIST controller runs March C- on all 18 macros at once. It broadcasts the operation, address and data background on a narrow bus (the ``bist_`` ports of each partition, and the same signals to the collector). A comparator next to each macro (``mtc_bist_compare``) checks each read two cycles after it is issued and records a fail flag and the first failing address. These records return to the controller as static signals after the run, and the TAP reads them.
 
 The controller raises ``bist_mode`` at least two cycles before ``BIST_EN`` rises and lowers it at least two cycles after ``BIST_EN`` falls. It keeps the memory enables low for a cycle on each side of every change of ``BIST_EN``, as the macro datasheet requires, because no timing arc checks that rule. While ``bist_mode`` is high the data path is stopped and the macros are driven from their BIST pins. When it falls, the memories are cleared as after a reset and the input stays closed until the next commit.
 
@@ -170,7 +170,7 @@ Throughput
 
 The input takes one event per cycle when the pixels are spread evenly over the four partitions. Each partition then receives one event every four cycles and can take one every two, which is set by the two lanes and the four bank ports. A run of events on one hot pixel drops its partition to one event every four cycles, the length of the history loop.
 
-Bank conflicts cost cycles beyond that. An event whose updates fall ``n0`` in bank 0 and ``n1`` in bank 1 takes ``max(n0, n1)`` cycles of the scatter-add, so four updates in one bank take four cycles. An example is a pixel with earlier events at lags 1, 4, 6 and 7, which map to bins 0, 3, 5 and 6, all in bank 0. The bank queues let the next event use the idle slots, so the cost is shared between events. For four lags drawn at random from 1 to 512, the busier bank averages 2.75 updates (estimate from the bin mapping alone).
+Bank conflicts cost cycles beyond that. An event whose updates fall ``n0`` in bank 0 and ``n1`` in bank 1 takes ``max(n0, n1)`` cycles of the scatter-add, so four updates in one bank take four cycles. An example is a pixel with earlier events at lags 1, 4, 6 and 7, which map to bins 0, 3, 5 and 6, all in bank 0. The bank queues let the next event use the idle slots and spread the cost over successive events. For four lags drawn at random from 1 to 512, the busier bank averages 2.75 updates (estimate from the bin mapping alone).
 
 Scrubs also take history cycles ahead of events. A long run of empty frames can leave 256 scrubs pending, which delay the next events by up to about 512 cycles.
 
@@ -259,7 +259,7 @@ Clock periods are in ns. The partition has the modes ``func``, ``shift``, ``capt
 Test
 ----
 
-Scan uses muxed flip-flops in 16 chains. Each partition's flip-flops form four balanced segments, and the top's form 16 segments taken in order of location along the strip. Chain i runs from ``scan_in[i]`` through top segment i into segment (i mod 4) of partition (i / 4) and back to ``scan_out[i]``. The location order puts the top segment of each chain near its partition. A lockup latch closes every segment, which covers each partition crossing in both directions, and another sits wherever a segment changes clock, in either direction. The TAP and its registers are not scanned. Clock gates take ``scan_en`` on their test-enable pin, and the reset synchronizers pass the reset pin straight through while ``scan_mode`` is high, so the tester controls the resets.
+Scan uses muxed flip-flops in 16 chains. Each partition's flip-flops form four balanced segments, and the top's form 16 segments taken in order of location along the strip. Chain i runs from ``scan_in[i]`` through top segment i into segment (i mod 4) of partition (i / 4) and back to ``scan_out[i]``. The location order puts the top segment of each chain near its partition. A lockup latch closes each segment, which covers each partition crossing in both directions, and another sits wherever a segment changes clock, in either direction. The TAP and its registers are not scanned. Clock gates take ``scan_en`` on their test-enable pin, and the reset synchronizers pass the reset pin straight through while ``scan_mode`` is high, so the tester controls the resets.
 
 A chain holds one quarter of a partition's flip-flops, one sixteenth of the top's and two lockup latches, so the chains are equal to within a few flip-flops, well inside the 5% allowed. The registers named in this document come to about 2,600 flip-flops in a partition and 2,500 at the top. At those estimates a chain is about 800 flip-flops long, and one load at 25 MHz takes about 32 us. The counts from scan insertion will replace these estimates.
 
@@ -274,7 +274,7 @@ The strip holds, from west to east, the TAP, register port, reset synchronizers 
 
 Partitions route on Metal1 to Metal5 with their grid on Metal5 and TopMetal1. The top routes up to TopMetal1 and uses TopMetal2 for power only. Each supply net is fed at six TopMetal2 taps, three on the north edge and three on the south edge.
 
-The clock trunk runs from the northwest pin down the west margin and along the strip to its middle. From there a balanced tree feeds the four partition clock pins and the strip's register groups. The partitions are identical, so their internal insertion delays are equal, and the top's registers are clocked later by the same amount, to within the skew limit. Port budgets count from the mean clock arrival at the port registers, so the insertion delay does not use them up.
+The clock trunk runs from the northwest pin down the west margin and along the strip to its middle. From there a balanced tree feeds the four partition clock pins and the strip's register groups. Because the partitions are identical, their internal insertion delays are equal, and the top's registers are clocked later by the same amount, to within the skew limit. Port budgets count from the mean clock arrival at the port registers, and the insertion delay does not use them up.
 
 The Floorplan document gives the placement of the macros, pins and regions, the power grid and the clock tree in detail.
 
@@ -297,15 +297,15 @@ Hold buffers
    Hold buffers must stay under 10% of cell area. The macro inputs are the largest hold load, which the early macro clock eases.
 
 Scan wiring
-   Scan-only wiring must stay under 8% of routed wirelength. The runs of the 16 chains to and from the west edge take about 85 mm (estimate), so each segment is ordered by placement to keep the rest short.
+   Scan-only wiring must stay under 8% of routed wirelength. The runs of the 16 chains to and from the west edge take about 85 mm (estimate). Each segment is therefore ordered by placement to keep the rest short.
 
 Cells
-   The plan is 16,000 instances per partition and 12,000 at the top. The limits are twice that, 32,000 and 24,000.
+   The planned size is 16,000 instances per partition and 12,000 at the top. The limits are twice that, 32,000 and 24,000.
 
 Verification
 ------------
 
-The reference model ``model/mtc_model.py`` computes the result packets from an event list and the configuration. The self-checking top-level testbench compares every beat of the result stream with it, in these runs:
+The reference model ``model/mtc_model.py`` computes the result packets from an event list and the configuration. The self-checking top-level testbench compares each beat of the result stream with it, in these runs:
 
 .. list-table::
    :header-rows: 1
@@ -361,4 +361,4 @@ The latency simulation in ``tests/latency/`` watches the accumulator write strob
 Status
 ------
 
-The RTL freeze has not been declared. No synthesis or routed run exists yet, so every area, insertion delay, power and IR-drop figure in this document is an estimate from the plan.
+The RTL freeze has not been declared. No synthesis or routed run exists yet, and the area, insertion delay, power and IR-drop figures in this document are first estimates.
