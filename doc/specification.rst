@@ -39,7 +39,7 @@ The input opens at the first commit after a core reset or a BIST run (see Regist
 Distributor and event bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The distributor registers each event and drives it on the event bus with the valid bit of partition ``pixel[1:0]``. A period marker goes out with all four valid bits and ``ev_marker`` set, and it is sent only when all four partitions hold a credit. The bus is registered at the distributor and again at each partition's edge, with no stage in between. The four partitions therefore see a bus entry in the same cycle. At the first floorplan estimate the bus runs about 2 mm from the merge under the middle of the strip to the farthest partition port.
+The distributor registers each event and drives it on the event bus with the valid bit of partition ``pixel[1:0]``. A period marker goes out with all four valid bits and ``ev_marker`` set, and it is sent only when all four partitions hold a credit. The bus is registered at the distributor and again at each partition's edge. At the first floorplan estimate it runs about 2 mm from the merge under the middle of the strip to the farthest partition port. A pipeline stage on the way to a far partition, where the wire needs one, adds a cycle to the latency of that partition's events and a cycle each way to its credit loop. Each partition still receives its entries in order, so a stage changes no result.
 
 Each partition has an input buffer of ``INPUT_BUFFER_DEPTH`` (8) places, and the distributor keeps a credit counter for each partition. A counter is zero after reset. Once its memories are cleared, the partition returns eight credits, one per cycle, and after that one credit for each entry that leaves its buffer. An event or a marker takes one place. The credit loop is a few cycles long and a partition uses at most one place every two cycles, so eight places do not limit its rate.
 
@@ -163,7 +163,7 @@ Cycle    Stage
 11       Second pair added, forwarded and written
 =======  ================================================================
 
-An event with four updates issues its last write in cycle 11, and so occupies 12 cycles counted from the handshake cycle. Two of the 14 cycles are spare. An event that waits behind a hot pixel, a bank conflict, a scrub or a full buffer takes longer, and that case is outside the target.
+An event with four updates issues its last write in cycle 11, and so occupies 12 cycles counted from the handshake cycle. Two of the 14 cycles are spare, which is room for up to two pipeline stages on the event bus. An event that waits behind a hot pixel, a bank conflict, a scrub or a full buffer takes longer, and that case is outside the target.
 
 Throughput
 ----------
