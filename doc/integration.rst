@@ -50,7 +50,7 @@ Each reset is asserted asynchronously and released through two flip-flops of its
 4. Read ``STATUS`` until bit 2 (core ready) is set. The core clears its memories in 256 cycles after the release.
 5. Write 1 to ``CONTROL``. ``STATUS`` bit 1 (running) is set, and ``evN_ready`` rises.
 
-The sources may already be sending when the input opens. The block discards each stream's words up to its first end-of-frame word and then whole frames until all four streams carry the same stamp, so no source needs to be synchronized with the reset. The first packet leaves after ``PERIOD`` frames and the readout.
+The sources may already be sending when the input opens. The block discards each stream's words up to its first end-of-frame word and then whole frames until all four streams carry the same stamp, so no source needs to be synchronized with the reset. The first packet leaves after ``PERIOD`` frames and the readout. The frame stamps should step by 1 from frame to frame. The history scrub keeps up with larger steps only up to about 30 per frame on average (see Specification, section Scrub and clear).
 
 To change the configuration while running, write the staging registers and then 1 to ``CONTROL``. ``STATUS`` bit 0 stays set until the new set takes effect at the next period boundary. A core reset keeps the staging registers, so a single write of 1 to ``CONTROL`` restarts the block after it.
 
