@@ -111,7 +111,7 @@ A partition that takes a marker from its buffer finishes its updates in flight a
 Collector
 ~~~~~~~~~
 
-The collector issues ``dump_start`` to partition N by N cycles later than to partition 0, and the word of partition N then reaches stage N of the reduction chain together with the running sum from the west. Each stage adds the two 32-bit halves separately, with wrap-around, and registers the result. The last stage feeds the collector at the east end, and one 64-bit bus runs along the strip in place of four.
+The collector delays ``dump_start`` by one cycle for each partition east of ``u_partition0``, and the word of partition N then reaches stage N of the reduction chain together with the running sum from the west. Each stage adds the two 32-bit halves separately, with wrap-around, and registers the result. The last stage feeds the collector at the east end, and one 64-bit bus runs along the strip in place of four.
 
 Each collector buffer is a 256 x 32 two-port memory that holds one half of the packet (8 rings x 32 bins). ``u_buffer0`` takes phase 0 (beats 0 to 127) and ``u_buffer1`` phase 1 (beats 128 to 255). During collection both ports write, which stores the two sums of a beat in one cycle. During the drain both ports read, which gives one 64-bit beat per cycle. The reduced intensity sums go into 16 x 32 flip-flops and are sent as beats 256 to 263, with ``res_tlast`` on the last. A short output queue covers the memory read latency and keeps the stream at one beat per cycle under back-pressure.
 
