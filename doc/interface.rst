@@ -9,11 +9,11 @@ Top ports
 ====================  =====  ======  ==========  ====================================================
 Port                  Dir    Width   Clock       Function
 ====================  =====  ======  ==========  ====================================================
-``core_clk``          in     1       --          Core clock, 7.30 ns
+``core_clk``          in     1       none        Core clock, 7.30 ns
 ``core_rst_n``        in     1       async       Core reset, active low
-``cfg_clk``           in     1       --          Register port clock, 20 ns
+``cfg_clk``           in     1       none        Register port clock, 20 ns
 ``cfg_rst_n``         in     1       async       Register port reset, active low
-``tck``               in     1       --          Test clock, 50 ns
+``tck``               in     1       none        Test clock, 50 ns
 ``trst_n``            in     1       async       Test reset, active low
 ``evN_valid``         in     1       core_clk    Event stream N valid (N = 0 to 3)
 ``evN_ready``         out    1       core_clk    Event stream N ready
@@ -31,10 +31,10 @@ Port                  Dir    Width   Clock       Function
 ``tms``               in     1       tck         Test mode select
 ``tdi``               in     1       tck         Test data in
 ``tdo``               out    1       tck         Test data out, changes on the falling edge of ``tck``
-``scan_en``           in     1       --          Scan shift enable
-``scan_mode``         in     1       --          Scan test mode
-``scan_in``           in     16      --          Scan chain inputs
-``scan_out``          out    16      --          Scan chain outputs
+``scan_en``           in     1       none        Scan shift enable
+``scan_mode``         in     1       none        Scan test mode
+``scan_in``           in     16      none        Scan chain inputs
+``scan_out``          out    16      none        Scan chain outputs
 ====================  =====  ======  ==========  ====================================================
 
 ``scan_en`` and ``scan_mode`` are held low in every mode but ``shift`` and ``capture``. ``trst_n`` is held low in ``func`` mode.
@@ -54,7 +54,7 @@ Bits          Field
 31:28         Zero
 ============  =============================================================
 
-Within one frame a stream carries its words in rising pixel order (a pixel may repeat), all with the frame's stamp, and ends the frame with exactly one word that has bit 27 set. Consecutive frames normally step the stamp by 1, and the four streams stay within 8,191 frames of each other. A word with count 0 carries no photon, and its pixel field is ignored. It is normally the end-of-frame word of a stream that had no event in the frame, but a stream may also end a frame with a count-0 end-of-frame word after its events. A count-0 word without bit 27 is discarded. Bits 31:28 are ignored.
+Within one frame a stream carries its words in rising pixel order (a pixel may repeat), all with the frame's stamp, and ends the frame with exactly one word that has bit 27 set. Each frame's stamp is that of the previous frame plus 1 (modulo 16,384), and the four streams stay within 8,191 frames of each other. A word with count 0 carries no photon, and its pixel field is ignored. It is normally the end-of-frame word of a stream that had no event in the frame, but a stream may also end a frame with a count-0 end-of-frame word after its events. A count-0 word without bit 27 is discarded. Bits 31:28 are ignored.
 
 Merge
 ~~~~~
@@ -160,6 +160,8 @@ The staging registers are only written and read back. Writing 1 to ``CONTROL`` t
 - After a core reset or a BIST run the input is closed (``evN_ready`` low). The first commit loads the center, thresholds and period into every partition and the merge, and then opens the input. ``STATUS`` bit 1 (running) is then set.
 - While running, a commit is held (``STATUS`` bit 0) and applied at the next period marker, so the whole of the next period uses the new set, in every partition and in the merge. A second commit before that replaces the first.
 
+A commit during the memory clear after a reset is taken and opens the input once the clear is done. A commit during a BIST run is acknowledged and has no effect. A commit copies the staging registers as they are when the core takes it, so the register port must not be reset during a commit.
+
 ``STATUS`` bit 2 (core ready) is set when the core is out of reset, its memories are cleared and no BIST run is active.
 
 Resets
@@ -263,7 +265,7 @@ Event bus
 
 Every bus input is registered at the partition's edge. An event entry takes one input buffer place of ``INPUT_BUFFER_DEPTH``, and so does a marker. The distributor keeps one credit counter for each partition, which starts at 0. After every reset and BIST run, once its memories are cleared, the partition returns ``INPUT_BUFFER_DEPTH`` credits, one pulse a cycle. It then returns one credit for each entry that leaves its buffer. The distributor sends an entry only against a credit, and a marker only when all four partitions have one.
 
-``ev_frame_end`` takes no buffer place and may come with an entry or alone. The partition's current frame is the ending stamp plus 1.
+``ev_frame_end`` takes no buffer place and may come with an entry or alone. ``ev_data[13:0]`` then holds the ending stamp whatever the entry. The partition's current frame is the ending stamp plus 1.
 
 Scrub
 ~~~~~
@@ -273,7 +275,7 @@ Each frame-end strobe adds one pending scrub, up to 256. A pending scrub reads t
 Readout
 ~~~~~~~
 
-A partition that takes a marker from its buffer finishes its updates and raises ``dump_ready``. The collector starts each phase with ``dump_start`` and ``dump_phase``, in the same cycle at all four partitions, delayed by one cycle for each partition east of the first. ``res_valid`` rises exactly ``RES_LATENCY`` cycles after ``dump_start`` and stays high for 128 cycles (phases 0 and 1) or 8 cycles (phase 2). Each word is one beat of the result stream, from this partition alone. The accumulators and intensity sums read are set to zero. At the end of phase 2 the partition lowers ``dump_ready`` and takes events again.
+A partition that takes a marker from its buffer finishes its updates and raises ``dump_ready``. The collector starts each phase with ``dump_start`` and ``dump_phase``, which reach partition k one cycle after partition k-1. ``res_valid`` rises exactly ``RES_LATENCY`` cycles after ``dump_start`` and stays high for 128 cycles (phases 0 and 1) or 8 cycles (phase 2). Each word is one beat of the result stream, from this partition alone. The accumulators and intensity sums read are set to zero. At the end of phase 2 the partition lowers ``dump_ready`` and takes events again.
 
 Configuration writes arrive only while the partition is idle after reset or waits in a readout, and take effect at once.
 
