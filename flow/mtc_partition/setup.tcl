@@ -1,0 +1,3 @@
+# Partition session setup
+
+source [file join [file dirname [info script]] .. common procs.tcl]
