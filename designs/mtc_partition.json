@@ -48,6 +48,8 @@
       "rtl/mtc_result_queue.sv",
       "rtl/mtc_collector.sv",
       "rtl/mtc_reg_port.sv",
+      "rtl/mtc_tap.sv",
+      "rtl/mtc_bist_controller.sv",
       "rtl/mtc_top.sv",
       "tb/mtc_tb_pkg.sv",
       "tb/mtc_tb_model.sv",

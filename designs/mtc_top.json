@@ -31,6 +31,8 @@
     "rtl/mtc_result_queue.sv",
     "rtl/mtc_collector.sv",
     "rtl/mtc_reg_port.sv",
+    "rtl/mtc_tap.sv",
+    "rtl/mtc_bist_controller.sv",
     "rtl/mtc_top.sv"
   ],
   "inc": [],

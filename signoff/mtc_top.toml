@@ -43,6 +43,51 @@ lef = "build/flow/results/ihp-sg13g2/mtc_partition/base/mtc_partition.lef"
 gds = "build/flow/results/ihp-sg13g2/mtc_partition/base/6_final.gds"
 lib = { slow = "build/flow/results/ihp-sg13g2/mtc_partition/base/mtc_partition_slow.lib", typical = "build/flow/results/ihp-sg13g2/mtc_partition/base/mtc_partition_typ.lib", fast = "build/flow/results/ihp-sg13g2/mtc_partition/base/mtc_partition_fast.lib" }
 
+# Register handshake, BIST start and BIST done
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.u_request.request", "u_config.u_request.acknowledge", "u_tap.u_bist_request.request", "u_bist_controller.u_start.acknowledge", "u_bist_controller.done"]
+reason = "four-phase request and acknowledge of register accesses and BIST starts, and the BIST done flag, each into a two-flop synchronizer"
+
+# Staging registers and the commit flag, into the core at a commit
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.center_x", "u_reg_port.center_y", "u_reg_port.period", "u_reg_port.gen_threshold[*].value", "u_reg_port.request_commit"]
+reason = "held while the commit handshake is open; the core takes them through a clock gate that the synchronized request enables"
+
+# STATUS read data, back to the register port
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.status"]
+reason = "held while the handshake is open; the register port takes it on the synchronized acknowledge"
+
+# BIST results, into the TAP
+[[crossing]]
+scheme = "qualified"
+from = ["u_collector.u_compare*.fail", "u_collector.u_compare*.fail_addr", "u_partition*.u_bist.g_*[*].u_compare.fail", "u_partition*.u_bist.g_*[*].u_compare.fail_addr"]
+reason = "static once a run is done; BIST_STATUS captures them only while the synchronized done flag is set"
+
+# Reset pins in the functional modes
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n", "trst_n"]
+modes = ["func", "bist", "tap"]
+reason = "each reset is asserted at any time and released through a two-flop synchronizer of its own clock"
+
+# The core's synchronized reset in the other domains
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.u_sync.q"]
+modes = ["func", "bist", "tap"]
+reason = "clears the core-alive and BIST done synchronizers of the register port and the TAP while the core is in reset"
+
+# Reset pins in the scan modes
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n", "trst_n"]
+modes = ["shift", "capture"]
+reason = "with scan_mode high the reset synchronizers pass each pin straight through, so the tester drives every reset on its own timing"
+
 # Scan is stitched in the flow
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -124,9 +124,14 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
 if {$sdc_mode eq "shift"} {
   # In shift the tester drives cfg_clk and core_clk with one waveform, so scan data crosses
   # between them through lockup latches and keeps its checks. The functional crossings
-  # into core_clk end on D pins, which scan_en deselects, so only their hold check is
-  # dropped. The cfg_clk tree is shorter than the core tree, so the other direction holds.
-  set_false_path -hold -from [get_clocks cfg_clk] -to [get_pins -of_objects [all_registers -clock core_clk] -filter "lib_pin_name == D"]
+  # into core_clk end on D pins, which scan_en deselects, and on clock-gate enables, which
+  # scan_en overrides, so only their hold check is dropped. The cfg_clk tree is shorter
+  # than the core tree, so the other direction holds without an exception.
+  set core_gates [get_cells [get_fanout -from [get_ports core_clk] -flat -only_cells] -filter "ref_name =~ sg13g2_slgcp*"]
+  set core_functional_pins [concat \
+    [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "lib_pin_name == D"] \
+    [get_pins -of_objects $core_gates -filter "lib_pin_name == GATE"]]
+  set_false_path -hold -from [get_clocks cfg_clk] -to $core_functional_pins
 } else {
   set_max_delay -ignore_clock_latency 7.30 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
