@@ -1,15 +1,15 @@
 # Project checks and continuous integration
 
 SIGNOFF_CORES ?= 4
-PARTITION_PLACE_TARGET ?= partition-place
+PARTITION_PLACE_TARGET ?= partition-gpl
 TOP_SYNTH_TARGET ?= top-synth
-PARTITION_PLACED ?= build/flow/results/ihp-sg13g2/mtc_partition/base/3_3_place_gp.odb
-TOP_SYNTHESIZED ?= build/flow/results/ihp-sg13g2/mtc_top/base/1_2_yosys.v
+PARTITION_PLACED ?= build/flow/mtc_partition/results/ihp-sg13g2/mtc_partition/base/3_3_place_gp.odb
+TOP_SYNTHESIZED ?= build/flow/mtc_top/results/ihp-sg13g2/mtc_top/base/1_2_yosys.v
 SIGNOFF_CHECKS ?= lock,design,bench
 CHECK_DIR = build/constraints/ci
 
 # Print the time that a step took
-step_time = echo "ci: $(1) took $$(( $$(date +%s) - $$start )) s"
+step_time = echo "ci: $(1) took $$(( $$(date +%s) - start )) s"
 
 .PHONY: ci ci-signoff-partition ci-signoff-top ci-latency ci-model ci-place ci-top-synth \
   ci-early-partition ci-early-top ci-floorplan ci-floorplan-case
@@ -19,55 +19,55 @@ ci: ci-model ci-latency ci-signoff-partition ci-signoff-top ci-early-partition c
 
 # Run the benches and their checks at each level
 ci-signoff-partition:
-	@start=$$(date +%s); \
-	signoff run signoff/mtc_partition.toml --only $(SIGNOFF_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/mtc_partition.ci; \
-	status=$$?; $(call step_time,$@); exit $$status
+	@start=$$(date +%s); status=0; \
+	signoff run signoff/mtc_partition.toml --only $(SIGNOFF_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/mtc_partition.ci || status=$$?; \
+	$(call step_time,$@); exit $$status
 
 ci-signoff-top:
-	@start=$$(date +%s); \
-	signoff run signoff/mtc_top.toml --only $(SIGNOFF_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/mtc_top.ci; \
-	status=$$?; $(call step_time,$@); exit $$status
+	@start=$$(date +%s); status=0; \
+	signoff run signoff/mtc_top.toml --only $(SIGNOFF_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/mtc_top.ci || status=$$?; \
+	$(call step_time,$@); exit $$status
 
 # Run the latency simulation
 ci-latency:
-	@start=$$(date +%s); \
-	tests/latency/run; \
-	status=$$?; $(call step_time,$@); exit $$status
+	@start=$$(date +%s); status=0; \
+	tests/latency/run || status=$$?; \
+	$(call step_time,$@); exit $$status
 
 # Run the reference model's unit tests
 ci-model:
-	@start=$$(date +%s); \
-	python3 model/test_mtc_model.py; \
-	status=$$?; $(call step_time,$@); exit $$status
+	@start=$$(date +%s); status=0; \
+	python3 model/test_mtc_model.py || status=$$?; \
+	$(call step_time,$@); exit $$status
 
 # Take the partition through global placement, where the flow checks its constraints and supplies
 ci-place:
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory $(PARTITION_PLACE_TARGET); \
-	status=$$?; $(call step_time,$@); exit $$status
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory $(PARTITION_PLACE_TARGET) || status=$$?; \
+	$(call step_time,$@); exit $$status
 
 # Synthesize the top, which CI does not place
 ci-top-synth:
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory $(TOP_SYNTH_TARGET); \
-	status=$$?; $(call step_time,$@); exit $$status
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory $(TOP_SYNTH_TARGET) || status=$$?; \
+	$(call step_time,$@); exit $$status
 
 # Hold each level's constraints to its limits before routing
 ci-early-partition: ci-place
-	@start=$$(date +%s); \
-	signoff run signoff/mtc_partition.toml --early $(PARTITION_PLACED) -j $(SIGNOFF_CORES); \
-	status=$$?; $(call step_time,$@); exit $$status
+	@start=$$(date +%s); status=0; \
+	signoff run signoff/mtc_partition.toml --early $(PARTITION_PLACED) -j $(SIGNOFF_CORES) || status=$$?; \
+	$(call step_time,$@); exit $$status
 
 ci-early-top: ci-top-synth
-	@start=$$(date +%s); \
-	signoff run signoff/mtc_top.toml --early $(TOP_SYNTHESIZED) -j $(SIGNOFF_CORES); \
-	status=$$?; $(call step_time,$@); exit $$status
+	@start=$$(date +%s); status=0; \
+	signoff run signoff/mtc_top.toml --early $(TOP_SYNTHESIZED) -j $(SIGNOFF_CORES) || status=$$?; \
+	$(call step_time,$@); exit $$status
 
 # Hold the placed partition and the flow settings to the floorplan and scan plan
 ci-floorplan: ci-place
-	@start=$$(date +%s); \
-	scripts/check_floorplan $(PARTITION_PLACED); \
-	status=$$?; $(call step_time,$@); exit $$status
+	@start=$$(date +%s); status=0; \
+	scripts/check_floorplan $(PARTITION_PLACED) || status=$$?; \
+	$(call step_time,$@); exit $$status
 
 # Show that the floorplan check fails on a partition with a rotated macro
 ci-floorplan-case: ci-place

@@ -4,9 +4,9 @@ include = "signoff/mtc_top.limits.toml"
 design = "designs/mtc_top.json"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/mtc_top/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/mtc_top/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/mtc_top/base/6_final.gds"
+synth = "build/flow/mtc_top/results/ihp-sg13g2/mtc_top/base/1_2_yosys.v"
+odb = "build/flow/mtc_top/results/ihp-sg13g2/mtc_top/base/6_final.odb"
+gds = "build/flow/mtc_top/results/ihp-sg13g2/mtc_top/base/6_final.gds"
 
 # Modes, functional first
 [[mode]]
@@ -39,9 +39,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # Hardened partition, from its own flow's abstract views
 [[macro]]
 name = "mtc_partition"
-lef = "build/flow/results/ihp-sg13g2/mtc_partition/base/mtc_partition.lef"
-gds = "build/flow/results/ihp-sg13g2/mtc_partition/base/6_final.gds"
-lib = { slow = "build/flow/results/ihp-sg13g2/mtc_partition/base/mtc_partition_slow.lib", typical = "build/flow/results/ihp-sg13g2/mtc_partition/base/mtc_partition_typ.lib", fast = "build/flow/results/ihp-sg13g2/mtc_partition/base/mtc_partition_fast.lib" }
+lef = "build/flow/mtc_partition/results/ihp-sg13g2/mtc_partition/base/mtc_partition.lef"
+gds = "build/flow/mtc_partition/results/ihp-sg13g2/mtc_partition/base/6_final.gds"
+lib = { slow = "build/flow/mtc_partition/results/ihp-sg13g2/mtc_partition/base/mtc_partition_slow.lib", typical = "build/flow/mtc_partition/results/ihp-sg13g2/mtc_partition/base/mtc_partition_typ.lib", fast = "build/flow/mtc_partition/results/ihp-sg13g2/mtc_partition/base/mtc_partition_fast.lib" }
 
 # Register handshake, BIST start and BIST done
 [[crossing]]
