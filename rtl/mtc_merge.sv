@@ -39,6 +39,7 @@ module mtc_merge (
   logic                     send_marker;
   logic                     compare_heads;
   logic                     heads_match;
+  logic [STREAMS-1:0][STREAMS-1:0] lags;
   logic [STREAMS-1:0]       older;
   logic [STREAMS-1:0]       contender;
   logic [STREAMS-1:0]       empty_end;
@@ -49,16 +50,16 @@ module mtc_merge (
   logic                     select;
   logic [STREAMS-1:0]       ended_next;
   logic                     frame_done;
-  logic [26:14]             selected_word;
+  logic [STREAMS-1:0][12:0] chosen;
+  logic [12:0]              selected_word;
 
   // Split the head words
-  always_comb begin
-    for (int s = 0; s < STREAMS; s++) begin
-      stamp[s] = head_data[s][13:0];
-      pixel[s] = head_data[s][24:14];
-      photon[s] = head_data[s][26:25] != 2'd0;
-      last[s] = head_data[s][27];
-    end
+  for (genvar g = 0; g < STREAMS; g++) begin : gen_head
+    assign stamp[g] = head_data[g][13:0];
+    assign pixel[g] = head_data[g][24:14];
+    assign photon[g] = head_data[g][26:25] != 2'd0;
+    assign last[g] = head_data[g][27];
+    assign chosen[g] = win[g] ? head_data[g][26:14] : 13'd0;
   end
 
   assign accept = !out_valid | out_take;
@@ -70,20 +71,18 @@ module mtc_merge (
   assign heads_match = (stamp[0] == stamp[1]) & (stamp[0] == stamp[2]) & (stamp[0] == stamp[3]);
 
   // Find stamps that lag another head by 1 to 8191 frames
-  always_comb begin
-    logic [13:0] distance;
-    older = '0;
-    for (int s = 0; s < STREAMS; s++) begin
-      for (int t = s + 1; t < STREAMS; t++) begin
-        distance = stamp[t] - stamp[s];
-        if (!distance[13] && distance[12:0] != 13'd0) begin
-          older[s] = 1'b1;
-        end
-        if (distance[13] && distance[12:0] != 13'd0) begin
-          older[t] = 1'b1;
-        end
+  for (genvar g = 0; g < STREAMS; g++) begin : gen_age
+    for (genvar h = 0; h < STREAMS; h++) begin : gen_pair
+      if (g < h) begin : gen_compare
+        logic [13:0] distance;
+        assign distance = stamp[h] - stamp[g];
+        assign lags[g][h] = !distance[13] & (distance[12:0] != 13'd0);
+        assign lags[h][g] = distance[13] & (distance[12:0] != 13'd0);
+      end else if (g == h) begin : gen_self
+        assign lags[g][h] = 1'b0;
       end
     end
+    assign older[g] = lags[g] != '0;
   end
 
   // Classify the heads of streams still in the frame
@@ -93,27 +92,16 @@ module mtc_merge (
   assign unknown = ~ended & (~head_valid | dropped);
 
   // Order by pixel, then by stream
-  always_comb begin
-    for (int s = 0; s < STREAMS; s++) begin
-      for (int t = 0; t < STREAMS; t++) begin
-        if (s < t) begin
-          precedes[s][t] = pixel[s] <= pixel[t];
-        end else begin
-          precedes[s][t] = pixel[s] < pixel[t];
-        end
+  for (genvar g = 0; g < STREAMS; g++) begin : gen_order
+    for (genvar h = 0; h < STREAMS; h++) begin : gen_pair
+      if (g < h) begin : gen_compare
+        assign precedes[g][h] = pixel[g] <= pixel[h];
+        assign precedes[h][g] = pixel[g] > pixel[h];
+      end else if (g == h) begin : gen_self
+        assign precedes[g][h] = 1'b1;
       end
     end
-  end
-
-  always_comb begin
-    for (int s = 0; s < STREAMS; s++) begin
-      win[s] = contender[s];
-      for (int t = 0; t < STREAMS; t++) begin
-        if (s != t && contender[t] && !precedes[s][t]) begin
-          win[s] = 1'b0;
-        end
-      end
-    end
+    assign win[g] = contender[g] & ((precedes[g] | ~contender) == '1);
   end
 
   assign select = run & (unknown == '0) & (contender != '0);
@@ -133,15 +121,7 @@ module mtc_merge (
   assign frame_done = run & (ended_next == '1);
   assign frame_count_next = frame_count + 16'd1;
 
-  // Select the pixel and count of the chosen event
-  always_comb begin
-    selected_word = '0;
-    for (int s = 0; s < STREAMS; s++) begin
-      if (win[s]) begin
-        selected_word = selected_word | head_data[s][26:14];
-      end
-    end
-  end
+  assign selected_word = chosen[0] | chosen[1] | chosen[2] | chosen[3];
 
   // Align the streams
   always_ff @(posedge clk or negedge rst_n) begin

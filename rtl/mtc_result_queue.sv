@@ -65,8 +65,10 @@ module mtc_result_queue (
       out_end <= '0;
     end else if (out_free) begin
       res_tvalid <= from_queue | in_valid;
-      res_tdata <= from_queue ? entry_data[head] : in_data;
       out_end <= from_queue ? entry_end[head] : in_end;
+      if (from_queue || in_valid) begin
+        res_tdata <= from_queue ? entry_data[head] : in_data;
+      end
     end
   end
 
