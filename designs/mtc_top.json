@@ -74,11 +74,13 @@
     "top": "mtc_tb",
     "files": [
       "tb/mtc_tb_pkg.sv",
+      "tb/mtc_tb_traffic.sv",
       "tb/mtc_tb_model.sv",
-      "tb/mtc_tb_scoreboard.sv",
+      "tb/mtc_tb_drivers.sv",
+      "tb/mtc_tb_reg_if.sv",
+      "tb/mtc_tb_tap_if.sv",
       "tb/mtc_tb_stream.sv",
-      "tb/mtc_tb_reg_master.sv",
-      "tb/mtc_tb_tap.sv",
+      "tb/mtc_tb_scoreboard.sv",
       "tb/mtc_tb.sv"
     ],
     "inc": [],
@@ -96,13 +98,15 @@
       "+test=wrap",
       "+test=alternate",
       "+test=vectors"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/mtc_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "mtc_partition"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
