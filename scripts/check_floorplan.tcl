@@ -48,14 +48,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Check utilization against the band from synthesis to the final database
-# The core is sized for 54% at the end, with 1.15 times the synthesized area, so a placed
-# design lies between 54 / 1.15 = 47% and 54%.
+# Check the utilization that the placed cells project for the final database
+# The plan takes the final cell area as 1.15 times the synthesized area and sizes the core
+# for 54% at the end. A placed design that projects outside 52% to 56% needs a new core.
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-check utilization [expr {$utilization >= 47.0 && $utilization <= 54.0}] \
-  [format "%.1f%% of %.0f um2 (cells %.0f um2, macros %.0f um2), band 47.0 to 54.0%%" \
-    $utilization $core_area $cell_area $macro_area]
+set placed [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set projected [expr {100.0 * (1.15 * $cell_area + $macro_area) / $core_area}]
+check utilization [expr {$projected >= 52.0 && $projected <= 56.0}] \
+  [format "%.1f%% projected for the final database, band 52.0 to 56.0%% (placed %.1f%%: cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+    $projected $placed $cell_area $macro_area $core_area]
 
 # Find the column of macros, north to south
 set column {}
