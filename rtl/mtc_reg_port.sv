@@ -67,7 +67,7 @@ module mtc_reg_port (
   assign threshold_index = reg_addr[5:2];
   assign select_threshold = (reg_addr[15:6] == REG_THRESHOLD1[15:6]) & (reg_addr[1:0] == 2'd0) & (threshold_index != 4'd15);
 
-  // Commits and status reads cross to the core, all else completes here
+  // Send commits and status reads to the core and answer all else here
   assign access = (state == IDLE) & reg_req;
   assign crossing = (select_control & reg_write & reg_wdata[0]) | (select_status & !reg_write);
   assign local_access = access & !crossing;

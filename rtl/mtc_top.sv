@@ -322,7 +322,7 @@ module mtc_top (
     .cleared       (cleared)
   );
 
-  // Event bus, from the middle outward: one stage at partitions 1 and 2, a second at 0 and 3
+  // Run the event bus from the middle outward, with one stage at partitions 1 and 2 and a second at 0 and 3
   mtc_event_bus_stage #(.WAYS(2)) u_bus_stage1 (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
