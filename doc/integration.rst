@@ -54,7 +54,7 @@ The sources may already be sending when the input opens. The block discards each
 
 To change the configuration while running, write the staging registers and then 1 to ``CONTROL``. ``STATUS`` bit 0 stays set until the new set takes effect at the next period boundary. A core reset keeps the staging registers, so a single write of 1 to ``CONTROL`` restarts the block after it.
 
-At each period end the block stops taking events for about 280 cycles while it reads out, and for longer if ``res_tready`` is held low. Size the front-end's buffers for this stall.
+At each period end the block stops taking events for about 310 cycles while it reads out, and for longer if ``res_tready`` is held low. Size the front-end's buffers for this stall.
 
 Memory BIST
 -----------

@@ -71,7 +71,7 @@ The first frame that all four streams then carry is the first frame of the first
 Periods
 ~~~~~~~
 
-The merge counts frames against the accumulation period ``PERIOD`` (frames). After the end-of-frame words of the last frame of a period it sends a period marker to all four partitions. It then takes no further word until the readout of that period has finished in all four partitions. The input stall at a period end is therefore the readout time, about 280 cycles when ``res_tready`` is held high, and longer under back-pressure (see Result stream).
+The merge counts frames against the accumulation period ``PERIOD`` (frames). After the end-of-frame words of the last frame of a period it sends a period marker to all four partitions. It then takes no further word until the readout of that period has finished in all four partitions. The input stall at a period end is therefore the readout time, about 310 cycles when ``res_tready`` is held high, and longer under back-pressure (see Result stream).
 
 Processing
 ----------
@@ -130,7 +130,7 @@ Beats          ``res_tdata[31:0]``                              ``res_tdata[63:3
 
 ``res_tlast`` is high on beat 263 only.
 
-The readout runs in three phases that follow from the two collector buffers (one per half) and the one set of intensity registers. Phase 0 collects rings 0 to 7 into buffer 0, phase 1 rings 8 to 15 into buffer 1, and phase 2 the intensity sums. Each phase starts only when its own store has been completely sent for the previous period. The partitions take no event from the period marker until phase 2 ends. With ``res_tready`` held high this takes about 280 cycles. With back-pressure it takes longer, and nothing is overwritten before it is sent.
+The readout runs in three phases that follow from the two collector buffers (one per half) and the one set of intensity registers. Phase 0 collects rings 0 to 7 into buffer 0, phase 1 rings 8 to 15 into buffer 1, and phase 2 the intensity sums. Each phase starts only when its own store has been completely sent for the previous period. The partitions take no event from the period marker until phase 2 ends. With ``res_tready`` held high this takes about 310 cycles. With back-pressure it takes longer, and nothing is overwritten before it is sent.
 
 Register port
 -------------
@@ -201,7 +201,7 @@ Instruction      Code      Length  Data register
 ``BYPASS``       ``1111``  1       Bypass. Every other code also selects it
 ===============  ========  ======  ==========================================================================
 
-Data is shifted in and out least significant bit first. ``BIST_STATUS``:
+Data is shifted in and out least significant bit first. ``tdo`` is 0 outside Shift-IR and Shift-DR. ``BIST_STATUS``:
 
 ==============  ===========================================================
 Bits            Field
@@ -217,7 +217,7 @@ Macros are numbered ``m = 4*N + k`` for ``u_partitionN`` with ``k`` = 0 for ``u_
 Memory BIST
 ~~~~~~~~~~~
 
-A run applies March C- to all 18 macros at once: write 0 up, read 0 and write 1 up, read 1 and write 0 up, read 0 and write 1 down, read 1 and write 0 down, read 0. It runs with a solid background (all ones for 1) and then a checkerboard (bit ``i`` of address ``a`` inverted where ``i + a`` is odd), first through port A and then port B of each two-port macro. A single-port macro runs the same operations in both passes. A run takes about 10,500 core cycles.
+A run applies March C- to all 18 macros at once: write 0 up, read 0 and write 1 up, read 1 and write 0 up, read 0 and write 1 down, read 1 and write 0 down, read 0. It runs four passes: solid background through port A, solid through port B, checkerboard through port A and checkerboard through port B (solid means all ones for 1, and the checkerboard inverts bit ``i`` of address ``a`` where ``i + a`` is odd). A single-port macro runs the same operations in every pass. The final read-0 element runs upward. A run takes about 10,500 core cycles.
 
 A run stops the data path, and traffic in flight is lost. Start it with the input idle. At the end the memories are cleared, and the block is left as after a core reset but for the BIST results: the input stays closed until the next commit.
 
@@ -265,7 +265,7 @@ Event bus
 
 Every bus input is registered at the partition's edge. An event entry takes one input buffer place of ``INPUT_BUFFER_DEPTH``, and so does a marker. The distributor keeps one credit counter for each partition, which starts at 0. After every reset and BIST run, once its memories are cleared, the partition returns ``INPUT_BUFFER_DEPTH`` credits, one pulse a cycle. It then returns one credit for each entry that leaves its buffer. The distributor sends an entry only against a credit, and a marker only when all four partitions have one.
 
-``ev_frame_end`` takes no buffer place and may come with an entry or alone. ``ev_data[13:0]`` then holds the ending stamp whatever the entry. The partition's current frame is the ending stamp plus 1.
+``ev_frame_end`` takes no buffer place and may come with an entry or alone. ``ev_data[13:0]`` then holds the ending stamp whatever the entry. ``ev_data[31:27]`` is always 0 on the bus. The partition's current frame is the ending stamp plus 1.
 
 Scrub
 ~~~~~
@@ -275,7 +275,7 @@ Each frame-end strobe adds one pending scrub, up to 256. A pending scrub reads t
 Readout
 ~~~~~~~
 
-A partition that takes a marker from its buffer finishes its updates and raises ``dump_ready``. The collector starts each phase with ``dump_start`` and ``dump_phase``, which reach partition k one cycle after partition k-1. ``res_valid`` rises exactly ``RES_LATENCY`` cycles after ``dump_start`` and stays high for 128 cycles (phases 0 and 1) or 8 cycles (phase 2). Each word is one beat of the result stream, from this partition alone. The accumulators and intensity sums read are set to zero. At the end of phase 2 the partition lowers ``dump_ready`` and takes events again.
+A partition that takes a marker from its buffer finishes its updates and raises ``dump_ready``. The collector starts each phase with ``dump_start`` and ``dump_phase``, which reach partition k one cycle after partition k-1. It starts a phase only after the last word of the previous phase has arrived. ``res_valid`` rises exactly ``RES_LATENCY`` cycles after ``dump_start`` and stays high for 128 cycles (phases 0 and 1) or 8 cycles (phase 2). Each word is one beat of the result stream, from this partition alone. The accumulators and intensity sums read are set to zero. At the end of phase 2 the partition lowers ``dump_ready`` and takes events again.
 
 Configuration writes arrive only while the partition is idle after reset or waits in a readout, and take effect at once.
 

@@ -64,7 +64,7 @@ Stamps wrap at 16,384 frames, so an entry left in a silent pixel's word would al
 
 A full sweep takes 256 scrubs. A scrub costs a read and a write cycle of each history memory, and at most one frame ends per cycle, so at least one scrub runs for every two frames and a sweep ends within 512 frames. With the stamp stepping by 1 per frame, an entry is emptied within about 1,030 frames of its event, far inside the 16,384 at which it would alias. The scrub keeps up as long as the stamp advances by at most about 30 per frame on average, because 512 + 512 x 31 reaches 16,384.
 
-After every release of ``core_rst_n`` and at the end of every BIST run, the partition writes zeros to both history memories and both accumulator banks, one word per cycle for 256 cycles, and clears its intensity sums. Only then does it return its credits. The collector clears its two buffers at the same time. Without the clear, the first period would start from random contents after power-up, or from the last March pattern after BIST.
+After every release of ``core_rst_n`` and at the end of every BIST run, the partition writes zeros to both history memories and both accumulator banks, one word per cycle for 256 cycles, and clears its intensity sums. Only then does it return its credits. The collector's two buffers need no clear, because each phase writes every word of its buffer before the drain reads it. Without the partition's clear, the first period would start from random contents after power-up, or from the last March pattern after BIST.
 
 Classifier
 ~~~~~~~~~~
@@ -125,7 +125,7 @@ The register port runs on ``cfg_clk`` and holds the staging registers for the ce
 A write of 1 to ``CONTROL`` is a commit. The port takes one transfer at a time, so the staging registers cannot change while the commit crosses, and the core copies them as static data into its committed set. What happens next depends on the state of the input:
 
 - After a core reset or a BIST run the input is closed. The first commit writes the committed set into all four partitions (17 writes on ``cfg_valid``, ``cfg_addr`` and ``cfg_data``) and loads the merge's period. It then opens the input and sets ``STATUS`` bit 1 (running).
-- While running, the commit is held as pending (``STATUS`` bit 0). When the merge sends the next marker it takes the pending set with it. The set is written into the partitions while all four wait in the readout, which takes 17 cycles of the roughly 280, and the merge counts the following period with the new period. A second commit before that marker replaces the first, and a commit that arrives after the marker waits for the next one.
+- While running, the commit is held as pending (``STATUS`` bit 0). When the merge sends the next marker it takes the pending set with it. The set is written into the partitions while all four wait in the readout, which takes 17 cycles of the roughly 310, and the merge counts the following period with the new period. A second commit before that marker replaces the first, and a commit that arrives after the marker waits for the next one.
 
 A period therefore runs with one complete set, the same in every partition and in the merge.
 
@@ -174,7 +174,7 @@ Bank conflicts cost cycles beyond that. An event whose updates fall ``n0`` in ba
 
 Scrubs also take history cycles ahead of events. A long run of empty frames can leave 256 scrubs pending, which delay the next events by up to about 512 cycles.
 
-At each period end the input stalls for the readout. With ``res_tready`` held high this is about 280 cycles, made up of the drain of the last updates, 128 + 128 + 8 words for the three phases, and the fill of the partition and chain pipelines. Under back-pressure each phase also waits for its store to be sent for the previous period, so the stall grows by as long as the sink holds off the previous period's packet after the marker. Nothing is lost. The bench reports the stall.
+At each period end the input stalls for the readout. With ``res_tready`` held high this is about 310 cycles, made up of the drain of the last updates, 128 + 128 + 8 words for the three phases, and the fill of the partition and chain pipelines before each phase, because a phase starts only when the last word of the previous one has reached the collector. Under back-pressure each phase also waits for its store to be sent for the previous period, so the stall grows by as long as the sink holds off the previous period's packet after the marker. Nothing is lost. The bench reports the stall.
 
 Memories
 --------
