@@ -1,0 +1,1063 @@
+// Correlator top-level testbench
+
+module mtc_tb;
+
+  import mtc_tb_pkg::*;
+  import mtc_tb_model_pkg::*;
+  import mtc_tb_traffic_pkg::*;
+  import mtc_tb_drivers_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Clocks and resets
+  real core_period_ns = 7.30;
+  real cfg_period_ns = 20.0;
+  real tck_period_ns = 50.0;
+  logic core_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic tck = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
+  logic trst_n = 1'b1;
+  longint cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #3.3;
+    forever #(cfg_period_ns / 2.0) cfg_clk = ~cfg_clk;
+  end
+
+  initial begin
+    #11.0;
+    forever #(tck_period_ns / 2.0) tck = ~tck;
+  end
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  // Ports of the design
+  logic [STREAMS-1:0] ev_valid;
+  logic [STREAMS-1:0] ev_ready;
+  logic [STREAMS-1:0][31:0] ev_data;
+  logic res_tvalid;
+  logic res_tready = 1'b0;
+  logic [63:0] res_tdata;
+  logic res_tlast;
+  logic [15:0] scan_out;
+
+  mtc_tb_reg_if reg_bus (.cfg_clk(cfg_clk), .cfg_rst_n(cfg_rst_n));
+  mtc_tb_tap_if tap_bus (.tck(tck), .core_cycle(cycle));
+
+  mtc_top dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .cfg_clk    (cfg_clk),
+    .cfg_rst_n  (cfg_rst_n),
+    .tck        (tck),
+    .trst_n     (trst_n),
+    .ev0_valid  (ev_valid[0]),
+    .ev0_ready  (ev_ready[0]),
+    .ev0_data   (ev_data[0]),
+    .ev1_valid  (ev_valid[1]),
+    .ev1_ready  (ev_ready[1]),
+    .ev1_data   (ev_data[1]),
+    .ev2_valid  (ev_valid[2]),
+    .ev2_ready  (ev_ready[2]),
+    .ev2_data   (ev_data[2]),
+    .ev3_valid  (ev_valid[3]),
+    .ev3_ready  (ev_ready[3]),
+    .ev3_data   (ev_data[3]),
+    .res_tvalid (res_tvalid),
+    .res_tready (res_tready),
+    .res_tdata  (res_tdata),
+    .res_tlast  (res_tlast),
+    .reg_req    (reg_bus.req),
+    .reg_write  (reg_bus.write),
+    .reg_addr   (reg_bus.addr),
+    .reg_wdata  (reg_bus.wdata),
+    .reg_ack    (reg_bus.ack),
+    .reg_rdata  (reg_bus.rdata),
+    .tms        (tap_bus.tms),
+    .tdi        (tap_bus.tdi),
+    .tdo        (tap_bus.tdo),
+    .scan_en    (1'b0),
+    .scan_mode  (1'b0),
+    .scan_in    (16'h0000),
+    .scan_out   (scan_out)
+  );
+
+  // Bench components
+  mtc_tb_stream #(.INDEX(0)) u_stream0 (.core_clk(core_clk), .cycle(cycle), .valid(ev_valid[0]), .data(ev_data[0]), .ready(ev_ready[0]));
+  mtc_tb_stream #(.INDEX(1)) u_stream1 (.core_clk(core_clk), .cycle(cycle), .valid(ev_valid[1]), .data(ev_data[1]), .ready(ev_ready[1]));
+  mtc_tb_stream #(.INDEX(2)) u_stream2 (.core_clk(core_clk), .cycle(cycle), .valid(ev_valid[2]), .data(ev_data[2]), .ready(ev_ready[2]));
+  mtc_tb_stream #(.INDEX(3)) u_stream3 (.core_clk(core_clk), .cycle(cycle), .valid(ev_valid[3]), .data(ev_data[3]), .ready(ev_ready[3]));
+
+  mtc_tb_scoreboard u_scoreboard (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .ev_valid   (ev_valid),
+    .ev_ready   (ev_ready),
+    .ev_data    (ev_data),
+    .res_tvalid (res_tvalid),
+    .res_tready (res_tready),
+    .res_tdata  (res_tdata),
+    .res_tlast  (res_tlast)
+  );
+
+  reg_master_c regs = new(reg_bus);
+  tap_driver_c tap = new(tap_bus);
+
+  // ---------------------------------------------------------------------------
+  // Result stream back-pressure
+
+  int ready_permille = 1000;
+  bit stall_armed = 1'b0;
+  int stall_length = 600;
+  int stall_left = 0;
+  bit stall_done = 1'b0;
+  int stall_due_periods = 0;
+
+  always @(posedge core_clk) begin
+    if (stall_left > 0) begin
+      stall_left--;
+      if (stall_left == 0) begin
+        stall_done = 1'b1;
+        stall_due_periods = u_scoreboard.model.expected.size();
+      end
+      res_tready <= 1'b0;
+    end else if (stall_armed && res_tvalid && res_tready && u_scoreboard.beat_index_seen == 2 * HALF_BEATS - 1) begin
+      stall_armed = 1'b0;
+      stall_left = stall_length;
+      res_tready <= 1'b0;
+    end else begin
+      res_tready <= $urandom_range(999) < ready_permille;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Traffic
+
+  bit feeding = 1'b0;
+  int feed_events = 64;
+
+  function automatic int ends_accepted(int stream);
+    case (stream)
+      0: return u_stream0.end_cycles.size();
+      1: return u_stream1.end_cycles.size();
+      2: return u_stream2.end_cycles.size();
+      default: return u_stream3.end_cycles.size();
+    endcase
+  endfunction
+
+  function automatic longint end_cycle(int stream, int frame);
+    case (stream)
+      0: return u_stream0.end_cycles[frame];
+      1: return u_stream1.end_cycles[frame];
+      2: return u_stream2.end_cycles[frame];
+      default: return u_stream3.end_cycles[frame];
+    endcase
+  endfunction
+
+  function automatic void set_pause(bit value);
+    u_stream0.pause = value;
+    u_stream1.pause = value;
+    u_stream2.pause = value;
+    u_stream3.pause = value;
+  endfunction
+
+  function automatic void set_gaps(int permille);
+    u_stream0.gap_permille = permille;
+    u_stream1.gap_permille = permille;
+    u_stream2.gap_permille = permille;
+    u_stream3.gap_permille = permille;
+  endfunction
+
+  // Keep a few frames queued while feeding is on
+  always @(posedge core_clk) begin
+    int least;
+    if (feeding) begin
+      least = ends_accepted(0);
+      for (int s = 1; s < STREAMS; s++) if (ends_accepted(s) < least) least = ends_accepted(s);
+      if (traffic.next_frame - least < 4) traffic.push_random_frame(feed_events);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Rate figures
+
+  // Cycle at which every stream had handed over the end of a frame
+  function automatic longint frame_done(int frame);
+    longint latest;
+    latest = 0;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (frame >= ends_accepted(s)) begin
+        fail($sformatf("bench: stream %0d has not handed over frame %0d for the rate", s, frame));
+        return 0;
+      end
+      if (end_cycle(s, frame) > latest) latest = end_cycle(s, frame);
+    end
+    return latest;
+  endfunction
+
+  // Events per 1,000 cycles inside each period, leaving out its first and last frame
+  function automatic longint rate_permille(int first_frame, int frames, int periods, output longint events, output longint cycles);
+    int start;
+    events = 0;
+    cycles = 0;
+    for (int p = 0; p < periods; p++) begin
+      start = first_frame + p * frames;
+      cycles += frame_done(start + frames - 2) - frame_done(start);
+      for (int f = start + 1; f <= start + frames - 2; f++) events += traffic.frame_events[f];
+    end
+    return cycles == 0 ? 0 : events * 1000 / cycles;
+  endfunction
+
+  // Cycles per event between two accepted events, counted over all streams
+  function automatic longint event_span_centi(int first, int last);
+    longint times[$];
+    foreach (u_stream0.event_cycles[i]) times.push_back(u_stream0.event_cycles[i]);
+    foreach (u_stream1.event_cycles[i]) times.push_back(u_stream1.event_cycles[i]);
+    foreach (u_stream2.event_cycles[i]) times.push_back(u_stream2.event_cycles[i]);
+    foreach (u_stream3.event_cycles[i]) times.push_back(u_stream3.event_cycles[i]);
+    times.sort();
+    if (last >= times.size()) begin
+      fail($sformatf("bench: only %0d events accepted, %0d needed for the rate", times.size(), last + 1));
+      return 0;
+    end
+    return (times[last] - times[first]) * 100 / (last - first);
+  endfunction
+
+  function automatic string centi(longint value);
+    return $sformatf("%0d.%02d", value / 100, value % 100);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Common steps
+
+  config_t staging;
+
+  task automatic start_up(input bit release_tap);
+    #2.0;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    trst_n = 1'b0;
+    repeat (4) @(posedge tck);
+    u_scoreboard.checking = 1'b1;
+    reg_bus.checking = 1'b1;
+    #3.1 cfg_rst_n = 1'b1;
+    #5.3 core_rst_n = 1'b1;
+    if (release_tap) begin
+      @(negedge tck);
+      #7.0 trst_n = 1'b1;
+    end
+    staging = '0;
+    staging.period = 16'd1;
+  endtask
+
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic read_status(output logic [31:0] value);
+    regs.read(ADDR_STATUS, value);
+  endtask
+
+  task automatic wait_ready();
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    do begin
+      read_status(status);
+      if (cycle - start > 4000) begin
+        fail($sformatf("STATUS core ready not set after %0d cycles (0x%08h)", cycle - start, status));
+        return;
+      end
+    end while (!status[STATUS_READY]);
+    note($sformatf("core ready after %0d cycles", cycle - start));
+  endtask
+
+  // Staging registers, with random data in the unused bits
+  task automatic write_config(input config_t settings);
+    regs.write(ADDR_CENTER_X, {20'($urandom), settings.center_x});
+    regs.write(ADDR_CENTER_Y, {20'($urandom), settings.center_y});
+    regs.write(ADDR_PERIOD, {16'($urandom), settings.period});
+    for (int k = 0; k < THRESHOLDS; k++) regs.write(ADDR_THRESHOLD1 + 16'(4 * k), {8'($urandom), settings.threshold[k]});
+    staging = settings;
+  endtask
+
+  task automatic expect_status(input logic [2:0] bits, input string when);
+    logic [31:0] status;
+    read_status(status);
+    if (status !== {29'd0, bits}) fail($sformatf("STATUS reads 0x%08h %s, expected 0x%08h", status, when, {29'd0, bits}));
+  endtask
+
+  // First commit after reset or BIST: loads the set and opens the input
+  task automatic open_input(input config_t settings);
+    u_scoreboard.model.open(settings);
+    regs.write(ADDR_CONTROL, 32'd1);
+    expect_status(3'b110, "after the opening commit");
+  endtask
+
+  // Commit while running; first and last bound the period the set applies from
+  task automatic commit(input config_t settings, output int first, output int last);
+    int serial;
+    first = u_scoreboard.packets_started + 1;
+    regs.write(ADDR_CONTROL, 32'd1);
+    last = u_scoreboard.model.period_index + 1;
+    serial = u_scoreboard.model.commit(settings, first, last);
+    if (first == last) note($sformatf("commit %0d applies from period %0d", serial, first));
+    else note($sformatf("commit %0d applies from period %0d or %0d", serial, first, last));
+  endtask
+
+  // Commit that must apply from exactly the period after the next marker
+  task automatic commit_decided(input config_t settings);
+    int first;
+    int last;
+    commit(settings, first, last);
+    if (first != last) fail($sformatf("bench: commit meant to be decided may apply from period %0d to %0d", first, last));
+  endtask
+
+  // Commit with the inputs held and every closed period in readout
+  task automatic commit_quiet(input config_t settings);
+    longint start;
+    start = cycle;
+    set_pause(1'b1);
+    while (ev_valid != '0 || u_scoreboard.packets_started != u_scoreboard.model.period_index) begin
+      @(posedge core_clk);
+      if (cycle - start > 20000) begin
+        fail("bench: inputs did not settle for a commit");
+        break;
+      end
+    end
+    commit_decided(settings);
+    set_pause(1'b0);
+  endtask
+
+  // Wait until the checker has seen count more packets
+  task automatic wait_packets(input int count, input int limit_cycles);
+    int target;
+    longint start;
+    target = u_scoreboard.packets_checked + count;
+    start = cycle;
+    while (u_scoreboard.packets_checked < target) begin
+      @(posedge core_clk);
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("%0d of %0d packets after %0d cycles", u_scoreboard.packets_checked - (target - count), count, limit_cycles));
+        return;
+      end
+    end
+  endtask
+
+  // Wait for the streams to empty and every closed period to be read out
+  task automatic drain(input int limit_cycles);
+    longint start;
+    start = cycle;
+    while (!traffic.empty() || ev_valid != '0 || u_scoreboard.packets_due() != 0) begin
+      @(posedge core_clk);
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("not drained after %0d cycles: words left %0d/%0d/%0d/%0d, packets due %0d", limit_cycles,
+                       traffic.words[0].size(), traffic.words[1].size(), traffic.words[2].size(), traffic.words[3].size(), u_scoreboard.packets_due()));
+        return;
+      end
+    end
+  endtask
+
+  // Wait until the model is inside a frame of the open period
+  task automatic wait_frame_of_period(input int frame, input int limit_cycles);
+    longint start;
+    start = cycle;
+    while (u_scoreboard.model.frames_in_period != frame || u_scoreboard.packets_started != u_scoreboard.model.period_index) begin
+      @(posedge core_clk);
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("bench: frame %0d of a period not reached", frame));
+        return;
+      end
+    end
+  endtask
+
+  task automatic expect_packets(input int count);
+    if (u_scoreboard.packets_checked < count)
+      fail($sformatf("%0d packets checked, at least %0d expected", u_scoreboard.packets_checked, count));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tests
+
+  // Sustained traffic on evenly spread pixels
+  task automatic test_workload();
+    localparam int FRAMES = 8;
+    localparam int PERIODS = 5;
+    config_t settings;
+    longint events;
+    longint cycles;
+    longint rate;
+    settings = settings_c::standard(FRAMES);
+    start_up(1'b0);
+    wait_ready();
+    write_config(settings);
+    for (int f = 0; f < 1 + FRAMES * PERIODS; f++) traffic.push_random_frame(128);
+    open_input(settings);
+    drain(40000);
+    expect_packets(PERIODS);
+    rate = rate_permille(1, FRAMES, PERIODS, events, cycles);
+    note($sformatf("%0d events in %0d cycles between period ends", events, cycles));
+    $display("FIGURE event_rate_permille %0d", rate);
+  endtask
+
+  // Every event to one partition, distinct pixels each hit in every frame
+  task automatic test_partition();
+    localparam int FRAMES = 12;
+    localparam int PIXELS_USED = 128;
+    config_t settings;
+    int pixels[$];
+    longint span;
+    settings = settings_c::standard(FRAMES);
+    for (int i = 0; i < PIXELS_USED; i++) pixels.push_back(4 * i + 1);
+    start_up(1'b0);
+    wait_ready();
+    write_config(settings);
+    for (int f = 0; f < 1 + FRAMES; f++) traffic.push_pixel_frame(pixels);
+    open_input(settings);
+    drain(40000);
+    expect_packets(1);
+    span = event_span_centi(PIXELS_USED * 6, PIXELS_USED * 12);
+    note($sformatf("partition 1 alone: %s cycles per event over frames 6 to 11", centi(span)));
+    $display("FIGURE partition_cycles_per_event %s", centi(span));
+  endtask
+
+  // A run of events on one pixel, from all four streams in consecutive frames
+  task automatic test_hot();
+    localparam int FRAMES = 64;
+    localparam int HOT_PIXEL = 1001;
+    config_t settings;
+    longint span;
+    settings = settings_c::standard(FRAMES);
+    start_up(1'b0);
+    wait_ready();
+    write_config(settings);
+    for (int f = 0; f < 1 + FRAMES; f++) traffic.push_hot_frame(HOT_PIXEL);
+    open_input(settings);
+    drain(40000);
+    expect_packets(1);
+    span = event_span_centi(4 * 9, 4 * 57);
+    note($sformatf("hot pixel: %s cycles per event over frames 9 to 56", centi(span)));
+    $display("FIGURE hot_pixel_cycles_per_event %s", centi(span));
+  endtask
+
+  // TAP instructions, memory BIST, and a checked period after it
+  task automatic test_bist();
+    localparam int FRAMES = 6;
+    config_t settings;
+    logic [255:0] captured;
+    logic [255:0] pattern;
+    logic [3:0] ir;
+    logic [31:0] status;
+    longint start;
+    longint bist_cycles;
+    bit done;
+
+    start_up(1'b1);
+    wait_ready();
+
+    // Identification and bypass
+    tap.idle(2);
+    tap.shift_dr(32, '0, captured);
+    if (captured[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE after reset reads 0x%08h", captured[31:0]));
+    tap.check_ir_capture(IR_BYPASS);
+    pattern = 256'h5A3C_96F1;
+    tap.shift_dr(32, pattern, captured);
+    if (captured[31:0] !== {pattern[30:0], 1'b0}) fail($sformatf("BYPASS shifts 0x%08h for 0x%08h", captured[31:0], pattern[31:0]));
+    tap.check_ir_capture(4'b0110);
+    tap.shift_dr(32, pattern, captured);
+    if (captured[31:0] !== {pattern[30:0], 1'b0}) fail($sformatf("unused code 0110 shifts 0x%08h, expected bypass", captured[31:0]));
+    tap.check_ir_capture(IR_IDCODE);
+    tap.shift_dr(32, '0, captured);
+    if (captured[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE reads 0x%08h", captured[31:0]));
+
+    // Status before any run
+    tap.check_ir_capture(IR_BIST_STATUS);
+    tap.shift_dr(BIST_STATUS_LENGTH, '0, captured);
+    if (captured[BIST_STATUS_LENGTH-1:0] != '0) fail($sformatf("BIST_STATUS before the first run reads 0x%0h", captured[BIST_STATUS_LENGTH-1:0]));
+
+    // Streams offer words that the closed input must not take
+    settings = settings_c::standard(FRAMES);
+    for (int f = 0; f < 1 + FRAMES; f++) traffic.push_random_frame(64);
+
+    // Start the run
+    tap.check_ir_capture(IR_BIST_CTRL);
+    tap.shift_dr(1, 256'd1, captured);
+    start = tap.update_cycle;
+    u_scoreboard.lose_all();
+    if (captured[0] !== 1'b0) fail("BIST_CTRL Capture-DR did not load 0");
+    note("BIST run started");
+    expect_status(3'b000, "during BIST");
+
+    // Reset the TAP during the run; the run must go on
+    trst_n = 1'b0;
+    repeat (3) @(posedge tck);
+    @(negedge tck);
+    #5.0 trst_n = 1'b1;
+    tap.idle(3);
+    tap.shift_ir(IR_BIST_STATUS, ir);
+
+    // Poll until done
+    done = 1'b0;
+    while (!done) begin
+      tap.shift_dr(BIST_STATUS_LENGTH, '0, captured);
+      done = captured[0];
+      if (tap.capture_cycle - start > 60000) begin
+        fail("BIST not done after 60,000 core cycles");
+        break;
+      end
+    end
+    bist_cycles = tap.capture_cycle - start;
+    note($sformatf("BIST done after %0d core cycles", bist_cycles));
+    $display("FIGURE bist_cycles %0d", bist_cycles);
+    if (done) begin
+      if (captured[1] !== 1'b1) fail("BIST pass bit is 0");
+      for (int m = 0; m < MACROS; m++) begin
+        if (captured[2 + 9 * m] !== 1'b0) fail($sformatf("BIST macro %0d failed at address %0d", m, captured[3 + 9 * m +: 8]));
+        else if (captured[3 + 9 * m +: 8] !== 8'd0) fail($sformatf("BIST macro %0d passed with failing address %0d", m, captured[3 + 9 * m +: 8]));
+      end
+      if (captured[255:BIST_STATUS_LENGTH] != '0) fail("bench: status scan too long");
+    end
+
+    // Memories cleared and the input still closed
+    wait_ready();
+    expect_status(3'b100, "after BIST");
+    wait_cycles(100);
+
+    // One checked period
+    write_config(settings);
+    open_input(settings);
+    drain(40000);
+    expect_packets(1);
+
+    // Results stay readable
+    tap.shift_dr(BIST_STATUS_LENGTH, '0, captured);
+    if (captured[1:0] !== 2'b11) fail($sformatf("BIST_STATUS after traffic reads done %0b pass %0b", captured[0], captured[1]));
+  endtask
+
+  // Each reset alone in mid-traffic
+  task automatic test_resets();
+    localparam int FRAMES = 3;
+    config_t first_set;
+    config_t second_set;
+    logic [255:0] captured;
+    logic [31:0] value;
+    logic [3:0] ir;
+    bit completed;
+    int packets_before;
+
+    first_set = settings_c::standard(FRAMES);
+    second_set = settings_c::random(FRAMES);
+    traffic.noise_permille = 50;
+    start_up(1'b1);
+    wait_ready();
+    write_config(first_set);
+    feed_events = 48;
+    feeding = 1'b1;
+    open_input(first_set);
+    wait_packets(2, 8000);
+
+    // Register port reset, right after a commit that the core has taken
+    write_config(second_set);
+    wait_frame_of_period(1, 4000);
+    commit_decided(second_set);
+    fork
+      regs.transfer(1'b0, ADDR_CENTER_X, '0, ACK_LOCAL_CYCLES, value, completed);
+      begin
+        @(posedge cfg_clk);
+        #4.0 cfg_rst_n = 1'b0;
+      end
+    join
+    if (completed) fail("a register read ran through cfg_rst_n");
+    repeat (5) @(posedge cfg_clk);
+    #6.0 cfg_rst_n = 1'b1;
+    regs.transfer(1'b0, ADDR_CENTER_X, '0, ACK_LOCAL_CYCLES + 2, value, completed);
+    if (!completed || value !== 32'd0) fail($sformatf("CENTER_X after cfg_rst_n: completed %0b, 0x%08h", completed, value));
+    regs.expect_value(ADDR_PERIOD, 32'd1);
+    regs.expect_value(ADDR_THRESHOLD1 + 16'd8, 32'd0);
+    read_status(value);
+    if (value[2:1] !== 2'b11) fail($sformatf("STATUS 0x%08h after cfg_rst_n, the core must keep running", value));
+    staging = '0;
+    staging.period = 16'd1;
+    note("cfg_rst_n done");
+    wait_packets(3, 8000);
+
+    // Test reset in the middle of an instruction scan
+    fork
+      tap.shift_ir(IR_BYPASS, ir);
+      begin
+        repeat (6) @(posedge tck);
+        #13.0 trst_n = 1'b0;
+      end
+    join
+    repeat (2) @(posedge tck);
+    @(negedge tck);
+    #9.0 trst_n = 1'b1;
+    tap.idle(3);
+    tap.shift_dr(32, '0, captured);
+    if (captured[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE after trst_n reads 0x%08h", captured[31:0]));
+    note("trst_n done");
+    wait_packets(2, 8000);
+
+    // Core reset in mid-period
+    wait_frame_of_period(1, 4000);
+    wait_cycles($urandom_range(40));
+    #(core_period_ns * 0.37);
+    core_rst_n = 1'b0;
+    u_scoreboard.lose_all();
+    #0.5;
+    if (ev_ready != '0 || res_tvalid) fail($sformatf("evN_ready 0b%04b res_tvalid %0b just after core_rst_n fell", ev_ready, res_tvalid));
+    traffic.skip_next_frame(0);
+    packets_before = u_scoreboard.packets_checked;
+    regs.transfer(1'b0, ADDR_STATUS, '0, ACK_CORE_CYCLES, value, completed);
+    if (!completed || value !== 32'd0) fail($sformatf("STATUS in core reset: completed %0b, 0x%08h", completed, value));
+    regs.transfer(1'b1, ADDR_CONTROL, 32'd1, ACK_CORE_CYCLES, value, completed);
+    if (!completed) fail("CONTROL write in core reset was not acknowledged");
+    wait_cycles(10);
+    @(posedge core_clk);
+    #1.0 core_rst_n = 1'b1;
+    regs.transfer(1'b0, ADDR_STATUS, '0, ACK_CORE_CYCLES + 2, value, completed);
+    if (!completed || value !== 32'd0) fail($sformatf("STATUS just after core reset: completed %0b, 0x%08h", completed, value));
+    wait_cycles(400);
+    expect_status(3'b100, "400 cycles after core reset, before any commit");
+    if (u_scoreboard.packets_checked != packets_before) fail("a packet was completed across core_rst_n");
+    write_config(first_set);
+    open_input(first_set);
+    note("core_rst_n done, stream 0 one frame ahead");
+    wait_packets(3, 12000);
+    feeding = 1'b0;
+    drain(12000);
+    if (u_scoreboard.model.words_discarded == 0) fail("bench: alignment discarded nothing");
+  endtask
+
+  // Register map, staging, and where commits take effect
+  task automatic test_registers();
+    localparam int FRAMES = 4;
+    config_t settings;
+    config_t later;
+    logic [31:0] value;
+    logic [15:0] unmapped[$];
+    logic [31:0] written[THRESHOLDS];
+    int first;
+    int last;
+
+    start_up(1'b0);
+    wait_ready();
+
+    // Reset values
+    regs.expect_value(ADDR_CENTER_X, 32'd0);
+    regs.expect_value(ADDR_CENTER_Y, 32'd0);
+    regs.expect_value(ADDR_PERIOD, 32'd1);
+    regs.expect_value(ADDR_CONTROL, 32'd0);
+    expect_status(3'b100, "after reset");
+    for (int k = 0; k < THRESHOLDS; k++) regs.expect_value(ADDR_THRESHOLD1 + 16'(4 * k), 32'd0);
+
+    // Read-back, unused bits dropped
+    regs.write(ADDR_CENTER_X, 32'hFFFF_F800);
+    regs.write(ADDR_CENTER_Y, 32'h1234_5ABC);
+    regs.write(ADDR_PERIOD, 32'hDEAD_0000);
+    for (int k = 0; k < THRESHOLDS; k++) begin
+      written[k] = $urandom;
+      regs.write(ADDR_THRESHOLD1 + 16'(4 * k), written[k]);
+    end
+    regs.expect_value(ADDR_CENTER_X, 32'h0000_0800);
+    regs.expect_value(ADDR_CENTER_Y, 32'h0000_0ABC);
+    regs.expect_value(ADDR_PERIOD, 32'h0000_0000);
+    regs.expect_value(ADDR_CONTROL, 32'd0);
+    for (int k = 0; k < THRESHOLDS; k++) regs.expect_value(ADDR_THRESHOLD1 + 16'(4 * k), {8'd0, written[k][23:0]});
+
+    // Unmapped addresses
+    unmapped = '{16'h0002, 16'h0014, 16'h0018, 16'h003C, 16'h0041, 16'h007C, 16'h0080, 16'h00C0,
+                 16'h0100, 16'h1000, 16'h1040, 16'h8008, 16'hFFFC};
+    foreach (unmapped[i]) regs.write(unmapped[i], 32'hFFFF_FFFF);
+    foreach (unmapped[i]) regs.expect_value(unmapped[i], 32'd0);
+    regs.expect_value(ADDR_CENTER_X, 32'h0000_0800);
+    regs.expect_value(ADDR_CENTER_Y, 32'h0000_0ABC);
+    regs.expect_value(ADDR_PERIOD, 32'h0000_0000);
+    for (int k = 0; k < THRESHOLDS; k++) regs.expect_value(ADDR_THRESHOLD1 + 16'(4 * k), {8'd0, written[k][23:0]});
+    expect_status(3'b100, "after writes to unmapped addresses");
+
+    // First period uses the set written before traffic
+    settings = settings_c::random(FRAMES);
+    write_config(settings);
+    feed_events = 64;
+    feeding = 1'b1;
+    open_input(settings);
+    wait_packets(1, 6000);
+
+    // Rewrite the ring map in mid-period
+    later = settings_c::random(FRAMES);
+    write_config(later);
+    wait_frame_of_period(1, 4000);
+    commit_decided(later);
+    read_status(value);
+    if (u_scoreboard.model.period_index + 1 == u_scoreboard.model.changes[$].last && value[2:0] !== 3'b111)
+      fail($sformatf("STATUS 0x%08h with a commit pending", value));
+    wait_packets(3, 8000);
+    expect_status(3'b110, "after the pending commit was applied");
+
+    // Staging writes alone change nothing
+    write_config(settings_c::random(FRAMES));
+    wait_packets(2, 8000);
+
+    // Commits close to a marker: either outcome, one map per period
+    for (int i = 0; i < 3; i++) begin
+      settings = settings_c::random(FRAMES);
+      write_config(settings);
+      wait_frame_of_period(FRAMES - 1, 6000);
+      wait_cycles(20 + 15 * i + $urandom_range(10));
+      commit(settings, first, last);
+      wait_packets(2, 8000);
+    end
+    note($sformatf("commits near a marker: %0d applied a period later, %0d at once", u_scoreboard.packets_undecided_earlier, u_scoreboard.packets_undecided_later));
+
+    // A new period length
+    settings = settings_c::random(3);
+    write_config(settings);
+    commit_quiet(settings);
+    wait_packets(3, 8000);
+
+    // A second commit replaces the first
+    settings = settings_c::random(3);
+    later = settings_c::random(3);
+    write_config(settings);
+    wait_frame_of_period(1, 4000);
+    commit_decided(settings);
+    write_config(later);
+    commit_decided(later);
+    wait_packets(3, 8000);
+    expect_status(3'b110, "at the end");
+    feeding = 1'b0;
+    drain(12000);
+  endtask
+
+  // Short periods under random back-pressure, and one long stall
+  task automatic test_backpressure();
+    config_t settings;
+    settings = settings_c::standard(2);
+    traffic.noise_permille = 50;
+    start_up(1'b0);
+    wait_ready();
+    write_config(settings);
+    feed_events = 24;
+    feeding = 1'b1;
+    set_gaps(150);
+    ready_permille = 500;
+    open_input(settings);
+    wait_packets(4, 12000);
+
+    settings.period = 16'd1;
+    commit_quiet(settings);
+    wait_packets(4, 12000);
+
+    settings = settings_c::random(3);
+    write_config(settings);
+    commit_quiet(settings);
+    wait_packets(1, 8000);
+
+    // Hold the first intensity beat while the next period closes
+    stall_armed = 1'b1;
+    wait (stall_done);
+    if (stall_due_periods == 0) fail("bench: no period was due at the end of the long stall");
+    note($sformatf("long stall of %0d cycles done, %0d periods due", stall_length, stall_due_periods));
+    wait_packets(3, 12000);
+    feeding = 1'b0;
+    drain(20000);
+  endtask
+
+  // Silent pixels across a stamp wrap, and the scrub while events wait
+  task automatic test_wrap();
+    localparam int FRAMES = 5600;
+    localparam int PERIODS = 3;
+    localparam int HOT_PIXEL = 4 * 5 + 2;
+    config_t settings;
+    event_t plan[int][$];
+    event_t item;
+    int silent[$];
+    int bases[$];
+    bit used[PIXELS];
+    int pixel;
+    int base;
+    int early[$];
+    int late[$];
+
+    for (int p = 0; p < PIXELS; p++) used[p] = 1'b0;
+    used[HOT_PIXEL] = 1'b1;
+
+    // Pixels silent across the wrap, hit again at stamp 10
+    for (int i = 0; i < 32; i++) begin
+      do pixel = $urandom_range(PIXELS - 1); while (used[pixel]);
+      used[pixel] = 1'b1;
+      silent.push_back(pixel);
+    end
+    foreach (silent[i]) begin
+      item.stream = $urandom_range(STREAMS - 1);
+      item.pixel = silent[i];
+      for (int f = 1; f <= 3; f++) begin
+        item.count = $urandom_range(3, 1);
+        plan[f].push_back(item);
+      end
+      for (int f = STAMP_MODULUS + 10; f <= STAMP_MODULUS + 11; f++) begin
+        item.count = $urandom_range(3, 1);
+        plan[f].push_back(item);
+      end
+    end
+
+    // Lags of 512 and 513 behind a backed-up partition
+    bases = '{1000, 3000, 6000, 9000, 12000};
+    foreach (bases[b]) begin
+      base = bases[b];
+      early.delete();
+      late.delete();
+      for (int i = 0; i < 8; i++) begin
+        do pixel = 4 * $urandom_range(511, 8) + 2; while (used[pixel]);
+        used[pixel] = 1'b1;
+        if (i < 4) late.push_back(pixel);
+        else early.push_back(pixel);
+      end
+      foreach (late[i]) begin
+        item.stream = $urandom_range(STREAMS - 1);
+        item.pixel = late[i];
+        item.count = $urandom_range(3, 1);
+        plan[base].push_back(item);
+        item.count = $urandom_range(3, 1);
+        plan[base + 512].push_back(item);
+        item.count = $urandom_range(3, 1);
+        plan[base + 513].push_back(item);
+      end
+      foreach (early[i]) begin
+        item.stream = $urandom_range(STREAMS - 1);
+        item.pixel = early[i];
+        item.count = $urandom_range(3, 1);
+        plan[base - 1].push_back(item);
+        item.count = $urandom_range(3, 1);
+        plan[base + 512].push_back(item);
+      end
+      for (int f = base + 506; f <= base + 512; f += 2) begin
+        for (int s = 0; s < STREAMS; s++) begin
+          item.stream = s;
+          item.pixel = HOT_PIXEL;
+          item.count = $urandom_range(3, 1);
+          plan[f].push_back(item);
+        end
+      end
+    end
+
+    settings = settings_c::standard(FRAMES);
+    start_up(1'b0);
+    wait_ready();
+    write_config(settings);
+    for (int f = 0; f < 1 + FRAMES * PERIODS; f++) begin
+      if (plan.exists(f)) traffic.push_frame(plan[f]);
+      else traffic.push_empty_frame();
+    end
+    open_input(settings);
+    drain(60000);
+    expect_packets(PERIODS);
+  endtask
+
+  // Pixels hit in every second frame
+  task automatic test_alternate();
+    localparam int FRAMES = 8;
+    localparam int PERIODS = 4;
+    config_t settings;
+    int even_pixels[$];
+    int odd_pixels[$];
+    bit used[PIXELS];
+    int pixel;
+    longint events;
+    longint cycles;
+    longint rate;
+    for (int p = 0; p < PIXELS; p++) used[p] = 1'b0;
+    for (int i = 0; i < 256; i++) begin
+      do pixel = $urandom_range(PIXELS - 1); while (used[pixel]);
+      used[pixel] = 1'b1;
+      if (i < 128) even_pixels.push_back(pixel);
+      else odd_pixels.push_back(pixel);
+    end
+    settings = settings_c::random(FRAMES);
+    start_up(1'b0);
+    wait_ready();
+    write_config(settings);
+    for (int f = 0; f < 1 + FRAMES * PERIODS; f++) traffic.push_pixel_frame(f % 2 == 0 ? even_pixels : odd_pixels);
+    open_input(settings);
+    drain(40000);
+    expect_packets(PERIODS);
+    rate = rate_permille(1, FRAMES, PERIODS, events, cycles);
+    note($sformatf("%0d events in %0d cycles between period ends", events, cycles));
+    $display("FIGURE alternate_rate_permille %0d", rate);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Case files against the Python model and against the scoreboard
+
+  logic [64:0] vector_beats[$];
+  bit vector_checking = 1'b0;
+  int vector_beats_seen = 0;
+
+  always @(posedge core_clk) begin
+    logic [64:0] expected;
+    if (vector_checking && core_rst_n && res_tvalid && res_tready) begin
+      if (vector_beats.size() == 0) begin
+        fail($sformatf("case: beat %0d beyond expected.hex", vector_beats_seen));
+      end else begin
+        expected = vector_beats.pop_front();
+        if ({res_tlast, res_tdata} !== expected)
+          fail($sformatf("case: beat %0d is %0b 0x%016h, expected.hex has %0b 0x%016h", vector_beats_seen, res_tlast, res_tdata, expected[64], expected[63:0]));
+      end
+      vector_beats_seen++;
+    end
+  end
+
+  // Read one hex value per line; a missing file or unparsed line fails
+  task automatic read_hex(input string path, input int digits, output logic [67:0] values[$]);
+    int fd;
+    int code;
+    logic [67:0] value;
+    string line;
+    values.delete();
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    while (!$feof(fd)) begin
+      code = $fgets(line, fd);
+      if (code == 0) break;
+      if (line.len() > 0 && line[line.len() - 1] == "\n") line = line.substr(0, line.len() - 2);
+      if (line.len() > 0 && line[line.len() - 1] == "\r") line = line.substr(0, line.len() - 2);
+      if (line.len() == 0) continue;
+      if (line.len() != digits || $sscanf(line, "%h", value) != 1) begin
+        fail($sformatf("%s: cannot read line '%s'", path, line));
+        break;
+      end
+      values.push_back(value);
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic run_case(input string name, input bit first_case);
+    string folder;
+    logic [67:0] counts[$];
+    logic [67:0] settings_values[$];
+    logic [67:0] words[$];
+    logic [67:0] beats[$];
+    config_t settings;
+    int packets_before;
+
+    folder = {"tests/cases/", name, "/"};
+    read_hex({folder, "counts.hex"}, 8, counts);
+    read_hex({folder, "config.hex"}, 8, settings_values);
+    read_hex({folder, "expected.hex"}, 17, beats);
+    if (counts.size() != 5 || settings_values.size() != 18) begin
+      fail($sformatf("case %s: counts.hex has %0d lines, config.hex %0d", name, counts.size(), settings_values.size()));
+      return;
+    end
+    if (beats.size() != int'(counts[4])) fail($sformatf("case %s: expected.hex has %0d beats, counts.hex says %0d", name, beats.size(), counts[4]));
+    if (beats.size() % BEATS != 0) fail($sformatf("case %s: %0d beats is not whole packets", name, beats.size()));
+
+    // Restart the core between cases
+    if (!first_case) begin
+      #(core_period_ns * 0.41);
+      core_rst_n = 1'b0;
+      u_scoreboard.lose_all();
+      wait_cycles(8);
+      #1.0 core_rst_n = 1'b1;
+      wait_ready();
+    end
+
+    for (int s = 0; s < STREAMS; s++) begin
+      read_hex({folder, $sformatf("stream%0d.hex", s)}, 8, words);
+      if (words.size() != int'(counts[s])) fail($sformatf("case %s: stream%0d.hex has %0d words, counts.hex says %0d", name, s, words.size(), counts[s]));
+      foreach (words[i]) traffic.words[s].push_back(words[i][31:0]);
+    end
+    foreach (beats[i]) begin
+      if (beats[i][67:65] != 3'd0) fail($sformatf("case %s: expected.hex line %0d has tlast digit %0h", name, i + 1, beats[i][67:64]));
+      vector_beats.push_back(beats[i][64:0]);
+    end
+
+    settings = '0;
+    settings.center_x = settings_values[0][11:0];
+    settings.center_y = settings_values[1][11:0];
+    settings.period = settings_values[2][15:0];
+    for (int k = 0; k < THRESHOLDS; k++) settings.threshold[k] = settings_values[3 + k][23:0];
+    regs.write(ADDR_CENTER_X, settings_values[0][31:0]);
+    regs.write(ADDR_CENTER_Y, settings_values[1][31:0]);
+    regs.write(ADDR_PERIOD, settings_values[2][31:0]);
+    for (int k = 0; k < THRESHOLDS; k++) regs.write(ADDR_THRESHOLD1 + 16'(4 * k), settings_values[3 + k][31:0]);
+
+    packets_before = u_scoreboard.packets_checked;
+    vector_beats_seen = 0;
+    vector_checking = 1'b1;
+    open_input(settings);
+    drain(200000);
+    vector_checking = 1'b0;
+    if (vector_beats.size() != 0) fail($sformatf("case %s: %0d beats of expected.hex not seen", name, vector_beats.size()));
+    if ((u_scoreboard.packets_checked - packets_before) * BEATS != beats.size())
+      fail($sformatf("case %s: scoreboard checked %0d packets, expected.hex holds %0d beats", name, u_scoreboard.packets_checked - packets_before, beats.size()));
+    vector_beats.delete();
+    note($sformatf("case %s: %0d beats match expected.hex and the scoreboard", name, beats.size()));
+  endtask
+
+  task automatic test_vectors();
+    start_up(1'b0);
+    wait_ready();
+    run_case("mixed", 1'b1);
+    run_case("wrap", 1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run selection
+
+  initial begin
+    string test;
+    int seed;
+    real watchdog_us;
+
+    $timeformat(-9, 1, " ns", 0);
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    watchdog_us = 400.0;
+    if (test == "wrap" || test == "vectors") watchdog_us = 1500.0;
+    if (test == "bist") watchdog_us = 800.0;
+
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        $display("ERROR at %0t: watchdog after %0.0f us", $realtime, watchdog_us);
+        $display("BENCH FAIL: watchdog");
+        $finish;
+      end
+    join_none
+
+    note($sformatf("test %s, seed %0d, core_clk %0.2f ns", test, seed, core_period_ns));
+    case (test)
+      "workload": test_workload();
+      "partition": test_partition();
+      "hot": test_hot();
+      "bist": test_bist();
+      "resets": test_resets();
+      "registers": test_registers();
+      "backpressure": test_backpressure();
+      "wrap": test_wrap();
+      "alternate": test_alternate();
+      "vectors": test_vectors();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    note($sformatf("%0d packets checked, %0d cycles", u_scoreboard.packets_checked, cycle));
+    if (error_count() == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", error_count());
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,160 @@
+// Input monitor and result checker
+
+module mtc_tb_scoreboard
+  import mtc_tb_pkg::*;
+  import mtc_tb_model_pkg::*;
+(
+  input logic                         core_clk,
+  input logic                         core_rst_n,
+  input logic [STREAMS-1:0]           ev_valid,
+  input logic [STREAMS-1:0]           ev_ready,
+  input logic [STREAMS-1:0][31:0]     ev_data,
+  input logic                         res_tvalid,
+  input logic                         res_tready,
+  input logic [63:0]                  res_tdata,
+  input logic                         res_tlast
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  mtc_model model = new();
+
+  // Judging starts once the first reset has acted
+  bit checking = 1'b0;
+  bit verbose = 1'b1;
+
+  // Packet being received
+  int beat_index = 0;
+  int beat_index_seen = 0;
+  period_c packet_period = null;
+  int candidates = 0;
+  int candidate_serial[2];
+  logic [63:0] candidate_beat[2][BEATS];
+  bit live[2];
+  bit packet_failed = 1'b0;
+
+  // Progress
+  int packets_started = 0;
+  int packets_checked = 0;
+  int packets_undecided_earlier = 0;
+  int packets_undecided_later = 0;
+  int applied_from[int];
+
+  // Held beat
+  bit held = 1'b0;
+  logic [63:0] held_data = '0;
+  logic held_last = 1'b0;
+
+  // Drop everything in flight, as a core reset or BIST run does
+  function automatic void lose_all();
+    model.reset();
+    beat_index = 0;
+    beat_index_seen = 0;
+    packet_period = null;
+    packet_failed = 1'b0;
+    held = 1'b0;
+    packets_started = model.period_index;
+  endfunction
+
+  // Packets that are closed in the model but not yet fully received
+  function automatic int packets_due();
+    return model.expected.size() + (packet_period != null ? 1 : 0);
+  endfunction
+
+  function automatic void start_packet();
+    config_t definite;
+    config_t alternative;
+    int alternatives;
+    int serial;
+    packet_period = model.expected.pop_front();
+    packets_started = packet_period.index + 1;
+    model.settings_for(packet_period.index, definite, alternatives, alternative, serial);
+    packet_period.packet(definite, candidate_beat[0]);
+    candidate_serial[0] = 0;
+    live[0] = 1'b1;
+    candidates = 1;
+    if (alternatives != 0) begin
+      packet_period.packet(alternative, candidate_beat[1]);
+      candidate_serial[1] = serial;
+      live[1] = 1'b1;
+      candidates = 2;
+    end
+    packet_failed = 1'b0;
+  endfunction
+
+  function automatic void finish_packet();
+    int serial;
+    packets_checked++;
+    if (candidates == 2 && !packet_failed) begin
+      serial = candidate_serial[1];
+      if (live[1] && !live[0]) begin
+        packets_undecided_later++;
+        if (!applied_from.exists(serial) || applied_from[serial] > packet_period.index) applied_from[serial] = packet_period.index;
+        if (verbose) note($sformatf("period %0d used the set committed near its marker", packet_period.index));
+      end else if (live[0] && !live[1]) begin
+        packets_undecided_earlier++;
+        if (applied_from.exists(serial) && applied_from[serial] < packet_period.index)
+          fail($sformatf("period %0d went back to the set in force before period %0d", packet_period.index, applied_from[serial]));
+        if (verbose) note($sformatf("period %0d kept the set in force before the commit near its marker", packet_period.index));
+      end
+    end
+    if (verbose && !packet_failed)
+      note($sformatf("period %0d checked: %0d beats, %0d events, %0d frames", packet_period.index, BEATS, packet_period.events, packet_period.frames));
+    packet_period = null;
+    beat_index = 0;
+  endfunction
+
+  function automatic void check_beat(logic [63:0] data, logic last);
+    bit any;
+    if (beat_index == 0) begin
+      if (model.expected.size() == 0) begin
+        fail($sformatf("result beat 0x%016h with no period closed at the inputs", data));
+        return;
+      end
+      start_packet();
+    end
+    any = 1'b0;
+    for (int c = 0; c < candidates; c++) begin
+      if (live[c] && candidate_beat[c][beat_index] != data) live[c] = 1'b0;
+      any |= live[c];
+    end
+    if (!any && !packet_failed) begin
+      packet_failed = 1'b1;
+      if (candidates == 1)
+        fail($sformatf("period %0d beat %0d: got 0x%016h, expected 0x%016h", packet_period.index, beat_index, data, candidate_beat[0][beat_index]));
+      else
+        fail($sformatf("period %0d beat %0d: got 0x%016h, expected 0x%016h or 0x%016h (one ring map for the whole period)", packet_period.index, beat_index, data, candidate_beat[0][beat_index], candidate_beat[1][beat_index]));
+    end
+    if (last != (beat_index == LAST_BEAT)) fail($sformatf("period %0d beat %0d: res_tlast is %0b", packet_period.index, beat_index, last));
+    beat_index++;
+    if (beat_index == BEATS) finish_packet();
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (checking && !core_rst_n) begin
+      if (ev_ready != '0) fail($sformatf("evN_ready 0b%04b while core_rst_n is low", ev_ready));
+      if (res_tvalid) fail("res_tvalid high while core_rst_n is low");
+    end
+
+    // Accepted words
+    for (int s = 0; s < STREAMS; s++) begin
+      if (checking && ev_valid[s] && ev_ready[s]) begin
+        if (!model.opened) fail($sformatf("stream %0d word 0x%08h accepted while the input is closed", s, ev_data[s]));
+        else model.push(s, ev_data[s]);
+      end
+    end
+
+    // Result beats
+    if (checking && core_rst_n) begin
+      if (held && (!res_tvalid || res_tdata != held_data || res_tlast != held_last))
+        fail($sformatf("result beat changed before its transfer: 0x%016h became 0x%016h (valid %0b)", held_data, res_tdata, res_tvalid));
+      held = res_tvalid && !res_tready;
+      held_data = res_tdata;
+      held_last = res_tlast;
+      if (res_tvalid && res_tready) check_beat(res_tdata, res_tlast);
+    end
+    beat_index_seen <= beat_index;
+  end
+
+endmodule
