@@ -39,7 +39,7 @@ TAP                 ``tms``, ``tdi``, ``tdo``                       tck        2
 Scan                ``scan_in``, ``scan_out``                       core_clk   see below     10
 =================== =============================================== ========== ============= =========
 
-Budgets are in ns and apply to inputs and outputs alike. ``tdo`` changes on the falling edge of ``tck`` and the tester samples it on the next rising edge, so its 20 ns leave 5 ns inside the block. In shift every port carries the tester's 10 ns, except the TAP, which keeps its 20 ns in every mode. Outside shift the tester holds ``scan_in`` still, which case analysis states, and nothing samples ``scan_out``. Each ``scan_out`` is then held to one period from the falling edge on which the chain's last lockup latch opens, so that it stays constrained without asking the flow for repair.
+Budgets are in ns and apply to inputs and outputs alike. ``tdo`` changes on the falling edge of ``tck`` and the tester samples it on the next rising edge, so its 20 ns leave 5 ns inside the block. In shift every port carries the tester's 10 ns, except the TAP, which keeps its 20 ns in every mode. Outside shift the tester holds ``scan_in`` still, which case analysis states, and nothing samples ``scan_out``. Each ``scan_out`` is then held to one period from the falling edge on which the chain's last lockup latch opens, less 1 ns at the pin, so that it stays constrained without asking the flow for repair.
 
 Partition
 ~~~~~~~~~
@@ -82,11 +82,11 @@ Times are in ns. The top's share is its estimated delay times 1.5, because repea
      - 14.5
      - 40 - 0.22 - 14.5 = 25.28
    * - ``scan_out`` in the other modes
-     - 2.596 x 1.5 + 0.6 = 4.49, from the falling edge
-     - 4.5
-     - 7.30 - 0.22 - 4.5 = 2.58
+     - 2.596 x 1.5 + 0.6 + 1.0 = 5.49, from the falling edge
+     - 5.5
+     - 7.30 - 0.22 - 5.5 = 1.58
 
-The partition budgets are the same in every mode, apart from ``scan_out``. The top's lockup latch at the end of each top segment opens on the falling edge, so ``scan_in`` counts from that edge and leaves only 0.73 ns for the partition's input buffer and the set-up of the segment's first flip-flop. The flow must therefore start each segment at the flip-flop nearest its ``scan_in`` pin. Each ``scan_out`` leaves through the partition's own lockup latch, and in shift it runs on to the top's ``scan_out`` pin on the west edge, up to 4.3 mm away, ahead of the tester's 10 ns.
+The partition budgets are the same in every mode, apart from ``scan_out``. The top's lockup latch at the end of each top segment opens on the falling edge, so ``scan_in`` counts from that edge and leaves only 0.73 ns for the partition's input buffer and the set-up of the segment's first flip-flop. The flow must therefore start each segment at the flip-flop nearest its ``scan_in`` pin. Each ``scan_out`` leaves through the partition's own lockup latch and runs on to the top's ``scan_out`` pin on the west edge, up to 4.3 mm away. In shift the tester's 10 ns follow, and in the other modes the 1 ns that the top keeps at its pin, so the segment's last latch must also stand by its pin.
 
 ``core_rst_n`` is timed like a bus input. The partition has no reset synchronizer of its own, and the top releases the reset from its synchronizer on ``core_clk``. The release must therefore meet recovery and removal at every register of the partition. The sign-off configuration holds these budgets under ``[[timing.port]]``.
 

@@ -59,7 +59,7 @@ output_ns = [0.0, 14.5]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func", "capture", "bist"]
-output_ns = [0.0, 4.5]
+output_ns = [0.0, 5.5]
 
 # Scan is stitched in the flow
 [[inserted]]

@@ -3,6 +3,9 @@
 include = "signoff/mtc_top.limits.toml"
 design = "designs/mtc_top.json"
 
+[vars]
+partition_views = "build/flow/mtc_partition/results/ihp-sg13g2/mtc_partition/base"
+
 [files]
 synth = "build/flow/mtc_top/results/ihp-sg13g2/mtc_top/base/1_2_yosys.v"
 odb = "build/flow/mtc_top/results/ihp-sg13g2/mtc_top/base/6_final.odb"
@@ -39,9 +42,15 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # Hardened partition, from its own flow's abstract views
 [[macro]]
 name = "mtc_partition"
-lef = "build/flow/mtc_partition/results/ihp-sg13g2/mtc_partition/base/mtc_partition.lef"
-gds = "build/flow/mtc_partition/results/ihp-sg13g2/mtc_partition/base/6_final.gds"
-lib = { slow = "build/flow/mtc_partition/results/ihp-sg13g2/mtc_partition/base/mtc_partition_slow.lib", typical = "build/flow/mtc_partition/results/ihp-sg13g2/mtc_partition/base/mtc_partition_typ.lib", fast = "build/flow/mtc_partition/results/ihp-sg13g2/mtc_partition/base/mtc_partition_fast.lib" }
+lef = "$partition_views/mtc_partition.lef"
+gds = "$partition_views/6_final.gds"
+lib = { slow = "$partition_views/mtc_partition_slow.lib", typical = "$partition_views/mtc_partition_typ.lib", fast = "$partition_views/mtc_partition_fast.lib" }
+
+# Scan outputs outside shift, which nothing samples, held to one period from the falling edge
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "capture", "bist", "tap"]
+output_ns = [0.0, 1.0]
 
 # Register handshake, BIST start and BIST done
 [[crossing]]

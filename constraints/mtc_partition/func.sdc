@@ -80,8 +80,9 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 } else {
   # Nothing samples scan_out outside shift. Hold it to one period from the falling edge
-  # on which the segment's last latch opens, less the top's wire to the west edge.
-  set_output_delay {*}$core -clock_fall -max 4.5 [get_ports {scan_out[*]}]
+  # on which the segment's last latch opens, less the top's wire to the west edge and the
+  # 1 ns that the top keeps at its pin.
+  set_output_delay {*}$core -clock_fall -max 5.5 [get_ports {scan_out[*]}]
   set_output_delay {*}$core -clock_fall -min 0.0 [get_ports {scan_out[*]}]
 }
 

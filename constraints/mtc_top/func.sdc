@@ -97,8 +97,8 @@ if {$sdc_mode eq "shift"} {
   # The tester holds scan_in still outside shift
   set_case_analysis 0 [get_ports {scan_in[*]}]
   # Nothing samples scan_out outside shift. Hold it to one period from the falling edge
-  # on which the chain's last lockup latch opens.
-  set_output_delay {*}$core -clock_fall -max 0.0 [get_ports {scan_out[*]}]
+  # on which the chain's last lockup latch opens, less 1 ns at the pin.
+  set_output_delay {*}$core -clock_fall -max 1.0 [get_ports {scan_out[*]}]
   set_output_delay {*}$core -clock_fall -min 0.0 [get_ports {scan_out[*]}]
 }
 
