@@ -49,11 +49,11 @@ module mtc_accum_bank
   logic                              add_clear;
   logic [7:0]                        add_address;
   logic [3:0]                        add_value;
+  logic                              add_from_recent;
+  logic                              add_from_older;
   logic                              recent_valid;
   logic [7:0]                        recent_address;
   logic [ACCUM_BITS-1:0]             recent_data;
-  logic                              older_valid;
-  logic [7:0]                        older_address;
   logic [ACCUM_BITS-1:0]             older_data;
 
   logic [ACCUM_BITS-1:0]             base;
@@ -127,14 +127,14 @@ module mtc_accum_bank
       read_address <= '0;
       read_value <= '0;
       add_valid <= 1'b0;
+      add_from_recent <= 1'b0;
+      add_from_older <= 1'b0;
       add_clear <= 1'b0;
       add_address <= '0;
       add_value <= '0;
       recent_valid <= 1'b0;
       recent_address <= '0;
       recent_data <= '0;
-      older_valid <= 1'b0;
-      older_address <= '0;
       older_data <= '0;
     end else begin
       read_valid <= issue_valid && !flush;
@@ -142,23 +142,23 @@ module mtc_accum_bank
       read_address <= issue_address;
       read_value <= queue_value[0];
       add_valid <= read_valid && !flush;
+      add_from_recent <= add_valid && add_address == read_address;
+      add_from_older <= recent_valid && recent_address == read_address;
       add_clear <= read_clear;
       add_address <= read_address;
       add_value <= read_value;
       recent_valid <= add_valid && !flush;
       recent_address <= add_address;
       recent_data <= write_data;
-      older_valid <= recent_valid && !flush;
-      older_address <= recent_address;
       older_data <= recent_data;
     end
   end
 
-  // Take the newest value of the address from the two writes still in flight
+  // Take the newest value of the address from the two writes still in flight, compared a cycle ahead
   always_comb begin
-    if (recent_valid && recent_address == add_address) begin
+    if (add_from_recent) begin
       base = recent_data;
-    end else if (older_valid && older_address == add_address) begin
+    end else if (add_from_older) begin
       base = older_data;
     end else begin
       base = read_data;

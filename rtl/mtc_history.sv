@@ -68,10 +68,12 @@ module mtc_history
   logic [7:0]                           update_word;
   logic [STAMP_BITS-1:0]                update_stamp;
   logic [COUNT_BITS-1:0]                update_count;
+  logic                                 fetch_loads_last;
+  logic                                 fetch_from_recent;
+  logic                                 fetch_from_last;
+  logic                                 update_from_recent;
+  logic                                 update_from_last;
 
-  logic                                 recent_valid;
-  logic                                 recent_macro;
-  logic [7:0]                           recent_word;
   logic [63:0]                          recent_data;
   logic [1:0]                           last_valid;
   logic [1:0][7:0]                      last_word;
@@ -153,6 +155,11 @@ module mtc_history
     end
   end
 
+  // Pick the forwarding source one cycle ahead: the operation now updating is next cycle's recent write
+  assign fetch_loads_last = update_valid && update_macro == fetch_macro && (update_event || (last_valid[fetch_macro] && last_word[fetch_macro] == update_word));
+  assign fetch_from_recent = update_valid && update_macro == fetch_macro && update_word == fetch_word;
+  assign fetch_from_last = !fetch_loads_last && last_valid[fetch_macro] && last_word[fetch_macro] == fetch_word;
+
   // Carry each operation to its update cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -163,6 +170,8 @@ module mtc_history
       fetch_stamp <= '0;
       fetch_count <= '0;
       update_valid <= 1'b0;
+      update_from_recent <= 1'b0;
+      update_from_last <= 1'b0;
       update_event <= 1'b0;
       update_macro <= 1'b0;
       update_word <= '0;
@@ -176,6 +185,8 @@ module mtc_history
       fetch_stamp <= scrub_issue ? scrub_reference : head_stamp;
       fetch_count <= head_count;
       update_valid <= fetch_valid && !flush;
+      update_from_recent <= fetch_from_recent;
+      update_from_last <= fetch_from_last;
       update_event <= fetch_event;
       update_macro <= fetch_macro;
       update_word <= fetch_word;
@@ -186,9 +197,9 @@ module mtc_history
 
   // Take the newest copy: last cycle's write, the memory's last event write, or the read
   always_comb begin
-    if (recent_valid && recent_macro == update_macro && recent_word == update_word) begin
+    if (update_from_recent) begin
       old_word = recent_data;
-    end else if (last_valid[update_macro] && last_word[update_macro] == update_word) begin
+    end else if (update_from_last) begin
       old_word = last_data[update_macro];
     end else begin
       old_word = read_data[update_macro];
@@ -226,14 +237,8 @@ module mtc_history
   // Keep last cycle's write for forwarding
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      recent_valid <= 1'b0;
-      recent_macro <= 1'b0;
-      recent_word <= '0;
       recent_data <= '0;
     end else begin
-      recent_valid <= update_valid && !flush;
-      recent_macro <= update_macro;
-      recent_word <= update_word;
       recent_data <= new_word;
     end
   end

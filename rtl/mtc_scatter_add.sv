@@ -10,7 +10,9 @@ module mtc_scatter_add
   output logic                                    record_room,
   input  logic                                    record_valid,
   input  logic [COUNT_BITS-1:0]                   record_count,
-  input  logic [3:0]                              record_ring,
+  input  logic [RADIUS_BITS-1:0]                  record_radius,
+  output logic [RADIUS_BITS-1:0]                  head_radius,
+  input  logic [3:0]                              head_ring,
   input  logic [HISTORY_DEPTH-1:0]                record_entry_valid,
   input  logic [HISTORY_DEPTH-1:0][8:0]           record_lag,
   input  logic [HISTORY_DEPTH-1:0][COUNT_BITS-1:0] record_entry_count,
@@ -38,7 +40,7 @@ module mtc_scatter_add
   logic [COUNT_WIDTH-1:0]                                   outstanding;
   logic [COUNT_WIDTH-1:0]                                   queue_count;
   logic [RECORD_DEPTH-1:0][COUNT_BITS-1:0]                  queue_event_count;
-  logic [RECORD_DEPTH-1:0][3:0]                             queue_ring;
+  logic [RECORD_DEPTH-1:0][RADIUS_BITS-1:0]                 queue_radius;
   logic [RECORD_DEPTH-1:0][HISTORY_DEPTH-1:0]               queue_entry_valid;
   logic [RECORD_DEPTH-1:0][HISTORY_DEPTH-1:0][8:0]          queue_lag;
   logic [RECORD_DEPTH-1:0][HISTORY_DEPTH-1:0][COUNT_BITS-1:0] queue_entry_count;
@@ -81,7 +83,7 @@ module mtc_scatter_add
     if (!rst_n) begin
       queue_count <= '0;
       queue_event_count <= '0;
-      queue_ring <= '0;
+      queue_radius <= '0;
       queue_entry_valid <= '0;
       queue_lag <= '0;
       queue_entry_count <= '0;
@@ -90,13 +92,13 @@ module mtc_scatter_add
       for (int slot = 0; slot < RECORD_DEPTH; slot++) begin
         if (record_valid && fill == COUNT_WIDTH'(slot)) begin
           queue_event_count[slot] <= record_count;
-          queue_ring[slot] <= record_ring;
+          queue_radius[slot] <= record_radius;
           queue_entry_valid[slot] <= record_entry_valid;
           queue_lag[slot] <= record_lag;
           queue_entry_count[slot] <= record_entry_count;
         end else if (pop && slot < RECORD_DEPTH - 1) begin
           queue_event_count[slot] <= queue_event_count[(slot + 1) % RECORD_DEPTH];
-          queue_ring[slot] <= queue_ring[(slot + 1) % RECORD_DEPTH];
+          queue_radius[slot] <= queue_radius[(slot + 1) % RECORD_DEPTH];
           queue_entry_valid[slot] <= queue_entry_valid[(slot + 1) % RECORD_DEPTH];
           queue_lag[slot] <= queue_lag[(slot + 1) % RECORD_DEPTH];
           queue_entry_count[slot] <= queue_entry_count[(slot + 1) % RECORD_DEPTH];
@@ -104,6 +106,9 @@ module mtc_scatter_add
       end
     end
   end
+
+  // The classifier turns the head's radius into its ring
+  assign head_radius = queue_radius[0];
 
   // Give each lane the next entry of the head record
   always_comb begin
@@ -146,7 +151,7 @@ module mtc_scatter_add
       .lag_minus_one (queue_lag[0][lane_entry[lane]]),
       .new_count     (queue_event_count[0]),
       .old_count     (queue_entry_count[0][lane_entry[lane]]),
-      .ring          (queue_ring[0]),
+      .ring          (head_ring),
       .bank          (lane_bank[lane]),
       .address       (lane_address[lane]),
       .product       (lane_product[lane])
@@ -158,7 +163,7 @@ module mtc_scatter_add
 
   // Count the event's photons once, as its record leaves
   assign intensity_valid = pop;
-  assign intensity_ring = queue_ring[0];
+  assign intensity_ring = head_ring;
   assign intensity_count = queue_event_count[0];
 
   // Banks 0 and 1
