@@ -143,7 +143,7 @@ Target                   Runs                                                   
                          synthesized netlist
 ``ci-floorplan``         ``scripts/check_floorplan`` on the globally placed partition         Every item passes or is pending
 ``ci-floorplan-case``    The same on a copy with ``u_history1`` turned to R0, written by      The check fails on orientation
-                         ``tests/cases/check_floorplan/rotate_macro.tcl``
+                         ``tests/cases/floorplan_rotated_macro.tcl``
 ======================== ==================================================================== ========================================
 
 The flow's placement checks fail on an unconstrained endpoint, a constraint that matches nothing, a misplaced macro and an unconnected supply. Set ``SIGNOFF_CHECKS`` to add ``mutants`` or ``coverage`` to the bench checks once the bench passes.

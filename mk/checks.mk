@@ -73,7 +73,7 @@ ci-floorplan: ci-place
 ci-floorplan-case: ci-place
 	@mkdir -p $(CHECK_DIR)
 	SOURCE_DB=$(PARTITION_PLACED) BAD_DB=$(CHECK_DIR)/rotated.odb \
-	  openroad -no_splash -exit tests/cases/check_floorplan/rotate_macro.tcl
+	  openroad -no_splash -exit tests/cases/floorplan_rotated_macro.tcl
 	@if scripts/check_floorplan $(CHECK_DIR)/rotated.odb >$(CHECK_DIR)/rotated.log 2>&1; then \
 	  echo "ci: the floorplan check passed a rotated macro"; exit 1; \
 	fi
