@@ -3,6 +3,9 @@
 include = "signoff/mtc_top.limits.toml"
 design = "designs/mtc_top.json"
 
+# The die is 5.6 mm wide and the top is timed with four hardened partitions, so give every tool twice its time
+patience = 2
+
 [vars]
 partition_views = "build/flow/mtc_partition/results/ihp-sg13g2/mtc_partition/base"
 
