@@ -76,7 +76,7 @@ reason = "held while the handshake is open; the register port takes it on the sy
 # BIST results, into the TAP
 [[crossing]]
 scheme = "qualified"
-from = ["u_collector.u_compare*.fail", "u_collector.u_compare*.fail_addr", "u_partition*.u_bist.g_*[*].u_compare.fail", "u_partition*.u_bist.g_*[*].u_compare.fail_addr"]
+from = ["u_collector.u_compare*.fail", "u_collector.u_compare*.fail_addr", "u_partition*.bist_fail", "u_partition*.bist_fail_addr"]
 reason = "static once a run is done; BIST_STATUS captures them only while the synchronized done flag is set"
 
 # Reset pins in the functional modes
