@@ -11,23 +11,29 @@ WORK ?= $(CURDIR)/build/flow
 STAMPS := $(WORK)/stamps
 export TMPDIR := /tmp
 
--include mk/checks.mk
-
 # Flow of each level
 # The stock flow is run stage by stage through its do- targets, which
 # ignore file dates. This Makefile decides what to redo from the content
-# of each stage's inputs instead.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
+# of each stage's inputs instead. The stock flow always runs serially,
+# because its do- targets on one command line depend on each other.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
 PARTITION_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mtc_partition/config.mk WORK_HOME=$(WORK)/mtc_partition
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mtc_top/config.mk WORK_HOME=$(WORK)/mtc_top
 PARTITION_RESULTS = $(WORK)/mtc_partition/results/ihp-sg13g2/mtc_partition/base
 TOP_RESULTS = $(WORK)/mtc_top/results/ihp-sg13g2/mtc_top/base
 
+# What CI takes from the flow
+PARTITION_PLACE_TARGET := partition-gpl
+PARTITION_PLACED := $(PARTITION_RESULTS)/3_3_place_gp.odb
+TOP_SYNTHESIZED := $(TOP_RESULTS)/1_2_yosys.v
+
+include mk/checks.mk
+
 # Inputs of each stage
 design_files = designs/$(1).json $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 SYNTH_COMMON = flow/common/settings.mk
 FLOORPLAN_COMMON = flow/common/procs.tcl flow/common/tracks.tcl flow/common/fastroute.tcl
-PLACE_COMMON = flow/common/check_place.tcl flow/common/report_place.tcl
+PLACE_COMMON = flow/common/check_place.tcl flow/common/report_place.tcl flow/common/write_views.tcl
 
 PARTITION_SYNTH = $(call design_files,mtc_partition) constraints/mtc_partition/func.sdc \
   $(SYNTH_COMMON) flow/mtc_partition/config.mk
@@ -101,8 +107,8 @@ $(STAMPS)/partition-place.done: $(STAMPS)/partition-gpl.done
 # Write each corner's view in a session of its own
 $(STAMPS)/partition-abstract.done: $(STAMPS)/partition-place.done
 	@echo "partition: abstract views from the placed database"
-	$(PARTITION_FLOW) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
-	$(PARTITION_FLOW) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
+	$(PARTITION_FLOW) CORNERS=slow VIEW_SOURCE=3_place run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_slow
+	$(PARTITION_FLOW) CORNERS=fast VIEW_SOURCE=3_place run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_fast
 	touch $@
 
 # Top stages
@@ -112,27 +118,27 @@ top-floorplan: $(STAMPS)/top-floorplan.done
 top-gpl: $(STAMPS)/top-gpl.done
 top-place: $(STAMPS)/top-place.done
 
-# Synthesis reads the partition's view as a black box
-$(STAMPS)/top-synth.done: $(STAMPS)/top-synth.sha256 | $(STAMPS)/partition-abstract.done
+# Synthesis keeps the partition as a black box, so it needs no view of it
+$(STAMPS)/top-synth.done: $(STAMPS)/top-synth.sha256
 	@echo "top: synthesis"
 	$(TOP_FLOW) clean_synth
-	$(TOP_FLOW) do-yosys-canonicalize do-yosys do-1_synth
+	$(TOP_FLOW) do-yosys-canonicalize do-yosys
 	touch $@
 
 $(STAMPS)/top-floorplan.done: $(STAMPS)/top-synth.done $(STAMPS)/partition-abstract.done $(STAMPS)/top-floorplan.sha256
 	@echo "top: floorplan, partitions, macros, pins and power grid"
-	$(TOP_FLOW) do-floorplan
+	$(TOP_FLOW) PARTITION_VIEWS=$(PARTITION_RESULTS) do-1_synth do-floorplan
 	touch $@
 
 $(STAMPS)/top-gpl.done: $(STAMPS)/top-floorplan.done $(STAMPS)/top-place.sha256
 	@echo "top: global placement and checks"
-	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/check_place.tcl RUN_LOG_NAME_STEM=3_3_checks
+	$(TOP_FLOW) PARTITION_VIEWS=$(PARTITION_RESULTS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(TOP_FLOW) PARTITION_VIEWS=$(PARTITION_RESULTS) run RUN_SCRIPT=$(CURDIR)/flow/common/check_place.tcl RUN_LOG_NAME_STEM=3_3_checks
 	touch $@
 
 $(STAMPS)/top-place.done: $(STAMPS)/top-gpl.done
 	@echo "top: repair, detailed placement and placed timing"
-	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(TOP_FLOW) PARTITION_VIEWS=$(PARTITION_RESULTS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(IMAGE) --def $(TOP_RESULTS)/3_place.def --out $(TOP_RESULTS)/3_place.png
 	touch $@
 

@@ -13,8 +13,8 @@ export PLATFORM_TCL = $(LEVEL_DIR)/setup.tcl
 
 # Floorplan
 # The outline is derived in the floorplan document.
-export DIE_AREA = 0 0 1353.6 902.4
-export CORE_AREA = 4.8 3.78 1348.8 895.86
+export DIE_AREA = 0 0 1383.36 922.24
+export CORE_AREA = 4.8 3.78 1378.56 914.76
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl

@@ -1,0 +1,21 @@
+# Abstract views of a placed partition
+
+# Load one corner only
+# With several corners loaded, each view would get the slow corner's
+# clock-to-output, which hides hold misses at the top.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
+read_sdc $::env(FLOW_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Write the timing model without the source latency
+# The library name carries the corner, so that the top can load every
+# corner's view in one session.
+set corner [lindex $::env(CORNERS) 0]
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner \
+  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
