@@ -1,0 +1,3 @@
+# Top session setup
+
+source [file join [file dirname [info script]] .. common procs.tcl]
