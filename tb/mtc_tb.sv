@@ -4,8 +4,6 @@ module mtc_tb;
 
   import mtc_tb_pkg::*;
   import mtc_tb_model_pkg::*;
-  import mtc_tb_traffic_pkg::*;
-  import mtc_tb_drivers_pkg::*;
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -47,10 +45,16 @@ module mtc_tb;
   logic res_tready = 1'b0;
   logic [63:0] res_tdata;
   logic res_tlast;
+  logic reg_req;
+  logic reg_write;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic tms;
+  logic tdi;
+  logic tdo;
   logic [15:0] scan_out;
-
-  mtc_tb_reg_if reg_bus (.cfg_clk(cfg_clk), .cfg_rst_n(cfg_rst_n));
-  mtc_tb_tap_if tap_bus (.tck(tck), .core_cycle(cycle));
 
   mtc_top dut (
     .core_clk   (core_clk),
@@ -75,15 +79,15 @@ module mtc_tb;
     .res_tready (res_tready),
     .res_tdata  (res_tdata),
     .res_tlast  (res_tlast),
-    .reg_req    (reg_bus.req),
-    .reg_write  (reg_bus.write),
-    .reg_addr   (reg_bus.addr),
-    .reg_wdata  (reg_bus.wdata),
-    .reg_ack    (reg_bus.ack),
-    .reg_rdata  (reg_bus.rdata),
-    .tms        (tap_bus.tms),
-    .tdi        (tap_bus.tdi),
-    .tdo        (tap_bus.tdo),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .tms        (tms),
+    .tdi        (tdi),
+    .tdo        (tdo),
     .scan_en    (1'b0),
     .scan_mode  (1'b0),
     .scan_in    (16'h0000),
@@ -108,8 +112,18 @@ module mtc_tb;
     .res_tlast  (res_tlast)
   );
 
-  reg_master_c regs = new(reg_bus);
-  tap_driver_c tap = new(tap_bus);
+  mtc_tb_reg_master regs (
+    .cfg_clk   (cfg_clk),
+    .cfg_rst_n (cfg_rst_n),
+    .reg_req   (reg_req),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  mtc_tb_tap tap (.tck(tck), .core_cycle(cycle), .tms(tms), .tdi(tdi), .tdo(tdo));
 
   // ---------------------------------------------------------------------------
   // Result stream back-pressure
@@ -162,11 +176,17 @@ module mtc_tb;
     endcase
   endfunction
 
+  // Hold every stream after the frame that the furthest one is in, or release them
   function automatic void set_pause(bit value);
-    u_stream0.pause = value;
-    u_stream1.pause = value;
-    u_stream2.pause = value;
-    u_stream3.pause = value;
+    int frame;
+    frame = -1;
+    if (value) begin
+      for (int s = 0; s < STREAMS; s++) if (ends_accepted(s) + 1 > frame) frame = ends_accepted(s) + 1;
+    end
+    u_stream0.stop_at_frame = frame;
+    u_stream1.stop_at_frame = frame;
+    u_stream2.stop_at_frame = frame;
+    u_stream3.stop_at_frame = frame;
   endfunction
 
   function automatic void set_gaps(int permille);
@@ -203,15 +223,32 @@ module mtc_tb;
     return latest;
   endfunction
 
-  // Events per 1,000 cycles inside each period, leaving out its first and last frame
+  // Accepted events of all streams, in time order
+  function automatic void event_times(output longint times[$]);
+    times.delete();
+    foreach (u_stream0.event_cycles[i]) times.push_back(u_stream0.event_cycles[i]);
+    foreach (u_stream1.event_cycles[i]) times.push_back(u_stream1.event_cycles[i]);
+    foreach (u_stream2.event_cycles[i]) times.push_back(u_stream2.event_cycles[i]);
+    foreach (u_stream3.event_cycles[i]) times.push_back(u_stream3.event_cycles[i]);
+    times.sort();
+  endfunction
+
+  // Events accepted per 1,000 cycles inside each period, from the end of its first
+  // frame to the end of its last frame but one, so that no readout stall is counted
   function automatic longint rate_permille(int first_frame, int frames, int periods, output longint events, output longint cycles);
+    longint times[$];
+    longint from;
+    longint to;
     int start;
+    event_times(times);
     events = 0;
     cycles = 0;
     for (int p = 0; p < periods; p++) begin
       start = first_frame + p * frames;
-      cycles += frame_done(start + frames - 2) - frame_done(start);
-      for (int f = start + 1; f <= start + frames - 2; f++) events += traffic.frame_events[f];
+      from = frame_done(start);
+      to = frame_done(start + frames - 2);
+      cycles += to - from;
+      foreach (times[i]) if (times[i] > from && times[i] <= to) events++;
     end
     return cycles == 0 ? 0 : events * 1000 / cycles;
   endfunction
@@ -219,11 +256,7 @@ module mtc_tb;
   // Cycles per event between two accepted events, counted over all streams
   function automatic longint event_span_centi(int first, int last);
     longint times[$];
-    foreach (u_stream0.event_cycles[i]) times.push_back(u_stream0.event_cycles[i]);
-    foreach (u_stream1.event_cycles[i]) times.push_back(u_stream1.event_cycles[i]);
-    foreach (u_stream2.event_cycles[i]) times.push_back(u_stream2.event_cycles[i]);
-    foreach (u_stream3.event_cycles[i]) times.push_back(u_stream3.event_cycles[i]);
-    times.sort();
+    event_times(times);
     if (last >= times.size()) begin
       fail($sformatf("bench: only %0d events accepted, %0d needed for the rate", times.size(), last + 1));
       return 0;
@@ -247,12 +280,13 @@ module mtc_tb;
     trst_n = 1'b0;
     repeat (4) @(posedge tck);
     u_scoreboard.checking = 1'b1;
-    reg_bus.checking = 1'b1;
+    regs.checking = 1'b1;
     #3.1 cfg_rst_n = 1'b1;
     #5.3 core_rst_n = 1'b1;
     if (release_tap) begin
       @(negedge tck);
       #7.0 trst_n = 1'b1;
+      tap.checking = 1'b1;
     end
     staging = '0;
     staging.period = 16'd1;
@@ -295,45 +329,49 @@ module mtc_tb;
     if (status !== {29'd0, bits}) fail($sformatf("STATUS reads 0x%08h %s, expected 0x%08h", status, when, {29'd0, bits}));
   endtask
 
-  // First commit after reset or BIST: loads the set and opens the input
-  task automatic open_input(input config_t settings);
-    u_scoreboard.model.open(settings);
+  // First commit after reset or BIST: loads the staging set and opens the input
+  task automatic open_input();
+    u_scoreboard.model.open(staging);
     regs.write(ADDR_CONTROL, 32'd1);
     expect_status(3'b110, "after the opening commit");
   endtask
 
-  // Commit while running; first and last bound the period the set applies from
-  task automatic commit(input config_t settings, output int first, output int last);
+  // Commit while running; first and last bound the period the staging set applies from
+  task automatic commit(output int first, output int last);
     int serial;
     first = u_scoreboard.packets_started + 1;
     regs.write(ADDR_CONTROL, 32'd1);
     last = u_scoreboard.model.period_index + 1;
-    serial = u_scoreboard.model.commit(settings, first, last);
+    serial = u_scoreboard.model.commit(staging, first, last);
     if (first == last) note($sformatf("commit %0d applies from period %0d", serial, first));
     else note($sformatf("commit %0d applies from period %0d or %0d", serial, first, last));
   endtask
 
   // Commit that must apply from exactly the period after the next marker
-  task automatic commit_decided(input config_t settings);
+  task automatic commit_decided();
     int first;
     int last;
-    commit(settings, first, last);
+    commit(first, last);
     if (first != last) fail($sformatf("bench: commit meant to be decided may apply from period %0d to %0d", first, last));
   endtask
 
-  // Commit with the inputs held and every closed period in readout
-  task automatic commit_quiet(input config_t settings);
+  // Commit with the inputs held at a frame end and every closed period in readout
+  task automatic commit_quiet();
     longint start;
     start = cycle;
     set_pause(1'b1);
-    while (ev_valid != '0 || u_scoreboard.packets_started != u_scoreboard.model.period_index) begin
+    while (ev_valid != '0 || ends_accepted(0) < u_stream0.stop_at_frame || ends_accepted(1) < u_stream0.stop_at_frame
+           || ends_accepted(2) < u_stream0.stop_at_frame || ends_accepted(3) < u_stream0.stop_at_frame
+           || u_scoreboard.packets_started != u_scoreboard.model.period_index) begin
       @(posedge core_clk);
       if (cycle - start > 20000) begin
-        fail("bench: inputs did not settle for a commit");
+        fail($sformatf("inputs did not settle for a commit: valid 0b%04b, %0d packets started, %0d periods closed, %0d frames into the open one, words unmerged %0d/%0d/%0d/%0d",
+                       ev_valid, u_scoreboard.packets_started, u_scoreboard.model.period_index, u_scoreboard.model.frames_in_period,
+                       u_scoreboard.model.words[0].size(), u_scoreboard.model.words[1].size(), u_scoreboard.model.words[2].size(), u_scoreboard.model.words[3].size()));
         break;
       end
     end
-    commit_decided(settings);
+    commit_decided();
     set_pause(1'b0);
   endtask
 
@@ -400,7 +438,7 @@ module mtc_tb;
     wait_ready();
     write_config(settings);
     for (int f = 0; f < 1 + FRAMES * PERIODS; f++) traffic.push_random_frame(128);
-    open_input(settings);
+    open_input();
     drain(40000);
     expect_packets(PERIODS);
     rate = rate_permille(1, FRAMES, PERIODS, events, cycles);
@@ -421,7 +459,7 @@ module mtc_tb;
     wait_ready();
     write_config(settings);
     for (int f = 0; f < 1 + FRAMES; f++) traffic.push_pixel_frame(pixels);
-    open_input(settings);
+    open_input();
     drain(40000);
     expect_packets(1);
     span = event_span_centi(PIXELS_USED * 6, PIXELS_USED * 12);
@@ -440,7 +478,7 @@ module mtc_tb;
     wait_ready();
     write_config(settings);
     for (int f = 0; f < 1 + FRAMES; f++) traffic.push_hot_frame(HOT_PIXEL);
-    open_input(settings);
+    open_input();
     drain(40000);
     expect_packets(1);
     span = event_span_centi(4 * 9, 4 * 57);
@@ -494,7 +532,11 @@ module mtc_tb;
     u_scoreboard.lose_all();
     if (captured[0] !== 1'b0) fail("BIST_CTRL Capture-DR did not load 0");
     note("BIST run started");
+
+    // Let the start cross into the core, then expect core ready low and a commit ignored
+    wait_cycles(64);
     expect_status(3'b000, "during BIST");
+    regs.write(ADDR_CONTROL, 32'd1);
 
     // Reset the TAP during the run; the run must go on
     trst_n = 1'b0;
@@ -526,14 +568,14 @@ module mtc_tb;
       if (captured[255:BIST_STATUS_LENGTH] != '0) fail("bench: status scan too long");
     end
 
-    // Memories cleared and the input still closed
+    // Memories cleared, and the input still closed after the commit during the run
     wait_ready();
     expect_status(3'b100, "after BIST");
     wait_cycles(100);
 
     // One checked period
     write_config(settings);
-    open_input(settings);
+    open_input();
     drain(40000);
     expect_packets(1);
 
@@ -561,13 +603,13 @@ module mtc_tb;
     write_config(first_set);
     feed_events = 48;
     feeding = 1'b1;
-    open_input(first_set);
+    open_input();
     wait_packets(2, 8000);
 
     // Register port reset, right after a commit that the core has taken
     write_config(second_set);
     wait_frame_of_period(1, 4000);
-    commit_decided(second_set);
+    commit_decided();
     fork
       regs.transfer(1'b0, ADDR_CENTER_X, '0, ACK_LOCAL_CYCLES, value, completed);
       begin
@@ -614,7 +656,6 @@ module mtc_tb;
     u_scoreboard.lose_all();
     #0.5;
     if (ev_ready != '0 || res_tvalid) fail($sformatf("evN_ready 0b%04b res_tvalid %0b just after core_rst_n fell", ev_ready, res_tvalid));
-    traffic.skip_next_frame(0);
     packets_before = u_scoreboard.packets_checked;
     regs.transfer(1'b0, ADDR_STATUS, '0, ACK_CORE_CYCLES, value, completed);
     if (!completed || value !== 32'd0) fail($sformatf("STATUS in core reset: completed %0b, 0x%08h", completed, value));
@@ -629,9 +670,33 @@ module mtc_tb;
     expect_status(3'b100, "400 cycles after core reset, before any commit");
     if (u_scoreboard.packets_checked != packets_before) fail("a packet was completed across core_rst_n");
     write_config(first_set);
-    open_input(first_set);
-    note("core_rst_n done, stream 0 one frame ahead");
-    wait_packets(3, 12000);
+    open_input();
+    note("core_rst_n done");
+    wait_packets(2, 12000);
+
+    // Core reset that leaves stream 0 one frame ahead, and a commit in the first
+    // cfg_clk cycle after the release, which must open the input after the clear
+    wait_frame_of_period(2, 4000);
+    #(core_period_ns * 0.61);
+    core_rst_n = 1'b0;
+    u_scoreboard.lose_all();
+    traffic.skip_next_frame(0);
+    wait_cycles(12);
+    @(negedge cfg_clk);
+    #3.0 core_rst_n = 1'b1;
+    u_scoreboard.model.open(staging);
+    regs.transfer(1'b1, ADDR_CONTROL, 32'd1, ACK_CORE_CYCLES + 2, value, completed);
+    if (!completed) fail("CONTROL write just after core reset did not complete");
+    wait_ready();
+    read_status(value);
+    if (value !== 32'd6) begin
+      fail($sformatf("STATUS reads 0x%08h after a commit in the first cycle after core reset, expected 0x00000006; committing again to go on", value));
+      u_scoreboard.model.open(staging);
+      regs.write(ADDR_CONTROL, 32'd1);
+      expect_status(3'b110, "after the second commit");
+    end
+    note("second core_rst_n done, stream 0 one frame ahead");
+    wait_packets(2, 12000);
     feeding = 1'b0;
     drain(12000);
     if (u_scoreboard.model.words_discarded == 0) fail("bench: alignment discarded nothing");
@@ -647,6 +712,7 @@ module mtc_tb;
     logic [31:0] written[THRESHOLDS];
     int first;
     int last;
+    int attempt;
 
     start_up(1'b0);
     wait_ready();
@@ -689,14 +755,14 @@ module mtc_tb;
     write_config(settings);
     feed_events = 64;
     feeding = 1'b1;
-    open_input(settings);
+    open_input();
     wait_packets(1, 6000);
 
     // Rewrite the ring map in mid-period
     later = settings_c::random(FRAMES);
     write_config(later);
     wait_frame_of_period(1, 4000);
-    commit_decided(later);
+    commit_decided();
     read_status(value);
     if (u_scoreboard.model.period_index + 1 == u_scoreboard.model.changes[$].last && value[2:0] !== 3'b111)
       fail($sformatf("STATUS 0x%08h with a commit pending", value));
@@ -708,30 +774,37 @@ module mtc_tb;
     wait_packets(2, 8000);
 
     // Commits close to a marker: either outcome, one map per period
-    for (int i = 0; i < 3; i++) begin
+    attempt = 0;
+    repeat (3) begin
       settings = settings_c::random(FRAMES);
       write_config(settings);
       wait_frame_of_period(FRAMES - 1, 6000);
-      wait_cycles(20 + 15 * i + $urandom_range(10));
-      commit(settings, first, last);
+      note($sformatf("near-marker attempt %0d", attempt));
+      wait_cycles(25 + 20 * attempt + $urandom_range(10));
+      commit(first, last);
       wait_packets(2, 8000);
+      attempt++;
     end
     note($sformatf("commits near a marker: %0d applied a period later, %0d at once", u_scoreboard.packets_undecided_earlier, u_scoreboard.packets_undecided_later));
 
     // A new period length
     settings = settings_c::random(3);
     write_config(settings);
-    commit_quiet(settings);
+    commit_quiet();
     wait_packets(3, 8000);
 
     // A second commit replaces the first
     settings = settings_c::random(3);
-    later = settings_c::random(3);
+    later = settings;
+    later.center_x = settings.center_x + 12'd37;
+    later.center_y = settings.center_y - 12'd23;
     write_config(settings);
     wait_frame_of_period(1, 4000);
-    commit_decided(settings);
-    write_config(later);
-    commit_decided(later);
+    commit_decided();
+    regs.write(ADDR_CENTER_X, {20'd0, later.center_x});
+    regs.write(ADDR_CENTER_Y, {20'd0, later.center_y});
+    staging = later;
+    commit_decided();
     wait_packets(3, 8000);
     expect_status(3'b110, "at the end");
     feeding = 1'b0;
@@ -750,16 +823,17 @@ module mtc_tb;
     feeding = 1'b1;
     set_gaps(150);
     ready_permille = 500;
-    open_input(settings);
+    open_input();
     wait_packets(4, 12000);
 
     settings.period = 16'd1;
-    commit_quiet(settings);
+    write_config(settings);
+    commit_quiet();
     wait_packets(4, 12000);
 
     settings = settings_c::random(3);
     write_config(settings);
-    commit_quiet(settings);
+    commit_quiet();
     wait_packets(1, 8000);
 
     // Hold the first intensity beat while the next period closes
@@ -858,7 +932,7 @@ module mtc_tb;
       if (plan.exists(f)) traffic.push_frame(plan[f]);
       else traffic.push_empty_frame();
     end
-    open_input(settings);
+    open_input();
     drain(60000);
     expect_packets(PERIODS);
   endtask
@@ -887,7 +961,7 @@ module mtc_tb;
     wait_ready();
     write_config(settings);
     for (int f = 0; f < 1 + FRAMES * PERIODS; f++) traffic.push_pixel_frame(f % 2 == 0 ? even_pixels : odd_pixels);
-    open_input(settings);
+    open_input();
     drain(40000);
     expect_packets(PERIODS);
     rate = rate_permille(1, FRAMES, PERIODS, events, cycles);
@@ -963,14 +1037,22 @@ module mtc_tb;
     if (beats.size() != int'(counts[4])) fail($sformatf("case %s: expected.hex has %0d beats, counts.hex says %0d", name, beats.size(), counts[4]));
     if (beats.size() % BEATS != 0) fail($sformatf("case %s: %0d beats is not whole packets", name, beats.size()));
 
-    // Restart the core between cases
+    settings = '0;
+    settings.center_x = settings_values[0][11:0];
+    settings.center_y = settings_values[1][11:0];
+    settings.period = settings_values[2][15:0];
+    for (int k = 0; k < THRESHOLDS; k++) settings.threshold[k] = settings_values[3 + k][23:0];
+    regs.write(ADDR_CENTER_X, settings_values[0][31:0]);
+    regs.write(ADDR_CENTER_Y, settings_values[1][31:0]);
+    regs.write(ADDR_PERIOD, settings_values[2][31:0]);
+    for (int k = 0; k < THRESHOLDS; k++) regs.write(ADDR_THRESHOLD1 + 16'(4 * k), settings_values[3 + k][31:0]);
+    staging = settings;
+
+    // Restart the core between cases; the second commit then falls into the memory clear
     if (!first_case) begin
       #(core_period_ns * 0.41);
       core_rst_n = 1'b0;
       u_scoreboard.lose_all();
-      wait_cycles(8);
-      #1.0 core_rst_n = 1'b1;
-      wait_ready();
     end
 
     for (int s = 0; s < STREAMS; s++) begin
@@ -983,20 +1065,23 @@ module mtc_tb;
       vector_beats.push_back(beats[i][64:0]);
     end
 
-    settings = '0;
-    settings.center_x = settings_values[0][11:0];
-    settings.center_y = settings_values[1][11:0];
-    settings.period = settings_values[2][15:0];
-    for (int k = 0; k < THRESHOLDS; k++) settings.threshold[k] = settings_values[3 + k][23:0];
-    regs.write(ADDR_CENTER_X, settings_values[0][31:0]);
-    regs.write(ADDR_CENTER_Y, settings_values[1][31:0]);
-    regs.write(ADDR_PERIOD, settings_values[2][31:0]);
-    for (int k = 0; k < THRESHOLDS; k++) regs.write(ADDR_THRESHOLD1 + 16'(4 * k), settings_values[3 + k][31:0]);
+    if (!first_case) begin
+      wait_cycles(8);
+      #1.0 core_rst_n = 1'b1;
+      wait_cycles(40);
+    end
 
     packets_before = u_scoreboard.packets_checked;
     vector_beats_seen = 0;
     vector_checking = 1'b1;
-    open_input(settings);
+    if (first_case) begin
+      open_input();
+    end else begin
+      u_scoreboard.model.open(staging);
+      regs.write(ADDR_CONTROL, 32'd1);
+      wait_ready();
+      expect_status(3'b110, "after a commit during the memory clear");
+    end
     drain(200000);
     vector_checking = 1'b0;
     if (vector_beats.size() != 0) fail($sformatf("case %s: %0d beats of expected.hex not seen", name, vector_beats.size()));

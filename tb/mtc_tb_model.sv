@@ -272,25 +272,29 @@ package mtc_tb_model_pkg;
       end
     endfunction
 
-    // One frame: events in pixel order, ties in stream order
+    // One frame: events in pixel order, ties in stream order, then in word order
     function void merge_frame();
       logic [31:0] word;
-      int keys[$];
+      longint keys[$];
+      int position;
       int stamp;
       int step;
       bit stamp_set;
       stamp = 0;
       stamp_set = 1'b0;
       for (int s = 0; s < STREAMS; s++) begin
+        position = 0;
         do begin
           word = pop(s);
+          position++;
           if (!stamp_set) begin
             stamp = word_stamp(word);
             stamp_set = 1'b1;
           end else if (word_stamp(word) != stamp) begin
             fail($sformatf("bench: stream %0d carries stamp %0d in frame %0d", s, word_stamp(word), stamp));
           end
-          if (word_count(word) != 0) keys.push_back((word_pixel(word) << 4) | (s << 2) | word_count(word));
+          if (word_count(word) != 0)
+            keys.push_back((longint'(word_pixel(word)) << 28) | (longint'(s) << 26) | (longint'(position) << 2) | longint'(word_count(word)));
         end while (!word_end(word));
       end
       keys.sort();
@@ -307,7 +311,7 @@ package mtc_tb_model_pkg;
       last_stamp = stamp;
       if (frames_in_period == 0) current.first_frame = frame_number;
 
-      foreach (keys[i]) process(keys[i] >> 4, keys[i] & 3);
+      foreach (keys[i]) process(int'(keys[i] >> 28), int'(keys[i] & 3));
       frames_total++;
       frames_in_period++;
       if (frames_in_period == current.frames) begin

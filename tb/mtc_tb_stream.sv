@@ -2,7 +2,6 @@
 
 module mtc_tb_stream
   import mtc_tb_pkg::*;
-  import mtc_tb_traffic_pkg::*;
 #(
   parameter int INDEX = 0
 ) (
@@ -16,9 +15,10 @@ module mtc_tb_stream
   timeunit 1ns;
   timeprecision 1ps;
 
-  // Idle cycles between words, per mille, and a hold on new words
+  // Idle cycles between words, per mille, and a hold on new words once this many
+  // end-of-frame words have been taken (negative for none)
   int gap_permille = 0;
-  bit pause = 1'b0;
+  int stop_at_frame = -1;
 
   // Cycle of every accepted end-of-frame word and event
   longint end_cycles[$];
@@ -36,7 +36,8 @@ module mtc_tb_stream
       if (word_count(data) != 0) event_cycles.push_back(cycle);
     end
     if (!valid || ready) begin
-      if (!pause && traffic.words[INDEX].size() > 0 && $urandom_range(999) >= gap_permille) begin
+      if ((stop_at_frame < 0 || end_cycles.size() < stop_at_frame) && traffic.words[INDEX].size() > 0
+          && $urandom_range(999) >= gap_permille) begin
         valid <= 1'b1;
         data <= traffic.words[INDEX][0];
       end else begin

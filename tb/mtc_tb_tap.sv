@@ -1,0 +1,115 @@
+// Test access port driver
+
+module mtc_tb_tap
+  import mtc_tb_pkg::*;
+(
+  input  logic   tck,
+  input  longint core_cycle,
+  output logic   tms,
+  output logic   tdi,
+  input  logic   tdo
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // One scan at a time, served by the process below
+  localparam int IDLE = 0;
+  localparam int INSTRUCTION = 1;
+  localparam int DATA = 2;
+  bit request = 1'b0;
+  int request_kind = IDLE;
+  int request_length = 0;
+  logic [255:0] request_value = '0;
+  logic [255:0] reply_value = '0;
+
+  // Core cycle at the last Capture-DR and Update-DR
+  longint capture_cycle = 0;
+  longint update_cycle = 0;
+
+  // TDO must be 0 outside the shift states once checking is on
+  bit checking = 1'b0;
+
+  initial begin
+    tms = 1'b1;
+    tdi = 1'b0;
+  end
+
+  // Scans from Run-Test/Idle back to Run-Test/Idle, least significant bit first.
+  // TMS and TDI change on the falling edge, TDO is taken on the rising edge.
+  initial begin
+    logic [255:0] captured;
+    logic [3:0] lead;
+    int lead_length;
+    forever begin
+      wait (request);
+      captured = '0;
+      lead = request_kind == INSTRUCTION ? 4'b1100 : 4'b0100;
+      lead_length = request_kind == INSTRUCTION ? 4 : request_kind == DATA ? 3 : request_length;
+
+      // Reach the shift state, or stay in Run-Test/Idle
+      for (int i = 0; i < lead_length; i++) begin
+        @(negedge tck);
+        tms = request_kind == IDLE ? 1'b0 : lead[lead_length - 1 - i];
+        tdi = 1'b0;
+        @(posedge tck);
+        if (checking && tdo !== 1'b0) fail("tdo is 1 outside Shift-IR and Shift-DR");
+      end
+      capture_cycle = core_cycle;
+
+      // Shift, leave on the last bit, update and return to Run-Test/Idle
+      if (request_kind != IDLE) begin
+        for (int i = 0; i < request_length; i++) begin
+          @(negedge tck);
+          tms = i == request_length - 1;
+          tdi = request_value[i];
+          @(posedge tck);
+          captured[i] = tdo;
+        end
+        @(negedge tck);
+        tms = 1'b1;
+        tdi = 1'b0;
+        @(posedge tck);
+        if (checking && tdo !== 1'b0) fail("tdo is 1 in Exit1");
+        update_cycle = core_cycle;
+        @(negedge tck);
+        tms = 1'b0;
+        @(posedge tck);
+        if (checking && tdo !== 1'b0) fail("tdo is 1 in Update");
+      end
+      reply_value = captured;
+      request = 1'b0;
+    end
+  end
+
+  task automatic scan(input int kind, input int length, input logic [255:0] value, output logic [255:0] captured);
+    request_kind = kind;
+    request_length = length;
+    request_value = value;
+    request = 1'b1;
+    wait (!request);
+    captured = reply_value;
+  endtask
+
+  task automatic idle(input int cycles);
+    logic [255:0] unused;
+    scan(IDLE, cycles, '0, unused);
+  endtask
+
+  task automatic shift_ir(input logic [3:0] code, output logic [3:0] captured);
+    logic [255:0] value;
+    scan(INSTRUCTION, 4, {252'd0, code}, value);
+    captured = value[3:0];
+  endtask
+
+  task automatic shift_dr(input int length, input logic [255:0] value, output logic [255:0] captured);
+    scan(DATA, length, value, captured);
+  endtask
+
+  task automatic check_ir_capture(input logic [3:0] code);
+    logic [3:0] captured;
+    shift_ir(code, captured);
+    if (captured !== IR_CAPTURE) fail($sformatf("Capture-IR gave 0b%04b, expected 0b%04b", captured, IR_CAPTURE));
+  endtask
+
+endmodule
