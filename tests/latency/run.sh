@@ -1,0 +1,52 @@
+#!/bin/sh
+# Event latency, input handshake to last accumulator write, without contention
+
+set -u
+
+LIMIT=14
+ROOT=$(cd "$(dirname "$0")/../.." && pwd)
+OUT=${OUT:-$ROOT/build/latency}
+SRAM=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+fail() {
+  echo "latency: FAIL: $1"
+  exit 1
+}
+
+# Check the tools and the kit's memory models
+cd "$ROOT" || fail "no project root"
+command -v verilator > /dev/null || fail "verilator not found"
+command -v python3 > /dev/null || fail "python3 not found"
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+for model in RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+             RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v; do
+  [ -f "$SRAM/$model" ] || fail "missing $SRAM/$model"
+done
+
+# Take the design's files from its description
+RTL=$(python3 -c "import json; print(' '.join(json.load(open('designs/mtc_top.json'))['files']))") \
+  || fail "cannot read designs/mtc_top.json"
+mkdir -p "$OUT" || fail "cannot create $OUT"
+
+echo "latency: building in $OUT"
+verilator --binary --timing -Wno-fatal -j 3 --top-module mtc_latency_tb --timescale 1ns/1ps \
+  +define+FUNCTIONAL --Mdir "$OUT/obj" -o mtc_latency_tb \
+  "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$SRAM/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+  "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$SRAM/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
+  tests/latency/sg13g2_slgcp_1.v $RTL tests/latency/mtc_latency_tb.sv \
+  > "$OUT/build.log" 2>&1 || fail "build failed, see $OUT/build.log"
+
+echo "latency: running, limit $LIMIT cycles"
+"$OUT/obj/mtc_latency_tb" +limit=$LIMIT > "$OUT/run.log" 2>&1
+status=$?
+grep '^latency:' "$OUT/run.log"
+[ $status -eq 0 ] || fail "simulation exited with $status, see $OUT/run.log"
+
+# Judge the figure and the verdict
+figure=$(sed -n 's/^FIGURE latency_cycles \([0-9][0-9]*\)$/\1/p' "$OUT/run.log")
+[ -n "$figure" ] || fail "no FIGURE latency_cycles line in $OUT/run.log"
+echo "FIGURE latency_cycles $figure"
+grep -q '^LATENCY FAIL' "$OUT/run.log" && fail "$(grep '^LATENCY FAIL' "$OUT/run.log")"
+grep -q '^LATENCY PASS' "$OUT/run.log" || fail "no verdict in $OUT/run.log"
+[ "$figure" -le "$LIMIT" ] || fail "$figure cycles, limit $LIMIT"
+echo "latency: PASS, $figure cycles, limit $LIMIT"
