@@ -74,11 +74,9 @@
     "top": "mtc_tb",
     "files": [
       "tb/mtc_tb_pkg.sv",
-      "tb/mtc_tb_traffic.sv",
       "tb/mtc_tb_model.sv",
-      "tb/mtc_tb_drivers.sv",
-      "tb/mtc_tb_reg_if.sv",
-      "tb/mtc_tb_tap_if.sv",
+      "tb/mtc_tb_reg_master.sv",
+      "tb/mtc_tb_tap.sv",
       "tb/mtc_tb_stream.sv",
       "tb/mtc_tb_scoreboard.sv",
       "tb/mtc_tb.sv"

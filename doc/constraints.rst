@@ -133,7 +133,7 @@ Target                   Runs                                                   
 ======================== ==================================================================== ========================================
 ``ci-signoff-partition`` ``signoff run signoff/mtc_partition.toml --only lock,design,bench``  The verdict is not FAIL
 ``ci-signoff-top``       The same on ``signoff/mtc_top.toml``                                 The verdict is not FAIL
-``ci-latency``           ``tests/latency/run``                                                It exits 0
+``ci-latency``           ``tests/latency/run.sh``                                             It exits 0
 ``ci-model``             ``python3 model/test_mtc_model.py``                                  It exits 0
 ``ci-place``             ``make partition-gpl``: the partition to global placement and the    The flow stops on no check
                          flow's placement checks

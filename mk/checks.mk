@@ -31,7 +31,7 @@ ci-signoff-top:
 # Run the latency simulation
 ci-latency:
 	@start=$$(date +%s); status=0; \
-	tests/latency/run || status=$$?; \
+	tests/latency/run.sh || status=$$?; \
 	$(call step_time,$@); exit $$status
 
 # Run the reference model's unit tests
