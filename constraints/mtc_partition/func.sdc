@@ -29,7 +29,11 @@ set_case_analysis $scan_mode_value [get_ports scan_mode]
 set_case_analysis $scan_en_value [get_ports scan_en]
 
 # Drive and load every port like a repeater of the top's bus
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# A session that writes the partition's timing views sets sdc_views first, because
+# write_timing_model would count the clock port's driver into every arc of the view.
+if {![info exists sdc_views]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # Count port budgets from the mean clock arrival at the registers
