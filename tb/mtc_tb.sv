@@ -273,7 +273,11 @@ module mtc_tb;
 
   config_t staging;
 
+  // Run every clock with the resets high first, so that each synchronized reset falls.
+  // Flops on gated clocks take their reset value only on that edge in a two-state
+  // simulation that starts from zero.
   task automatic start_up(input bit release_tap);
+    repeat (4) @(posedge tck);
     #2.0;
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;

@@ -172,8 +172,8 @@ module mtc_latency_tb;
     measured = 0;
     failed = 1'b0;
 
-    // Reset and wait for the memory clear
-    #2.0;
+    // Reset after a few cycles of every clock, so that each synchronized reset falls
+    #210.0;
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     #100.0;
