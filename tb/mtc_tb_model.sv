@@ -12,16 +12,14 @@ package mtc_tb_model_pkg;
     int index;
     int frames;
     longint events;
-    longint first_frame;
     int unsigned pixel_accum[PIXELS][BINS];
     int unsigned pixel_intensity[PIXELS];
     bit touched[PIXELS];
     int touched_list[$];
 
-    function new(int index_value, int frames_value, longint first_frame_value);
+    function new(int index_value, int frames_value);
       index = index_value;
       frames = frames_value;
-      first_frame = first_frame_value;
       events = 0;
       for (int p = 0; p < PIXELS; p++) begin
         touched[p] = 1'b0;
@@ -104,16 +102,12 @@ package mtc_tb_model_pkg;
     // Closed periods whose packets are due
     period_c expected[$];
 
-    // Statistics
-    longint frames_total;
-    longint events_total;
+    // Words dropped by the alignment
     longint words_discarded;
 
     function new();
       period_index = 0;
       serial_count = 0;
-      frames_total = 0;
-      events_total = 0;
       words_discarded = 0;
       reset();
     endfunction
@@ -201,7 +195,7 @@ package mtc_tb_model_pkg;
       frames = period_frames(definite);
       if (alternatives != 0 && period_frames(alternative) != frames)
         fail($sformatf("bench: period %0d length is undecided", period_index));
-      current = new(period_index, frames, frame_number + 1);
+      current = new(period_index, frames);
       frames_in_period = 0;
     endfunction
 
@@ -309,10 +303,8 @@ package mtc_tb_model_pkg;
         frame_number += step;
       end
       last_stamp = stamp;
-      if (frames_in_period == 0) current.first_frame = frame_number;
 
       foreach (keys[i]) process(int'(keys[i] >> 28), int'(keys[i] & 3));
-      frames_total++;
       frames_in_period++;
       if (frames_in_period == current.frames) begin
         expected.push_back(current);
@@ -327,7 +319,6 @@ package mtc_tb_model_pkg;
       current.touch(pixel);
       current.pixel_intensity[pixel] += count;
       current.events++;
-      events_total++;
       for (int e = 0; e < HISTORY_DEPTH; e++) begin
         if (history_count[pixel][e] != 0) begin
           lag = frame_number - history_frame[pixel][e];

@@ -30,8 +30,6 @@ package mtc_tb_pkg;
   localparam logic [15:0] ADDR_CONTROL = 16'h000C;
   localparam logic [15:0] ADDR_STATUS = 16'h0010;
   localparam logic [15:0] ADDR_THRESHOLD1 = 16'h0040;
-  localparam int STATUS_PENDING = 0;
-  localparam int STATUS_RUNNING = 1;
   localparam int STATUS_READY = 2;
 
   // Acknowledge bounds in cfg_clk cycles

@@ -22,7 +22,6 @@ module mtc_tb_scoreboard
 
   // Judging starts once the first reset has acted
   bit checking = 1'b0;
-  bit verbose = 1'b1;
 
   // Packet being received
   int beat_index = 0;
@@ -91,15 +90,15 @@ module mtc_tb_scoreboard
       if (live[1] && !live[0]) begin
         packets_undecided_later++;
         if (!applied_from.exists(serial) || applied_from[serial] > packet_period.index) applied_from[serial] = packet_period.index;
-        if (verbose) note($sformatf("period %0d used the set committed near its marker", packet_period.index));
+        note($sformatf("period %0d used the set committed near its marker", packet_period.index));
       end else if (live[0] && !live[1]) begin
         packets_undecided_earlier++;
         if (applied_from.exists(serial) && applied_from[serial] < packet_period.index)
           fail($sformatf("period %0d went back to the set in force before period %0d", packet_period.index, applied_from[serial]));
-        if (verbose) note($sformatf("period %0d kept the set in force before the commit near its marker", packet_period.index));
+        note($sformatf("period %0d kept the set in force before the commit near its marker", packet_period.index));
       end
     end
-    if (verbose && !packet_failed)
+    if (!packet_failed)
       note($sformatf("period %0d checked: %0d beats, %0d events, %0d frames", packet_period.index, BEATS, packet_period.events, packet_period.frames));
     packet_period = null;
     beat_index = 0;
