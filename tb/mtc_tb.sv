@@ -125,7 +125,6 @@ module mtc_tb;
 
   mtc_tb_tap tap (.tck(tck), .core_cycle(cycle), .tms(tms), .tdi(tdi), .tdo(tdo));
 
-  // ---------------------------------------------------------------------------
   // Result stream back-pressure
 
   int ready_permille = 1000;
@@ -152,7 +151,6 @@ module mtc_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------
   // Traffic
 
   bit feeding = 1'b0;
@@ -206,7 +204,6 @@ module mtc_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------
   // Rate figures
 
   // Cycle at which every stream had handed over the end of a frame
@@ -268,7 +265,6 @@ module mtc_tb;
     return $sformatf("%0d.%02d", value / 100, value % 100);
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Common steps
 
   config_t staging;
@@ -426,7 +422,6 @@ module mtc_tb;
       fail($sformatf("%0d packets checked, at least %0d expected", u_scoreboard.packets_checked, count));
   endtask
 
-  // ---------------------------------------------------------------------------
   // Tests
 
   // Sustained traffic on evenly spread pixels
@@ -615,13 +610,14 @@ module mtc_tb;
     wait_frame_of_period(1, 4000);
     commit_decided();
     fork
-      regs.transfer(1'b0, ADDR_CENTER_X, '0, ACK_LOCAL_CYCLES, value, completed);
+      regs.transfer(1'b0, ADDR_STATUS, '0, ACK_CORE_CYCLES, value, completed);
       begin
+        wait (reg_req);
         @(posedge cfg_clk);
         #4.0 cfg_rst_n = 1'b0;
       end
     join
-    if (completed) fail("a register read ran through cfg_rst_n");
+    if (completed) fail("a STATUS read completed through cfg_rst_n");
     repeat (5) @(posedge cfg_clk);
     #6.0 cfg_rst_n = 1'b1;
     regs.transfer(1'b0, ADDR_CENTER_X, '0, ACK_LOCAL_CYCLES + 2, value, completed);
@@ -973,7 +969,6 @@ module mtc_tb;
     $display("FIGURE alternate_rate_permille %0d", rate);
   endtask
 
-  // ---------------------------------------------------------------------------
   // Case files against the Python model and against the scoreboard
 
   logic [64:0] vector_beats[$];
@@ -1102,7 +1097,6 @@ module mtc_tb;
     run_case("wrap", 1'b0);
   endtask
 
-  // ---------------------------------------------------------------------------
   // Run selection
 
   initial begin
