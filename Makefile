@@ -33,12 +33,14 @@ include mk/checks.mk
 design_files = designs/$(1).json $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 SYNTH_COMMON = flow/common/settings.mk
 FLOORPLAN_COMMON = flow/common/procs.tcl flow/common/tracks.tcl flow/common/fastroute.tcl
-PLACE_COMMON = flow/common/check_place.tcl flow/common/report_place.tcl flow/common/write_views.tcl
+PLACE_COMMON = flow/common/check_place.tcl flow/common/report_place.tcl
 
 PARTITION_SYNTH = $(call design_files,mtc_partition) constraints/mtc_partition/func.sdc \
   $(SYNTH_COMMON) flow/mtc_partition/config.mk
 PARTITION_FLOORPLAN = $(FLOORPLAN_COMMON) $(addprefix flow/mtc_partition/,setup.tcl floorplan.tcl macros.tcl rows.tcl pins.tcl pdn.tcl)
 PARTITION_PLACE = $(PLACE_COMMON)
+PARTITION_CTS = flow/mtc_partition/cts.tcl
+PARTITION_VIEWS = flow/common/write_views.tcl
 
 TOP_SYNTH = $(call design_files,mtc_top) constraints/mtc_top/func.sdc \
   $(SYNTH_COMMON) flow/mtc_top/config.mk
@@ -57,6 +59,8 @@ endef
 $(eval $(call content_rule,partition-synth,$(PARTITION_SYNTH)))
 $(eval $(call content_rule,partition-floorplan,$(PARTITION_FLOORPLAN)))
 $(eval $(call content_rule,partition-place,$(PARTITION_PLACE)))
+$(eval $(call content_rule,partition-cts,$(PARTITION_CTS)))
+$(eval $(call content_rule,partition-abstract,$(PARTITION_VIEWS)))
 $(eval $(call content_rule,top-synth,$(TOP_SYNTH)))
 $(eval $(call content_rule,top-floorplan,$(TOP_FLOORPLAN)))
 $(eval $(call content_rule,top-place,$(TOP_PLACE)))
@@ -73,11 +77,12 @@ IMAGE = $(PYTHON_EXE) flow/common/layout_image.py --map $(PLATFORM_DIR)/sg13g2.m
   --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 
 # Partition stages
-.PHONY: partition-synth partition-floorplan partition-gpl partition-place partition-abstract
+.PHONY: partition-synth partition-floorplan partition-gpl partition-place partition-cts partition-abstract
 partition-synth: $(STAMPS)/partition-synth.done
 partition-floorplan: $(STAMPS)/partition-floorplan.done
 partition-gpl: $(STAMPS)/partition-gpl.done
 partition-place: $(STAMPS)/partition-place.done
+partition-cts: $(STAMPS)/partition-cts.done
 partition-abstract: $(STAMPS)/partition-abstract.done
 
 $(STAMPS)/partition-synth.done: $(STAMPS)/partition-synth.sha256
@@ -104,11 +109,19 @@ $(STAMPS)/partition-place.done: $(STAMPS)/partition-gpl.done
 	$(IMAGE) --def $(PARTITION_RESULTS)/3_place.def --out $(PARTITION_RESULTS)/3_place.png
 	touch $@
 
-# Write each corner's view in a session of its own
-$(STAMPS)/partition-abstract.done: $(STAMPS)/partition-place.done
-	@echo "partition: abstract views from the placed database"
-	$(PARTITION_FLOW) CORNERS=slow VIEW_SOURCE=3_place run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_slow
-	$(PARTITION_FLOW) CORNERS=fast VIEW_SOURCE=3_place run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_fast
+$(STAMPS)/partition-cts.done: $(STAMPS)/partition-place.done $(STAMPS)/partition-cts.sha256
+	@echo "partition: clock tree and repair"
+	$(PARTITION_FLOW) do-cts
+	touch $@
+
+# Take the views from the clock tree stage
+# Before the tree, the timing model counts the unbuffered clock net as the
+# partition's clock latency (5.6 ns), which makes the top's port paths
+# meaningless. Each corner's view is written in a session of its own.
+$(STAMPS)/partition-abstract.done: $(STAMPS)/partition-cts.done $(STAMPS)/partition-abstract.sha256
+	@echo "partition: abstract views from the clock tree database"
+	$(PARTITION_FLOW) CORNERS=slow VIEW_SOURCE=4_cts run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_slow
+	$(PARTITION_FLOW) CORNERS=fast VIEW_SOURCE=4_cts run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_fast
 	touch $@
 
 # Top stages

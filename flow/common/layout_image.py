@@ -1,6 +1,7 @@
 """Layout picture of a placed level, from its DEF and the cells' GDS."""
 
 import argparse
+import re
 
 import klayout.db as db
 import klayout.lay as lay
@@ -10,9 +11,23 @@ STYLE = [
     (1, 0, 0x8a9bb3, 0x8a9bb3, 0),      # Activ: cells and macro arrays
     (67, 0, 0xd08a2a, 0xd08a2a, 0),     # Metal5 straps
     (126, 0, 0xb03030, 0xb03030, 0),    # TopMetal1 straps
-    (134, 0, 0x6a3d9a, 0x6a3d9a, 0),    # TopMetal2 straps
-    (189, 4, 0x000000, 0xffffff, 1),    # die outline
+    (134, 0, 0xb9a6d6, 0xb9a6d6, 1),    # TopMetal2 straps, outlined only
+    (1000, 0, 0x3a4a60, 0xdfe5ee, 0),   # hardened blocks without a layout
+    (189, 4, 0x707070, 0xffffff, 1),    # cell and die outlines
 ]
+
+BLOCK_LAYER = (1000, 0)
+
+
+def block_sizes(lef_files):
+    """Size in microns of every LEF macro, by name."""
+    sizes = {}
+    for path in lef_files:
+        with open(path) as lef:
+            text = lef.read()
+        for name, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S):
+            sizes[name] = (float(width), float(height))
+    return sizes
 
 
 def main():
@@ -34,10 +49,20 @@ def main():
     config.macro_layout_files = args.gds
     config.macro_resolution_mode = 2
     config.produce_labels = False
+    config.produce_lef_labels = False
+    config.produce_cell_outlines = True
     print(f"layout_image: reading {args.def_file}")
     view = lay.LayoutView()
     index = view.load_layout(args.def_file, options, True)
     layout = view.cellview(index).layout()
+
+    # Draw each block that has no layout as a filled box
+    sizes = block_sizes(args.lef)
+    block_layer = layout.layer(*BLOCK_LAYER)
+    for cell in layout.each_cell():
+        if cell.bbox().empty() and cell.name in sizes:
+            width, height = sizes[cell.name]
+            cell.shapes(block_layer).insert(db.DBox(0, 0, width, height))
 
     # Show only the layers that tell the floorplan
     view.clear_layers()

@@ -7,9 +7,13 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
+set ::clock_tree_built [string match {[4-6]_*} $::env(VIEW_SOURCE)]
 read_sdc $::env(FLOW_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
+if { $::clock_tree_built } {
+  set_propagated_clock [all_clocks]
+}
 
 # Write the timing model without the source latency
 # The library name carries the corner, so that the top can load every

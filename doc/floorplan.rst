@@ -1,0 +1,138 @@
+Floorplan
+=========
+
+The block is built at two levels. The partition ``mtc_partition`` is hardened once and placed four times in a row along the north of the top ``mtc_top``. The top's own logic and its two collector memories sit in a strip along the south edge, under the partitions' south-edge pins. This document derives the outlines, the macro and pin placement, the power grid and the clock plan, and says how you run the flow that builds them.
+
+Partition outline
+-----------------
+
+The outline is 1.5 wide by 1 high, and the core is sized so that cells and macros fill 54% of it on the final database. The final cell area is taken as 1.15 times the synthesized area until a routed run gives the measured growth. The four macros take 2 x 93,180.53 + 2 x 96,266.63 = 378,894 um2.
+
+The first synthesis of the complete partition RTL gave 258,051 um2 of cells without the buffers that ABC inserts, against the 234,800 um2 that the planned 270,000 um2 of final cells implies. The final cells are therefore taken as 1.15 x 258,051 = 296,759 um2, and the core must hold (296,759 + 378,894) / 0.54 = 1,251,209 um2. Rows are 3.78 um high and sites 0.48 um wide, and the tracks of Metal1 to Metal5 lie on the same 0.48 x 0.42 um grid, so the core edges are kept on that grid. The core of 2,862 sites by 241 rows comes to 1,373.76 x 910.98 um, or 1,251,468 um2, which is 54.0% at the final estimate. A margin of 4.80 um on the west and east, 3.78 um on the south and 7.48 um on the north gives a die of exactly 1.5:1.
+
+====  =====================================  ==================
+Item  Corners (um)                           Size (um)
+====  =====================================  ==================
+Die   (0, 0) to (1383.36, 922.24)            1383.36 x 922.24
+Core  (4.80, 3.78) to (1378.56, 914.76)      1373.76 x 910.98
+====  =====================================  ==================
+
+The outline is checked again against each new synthesis. When 1.15 times the synthesized area, plus the macros, exceeds 54% of the core, the core grows by whole rows and sites at 1.5:1.
+
+Macro column
+------------
+
+The four memories stand in one column along the core's west edge, unrotated. Each macro has every signal pin on Metal2 along its bottom edge in the LEF, so R0 turns the pins south and MX turns them north. The two pairs face each other across the band of logic that serves them, and ``u_history1`` and ``u_accum0`` stand back to back. ``flow/mtc_partition/macros.tcl`` finds each macro by its instance name and stacks the column from the north edge down, with the lower macro of each pair on a row boundary.
+
+==============  ===============================  ======  ============  ==========================
+Instance        Macro                            Orient  Lower left    Pins face
+==============  ===============================  ======  ============  ==========================
+``u_history0``  RM_IHPSG13_1P_256x64_c2_bm_bist  R0      4.80, 795.98  South, to the history band
+``u_history1``  RM_IHPSG13_1P_256x64_c2_bm_bist  MX      4.80, 544.32  North, to the history band
+``u_accum0``    RM_IHPSG13_2P_256x32_c2_bm_bist  R0      4.80, 407.35  South, to the scatter band
+``u_accum1``    RM_IHPSG13_2P_256x32_c2_bm_bist  MX      4.80, 139.86  North, to the scatter band
+==============  ===============================  ======  ============  ==========================
+
+The history band is 132.88 um high and the scatter-add band 130.52 um. The south band under ``u_accum1`` is 136.08 um high and holds the input registers, the readout and the port logic. The classifier, lanes, intensity sums and configuration registers fill the east region, which is 579 um wide over the whole height. No row comes within 10 um of a macro (``cut_rows`` with a 10 um halo), which leaves each pin edge a channel for pin access and for the macro grid's vias.
+
+Partition pins
+--------------
+
+Every signal port is on the south edge on Metal2, facing the top's strip. ``core_clk`` is fixed at the middle of the edge (x = 691.68 um). The placer orders the other ports along the edge after a first placement without them, so each port lands under the logic that it serves.
+
+Partition power grid
+--------------------
+
+The partition routes signals on Metal2 to Metal5. Its grid uses Metal1 rails, Metal5 over the macros and TopMetal1, and its supply pins are its TopMetal1 straps, which the top joins from TopMetal2.
+
+=========  ==========  ===============================  ============================================
+Layer      Direction   Width and pitch                  Purpose
+=========  ==========  ===============================  ============================================
+Metal1     Horizontal  0.44 um rails on every row       Cell supply
+Metal5     Horizontal  2.0 um, VDD and VSS every 10 um  Macro grid, crossing the macros' Metal4 pins
+TopMetal1  Vertical    4.0 um, VDD and VSS every 60 um  Block grid and supply pins
+=========  ==========  ===============================  ============================================
+
+Each macro's supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) run upright on Metal4, and the Metal5 straps of the macro grid cross them at a 10 um pitch. ``VDD!`` and ``VDDARRAY!`` are both joined to ``VDD``. The rails rise to TopMetal1 through via stacks, and the Metal5 straps through TopVia1.
+
+Top die
+-------
+
+The four partitions stand in one row along the core's north edge, west to east, in R0, with their pins facing the strip. The channels between them are 39.84 um wide, which is the largest multiple of the site width within the 40 um allowed. A west margin of 29.76 um carries the clock trunk down from the northwest pin, and the east margin is 30.24 um.
+
+The strip is what remains under the partitions, 241.92 um high. It holds the collector memories, 136.97 um high, with a band of 95 um above them, and every other cell of the top. From west to east it holds the TAP, register port, reset synchronizers and BIST controller, then the input registers and the merge under the middle, and the event bus and a reduction stage under each partition. The two collector memories stand side by side at the east end on the core's south edge, in MX, with their pins facing north. Rows are cut 20 um east and west and 10 um north and south of every macro, and no rows are left beside the partition row, so no cell stands in the margins or channels.
+
+The core width is 29.76 + 4 x 1,383.36 + 3 x 39.84 + 30.24 = 5,712.96 um, and with two margins of 4.80 um the die is 5,722.56 um wide. The core height is 308 rows, or 1,164.24 um, which holds the strip and a partition with 0.08 um to spare, and with two margins of 3.78 um the die is 1,171.80 um high.
+
+=========================  ===============================  ======  ===============
+Instance                   Macro                            Orient  Lower left (um)
+=========================  ===============================  ======  ===============
+``u_partition0``           mtc_partition                    R0      34.56, 245.70
+``u_partition1``           mtc_partition                    R0      1,457.76, 245.70
+``u_partition2``           mtc_partition                    R0      2,880.96, 245.70
+``u_partition3``           mtc_partition                    R0      4,304.16, 245.70
+``u_collector.u_buffer0``  RM_IHPSG13_2P_256x32_c2_bm_bist  MX      4,311.36, 3.78
+``u_collector.u_buffer1``  RM_IHPSG13_2P_256x32_c2_bm_bist  MX      5,014.56, 3.78
+=========================  ===============================  ======  ===============
+
+Top pins
+--------
+
+=========================================================  =====  ===============================================
+Ports                                                      Edge   Place
+=========================================================  =====  ===============================================
+``core_clk``                                               West   Fixed 20 um below the northwest corner
+``cfg_clk``, ``tck``, resets, ``reg_*``, TAP, ``scan_*``   West   Beside the strip, 5 um to 240 um
+``evN_*``                                                  South  Under the merge, 700 um each side of the middle
+``res_*``                                                  East   Beside the strip, next to the collector
+=========================================================  =====  ===============================================
+
+Top power grid
+--------------
+
+The top routes signals on Metal2 to TopMetal1, and TopMetal2 carries nothing but supply. The strip has the same Metal1 rails and TopMetal1 straps as a partition, and the collector memories have the same Metal5 macro grid. TopMetal2 straps of 16 um run east to west across the whole die, VDD and VSS every 48 um, and a macro grid on each partition joins its TopMetal1 supply pins to them through TopVia2.
+
+Each supply net is fed at six TopMetal2 taps: three on its northmost strap and three on its southmost strap, at one sixth, one half and five sixths of the die width (x = 953.76, 2,861.28 and 4,768.80 um). ``flow/mtc_top/supply_taps.tcl`` makes each tap a 20 um pin on the strap after the grid is built.
+
+Clock plan
+----------
+
+``core_clk`` enters at the northwest corner. The trunk runs down the west margin as wire, since the margin has no rows, and is buffered where it meets the strip. It then runs along the strip to its middle, and from there a balanced tree feeds the four partition clock pins, which sit at the middle of each partition's south edge, and the strip's registers. The first estimate of the insertion delay is 1.6 ns of trunk, 0.9 ns of tree and 1.2 ns inside a partition, or 3.7 ns against the 5.1 ns limit. The kit's fanout limit of 8 holds on clock nets too, so the tree builder clusters at most 8 sinks (``CTS_CLUSTER_SIZE``) and buffers the root every 100 um (``CTS_BUF_DISTANCE``).
+
+The tree is built without the stock flow's repair. ``flow/mtc_partition/cts.tcl`` reads the constraints again once the tree exists, so that the port budgets count from the mean clock arrival, and then repairs timing and legalizes. The first partition tree gives a clock tree path of 1.34 to 1.67 ns at the slow corner, against the 1.2 ns of the estimate. It is measured on placement parasitics. The top's tree has not been built.
+
+The top reads the partition through views written from the partition's clock tree database, one corner a session, with each library named for its corner. A view written before the tree counts the unbuffered clock net as the partition's clock latency (5.6 ns) and makes every path into a partition look late.
+
+Running the flow
+----------------
+
+You run the flow from the repository's root with make. Each stage is redone when the content of its inputs changes, whatever the file dates, and each stage keeps its database under ``build/flow/LEVEL/results``. ``NUM_CORES`` sets the thread count of every tool (8 by default).
+
+==========================  ===================================================================
+Target                      Result
+==========================  ===================================================================
+``partition-synth``         Synthesized partition netlist
+``partition-floorplan``     Outline, macro column, pins and power grid
+``partition-gpl``           Global placement, then the placement checks (the CI step)
+``partition-place``         Placed and repaired partition, its timing report and picture
+``partition-cts``           Partition clock tree, with setup and hold repair
+``partition-abstract``      LEF and a Liberty view for each corner, from the clock tree database
+``top-synth``               Synthesized top netlist, with the partition as a black box
+``top-floorplan``           Top outline, partition row, collector memories, pins and power grid
+``top-gpl``, ``top-place``  As for the partition
+==========================  ===================================================================
+
+The placement checks read the globally placed database in a session of their own, with the committed SDC, and stop the flow on any of these:
+
+- a warning or error while the SDC is read, such as a constraint that matches nothing;
+- any finding of ``check_setup``, such as an unconstrained endpoint;
+- a macro that is not fixed, is rotated, lies outside the core, is off the manufacturing grid, overlaps another macro or has a row under it;
+- a supply pin that no global connection reaches, or a supply net that fails ``check_power_grid``.
+
+The placed timing is in ``3_place_timing.rpt`` and ``3_place_worst.rpt`` under ``build/flow/LEVEL/reports``.
+
+Open items
+----------
+
+- No route or IR-drop run exists yet. The insertion delay and the grid's drop are not measured.
+- The top's scan outputs have no timing arc through the partition until scan is stitched, so ``make top-gpl`` stops at its checks on 16 unconstrained endpoints.

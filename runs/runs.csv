@@ -1,0 +1,7 @@
+date,level,run,rtl,stage_reached,setup_worst_slack_ns,setup_tns_ns,hold_worst_slack_ns,overflow,drc,cell_area_um2,placed_instances,utilization_pct,record
+2026-12-20,mtc_partition,checks on a stand-in with four deliberate faults,stand-in,global placement,,,,,,,,,2026-12-20-partition-checks.rst
+2026-12-20,mtc_partition,placement on the planned outline 1353.60 x 902.40,0830d91,placement,0.514,0.000,,,,274419,19642,54.5,2026-12-20-partition-place.rst
+2026-12-20,mtc_partition,placement on the resized outline 1383.36 x 922.24,0830d91,placement,0.417,0.000,,,,275570,19726,52.3,2026-12-20-partition-place.rst
+2026-12-20,mtc_top,floorplan with pin constraints ahead of the partitions,0830d91,floorplan (failed),,,,,,,,,2026-12-20-top-floorplan.rst
+2026-12-20,mtc_top,power grid with row slivers in the margins,0830d91,floorplan (failed),,,,,,,,,2026-12-20-top-floorplan.rst
+2026-12-20,mtc_top,placement checks with the partition's scan outputs tied low,0830d91,global placement (failed),,,,,,,,,2026-12-20-top-floorplan.rst
