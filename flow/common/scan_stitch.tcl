@@ -1,0 +1,387 @@
+# Scan chain stitching
+
+source [file join [file dirname [info script]] scan_procs.tcl]
+
+# Order points by nearest neighbour from a start point, then shorten the walk
+# Each point is {item x y} in microns. Distances are Manhattan, as routed.
+# A given last point stays last.
+proc scan_walk { points x y { last "" } } {
+  set x0 $x
+  set y0 $y
+  if { $last ne "" } {
+    set points [lsearch -all -inline -not -exact $points $last]
+  }
+  set order {}
+  while { [llength $points] } {
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach point $points {
+      lassign $point item px py
+      set distance [expr { abs($px - $x) + abs($py - $y) }]
+      if { $distance < $best_distance } {
+        set best_distance $distance
+        set best $index
+      }
+      incr index
+    }
+    lassign [lindex $points $best] item x y
+    lappend order [lindex $points $best]
+    set points [lreplace $points $best $best]
+  }
+  if { $last ne "" } {
+    lappend order $last
+  }
+  return [scan_untangle $order $x0 $y0 [expr { $last ne "" }]]
+}
+
+# Shorten a walk by reversing stretches of it (2-opt)
+# The greedy walk leaves long jumps back to flip-flops that it passed by.
+# The start point stays fixed, and so does the last point if asked.
+proc scan_untangle { order x y fixed_end } {
+  set xs [list $x]
+  set ys [list $y]
+  foreach point $order {
+    lappend xs [lindex $point 1]
+    lappend ys [lindex $point 2]
+  }
+  set count [llength $xs]
+  set last [expr { $count - 1 }]
+  set stop [expr { $fixed_end ? $last : $count }]
+  for { set pass 0 } { $pass < 25 } { incr pass } {
+    set improved 0
+    for { set i 0 } { $i < $stop - 2 } { incr i } {
+      set xi [lindex $xs $i]
+      set yi [lindex $ys $i]
+      set xn [lindex $xs $i+1]
+      set yn [lindex $ys $i+1]
+      set current [expr { abs($xn - $xi) + abs($yn - $yi) }]
+      for { set j [expr { $i + 2 }] } { $j < $stop } { incr j } {
+        set xj [lindex $xs $j]
+        set yj [lindex $ys $j]
+        if { $j == $last } {
+          set gain [expr { $current - abs($xj - $xi) - abs($yj - $yi) }]
+        } else {
+          set xk [lindex $xs $j+1]
+          set yk [lindex $ys $j+1]
+          set gain [expr { $current + abs($xk - $xj) + abs($yk - $yj)
+                           - abs($xj - $xi) - abs($yj - $yi) - abs($xk - $xn) - abs($yk - $yn) }]
+        }
+        if { $gain > 1e-3 } {
+          set xs [lreplace $xs $i+1 $j {*}[lreverse [lrange $xs $i+1 $j]]]
+          set ys [lreplace $ys $i+1 $j {*}[lreverse [lrange $ys $i+1 $j]]]
+          set order [lreplace $order $i $j-1 {*}[lreverse [lrange $order $i $j-1]]]
+          set xn [lindex $xs $i+1]
+          set yn [lindex $ys $i+1]
+          set current [expr { abs($xn - $xi) + abs($yn - $yi) }]
+          set improved 1
+        }
+      }
+    }
+    if { !$improved } {
+      break
+    }
+  }
+  return $order
+}
+
+# Order one segment's flip-flops, one clock after the other
+# Each clock's flip-flops are walked in one run, so that the clock
+# changes as seldom as possible. The runs follow each other from the
+# start point, the nearest clock first. A segment of one clock may be
+# given its last point.
+proc scan_order_segment { points x y { last "" } } {
+  set by_clock {}
+  foreach point $points {
+    dict lappend by_clock [lindex $point 0 1] $point
+  }
+  if { [dict size $by_clock] > 1 } {
+    set last ""
+  }
+  set order {}
+  while { [dict size $by_clock] } {
+    set nearest ""
+    set nearest_distance Inf
+    dict for { clock members } $by_clock {
+      foreach point $members {
+        set distance [expr { abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y) }]
+        if { $distance < $nearest_distance } {
+          set nearest_distance $distance
+          set nearest $clock
+        }
+      }
+    }
+    set run [scan_walk [dict get $by_clock $nearest] $x $y $last]
+    dict unset by_clock $nearest
+    lappend order {*}$run
+    lassign [lindex $run end] item x y
+  }
+  return $order
+}
+
+# Add a lockup latch behind a net
+# The latch is open while its clock is low, so it holds the launching
+# flip-flop's data for half a period. Its reset is tied off.
+proc scan_add_lockup { name data_net clock_net x y } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dllrq_1] $name]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] ${name}_tie]
+  set tie_net [odb::dbNet_create $block ${name}_reset]
+  set output_net [odb::dbNet_create $block ${name}_q]
+  [$tie findITerm L_HI] connect $tie_net
+  [$latch findITerm RESET_B] connect $tie_net
+  [$latch findITerm D] connect $data_net
+  [$latch findITerm GATE_N] connect $clock_net
+  [$latch findITerm Q] connect $output_net
+  foreach inst [list $latch $tie] {
+    $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+    $inst setPlacementStatus PLACED
+  }
+  return $output_net
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_box [list [expr { [$die xMin] / double($dbu) }] [expr { [$die yMin] / double($dbu) }] \
+  [expr { [$die xMax] / double($dbu) }] [expr { [$die yMax] / double($dbu) }]]
+
+# Collect the scan flip-flops with their places and clocks
+set flops {}
+foreach inst [$block getInsts] {
+  if { ![scan_is_scan_flop $inst] } {
+    continue
+  }
+  if { [[$inst findITerm SCD] getNet] ne "NULL" } {
+    utl::error FLW 940 "[$inst getName] is stitched already."
+  }
+  set clock [scan_clock_of [$inst findITerm CLK]]
+  lappend flops [list [list $inst $clock] {*}[scan_center $inst]]
+}
+set flop_count [llength $flops]
+
+# Find each segment's ends
+# Segment i starts at port scan_in[i]. Where that port reaches a partition
+# pin, the segment is put ahead of the pin; otherwise it ends at port
+# scan_out[i].
+set segments 0
+while { [$block findBTerm "scan_in\[$segments\]"] ne "NULL" } {
+  incr segments
+}
+if { $segments == 0 || $flop_count < $segments } {
+  utl::error FLW 941 "$segments scan_in ports and $flop_count scan flip-flops."
+}
+set entries {}
+set exits {}
+for { set segment 0 } { $segment < $segments } { incr segment } {
+  set entry [$block findBTerm "scan_in\[$segment\]"]
+  if { [$entry getNet] eq "NULL" } {
+    $entry connect [odb::dbNet_create $block "scan_in\[$segment\]"]
+  }
+  set pins {}
+  foreach iterm [[$entry getNet] getITerms] {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      lappend pins $iterm
+    } else {
+      utl::error FLW 942 "scan_in\[$segment\] already drives [[$iterm getInst] getName]."
+    }
+  }
+  if { [llength $pins] > 1 } {
+    utl::error FLW 943 "scan_in\[$segment\] reaches [llength $pins] partition pins."
+  }
+  if { [llength $pins] == 1 } {
+    lappend exits [list pin [lindex $pins 0]]
+  } else {
+    set port [$block findBTerm "scan_out\[$segment\]"]
+    if { $port eq "NULL" } {
+      utl::error FLW 944 "The design has scan_in\[$segment\] but no scan_out\[$segment\]."
+    }
+    lappend exits [list port $port]
+  }
+  lappend entries $entry
+}
+
+# Split the flip-flops west to east into balanced groups
+set flops [lsort -real -index 1 $flops]
+set groups {}
+set first 0
+for { set segment 0 } { $segment < $segments } { incr segment } {
+  set size [expr { $flop_count / $segments + ($segment < $flop_count % $segments) }]
+  lappend groups [lrange $flops $first [expr { $first + $size - 1 }]]
+  incr first $size
+}
+
+# Stitch each segment
+# Where the segment's end is already placed (a partition pin), the walk
+# starts there and is reversed, so that the segment ends beside the pin.
+# Otherwise the segment starts and ends at the flip-flops nearest to the
+# edge that takes the scan ports (SCAN_PORT_EDGE, else any edge), one in
+# each half of the group, and the pin placer later puts scan_in and
+# scan_out beside them.
+set port_edge any
+if { [info exists ::env(SCAN_PORT_EDGE)] && $::env(SCAN_PORT_EDGE) ne "" } {
+  set port_edge $::env(SCAN_PORT_EDGE)
+}
+if { $port_edge ni {any bottom top left right} } {
+  utl::error FLW 949 "SCAN_PORT_EDGE is $port_edge, not bottom, top, left or right."
+}
+set chain_file [file join $::env(RESULTS_DIR) scan_chains.txt]
+set records {}
+set total_lockups 0
+set total_wire 0.0
+for { set segment 0 } { $segment < $segments } { incr segment } {
+  set entry [lindex $entries $segment]
+  lassign [lindex $exits $segment] exit_kind exit
+  set group [lindex $groups $segment]
+  if { $exit_kind eq "pin" } {
+    lassign [$exit getAvgXY] placed x y
+    set order [lreverse [scan_order_segment $group [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]]
+  } else {
+    lassign $die_box lx ly ux uy
+    if { $port_edge in {left right} } {
+      set group [lsort -real -index 2 $group]
+    }
+    set half [expr { [llength $group] / 2 }]
+    set ends {}
+    foreach members [list [lrange $group 0 $half-1] [lrange $group $half end]] {
+      set nearest ""
+      set nearest_distance Inf
+      foreach point $members {
+        lassign $point item px py
+        switch $port_edge {
+          bottom { set distance [expr { $py - $ly }] }
+          top { set distance [expr { $uy - $py }] }
+          left { set distance [expr { $px - $lx }] }
+          right { set distance [expr { $ux - $px }] }
+          default { set distance [expr { min($px - $lx, $ux - $px, $py - $ly, $uy - $py) }] }
+        }
+        if { $distance < $nearest_distance } {
+          set nearest_distance $distance
+          set nearest $point
+        }
+      }
+      lappend ends $nearest
+    }
+    lassign $ends start last
+    if { $port_edge eq "any" } {
+      set last ""
+    }
+    set order [scan_order_segment $group [lindex $start 1] [lindex $start 2] $last]
+  }
+
+  # Connect the flip-flops in order, with a lockup latch at each change of clock
+  set net [$entry getNet]
+  set lines {}
+  set lockups 0
+  set position 0
+  set previous ""
+  foreach point $order {
+    lassign $point item x y
+    lassign $item inst clock
+    if { $previous ne "" } {
+      lassign $previous previous_inst previous_clock previous_x previous_y
+      set total_wire [expr { $total_wire + abs($x - $previous_x) + abs($y - $previous_y) }]
+      if { $clock ne $previous_clock } {
+        set name scan_lockup_${segment}_[incr lockups]
+        set net [scan_add_lockup $name $net [[$previous_inst findITerm CLK] getNet] $previous_x $previous_y]
+        lappend lines "  lockup $name $previous_clock"
+      }
+    }
+    [$inst findITerm SCD] connect $net
+    set net [[$inst findITerm Q] getNet]
+    if { $net eq "NULL" } {
+      set net [odb::dbNet_create $block scan_${segment}_[expr { $position + 1 }]]
+      [$inst findITerm Q] connect $net
+    }
+    lappend lines "  flop [incr position] [$inst getName] $clock"
+    set previous [list $inst $clock $x $y]
+  }
+
+  # Close the segment with a lockup latch
+  lassign $previous previous_inst previous_clock previous_x previous_y
+  set name scan_lockup_${segment}_end
+  set net [scan_add_lockup $name $net [[$previous_inst findITerm CLK] getNet] $previous_x $previous_y]
+  incr lockups
+  lappend lines "  lockup $name $previous_clock"
+  if { $exit_kind eq "pin" } {
+    $exit disconnect
+    $exit connect $net
+    set exit_name [[$exit getInst] getName]/[[$exit getMTerm] getName]
+  } else {
+    # Take scan_out off its tie cell and keep the port's net
+    set port_net [$exit getNet]
+    if { $port_net eq "NULL" } {
+      $exit connect $net
+    } else {
+      foreach iterm [$port_net getITerms] {
+        set inst [$iterm getInst]
+        if { ![regexp {^sg13g2_tie} [[$inst getMaster] getName]] } {
+          utl::error FLW 945 "[$exit getName] is driven by [$inst getName], not a tie cell."
+        }
+        odb::dbInst_destroy $inst
+      }
+      set latch_output [[$block findInst $name] findITerm Q]
+      $latch_output disconnect
+      odb::dbNet_destroy $net
+      $latch_output connect $port_net
+    }
+    set exit_name [$exit getName]
+  }
+  incr total_lockups $lockups
+  lappend records [list $segment [$entry getName] $exit_name $position $lockups $lines]
+  utl::info FLW 946 "Scan segment $segment: [$entry getName] to $exit_name, $position flip-flops, $lockups lockup latches."
+}
+
+# Read the partition's segment lengths for the top's chains
+set partition_lengths {}
+if { [info exists ::env(SCAN_PARTITION_CHAINS)] && $::env(SCAN_PARTITION_CHAINS) ne "" } {
+  set stream [open $::env(SCAN_PARTITION_CHAINS)]
+  foreach line [split [read $stream] "\n"] {
+    if { [regexp {^segment (\d+) from \S+ to \S+ flops (\d+)} $line -> segment length] } {
+      dict set partition_lengths $segment $length
+    }
+  }
+  close $stream
+}
+
+# Write the chain definition
+set stream [open $chain_file w]
+puts $stream "# Scan chains of [$block getName]"
+puts $stream "# Generated by flow/common/scan_stitch.tcl from the placed database."
+puts $stream "design [$block getName]"
+puts $stream "scan_enable scan_en"
+puts $stream "test_mode scan_mode"
+puts $stream "segments $segments"
+puts $stream "flops $flop_count"
+puts $stream "lockups $total_lockups"
+puts $stream ""
+set partition_chains 0
+foreach record $records {
+  lassign $record segment entry exit_name length lockups lines
+  if { [regexp {^(.+)/scan_in\[(\d+)\]$} $exit_name -> partition partition_segment] } {
+    set partition_chains 1
+    if { [dict exists $partition_lengths $partition_segment] } {
+      set chain_length [expr { $length + [dict get $partition_lengths $partition_segment] }]
+    } else {
+      set chain_length unknown
+    }
+    puts $stream "chain $segment from scan_in\[$segment\] to scan_out\[$segment\] length $chain_length\
+      through segment $segment and $partition segment $partition_segment"
+  }
+}
+if { $partition_chains } {
+  puts $stream ""
+}
+foreach record $records {
+  lassign $record segment entry exit_name length lockups lines
+  puts $stream "segment $segment from $entry to $exit_name flops $length lockups $lockups"
+  puts $stream [join $lines "\n"]
+  puts $stream "end"
+  puts $stream ""
+}
+close $stream
+
+utl::info FLW 947 [format "Stitched %d flip-flops into %d segments with %d lockup latches, %.1f mm of scan wire between flip-flops by placement." \
+  $flop_count $segments $total_lockups [expr { $total_wire / 1000.0 }]]
+utl::info FLW 948 "Wrote the scan chain definition to $chain_file."
