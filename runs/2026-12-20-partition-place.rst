@@ -42,15 +42,16 @@ Worst setup slack, slow        +0.514 ns                 +0.417 ns
 TNS                            0                         0
 =============================  ========================  ========================
 
-Both runs passed the placement checks. The worst paths after the resize end in the scatter-add queue and the input buffer, 24 to 27 cells deep:
+Both runs passed the placement checks. After the resize the worst paths all start at the input buffer's entry count and end at its slots, 22 cells deep. They pass through the history pipeline's same-pixel compare, which decides whether the head entry leaves the buffer:
 
 .. code-block:: text
 
-      slack  arrival stages  check     endpoint
-      0.417    ...       25  setup     u_scatter_add/g_bank[1].u_bank/queue_address[*]
-      0.537    6.334     27  setup     u_input_buffer/slot[164]
+      slack  arrival stages  check     startpoint -> endpoint
+      0.417    6.457     22  setup     u_input_buffer/count[2]$_DFF_PN0_/CLK -> u_input_buffer/slot[124]$_DFFE_PN0P_/D
+
+After the partition's clock tree was built (``make partition-cts``) the same family stays worst, at +0.246 ns (``u_input_buffer/slot[117]``), and hold repair left a worst hold slack of 0.000 ns at the fast corner with 191 buffers.
 
 Not checked
 -----------
 
-No clock tree, hold repair, global route or scan insertion was run in this pass, so the slack has neither clock skew nor the 0.18 ns that scan flops add. The figures rest on the SRAMs' slow Liberty views and the flow's placement parasitics.
+No global route or scan insertion was run in this pass, so the placed slack has neither routed parasitics nor the 0.18 ns that scan flops add. The figures rest on the SRAMs' slow Liberty views and the flow's placement parasitics.

@@ -5,3 +5,6 @@ date,level,run,rtl,stage_reached,setup_worst_slack_ns,setup_tns_ns,hold_worst_sl
 2026-12-20,mtc_top,floorplan with pin constraints ahead of the partitions,0830d91,floorplan (failed),,,,,,,,,2026-12-20-top-floorplan.rst
 2026-12-20,mtc_top,power grid with row slivers in the margins,0830d91,floorplan (failed),,,,,,,,,2026-12-20-top-floorplan.rst
 2026-12-20,mtc_top,placement checks with the partition's scan outputs tied low,0830d91,global placement (failed),,,,,,,,,2026-12-20-top-floorplan.rst
+2026-12-20,mtc_partition,clock tree with setup and hold repair,0830d91,clock tree,0.246,0.000,0.000,,,,,,2026-12-20-partition-place.rst
+2026-12-20,mtc_top,placement with a partition view written before its clock tree,0830d91,placement,-3.518,-169.133,,,,307078,17666,,2026-12-20-top-place.rst
+2026-12-20,mtc_top,placement with the partition view from its clock tree,0830d91,placement,0.678,0.000,,,,304609,17532,,2026-12-20-top-place.rst
