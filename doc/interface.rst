@@ -177,7 +177,9 @@ Reset           Effect when asserted alone
                 are cleared (256 cycles), and the input stays closed until the next commit. The staging registers
                 keep their values, so a single write of ``CONTROL`` restarts the block. A ``CONTROL`` write or
                 ``STATUS`` read while the core is in reset is acknowledged, the write has no effect and the read
-                returns 0.
+                returns 0. The register port sees the release through two ``cfg_clk`` flip-flops, so this also
+                holds for up to three ``cfg_clk`` cycles after ``core_rst_n`` rises. Poll ``STATUS`` until it
+                reads nonzero before the first commit.
 ``cfg_rst_n``   The staging registers return to their reset values and ``reg_ack`` stays low. The core keeps
                 running with the set it has. A request that is in progress is abandoned. A commit already taken
                 by the core is applied.
