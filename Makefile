@@ -41,6 +41,7 @@ PARTITION_FLOORPLAN = $(FLOORPLAN_COMMON) $(addprefix flow/mtc_partition/,setup.
 PARTITION_PLACE = $(PLACE_COMMON)
 PARTITION_CTS = flow/mtc_partition/cts.tcl
 PARTITION_VIEWS = flow/common/write_views.tcl
+PARTITION_GRT = flow/common/grt_layers.tcl
 
 TOP_SYNTH = $(call design_files,mtc_top) constraints/mtc_top/func.sdc \
   $(SYNTH_COMMON) flow/mtc_top/config.mk
@@ -61,6 +62,7 @@ $(eval $(call content_rule,partition-floorplan,$(PARTITION_FLOORPLAN)))
 $(eval $(call content_rule,partition-place,$(PARTITION_PLACE)))
 $(eval $(call content_rule,partition-cts,$(PARTITION_CTS)))
 $(eval $(call content_rule,partition-abstract,$(PARTITION_VIEWS)))
+$(eval $(call content_rule,partition-grt,$(PARTITION_GRT)))
 $(eval $(call content_rule,top-synth,$(TOP_SYNTH)))
 $(eval $(call content_rule,top-floorplan,$(TOP_FLOORPLAN)))
 $(eval $(call content_rule,top-place,$(TOP_PLACE)))
@@ -77,13 +79,14 @@ IMAGE = $(PYTHON_EXE) flow/common/layout_image.py --map $(PLATFORM_DIR)/sg13g2.m
   --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 
 # Partition stages
-.PHONY: partition-synth partition-floorplan partition-gpl partition-place partition-cts partition-abstract
+.PHONY: partition-synth partition-floorplan partition-gpl partition-place partition-cts partition-abstract partition-grt
 partition-synth: $(STAMPS)/partition-synth.done
 partition-floorplan: $(STAMPS)/partition-floorplan.done
 partition-gpl: $(STAMPS)/partition-gpl.done
 partition-place: $(STAMPS)/partition-place.done
 partition-cts: $(STAMPS)/partition-cts.done
 partition-abstract: $(STAMPS)/partition-abstract.done
+partition-grt: $(STAMPS)/partition-grt.done
 
 $(STAMPS)/partition-synth.done: $(STAMPS)/partition-synth.sha256
 	@echo "partition: synthesis"
@@ -112,6 +115,11 @@ $(STAMPS)/partition-place.done: $(STAMPS)/partition-gpl.done
 $(STAMPS)/partition-cts.done: $(STAMPS)/partition-place.done $(STAMPS)/partition-cts.sha256
 	@echo "partition: clock tree and repair"
 	$(PARTITION_FLOW) do-cts
+	touch $@
+
+$(STAMPS)/partition-grt.done: $(STAMPS)/partition-cts.done $(STAMPS)/partition-grt.sha256
+	@echo "partition: global route and repair"
+	$(PARTITION_FLOW) do-5_1_grt
 	touch $@
 
 # Take the views from the clock tree stage
