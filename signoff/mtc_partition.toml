@@ -61,6 +61,12 @@ name = ["scan_out*"]
 modes = ["func", "capture", "bist"]
 output_ns = [0.0, 5.5]
 
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan segment ends, and changes clock, through a lockup latch that holds the data for half a shift cycle"
+
 # Scan is stitched in the flow
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -100,6 +100,12 @@ from = ["core_rst_n", "cfg_rst_n", "trst_n"]
 modes = ["shift", "capture"]
 reason = "with scan_mode high the reset synchronizers pass each pin straight through, so the tester drives every reset on its own timing"
 
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan segment ends, and changes clock, through a lockup latch that holds the data for half a shift cycle"
+
 # Scan is stitched in the flow
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
