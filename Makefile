@@ -32,12 +32,12 @@ include mk/checks.mk
 # Inputs of each stage
 design_files = designs/$(1).json $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 SYNTH_COMMON = flow/common/settings.mk
-FLOORPLAN_COMMON = flow/common/procs.tcl flow/common/tracks.tcl flow/common/fastroute.tcl
+FLOORPLAN_COMMON = flow/common/layout.mk flow/common/procs.tcl flow/common/tracks.tcl flow/common/fastroute.tcl
 PLACE_COMMON = flow/common/check_place.tcl flow/common/report_place.tcl
 
 PARTITION_SYNTH = $(call design_files,mtc_partition) constraints/mtc_partition/func.sdc \
   $(SYNTH_COMMON) flow/mtc_partition/config.mk
-PARTITION_FLOORPLAN = $(FLOORPLAN_COMMON) $(addprefix flow/mtc_partition/,setup.tcl floorplan.tcl macros.tcl rows.tcl pins.tcl pdn.tcl)
+PARTITION_FLOORPLAN = $(FLOORPLAN_COMMON) $(addprefix flow/mtc_partition/,layout.mk setup.tcl floorplan.tcl macros.tcl rows.tcl pins.tcl pdn.tcl)
 PARTITION_PLACE = $(PLACE_COMMON)
 PARTITION_CTS = flow/mtc_partition/cts.tcl
 PARTITION_VIEWS = flow/common/write_views.tcl
@@ -45,7 +45,7 @@ PARTITION_GRT = flow/common/grt_layers.tcl
 
 TOP_SYNTH = $(call design_files,mtc_top) constraints/mtc_top/func.sdc \
   $(SYNTH_COMMON) flow/mtc_top/config.mk
-TOP_FLOORPLAN = $(FLOORPLAN_COMMON) $(addprefix flow/mtc_top/,setup.tcl floorplan.tcl macros.tcl rows.tcl pins.tcl pdn.tcl)
+TOP_FLOORPLAN = $(FLOORPLAN_COMMON) $(addprefix flow/mtc_top/,layout.mk setup.tcl floorplan.tcl macros.tcl rows.tcl pins.tcl pdn.tcl supply_taps.tcl)
 TOP_PLACE = $(PLACE_COMMON)
 
 # Record the content of a stage's inputs

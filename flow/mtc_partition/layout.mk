@@ -1,0 +1,22 @@
+# Partition layout settings
+
+include $(COMMON_DIR)/layout.mk
+
+# Floorplan
+# The outline is derived in the floorplan document.
+export DIE_AREA = 0 0 1383.36 922.24
+export CORE_AREA = 4.8 3.78 1378.56 914.76
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export TAPCELL_TCL = $(LEVEL_DIR)/rows.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/report_place.tcl
+
+# Clock tree
+export POST_CTS_TCL = $(LEVEL_DIR)/cts.tcl

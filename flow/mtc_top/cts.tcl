@@ -1,0 +1,13 @@
+# Top clock tree additions
+
+# Read the constraints again now that the tree exists
+# Port budgets count from the mean clock arrival at the registers, which
+# only the built tree gives.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+
+# Repair setup and hold against the propagated clock
+repair_timing_helper
+detailed_placement
+check_placement -verbose
