@@ -99,14 +99,16 @@ Clock plan
 
 ``core_clk`` enters at the northwest corner. The trunk runs down the west margin as wire, since the margin has no rows, and is buffered where it meets the strip. It then runs along the strip to its middle, and from there a balanced tree feeds the four partition clock pins, which sit at the middle of each partition's south edge, and the strip's registers. The first estimate of the insertion delay is 1.6 ns of trunk, 0.9 ns of tree and 1.2 ns inside a partition, or 3.7 ns against the 5.1 ns limit. The kit's fanout limit of 8 holds on clock nets too, so the tree builder clusters at most 8 sinks (``CTS_CLUSTER_SIZE``) and buffers the root every 100 um (``CTS_BUF_DISTANCE``).
 
-The tree is built without the stock flow's repair. ``flow/mtc_partition/cts.tcl`` reads the constraints again once the tree exists, so that the port budgets count from the mean clock arrival, and then repairs timing and legalizes. The first partition tree gives a clock tree path of 1.34 to 1.67 ns at the slow corner, against the 1.2 ns of the estimate. It is measured on placement parasitics. The top's tree has not been built.
+The tree is built without the stock flow's repair. ``flow/mtc_partition/cts.tcl`` reads the constraints again once the tree exists, so that the port budgets count from the mean clock arrival, and then repairs timing and legalizes. The first partition tree gives a clock tree path of 1.34 to 1.67 ns at the slow corner, against the 1.2 ns of the estimate. It is measured on placement parasitics.
+
+A first tree at the top, built by the flow's own tree builder, reaches the partitions' clock pins at 4.59 ns and pads the strip's registers to about 6.4 ns to match the partitions' internal tree. That misses the 5.1 ns limit by about 1.2 ns. The bare trunk down the west margin alone takes 2.14 ns to its first buffer. The top's tree therefore needs a buffered trunk in the west margin and the partitions' branches taken off ahead of the strip's registers (see Open items).
 
 The top reads the partition through views written from the partition's clock tree database, one corner a session, with each library named for its corner. A view written before the tree counts the unbuffered clock net as the partition's clock latency (5.6 ns) and makes every path into a partition look late.
 
 Running the flow
 ----------------
 
-You run the flow from the repository's root with make. Each stage is redone when the content of its inputs changes, whatever the file dates, and each stage keeps its database under ``build/flow/LEVEL/results``. ``NUM_CORES`` sets the thread count of every tool (8 by default).
+You run the flow from the repository's root with make. Each stage is redone when the content of its inputs changes, whatever the file dates, and each stage keeps its database under ``build/flow/LEVEL/results``. ``NUM_CORES`` sets the thread count of every tool (8 by default). Synthesis settings are in ``flow/common/settings.mk`` and each level's ``config.mk``, and layout settings in ``flow/common/layout.mk`` and each level's ``layout.mk``, so a change to the layout does not synthesize again.
 
 ==========================  ===================================================================
 Target                      Result
@@ -117,6 +119,7 @@ Target                      Result
 ``partition-place``         Placed and repaired partition, its timing report and picture
 ``partition-cts``           Partition clock tree, with setup and hold repair
 ``partition-abstract``      LEF and a Liberty view for each corner, from the clock tree database
+``partition-grt``           Partition global route with repair, and its congestion report
 ``top-synth``               Synthesized top netlist, with the partition as a black box
 ``top-floorplan``           Top outline, partition row, collector memories, pins and power grid
 ``top-gpl``, ``top-place``  As for the partition
@@ -134,5 +137,6 @@ The placed timing is in ``3_place_timing.rpt`` and ``3_place_worst.rpt`` under `
 Open items
 ----------
 
-- No route or IR-drop run exists yet. The insertion delay and the grid's drop are not measured.
+- No detailed route or IR-drop run exists yet, and the grid's drop is not measured. The partition's global route shows no overflow.
+- The top's clock tree misses the 5.1 ns insertion limit by about 1.2 ns with the stock tree builder. It needs rows and straps in the west margin for a buffered trunk, which the current floorplan removes.
 - The top's scan outputs have no timing arc through the partition until scan is stitched, so ``make top-gpl`` stops at its checks on 16 unconstrained endpoints.
