@@ -40,6 +40,20 @@ Partition pins
 
 Every signal port is on the south edge on Metal2, facing the top's strip. ``core_clk`` is fixed at the middle of the edge (x = 691.68 um). The placer orders the other ports along the edge after a first placement without them, so each port lands under the logic that it serves.
 
+The first placement put the port groups at these distances from the partition's west edge. The top's bus, reduction and BIST logic under each partition lines up with them.
+
+==============================================================================  ==============
+Ports                                                                           x (um)
+==============================================================================  ==============
+``bist_*`` except ``bist_mode``, ``core_rst_n``, ``scan_in``, ``scan_out``      2 to 382
+``res_data``                                                                    282 to 784
+``core_clk``                                                                    691.68
+``ev_valid``, ``ev_marker``, ``ev_frame_end``, ``ev_credit``, ``dump_*``        704 to 802
+``res_valid``, ``bist_mode``, ``scan_en``                                       704 to 802
+``ev_data``                                                                     2 to 935
+``cfg_*``                                                                       945 to 1,304
+==============================================================================  ==============
+
 Partition power grid
 --------------------
 
