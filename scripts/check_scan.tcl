@@ -141,11 +141,12 @@ for { set chain 0 } { $chain < $ports } { incr chain } {
       break
     }
     set inst [$object getInst]
-    if { [dict exists $on_chain [$inst getName]] } {
-      lappend faults "meets [$inst getName] a second time"
+    set key [expr { $kind eq "partition" ? "[$inst getName]/[[$object getMTerm] getName]" : [$inst getName] }]
+    if { [dict exists $on_chain $key] } {
+      lappend faults "meets $key a second time"
       break
     }
-    dict set on_chain [$inst getName] $chain
+    dict set on_chain $key $chain
     if { $kind eq "flop" } {
       incr length
       lappend elements [list flop [$inst getName] [scan_clock_of [$inst findITerm CLK]]]

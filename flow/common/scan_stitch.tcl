@@ -213,12 +213,11 @@ for { set segment 0 } { $segment < $segments } { incr segment } {
 }
 
 # Stitch each segment
-# Where the segment's end is already placed (a partition pin), the walk
-# starts there and is reversed, so that the segment ends beside the pin.
-# Otherwise the segment starts and ends at the flip-flops nearest to the
-# edge that takes the scan ports (SCAN_PORT_EDGE, else any edge), one in
-# each half of the group, and the pin placer later puts scan_in and
-# scan_out beside them.
+# Where the segment ends at a partition pin, the walk starts there and is
+# reversed, so that the segment ends beside the pin. Otherwise the segment
+# starts and ends at the flip-flops nearest to the edge that takes the scan
+# ports (SCAN_PORT_EDGE, else any edge), one in each half of the group, and
+# the pin placer puts scan_in and scan_out beside them.
 set port_edge any
 if { [info exists ::env(SCAN_PORT_EDGE)] && $::env(SCAN_PORT_EDGE) ne "" } {
   set port_edge $::env(SCAN_PORT_EDGE)
@@ -331,6 +330,14 @@ for { set segment 0 } { $segment < $segments } { incr segment } {
   incr total_lockups $lockups
   lappend records [list $segment [$entry getName] $exit_name $position $lockups $lines]
   utl::info FLW 946 "Scan segment $segment: [$entry getName] to $exit_name, $position flip-flops, $lockups lockup latches."
+}
+
+# Place the pins again if they were placed unconnected
+# Otherwise each scan port stays where the pin placer put it before it had
+# a load, up to a die width away from its segment's end.
+if { [[lindex $entries 0] getFirstPinPlacementStatus] ne "NONE" } {
+  set pin_arguments [expr { [info exists ::env(PLACE_PINS_ARGS)] ? $::env(PLACE_PINS_ARGS) : "" }]
+  place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) {*}$pin_arguments
 }
 
 # Read the partition's segment lengths for the top's chains
