@@ -22,11 +22,6 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mtc_top/config.mk WORK_HOME=$(WO
 PARTITION_RESULTS = $(WORK)/mtc_partition/results/ihp-sg13g2/mtc_partition/base
 TOP_RESULTS = $(WORK)/mtc_top/results/ihp-sg13g2/mtc_top/base
 
-# What CI takes from the flow
-PARTITION_PLACE_TARGET := partition-gpl
-PARTITION_PLACED := $(PARTITION_RESULTS)/3_3_place_gp.odb
-TOP_SYNTHESIZED := $(TOP_RESULTS)/1_2_yosys.v
-
 include mk/checks.mk
 
 # Inputs of each stage
@@ -130,6 +125,7 @@ $(STAMPS)/partition-abstract.done: $(STAMPS)/partition-cts.done $(STAMPS)/partit
 	@echo "partition: abstract views from the clock tree database"
 	$(PARTITION_FLOW) CORNERS=slow VIEW_SOURCE=4_cts run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_slow
 	$(PARTITION_FLOW) CORNERS=fast VIEW_SOURCE=4_cts run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_fast
+	$(PARTITION_FLOW) CORNERS=typ VIEW_SOURCE=4_cts run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_typ
 	touch $@
 
 # Top stages
