@@ -472,14 +472,39 @@ module mtc_tb;
     localparam int HOT_PIXEL = 1001;
     config_t settings;
     longint span;
+    event_t events[$];
+    event_t item;
+    int nearby[$];
+    nearby = '{-8, -4, 0, 4, 8, 16};
     settings = settings_c::standard(FRAMES);
     start_up(1'b0);
     wait_ready();
     write_config(settings);
     for (int f = 0; f < 1 + FRAMES; f++) traffic.push_hot_frame(HOT_PIXEL);
+
+    // A second period of nearby pixels on both memories of the partition, in short frames
+    // that keep the scrub busy, so that a pixel comes back after a few other events while
+    // its last write may still be waiting
+    for (int f = 0; f < FRAMES; f++) begin
+      events.delete();
+      foreach (nearby[i]) begin
+        if ($urandom_range(99) < (f < FRAMES / 2 ? 60 : 25)) begin
+          item.stream = $urandom_range(STREAMS - 1);
+          item.pixel = HOT_PIXEL + nearby[i];
+          item.count = $urandom_range(3, 1);
+          events.push_back(item);
+          if ($urandom_range(99) < 30) begin
+            item.stream = (item.stream + 1 + $urandom_range(STREAMS - 2)) % STREAMS;
+            item.count = $urandom_range(3, 1);
+            events.push_back(item);
+          end
+        end
+      end
+      traffic.push_frame(events);
+    end
     open_input();
     drain(40000);
-    expect_packets(1);
+    expect_packets(2);
     span = event_span_centi(4 * 9, 4 * 57);
     note($sformatf("hot pixel: %s cycles per event over frames 9 to 56", centi(span)));
     $display("FIGURE hot_pixel_cycles_per_event %s", centi(span));
@@ -520,11 +545,18 @@ module mtc_tb;
     tap.shift_dr(BIST_STATUS_LENGTH, '0, captured);
     if (captured[BIST_STATUS_LENGTH-1:0] != '0) fail($sformatf("BIST_STATUS before the first run reads 0x%0h", captured[BIST_STATUS_LENGTH-1:0]));
 
-    // Streams offer words that the closed input must not take
-    settings = settings_c::standard(FRAMES);
+    // One period of traffic, then a commit left pending with the input idle
+    settings = settings_c::random(FRAMES);
+    write_config(settings);
     for (int f = 0; f < 1 + FRAMES; f++) traffic.push_random_frame(64);
+    open_input();
+    drain(20000);
+    expect_packets(1);
+    write_config(settings_c::random(FRAMES));
+    commit_decided();
+    expect_status(3'b111, "with a commit pending before BIST");
 
-    // Start the run
+    // Start the run with the input idle
     tap.check_ir_capture(IR_BIST_CTRL);
     tap.shift_dr(1, 256'd1, captured);
     start = tap.update_cycle;
@@ -536,6 +568,10 @@ module mtc_tb;
     wait_cycles(64);
     expect_status(3'b000, "during BIST");
     regs.write(ADDR_CONTROL, 32'd1);
+
+    // Streams offer words that the closed input must not take
+    settings = settings_c::standard(FRAMES);
+    for (int f = 0; f < 1 + FRAMES; f++) traffic.push_random_frame(64);
 
     // Reset the TAP during the run; the run must go on
     trst_n = 1'b0;
@@ -567,7 +603,7 @@ module mtc_tb;
       if (captured[255:BIST_STATUS_LENGTH] != '0) fail("bench: status scan too long");
     end
 
-    // Memories cleared, and the input still closed after the commit during the run
+    // Memories cleared, the pending commit lost, and the input still closed after the commit during the run
     wait_ready();
     expect_status(3'b100, "after BIST");
     wait_cycles(100);
@@ -576,7 +612,7 @@ module mtc_tb;
     write_config(settings);
     open_input();
     drain(40000);
-    expect_packets(1);
+    expect_packets(2);
 
     // Results stay readable
     tap.shift_dr(BIST_STATUS_LENGTH, '0, captured);
@@ -622,6 +658,11 @@ module mtc_tb;
     #6.0 cfg_rst_n = 1'b1;
     regs.transfer(1'b0, ADDR_CENTER_X, '0, ACK_LOCAL_CYCLES + 2, value, completed);
     if (!completed || value !== 32'd0) fail($sformatf("CENTER_X after cfg_rst_n: completed %0b, 0x%08h", completed, value));
+    note($sformatf("first access after cfg_rst_n acknowledged after %0d cycles", regs.last_latency));
+
+    // Released 4 ns before the request is raised, the two-flop synchronizer frees the port
+    // only at the second rising edge, so the request is first seen at the third
+    if (regs.last_latency < 3) fail($sformatf("the first access after cfg_rst_n was acknowledged after %0d cycles, before the synchronizer released the port", regs.last_latency));
     regs.expect_value(ADDR_PERIOD, 32'd1);
     regs.expect_value(ADDR_THRESHOLD1 + 16'd8, 32'd0);
     read_status(value);
@@ -648,24 +689,37 @@ module mtc_tb;
     note("trst_n done");
     wait_packets(2, 8000);
 
-    // Core reset in mid-period
+    // Core reset in mid-period, while the request of a commit is high at the core. The
+    // reset loses the commit, so the input must stay closed afterwards.
     wait_frame_of_period(1, 4000);
     wait_cycles($urandom_range(40));
-    #(core_period_ns * 0.37);
-    core_rst_n = 1'b0;
-    u_scoreboard.lose_all();
-    #0.5;
-    if (ev_ready != '0 || res_tvalid) fail($sformatf("evN_ready 0b%04b res_tvalid %0b just after core_rst_n fell", ev_ready, res_tvalid));
+    fork
+      regs.transfer(1'b1, ADDR_CONTROL, 32'd1, ACK_CORE_CYCLES, value, completed);
+      begin
+        wait (reg_req);
+        repeat (2) @(posedge cfg_clk);
+        #3.0;
+        core_rst_n = 1'b0;
+        u_scoreboard.lose_all();
+        #0.5;
+        if (ev_ready != '0 || res_tvalid) fail($sformatf("evN_ready 0b%04b res_tvalid %0b just after core_rst_n fell", ev_ready, res_tvalid));
+      end
+    join
+    if (!completed) fail("a commit cut by core_rst_n was not acknowledged");
     packets_before = u_scoreboard.packets_checked;
     regs.transfer(1'b0, ADDR_STATUS, '0, ACK_CORE_CYCLES, value, completed);
     if (!completed || value !== 32'd0) fail($sformatf("STATUS in core reset: completed %0b, 0x%08h", completed, value));
     regs.transfer(1'b1, ADDR_CONTROL, 32'd1, ACK_CORE_CYCLES, value, completed);
     if (!completed) fail("CONTROL write in core reset was not acknowledged");
     wait_cycles(10);
+
+    // Release with events offered, and read STATUS during the memory clear. The register
+    // port stays idle meanwhile, so that nothing hides a request left over from the reset.
     @(posedge core_clk);
     #1.0 core_rst_n = 1'b1;
-    regs.transfer(1'b0, ADDR_STATUS, '0, ACK_CORE_CYCLES + 2, value, completed);
-    if (!completed || value !== 32'd0) fail($sformatf("STATUS just after core reset: completed %0b, 0x%08h", completed, value));
+    repeat (20) @(posedge cfg_clk);
+    regs.transfer(1'b0, ADDR_STATUS, '0, ACK_CORE_CYCLES, value, completed);
+    if (!completed || value !== 32'd0) fail($sformatf("STATUS during the clear after core reset: completed %0b, 0x%08h", completed, value));
     wait_cycles(400);
     expect_status(3'b100, "400 cycles after core reset, before any commit");
     if (u_scoreboard.packets_checked != packets_before) fail("a packet was completed across core_rst_n");
