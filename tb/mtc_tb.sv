@@ -729,7 +729,8 @@ module mtc_tb;
     wait_packets(2, 12000);
 
     // Core reset that leaves stream 0 one frame ahead, and a commit in the first
-    // cfg_clk cycle after the release, which must open the input after the clear
+    // cfg_clk cycle after the release. The register port still sees the core in reset
+    // then, so the commit must have no effect, and a later one opens the input.
     wait_frame_of_period(2, 4000);
     #(core_period_ns * 0.61);
     core_rst_n = 1'b0;
@@ -738,17 +739,14 @@ module mtc_tb;
     wait_cycles(12);
     @(negedge cfg_clk);
     #3.0 core_rst_n = 1'b1;
-    u_scoreboard.model.open(staging);
     regs.transfer(1'b1, ADDR_CONTROL, 32'd1, ACK_CORE_CYCLES + 2, value, completed);
     if (!completed) fail("CONTROL write just after core reset did not complete");
     wait_ready();
     read_status(value);
-    if (value !== 32'd6) begin
-      fail($sformatf("STATUS reads 0x%08h after a commit in the first cycle after core reset, expected 0x00000006; committing again to go on", value));
-      u_scoreboard.model.open(staging);
-      regs.write(ADDR_CONTROL, 32'd1);
-      expect_status(3'b110, "after the second commit");
-    end
+    if (value !== 32'd4) fail($sformatf("STATUS reads 0x%08h after a commit in the first cycle after core reset, expected 0x00000004 (not running)", value));
+    u_scoreboard.model.open(staging);
+    regs.write(ADDR_CONTROL, 32'd1);
+    expect_status(3'b110, "after the commit that follows the clear");
     note("second core_rst_n done, stream 0 one frame ahead");
     wait_packets(2, 12000);
     feeding = 1'b0;
