@@ -74,7 +74,7 @@ Top die
 
 The four partitions stand in one row along the core's north edge, west to east, in R0, with their pins facing the strip. The channels between them are 39.84 um wide, which is the largest multiple of the site width within the 40 um allowed. A west margin of 29.76 um carries the clock trunk down from the northwest pin, and the east margin is 30.24 um.
 
-The strip is what remains under the partitions, 241.92 um high. It holds the collector memories, 136.97 um high, with a band of 95 um above them, and every other cell of the top. From west to east it holds the TAP, register port, reset synchronizers and BIST controller, then the input registers and the merge under the middle, and the event bus and a reduction stage under each partition. The two collector memories stand side by side at the east end on the core's south edge, in MX, with their pins facing north. Rows are cut 20 um east and west and 10 um north and south of every macro, and no rows are left beside the partition row, so no cell stands in the margins or channels.
+The strip is what remains under the partitions, 241.92 um high. It holds the collector memories, 136.97 um high, with a band of 95 um above them, and every other cell of the top. From west to east it holds the TAP, register port, reset synchronizers and BIST controller, then the input registers and the merge under the middle, and the event bus and a reduction stage under each partition. The two collector memories stand side by side at the east end on the core's south edge, in MX, with their pins facing north. Rows are cut 20 um east and west and 10 um north and south of every macro, which empties the channels. The west margin keeps a column of rows, 9.76 um wide, for the clock trunk's buffers, and the rows beside the east partition are removed.
 
 The core width is 29.76 + 4 x 1,383.36 + 3 x 39.84 + 30.24 = 5,712.96 um, and with two margins of 4.80 um the die is 5,722.56 um wide. The core height is 308 rows, or 1,164.24 um, which holds the strip and a partition with 0.08 um to spare, and with two margins of 3.78 um the die is 1,171.80 um high.
 
@@ -104,18 +104,18 @@ Ports                                                      Edge   Place
 Top power grid
 --------------
 
-The top routes signals on Metal2 to TopMetal1, and TopMetal2 carries nothing but supply. The strip has the same Metal1 rails and TopMetal1 straps as a partition, and the collector memories have the same Metal5 macro grid. TopMetal2 straps of 16 um run east to west across the whole die, VDD and VSS every 48 um, and a macro grid on each partition joins its TopMetal1 supply pins to them through TopVia2.
+The top routes signals on Metal2 to TopMetal1, and TopMetal2 carries nothing but supply. The strip has the same Metal1 rails and TopMetal1 straps as a partition, and the collector memories have the same Metal5 macro grid. The regular strap pitch puts only a VSS strap over the west margin, so a VDD strap of its own is added there (x = 5.30 to 9.30 um). TopMetal2 straps of 16 um run east to west across the whole die, VDD and VSS every 48 um, and a macro grid on each partition joins its TopMetal1 supply pins to them through TopVia2.
 
 Each supply net is fed at six TopMetal2 taps: three on its northmost strap and three on its southmost strap, at one sixth, one half and five sixths of the die width (x = 953.76, 2,861.28 and 4,768.80 um). ``flow/mtc_top/supply_taps.tcl`` makes each tap a 20 um pin on the strap after the grid is built.
 
 Clock plan
 ----------
 
-``core_clk`` enters at the northwest corner. The trunk runs down the west margin as wire, since the margin has no rows, and is buffered where it meets the strip. It then runs along the strip to its middle, and from there a balanced tree feeds the four partition clock pins, which sit at the middle of each partition's south edge, and the strip's registers. The first estimate of the insertion delay is 1.6 ns of trunk, 0.9 ns of tree and 1.2 ns inside a partition, or 3.7 ns against the 5.1 ns limit. The kit's fanout limit of 8 holds on clock nets too, so the tree builder clusters at most 8 sinks (``CTS_CLUSTER_SIZE``) and buffers the root every 100 um (``CTS_BUF_DISTANCE``).
+``core_clk`` enters at the northwest corner. The trunk runs down the west margin, whose rows take its buffers, and then along the strip to its middle, and from there a balanced tree feeds the four partition clock pins, which sit at the middle of each partition's south edge, and the strip's registers. The first estimate of the insertion delay is 1.6 ns of trunk, 0.9 ns of tree and 1.2 ns inside a partition, or 3.7 ns against the 5.1 ns limit. The kit's fanout limit of 8 holds on clock nets too, so the tree builder clusters at most 8 sinks (``CTS_CLUSTER_SIZE``) and buffers the root every 100 um (``CTS_BUF_DISTANCE``).
 
 The tree is built without the stock flow's repair. ``flow/mtc_partition/cts.tcl`` reads the constraints again once the tree exists, so that the port budgets count from the mean clock arrival, and then repairs timing and legalizes. The first partition tree gives a clock tree path of 1.34 to 1.67 ns at the slow corner, against the 1.2 ns of the estimate. It is measured on placement parasitics.
 
-A first tree at the top, built by the flow's own tree builder, reaches the partitions' clock pins at 4.59 ns and pads the strip's registers to about 6.4 ns to match the partitions' internal tree. That misses the 5.1 ns limit by about 1.2 ns. The bare trunk down the west margin alone takes 2.14 ns to its first buffer. The top's tree therefore needs a buffered trunk in the west margin and the partitions' branches taken off ahead of the strip's registers (see Open items).
+A first tree at the top, built by the flow's own tree builder, reaches the partitions' clock pins at about 4.55 ns and pads the strip's registers to about 6.4 ns to match the partitions' internal tree. That misses the 5.1 ns limit by about 1.2 ns, with or without rows in the west margin, because the builder makes no trunk of its own. The top's tree therefore needs a trunk built by script down the west margin and the partitions' branches taken off ahead of the strip's registers (see Open items).
 
 The top reads the partition through views written from the partition's clock tree database, one corner a session, with each library named for its corner. A view written before the tree counts the unbuffered clock net as the partition's clock latency (5.6 ns) and makes every path into a partition look late.
 
@@ -152,5 +152,5 @@ Open items
 ----------
 
 - No detailed route or IR-drop run exists yet, and the grid's drop is not measured. The partition's global route shows no overflow.
-- The top's clock tree misses the 5.1 ns insertion limit by about 1.2 ns with the stock tree builder. It needs rows and straps in the west margin for a buffered trunk, which the current floorplan removes.
+- The top's clock tree misses the 5.1 ns insertion limit by about 1.2 ns with the stock tree builder. It needs a trunk of its own in the west margin.
 - The top's scan outputs have no timing arc through the partition until scan is stitched, so ``make top-gpl`` stops at its checks on 16 unconstrained endpoints.

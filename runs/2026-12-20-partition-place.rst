@@ -42,7 +42,7 @@ Worst setup slack, slow        +0.514 ns                 +0.417 ns
 TNS                            0                         0
 =============================  ========================  ========================
 
-Both runs passed the placement checks. After the resize the worst paths all start at the input buffer's entry count and end at its slots, 22 cells deep. They pass through the history pipeline's same-pixel compare, which decides whether the head entry leaves the buffer:
+Both runs passed the placement checks. The picture ``2026-12-20-partition-place.png`` shows the resized run, drawn by ``flow/common/layout_image.py`` from the placed DEF. After the resize the worst paths all start at the input buffer's entry count and end at its slots, 22 cells deep. They pass through the history pipeline's same-pixel compare, which decides whether the head entry leaves the buffer:
 
 .. code-block:: text
 

@@ -32,7 +32,12 @@ Results
 
 With propagated clocks at the slow corner after repair, the worst setup slack is -0.072 ns (``res_tready`` to the enable of a clock gate in the result queue), and the worst hold slack at the fast corner is -0.097 ns after 543 hold buffers. The insertion delay of about 6.2 to 6.4 ns misses the 5.1 ns limit by about 1.2 ns.
 
+With rows in the west margin
+----------------------------
+
+The floorplan was then changed to keep the west margin's rows, with a VDD strap of their own, and the top was placed and given the stock tree again. Placed setup slack was +0.451 ns. The tree still reached the partitions' clock pins at about 4.55 ns, because the builder makes no trunk of its own and puts no buffer in the margin. After repair the worst setup slack was -0.279 ns, at the enable of a result-queue clock gate fed from ``res_tready``, and -0.22 ns at ``u_collector/u_buffer1`` BIST data inputs. The worst hold slack was -0.166 ns after 595 hold buffers. The picture ``2026-12-20-top-place.png`` shows this placement, drawn by ``flow/common/layout_image.py`` from the placed DEF.
+
 Next
 ----
 
-The top's tree needs its own trunk: rows and a pair of straps in the west margin for buffers on the way down, a balanced tree along the strip from its middle, and the partitions' branches taken off ahead of the strip's registers rather than the registers padded to match them. This run only measured the stock tree, and nothing of it is kept.
+The top's tree needs its own trunk, built by script in the west margin's rows, a balanced tree along the strip from its middle, and the partitions' branches taken off ahead of the strip's registers rather than the registers padded to match them. This run only measured the stock tree, and nothing of it is kept.

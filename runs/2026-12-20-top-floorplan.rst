@@ -20,10 +20,13 @@ Rows that no strap reaches
    [WARNING PDN-0178] Remaining channel (5588.6400, 234.1400) - (5598.7200, 1149.3400) on Metal1 for nets: VDD
    [ERROR PDN-0179] Unable to repair all channels.
 
-The 20 um halo closes the channels between the partitions but leaves slivers of rows, about 10 um wide, in the west and east margins beside the partition row. No TopMetal1 strap of the 60 um pitch falls on them. The east sliver was removed first and the same fault moved to the west one. An extra pair of straps in the west margin did not clear it either. Every row above the strip is now removed after ``cut_rows``, so all the top's cells stand in the strip, and the clock trunk runs down the west margin as wire and is buffered in the strip. The grid then built, and both rails got their six taps:
+The 20 um halo closes the channels between the partitions but leaves columns of rows, about 10 um wide, in the west and east margins beside the partition row. The regular TopMetal1 pitch puts a VSS strap over the west column and nothing over the east one. A pair of narrow straps added in the west margin did not clear the fault, and removing every row above the strip did, but left the clock trunk no place for buffers.
+
+The database after the failed grid showed why the pair had not helped: the regular pitch already puts VSS at x = 12.80 to 16.80 um, so the margin lacked only VDD. The final floorplan adds one VDD strap over the west column (x = 5.30 to 9.30 um) and removes only the east column, which nothing in the plan uses. The grid then built, and both rails got their six taps:
 
 .. code-block:: text
 
+   [INFO FLW-0909] Removed 244 rows beside the east partition.
    [INFO FLW-0908] VDD fed at 6 TopMetal2 taps.
    [INFO FLW-0908] VSS fed at 6 TopMetal2 taps.
 

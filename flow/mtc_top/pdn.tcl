@@ -17,6 +17,10 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 26.0 -pitch 60.0 -offset 10.0
 add_pdn_stripe -grid core -layer TopMetal2 -width 16.0 -spacing 8.0 -pitch 48.0 -offset 4.0
+
+# Give the west margin's rows a VDD strap of their own
+# The regular pitch puts only a VSS strap there, beside the partition row.
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 2.5 -number_of_straps 1 -nets VDD
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

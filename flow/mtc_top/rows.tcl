@@ -3,22 +3,23 @@
 # Keep cells clear of the macros
 cut_rows -halo_width_x 20 -halo_width_y 10
 
-# Keep every cell in the strip
-# The margins beside the partition row would otherwise keep slivers of
-# rows that no TopMetal1 strap reaches. The clock trunk runs down the west
-# margin as wire and is buffered in the strip.
+# Remove the sliver of rows beside the east partition
+# Nothing in the plan sits there, and no VDD strap reaches it. The west
+# margin keeps its rows for the clock trunk's buffers.
 set block [ord::get_db_block]
+set east_edge 0
 set strip_top [[$block getCoreArea] yMax]
 foreach inst [all_macros] {
   if { [[$inst getMaster] getName] eq "mtc_partition" } {
+    set east_edge [expr { max($east_edge, [[$inst getBBox] xMax]) }]
     set strip_top [expr { min($strip_top, [[$inst getBBox] yMin]) }]
   }
 }
 set removed 0
 foreach row [$block getRows] {
-  if { [[$row getBBox] yMin] >= $strip_top } {
+  if { [[$row getBBox] xMin] >= $east_edge && [[$row getBBox] yMin] >= $strip_top } {
     odb::dbRow_destroy $row
     incr removed
   }
 }
-utl::info FLW 909 "Removed $removed rows beside the partition row."
+utl::info FLW 909 "Removed $removed rows beside the east partition."
