@@ -1,0 +1,181 @@
+Test
+====
+
+The block is tested by scan and by memory BIST. Scan covers the flip-flops of ``core_clk`` and ``cfg_clk`` in 16 chains of muxed-D flip-flops, and BIST runs a March test on the 18 SRAM macros through the TAP. The TAP's own registers run on ``tck`` and are not scanned, so that the TAP works while scan is in use.
+
+Scan chains
+-----------
+
+Every chain starts at a ``scan_in`` pin on the top's west edge, passes through a segment of the top's strip, enters one partition and leaves it at the partition's ``scan_out`` pin, and ends at the top's ``scan_out`` pin of the same number.
+
+===========  ================  ===========  ====================================  ================
+Chain        Input             Top segment  Partition segment                     Output
+===========  ================  ===========  ====================================  ================
+i, 0 to 15   ``scan_in[i]``    i            Segment i mod 4 of partition i / 4    ``scan_out[i]``
+===========  ================  ===========  ====================================  ================
+
+A partition holds four segments. Each runs from the partition's ``scan_in[j]`` to its ``scan_out[j]`` and ends in a lockup latch. The top's scan flip-flops are split west to east into 16 segments of equal count. Top segment i is put ahead of that partition's ``scan_in`` pin, so the segments of the western chains lie under the western partitions.
+
+The counts below come from the flow's placed databases with scan inserted. They change with the RTL, and the chain definition of each build gives the final ones.
+
+=================  ================  ======================  ===============================================
+Level              Scan flip-flops   Segments                Flip-flops left out
+=================  ================  ======================  ===============================================
+``mtc_partition``  2,682             671, 671, 670 and 670   None
+``mtc_top``        3,568             16 of 223               199 on ``tck`` (one on its falling edge) and
+                                                             6 synchronizer first stages
+=================  ================  ======================  ===============================================
+
+Each chain therefore holds 893 or 894 flip-flops, 0.1% apart against the 5% allowed.
+
+A synchronizer's first stage (``stage1`` of ``mtc_sync``) is never scanned, because the crossing checks require it to feed the second stage and nothing else. The second stage is scanned like any other flip-flop. The reset synchronizers of ``core_rst_n`` and ``cfg_rst_n`` are treated the same way.
+
+Lockup latches
+--------------
+
+A lockup latch is an ``sg13g2_dllrq_1`` with ``RESET_B`` tied high by its own ``sg13g2_tiehi``. Its ``GATE_N`` takes the clock net of the flip-flop ahead of it, so it is open while that clock is low and passes the data half a shift cycle after it was launched. The next flip-flop then has half a period of hold margin against clock skew, whichever tree clocks it. A latch stands at these places:
+
+- at the end of every segment, in the partitions and at the top, which also covers each partition crossing in both directions;
+- wherever two neighbouring flip-flops in a segment are on different clocks (``core_clk`` and ``cfg_clk``), in either direction.
+
+The flow orders the flip-flops of a top segment one clock after the other, so a segment changes clock at most once. The placed top has 21 lockup latches (16 segment ends and 5 changes of clock), and each partition 4. Lockup latches are named ``scan_lockup_S_K`` for the K-th change of clock in segment S, and ``scan_lockup_S_end`` for the segment's end. Their tie cells add ``_tie``, and the nets that the stitching adds end in ``_q`` and ``_reset``.
+
+Scan insertion in the flow
+--------------------------
+
+Scan is inserted by two scripts on the database, because OpenROAD's own scan insertion adds no lockup latches.
+
+``flow/common/scan_replace.tcl`` runs at the end of the floorplan step, ahead of the power grid. It replaces every ``sg13g2_dfrbp_N`` and ``sg13g2_dfrbpq_N`` of ``core_clk`` or ``cfg_clk`` by ``sg13g2_sdfrbp_N`` or ``sg13g2_sdfrbpq_N`` under the same name, and connects ``SCE`` to ``scan_en``. The clock of a flip-flop is found by walking back from its clock pin through clock gates, buffers and inverters to a port. Flip-flops of other clocks and synchronizer first stages keep their plain cells. The clock gates already take ``scan_en`` on ``SCE`` in the RTL.
+
+``flow/common/scan_stitch.tcl`` runs after global placement. It splits the scan flip-flops west to east into as many groups as there are ``scan_in`` ports, and orders each group by nearest neighbour, improved by reversing stretches of the order where that shortens it (2-opt). At the top, each segment is walked from its partition pin backwards, so that it ends beside that pin. In a partition, each segment starts and ends at the flip-flops nearest to the edge named by ``SCAN_PORT_EDGE``. The script then connects ``SCD`` pins and lockup latches, places the pins again so that each scan port lies beside its segment's end, and writes the chain definition to ``scan_chains.txt`` in the flow's results. At the top, ``SCAN_PARTITION_CHAINS`` names the partition's chain definition, from which the chain lengths are added up.
+
+Stitching after global placement was chosen over stitching after the first placement without pins, because chains stitched that early pull the final placement out of shape. Both were run from the same synthesized netlist and floorplan, and the column without scan is the flow's own placement of that netlist. The figures are taken after repair and detailed placement at the slow corner, with placement parasitics, so they are estimates.
+
+==============================  ============  =====================  ====================
+Partition, placed               Without scan  Stitched before        Stitched after
+                                              global placement       global placement
+==============================  ============  =====================  ====================
+Setup worst slack, ``func``     +0.417 ns     -0.250 ns              +0.145 ns
+Cell and macro area             654,464 um2   693,771 um2            692,896 um2
+Half-perimeter wirelength       657 mm        796 mm                 722 mm
+Scan share of the wirelength    none          5.4%                   3.2%
+==============================  ============  =====================  ====================
+
+The scan share is the growth in half-perimeter wirelength of every net that carries scan data, plus the nets that carry nothing else, over the total. The target is 8% of routed wirelength, which only a routed run can measure.
+
+At the top the chains must run from the west edge to their partitions and back, and these runs dominate. On the placed top the scan share is 120 mm of 1,584 mm, or 7.6%: 39 mm added to functional nets, 55 mm of runs from ``scan_in`` to the segments and from the segments to the partition pins, and 26 mm from the partitions' ``scan_out`` to the west edge. Over the top and four partitions together it is 214 mm of 4,472 mm, or 4.8%. Scan moved the top's placed setup worst slack from +0.678 ns to +0.283 ns, with the partitions as abstracts taken from a partition without scan, and added 52,242 um2. A scan flip-flop is 14.5 um2 larger than its plain twin, and the placed partition grew by 38,432 um2, which raises its placed utilization from 52.3% to about 55%.
+
+Chain definition
+----------------
+
+The chain definition is a text file that the stitching writes, one for each level. It lists every segment element by element in shift order, from the ``scan_in`` side. The top's file also lists each chain with its total length.
+
+==========================================================================  ==========================================================
+Line                                                                        Meaning
+==========================================================================  ==========================================================
+``design mtc_top``                                                          Level of the file
+``scan_enable scan_en``, ``test_mode scan_mode``                            Shift enable and test mode ports
+``segments 16``, ``flops 3568``, ``lockups 21``                             Totals of the level
+``chain 5 from scan_in[5] to scan_out[5] length 894 through segment 5``     A top chain, its length in flip-flops and its two segments
+``and u_partition1 segment 1``
+``segment 5 from scan_in[5] to u_partition1/scan_in[1] flops 223``          Start of a segment, with its ends and counts
+``lockups 2``
+``flop 1 NAME CLOCK``                                                       Scan flip-flop, its place in the segment and its clock
+``lockup NAME CLOCK``                                                       Lockup latch and the clock on its ``GATE_N``
+``end``                                                                     End of the segment
+==========================================================================  ==========================================================
+
+The chain and segment lines are folded in the table and stand on one line in the file, and the ``flop`` and ``lockup`` lines are indented by two spaces. Flip-flop 1 is the one nearest ``scan_in``, so it receives the first bit shifted in and holds the last bit of a load. The file is copied with the hand-off views.
+
+Shift and capture
+-----------------
+
+Set the test pins as below before you shift. While ``scan_mode`` is high the reset synchronizers pass ``core_rst_n`` and ``cfg_rst_n`` straight through, so hold them high to keep the flip-flops out of reset.
+
+================  =====================  ==========================================
+Pin               Shift                  Capture
+================  =====================  ==========================================
+``scan_mode``     1                      1
+``scan_en``       1                      0
+``core_clk``      40 ns                  7.30 ns
+``cfg_clk``       40 ns, same waveform   20 ns
+``core_rst_n``    1                      1, or pulsed low to test the reset paths
+``cfg_rst_n``     1                      1
+``trst_n``        0, or the TAP in use   0, or the TAP in use
+================  =====================  ==========================================
+
+Change ``scan_in`` after the falling edge of the shift clock, because the first flip-flop of each chain samples it on the rising edge. Each ``scan_out`` comes from a lockup latch, which opens on the falling edge, so sample ``scan_out`` before the next rising edge. A chain of L flip-flops is loaded in L shift cycles. The bit that you drive in cycle c appears at ``scan_out`` in cycle c + L. A full load of the longest chain (894 flip-flops) takes 35.8 us at 25 MHz, and you unload one pattern while you load the next. ``tck`` does not take part in shift.
+
+Scan checks
+-----------
+
+Three scripts check scan and reset. Each prints its progress, ends with a verdict, exits non-zero on any failure, and fails when a tool, file or report line is missing.
+
+==============================================================  ===============================================================
+Command                                                         Checks
+==============================================================  ===============================================================
+``scripts/check_scan DB.odb --chains CHAINS.txt``               Traces every chain in the database from its ``scan_in``
+``[--partition-chains PARTITION_CHAINS.txt]``                   port, through buffers, to its ``scan_out`` port, and checks
+                                                                the count (16 chains, 4 segments in a partition), the lengths
+                                                                within 5%, a lockup latch at every segment end, change of
+                                                                clock and partition crossing, each latch on its launching
+                                                                flip-flop's clock with a tied-high reset, no ``tck``
+                                                                flip-flop and no synchronizer first stage on a chain, every
+                                                                other flip-flop of ``core_clk`` and ``cfg_clk`` on a chain,
+                                                                ``scan_en`` on every ``SCE``, and the traced order against
+                                                                the chain definition. It prints ``N passed, N failed``.
+``scripts/scan_shift --chains CHAINS.txt NETLIST.v``            Shifts a random pattern through every chain of a gate-level
+``[--partition-chains ... --partition-netlist ...]``            netlist in Icarus with ``scan_mode`` and ``scan_en`` high and
+                                                                a 40 ns clock, for twice the longest chain, and compares each
+                                                                ``scan_out`` bit with the bit driven one chain length earlier.
+``scripts/check_reset_x [--netlist TOP.v``                      Runs ``mtc_top`` four-state in Icarus, as RTL or as netlists,
+``--partition-netlist PARTITION.v] [--plusargs FILE]``          with every input driven, all three resets held for 400 ns and
+                                                                the clocks running, and checks that ``evN_ready``,
+                                                                ``res_tvalid``, ``res_tlast``, ``reg_ack``, ``tdo`` and every
+                                                                ``scan_out`` are 0 or 1 from 200 ns to 5.4 us.
+==============================================================  ===============================================================
+
+The simulations take the kit's cell models, with the timing checks left out and 0.1 ns on every flip-flop and latch output. The kit's models change ``Q`` in the same time step as their clock, so without that delay a flip-flop whose clock passes through tree buffers takes its neighbour's new value. The SRAMs take the kit's models with ``FUNCTIONAL`` defined.
+
+Each check has a bad input in ``tests/cases/scan/`` that it must fail.
+
+==============================  ==================================================================  ==========================
+Case                            Fault                                                               Fails
+==============================  ==================================================================  ==========================
+``missing_lockup.tcl``          Drives a partition's ``scan_out[1]`` from its last flip-flop,       ``check_scan``, lockups
+                                without the closing lockup latch
+``skipped_flop.tcl``            Connects the 101st flip-flop of partition segment 2 to the net      ``scan_shift``, chain 2,
+                                ahead of the 100th, so the segment is one flip-flop short           and ``check_scan``
+``reset_x_core_undriven.args``  Leaves ``core_rst_n`` floating                                      ``check_reset_x``
+==============================  ==================================================================  ==========================
+
+The two ``.tcl`` cases are OpenROAD scripts that read a stitched partition (``SOURCE_DB``, and ``SOURCE_CHAINS`` for the second) and write the faulty copy (``BAD_DB``, and ``BAD_NETLIST`` for the second). The ``.args`` case is given to ``check_reset_x`` with ``--plusargs``.
+
+The checks were last run on the placed databases that the flow wrote with scan inserted, before the clock tree and routing:
+
+======================================  ======================================================================
+Run                                     Result
+======================================  ======================================================================
+``check_scan``, partition               13 passed, 0 failed
+``check_scan``, top                     25 passed, 0 failed
+``scan_shift``, partition               4 chains pass, 2,718 bits compared, 41 s
+``scan_shift``, top with partitions     16 chains pass, 14,440 bits compared, 4 min 52 s
+``check_reset_x``, RTL                  Pass, 712 samples of 24 outputs
+``check_reset_x``, placed netlists      Pass, 712 samples of 24 outputs
+Each case in ``tests/cases/scan/``      Fails as listed above
+======================================  ======================================================================
+
+The routed netlists have not been simulated yet. Shift-mode hold between the partitions' clock branches is left to sign-off timing, because the simulations have no delays but the 0.1 ns on each output.
+
+Memory BIST
+-----------
+
+The BIST controller in the strip tests all 18 macros at once with March C-, solid and checkerboard, through port A and then port B of each two-port macro. You run it and read it through the TAP with ``tck`` at 50 ns, with ``scan_mode`` and ``scan_en`` low:
+
+1. Release ``trst_n``. The TAP is in Test-Logic-Reset with ``IDCODE`` selected.
+2. Load ``BIST_CTRL`` and shift a 1 through Update-DR to start the run.
+3. Load ``BIST_STATUS`` and read its 164 bits until bit 0 (done) is set.
+4. Read bit 1 (pass), and for each macro its fail flag and first failing address.
+5. Write 1 to ``CONTROL`` to restart the data path, which BIST leaves as after a core reset.
+
+The instruction codes, the ``BIST_STATUS`` fields and the macro numbering are given in Interface, section Test access port, and the run's steps in the Integration notes, section Memory BIST. A run takes about 10,500 core cycles, against the 50,000 allowed.
