@@ -70,8 +70,8 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 IMAGE = $(PYTHON_EXE) flow/common/layout_image.py --map $(PLATFORM_DIR)/sg13g2.map \
-  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef) \
   --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+IMAGE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 
 # Partition stages
 .PHONY: partition-synth partition-floorplan partition-gpl partition-place partition-cts partition-abstract partition-grt
@@ -104,7 +104,7 @@ $(STAMPS)/partition-gpl.done: $(STAMPS)/partition-floorplan.done $(STAMPS)/parti
 $(STAMPS)/partition-place.done: $(STAMPS)/partition-gpl.done
 	@echo "partition: repair, detailed placement and placed timing"
 	$(PARTITION_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	$(IMAGE) --def $(PARTITION_RESULTS)/3_place.def --out $(PARTITION_RESULTS)/3_place.png
+	$(IMAGE) --lef $(IMAGE_LEFS) --def $(PARTITION_RESULTS)/3_place.def --out $(PARTITION_RESULTS)/3_place.png
 	touch $@
 
 $(STAMPS)/partition-cts.done: $(STAMPS)/partition-place.done $(STAMPS)/partition-cts.sha256
@@ -156,7 +156,7 @@ $(STAMPS)/top-gpl.done: $(STAMPS)/top-floorplan.done $(STAMPS)/top-place.sha256
 $(STAMPS)/top-place.done: $(STAMPS)/top-gpl.done
 	@echo "top: repair, detailed placement and placed timing"
 	$(TOP_FLOW) PARTITION_VIEWS=$(PARTITION_RESULTS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
-	$(IMAGE) --def $(TOP_RESULTS)/3_place.def --out $(TOP_RESULTS)/3_place.png
+	$(IMAGE) --lef $(IMAGE_LEFS) $(PARTITION_RESULTS)/mtc_partition.lef --def $(TOP_RESULTS)/3_place.def --out $(TOP_RESULTS)/3_place.png
 	touch $@
 
 .PHONY: all
