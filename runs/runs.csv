@@ -10,5 +10,5 @@ date,level,run,rtl,stage_reached,setup_worst_slack_ns,setup_tns_ns,hold_worst_sl
 2026-12-20,mtc_top,placement with the partition view from its clock tree,0830d91,placement,0.678,0.000,,,,304609,17532,,2026-12-20-top-place.rst
 2026-12-20,mtc_partition,global route with repair on the resized outline,0830d91,global route,0.004,0.000,0.000,0,,,,,2026-12-20-partition-grt.rst
 2026-12-20,mtc_top,stock clock tree with repair,0830d91,clock tree,-0.072,-0.072,-0.097,,,,,,2026-12-20-top-cts.rst
-2026-12-20,mtc_top,placement with rows in the west margin,0830d91,placement,0.451,0.000,,,,,,,2026-12-20-top-cts.rst
+2026-12-20,mtc_top,placement with rows in the west margin,0830d91,placement,0.451,0.000,,,,303892,17454,,2026-12-20-top-cts.rst
 2026-12-20,mtc_top,stock clock tree with rows in the west margin,0830d91,clock tree,-0.279,-1.424,-0.166,,,,,,2026-12-20-top-cts.rst
