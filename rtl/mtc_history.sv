@@ -40,7 +40,12 @@ module mtc_history
 
   logic                                 head_macro;
   logic [7:0]                           head_word;
+  logic                                 issue_valid;
+  logic                                 issue_macro;
+  logic [1:0]                           fetch_busy;
+  logic [1:0]                           fetch_event_busy;
   logic [1:0]                           write_busy;
+  logic [1:0]                           update_event_busy;
   logic [PENDING_BITS-1:0]              scrub_pending;
   logic [8:0]                           scrub_pointer;
   logic                                 scrub_macro;
@@ -88,14 +93,11 @@ module mtc_history
   assign head_macro = head_pixel[0];
   assign head_word = head_pixel[8:1];
 
-  // A memory writes back in the cycle after its read data is registered
-  assign write_busy[0] = update_valid && !update_macro;
-  assign write_busy[1] = update_valid && update_macro;
-
-  // Skip the read when the word is sure to be forwarded at the update, so a hot pixel costs only its write
-  assign fetch_replaces = fetch_valid && fetch_event && fetch_macro == head_macro;
-  assign update_replaces = update_valid && update_event && update_macro == head_macro;
-  assign fetch_match = fetch_valid && fetch_macro == head_macro && fetch_word == head_word;
+  // Skip the read when the word is sure to be forwarded at the update, so a hot pixel costs only its write.
+  // The per-memory busy flags are registers of their own, because update_macro also selects the read data.
+  assign fetch_replaces = fetch_event_busy[head_macro];
+  assign update_replaces = update_event_busy[head_macro];
+  assign fetch_match = fetch_busy[head_macro] && fetch_word == head_word;
   assign update_match = update_replaces && update_word == head_word;
   assign last_match = last_valid[head_macro] && last_word[head_macro] == head_word;
   assign event_forwarded = fetch_match || (!fetch_replaces && (update_match || (!update_replaces && last_match)));
@@ -160,7 +162,26 @@ module mtc_history
   assign fetch_from_recent = update_valid && update_macro == fetch_macro && update_word == fetch_word;
   assign fetch_from_last = !fetch_loads_last && last_valid[fetch_macro] && last_word[fetch_macro] == fetch_word;
 
-  // Carry each operation to its update cycle
+  // Carry each operation to its update cycle, where its memory writes back
+  assign issue_valid = (scrub_issue || event_issue) && !flush;
+  assign issue_macro = scrub_issue ? scrub_macro : head_macro;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_busy <= '0;
+      fetch_event_busy <= '0;
+      write_busy <= '0;
+      update_event_busy <= '0;
+    end else begin
+      fetch_busy[0] <= issue_valid && !issue_macro;
+      fetch_busy[1] <= issue_valid && issue_macro;
+      fetch_event_busy[0] <= event_issue && !flush && !head_macro;
+      fetch_event_busy[1] <= event_issue && !flush && head_macro;
+      write_busy <= fetch_busy & {2{!flush}};
+      update_event_busy <= fetch_event_busy & {2{!flush}};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_valid <= 1'b0;
@@ -178,9 +199,9 @@ module mtc_history
       update_stamp <= '0;
       update_count <= '0;
     end else begin
-      fetch_valid <= (scrub_issue || event_issue) && !flush;
+      fetch_valid <= issue_valid;
       fetch_event <= event_issue;
-      fetch_macro <= scrub_issue ? scrub_macro : head_macro;
+      fetch_macro <= issue_macro;
       fetch_word <= issue_word;
       fetch_stamp <= scrub_issue ? scrub_reference : head_stamp;
       fetch_count <= head_count;

@@ -24,67 +24,80 @@ module mtc_input_buffer
 
   localparam int WORD_BITS = COUNT_LSB + COUNT_BITS;
   localparam int ENTRY_BITS = WORD_BITS + 1;
-  localparam int COUNT_WIDTH = $clog2(INPUT_BUFFER_DEPTH + 1);
+  localparam int SLOTS = INPUT_BUFFER_DEPTH - 1;
+  localparam int POINTER_BITS = $clog2(SLOTS);
+  localparam int COUNT_WIDTH = $clog2(SLOTS + 1);
 
-  logic                                          bus_valid;
-  logic                                          bus_marker;
-  logic [WORD_BITS-1:0]                          bus_word;
-  logic [ENTRY_BITS-1:0]                         incoming;
-  logic [COUNT_WIDTH-1:0]                        count;
-  logic [ENTRY_BITS-1:0]                         slot [INPUT_BUFFER_DEPTH];
-  logic                                          buffer_pop;
-  logic                                          push;
-  logic [COUNT_WIDTH-1:0]                        fill;
-  logic [ENTRY_BITS-1:0]                         head;
-  logic [STAMP_BITS-1:0]                         current_frame;
+  logic [ENTRY_BITS-1:0]   incoming;
+  logic [ENTRY_BITS-1:0]   head;
+  logic [ENTRY_BITS-1:0]   slot [SLOTS];
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [COUNT_WIDTH-1:0]  count;
+  logic                    queue_empty;
+  logic                    head_free;
+  logic                    head_from_queue;
+  logic                    head_from_bus;
+  logic                    push;
+  logic [STAMP_BITS-1:0]   end_stamp;
+  logic [STAMP_BITS-1:0]   current_frame;
 
-  // Register the bus at the partition edge
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bus_valid <= 1'b0;
-      bus_marker <= 1'b0;
-      frame_end <= 1'b0;
-      bus_word <= '0;
-    end else begin
-      bus_valid <= ev_valid;
-      bus_marker <= ev_marker;
-      frame_end <= ev_frame_end;
-      bus_word <= ev_data[WORD_BITS-1:0];
-    end
-  end
+  // The head is a register of its own, so the issue decision starts at flip-flops.
+  // A new entry is written straight into it when the buffer has nothing older.
+  assign incoming = {ev_marker, ev_data[WORD_BITS-1:0]};
+  assign queue_empty = count == '0;
+  assign head_free = !head_valid || head_pop;
+  assign head_from_queue = head_free && !queue_empty;
+  assign head_from_bus = head_free && queue_empty && ev_valid;
+  assign push = ev_valid && !head_from_bus;
 
-  // Present the oldest entry, or the new one when the buffer is empty
-  assign incoming = {bus_marker, bus_word};
-  assign head = count != '0 ? slot[0] : incoming;
-  assign head_valid = count != '0 || bus_valid;
   assign head_marker = head[WORD_BITS];
   assign head_stamp = head[STAMP_LSB +: STAMP_BITS];
   assign head_pixel = head[PIXEL_LSB +: PIXEL_BITS];
   assign head_count = head[COUNT_LSB +: COUNT_BITS];
 
-  // Keep the new entry unless it leaves at once
-  assign buffer_pop = head_pop && count != '0;
-  assign push = bus_valid && !(head_pop && count == '0);
-  assign fill = count - COUNT_WIDTH'(buffer_pop);
-
+  // Load the head from the queue, or from the bus
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count <= '0;
+      head_valid <= 1'b0;
+      head <= '0;
     end else if (flush) begin
-      count <= '0;
-    end else begin
-      count <= fill + COUNT_WIDTH'(push);
+      head_valid <= 1'b0;
+    end else if (head_free) begin
+      head_valid <= !queue_empty || ev_valid;
+      head <= queue_empty ? incoming : slot[read_pointer];
     end
   end
 
-  for (genvar index = 0; index < INPUT_BUFFER_DEPTH; index++) begin : g_slot
+  // Queue the entries behind the head
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+      count <= '0;
+    end else if (flush) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (head_from_queue) begin
+        read_pointer <= (read_pointer == POINTER_BITS'(SLOTS - 1)) ? '0 : read_pointer + 1'b1;
+      end
+      if (push) begin
+        write_pointer <= (write_pointer == POINTER_BITS'(SLOTS - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      count <= count + COUNT_WIDTH'(push) - COUNT_WIDTH'(head_from_queue);
+    end
+  end
+
+  // Write every bus entry into the slot at the write pointer, even one that goes to the head.
+  // An arriving entry holds a credit, so at most SLOTS - 1 others wait behind the head and that slot is free.
+  for (genvar index = 0; index < SLOTS; index++) begin : g_slot
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         slot[index] <= '0;
-      end else if (push && fill == COUNT_WIDTH'(index)) begin
+      end else if (ev_valid && write_pointer == POINTER_BITS'(index)) begin
         slot[index] <= incoming;
-      end else if (buffer_pop && index < INPUT_BUFFER_DEPTH - 1) begin
-        slot[index] <= slot[(index + 1) % INPUT_BUFFER_DEPTH];
       end
     end
   end
@@ -101,15 +114,25 @@ module mtc_input_buffer
   // Track the current frame from the frame-end strobes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      frame_end <= 1'b0;
+      end_stamp <= '0;
+    end else begin
+      frame_end <= ev_frame_end;
+      end_stamp <= ev_data[STAMP_LSB +: STAMP_BITS];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       current_frame <= '0;
     end else if (flush) begin
       current_frame <= '0;
     end else if (frame_end) begin
-      current_frame <= bus_word[STAMP_LSB +: STAMP_BITS] + 1'b1;
+      current_frame <= end_stamp + 1'b1;
     end
   end
 
   // A scrub must spare every entry that a waiting event can still use
-  assign scrub_reference = (count != '0 && !slot[0][WORD_BITS]) ? slot[0][STAMP_LSB +: STAMP_BITS] : current_frame;
+  assign scrub_reference = (head_valid && !head_marker) ? head_stamp : current_frame;
 
 endmodule
