@@ -1,0 +1,58 @@
+# Clock arrival at every core_clk sink, flat
+
+if {[catch {
+  source [file join [file dirname [info script]] flat_session.tcl]
+  set corner $::env(FLAT_CORNER)
+
+  # Collect the sinks: register clock pins, and every clock pin of the macros
+  set sinks {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    dict set sinks [get_full_name $pin] $pin
+  }
+  foreach macro [get_cells -hierarchical -quiet -filter "ref_name =~ RM_IHPSG13*"] {
+    foreach pin [get_pins -of_objects $macro] {
+      if {[get_property $pin is_clock] && [get_property $pin arrival_max_rise] ne ""} {
+        dict set sinks [get_full_name $pin] $pin
+      }
+    }
+  }
+
+  # Take each sink's late arrival of the rising clock
+  # Every arrival carries the constraints' 5% late derate, so the spread is
+  # measured with the same derate at both ends.
+  set groups {}
+  dict for {name pin} $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+      continue
+    }
+    set level top
+    regexp {^(u_partition[0-3])/} $name -> level
+    set kind [expr {[string match RM_IHPSG13* [get_property [get_cells -of_objects $pin] ref_name]] ? "macro" : "register"}]
+    dict lappend groups "$level $kind" $arrival
+  }
+  if {![dict size $groups]} {
+    error "core_clk reaches no sink"
+  }
+
+  # Report each group and the whole
+  set all {}
+  set registers {}
+  foreach key [lsort [dict keys $groups]] {
+    set values [dict get $groups $key]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "GROUP %s %s %d %.3f %.3f %.3f" {*}$key [llength $values] \
+      [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+    lappend all {*}$values
+    if {[lindex $key 1] eq "register"} {
+      lappend registers {*}$values
+    }
+  }
+  set latest [tcl::mathfunc::max {*}$all]
+  set skew [expr {$latest - [tcl::mathfunc::min {*}$all]}]
+  set register_skew [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}]
+  puts [format "RESULT %s %d %.3f %.3f %.3f" $corner [llength $all] $latest $skew $register_skew]
+} message]} {
+  puts "ERROR $message"
+  exit 1
+}
