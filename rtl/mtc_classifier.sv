@@ -10,9 +10,7 @@ module mtc_classifier
   input  logic [4:0]             cfg_addr,
   input  logic [RADIUS_BITS-1:0] cfg_data,
   input  logic [PIXEL_BITS-1:0]  pixel,
-  output logic [RADIUS_BITS-1:0] radius,
-  input  logic [RADIUS_BITS-1:0] head_radius,
-  output logic [3:0]             ring
+  output logic [THRESHOLDS-1:0]  reached
 );
 
   localparam int DISTANCE_BITS = 12;
@@ -38,7 +36,7 @@ module mtc_classifier
   logic [DISTANCE_BITS-1:0]      distance_y;
   logic [RADIUS_BITS-1:0]        square_x;
   logic [RADIUS_BITS-1:0]        square_y;
-  logic [THRESHOLDS-1:0]         beyond;
+  logic [RADIUS_BITS-1:0]        radius;
 
   // Register configuration writes at the edge
   always_ff @(posedge clk or negedge rst_n) begin
@@ -143,16 +141,12 @@ module mtc_classifier
     end
   end
 
-  // The squared radius travels with the event's record
+  // Compare in the update cycle and carry the result with the record, away from the lanes.
+  // Thresholds are written only while no record is in flight, so the ring is the same.
   assign radius = square_x + square_y;
 
-  // Count the thresholds reached, in the lane stage
-  always_comb begin
-    ring = '0;
-    for (int index = 0; index < THRESHOLDS; index++) begin
-      beyond[index] = head_radius >= threshold[index];
-      ring = ring + 4'(beyond[index]);
-    end
+  for (genvar index = 0; index < THRESHOLDS; index++) begin : g_compare
+    assign reached[index] = radius >= threshold[index];
   end
 
 endmodule

@@ -65,9 +65,7 @@ module mtc_partition
   logic                                     record_room;
   logic                                     record_valid;
   logic [COUNT_BITS-1:0]                    record_count;
-  logic [RADIUS_BITS-1:0]                   record_radius;
-  logic [RADIUS_BITS-1:0]                   head_radius;
-  logic [3:0]                               head_ring;
+  logic [THRESHOLDS-1:0]                    record_reached;
   logic [HISTORY_DEPTH-1:0]                 record_entry_valid;
   logic [HISTORY_DEPTH-1:0][8:0]            record_lag;
   logic [HISTORY_DEPTH-1:0][COUNT_BITS-1:0] record_entry_count;
@@ -202,18 +200,16 @@ module mtc_partition
     .bist_din  (bist_data)
   );
 
-  // Squared radius in step with the history read, ring in the lane stage
+  // Ring thresholds in step with the history update
   mtc_classifier u_classifier (
-    .clk         (core_clk),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .cfg_valid   (cfg_valid),
-    .cfg_addr    (cfg_addr),
-    .cfg_data    (cfg_data),
-    .pixel       (head_pixel),
-    .radius      (record_radius),
-    .head_radius (head_radius),
-    .ring        (head_ring)
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
+    .cfg_valid (cfg_valid),
+    .cfg_addr  (cfg_addr),
+    .cfg_data  (cfg_data),
+    .pixel     (head_pixel),
+    .reached   (record_reached)
   );
 
   // Lanes and accumulator banks
@@ -225,9 +221,7 @@ module mtc_partition
     .record_room        (record_room),
     .record_valid       (record_valid),
     .record_count       (record_count),
-    .record_radius      (record_radius),
-    .head_radius        (head_radius),
-    .head_ring          (head_ring),
+    .record_reached     (record_reached),
     .record_entry_valid (record_entry_valid),
     .record_lag         (record_lag),
     .record_entry_count (record_entry_count),

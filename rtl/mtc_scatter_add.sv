@@ -10,9 +10,7 @@ module mtc_scatter_add
   output logic                                    record_room,
   input  logic                                    record_valid,
   input  logic [COUNT_BITS-1:0]                   record_count,
-  input  logic [RADIUS_BITS-1:0]                  record_radius,
-  output logic [RADIUS_BITS-1:0]                  head_radius,
-  input  logic [3:0]                              head_ring,
+  input  logic [THRESHOLDS-1:0]                   record_reached,
   input  logic [HISTORY_DEPTH-1:0]                record_entry_valid,
   input  logic [HISTORY_DEPTH-1:0][8:0]           record_lag,
   input  logic [HISTORY_DEPTH-1:0][COUNT_BITS-1:0] record_entry_count,
@@ -40,7 +38,7 @@ module mtc_scatter_add
   logic [COUNT_WIDTH-1:0]                                   outstanding;
   logic [COUNT_WIDTH-1:0]                                   queue_count;
   logic [RECORD_DEPTH-1:0][COUNT_BITS-1:0]                  queue_event_count;
-  logic [RECORD_DEPTH-1:0][RADIUS_BITS-1:0]                 queue_radius;
+  logic [RECORD_DEPTH-1:0][THRESHOLDS-1:0]                  queue_reached;
   logic [RECORD_DEPTH-1:0][HISTORY_DEPTH-1:0]               queue_entry_valid;
   logic [RECORD_DEPTH-1:0][HISTORY_DEPTH-1:0][8:0]          queue_lag;
   logic [RECORD_DEPTH-1:0][HISTORY_DEPTH-1:0][COUNT_BITS-1:0] queue_entry_count;
@@ -61,6 +59,11 @@ module mtc_scatter_add
   logic [1:0]                                               bank_space;
   logic [1:0]                                               bank_idle;
   logic [1:0][LANES-1:0]                                    bank_push;
+  logic [15:0]                                              head_reached;
+  logic [7:0][1:0]                                          pair_count;
+  logic [3:0][2:0]                                          quad_count;
+  logic [1:0][3:0]                                          octet_count;
+  logic [3:0]                                               head_ring;
 
   // Admit an event only while its record has a place
   assign record_room = outstanding != COUNT_WIDTH'(RECORD_DEPTH);
@@ -83,7 +86,7 @@ module mtc_scatter_add
     if (!rst_n) begin
       queue_count <= '0;
       queue_event_count <= '0;
-      queue_radius <= '0;
+      queue_reached <= '0;
       queue_entry_valid <= '0;
       queue_lag <= '0;
       queue_entry_count <= '0;
@@ -92,13 +95,13 @@ module mtc_scatter_add
       for (int slot = 0; slot < RECORD_DEPTH; slot++) begin
         if (record_valid && fill == COUNT_WIDTH'(slot)) begin
           queue_event_count[slot] <= record_count;
-          queue_radius[slot] <= record_radius;
+          queue_reached[slot] <= record_reached;
           queue_entry_valid[slot] <= record_entry_valid;
           queue_lag[slot] <= record_lag;
           queue_entry_count[slot] <= record_entry_count;
         end else if (pop && slot < RECORD_DEPTH - 1) begin
           queue_event_count[slot] <= queue_event_count[(slot + 1) % RECORD_DEPTH];
-          queue_radius[slot] <= queue_radius[(slot + 1) % RECORD_DEPTH];
+          queue_reached[slot] <= queue_reached[(slot + 1) % RECORD_DEPTH];
           queue_entry_valid[slot] <= queue_entry_valid[(slot + 1) % RECORD_DEPTH];
           queue_lag[slot] <= queue_lag[(slot + 1) % RECORD_DEPTH];
           queue_entry_count[slot] <= queue_entry_count[(slot + 1) % RECORD_DEPTH];
@@ -107,8 +110,22 @@ module mtc_scatter_add
     end
   end
 
-  // The classifier turns the head's radius into its ring
-  assign head_radius = queue_radius[0];
+  // Count the thresholds that the head record reached, in a tree of adders
+  assign head_reached = 16'(queue_reached[0]);
+
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      pair_count[index] = 2'(head_reached[2*index]) + 2'(head_reached[2*index+1]);
+    end
+    for (int index = 0; index < 4; index++) begin
+      quad_count[index] = 3'(pair_count[2*index]) + 3'(pair_count[2*index+1]);
+    end
+    for (int index = 0; index < 2; index++) begin
+      octet_count[index] = 4'(quad_count[2*index]) + 4'(quad_count[2*index+1]);
+    end
+  end
+
+  assign head_ring = octet_count[0] + octet_count[1];
 
   // Give each lane the next entry of the head record
   always_comb begin
