@@ -9,6 +9,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 NUM_CORES ?= 8
 WORK ?= $(CURDIR)/build/flow
 STAMPS := $(WORK)/stamps
+HANDOFF ?= $(CURDIR)/build/handoff
 export TMPDIR := /tmp
 
 # Flow of each level
@@ -18,54 +19,73 @@ export TMPDIR := /tmp
 # because its do- targets on one command line depend on each other.
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
 PARTITION_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mtc_partition/config.mk WORK_HOME=$(WORK)/mtc_partition
-TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mtc_top/config.mk WORK_HOME=$(WORK)/mtc_top
 PARTITION_RESULTS = $(WORK)/mtc_partition/results/ihp-sg13g2/mtc_partition/base
+PARTITION_REPORTS = $(WORK)/mtc_partition/reports/ihp-sg13g2/mtc_partition/base
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mtc_top/config.mk WORK_HOME=$(WORK)/mtc_top PARTITION_VIEWS=$(PARTITION_RESULTS)
 TOP_RESULTS = $(WORK)/mtc_top/results/ihp-sg13g2/mtc_top/base
+TOP_REPORTS = $(WORK)/mtc_top/reports/ihp-sg13g2/mtc_top/base
 
 include mk/checks.mk
 
 # Inputs of each stage
 design_files = designs/$(1).json $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 SYNTH_COMMON = flow/common/settings.mk
-FLOORPLAN_COMMON = flow/common/layout.mk flow/common/procs.tcl flow/common/tracks.tcl flow/common/fastroute.tcl
-PLACE_COMMON = flow/common/check_place.tcl flow/common/report_place.tcl
+FLOORPLAN_COMMON = flow/common/layout.mk flow/common/procs.tcl flow/common/tracks.tcl flow/common/fastroute.tcl \
+  flow/common/scan_procs.tcl flow/common/scan_replace.tcl
+PLACE_COMMON = flow/common/check_place.tcl flow/common/report_place.tcl flow/common/scan_stitch.tcl
+CTS_COMMON = flow/common/clock_procs.tcl
+GRT_COMMON = flow/common/grt_layers.tcl flow/common/antenna_procs.tcl flow/common/route.mk
+VIEWS_COMMON = flow/common/write_views.tcl
 
-PARTITION_SYNTH = $(call design_files,mtc_partition) constraints/mtc_partition/func.sdc \
+PARTITION_SYNTH = $(call design_files,mtc_partition) constraints/mtc_partition/func.sdc flow/mtc_partition/flow.sdc \
   $(SYNTH_COMMON) flow/mtc_partition/config.mk
 PARTITION_FLOORPLAN = $(FLOORPLAN_COMMON) $(addprefix flow/mtc_partition/,layout.mk setup.tcl floorplan.tcl macros.tcl rows.tcl pins.tcl pdn.tcl)
 PARTITION_PLACE = $(PLACE_COMMON)
-PARTITION_CTS = flow/mtc_partition/cts.tcl
-PARTITION_VIEWS = flow/common/write_views.tcl
-PARTITION_GRT = flow/common/grt_layers.tcl
+PARTITION_CTS = $(CTS_COMMON) flow/mtc_partition/macro_clock.tcl flow/mtc_partition/cts.tcl
+PARTITION_GRT = $(GRT_COMMON) flow/mtc_partition/antennas.tcl
+PARTITION_ROUTE = flow/common/route.mk
+PARTITION_ABSTRACT = $(VIEWS_COMMON) flow/mtc_partition/flow.sdc
 
-TOP_SYNTH = $(call design_files,mtc_top) constraints/mtc_top/func.sdc \
+TOP_SYNTH = $(call design_files,mtc_top) constraints/mtc_top/func.sdc flow/mtc_top/flow.sdc \
   $(SYNTH_COMMON) flow/mtc_top/config.mk
 TOP_FLOORPLAN = $(FLOORPLAN_COMMON) $(addprefix flow/mtc_top/,layout.mk setup.tcl floorplan.tcl macros.tcl rows.tcl pins.tcl pdn.tcl supply_taps.tcl)
 TOP_PLACE = $(PLACE_COMMON)
+TOP_CTS = $(CTS_COMMON) flow/mtc_top/trunk.tcl flow/mtc_top/cts.tcl
+TOP_GRT = $(GRT_COMMON) flow/mtc_top/antennas.tcl
+TOP_ROUTE = flow/common/route.mk
+TOP_ABSTRACT = $(VIEWS_COMMON) flow/mtc_top/flow.sdc
 
-# Record the content of a stage's inputs
+# Stage of the partition that its views come from, 6_final or 4_cts
+PARTITION_VIEW_SOURCE ?= 6_final
+
+# Record the content of a stage's inputs, and any setting given as a third argument
 # The record is rewritten, and so newer than the stage, only when the
 # content changed.
 define content_rule
 $(STAMPS)/$(1).sha256: FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
+	@{ sha256sum $(2); echo "$(3)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 $(eval $(call content_rule,partition-synth,$(PARTITION_SYNTH)))
 $(eval $(call content_rule,partition-floorplan,$(PARTITION_FLOORPLAN)))
 $(eval $(call content_rule,partition-place,$(PARTITION_PLACE)))
 $(eval $(call content_rule,partition-cts,$(PARTITION_CTS)))
-$(eval $(call content_rule,partition-abstract,$(PARTITION_VIEWS)))
 $(eval $(call content_rule,partition-grt,$(PARTITION_GRT)))
+$(eval $(call content_rule,partition-route,$(PARTITION_ROUTE)))
+$(eval $(call content_rule,partition-abstract,$(PARTITION_ABSTRACT),views from $(PARTITION_VIEW_SOURCE)))
 $(eval $(call content_rule,top-synth,$(TOP_SYNTH)))
 $(eval $(call content_rule,top-floorplan,$(TOP_FLOORPLAN)))
 $(eval $(call content_rule,top-place,$(TOP_PLACE)))
+$(eval $(call content_rule,top-cts,$(TOP_CTS)))
+$(eval $(call content_rule,top-grt,$(TOP_GRT)))
+$(eval $(call content_rule,top-route,$(TOP_ROUTE)))
+$(eval $(call content_rule,top-abstract,$(TOP_ABSTRACT)))
 
 .PHONY: FORCE
 FORCE:
 
-# Layout picture of a placed level
+# Layout picture of a level
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -74,14 +94,17 @@ IMAGE = $(PYTHON_EXE) flow/common/layout_image.py --map $(PLATFORM_DIR)/sg13g2.m
 IMAGE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 
 # Partition stages
-.PHONY: partition-synth partition-floorplan partition-gpl partition-place partition-cts partition-abstract partition-grt
+.PHONY: partition-synth partition-floorplan partition-gpl partition-place partition-cts partition-grt \
+  partition-route partition-final partition-abstract
 partition-synth: $(STAMPS)/partition-synth.done
 partition-floorplan: $(STAMPS)/partition-floorplan.done
 partition-gpl: $(STAMPS)/partition-gpl.done
 partition-place: $(STAMPS)/partition-place.done
 partition-cts: $(STAMPS)/partition-cts.done
-partition-abstract: $(STAMPS)/partition-abstract.done
 partition-grt: $(STAMPS)/partition-grt.done
+partition-route: $(STAMPS)/partition-route.done
+partition-final: $(STAMPS)/partition-final.done
+partition-abstract: $(STAMPS)/partition-abstract.done
 
 $(STAMPS)/partition-synth.done: $(STAMPS)/partition-synth.sha256
 	@echo "partition: synthesis"
@@ -89,14 +112,16 @@ $(STAMPS)/partition-synth.done: $(STAMPS)/partition-synth.sha256
 	$(PARTITION_FLOW) do-yosys-canonicalize do-yosys do-1_synth
 	touch $@
 
+# The floorplan step swaps in the scan flip-flops ahead of the power grid
 $(STAMPS)/partition-floorplan.done: $(STAMPS)/partition-synth.done $(STAMPS)/partition-floorplan.sha256
-	@echo "partition: floorplan, macros, pins and power grid"
+	@echo "partition: floorplan, scan flip-flops, macros, pins and power grid"
 	$(PARTITION_FLOW) do-floorplan
 	touch $@
 
-# Global placement ends in the flow's checks, so CI stops here
+# Global placement stitches the scan segments and ends in the flow's
+# checks, so CI stops here
 $(STAMPS)/partition-gpl.done: $(STAMPS)/partition-floorplan.done $(STAMPS)/partition-place.sha256
-	@echo "partition: global placement and checks"
+	@echo "partition: global placement, scan stitching and checks"
 	$(PARTITION_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/check_place.tcl RUN_LOG_NAME_STEM=3_3_checks
 	touch $@
@@ -108,32 +133,51 @@ $(STAMPS)/partition-place.done: $(STAMPS)/partition-gpl.done
 	touch $@
 
 $(STAMPS)/partition-cts.done: $(STAMPS)/partition-place.done $(STAMPS)/partition-cts.sha256
-	@echo "partition: clock tree and repair"
+	@echo "partition: clock tree, early macro branch and repair"
 	$(PARTITION_FLOW) do-cts
 	touch $@
 
 $(STAMPS)/partition-grt.done: $(STAMPS)/partition-cts.done $(STAMPS)/partition-grt.sha256
-	@echo "partition: global route and repair"
+	@echo "partition: input diodes, global route and repair"
 	$(PARTITION_FLOW) do-5_1_grt
 	touch $@
 
-# Take the views from the clock tree stage
-# Before the tree, the timing model counts the unbuffered clock net as the
-# partition's clock latency (5.6 ns), which makes the top's port paths
-# meaningless. Each corner's view is written in a session of its own.
-$(STAMPS)/partition-abstract.done: $(STAMPS)/partition-cts.done $(STAMPS)/partition-abstract.sha256
-	@echo "partition: abstract views from the clock tree database"
-	$(PARTITION_FLOW) CORNERS=slow VIEW_SOURCE=4_cts run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_slow
-	$(PARTITION_FLOW) CORNERS=fast VIEW_SOURCE=4_cts run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_fast
-	$(PARTITION_FLOW) CORNERS=typ VIEW_SOURCE=4_cts run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_typ
+$(STAMPS)/partition-route.done: $(STAMPS)/partition-grt.done $(STAMPS)/partition-route.sha256
+	@echo "partition: detailed route and fill cells"
+	$(PARTITION_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(STAMPS)/partition-final.done: $(STAMPS)/partition-route.done
+	@echo "partition: extraction, final report and GDS"
+	$(PARTITION_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(IMAGE) --lef $(IMAGE_LEFS) --def $(PARTITION_RESULTS)/6_final.def --out $(PARTITION_RESULTS)/6_final.png
+	touch $@
+
+# Take the views from the routed partition
+# PARTITION_VIEW_SOURCE=4_cts lets the top start from the clock tree
+# database before the partition is routed. Before the tree, the timing
+# model would count the unbuffered clock net as the partition's clock
+# latency (5.6 ns). Each corner's view is written in a session of its own.
+PARTITION_VIEW_STAGE = $(if $(filter 4_cts,$(PARTITION_VIEW_SOURCE)),partition-cts,partition-final)
+$(STAMPS)/partition-abstract.done: $(STAMPS)/$(PARTITION_VIEW_STAGE).done $(STAMPS)/partition-abstract.sha256
+	@echo "partition: abstract views from $(PARTITION_VIEW_SOURCE)"
+	for corner in slow typ fast; do \
+	  $(PARTITION_FLOW) CORNERS=$$corner VIEW_SOURCE=$(PARTITION_VIEW_SOURCE) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner; \
+	done
 	touch $@
 
 # Top stages
-.PHONY: top-synth top-floorplan top-gpl top-place
+.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final top-abstract
 top-synth: $(STAMPS)/top-synth.done
 top-floorplan: $(STAMPS)/top-floorplan.done
 top-gpl: $(STAMPS)/top-gpl.done
 top-place: $(STAMPS)/top-place.done
+top-cts: $(STAMPS)/top-cts.done
+top-grt: $(STAMPS)/top-grt.done
+top-route: $(STAMPS)/top-route.done
+top-final: $(STAMPS)/top-final.done
+top-abstract: $(STAMPS)/top-abstract.done
 
 # Synthesis keeps the partition as a black box, so it needs no view of it
 $(STAMPS)/top-synth.done: $(STAMPS)/top-synth.sha256
@@ -143,24 +187,121 @@ $(STAMPS)/top-synth.done: $(STAMPS)/top-synth.sha256
 	touch $@
 
 $(STAMPS)/top-floorplan.done: $(STAMPS)/top-synth.done $(STAMPS)/partition-abstract.done $(STAMPS)/top-floorplan.sha256
-	@echo "top: floorplan, partitions, macros, pins and power grid"
-	$(TOP_FLOW) PARTITION_VIEWS=$(PARTITION_RESULTS) do-1_synth do-floorplan
+	@echo "top: floorplan, scan flip-flops, partitions, macros, pins and power grid"
+	$(TOP_FLOW) do-1_synth do-floorplan
 	touch $@
 
 $(STAMPS)/top-gpl.done: $(STAMPS)/top-floorplan.done $(STAMPS)/top-place.sha256
-	@echo "top: global placement and checks"
-	$(TOP_FLOW) PARTITION_VIEWS=$(PARTITION_RESULTS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	$(TOP_FLOW) PARTITION_VIEWS=$(PARTITION_RESULTS) run RUN_SCRIPT=$(CURDIR)/flow/common/check_place.tcl RUN_LOG_NAME_STEM=3_3_checks
+	@echo "top: global placement, scan stitching and checks"
+	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/check_place.tcl RUN_LOG_NAME_STEM=3_3_checks
 	touch $@
 
 $(STAMPS)/top-place.done: $(STAMPS)/top-gpl.done
 	@echo "top: repair, detailed placement and placed timing"
-	$(TOP_FLOW) PARTITION_VIEWS=$(PARTITION_RESULTS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(IMAGE) --lef $(IMAGE_LEFS) $(PARTITION_RESULTS)/mtc_partition.lef --def $(TOP_RESULTS)/3_place.def --out $(TOP_RESULTS)/3_place.png
 	touch $@
 
+$(STAMPS)/top-cts.done: $(STAMPS)/top-place.done $(STAMPS)/top-cts.sha256
+	@echo "top: clock trunk, tree and repair"
+	$(TOP_FLOW) do-cts
+	touch $@
+
+$(STAMPS)/top-grt.done: $(STAMPS)/top-cts.done $(STAMPS)/top-grt.sha256
+	@echo "top: partition pin diodes, global route and repair"
+	$(TOP_FLOW) do-5_1_grt
+	touch $@
+
+$(STAMPS)/top-route.done: $(STAMPS)/top-grt.done $(STAMPS)/top-route.sha256
+	@echo "top: detailed route and fill cells"
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# The top's GDS takes in the routed partition's
+$(STAMPS)/top-final.done: $(STAMPS)/top-route.done $(STAMPS)/partition-final.done
+	@echo "top: extraction, final report and GDS"
+	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(IMAGE) --lef $(IMAGE_LEFS) $(PARTITION_RESULTS)/mtc_partition.lef --def $(TOP_RESULTS)/6_final.def \
+	  --out $(TOP_RESULTS)/6_final.png
+	touch $@
+
+$(STAMPS)/top-abstract.done: $(STAMPS)/top-final.done $(STAMPS)/top-abstract.sha256
+	@echo "top: abstract views"
+	for corner in slow typ fast; do \
+	  $(TOP_FLOW) CORNERS=$$corner VIEW_SOURCE=6_final \
+	    run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner; \
+	done
+	touch $@
+
 .PHONY: all
-all: partition-place top-place
+all: partition-final top-final
+
+# Hand-off views of each level
+# Each level's folder gets its GDS, LEF, Liberty for each corner, netlist,
+# SPEF, SDC for each mode and scan chain definition.
+.PHONY: handoff
+handoff: $(STAMPS)/partition-abstract.done $(STAMPS)/top-abstract.done
+	@echo "handoff: $(HANDOFF)"
+	rm -rf $(HANDOFF)/mtc_partition $(HANDOFF)/mtc_top
+	mkdir -p $(HANDOFF)/mtc_partition $(HANDOFF)/mtc_top
+	cp $(PARTITION_RESULTS)/6_final.gds $(HANDOFF)/mtc_partition/mtc_partition.gds
+	cp $(PARTITION_RESULTS)/mtc_partition.lef $(PARTITION_RESULTS)/mtc_partition_{slow,typ,fast}.lib $(HANDOFF)/mtc_partition/
+	cp $(PARTITION_RESULTS)/6_final.v $(HANDOFF)/mtc_partition/mtc_partition.v
+	cp $(PARTITION_RESULTS)/6_final.spef $(HANDOFF)/mtc_partition/mtc_partition.spef
+	cp $(PARTITION_RESULTS)/scan_chains.txt $(HANDOFF)/mtc_partition/mtc_partition_scan_chains.txt
+	cp constraints/mtc_partition/*.sdc $(HANDOFF)/mtc_partition/
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/mtc_top/mtc_top.gds
+	cp $(TOP_RESULTS)/mtc_top.lef $(TOP_RESULTS)/mtc_top_{slow,typ,fast}.lib $(HANDOFF)/mtc_top/
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/mtc_top/mtc_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/mtc_top/mtc_top.spef
+	cp $(TOP_RESULTS)/scan_chains.txt $(HANDOFF)/mtc_top/mtc_top_scan_chains.txt
+	cp constraints/mtc_top/*.sdc $(HANDOFF)/mtc_top/
+	ls -l $(HANDOFF)/mtc_partition $(HANDOFF)/mtc_top
+
+# Sign-off
+# Each level is built to GDS and judged in full, the partition first. The
+# project's own checks then run on the routed databases and netlists, and
+# every one of them runs even when an earlier one fails.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_OUT ?= build/signoff
+PARTITION_FINAL = $(PARTITION_RESULTS)/6_final
+TOP_FINAL = $(TOP_RESULTS)/6_final
+POST_ROUTE_CHECKS ?=
+PROJECT_CHECKS = \
+  "scripts/check_floorplan $(PARTITION_FINAL).odb" \
+  "scripts/check_scan $(PARTITION_FINAL).odb --chains $(PARTITION_RESULTS)/scan_chains.txt" \
+  "scripts/check_scan $(TOP_FINAL).odb --chains $(TOP_RESULTS)/scan_chains.txt --partition-chains $(PARTITION_RESULTS)/scan_chains.txt" \
+  "scripts/scan_shift --chains $(PARTITION_RESULTS)/scan_chains.txt $(PARTITION_FINAL).v" \
+  "scripts/scan_shift --chains $(TOP_RESULTS)/scan_chains.txt $(TOP_FINAL).v --partition-chains $(PARTITION_RESULTS)/scan_chains.txt --partition-netlist $(PARTITION_FINAL).v" \
+  "scripts/check_reset_x --netlist $(TOP_FINAL).v --partition-netlist $(PARTITION_FINAL).v" \
+  "tests/latency/run.sh" \
+  $(POST_ROUTE_CHECKS)
+
+.PHONY: signoff signoff-partition signoff-top signoff-checks
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-partition || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: PASS"; fi; \
+	exit $$status
+
+signoff-partition: $(STAMPS)/partition-final.done
+	signoff run signoff/mtc_partition.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mtc_partition
+
+signoff-top: $(STAMPS)/top-final.done
+	signoff run signoff/mtc_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mtc_top
+
+signoff-checks: $(STAMPS)/partition-final.done $(STAMPS)/top-final.done
+	@failed=0; \
+	for check in $(PROJECT_CHECKS); do \
+	  echo "signoff-checks: $$check"; \
+	  if $$check; then echo "signoff-checks: PASS $$check"; \
+	  else echo "signoff-checks: FAIL $$check"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "signoff-checks: $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 .PHONY: clean-flow
 clean-flow:

@@ -1,4 +1,4 @@
-# Abstract views of a placed partition
+# Abstract views of a level
 
 # Load one corner only
 # With several corners loaded, each view would get the slow corner's
@@ -7,10 +7,22 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
+
+# Read the constraints without the port drivers
+# write_timing_model would count an input's driving cell into every arc
+# of the view.
 set ::clock_tree_built [string match {[4-6]_*} $::env(VIEW_SOURCE)]
+set ::sdc_views 1
 read_sdc $::env(FLOW_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Take the extracted parasitics of a routed database, else estimate them
+set spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
+if { [file exists $spef] } {
+  read_spef $spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 if { $::clock_tree_built } {
   set_propagated_clock [all_clocks]
 }

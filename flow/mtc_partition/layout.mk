@@ -15,8 +15,16 @@ export TAPCELL_TCL = $(LEVEL_DIR)/rows.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 
 # Placement
+# Scan segments are stitched after global placement, with their ports
+# on the south edge beside the segments' ends.
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export SCAN_PORT_EDGE = bottom
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/report_place.tcl
 
 # Clock tree
+export PRE_CTS_TCL = $(LEVEL_DIR)/macro_clock.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/cts.tcl
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/antennas.tcl

@@ -8,7 +8,9 @@ LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 include $(LEVEL_DIR)/../common/settings.mk
 
-export SDC_FILE = $(PROJECT_DIR)/constraints/mtc_top/func.sdc
+# The flow's constraints are the functional ones with scan_en left free
+export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/mtc_top/func.sdc
+export SDC_FILE = $(LEVEL_DIR)/flow.sdc
 export FLOW_SDC_FILE = $(SDC_FILE)
 export PLATFORM_TCL = $(LEVEL_DIR)/setup.tcl
 
@@ -20,5 +22,7 @@ export SYNTH_BLACKBOXES = mtc_partition
 export ADDITIONAL_LEFS += $(wildcard $(PARTITION_VIEWS)/mtc_partition.lef)
 export ADDITIONAL_SLOW_LIBS += $(wildcard $(PARTITION_VIEWS)/mtc_partition_slow.lib)
 export ADDITIONAL_FAST_LIBS += $(wildcard $(PARTITION_VIEWS)/mtc_partition_fast.lib)
+export ADDITIONAL_TYP_LIBS += $(wildcard $(PARTITION_VIEWS)/mtc_partition_typ.lib)
+export ADDITIONAL_GDS += $(wildcard $(PARTITION_VIEWS)/6_final.gds)
 
 include $(LEVEL_DIR)/layout.mk

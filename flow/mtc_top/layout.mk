@@ -16,8 +16,18 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export POST_PDN_TCL = $(LEVEL_DIR)/supply_taps.tcl
 
 # Placement
+# Each scan segment is stitched after global placement and ends beside
+# the partition pin that continues its chain.
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export SCAN_PARTITION_CHAINS = $(PARTITION_VIEWS)/scan_chains.txt
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/report_place.tcl
 
 # Clock tree
+# The trunk and its branches are built by script before the tree builder
+# runs, which then buffers only the nets below them.
+export PRE_CTS_TCL = $(LEVEL_DIR)/trunk.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/cts.tcl
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/antennas.tcl

@@ -1,0 +1,39 @@
+# Top partition pin diodes and global route settings
+
+source [file join [file dirname [info script]] .. common grt_layers.tcl]
+source [file join [file dirname [info script]] .. common antenna_procs.tcl]
+
+# Put a diode under every partition input pin and beside every gate that
+# a partition output reaches
+# The partitions' abstract has no antenna area, so the router's own repair
+# cannot see the gates behind their pins. The pins are on the partitions'
+# south edges, so the diode goes to the strip's row just below each pin.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set inputs 0
+set outputs 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "mtc_partition" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      add_diode partition_input_diode_[incr inputs] $net $x [expr { $y - round(15 * $dbu) }]
+    } elseif { [$iterm isOutputSignal] } {
+      foreach gate [net_gates $net] {
+        add_diode partition_output_diode_[incr outputs] $net {*}[$gate getLocation]
+      }
+    }
+  }
+}
+utl::info FLW 961 "Added $inputs diodes under partition inputs and $outputs beside gates that partitions drive."
+
+# Legalize the diodes and connect their supplies
+global_connect
+detailed_placement
+check_placement -verbose
