@@ -6,9 +6,8 @@ module mtc_lag_lane
   input  logic [8:0]            lag_minus_one,
   input  logic [COUNT_BITS-1:0] new_count,
   input  logic [COUNT_BITS-1:0] old_count,
-  input  logic [3:0]            ring,
   output logic                  bank,
-  output logic [7:0]            address,
+  output logic [3:0]            bin,
   output logic [3:0]            product
 );
 
@@ -27,9 +26,9 @@ module mtc_lag_lane
     end
   end
 
-  // Spread bins 2k and 2k+1 over both banks
+  // Spread bins 2k and 2k+1 over both banks, and address the pair within the ring
   assign bank = offset[0] ^ offset[1] ^ level[0];
-  assign address = {ring, level, offset[1]};
+  assign bin = {level, offset[1]};
 
   // Form the count product
   assign product = {2'b00, new_count} * {2'b00, old_count};

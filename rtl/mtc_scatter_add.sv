@@ -40,9 +40,13 @@ module mtc_scatter_add
   logic [RECORD_DEPTH-1:0][COUNT_BITS-1:0]                  queue_event_count;
   logic [RECORD_DEPTH-1:0][THRESHOLDS-1:0]                  queue_reached;
   logic [RECORD_DEPTH-1:0][HISTORY_DEPTH-1:0]               queue_entry_valid;
-  logic [RECORD_DEPTH-1:0][HISTORY_DEPTH-1:0][8:0]          queue_lag;
-  logic [RECORD_DEPTH-1:0][HISTORY_DEPTH-1:0][COUNT_BITS-1:0] queue_entry_count;
+  logic [RECORD_DEPTH-1:0][HISTORY_DEPTH-1:0]               queue_bank;
+  logic [RECORD_DEPTH-1:0][HISTORY_DEPTH-1:0][3:0]          queue_bin;
+  logic [RECORD_DEPTH-1:0][HISTORY_DEPTH-1:0][3:0]          queue_product;
   logic [COUNT_WIDTH-1:0]                                   fill;
+  logic [HISTORY_DEPTH-1:0]                                 record_bank;
+  logic [HISTORY_DEPTH-1:0][3:0]                            record_bin;
+  logic [HISTORY_DEPTH-1:0][3:0]                            record_product;
 
   logic [HISTORY_DEPTH-1:0]                                 done;
   logic [HISTORY_DEPTH-1:0]                                 remaining;
@@ -78,6 +82,18 @@ module mtc_scatter_add
     end
   end
 
+  // Map each entry's lag to its bank, bin and product as the record arrives, so the lanes only pick
+  for (genvar entry = 0; entry < HISTORY_DEPTH; entry++) begin : g_entry
+    mtc_lag_lane u_lane (
+      .lag_minus_one (record_lag[entry]),
+      .new_count     (record_count),
+      .old_count     (record_entry_count[entry]),
+      .bank          (record_bank[entry]),
+      .bin           (record_bin[entry]),
+      .product       (record_product[entry])
+    );
+  end
+
   // Queue records in event order
   assign head_valid = queue_count != '0;
   assign fill = queue_count - COUNT_WIDTH'(pop);
@@ -88,8 +104,9 @@ module mtc_scatter_add
       queue_event_count <= '0;
       queue_reached <= '0;
       queue_entry_valid <= '0;
-      queue_lag <= '0;
-      queue_entry_count <= '0;
+      queue_bank <= '0;
+      queue_bin <= '0;
+      queue_product <= '0;
     end else begin
       queue_count <= flush ? '0 : fill + COUNT_WIDTH'(record_valid);
       for (int slot = 0; slot < RECORD_DEPTH; slot++) begin
@@ -97,14 +114,16 @@ module mtc_scatter_add
           queue_event_count[slot] <= record_count;
           queue_reached[slot] <= record_reached;
           queue_entry_valid[slot] <= record_entry_valid;
-          queue_lag[slot] <= record_lag;
-          queue_entry_count[slot] <= record_entry_count;
+          queue_bank[slot] <= record_bank;
+          queue_bin[slot] <= record_bin;
+          queue_product[slot] <= record_product;
         end else if (pop && slot < RECORD_DEPTH - 1) begin
           queue_event_count[slot] <= queue_event_count[(slot + 1) % RECORD_DEPTH];
           queue_reached[slot] <= queue_reached[(slot + 1) % RECORD_DEPTH];
           queue_entry_valid[slot] <= queue_entry_valid[(slot + 1) % RECORD_DEPTH];
-          queue_lag[slot] <= queue_lag[(slot + 1) % RECORD_DEPTH];
-          queue_entry_count[slot] <= queue_entry_count[(slot + 1) % RECORD_DEPTH];
+          queue_bank[slot] <= queue_bank[(slot + 1) % RECORD_DEPTH];
+          queue_bin[slot] <= queue_bin[(slot + 1) % RECORD_DEPTH];
+          queue_product[slot] <= queue_product[(slot + 1) % RECORD_DEPTH];
         end
       end
     end
@@ -162,18 +181,11 @@ module mtc_scatter_add
     end
   end
 
-  // Map lags to bins and products
+  // Address the accumulator of each lane's update
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    mtc_lag_lane u_lane (
-      .lag_minus_one (queue_lag[0][lane_entry[lane]]),
-      .new_count     (queue_event_count[0]),
-      .old_count     (queue_entry_count[0][lane_entry[lane]]),
-      .ring          (head_ring),
-      .bank          (lane_bank[lane]),
-      .address       (lane_address[lane]),
-      .product       (lane_product[lane])
-    );
-
+    assign lane_bank[lane] = queue_bank[0][lane_entry[lane]];
+    assign lane_address[lane] = {head_ring, queue_bin[0][lane_entry[lane]]};
+    assign lane_product[lane] = queue_product[0][lane_entry[lane]];
     assign bank_push[0][lane] = advance && lane_valid[lane] && !lane_bank[lane];
     assign bank_push[1][lane] = advance && lane_valid[lane] && lane_bank[lane];
   end
