@@ -1,0 +1,126 @@
+// Two-port 256x32 memory model
+
+module RM_IHPSG13_2P_256x32_c2_bm_bist
+  import mtc_tb_memory_fault_pkg::*;
+(
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [7:0]  A_ADDR,
+  input  logic [31:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [31:0] A_DOUT,
+  input  logic [31:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [7:0]  A_BIST_ADDR,
+  input  logic [31:0] A_BIST_DIN,
+  input  logic [31:0] A_BIST_BM,
+  input  logic        B_CLK,
+  input  logic        B_MEN,
+  input  logic        B_WEN,
+  input  logic        B_REN,
+  input  logic [7:0]  B_ADDR,
+  input  logic [31:0] B_DIN,
+  input  logic        B_DLY,
+  output logic [31:0] B_DOUT,
+  input  logic [31:0] B_BM,
+  input  logic        B_BIST_CLK,
+  input  logic        B_BIST_EN,
+  input  logic        B_BIST_MEN,
+  input  logic        B_BIST_WEN,
+  input  logic        B_BIST_REN,
+  input  logic [7:0]  B_BIST_ADDR,
+  input  logic [31:0] B_BIST_DIN,
+  input  logic [31:0] B_BIST_BM
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int WIDTH = 32;
+  localparam int WORDS = 256;
+
+  // Left uninitialised, so that a random start fills the array. The ports write at the
+  // end of the time step, so a read on one port in the cycle of a write on the other
+  // returns the old word; the datasheet gives no conflict handling.
+  logic [WIDTH-1:0] memory [WORDS];
+
+  memory_fault_t faults[$];
+  int runs_limit = 0;
+  int runs_ended = 0;
+  int bist_cycles = 0;
+
+  initial begin
+    faults_of($sformatf("%m"), WIDTH, WORDS, faults);
+    runs_limit = fault_runs();
+  end
+
+  // Force the stuck cells of one word
+  function automatic logic [WIDTH-1:0] stuck(logic [7:0] address, logic [WIDTH-1:0] word);
+    logic [WIDTH-1:0] result;
+    result = word;
+    if (runs_limit == 0 || runs_ended < runs_limit) begin
+      foreach (faults[i]) begin
+        if (faults[i].address == int'(address)) result[faults[i].bit_index] = faults[i].value;
+      end
+    end
+    return result;
+  endfunction
+
+  // Port A functional operations: read, write, or write-through, which returns the word written
+  always @(posedge A_CLK) begin
+    logic [WIDTH-1:0] word;
+    if (!A_BIST_EN && A_MEN && (A_WEN || A_REN)) begin
+      word = stuck(A_ADDR, A_WEN ? (memory[A_ADDR] & ~A_BM) | (A_DIN & A_BM) : memory[A_ADDR]);
+      if (A_WEN) memory[A_ADDR] <= word;
+      if (A_REN) A_DOUT <= word;
+    end
+  end
+
+  // Port A BIST operations
+  always @(posedge A_BIST_CLK) begin
+    logic [WIDTH-1:0] word;
+    if (A_BIST_EN && A_BIST_MEN && (A_BIST_WEN || A_BIST_REN)) begin
+      word = stuck(A_BIST_ADDR, A_BIST_WEN ? (memory[A_BIST_ADDR] & ~A_BIST_BM) | (A_BIST_DIN & A_BIST_BM) : memory[A_BIST_ADDR]);
+      if (A_BIST_WEN) memory[A_BIST_ADDR] <= word;
+      if (A_BIST_REN) A_DOUT <= word;
+    end
+  end
+
+  // Port B functional operations
+  always @(posedge B_CLK) begin
+    logic [WIDTH-1:0] word;
+    if (!B_BIST_EN && B_MEN && (B_WEN || B_REN)) begin
+      word = stuck(B_ADDR, B_WEN ? (memory[B_ADDR] & ~B_BM) | (B_DIN & B_BM) : memory[B_ADDR]);
+      if (B_WEN) memory[B_ADDR] <= word;
+      if (B_REN) B_DOUT <= word;
+    end
+  end
+
+  // Port B BIST operations
+  always @(posedge B_BIST_CLK) begin
+    logic [WIDTH-1:0] word;
+    if (B_BIST_EN && B_BIST_MEN && (B_BIST_WEN || B_BIST_REN)) begin
+      word = stuck(B_BIST_ADDR, B_BIST_WEN ? (memory[B_BIST_ADDR] & ~B_BIST_BM) | (B_BIST_DIN & B_BIST_BM) : memory[B_BIST_ADDR]);
+      if (B_BIST_WEN) memory[B_BIST_ADDR] <= word;
+      if (B_BIST_REN) B_DOUT <= word;
+    end
+  end
+
+  // Count BIST runs on port A. A run ends when BIST_EN falls after 1,000 cycles or more,
+  // so that a short pulse from a random start before reset is not counted.
+  always @(posedge A_BIST_CLK) begin
+    if (A_BIST_EN) begin
+      bist_cycles <= bist_cycles + 1;
+    end else begin
+      if (bist_cycles >= 1000) runs_ended <= runs_ended + 1;
+      bist_cycles <= 0;
+    end
+  end
+
+endmodule
