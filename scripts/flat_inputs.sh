@@ -18,11 +18,12 @@ corner_libraries() {
 }
 
 # Find or write a level's netlist and parasitics
-# SOURCE is either the output folder of a sign-off run, with layout/final.v
-# and parasitics/CORNER.spef, or a database. A database is exported here,
-# with parasitics extracted at the nominal corner when it is routed and
-# estimated from placement otherwise. Sets NETLIST, SPEF_slow, SPEF_fast
-# and PARASITICS, or PROBLEM on a failure.
+# SOURCE is the output folder of a sign-off run, with layout/final.v and
+# parasitics/CORNER.spef, or a netlist with its SPEF beside it under the same
+# name (the flow's 6_final.v and 6_final.spef), or a database. A database is
+# exported here, with parasitics extracted at the nominal corner when it is
+# routed and estimated from placement otherwise. Sets NETLIST, SPEF_slow,
+# SPEF_fast and PARASITICS, or PROBLEM on a failure.
 prepare_level() {
   local level=$1 source=$2 out=$3 corner file
   NETLIST=""
@@ -39,6 +40,12 @@ prepare_level() {
       printf -v "SPEF_$corner" '%s' "$file"
     done
     PARASITICS="sign-off extraction"
+  elif [ -f "$source" ] && [ "${source##*.}" = v ]; then
+    NETLIST=$source
+    SPEF_slow=${source%.v}.spef
+    SPEF_fast=$SPEF_slow
+    [ -f "$SPEF_slow" ] || { PROBLEM="no $SPEF_slow beside $source"; return 1; }
+    PARASITICS="the flow's extraction, one set for both corners"
   elif [ -f "$source" ] && [ "${source##*.}" = odb ]; then
     mkdir -p "$out/$level" || { PROBLEM="cannot create $out/$level"; return 1; }
     EXPORT_LIBS="$(corner_libraries slow)" EXPORT_DB=$source EXPORT_DIR=$out/$level \
@@ -54,7 +61,7 @@ prepare_level() {
       placement) PARASITICS="estimate from placement, one set for both corners" ;;
     esac
   else
-    PROBLEM="$source is neither a sign-off output folder nor a database"
+    PROBLEM="$source is not a sign-off output folder, a netlist or a database"
     return 1
   fi
 }

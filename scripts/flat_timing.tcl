@@ -37,6 +37,15 @@ if {[catch {
   report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3
   sta::redirect_file_end
 
+  # Name the worst path of each check
+  foreach {check delay} {setup max hold min} {
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] {
+      puts [format "WORST %s %s %s %.3f" $check [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+      break
+    }
+  }
+
   # Take the slack and its sum over the failing endpoints
   set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
