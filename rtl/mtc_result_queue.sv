@@ -17,85 +17,119 @@ module mtc_result_queue (
   output logic [2:0]  sent
 );
 
-  localparam int DEPTH = 3;
-  localparam int CAPACITY = DEPTH + 1;
+  localparam int CAPACITY = 4;
+  localparam int DEPTH = CAPACITY - 2;
 
   logic [2:0]                   outstanding;
-  logic [DEPTH-1:0][63:0]       entry_data;
-  logic [DEPTH-1:0][2:0]        entry_end;
-  logic [1:0]                   head;
-  logic [1:0]                   tail;
-  logic [1:0]                   count;
+  logic [2:0]                   issued;
+  logic [1:0]                   port_valid;
+  logic [1:0][63:0]             port_data;
+  logic [1:0][2:0]              port_end;
+  logic                         port_select;
   logic [2:0]                   out_end;
+  logic                         fill_select;
   logic                         transfer;
-  logic                         out_free;
+  logic                         fill_free;
+  logic                         fill;
+  logic                         queued;
   logic                         from_queue;
   logic                         push;
+  logic [DEPTH-1:0][63:0]       entry_data;
+  logic [DEPTH-1:0][2:0]        entry_end;
+  logic                         head;
+  logic                         tail;
+  logic [1:0]                   count;
   logic [DEPTH-1:0]             entry_load;
   logic [DEPTH-1:0]             entry_clk;
 
-  assign transfer = res_tvalid & res_tready;
-  assign out_free = !res_tvalid | res_tready;
-  assign from_queue = out_free & (count != 2'd0);
-  assign push = in_valid & !(out_free & (count == 2'd0));
+  // Present the two port registers in turn
+  // res_tready only flips the select and clears a valid flag. Every other decision here
+  // is taken from registers, so that the input reaches a few flip-flops through two gates.
+  assign res_tvalid = port_valid[port_select];
+  assign res_tdata = port_data[port_select];
+  assign out_end = port_end[port_select];
   assign res_tlast = out_end[2];
+  assign transfer = res_tvalid & res_tready;
   assign sent = transfer ? out_end : 3'd0;
 
   // Count beats issued but not yet accepted, so that every read finds a place
+  assign issued = outstanding + 3'(issue);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       outstanding <= '0;
     end else if (flush) begin
       outstanding <= '0;
     end else begin
-      outstanding <= outstanding + 3'(issue) - 3'(transfer);
+      outstanding <= transfer ? issued - 3'd1 : issued;
     end
   end
 
   assign space = outstanding < 3'(CAPACITY);
 
-  // Hold the beat on the port until it is accepted
+  // Fill the port registers in turn, each once it has been sent
+  assign fill_free = !port_valid[fill_select];
+  assign queued = count != 2'd0;
+  assign fill = fill_free & (queued | in_valid);
+  assign from_queue = fill_free & queued;
+  assign push = in_valid & !(fill_free & !queued);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      res_tvalid <= 1'b0;
-      res_tdata <= '0;
-      out_end <= '0;
+      port_valid <= '0;
+      port_select <= 1'b0;
+      fill_select <= 1'b0;
     end else if (flush) begin
-      res_tvalid <= 1'b0;
-      out_end <= '0;
-    end else if (out_free) begin
-      res_tvalid <= from_queue | in_valid;
-      out_end <= from_queue ? entry_end[head] : in_end;
-      if (from_queue || in_valid) begin
-        res_tdata <= from_queue ? entry_data[head] : in_data;
+      port_valid <= '0;
+      port_select <= 1'b0;
+      fill_select <= 1'b0;
+    end else begin
+      for (int index = 0; index < 2; index++) begin
+        if (fill && fill_select == 1'(index)) begin
+          port_valid[index] <= 1'b1;
+        end else if (transfer && port_select == 1'(index)) begin
+          port_valid[index] <= 1'b0;
+        end
+      end
+      port_select <= port_select ^ transfer;
+      fill_select <= fill_select ^ fill;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_data <= '0;
+      port_end <= '0;
+    end else begin
+      for (int index = 0; index < 2; index++) begin
+        if (fill && fill_select == 1'(index)) begin
+          port_data[index] <= queued ? entry_data[head] : in_data;
+          port_end[index] <= queued ? entry_end[head] : in_end;
+        end
       end
     end
   end
 
-  // Queue the beats that land while the port is held
+  // Queue the beats that land while both port registers are full
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head <= '0;
-      tail <= '0;
+      head <= 1'b0;
+      tail <= 1'b0;
       count <= '0;
     end else if (flush) begin
-      head <= '0;
-      tail <= '0;
+      head <= 1'b0;
+      tail <= 1'b0;
       count <= '0;
     end else begin
-      if (from_queue) begin
-        head <= (head == 2'(DEPTH - 1)) ? 2'd0 : head + 2'd1;
-      end
-      if (push) begin
-        tail <= (tail == 2'(DEPTH - 1)) ? 2'd0 : tail + 2'd1;
-      end
+      head <= head ^ from_queue;
+      tail <= tail ^ push;
       count <= count + 2'(push) - 2'(from_queue);
     end
   end
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      entry_load[e] = push & (tail == 2'(e));
+      entry_load[e] = push & (tail == 1'(e));
     end
   end
 
