@@ -69,6 +69,7 @@
       "+test=partition",
       "+test=hot",
       "+test=bist",
+      "+test=bist_fault +memory_fault_runs=1 +memory_fault=u_partition0.u_history1:200:63:1,u_partition0.u_history1:13:0:0,u_partition0.u_accum0:0:31:0,u_partition1.u_history0:255:5:1,u_partition1.u_accum1:77:17:0,u_partition2.u_history0:128:40:0,u_partition2.u_history1:1:1:1,u_partition2.u_accum0:64:0:1,u_partition2.u_accum1:170:30:0,u_partition3.u_accum0:33:9:1,u_collector.u_buffer1:100:4:0,u_collector.u_buffer1:50:20:0",
       "+test=resets",
       "+test=registers",
       "+test=backpressure",

@@ -28,9 +28,11 @@ sdc = ["constraints/mtc_partition/bist.sdc"]
 # Pixel history and accumulator memories
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/mtc_tb_memory_fault_pkg.sv", "tb/mtc_tb_sram_sp.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/mtc_tb_memory_fault_pkg.sv", "tb/mtc_tb_sram_tp.sv"]
 
 # Drive and load of every port: a repeater of the top's bus and its last wire segment
 [[timing.port]]

@@ -38,9 +38,11 @@ sdc = ["constraints/mtc_top/tap.sdc"]
 # Memories in the partitions and the collector
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/mtc_tb_memory_fault_pkg.sv", "tb/mtc_tb_sram_sp.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/mtc_tb_memory_fault_pkg.sv", "tb/mtc_tb_sram_tp.sv"]
 
 # Hardened partition, from its own flow's abstract views
 [[macro]]

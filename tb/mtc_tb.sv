@@ -4,6 +4,7 @@ module mtc_tb;
 
   import mtc_tb_pkg::*;
   import mtc_tb_model_pkg::*;
+  import mtc_tb_memory_fault_pkg::*;
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -155,6 +156,7 @@ module mtc_tb;
 
   bit feeding = 1'b0;
   int feed_events = 64;
+  int feed_pixels[$];
 
   function automatic int ends_accepted(int stream);
     case (stream)
@@ -200,7 +202,10 @@ module mtc_tb;
     if (feeding) begin
       least = ends_accepted(0);
       for (int s = 1; s < STREAMS; s++) if (ends_accepted(s) < least) least = ends_accepted(s);
-      if (traffic.next_frame - least < 4) traffic.push_random_frame(feed_events);
+      if (traffic.next_frame - least < 4) begin
+        if (feed_pixels.size() != 0) traffic.push_stacked_frame(feed_pixels);
+        else traffic.push_random_frame(feed_events);
+      end
     end
   end
 
@@ -422,6 +427,73 @@ module mtc_tb;
       fail($sformatf("%0d packets checked, at least %0d expected", u_scoreboard.packets_checked, count));
   endtask
 
+  // Read BIST_STATUS until done; the instruction must be BIST_STATUS
+  task automatic poll_bist(input longint start, output logic [255:0] captured);
+    captured = '0;
+    while (captured[0] !== 1'b1) begin
+      tap.shift_dr(BIST_STATUS_LENGTH, '0, captured);
+      if (tap.capture_cycle - start > 60000) begin
+        fail("BIST not done after 60,000 core cycles");
+        return;
+      end
+    end
+    note($sformatf("BIST done after %0d core cycles", tap.capture_cycle - start));
+  endtask
+
+  // Stuck cells of +memory_fault, by macro number
+  function automatic void read_stuck_cells(output stuck_cell_t cells[$]);
+    string setting;
+    string entries[$];
+    string fields[$];
+    stuck_cell_t item;
+    cells.delete();
+    if (!$value$plusargs("memory_fault=%s", setting)) return;
+    split(setting, ",", entries);
+    foreach (entries[i]) begin
+      split(entries[i], ":", fields);
+      if (fields.size() < 3 || fields.size() > 4 || !is_number(fields[1]) || !is_number(fields[2])) begin
+        fail($sformatf("bench: cannot read the fault '%s'", entries[i]));
+        continue;
+      end
+      item.macro = -1;
+      for (int m = 0; m < MACROS; m++) begin
+        if (plain_path(fields[0]) == plain_path(macro_name(m))) item.macro = m;
+      end
+      if (item.macro < 0) begin
+        fail($sformatf("bench: the fault '%s' names none of the 18 macros", entries[i]));
+        continue;
+      end
+      item.address = fields[1].atoi();
+      item.bit_index = fields[2].atoi();
+      item.value = fields.size() == 4 && fields[3] == "1";
+      if (item.address >= MACRO_WORDS || item.bit_index >= macro_width(item.macro))
+        fail($sformatf("bench: the fault '%s' lies outside its macro", entries[i]));
+      cells.push_back(item);
+    end
+  endfunction
+
+  // Compare BIST_STATUS with the March C- outcome of the stuck cells
+  function automatic void check_bist_status(input logic [255:0] captured, input stuck_cell_t cells[$]);
+    int address;
+    bit failed;
+    bit any;
+    any = 1'b0;
+    if (captured[0] !== 1'b1) fail("BIST_STATUS done is 0");
+    for (int m = 0; m < MACROS; m++) begin
+      address = first_failing_address(m, cells);
+      failed = address >= 0;
+      any |= failed;
+      if (captured[2 + 9 * m] !== failed)
+        fail($sformatf("BIST macro %0d (%s) fail flag %0b, expected %0b", m, macro_name(m), captured[2 + 9 * m], failed));
+      else if (captured[3 + 9 * m +: 8] !== (failed ? 8'(address) : 8'd0))
+        fail($sformatf("BIST macro %0d (%s) first failing address %0d, expected %0d", m, macro_name(m), captured[3 + 9 * m +: 8], failed ? address : 0));
+      else if (failed)
+        note($sformatf("BIST macro %0d (%s) failed first at address %0d", m, macro_name(m), address));
+    end
+    if (captured[1] !== !any) fail($sformatf("BIST_STATUS pass is %0b with %0d stuck cells", captured[1], cells.size()));
+    if (captured[255:BIST_STATUS_LENGTH] != '0) fail("bench: status scan too long");
+  endfunction
+
   // Tests
 
   // Sustained traffic on evenly spread pixels
@@ -521,6 +593,14 @@ module mtc_tb;
     longint start;
     longint bist_cycles;
     bit done;
+    logic [255:0] walk_tms;
+    logic [255:0] walk_tdi;
+    logic [255:0] expected_tdo;
+    int walk_bits[$];
+
+    // TMS high at these edges: Select-DR, Exit1-DR at once, Exit2-DR, Exit1-DR after 12 bits,
+    // Exit2-DR, Exit1-DR after 20 bits, Exit2-DR and Update-DR
+    walk_bits = '{0, 2, 5, 18, 20, 41, 43, 44};
 
     start_up(1'b1);
     wait_ready();
@@ -539,6 +619,25 @@ module mtc_tb;
     tap.check_ir_capture(IR_IDCODE);
     tap.shift_dr(32, '0, captured);
     if (captured[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE reads 0x%08h", captured[31:0]));
+
+    // Load IDCODE over BYPASS through Exit1-IR, Pause-IR and Exit2-IR, shifting after a pause
+    tap.check_ir_capture(IR_BYPASS);
+    walk_tms = 256'b0110_1000_0100_1011;
+    walk_tdi = '0;
+    walk_tdi[11:8] = IR_IDCODE;
+    expected_tdo = '0;
+    expected_tdo[11:8] = IR_CAPTURE;
+    tap.walk(16, walk_tms, walk_tdi, captured);
+    if (captured[15:0] !== expected_tdo[15:0]) fail($sformatf("instruction scan with pauses: tdo 0b%016b, expected 0b%016b", captured[15:0], expected_tdo[15:0]));
+
+    // Read IDCODE in two parts with a pause between, leaving through Pause-DR and Exit2-DR
+    walk_tms = '0;
+    foreach (walk_bits[i]) walk_tms[walk_bits[i]] = 1'b1;
+    expected_tdo = '0;
+    expected_tdo[18:7] = IDCODE_VALUE[11:0];
+    expected_tdo[41:22] = IDCODE_VALUE[31:12];
+    tap.walk(46, walk_tms, '0, captured);
+    if (captured[45:0] !== expected_tdo[45:0]) fail($sformatf("IDCODE scan with pauses: tdo 0x%012h, expected 0x%012h", captured[45:0], expected_tdo[45:0]));
 
     // Status before any run
     tap.check_ir_capture(IR_BIST_STATUS);
@@ -619,12 +718,100 @@ module mtc_tb;
     if (captured[1:0] !== 2'b11) fail($sformatf("BIST_STATUS after traffic reads done %0b pass %0b", captured[0], captured[1]));
   endtask
 
+  // Stuck cells in the memory models, then a clean BIST run started in mid-traffic
+  task automatic test_bist_fault();
+    localparam int FRAMES = 6;
+    localparam int PIXELS_EACH = 16;
+    stuck_cell_t cells[$];
+    stuck_cell_t none[$];
+    logic [255:0] captured;
+    logic [31:0] status;
+    config_t settings;
+    bit used[PIXELS];
+    int base;
+    int runs;
+    longint start;
+
+    read_stuck_cells(cells);
+    if (cells.size() == 0) fail("bench: +memory_fault gives no stuck cell");
+    if (!$value$plusargs("memory_fault_runs=%d", runs) || runs != 1)
+      fail("bench: the run needs +memory_fault_runs=1, so that the traffic and the second run see whole memories");
+
+    start_up(1'b1);
+    wait_ready();
+    tap.idle(2);
+
+    // First run, with the input idle
+    tap.check_ir_capture(IR_BIST_CTRL);
+    tap.shift_dr(1, 256'd1, captured);
+    start = tap.update_cycle;
+    u_scoreboard.lose_all();
+    note($sformatf("BIST run with %0d stuck cells started", cells.size()));
+    tap.check_ir_capture(IR_BIST_STATUS);
+    poll_bist(start, captured);
+    check_bist_status(captured, cells);
+    wait_ready();
+    expect_status(3'b100, "after the run with stuck cells");
+
+    // Pixels of partitions 0 and 1, each in all four streams, so that both partitions
+    // fall behind the input and hold events in their buffers
+    for (int p = 0; p < PIXELS; p++) used[p] = 1'b0;
+    for (int i = 0; i < PIXELS_EACH; i++) begin
+      do base = 4 * $urandom_range(PIXELS / 4 - 1); while (used[base]);
+      used[base] = 1'b1;
+      feed_pixels.push_back(base);
+      feed_pixels.push_back(base + 1);
+    end
+    feed_pixels.sort();
+    settings = settings_c::random(FRAMES);
+    write_config(settings);
+    feeding = 1'b1;
+    open_input();
+    wait_packets(1, 20000);
+
+    // Second run, in mid-period with events in flight and offered throughout
+    tap.check_ir_capture(IR_BIST_CTRL);
+    wait_frame_of_period(FRAMES / 2, 6000);
+    tap.shift_dr(1, 256'd1, captured);
+    start = tap.update_cycle;
+    u_scoreboard.lose_all();
+    u_scoreboard.dropping = 1'b1;
+    note("BIST run started in mid-traffic");
+
+    // Until STATUS shows the run, words may still pass into traffic that the run loses
+    do begin
+      read_status(status);
+      if (cycle - start > 2000) begin
+        fail($sformatf("STATUS still 0x%08h %0d cycles after the BIST start", status, cycle - start));
+        break;
+      end
+    end while (status[STATUS_READY]);
+    u_scoreboard.dropping = 1'b0;
+    if (status !== 32'd0) fail($sformatf("STATUS 0x%08h during BIST, expected 0", status));
+    note($sformatf("run active after %0d cycles", cycle - start));
+
+    // Records cleared as the run starts, and no failure with whole memories
+    tap.check_ir_capture(IR_BIST_STATUS);
+    poll_bist(start, captured);
+    check_bist_status(captured, none);
+    wait_ready();
+    expect_status(3'b100, "after the run in mid-traffic");
+
+    // The same staging set restarts the block
+    open_input();
+    wait_packets(2, 20000);
+    feeding = 1'b0;
+    drain(20000);
+  endtask
+
   // Each reset alone in mid-traffic
   task automatic test_resets();
     localparam int FRAMES = 3;
     config_t first_set;
     config_t second_set;
     logic [255:0] captured;
+    logic [255:0] walk_tms;
+    logic [255:0] expected_tdo;
     logic [31:0] value;
     logic [3:0] ir;
     bit completed;
@@ -686,6 +873,23 @@ module mtc_tb;
     tap.idle(3);
     tap.shift_dr(32, '0, captured);
     if (captured[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE after trst_n reads 0x%08h", captured[31:0]));
+
+    // Release trst_n just after a rising edge and start a scan in the first cycle. The TAP
+    // stays in Test-Logic-Reset for the synchronizer's two edges, so it must ignore TMS 0, 1
+    // there and read IDCODE with the sequence that follows from Test-Logic-Reset.
+    @(negedge tck);
+    #4.0 trst_n = 1'b0;
+    repeat (2) @(posedge tck);
+    #7.0 trst_n = 1'b1;
+    walk_tms = '0;
+    walk_tms[1] = 1'b1;
+    walk_tms[3] = 1'b1;
+    walk_tms[38:37] = 2'b11;
+    expected_tdo = '0;
+    expected_tdo[37:6] = IDCODE_VALUE;
+    tap.walk(40, walk_tms, '0, captured);
+    if (captured[39:0] !== expected_tdo[39:0])
+      fail($sformatf("scan from the first cycle after trst_n: tdo 0x%010h, expected 0x%010h", captured[39:0], expected_tdo[39:0]));
     note("trst_n done");
     wait_packets(2, 8000);
 
@@ -790,6 +994,13 @@ module mtc_tb;
     regs.expect_value(ADDR_PERIOD, 32'h0000_0000);
     regs.expect_value(ADDR_CONTROL, 32'd0);
     for (int k = 0; k < THRESHOLDS; k++) regs.expect_value(ADDR_THRESHOLD1 + 16'(4 * k), {8'd0, written[k][23:0]});
+
+    // Requests held up after the acknowledge
+    regs.hold_cycles = 3;
+    regs.expect_value(ADDR_CENTER_Y, 32'h0000_0ABC);
+    regs.write(ADDR_THRESHOLD1, written[0]);
+    expect_status(3'b100, "with the request held");
+    regs.hold_cycles = 0;
 
     // Unmapped addresses
     unmapped = '{16'h0002, 16'h0014, 16'h0018, 16'h003C, 16'h0041, 16'h007C, 16'h0080, 16'h00C0,
@@ -1163,7 +1374,7 @@ module mtc_tb;
     void'($urandom(seed));
     watchdog_us = 400.0;
     if (test == "wrap" || test == "vectors") watchdog_us = 1500.0;
-    if (test == "bist") watchdog_us = 800.0;
+    if (test == "bist" || test == "bist_fault") watchdog_us = 800.0;
 
     fork
       begin
@@ -1180,6 +1391,7 @@ module mtc_tb;
       "partition": test_partition();
       "hot": test_hot();
       "bist": test_bist();
+      "bist_fault": test_bist_fault();
       "resets": test_resets();
       "registers": test_registers();
       "backpressure": test_backpressure();

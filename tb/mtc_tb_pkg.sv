@@ -45,6 +45,7 @@ package mtc_tb_pkg;
   localparam logic [31:0] IDCODE_VALUE = 32'h14D5_4001;
   localparam int MACROS = 18;
   localparam int BIST_STATUS_LENGTH = 2 + 9 * MACROS;
+  localparam int MACRO_WORDS = 256;
 
   // Staging register set, as written through the register port
   typedef struct packed {
@@ -161,6 +162,52 @@ package mtc_tb_pkg;
     level = 0;
     while ((m >> (level + 3)) != 0) level++;
     return 4 * level + (m >> level);
+  endfunction
+
+  // Memory macros in BIST_STATUS order
+  function automatic string macro_name(int macro);
+    string kinds[4];
+    kinds = '{"u_history0", "u_history1", "u_accum0", "u_accum1"};
+    if (macro >= 16) return $sformatf("u_collector.u_buffer%0d", macro - 16);
+    return $sformatf("u_partition%0d.%s", macro / 4, kinds[macro % 4]);
+  endfunction
+
+  function automatic int macro_width(int macro);
+    return macro < 16 && macro % 4 < 2 ? 64 : 32;
+  endfunction
+
+  // Stuck cell of a memory model
+  typedef struct {
+    int macro;
+    int address;
+    int bit_index;
+    bit value;
+  } stuck_cell_t;
+
+  // Address of the first read of March C- that meets a stuck cell of the macro with the
+  // other value, or -1. The run is four passes (solid twice, then checkerboard twice) of
+  // the elements w0 up, r0w1 up, r1w0 up, r0w1 down, r1w0 down, r0 up.
+  function automatic int first_failing_address(int macro, stuck_cell_t cells[$]);
+    int reads[6];
+    bit down[6];
+    int address;
+    bit expected;
+    reads = '{-1, 0, 1, 0, 1, 0};
+    down = '{1'b0, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0};
+    for (int pass = 0; pass < 4; pass++) begin
+      for (int element = 0; element < 6; element++) begin
+        if (reads[element] < 0) continue;
+        for (int step = 0; step < MACRO_WORDS; step++) begin
+          address = down[element] ? MACRO_WORDS - 1 - step : step;
+          foreach (cells[i]) begin
+            if (cells[i].macro != macro || cells[i].address != address) continue;
+            expected = reads[element][0] ^ (pass >= 2 && (address + cells[i].bit_index) % 2 == 1);
+            if (cells[i].value != expected) return address;
+          end
+        end
+      end
+    end
+    return -1;
   endfunction
 
   class settings_c;
@@ -288,6 +335,21 @@ package mtc_tb_pkg;
         item.pixel = pixels[i];
         item.count = $urandom_range(3, 1);
         events.push_back(item);
+      end
+      push_frame(events);
+    endfunction
+
+    // Given pixels, each in every stream
+    function void push_stacked_frame(int pixels[$]);
+      event_t events[$];
+      event_t item;
+      foreach (pixels[i]) begin
+        for (int s = 0; s < STREAMS; s++) begin
+          item.stream = s;
+          item.pixel = pixels[i];
+          item.count = $urandom_range(3, 1);
+          events.push_back(item);
+        end
       end
       push_frame(events);
     endfunction

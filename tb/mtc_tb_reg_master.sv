@@ -31,6 +31,9 @@ module mtc_tb_reg_master
   // Rising edges of cfg_clk from the one that first samples reg_req to the one that raises reg_ack
   int last_latency = 0;
 
+  // Cycles for which reg_req stays high after reg_ack has risen
+  int hold_cycles = 0;
+
   initial begin
     reg_req = 1'b0;
     reg_write = 1'b0;
@@ -90,6 +93,13 @@ module mtc_tb_reg_master
         if (last_latency > limit)
           fail($sformatf("reg_ack for the %s of 0x%04h after %0d cycles, limit %0d", kind, request_address, last_latency, limit));
         reply_value = reg_rdata;
+
+        // Keep the request up for a while; the acknowledge and read data must hold
+        for (int i = 0; i < hold_cycles && cfg_rst_n; i++) begin
+          @(negedge cfg_clk);
+          if (cfg_rst_n && (reg_ack !== 1'b1 || reg_rdata !== reply_value))
+            fail($sformatf("reg_ack %0b, reg_rdata 0x%08h while the request for 0x%04h is held, after 0x%08h", reg_ack, reg_rdata, request_address, reply_value));
+        end
         reg_req = 1'b0;
 
         // Wait for the acknowledge to fall

@@ -23,6 +23,10 @@ module mtc_tb_scoreboard
   // Judging starts once the first reset has acted
   bit checking = 1'b0;
 
+  // Set from the start of a BIST run in mid-traffic until the run is seen active: words and
+  // beats that still pass meanwhile belong to traffic in flight, which the run loses
+  bit dropping = 1'b0;
+
   // Packet being received
   int beat_index = 0;
   int beat_index_seen = 0;
@@ -138,14 +142,14 @@ module mtc_tb_scoreboard
 
     // Accepted words
     for (int s = 0; s < STREAMS; s++) begin
-      if (checking && ev_valid[s] && ev_ready[s]) begin
+      if (checking && !dropping && ev_valid[s] && ev_ready[s]) begin
         if (!model.opened) fail($sformatf("stream %0d word 0x%08h accepted while the input is closed", s, ev_data[s]));
         else model.push(s, ev_data[s]);
       end
     end
 
     // Result beats
-    if (checking && core_rst_n) begin
+    if (checking && core_rst_n && !dropping) begin
       if (held && (!res_tvalid || res_tdata != held_data || res_tlast != held_last))
         fail($sformatf("result beat changed before its transfer: 0x%016h became 0x%016h (valid %0b)", held_data, res_tdata, res_tvalid));
       held = res_tvalid && !res_tready;

@@ -17,10 +17,12 @@ module mtc_tb_tap
   localparam int IDLE = 0;
   localparam int INSTRUCTION = 1;
   localparam int DATA = 2;
+  localparam int WALK = 3;
   bit request = 1'b0;
   int request_kind = IDLE;
   int request_length = 0;
   logic [255:0] request_value = '0;
+  logic [255:0] request_tms = '0;
   logic [255:0] reply_value = '0;
 
   // Core cycle at the last Capture-DR and Update-DR
@@ -44,6 +46,21 @@ module mtc_tb_tap
     forever begin
       wait (request);
       captured = '0;
+
+      // Any TMS and TDI sequence, with TDO taken at every rising edge
+      if (request_kind == WALK) begin
+        for (int i = 0; i < request_length; i++) begin
+          @(negedge tck);
+          tms = request_tms[i];
+          tdi = request_value[i];
+          @(posedge tck);
+          captured[i] = tdo;
+        end
+        reply_value = captured;
+        request = 1'b0;
+        continue;
+      end
+
       lead = request_kind == INSTRUCTION ? 4'b1100 : 4'b0100;
       lead_length = request_kind == INSTRUCTION ? 4 : request_kind == DATA ? 3 : request_length;
 
@@ -89,6 +106,11 @@ module mtc_tb_tap
     request = 1'b1;
     wait (!request);
     captured = reply_value;
+  endtask
+
+  task automatic walk(input int length, input logic [255:0] tms_bits, input logic [255:0] tdi_bits, output logic [255:0] tdo_bits);
+    request_tms = tms_bits;
+    scan(WALK, length, tdi_bits, tdo_bits);
   endtask
 
   task automatic idle(input int cycles);
