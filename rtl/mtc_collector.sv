@@ -89,7 +89,7 @@ module mtc_collector (
   logic         test_value;
   logic         test_checker;
   logic [1:0]   test_port_b_late;
-  logic [63:0]  test_pattern;
+  logic [63:0]  test_data;
   logic         test_clear;
   logic         test_read;
 
@@ -229,6 +229,7 @@ module mtc_collector (
       test_value <= 1'b0;
       test_checker <= 1'b0;
       test_port_b_late <= '0;
+      test_data <= '0;
     end else begin
       test_en <= bist_en;
       test_mode <= bist_mode;
@@ -240,11 +241,12 @@ module mtc_collector (
       test_value <= bist_value;
       test_checker <= bist_checker;
       test_port_b_late <= {test_port_b_late[0], test_port_b};
+      test_data <= bist_pattern(bist_addr, bist_value, bist_checker);
     end
   end
 
-  // The two halves of the pattern are equal, so each port takes one
-  assign test_pattern = bist_pattern(test_addr, test_value, test_checker);
+  // Both halves of the pattern are equal, so each port takes one. The pattern is formed ahead of
+  // its register, so the BIST data pins of both macros see only the register's buffer tree.
   assign test_clear = test_mode & !test_mode_before;
   assign test_read = test_men & !test_wen;
 
@@ -268,12 +270,12 @@ module mtc_collector (
     .a_bist_wen  (test_wen),
     .a_bist_ren  (!test_wen),
     .a_bist_addr (test_addr),
-    .a_bist_din  (test_pattern[31:0]),
+    .a_bist_din  (test_data[31:0]),
     .b_bist_men  (test_men & test_port_b),
     .b_bist_wen  (test_wen),
     .b_bist_ren  (!test_wen),
     .b_bist_addr (test_addr),
-    .b_bist_din  (test_pattern[63:32])
+    .b_bist_din  (test_data[63:32])
   );
 
   mtc_sram_tp256x32 u_buffer1 (
@@ -295,12 +297,12 @@ module mtc_collector (
     .a_bist_wen  (test_wen),
     .a_bist_ren  (!test_wen),
     .a_bist_addr (test_addr),
-    .a_bist_din  (test_pattern[31:0]),
+    .a_bist_din  (test_data[31:0]),
     .b_bist_men  (test_men & test_port_b),
     .b_bist_wen  (test_wen),
     .b_bist_ren  (!test_wen),
     .b_bist_addr (test_addr),
-    .b_bist_din  (test_pattern[63:32])
+    .b_bist_din  (test_data[63:32])
   );
 
   // Register read data at the macro pins, with no logic in between
