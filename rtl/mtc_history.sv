@@ -77,7 +77,8 @@ module mtc_history
   logic                                 fetch_from_recent;
   logic                                 fetch_from_last;
   logic                                 update_from_recent;
-  logic                                 update_from_last;
+  logic [1:0]                           update_from_last;
+  logic [1:0]                           update_from_read;
 
   logic [63:0]                          recent_data;
   logic [1:0]                           last_valid;
@@ -192,7 +193,8 @@ module mtc_history
       fetch_count <= '0;
       update_valid <= 1'b0;
       update_from_recent <= 1'b0;
-      update_from_last <= 1'b0;
+      update_from_last <= '0;
+      update_from_read <= '0;
       update_event <= 1'b0;
       update_macro <= 1'b0;
       update_word <= '0;
@@ -207,7 +209,10 @@ module mtc_history
       fetch_count <= head_count;
       update_valid <= fetch_valid && !flush;
       update_from_recent <= fetch_from_recent;
-      update_from_last <= fetch_from_last;
+      for (int macro = 0; macro < 2; macro++) begin
+        update_from_last[macro] <= !fetch_from_recent && fetch_from_last && fetch_macro == 1'(macro);
+        update_from_read[macro] <= !fetch_from_recent && !fetch_from_last && fetch_macro == 1'(macro);
+      end
       update_event <= fetch_event;
       update_macro <= fetch_macro;
       update_word <= fetch_word;
@@ -216,14 +221,12 @@ module mtc_history
     end
   end
 
-  // Take the newest copy: last cycle's write, the memory's last event write, or the read
+  // Take the newest copy: last cycle's write, the memory's last event write, or the read.
+  // The choice is decoded a cycle early, so no select reaches all 64 bits through update_macro.
   always_comb begin
-    if (update_from_recent) begin
-      old_word = recent_data;
-    end else if (update_from_last) begin
-      old_word = last_data[update_macro];
-    end else begin
-      old_word = read_data[update_macro];
+    old_word = {64{update_from_recent}} & recent_data;
+    for (int macro = 0; macro < 2; macro++) begin
+      old_word = old_word | ({64{update_from_last[macro]}} & last_data[macro]) | ({64{update_from_read[macro]}} & read_data[macro]);
     end
   end
 
