@@ -146,7 +146,7 @@ Target                   Runs                                                   
                          ``tests/cases/floorplan_rotated_macro.tcl``
 ======================== ==================================================================== ========================================
 
-The flow's placement checks fail on an unconstrained endpoint, a constraint that matches nothing, a misplaced macro and an unconnected supply. Run one at a time from a fresh clone with an empty ``HOME``, the checks took 443 s, of which the partition's flow to global placement took 181 s, the two early runs 51 s and 78 s, and the two bench runs 39 s and 34 s. Three at a time, the flow and the partition's early run set the pace. Mutants are not yet part of the run, because the bench does not yet pass every run. Set ``SIGNOFF_CHECKS`` to add ``mutants`` or ``coverage`` to the bench checks once the bench passes.
+The flow's placement checks fail on an unconstrained endpoint, a constraint that matches nothing, a misplaced macro and an unconnected supply. Run one at a time from a fresh clone with an empty ``HOME``, the checks took 443 s, of which the partition's flow to global placement took 181 s, the two early runs 51 s and 78 s, and the two bench runs 39 s and 34 s. Three at a time, the flow and the partition's early run set the pace. Mutants are not yet part of the run. Measured alone with four cores they took 280 s at the partition and 627 s at the top, so with them the three parallel jobs still finish within 20 minutes. Set ``SIGNOFF_CHECKS`` to add ``mutants`` or ``coverage`` to the bench checks once the bench passes.
 
 Floorplan and scan check
 ~~~~~~~~~~~~~~~~~~~~~~~~
