@@ -196,7 +196,7 @@ proc scan_sinks {net} {
     }
     dict set seen [$current getName] 1
     foreach term [$current getBTerms] {
-      if {[$term getIoType] eq "OUTPUT"} {
+      if {[$term getIoType] eq "OUTPUT" && [string match scan_out* [$term getName]]} {
         lappend found [list port [$term getName]]
       }
     }
