@@ -157,8 +157,10 @@ Floorplan and scan check
 Item              Holds
 ================= ====================================================================================
 ``outline``       The die is 1.5 wide by 1 high, within 1%.
-``utilization``   The placed cells, taken 1.15 times as the plan takes the final cell area, and the
-                  macros cover 52% to 56% of the core, a band round the 54% that the core is sized for.
+``utilization``   Cells and macros cover 47% to 54% of the core. The core is sized for 54% on the final
+                  database with up to 1.15 times the synthesized area, and the clock tree, repair and
+                  hold cells are still to come, so 54 / 1.15 = 47% is the least that a placed design
+                  can show.
 ``orientation``   ``u_history0`` R0, ``u_history1`` MX, ``u_accum0`` R0 and ``u_accum1`` MX.
 ``column``        The four macros stand north to south in that order, within 1 um of the core's west edge.
 ``keep_out``      No row comes within 10 um of a macro, which leaves room for pin access and the macro

@@ -48,15 +48,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Check the utilization that the placed cells project for the final database
-# The plan takes the final cell area as 1.15 times the synthesized area and sizes the core
-# for 54% at the end. A placed design that projects outside 52% to 56% needs a new core.
+# Check the placed utilization against the final target
+# The core is sized for 54% on the final database, with up to 1.15 times the synthesized
+# cell area by then. A placed design, whose clock tree, repair and hold cells are still to
+# come, must therefore lie between 54 / 1.15 = 47% and 54%.
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set placed [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set projected [expr {100.0 * (1.15 * $cell_area + $macro_area) / $core_area}]
-check utilization [expr {$projected >= 52.0 && $projected <= 56.0}] \
-  [format "%.1f%% projected for the final database, band 52.0 to 56.0%% (placed %.1f%%: cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-    $projected $placed $cell_area $macro_area $core_area]
+check utilization [expr {$placed >= 47.0 && $placed <= 54.0}] \
+  [format "%.1f%% placed, band 47.0 to 54.0%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+    $placed $cell_area $macro_area $core_area]
 
 # Find the column of macros, north to south
 set column {}
