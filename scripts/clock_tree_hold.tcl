@@ -5,6 +5,7 @@ if {[catch {
   set corner $::env(FLAT_CORNER)
 
   # Take the worst hold path into and out of each partition
+  set lines {}
   sta::redirect_file_begin $::env(FLAT_REPORT)
   foreach instance {u_partition0 u_partition1 u_partition2 u_partition3} {
     set line "HOLD $corner $instance"
@@ -25,9 +26,10 @@ if {[catch {
         report_checks -path_delay min -through $pins -digits 3
       }
     }
-    puts $line
+    lappend lines $line
   }
   sta::redirect_file_end
+  puts [join $lines "\n"]
 } message]} {
   puts "ERROR $message"
   exit 1
