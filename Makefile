@@ -267,7 +267,12 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT ?= build/signoff
 PARTITION_FINAL = $(PARTITION_RESULTS)/6_final
 TOP_FINAL = $(TOP_RESULTS)/6_final
-POST_ROUTE_CHECKS ?=
+PARTITION_LOGS = $(WORK)/mtc_partition/logs/ihp-sg13g2/mtc_partition/base
+TOP_LOGS = $(WORK)/mtc_top/logs/ihp-sg13g2/mtc_top/base
+POST_ROUTE_CHECKS ?= \
+  "scripts/check_utilization $(PARTITION_FINAL).odb" \
+  "scripts/check_hold_buffers --logs $(PARTITION_LOGS) $(PARTITION_FINAL).odb --logs $(TOP_LOGS) $(TOP_FINAL).odb" \
+  "scripts/check_scan_wire $(PARTITION_FINAL).odb $(TOP_FINAL).odb"
 PROJECT_CHECKS = \
   "scripts/check_floorplan $(PARTITION_FINAL).odb" \
   "scripts/check_scan $(PARTITION_FINAL).odb --chains $(PARTITION_RESULTS)/scan_chains.txt" \

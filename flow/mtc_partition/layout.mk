@@ -4,8 +4,8 @@ include $(COMMON_DIR)/layout.mk
 
 # Floorplan
 # The outline is derived in the floorplan document.
-export DIE_AREA = 0 0 1383.36 922.24
-export CORE_AREA = 4.8 3.78 1378.56 914.76
+export DIE_AREA = 0 0 1423.2 948.8
+export CORE_AREA = 4.8 3.78 1418.4 945.0
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
