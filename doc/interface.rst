@@ -37,7 +37,7 @@ Port                  Dir    Width   Clock       Function
 ``scan_out``          out    16      none        Scan chain outputs
 ====================  =====  ======  ==========  ====================================================
 
-``scan_en`` and ``scan_mode`` are held low in every mode but ``shift`` and ``capture``. ``trst_n`` is held low in ``func`` mode.
+``scan_en`` and ``scan_mode`` are held low in every mode but ``shift`` and ``capture``, and ``scan_in`` is held static outside ``shift``. ``trst_n`` is held low in ``func`` mode.
 
 Event input
 -----------

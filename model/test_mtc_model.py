@@ -313,8 +313,8 @@ def test_commit_applies_next_period():
 
 
 def test_committed_cases():
-    # Every committed case matches the model
-    names = sorted(name for name in os.listdir(CASES) if os.path.isdir(os.path.join(CASES, name)))
+    # Every committed cross-check case matches the model; other checks keep their cases beside them
+    names = sorted(name for name in os.listdir(CASES) if os.path.isfile(os.path.join(CASES, name, "stream0.hex")))
     assert names, "no cases in %s" % CASES
     for name in names:
         directory = os.path.join(CASES, name)
