@@ -4,6 +4,7 @@ SIGNOFF_CORES ?= 4
 PARTITION_PLACE_TARGET ?= partition-gpl
 TOP_SYNTH_TARGET ?= top-synth
 PARTITION_PLACED ?= build/flow/mtc_partition/results/ihp-sg13g2/mtc_partition/base/3_3_place_gp.odb
+PARTITION_CHAINS ?= build/flow/mtc_partition/results/ihp-sg13g2/mtc_partition/base/scan_chains.txt
 TOP_SYNTHESIZED ?= build/flow/mtc_top/results/ihp-sg13g2/mtc_top/base/1_2_yosys.v
 SIGNOFF_CHECKS ?= lock,design,bench
 CHECK_DIR = build/constraints/ci
@@ -12,10 +13,12 @@ CHECK_DIR = build/constraints/ci
 step_time = echo "ci: $(1) took $$(( $$(date +%s) - start )) s"
 
 .PHONY: ci ci-signoff-partition ci-signoff-top ci-latency ci-model ci-place ci-top-synth \
-  ci-early-partition ci-early-top ci-floorplan ci-floorplan-case
+  ci-early-partition ci-early-top ci-floorplan ci-floorplan-case ci-scan ci-scan-case \
+  ci-reset-x ci-reset-x-case
 
 # Run everything that CI holds a landing to
-ci: ci-model ci-latency ci-signoff-partition ci-signoff-top ci-early-partition ci-early-top ci-floorplan ci-floorplan-case
+ci: ci-model ci-latency ci-signoff-partition ci-signoff-top ci-early-partition ci-early-top ci-floorplan ci-floorplan-case \
+  ci-scan ci-scan-case ci-reset-x ci-reset-x-case
 
 # Run the benches and their checks at each level
 ci-signoff-partition:
@@ -79,3 +82,36 @@ ci-floorplan-case: ci-place
 	fi
 	@grep '^FAIL orientation' $(CHECK_DIR)/rotated.log
 	@echo "ci: the floorplan check fails the rotated macro, as it must"
+
+# Hold the placed partition's scan segments to the scan plan
+ci-scan: ci-place
+	@start=$$(date +%s); status=0; \
+	scripts/check_scan $(PARTITION_PLACED) --chains $(PARTITION_CHAINS) || status=$$?; \
+	$(call step_time,$@); exit $$status
+
+# Show that the scan check fails on a segment without its lockup latch
+ci-scan-case: ci-place
+	@mkdir -p $(CHECK_DIR)
+	SOURCE_DB=$(PARTITION_PLACED) BAD_DB=$(CHECK_DIR)/missing_lockup.odb \
+	  openroad -no_splash -exit tests/cases/scan/missing_lockup.tcl
+	@if scripts/check_scan $(CHECK_DIR)/missing_lockup.odb >$(CHECK_DIR)/missing_lockup.log 2>&1; then \
+	  echo "ci: the scan check passed a segment without its lockup latch"; exit 1; \
+	fi
+	@grep 'FAIL lockups' $(CHECK_DIR)/missing_lockup.log
+	@echo "ci: the scan check fails the missing lockup latch, as it must"
+
+# Run the four-state reset check on the RTL
+ci-reset-x:
+	@start=$$(date +%s); status=0; \
+	OUT=$(CURDIR)/$(CHECK_DIR)/reset_x scripts/check_reset_x || status=$$?; \
+	$(call step_time,$@); exit $$status
+
+# Show that the reset check fails with core_rst_n left floating
+ci-reset-x-case:
+	@mkdir -p $(CHECK_DIR)
+	@if OUT=$(CURDIR)/$(CHECK_DIR)/reset_x_case scripts/check_reset_x --plusargs tests/cases/scan/reset_x_core_undriven.args \
+	  >$(CHECK_DIR)/reset_x_case.log 2>&1; then \
+	  echo "ci: the reset check passed with core_rst_n floating"; exit 1; \
+	fi
+	@grep 'FAIL' $(CHECK_DIR)/reset_x_case.log | head -3
+	@echo "ci: the reset check fails with core_rst_n floating, as it must"
