@@ -8,7 +8,8 @@ set estimate [expr {$::env(CHECK_ESTIMATE) eq "1"}]
 # Classify one load of a net
 # A load is scan data when it is a scan flip-flop's SCD, a lockup latch's D or
 # RESET_B, a block's scan_in pin, or a scan_out port. A buffer, inverter or
-# delay cell passes the question on to the nets that it drives.
+# delay cell passes the question on to the nets that it drives. An antenna
+# diode is no load either way.
 proc load_kind {iterm} {
   set inst [$iterm getInst]
   set master [$inst getMaster]
@@ -19,6 +20,9 @@ proc load_kind {iterm} {
   }
   if {[string match *scan_lockup_* [$inst getName]] && $pin in {D RESET_B}} {
     return scan
+  }
+  if {[string match sg13g2_antenna* $cell]} {
+    return diode
   }
   if {[$master isBlock]} {
     return [expr {[string match scan_in* $pin] ? "scan" : "function"}]
@@ -55,8 +59,12 @@ proc scan_only {net {depth 0}} {
     if {![$iterm isInputSignal]} {
       continue
     }
+    set kind [load_kind $iterm]
+    if {$kind eq "diode"} {
+      continue
+    }
     incr loads
-    switch [load_kind $iterm] {
+    switch $kind {
       scan {}
       function { set verdict 0 }
       through {
@@ -89,7 +97,7 @@ proc pin_points {net keep} {
       continue
     }
     if {[$iterm isInputSignal] && $keep ne "all" && [load_kind $iterm] ne "function"} {
-      if {[load_kind $iterm] eq "scan" || [through_scan $iterm]} {
+      if {[load_kind $iterm] in {scan diode} || [through_scan $iterm]} {
         continue
       }
     }
