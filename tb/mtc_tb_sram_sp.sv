@@ -1,8 +1,6 @@
 // Single-port 256x64 memory model
 
-module RM_IHPSG13_1P_256x64_c2_bm_bist
-  import mtc_tb_memory_fault_pkg::*;
-(
+module RM_IHPSG13_1P_256x64_c2_bm_bist (
   input  logic        A_CLK,
   input  logic        A_MEN,
   input  logic        A_WEN,
@@ -31,14 +29,14 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist
   // Left uninitialised, so that a random start fills the array
   logic [WIDTH-1:0] memory [WORDS];
 
-  memory_fault_t faults[$];
+  mtc_tb_memory_fault_pkg::memory_fault_t faults[$];
   int runs_limit = 0;
   int runs_ended = 0;
   int bist_cycles = 0;
 
   initial begin
-    faults_of($sformatf("%m"), WIDTH, WORDS, faults);
-    runs_limit = fault_runs();
+    mtc_tb_memory_fault_pkg::faults_of($sformatf("%m"), WIDTH, WORDS, faults);
+    runs_limit = mtc_tb_memory_fault_pkg::fault_runs();
   end
 
   // Force the stuck cells of one word

@@ -1,8 +1,6 @@
 // Two-port 256x32 memory model
 
-module RM_IHPSG13_2P_256x32_c2_bm_bist
-  import mtc_tb_memory_fault_pkg::*;
-(
+module RM_IHPSG13_2P_256x32_c2_bm_bist (
   input  logic        A_CLK,
   input  logic        A_MEN,
   input  logic        A_WEN,
@@ -50,14 +48,14 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist
   // returns the old word; the datasheet gives no conflict handling.
   logic [WIDTH-1:0] memory [WORDS];
 
-  memory_fault_t faults[$];
+  mtc_tb_memory_fault_pkg::memory_fault_t faults[$];
   int runs_limit = 0;
   int runs_ended = 0;
   int bist_cycles = 0;
 
   initial begin
-    faults_of($sformatf("%m"), WIDTH, WORDS, faults);
-    runs_limit = fault_runs();
+    mtc_tb_memory_fault_pkg::faults_of($sformatf("%m"), WIDTH, WORDS, faults);
+    runs_limit = mtc_tb_memory_fault_pkg::fault_runs();
   end
 
   // Force the stuck cells of one word
