@@ -6,18 +6,31 @@ The block is built at two levels. The partition ``mtc_partition`` is hardened on
 Partition outline
 -----------------
 
-The outline is 1.5 wide by 1 high, and the core is sized so that cells and macros fill 54% of it on the final database. The final cell area is taken as 1.15 times the synthesized area until a routed run gives the measured growth. The four macros take 2 x 93,180.53 + 2 x 96,266.63 = 378,894 um2.
+The outline is 1.5 wide by 1 high, and the core is sized so that cells and macros fill 54% of it on the final database, without fill. The four macros take 2 x 93,180.53 + 2 x 96,266.63 = 378,894 um2.
 
-The first synthesis of the complete partition RTL gave 258,051 um2 of cells without the buffers that ABC inserts, against the 234,800 um2 that the planned 270,000 um2 of final cells implies. The final cells are therefore taken as 1.15 x 258,051 = 296,759 um2, and the core must hold (296,759 + 378,894) / 0.54 = 1,251,209 um2. Rows are 3.78 um high and sites 0.48 um wide, and the tracks of Metal1 to Metal5 lie on the same 0.48 x 0.42 um grid, so the core edges are kept on that grid. The core of 2,862 sites by 241 rows comes to 1,373.76 x 910.98 um, or 1,251,468 um2, which is 54.0% at the final estimate. A margin of 4.80 um on the west and east, 3.78 um on the south and 7.48 um on the north gives a die of exactly 1.5:1.
+The core is sized from the growth that the flow measured on the partition with scan, from synthesis to global route, with the RTL at commit a37f8d7. Synthesis gave 16,687 cells and 250,476 um2 without the buffers that ABC inserts. The stages then added the following.
+
+===================================================  ===========  ======
+Stage                                                Cell area    Growth
+===================================================  ===========  ======
+Synthesis, without ABC buffers                       250,476 um2
+Scan flip-flops (2,613 at 14.5 um2 each)             288,365 um2  15.1%
+Placement and repair, with the ``scan_en`` tree      308,521 um2  7.0%
+Clock tree and hold repair at the slow and fast      336,283 um2  9.0%
+corners
+Global route with repair and antenna diodes          337,576 um2  0.4%
+===================================================  ===========  ======
+
+The final cell area is therefore 1.35 times the synthesized area. Detailed routing adds only antenna diodes. The core must hold (337,576 + 378,894) / 0.54 = 1,326,796 um2. Rows are 3.78 um high and sites 0.48 um wide, and the tracks of Metal1 to Metal5 lie on the same 0.48 x 0.42 um grid, so the core edges are kept on that grid. The core of 2,945 sites by 249 rows comes to 1,413.60 x 941.22 um, or 1,330,509 um2, which is 53.9% at the measured final area. A margin of 4.80 um on the west and east, 3.78 um on the south and 3.80 um on the north gives a die of exactly 1.5:1.
 
 ====  =====================================  ==================
 Item  Corners (um)                           Size (um)
 ====  =====================================  ==================
-Die   (0, 0) to (1383.36, 922.24)            1383.36 x 922.24
-Core  (4.80, 3.78) to (1378.56, 914.76)      1373.76 x 910.98
+Die   (0, 0) to (1423.20, 948.80)            1423.20 x 948.80
+Core  (4.80, 3.78) to (1418.40, 945.00)      1413.60 x 941.22
 ====  =====================================  ==================
 
-The outline is checked again against each new synthesis. When 1.15 times the synthesized area, plus the macros, exceeds 54% of the core, the core grows by whole rows and sites at 1.5:1.
+When the RTL changes, compare 1.35 times the new synthesized area, plus the macros, with 54% of the core. The core grows or shrinks by whole rows and sites at 1.5:1 when the two differ by more than 1%.
 
 Macro column
 ------------
@@ -27,18 +40,18 @@ The four memories stand in one column along the core's west edge, unrotated. Eac
 ==============  ===============================  ======  ============  ==========================
 Instance        Macro                            Orient  Lower left    Pins face
 ==============  ===============================  ======  ============  ==========================
-``u_history0``  RM_IHPSG13_1P_256x64_c2_bm_bist  R0      4.80, 795.98  South, to the history band
-``u_history1``  RM_IHPSG13_1P_256x64_c2_bm_bist  MX      4.80, 544.32  North, to the history band
-``u_accum0``    RM_IHPSG13_2P_256x32_c2_bm_bist  R0      4.80, 407.35  South, to the scatter band
-``u_accum1``    RM_IHPSG13_2P_256x32_c2_bm_bist  MX      4.80, 139.86  North, to the scatter band
+``u_history0``  RM_IHPSG13_1P_256x64_c2_bm_bist  R0      4.80, 826.22  South, to the history band
+``u_history1``  RM_IHPSG13_1P_256x64_c2_bm_bist  MX      4.80, 574.56  North, to the history band
+``u_accum0``    RM_IHPSG13_2P_256x32_c2_bm_bist  R0      4.80, 437.59  South, to the scatter band
+``u_accum1``    RM_IHPSG13_2P_256x32_c2_bm_bist  MX      4.80, 170.10  North, to the scatter band
 ==============  ===============================  ======  ============  ==========================
 
-The history band is 132.88 um high and the scatter-add band 130.52 um. The south band under ``u_accum1`` is 136.08 um high and holds the input registers, the readout and the port logic. The classifier, lanes, intensity sums and configuration registers fill the east region, which is 579 um wide over the whole height. No row comes within 10 um of a macro (``cut_rows`` with a 10 um halo), which leaves each pin edge a channel for pin access and for the macro grid's vias.
+The history band is 132.88 um high and the scatter-add band 130.52 um. The south band under ``u_accum1`` is 166.32 um high and holds the input registers, the readout and the port logic. The classifier, lanes, intensity sums and configuration registers fill the east region, which is 619 um wide over the whole height. No row comes within 10 um of a macro (``cut_rows`` with a 10 um halo), which leaves each pin edge a channel for pin access and for the macro grid's vias.
 
 Partition pins
 --------------
 
-Every signal port is on the south edge on Metal2, facing the top's strip. ``core_clk`` is fixed at the middle of the edge (x = 691.68 um). The placer orders the other ports along the edge after a first placement without them, so each port lands under the logic that it serves.
+Every signal port is on the south edge on Metal2, facing the top's strip. ``core_clk`` is fixed at the middle of the edge (x = 711.84 um). The placer orders the other ports along the edge after a first placement without them, so each port lands under the logic that it serves.
 
 The first placement put the port groups at these distances from the partition's west edge. The top's bus, reduction and BIST logic under each partition lines up with them.
 
@@ -74,19 +87,19 @@ Top die
 
 The four partitions stand in one row along the core's north edge, west to east, in R0, with their pins facing the strip. The channels between them are 39.84 um wide, which is the largest multiple of the site width within the 40 um allowed. A west margin of 29.76 um carries the clock trunk down from the northwest pin, and the east margin is 30.24 um.
 
-The strip is what remains under the partitions, 241.92 um high. It holds the collector memories, 136.97 um high, with a band of 95 um above them, and every other cell of the top. From west to east it holds the TAP, register port, reset synchronizers and BIST controller, then the input registers and the merge under the middle, and the event bus and a reduction stage under each partition. The two collector memories stand side by side at the east end on the core's south edge, in MX, with their pins facing north. Rows are cut 20 um east and west and 10 um north and south of every macro, which empties the channels. The west margin keeps a column of rows, 9.76 um wide, for the clock trunk's buffers, and the rows beside the east partition are removed.
+The strip is what remains under the partitions, 241.92 um high. It holds the collector memories, 136.97 um high, with a band of 95 um above them, and every other cell of the top. From west to east it holds the TAP, register port, reset synchronizers and BIST controller, then the input registers and the merge under the middle, and the event bus and a reduction stage under each partition. The two collector memories stand side by side at the east end on the core's south edge, in MX, with their pins facing north. Rows are cut 20 um east and west and 10 um north and south of every macro, which empties the channels. The west margin keeps a column of rows, 9.60 um wide, for the clock trunk's buffers, and every row that lies wholly east of the partition row is removed, since the regular strap pitch need not reach that column.
 
-The core width is 29.76 + 4 x 1,383.36 + 3 x 39.84 + 30.24 = 5,712.96 um, and with two margins of 4.80 um the die is 5,722.56 um wide. The core height is 308 rows, or 1,164.24 um, which holds the strip and a partition with 0.08 um to spare, and with two margins of 3.78 um the die is 1,171.80 um high.
+The core width is 29.76 + 4 x 1,423.20 + 3 x 39.84 + 30.24 = 5,872.32 um, and with two margins of 4.80 um the die is 5,881.92 um wide. The core height is 316 rows, or 1,194.48 um, which holds the strip and a partition with 3.76 um to spare (315 rows would leave the partition 0.02 um short), and with two margins of 3.78 um the die is 1,202.04 um high.
 
 =========================  ===============================  ======  ===============
 Instance                   Macro                            Orient  Lower left (um)
 =========================  ===============================  ======  ===============
 ``u_partition0``           mtc_partition                    R0      34.56, 245.70
-``u_partition1``           mtc_partition                    R0      1,457.76, 245.70
-``u_partition2``           mtc_partition                    R0      2,880.96, 245.70
-``u_partition3``           mtc_partition                    R0      4,304.16, 245.70
-``u_collector.u_buffer0``  RM_IHPSG13_2P_256x32_c2_bm_bist  MX      4,311.36, 3.78
-``u_collector.u_buffer1``  RM_IHPSG13_2P_256x32_c2_bm_bist  MX      5,014.56, 3.78
+``u_partition1``           mtc_partition                    R0      1,497.60, 245.70
+``u_partition2``           mtc_partition                    R0      2,960.64, 245.70
+``u_partition3``           mtc_partition                    R0      4,423.68, 245.70
+``u_collector.u_buffer0``  RM_IHPSG13_2P_256x32_c2_bm_bist  MX      4,470.72, 3.78
+``u_collector.u_buffer1``  RM_IHPSG13_2P_256x32_c2_bm_bist  MX      5,173.92, 3.78
 =========================  ===============================  ======  ===============
 
 Top pins
@@ -106,7 +119,7 @@ Top power grid
 
 The top routes signals on Metal2 to TopMetal1, and TopMetal2 carries nothing but supply. The strip has the same Metal1 rails and TopMetal1 straps as a partition, and the collector memories have the same Metal5 macro grid. The regular strap pitch puts only a VSS strap over the west margin, so a VDD strap of its own is added there (x = 5.30 to 9.30 um). TopMetal2 straps of 16 um run east to west across the whole die, VDD and VSS every 48 um, and a macro grid on each partition joins its TopMetal1 supply pins to them through TopVia2.
 
-Each supply net is fed at six TopMetal2 taps: three on its northmost strap and three on its southmost strap, at one sixth, one half and five sixths of the die width (x = 953.76, 2,861.28 and 4,768.80 um). ``flow/mtc_top/supply_taps.tcl`` makes each tap a 20 um pin on the strap after the grid is built.
+Each supply net is fed at six TopMetal2 taps: three on its northmost strap and three on its southmost strap, at one sixth, one half and five sixths of the die width (x = 980, 2,941 and 4,902 um). ``flow/mtc_top/supply_taps.tcl`` makes each tap a 20 um pin on the strap after the grid is built.
 
 Clock plan
 ----------

@@ -4,8 +4,10 @@
 cut_rows -halo_width_x 20 -halo_width_y 10
 
 # Remove the sliver of rows beside the east partition
-# Nothing in the plan sits there, and no VDD strap reaches it. The west
-# margin keeps its rows for the clock trunk's buffers.
+# Nothing in the plan sits there, and the regular strap pitch need not
+# reach it. This takes every row that lies wholly east of the partition
+# row, down to the strip's full-width rows. The west margin keeps its rows
+# for the clock trunk's buffers.
 set block [ord::get_db_block]
 set east_edge 0
 set strip_top [[$block getCoreArea] yMax]
@@ -17,7 +19,7 @@ foreach inst [all_macros] {
 }
 set removed 0
 foreach row [$block getRows] {
-  if { [[$row getBBox] xMin] >= $east_edge && [[$row getBBox] yMin] >= $strip_top } {
+  if { [[$row getBBox] xMin] >= $east_edge } {
     odb::dbRow_destroy $row
     incr removed
   }

@@ -132,5 +132,5 @@ foreach inst [$block getInsts] {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tree_nets]]
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $tree_nets]]]
 utl::info FLW 972 "Trunk and branches built; the tree builder takes [llength $tree_nets] nets."
