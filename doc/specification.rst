@@ -3,7 +3,7 @@ Specification
 
 The multi-tau correlator reduces the photon events of one 64 x 32-pixel sensor tile (2,048 pixels) to multi-tau correlation sums for X-ray photon correlation spectroscopy. For each new photon event it looks up the pixel's last four events, and for each of them it adds the product of the two photon counts to an accumulator chosen by the pixel's q-ring and by the lag between the two frames. At the end of each accumulation period the sums of 16 rings and 32 lag bins, with the photon count of each ring, leave the block as one packet on a 64-bit AXI4-Stream.
 
-The block runs on ``core_clk`` at 137 MHz (7.30 ns) in IHP SG13G2 and is built at two levels. The partition ``mtc_partition`` serves 512 pixels. It is hardened once and placed four times, as ``u_partition0`` to ``u_partition3`` from west to east. The top ``mtc_top`` holds the input merge, the distributor, the result collector, the register port, the TAP and the memory BIST controller in a strip along the south edge. The block contains about 76,000 instances and 18 SRAM macros.
+The block runs on ``core_clk`` at 137 MHz (7.30 ns) in IHP SG13G2 and is built at two levels. The partition ``mtc_partition`` serves 512 pixels. It is hardened once and placed four times, as ``u_partition0`` to ``u_partition3`` from west to east. The top ``mtc_top`` holds the input merge, the distributor, the result collector, the register port, the TAP and the memory BIST controller in a strip along the south edge. The block holds 18 SRAM macros and about 98,000 placed instances (see Budgets, Cells).
 
 What is seen at the ports and registers, and every number that a testbench needs, is given in Interface. This document describes how the block is built to meet it. Constants in capitals are those of ``rtl/mtc_pkg.sv``.
 
@@ -18,9 +18,9 @@ Data flow
 
 Four event streams from the sensor front-end enter on the south edge, each sorted by pixel within a frame. The merge turns them into one pixel-ordered stream of at most one event per cycle. It moves to the next frame only when all four streams have ended the current one, and it inserts a period marker after the last frame of each period.
 
-The distributor sends each event to partition ``pixel[1:0]`` over one event bus along the strip, against a credit count for each partition's input buffer. A frame-end strobe on the same bus reaches all four partitions and lets each of them track the current frame without spending a bus cycle on it.
+The distributor sends each event to partition ``pixel[1:0]`` over one event bus, against a credit count for each partition's input buffer. The bus runs from the middle of the strip outward. A frame-end strobe on the same bus reaches all four partitions and lets each of them track the current frame without spending a bus cycle on it.
 
-In a partition, each event reads its pixel's history word, forms the lag to each of the four earlier events, shifts itself into the word and writes the word back. The classifier finds the pixel's ring at the same time. The lag lanes turn each lag of 1 to 512 frames into a bin and a count product, and the scatter-add adds the products to the accumulators (ring, bin) in two memory banks. The event's count also goes into its ring's intensity sum.
+In a partition, each event reads its pixel's history word, forms the lag to each of the four earlier events, shifts itself into the word and writes the word back. The classifier finds the pixel's ring at the same time. Each lag of 1 to 512 frames is mapped to a bank, a bin and a count product, and the scatter-add adds the products to the accumulators (ring, bin) in two memory banks. The event's count also goes into its ring's intensity sum.
 
 At a period marker each partition finishes its updates and waits. The collector reads the four partitions out in three phases, adds their words in a reduction chain along the strip, and buffers the sums in two memories, from which it sends the 264-beat packet on the result stream. The partitions take events again when the third phase has ended.
 
@@ -30,53 +30,93 @@ Units
 Input merge
 ~~~~~~~~~~~
 
-Each stream enters through a skid register, so ``evN_ready`` leaves the block from a flip-flop and a word is held safely when the merge stalls. The merge compares the pixel addresses at the four stream heads and forwards the lowest, taking the lowest stream number on a tie. In the same cycle it consumes every no-photon word at a stream head. A stream that has delivered its end-of-frame word waits until the other three have ended the frame too, and the merge then counts the frame against ``PERIOD``. An empty frame therefore costs one cycle. A count-0 word without the end-of-frame flag is dropped.
+Each stream enters through a skid register, so ``evN_ready`` leaves the block from a flip-flop and a word is held safely when the merge stalls. The merge compares the pixel addresses at the four stream heads and forwards the lowest, taking the lowest stream number on a tie. It selects an event only when every stream that has not yet ended the frame shows a word at its head, because a missing head could hold a lower pixel. In the same cycle it consumes every end-of-frame word without a photon at a stream head. A stream that has delivered its end-of-frame word waits until the other three have ended the frame too, and the merge then counts the frame against ``PERIOD``. An empty frame therefore costs one cycle. A count-0 word without the end-of-frame flag is dropped, and it takes a cycle of its own.
 
 After the last frame of a period the merge sends a period marker and then takes no word until the readout of that period has ended in all four partitions. This keeps the next period's events behind the marker, and it keeps the history scrub from running ahead of events that have not yet arrived.
 
 The input opens at the first commit after a core reset or a BIST run (see Register port, configuration and commit). A source may be in the middle of a frame at that point, or a frame ahead of the others, because it kept running while the block was held. The merge therefore aligns the streams before it uses any event. Each stream first discards its words up to and including its first end-of-frame word. When all four offer a word, a stream whose head stamp is older than the newest head discards whole frames until the four head stamps agree. A stamp counts as older when it lies 1 to 8,191 frames behind, modulo 16,384. The first frame that all four streams then carry opens the first period.
 
+From then on the merge numbers the frames itself. It takes the agreed head stamp as the first frame's stamp, adds one at every frame end, and puts this stamp on every bus entry in place of the stamps in the events. The stamps that the sources send are therefore used only for the alignment, and the lags always count merged frames.
+
 Distributor and event bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The distributor registers each event and drives it on the event bus with the valid bit of partition ``pixel[1:0]``. A period marker goes out with all four valid bits and ``ev_marker`` set, and it is sent only when all four partitions hold a credit. The bus is registered at the distributor and again at each partition's edge. At the first floorplan estimate it runs about 2 mm from the merge under the middle of the strip to the farthest partition port. A pipeline stage on the way to a far partition, where the wire needs one, adds a cycle to the latency of that partition's events and a cycle each way to its credit loop. Each partition still receives its entries in order, so a stage changes no result.
+The distributor sits under the middle of the strip. It registers each event and drives it on the event bus with the valid bit of partition ``pixel[1:0]``. A period marker goes out with all four valid bits and ``ev_marker`` set, and it is sent only when all four partitions hold a credit. An event whose partition has no credit holds the merge, so the other partitions wait behind it.
 
-Each partition has an input buffer of ``INPUT_BUFFER_DEPTH`` (8) places, and the distributor keeps a credit counter for each partition. A counter is zero after reset. Once its memories are cleared, the partition returns eight credits, one per cycle, and after that one credit for each entry that leaves its buffer. An event or a marker takes one place. The credit loop is a few cycles long and a partition uses at most one place every two cycles, so eight places do not limit its rate.
+The bus runs from the middle outward, with one register stage per partition position:
 
-The frame-end strobe ``ev_frame_end`` goes to all four partitions, with the stamp of the ending frame in ``ev_data[13:0]``. It rides on the last event of the frame, or on an idle bus cycle when the frame has no event left to send. It takes no buffer place and no credit. A partition takes the ending stamp plus 1 as its current frame.
+================  ====================  ==========================================
+Stage             Drives                Input register of the partition, in cycle
+================  ====================  ==========================================
+``u_bus_stage1``  ``u_partition1``      4
+``u_bus_stage0``  ``u_partition0``      5
+``u_bus_stage2``  ``u_partition2``      4
+``u_bus_stage3``  ``u_partition3``      5
+================  ====================  ==========================================
+
+``u_bus_stage1`` and ``u_bus_stage2`` take the distributor's register, and ``u_bus_stage0`` and ``u_bus_stage3`` take theirs. The cycles count from the input handshake (see Pipeline and latency). Each stage also carries the credits back, one register per stage, so the credit loop from an entry leaving a partition's buffer to the next entry that its credit lets in is 6 cycles for ``u_partition1`` and ``u_partition2`` and 8 cycles for ``u_partition0`` and ``u_partition3``. Each partition still receives its entries in order, so the stages change no result.
+
+Each partition has an input buffer of ``INPUT_BUFFER_DEPTH`` (8) places, and the distributor keeps a credit counter for each partition. A counter is zero after reset. Once its memories are cleared, the partition returns eight credits, one per cycle, and after that one credit for each entry that leaves its buffer. An event or a marker takes one place. Eight places cover the 8-cycle credit loop, so the buffer does not limit a partition below one entry per cycle.
+
+The frame-end strobe ``ev_frame_end`` goes to all four partitions through the same stages, with the stamp of the ending frame in ``ev_data[13:0]``. It rides on the last event of the frame, or on an idle bus cycle when the frame has no event left to send. It takes no buffer place and no credit. A partition takes the ending stamp plus 1 as its current frame.
 
 Partition input buffer
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every bus input is registered at the partition's south edge. Events and markers leave the input register through the buffer in arrival order. An entry that finds the buffer empty passes straight through, and its history read is issued in the cycle after the input register. A marker leaves the buffer only after the events ahead of it.
+The buffer is a head register with a ring of seven slots behind it. The head holds the oldest entry, and the history pipeline decides from it alone, so the issue decision starts from flip-flops. An entry that arrives while the buffer is empty, or while the head leaves and the ring is empty, is loaded into the head straight from the bus, and its history read can be issued in the next cycle. Any other entry waits in the ring, and the head is reloaded from the ring's read pointer when it leaves.
+
+The ring is written only from the bus and never shifts. Every bus entry is written into the slot at the write pointer, even one that goes to the head, so the slot enables do not depend on the head decision. The pointer advances only for an entry that stays in the ring. The slot is always free, because an arriving entry holds a credit and at most six others can wait behind the head.
+
+A credit is returned, from a register, for each entry that leaves the head. The frame-end strobe and its stamp are registered apart from the entries and give the current frame. The scrub's reference stamp is the head's stamp when the head holds an event, and the current frame otherwise.
 
 Pixel history
 ~~~~~~~~~~~~~
 
 The local pixel index is ``pixel[10:2]``. Bit 2 selects ``u_history0`` (even local pixels) or ``u_history1`` (odd local pixels), and bits 10:3 address the word. A 64-bit word holds the pixel's last four events, newest first, as 16-bit entries of a 14-bit stamp and a 2-bit count. An entry with count 0 is empty.
 
-Each event runs a loop of four cycles on its memory. The read is issued, the read data is registered at the macro pins, the lags are formed while the new word is built (the event shifted in, the oldest entry dropped), and the word is written back. An event on a pixel whose word is still in the loop waits for the write and then takes the word from the forwarding register in place of a memory read. A run of events on one pixel therefore goes at one event every four cycles. Events on other pixels use the cycles in between. Because an event takes one read and one write cycle of its single-port memory, the history allows one event every two cycles even when all events fall in one memory.
+Each operation, an event or a scrub, passes three stages on its memory:
+
+=========  ================================================================================
+Stage      Work
+=========  ================================================================================
+Issue      The read is driven from the head register, or from the scrub pointer
+Fetch      The macro's output is registered at its pins at the end of the cycle
+Update     The newest copy of the word is selected, the lags are formed, the new word is
+           built and written back, and the record goes to the scatter-add
+=========  ================================================================================
+
+A memory therefore reads in the issue cycle and writes in the update cycle, two cycles later. The newest copy is the word written in the previous cycle when that write was to the same word, else the memory's last-write register when it holds that word, else the registered read. Each memory keeps its last event write (word address and data) in that register, which also follows a scrub of the same word. The choice is decoded in the fetch cycle into one-hot selects, so that no select reaches the 64-bit data path through the memory bit in the update cycle.
+
+An event's read is skipped when its word is certain to be forwarded. That is the case when the same word is in the fetch stage, or in the update stage with no other event of that memory in fetch, or held in the last-write register with no event of that memory in fetch or update. An event is issued when the record queue has a place, no scrub takes the cycle, and its memory does not write back in that cycle. An event that needs no read is issued even while its memory writes back.
+
+A run of events on one hot pixel therefore issues one event per cycle. Each event takes its word from the write before it and uses only its own write cycle of the memory, so the history loop no longer sets the hot-pixel rate, and the scatter-add does (see Throughput). Events on distinct pixels use a read and a write cycle each, which gives at least one event every two cycles whatever their order over the two memories.
 
 Scrub and clear
 ~~~~~~~~~~~~~~~
 
-Stamps wrap at 16,384 frames, so an entry left in a silent pixel's word would alias into a short lag. The scrub removes such entries. Each frame-end strobe adds one pending scrub, up to 256. A scrub reads the next word of both history memories, empties each entry whose lag exceeds 512, and writes the words back. It takes the lag against the stamp of the oldest event in the input buffer, or against the current frame when the buffer holds no event. It therefore removes only entries that no waiting or later event can use. Scrubs pass through the same loop and forwarding register as events, which keeps an event and a scrub on one word from losing each other's write. Scrubs take their slots ahead of events and also run while the partition waits for a readout.
+Stamps wrap at 16,384 frames, so an entry left in a silent pixel's word would alias into a short lag. The scrub removes such entries. Each frame-end strobe adds one pending scrub, up to 256, and further strobes are not counted. A scrub reads the next word of both history memories, as one operation on each memory, empties each entry whose lag exceeds 512, and writes the words back. It takes the lag against the scrub's reference stamp, so it removes only entries that no waiting or later event can use. Scrubs pass through the same stages, forwarding and last-write registers as events, which keeps an event and a scrub on one word from losing each other's write. Scrubs take the issue cycle ahead of events whenever their memory does not write back, and they also run while the partition waits for a readout.
 
-A full sweep takes 256 scrubs. A scrub costs a read and a write cycle of each history memory, and at most one frame ends per cycle, so at least one scrub runs for every two frames and a sweep ends within 512 frames. With the stamp stepping by 1 per frame, an entry is emptied within about 1,030 frames of its event, far inside the 16,384 at which it would alias. The scrub keeps up as long as the stamp advances by at most about 30 per frame on average, because 512 + 512 x 31 reaches 16,384.
+Scrubs that run back to back take three cycles each, because each memory reads, waits for its read data and then writes, and the other memory's read fills the middle cycle. A sweep of 256 scrubs therefore takes at least 768 cycles. The bus stamps step by exactly one per frame and a frame lasts at least one cycle, so when strobes arrive faster than scrubs every word is still visited within about 770 frames. Events issued in the free cycles can stretch this. An entry is emptied within about 1,300 frames of its event (estimate from the RTL), against the 16,384 at which it would alias.
 
 After every release of ``core_rst_n`` and at the end of every BIST run, the partition writes zeros to both history memories and both accumulator banks, one word per cycle for 256 cycles, and clears its intensity sums. Only then does it return its credits. The collector's two buffers need no clear, because each phase writes every word of its buffer before the drain reads it. Without the partition's clear, the first period would start from random contents after power-up, or from the last March pattern after BIST.
 
 Classifier
 ~~~~~~~~~~
 
-The classifier runs beside the history read. It places the pixel center at ``x = 4*column + 2`` and ``y = 4*row + 2`` in quarter pixels, takes the differences to the programmed center (12 bits, signed) and forms the squared radius ``r2`` in 24 bits. The largest value, with the center at the far corner of the signed range, is about 10.0 million, inside the 16.8 million that 24 bits hold. The classifier compares ``r2`` with the 15 thresholds and counts those that it reaches or exceeds, which gives the ring from 0 to 15. The thresholds need not be sorted. The ring is ready in the same cycle as the lags.
+The classifier follows the head of the input buffer in step with the history pipeline. In the issue cycle it places the pixel center at ``x = 4*column + 2`` and ``y = 4*row + 2`` in quarter pixels, takes the differences to the programmed center (12 bits, signed), and registers their magnitudes. In the fetch cycle it squares them. In the update cycle it adds the squares into ``r2`` (24 bits) and compares ``r2`` with the 15 thresholds. The largest value, with the center at the far corner of the signed range, is about 10.0 million, inside the 16.8 million that 24 bits hold.
+
+The 15 comparison results travel with the event's record into the scatter-add, and the ring (0 to 15) is counted from them only when the record reaches the lanes, by an adder tree over pairs, fours and eights. The thresholds need not be sorted. The center and thresholds are registered at the partition's edge and loaded through clock gates. They are written only while no record is in flight, so a record never mixes two sets.
 
 Lag lanes
 ~~~~~~~~~
 
-For each non-empty entry the lane forms the lag ``L = s - s'`` modulo 16,384. An entry with ``L`` from 1 to 512 gives one update, and one with ``L = 0`` (a second event on the pixel in one frame) or above 512 gives none. Because the scrub empties old entries long before they alias, the modular lag equals the true lag for each entry that gives an update. Lags 1 to 8 map to bins 0 to 7. Six levels of four bins follow at widths 2, 4, 8, 16, 32 and 64 frames, and bin 31 ends at lag 512. The exact mapping is given in Interface, section Processing. The update value is the product of the two counts, 1 to 9.
+The history gives each entry's lag ``L = s - s'`` modulo 16,384 and marks the entries with ``L`` from 1 to 512 and a non-zero count. An entry with ``L = 0`` (a second event on the pixel in one frame) or above 512 gives no update. Because the scrub empties old entries long before they alias, the modular lag equals the true lag for each entry that gives an update.
 
-``LANES`` (2) lanes issue two updates per cycle, so an event with four updates takes two cycles. ``LANES`` may be set from 1 to 4, and a partition then takes ``LANES/4`` events per cycle. Two lanes already use the four ports of the two banks, so 3 or 4 lanes add logic without throughput, and 1 lane would meet the partition's share of the input (one event per four cycles) with no margin. The design keeps 2.
+As the record enters the record queue (four records), each of its four entries is mapped from ``L - 1`` to its bank, its word within the ring (``bin[4:1]``) and its count product, and these are stored with the record. Lags 1 to 8 map to bins 0 to 7. Six levels of four bins follow at widths 2, 4, 8, 16, 32 and 64 frames, and bin 31 ends at lag 512. The exact mapping is given in Interface, section Processing. The update value is the product of the two counts, 1 to 9.
+
+``LANES`` (2) lanes then only pick entries. In each cycle they take the next two valid entries of the record at the head of the queue, newest first, form the address ``{ring, bin[4:1]}`` and push each update into the queue of its bank. They advance only when both bank queues have room for two. A record leaves the queue when its last valid entry is taken, so an event takes at least one cycle of the lanes, and two when it has three or four updates.
+
+``LANES`` may be set from 1 to 4, and a partition then takes ``LANES/4`` events per cycle. Two lanes already use the four ports of the two banks, so 3 or 4 lanes add logic without throughput, and 1 lane would meet the partition's share of the input (one event per four cycles) with no margin. The design keeps 2.
 
 Scatter-add
 ~~~~~~~~~~~
@@ -94,38 +134,47 @@ Hit every       Lags            Bins            Banks        Cycles
 
 With ``bin[0]`` alone as the bank, the hits every second frame would all fall in bank 1 and take four cycles.
 
-A bank is one two-port memory. Port A reads the accumulator and port B writes the sum two cycles later. The add, the compare against the updates in flight and the write-data select share the one cycle after the registered read data. An update whose address matches an update in flight takes the sum from the forwarding path instead of the memory's stale word. The memory does not handle a read and a write of one word in the same cycle. Such a read is therefore not issued, and the forwarding path supplies the value.
-
-The lanes take pairs of updates in different banks. A short queue in front of each bank lets the next event's updates use a slot that the current event leaves free. Updates that still meet in one bank are serialized, so an event costs as many cycles as its busier bank has updates. Two updates to one accumulator, from one event or from several, are both added in either order.
+Each bank has a queue of four updates, which takes up to two updates per cycle from the lanes and issues one per cycle from its head. A bank is one two-port memory. Port A reads the accumulator in the issue cycle, the read data is registered at the macro pins in the next cycle, and in the cycle after that the sum is formed and written on port B, two cycles after the read. The add, the forwarding select and the write-data select share that one cycle. An update whose address matches one of the two writes made in the cycles before its own takes the newer of those sums instead of the memory's stale word, and the address compare is made a cycle ahead. The memory does not handle a read and a write of one word in the same cycle. Such a read is therefore not issued, and the forwarding path supplies the value. Two updates to one accumulator, from one event or from several, are both added in either order.
 
 Intensity sums
 ~~~~~~~~~~~~~~
 
-A partition keeps its 16 intensity sums of 32 bits in flip-flops and adds each event's count to its ring's sum once the ring is known. Accumulators and intensity sums wrap.
+A partition keeps its 16 intensity sums of 32 bits in flip-flops. When an event's record leaves the record queue, its count and its ring are registered and added to that ring's sum by one shared adder. Each sum is on a clock gate of its own and is clocked only when it changes. Accumulators and intensity sums wrap.
 
 Partition readout
 ~~~~~~~~~~~~~~~~~
 
 A partition that takes a marker from its buffer finishes its updates in flight and raises ``dump_ready``. The collector then starts each phase with ``dump_start`` and ``dump_phase``. In phases 0 and 1 (rings 0 to 7, then 8 to 15) the partition reads one word of each bank per cycle at the same address ``{ring, k}`` on port A and writes zero to it on port B two cycles later. The two words hold bins 2k and 2k+1, and the even bin is in bank ``k[0] ^ k[1]``. The partition swaps the two halves where that bank is 1, and ``res_data`` then carries the even bin in bits 31:0, as the result stream does. Phase 2 sends the 16 intensity sums, two per cycle, and clears them. In each phase ``res_valid`` rises ``RES_LATENCY`` (5) cycles after ``dump_start``. At the end of phase 2 the partition lowers ``dump_ready`` and takes events again.
 
+Control and reduction chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two register chains run west to east along the strip, one stage under each partition.
+
+The control chain (``u_control_stage0`` to ``u_control_stage3``) carries the readout start and phase, the configuration writes and the BIST bus. Each stage registers them and feeds the partition above it and the next stage, so ``u_partitionN`` sees them N + 1 cycles after their source. The collector at the east end takes the BIST bus from the last stage. Each stage also registers its partition's ``dump_ready`` on the way back.
+
+The reduction chain (``u_reduction0`` to ``u_reduction3``) adds the partitions' readout words. Each stage registers its partition's word at the strip and adds it to the running sum from the west in the next cycle, the two 32-bit halves separately, with wrap-around. Because each partition starts a cycle after its western neighbour, its word meets the running sum of the partitions west of it. The last stage feeds the collector, and one 64-bit bus runs along the strip in place of four. The first word of a phase reaches the collector 11 cycles after the collector issues ``dump_start``.
+
 Collector
 ~~~~~~~~~
 
-The collector delays ``dump_start`` by one cycle for each partition east of ``u_partition0``, and the word of partition N then reaches stage N of the reduction chain together with the running sum from the west. Each stage adds the two 32-bit halves separately, with wrap-around, and registers the result. The last stage feeds the collector at the east end, and one 64-bit bus runs along the strip in place of four.
-
-Each collector buffer is a 256 x 32 two-port memory that holds one half of the packet (8 rings x 32 bins). ``u_buffer0`` takes phase 0 (beats 0 to 127) and ``u_buffer1`` phase 1 (beats 128 to 255). During collection both ports write, which stores the two sums of a beat in one cycle. During the drain both ports read, which gives one 64-bit beat per cycle. The reduced intensity sums go into 16 x 32 flip-flops and are sent as beats 256 to 263, with ``res_tlast`` on the last. A short output queue covers the memory read latency and keeps the stream at one beat per cycle under back-pressure.
+Each collector buffer is a 256 x 32 two-port memory that holds one half of the packet (8 rings x 32 bins). ``u_buffer0`` takes phase 0 (beats 0 to 127) and ``u_buffer1`` phase 1 (beats 128 to 255). During collection both ports write, which stores the two sums of a beat in one cycle, and during the drain both ports read, which gives one 64-bit beat per cycle. The read data is registered at the macro pins. The reduced intensity sums are shifted into eight 64-bit registers during phase 2 and out as beats 256 to 263, with ``res_tlast`` on the last.
 
 While one buffer drains, the other fills. Each phase starts only when its own store (buffer 0, buffer 1 or the intensity registers) has been sent completely for the previous period. Phase 2 therefore waits until the sink has accepted all eight intensity beats of the previous period. No beat is overwritten before it is sent, and under back-pressure the input stalls instead.
+
+Beats leave through two port registers that are used in turn. ``res_tvalid``, ``res_tdata`` and ``res_tlast`` come from the register that a one-bit pointer selects, and a transfer flips the pointer and clears that register's valid flag. The registers are refilled in turn, from a queue of two entries or straight from the landed read data, and never from ``res_tready``. ``res_tready`` therefore drives only the pointer, the valid flags and the count of beats outstanding, a few flip-flops through a few gates, which keeps its path short against the 3.6 ns input budget. The collector issues a buffer read only while fewer than four beats are issued and not yet accepted, so every read that lands has a place, and the stream runs at one beat per cycle when ``res_tready`` stays high.
+
+The collector registers the BIST bus once more at the east end and forms the March data background (``bist_pattern``) ahead of that register, so the BIST data pins of both buffers see only the register's buffer tree. A comparator on each buffer checks the port under test.
 
 Register port, configuration and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The register port runs on ``cfg_clk`` and holds the staging registers for the center, the 15 thresholds and the period. ``CONTROL`` and ``STATUS`` are answered from the core, except while the core is in reset, when the port answers them itself. Their accesses cross into ``core_clk`` by a four-phase request and acknowledge with two-flop synchronizers, and the handshake holds address and data stable while they cross. The register map and the handshake are given in Interface, section Register port.
+The register port runs on ``cfg_clk`` and holds the staging registers for the center, the 15 thresholds and the period. A write of 1 to ``CONTROL`` and a read of ``STATUS`` are answered from the core, except while the core is in reset, when the port answers them itself. They cross into ``core_clk`` by a four-phase request and acknowledge with two-flop synchronizers, and the handshake holds address and data stable while they cross. The port answers every other access itself. The register map and the handshake are given in Interface, section Register port.
 
-A write of 1 to ``CONTROL`` is a commit. The port takes one transfer at a time, so the staging registers cannot change while the commit crosses, and the core copies them as static data into its committed set. What happens next depends on the state of the input:
+A write of 1 to ``CONTROL`` is a commit. The port takes one transfer at a time, so the staging registers cannot change while the commit crosses, and the core copies them as static data into its pending set. The core holds a second, applied set, which it writes into the partitions. What happens next depends on the state of the input:
 
-- After a core reset or a BIST run the input is closed. The first commit writes the committed set into all four partitions (17 writes on ``cfg_valid``, ``cfg_addr`` and ``cfg_data``) and loads the merge's period. It then opens the input and sets ``STATUS`` bit 1 (running).
-- While running, the commit is held as pending (``STATUS`` bit 0). When the merge sends the next marker it takes the pending set with it. The set is written into the partitions while all four wait in the readout, which takes 17 cycles of the roughly 310, and the merge counts the following period with the new period. A second commit before that marker replaces the first, and a commit that arrives after the marker waits for the next one.
+- After a core reset or a BIST run the input is closed. The first commit is applied at once. The core writes the applied set into all four partitions (17 writes on ``cfg_valid``, ``cfg_addr`` and ``cfg_data``) and loads the merge's period. It then opens the input and sets ``STATUS`` bit 1 (running).
+- While running, the commit is held as pending (``STATUS`` bit 0). When the merge sends the next marker the pending set is applied and the merge counts the following period with the new period. The set is written into the partitions at the start of readout phase 0, while all four wait, which takes 17 cycles of the roughly 310. A second commit before that marker replaces the first, and a commit that arrives after the marker waits for the next one.
 
 A period therefore runs with one complete set, the same in every partition and in the merge.
 
@@ -137,44 +186,49 @@ The TAP follows IEEE 1149.1 on ``tck`` with a 4-bit instruction register. Its in
 Memory BIST
 ~~~~~~~~~~~
 
-The BIST controller runs March C- on all 18 macros at once. It broadcasts the operation, address and data background on a narrow bus (the ``bist_`` ports of each partition, and the same signals to the collector). A comparator next to each macro (``mtc_bist_compare``) checks each read two cycles after it is issued and records a fail flag and the first failing address. These records return to the controller as static signals after the run, and the TAP reads them.
+The BIST controller runs March C- on all 18 macros at once. It broadcasts the operation, address and data background on a narrow bus, the ``bist_`` ports of each partition, which the control chain carries east to the collector. A comparator next to each macro (``mtc_bist_compare``) checks each read two cycles after it is issued and records a fail flag and the first failing address. These records return to the TAP as static signals after the run.
 
-The controller raises ``bist_mode`` at least two cycles before ``BIST_EN`` rises and lowers it at least two cycles after ``BIST_EN`` falls. It keeps the memory enables low for a cycle on each side of every change of ``BIST_EN``, as the macro datasheet requires, because no timing arc checks that rule. While ``bist_mode`` is high the data path is stopped and the macros are driven from their BIST pins. When it falls, the memories are cleared as after a reset and the input stays closed until the next commit.
+The controller raises ``bist_mode`` two cycles before ``BIST_EN`` rises and lowers it two cycles after ``BIST_EN`` falls. It keeps the memory enables low for at least a cycle on each side of every change of ``BIST_EN``, as the macro datasheet requires, because no timing arc checks that rule. While ``bist_mode`` is high the data path is stopped and the macros are driven from their BIST pins. When it falls, the memories are cleared as after a reset and the input stays closed until the next commit.
 
 Pipeline and latency
 --------------------
 
-The latency target is 14 cycles from input acceptance to the event's last accumulator write, without contention. Cycle 0 is the cycle of the input handshake, and a stage in cycle n completes at the clock edge that ends it.
+The latency target is 14 cycles from input acceptance to the event's last accumulator write, without contention. Cycle 0 is the cycle of the input handshake, and a stage in cycle n completes at the clock edge that ends it. The table follows an event with four history entries to ``u_partition0`` or ``u_partition3``. For ``u_partition1`` and ``u_partition2`` every stage from cycle 4 on comes one cycle earlier, because their bus stage is the first.
 
-=======  ================================================================
+=======  =========================================================================
 Cycle    Stage
-=======  ================================================================
+=======  =========================================================================
 0        Input handshake, the word enters the skid register
-1        Merge select
-2        Distributor register, event bus driven
-3        Partition input register
-4        History read issued, classifier starts
-5        History read data registered at the macro pins
-6        Lags formed, forwarding resolved, ring ready
-7        Bins and count products registered in the lanes
-8        Accumulator reads issued for the first pair of updates
-9        First pair's read data registered, second pair's reads issued
-10       First pair added, forwarded and written, second pair's data registered
-11       Second pair added, forwarded and written
-=======  ================================================================
+1        Merge select, merge output register
+2        Distributor credit check, event bus register
+3        Bus stage ``u_bus_stage1`` or ``u_bus_stage2``
+4        Bus stage ``u_bus_stage0`` or ``u_bus_stage3``
+5        Partition input buffer, head register
+6        History read issued, classifier differences registered
+7        History read data registered at the macro pins, squares registered
+8        Lags formed, word forwarded and written back, thresholds compared,
+         record mapped to banks, bins and products and queued
+9        Lanes take entries 0 and 1, ring counted, updates queued at the banks
+10       Reads issued for the first pair, lanes take entries 2 and 3
+11       First pair's read data registered, second pair's reads issued
+12       First pair added and written, second pair's read data registered
+13       Second pair added and written
+=======  =========================================================================
 
-An event with four updates issues its last write in cycle 11, and so occupies 12 cycles counted from the handshake cycle. Two of the 14 cycles are spare, which is room for up to two pipeline stages on the event bus. An event that waits behind a hot pixel, a bank conflict, a scrub or a full buffer takes longer, and that case is outside the target.
+The table holds when entries 0 and 1 (the two newest) lie in different banks, as for a pixel hit in every frame. The latency simulation hits pixels that way and measures 13 cycles at ``u_partition0`` and ``u_partition3`` and 12 at the other two. When the two newest entries share a bank and the two older ones share the other, the bank queues serialize each pair, and the last write moves to cycle 14 at the outer partitions. Lags 1, 4, 5 and 8 (banks 0, 0, 1 and 1) are such a case. It meets the target with no cycle spare. The latency simulation does not cover this case yet. Traced through the RTL, and in a one-off run of a modified copy of its bench, it gives 14. An event that waits behind a bank conflict, a hot pixel, a scrub, a full buffer or a stalled partition takes longer, and that case is outside the target.
 
 Throughput
 ----------
 
-The input takes one event per cycle when the pixels are spread evenly over the four partitions. Each partition then receives one event every four cycles and can take one every two, which is set by the two lanes and the four bank ports. A run of events on one hot pixel drops its partition to one event every four cycles, the length of the history loop.
+The input takes one event per cycle when the pixels are spread evenly over the four partitions. Each partition then receives one event every four cycles and can take one every two, which is set by the two lanes and the four bank ports.
 
-Bank conflicts cost cycles beyond that. An event whose updates fall ``n0`` in bank 0 and ``n1`` in bank 1 takes ``max(n0, n1)`` cycles of the scatter-add, so four updates in one bank take four cycles. An example is a pixel with earlier events at lags 1, 4, 6 and 7, which map to bins 0, 3, 5 and 6, all in bank 0. The bank queues let the next event use the idle slots and spread the cost over successive events. For four lags drawn at random from 1 to 512, the busier bank averages 2.75 updates (estimate from the bin mapping alone).
+Bank conflicts cost cycles beyond that. An event whose updates fall ``n0`` in bank 0 and ``n1`` in bank 1 occupies the busier bank for ``max(n0, n1)`` cycles, so four updates in one bank take four cycles. An example is a pixel with earlier events at lags 1, 4, 6 and 7, which map to bins 0, 3, 5 and 6, all in bank 0. The bank queues let the next event's updates use the idle cycles of the other bank and spread the cost over successive events. For four lags drawn at random from 1 to 512, the busier bank averages 2.75 updates (estimate from the bin mapping alone).
 
-Scrubs also take history cycles ahead of events. A long run of empty frames can leave 256 scrubs pending, which delay the next events by up to about 512 cycles.
+A run of events on one hot pixel is limited by the scatter-add, not by the history, which issues one such event per cycle. Its rate is therefore the bank cost of its updates, about 2.5 to 2.75 cycles per event for typical runs and at most 4 cycles, when all four updates fall in one bank. In the bench's hot run the pixel is hit in all four streams in every frame, so each frame's four events give 4, 3, 2 and 1 updates at lag 1, all in bank 0, which is 2.5 cycles per event.
 
-At each period end the input stalls for the readout. With ``res_tready`` held high this is about 310 cycles, made up of the drain of the last updates, 128 + 128 + 8 words for the three phases, and the fill of the partition and chain pipelines before each phase, because a phase starts only when the last word of the previous one has reached the collector. Under back-pressure each phase also waits for its store to be sent for the previous period, so the stall grows by as long as the sink holds off the previous period's packet after the marker. Nothing is lost. The bench reports the stall.
+Scrubs also take history cycles ahead of events. A long run of empty frames can leave 256 scrubs pending, which delay the next events by up to about 770 cycles.
+
+At each period end the input stalls for the readout. With ``res_tready`` held high and no updates in flight the merge takes no word for about 310 cycles, counted from the RTL: 9 cycles for the marker to reach the partitions and ``dump_ready`` to return, 140 cycles for each of the two halves and 20 for the intensity phase, because a phase starts only when the last word of the previous one has reached the collector. Updates still in flight at the marker add their drain time. Under back-pressure each phase also waits for its store to be sent for the previous period, so the stall grows by as long as the sink holds off the previous period's packet after the marker. Nothing is lost. The bench does not report the stall by itself, but in its workload run a period of 1,024 events repeats every 1,338 cycles, which agrees with it.
 
 Memories
 --------
@@ -231,6 +285,7 @@ BIST start                      tck to core        Four-phase handshake
 BIST done                       core to tck        Two-flop synchronizer
 BIST results                    core to tck        Static while the synchronized done flag is set
 Core out of reset               core to cfg_clk    Two-flop synchronizer
+Core out of reset               core to tck        Two-flop synchronizer
 Resets                          each domain        Asynchronous assert, release through two flip-flops
 =============================== ================== ====================================================
 
@@ -261,16 +316,16 @@ Test
 
 Scan uses muxed flip-flops in 16 chains. Each partition's flip-flops form four balanced segments, and the top's form 16 segments taken in order of location along the strip. Chain i runs from ``scan_in[i]`` through top segment i into segment (i mod 4) of partition (i / 4) and back to ``scan_out[i]``. The location order puts the top segment of each chain near its partition. A lockup latch closes each segment, which covers each partition crossing in both directions, and another sits wherever a segment changes clock, in either direction. The TAP and its registers are not scanned. Clock gates take ``scan_en`` on their test-enable pin, and the reset synchronizers pass the reset pin straight through while ``scan_mode`` is high, so the tester controls the resets.
 
-A chain holds one quarter of a partition's flip-flops, one sixteenth of the top's and two lockup latches, so the chains are equal to within a few flip-flops, well inside the 5% allowed. The registers named in this document come to about 2,600 flip-flops in a partition and 2,500 at the top. At those estimates a chain is about 800 flip-flops long, and one load at 25 MHz takes about 32 us. The counts from scan insertion will replace these estimates.
+A chain holds one quarter of a partition's flip-flops and one sixteenth of the top's. On the placed databases with scan inserted, a partition has 2,682 scan flip-flops in segments of 670 and 671, and the top 3,568 in 16 segments of 223, so each chain holds 893 or 894 flip-flops, 0.1% apart against the 5% allowed. One load of the longest chain at 25 MHz takes 35.8 us. The Test document gives the chains, lockup latches and checks in detail.
 
-A BIST run applies the ten operations per word of March C- to the 256 words of every macro, with a solid and a checkerboard background, through port A and then port B. That is 10 x 256 x 2 x 2 = 10,240 cycles. The enable steps around each change of ``BIST_EN`` and the 256-cycle clear at the end bring a run to about 10,500 core cycles, against the 50,000 allowed. A read of ``BIST_STATUS`` through the TAP takes about 170 ``tck`` cycles (8.5 us, about 1,200 core cycles), so polling adds at most that much to the measured figure.
+A BIST run applies the ten operations per word of March C- to the 256 words of every macro, with a solid and a checkerboard background, through port A and then port B. That is 10 x 256 x 2 x 2 = 10,240 cycles. With the steps of ``bist_mode`` and ``BIST_EN`` on each side and the wait for the comparators to settle, the controller takes 10,259 cycles from the start request to done, against the 50,000 allowed. The partitions then clear their memories (256 cycles) and return their credits before ``STATUS`` shows the core ready. A read of ``BIST_STATUS`` through the TAP takes about 170 ``tck`` cycles (8.5 us, about 1,200 core cycles), so the start handshake and the polling add up to that much to the measured figure, which is 10,657 cycles in the bench.
 
 Floorplan and clock tree
 ------------------------
 
 The four partitions sit in one row from west to east, with channels of at most 40 um, above the top's strip along the south edge. In each partition the four macros stand unrotated in one column along the west side, in two face-to-face pairs, with the logic that serves both memories of a pair in the band between them. The classifier, lanes, intensity sums and configuration registers fill the east region. All partition ports are on the south edge, with the clock pin at its middle.
 
-The strip holds, from west to east, the TAP, register port, reset synchronizers and BIST controller, then the input registers and merge under the middle, the event bus and reduction stages at each partition, and the collector buffers at the east end. Events enter on the south edge under the merge and results leave on the east edge. The register port, TAP, scan ports, ``cfg_clk`` and ``tck`` are on the west edge near the strip, and ``core_clk`` is at the north end of the west edge.
+The strip holds, from west to east, the TAP, register port, reset synchronizers and BIST controller, then the input registers, merge and distributor under the middle, the event bus, control and reduction stages under each partition, and the collector buffers at the east end. Events enter on the south edge under the merge and results leave on the east edge. The register port, TAP, scan ports, ``cfg_clk`` and ``tck`` are on the west edge near the strip, and ``core_clk`` is at the north end of the west edge.
 
 Partitions route on Metal1 to Metal5 with their grid on Metal5 and TopMetal1. The top routes up to TopMetal1 and uses TopMetal2 for power only. Each supply net is fed at six TopMetal2 taps, three on the north edge and three on the south edge.
 
@@ -282,30 +337,59 @@ Budgets
 -------
 
 Partition outline
-   The outline is 1.5 wide by 1 high at 54% utilization. Utilization counts cells and macros over the core area on the final database, without fill. The macros take 2 x 93,180.53 + 2 x 96,266.63 = 378,894 um2. The core is sized for the final cell area, which adds scan, clock tree, repair and hold cells to the synthesized area. That area is taken at first as 1.15 times the synthesized area. At the first estimate of 270,000 um2 of final cells the core is (270,000 + 378,894) / 0.54 = 1.20 mm2, or 1,342 x 895 um at 1.5:1. The first routed run will give the measured growth, which then replaces the factor 1.15.
+   The outline is 1.5 wide by 1 high at 54% utilization. Utilization counts cells and macros over the core area on the final database, without fill. The macros take 2 x 93,180.53 + 2 x 96,266.63 = 378,894 um2. The core is sized for the final cell area, which adds scan, clock tree, repair and hold cells to the synthesized area. The first outline took that area as 1.15 times the synthesized area. It is now taken from the growth that the flow measured on the partition with scan, clock tree and hold repair, and the die is 1,423.20 x 948.80 um with a core of 1,413.60 x 941.22 um. The Floorplan document gives the derivation.
 
 Die
-   At the first estimate the row of partitions and channels is 4 x 1,342 + 3 x 40 = 5,488 um wide, and the die is about 5,600 x 1,160 um with the strip and the edge margins.
+   The row of partitions and channels, with the west margin for the clock trunk and the east margin, sets the width. A partition and the strip under it set the height. The die is 5,881.92 x 1,202.04 um (Floorplan document, section Top die).
 
 IR drop
    The limit is 2% per rail at 1.25 times the heavier of the sustained workload and an all-macro BIST run. Static drop scales with current, so this is 2% / 1.25 = 1.6% at the heavier workload's own power. The drops of the two levels add, so the top has 1.0% and the partition 0.6%. A first power run of both workloads decides which one sign-off uses.
 
 Clock
-   The insertion delay must stay at or below 5.1 ns. The first estimate is 1.6 ns of trunk, 0.9 ns of tree and 1.2 ns in a partition, 3.7 ns in all. The skew across the partitions and the top must stay at or below 0.6 ns.
+   The insertion delay must stay at or below 5.1 ns. The first estimate is 1.6 ns of trunk, 0.9 ns of tree and 1.2 ns in a partition, 3.7 ns in all. The partition's own tree measures 1.34 to 1.67 ns at the slow corner on placement parasitics (run record Top placement and the partition's view). A first tree at the top, built by the flow's stock tree builder without a trunk of its own, reached the registers at about 6.2 to 6.4 ns (run record Top clock tree, first look), so the trunk is now built by script in the west margin. The skew across the partitions and the top must stay at or below 0.6 ns.
 
 Hold buffers
    Hold buffers must stay under 10% of cell area. The macro inputs are the largest hold load, which the early macro clock eases.
 
 Scan wiring
-   Scan-only wiring must stay under 8% of routed wirelength. The runs of the 16 chains to and from the west edge take about 85 mm (estimate). Each segment is therefore ordered by placement to keep the rest short.
+   Scan-only wiring must stay under 8% of routed wirelength. The runs of the 16 chains to and from the west edge dominate, so each segment is ordered by placement to keep the rest short. On the placed databases the scan share of the half-perimeter wirelength is 3.2% in the partition, 7.6% at the top and 4.8% over the block (estimates, Test document). Only a routed run measures the target.
 
 Cells
-   The planned size is 16,000 instances per partition and 12,000 at the top. The limits are twice that, 32,000 and 24,000.
+   The requirements planned 16,000 instances per partition and 12,000 at the top. The synthesized and placed design is larger, and the planned size is corrected as below, with the function and ``LANES`` (2) kept. The corrected plan counts instances on the final database and is an estimate.
+
+   ===================  ========  =============  =================  ===========  ============
+   Level                Plan      Synthesis      Placed             Corrected    Sign-off
+                                                                    plan         limit
+   ===================  ========  =============  =================  ===========  ============
+   ``mtc_partition``    16,000    16,778         19,726             20,000       32,000
+   ``mtc_top``          12,000    15,584         17,454             18,000       24,000
+   Block                76,000    82,696         96,358             98,000
+   ===================  ========  =============  =================  ===========  ============
+
+   Synthesis counts the cells of the flow's synthesis of the current RTL. The placed counts come from the runs at RTL commit 0830d91, before the pipeline changes that followed it and before scan (run records Partition placement, first full RTL, and Top clock tree, first look). The partition's excess over the plan is mostly placement repair, the clock tree and hold cells. The top's is its registers, 3,776 flip-flops at synthesis against about 2,500 planned:
+
+   ========================================================================  ===========
+   Registers of ``mtc_top``                                                  Flip-flops
+   ========================================================================  ===========
+   Core configuration (``u_config``): pending and applied sets, writes       843
+   Collector: intensity registers (512), buffer read data, BIST registers    701
+   Reduction chain, four stages of 130                                       520
+   Register port and staging registers (``u_reg_port``)                      429
+   Result queue: two port registers and two entries                          279
+   Input skid registers, four of 59                                          236
+   Control chain, four stages of 49                                          196
+   TAP (on ``tck``)                                                          190
+   Event bus stages                                                          128
+   Merge, distributor, BIST controller and comparators, synchronizers        254
+   Total                                                                     3,776
+   ========================================================================  ===========
+
+   The partition holds about 2,600 flip-flops at synthesis, as planned. Both levels stay well inside the sign-off's cell limits.
 
 Verification
 ------------
 
-The reference model ``model/mtc_model.py`` computes the result packets from an event list and the configuration. The self-checking top-level testbench compares each beat of the result stream with it, in these runs:
+The self-checking top-level testbench (``tb/``) drives ``mtc_top`` through its ports and checks every beat of the result stream against a model of its own, written from Interface. The reference model ``model/mtc_model.py`` computes the expected packets of the cross-check cases in ``tests/cases``, which ``model/make_cases.py`` generates. The bench runs are:
 
 .. list-table::
    :header-rows: 1
@@ -318,47 +402,62 @@ The reference model ``model/mtc_model.py`` computes the result packets from an e
    * - ``+test=partition``
      - All events sent to one partition, on distinct pixels hit in every frame.
    * - ``+test=hot``
-     - A run of events on one pixel.
+     - One pixel in all four streams in every frame.
    * - ``+test=bist``
-     - A BIST run through the TAP and the status read, then a workload period.
+     - A BIST run through the TAP, with a TAP reset and a commit during it, the status read, then a checked period.
+   * - ``+test=bist_fault``
+     - A BIST run with stuck cells in ten macros, whose fail flags and first failing addresses must match March C-, then a run started in mid-traffic and checked periods.
    * - ``+test=resets``
-     - Each reset alone in mid-traffic, an access in the first cycle after each release, then a full period.
+     - Each reset alone in mid-traffic, accesses during and right after each reset, and a core reset that leaves one stream a frame ahead.
    * - ``+test=registers``
-     - Register accesses, the first commit, and a ring map rewritten in mid-period.
+     - Register accesses, the first commit, and commits in mid-period, close to a marker and with a new period length.
    * - ``+test=backpressure``
      - ``res_tready`` throttled at random with short periods, and a long stall on the first intensity beat.
    * - ``+test=wrap``
-     - Pixels silent for more than 16,384 frames and then hit again, with events queued while scrubs run.
+     - Pixels silent across a stamp wrap, and lags of 512 and 513 on a partition that a hot pixel backs up while empty frames run ahead.
    * - ``+test=alternate``
      - Pixels hit every second frame. Reports its rate.
    * - ``+test=vectors``
-     - The cross-check cases in ``tests/cases``, which ``model/make_cases.py`` generates with the model's expected beats.
+     - The cross-check cases in ``tests/cases``, with the model's expected beats.
 
-The bench prints these figures, which the top's limits hold:
+The bench prints these figures, and the top's limits hold them. The measured column comes from ``signoff run signoff/mtc_top.toml --only bench`` at commit 2742c08 (RTL of commit dfcbcb5), in which all eleven runs passed, and the latency from ``tests/latency/run.sh`` on the same RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 38 48 14
+   :widths: 30 44 13 13
 
    * - Figure line
-     - Measured
+     - Measured over
      - Limit
+     - Measured
    * - ``FIGURE event_rate_permille N``
      - Events accepted per 1,000 cycles between period ends, with all four streams offering events on evenly spread pixels
      - at least 990
+     - 1000
    * - ``FIGURE partition_cycles_per_event N``
      - Cycles per event with every event sent to one partition, on distinct pixels that are each hit in every frame
      - at most 2.0
+     - 2.00
    * - ``FIGURE hot_pixel_cycles_per_event N``
      - Cycles per event on a run of events on one pixel
      - at most 4.0
+     - 2.50
    * - ``FIGURE bist_cycles N``
      - Core cycles from the BIST start to the first status read that shows done
      - at most 50,000
+     - 10,657
+   * - ``FIGURE alternate_rate_permille N``
+     - Events accepted per 1,000 cycles with pixels hit every second frame
+     - none
+     - 1000
+   * - ``FIGURE latency_cycles N``
+     - Cycles from the input handshake to the last accumulator write, pixels hit in every frame
+     - at most 14
+     - 13
 
-The latency simulation in ``tests/latency/`` watches the accumulator write strobes and checks the 14-cycle target. Sign-off is the ``signoff`` command, run on ``signoff/mtc_partition.toml`` and on ``signoff/mtc_top.toml``.
+Sign-off is the ``signoff`` command, run on ``signoff/mtc_partition.toml`` and on ``signoff/mtc_top.toml``. The project's own checks are described in Project checks and in Test.
 
 Status
 ------
 
-The RTL freeze has not been declared. No synthesis or routed run exists yet, and the area, insertion delay, power and IR-drop figures in this document are first estimates.
+The RTL freeze has not been declared. Both levels have been synthesized from the current RTL. The partition has been taken to global route and the top to placement and a stock clock tree, on the RTL of commit 0830d91. Neither level has been routed in detail or signed off, and no power or IR-drop run exists. The insertion delay, power and IR-drop figures in this document are therefore estimates, and so are all timing and wiring figures taken on placement or global-route parasitics. The run table ``runs/runs.csv`` and its records hold the figures of each run.
