@@ -6,7 +6,7 @@ The multi-tau correlator ``mtc_top`` is a hard block for the detector readout ch
 Outline and clocks
 ------------------
 
-At the first floorplan estimate the block is about 5,600 x 1,160 um. The routed outline will replace this figure. The block routes up to TopMetal1, and TopMetal2 over it carries only its supply.
+The block is 5,881.92 x 1,202.04 um, as the flow's floorplan builds it now. No routed run has confirmed this outline yet. The block routes up to TopMetal1, and TopMetal2 over it carries only its supply.
 
 ============ ========= ============================ =====================================
 Clock        Period    Pin                          Use
@@ -18,7 +18,7 @@ Clock        Period    Pin                          Use
 
 The three clocks are asynchronous to each other, and the block synchronizes every crossing. In scan shift, ``core_clk`` and ``cfg_clk`` run on one 40 ns waveform.
 
-``core_clk`` enters at the northwest corner, and its tree inside the block reaches the four partitions and the south strip. The insertion delay from the pin to the registers will be taken from the routed run and has not been measured yet. The first estimate is 3.7 ns (1.6 ns of trunk, 0.9 ns of tree and 1.2 ns inside a partition), against a limit of 5.1 ns. Balance your clock tree to this delay, so that the front-end and serializer registers are clocked at about the same time as the block's port registers. The limit on skew between the block's registers is 0.6 ns.
+``core_clk`` enters at the northwest corner, and its tree inside the block reaches the four partitions and the south strip. The insertion delay from the pin to the registers will be taken from the routed run. The first estimate is 3.7 ns (1.6 ns of trunk, 0.9 ns of tree and 1.2 ns inside a partition), against a limit of 5.1 ns. The partition's own tree measures 1.34 to 1.67 ns on placement parasitics. A first top tree from the flow's stock tree builder reached 6.2 to 6.4 ns, so the top's trunk is now built by script, and its delay has not been recorded yet. Balance your clock tree to the delay that the hand-off gives, so that the front-end and serializer registers are clocked at about the same time as the block's port registers. The limit on skew between the block's registers is 0.6 ns.
 
 Port timing
 -----------
@@ -50,11 +50,27 @@ Each reset is asserted asynchronously and released through two flip-flops of its
 4. Read ``STATUS`` until bit 2 (core ready) is set. The core clears its memories in 256 cycles after the release.
 5. Write 1 to ``CONTROL``. ``STATUS`` bit 1 (running) is set, and ``evN_ready`` rises.
 
-The sources may already be sending when the input opens. The block discards each stream's words up to its first end-of-frame word and then whole frames until all four streams carry the same stamp, so no source needs to be synchronized with the reset. The first packet leaves after ``PERIOD`` frames and the readout. The frame stamps should step by 1 from frame to frame. The history scrub keeps up with larger steps only up to about 30 per frame on average (see Specification, section Scrub and clear).
+The sources may already be sending when the input opens. The block discards each stream's words up to its first end-of-frame word and then whole frames until all four streams carry the same stamp, so no source needs to be synchronized with the reset. The first packet leaves after ``PERIOD`` frames and the readout.
+
+After the alignment the block numbers the frames itself and uses the stamps in the events no further. It counts a frame when every stream has sent its end-of-frame word. Every stream must therefore end every frame, an empty one included, with exactly one end-of-frame word. If a stream skips a frame, the block pairs that stream's later frames with the wrong frames of the others until the next core reset or BIST run.
 
 To change the configuration while running, write the staging registers and then 1 to ``CONTROL``. ``STATUS`` bit 0 stays set until the new set takes effect at the next period boundary. A core reset keeps the staging registers, so a single write of 1 to ``CONTROL`` restarts the block after it.
 
-At each period end the block stops taking events for about 310 cycles while it reads out, and for longer if ``res_tready`` is held low. Size the front-end's buffers for this stall.
+Throughput
+----------
+
+The block takes one event per cycle when the pixels are spread evenly over the four partitions (``pixel[1:0]``). Traffic that falls on one partition runs at one event every two cycles when each event's updates split evenly over the two accumulator banks. A run of events on one hot pixel runs at about 2.5 to 2.75 cycles per event, and at 4 cycles in the worst case, when all four of an event's updates fall in one bank. Once its partition's input buffer is full, the events of the other partitions wait behind it, because the merge keeps one order.
+
+==============================================  =============  ===============
+Case (bench run)                                Limit          Measured
+==============================================  =============  ===============
+Evenly spread pixels (``workload``)             990 per 1,000  1,000 per 1,000
+One partition, distinct pixels (``partition``)  2.0 cycles     2.00 cycles
+One hot pixel in all four streams (``hot``)     4.0 cycles     2.50 cycles
+Pixels hit every second frame (``alternate``)   none           1,000 per 1,000
+==============================================  =============  ===============
+
+The figures leave out the readout stall. At each period end the block stops taking events while it reads out, for about 310 cycles with ``res_tready`` held high (counted from the RTL), and for longer if ``res_tready`` is held low. In the bench's workload run a period of 1,024 events takes 1,338 cycles. Size the front-end's buffers for this stall.
 
 Memory BIST
 -----------
@@ -67,12 +83,12 @@ A BIST run tests all 18 SRAM macros and is run and read through the TAP. It stop
 4. Read bit 1 (pass). For each macro m from 0 to 17, bit 2 + 9m is its fail flag and bits 10:3 + 9m hold its first failing address.
 5. Write 1 to ``CONTROL`` to restart the data path. The block is left as after a core reset, with its memories cleared and its staging registers kept.
 
-A run takes about 10,500 core cycles (77 us). One status read takes about 170 ``tck`` cycles (8.5 us). The numbering of the macros is given in Interface, section Test access port. ``BYPASS`` is ``1111``, and every unlisted code also selects it.
+The controller runs 10,259 core cycles (75 us) from the start to done, and the bench measures 10,657 core cycles from ``BIST_CTRL`` to the first status read that shows done. One status read takes about 170 ``tck`` cycles (8.5 us). After done the partitions clear their memories in about 270 cycles, and a commit written before then opens the input once the clear is done. The numbering of the macros is given in Interface, section Test access port. ``BYPASS`` is ``1111``, and every unlisted code also selects it.
 
 Scan
 ----
 
-Scan uses 16 chains of muxed flip-flops, from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the west edge. Each chain runs through a segment of the south strip and a segment of one partition, and lockup latches sit at every partition crossing and every change of clock. The chains are balanced to within a few flip-flops, at about 800 each by the first estimate. The TAP is not scanned, and the SRAM macros are tested by BIST, not by scan.
+Scan uses 16 chains of muxed flip-flops, from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the west edge. Chain i runs through segment i of the south strip and segment i mod 4 of partition i / 4, and lockup latches sit at every segment end, and so at every partition crossing, and at every change of clock. On the placed databases each chain holds 893 or 894 flip-flops, and one load at 25 MHz takes 35.8 us. The TAP is not scanned, and the SRAM macros are tested by BIST, not by scan.
 
 ========== ============= =========== ============ ===========
 Mode       ``scan_mode`` ``scan_en`` ``core_clk`` ``cfg_clk``
@@ -81,12 +97,12 @@ Shift      1             1           40 ns        40 ns
 Capture    1             0           7.30 ns      20 ns
 ========== ============= =========== ============ ===========
 
-Shift runs at 25 MHz with ``core_clk`` and ``cfg_clk`` on one waveform. While ``scan_mode`` is high the reset pins drive the block's resets directly, bypassing the synchronizers. The scan chain definition, with the cells of each chain in shift order, comes with the hand-off.
+Shift runs at 25 MHz with ``core_clk`` and ``cfg_clk`` on one waveform. Change ``scan_in`` after the falling edge of the shift clock and sample ``scan_out`` before the next rising edge, because each chain ends in a lockup latch. While ``scan_mode`` is high the reset pins drive the block's resets directly, bypassing the synchronizers. The scan chain definition, with the cells of each chain in shift order, comes with the hand-off, and Test gives its format.
 
 Power
 -----
 
-``VDD`` and ``VSS`` are each fed at six TopMetal2 taps, three on the north edge and three on the south edge, at one sixth, one half and five sixths of the block width. At the first estimate of the width these are at about 930, 2,800 and 4,670 um from the west edge.
+``VDD`` and ``VSS`` are each fed at six TopMetal2 taps, three on the north edge and three on the south edge, at one sixth, one half and five sixths of the block width. At the present width these are at 980.32, 2,940.96 and 4,901.60 um from the west edge.
 
 The block's static IR-drop budget is 2% per rail at 1.25 times the heavier of the sustained workload and an all-macro BIST run, which is 1.6% at that workload's own power. The top's grid, from the taps to the partitions' supply pins, takes 1.0% of this and the grid inside each partition 0.6%. The budget counts from the taps, so the drop in your grid up to the taps is outside it. The block's power has not been measured yet. It will come from the routed netlist on the heavier of the two workloads.
 
@@ -113,7 +129,8 @@ The SRAM models have their fast views at -55 C, and these stand in for the fast 
 Not yet done
 ------------
 
-- No routed run exists yet. The insertion delay, outline and tap positions above are first estimates, and the power has not been measured.
 - The RTL freeze has not been declared.
-- Neither level has been signed off, and no hand-off view has been built.
-- The scan chain definition and the scan shift simulation through every chain have not been written.
+- Neither level has been routed in detail or signed off, and no hand-off view has been built. The partition has been taken to global route and the top to placement and a stock clock tree, on an earlier RTL (``runs/runs.csv``).
+- The insertion delay of the top's scripted clock tree, the routed outline and the tap positions are not confirmed by a run, and the power and IR drop have not been measured.
+- The scan shift simulation, the scan structure check and the four-state reset check pass on the placed netlists, but not yet on routed ones. The BIST simulation, which the hand-off requires on the routed netlist, has not been run on one.
+- The placed partition at 54.6% utilization is listed as a known miss in ``signoff/pending``, and the core has since been resized. No run of the resized partition is recorded yet.
