@@ -193,7 +193,7 @@ The controller raises ``bist_mode`` two cycles before ``BIST_EN`` rises and lowe
 Pipeline and latency
 --------------------
 
-The latency target is 14 cycles from input acceptance to the event's last accumulator write, without contention. Cycle 0 is the cycle of the input handshake, and a stage in cycle n completes at the clock edge that ends it. The table follows an event with four history entries to ``u_partition0`` or ``u_partition3``. For ``u_partition1`` and ``u_partition2`` every stage from cycle 4 on comes one cycle earlier, because their bus stage is the first.
+The latency target is 14 cycles from input acceptance to the event's last accumulator write, without contention. Cycle 0 is the cycle of the input handshake, and a stage in cycle n completes at the clock edge that ends it. The table follows an event with four history entries to ``u_partition0`` or ``u_partition3``. ``u_partition1`` and ``u_partition2`` have no second bus stage, so for them every stage from cycle 5 on comes one cycle earlier.
 
 =======  =========================================================================
 Cycle    Stage
@@ -366,7 +366,7 @@ Cells
    Block                76,000    82,696         96,358             98,000
    ===================  ========  =============  =================  ===========  ============
 
-   Synthesis counts the cells of the flow's synthesis of the current RTL. The placed counts come from the runs at RTL commit 0830d91, before the pipeline changes that followed it and before scan (run records Partition placement, first full RTL, and Top clock tree, first look). The partition's excess over the plan is mostly placement repair, the clock tree and hold cells. The top's is its registers, 3,776 flip-flops at synthesis against about 2,500 planned:
+   Synthesis counts the cells of the flow's synthesis of the current RTL. The placed counts come from the runs at RTL commit 0830d91, before the pipeline changes that followed it and before scan (run records Partition placement, first full RTL, and Top clock tree, first look). The partition synthesizes close to the plan, and placement adds port and repair buffers. The clock tree and hold cells, which the placed counts do not yet hold, are allowed for in the corrected plan. The top's is its registers, 3,776 flip-flops at synthesis against about 2,500 planned:
 
    ========================================================================  ===========
    Registers of ``mtc_top``                                                  Flip-flops
