@@ -337,7 +337,7 @@ Budgets
 -------
 
 Partition outline
-   The outline is 1.5 wide by 1 high at 54% utilization. Utilization counts cells and macros over the core area on the final database, without fill. The macros take 2 x 93,180.53 + 2 x 96,266.63 = 378,894 um2. The core is sized for the final cell area, which adds scan, clock tree, repair and hold cells to the synthesized area. The first outline took that area as 1.15 times the synthesized area. It is now taken from the growth that the flow measured on the partition with scan, clock tree and hold repair, and the die is 1,423.20 x 948.80 um with a core of 1,413.60 x 941.22 um. The Floorplan document gives the derivation.
+   The outline is 1.5 wide by 1 high at 54% utilization. Utilization counts cells and macros over the core area on the final database, without fill. The macros take 2 x 93,180.53 + 2 x 96,266.63 = 378,894 um2. The core is sized for the final cell area, which adds scan, clock tree, repair and hold cells to the synthesized area. The first outline took that area as 1.15 times the synthesized area. It is now taken as 1.35 times the synthesized area, the growth that the flow measured on the partition with scan, clock tree and hold repair, and the die is 1,423.20 x 948.80 um with a core of 1,413.60 x 941.22 um. The Floorplan document gives the derivation.
 
 Die
    The row of partitions and channels, with the west margin for the clock trunk and the east margin, sets the width. A partition and the strip under it set the height. The die is 5,881.92 x 1,202.04 um (Floorplan document, section Top die).
