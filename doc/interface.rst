@@ -59,14 +59,14 @@ Within one frame a stream carries its words in rising pixel order (a pixel may r
 Merge
 ~~~~~
 
-The merge passes on the events of one frame in rising pixel order. Events on one pixel in several streams go in rising stream number. It moves to the next frame only when every stream has ended the current one. In each cycle it takes at most one event, together with every no-photon word at a stream head, so an empty frame takes one cycle and evenly spread traffic runs at one event per cycle.
+The merge passes on the events of one frame in rising pixel order. Events on one pixel in several streams go in rising stream number. It moves to the next frame only when every stream has ended the current one. In each cycle it takes at most one event, together with every no-photon word at a stream head, so an empty frame takes one cycle and evenly spread traffic runs at one event per cycle. A count-0 word without bit 27 takes a cycle of its own, and no event is taken while a stream that has not ended the frame offers no word.
 
 After the input opens (see Configuration), and again after every core reset and BIST run, the streams are aligned before any event is used:
 
 1. Each stream discards its words up to and including its first end-of-frame word.
 2. Once all four streams offer a word, any stream whose head stamp is older than the newest head stamp discards its words through its next end-of-frame word. Every head word counts here, whatever its count. A stamp ``a`` is older than ``b`` when ``(b - a) mod 16384`` lies in 1 to 8,191. This step repeats until all four heads carry the same stamp.
 
-The first frame that all four streams then carry is the first frame of the first period.
+The first frame that all four streams then carry is the first frame of the first period. From there on the merge numbers frames itself, one per frame, starting from that frame's stamp, and the partitions see that number as the stamp. With stamps that step by 1 the two are equal.
 
 Periods
 ~~~~~~~
@@ -155,7 +155,7 @@ Writes to unused bits are ignored and they read 0. Bit 11 is the sign of a cente
 Configuration
 ~~~~~~~~~~~~~
 
-The staging registers are only written and read back. Writing 1 to ``CONTROL`` takes a copy of all of them into the core (a commit):
+The staging registers are only written and read back. Writing 1 to ``CONTROL`` takes a copy of all of them into the core (a commit). Writing 0 has no effect.
 
 - After a core reset or a BIST run the input is closed (``evN_ready`` low). The first commit loads the center, thresholds and period into every partition and the merge, and then opens the input. ``STATUS`` bit 1 (running) is then set.
 - While running, a commit is held (``STATUS`` bit 0) and applied at the next period marker, so the whole of the next period uses the new set, in every partition and in the merge. A second commit before that replaces the first.
@@ -219,7 +219,7 @@ Macros are numbered ``m = 4*N + k`` for ``u_partitionN`` with ``k`` = 0 for ``u_
 Memory BIST
 ~~~~~~~~~~~
 
-A run applies March C- to all 18 macros at once: write 0 up, read 0 and write 1 up, read 1 and write 0 up, read 0 and write 1 down, read 1 and write 0 down, read 0. It runs four passes: solid background through port A, solid through port B, checkerboard through port A and checkerboard through port B (solid means all ones for 1, and the checkerboard inverts bit ``i`` of address ``a`` where ``i + a`` is odd). A single-port macro runs the same operations in every pass. The final read-0 element runs upward. A run takes about 10,500 core cycles.
+A run applies March C- to all 18 macros at once: write 0 up, read 0 and write 1 up, read 1 and write 0 up, read 0 and write 1 down, read 1 and write 0 down, read 0. It runs four passes: solid background through port A, solid through port B, checkerboard through port A and checkerboard through port B (solid means all ones for 1, and the checkerboard inverts bit ``i`` of address ``a`` where ``i + a`` is odd). A single-port macro runs the same operations in every pass. The final read-0 element runs upward. The controller runs 10,259 core cycles.
 
 A run stops the data path, and traffic in flight is lost. Start it with the input idle. At the end the memories are cleared, and the block is left as after a core reset but for the BIST results: the input stays closed until the next commit.
 
@@ -265,7 +265,7 @@ Port                     Dir    Width   Function
 Event bus
 ~~~~~~~~~
 
-Every bus input is registered at the partition's edge. An event entry takes one input buffer place of ``INPUT_BUFFER_DEPTH``, and so does a marker. The distributor keeps one credit counter for each partition, which starts at 0. After every reset and BIST run, once its memories are cleared, the partition returns ``INPUT_BUFFER_DEPTH`` credits, one pulse a cycle. It then returns one credit for each entry that leaves its buffer. The distributor sends an entry only against a credit, and a marker only when all four partitions have one.
+Every bus input passes at most a two-way select before its first register at the partition's edge. An event entry takes one input buffer place of ``INPUT_BUFFER_DEPTH``, and so does a marker. The distributor keeps one credit counter for each partition, which starts at 0. After every reset and BIST run, once its memories are cleared, the partition returns ``INPUT_BUFFER_DEPTH`` credits, one pulse a cycle. It then returns one credit for each entry that leaves its buffer. The distributor sends an entry only against a credit, and a marker only when all four partitions have one.
 
 ``ev_frame_end`` takes no buffer place and may come with an entry or alone. ``ev_data[13:0]`` then holds the ending stamp whatever the entry. ``ev_data[31:27]`` is always 0 on the bus. The partition's current frame is the ending stamp plus 1.
 
@@ -279,7 +279,7 @@ Readout
 
 A partition that takes a marker from its buffer finishes its updates and raises ``dump_ready``. The collector starts each phase with ``dump_start`` and ``dump_phase``, which reach partition k one cycle after partition k-1. It starts a phase only after the last word of the previous phase has arrived. ``res_valid`` rises exactly ``RES_LATENCY`` cycles after ``dump_start`` and stays high for 128 cycles (phases 0 and 1) or 8 cycles (phase 2). Each word is one beat of the result stream, from this partition alone. The accumulators and intensity sums read are set to zero. At the end of phase 2 the partition lowers ``dump_ready`` and takes events again.
 
-Configuration writes arrive only while the partition is idle after reset or waits in a readout, and take effect at once.
+Configuration writes arrive only while the partition is idle after reset or waits in a readout, and take effect within two cycles.
 
 Memory BIST
 ~~~~~~~~~~~
