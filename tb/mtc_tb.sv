@@ -981,6 +981,10 @@ module mtc_tb;
     expect_status(3'b100, "after reset");
     for (int k = 0; k < THRESHOLDS; k++) regs.expect_value(ADDR_THRESHOLD1 + 16'(4 * k), 32'd0);
 
+    // Writing 0 to CONTROL is no commit
+    regs.write(ADDR_CONTROL, 32'hFFFF_FFFE);
+    expect_status(3'b100, "after writing 0 to CONTROL bit 0");
+
     // Read-back, unused bits dropped
     regs.write(ADDR_CENTER_X, 32'hFFFF_F800);
     regs.write(ADDR_CENTER_Y, 32'h1234_5ABC);
@@ -1032,8 +1036,10 @@ module mtc_tb;
     wait_packets(3, 8000);
     expect_status(3'b110, "after the pending commit was applied");
 
-    // Staging writes alone change nothing
+    // Staging writes alone change nothing, and nor does CONTROL written with 0
     write_config(settings_c::random(FRAMES));
+    regs.write(ADDR_CONTROL, 32'd0);
+    expect_status(3'b110, "after writing 0 to CONTROL while running");
     wait_packets(2, 8000);
 
     // Commits close to a marker: either outcome, one map per period
