@@ -35,7 +35,7 @@ FLOORPLAN_COMMON = flow/common/layout.mk flow/common/procs.tcl flow/common/track
 PLACE_COMMON = flow/common/check_place.tcl flow/common/report_place.tcl flow/common/scan_stitch.tcl
 CTS_COMMON = flow/common/clock_procs.tcl
 GRT_COMMON = flow/common/grt_layers.tcl flow/common/antenna_procs.tcl flow/common/route.mk
-VIEWS_COMMON = flow/common/write_views.tcl
+VIEWS_COMMON = flow/common/write_views.tcl flow/common/clock_procs.tcl
 
 PARTITION_SYNTH = $(call design_files,mtc_partition) constraints/mtc_partition/func.sdc flow/mtc_partition/flow.sdc \
   $(SYNTH_COMMON) flow/mtc_partition/config.mk

@@ -6,7 +6,9 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] clock_procs.tcl]
 read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
+set corner [lindex $::env(CORNERS) 0]
 
 # Read the constraints without the port drivers
 # write_timing_model would count an input's driving cell into every arc
@@ -27,10 +29,23 @@ if { $::clock_tree_built } {
   set_propagated_clock [all_clocks]
 }
 
+# Write the registers' clock latency beside the view
+# The view's clock tree path runs from the earliest sink, a memory on the
+# early branch, to the latest register, so the top balances its own
+# registers to the mean given here instead.
+set stream [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.latency w]
+if { $::clock_tree_built } {
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    lassign [spread [dict values [register_arrivals $name $corner]]] earliest mean latest
+    puts $stream [format "%s registers %.4f %.4f %.4f" $name $earliest $mean $latest]
+  }
+}
+close $stream
+
 # Write the timing model without the source latency
 # The library name carries the corner, so that the top can load every
 # corner's view in one session.
-set corner [lindex $::env(CORNERS) 0]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner \
   $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib

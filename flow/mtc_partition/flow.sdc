@@ -8,7 +8,11 @@ source $::env(FUNC_SDC_FILE)
 # mode of its own.
 unset_case_analysis [get_ports scan_en]
 
-# Give scan_en most of the period
-# It is static in every timed mode, so this budget only sizes its buffer tree.
-set_input_delay {*}[at_mean_arrival core_clk] -max 1.0 [get_ports scan_en]
+# Give scan_en two periods
+# It is static in every timed mode and settles between shift and capture
+# while the tester waits, so its budget only shapes its buffer tree, which
+# spans the whole level.
+set_input_delay {*}[at_mean_arrival core_clk] -max 0.0 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports scan_en]
+set_multicycle_path -setup 2 -from [get_ports scan_en]
+set_multicycle_path -hold 1 -from [get_ports scan_en]

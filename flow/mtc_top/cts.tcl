@@ -9,28 +9,22 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
-# Read the partition's own clock latency from its slow view
-set view ""
+# Read the partition's own register latency, written beside its slow view
+set latency_file ""
 foreach lib $::env(SLOW_LIB_FILES) {
   if { [string match *mtc_partition_slow.lib $lib] } {
-    set view $lib
+    set latency_file [file rootname $lib].latency
   }
 }
-if { $view eq "" } {
-  utl::error FLW 973 "No slow view of mtc_partition among SLOW_LIB_FILES."
+if { $latency_file eq "" || ![file exists $latency_file] } {
+  utl::error FLW 973 "No register latency beside the partition's slow view ($latency_file)."
 }
-set stream [open $view]
-set text [read $stream]
+set stream [open $latency_file]
+set found [regexp -line {^core_clk registers (\S+) (\S+) (\S+)$} [read $stream] -> partition_min partition_mean partition_max]
 close $stream
-set paths {}
-foreach kind { min max } {
-  if { ![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\{\\s*values\\(\"(\[0-9.\]+)\"\\)" \
-         $text -> value] } {
-    utl::error FLW 974 "The partition view has no ${kind}_clock_tree_path rise value."
-  }
-  lappend paths $value
+if { !$found } {
+  utl::error FLW 974 "$latency_file gives no core_clk register latency."
 }
-lassign $paths partition_min partition_max
 
 # Return the tap buffer that clocks a pin, or an empty string
 proc tap_of { iterm } {
@@ -83,7 +77,7 @@ foreach inst [all_macros] {
   }
 }
 lassign [spread $pin_arrivals] pin_earliest pin_mean pin_latest
-set target [expr { $pin_mean + ($partition_min + $partition_max) / 2 }]
+set target [expr { $pin_mean + $partition_mean }]
 utl::info FLW 975 [format "Partition clock pins at %.3f to %.3f ns; their registers at %.3f to %.3f ns, mean %.3f ns." \
   $pin_earliest $pin_latest [expr { $pin_earliest + $partition_min }] [expr { $pin_latest + $partition_max }] $target]
 
@@ -124,8 +118,8 @@ foreach corner { slow fast } {
   }
   lassign [spread [dict values [register_arrivals core_clk $corner]]] top_earliest top_mean top_latest
   puts $report [format "%s: strip registers %.3f to %.3f ns, mean %.3f ns" $corner $top_earliest $top_mean $top_latest]
-  puts $report [format "%s: partition clock pins %.3f to %.3f ns" $corner {*}[lrange [lsort -real $partition_arrivals] 0 0] \
-    [lindex [lsort -real $partition_arrivals] end]]
+  puts $report [format "%s: partition clock pins %.3f to %.3f ns" $corner \
+    [lindex [lsort -real $partition_arrivals] 0] [lindex [lsort -real $partition_arrivals] end]]
   if { $corner eq "slow" } {
     set earliest [expr { min($top_earliest, [lindex [lsort -real $partition_arrivals] 0] + $partition_min) }]
     set latest [expr { max($top_latest, [lindex [lsort -real $partition_arrivals] end] + $partition_max) }]
