@@ -6,7 +6,7 @@ TOP_SYNTH_TARGET ?= top-synth
 PARTITION_PLACED ?= build/flow/mtc_partition/results/ihp-sg13g2/mtc_partition/base/3_3_place_gp.odb
 PARTITION_CHAINS ?= build/flow/mtc_partition/results/ihp-sg13g2/mtc_partition/base/scan_chains.txt
 TOP_SYNTHESIZED ?= build/flow/mtc_top/results/ihp-sg13g2/mtc_top/base/1_2_yosys.v
-SIGNOFF_CHECKS ?= lock,design,bench
+SIGNOFF_CHECKS ?= lock,design,bench,mutants
 CHECK_DIR = build/constraints/ci
 
 # Print the time that a step took
@@ -14,11 +14,11 @@ step_time = echo "ci: $(1) took $$(( $$(date +%s) - start )) s"
 
 .PHONY: ci ci-signoff-partition ci-signoff-top ci-latency ci-model ci-place ci-top-synth \
   ci-early-partition ci-early-top ci-floorplan ci-floorplan-case ci-scan ci-scan-case \
-  ci-reset-x ci-reset-x-case
+  ci-reset-x ci-reset-x-case ci-sram-models
 
 # Run everything that CI holds a landing to
 ci: ci-model ci-latency ci-signoff-partition ci-signoff-top ci-early-partition ci-early-top ci-floorplan ci-floorplan-case \
-  ci-scan ci-scan-case ci-reset-x ci-reset-x-case
+  ci-scan ci-scan-case ci-reset-x ci-reset-x-case ci-sram-models
 
 # Run the benches and their checks at each level
 ci-signoff-partition:
@@ -115,3 +115,9 @@ ci-reset-x-case:
 	fi
 	@grep 'FAIL' $(CHECK_DIR)/reset_x_case.log | head -3
 	@echo "ci: the reset check fails with core_rst_n floating, as it must"
+
+# Compare the bench's memory models with the kit's, and see an injected fault
+ci-sram-models:
+	@start=$$(date +%s); status=0; \
+	tb/check_sram_models.sh || status=$$?; \
+	$(call step_time,$@); exit $$status

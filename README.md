@@ -16,7 +16,8 @@ A sparse-event multi-tau correlator for an XPCS detector readout chip, implement
 | Hot pixel | at most 4.0 cycles per event | 2.50 | same, run test=hot |
 | Memory BIST through the TAP | pass within 50,000 core cycles | pass, 10,657 cycles (RTL) | same, run test=bist |
 | Latency, input to last accumulator write | at most 14 cycles | 13 (14 at partitions 0 and 3 when two newest entries share a bank) | tests/latency/run.sh; doc/specification.rst |
-| Mutants caught | 26 of 30 overall, 14 of 20 control | 26 of 30, 18 of 20 | `signoff run signoff/mtc_top.toml --only mutants` |
+| Mutants caught | 26 of 30 overall, 14 of 20 control | top 26 of 30 and 18 of 20, partition 27 of 30 and 17 of 20 | `signoff run signoff/<level>.toml --only mutants` |
+| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches (top) | `signoff run signoff/mtc_top.toml --only coverage` |
 | Scan chains | 16, lengths within 5% | 16 chains of 893 or 894 flip-flops, 4 segments of 661 or 662 per partition | scripts/check_scan on the placed databases |
 | Scan-only wiring | at most 8% of routed wirelength | estimate 3.2% partition, 7.6% top (half-perimeter, placed) | doc/test.rst |
 | Partition utilization | 54% on the final database | not measured on a final database | scripts/check_utilization |
@@ -31,7 +32,7 @@ The build needs the tools of the `chip` machine image: OpenROAD and OpenROAD-flo
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the model's unit tests, the latency simulation, `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow through global placement with its constraint, macro and supply checks, `signoff run --early` at both levels, and the floorplan, scan and reset checks, each with a bad case that must fail |
+| `make ci` | The test command: the model's unit tests, the latency simulation, `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow through global placement with its constraint, macro and supply checks, `signoff run --early` at both levels, the floorplan, scan and reset checks, each with a bad case that must fail, and the comparison of the bench's memory models with the kit's |
 | `make partition-place`, `make top-place` | Synthesis, scan, floorplan, power grid and placement of a level |
 | `make all` | Both levels through routing to GDS |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and the scan chain definition into `build/handoff/` |
