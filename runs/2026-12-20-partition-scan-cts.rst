@@ -56,7 +56,19 @@ Hold WNS, fast                           +0.013 ns    -0.005 ns
 
 The placed figures have ideal clocks, the others propagated ones, and the clock tree and global route figures rest on the flow's estimated parasitics. Global route shows no overflow (20.5% of the resources used, Metal2 at 44%), with 86 diodes at the inputs and 9 from the router's antenna repair. The worst setup paths at global route run into the scatter-add bank queues.
 
+Detailed routing on that database reported 5,830, 1,307 and 1,124 violations after its first three iterations, at about six minutes an iteration on four threads. It was stopped there, because the history pipeline's RTL changed (commit dfcbcb5). The partition was then rebuilt from synthesis on that RTL, which gave 2,616 scan flip-flops and, at global route:
+
+.. code-block:: text
+
+   REPORT cells 19612, cell area 329232 um2, macros 378894 um2, utilization 53.22%
+   REPORT clock cells 745, 23262 um2 (7.07% of cell area)
+   REPORT hold cells 67, 1094 um2 (0.33% of cell area)
+   REPORT slow setup WNS 0.086 ns, TNS 0.000 ns; hold WNS 0.116 ns, TNS 0.000 ns
+   REPORT fast setup WNS 0.488 ns, TNS 0.000 ns; hold WNS -0.006 ns, TNS -0.006 ns
+
+The router showed no overflow after its extra iterations, with 1,351 mm of wire. The history pair's branch was tapped 798 um away and leads the registers by 0.33 ns, the accumulator pair's by 0.39 ns.
+
 Not checked
 -----------
 
-The hold miss of 5 ps at the fast corner after global route was left to the final extraction. Nothing here was routed in detail.
+The hold misses of 5 and 6 ps at the fast corner after global route (one shift path into ``u_bist/history_men``) were left to the final extraction.

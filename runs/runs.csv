@@ -12,3 +12,8 @@ date,level,run,rtl,stage_reached,setup_worst_slack_ns,setup_tns_ns,hold_worst_sl
 2026-12-20,mtc_top,stock clock tree with repair,0830d91,clock tree,-0.072,-0.072,-0.097,,,,,,2026-12-20-top-cts.rst
 2026-12-20,mtc_top,placement with rows in the west margin,0830d91,placement,0.451,0.000,,,,303892,17454,,2026-12-20-top-cts.rst
 2026-12-20,mtc_top,stock clock tree with rows in the west margin,0830d91,clock tree,-0.279,-1.424,-0.166,,,,,,2026-12-20-top-cts.rst
+2026-12-20,mtc_partition,scan in the flow with scan_en held at 0 until the clock tree,6028100,clock tree (stopped),-29.244,-60063.8,,,,,,,2026-12-20-partition-scan-cts.rst
+2026-12-20,mtc_partition,scan with a clock tree repeated every 100 um on the old core,6028100,global route,0.084,0.000,0.050,0,,346685,20402,57.98,2026-12-20-partition-scan-cts.rst
+2026-12-20,mtc_partition,resized core with a 200 um clock tree and sg13g2_buf_8 leaves,a37f8d7,global route,0.005,0.000,-0.005,0,,337576,20237,53.85,2026-12-20-partition-scan-cts.rst
+2026-12-20,mtc_partition,detailed route stopped at its third iteration when the RTL changed,a37f8d7,detailed route (stopped),,,,,1124,337576,20237,53.85,2026-12-20-partition-scan-cts.rst
+2026-12-20,mtc_partition,resized core at global route,dfcbcb5,global route,0.086,0.000,-0.006,0,,329232,19612,53.22,2026-12-20-partition-scan-cts.rst
