@@ -225,8 +225,30 @@ module mtc_latency_tb;
       end
     end
 
+    // Hits at frames 0, 3, 4, 7 and 8 on one pixel of each partition. The last event then
+    // has lags 1, 4, 5 and 8, and its two newest entries fall in one bank.
+    for (int partition = 0; partition < 4; partition++) begin
+      pixel = 64 * (20 + partition) + 4 * (9 + partition) + partition;
+      for (int frame = 0; frame <= 8; frame++) begin
+        if (frame == 0 || frame == 3 || frame == 4 || frame == 7 || frame == 8) offer_frame(stamp, partition, pixel);
+        else offer_frame(stamp, -1, 0);
+        stamp++;
+        repeat (60) @(posedge core_clk);
+      end
+      if (last_write_cycle < 0) begin
+        $display("latency: pixel %0d gave no accumulator write for its lags 1, 4, 5 and 8", pixel);
+        failed = 1'b1;
+        continue;
+      end
+      latency = int'(last_write_cycle - handshake_cycle);
+      measured++;
+      if (latency > worst) worst = latency;
+      $display("latency: partition %0d pixel %0d, lags 1, 4, 5 and 8, %0d writes, last write %0d cycles after the handshake",
+               partition, pixel, writes, latency);
+    end
+
     $display("FIGURE latency_cycles %0d", worst);
-    if (measured != 16) failed = 1'b1;
+    if (measured != 20) failed = 1'b1;
     if (failed || worst > limit) $display("LATENCY FAIL: %0d cycles over %0d events, limit %0d", worst, measured, limit);
     else $display("LATENCY PASS: %0d cycles over %0d events, limit %0d", worst, measured, limit);
     $finish;

@@ -15,7 +15,7 @@ A sparse-event multi-tau correlator for an XPCS detector readout chip, implement
 | One partition, distinct pixels hit every frame | at most 2.0 cycles per event | 2.00 | same, run test=partition |
 | Hot pixel | at most 4.0 cycles per event | 2.50 | same, run test=hot |
 | Memory BIST through the TAP | pass within 50,000 core cycles | pass, 10,657 cycles (RTL) | same, run test=bist |
-| Latency, input to last accumulator write | at most 14 cycles | 13 (14 at partitions 0 and 3 when two newest entries share a bank) | tests/latency/run.sh; doc/specification.rst |
+| Latency, input to last accumulator write | at most 14 cycles | 14 (13 when no two of an event's updates share a bank) | tests/latency/run.sh |
 | Mutants caught | 26 of 30 overall, 14 of 20 control | top 26 of 30 and 18 of 20, partition 27 of 30 and 17 of 20 | `signoff run signoff/<level>.toml --only mutants` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches (top) | `signoff run signoff/mtc_top.toml --only coverage` |
 | Scan chains | 16, lengths within 5% | 16 chains of 893 or 894 flip-flops, 4 segments of 661 or 662 per partition | scripts/check_scan on the placed databases |
