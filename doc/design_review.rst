@@ -67,3 +67,45 @@ The plan was reviewed by working concrete cases through it, and each fault that 
      - Medium
      - The input stays closed after a reset or BIST run until the first commit, which loads every working copy and then opens the input.
      - ``+test=registers``, ``+test=resets``, ``+test=bist`` (a commit during the run)
+
+Review of the implementation changes
+------------------------------------
+
+The changes that the implementation made to the plan were reviewed in the same way, against the RTL of commit dfcbcb5. The history loop and the scatter-add were run in unit simulations with the kit's SRAM models (``+define+FUNCTIONAL``) against an independent model, each of which was also seen to fail on a mutated copy of the RTL. The latency case was run in a copy of the latency bench with a changed hit pattern. The other changes were traced cycle by cycle through the RTL and were not simulated. None of these simulations is committed, so the rows below describe what they ran.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 9 36 25
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Latency of 15 cycles without contention. A pixel of ``u_partition0`` or ``u_partition3`` hit at frames f-7, f-6, f-4 and f-1 is hit again at frame f, with nothing else in flight. Its four updates have lags 1, 4, 6 and 7 (bins 0, 3, 5 and 6), all in bank 0. The lanes push two of them in cycle 9 and two in cycle 10, the bank issues one read per cycle from cycle 10 to 13, and the last write falls in cycle 15. ``u_partition1`` and ``u_partition2`` give 14. The pattern is the all-one-bank case that Specification, section Throughput, already names, and it is no more contended than the case of two newest entries in one bank, which that document counts inside the target.
+     - High
+     - Open, for the RTL owner. The bank queue must start a read in the cycle after the lanes push into an empty queue, or the lanes must push in the cycle that the record is queued, so that the first read is issued in cycle 9. Either gains one cycle in every case, which gives 14 for this pattern and 13 for two newest entries in one bank. Specification, section Pipeline and latency, must then give the worst case.
+     - None yet. ``tests/latency/run.sh`` hits each pixel in every frame only. It needs a second pattern with hits at frames 0, 1, 3, 6 and 7 and a measured event at frame 7. A copy of the bench run that way measured 15, 14, 14 and 15 cycles at partitions 0 to 3, and 14 for lags 1, 4, 5 and 8.
+   * - Pixel history loop (change 1). Worked: a scrub, an event and a second event on one word in consecutive cycles, with both events' reads skipped and the first event forwarded from the scrub's write; an event forwarded from the last-write register while a scrub of another word updates; a scrub issued between an event's skipped read and its write-back. None failed.
+     - None
+     - No change. A unit simulation of ``mtc_history`` with both history macros replayed every issued event and scrub, in issue order, into a model of the words and compared every record. It ran eight seeds of 200,000 cycles (about 67,000 events and 67,000 scrubs each, 30% of the reads skipped, a third of the events on the word at the scrub pointer) without a mismatch. With the ``fetch_loads_last`` term removed it gave 1,870 mismatches in one seed.
+     - ``+test=hot``, ``+test=wrap``, ``+test=workload``
+   * - Bank queues and lane mapping (change 2). Worked: a bank queue full when the next record's entries arrive, four updates of one event in one bank, and updates to one accumulator from successive events at distances of one and two cycles through the port-B write and both forwarding registers. None failed.
+     - None
+     - No change. A unit simulation of ``mtc_scatter_add`` with both accumulator macros sent about 276,000 updates per seed over three rings and mostly lags 1, 2, 4, 6 and 7, with random gaps and records held off by ``record_room``, and compared every accumulator after the queues drained. Six seeds passed. With the forwarding from the older write removed it gave 69 mismatches.
+     - ``+test=partition``, ``+test=alternate``, ``+test=workload``, ``+test=hot``
+   * - Input buffer (change 3), traced only. Worked: eight entries at depth 8 with the head leaving and an entry arriving in one cycle, the ring slot written for an entry that goes to the head, a marker at the head, and the scrub reference when the head empties after an event with an entry of stamp f-512 left in its word. None failed.
+     - None
+     - No change. The slot at the write pointer is always free, because an arriving entry holds one of the eight credits. The scrub that follows an event on the same word takes that event's write through forwarding, so the event still pairs with the entry at lag 512.
+     - ``+test=partition``, ``+test=wrap``
+   * - Classifier compares in the update cycle (change 4), traced only. Worked: a head that changes in the cycle after an issue, and the largest squared radius with the center at -2,048 quarter pixels. None failed.
+     - None
+     - No change. The differences and squares follow the head in every cycle, so the compare in the update cycle always uses the head of the issue cycle. The largest ``r2`` is about 10.0 million, inside 24 bits.
+     - ``+test=registers``, ``+test=vectors``
+   * - Result queue and readout phases (change 6), traced only. Worked: ``res_tready`` toggling every cycle while the port registers turn over, a refill and a transfer on one port register in one cycle, the fifth beat landing while four are unaccepted, and phase 2 collection meeting intensity beats still in the drain. None failed.
+     - None
+     - No change. A port register cannot be filled and sent in one cycle, because filling needs its valid flag low and sending needs it high. The count of issued beats keeps the two port registers and the two entries from overflowing. Phase 2 starts only after the last intensity beat is accepted.
+     - ``+test=backpressure``, ``+test=workload``
+   * - Commit path (change 7), traced only. Worked: a commit taken in the cycle of a marker with and without an earlier pending commit, ``core_rst_n`` asserted while a commit crosses, and a commit in the window after a core reset release. None failed.
+     - None
+     - No change. A commit in the marker's cycle stays pending and applies at the next marker, which Interface, section Where requests meet, allows. A core reset while a commit crosses ends the handshake through ``core_alive``, and the commit is lost as that document states. A ``cfg_rst_n`` during a commit is excluded by that document and was not worked.
+     - ``+test=registers``, ``+test=resets``
