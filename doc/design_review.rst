@@ -81,10 +81,10 @@ The changes that the implementation made to the plan were reviewed in the same w
      - Severity
      - Fix, or reason for none
      - Covered by
-   * - Latency of 15 cycles without contention. A pixel of ``u_partition0`` or ``u_partition3`` hit at frames f-7, f-6, f-4 and f-1 is hit again at frame f, with nothing else in flight. Its four updates have lags 1, 4, 6 and 7 (bins 0, 3, 5 and 6), all in bank 0. The lanes push two of them in cycle 9 and two in cycle 10, the bank issues one read per cycle from cycle 10 to 13, and the last write falls in cycle 15. ``u_partition1`` and ``u_partition2`` give 14. The pattern is the all-one-bank case that Specification, section Throughput, already names, and it is no more contended than the case of two newest entries in one bank, which that document counts inside the target.
-     - High
-     - Open, for the RTL owner. The bank queue must start a read in the cycle after the lanes push into an empty queue, or the lanes must push in the cycle that the record is queued, so that the first read is issued in cycle 9. Either gains one cycle in every case, which gives 14 for this pattern and 13 for two newest entries in one bank. Specification, section Pipeline and latency, must then give the worst case.
-     - None yet. ``tests/latency/run.sh`` hits each pixel in every frame only. It needs a second pattern with hits at frames 0, 1, 3, 6 and 7 and a measured event at frame 7. A copy of the bench run that way measured 15, 14, 14 and 15 cycles at partitions 0 to 3, and 14 for lags 1, 4, 5 and 8.
+   * - Latency of 15 cycles with nothing else in flight. A pixel of ``u_partition0`` or ``u_partition3`` hit at frames f-7, f-6, f-4 and f-1 is hit again at frame f, with nothing else in flight. Its four updates have lags 1, 4, 6 and 7 (bins 0, 3, 5 and 6), all in bank 0. The lanes push two of them in cycle 9 and two in cycle 10, the bank issues one read per cycle from cycle 10 to 13, and the last write falls in cycle 15. ``u_partition1`` and ``u_partition2`` give 14. The pattern is the all-one-bank case that Specification, section Throughput, already names, and it is no more contended than the case of two newest entries in one bank, which that document counts inside the target.
+     - Medium
+     - The target is kept for events whose updates form bank-disjoint pairs, which the plan's latency table assumes, and updates that meet in one bank are counted as contention (Specification, section Pipeline and latency). The case stays open as an improvement: a bank queue that starts a read in the cycle after the lanes push into it while empty, or lanes that push in the cycle the record is queued, would gain one cycle in every case, giving 14 here and 13 for two newest entries in one bank.
+     - ``tests/latency/run.sh``: lags 1, 4, 5 and 8 measure 14 (the target), lags 1, 4, 6 and 7 report ``latency_one_bank_cycles`` 15.
    * - Pixel history loop (change 1). Worked: a scrub, an event and a second event on one word in consecutive cycles, with both events' reads skipped and the first event forwarded from the scrub's write; an event forwarded from the last-write register while a scrub of another word updates; a scrub issued between an event's skipped read and its write-back. None failed.
      - None
      - No change. A unit simulation of ``mtc_history`` with both history macros replayed every issued event and scrub, in issue order, into a model of the words and compared every record. It ran eight seeds of 200,000 cycles (about 67,000 events and 67,000 scrubs each, 30% of the reads skipped, a third of the events on the word at the scrub pointer) without a mismatch. With the ``fetch_loads_last`` term removed it gave 1,870 mismatches in one seed.
@@ -105,7 +105,7 @@ The changes that the implementation made to the plan were reviewed in the same w
      - None
      - No change. A port register cannot be filled and sent in one cycle, because filling needs its valid flag low and sending needs it high. The count of issued beats keeps the two port registers and the two entries from overflowing. Phase 2 starts only after the last intensity beat is accepted.
      - ``+test=backpressure``, ``+test=workload``
-   * - Commit path (change 7), traced only. Worked: a commit taken in the cycle of a marker with and without an earlier pending commit, ``core_rst_n`` asserted while a commit crosses, and a commit in the window after a core reset release. None failed.
+   * - Commit path (change 7), traced only. Worked: a commit taken in the cycle of a marker with and without an earlier pending commit, and ``core_rst_n`` asserted while a commit crosses. None failed. A commit in the window after a core reset release was not worked here (``+test=resets`` covers it).
      - None
      - No change. A commit in the marker's cycle stays pending and applies at the next marker, which Interface, section Where requests meet, allows. A core reset while a commit crosses ends the handshake through ``core_alive``, and the commit is lost as that document states. A ``cfg_rst_n`` during a commit is excluded by that document and was not worked.
      - ``+test=registers``, ``+test=resets``

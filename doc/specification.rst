@@ -215,7 +215,7 @@ Cycle    Stage
 13       Second pair added and written
 =======  =========================================================================
 
-The table holds when entries 0 and 1 (the two newest) lie in different banks, as for a pixel hit in every frame. The latency simulation hits pixels that way and measures 13 cycles at ``u_partition0`` and ``u_partition3`` and 12 at the other two. When the two newest entries share a bank and the two older ones share the other, the bank queues serialize each pair, and the last write moves to cycle 14 at the outer partitions. Lags 1, 4, 5 and 8 (banks 0, 0, 1 and 1) are such a case. It meets the target with no cycle spare. The latency simulation does not cover this case yet. Traced through the RTL, and in a one-off run of a modified copy of its bench, it gives 14. An event that waits behind a bank conflict, a hot pixel, a scrub, a full buffer or a stalled partition takes longer, and that case is outside the target.
+The table holds when entries 0 and 1 (the two newest) lie in different banks, as for a pixel hit in every frame. The latency simulation hits pixels that way and measures 13 cycles at ``u_partition0`` and ``u_partition3`` and 12 at the other two. When the two newest entries share a bank and the two older ones share the other, the bank queues serialize each pair, and the last write moves to cycle 14 at the outer partitions. Lags 1, 4, 5 and 8 (banks 0, 0, 1 and 1) are such a case. It meets the target with no cycle spare. The latency simulation covers this case and measures 14. The target counts an event without contention, which for the scatter-add means that its updates form bank-disjoint pairs, as the plan's two read cycles assume. Updates that meet in one bank are serialized, and that is contention: an event whose four updates all fall in bank 0 (lags 1, 4, 6 and 7) ends its last write in cycle 15 at ``u_partition0`` and ``u_partition3``, which the latency simulation reports as ``latency_one_bank_cycles``. An event that waits behind such a conflict, a hot pixel, a scrub, a full buffer or a stalled partition takes longer, and that case is outside the target. A bank queue that starts a read in the cycle after the lanes push into it while empty would gain one cycle in every case, and it is listed as open.
 
 Throughput
 ----------

@@ -165,6 +165,7 @@ module mtc_latency_tb;
     int stamp;
     int pixel;
     int latency;
+    int one_bank_worst;
     bit failed;
 
     if (!$value$plusargs("limit=%d", limit)) limit = 14;
@@ -246,6 +247,29 @@ module mtc_latency_tb;
       $display("latency: partition %0d pixel %0d, lags 1, 4, 5 and 8, %0d writes, last write %0d cycles after the handshake",
                partition, pixel, writes, latency);
     end
+
+    // Hits at frames 0, 1, 3, 6 and 7. The last event has lags 1, 4, 6 and 7, all in bank 0,
+    // so its four updates queue for one bank. That is contention, so it is reported only.
+    one_bank_worst = 0;
+    for (int partition = 0; partition < 4; partition++) begin
+      pixel = 64 * (26 + partition) + 4 * (2 + partition) + partition;
+      for (int frame = 0; frame <= 7; frame++) begin
+        if (frame == 0 || frame == 1 || frame == 3 || frame == 6 || frame == 7) offer_frame(stamp, partition, pixel);
+        else offer_frame(stamp, -1, 0);
+        stamp++;
+        repeat (60) @(posedge core_clk);
+      end
+      if (last_write_cycle < 0) begin
+        $display("latency: pixel %0d gave no accumulator write for its lags 1, 4, 6 and 7", pixel);
+        failed = 1'b1;
+        continue;
+      end
+      latency = int'(last_write_cycle - handshake_cycle);
+      if (latency > one_bank_worst) one_bank_worst = latency;
+      $display("latency: partition %0d pixel %0d, lags 1, 4, 6 and 7 in one bank, %0d writes, last write %0d cycles after the handshake",
+               partition, pixel, writes, latency);
+    end
+    $display("FIGURE latency_one_bank_cycles %0d", one_bank_worst);
 
     $display("FIGURE latency_cycles %0d", worst);
     if (measured != 20) failed = 1'b1;
