@@ -25,6 +25,16 @@ proc register_arrivals { clock corner } {
   return $found
 }
 
+# Return the output pin that drives a net, or NULL
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 # Return min, mean and max of a list of numbers
 proc spread { values } {
   set sum 0.0

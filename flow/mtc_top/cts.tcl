@@ -26,44 +26,43 @@ if { !$found } {
   utl::error FLW 974 "$latency_file gives no core_clk register latency."
 }
 
-# Return the tap buffer that clocks a pin, or an empty string
-proc tap_of { iterm } {
+# Return the branch that clocks a pin: the nearest clock gate or tap above it
+# The answer is a pair {kind name}, where kind is gate or tap, or an empty
+# list for a pin of another tree.
+proc branch_of { iterm } {
   set net [$iterm getNet]
   for { set depth 0 } { $depth < 64 && $net ne "NULL" } { incr depth } {
-    set driver [scan_driver $net]
+    set driver [net_driver $net]
     if { $driver eq "NULL" } {
-      return ""
+      return {}
     }
     set inst [$driver getInst]
-    if { [regexp {^clock_tap_(\d+)$} [$inst getName] -> index] } {
-      return $index
+    if { [regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]] } {
+      return [list gate [$inst getName]]
     }
-    set input [$inst findITerm A]
-    if { $input eq "NULL" } {
-      set input [$inst findITerm CLK]
+    if { [regexp {^clock_tap_\d+$} [$inst getName]] } {
+      return [list tap [$inst getName]]
     }
-    if { $input eq "NULL" } {
-      return ""
-    }
-    set net [$input getNet]
+    set net [[$inst findITerm A] getNet]
   }
-  return ""
+  return {}
 }
 
-# Return the mean arrival of the strip's registers behind each tap
-proc tap_means { } {
-  set block [ord::get_db_block]
+# Return the mean arrival of the strip's registers on each branch
+proc branch_means { } {
   set groups {}
-  dict for { pin arrival } [register_arrivals core_clk slow] {
-    regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
-    set index [tap_of [[$block findInst $inst_name] findITerm $pin_name]]
-    if { $index ne "" } {
-      dict lappend groups $index $arrival
+  dict for { pin corners } [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    if { ![dict exists $corners slow] } {
+      continue
+    }
+    set branch [branch_of [sta::sta_to_db_pin $pin]]
+    if { [llength $branch] } {
+      dict lappend groups $branch [expr { [dict get $corners slow] * 1e9 }]
     }
   }
   set means {}
-  foreach index [lsort [dict keys $groups]] {
-    dict set means $index [lindex [spread [dict get $groups $index]] 1]
+  foreach branch [lsort [dict keys $groups]] {
+    dict set means $branch [lindex [spread [dict get $groups $branch]] 1]
   }
   return $means
 }
@@ -81,20 +80,30 @@ set target [expr { $pin_mean + $partition_mean }]
 utl::info FLW 975 [format "Partition clock pins at %.3f to %.3f ns; their registers at %.3f to %.3f ns, mean %.3f ns." \
   $pin_earliest $pin_latest [expr { $pin_earliest + $partition_min }] [expr { $pin_latest + $partition_max }] $target]
 
-# Delay each tap until its registers match the partitions' mean
-# Each round adds one sg13g2_buf_8 ahead of the tree of every tap whose
-# registers are early by more than half a buffer.
+# Delay each branch until its registers match the partitions' mean
+# A branch is a register tap or a clock gate. Each round adds one
+# sg13g2_buf_8 ahead of every branch whose registers are early by more
+# than half a buffer: at a tap's output, or at a clock gate's clock pin.
 set step 0.1
+set block [ord::get_db_block]
 for { set round 1 } { $round <= 12 } { incr round } {
   set added 0
-  dict for { index mean } [tap_means] {
-    if { $target - $mean > $step / 2 } {
-      set tap [$block findInst clock_tap_$index]
-      set location [term_center [$tap findITerm X]]
-      insert_buffer -buffer_cell sg13g2_buf_8 -net [[$tap findITerm X] getNet] -location $location \
-        -buffer_name clock_pad_${index}_$round
-      incr added
+  dict for { branch mean } [branch_means] {
+    if { $target - $mean <= $step / 2 } {
+      continue
     }
+    lassign $branch kind name
+    set inst [$block findInst $name]
+    if { $kind eq "tap" } {
+      set net [[$inst findITerm X] getNet]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -location [term_center [$inst findITerm X]] \
+        -buffer_name clock_pad_${name}_$round
+    } else {
+      set clock_pin [$inst findITerm CLK]
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [[$clock_pin getNet] getName] -load_pins [list $name/CLK] \
+        -location [term_center $clock_pin] -buffer_name clock_pad_gate_${round}_[incr added]
+    }
+    incr added
   }
   if { !$added } {
     break
@@ -117,7 +126,7 @@ foreach corner { slow fast } {
     }
   }
   lassign [spread [dict values [register_arrivals core_clk $corner]]] top_earliest top_mean top_latest
-  puts $report [format "%s: strip registers %.3f to %.3f ns, mean %.3f ns" $corner $top_earliest $top_mean $top_latest]
+  puts $report [format "%s: strip registers %.3f to %.3f ns, mean %.3f ns" $corner $top_earliest $top_latest $top_mean]
   puts $report [format "%s: partition clock pins %.3f to %.3f ns" $corner \
     [lindex [lsort -real $partition_arrivals] 0] [lindex [lsort -real $partition_arrivals] end]]
   if { $corner eq "slow" } {
@@ -129,8 +138,8 @@ foreach corner { slow fast } {
     utl::info FLW 976 $message
   }
 }
-dict for { index mean } [tap_means] {
-  puts $report [format "tap %d: strip registers' mean %.3f ns (slow)" $index $mean]
+dict for { branch mean } [branch_means] {
+  puts $report [format "%s: registers' mean %.3f ns (slow)" [join $branch " "] $mean]
 }
 close $report
 

@@ -94,13 +94,29 @@ set bounds {}
 for { set index 1 } { $index < 4 } { incr index } {
   lappend bounds [expr { ([lindex $partition_pins [expr { $index - 1 }] 1] + [lindex $partition_pins $index 1]) / 2 }]
 }
+# Give each region two taps: one for its registers and memories, and one
+# for its clock gates
+# The tree builder does not balance a gated branch against the tap it
+# hangs on, so a gate behind the register tap clocked its registers
+# 0.6 ns after the rest. The gate tap is therefore taken one buffer
+# earlier, from the input of the branch's last buffer, and its gates and
+# their trees run beside the register tap's tree.
 set tap_nets {}
+set gate_tap_nets {}
 for { set index 0 } { $index < 4 } { incr index } {
-  set tap [add_clock_buffer clock_tap_$index sg13g2_buf_16 [lindex $partition_pins $index 1] $tap_y]
+  set x [lindex $partition_pins $index 1]
+  set tap [add_clock_buffer clock_tap_$index sg13g2_buf_16 $x $tap_y]
   [$tap findITerm A] connect [lindex $leaf_nets $index]
   lappend tap_nets [[$tap findITerm X] getNet]
+  set last [[net_driver [lindex $leaf_nets $index]] getInst]
+  set before [[$last findITerm A] getNet]
+  lassign [term_center [net_driver $before]] before_x before_y
+  set gate_tap [add_clock_buffer clock_gate_tap_$index sg13g2_buf_8 $before_x $tap_y]
+  [$gate_tap findITerm A] connect $before
+  lappend gate_tap_nets [[$gate_tap findITerm X] getNet]
 }
 set counts {0 0 0 0}
+set gate_counts {0 0 0 0}
 foreach iterm $sinks {
   set inst [$iterm getInst]
   if { [[$inst getMaster] getName] eq "mtc_partition" } {
@@ -115,15 +131,32 @@ foreach iterm $sinks {
       incr index
     }
   }
-  $iterm connect [lindex $tap_nets $index]
-  lset counts $index [expr { [lindex $counts $index] + 1 }]
+  if { [regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]] } {
+    $iterm connect [lindex $gate_tap_nets $index]
+    lset gate_counts $index [expr { [lindex $gate_counts $index] + 1 }]
+  } else {
+    $iterm connect [lindex $tap_nets $index]
+    lset counts $index [expr { [lindex $counts $index] + 1 }]
+  }
 }
-utl::info FLW 971 "Strip sinks on the taps, west to east: [join $counts {, }]."
+utl::info FLW 971 "Strip sinks on the taps, west to east: [join $counts {, }]; clock gates: [join $gate_counts {, }]."
+
+# Remove the gate taps of regions without a clock gate
+set kept {}
+foreach net $gate_tap_nets {
+  if { [llength [$net getITerms]] == 1 } {
+    odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
+    odb::dbNet_destroy $net
+  } else {
+    lappend kept $net
+  }
+}
+set gate_tap_nets $kept
 
 # Name every net that gets a tree
 # Besides the taps these are the nets of the other two clocks and every
 # gated net, since the tree builder buffers only the nets listed.
-set tree_nets [lmap net $tap_nets { $net getName }]
+set tree_nets [lmap net [concat $tap_nets $gate_tap_nets] { $net getName }]
 foreach port { cfg_clk tck } {
   lappend tree_nets [[[$block findBTerm $port] getNet] getName]
 }
