@@ -237,6 +237,15 @@ $(STAMPS)/top-abstract.done: $(STAMPS)/top-final.done $(STAMPS)/top-abstract.sha
 .PHONY: all
 all: partition-final top-final
 
+# Figures of one stage for the run records, for example STAGE=5_1_grt
+STAGE ?= 6_final
+.PHONY: partition-report top-report
+partition-report:
+	$(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=report_$(STAGE) REPORT_SOURCE=$(STAGE)
+
+top-report:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=report_$(STAGE) REPORT_SOURCE=$(STAGE)
+
 # Hand-off views of each level
 # Each level's folder gets its GDS, LEF, Liberty for each corner, netlist,
 # SPEF, SDC for each mode and scan chain definition.

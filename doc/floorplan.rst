@@ -124,42 +124,93 @@ Each supply net is fed at six TopMetal2 taps: three on its northmost strap and t
 Clock plan
 ----------
 
-``core_clk`` enters at the northwest corner. The trunk runs down the west margin, whose rows take its buffers, and then along the strip to its middle, and from there a balanced tree feeds the four partition clock pins, which sit at the middle of each partition's south edge, and the strip's registers. The first estimate of the insertion delay is 1.6 ns of trunk, 0.9 ns of tree and 1.2 ns inside a partition, or 3.7 ns against the 5.1 ns limit. The kit's fanout limit of 8 holds on clock nets too, so the tree builder clusters at most 8 sinks (``CTS_CLUSTER_SIZE``) and buffers the root every 100 um (``CTS_BUF_DISTANCE``).
+``core_clk`` enters at the northwest corner. At the top, a trunk built by script runs down the west margin and along the strip to its middle, and balanced branches take it from there to the four partition clock pins and to the strip's registers. In each partition the tree builder makes the register tree from the clock pin at the middle of the south edge, and the memories hang on a branch of their own that is tapped about 0.4 ns ahead of the registers. The kit's fanout limit of 8 holds on clock nets too, so every tree clusters at most 8 sinks, and a repeater is put every 200 um. ``CTS_ARGS`` in ``flow/common/layout.mk`` repeats these settings, since it replaces the stock arguments.
 
-The tree is built without the stock flow's repair. ``flow/mtc_partition/cts.tcl`` reads the constraints again once the tree exists, so that the port budgets count from the mean clock arrival, and then repairs timing and legalizes. The first partition tree gives a clock tree path of 1.34 to 1.67 ns at the slow corner, against the 1.2 ns of the estimate. It is measured on placement parasitics.
+Partition tree
+~~~~~~~~~~~~~~
 
-A first tree at the top, built by the flow's own tree builder, reaches the partitions' clock pins at about 4.55 ns and pads the strip's registers to about 6.4 ns to match the partitions' internal tree. That misses the 5.1 ns limit by about 1.2 ns, with or without rows in the west margin, because the builder makes no trunk of its own. The top's tree therefore needs a trunk built by script down the west margin and the partitions' branches taken off ahead of the strip's registers (see Open items).
+``flow/mtc_partition/macro_clock.tcl`` takes the memories' clock pins off ``core_clk`` before the tree is built, so that the tree builder does not balance them with the registers. Once the register tree exists, ``flow/mtc_partition/cts.tcl`` finds the registers' mean arrival at the slow corner and hangs each memory pair on an sg13g2_buf_8 in its band. The buffer is fed from the tree net whose arrival, with the buffer, comes nearest 0.4 ns ahead of that mean. The early clock gives the read path, whose clock-to-output is 5.2 to 5.4 ns at the slow corner, that much more time, and it eases the hold of the macro inputs.
 
-The top reads the partition through views written from the partition's clock tree database, one corner a session, with each library named for its corner. A view written before the tree counts the unbuffered clock net as the partition's clock latency (5.6 ns) and makes every path into a partition look late.
+=============================  ==============================
+Figure (slow, after the tree)  Value
+=============================  ==============================
+Registers                      1.16 to 1.39 ns, mean 1.29 ns
+History memories               0.97 ns, 0.33 ns ahead
+Accumulator memories           0.91 ns, 0.39 ns ahead
+Clock cells                    745, 7.1% of the cell area
+=============================  ==============================
+
+These figures include the drive of the clock port. The partition's views are written without it, and each view has a latency file beside it (``mtc_partition_CORNER.latency``) with the registers' earliest, mean and latest arrival, which the top uses to balance its own registers. The view's own clock tree path runs from the earliest sink, a memory on the early branch, to the latest register.
+
+Top trunk and branches
+~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/mtc_top/trunk.tcl`` runs before the tree builder and finds every place from the database: the clock pin, the west margin's column of rows, the strip's top row and the partitions' clock pins.
+
+#. An sg13g2_buf_8 beside the pin starts the trunk, and sg13g2_buf_8 every 300 um or less carry it down the margin, whose rows are too narrow for sg13g2_buf_16.
+#. sg13g2_buf_16 every 450 um or less carry it along the strip, one row below its top, to the middle between the inner partitions' clock pins.
+#. From the middle, a branch runs west and one east to the middle of each pair of partitions, and from there one to each partition's clock pin. Every path from the middle to a pin has the same length and the same six buffers.
+#. The last buffer of each path drives the partition's clock pin and a register tap, an sg13g2_buf_16 that takes the strip's registers and memories between the midpoints of the neighbouring partition pins. A clock gate tap is taken one buffer earlier, because the tree builder does not balance a gated branch against the tap that it hangs on.
+
+The tree builder then builds trees only below the taps, the gated nets and the other two clocks (``clock_tree_synthesis -clk_nets``). Afterwards ``flow/mtc_top/cts.tcl`` reads the partition's register latency from its slow latency file, and adds sg13g2_buf_8 at each tap or clock gate whose registers are early, one at a time, until every branch's mean lies within half a buffer of the partitions' register mean.
+
+=========================================================  ==================
+Figure (slow, after the tree, placement parasitics)        Value
+=========================================================  ==================
+Partition clock pins                                       3.05 to 3.10 ns
+Partitions' registers (pins plus their latency file)       4.03 to 4.28 ns
+Strip registers                                            4.02 to 4.48 ns
+Insertion delay, the latest register                       4.48 ns
+Skew over the strip's and the partitions' registers        0.46 ns
+=========================================================  ==================
+
+The latest strip register is one lockup latch (``scan_lockup_0_end``), and without it the strip's registers end at 4.38 ns. The trunk takes 3.05 ns to the partition pins, against the first estimate of 2.5 ns, because the die grew to 5.88 mm and the path from the pin to each partition is about 6,050 um long.
+
+Views
+~~~~~
+
+The top reads the partition through views written from the partition's routed database, or from its clock tree database while routing is not done (``PARTITION_VIEW_SOURCE=4_cts``), one corner a session, with each library named for its corner. A view written before the tree counts the unbuffered clock net as the partition's clock latency (5.6 ns) and makes every path into a partition look late.
 
 Running the flow
 ----------------
 
-You run the flow from the repository's root with make. Each stage is redone when the content of its inputs changes, whatever the file dates, and each stage keeps its database under ``build/flow/LEVEL/results``. ``NUM_CORES`` sets the thread count of every tool (8 by default). Synthesis settings are in ``flow/common/settings.mk`` and each level's ``config.mk``, and layout settings in ``flow/common/layout.mk`` and each level's ``layout.mk``, so a change to the layout does not synthesize again.
+You run the flow from the repository's root with make. Each stage is redone when the content of its inputs changes, whatever the file dates, and each stage keeps its database under ``build/flow/LEVEL/results``. ``NUM_CORES`` sets the thread count of every tool (8 by default). When two levels run side by side, give each half. Synthesis settings are in ``flow/common/settings.mk`` and each level's ``config.mk``, layout settings in ``flow/common/layout.mk`` and each level's ``layout.mk``, and routing settings in ``flow/common/route.mk``, so a change to the layout does not synthesize again.
 
-==========================  ===================================================================
+The flow reads its own constraints, ``flow/LEVEL/flow.sdc``. They are the functional constraints with ``scan_en`` left free and given two periods, so that placement buffers its net and hold repair sees the shift paths. Sign-off times every mode with that mode's own constraints.
+
+==========================  ===========================================================================
 Target                      Result
-==========================  ===================================================================
+==========================  ===========================================================================
 ``partition-synth``         Synthesized partition netlist
-``partition-floorplan``     Outline, macro column, pins and power grid
-``partition-gpl``           Global placement, then the placement checks (the CI step)
+``partition-floorplan``     Outline, scan flip-flops, macro column, pins and power grid
+``partition-gpl``           Global placement, scan stitching, then the placement checks (the CI step)
 ``partition-place``         Placed and repaired partition, its timing report and picture
-``partition-cts``           Partition clock tree, with setup and hold repair
-``partition-abstract``      LEF and a Liberty view for each corner, from the clock tree database
-``partition-grt``           Partition global route with repair, and its congestion report
-``top-synth``               Synthesized top netlist, with the partition as a black box
-``top-floorplan``           Top outline, partition row, collector memories, pins and power grid
-``top-gpl``, ``top-place``  As for the partition
-==========================  ===================================================================
+``partition-cts``           Register tree, early memory branches, setup and hold repair
+``partition-grt``           Input diodes, global route with repair and the router's antenna repair
+``partition-route``         Detailed route with antenna repair, and filler cells without decap
+``partition-final``         Extraction, final report, GDS and picture
+``partition-abstract``      LEF, Liberty and register latency for each corner, from ``6_final``
+``partition-report``        Figures of the stage named by ``STAGE``
+``top-synth`` to            As for the partition, with the scripted clock trunk at ``top-cts`` and
+``top-abstract``            diodes at the partitions' pins at ``top-grt``
+``handoff``                 Hand-off views of both levels in ``build/handoff``
+``signoff``                 Both levels to GDS, sign-off of the partition and then the top, and the
+                            project's own checks on the routed databases
+==========================  ===========================================================================
 
-The placement checks read the globally placed database in a session of their own, with the committed SDC, and stop the flow on any of these:
+The placement checks read the globally placed database in a session of their own, with the flow's constraints, and stop the flow on any of these:
 
 - a warning or error while the SDC is read, such as a constraint that matches nothing;
 - any finding of ``check_setup``, such as an unconstrained endpoint;
 - a macro that is not fixed, is rotated, lies outside the core, is off the manufacturing grid, overlaps another macro or has a row under it;
 - a supply pin that no global connection reaches, or a supply net that fails ``check_power_grid``.
 
-The placed timing is in ``3_place_timing.rpt`` and ``3_place_worst.rpt`` under ``build/flow/LEVEL/reports``.
+The placed timing is in ``3_place_timing.rpt`` and ``3_place_worst.rpt`` under ``build/flow/LEVEL/reports``, the partition's memory branches in ``4_clock_branches.rpt`` and the top's insertion delay and skew in ``4_clock_tree.rpt``. ``make partition-report STAGE=5_1_grt`` (or ``top-report``) prints the figures of one stage for the run records: cells, area, utilization, clock, hold and diode cells, and setup and hold at each corner with the best parasitics that the stage has.
+
+Antennas
+~~~~~~~~
+
+The abstract of a hardened partition carries no antenna area, so neither level's router sees the gates behind a partition pin. The partition puts an sg13g2_antennanp beside every gate that one of its inputs reaches (``flow/mtc_partition/antennas.tcl``), and the top puts one under every partition input pin and beside every gate that a partition output reaches (``flow/mtc_top/antennas.tcl``). Both run before global routing and legalize the diodes. The router's own antenna repair then runs after global and after detailed routing.
 
 Open items
 ----------
