@@ -1,0 +1,170 @@
+Project checks
+==============
+
+The sign-off tool judges each level by itself: the partition with its own constraints, and the top with the partition as a Liberty view. Seven scripts cover the targets of the specification that it does not measure. They judge the block as a whole (flat timing, the clock tree across the levels, BIST on the routed netlist and the power of the two workloads) or a figure of one level that no sign-off check reports (hold buffers, scan wiring, final utilization).
+
+Every script prints its progress, one ``PASS`` or ``FAIL`` line for each item, and a last line ``N passed, N failed``. It exits non-zero when an item fails and when it cannot run: a missing tool, file or result line, a tool that stops with an error, or a time-out. Scratch files go to ``build/checks/``.
+
+Running the checks
+------------------
+
+``make signoff`` runs the checks on the routed databases after both sign-off runs. You can run any of them by hand from the repository's root. The flat scripts take each level in one of three forms:
+
+- the output folder of a sign-off run (``build/signoff/mtc_top``), which holds ``layout/final.v`` and an extracted SPEF for each corner under ``parasitics/``;
+- a netlist with its SPEF beside it under the same name, such as the flow's ``6_final.v`` and ``6_final.spef``;
+- a database, which the script exports itself. A routed database is extracted at the nominal corner with the platform's extraction rules, and any other database gets parasitics estimated from placement.
+
+Use the sign-off folders for the final result, because only they carry separate parasitics for the slow and fast corners. The other two forms give one set for both corners, and the scripts say so in their output.
+
+=====================================================================  ========================================================
+Command                                                                Measures
+=====================================================================  ========================================================
+``scripts/flat_timing --top TOP --partition PARTITION``                Setup and hold of the flat block in every mode and corner
+``scripts/clock_tree --top TOP --partition PARTITION``                 Clock insertion delay and skew across all levels
+``scripts/check_hold_buffers [--logs DIR] LEVEL.odb ...``              Hold buffer area of each level
+``scripts/check_scan_wire [--estimate] LEVEL.odb ...``                 Scan wiring of each level
+``scripts/check_utilization PARTITION.odb``                            Utilization of the final partition
+``scripts/bist_gatesim --netlist TOP.v --partition-netlist PART.v``    Memory BIST on the gate-level netlists
+``scripts/ir_drop_workloads --top TOP --partition PARTITION``          Power of the sustained workload and of BIST
+=====================================================================  ========================================================
+
+``flat_timing`` and ``clock_tree`` run up to three OpenSTA sessions at once (``--jobs``), each on one thread and about 1 GB.
+
+Flat timing
+-----------
+
+``scripts/flat_timing`` reads the top's netlist and the partition's netlist, links ``mtc_top`` and annotates the top's SPEF and the partition's SPEF under each of ``u_partition0`` to ``u_partition3``. It then reads the top's constraints of one mode with the clocks propagated and reports the worst slack and the total negative slack of setup and hold. Setup covers recovery and the clock gates' checks, and hold covers removal. Every mode (``func``, ``shift``, ``capture``, ``bist``, ``tap``) is timed at the slow and at the fast corner, one session each, with the kit's Liberty for the standard cells and the memories. An item fails on any negative slack, and also when a driven net with loads has no parasitics.
+
+The top's SDC counts the port budgets from the mean clock arrival at the registers, and in a flat session that mean is taken over the partitions' registers too. Paths that stay inside a partition are timed again here with the top's constraints, which is what the partition sees in the block.
+
+The worst paths of each session are written to ``build/checks/flat_timing/MODE_CORNER.rpt``.
+
+Clock tree
+----------
+
+``scripts/clock_tree`` loads the same flat design in ``func`` mode and takes the late arrival of the rising ``core_clk`` edge at every register clock pin and every macro clock pin of the top and the four partitions. The arrival carries the constraints' 5% late derate at every pin.
+
+========== =========================================================== ===========
+Item       Measures                                                    Limit
+========== =========================================================== ===========
+insertion  Latest arrival at any register or macro clock pin, slow      5.1 ns
+skew       Latest less earliest arrival over the register clock pins,  0.6 ns
+           top and partitions together, slow
+========== =========================================================== ===========
+
+The fast corner is reported with the same figures and is not judged. The macros' clock branch is tapped early on purpose, to ease the macros' hold and gain setup on their read paths, so each level's macro lead on its registers is printed and kept out of the skew. The skew over every register and macro pin is printed as well.
+
+A second session per corner reads the ``shift`` constraints and reports the worst hold slack of the paths into and out of each partition, which are the paths between the top's clock branch and the partitions' branches. These lines are for diagnosis, because ``flat_timing`` judges shift-mode hold on every path.
+
+Hold buffers
+------------
+
+``scripts/check_hold_buffers`` adds up the area of the hold buffers of each level and divides it by the level's cell area, without macros, fill and decap. The limit is 10%. The resizer names each hold buffer ``holdN``, under the module path of the cell that it serves when the netlist keeps its hierarchy (``u_collector/hold7225``), and the script counts exactly those. With ``--logs``, the script also adds up the flow's ``RSZ-0032`` lines (``Inserted N hold buffers``) and fails when the logs report hold buffers but the database names none, so that a change of naming cannot pass unseen.
+
+Scan wiring
+-----------
+
+``scripts/check_scan_wire`` sums the routed length of every signal net of a level and the part of it that serves scan alone. The limit is 8% of the level's routed wirelength.
+
+A net serves scan alone when all its loads are scan data: the ``SCD`` pin of a scan flip-flop, the ``D`` or ``RESET_B`` pin of a lockup latch, a partition's ``scan_in`` pin or a ``scan_out`` port, or a buffer whose outputs serve scan alone. Such a net counts with its whole routed length. Most of a chain, however, runs on the nets of the flip-flops' ``Q`` pins, which also feed functional logic. Each such net counts with the share of its routed length that its scan loads add to its half-perimeter, which is an estimate. The ``scan_en`` net and its buffers are printed but not counted.
+
+The routed length is read from the database's wires. A database without routing fails unless you give ``--estimate``, which takes every net's half-perimeter instead and marks the result as an estimate.
+
+Utilization
+-----------
+
+``scripts/check_utilization`` divides the area of the standard cells and macros of the final partition by its core area, leaving out fill and decap cells. It passes in the band of 52% to 56% round the 54% that the core is sized for, the same band as the placement check of ``scripts/check_floorplan``. That check projects the placed cells to the final area by a factor of 1.15, which is wrong on a final database, so the final figure is taken here.
+
+BIST on the netlist
+-------------------
+
+``scripts/bist_gatesim`` simulates ``mtc_top`` with its partitions as gate-level netlists in Icarus, with the kit's cell models and the kit's memory models with ``FUNCTIONAL`` defined. The cell models are copied without their timing checks and with 0.1 ns on every flip-flop and latch output, because the kit's models change ``Q`` in the same time step as their clock. The bench runs the procedure of Test, section Memory BIST:
+
+1. All three resets are held for 1 us and released. The bench waits 600 core cycles for the memory clear.
+2. ``IDCODE`` is read and compared with ``0x14D54001``.
+3. ``BIST_CTRL`` is loaded and a 1 is shifted through Update-DR.
+4. ``BIST_STATUS`` is read until its done bit is set, for at most 60,000 core cycles.
+
+The count runs from the ``core_clk`` cycle of the Update-DR that starts the run to that of the Capture-DR that first shows done, so it includes up to one status scan (about 1,160 core cycles) after the run ends. The run passes when the pass bit is set, every macro's fail flag and first failing address are 0, and the count is at most 50,000. ``--rtl`` runs the same bench on the RTL.
+
+Power of the two workloads
+--------------------------
+
+The static IR drop is judged by the sign-off tool at the power of its ``[power]`` run, and the specification asks for the heavier of the sustained workload and the all-macro BIST run. ``scripts/ir_drop_workloads`` measures both and checks that each sign-off configuration names the heavier run.
+
+The script builds the bench of ``designs/mtc_top.json`` with Verilator on the gate-level netlists. The cell models are written by Yosys from the typical Liberty, and the clock gate takes the model of the latency bench. A window module around the bench stops the run at the start or at the end of its window:
+
+- ``+test=workload``: 6,000 core cycles from the 200th cycle after the first accepted event, which hold four of the run's five accumulation periods with their readouts;
+- ``+test=bist``: from the rise of ``bist_mode`` at ``u_partition0`` to its fall.
+
+Verilator's SAIF covers a whole run, so each test is run twice, and ``scripts/saif_activity.py`` takes the window's activity as the difference of the two files, as a toggle density and a duty cycle for every cell pin. It fails when the two runs do not agree up to the start of the window. OpenSTA then sets that activity on the flat netlist (``set_power_activity``, because its SAIF reader takes no ``/`` inside a name, which the netlists' flat names hold) at the typical corner, with the ``func`` constraints, and reports the power of the whole block and of each level. The item of each configuration given with ``--config`` (by default both of ``signoff/``) passes when its ``[power] workload`` names ``test=`` of the heavier run.
+
+The power is an estimate: it is taken at the typical corner, on the parasitics of the chosen input, and without glitches.
+
+Failure cases
+-------------
+
+Each script has a bad input in ``tests/cases/checks/`` that it must fail. The ``.tcl`` cases are OpenROAD scripts that read a database (``SOURCE_DB``) and write a faulty copy (``BAD_DB``, or ``BAD_NETLIST`` for the BIST case).
+
+================================  ===================================================================  ============================
+Case                              Fault                                                                Fails
+================================  ===================================================================  ============================
+``hold_buffers_excess.tcl``       Adds unconnected ``holdN`` buffers until they take 11% of the cells  ``check_hold_buffers``
+``scan_wire_shuffled.tcl``        Feeds every ``SCD`` from a flip-flop drawn at random                 ``check_scan_wire --estimate``
+``utilization_overfull.tcl``      Adds 40,000 um2 of placed buffers to the partition                   ``check_utilization``
+``clock_root_delay.tcl``          Puts four delay cells between the partition's clock port and its     ``clock_tree``,
+                                  tree                                                                 ``flat_timing``
+``bist_stuck_data.tcl``           Ties bit 3 of ``u_history0``'s BIST write data low                   ``bist_gatesim``, macros
+                                                                                                       0, 4, 8 and 12
+``power_workload_other.toml``     A ``[power]`` table that names ``test=alternate``                    ``ir_drop_workloads``
+================================  ===================================================================  ============================
+
+Latest results
+--------------
+
+No routed database exists yet, so every script has so far run on the placed and clock tree databases, and the flat scripts on parasitics estimated from placement. These figures are estimates and are not sign-off results. The top's clock tree is still the flow's stock tree.
+
+==================================  =========================================================  ==========================================
+Script                              Input                                                      Result
+==================================  =========================================================  ==========================================
+``check_hold_buffers``              Top after the clock tree                                   595 buffers, 9,716 of 367,612 um2, 2.64%
+``check_hold_buffers``              Partition after global route, resized outline              67 buffers, 1,094 of 329,232 um2, 0.33%
+``check_scan_wire --estimate``      Partition after global route, resized outline              22.8 of 1,065 mm, 2.14%
+``check_scan_wire --estimate``      Top placed with scan                                       138.1 of 2,228 mm, 6.20%
+``check_utilization``               Partition after global route, resized outline              53.22%
+``flat_timing``                     Top and partition after the clock tree                     Fails in every mode, see below
+``clock_tree``                      Top and partition after the clock tree                     Fails: 6.79 ns insertion, 0.78 ns skew
+``bist_gatesim``                    Top and partition placed with scan                         Passes: 10,506 cycles, 274 s
+``ir_drop_workloads``               Top and partition after the clock tree                     BIST 251 mW, workload 173 mW: fails both
+                                                                                               configurations, which name the workload
+==================================  =========================================================  ==========================================
+
+Flat timing of the same databases gives these slacks in ns. The ``bist`` and ``tap`` modes gave the same figures as ``func``, and the ten sessions took 6 min 26 s with three at a time.
+
+=========  ======  =========  =========  ========  ========
+Mode       Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS
+=========  ======  =========  =========  ========  ========
+func       slow    -0.464     -5.655     -0.314    -22.190
+func       fast    1.284      0          -0.238    -35.950
+shift      slow    0.951      0          -0.314    -22.190
+shift      fast    4.101      0          -0.238    -34.870
+capture    slow    -0.464     -3.373     -0.314    -22.190
+capture    fast    1.284      0          -0.238    -34.870
+=========  ======  =========  =========  ========  ========
+
+The worst setup path runs from ``res_tready`` to a clock gate of the collector's result queue. The worst hold paths cross the partition boundary: at the slow corner from ``u_partition1``'s readout registers to the top's reduction stage (``u_reduction1/local_data``), and at the fast corner from the top's event bus stage into ``u_partition0``'s input buffer. The stock top tree reaches the top's registers at 6.17 to 6.67 ns and the partitions' at 5.89 to 6.47 ns at the slow corner. The trunk built by script and the early macro tap are in the flow now and have not yet been measured here.
+
+In the power comparison, the BIST window draws 101.9 mW in the macros against 26.0 mW in the workload window, and the clock tree takes 73 mW in both. Because the BIST run is the heavier, the sign-off configurations' ``[power] workload`` must name ``test=bist``, with a window on the BIST run itself, since the run also carries traffic before and after it.
+
+Each failure case fails as listed, on these runs:
+
+==================================  ======================================================================
+Case                                Result
+==================================  ======================================================================
+``hold_buffers_excess.tcl``         Partition after the clock tree: 2,342 buffers, 11.00%
+``scan_wire_shuffled.tcl``          Placed partition: 1,305 of 2,265 mm, 57.6%
+``utilization_overfull.tcl``        Partition after the clock tree: 58.44%
+``clock_root_delay.tcl``            ``clock_tree``: 9.21 ns insertion and 3.04 ns skew, against 6.79 and
+                                    0.78 ns without the fault
+``bist_stuck_data.tcl``             Pass bit 0, macros 0, 4, 8 and 12 failed at address 0
+==================================  ======================================================================
