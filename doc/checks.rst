@@ -165,6 +165,7 @@ Case                                Result
 ``scan_wire_shuffled.tcl``          Placed partition: 1,305 of 2,265 mm, 57.6%
 ``utilization_overfull.tcl``        Partition after the clock tree: 58.44%
 ``clock_root_delay.tcl``            ``clock_tree``: 9.21 ns insertion and 3.04 ns skew, against 6.79 and
-                                    0.78 ns without the fault
+                                    0.78 ns without the fault. ``flat_timing`` in ``func`` at the slow
+                                    corner: setup -3.139 ns and hold -2.245 ns, against -0.464 and -0.314 ns
 ``bist_stuck_data.tcl``             Pass bit 0, macros 0, 4, 8 and 12 failed at address 0
 ==================================  ======================================================================
