@@ -163,9 +163,9 @@ proc has_scan_load {net} {
 # Add up the segments of a routed wire
 # Each path, and each branch from a junction, is a run of points whose
 # neighbours differ in one coordinate, so its length is the sum of the steps.
+set decoder [odb::dbWireDecoder]
 proc routed_length {wire} {
-  global dbu
-  set decoder [odb::dbWireDecoder]
+  global dbu decoder
   $decoder begin $wire
   set length 0
   set previous {}
@@ -184,7 +184,6 @@ proc routed_length {wire} {
       set previous $point
     }
   }
-  odb::delete_dbWireDecoder $decoder
   return [expr {double($length) / $dbu}]
 }
 
