@@ -14,7 +14,7 @@ Running the checks
 - a netlist with its SPEF beside it under the same name, such as the flow's ``6_final.v`` and ``6_final.spef``;
 - a database, which the script exports itself. A routed database is extracted at the nominal corner with the platform's extraction rules, and any other database gets parasitics estimated from placement.
 
-Use the sign-off folders for the final result, because only they carry separate parasitics for the slow and fast corners. The other two forms give one set for both corners, and the scripts say so in their output.
+Use the sign-off folders for the final result, because only they carry separate parasitics for the slow and fast corners. The other two forms give one set for both corners, and the scripts say so in their output. The flow's ``6_final.v`` leaves out the antenna diodes that its ``6_final.spef`` names, so OpenSTA drops the parasitics of every net with a diode (84 nets of the routed partition) and ``flat_timing`` fails on them. Give the flow's ``6_final.odb`` instead, whose export keeps the diodes.
 
 =====================================================================  ========================================================
 Command                                                                Measures
