@@ -122,37 +122,43 @@ Case                              Fault                                         
 Latest results
 --------------
 
-No routed database exists yet, so every script has so far run on the placed and clock tree databases, and the flat scripts on parasitics estimated from placement. These figures are estimates and are not sign-off results. The top's clock tree is still the flow's stock tree.
+The partition has been routed, and the top has its scripted clock trunk but is not yet routed. The flat scripts have so far run on the routed partition, extracted at the nominal corner from its database, together with the top after its clock tree, on parasitics estimated from placement. These figures are estimates and are not sign-off results.
 
 ==================================  =========================================================  ==========================================
 Script                              Input                                                      Result
 ==================================  =========================================================  ==========================================
-``check_hold_buffers``              Top after the clock tree                                   595 buffers, 9,716 of 367,612 um2, 2.64%
-``check_hold_buffers``              Partition after global route, resized outline              67 buffers, 1,094 of 329,232 um2, 0.33%
-``check_scan_wire --estimate``      Partition after global route, resized outline              22.8 of 1,065 mm, 2.14%
-``check_scan_wire --estimate``      Top placed with scan                                       138.1 of 2,228 mm, 6.20%
-``check_utilization``               Partition after global route, resized outline              53.22%
-``flat_timing``                     Top and partition after the clock tree                     Fails in every mode, see below
-``clock_tree``                      Top and partition after the clock tree                     Fails: 6.79 ns insertion, 0.78 ns skew
-``bist_gatesim``                    Top and partition placed with scan                         Passes: 10,506 cycles, 274 s
-``ir_drop_workloads``               Top and partition after the clock tree                     BIST 251 mW, workload 173 mW: fails both
+``check_hold_buffers``              Routed partition                                           Pass: 67 buffers, 1,094 of 329,232 um2,
+                                                                                               0.33%, as many as the logs report
+``check_hold_buffers``              Top after the clock tree                                   Pass: 184 buffers, 3,005 of 397,854 um2,
+                                                                                               0.76%
+``check_scan_wire``                 Routed partition                                           Pass: 29.8 of 985.7 mm, 3.03%
+``check_scan_wire --estimate``      Top after the clock tree                                   Pass: 137.2 of 2,525 mm, 5.43%
+``check_utilization``               Routed partition                                           Pass: 53.22%
+``clock_tree``                      Routed partition and top after the clock tree              Pass: 4.77 ns insertion, 0.579 ns skew
+``flat_timing``                     Routed partition and top after the clock tree              Fails at the slow corner, see below
+``bist_gatesim``                    Routed partition and top after the clock tree              Pass: 10,506 cycles, 259 s
+``ir_drop_workloads``               Top and partition after the clock tree, stock top tree     BIST 251 mW, workload 173 mW: fails both
                                                                                                configurations, which name the workload
 ==================================  =========================================================  ==========================================
 
-Flat timing of the same databases gives these slacks in ns. The ``bist`` and ``tap`` modes gave the same figures as ``func``, and the ten sessions took 6 min 26 s with three at a time.
+In the routed partition, the scan-only nets take 0.5 mm and the scan branches of the flip-flops' output nets 29.4 mm. The buffered ``scan_en`` net takes another 42.4 mm (4.30%), which the figure leaves out.
+
+The clock reaches the registers at 4.19 to 4.77 ns at the slow corner, and the macros at 3.89 to 3.97 ns. Each level's macros lead its registers by 0.46 to 0.47 ns, as the early tap intends, and the skew over every register and macro pin is 0.881 ns. At the fast corner the latest arrival is 2.66 ns and the register skew 0.385 ns. Shift-mode hold across the partition boundaries is at least +0.414 ns at the slow corner and +0.114 ns at the fast corner.
+
+Flat timing gives these slacks in ns. The ``bist`` and ``tap`` modes gave the same figures as ``func``, and the ten sessions took 5 min 4 s with three at a time.
 
 =========  ======  =========  =========  ========  ========
 Mode       Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS
 =========  ======  =========  =========  ========  ========
-func       slow    -0.464     -5.655     -0.314    -22.190
-func       fast    1.284      0          -0.238    -35.950
-shift      slow    0.951      0          -0.314    -22.190
-shift      fast    4.101      0          -0.238    -34.870
-capture    slow    -0.464     -3.373     -0.314    -22.190
-capture    fast    1.284      0          -0.238    -34.870
+func       slow    -0.555     -32.801    0.013     0
+func       fast    1.894      0          0.009     0
+shift      slow    1.053      0          -0.011    -0.011
+shift      fast    4.080      0          -0.065    -0.115
+capture    slow    -0.555     -32.801    0.013     0
+capture    fast    1.894      0          0.009     0
 =========  ======  =========  =========  ========  ========
 
-The worst setup path runs from ``res_tready`` to a clock gate of the collector's result queue. The worst hold paths cross the partition boundary: at the slow corner from ``u_partition1``'s readout registers to the top's reduction stage (``u_reduction1/local_data``), and at the fast corner from the top's event bus stage into ``u_partition0``'s input buffer. The stock top tree reaches the top's registers at 6.17 to 6.67 ns and the partitions' at 5.89 to 6.47 ns at the slow corner. The trunk built by script and the early macro tap are in the flow now and have not yet been measured here.
+The worst setup path lies inside the partitions, from ``u_bist/port_b_returned`` to the first failing address of an accumulator comparator (``u_bist/g_accum[0].u_compare/fail_addr``). The shift-mode hold misses run from ``scan_in[5]`` to the first flip-flop of its top segment (``u_config/cfg_data[17]``).
 
 In the power comparison, the BIST window draws 101.9 mW in the macros against 26.0 mW in the workload window, and the clock tree takes 73 mW in both. Because the BIST run is the heavier, the sign-off configurations' ``[power] workload`` must name ``test=bist``, with a window on the BIST run itself, since the run also carries traffic before and after it.
 
@@ -164,8 +170,9 @@ Case                                Result
 ``hold_buffers_excess.tcl``         Partition after the clock tree: 2,342 buffers, 11.00%
 ``scan_wire_shuffled.tcl``          Placed partition: 1,305 of 2,265 mm, 57.6%
 ``utilization_overfull.tcl``        Partition after the clock tree: 58.44%
-``clock_root_delay.tcl``            ``clock_tree``: 9.21 ns insertion and 3.04 ns skew, against 6.79 and
-                                    0.78 ns without the fault. ``flat_timing`` in ``func`` at the slow
-                                    corner: setup -3.139 ns and hold -2.245 ns, against -0.464 and -0.314 ns
+``clock_root_delay.tcl``            Stock top tree: ``clock_tree`` gives 9.21 ns insertion and 3.04 ns
+                                    skew, against 6.79 and 0.78 ns without the fault. ``flat_timing``
+                                    in ``func`` at the slow corner gives setup -3.139 ns and hold
+                                    -2.245 ns, against -0.464 and -0.314 ns
 ``bist_stuck_data.tcl``             Pass bit 0, macros 0, 4, 8 and 12 failed at address 0
 ==================================  ======================================================================
