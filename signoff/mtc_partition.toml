@@ -65,6 +65,11 @@ output_ns = [0.0, 5.5]
 
 # Lockup latches of the scan chains
 [[allow]]
+what = "unread_input"
+names = ["ev_data[27]", "ev_data[28]", "ev_data[29]", "ev_data[30]", "ev_data[31]", "scan_mode"]
+reason = "the event bus carries bits 31:27 as zero, and the partition needs no scan_mode because the top bypasses its reset synchronizer and every clock gate takes scan_en"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan segment ends, and changes clock, through a lockup latch that holds the data for half a shift cycle"

@@ -53,6 +53,29 @@ package mtc_tb_memory_fault_pkg;
     end
   endfunction
 
+  // Find each dot-separated part of a name in the path, in order. Flattened netlists may
+  // join a hierarchy into one identifier and prefix its parts, as in \u_u_history1.u_macro.
+  function automatic bit contains_in_order(string path, string name);
+    string parts[$];
+    int position;
+    bit found;
+    split(name, ".", parts);
+    position = 0;
+    foreach (parts[i]) begin
+      if (parts[i].len() == 0) return 1'b0;
+      found = 1'b0;
+      for (int j = position; j + parts[i].len() <= path.len(); j++) begin
+        if (path.substr(j, j + parts[i].len() - 1) == parts[i]) begin
+          position = j + parts[i].len();
+          found = 1'b1;
+          break;
+        end
+      end
+      if (!found) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   // Read +memory_fault=NAME:ADDRESS:BIT[:VALUE],... and keep the faults whose NAME is part
   // of this instance's path. VALUE is the stuck value, 0 unless given. A malformed entry
   // stops the simulation, so that a mistyped fault is never a silent pass.
@@ -69,7 +92,7 @@ package mtc_tb_memory_fault_pkg;
       if (fields.size() < 3 || fields.size() > 4 || fields[0].len() == 0 || !is_number(fields[1]) || !is_number(fields[2])
           || (fields.size() == 4 && fields[3] != "0" && fields[3] != "1"))
         $fatal(1, "memory model: cannot read the fault '%s' (NAME:ADDRESS:BIT[:VALUE])", entries[i]);
-      if (!contains(plain_path(path), plain_path(fields[0]))) continue;
+      if (!contains(plain_path(path), plain_path(fields[0])) && !contains_in_order(path, fields[0])) continue;
       fault.address = fields[1].atoi();
       fault.bit_index = fields[2].atoi();
       fault.value = fields.size() == 4 && fields[3] == "1";
