@@ -40,23 +40,23 @@ Each open item stands in ``signoff/pending`` with its figure.
 Figures
 -------
 
-====================================  ============  ==========
-Figure                                Result        Limit
-====================================  ============  ==========
-Setup slack, slow, func               -0.915 ns     0
-Setup slack, fast and typical         +0.503, +0.433 ns  0
-Hold slack, fast                      +0.034 ns     0
-Clock latency, skew                   1.281, 0.530 ns
-Port skew                             0.364 ns
-Power (bench workload)                27.6 mW
-Static IR drop                        0.126%        0.6%
-Utilization                           53.2%         54%
-Placed cells                          19,612
-Cell area                             329,232 um2
-Router violations                     0
-DRC violations                        1             0
-Mutants                               27 of 30, 17 of 20 (pass)
-Coverage                              pass
-====================================  ============  ==========
+================================  ========================  ====================
+Figure                            Result                    Limit
+================================  ========================  ====================
+Setup slack, slow, func           -0.915 ns                 0
+Setup slack, fast and typical     +0.503 and +0.433 ns      0
+Hold slack, fast                  +0.034 ns                 0
+Clock latency and skew            1.281 and 0.530 ns
+Port skew                         0.364 ns
+Power (bench workload)            27.6 mW
+Static IR drop                    0.126%                    0.6%
+Utilization                       53.2%                     54%
+Placed cells                      19,612
+Cell area                         329,232 um2
+Router violations                 0                         0
+DRC violations                    1                         0
+Mutants                           27 of 30, 17 of 20        26 of 30, 14 of 20
+Coverage                          pass                      90%
+================================  ========================  ====================
 
 Not checked: flat timing with the top, the top level itself, density in DRC, and the inside of the SRAM macros (black boxes in DRC and LVS). The power figure comes from the bench's workload run; the power comparison in ``doc/checks.rst`` estimates that the BIST run draws more, so the IR drop must be judged again on that run.
