@@ -4,27 +4,29 @@ A sparse-event multi-tau correlator for an XPCS detector readout chip, implement
 
 ![Placed top level: four partitions in a row over the south strip](runs/2026-12-20-top-place.png)
 
-**Status: not signed off.** Both levels are synthesized and placed at full size with scan; the partition is through its clock tree and global route. No level has a whole `signoff` run with SIGNOFF PASS yet. The table below gives each target, the result measured so far and the run that gave it; every open item is listed in `signoff/pending` or under "Open" below.
+**Status: not signed off.** Both levels are synthesized, scan-stitched and placed at full size. The partition is routed and has had a whole `signoff` run (SIGNOFF FAIL: 20 checks pass, 9 fail, in `runs/2026-12-20-partition-signoff.rst`). The top has its scripted clock trunk and is not yet routed. The table below gives each target, the result measured so far and the run that gave it. Every miss of a sign-off check stands in `signoff/pending`, and what is not yet run is listed under "Open".
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 7.30 ns (137 MHz) | placed setup slack partition +0.417 ns, top +0.451 ns (func, slow corner, before scan) | runs/2026-12-20-partition-place.rst, runs/2026-12-20-top-cts.rst |
+| Core clock, partition | 7.30 ns (137 MHz), slack at least 0 | setup -0.915 ns (19 BIST comparator endpoints; functional paths meet), hold +0.034 ns | whole sign-off run of the routed partition, runs/2026-12-20-partition-signoff.rst |
+| Core clock, top | 7.30 ns | placed setup +0.451 ns (before scan and the tree); flat with the routed partition -0.555 ns in the same BIST paths (estimate, top on placement parasitics) | runs/2026-12-20-top-cts.rst, doc/checks.rst |
 | Input rate, evenly spread pixels | at least 990 events per 1,000 cycles | 1000 | `signoff run signoff/mtc_top.toml --only bench`, run test=workload |
 | One partition, distinct pixels hit every frame | at most 2.0 cycles per event | 2.00 | same, run test=partition |
 | Hot pixel | at most 4.0 cycles per event | 2.50 | same, run test=hot |
-| Memory BIST through the TAP | pass within 50,000 core cycles | pass, 10,657 cycles (RTL) | same, run test=bist |
-| Latency, input to last accumulator write | at most 14 cycles | 14 (13 when no two of an event's updates share a bank) | tests/latency/run.sh |
+| Memory BIST through the TAP | pass within 50,000 core cycles | RTL 10,657; gate level 10,506 (routed partition, top after its clock tree) | run test=bist; scripts/bist_gatesim (doc/checks.rst) |
+| Latency, input to last accumulator write | at most 14 cycles without contention | 14 (13 when no two updates share a bank; 15 when all four share one bank, counted as contention) | tests/latency/run.sh |
 | Mutants caught | 26 of 30 overall, 14 of 20 control | top 26 of 30 and 18 of 20, partition 27 of 30 and 17 of 20 | `signoff run signoff/<level>.toml --only mutants` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches (top) | `signoff run signoff/mtc_top.toml --only coverage` |
-| Scan chains | 16, lengths within 5% | 16 chains of 893 or 894 flip-flops, 4 segments of 661 or 662 per partition | scripts/check_scan on the placed databases |
-| Scan-only wiring | at most 8% of routed wirelength | estimate 3.2% partition, 7.6% top (half-perimeter, placed) | doc/test.rst |
-| Partition utilization | 54% on the final database | not measured on a final database | scripts/check_utilization |
-| Clock insertion delay, skew | at most 5.1 ns, at most 0.6 ns | not measured on a built top tree | scripts/clock_tree |
-| Hold buffers | at most 10% of cell area | not measured on a final database | scripts/check_hold_buffers |
-| Static IR drop | 2% per rail at 1.25 x the heavier workload (top 1.0%, partition 0.6% at the workload's own power) | not run | signoff ir |
-| Cells | partition at most 32,000, top at most 24,000 | synthesized 16,778 and 15,584 | flow synthesis reports |
+| Scan chains | 16, lengths within 5% | 16 chains of 893 or 894 flip-flops, 4 partition segments of 661 or 662 | scripts/check_scan on the placed databases (doc/test.rst) |
+| Scan-only wiring | at most 8% of routed wirelength | partition 3.03% routed, top 5.43% (estimate, not routed) | scripts/check_scan_wire (doc/checks.rst) |
+| Partition utilization | 54% on the final database | 53.2% | scripts/check_utilization and the sign-off run |
+| Clock insertion delay, skew | at most 5.1 ns, at most 0.6 ns | 4.77 ns, 0.579 ns over the registers (estimate: top after its tree, not routed) | scripts/clock_tree (doc/checks.rst) |
+| Hold buffers | at most 10% of cell area | partition 0.33%, top 0.76% (top before routing) | scripts/check_hold_buffers |
+| Static IR drop | partition 0.6%, top 1.0% at the heavier workload's power | partition 0.126% at the bench workload's power; the BIST run draws more (estimate 251 against 173 mW) and is not yet the sign-off workload | sign-off run of the partition; scripts/ir_drop_workloads |
+| DRC and LVS, partition | no violation | 1 DRC marker (NW.b1), 1 supply short | sign-off run of the partition |
+| Cells | partition at most 32,000, top at most 24,000 | partition 16,774 synthesized and 19,612 placed; top 15,584 synthesized | sign-off run; flow synthesis report |
 
 ## Using the repository
 
@@ -46,6 +48,7 @@ The design is specified in `doc/` (reStructuredText): `doc/specification.rst`, `
 
 ## Open
 
-- No routed database, GDS or whole `signoff` run exists yet at either level, so slack with extracted parasitics, clocks, electrical rules, power, IR drop, DRC and LVS are not judged.
-- The top's clock tree by design (trunk down the west margin) is not yet measured against the 5.1 ns insertion and 0.6 ns skew limits.
-- The RTL is not frozen, and coverage is not yet in CI.
+- Partition: the BIST comparators miss setup by 0.915 ns (a register stage after the port select is needed), one VDD to VSS short at the west edge of `u_accum0`'s macro, one NW.b1 DRC marker, slew and capacitance on the macros' BIST inputs and the accumulator read-data registers, one clock pin over 150 ps of slew. Each stands in `signoff/pending`.
+- Top: not routed, so no GDS, DRC, LVS, extracted timing or whole `signoff` run exists. Flat timing also shows shift-mode hold misses of up to 65 ps at `scan_in[5]`.
+- The sign-off power workload must move to the BIST run, which draws more.
+- Hand-off views come from `make handoff` once both levels are routed. The RTL is not frozen.
