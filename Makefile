@@ -30,7 +30,7 @@ include mk/checks.mk
 # Inputs of each stage
 design_files = designs/$(1).json $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 SYNTH_COMMON = flow/common/settings.mk
-FLOORPLAN_COMMON = flow/common/layout.mk flow/common/procs.tcl flow/common/tracks.tcl flow/common/fastroute.tcl \
+FLOORPLAN_COMMON = flow/common/layout.mk flow/common/parasitics.tcl flow/common/procs.tcl flow/common/tracks.tcl flow/common/fastroute.tcl \
   flow/common/scan_procs.tcl flow/common/scan_replace.tcl
 PLACE_COMMON = flow/common/check_place.tcl flow/common/report_place.tcl flow/common/scan_stitch.tcl
 CTS_COMMON = flow/common/clock_procs.tcl

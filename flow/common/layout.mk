@@ -1,5 +1,8 @@
 # Layout settings shared by both levels
 
+# Parasitics of every estimate, at sign-off's extraction corners
+export LAYER_PARASITICS_FILE = $(COMMON_DIR)/parasitics.tcl
+
 # Floorplan
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
@@ -21,7 +24,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # Timing repair
 # Hold is repaired at the slow and the fast corner with a margin, since
-# the flow's parasitics are estimates until the final extraction.
+# the flow's parasitics are estimates until the final extraction. Setup,
+# slew and capacitance keep margins too: the first routed partition lost
+# 0.5 ns of setup to extracted loads, and macro inputs passed the 0.6 ns
+# slew limit at global route but missed it by up to 0.27 ns once routed.
 export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.15
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 
 include $(COMMON_DIR)/route.mk

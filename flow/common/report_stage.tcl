@@ -7,7 +7,7 @@ set stage $::env(REPORT_SOURCE)
 read_db $::env(RESULTS_DIR)/$stage.odb
 set ::clock_tree_built [string match {[4-6]_*} $stage]
 read_sdc $::env(FLOW_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 
 # Take the best parasitics that the stage has
 set spef $::env(RESULTS_DIR)/$stage.spef

@@ -22,7 +22,7 @@ set spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
 if { [file exists $spef] } {
   read_spef $spef
 } else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(LAYER_PARASITICS_FILE)
   estimate_parasitics -placement
 }
 if { $::clock_tree_built } {

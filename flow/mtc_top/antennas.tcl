@@ -3,6 +3,12 @@
 source [file join [file dirname [info script]] .. common grt_layers.tcl]
 source [file join [file dirname [info script]] .. common antenna_procs.tcl]
 
+# Leave Metal3 more of its tracks than in a partition
+# Every horizontal route of the top runs in the strip, and over the
+# collector memories only Metal5 is left. With Metal3 cut by half, the
+# band above the memories overflowed by 4,083 edges.
+set_global_routing_layer_adjustment Metal3 0.3
+
 # Put a diode under every partition input pin and beside every gate that
 # a partition output reaches
 # The partitions' abstract has no antenna area, so the router's own repair

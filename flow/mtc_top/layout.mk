@@ -16,9 +16,14 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export POST_PDN_TCL = $(LEVEL_DIR)/supply_taps.tcl
 
 # Placement
-# Each scan segment is stitched after global placement and ends beside
-# the partition pin that continues its chain.
-export PLACE_DENSITY = 0.60
+# A lower density than the partition's spreads the collector's logic west
+# out of the band above its memories, which is the top's only congested
+# region.
+export PLACE_DENSITY = 0.50
+
+# Scan stitching
+# Each segment is stitched after global placement and ends beside the
+# partition pin that continues its chain.
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export SCAN_PARTITION_CHAINS = $(PARTITION_VIEWS)/scan_chains.txt
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/report_place.tcl
