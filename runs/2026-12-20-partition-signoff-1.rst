@@ -28,7 +28,7 @@ The short and the LVS short are one fault. The plan puts ``u_history1`` and ``u_
 
 The setup, slew and capacitance misses share a cause. The flow estimated nominal wire capacitance and repaired to zero margin, while sign-off extracts the slow corner with 1.12 times the capacitance and checks every corner. The flow's worst setup slack went from +0.086 ns at global route to -0.425 ns on its own extraction and -0.915 ns at sign-off. The worst path starts at a flip-flop whose output drove 244 fF with a 1.5 ns slew. The flow now estimates with sign-off's factors at each corner (``flow/common/parasitics.tcl``), and repairs with margins of 0.15 ns on setup, 30% on slew and 20% on capacitance. Read again with the scaled capacitances, the same global route database shows -0.305 ns and the macro slew misses, so the repair can see them.
 
-The structure and gatesim failures are not in the layout: the first needs an entry under ``[[allow]]`` in the partition's sign-off configuration, and the second fails on the synthesized netlist too. The NW.b1 marker lies inside a memory's outline and is being looked into.
+The structure and gatesim failures are not in the layout. Bits 31:27 of the event bus and ``scan_mode`` are now listed under ``[[allow]]`` with their reason. The gatesim failure came from the bench's memory model, which matched no fault to the partition's macros because the flattened netlists name them ``\u_u_history1.u_macro``. The model now matches the parts of a fault's name in order, and ``signoff run signoff/mtc_partition.toml --only gatesim`` then passed 22 of 22 items on the same netlists (commit 5d7375b). The NW.b1 marker lies inside a memory's outline and is being looked into.
 
 Figures
 -------

@@ -4,13 +4,13 @@ A sparse-event multi-tau correlator for an XPCS detector readout chip, implement
 
 ![Placed top level: four partitions in a row over the south strip](runs/2026-12-20-top-place.png)
 
-**Status: not signed off.** Both levels are synthesized, scan-stitched and placed at full size. The partition is routed and has had a whole `signoff` run (SIGNOFF FAIL: 20 checks pass, 9 fail, in `runs/2026-12-20-partition-signoff.rst`). The top has its scripted clock trunk and is not yet routed. The table below gives each target, the result measured so far and the run that gave it. Every miss of a sign-off check stands in `signoff/pending`, and what is not yet run is listed under "Open".
+**Status: not signed off.** Both levels are synthesized, scan-stitched and placed at full size. The partition is routed and has had a whole `signoff` run (SIGNOFF FAIL: 20 checks pass, 9 fail, in `runs/2026-12-20-partition-signoff-1.rst`). The top has its scripted clock trunk and is not yet routed. The table below gives each target, the result measured so far and the run that gave it. Every miss of a sign-off check stands in `signoff/pending`, and what is not yet run is listed under "Open".
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, partition | 7.30 ns (137 MHz), slack at least 0 | setup -0.915 ns (19 BIST comparator endpoints; functional paths meet), hold +0.034 ns | whole sign-off run of the routed partition, runs/2026-12-20-partition-signoff.rst |
+| Core clock, partition | 7.30 ns (137 MHz), slack at least 0 | setup -0.915 ns (19 BIST comparator endpoints; functional paths meet), hold +0.034 ns | whole sign-off run of the routed partition, runs/2026-12-20-partition-signoff-1.rst |
 | Core clock, top | 7.30 ns | placed setup +0.451 ns (before scan and the tree); flat with the routed partition -0.555 ns in the same BIST paths (estimate, top on placement parasitics) | runs/2026-12-20-top-cts.rst, doc/checks.rst |
 | Input rate, evenly spread pixels | at least 990 events per 1,000 cycles | 1000 | `signoff run signoff/mtc_top.toml --only bench`, run test=workload |
 | One partition, distinct pixels hit every frame | at most 2.0 cycles per event | 2.00 | same, run test=partition |
