@@ -137,7 +137,7 @@ Script                              Input                                       
 ``clock_tree``                      Routed partition and top after the clock tree              Pass: 4.77 ns insertion, 0.579 ns skew
 ``flat_timing``                     Routed partition and top after the clock tree              Fails at the slow corner, see below
 ``bist_gatesim``                    Routed partition and top after the clock tree              Pass: 10,506 cycles, 259 s
-``ir_drop_workloads``               Top and partition after the clock tree, stock top tree     BIST 251 mW, workload 173 mW: fails both
+``ir_drop_workloads``               Routed partition and top after the clock tree              BIST 209 mW, workload 130 mW: fails both
                                                                                                configurations, which name the workload
 ==================================  =========================================================  ==========================================
 
@@ -160,7 +160,7 @@ capture    fast    1.894      0          0.009     0
 
 The worst setup path lies inside the partitions, from ``u_bist/port_b_returned`` to the first failing address of an accumulator comparator (``u_bist/g_accum[0].u_compare/fail_addr``). The shift-mode hold misses run from ``scan_in[5]`` to the first flip-flop of its top segment (``u_config/cfg_data[17]``).
 
-In the power comparison, the BIST window draws 101.9 mW in the macros against 26.0 mW in the workload window, and the clock tree takes 73 mW in both. Because the BIST run is the heavier, the sign-off configurations' ``[power] workload`` must name ``test=bist``, with a window on the BIST run itself, since the run also carries traffic before and after it.
+In the power comparison at the typical corner, the BIST window draws 101.9 mW in the macros against 25.2 mW in the workload window, and the clock tree takes 47 mW in both. Each partition draws 45.1 mW in the BIST window and 26.9 to 27.5 mW in the workload window, and the top 28.9 and 21.0 mW. The run took 20 min 52 s, of which the build took about 15 min. An earlier run on the stock top tree gave 251 and 173 mW. Because the BIST run is the heavier, the sign-off configurations' ``[power] workload`` must name ``test=bist``, with a window on the BIST run itself, since the run also carries traffic before and after it.
 
 Each failure case fails as listed, on these runs:
 
@@ -175,4 +175,5 @@ Case                                Result
                                     in ``func`` at the slow corner gives setup -3.139 ns and hold
                                     -2.245 ns, against -0.464 and -0.314 ns
 ``bist_stuck_data.tcl``             Pass bit 0, macros 0, 4, 8 and 12 failed at address 0
+``power_workload_other.toml``       Fails beside both sign-off configurations in the run above
 ==================================  ======================================================================
