@@ -8,7 +8,7 @@ Every script prints its progress, one ``PASS`` or ``FAIL`` line for each item, a
 Running the checks
 ------------------
 
-``make signoff`` runs the checks on the routed databases after both sign-off runs. You can run any of them by hand from the repository's root. The flat scripts take each level in one of three forms:
+``make signoff`` runs ``check_utilization``, ``check_hold_buffers`` and ``check_scan_wire`` on the routed databases after both sign-off runs. The four other scripts are not part of it yet, and you run them by hand from the repository's root, as every script can be. The flat scripts take each level in one of three forms:
 
 - the output folder of a sign-off run (``build/signoff/mtc_top``), which holds ``layout/final.v`` and an extracted SPEF for each corner under ``parasitics/``;
 - a netlist with its SPEF beside it under the same name, such as the flow's ``6_final.v`` and ``6_final.spef``;
