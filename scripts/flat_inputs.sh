@@ -1,4 +1,4 @@
-# Inputs of the flat sessions, sourced by flat_timing and clock_tree
+# Inputs of the flat sessions, sourced by flat_timing, clock_tree and ir_drop_workloads
 
 LIBRARY_DIR=${PDK_ROOT:-}/ihp-sg13g2/libs.ref
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
