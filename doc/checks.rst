@@ -135,7 +135,8 @@ Script                              Input                                       
 ``check_scan_wire --estimate``      Top after the clock tree                                   Pass: 137.2 of 2,525 mm, 5.43%
 ``check_utilization``               Routed partition                                           Pass: 53.22%
 ``clock_tree``                      Routed partition and top after the clock tree              Pass: 4.77 ns insertion, 0.579 ns skew
-``flat_timing``                     Routed partition and top after the clock tree              Fails at the slow corner, see below
+``flat_timing``                     Partition's sign-off output and top after the clock tree   Fails setup at the slow corner and shift
+                                                                                               hold at the fast corner, see below
 ``bist_gatesim``                    Routed partition and top after the clock tree              Pass: 10,506 cycles, 259 s
 ``ir_drop_workloads``               Routed partition and top after the clock tree              BIST 209 mW, workload 130 mW: fails both
                                                                                                configurations, which name the workload
@@ -145,20 +146,20 @@ In the routed partition, the scan-only nets take 0.5 mm and the scan branches of
 
 The clock reaches the registers at 4.19 to 4.77 ns at the slow corner, and the macros at 3.89 to 3.97 ns. Each level's macros lead its registers by 0.46 to 0.47 ns, as the early tap intends, and the skew over every register and macro pin is 0.881 ns. At the fast corner the latest arrival is 2.66 ns and the register skew 0.385 ns. Shift-mode hold across the partition boundaries is at least +0.414 ns at the slow corner and +0.114 ns at the fast corner.
 
-Flat timing gives these slacks in ns. The ``bist`` and ``tap`` modes gave the same figures as ``func``, and the ten sessions took 5 min 4 s with three at a time.
+Flat timing was last run with the partition taken from the output folder of its first sign-off run, with that run's extraction at each corner, and the top after its clock tree on parasitics estimated from placement. It gives these slacks in ns. The ``bist`` and ``tap`` modes gave the same figures as ``func``, and the ten sessions took 6 min 30 s with three at a time.
 
 =========  ======  =========  =========  ========  ========
 Mode       Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS
 =========  ======  =========  =========  ========  ========
-func       slow    -0.555     -32.801    0.013     0
-func       fast    1.894      0          0.009     0
-shift      slow    1.053      0          -0.011    -0.011
-shift      fast    4.080      0          -0.065    -0.115
-capture    slow    -0.555     -32.801    0.013     0
-capture    fast    1.894      0          0.009     0
+func       slow    -1.045     -70.990    0.013     0
+func       fast    1.904      0          0.018     0
+shift      slow    1.052      0          0.003     0
+shift      fast    4.080      0          -0.075    -0.134
+capture    slow    -1.045     -70.300    0.013     0
+capture    fast    1.904      0          0.018     0
 =========  ======  =========  =========  ========  ========
 
-The worst setup path lies inside the partitions, from ``u_bist/port_b_returned`` to the first failing address of an accumulator comparator (``u_bist/g_accum[0].u_compare/fail_addr``). The shift-mode hold misses run from ``scan_in[5]`` to the first flip-flop of its top segment (``u_config/cfg_data[17]``).
+The worst setup path lies inside the partitions, from ``u_bist/port_b_returned`` to the first failing address of an accumulator comparator (``u_bist/g_accum[0].u_compare/fail_addr``). With the routed partition's database extracted at the nominal corner instead, it was -0.555 ns. The shift-mode hold miss runs from ``scan_in[5]`` to the first flip-flop of its top segment (``u_config/cfg_data[17]``).
 
 In the power comparison at the typical corner, the BIST window draws 101.9 mW in the macros against 25.2 mW in the workload window, and the clock tree takes 47 mW in both. Each partition draws 45.1 mW in the BIST window and 26.9 to 27.5 mW in the workload window, and the top 28.9 and 21.0 mW. The run took 20 min 52 s, of which the build took about 15 min. An earlier run on the stock top tree gave 251 and 173 mW. Because the BIST run is the heavier, the sign-off configurations' ``[power] workload`` must name ``test=bist``, with a window on the BIST run itself, since the run also carries traffic before and after it.
 
