@@ -122,7 +122,7 @@ Case                              Fault                                         
 Latest results
 --------------
 
-The partition has been routed, and the top has its scripted clock trunk but is not yet routed. The flat scripts have so far run on the routed partition, extracted at the nominal corner from its database, together with the top after its clock tree, on parasitics estimated from placement. These figures are estimates and are not sign-off results.
+The partition has been routed and through its first sign-off run, and the top has its scripted clock trunk but is not yet routed. The flat scripts have so far run on the routed partition, from its sign-off output or its database, together with the top after its clock tree, on parasitics estimated from placement. These figures are estimates and are not sign-off results.
 
 ==================================  =========================================================  ==========================================
 Script                              Input                                                      Result
@@ -134,7 +134,8 @@ Script                              Input                                       
 ``check_scan_wire``                 Routed partition                                           Pass: 29.8 of 985.7 mm, 3.03%
 ``check_scan_wire --estimate``      Top after the clock tree                                   Pass: 137.2 of 2,525 mm, 5.43%
 ``check_utilization``               Routed partition                                           Pass: 53.22%
-``clock_tree``                      Routed partition and top after the clock tree              Pass: 4.77 ns insertion, 0.579 ns skew
+``clock_tree``                      Partition's sign-off output and top after the clock tree   Fails skew: 4.83 ns insertion, 0.617 ns
+                                                                                               skew
 ``flat_timing``                     Partition's sign-off output and top after the clock tree   Fails setup at the slow corner and shift
                                                                                                hold at the fast corner, see below
 ``bist_gatesim``                    Routed partition and top after the clock tree              Pass: 10,506 cycles, 259 s
@@ -144,7 +145,7 @@ Script                              Input                                       
 
 In the routed partition, the scan-only nets take 0.5 mm and the scan branches of the flip-flops' output nets 29.4 mm. The buffered ``scan_en`` net takes another 42.4 mm (4.30%), which the figure leaves out.
 
-The clock reaches the registers at 4.19 to 4.77 ns at the slow corner, and the macros at 3.89 to 3.97 ns. Each level's macros lead its registers by 0.46 to 0.47 ns, as the early tap intends, and the skew over every register and macro pin is 0.881 ns. At the fast corner the latest arrival is 2.66 ns and the register skew 0.385 ns. Shift-mode hold across the partition boundaries is at least +0.414 ns at the slow corner and +0.114 ns at the fast corner.
+The clock reaches the registers at 4.22 to 4.83 ns at the slow corner with sign-off's extraction of the partition, and the macros at 3.92 to 3.99 ns. Each level's macros lead its registers by 0.46 ns, as the early tap intends, and the skew over every register and macro pin is 0.914 ns. The latest partition registers, at 4.77 to 4.83 ns, set the skew. With the partition extracted at the nominal corner the same databases gave 4.77 ns and 0.579 ns, so the skew sits within 20 ps of its limit. At the fast corner the latest arrival is 2.62 ns and the register skew 0.358 ns. Shift-mode hold across the partition boundaries is at least +0.439 ns at the slow corner and +0.102 ns at the fast corner.
 
 Flat timing was last run with the partition taken from the output folder of its first sign-off run, with that run's extraction at each corner, and the top after its clock tree on parasitics estimated from placement. It gives these slacks in ns. The ``bist`` and ``tap`` modes gave the same figures as ``func``, and the ten sessions took 6 min 30 s with three at a time.
 
