@@ -162,7 +162,7 @@ capture    fast    1.904      0          0.018     0
 
 The worst setup path lies inside the partitions, from ``u_bist/port_b_returned`` to the first failing address of an accumulator comparator (``u_bist/g_accum[0].u_compare/fail_addr``). With the routed partition's database extracted at the nominal corner instead, it was -0.555 ns. The shift-mode hold miss runs from ``scan_in[5]`` to the first flip-flop of its top segment (``u_config/cfg_data[17]``).
 
-In the power comparison at the typical corner, the BIST window draws 101.9 mW in the macros against 25.2 mW in the workload window, and the clock tree takes 47 mW in both. Each partition draws 45.1 mW in the BIST window and 26.9 to 27.5 mW in the workload window, and the top 28.9 and 21.0 mW. The run took 20 min 52 s, of which the build took about 15 min. An earlier run on the stock top tree gave 251 and 173 mW. Because the BIST run is the heavier, the sign-off configurations' ``[power] workload`` must name ``test=bist``, with a window on the BIST run itself, since the run also carries traffic before and after it.
+In the power comparison at the typical corner, the BIST window draws 101.9 mW in the macros against 25.2 mW in the workload window, and the clock tree takes 47 mW in both. Each partition draws 45.1 mW in the BIST window and 26.9 to 27.5 mW in the workload window, and the top 28.9 and 21.0 mW. The run took 20 min 52 s, of which the Verilator build took 10 min 49 s. An earlier run on the stock top tree gave 251 and 173 mW. Because the BIST run is the heavier, the sign-off configurations' ``[power] workload`` must name ``test=bist``, with a window on the BIST run itself, since the run also carries traffic before and after it.
 
 Each failure case fails as listed, on these runs:
 
