@@ -35,18 +35,18 @@ When the RTL changes, compare 1.35 times the new synthesized area, plus the macr
 Macro column
 ------------
 
-The four memories stand in one column along the core's west edge, unrotated. Each macro has every signal pin on Metal2 along its bottom edge in the LEF, so R0 turns the pins south and MX turns them north. The two pairs face each other across the band of logic that serves them, and ``u_history1`` and ``u_accum0`` stand back to back. ``flow/mtc_partition/macros.tcl`` finds each macro by its instance name and stacks the column from the north edge down, with the lower macro of each pair on a row boundary.
+The four memories stand in one column along the core's west edge, unrotated. Each macro has every signal pin on Metal2 along its bottom edge in the LEF, so R0 turns the pins south and MX turns them north. The two pairs face each other across the band of logic that serves them, and ``u_history1`` and ``u_accum0`` stand back to back, one row (3.78 um) apart. Both macros' upright Metal4 supply pins reach their edges, so abutted macros short VDD of one to VSS of the other. ``flow/mtc_partition/macros.tcl`` finds each macro by its instance name and stacks the column from the north edge down, with the lower macro of each pair on a row boundary.
 
 ==============  ===============================  ======  ============  ==========================
 Instance        Macro                            Orient  Lower left    Pins face
 ==============  ===============================  ======  ============  ==========================
 ``u_history0``  RM_IHPSG13_1P_256x64_c2_bm_bist  R0      4.80, 826.22  South, to the history band
 ``u_history1``  RM_IHPSG13_1P_256x64_c2_bm_bist  MX      4.80, 574.56  North, to the history band
-``u_accum0``    RM_IHPSG13_2P_256x32_c2_bm_bist  R0      4.80, 437.59  South, to the scatter band
-``u_accum1``    RM_IHPSG13_2P_256x32_c2_bm_bist  MX      4.80, 170.10  North, to the scatter band
+``u_accum0``    RM_IHPSG13_2P_256x32_c2_bm_bist  R0      4.80, 433.81  South, to the scatter band
+``u_accum1``    RM_IHPSG13_2P_256x32_c2_bm_bist  MX      4.80, 166.32  North, to the scatter band
 ==============  ===============================  ======  ============  ==========================
 
-The history band is 132.88 um high and the scatter-add band 130.52 um. The south band under ``u_accum1`` is 166.32 um high and holds the input registers, the readout and the port logic. The classifier, lanes, intensity sums and configuration registers fill the east region, which is 619 um wide over the whole height. No row comes within 10 um of a macro (``cut_rows`` with a 10 um halo), which leaves each pin edge a channel for pin access and for the macro grid's vias.
+The history band is 132.88 um high and the scatter-add band 130.52 um. The south band under ``u_accum1`` is 162.54 um high and holds the input registers, the readout and the port logic. The classifier, lanes, intensity sums and configuration registers fill the east region, which is 619 um wide over the whole height. No row comes within 10 um of a macro (``cut_rows`` with a 10 um halo), which leaves each pin edge a channel for pin access and for the macro grid's vias.
 
 Partition pins
 --------------
@@ -177,6 +177,8 @@ Running the flow
 You run the flow from the repository's root with make. Each stage is redone when the content of its inputs changes, whatever the file dates, and each stage keeps its database under ``build/flow/LEVEL/results``. ``NUM_CORES`` sets the thread count of every tool (8 by default). When two levels run side by side, give each half. Synthesis settings are in ``flow/common/settings.mk`` and each level's ``config.mk``, layout settings in ``flow/common/layout.mk`` and each level's ``layout.mk``, and routing settings in ``flow/common/route.mk``, so a change to the layout does not synthesize again.
 
 The flow reads its own constraints, ``flow/LEVEL/flow.sdc``. They are the functional constraints with ``scan_en`` left free and given two periods, so that placement buffers its net and hold repair sees the shift paths. Sign-off times every mode with that mode's own constraints.
+
+Every estimate of the flow takes the wire capacitance that sign-off extracts at each corner: 1.12 times the platform's value at the slow corner and 0.88 times at the fast corner (``flow/common/parasitics.tcl``). Repair works with margins of 0.15 ns on setup, 0.05 ns on hold, 30% on slew and 20% on capacitance, because the first routed partition lost 0.5 ns of setup and missed the macro inputs' slew limit once its wires were extracted.
 
 ==========================  ===========================================================================
 Target                      Result
