@@ -52,4 +52,4 @@ Placed cells, wire                      19,612, 986 mm
 Not checked
 -----------
 
-No run was recorded with ``--record``, because the database failed. The scan, floorplan and utilization scripts of the project were not run on this database.
+The same database was then judged again with ``signoff run signoff/mtc_partition.toml --record`` (26 min at 4 jobs), after the gatesim and structure fixes and with each remaining miss in ``signoff/pending``. The verdict was SIGNOFF OPEN: 22 checks passed, and routing, drc, lvs, slack, clocks and electrical are open with the figures above. That run wrote ``runs/signoff.csv``. Its power and IR drop come from the sustained workload, which the later power comparison found to be the lighter run. The scan, floorplan and utilization scripts of the project were not run on this database.
