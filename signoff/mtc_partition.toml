@@ -81,6 +81,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces flip-flops by scan flip-flops and stitches the four segments after placement"
 
-# The partition's power comes from the top's sustained workload
+# The partition's power comes from the top's BIST run, which draws more than the sustained workload
 [power]
-workload = "test=workload"
+workload = "test=bist"
+from_ns = "bist_start_ns"
+to_ns = "bist_done_ns"

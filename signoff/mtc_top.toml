@@ -115,6 +115,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces flip-flops by scan flip-flops, adds lockup latches and stitches the 16 chains after placement"
 
-# Power from the sustained workload
+# Power from the BIST run, which draws more than the sustained workload
 [power]
-workload = "test=workload"
+workload = "test=bist"
+from_ns = "bist_start_ns"
+to_ns = "bist_done_ns"

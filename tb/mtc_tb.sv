@@ -663,6 +663,9 @@ module mtc_tb;
     if (captured[0] !== 1'b0) fail("BIST_CTRL Capture-DR did not load 0");
     note("BIST run started");
 
+    // Mark the run's window for the power run
+    $display("FIGURE bist_start_ns %0d", longint'($realtime));
+
     // Let the start cross into the core, then expect core ready low and a commit ignored
     wait_cycles(64);
     expect_status(3'b000, "during BIST");
@@ -693,6 +696,7 @@ module mtc_tb;
     bist_cycles = tap.capture_cycle - start;
     note($sformatf("BIST done after %0d core cycles", bist_cycles));
     $display("FIGURE bist_cycles %0d", bist_cycles);
+    $display("FIGURE bist_done_ns %0d", longint'($realtime));
     if (done) begin
       if (captured[1] !== 1'b1) fail("BIST pass bit is 0");
       for (int m = 0; m < MACROS; m++) begin
