@@ -24,7 +24,7 @@ A sparse-event multi-tau correlator for an XPCS detector readout chip, implement
 | Partition utilization | 54% on the final database | 53.2% | scripts/check_utilization and the sign-off run |
 | Clock insertion delay, skew | at most 5.1 ns, at most 0.6 ns | 4.77 ns, 0.579 ns over the registers (estimate: top after its tree, not routed) | scripts/clock_tree (doc/checks.rst) |
 | Hold buffers | at most 10% of cell area | partition 0.33%, top 0.76% (top before routing) | scripts/check_hold_buffers |
-| Static IR drop | partition 0.6%, top 1.0% at the heavier workload's power | partition 0.126% at the bench workload's power; the BIST run draws more (estimate 251 against 173 mW) and is not yet the sign-off workload | sign-off run of the partition; scripts/ir_drop_workloads |
+| Static IR drop | partition 0.6%, top 1.0% at the heavier workload's power | partition 0.131% at 42.5 mW over the BIST run, the heavier workload (209 against 130 mW for the whole block, estimate); top not run | `signoff run signoff/mtc_partition.toml --only bench,power,ir` on the routed partition; scripts/ir_drop_workloads |
 | DRC and LVS, partition | no violation | 1 DRC marker (NW.b1), 1 supply short | sign-off run of the partition |
 | Cells | partition at most 32,000, top at most 24,000 | partition 16,774 synthesized and 19,612 placed; top 15,584 synthesized | sign-off run; flow synthesis report |
 
@@ -50,5 +50,4 @@ The design is specified in `doc/` (reStructuredText): `doc/specification.rst`, `
 
 - Partition: the BIST comparators miss setup by 0.915 ns (a register stage after the port select is needed), one VDD to VSS short at the west edge of `u_accum0`'s macro, one NW.b1 DRC marker, slew and capacitance on the macros' BIST inputs and the accumulator read-data registers, one clock pin over 150 ps of slew. Each stands in `signoff/pending`.
 - Top: not routed, so no GDS, DRC, LVS, extracted timing or whole `signoff` run exists. Flat timing also shows shift-mode hold misses of up to 65 ps at `scan_in[5]`.
-- The sign-off power workload must move to the BIST run, which draws more.
 - Hand-off views come from `make handoff` once both levels are routed. The RTL is not frozen.
