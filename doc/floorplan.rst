@@ -87,17 +87,17 @@ Top die
 
 The four partitions stand in one row along the core's north edge, west to east, in R0, with their pins facing the strip. The channels between them are 39.84 um wide, which is the largest multiple of the site width within the 40 um allowed. A west margin of 29.76 um carries the clock trunk down from the northwest pin, and the east margin is 30.24 um.
 
-The strip is what remains under the partitions, 241.92 um high. It holds the collector memories, 136.97 um high, with a band of 95 um above them, and every other cell of the top. From west to east it holds the TAP, register port, reset synchronizers and BIST controller, then the input registers and the merge under the middle, and the event bus and a reduction stage under each partition. The two collector memories stand side by side at the east end on the core's south edge, in MX, with their pins facing north. Rows are cut 20 um east and west and 10 um north and south of every macro, which empties the channels. The west margin keeps a column of rows, 9.60 um wide, for the clock trunk's buffers, and every row that lies wholly east of the partition row is removed, since the regular strap pitch need not reach that column.
+The strip is what remains under the partitions, 302.40 um high. It holds the collector memories, 136.97 um high, with a band of 155 um above them, and every other cell of the top. From west to east it holds the TAP, register port, reset synchronizers and BIST controller, then the input registers and the merge under the middle, and the event bus and a reduction stage under each partition. The two collector memories stand side by side at the east end on the core's south edge, in MX, with their pins facing north. Rows are cut 20 um east and west and 10 um north and south of every macro, which empties the channels. The west margin keeps a column of rows, 9.60 um wide, for the clock trunk's buffers, and every row that lies wholly east of the partition row is removed, since the regular strap pitch need not reach that column.
 
-The core width is 29.76 + 4 x 1,423.20 + 3 x 39.84 + 30.24 = 5,872.32 um, and with two margins of 4.80 um the die is 5,881.92 um wide. The core height is 316 rows, or 1,194.48 um, which holds the strip and a partition with 3.76 um to spare (315 rows would leave the partition 0.02 um short), and with two margins of 3.78 um the die is 1,202.04 um high.
+The core width is 29.76 + 4 x 1,423.20 + 3 x 39.84 + 30.24 = 5,872.32 um, and with two margins of 4.80 um the die is 5,881.92 um wide. The core height is 332 rows, or 1,254.96 um, which holds a strip of 80 rows (302.40 um) and a partition with 3.78 um to spare, and with two margins of 3.78 um the die is 1,262.52 um high. The strip was first 64 rows (241.92 um). Global routing then overflowed in the band above the collector memories, whose pins face the last partition's pins across it and which every route to the east end must pass, so the strip was made 16 rows taller.
 
 =========================  ===============================  ======  ===============
 Instance                   Macro                            Orient  Lower left (um)
 =========================  ===============================  ======  ===============
-``u_partition0``           mtc_partition                    R0      34.56, 245.70
-``u_partition1``           mtc_partition                    R0      1,497.60, 245.70
-``u_partition2``           mtc_partition                    R0      2,960.64, 245.70
-``u_partition3``           mtc_partition                    R0      4,423.68, 245.70
+``u_partition0``           mtc_partition                    R0      34.56, 306.18
+``u_partition1``           mtc_partition                    R0      1,497.60, 306.18
+``u_partition2``           mtc_partition                    R0      2,960.64, 306.18
+``u_partition3``           mtc_partition                    R0      4,423.68, 306.18
 ``u_collector.u_buffer0``  RM_IHPSG13_2P_256x32_c2_bm_bist  MX      4,470.72, 3.78
 ``u_collector.u_buffer1``  RM_IHPSG13_2P_256x32_c2_bm_bist  MX      5,173.92, 3.78
 =========================  ===============================  ======  ===============
@@ -109,7 +109,7 @@ Top pins
 Ports                                                      Edge   Place
 =========================================================  =====  ===============================================
 ``core_clk``                                               West   Fixed 20 um below the northwest corner
-``cfg_clk``, ``tck``, resets, ``reg_*``, TAP, ``scan_*``   West   Beside the strip, 5 um to 240 um
+``cfg_clk``, ``tck``, resets, ``reg_*``, TAP, ``scan_*``   West   Beside the strip, 5 um to 301 um
 ``evN_*``                                                  South  Under the merge, 700 um each side of the middle
 ``res_*``                                                  East   Beside the strip, next to the collector
 =========================================================  =====  ===============================================

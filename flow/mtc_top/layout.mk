@@ -4,8 +4,8 @@ include $(COMMON_DIR)/layout.mk
 
 # Floorplan
 # The die is derived in the floorplan document.
-export DIE_AREA = 0 0 5881.92 1202.04
-export CORE_AREA = 4.8 3.78 5877.12 1198.26
+export DIE_AREA = 0 0 5881.92 1262.52
+export CORE_AREA = 4.8 3.78 5877.12 1258.74
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
