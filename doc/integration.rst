@@ -130,7 +130,6 @@ Not yet done
 ------------
 
 - The RTL freeze has not been declared.
-- Neither level has been routed in detail or signed off, and no hand-off view has been built. The partition has been taken to global route and the top to placement and a stock clock tree, on an earlier RTL (``runs/runs.csv``).
-- The insertion delay of the top's scripted clock tree, the routed outline and the tap positions are not confirmed by a run, and the power and IR drop have not been measured.
-- The scan shift simulation, the scan structure check and the four-state reset check pass on the placed netlists, but not yet on routed ones. The BIST simulation, which the hand-off requires on the routed netlist, has not been run on one.
-- The placed partition at 54.6% utilization is listed as a known miss in ``signoff/pending``, and the core has since been resized. No run of the resized partition is recorded yet.
+- The partition is routed to GDS and has had a whole sign-off run, which is open on six checks (setup in the BIST comparators, slew and capacitance, one clock pin, one supply short, one DRC marker). ``signoff/pending`` lists each with its figure, and ``runs/2026-12-20-partition-signoff-1.rst`` records the run.
+- The top has its scripted clock trunk (insertion 4.60 ns and skew 0.44 ns on placement parasitics, ``runs/2026-12-20-top-clock-tree.rst``) but is not routed, so it has no GDS, no extracted timing and no sign-off run. The tap positions follow from its present outline and are not final.
+- The BIST simulation has run on the routed partition netlist with the top after its clock tree (10,506 cycles, pass) but not on a routed top. No hand-off view has been built from routed databases of both levels.
