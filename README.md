@@ -11,7 +11,7 @@ A sparse-event multi-tau correlator for an XPCS detector readout chip, implement
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, partition | 7.30 ns (137 MHz), slack at least 0 | setup -0.915 ns (19 BIST comparator endpoints; functional paths meet), hold +0.034 ns | whole sign-off run of the routed partition, runs/2026-12-20-partition-signoff-1.rst |
-| Core clock, top | 7.30 ns | placed setup +0.451 ns (before scan and the tree); flat with the routed partition -0.555 ns in the same BIST paths (estimate, top on placement parasitics) | runs/2026-12-20-top-cts.rst, doc/checks.rst |
+| Core clock, top | 7.30 ns | setup +0.111 ns and hold +0.029 ns after the scripted clock tree, with scan (placement parasitics); flat with the signed-off partition -1.045 ns in the partitions' BIST comparators (estimate) | runs/2026-12-20-top-clock-tree.rst, doc/checks.rst |
 | Input rate, evenly spread pixels | at least 990 events per 1,000 cycles | 1000 | `signoff run signoff/mtc_top.toml --only bench`, run test=workload |
 | One partition, distinct pixels hit every frame | at most 2.0 cycles per event | 2.00 | same, run test=partition |
 | Hot pixel | at most 4.0 cycles per event | 2.50 | same, run test=hot |
@@ -22,7 +22,7 @@ A sparse-event multi-tau correlator for an XPCS detector readout chip, implement
 | Scan chains | 16, lengths within 5% | 16 chains of 893 or 894 flip-flops, 4 partition segments of 661 or 662 | scripts/check_scan on the placed databases (doc/test.rst) |
 | Scan-only wiring | at most 8% of routed wirelength | partition 3.03% routed, top 5.43% (estimate, not routed) | scripts/check_scan_wire (doc/checks.rst) |
 | Partition utilization | 54% on the final database | 53.2% | scripts/check_utilization and the sign-off run |
-| Clock insertion delay, skew | at most 5.1 ns, at most 0.6 ns | 4.77 ns, 0.579 ns over the registers (estimate: top after its tree, not routed) | scripts/clock_tree (doc/checks.rst) |
+| Clock insertion delay, skew | at most 5.1 ns, at most 0.6 ns | flat 4.83 ns and 0.617 ns over the registers of both levels (skew over the limit; estimate, top not routed); top alone 4.60 ns and 0.44 ns | scripts/clock_tree (doc/checks.rst); runs/2026-12-20-top-clock-tree.rst |
 | Hold buffers | at most 10% of cell area | partition 0.33%, top 0.76% (top before routing) | scripts/check_hold_buffers |
 | Static IR drop | partition 0.6%, top 1.0% at the heavier workload's power | partition 0.131% at 42.5 mW over the BIST run, the heavier workload (209 against 130 mW for the whole block, estimate); top not run | `signoff run signoff/mtc_partition.toml --only bench,power,ir` on the routed partition; scripts/ir_drop_workloads |
 | DRC and LVS, partition | no violation | 1 DRC marker (NW.b1), 1 supply short | sign-off run of the partition |
@@ -49,5 +49,5 @@ The design is specified in `doc/` (reStructuredText): `doc/specification.rst`, `
 ## Open
 
 - Partition: the BIST comparators miss setup by 0.915 ns (a register stage after the port select is needed), one VDD to VSS short at the west edge of `u_accum0`'s macro, one NW.b1 DRC marker, slew and capacitance on the macros' BIST inputs and the accumulator read-data registers, one clock pin over 150 ps of slew. Each stands in `signoff/pending`.
-- Top: not routed, so no GDS, DRC, LVS, extracted timing or whole `signoff` run exists. Flat timing also shows shift-mode hold misses of up to 65 ps at `scan_in[5]`.
+- Top: not routed, so no GDS, DRC, LVS, extracted timing or whole `signoff` run exists. Flat timing also shows a shift-mode hold miss of 75 ps at `scan_in[5]`, and the flat register skew is 0.617 ns against 0.6 ns. Both stand in `signoff/pending` under the scripts' names.
 - Hand-off views come from `make handoff` once both levels are routed. The RTL is not frozen.
