@@ -212,7 +212,7 @@ The placed timing is in ``3_place_timing.rpt`` and ``3_place_worst.rpt`` under `
 Antennas
 ~~~~~~~~
 
-The abstract of a hardened partition carries no antenna area, so neither level's router sees the gates behind a partition pin. The partition puts an sg13g2_antennanp beside every gate that one of its inputs reaches (``flow/mtc_partition/antennas.tcl``), and the top puts one under every partition input pin and beside every gate that a partition output reaches (``flow/mtc_top/antennas.tcl``). Both run before global routing and legalize the diodes. The router's own antenna repair then runs after global and after detailed routing.
+The abstract of a hardened partition carries no antenna area, so neither level's router sees the gates behind a partition pin. The partition puts an sg13g2_antennanp beside every gate that one of its inputs reaches (``flow/mtc_partition/antennas.tcl``), and the top puts one under every partition input pin and beside every gate that a partition output reaches (``flow/mtc_top/antennas.tcl``). Both run before global routing and legalize the diodes. The router's own antenna repair then runs after global and after detailed routing. A diode beside the gate gives the charge collected by the wire during plasma etching a leakage path in parallel with the gate oxide, which is the diode protection described in *Strategies to Cope with Plasma Charging Damage in Design and Layout Phases*, section III (Use of Diode Protection). It is placed at the gate rather than at the pin because the wire that collects the charge is completed only at the other level.
 
 Open items
 ----------
