@@ -12,13 +12,19 @@ CHECK_DIR = build/constraints/ci
 # Print the time that a step took
 step_time = echo "ci: $(1) took $$(( $$(date +%s) - start )) s"
 
-.PHONY: ci ci-signoff-partition ci-signoff-top ci-latency ci-model ci-place ci-top-synth \
+.PHONY: ci ci-count ci-signoff-partition ci-signoff-top ci-latency ci-model ci-place ci-top-synth \
   ci-early-partition ci-early-top ci-floorplan ci-floorplan-case ci-scan ci-scan-case \
   ci-reset-x ci-reset-x-case ci-sram-models
 
 # Run everything that CI holds a landing to
-ci: ci-model ci-latency ci-signoff-partition ci-signoff-top ci-early-partition ci-early-top ci-floorplan ci-floorplan-case \
-  ci-scan ci-scan-case ci-reset-x ci-reset-x-case ci-sram-models
+CI_STEPS = ci-model ci-latency ci-signoff-partition ci-signoff-top ci-early-partition ci-early-top ci-floorplan \
+  ci-floorplan-case ci-scan ci-scan-case ci-reset-x ci-reset-x-case ci-sram-models
+
+ci: $(CI_STEPS)
+
+# Count the steps, for the summary line of CI
+ci-count:
+	@echo $(words $(CI_STEPS))
 
 # Run the benches and their checks at each level
 ci-signoff-partition:
