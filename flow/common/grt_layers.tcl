@@ -6,3 +6,8 @@
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+
+# Repair hold at global route with a wider margin than the earlier stages
+# The routed partition lost 0.07 ns of hold at the fast corner between
+# global route and extraction, and ended 23 ps short with 0.05 ns.
+set ::env(HOLD_SLACK_MARGIN) 0.15
