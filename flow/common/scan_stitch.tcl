@@ -392,3 +392,16 @@ close $stream
 utl::info FLW 947 [format "Stitched %d flip-flops into %d segments with %d lockup latches, %.1f mm of scan wire between flip-flops by placement." \
   $flop_count $segments $total_lockups [expr { $total_wire / 1000.0 }]]
 utl::info FLW 948 "Wrote the scan chain definition to $chain_file."
+
+# Buffer every scan port
+# Sign-off wants a buffer at each port that switches. The flow buffers
+# the ports before placement, when scan_in and scan_out are still idle,
+# so the stitching has joined them straight to flip-flops and latches.
+set buffered 0
+foreach term [$block getBTerms] {
+  if { ![regexp {^scan_(in|out)\[\d+\]$} [$term getName]] || [$term getNet] eq "NULL" } {
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [[$term getNet] getName] -buffer_name scan_port_buffer_[incr buffered]
+}
+utl::info FLW 939 "Buffered $buffered scan ports."

@@ -16,3 +16,11 @@ set_input_delay {*}[at_mean_arrival core_clk] -max 0.0 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports scan_en]
 set_multicycle_path -setup 2 -from [get_ports scan_en]
 set_multicycle_path -hold 1 -from [get_ports scan_en]
+
+# Free scan_in too, so that hold repair sees each chain's first hop
+# The functional constraints hold it at 0, so no flow step saw the hop
+# from a scan_in pin to its first flip-flop, whose hold sign-off checks
+# in shift.
+unset_case_analysis [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival core_clk] -max 0.0 [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {scan_in[*]}]
