@@ -397,6 +397,9 @@ utl::info FLW 948 "Wrote the scan chain definition to $chain_file."
 # Sign-off wants a buffer at each port that switches. The flow buffers
 # the ports before placement, when scan_in and scan_out are still idle,
 # so the stitching has joined them straight to flip-flops and latches.
+# The stitching edited nets under the resizer, whose parasitics must be
+# estimated again before it inserts anything.
+estimate_parasitics -placement
 set buffered 0
 foreach term [$block getBTerms] {
   if { ![regexp {^scan_(in|out)\[\d+\]$} [$term getName]] || [$term getNet] eq "NULL" } {
