@@ -21,3 +21,6 @@ date,level,run,rtl,stage_reached,setup_worst_slack_ns,setup_tns_ns,hold_worst_sl
 2026-12-20,mtc_top,scripted trunk with each register tap and clock gate padded,dfcbcb5,clock tree,0.111,0.000,0.029,,,397854,19484,,2026-12-20-top-clock-tree.rst
 2026-12-20,mtc_partition,sign-off again with --record after the gatesim and structure fixes,dfcbcb5,GDS (sign-off OPEN),-0.915,-14.78,0.034,0,1,329232,19612,53.22,2026-12-20-partition-signoff-1.rst
 2026-12-20,mtc_partition,second routed database with the memory gap and sign-off parasitics,dfcbcb5,GDS (sign-off FAIL),-0.147,-0.763,-0.013,0,0,333274,19773,53.53,2026-12-20-partition-signoff-2.rst
+2026-12-20,mtc_top,global route with a 241.92 um strip (stopped while removing overflow),dfcbcb5,global route (stopped),,,,4083,,,,,2026-12-20-top-route.rst
+2026-12-20,mtc_top,global route with the strip 16 rows taller,dfcbcb5,global route,-0.060,-0.060,0.051,0,,405297,20505,,2026-12-20-top-route.rst
+2026-12-20,mtc_top,detailed route on the partition's clock tree views,dfcbcb5,GDS,0.261,0.000,-0.232,0,0,405368,20518,,2026-12-20-top-route.rst
