@@ -283,7 +283,7 @@ POST_ROUTE_CHECKS ?= \
   "scripts/check_hold_buffers --logs $(PARTITION_LOGS) $(PARTITION_FINAL).odb --logs $(TOP_LOGS) $(TOP_FINAL).odb" \
   "scripts/check_scan_wire $(PARTITION_FINAL).odb $(TOP_FINAL).odb"
 PROJECT_CHECKS = \
-  "scripts/check_floorplan $(PARTITION_FINAL).odb" \
+  "scripts/check_floorplan $(PARTITION_RESULTS)/3_3_place_gp.odb" \
   "scripts/check_scan $(PARTITION_FINAL).odb --chains $(PARTITION_RESULTS)/scan_chains.txt" \
   "scripts/check_scan $(TOP_FINAL).odb --chains $(TOP_RESULTS)/scan_chains.txt --partition-chains $(PARTITION_RESULTS)/scan_chains.txt" \
   "scripts/scan_shift --chains $(PARTITION_RESULTS)/scan_chains.txt $(PARTITION_FINAL).v" \
