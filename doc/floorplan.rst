@@ -8,20 +8,20 @@ Partition outline
 
 The outline is 1.5 wide by 1 high, and the core is sized so that cells and macros fill 54% of it on the final database, without fill. The four macros take 2 x 93,180.53 + 2 x 96,266.63 = 378,894 um2.
 
-The core is sized from the growth that the flow measured on the partition with scan, from synthesis to global route, with the RTL at commit a37f8d7. Synthesis gave 16,687 cells and 250,476 um2 without the buffers that ABC inserts. The stages then added the following.
+The core is sized from the growth that the flow measured on the partition with scan, from synthesis to global route, with the RTL at commit a37f8d7. The routed run with the RTL at dfcbcb5 is given beside it.
 
-===================================================  ===========  ======
-Stage                                                Cell area    Growth
-===================================================  ===========  ======
-Synthesis, without ABC buffers                       250,476 um2
-Scan flip-flops (2,613 at 14.5 um2 each)             288,365 um2  15.1%
-Placement and repair, with the ``scan_en`` tree      308,521 um2  7.0%
-Clock tree and hold repair at the slow and fast      336,283 um2  9.0%
-corners
-Global route with repair and antenna diodes          337,576 um2  0.4%
-===================================================  ===========  ======
+===================================================  ===========  ======  ===========
+Stage                                                a37f8d7      Growth  dfcbcb5
+===================================================  ===========  ======  ===========
+Synthesis, without ABC buffers                       250,476 um2          248,137 um2
+Scan flip-flops (14.5 um2 each)                      288,365 um2  15.1%   286,069 um2
+Placement and repair, with the ``scan_en`` tree      308,521 um2  7.0%    305,237 um2
+Clock tree and hold repair                           336,283 um2  9.0%    330,981 um2
+Global route with repair and antenna diodes          337,576 um2  0.4%    339,585 um2
+Detailed route, final database                                            339,607 um2
+===================================================  ===========  ======  ===========
 
-The final cell area is therefore 1.35 times the synthesized area. Detailed routing adds only antenna diodes. The core must hold (337,576 + 378,894) / 0.54 = 1,326,796 um2. Rows are 3.78 um high and sites 0.48 um wide, and the tracks of Metal1 to Metal5 lie on the same 0.48 x 0.42 um grid, so the core edges are kept on that grid. The core of 2,945 sites by 249 rows comes to 1,413.60 x 941.22 um, or 1,330,509 um2, which is 53.9% at the measured final area. A margin of 4.80 um on the west and east, 3.78 um on the south and 3.80 um on the north gives a die of exactly 1.5:1.
+The final cell area is therefore 1.35 times the synthesized area, and 1.37 times on the routed run at dfcbcb5. Detailed routing adds only antenna diodes. The core must hold (337,576 + 378,894) / 0.54 = 1,326,796 um2. Rows are 3.78 um high and sites 0.48 um wide, and the tracks of Metal1 to Metal5 lie on the same 0.48 x 0.42 um grid, so the core edges are kept on that grid. The core of 2,945 sites by 249 rows comes to 1,413.60 x 941.22 um, or 1,330,509 um2, which is 53.9% at the measured final area. The routed run at dfcbcb5, whose global route repairs hold with a wider margin (306 hold cells), ends at 54.0%. A margin of 4.80 um on the west and east, 3.78 um on the south and 3.80 um on the north gives a die of exactly 1.5:1.
 
 ====  =====================================  ==================
 Item  Corners (um)                           Size (um)
@@ -30,7 +30,7 @@ Die   (0, 0) to (1423.20, 948.80)            1423.20 x 948.80
 Core  (4.80, 3.78) to (1418.40, 945.00)      1413.60 x 941.22
 ====  =====================================  ==================
 
-When the RTL changes, compare 1.35 times the new synthesized area, plus the macros, with 54% of the core. The core grows or shrinks by whole rows and sites at 1.5:1 when the two differ by more than 1%.
+When the RTL changes, compare 1.37 times the new synthesized area, plus the macros, with 54% of the core. The core grows or shrinks by whole rows and sites at 1.5:1 when the two differ by more than 1%.
 
 Macro column
 ------------
