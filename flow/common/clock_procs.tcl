@@ -74,3 +74,46 @@ proc add_clock_buffer { name master x y } {
   $inst setPlacementStatus PLACED
   return $inst
 }
+
+# Split every clock tree net with more loads than limit
+# The tree builder can leave a gated tree's root driving more sinks than
+# Liberty's fanout limit. The loads are taken west to east in groups of
+# limit, each behind a new sg13g2_buf_8, so that every group gets the
+# same added delay. Returns the number of buffers added.
+proc split_clock_fanout { limit } {
+  set block [ord::get_db_block]
+  set added 0
+  foreach inst [$block getInsts] {
+    if { ![regexp {^(clkbuf|clock_)} [$inst getName]] } {
+      continue
+    }
+    set output [$inst findITerm X]
+    if { $output eq "NULL" || [$output getNet] eq "NULL" } {
+      continue
+    }
+    set net [$output getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads [list $iterm {*}[term_center $iterm]]
+      }
+    }
+    if { [llength $loads] <= $limit } {
+      continue
+    }
+    set loads [lsort -real -index 1 $loads]
+    for { set first 0 } { $first < [llength $loads] } { incr first $limit } {
+      set group [lrange $loads $first [expr { $first + $limit - 1 }]]
+      set xs [lmap load $group { lindex $load 1 }]
+      set ys [lmap load $group { lindex $load 2 }]
+      set buffer [add_clock_buffer clock_split_[incr added] sg13g2_buf_8 \
+        [lindex [spread $xs] 1] [lindex [spread $ys] 1]]
+      foreach load $group {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect [[$buffer findITerm X] getNet]
+      }
+      [$buffer findITerm A] connect $net
+    }
+  }
+  return $added
+}

@@ -4,6 +4,12 @@
 # The TAP's tck domain is left out so that the TAP works in test.
 set ::scan_clocks {core_clk cfg_clk}
 
+# Clock of the partitions' scan segments
+# A top segment that continues into a partition ends on this clock, so
+# that its closing lockup latch and the partition's first flip-flop share
+# it and no clock crossing enters the partition.
+set ::scan_partition_clock core_clk
+
 # Non-final stages of the mtc_sync wrapper
 # Crossings checks require such a stage to feed the next flip-flop and
 # nothing else, so none of them is scanned.

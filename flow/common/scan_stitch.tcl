@@ -88,9 +88,9 @@ proc scan_untangle { order x y fixed_end } {
 # Order one segment's flip-flops, one clock after the other
 # Each clock's flip-flops are walked in one run, so that the clock
 # changes as seldom as possible. The runs follow each other from the
-# start point, the nearest clock first. A segment of one clock may be
-# given its last point.
-proc scan_order_segment { points x y { last "" } } {
+# start point, the nearest clock first unless first_clock is given. A
+# segment of one clock may be given its last point.
+proc scan_order_segment { points x y { last "" } { first_clock "" } } {
   set by_clock {}
   foreach point $points {
     dict lappend by_clock [lindex $point 0 1] $point
@@ -102,6 +102,11 @@ proc scan_order_segment { points x y { last "" } } {
   while { [dict size $by_clock] } {
     set nearest ""
     set nearest_distance Inf
+    if { [dict exists $by_clock $first_clock] } {
+      set nearest $first_clock
+      set nearest_distance 0
+      set first_clock ""
+    }
     dict for { clock members } $by_clock {
       foreach point $members {
         set distance [expr { abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y) }]
@@ -235,7 +240,8 @@ for { set segment 0 } { $segment < $segments } { incr segment } {
   set group [lindex $groups $segment]
   if { $exit_kind eq "pin" } {
     lassign [$exit getAvgXY] placed x y
-    set order [lreverse [scan_order_segment $group [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]]
+    set order [lreverse [scan_order_segment $group [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] \
+      "" $::scan_partition_clock]]
   } else {
     lassign $die_box lx ly ux uy
     if { $port_edge in {left right} } {

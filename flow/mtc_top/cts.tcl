@@ -111,6 +111,10 @@ for { set round 1 } { $round <= 12 } { incr round } {
   estimate_parasitics -placement
 }
 
+# Keep every clock net within the fanout limit of 8
+set split [split_clock_fanout 8]
+utl::info FLW 977 "Split clock nets over the fanout limit with $split buffers."
+
 # Legalize the new buffers and connect their supplies
 global_connect
 detailed_placement
