@@ -178,14 +178,26 @@ if { $segments == 0 || $flop_count < $segments } {
   utl::error FLW 941 "$segments scan_in ports and $flop_count scan flip-flops."
 }
 set entries {}
+set entry_nets {}
 set exits {}
 for { set segment 0 } { $segment < $segments } { incr segment } {
   set entry [$block findBTerm "scan_in\[$segment\]"]
   if { [$entry getNet] eq "NULL" } {
     $entry connect [odb::dbNet_create $block "scan_in\[$segment\]"]
   }
+
+  # Pass the buffer that the flow put at the port before placement
+  set entry_net [$entry getNet]
+  set loads [lsearch -all -inline -not -exact [$entry_net getITerms] [scan_driver $entry_net]]
+  if { [llength $loads] == 1 && [regexp {^sg13g2_buf_} [[[lindex $loads 0] getInst] getMaster] getName]] } {
+    set entry_net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+  }
+  lappend entry_nets $entry_net
   set pins {}
-  foreach iterm [[$entry getNet] getITerms] {
+  foreach iterm [$entry_net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
     if { [[[$iterm getInst] getMaster] isBlock] } {
       lappend pins $iterm
     } else {
@@ -276,7 +288,7 @@ for { set segment 0 } { $segment < $segments } { incr segment } {
   }
 
   # Connect the flip-flops in order, with a lockup latch at each change of clock
-  set net [$entry getNet]
+  set net [lindex $entry_nets $segment]
   set lines {}
   set lockups 0
   set position 0
@@ -409,6 +421,16 @@ estimate_parasitics -placement
 set buffered 0
 foreach term [$block getBTerms] {
   if { ![regexp {^scan_(in|out)\[\d+\]$} [$term getName]] || [$term getNet] eq "NULL" } {
+    continue
+  }
+  set port_net [$term getNet]
+  set driver [scan_driver $port_net]
+  if { [$term getIoType] eq "INPUT" } {
+    set cells [lsearch -all -inline -not -exact [$port_net getITerms] $driver]
+  } else {
+    set cells [expr { $driver eq "NULL" ? {} : [list $driver] }]
+  }
+  if { [llength $cells] == 1 && [regexp {^sg13g2_buf_} [[[lindex $cells 0] getInst] getMaster] getName]] } {
     continue
   }
   insert_buffer -buffer_cell sg13g2_buf_2 -net [[$term getNet] getName] -buffer_name scan_port_buffer_[incr buffered]
