@@ -186,10 +186,13 @@ for { set segment 0 } { $segment < $segments } { incr segment } {
     $entry connect [odb::dbNet_create $block "scan_in\[$segment\]"]
   }
 
-  # Pass the buffer that the flow put at the port before placement
+  # Pass the buffers that the flow put behind the port before stitching
   set entry_net [$entry getNet]
-  set loads [lsearch -all -inline -not -exact [$entry_net getITerms] [scan_driver $entry_net]]
-  if { [llength $loads] == 1 && [regexp {^sg13g2_buf_} [[[lindex $loads 0] getInst] getMaster] getName]] } {
+  while 1 {
+    set loads [lsearch -all -inline -not -exact [$entry_net getITerms] [scan_driver $entry_net]]
+    if { [llength $loads] != 1 || ![regexp {^sg13g2_buf_} [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+      break
+    }
     set entry_net [[[[lindex $loads 0] getInst] findITerm X] getNet]
   }
   lappend entry_nets $entry_net
@@ -427,10 +430,12 @@ foreach term [$block getBTerms] {
   set driver [scan_driver $port_net]
   if { [$term getIoType] eq "INPUT" } {
     set cells [lsearch -all -inline -not -exact [$port_net getITerms] $driver]
+  } elseif { $driver ne "NULL" } {
+    set cells [list $driver]
   } else {
-    set cells [expr { $driver eq "NULL" ? {} : [list $driver] }]
+    set cells {}
   }
-  if { [llength $cells] == 1 && [regexp {^sg13g2_buf_} [[[lindex $cells 0] getInst] getMaster] getName]] } {
+  if { [llength $cells] == 1 && [regexp {^sg13g2_buf_} [[[[lindex $cells 0] getInst] getMaster] getName]] } {
     continue
   }
   insert_buffer -buffer_cell sg13g2_buf_2 -net [[$term getNet] getName] -buffer_name scan_port_buffer_[incr buffered]
