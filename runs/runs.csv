@@ -24,3 +24,4 @@ date,level,run,rtl,stage_reached,setup_worst_slack_ns,setup_tns_ns,hold_worst_sl
 2026-12-20,mtc_top,global route with a 241.92 um strip (stopped while removing overflow),dfcbcb5,global route (stopped),,,,4083,,,,,2026-12-20-top-route.rst
 2026-12-20,mtc_top,global route with the strip 16 rows taller,dfcbcb5,global route,-0.060,-0.060,0.051,0,,405297,20505,,2026-12-20-top-route.rst
 2026-12-20,mtc_top,detailed route on the partition's clock tree views,dfcbcb5,GDS,0.261,0.000,-0.232,0,0,405368,20518,,2026-12-20-top-route.rst
+2026-12-20,mtc_partition,third routed database with scan port buffers and wider margins at global route,dfcbcb5,GDS (sign-off FAIL: 2 slew pins),0.073,0.000,0.083,0,0,339607,20164,54.00,2026-12-20-partition-signoff-3.rst
