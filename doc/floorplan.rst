@@ -217,6 +217,6 @@ The abstract of a hardened partition carries no antenna area, so neither level's
 Open items
 ----------
 
-- No detailed route or IR-drop run exists yet, and the grid's drop is not measured. The partition's global route shows no overflow.
-- The top's clock tree misses the 5.1 ns insertion limit by about 1.2 ns with the stock tree builder. It needs a trunk of its own in the west margin.
-- The top's scan outputs have no timing arc through the partition until scan is stitched, so ``make top-gpl`` stops at its checks on 16 unconstrained endpoints.
+- The routed partition passes every sign-off check of its own but the slew at two memory inputs on one net (``u_accum1`` ``A_BIST_ADDR[4]`` and ``B_BIST_ADDR[4]``, 0.72 ns against 0.60 ns at the slow corner). Global route keeps 30% of the slew limit in hand, and this net took more than that once routed.
+- The top's insertion delay and skew are measured by the flow on placement parasitics, with the partitions' registers taken from their latency file. Flat timing of the routed levels is left to the project's own check.
+- The static IR drop of the top, with the partitions inside, is judged by the top's sign-off only.
