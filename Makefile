@@ -44,6 +44,7 @@ PARTITION_PLACE = $(PLACE_COMMON)
 PARTITION_CTS = $(CTS_COMMON) flow/mtc_partition/macro_clock.tcl flow/mtc_partition/cts.tcl
 PARTITION_GRT = $(GRT_COMMON) flow/mtc_partition/antennas.tcl
 PARTITION_ROUTE = flow/common/route.mk
+PARTITION_ECO = flow/common/eco.tcl flow/common/route.mk flow/mtc_partition/eco_settings.tcl
 PARTITION_ABSTRACT = $(VIEWS_COMMON) flow/mtc_partition/flow.sdc
 
 TOP_SYNTH = $(call design_files,mtc_top) constraints/mtc_top/func.sdc flow/mtc_top/flow.sdc \
@@ -53,6 +54,7 @@ TOP_PLACE = $(PLACE_COMMON)
 TOP_CTS = $(CTS_COMMON) flow/mtc_top/trunk.tcl flow/mtc_top/cts.tcl
 TOP_GRT = $(GRT_COMMON) flow/mtc_top/antennas.tcl
 TOP_ROUTE = flow/common/route.mk
+TOP_ECO = flow/common/eco.tcl flow/common/route.mk flow/mtc_top/eco_settings.tcl
 TOP_ABSTRACT = $(VIEWS_COMMON) flow/mtc_top/flow.sdc
 
 # Stage of the partition that its views come from, 6_final or 4_cts
@@ -73,6 +75,7 @@ $(eval $(call content_rule,partition-place,$(PARTITION_PLACE)))
 $(eval $(call content_rule,partition-cts,$(PARTITION_CTS)))
 $(eval $(call content_rule,partition-grt,$(PARTITION_GRT)))
 $(eval $(call content_rule,partition-route,$(PARTITION_ROUTE)))
+$(eval $(call content_rule,partition-eco,$(PARTITION_ECO)))
 $(eval $(call content_rule,partition-abstract,$(PARTITION_ABSTRACT),views from $(PARTITION_VIEW_SOURCE)))
 $(eval $(call content_rule,top-synth,$(TOP_SYNTH)))
 $(eval $(call content_rule,top-floorplan,$(TOP_FLOORPLAN)))
@@ -80,6 +83,7 @@ $(eval $(call content_rule,top-place,$(TOP_PLACE)))
 $(eval $(call content_rule,top-cts,$(TOP_CTS)))
 $(eval $(call content_rule,top-grt,$(TOP_GRT)))
 $(eval $(call content_rule,top-route,$(TOP_ROUTE)))
+$(eval $(call content_rule,top-eco,$(TOP_ECO)))
 $(eval $(call content_rule,top-abstract,$(TOP_ABSTRACT)))
 
 .PHONY: FORCE
@@ -95,7 +99,7 @@ IMAGE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdc
 
 # Partition stages
 .PHONY: partition-synth partition-floorplan partition-gpl partition-place partition-cts partition-grt \
-  partition-route partition-final partition-abstract
+  partition-route partition-eco partition-final partition-abstract
 partition-synth: $(STAMPS)/partition-synth.done
 partition-floorplan: $(STAMPS)/partition-floorplan.done
 partition-gpl: $(STAMPS)/partition-gpl.done
@@ -103,6 +107,7 @@ partition-place: $(STAMPS)/partition-place.done
 partition-cts: $(STAMPS)/partition-cts.done
 partition-grt: $(STAMPS)/partition-grt.done
 partition-route: $(STAMPS)/partition-route.done
+partition-eco: $(STAMPS)/partition-eco.done
 partition-final: $(STAMPS)/partition-final.done
 partition-abstract: $(STAMPS)/partition-abstract.done
 
@@ -147,7 +152,18 @@ $(STAMPS)/partition-route.done: $(STAMPS)/partition-grt.done $(STAMPS)/partition
 	$(PARTITION_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(STAMPS)/partition-final.done: $(STAMPS)/partition-route.done
+# ECO on the routed database: electrical repair on extracted parasitics,
+# with incremental routing. Its result replaces 5_route.odb, which the
+# final stage reads.
+$(STAMPS)/partition-eco.done: $(STAMPS)/partition-route.done $(STAMPS)/partition-eco.sha256
+	@echo "partition: ECO on the routed database"
+	$(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SETTINGS=$(CURDIR)/flow/mtc_partition/eco_settings.tcl
+	cp $(PARTITION_RESULTS)/5_4_eco.odb $(PARTITION_RESULTS)/5_route.odb
+	cp $(PARTITION_RESULTS)/5_4_eco.sdc $(PARTITION_RESULTS)/5_route.sdc
+	touch $@
+
+$(STAMPS)/partition-final.done: $(STAMPS)/partition-eco.done
 	@echo "partition: extraction, final report and GDS"
 	$(PARTITION_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(IMAGE) --lef $(IMAGE_LEFS) --def $(PARTITION_RESULTS)/6_final.def --out $(PARTITION_RESULTS)/6_final.png
@@ -168,7 +184,7 @@ $(STAMPS)/partition-abstract.done: $(STAMPS)/$(PARTITION_VIEW_STAGE).done $(STAM
 	touch $@
 
 # Top stages
-.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-final top-abstract
+.PHONY: top-synth top-floorplan top-gpl top-place top-cts top-grt top-route top-eco top-final top-abstract
 top-synth: $(STAMPS)/top-synth.done
 top-floorplan: $(STAMPS)/top-floorplan.done
 top-gpl: $(STAMPS)/top-gpl.done
@@ -176,6 +192,7 @@ top-place: $(STAMPS)/top-place.done
 top-cts: $(STAMPS)/top-cts.done
 top-grt: $(STAMPS)/top-grt.done
 top-route: $(STAMPS)/top-route.done
+top-eco: $(STAMPS)/top-eco.done
 top-final: $(STAMPS)/top-final.done
 top-abstract: $(STAMPS)/top-abstract.done
 
@@ -186,7 +203,21 @@ $(STAMPS)/top-synth.done: $(STAMPS)/top-synth.sha256
 	$(TOP_FLOW) do-yosys-canonicalize do-yosys
 	touch $@
 
-$(STAMPS)/top-floorplan.done: $(STAMPS)/top-synth.done $(STAMPS)/partition-abstract.done $(STAMPS)/top-floorplan.sha256
+# The top's layout takes the partition's outline, pins and scan segments
+# from its views, and its clock tree the partition's register latency. Each
+# is followed by content, so that a partition change that leaves them as
+# they were (an ECO inside it) redoes only the top's GDS. The top's repair
+# times the partition by the Liberty views present when it runs; sign-off
+# times it by the final ones.
+$(STAMPS)/partition-outline.sha256: $(STAMPS)/partition-abstract.done
+	@{ sha256sum $(PARTITION_RESULTS)/mtc_partition.lef $(PARTITION_RESULTS)/scan_chains.txt; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "partition outline, pins or scan segments changed"; fi
+
+$(STAMPS)/partition-latency.sha256: $(STAMPS)/partition-abstract.done
+	@{ sha256sum $(PARTITION_RESULTS)/mtc_partition_{slow,typ,fast}.latency; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "partition register latency changed"; fi
+
+$(STAMPS)/top-floorplan.done: $(STAMPS)/top-synth.done $(STAMPS)/partition-outline.sha256 $(STAMPS)/top-floorplan.sha256
 	@echo "top: floorplan, scan flip-flops, partitions, macros, pins and power grid"
 	$(TOP_FLOW) do-1_synth do-floorplan
 	touch $@
@@ -203,7 +234,7 @@ $(STAMPS)/top-place.done: $(STAMPS)/top-gpl.done
 	$(IMAGE) --lef $(IMAGE_LEFS) $(PARTITION_RESULTS)/mtc_partition.lef --def $(TOP_RESULTS)/3_place.def --out $(TOP_RESULTS)/3_place.png
 	touch $@
 
-$(STAMPS)/top-cts.done: $(STAMPS)/top-place.done $(STAMPS)/top-cts.sha256
+$(STAMPS)/top-cts.done: $(STAMPS)/top-place.done $(STAMPS)/partition-latency.sha256 $(STAMPS)/top-cts.sha256
 	@echo "top: clock trunk, tree and repair"
 	$(TOP_FLOW) do-cts
 	touch $@
@@ -219,7 +250,15 @@ $(STAMPS)/top-route.done: $(STAMPS)/top-grt.done $(STAMPS)/top-route.sha256
 	touch $@
 
 # The top's GDS takes in the routed partition's
-$(STAMPS)/top-final.done: $(STAMPS)/top-route.done $(STAMPS)/partition-final.done
+$(STAMPS)/top-eco.done: $(STAMPS)/top-route.done $(STAMPS)/top-eco.sha256
+	@echo "top: ECO on the routed database"
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SETTINGS=$(CURDIR)/flow/mtc_top/eco_settings.tcl
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc
+	touch $@
+
+$(STAMPS)/top-final.done: $(STAMPS)/top-eco.done $(STAMPS)/partition-final.done
 	@echo "top: extraction, final report and GDS"
 	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(IMAGE) --lef $(IMAGE_LEFS) $(PARTITION_RESULTS)/mtc_partition.lef --def $(TOP_RESULTS)/6_final.def \
@@ -282,6 +321,13 @@ POST_ROUTE_CHECKS ?= \
   "scripts/check_utilization $(PARTITION_FINAL).odb" \
   "scripts/check_hold_buffers --logs $(PARTITION_LOGS) $(PARTITION_FINAL).odb --logs $(TOP_LOGS) $(TOP_FINAL).odb" \
   "scripts/check_scan_wire $(PARTITION_FINAL).odb $(TOP_FINAL).odb"
+# The flat checks read the netlists and the slow and fast parasitics of
+# each level's sign-off output, so they follow the two sign-off runs.
+FLAT_CHECKS ?= \
+  "scripts/flat_timing --top $(SIGNOFF_OUT)/mtc_top --partition $(SIGNOFF_OUT)/mtc_partition" \
+  "scripts/clock_tree --top $(SIGNOFF_OUT)/mtc_top --partition $(SIGNOFF_OUT)/mtc_partition" \
+  "scripts/bist_gatesim --netlist $(TOP_FINAL).v --partition-netlist $(PARTITION_FINAL).v" \
+  "scripts/ir_drop_workloads --top $(SIGNOFF_OUT)/mtc_top --partition $(SIGNOFF_OUT)/mtc_partition"
 PROJECT_CHECKS = \
   "scripts/check_floorplan $(PARTITION_RESULTS)/3_3_place_gp.odb" \
   "scripts/check_scan $(PARTITION_FINAL).odb --chains $(PARTITION_RESULTS)/scan_chains.txt" \
@@ -290,7 +336,8 @@ PROJECT_CHECKS = \
   "scripts/scan_shift --chains $(TOP_RESULTS)/scan_chains.txt $(TOP_FINAL).v --partition-chains $(PARTITION_RESULTS)/scan_chains.txt --partition-netlist $(PARTITION_FINAL).v" \
   "scripts/check_reset_x --netlist $(TOP_FINAL).v --partition-netlist $(PARTITION_FINAL).v" \
   "tests/latency/run.sh" \
-  $(POST_ROUTE_CHECKS)
+  $(POST_ROUTE_CHECKS) \
+  $(FLAT_CHECKS)
 
 .PHONY: signoff signoff-partition signoff-top signoff-checks
 signoff:

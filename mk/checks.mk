@@ -6,7 +6,7 @@ TOP_SYNTH_TARGET ?= top-synth
 PARTITION_PLACED ?= build/flow/mtc_partition/results/ihp-sg13g2/mtc_partition/base/3_3_place_gp.odb
 PARTITION_CHAINS ?= build/flow/mtc_partition/results/ihp-sg13g2/mtc_partition/base/scan_chains.txt
 TOP_SYNTHESIZED ?= build/flow/mtc_top/results/ihp-sg13g2/mtc_top/base/1_2_yosys.v
-SIGNOFF_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 CHECK_DIR = build/constraints/ci
 
 # Print the time that a step took

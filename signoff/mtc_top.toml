@@ -108,12 +108,30 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan segment ends, and changes clock, through a lockup latch that holds the data for half a shift cycle"
 
+# Register read data above the widest register
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[24]", "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
+reason = "the widest register (THRESHOLDk) has 24 bits, and unused bits read 0 (interface specification, Register port)"
+
+# Event word bits that the interface leaves unused
+[[allow]]
+what = "unread_input"
+names = ["ev0_data[28]", "ev0_data[29]", "ev0_data[30]", "ev0_data[31]", "ev1_data[28]", "ev1_data[29]", "ev1_data[30]", "ev1_data[31]", "ev2_data[28]", "ev2_data[29]", "ev2_data[30]", "ev2_data[31]", "ev3_data[28]", "ev3_data[29]", "ev3_data[30]", "ev3_data[31]"]
+reason = "bits 31:28 of an event word are zero and ignored (interface specification, Event input)"
+
+# Register write data above the widest register
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the widest register (THRESHOLDk) has 24 bits, and writes to unused bits are ignored (interface specification, Register port)"
+
 # Scan is stitched in the flow
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_partition*/scan_in*"]
 stage = "layout"
-reason = "the flow replaces flip-flops by scan flip-flops, adds lockup latches and stitches the 16 chains after placement"
+reason = "the flow replaces flip-flops by scan flip-flops, adds lockup latches and stitches the 16 chains after placement, through the partitions' scan_in pins"
 
 # Power from the BIST run, which draws more than the sustained workload
 [power]

@@ -1,0 +1,7 @@
+# Partition ECO settings, read by flow/common/eco.tcl
+# Sign-off times the slow corner with 1.12 times the extracted
+# capacitance. The third routed partition left two memory address inputs
+# 22% over the slew limit with 30% kept in hand at global route, so the
+# ECO repairs on the extracted wires with 25% in hand.
+set ::eco_slew_margin 25
+set ::eco_cap_margin 25
