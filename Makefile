@@ -152,13 +152,15 @@ $(STAMPS)/partition-route.done: $(STAMPS)/partition-grt.done $(STAMPS)/partition
 	$(PARTITION_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# ECO on the routed database: electrical repair on extracted parasitics,
-# with incremental routing. Its result replaces 5_route.odb, which the
-# final stage reads.
+# ECO on the routed database: electrical and setup repair on extracted
+# parasitics, in three sessions (flow/common/eco.tcl). Its result replaces
+# 5_route.odb, which the final stage reads.
 $(STAMPS)/partition-eco.done: $(STAMPS)/partition-route.done $(STAMPS)/partition-eco.sha256
 	@echo "partition: ECO on the routed database"
-	$(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SETTINGS=$(CURDIR)/flow/mtc_partition/eco_settings.tcl
+	for step in extract repair check; do \
+	  $(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$step \
+	    ECO_STEP=$$step ECO_SETTINGS=$(CURDIR)/flow/mtc_partition/eco_settings.tcl; \
+	done
 	cp $(PARTITION_RESULTS)/5_4_eco.odb $(PARTITION_RESULTS)/5_route.odb
 	cp $(PARTITION_RESULTS)/5_4_eco.sdc $(PARTITION_RESULTS)/5_route.sdc
 	touch $@
@@ -252,8 +254,10 @@ $(STAMPS)/top-route.done: $(STAMPS)/top-grt.done $(STAMPS)/top-route.sha256
 # The top's GDS takes in the routed partition's
 $(STAMPS)/top-eco.done: $(STAMPS)/top-route.done $(STAMPS)/top-eco.sha256
 	@echo "top: ECO on the routed database"
-	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SETTINGS=$(CURDIR)/flow/mtc_top/eco_settings.tcl
+	for step in extract repair check; do \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$step \
+	    ECO_STEP=$$step ECO_SETTINGS=$(CURDIR)/flow/mtc_top/eco_settings.tcl; \
+	done
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc
 	touch $@

@@ -178,7 +178,7 @@ You run the flow from the repository's root with make. Each stage is redone when
 
 The flow reads its own constraints, ``flow/LEVEL/flow.sdc``. They are the functional constraints with ``scan_en`` left free and given two periods, so that placement buffers its net and hold repair sees the shift paths. Sign-off times every mode with that mode's own constraints.
 
-Every estimate of the flow takes the wire capacitance that sign-off extracts at each corner: 1.12 times the platform's value at the slow corner and 0.88 times at the fast corner (``flow/common/parasitics.tcl``). Repair works with margins of 0.15 ns on setup, 0.05 ns on hold, 30% on slew and 20% on capacitance, because the first routed partition lost 0.5 ns of setup and missed the macro inputs' slew limit once its wires were extracted.
+Every estimate of the flow takes the wire capacitance that sign-off extracts at each corner: 1.12 times the platform's value at the slow corner and 0.88 times at the fast corner (``flow/common/parasitics.tcl``). Repair works with margins of 0.15 ns on setup, 0.05 ns on hold, 30% on slew and 20% on capacitance up to the clock tree, because the first routed partition lost 0.5 ns of setup and missed the macro inputs' slew limit once its wires were extracted. Global route repairs with 0.45 ns on setup, 0.15 ns on hold and 50% on capacitance (``flow/common/grt_layers.tcl``), because against its sign-off the second routed partition lost 0.36 ns of setup and 0.07 ns of hold from global route, and flip-flop outputs reached 349 fF against 300 fF.
 
 ==========================  ===========================================================================
 Target                      Result
@@ -190,6 +190,7 @@ Target                      Result
 ``partition-cts``           Register tree, early memory branches, setup and hold repair
 ``partition-grt``           Input diodes, global route with repair and the router's antenna repair
 ``partition-route``         Detailed route with antenna repair, and filler cells without decap
+``partition-eco``           ECO on the routed database (below), which becomes ``5_route.odb``
 ``partition-final``         Extraction, final report, GDS and picture
 ``partition-abstract``      LEF, Liberty and register latency for each corner, from ``6_final``
 ``partition-report``        Figures of the stage named by ``STAGE``
@@ -199,6 +200,8 @@ Target                      Result
 ``signoff``                 Both levels to GDS, sign-off of the partition and then the top, and the
                             project's own checks on the routed databases
 ==========================  ===========================================================================
+
+The ECO stage (``flow/common/eco.tcl``, with each level's ``eco_settings.tcl``) works on the routed and filled database. It extracts the wires with the platform's extraction rules and scales their capacitance by 1.12, sign-off's slow-corner factor, to report what sign-off will see, and by 1.12 x 1.25 for repair. Every memory input then over its slew limit gets a buffer placed beside the memory's pins, which drives only the memory pins of that net, and the resizer repairs slew and capacitance everywhere else. The resizer alone cannot close a memory input: it takes the wire behind a buffer that it adds as having no load, and on the third routed partition it put the buffer beside the driver and left 450 um of wire in front of the memory. Cells that the ECO did not add or resize are locked while the new ones are legalized. The detailed router cannot read back some of its own wires (DRT-1010 on 36 nets that end on off-grid memory and port pins), so every signal wire is routed again along the global route's guides, which the incremental global route has updated. The rows are then filled again, and ``eco.rpt`` under the level's reports lists the cells added and the violations before and after. A change to the ECO's files redoes the ECO and the stages after it, not the route.
 
 The placement checks read the globally placed database in a session of their own, with the flow's constraints, and stop the flow on any of these:
 

@@ -1,30 +1,84 @@
-# ECO on the routed database: electrical repair on extracted parasitics
+# ECO on the routed database: electrical and setup repair on extracted
+# parasitics
 #
-# Reads 5_3_fillcell.odb (routed and filled), extracts its parasitics with
-# the kit's extraction rules, and repairs slew, capacitance and fanout on
-# them (slew and capacitance; fanout is left to the flow, whose count
-# of it crashes here) with the level's margins (percent, in the file that ECO_SETTINGS
-# names: ::eco_slew_margin and ::eco_cap_margin), which
-# stand for sign-off's slow-corner capacitance factor of 1.12 and the
-# difference between this extraction and sign-off's. Only new and resized
-# cells may move: every other cell is locked through the detailed
-# placement. The global route is brought up to date incrementally, every
-# signal wire is routed again along its guides, antennas are checked and
-# repaired as in the flow's detailed route, and the rows are filled again.
-# The result is 5_4_eco.odb with its SDC; the Makefile then takes it as
-# 5_route.odb. A summary of what changed goes to eco.rpt in the reports.
+# The ECO runs in three sessions, chosen by ECO_STEP, because extraction
+# drops the router's patch wires from the database that it reads (M2.d,
+# M3.d and M4.d minimum-area errors by the thousand at sign-off), so no
+# database is written from a session that has extracted:
+# - extract: reads 5_3_fillcell.odb (routed and filled) and writes its
+#   extraction with the kit's rules, scaled by ::eco_cap_factor (1.12,
+#   sign-off's slow-corner factor) and by that factor times
+#   (1 + ::eco_margin / 100) for repair;
+# - repair: reads 5_3_fillcell.odb with the scaled extraction. Every memory
+#   input over its slew limit gets a buffer beside its pins that drives
+#   only the memory's pins on that net, since the resizer takes the wire
+#   behind a buffer that it adds as none and left the long wire in front
+#   of the memory on the third routed partition. The resizer then repairs
+#   slew and capacitance everywhere else, and setup with
+#   ::eco_setup_margin (ns). Only new and resized cells move: every other
+#   cell is locked through the detailed placement. The global route is
+#   brought up to date incrementally, every signal wire but the clocks' is
+#   routed again along its guides, antennas are checked and repaired as in
+#   the flow's detailed route, the rows are filled again, and the result
+#   is written as 5_4_eco.odb with its SDC;
+# - check: extracts 5_4_eco.odb at sign-off's factor and adds the
+#   violations and worst slacks to eco.rpt.
+# The settings are in the file that ECO_SETTINGS names; the Makefile then
+# takes 5_4_eco.odb as 5_route.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+set step $::env(ECO_STEP)
+load_design [expr { $step eq "check" ? "5_4_eco.odb" : "5_3_fillcell.odb" }] 5_route.sdc
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 source $::env(ECO_SETTINGS)
-set slew_margin $::eco_slew_margin
-set cap_margin $::eco_cap_margin
-set report [open $::env(REPORTS_DIR)/eco.rpt w]
-puts $report "ECO on 5_3_fillcell.odb: slew margin $slew_margin%, capacitance margin $cap_margin%"
+set signoff_factor $::eco_cap_factor
+set repair_factor [expr { $::eco_cap_factor * (1.0 + $::eco_margin / 100.0) }]
+set spef_before $::env(OBJECTS_DIR)/eco_before.spef
+set spef_repair $::env(OBJECTS_DIR)/eco_repair.spef
+set spef_after $::env(OBJECTS_DIR)/eco_after.spef
+
+# Write the extraction, scaled by a factor
+proc extract { spef factor } {
+  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+  log_cmd adjust_rc -cc_factor $factor -gndc_factor $factor
+  log_cmd write_spef $spef
+}
+
+if { $step eq "extract" } {
+  extract $spef_before $signoff_factor
+  extract $spef_repair $repair_factor
+  exit
+}
+
+set report [open $::env(REPORTS_DIR)/eco.rpt [expr { $step eq "check" ? "a" : "w" }]]
+
+proc report_violations { label } {
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  puts $::report "$label: $slew slew and $cap capacitance violations"
+  puts "ECO $label: $slew slew and $cap capacitance violations"
+}
+
+if { $step eq "check" } {
+  extract $spef_after $signoff_factor
+  log_cmd read_spef $spef_after
+  report_violations "after, at sign-off's factor"
+  report_check_types -max_slew -max_capacitance -violators
+  sta::redirect_string_begin
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  set text [sta::redirect_string_end]
+  puts $report "after, at sign-off's factor in every corner:\n[string trim $text]"
+  puts $text
+  close $report
+  exit
+}
+
+puts $report "ECO on 5_3_fillcell.odb: repair on the extraction times $repair_factor, judged at $signoff_factor"
 
 # Take a record of every cell: master, place and nets
 proc cell_record { block } {
@@ -46,31 +100,78 @@ proc cell_record { block } {
   return $record
 }
 
-proc report_violations { label } {
-  set slew [sta::max_slew_violation_count]
-  set cap [sta::max_capacitance_violation_count]
-  puts $::report "$label: $slew slew and $cap capacitance violations"
-  puts "ECO $label: $slew slew and $cap capacitance violations"
+# Pins over their slew limit, as the timer reports them
+proc slew_violators { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin] } {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
 }
 
-# The timer sees an extraction only once it is written and read back
-proc extract { tag } {
-  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(OBJECTS_DIR)/eco_$tag.spef
-  log_cmd write_spef $spef
-  log_cmd read_spef $spef
-}
-
-# Extract the routed database as it stands
-extract before
-report_violations "before, extracted, no margin"
+# The routed database as it stands, at sign-off's factor, then repair on
+# the repair factor's extraction
+log_cmd read_spef $spef_before
+report_violations "before, at sign-off's factor"
 report_check_types -max_slew -max_capacitance -violators
+log_cmd read_spef $spef_repair
+report_violations "before, at the repair factor"
 set before [cell_record $block]
-
-# Repair on the extracted parasitics
 remove_fillers
 log_cmd global_route -start_incremental
-log_cmd repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+
+# Buffer each memory input over its slew limit beside the memory's pins
+set buffered 0
+set memory_loads [dict create]
+proc find_iterm { block name } {
+  if { ![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name] } {
+    return NULL
+  }
+  set inst [$block findInst $inst_name]
+  if { $inst eq "NULL" } {
+    return NULL
+  }
+  return [$inst findITerm $pin_name]
+}
+foreach name [slew_violators] {
+  set iterm [find_iterm $block $name]
+  if { $iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || ![$iterm isInputSignal] } {
+    continue
+  }
+  dict lappend memory_loads [[$iterm getNet] getName] $name
+}
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+dict for { net_name pins } $memory_loads {
+  set net [$block findNet $net_name]
+  foreach iterm [$net getITerms] {
+    set full "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if { [[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal] && [lsearch -exact $pins $full] < 0 } {
+      lappend pins $full
+    }
+  }
+  set x 0.0
+  set y 0.0
+  foreach name $pins {
+    set box [[find_iterm $block $name] getBBox]
+    set x [expr { $x + ([$box xMin] + [$box xMax]) / 2.0 }]
+    set y [expr { $y + ([$box yMin] + [$box yMax]) / 2.0 }]
+  }
+  set x [expr { $x / [llength $pins] / $units }]
+  set y [expr { $y / [llength $pins] / $units }]
+  incr buffered
+  log_cmd insert_buffer -buffer_cell $::eco_memory_buffer -net [get_nets $net_name] -load_pins [get_pins $pins] \
+    -location [list $x $y] -buffer_name eco_memory_buffer_$buffered -net_name eco_memory_net_$buffered
+  puts $report "memory input buffer eco_memory_buffer_$buffered on $net_name for [join $pins {, }]"
+}
+
+# Repair the rest, then setup on the same wires
+log_cmd repair_design -verbose
+log_cmd repair_timing -setup -setup_margin $::eco_setup_margin -verbose
 
 # Legalize only what repair added or resized
 set after_repair [cell_record $block]
@@ -118,11 +219,12 @@ set touched [lsort -unique $touched]
 # third routed partition, on off-grid macro and port pins). So every
 # signal wire is destroyed and routed again along the global route's
 # guides, which the incremental global route has brought up to date for
-# the nets that changed.
+# the nets that changed. Clock nets keep their wires, so that the clock
+# latency that the views give the top stays as the route left it.
 # With nothing changed, the wires stand as they are.
 set destroyed 0
 foreach net [$block getNets] {
-  if { [llength $touched] == 0 || [$net isSpecial] } {
+  if { [llength $touched] == 0 || [$net isSpecial] || [$net getSigType] eq "CLOCK" } {
     continue
   }
   set wire [$net getWire]
@@ -162,11 +264,6 @@ log_cmd filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Judge the result on a fresh extraction, without margin
-extract after
-report_violations "after, extracted, no margin"
-report_check_types -max_slew -max_capacitance -violators
-puts $report "setup WNS [format %.3f [sta::worst_slack_cmd max]] ns, hold WNS [format %.3f [sta::worst_slack_cmd min]] ns (all corners, flow extraction, before margins)"
 close $report
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

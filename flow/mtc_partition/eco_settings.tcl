@@ -1,7 +1,15 @@
 # Partition ECO settings, read by flow/common/eco.tcl
-# Sign-off times the slow corner with 1.12 times the extracted
+# Sign-off extracts the slow corner with 1.12 times the nominal
 # capacitance. The third routed partition left two memory address inputs
 # 22% over the slew limit with 30% kept in hand at global route, so the
-# ECO repairs on the extracted wires with 25% in hand.
-set ::eco_slew_margin 25
-set ::eco_cap_margin 25
+# ECO repairs with 25% in hand on the extracted wires, and buffers memory
+# inputs with a buffer that drives two memory pins at a fraction of its
+# slew limit.
+set ::eco_cap_factor 1.12
+set ::eco_margin 25
+set ::eco_memory_buffer sg13g2_buf_4
+# Routing every signal wire again cost the BIST comparators 0.12 ns of
+# setup at sign-off (-0.046 ns after the first ECO), on flip-flop and gate
+# outputs that the new wires loaded with 230 to 260 fF, so the ECO also
+# repairs setup with 0.1 ns in hand on the scaled extraction.
+set ::eco_setup_margin 0.1

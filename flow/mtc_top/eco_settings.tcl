@@ -1,5 +1,8 @@
 # Top ECO settings, read by flow/common/eco.tcl
-# Sign-off times the slow corner with 1.12 times the extracted
-# capacitance; the ECO repairs on the extracted wires with 25% in hand.
-set ::eco_slew_margin 25
-set ::eco_cap_margin 25
+# Sign-off extracts the slow corner with 1.12 times the nominal
+# capacitance; the ECO repairs with 25% in hand on the extracted wires.
+set ::eco_cap_factor 1.12
+set ::eco_margin 25
+set ::eco_memory_buffer sg13g2_buf_4
+# Setup is repaired with 0.1 ns in hand on the scaled extraction.
+set ::eco_setup_margin 0.1
