@@ -21,9 +21,11 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM
 PARTITION_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mtc_partition/config.mk WORK_HOME=$(WORK)/mtc_partition
 PARTITION_RESULTS = $(WORK)/mtc_partition/results/ihp-sg13g2/mtc_partition/base
 PARTITION_REPORTS = $(WORK)/mtc_partition/reports/ihp-sg13g2/mtc_partition/base
+PARTITION_OBJECTS = $(WORK)/mtc_partition/objects/ihp-sg13g2/mtc_partition/base
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mtc_top/config.mk WORK_HOME=$(WORK)/mtc_top PARTITION_VIEWS=$(PARTITION_RESULTS)
 TOP_RESULTS = $(WORK)/mtc_top/results/ihp-sg13g2/mtc_top/base
 TOP_REPORTS = $(WORK)/mtc_top/reports/ihp-sg13g2/mtc_top/base
+TOP_OBJECTS = $(WORK)/mtc_top/objects/ihp-sg13g2/mtc_top/base
 
 include mk/checks.mk
 
@@ -157,9 +159,14 @@ $(STAMPS)/partition-route.done: $(STAMPS)/partition-grt.done $(STAMPS)/partition
 # 5_route.odb, which the final stage reads.
 $(STAMPS)/partition-eco.done: $(STAMPS)/partition-route.done $(STAMPS)/partition-eco.sha256
 	@echo "partition: ECO on the routed database"
-	for step in extract repair check; do \
+	rm -f $(PARTITION_OBJECTS)/eco_reroute.txt
+	for step in extract probe repair check; do \
 	  $(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$step \
 	    ECO_STEP=$$step ECO_SETTINGS=$(CURDIR)/flow/mtc_partition/eco_settings.tcl; \
+	  if [ $$step = probe ]; then \
+	    sed -n 's/.*DRT-1010.* on net \(.*\)$$/\1/p' $(PARTITION_LOGS)/5_4_eco_probe.log | sort -u > $(PARTITION_OBJECTS)/eco_reroute.txt; \
+	    echo "partition: $$(wc -l < $(PARTITION_OBJECTS)/eco_reroute.txt) wires that the router cannot read back"; \
+	  fi; \
 	done
 	cp $(PARTITION_RESULTS)/5_4_eco.odb $(PARTITION_RESULTS)/5_route.odb
 	cp $(PARTITION_RESULTS)/5_4_eco.sdc $(PARTITION_RESULTS)/5_route.sdc
@@ -254,9 +261,14 @@ $(STAMPS)/top-route.done: $(STAMPS)/top-grt.done $(STAMPS)/top-route.sha256
 # The top's GDS takes in the routed partition's
 $(STAMPS)/top-eco.done: $(STAMPS)/top-route.done $(STAMPS)/top-eco.sha256
 	@echo "top: ECO on the routed database"
-	for step in extract repair check; do \
+	rm -f $(TOP_OBJECTS)/eco_reroute.txt
+	for step in extract probe repair check; do \
 	  $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$step \
 	    ECO_STEP=$$step ECO_SETTINGS=$(CURDIR)/flow/mtc_top/eco_settings.tcl; \
+	  if [ $$step = probe ]; then \
+	    sed -n 's/.*DRT-1010.* on net \(.*\)$$/\1/p' $(TOP_LOGS)/5_4_eco_probe.log | sort -u > $(TOP_OBJECTS)/eco_reroute.txt; \
+	    echo "top: $$(wc -l < $(TOP_OBJECTS)/eco_reroute.txt) wires that the router cannot read back"; \
+	  fi; \
 	done
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc

@@ -1,7 +1,7 @@
 # ECO on the routed database: electrical and setup repair on extracted
 # parasitics
 #
-# The ECO runs in three sessions, chosen by ECO_STEP, because extraction
+# The ECO runs in four sessions, chosen by ECO_STEP, because extraction
 # drops the router's patch wires from the database that it reads (M2.d,
 # M3.d and M4.d minimum-area errors by the thousand at sign-off), so no
 # database is written from a session that has extracted:
@@ -17,10 +17,11 @@
 #   slew and capacitance everywhere else, and setup with
 #   ::eco_setup_margin (ns). Only new and resized cells move: every other
 #   cell is locked through the detailed placement. The global route is
-#   brought up to date incrementally, every signal wire but the clocks' is
-#   routed again along its guides, antennas are checked and repaired as in
-#   the flow's detailed route, the rows are filled again, and the result
-#   is written as 5_4_eco.odb with its SDC;
+#   brought up to date incrementally, the nets that changed are routed
+#   again, antennas are checked and repaired as in the flow's detailed
+#   route, the rows are filled again, and the result is written as
+#   5_4_eco.odb with its SDC. A probe step before it makes the same
+#   changes and lists the wires that the router cannot read back;
 # - check: extracts 5_4_eco.odb at sign-off's factor and adds the
 #   violations and worst slacks to eco.rpt.
 # The settings are in the file that ECO_SETTINGS names; the Makefile then
@@ -54,6 +55,10 @@ if { $step eq "extract" } {
 }
 
 set report [open $::env(REPORTS_DIR)/eco.rpt [expr { $step eq "check" ? "a" : "w" }]]
+if { $step eq "probe" } {
+  close $report
+  set report [open /dev/null w]
+}
 
 proc report_violations { label } {
   set slew [sta::max_slew_violation_count]
@@ -216,15 +221,25 @@ set touched [lsort -unique $touched]
 # The detailed router cannot read back some of its own wires: where a
 # path that ends in an extended point is followed by another path, it
 # joins the two into a diagonal wire and stops (DRT-1010, 36 nets of the
-# third routed partition, on off-grid macro and port pins). So every
-# signal wire is destroyed and routed again along the global route's
-# guides, which the incremental global route has brought up to date for
-# the nets that changed. Clock nets keep their wires, so that the clock
-# latency that the views give the top stays as the route left it.
-# With nothing changed, the wires stand as they are.
+# third routed partition, on off-grid memory and port pins). The probe
+# step makes the same changes and starts the router, which names every
+# such net before it stops; the Makefile lists them in eco_reroute.txt,
+# and the repair step destroys their wires together with those of the
+# nets that changed. Every other wire stays as routed, patches included.
+set reroute {}
+set reroute_file $::env(OBJECTS_DIR)/eco_reroute.txt
+if { $step eq "repair" && [file exists $reroute_file] } {
+  set stream [open $reroute_file]
+  set reroute [split [string trim [read $stream]] "\n"]
+  close $stream
+}
 set destroyed 0
-foreach net [$block getNets] {
-  if { [llength $touched] == 0 || [$net isSpecial] || [$net getSigType] eq "CLOCK" } {
+foreach name [lsort -unique [concat $touched $reroute]] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if { $net eq "NULL" || [$net isSpecial] } {
     continue
   }
   set wire [$net getWire]
@@ -234,7 +249,7 @@ foreach net [$block getNets] {
   }
 }
 set added [expr { [dict size $after] - [dict size $before] }]
-puts $report "cells changed or added: [llength $changed] (net change in cell count $added); nets changed: [llength $touched]; signal wires destroyed and routed again: $destroyed"
+puts $report "cells changed or added: [llength $changed] (net change in cell count $added); nets changed: [llength $touched]; nets that the router cannot read back: [llength $reroute]; wires destroyed and routed again: $destroyed"
 foreach name $changed {
   puts $report "  [lindex [dict get $after $name] 0] $name"
 }
@@ -244,6 +259,11 @@ log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+if { $step eq "probe" } {
+  # Start the router only to learn which wires it cannot read back
+  catch { detailed_route {*}$route_args -droute_end_iter 1 }
+  exit
 }
 if { $destroyed > 0 } {
   log_cmd detailed_route {*}$route_args
