@@ -25,3 +25,6 @@ date,level,run,rtl,stage_reached,setup_worst_slack_ns,setup_tns_ns,hold_worst_sl
 2026-12-20,mtc_top,global route with the strip 16 rows taller,dfcbcb5,global route,-0.060,-0.060,0.051,0,,405297,20505,,2026-12-20-top-route.rst
 2026-12-20,mtc_top,detailed route on the partition's clock tree views,dfcbcb5,GDS,0.261,0.000,-0.232,0,0,405368,20518,,2026-12-20-top-route.rst
 2026-12-20,mtc_partition,third routed database with scan port buffers and wider margins at global route,dfcbcb5,GDS (sign-off FAIL: 2 slew pins),0.073,0.000,0.083,0,0,339607,20164,54.00,2026-12-20-partition-signoff-3.rst
+2026-12-21,mtc_partition,ECO on extracted wires with every signal wire routed again (patches lost),dfcbcb5,GDS (sign-off FAIL),-0.046,-0.063,0.093,0,20399,339660,20168,54.01,2026-12-21-partition-eco.rst
+2026-12-21,mtc_partition,ECO in three sessions with clock wires kept and every other signal wire routed again,dfcbcb5,GDS (sign-off FAIL: record only),0.156,0.000,0.087,0,0,339660,20168,54.01,2026-12-21-partition-eco.rst
+2026-12-21,mtc_partition,ECO routing only the 337 changed nets,dfcbcb5,GDS (SIGNOFF PASS),0.158,0.000,0.090,0,0,339659,20168,54.01,2026-12-21-partition-signoff-4.rst

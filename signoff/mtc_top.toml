@@ -128,10 +128,10 @@ reason = "the widest register (THRESHOLDk) has 24 bits, and writes to unused bit
 
 # Scan is stitched in the flow
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_partition*/scan_in*"]
+hold = { scan_en = 0, scan_mode = 0, "u_partition*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow replaces flip-flops by scan flip-flops, adds lockup latches and stitches the 16 chains after placement, through the partitions' scan_in pins"
+reason = "the flow replaces flip-flops by scan flip-flops, adds lockup latches and stitches the 16 chains after placement, through the partitions' scan_in pins; with scan_en = 0 a partition's scan_in reaches only the scan inputs that scan_en deselects, which the partition's own equiv check proves, so those pins are held at 0 in both netlists"
 
 # Power from the BIST run, which draws more than the sustained workload
 [power]

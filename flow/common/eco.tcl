@@ -15,7 +15,8 @@
 #   behind a buffer that it adds as none and left the long wire in front
 #   of the memory on the third routed partition. The resizer then repairs
 #   slew and capacitance everywhere else, and setup with
-#   ::eco_setup_margin (ns). Only new and resized cells move: every other
+#   ::eco_setup_margin (ns); where the level asks, a buffer still over its
+#   capacitance limit is replaced by a stronger one. Only new and resized cells move: every other
 #   cell is locked through the detailed placement. The global route is
 #   brought up to date incrementally, the nets that changed are routed
 #   again, antennas are checked and repaired as in the flow's detailed
@@ -177,6 +178,51 @@ dict for { net_name pins } $memory_loads {
 # Repair the rest, then setup on the same wires
 log_cmd repair_design -verbose
 log_cmd repair_timing -setup -setup_margin $::eco_setup_margin -verbose
+
+# Where the level asks for it (::eco_upsize_buffers), a buffer whose
+# unchanged output net is still over its capacitance limit is replaced by
+# one of at least twice its drive, which has the larger limit. The
+# resizer left such a net at the top: a sg13g2_buf_1 driving 324 fF to a
+# partition pin at sign-off (limit 300 fF).
+proc capacitance_violators { } {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators -digits 4
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin] } {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+if { [info exists ::eco_upsize_buffers] && $::eco_upsize_buffers } {
+  foreach name [capacitance_violators] {
+    set iterm [find_iterm $block $name]
+    if { $iterm eq "NULL" } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^sg13g2_buf_([0-9]+)$} $master -> drive] } {
+      puts $report "capacitance over its limit at $name ($master), not a buffer, left to the resizer"
+      continue
+    }
+    set stronger ""
+    foreach size { 4 8 16 } {
+      if { $size >= 2 * $drive } {
+        set stronger sg13g2_buf_$size
+        break
+      }
+    }
+    if { $stronger eq "" } {
+      puts $report "capacitance over its limit at $name ($master), no stronger buffer"
+      continue
+    }
+    log_cmd replace_cell [get_cells [$inst getName]] $stronger
+    puts $report "buffer [$inst getName] from $master to $stronger, for its capacitance"
+  }
+}
 
 # Legalize only what repair added or resized
 set after_repair [cell_record $block]
