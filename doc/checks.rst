@@ -122,47 +122,56 @@ Case                              Fault                                         
 Latest results
 --------------
 
-The partition has been routed and through its first sign-off run, and the top has its scripted clock trunk but is not yet routed. The flat scripts have so far run on the routed partition, from its sign-off output or its database, together with the top after its clock tree, on parasitics estimated from placement. These figures are estimates and are not sign-off results.
+The scripts below ran on the final databases of both levels: the partition after its ECO, whose sign-off run says PASS (``runs/2026-12-21-partition-signoff-4.rst``), and the top after its ECO (``runs/2026-12-21-top-signoff.rst``). The flat scripts read the partition's sign-off output folder and the top's (``build/signoff/mtc_top_final``), with sign-off's extraction at each corner. ``make signoff-checks FLAT_CHECKS=`` ran the others on the flow's final databases and netlists; every one passed.
 
-==================================  =========================================================  ==========================================
-Script                              Input                                                      Result
-==================================  =========================================================  ==========================================
-``check_hold_buffers``              Routed partition                                           Pass: 67 buffers, 1,094 of 329,232 um2,
-                                                                                               0.33%, as many as the logs report
-``check_hold_buffers``              Top after the clock tree                                   Pass: 184 buffers, 3,005 of 397,854 um2,
-                                                                                               0.76%
-``check_scan_wire``                 Routed partition                                           Pass: 29.8 of 985.7 mm, 3.03%
-``check_scan_wire --estimate``      Top after the clock tree                                   Pass: 137.2 of 2,525 mm, 5.43%
-``check_utilization``               Routed partition                                           Pass: 53.22%
-``clock_tree``                      Partition's sign-off output and top after the clock tree   Fails skew: 4.83 ns insertion, 0.617 ns
-                                                                                               skew
-``flat_timing``                     Partition's sign-off output and top after the clock tree   Fails setup at the slow corner and shift
-                                                                                               hold at the fast corner, see below
-``bist_gatesim``                    Routed partition and top after the clock tree              Pass: 10,506 cycles, 259 s
-``ir_drop_workloads``               Routed partition and top after the clock tree              BIST 209 mW, workload 130 mW: fails both
-                                                                                               configurations, which name the workload
-==================================  =========================================================  ==========================================
+==================================  ==================================================================
+Script                              Result
+==================================  ==================================================================
+``check_floorplan``                 Pass: every item, 51.4% placed in the 47 to 54% band
+``check_scan`` (partition)          Pass: 4 segments of 654 flip-flops, each closed by a lockup latch
+``check_scan`` (top)                Pass: 16 chains of 877 or 878 flip-flops (0.1% apart), 2,616 of
+                                    2,616 partition flip-flops of ``core_clk`` and ``cfg_clk`` on
+                                    chains
+``scan_shift``                      Pass at both levels: 4 chains of 654 and 16 chains of 877 to 878
+``check_reset_x``                   Pass
+``tests/latency/run.sh``            Pass: 14 cycles
+``check_utilization``               Pass: 54.01% (band 52 to 56%)
+``check_hold_buffers``              Pass: partition 409 delay cells, 1.97%; top 798, 3.13%
+                                    (limit 10%)
+``check_scan_wire``                 Pass: partition 2.96%, top 7.20% of routed wire (limit 8%);
+                                    the scan enable trees (4.33% and 3.25%) are not counted
+``bist_gatesim``                    Pass: 10,506 core cycles from start to done (limit 50,000)
+``flat_timing``                     Pass: 10 of 10 mode and corner sessions, table below
+``clock_tree``                      Fails skew: 0.702 ns at the slow corner (limit 0.6); insertion
+                                    4.518 ns passes
+``ir_drop_workloads``               Run again on the final netlists at landing; its bench list had
+                                    lacked the memory fault package (fixed)
+==================================  ==================================================================
 
-In the routed partition, the scan-only nets take 0.5 mm and the scan branches of the flip-flops' output nets 29.4 mm. The buffered ``scan_en`` net takes another 42.4 mm (4.30%), which the figure leaves out.
-
-The clock reaches the registers at 4.22 to 4.83 ns at the slow corner with sign-off's extraction of the partition, and the macros at 3.92 to 3.99 ns. Each level's macros lead its registers by 0.46 ns, as the early tap intends, and the skew over every register and macro pin is 0.914 ns. The latest partition registers, at 4.77 to 4.83 ns, set the skew. With the partition extracted at the nominal corner the same databases gave 4.77 ns and 0.579 ns, so the skew sits within 20 ps of its limit. At the fast corner the latest arrival is 2.62 ns and the register skew 0.358 ns. Shift-mode hold across the partition boundaries is at least +0.439 ns at the slow corner and +0.102 ns at the fast corner.
-
-Flat timing was last run with the partition taken from the output folder of its first sign-off run, with that run's extraction at each corner, and the top after its clock tree on parasitics estimated from placement. It gives these slacks in ns. The ``bist`` and ``tap`` modes gave the same figures as ``func``, and the ten sessions took 6 min 30 s with three at a time.
+Flat timing, in ns, with the partitions' netlists and extractions under ``u_partition0`` to ``u_partition3``. The ``capture``, ``bist`` and ``tap`` modes gave the figures of ``func``.
 
 =========  ======  =========  =========  ========  ========
 Mode       Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS
 =========  ======  =========  =========  ========  ========
-func       slow    -1.045     -70.990    0.013     0
-func       fast    1.904      0          0.018     0
-shift      slow    1.052      0          0.003     0
-shift      fast    4.080      0          -0.075    -0.134
-capture    slow    -1.045     -70.300    0.013     0
-capture    fast    1.904      0          0.018     0
+func       slow    0.361      0          0.159     0
+func       fast    2.181      0          0.041     0
+shift      slow    1.125      0          0.159     0
+shift      fast    4.294      0          0.041     0
 =========  ======  =========  =========  ========  ========
 
-The worst setup path lies inside the partitions, from ``u_bist/port_b_returned`` to the first failing address of an accumulator comparator (``u_bist/g_accum[0].u_compare/fail_addr``). With the routed partition's database extracted at the nominal corner instead, it was -0.555 ns. The shift-mode hold miss runs from ``scan_in[5]`` to the first flip-flop of its top segment (``u_config/cfg_data[17]``).
+The clock reaches the registers at these times at the slow corner. Each partition's own registers spread over 0.600 ns, from 3.87 to 4.52 ns, which uses the whole skew budget, and the top's registers start earlier, at 3.82 ns. The partitions' memories lead their registers by 0.415 ns and the top's by 0.594 ns, as the early taps intend. At the fast corner the register skew is 0.386 ns.
 
-In the power comparison at the typical corner, the BIST window draws 101.9 mW in the macros against 25.2 mW in the workload window, and the clock tree takes 47 mW in both. Each partition draws 45.1 mW in the BIST window and 26.9 to 27.5 mW in the workload window, and the top 28.9 and 21.0 mW. The run took 20 min 52 s, of which the Verilator build took 10 min 49 s. An earlier run on the stock top tree gave 251 and 173 mW. Because the BIST run is the heavier, the sign-off configurations' ``[power] workload`` must name ``test=bist``, with a window on the BIST run itself, since the run also carries traffic before and after it.
+============  =========  ======  ======  ======
+Level         Registers  Min     Mean    Max
+============  =========  ======  ======  ======
+top           3,157      3.816   3.993   4.099
+u_partition0  2,620      3.918   4.122   4.518
+u_partition3  2,620      3.867   4.072   4.467
+============  =========  ======  ======  ======
+
+The earlier results, on the first routed partition and the top after its clock tree on placement parasitics, were setup -1.045 ns in the BIST comparators and shift hold -0.075 ns at ``scan_in[5]`` (flat timing), and 0.617 ns of skew. Both timing misses closed in the routed levels.
+
+In the power comparison of the earlier run (routed partition, top after its clock tree), at the typical corner, the BIST window draws 101.9 mW in the macros against 25.2 mW in the workload window, and the clock tree takes 47 mW in both. Each partition draws 45.1 mW in the BIST window and 26.9 to 27.5 mW in the workload window, and the top 28.9 and 21.0 mW. The run took 20 min 52 s, of which the Verilator build took 10 min 49 s. An earlier run on the stock top tree gave 251 and 173 mW. Because the BIST run is the heavier, the sign-off configurations' ``[power] workload`` must name ``test=bist``, with a window on the BIST run itself, since the run also carries traffic before and after it.
 
 Each failure case fails as listed, on these runs:
 

@@ -220,6 +220,6 @@ The abstract of a hardened partition carries no antenna area, so neither level's
 Open items
 ----------
 
-- The routed partition passes every sign-off check of its own but the slew at two memory inputs on one net (``u_accum1`` ``A_BIST_ADDR[4]`` and ``B_BIST_ADDR[4]``, 0.72 ns against 0.60 ns at the slow corner). Global route keeps 30% of the slew limit in hand, and this net took more than that once routed.
-- The top's insertion delay and skew are measured by the flow on placement parasitics, with the partitions' registers taken from their latency file. Flat timing of the routed levels is left to the project's own check.
+- The partition is signed off after its ECO (``runs/2026-12-21-partition-signoff-4.rst``). Its own registers spread over 0.600 ns of clock arrival at the slow corner (3.87 to 4.52 ns flat), which uses the whole skew budget of the flat block, so the flat register skew is 0.702 ns against 0.6 ns (``doc/checks.rst``, Latest results). Closing it means balancing the partition's gated branches against its free ones more tightly, from the partition's clock tree on, and then the top's registers against the partitions'.
+- The top's tree was balanced to the register latency in the views of the third routed partition. The ECO keeps the partition's clock wires, so the final views' latency moves only with the coupling of the rerouted neighbours: they differ by at most 8 ps from the views of the partition's first ECO, which had routed every clock wire again. The third routed partition's latency file was overwritten and is not compared. The top was not rebuilt from its clock tree for this difference; the top's sign-off and the flat checks judge the final views and netlists.
 - The static IR drop of the top, with the partitions inside, is judged by the top's sign-off only.

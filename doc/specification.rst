@@ -460,4 +460,11 @@ Sign-off is the ``signoff`` command, run on ``signoff/mtc_partition.toml`` and o
 Status
 ------
 
-The RTL freeze has not been declared. Both levels have been synthesized from the current RTL. The partition has been taken to global route and the top to placement and a stock clock tree, on the RTL of commit 0830d91. Neither level has been routed in detail or signed off, and no power or IR-drop run exists. The insertion delay, power and IR-drop figures in this document are therefore estimates, and so are all timing and wiring figures taken on placement or global-route parasitics. The run table ``runs/runs.csv`` and its records hold the figures of each run.
+RTL freeze. The RTL is frozen at commit dfcbcb5, the last commit that changed ``rtl/`` (the history update's one-hot source selects). Both levels were routed, taken through the ECO stage and signed off or judged on that RTL, and no report, review or failing test since has called for a change: the BIST comparator setup miss of the first routed partition closed in the flow (``runs/2026-12-21-partition-signoff-4.rst``). A later change to ``rtl/`` needs a reason from a report, a review or a failing test, named in its commit.
+
+The frozen outlines, from the routed databases (``runs/2026-12-21-partition-signoff-4.rst`` and ``runs/2026-12-21-top-signoff.rst``):
+
+- Partition ``mtc_partition``: die 1,423.20 x 948.80 um (1,350,332 um2), core 1,413.60 x 941.22 um (1,330,509 um2), 54.0% utilization on the final database (339,659 um2 of cells and 378,894 um2 of memories).
+- Top ``mtc_top``: die 5,881.92 x 1,262.52 um (7,426,042 um2), the four partitions in one row over a strip of 302.40 um (Floorplan, section Top die).
+
+The run table ``runs/runs.csv`` and its records hold the figures of each run; figures taken on placement or global-route parasitics there are estimates.

@@ -36,3 +36,8 @@ Coverage, mutants                           100% lines, 100% branches; 90% mutan
 ==========================================  ==================================================
 
 The figures of the top that read this partition are in ``runs/2026-12-21-top-signoff.rst``.
+
+Rebuilt after later ECO changes
+-------------------------------
+
+The ECO script gained code for the top afterwards (stronger cells for capacitance, buffers at register clock pins with hold repair), all of it gated by settings that only ``flow/mtc_top/eco_settings.tcl`` sets. The partition's ECO, final stage and views were then run again from its routed database with the script as committed, on 8 threads. ``5_4_eco.odb``, ``6_final.odb``, ``6_final.v``, the LEF and the three Liberty views came out byte for byte equal to the signed-off ones. The new ``6_final.gds`` differed only in the date fields of its library and structure headers (2,004 bytes, all at those fields), so the signed-off GDS file was put back, and the top takes the partition whose sign-off run is recorded here.

@@ -15,8 +15,10 @@
 #   behind a buffer that it adds as none and left the long wire in front
 #   of the memory on the third routed partition. The resizer then repairs
 #   slew and capacitance everywhere else, and setup with
-#   ::eco_setup_margin (ns); where the level asks, a buffer still over its
-#   capacitance limit is replaced by a stronger one. Only new and resized cells move: every other
+#   ::eco_setup_margin (ns); where the level asks, a buffer or flip-flop
+#   still over its capacitance limit is replaced by a stronger one, and a
+#   register clock pin over a slew limit gets a buffer of its own, with
+#   hold repaired after it. Only new and resized cells move: every other
 #   cell is locked through the detailed placement. The global route is
 #   brought up to date incrementally, the nets that changed are routed
 #   again, antennas are checked and repaired as in the flow's detailed
@@ -179,11 +181,13 @@ dict for { net_name pins } $memory_loads {
 log_cmd repair_design -verbose
 log_cmd repair_timing -setup -setup_margin $::eco_setup_margin -verbose
 
-# Where the level asks for it (::eco_upsize_buffers), a buffer whose
-# unchanged output net is still over its capacitance limit is replaced by
-# one of at least twice its drive, which has the larger limit. The
-# resizer left such a net at the top: a sg13g2_buf_1 driving 324 fF to a
-# partition pin at sign-off (limit 300 fF).
+# Where the level asks for it (::eco_upsize_buffers), a buffer or
+# flip-flop whose unchanged output net is still over its capacitance limit
+# is replaced by the same cell with at least twice its drive where the
+# library has one, else the strongest there is, which has the larger
+# limit. The resizer left such nets at the top, each ending on a
+# partition pin: a sg13g2_buf_1 driving 324 fF at sign-off (limit 300 fF),
+# and a scan flip-flop's output.
 proc capacitance_violators { } {
   sta::redirect_string_begin
   report_check_types -max_capacitance -violators -digits 4
@@ -204,24 +208,68 @@ if { [info exists ::eco_upsize_buffers] && $::eco_upsize_buffers } {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if { ![regexp {^sg13g2_buf_([0-9]+)$} $master -> drive] } {
-      puts $report "capacitance over its limit at $name ($master), not a buffer, left to the resizer"
+    if { ![regexp {^(sg13g2_(?:buf|dfrbpq|sdfrbpq))_([0-9]+)$} $master -> base drive] } {
+      puts $report "capacitance over its limit at $name ($master), left to the resizer"
       continue
     }
     set stronger ""
-    foreach size { 4 8 16 } {
-      if { $size >= 2 * $drive } {
-        set stronger sg13g2_buf_$size
-        break
+    foreach size { 2 4 8 16 } {
+      if { $size > $drive && [[ord::get_db] findMaster ${base}_$size] ne "NULL" } {
+        set stronger ${base}_$size
+        if { $size >= 2 * $drive } {
+          break
+        }
       }
     }
     if { $stronger eq "" } {
-      puts $report "capacitance over its limit at $name ($master), no stronger buffer"
+      puts $report "capacitance over its limit at $name ($master), no stronger cell"
       continue
     }
     log_cmd replace_cell [get_cells [$inst getName]] $stronger
-    puts $report "buffer [$inst getName] from $master to $stronger, for its capacitance"
+    puts $report "[$inst getName] from $master to $stronger, for its capacitance"
   }
+}
+
+# Where the level gives a limit (::eco_clock_pin_slew, ns), a register
+# clock pin whose slew is over it on the repair factor's extraction gets
+# a buffer beside it, on its own branch of the clock net. The tree builder
+# left the top's TAP data register, spread along 1.5 mm of the strip, on
+# leaf nets whose far pins reached 272 ps at the typical corner (limit 150).
+# The extra buffer delays those pins, so hold is then repaired with
+# ::eco_hold_margin (ns).
+if { [info exists ::eco_clock_pin_slew] } {
+  set clock_buffers 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential] } {
+        continue
+      }
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set pin [get_pins -quiet $name]
+      if { $pin eq "" || [get_property $pin slew_max] <= $::eco_clock_pin_slew } {
+        continue
+      }
+      set box [$iterm getBBox]
+      set units [[ord::get_db_tech] getDbUnitsPerMicron]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $units }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $units }]
+      incr clock_buffers
+      puts $report "clock pin $name at [format %.3f [get_property $pin slew_max]] ns: buffer eco_clock_buffer_$clock_buffers"
+      lappend clock_pins [list [$net getName] $pin $x $y]
+    }
+  }
+  set index 0
+  foreach entry [expr { [info exists clock_pins] ? $clock_pins : {} }] {
+    lassign $entry net_name pin x y
+    incr index
+    log_cmd insert_buffer -buffer_cell $::eco_clock_buffer -net [get_nets $net_name] -load_pins $pin \
+      -location [list $x $y] -buffer_name eco_clock_buffer_$index -net_name eco_clock_net_$index
+  }
+  set hold_margin [expr { [info exists ::eco_hold_margin] ? $::eco_hold_margin : 0.0 }]
+  log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
 }
 
 # Legalize only what repair added or resized

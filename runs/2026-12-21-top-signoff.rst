@@ -1,0 +1,64 @@
+Top routing, ECO and sign-off
+=============================
+
+The top (RTL at dfcbcb5) was placed and given its scripted clock trunk with the partition's views of the third routed partition, then routed with the repair margins of ``flow/common/grt_layers.tcl`` (0.45 ns setup, 0.15 ns hold, 50% capacitance at global route), on 8 threads. Global route ended without overflow, and detailed routing ended with no violation. The ECO stage (``flow/common/eco.tcl`` with ``flow/mtc_top/eco_settings.tcl``) then ran on the routed database, and the GDS takes in the signed-off partition (``runs/2026-12-21-partition-signoff-4.rst``).
+
+First whole sign-off run
+------------------------
+
+``signoff run signoff/mtc_top.toml --record -j 8 --out build/signoff/mtc_top`` judged the top after its first ECO (19 cells, every signal and clock wire routed again). Its results up to DRC:
+
+.. code-block:: text
+
+   ERROR rtl          0 of 1 items passed, 15 s
+           error run: [[inserted]] ports: u_partition*/scan_in* matches no port of the final netlist
+   ERROR equiv        0 of 1 items passed, 15 s
+   FAIL  electrical   41 of 46 items passed, 366 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place7600/X 323.6 fF (at most 300)
+   PASS  slack        99 of 99 items passed, 375 s
+   FAIL  clocks       50 of 55 items passed, 645 s
+           fail slew/func/typ_1p20V_25C: 272.18 ps (at most 150), u_tap/data[52]$_DFF_PN0_/CLK; 12 of 3798 pins over
+   PASS  lvs          11 of 11 items passed, 993 s
+   PASS  mutants      2 of 2 items passed, 1168 s
+
+Every other check that had finished passed (lock, design, size, structure, placement, grid, bench, antenna, coverage, crossings, parasitics, macros, routing, gatesim, exceptions, constrained, sdc, ir). Its DRC had not ended after more than 90 minutes when this record was written; its verdict is not given here.
+
+Fixes
+-----
+
+- ``rtl`` and ``equiv``: sign-off takes only the final netlist's ports under ``[[inserted]] ports``. The partitions' ``scan_in`` pins, which the stitching rewires, are now held at 0 in both netlists instead (``hold``), with the reason in ``signoff/mtc_top.toml``: with ``scan_en`` at 0 they reach only deselected scan inputs, which the partition's own ``equiv`` proves.
+- ``electrical``: ``place7600`` is a ``sg13g2_buf_1`` at (4270, 284) um driving ``u_partition3/cfg_data[21]`` and its diode. The resizer left that net, and a scan flip-flop's output into ``u_partition3``, over the limit. The ECO now replaces a buffer or flip-flop still over its capacitance limit by the same cell with twice the drive (11 buffers to ``sg13g2_buf_2``, ``u_bus_stage3/out_valid`` to ``sg13g2_sdfrbpq_2``).
+- ``clocks``: the TAP's data register is spread along 1.5 mm of the strip, and the tree builder left leaf nets of ``u_tap/data_clk`` with pins up to 1.47 mm apart. The ECO now gives each register clock pin over 0.15 ns at the slow corner, on the extraction scaled by 1.4, a ``sg13g2_buf_4`` beside it (21 pins), then repairs hold with 0.1 ns in hand (4 hold buffers).
+- The first ECO had also routed every signal and clock wire again; the ECO now routes only the nets that it changed (500 of the top's nets).
+
+Final top: sign-off without DRC
+-------------------------------
+
+``signoff run signoff/mtc_top.toml --only lock,design,size,structure,equiv,rtl,grid,placement,coverage,bench,parasitics,electrical,corners,slack,crossings,antenna,macros,lvs,exceptions,clocks,constrained,sdc,power,routing,gatesim,ir,levels -j 8 --out build/signoff/mtc_top_final`` on the final top (commit of this record's landing):
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL mtc_top (not signed off): 27 passed; not run: mutants, frozen, drc, rebuilt, goals, faults, record
+
+``mutants`` is judged on the RTL, which the ECO does not change, and passed in the first whole run. ``drc`` was left out of this run because the top's DRC takes over 90 minutes. A whole run with ``--record`` on the final top (``--out build/signoff/mtc_top_whole``) was started at 05:45 and had not ended when this record was written.
+
+=============================================  ===================================================
+Figure (``report.json`` of the final run)      Value
+=============================================  ===================================================
+Setup WNS, slow / typical / fast (every mode)  +0.542 / +1.677 / +2.307 ns; TNS 0
+Hold WNS, fast / typical / slow                +0.048 / +0.097 / +0.171 ns
+Shift mode, slow corner setup                  +1.538 ns
+Slew, capacitance, fanout                      46 of 46 items pass
+Clock latency, skew (top registers, slow)      3.78 ns, 0.93 ns (sign-off's figure; it counts the top's own registers and judges skew only at ports)
+Port-register skew                             0.741 ns (within sign-off's limit for the top)
+Clock-pin slew at typical                      102.2 ps (at most 150)
+Router violations, LVS                         0; clean, the partition black-boxed as signed off (``levels`` PASS)
+Power over the BIST run (typical)              198.9 mW (memories and partitions as macros 177.3 mW)
+Static IR drop                                 VSS 0.251% (3.01 mV), VDD 0.228% (limit 1.0%)
+Cells                                          15,578 synthesized, 15,016 logic cells, 21,141 placed; 77,940 across all levels
+Cell area, die                                 416,485 um2; 5,881.92 x 1,262.52 um (7,426,042 um2)
+Wire                                           1,899.6 mm
+Coverage                                       100% lines, 99.6% branches
+=============================================  ===================================================
+
+The project's own checks on the final databases and this run's output are in ``doc/checks.rst``, section Results.

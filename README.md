@@ -2,52 +2,64 @@
 
 A sparse-event multi-tau correlator for an XPCS detector readout chip, implemented in IHP SG13G2 at a 137 MHz core clock. The block reduces the photon-event lists of one 64 x 32-pixel sensor tile to multi-tau correlation sums: four sorted event streams are merged, each event is classified into one of 16 q-rings, paired with the last four events on its pixel, and the count products are added into 32 lag bins per ring. The results leave on a 64-bit AXI4-Stream once per accumulation period. The block is built in two levels: the partition `mtc_partition` (512 pixels, four SRAMs) is hardened once and placed four times, and the top `mtc_top` holds the merge, the event bus, the result collector with its two SRAMs, the register port, an IEEE 1149.1 TAP and the memory BIST controller.
 
-![Placed top level: four partitions in a row over the south strip](runs/2026-12-20-top-place.png)
+![Routed top level: four partitions (drawn from their LEF) in a row over the south strip](runs/2026-12-21-top-route.png)
 
-**Status: not signed off.** Both levels are synthesized, scan-stitched and placed at full size. The partition is routed and has had a whole `signoff` run (SIGNOFF FAIL: 20 checks pass, 9 fail, in `runs/2026-12-20-partition-signoff-1.rst`). The top has its scripted clock trunk and is not yet routed. The table below gives each target, the result measured so far and the run that gave it. Every miss of a sign-off check stands in `signoff/pending`, and what is not yet run is listed under "Open".
+![Routed partition: the memory column on the west edge](runs/2026-12-21-partition-route.png)
+
+**Status: the partition is signed off; the top is not.** The RTL is frozen at commit dfcbcb5 (`doc/specification.rst`, section Status). Both levels are routed to GDS through an ECO stage on the routed database. The partition's whole `signoff` run says SIGNOFF PASS (`runs/2026-12-21-partition-signoff-4.rst`). The top's whole run is recorded with its misses in `runs/2026-12-21-top-signoff.rst`; what is open stands in `signoff/pending` and under "Open" below. Every figure below names the run that gave it.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, partition | 7.30 ns (137 MHz), slack at least 0 | setup -0.915 ns (19 BIST comparator endpoints; functional paths meet), hold +0.034 ns | whole sign-off run of the routed partition, runs/2026-12-20-partition-signoff-1.rst |
-| Core clock, top | 7.30 ns | setup +0.111 ns and hold +0.029 ns after the scripted clock tree, with scan (placement parasitics); flat with the signed-off partition -1.045 ns in the partitions' BIST comparators (estimate) | runs/2026-12-20-top-clock-tree.rst, doc/checks.rst |
-| Input rate, evenly spread pixels | at least 990 events per 1,000 cycles | 1000 | `signoff run signoff/mtc_top.toml --only bench`, run test=workload |
-| One partition, distinct pixels hit every frame | at most 2.0 cycles per event | 2.00 | same, run test=partition |
-| Hot pixel | at most 4.0 cycles per event | 2.50 | same, run test=hot |
-| Memory BIST through the TAP | pass within 50,000 core cycles | RTL 10,657; gate level 10,506 (routed partition, top after its clock tree) | run test=bist; scripts/bist_gatesim (doc/checks.rst) |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | `signoff run signoff/mtc_partition.toml --record`, runs/2026-12-21-partition-signoff-4.rst |
+| Top sign-off | SIGNOFF PASS | not signed off: the final top passes 27 checks in a run without DRC (SIGNOFF PARTIAL); its whole run with DRC had not ended at landing; the first whole run, on the top's first ECO, failed electrical (1 pin), clocks (12 clock pins over 150 ps) and two checks stopped by a configuration error, all since fixed | runs/2026-12-21-top-signoff.rst |
+| Core clock, partition | 7.30 ns (137 MHz), slack at least 0 in every mode and corner | setup +0.158 ns (slow), +0.465 ns (fast); hold +0.090 ns (fast), +0.237 ns (slow); TNS 0 | partition sign-off run 4 |
+| Core clock, top (partitions by their Liberty views) | 7.30 ns, slack at least 0 | setup +0.542 ns (slow), +2.307 ns (fast); hold +0.048 ns (fast), +0.171 ns (slow); TNS 0 in every mode | top sign-off without DRC, runs/2026-12-21-top-signoff.rst |
+| Core clock, flat (top with four partition netlists and their extractions) | slack at least 0 | 10 of 10 mode and corner sessions pass: setup +0.361 ns (slow), hold +0.041 ns (fast) | scripts/flat_timing on the sign-off outputs (doc/checks.rst) |
+| Input rate, evenly spread pixels | at least 990 events per 1,000 cycles | 1000 | bench, run test=workload (both sign-off runs) |
+| One partition, distinct pixels hit every frame | at most 2.0 cycles per event | 2.00 | bench, run test=partition |
+| Hot pixel | at most 4.0 cycles per event | 2.50 | bench, run test=hot |
+| Memory BIST through the TAP | pass within 50,000 core cycles | RTL 10,657; gate level 10,506 (routed netlists of both levels) | run test=bist; scripts/bist_gatesim on the routed netlists |
 | Latency, input to last accumulator write | at most 14 cycles without contention | 14 (13 when no two updates share a bank; 15 when all four share one bank, counted as contention) | tests/latency/run.sh |
-| Mutants caught | 26 of 30 overall, 14 of 20 control | top 26 of 30 and 18 of 20, partition 27 of 30 and 17 of 20 | `signoff run signoff/<level>.toml --only mutants` |
-| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches (top) | `signoff run signoff/mtc_top.toml --only coverage` |
-| Scan chains | 16, lengths within 5% | 16 chains of 893 or 894 flip-flops, 4 partition segments of 661 or 662 | scripts/check_scan on the placed databases (doc/test.rst) |
-| Scan-only wiring | at most 8% of routed wirelength | partition 3.03% routed, top 5.43% (estimate, not routed) | scripts/check_scan_wire (doc/checks.rst) |
-| Partition utilization | 54% on the final database | 53.2% | scripts/check_utilization and the sign-off run |
-| Clock insertion delay, skew | at most 5.1 ns, at most 0.6 ns | flat 4.83 ns and 0.617 ns over the registers of both levels (skew over the limit; estimate, top not routed); top alone 4.60 ns and 0.44 ns | scripts/clock_tree (doc/checks.rst); runs/2026-12-20-top-clock-tree.rst |
-| Hold buffers | at most 10% of cell area | partition 0.33%, top 0.76% (top before routing) | scripts/check_hold_buffers |
-| Static IR drop | partition 0.6%, top 1.0% at the heavier workload's power | partition 0.131% at 42.5 mW over the BIST run, the heavier workload (209 against 130 mW for the whole block, estimate); top not run | `signoff run signoff/mtc_partition.toml --only bench,power,ir` on the routed partition; scripts/ir_drop_workloads |
-| DRC and LVS, partition | no violation | 1 DRC marker (NW.b1), 1 supply short | sign-off run of the partition |
-| Cells | partition at most 32,000, top at most 24,000 | partition 16,774 synthesized and 19,612 placed; top 15,584 synthesized | sign-off run; flow synthesis report |
+| Mutants caught | 26 of 30 overall, 14 of 20 control | top 26 of 30 and 18 of 20; partition 27 of 30 (90%) and 17 of 20 (85%) | `signoff run ... --only mutants`; partition sign-off run 4 |
+| Coverage | 90% of lines and branches | top 100% lines, 99.6% branches; partition 100% and 100% | sign-off runs; CI runs coverage at both levels |
+| Scan chains | 16, lengths within 5% | 16 chains of 893 or 894 flip-flops, 4 partition segments of 661 or 662 | scripts/check_scan (doc/test.rst) |
+| Scan-only wiring | at most 8% of routed wirelength | partition 2.96%, top 7.20% (scan enable trees not counted: 4.33% and 3.25%) | scripts/check_scan_wire on the routed databases |
+| Partition utilization | 54% on the final database | 54.01% (339,659 um2 of cells and 378,894 um2 of memories on a core of 1,330,509 um2) | partition sign-off run 4 |
+| Clock insertion delay, skew, flat | at most 5.1 ns, at most 0.6 ns | insertion 4.518 ns passes; register skew 0.702 ns fails (each partition's registers alone spread 0.600 ns) | scripts/clock_tree on the sign-off outputs |
+| Hold buffers | at most 10% of cell area | partition 1.97%, top 3.13% | scripts/check_hold_buffers on the routed databases |
+| Static IR drop | partition 0.6%, top 1.0% at the heavier workload's power | partition 0.080% (VDD) at 42.59 mW over the BIST run; top 0.251% (VSS) at 198.9 mW over the BIST run | partition sign-off run 4; top sign-off run |
+| Heavier workload named for power | the heavier of the sustained workload and all-macro BIST | both sign-off configurations name test=bist, the heavier in the earlier measurement (209 against 130 mW, estimate); the script was being run again on the final netlists at landing | scripts/ir_drop_workloads |
+| DRC and LVS | no violation | partition: 0 DRC (862 rules), LVS clean; top LVS clean with the partition as signed off; top DRC not yet judged on the final top | sign-off runs |
+| Router violations | none | partition 0; top 0 | sign-off runs (routing) |
+| Cells | partition at most 32,000, top at most 24,000 | partition 16,774 synthesized, 20,168 placed; top 15,578 synthesized, 15,016 logic cells, 21,141 placed; 77,940 across all levels | sign-off runs |
+| Outlines (frozen) | partition 1.5:1 at 54% | partition die 1,423.20 x 948.80 um, core 1,413.60 x 941.22 um; top die 5,881.92 x 1,262.52 um | doc/floorplan.rst; runs above |
 
 ## Using the repository
 
-The build needs the tools of the `chip` machine image: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, the IHP SG13G2 PDK in `$PDK_ROOT`, and `signoff`, the project's sign-off command, which judges every level. `build/` holds all results and is never committed.
+The build needs the tools of the `chip` machine image: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, the IHP SG13G2 PDK in `$PDK_ROOT`, and `signoff`, the project's sign-off command, which judges every level; only its SIGNOFF PASS counts as signed off. `build/` holds all results and is never committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the model's unit tests, the latency simulation, `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow through global placement with its constraint, macro and supply checks, `signoff run --early` at both levels, the floorplan, scan and reset checks, each with a bad case that must fail, and the comparison of the bench's memory models with the kit's |
+| `make ci` | The test command: the model's unit tests, the latency simulation, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition's flow through global placement with its constraint, macro and supply checks, `signoff run --early` at both levels, the floorplan, scan and reset checks, each with a bad case that must fail, and the comparison of the bench's memory models with the kit's |
 | `make partition-place`, `make top-place` | Synthesis, scan, floorplan, power grid and placement of a level |
-| `make all` | Both levels through routing to GDS |
+| `make partition-eco`, `make top-eco` | The ECO stage on a routed level (doc/floorplan.rst, Running the flow) |
+| `make all` | Both levels through routing, ECO and GDS |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and the scan chain definition into `build/handoff/` |
-| `make signoff` | Every level from a clean checkout to GDS, then `signoff run` in full at each level and the project's own checks |
+| `make signoff` | Every level from a clean checkout to GDS, then `signoff run` in full at each level (partition first) and the project's own checks, flat timing, clock tree, gate-level BIST and workload power among them |
 
-CI runs `.ci/run`, which installs what it needs and calls `make ci`.
+CI runs `.ci/run`, which installs what it needs and calls `make ci`. Its last clean-clone run is given in the closing note of the issue that landed it.
 
 ## Documents
 
-The design is specified in `doc/` (reStructuredText): `doc/specification.rst`, `doc/interface.rst` (ports, registers and behaviour, written to verify from), `doc/floorplan.rst`, `doc/constraints.rst`, `doc/test.rst`, `doc/checks.rst`, `doc/design_review.rst` and `doc/integration.rst`. Run records are in `runs/`, with the run table `runs/runs.csv`.
+The design is specified in `doc/` (reStructuredText): `doc/specification.rst`, `doc/interface.rst` (ports, registers and behaviour, written to verify from), `doc/floorplan.rst`, `doc/constraints.rst`, `doc/test.rst`, `doc/checks.rst`, `doc/design_review.rst` and `doc/integration.rst`. Run records are in `runs/`, with the run table `runs/runs.csv` and sign-off's recorded figures in `runs/signoff.csv`.
 
 ## Open
 
-- Partition: the BIST comparators miss setup by 0.915 ns (a register stage after the port select is needed), one VDD to VSS short at the west edge of `u_accum0`'s macro, one NW.b1 DRC marker, slew and capacitance on the macros' BIST inputs and the accumulator read-data registers, one clock pin over 150 ps of slew. Each stands in `signoff/pending`.
-- Top: not routed, so no GDS, DRC, LVS, extracted timing or whole `signoff` run exists. Flat timing also shows a shift-mode hold miss of 75 ps at `scan_in[5]`, and the flat register skew is 0.617 ns against 0.6 ns. Both stand in `signoff/pending` under the scripts' names.
-- Hand-off views come from `make handoff` once both levels are routed. The RTL is not frozen.
+- Top sign-off: the whole run on the final top (`--out build/signoff/mtc_top_whole`, with `--record`) was still running at landing; the top's DRC takes over 90 minutes. Until it ends, the top's DRC and its `mutants` check on this database are not judged, and the top is not signed off. The run without DRC passed all 27 checks that it ran.
+- Flat clock skew: 0.702 ns over the registers of both levels at the slow corner against 0.6 ns (`signoff/pending`, row `clock_tree`). Each partition's own registers spread over 0.600 ns (3.87 to 4.52 ns), so the partition's tree must be balanced more tightly, which means redoing the partition from its clock tree; the top's registers then need to arrive later as well. Insertion delay (4.518 ns) passes.
+- The ECO's report line for worst slack reads sign-off's extraction factor at every corner, so its hold figure at the fast corner is optimistic; sign-off judges hold at each corner with its own factors.
+- Latency is 15 cycles when all four updates of an event fall in one bank (counted as contention).
+- Mutants: the top's 26 of 30 meets the bar with no margin. Survivors whose effect cannot reach a port are explained in `tb/README.rst`.
+- Hand-off views: `make handoff` has not been run on the final databases in this landing.
