@@ -16,17 +16,17 @@ i, 0 to 15   ``scan_in[i]``    i            Segment i mod 4 of partition i / 4  
 
 A partition holds four segments. Each runs from the partition's ``scan_in[j]`` to its ``scan_out[j]`` and ends in a lockup latch. The top's scan flip-flops are split west to east into 16 segments of equal count. Top segment i is put ahead of that partition's ``scan_in`` pin, so the segments of the western chains lie under the western partitions.
 
-The counts below come from the flow's placed databases with scan inserted. They change with the RTL, and the chain definition of each build gives the final ones.
+The counts below come from the final routed databases (``scripts/check_scan``, ``doc/checks.rst``, Latest results). They change with the RTL, and the chain definition of each build gives the final ones.
 
 =================  ================  ======================  ===============================================
 Level              Scan flip-flops   Segments                Flip-flops left out
 =================  ================  ======================  ===============================================
-``mtc_partition``  2,682             671, 671, 670 and 670   None
-``mtc_top``        3,568             16 of 223               199 on ``tck`` (one on its falling edge) and
+``mtc_partition``  2,616             4 of 654                None
+``mtc_top``        3,571             3 of 224 and 13 of 223  199 on ``tck`` (one on its falling edge) and
                                                              6 synchronizer first stages
 =================  ================  ======================  ===============================================
 
-Each chain therefore holds 893 or 894 flip-flops, 0.1% apart against the 5% allowed.
+Each chain therefore holds 877 or 878 flip-flops, 0.1% apart against the 5% allowed.
 
 A synchronizer's first stage (``stage1`` of ``mtc_sync``) is never scanned, because the crossing checks require it to feed the second stage and nothing else. The second stage is scanned like any other flip-flop. The reset synchronizers of ``core_rst_n`` and ``cfg_rst_n`` are treated the same way.
 
@@ -76,7 +76,7 @@ Line                                                                        Mean
 ``design mtc_top``                                                          Level of the file
 ``scan_enable scan_en``, ``test_mode scan_mode``                            Shift enable and test mode ports
 ``segments 16``, ``flops 3568``, ``lockups 21``                             Totals of the level
-``chain 5 from scan_in[5] to scan_out[5] length 894 through segment 5``     A top chain, its length in flip-flops and its two segments
+``chain 5 from scan_in[5] to scan_out[5] length 877 through segment 5``     A top chain, its length in flip-flops and its two segments
 ``and u_partition1 segment 1``
 ``segment 5 from scan_in[5] to u_partition1/scan_in[1] flops 223``          Start of a segment, with its ends and counts
 ``lockups 2``
@@ -104,7 +104,7 @@ Pin               Shift                  Capture
 ``trst_n``        0, or the TAP in use   0, or the TAP in use
 ================  =====================  ==========================================
 
-Change ``scan_in`` after the falling edge of the shift clock, because the first flip-flop of each chain samples it on the rising edge. Each ``scan_out`` comes from a lockup latch, which opens on the falling edge, so sample ``scan_out`` before the next rising edge. A chain of L flip-flops is loaded in L shift cycles. The bit that you drive in cycle c appears at ``scan_out`` in cycle c + L. A full load of the longest chain (894 flip-flops) takes 35.8 us at 25 MHz, and you unload one pattern while you load the next. ``tck`` does not take part in shift.
+Change ``scan_in`` after the falling edge of the shift clock, because the first flip-flop of each chain samples it on the rising edge. Each ``scan_out`` comes from a lockup latch, which opens on the falling edge, so sample ``scan_out`` before the next rising edge. A chain of L flip-flops is loaded in L shift cycles. The bit that you drive in cycle c appears at ``scan_out`` in cycle c + L. A full load of the longest chain (878 flip-flops) takes 35.1 us at 25 MHz, and you unload one pattern while you load the next. ``tck`` does not take part in shift.
 
 Scan checks
 -----------

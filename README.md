@@ -24,7 +24,7 @@ A sparse-event multi-tau correlator for an XPCS detector readout chip, implement
 | Latency, input to last accumulator write | at most 14 cycles without contention | 14 (13 when no two updates share a bank; 15 when all four share one bank, counted as contention) | tests/latency/run.sh |
 | Mutants caught | 26 of 30 overall, 14 of 20 control | top 26 of 30 and 18 of 20; partition 27 of 30 (90%) and 17 of 20 (85%) | `signoff run ... --only mutants`; partition sign-off run 4 |
 | Coverage | 90% of lines and branches | top 100% lines, 99.6% branches; partition 100% and 100% | sign-off runs; CI runs coverage at both levels |
-| Scan chains | 16, lengths within 5% | 16 chains of 893 or 894 flip-flops, 4 partition segments of 661 or 662 | scripts/check_scan (doc/test.rst) |
+| Scan chains | 16, lengths within 5% | 16 chains of 877 or 878 flip-flops (0.1% apart), 4 partition segments of 654, a lockup latch at every segment end and clock change | scripts/check_scan on the final databases (doc/checks.rst) |
 | Scan-only wiring | at most 8% of routed wirelength | partition 2.96%, top 7.20% (scan enable trees not counted: 4.33% and 3.25%) | scripts/check_scan_wire on the routed databases |
 | Partition utilization | 54% on the final database | 54.01% (339,659 um2 of cells and 378,894 um2 of memories on a core of 1,330,509 um2) | partition sign-off run 4 |
 | Clock insertion delay, skew, flat | at most 5.1 ns, at most 0.6 ns | insertion 4.518 ns passes; register skew 0.702 ns fails (each partition's registers alone spread 0.600 ns) | scripts/clock_tree on the sign-off outputs |
