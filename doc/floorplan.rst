@@ -87,7 +87,7 @@ Top die
 
 The four partitions stand in one row along the core's north edge, west to east, in R0, with their pins facing the strip. The channels between them are 39.84 um wide, which is the largest multiple of the site width within the 40 um allowed. A west margin of 29.76 um carries the clock trunk down from the northwest pin, and the east margin is 30.24 um.
 
-The strip is what remains under the partitions, 302.40 um high. It holds the collector memories, 136.97 um high, with a band of 155 um above them, and every other cell of the top. From west to east it holds the TAP, register port, reset synchronizers and BIST controller, then the input registers and the merge under the middle, and the event bus and a reduction stage under each partition. The two collector memories stand side by side at the east end on the core's south edge, in MX, with their pins facing north. Rows are cut 20 um east and west and 10 um north and south of every macro, which empties the channels. The west margin keeps a column of rows, 9.60 um wide, for the clock trunk's buffers, and every row that lies wholly east of the partition row is removed, since the regular strap pitch need not reach that column.
+The strip is what remains under the partitions, 302.40 um high. It holds the collector memories, 136.97 um high, with a band of 155 um above them, and every other cell of the top. From west to east it holds the TAP, register port, reset synchronizers and BIST controller, then the input registers and the merge under the middle, and the event bus and a reduction stage under each partition. The two collector memories stand side by side at the east end on the core's south edge, in MX, with their pins facing north, 5.17 um apart. Placed on adjacent sites they were 0.37 um apart, and the routed top's DRC found the wells at their facing edges breaking NW.b1, NBL.c and NBL.d in that gap (``runs/2026-12-21-top-signoff.rst``). Rows are cut 20 um east and west and 10 um north and south of every macro, which empties the channels. The west margin keeps a column of rows, 9.60 um wide, for the clock trunk's buffers, and every row that lies wholly east of the partition row is removed, since the regular strap pitch need not reach that column.
 
 The core width is 29.76 + 4 x 1,423.20 + 3 x 39.84 + 30.24 = 5,872.32 um, and with two margins of 4.80 um the die is 5,881.92 um wide. The core height is 332 rows, or 1,254.96 um, which holds a strip of 80 rows (302.40 um) and a partition with 3.78 um to spare, and with two margins of 3.78 um the die is 1,262.52 um high. The strip was first 64 rows (241.92 um). Global routing then overflowed in the band above the collector memories, whose pins face the last partition's pins across it and which every route to the east end must pass, so the strip was made 16 rows taller.
 
@@ -98,7 +98,7 @@ Instance                   Macro                            Orient  Lower left (
 ``u_partition1``           mtc_partition                    R0      1,497.60, 306.18
 ``u_partition2``           mtc_partition                    R0      2,960.64, 306.18
 ``u_partition3``           mtc_partition                    R0      4,423.68, 306.18
-``u_collector.u_buffer0``  RM_IHPSG13_2P_256x32_c2_bm_bist  MX      4,470.72, 3.78
+``u_collector.u_buffer0``  RM_IHPSG13_2P_256x32_c2_bm_bist  MX      4,465.92, 3.78
 ``u_collector.u_buffer1``  RM_IHPSG13_2P_256x32_c2_bm_bist  MX      5,173.92, 3.78
 =========================  ===============================  ======  ===============
 
@@ -222,4 +222,5 @@ Open items
 
 - The partition is signed off after its ECO (``runs/2026-12-21-partition-signoff-4.rst``). Its own registers spread over 0.600 ns of clock arrival at the slow corner (3.87 to 4.52 ns flat), which uses the whole skew budget of the flat block, so the flat register skew is 0.702 ns against 0.6 ns (``doc/checks.rst``, Latest results). Closing it means balancing the partition's gated branches against its free ones more tightly, from the partition's clock tree on, and then the top's registers against the partitions'.
 - The top's tree was balanced to the register latency in the views of the third routed partition. The ECO keeps the partition's clock wires, so the final views' latency moves only with the coupling of the rerouted neighbours: they differ by at most 8 ps from the views of the partition's first ECO, which had routed every clock wire again. The third routed partition's latency file was overwritten and is not compared. The top was not rebuilt from its clock tree for this difference; the top's sign-off and the flat checks judge the final views and netlists.
+- The routed top was built with the collector memories 0.37 um apart; the 5.17 um gap is committed in ``flow/mtc_top/macros.tcl`` and the top has not yet been rebuilt with it.
 - The static IR drop of the top, with the partitions inside, is judged by the top's sign-off only.

@@ -29,9 +29,13 @@ set strip_top $y
 utl::info FLW 905 [format "Strip %.2f um high under the partitions" [expr { $strip_top - $core_ly }]]
 
 # Put the collector memories side by side at the east end, pins facing north
+# They stand 4.80 um (10 sites) apart. Abutted on the site grid they were
+# 0.37 um apart, and the wells at their facing edges broke NW.b1, NBL.c
+# and NBL.d in that gap (first top sign-off's DRC, x = 5173.6 um).
+set memory_gap [expr { 10 * $site_width }]
 set buffer0 [find_macro *u_collector*u_buffer0*]
 set buffer1 [find_macro *u_collector*u_buffer1*]
 set x [snap_down [expr { $core_ux - [macro_width $buffer1] }] $core_lx $site_width]
 fix_macro $buffer1 $x $core_ly MX
-set x [snap_down [expr { $x - [macro_width $buffer0] }] $core_lx $site_width]
+set x [snap_down [expr { $x - $memory_gap - [macro_width $buffer0] }] $core_lx $site_width]
 fix_macro $buffer0 $x $core_ly MX

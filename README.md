@@ -31,7 +31,7 @@ A sparse-event multi-tau correlator for an XPCS detector readout chip, implement
 | Hold buffers | at most 10% of cell area | partition 1.97%, top 3.13% | scripts/check_hold_buffers on the routed databases |
 | Static IR drop | partition 0.6%, top 1.0% at the heavier workload's power | partition 0.080% (VDD) at 42.59 mW over the BIST run; top 0.251% (VSS) at 198.9 mW over the BIST run | partition sign-off run 4; top sign-off run |
 | Heavier workload named for power | the heavier of the sustained workload and all-macro BIST | both sign-off configurations name test=bist, the heavier in the earlier measurement (209 against 130 mW, estimate); the script was being run again on the final netlists at landing | scripts/ir_drop_workloads |
-| DRC and LVS | no violation | partition: 0 DRC (862 rules), LVS clean; top LVS clean with the partition as signed off; top DRC not yet judged on the final top | sign-off runs |
+| DRC and LVS | no violation | partition: 0 DRC (862 rules), LVS clean; top LVS clean with the partition as signed off; top DRC: 10 well markers between the collector memories in the decks that ended (fix committed, not yet rebuilt) | sign-off runs |
 | Router violations | none | partition 0; top 0 | sign-off runs (routing) |
 | Cells | partition at most 32,000, top at most 24,000 | partition 16,774 synthesized, 20,168 placed; top 15,578 synthesized, 15,016 logic cells, 21,141 placed; 77,940 across all levels | sign-off runs |
 | Outlines (frozen) | partition 1.5:1 at 54% | partition die 1,423.20 x 948.80 um, core 1,413.60 x 941.22 um; top die 5,881.92 x 1,262.52 um | doc/floorplan.rst; runs above |
@@ -57,7 +57,7 @@ The design is specified in `doc/` (reStructuredText): `doc/specification.rst`, `
 
 ## Open
 
-- Top sign-off: the whole run on the final top (`--out build/signoff/mtc_top_whole`, with `--record`) was still running at landing; the top's DRC takes over 90 minutes. Until it ends, the top's DRC and its `mutants` check on this database are not judged, and the top is not signed off. The run without DRC passed all 27 checks that it ran.
+- Top DRC: the first whole top run's wells deck found 10 markers (2 NW.b1, 4 NBL.c, 4 NBL.d) in a 0.37 um sliver between the two collector memories, which stood on adjacent sites. `flow/mtc_top/macros.tcl` now puts them 5.17 um apart; the top has not been rebuilt with it, so the routed top in `build/` and every top figure above come from commit c421506 with the old gap. Its DRC takes over 90 minutes, and neither whole top run had ended at landing, so the top has no verdict of a whole run and is not signed off. The run without DRC passed all 27 checks that it ran.
 - Flat clock skew: 0.702 ns over the registers of both levels at the slow corner against 0.6 ns (`signoff/pending`, row `clock_tree`). Each partition's own registers spread over 0.600 ns (3.87 to 4.52 ns), so the partition's tree must be balanced more tightly, which means redoing the partition from its clock tree; the top's registers then need to arrive later as well. Insertion delay (4.518 ns) passes.
 - The ECO's report line for worst slack reads sign-off's extraction factor at every corner, so its hold figure at the fast corner is optimistic; sign-off judges hold at each corner with its own factors.
 - Latency is 15 cycles when all four updates of an event fall in one bank (counted as contention).
