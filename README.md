@@ -62,4 +62,4 @@ The design is specified in `doc/` (reStructuredText): `doc/specification.rst`, `
 - The ECO's report line for worst slack reads sign-off's extraction factor at every corner, so its hold figure at the fast corner is optimistic; sign-off judges hold at each corner with its own factors.
 - Latency is 15 cycles when all four updates of an event fall in one bank (counted as contention).
 - Mutants: the top's 26 of 30 meets the bar with no margin. Survivors whose effect cannot reach a port are explained in `tb/README.rst`.
-- Hand-off views: `make handoff` has not been run on the final databases in this landing.
+- Hand-off views: `make handoff` wrote both levels' views into `build/handoff/` from the databases of commit c421506, whose top still has the 0.37 um memory gap; they are to be written again once the top is rebuilt.
