@@ -21,7 +21,15 @@ First whole sign-off run
    PASS  lvs          11 of 11 items passed, 993 s
    PASS  mutants      2 of 2 items passed, 1168 s
 
-Every other check that had finished passed (lock, design, size, structure, placement, grid, bench, antenna, coverage, crossings, parasitics, macros, routing, gatesim, exceptions, constrained, sdc, ir). Its DRC had not ended after more than 90 minutes when this record was written, so the run has no verdict here. Of its DRC decks, all but one (``extra0``) had ended, and only the wells deck had found anything, 10 markers in one 0.37 um sliver between the two collector memories:
+Every other check passed (lock, design, size, structure, placement, grid, bench, antenna, coverage, crossings, parasitics, macros, routing, gatesim, exceptions, constrained, sdc, ir, levels, goals). The run took 2 h 3 min, almost all of it in DRC (7,374 s), and wrote its 20 figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 6 items passed, 7374 s
+   SIGNOFF FAIL mtc_top (not signed off): 25 passed; failed: equiv, rtl, drc, clocks, electrical; not applicable: frozen, rebuilt, faults, record
+   figures: ... cell_area_um2=4.1609e+05 wire_length_um=1.8993e+06 power_mw=198.91 period_ns=7.3 setup_slack_ns=0.53908 hold_slack_ns=0.07443
+
+The DRC found 10 markers, all in one 0.37 um sliver between the two collector memories (NBL.c: PWell width between nBuLay regions at least 3.2 um; NBL.d: 2.2 um between nBuLay and NWell; NW.b1: 1.8 um between NWell regions):
 
 .. code-block:: text
 
@@ -29,7 +37,7 @@ Every other check that had finished passed (lock, design, size, structure, place
    'NW.b1' mtc_top polygon: (5173.55,89.365;5173.55,140.975;5173.92,140.975;5173.92,89.365)
    'NBL.c' (4 markers) and 'NBL.d' (4 markers) in the same sliver, y = 94 to 135 um
 
-The memories had been placed on adjacent sites, 0.37 um apart, and the wells at their facing edges break the well rules in that gap. ``flow/mtc_top/macros.tcl`` now leaves 10 sites between them (5.17 um with the grid), which the top's floorplan stage was run with once to check it; the routed top of this record still has the 0.37 um gap, so its DRC is expected to show these markers until the top is rebuilt.
+The memories had been placed on adjacent sites, 0.37 um apart, and the wells at their facing edges break the well rules in that gap. ``flow/mtc_top/macros.tcl`` now leaves 10 sites between them (5.17 um with the grid, above the 3.2 um of NBL.c); the top is being rebuilt with it. The routed top of the figures below still has the 0.37 um gap.
 
 Fixes
 -----
@@ -48,7 +56,7 @@ Final top: sign-off without DRC
 
    SIGNOFF PARTIAL mtc_top (not signed off): 27 passed; not run: mutants, frozen, drc, rebuilt, goals, faults, record
 
-``mutants`` is judged on the RTL, which the ECO does not change, and passed in the first whole run. ``drc`` was left out of this run because the top's DRC takes over 90 minutes. This top has the collector memories' 0.37 um gap, so its DRC is expected to find the 10 well markers above. A whole run with ``--record`` on it (``--out build/signoff/mtc_top_whole``) was started at 05:45 and had not ended when this record was written.
+``mutants`` is judged on the RTL, which the ECO does not change, and passed in the first whole run. ``drc`` was left out of this run because the top's DRC takes over 90 minutes. This top has the collector memories' 0.37 um gap, so its DRC would find the 10 well markers above; a whole run on it was started and then stopped to give its cores to the rebuild with the wider gap.
 
 =============================================  ===================================================
 Figure (``report.json`` of the final run)      Value

@@ -29,5 +29,5 @@ date,level,run,rtl,stage_reached,setup_worst_slack_ns,setup_tns_ns,hold_worst_sl
 2026-12-21,mtc_partition,ECO in three sessions with clock wires kept and every other signal wire routed again,dfcbcb5,GDS (sign-off FAIL: record only),0.156,0.000,0.087,0,0,339660,20168,54.01,2026-12-21-partition-eco.rst
 2026-12-21,mtc_partition,ECO routing only the 337 changed nets,dfcbcb5,GDS (SIGNOFF PASS),0.158,0.000,0.090,0,0,339659,20168,54.01,2026-12-21-partition-signoff-4.rst
 2026-12-21,mtc_top,routed with the 0.15 ns hold margin and freed scan_in (global route),dfcbcb5,detailed route,,,,0,0,,,,2026-12-21-top-signoff.rst
-2026-12-21,mtc_top,first ECO (every wire routed again) and first whole sign-off,dfcbcb5,GDS (sign-off FAIL: electrical 1 pin; clocks 12 pins; rtl and equiv configuration error; DRC not ended),,0.000,,0,,,,,2026-12-21-top-signoff.rst
+2026-12-21,mtc_top,first ECO (every wire routed again) and first whole sign-off,dfcbcb5,GDS (SIGNOFF FAIL: electrical 1 pin; clocks 12 pins; rtl and equiv configuration error; DRC 10 well markers),0.539,0.000,0.074,0,10,416087,,,2026-12-21-top-signoff.rst
 2026-12-21,mtc_top,final ECO (cells for capacitance; clock-pin buffers; hold) and sign-off without DRC,dfcbcb5,GDS (SIGNOFF PARTIAL: 27 pass),0.542,0.000,0.048,0,,416485,21141,,2026-12-21-top-signoff.rst

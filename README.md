@@ -6,14 +6,14 @@ A sparse-event multi-tau correlator for an XPCS detector readout chip, implement
 
 ![Routed partition: the memory column on the west edge](runs/2026-12-21-partition-route.png)
 
-**Status: the partition is signed off; the top is not.** The RTL is frozen at commit dfcbcb5 (`doc/specification.rst`, section Status). Both levels are routed to GDS through an ECO stage on the routed database. The partition's whole `signoff` run says SIGNOFF PASS (`runs/2026-12-21-partition-signoff-4.rst`). The top's whole run is recorded with its misses in `runs/2026-12-21-top-signoff.rst`; what is open stands in `signoff/pending` and under "Open" below. Every figure below names the run that gave it.
+**Status: the partition is signed off; the top is not.** The RTL is frozen at commit dfcbcb5 (`doc/specification.rst`, section Status). Both levels are routed to GDS through an ECO stage on the routed database. The partition's whole `signoff` run says SIGNOFF PASS (`runs/2026-12-21-partition-signoff-4.rst`). The top's whole run (SIGNOFF FAIL) and the final top's run without DRC are recorded in `runs/2026-12-21-top-signoff.rst`; what is open stands in `signoff/pending` and under "Open" below. Every figure below names the run that gave it.
 
 ## Targets and results
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | `signoff run signoff/mtc_partition.toml --record`, runs/2026-12-21-partition-signoff-4.rst |
-| Top sign-off | SIGNOFF PASS | not signed off: the final top passes 27 checks in a run without DRC (SIGNOFF PARTIAL); its whole run with DRC had not ended at landing; the first whole run, on the top's first ECO, failed electrical (1 pin), clocks (12 clock pins over 150 ps) and two checks stopped by a configuration error, all since fixed | runs/2026-12-21-top-signoff.rst |
+| Top sign-off | SIGNOFF PASS | not signed off. Whole run (top after its first ECO): SIGNOFF FAIL, 25 pass; failed electrical (1 pin), clocks (12 clock pins over 150 ps), rtl and equiv (a configuration error) and drc (10 well markers between the collector memories). The final top fixes all but DRC: 27 of 27 checks run without DRC pass (SIGNOFF PARTIAL); the memory gap is fixed in the flow and the top is being rebuilt | runs/2026-12-21-top-signoff.rst |
 | Core clock, partition | 7.30 ns (137 MHz), slack at least 0 in every mode and corner | setup +0.158 ns (slow), +0.465 ns (fast); hold +0.090 ns (fast), +0.237 ns (slow); TNS 0 | partition sign-off run 4 |
 | Core clock, top (partitions by their Liberty views) | 7.30 ns, slack at least 0 | setup +0.542 ns (slow), +2.307 ns (fast); hold +0.048 ns (fast), +0.171 ns (slow); TNS 0 in every mode | top sign-off without DRC, runs/2026-12-21-top-signoff.rst |
 | Core clock, flat (top with four partition netlists and their extractions) | slack at least 0 | 10 of 10 mode and corner sessions pass: setup +0.361 ns (slow), hold +0.041 ns (fast) | scripts/flat_timing on the sign-off outputs (doc/checks.rst) |
@@ -57,7 +57,7 @@ The design is specified in `doc/` (reStructuredText): `doc/specification.rst`, `
 
 ## Open
 
-- Top DRC: the first whole top run's wells deck found 10 markers (2 NW.b1, 4 NBL.c, 4 NBL.d) in a 0.37 um sliver between the two collector memories, which stood on adjacent sites. `flow/mtc_top/macros.tcl` now puts them 5.17 um apart; the top has not been rebuilt with it, so the routed top in `build/` and every top figure above come from commit c421506 with the old gap. Its DRC takes over 90 minutes, and neither whole top run had ended at landing, so the top has no verdict of a whole run and is not signed off. The run without DRC passed all 27 checks that it ran.
+- Top DRC: the whole top run (2 h 3 min, 7,374 s of it DRC) found 10 markers (2 NW.b1, 4 NBL.c, 4 NBL.d) in a 0.37 um sliver between the two collector memories, which stood on adjacent sites. `flow/mtc_top/macros.tcl` now puts them 5.17 um apart; the top was being rebuilt with it at landing, so every top figure above comes from the databases of commit c421506 with the old gap. The final top's run without DRC passed all 27 checks that it ran. A whole run on the rebuilt top, with `--record`, is what remains for the top's verdict.
 - Flat clock skew: 0.702 ns over the registers of both levels at the slow corner against 0.6 ns (`signoff/pending`, row `clock_tree`). Each partition's own registers spread over 0.600 ns (3.87 to 4.52 ns), so the partition's tree must be balanced more tightly, which means redoing the partition from its clock tree; the top's registers then need to arrive later as well. Insertion delay (4.518 ns) passes.
 - The ECO's report line for worst slack reads sign-off's extraction factor at every corner, so its hold figure at the fast corner is optimistic; sign-off judges hold at each corner with its own factors.
 - Latency is 15 cycles when all four updates of an event fall in one bank (counted as contention).
