@@ -144,8 +144,9 @@ Script                              Result
 ``flat_timing``                     Pass: 10 of 10 mode and corner sessions, table below
 ``clock_tree``                      Fails skew: 0.702 ns at the slow corner (limit 0.6); insertion
                                     4.518 ns passes
-``ir_drop_workloads``               Run again on the final netlists at landing; its bench list had
-                                    lacked the memory fault package (fixed)
+``ir_drop_workloads``               Pass, both configurations: BIST 212.1 mW, workload 132.2 mW
+                                    (top 30.1 and 22.1, each partition 45.5 and 27.1 to 27.7);
+                                    its bench list had lacked the memory fault package (fixed)
 ==================================  ==================================================================
 
 Flat timing, in ns, with the partitions' netlists and extractions under ``u_partition0`` to ``u_partition3``. The ``capture``, ``bist`` and ``tap`` modes gave the figures of ``func``.

@@ -30,7 +30,7 @@ A sparse-event multi-tau correlator for an XPCS detector readout chip, implement
 | Clock insertion delay, skew, flat | at most 5.1 ns, at most 0.6 ns | insertion 4.518 ns passes; register skew 0.702 ns fails (each partition's registers alone spread 0.600 ns) | scripts/clock_tree on the sign-off outputs |
 | Hold buffers | at most 10% of cell area | partition 1.97%, top 3.13% | scripts/check_hold_buffers on the routed databases |
 | Static IR drop | partition 0.6%, top 1.0% at the heavier workload's power | partition 0.080% (VDD) at 42.59 mW over the BIST run; top 0.251% (VSS) at 198.9 mW over the BIST run | partition sign-off run 4; top sign-off run |
-| Heavier workload named for power | the heavier of the sustained workload and all-macro BIST | both sign-off configurations name test=bist, the heavier in the earlier measurement (209 against 130 mW, estimate); the script was being run again on the final netlists at landing | scripts/ir_drop_workloads |
+| Heavier workload named for power | the heavier of the sustained workload and all-macro BIST | BIST 212.1 mW against 132.2 mW for the sustained workload (typical corner, activity from gate-level runs; estimate); both sign-off configurations name test=bist and pass | scripts/ir_drop_workloads |
 | DRC and LVS | no violation | partition: 0 DRC (862 rules), LVS clean; top LVS clean with the partition as signed off; top DRC: 10 well markers between the collector memories in the decks that ended (fix committed, not yet rebuilt) | sign-off runs |
 | Router violations | none | partition 0; top 0 | sign-off runs (routing) |
 | Cells | partition at most 32,000, top at most 24,000 | partition 16,774 synthesized, 20,168 placed; top 15,578 synthesized, 15,016 logic cells, 21,141 placed; 77,940 across all levels | sign-off runs |
