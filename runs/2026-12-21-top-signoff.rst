@@ -78,3 +78,21 @@ Coverage                                       100% lines, 99.6% branches
 =============================================  ===================================================
 
 The project's own checks on the final databases and this run's output are in ``doc/checks.rst``, section Results.
+
+Rebuilt top with the memory gap
+-------------------------------
+
+The top was then built again from its floorplan with the collector memories 5.17 um apart (commit 202a99d's flow), through its ECO (29 cells, 571 nets routed again, no wire that the router could not read back) to GDS, on 8 threads. ``signoff run signoff/mtc_top.toml --record -j 12 --out build/signoff/mtc_top_rebuilt`` was started on it at 06:44. When this section was written it had passed every check but two, with DRC still running:
+
+.. code-block:: text
+
+   FAIL  electrical   41 of 46 items passed, 183 s
+           fail slew/func/slow_1p08V_125C: 2 pins over; worst partition_input_diode_364/A 2.865 ns (at most 2.507), partition_input_diode_273/A 2.546 ns (at most 2.507)
+   PASS  slack        99 of 99 items passed, 190 s
+   PASS  clocks       55 of 55 items passed, 521 s
+   PASS  lvs          11 of 11 items passed, 927 s
+   PASS  mutants      2 of 2 items passed, 773 s
+
+DRC's wells, front, back and four of its other decks had ended with no marker, so the wells rules that failed between the memories now pass; the decks ``extra0`` and ``extra4`` had not ended.
+
+The two slew pins are antenna diodes on ``scan_mode``, the top's input port, which runs 4.4 mm from the west edge to every partition's ``scan_mode`` pin. The constraints hold ``scan_mode`` by case analysis in every mode, and the flow keeps that case analysis, so neither the port buffering nor the repair sees the net, and on this placement its far end reaches 2.87 ns. The fix is to leave ``scan_mode`` free in ``flow/mtc_top/flow.sdc``, as ``scan_en`` is, so that repair buffers it; that change redoes the top from synthesis and is not made in this record.
