@@ -96,3 +96,14 @@ The top was then built again from its floorplan with the collector memories 5.17
 DRC's wells, front, back and four of its other decks had ended with no marker, so the wells rules that failed between the memories now pass; the decks ``extra0`` and ``extra4`` had not ended.
 
 The two slew pins are antenna diodes on ``scan_mode``, the top's input port, which runs 4.4 mm from the west edge to every partition's ``scan_mode`` pin. The constraints hold ``scan_mode`` by case analysis in every mode, and the flow keeps that case analysis, so neither the port buffering nor the repair sees the net, and on this placement its far end reaches 2.87 ns. The fix is to leave ``scan_mode`` free in ``flow/mtc_top/flow.sdc``, as ``scan_en`` is, so that repair buffers it; that change redoes the top from synthesis and is not made in this record.
+
+The run ended at 08:10 (DRC 5,196 s) and wrote its 20 figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 5196 s
+           fail pending/*: nothing fails under the pending row mtc_top:drc: remove the row
+   figures: ... cell_area_um2=4.1659e+05 wire_length_um=1.9021e+06 power_mw=198.55 period_ns=7.3 setup_slack_ns=0.37936 hold_slack_ns=0.021299
+   SIGNOFF FAIL mtc_top (not signed off): 28 passed; failed: drc, electrical; not applicable: frozen, rebuilt, faults, record
+
+Every DRC deck ended without a marker; ``drc`` failed only on the pending row for the old well markers, which the run had read at its start and which has since been removed. The one real miss is the ``scan_mode`` slew above, now in ``signoff/pending``. Setup +0.379 ns and hold +0.021 ns at their worst corners.

@@ -31,3 +31,4 @@ date,level,run,rtl,stage_reached,setup_worst_slack_ns,setup_tns_ns,hold_worst_sl
 2026-12-21,mtc_top,routed with the 0.15 ns hold margin and freed scan_in (global route),dfcbcb5,detailed route,,,,0,0,,,,2026-12-21-top-signoff.rst
 2026-12-21,mtc_top,first ECO (every wire routed again) and first whole sign-off,dfcbcb5,GDS (SIGNOFF FAIL: electrical 1 pin; clocks 12 pins; rtl and equiv configuration error; DRC 10 well markers),0.539,0.000,0.074,0,10,416087,,,2026-12-21-top-signoff.rst
 2026-12-21,mtc_top,final ECO (cells for capacitance; clock-pin buffers; hold) and sign-off without DRC,dfcbcb5,GDS (SIGNOFF PARTIAL: 27 pass),0.542,0.000,0.048,0,,416485,21141,,2026-12-21-top-signoff.rst
+2026-12-21,mtc_top,rebuilt with the collector memories 5.17 um apart (floorplan to ECO),dfcbcb5,GDS (SIGNOFF FAIL: electrical 2 slew pins on scan_mode; drc only by a stale pending row),0.379,0.000,0.021,0,0,416590,,,2026-12-21-top-signoff.rst

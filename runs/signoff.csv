@@ -25,16 +25,16 @@ mtc_top,bench_bist_start_ns,33636
 mtc_top,bench_event_rate_permille,1000
 mtc_top,bench_hot_pixel_cycles_per_event,2.5
 mtc_top,bench_partition_cycles_per_event,2
-mtc_top,cell_area_um2,416087
+mtc_top,cell_area_um2,416592
 mtc_top,core_area_um2,7.36953e+06
 mtc_top,die_area_um2,7.42604e+06
-mtc_top,excepted_endpoints,20593
+mtc_top,excepted_endpoints,20597
 mtc_top,exceptions,18
-mtc_top,hold_slack_ns,0.07443
+mtc_top,hold_slack_ns,0.021299
 mtc_top,max_delays_ns,77.3
 mtc_top,period_ns,7.3
-mtc_top,power_mw,198.913
-mtc_top,setup_slack_ns,0.539079
+mtc_top,power_mw,198.55
+mtc_top,setup_slack_ns,0.379361
 mtc_top,synth_cells,15578
-mtc_top,timed_endpoints,59693
-mtc_top,wire_length_um,1.89935e+06
+mtc_top,timed_endpoints,59695
+mtc_top,wire_length_um,1.9021e+06

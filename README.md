@@ -58,7 +58,7 @@ The design is specified in `doc/` (reStructuredText): `doc/specification.rst`, `
 ## Open
 
 - Top DRC: the whole top run (2 h 3 min, 7,374 s of it DRC) found 10 markers (2 NW.b1, 4 NBL.c, 4 NBL.d) in a 0.37 um sliver between the two collector memories, which stood on adjacent sites. `flow/mtc_top/macros.tcl` now puts them 5.17 um apart. Every top figure in the table above comes from the databases of commit c421506 with the old gap, whose run without DRC passed all 27 checks that it ran.
-- Rebuilt top (with the gap, `runs/2026-12-21-top-signoff.rst`, last section): its whole run passed every check but electrical while DRC was still running, and DRC's wells deck and six others were clean. Electrical fails on 2 slew pins of the `scan_mode` net (2.865 ns against 2.507 ns), which the flow's constraints hold by case analysis so that no repair buffers it (`signoff/pending`, row mtc_top:electrical). Leaving `scan_mode` free in `flow/mtc_top/flow.sdc` is the fix, and it redoes the top from synthesis.
+- Rebuilt top (with the gap, `runs/2026-12-21-top-signoff.rst`, last section): its whole run with `--record` ended SIGNOFF FAIL with 28 checks passed, DRC clean (every deck, 5,196 s) but failed on the stale pending row for the old well markers (since removed), setup +0.379 ns, hold +0.021 ns. Electrical fails on 2 slew pins of the `scan_mode` net (2.865 ns against 2.507 ns), which the flow's constraints hold by case analysis so that no repair buffers it (`signoff/pending`, row mtc_top:electrical). Leaving `scan_mode` free in `flow/mtc_top/flow.sdc` is the fix, and it redoes the top from synthesis.
 - Flat clock skew: 0.702 ns over the registers of both levels at the slow corner against 0.6 ns (`signoff/pending`, row `clock_tree`). Each partition's own registers spread over 0.600 ns (3.87 to 4.52 ns), so the partition's tree must be balanced more tightly, which means redoing the partition from its clock tree; the top's registers then need to arrive later as well. Insertion delay (4.518 ns) passes.
 - The ECO's report line for worst slack reads sign-off's extraction factor at every corner, so its hold figure at the fast corner is optimistic; sign-off judges hold at each corner with its own factors.
 - Latency is 15 cycles when all four updates of an event fall in one bank (counted as contention).
