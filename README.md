@@ -13,7 +13,7 @@ A sparse-event multi-tau correlator for an XPCS detector readout chip, implement
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | `signoff run signoff/mtc_partition.toml --record`, runs/2026-12-21-partition-signoff-4.rst |
-| Top sign-off | SIGNOFF PASS | not signed off. Whole run (top after its first ECO): SIGNOFF FAIL, 25 pass; failed electrical (1 pin), clocks (12 clock pins over 150 ps), rtl and equiv (a configuration error) and drc (10 well markers between the collector memories). The final top fixes all but DRC: 27 of 27 checks run without DRC pass (SIGNOFF PARTIAL); the memory gap is fixed in the flow and the top is being rebuilt | runs/2026-12-21-top-signoff.rst |
+| Top sign-off | SIGNOFF PASS | not signed off. Whole run (top after its first ECO): SIGNOFF FAIL, 25 pass; failed electrical (1 pin), clocks (12 clock pins over 150 ps), rtl and equiv (a configuration error) and drc (10 well markers between the collector memories). The final top fixes all but DRC: 27 of 27 checks run without DRC pass (SIGNOFF PARTIAL). The top rebuilt with the memory gap: whole run 28 pass, DRC clean; its one real miss is 2 slew pins on the scan_mode net (pending) | runs/2026-12-21-top-signoff.rst |
 | Core clock, partition | 7.30 ns (137 MHz), slack at least 0 in every mode and corner | setup +0.158 ns (slow), +0.465 ns (fast); hold +0.090 ns (fast), +0.237 ns (slow); TNS 0 | partition sign-off run 4 |
 | Core clock, top (partitions by their Liberty views) | 7.30 ns, slack at least 0 | setup +0.542 ns (slow), +2.307 ns (fast); hold +0.048 ns (fast), +0.171 ns (slow); TNS 0 in every mode | top sign-off without DRC, runs/2026-12-21-top-signoff.rst |
 | Core clock, flat (top with four partition netlists and their extractions) | slack at least 0 | 10 of 10 mode and corner sessions pass: setup +0.361 ns (slow), hold +0.041 ns (fast) | scripts/flat_timing on the sign-off outputs (doc/checks.rst) |
@@ -31,7 +31,7 @@ A sparse-event multi-tau correlator for an XPCS detector readout chip, implement
 | Hold buffers | at most 10% of cell area | partition 1.97%, top 3.13% | scripts/check_hold_buffers on the routed databases |
 | Static IR drop | partition 0.6%, top 1.0% at the heavier workload's power | partition 0.080% (VDD) at 42.59 mW over the BIST run; top 0.251% (VSS) at 198.9 mW over the BIST run | partition sign-off run 4; top sign-off run |
 | Heavier workload named for power | the heavier of the sustained workload and all-macro BIST | BIST 212.1 mW against 132.2 mW for the sustained workload (typical corner, activity from gate-level runs; estimate); both sign-off configurations name test=bist and pass | scripts/ir_drop_workloads |
-| DRC and LVS | no violation | partition: 0 DRC (862 rules), LVS clean; top LVS clean with the partition as signed off; top DRC: 10 well markers between the collector memories in the decks that ended (fix committed, not yet rebuilt) | sign-off runs |
+| DRC and LVS | no violation | partition: 0 DRC (862 rules), LVS clean; top LVS clean with the partition as signed off; top DRC: 10 well markers between the collector memories, then 0 on the top rebuilt with a 5.17 um gap | sign-off runs |
 | Router violations | none | partition 0; top 0 | sign-off runs (routing) |
 | Cells | partition at most 32,000, top at most 24,000 | partition 16,774 synthesized, 20,168 placed; top 15,578 synthesized, 15,016 logic cells, 21,141 placed; 77,940 across all levels | sign-off runs |
 | Outlines (frozen) | partition 1.5:1 at 54% | partition die 1,423.20 x 948.80 um, core 1,413.60 x 941.22 um; top die 5,881.92 x 1,262.52 um | doc/floorplan.rst; runs above |
