@@ -222,5 +222,5 @@ Open items
 
 - The partition is signed off after its ECO (``runs/2026-12-21-partition-signoff-4.rst``). Its own registers spread over 0.600 ns of clock arrival at the slow corner (3.87 to 4.52 ns flat), which uses the whole skew budget of the flat block, so the flat register skew is 0.702 ns against 0.6 ns (``doc/checks.rst``, Latest results). Closing it means balancing the partition's gated branches against its free ones more tightly, from the partition's clock tree on, and then the top's registers against the partitions'.
 - The top's tree was balanced to the register latency in the views of the third routed partition. The ECO keeps the partition's clock wires, so the final views' latency moves only with the coupling of the rerouted neighbours: they differ by at most 8 ps from the views of the partition's first ECO, which had routed every clock wire again. The third routed partition's latency file was overwritten and is not compared. The top was not rebuilt from its clock tree for this difference; the top's sign-off and the flat checks judge the final views and netlists.
-- The routed top was built with the collector memories 0.37 um apart; the 5.17 um gap is committed in ``flow/mtc_top/macros.tcl`` and the top has not yet been rebuilt with it.
+- The top rebuilt with the 5.17 um memory gap has a clean DRC (``runs/2026-12-21-top-signoff.rst``, last section). Its ``scan_mode`` net, 4.4 mm from the west edge to every partition, misses the slew limit at two pins, because the flow's constraints hold it by case analysis and no repair buffers it.
 - The static IR drop of the top, with the partitions inside, is judged by the top's sign-off only.
