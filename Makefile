@@ -301,6 +301,15 @@ partition-report:
 top-report:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl RUN_LOG_NAME_STEM=report_$(STAGE) REPORT_SOURCE=$(STAGE)
 
+# Register clock arrivals of one stage with their branch, gate level and
+# distance from the clock pin, in reports/clock_spread_STAGE.csv
+.PHONY: partition-clock-spread top-clock-spread
+partition-clock-spread:
+	$(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/clock_spread.tcl RUN_LOG_NAME_STEM=clock_spread_$(STAGE) REPORT_SOURCE=$(STAGE)
+
+top-clock-spread:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/clock_spread.tcl RUN_LOG_NAME_STEM=clock_spread_$(STAGE) REPORT_SOURCE=$(STAGE)
+
 include mk/handoff.mk
 
 # Sign-off

@@ -133,6 +133,127 @@ set before [cell_record $block]
 remove_fillers
 log_cmd global_route -start_incremental
 
+# Where the level gives a window (::eco_clock_window, ns), every register
+# branch of core_clk that arrives earlier than the latest register less
+# the window gets delay cells ahead of its leaf buffer. The routed tree
+# reaches the bands between the partition's memories over the memories,
+# and those branches arrive up to 0.3 ns after the rest, which the tree
+# builder's placement estimate does not show. Registers that a non-leaf
+# buffer or a clock gate drives directly get a leaf buffer of their own
+# first. The level can name the latest arrival to aim at
+# (eco_clock_latest, a proc); else it is the level's own latest register.
+if { [info exists ::eco_clock_window] } {
+  source [file join [file dirname [info script]] clock_procs.tcl]
+  set pad_cells { sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 }
+
+  # Group the register clock pins by the cell that drives them
+  proc clock_branches { } {
+    set branches {}
+    dict for { pin arrival } [register_arrivals core_clk slow] {
+      set iterm [sta::sta_to_db_pin [get_pins $pin]]
+      set driver [net_driver [$iterm getNet]]
+      if { $driver eq "NULL" } {
+        continue
+      }
+      dict lappend branches [[$driver getInst] getName] [list $iterm $arrival]
+    }
+    return $branches
+  }
+
+  # Tell whether a buffer drives register clock pins alone
+  proc is_leaf { inst registers } {
+    if { ![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] } {
+      return 0
+    }
+    set loads 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if { [$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]] } {
+        incr loads
+      }
+    }
+    return [expr { $loads == [llength $registers] }]
+  }
+
+  set arrivals [dict values [register_arrivals core_clk slow]]
+  lassign [spread $arrivals] earliest - latest
+  if { [llength [info procs eco_clock_latest]] } {
+    set latest [eco_clock_latest]
+  }
+  set low [expr { $latest - $::eco_clock_window }]
+  puts $report [format "clock: registers at %.3f to %.3f ns (slow), aiming at %.3f to %.3f ns" \
+    $earliest [lindex [spread $arrivals] 2] $low $latest]
+  set pads 0
+  set leaves 0
+  dict for { driver registers } [clock_branches] {
+    set times [lmap entry $registers { lindex $entry 1 }]
+    lassign [spread $times] branch_min - branch_max
+    if { $branch_min >= $low } {
+      continue
+    }
+
+    # Give early registers of a shared net a leaf buffer of their own
+    set leaf [[ord::get_db_block] findInst $driver]
+    if { ![is_leaf $leaf $registers] } {
+      set early {}
+      set xs {}
+      set ys {}
+      foreach entry $registers {
+        lassign $entry iterm arrival
+        if { $arrival < $low } {
+          lappend early "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+          lassign [term_center $iterm] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      set net [[[lindex $registers 0 0] getNet] getName]
+      set name eco_clock_leaf_[incr leaves]
+      log_cmd insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net] -load_pins [get_pins $early] \
+        -location [list [lindex [spread $xs] 1] [lindex [spread $ys] 1]] -buffer_name $name -net_name ${name}_net
+      set leaf [[ord::get_db_block] findInst $name]
+      set times {}
+      foreach pin $early {
+        lappend times [clock_arrival $pin core_clk slow]
+      }
+      lassign [spread $times] branch_min - branch_max
+    }
+
+    # Put delay cells ahead of the leaf until its registers reach the window
+    set head $leaf
+    set base [clock_arrival [$leaf getName]/X core_clk slow]
+    for { set stage 0 } { $stage < 3 && $branch_min < $low } { incr stage } {
+      lassign [term_center [$head findITerm A]] x y
+      set name eco_clock_pad_[incr pads]
+      log_cmd insert_buffer -buffer_cell [lindex $pad_cells 0] -net [get_nets [[[$head findITerm A] getNet] getName]] \
+        -load_pins [get_pins [$head getName]/A] -location [list $x $y] -buffer_name $name -net_name ${name}_net
+      set pad [[ord::get_db_block] findInst $name]
+      set chosen ""
+      foreach cell $pad_cells {
+        replace_cell [get_cells $name] $cell
+        set shift [expr { [clock_arrival [$leaf getName]/X core_clk slow] - $base }]
+        if { $chosen ne "" && $branch_max + $shift > $latest } {
+          replace_cell [get_cells $name] $chosen
+          break
+        }
+        set chosen $cell
+        if { $branch_min + $shift >= $low } {
+          break
+        }
+      }
+      set shift [expr { [clock_arrival [$leaf getName]/X core_clk slow] - $base }]
+      puts $report [format "clock: %s ahead of %s, %s, branch %.3f to %.3f ns now %.3f to %.3f ns" \
+        $name [$leaf getName] $chosen $branch_min $branch_max [expr { $branch_min + $shift }] [expr { $branch_max + $shift }]]
+      set branch_min [expr { $branch_min + $shift }]
+      set branch_max [expr { $branch_max + $shift }]
+      set base [expr { $base + $shift }]
+      set head $pad
+    }
+  }
+  lassign [spread [dict values [register_arrivals core_clk slow]]] earliest - latest_now
+  puts $report [format "clock: %d delay cells and %d leaf buffers added; registers now at %.3f to %.3f ns (slow)" \
+    $pads $leaves $earliest $latest_now]
+}
+
 # Buffer each memory input over its slew limit beside the memory's pins
 set buffered 0
 set memory_loads [dict create]
@@ -268,6 +389,10 @@ if { [info exists ::eco_clock_pin_slew] } {
     log_cmd insert_buffer -buffer_cell $::eco_clock_buffer -net [get_nets $net_name] -load_pins $pin \
       -location [list $x $y] -buffer_name eco_clock_buffer_$index -net_name eco_clock_net_$index
   }
+}
+
+# Repair hold after any change to the clock tree
+if { [info exists ::eco_clock_pin_slew] || [info exists ::eco_clock_window] } {
   set hold_margin [expr { [info exists ::eco_hold_margin] ? $::eco_hold_margin : 0.0 }]
   log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
 }

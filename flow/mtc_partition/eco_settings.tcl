@@ -13,3 +13,12 @@ set ::eco_memory_buffer sg13g2_buf_4
 # outputs that the new wires loaded with 230 to 260 fF, so the ECO also
 # repairs setup with 0.1 ns in hand on the scaled extraction.
 set ::eco_setup_margin 0.1
+# Bring every register branch of core_clk within 0.30 ns of the latest on
+# the scaled extraction, so that the partition's registers spread well
+# under 0.4 ns at sign-off and leave the top room within the flat 0.6 ns.
+# The routed tree delivered the bands between the memories up to 0.3 ns
+# late, and a few registers hung on the tree's upper levels 0.1 ns early.
+# The delay cells go ahead of early leaf buffers, so the macros' early
+# branch keeps its lead; hold is repaired with 0.05 ns in hand after them.
+set ::eco_clock_window 0.30
+set ::eco_hold_margin 0.05

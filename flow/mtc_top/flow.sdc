@@ -24,3 +24,14 @@ set_multicycle_path -hold 1 -from [get_ports scan_en]
 unset_case_analysis [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival core_clk] -max 0.0 [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports {scan_in[*]}]
+
+# Free scan_mode too, so that repair buffers its net along the strip
+# The functional constraints hold it at 0, so no flow step saw its 4.4 mm
+# net to the reset synchronizers' bypass and the partition pins, which
+# sign-off found up to 2.865 ns slow against 2.507 ns. It is static in
+# every timed mode, like scan_en, so it gets the same two periods.
+unset_case_analysis [get_ports scan_mode]
+set_input_delay {*}[at_mean_arrival core_clk] -max 0.0 [get_ports scan_mode]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports scan_mode]
+set_multicycle_path -setup 2 -from [get_ports scan_mode]
+set_multicycle_path -hold 1 -from [get_ports scan_mode]
