@@ -146,22 +146,39 @@ if { [info exists ::eco_clock_window] } {
   source [file join [file dirname [info script]] clock_procs.tcl]
   set pad_cells { sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 }
 
+  # Return the rising core_clk arrival at a timer pin in ns, slow corner
+  proc pin_arrival { pin } {
+    sta::worst_slack_cmd max
+    return [expr { [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] core_clk slow] * 1e9 }]
+  }
+
+  # Return the input and output pins of a buffer, as timer pins
+  proc buffer_pins { cell } {
+    return [list [get_pins -of_objects $cell -filter "direction == input"] \
+      [get_pins -of_objects $cell -filter "direction == output"]]
+  }
+
   # Group the register clock pins by the cell that drives them
+  # Pins are kept as timer objects, since the netlist's escaped names do
+  # not survive a round trip through get_pins.
   proc clock_branches { } {
     set branches {}
-    dict for { pin arrival } [register_arrivals core_clk slow] {
-      set iterm [sta::sta_to_db_pin [get_pins $pin]]
-      set driver [net_driver [$iterm getNet]]
-      if { $driver eq "NULL" } {
+    dict for { pin corners } [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+      if { ![dict exists $corners slow] } {
         continue
       }
-      dict lappend branches [[$driver getInst] getName] [list $iterm $arrival]
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if { [llength $driver] != 1 } {
+        continue
+      }
+      dict lappend branches [get_cells -of_objects $driver] [list $pin [expr { [dict get $corners slow] * 1e9 }]]
     }
     return $branches
   }
 
   # Tell whether a buffer drives register clock pins alone
-  proc is_leaf { inst registers } {
+  proc is_leaf { cell registers } {
+    set inst [sta::sta_to_db_inst $cell]
     if { ![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] } {
       return 0
     }
@@ -174,17 +191,22 @@ if { [info exists ::eco_clock_window] } {
     return [expr { $loads == [llength $registers] }]
   }
 
-  set arrivals [dict values [register_arrivals core_clk slow]]
+  set branches [clock_branches]
+  set arrivals {}
+  dict for { driver registers } $branches {
+    lappend arrivals {*}[lmap entry $registers { lindex $entry 1 }]
+  }
   lassign [spread $arrivals] earliest - latest
+  set own_latest $latest
   if { [llength [info procs eco_clock_latest]] } {
     set latest [eco_clock_latest]
   }
   set low [expr { $latest - $::eco_clock_window }]
-  puts $report [format "clock: registers at %.3f to %.3f ns (slow), aiming at %.3f to %.3f ns" \
-    $earliest [lindex [spread $arrivals] 2] $low $latest]
+  puts $report [format "clock: %d registers at %.3f to %.3f ns (slow), aiming at %.3f to %.3f ns" \
+    [llength $arrivals] $earliest $own_latest $low $latest]
   set pads 0
   set leaves 0
-  dict for { driver registers } [clock_branches] {
+  dict for { driver registers } $branches {
     set times [lmap entry $registers { lindex $entry 1 }]
     lassign [spread $times] branch_min - branch_max
     if { $branch_min >= $low } {
@@ -192,45 +214,44 @@ if { [info exists ::eco_clock_window] } {
     }
 
     # Give early registers of a shared net a leaf buffer of their own
-    set leaf [[ord::get_db_block] findInst $driver]
-    if { ![is_leaf $leaf $registers] } {
+    set leaf $driver
+    if { ![is_leaf $driver $registers] } {
       set early {}
       set xs {}
       set ys {}
+      set times {}
       foreach entry $registers {
-        lassign $entry iterm arrival
+        lassign $entry pin arrival
         if { $arrival < $low } {
-          lappend early "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-          lassign [term_center $iterm] x y
+          lappend early $pin
+          lappend times $arrival
+          lassign [term_center [sta::sta_to_db_pin $pin]] x y
           lappend xs $x
           lappend ys $y
         }
       }
-      set net [[[lindex $registers 0 0] getNet] getName]
       set name eco_clock_leaf_[incr leaves]
-      log_cmd insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net] -load_pins [get_pins $early] \
+      log_cmd insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [lindex $early 0]] -load_pins $early \
         -location [list [lindex [spread $xs] 1] [lindex [spread $ys] 1]] -buffer_name $name -net_name ${name}_net
-      set leaf [[ord::get_db_block] findInst $name]
-      set times {}
-      foreach pin $early {
-        lappend times [clock_arrival $pin core_clk slow]
-      }
+      set leaf [get_cells $name]
+      set times [lmap pin $early { pin_arrival $pin }]
       lassign [spread $times] branch_min - branch_max
     }
 
     # Put delay cells ahead of the leaf until its registers reach the window
     set head $leaf
-    set base [clock_arrival [$leaf getName]/X core_clk slow]
+    set leaf_output [lindex [buffer_pins $leaf] 1]
+    set base [pin_arrival $leaf_output]
     for { set stage 0 } { $stage < 3 && $branch_min < $low } { incr stage } {
-      lassign [term_center [$head findITerm A]] x y
+      set head_input [lindex [buffer_pins $head] 0]
+      lassign [term_center [sta::sta_to_db_pin $head_input]] x y
       set name eco_clock_pad_[incr pads]
-      log_cmd insert_buffer -buffer_cell [lindex $pad_cells 0] -net [get_nets [[[$head findITerm A] getNet] getName]] \
-        -load_pins [get_pins [$head getName]/A] -location [list $x $y] -buffer_name $name -net_name ${name}_net
-      set pad [[ord::get_db_block] findInst $name]
+      log_cmd insert_buffer -buffer_cell [lindex $pad_cells 0] -net [get_nets -of_objects $head_input] \
+        -load_pins $head_input -location [list $x $y] -buffer_name $name -net_name ${name}_net
       set chosen ""
       foreach cell $pad_cells {
         replace_cell [get_cells $name] $cell
-        set shift [expr { [clock_arrival [$leaf getName]/X core_clk slow] - $base }]
+        set shift [expr { [pin_arrival $leaf_output] - $base }]
         if { $chosen ne "" && $branch_max + $shift > $latest } {
           replace_cell [get_cells $name] $chosen
           break
@@ -240,16 +261,17 @@ if { [info exists ::eco_clock_window] } {
           break
         }
       }
-      set shift [expr { [clock_arrival [$leaf getName]/X core_clk slow] - $base }]
+      set shift [expr { [pin_arrival $leaf_output] - $base }]
       puts $report [format "clock: %s ahead of %s, %s, branch %.3f to %.3f ns now %.3f to %.3f ns" \
-        $name [$leaf getName] $chosen $branch_min $branch_max [expr { $branch_min + $shift }] [expr { $branch_max + $shift }]]
+        $name [get_full_name $leaf] $chosen $branch_min $branch_max [expr { $branch_min + $shift }] [expr { $branch_max + $shift }]]
       set branch_min [expr { $branch_min + $shift }]
       set branch_max [expr { $branch_max + $shift }]
       set base [expr { $base + $shift }]
-      set head $pad
+      set head [get_cells $name]
     }
   }
-  lassign [spread [dict values [register_arrivals core_clk slow]]] earliest - latest_now
+  set arrivals [dict values [register_arrivals core_clk slow]]
+  lassign [spread $arrivals] earliest - latest_now
   puts $report [format "clock: %d delay cells and %d leaf buffers added; registers now at %.3f to %.3f ns (slow)" \
     $pads $leaves $earliest $latest_now]
 }
