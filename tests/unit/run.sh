@@ -1,0 +1,104 @@
+#!/bin/sh
+# Unit testbench of the history loop or the scatter-add
+# Usage: tests/unit/run.sh history|scatter_add [--mutant]
+
+set -u
+
+ROOT=$(cd "$(dirname "$0")/../.." && pwd)
+NAME=${1:-}
+MODE=${2:-}
+OUT=${OUT:-$ROOT/build/unit}
+SRAM=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+JOBS=${JOBS:-4}
+start=$(date +%s)
+
+fail() {
+  echo "unit $NAME: FAIL: $1"
+  exit 1
+}
+
+# Pick the testbench, its files, its seeds and the mutation that it must catch
+case "$NAME" in
+  history)
+    TOP=mtc_history_tb
+    MODELS="$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v $SRAM/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+    RTL="rtl/mtc_pkg.sv rtl/mtc_sram_sp256x64.sv rtl/mtc_history.sv"
+    PATCH=tests/unit/history_without_loads_last.patch
+    MUTATED=rtl/mtc_history.sv
+    SEEDS="1 2 3 4 5 6 7 8"
+    ;;
+  scatter_add)
+    TOP=mtc_scatter_add_tb
+    MODELS="$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $SRAM/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+    RTL="rtl/mtc_pkg.sv rtl/mtc_sram_tp256x32.sv rtl/mtc_lag_lane.sv rtl/mtc_accum_bank.sv rtl/mtc_scatter_add.sv"
+    PATCH=tests/unit/scatter_add_without_older_forward.patch
+    MUTATED=rtl/mtc_accum_bank.sv
+    SEEDS="1 2 3 4 5 6"
+    ;;
+  *)
+    NAME=unknown
+    fail "give history or scatter_add"
+    ;;
+esac
+case "$MODE" in
+  "") RUN=$OUT/$NAME ;;
+  --mutant) RUN=$OUT/$NAME-mutant ;;
+  *) fail "unknown option $MODE" ;;
+esac
+
+# Check the tools and the kit's memory models
+cd "$ROOT" || fail "no project root"
+command -v verilator > /dev/null || fail "verilator not found"
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+for model in $MODELS; do
+  [ -f "$model" ] || fail "missing $model"
+done
+rm -rf "$RUN"
+mkdir -p "$RUN" || fail "cannot create $RUN"
+
+# Apply the mutation to a copy, which must then differ from the RTL
+if [ "$MODE" = --mutant ]; then
+  command -v patch > /dev/null || fail "patch not found"
+  mkdir -p "$RUN/copy/rtl"
+  cp "$MUTATED" "$RUN/copy/$MUTATED" || fail "cannot copy $MUTATED"
+  patch -p1 -d "$RUN/copy" < "$PATCH" > "$RUN/patch.log" 2>&1 || fail "$PATCH does not apply, see $RUN/patch.log"
+  cmp -s "$MUTATED" "$RUN/copy/$MUTATED" && fail "$PATCH changed nothing"
+  RTL=$(echo "$RTL" | sed "s|$MUTATED|$RUN/copy/$MUTATED|")
+  echo "unit $NAME: mutated copy of $MUTATED from $PATCH"
+fi
+
+echo "unit $NAME: building in $RUN"
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$JOBS" --top-module "$TOP" --timescale 1ns/1ps \
+  +define+FUNCTIONAL --Mdir "$RUN/obj" -o "$TOP" $MODELS $RTL "tests/unit/$TOP.sv" \
+  > "$RUN/build.log" 2>&1 || fail "build failed, see $RUN/build.log"
+[ -x "$RUN/obj/$TOP" ] || fail "no simulator in $RUN/obj"
+
+# Run every seed; a run counts only when it reaches its verdict
+passed=0
+failed=0
+for seed in $SEEDS; do
+  log=$RUN/seed$seed.log
+  "$RUN/obj/$TOP" +seed="$seed" > "$log" 2>&1
+  status=$?
+  if grep -q '^UNIT PASS$' "$log" && [ $status -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "unit $NAME: seed $seed passes, $(grep -c '' "$log") lines in $log"
+  elif grep -q '^UNIT FAIL' "$log"; then
+    failed=$((failed + 1))
+    echo "unit $NAME: seed $seed fails: $(grep '^UNIT FAIL' "$log")"
+    grep '^ERROR' "$log" | head -2
+  else
+    fail "seed $seed ended without a verdict (exit $status), see $log"
+  fi
+done
+grep -h "^$(echo "$NAME" | tr _ -): [0-9]" "$RUN"/seed1.log
+elapsed=$(( $(date +%s) - start ))
+
+# Judge: the RTL passes every seed, the mutated copy fails every seed
+if [ "$MODE" = --mutant ]; then
+  [ $passed -eq 0 ] || fail "the mutated copy passed $passed seeds, so the testbench misses the mutation"
+  echo "unit $NAME: PASS, the mutated copy fails all $failed seeds ($elapsed s)"
+else
+  [ $failed -eq 0 ] || fail "$failed seeds failed"
+  echo "unit $NAME: PASS, $passed seeds ($elapsed s)"
+fi
