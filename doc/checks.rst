@@ -22,7 +22,7 @@ Command                                                                Measures
 ``scripts/flat_timing --top TOP --partition PARTITION``                Setup and hold of the flat block in every mode and corner
 ``scripts/clock_tree --top TOP --partition PARTITION``                 Clock insertion delay and skew across all levels
 ``scripts/check_hold_buffers [--logs DIR] LEVEL.odb ...``              Hold buffer area of each level
-``scripts/check_scan_wire [--estimate] LEVEL.odb ...``                 Scan wiring of each level
+``scripts/check_scan_wire [--estimate] [--details] LEVEL.odb ...``     Scan wiring of each level and of the flat block
 ``scripts/check_utilization PARTITION.odb``                            Utilization of the final partition
 ``scripts/bist_gatesim --netlist TOP.v --partition-netlist PART.v``    Memory BIST on the gate-level netlists
 ``scripts/ir_drop_workloads --top TOP --partition PARTITION``          Power of the sustained workload and of BIST
@@ -64,11 +64,48 @@ Hold buffers
 Scan wiring
 -----------
 
-``scripts/check_scan_wire`` sums the routed length of every signal net of a level and the part of it that serves scan alone. The limit is 8% of the level's routed wirelength.
+``scripts/check_scan_wire`` sums the routed length of every signal net of a level and the part of it that serves test alone. The limit is 8% of the routed wire at each level and over the flat block. The flat figure counts every partition that the top places with the partition's own figures, so for this block it is the top's scan wire plus four times the partition's, over the top's routed wire plus four times the partition's. Give the databases of both levels to get it, in any order. A top whose partition database is not given fails the flat item.
 
-A net serves scan alone when all its loads are scan data: the ``SCD`` pin of a scan flip-flop, the ``D`` or ``RESET_B`` pin of a lockup latch, a partition's ``scan_in`` pin or a ``scan_out`` port, or a buffer whose outputs serve scan alone. Such a net counts with its whole routed length. Most of a chain, however, runs on the nets of the flip-flops' ``Q`` pins, which also feed functional logic. Each such net counts with the share of its routed length that its scan loads add to its half-perimeter, which is an estimate. The ``scan_en`` net and its buffers are printed but not counted.
+The scan wire is printed in three parts:
 
-The routed length is read from the database's wires. A database without routing fails unless you give ``--estimate``, which takes every net's half-perimeter instead and marks the result as an estimate.
+================  ==============================================================================
+Part              Nets
+================  ==============================================================================
+Chain wiring      Scan data from each ``scan_in`` port through the ``SCD`` pins, lockup latches
+                  and partition ``scan_in`` pins to each ``scan_out`` port, with the lockup
+                  latches' reset ties and their clock branches
+Scan-enable tree  The ``scan_en`` port net and every buffer net below it
+scan_mode tree    The ``scan_mode`` port net and every buffer or inverter net below it
+================  ==============================================================================
+
+A load serves test alone when it is a scan flip-flop's ``SCD`` or ``SCE``, any pin of a lockup latch (``scan_lockup_*``), a clock gate's ``SCE``, a partition's ``scan_in``, ``scan_en`` or ``scan_mode`` pin, or a ``scan_out`` port. On the two control trees a clock gate's ``GATE`` and a multiplexer select also serve test alone. Buffers, inverters and delay cells pass the question on to the nets that they drive, and antenna diodes are ignored.
+
+A net whose loads all serve test counts with its whole routed length. A net that also feeds functional logic is shared, and only its scan branches count. Most shared nets are the flip-flops' ``Q`` nets, which carry the chain on to the next ``SCD``, and the clock nets that reach a lockup latch. The router writes every segment and via as a shape of its own, so the script rebuilds each shared net as a graph of shape ends, joins every pin to the ends that lie on its shapes, and walks the graph from the driver. A segment counts when only test pins lie beyond it. A shared net whose routed wire does not reach all its pins fails the level, because its branches cannot be measured.
+
+In the top, ``scan_mode`` drives 14 pins with no buffer, and every one of them serves test alone:
+
+============================================  =================================================
+Pins                                          Role
+============================================  =================================================
+``scan_mode`` of ``u_partition0`` to ``3``    Partition port, with no load inside the partition
+Two ``nand2`` inputs in each of               Select of the reset bypass multiplexer, one input
+``u_core_reset``, ``u_cfg_reset`` and         directly and one through an inverter
+``u_test_reset`` (with three inverters)
+Four antenna diodes                           Ignored
+============================================  =================================================
+
+Synthesis builds each bypass multiplexer of ``mtc_reset_sync`` from three ``nand2`` cells. The script takes a ``nand2`` input on a control tree as a select when both first-stage cells feed only the output cell and their select inputs see the control in opposite polarities. Any other pin that the trees reach counts as functional, so its net is shared.
+
+The check fails when it cannot classify a level: a level without a ``scan_en`` tree, a scan flip-flop whose ``SCE`` is not on it, a level without chain nets, or a database without routing. With ``--estimate`` the script takes every net's half-perimeter instead of its routed length, and the branches of shared nets from the growth of the rectilinear spanning tree of their pins, and marks the result as an estimate.
+
+Use ``--details`` to see where the scan wire goes. It adds these lines for each level:
+
+- every pin of the ``scan_mode`` tree with its class;
+- the ``scan_en`` tree by buffer level, with its nets, their wire and their loads;
+- one row per segment, from its ``scan_in`` port: flip-flops, lockup latches, the wire from the port to the first cell, the links up to the partition pin or the last latch, the wire into the ``scan_out`` port (at the top, from the partition's ``scan_out`` pin), and the longest link;
+- the ten longest links, with their routed wire and the distance between their pins.
+
+A segment that does not lead from its ``scan_in`` port through one cell after another to its own ``scan_out`` port fails the level. The segments hold all the chain wiring but the lockup latches' reset ties and clock branches, and the script prints both sums.
 
 Utilization
 -----------
@@ -111,6 +148,7 @@ Case                              Fault                                         
 ================================  ===================================================================  ============================
 ``hold_buffers_excess.tcl``       Adds unconnected ``holdN`` buffers until they take 11% of the cells  ``check_hold_buffers``
 ``scan_wire_shuffled.tcl``        Feeds every ``SCD`` from a flip-flop drawn at random                 ``check_scan_wire --estimate``
+``scan_wire_enable_cut.tcl``      Takes the ``scan_en`` port off its net                               ``check_scan_wire``
 ``utilization_overfull.tcl``      Adds 40,000 um2 of placed buffers to the partition                   ``check_utilization``
 ``clock_root_delay.tcl``          Puts four delay cells between the partition's clock port and its     ``clock_tree``,
                                   tree                                                                 ``flat_timing``
@@ -122,7 +160,7 @@ Case                              Fault                                         
 Latest results
 --------------
 
-The scripts below ran on the final databases of both levels: the partition after its ECO, whose sign-off run says PASS (``runs/2026-12-21-partition-signoff-4.rst``), and the top after its ECO (``runs/2026-12-21-top-signoff.rst``). The flat scripts read the partition's sign-off output folder and the top's (``build/signoff/mtc_top_final``), with sign-off's extraction at each corner. ``make signoff-checks FLAT_CHECKS=`` ran the others on the flow's final databases and netlists; every one passed.
+The scripts below ran on the final databases of both levels: the partition after its ECO, whose sign-off run says PASS (``runs/2026-12-21-partition-signoff-4.rst``), and the top after its ECO (``runs/2026-12-21-top-signoff.rst``). The flat scripts read the partition's sign-off output folder and the top's (``build/signoff/mtc_top_final``), with sign-off's extraction at each corner. ``make signoff-checks FLAT_CHECKS=`` ran the others on the flow's final databases and netlists, and every one passed. ``check_scan_wire`` passed then as well, when it left out the control trees. Its row below comes from a later run by hand on copies of the flow's final databases, after the top had been rebuilt.
 
 ==================================  ==================================================================
 Script                              Result
@@ -138,8 +176,8 @@ Script                              Result
 ``check_utilization``               Pass: 54.01% (band 52 to 56%)
 ``check_hold_buffers``              Pass: partition 409 delay cells, 1.97%; top 798, 3.13%
                                     (limit 10%)
-``check_scan_wire``                 Pass: partition 2.96%, top 7.20% of routed wire (limit 8%);
-                                    the scan enable trees (4.33% and 3.25%) are not counted
+``check_scan_wire``                 Fails: partition 8.29%, top 11.65%, flat 9.37% of routed wire
+                                    (limit 8%), table below
 ``bist_gatesim``                    Pass: 10,506 core cycles from start to done (limit 50,000)
 ``flat_timing``                     Pass: 10 of 10 mode and corner sessions, table below
 ``clock_tree``                      Fails skew: 0.702 ns at the slow corner (limit 0.6); insertion
@@ -170,6 +208,20 @@ u_partition0  2,620      3.918   4.122   4.518
 u_partition3  2,620      3.867   4.072   4.467
 ============  =========  ======  ======  ======
 
+Scan wiring of the final levels, in mm of routed wire. The flat row counts the top once and the partition four times.
+
+=========  =======  ================  ==============  ======  ======
+Level      Chain    Scan-enable tree  scan_mode tree  Routed  Share
+=========  =======  ================  ==============  ======  ======
+partition  39.4     43.2              0               996.5   8.29%
+top        153.1    63.8              4.6             1902.1  11.65%
+flat       310.8    236.5             4.6             5888.2  9.37%
+=========  =======  ================  ==============  ======  ======
+
+At the top, most of the chain wiring runs between the scan ports on the west edge and the segments. From the ``scan_in`` ports to the first cells it takes 44.9 mm, and from the partitions' ``scan_out`` pins back to the ``scan_out`` ports 49.6 mm. Together that is 94.5 mm, or 5.0% of the top's routed wire, and it grows with the distance of each chain's partition from the west edge, from 0.6 mm for chain 0 to 11.4 mm for chain 15. The links within the 16 top segments take the other 58.4 mm. The longest of them are the hops from a closing lockup latch to the partition's ``scan_in`` pin (1,132 um in segment 5 and 829 um in segment 4). With the scan-enable tree at 3.36%, the port hops and the tree alone exceed the limit. Levels 0 to 4 of the tree take only 3.0 of its 63.8 mm, and the rest lies in the nets that reach the flip-flops.
+
+In the partition the scan-enable tree is the larger part (4.33%), and the chain branches of the ``Q`` nets add 3.58%. The longest partition link (1,056 um of wire for 330 um between its pins) runs around the macro column. Counted as before, with the trees left out and the branches estimated from the half-perimeter, the same copies gave 2.96% and 6.95%.
+
 The earlier results, on the first routed partition and the top after its clock tree on placement parasitics, were setup -1.045 ns in the BIST comparators and shift hold -0.075 ns at ``scan_in[5]`` (flat timing), and 0.617 ns of skew. Both timing misses closed in the routed levels.
 
 In the power comparison of the earlier run (routed partition, top after its clock tree), at the typical corner, the BIST window draws 101.9 mW in the macros against 25.2 mW in the workload window, and the clock tree takes 47 mW in both. Each partition draws 45.1 mW in the BIST window and 26.9 to 27.5 mW in the workload window, and the top 28.9 and 21.0 mW. The run took 20 min 52 s, of which the Verilator build took 10 min 49 s. An earlier run on the stock top tree gave 251 and 173 mW. Because the BIST run is the heavier, the sign-off configurations' ``[power] workload`` must name ``test=bist``, with a window on the BIST run itself, since the run also carries traffic before and after it.
@@ -180,7 +232,9 @@ Each failure case fails as listed, on these runs:
 Case                                Result
 ==================================  ======================================================================
 ``hold_buffers_excess.tcl``         Partition after the clock tree: 2,342 buffers, 11.00%
-``scan_wire_shuffled.tcl``          Placed partition: 1,305 of 2,265 mm, 57.6%
+``scan_wire_shuffled.tcl``          Placed partition: 1,292.1 of 1,966.5 mm, 65.70%
+``scan_wire_enable_cut.tcl``        Routed partition: 2,616 of 2,616 scan flip-flops take ``SCE`` from
+                                    outside the ``scan_en`` tree
 ``utilization_overfull.tcl``        Partition after the clock tree: 58.44%
 ``clock_root_delay.tcl``            Stock top tree: ``clock_tree`` gives 9.21 ns insertion and 3.04 ns
                                     skew, against 6.79 and 0.78 ns without the fault. ``flat_timing``
