@@ -542,8 +542,12 @@ module mtc_tb;
   task automatic test_hot();
     localparam int FRAMES = 64;
     localparam int HOT_PIXEL = 1001;
+    localparam int SINGLE_BASE = 1000;
+    localparam int SINGLE_FRAMES = 64;
     config_t settings;
     longint span;
+    longint single;
+    int first_single;
     event_t events[$];
     event_t item;
     int nearby[$];
@@ -574,12 +578,36 @@ module mtc_tb;
       end
       traffic.push_frame(events);
     end
+
+    // Eight periods of one pixel each, one in each memory of each partition, hit once per
+    // frame. A scrub pair then comes between every two events, so the next event must take
+    // its word from the last-write register.
+    first_single = 0;
+    foreach (traffic.frame_events[f]) first_single += traffic.frame_events[f];
+    for (int run = 0; run < 8; run++) begin
+      for (int f = 0; f < SINGLE_FRAMES; f++) begin
+        events.delete();
+        item.stream = f % STREAMS;
+        item.pixel = SINGLE_BASE + run;
+        item.count = $urandom_range(3, 1);
+        events.push_back(item);
+        traffic.push_frame(events);
+      end
+    end
+
     open_input();
     drain(40000);
-    expect_packets(2);
+    expect_packets(10);
     span = event_span_centi(4 * 9, 4 * 57);
     note($sformatf("hot pixel: %s cycles per event over frames 9 to 56", centi(span)));
     $display("FIGURE hot_pixel_cycles_per_event %s", centi(span));
+
+    // Hold every single-pixel run to the hot-pixel limit, once its partition's buffer is full
+    for (int run = 0; run < 8; run++) begin
+      single = event_span_centi(first_single + run * SINGLE_FRAMES + 16, first_single + run * SINGLE_FRAMES + SINGLE_FRAMES - 2);
+      note($sformatf("pixel %0d once per frame: %s cycles per event", SINGLE_BASE + run, centi(single)));
+      if (single > 400) fail($sformatf("pixel %0d once per frame takes %s cycles per event, limit 4.00", SINGLE_BASE + run, centi(single)));
+    end
   endtask
 
   // TAP instructions, memory BIST, and a checked period after it
@@ -605,20 +633,19 @@ module mtc_tb;
     start_up(1'b1);
     wait_ready();
 
-    // Identification and bypass
+    // Identification, then every instruction and two unused codes, each register's length and
+    // capture value, with a 1 at Update-DR except for BIST_CTRL
     tap.idle(2);
     tap.shift_dr(32, '0, captured);
     if (captured[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE after reset reads 0x%08h", captured[31:0]));
-    tap.check_ir_capture(IR_BYPASS);
-    pattern = 256'h5A3C_96F1;
-    tap.shift_dr(32, pattern, captured);
-    if (captured[31:0] !== {pattern[30:0], 1'b0}) fail($sformatf("BYPASS shifts 0x%08h for 0x%08h", captured[31:0], pattern[31:0]));
-    tap.check_ir_capture(4'b0110);
-    tap.shift_dr(32, pattern, captured);
-    if (captured[31:0] !== {pattern[30:0], 1'b0}) fail($sformatf("unused code 0110 shifts 0x%08h, expected bypass", captured[31:0]));
-    tap.check_ir_capture(IR_IDCODE);
-    tap.shift_dr(32, '0, captured);
-    if (captured[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE reads 0x%08h", captured[31:0]));
+    tap.check_data_register(IR_IDCODE, "IDCODE", 32, 256'(IDCODE_VALUE), 1'b1);
+    tap.check_data_register(IR_BYPASS, "BYPASS", 1, '0, 1'b1);
+    tap.check_data_register(4'b0110, "unused code", 1, '0, 1'b1);
+    tap.check_data_register(4'b0000, "unused code", 1, '0, 1'b1);
+    tap.check_data_register(IR_BIST_STATUS, "BIST_STATUS", BIST_STATUS_LENGTH, '0, 1'b1);
+    tap.check_data_register(IR_BIST_CTRL, "BIST_CTRL", 1, '0, 1'b0);
+    wait_cycles(64);
+    expect_status(3'b100, "after scans that must not start BIST");
 
     // Load IDCODE over BYPASS through Exit1-IR, Pause-IR and Exit2-IR, shifting after a pause
     tap.check_ir_capture(IR_BYPASS);
@@ -705,6 +732,10 @@ module mtc_tb;
       end
       if (captured[255:BIST_STATUS_LENGTH] != '0) fail("bench: status scan too long");
     end
+
+    // Registers after the run: BIST_CTRL shifting 0 starts nothing, BIST_STATUS keeps done and pass
+    tap.check_data_register(IR_BIST_CTRL, "BIST_CTRL", 1, '0, 1'b0);
+    tap.check_data_register(IR_BIST_STATUS, "BIST_STATUS", BIST_STATUS_LENGTH, 256'b11, 1'b1);
 
     // Memories cleared, the pending commit lost, and the input still closed after the commit during the run
     wait_ready();

@@ -134,4 +134,27 @@ module mtc_tb_tap
     if (captured !== IR_CAPTURE) fail($sformatf("Capture-IR gave 0b%04b, expected 0b%04b", captured, IR_CAPTURE));
   endtask
 
+  // Load an instruction and shift 32 marker bits through its data register. The capture value
+  // leaves first and the marker follows exactly one register length later. The last bit shifted
+  // in is what Update-DR sees.
+  task automatic check_data_register(input logic [3:0] code, input string name, input int length,
+                                     input logic [255:0] capture, input bit last_bit);
+    logic [255:0] value;
+    logic [255:0] captured;
+    logic [255:0] mask;
+    logic [31:0] marker;
+    check_ir_capture(code);
+    marker = $urandom | 32'h8000_0001;
+    value = '0;
+    value[31:0] = marker;
+    value[length + 31] = last_bit;
+    shift_dr(length + 32, value, captured);
+    mask = (256'd1 << length) - 256'd1;
+    if ((captured & mask) !== (capture & mask))
+      fail($sformatf("%s (0b%04b) Capture-DR gave 0x%0h, expected 0x%0h", name, code, captured & mask, capture & mask));
+    if (32'(captured >> length) !== marker)
+      fail($sformatf("%s (0b%04b) returns the shifted bits after 0x%08h, expected 0x%08h after %0d bits", name, code,
+                     32'(captured >> length), marker, length));
+  endtask
+
 endmodule
