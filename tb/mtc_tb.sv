@@ -621,6 +621,7 @@ module mtc_tb;
     longint start;
     longint bist_cycles;
     bit done;
+    bit second_start;
     logic [255:0] walk_tms;
     logic [255:0] walk_tdi;
     logic [255:0] expected_tdo;
@@ -708,11 +709,20 @@ module mtc_tb;
     @(negedge tck);
     #5.0 trst_n = 1'b1;
     tap.idle(3);
+
     tap.shift_ir(IR_BIST_STATUS, ir);
 
-    // Poll until done
+    // Poll until done. Halfway through the run a second start comes, which the active run
+    // must drop, so done must still come one status scan after the controller's 10,259 cycles.
     done = 1'b0;
+    second_start = 1'b0;
     while (!done) begin
+      if (!second_start && tap.capture_cycle - start > 4000) begin
+        second_start = 1'b1;
+        tap.check_ir_capture(IR_BIST_CTRL);
+        tap.shift_dr(1, 256'd1, captured);
+        tap.check_ir_capture(IR_BIST_STATUS);
+      end
       tap.shift_dr(BIST_STATUS_LENGTH, '0, captured);
       done = captured[0];
       if (tap.capture_cycle - start > 60000) begin
@@ -722,6 +732,9 @@ module mtc_tb;
     end
     bist_cycles = tap.capture_cycle - start;
     note($sformatf("BIST done after %0d core cycles", bist_cycles));
+    if (bist_cycles > BIST_RUN_CYCLES + BIST_POLL_CYCLES)
+      fail($sformatf("BIST done after %0d core cycles, more than %0d and a status scan; the second start must not restart the run",
+                     bist_cycles, BIST_RUN_CYCLES));
     $display("FIGURE bist_cycles %0d", bist_cycles);
     $display("FIGURE bist_done_ns %0d", longint'($realtime));
     if (done) begin
@@ -950,6 +963,10 @@ module mtc_tb;
     if (!completed || value !== 32'd0) fail($sformatf("STATUS in core reset: completed %0b, 0x%08h", completed, value));
     regs.transfer(1'b1, ADDR_CONTROL, 32'd1, ACK_CORE_CYCLES, value, completed);
     if (!completed) fail("CONTROL write in core reset was not acknowledged");
+
+    // A BIST start in core reset is dropped, so the core must come back ready without a run
+    tap.check_ir_capture(IR_BIST_CTRL);
+    tap.shift_dr(1, 256'd1, captured);
     wait_cycles(10);
 
     // Release with events offered, and read STATUS during the memory clear. The register

@@ -47,6 +47,10 @@ package mtc_tb_pkg;
   localparam int BIST_STATUS_LENGTH = 2 + 9 * MACROS;
   localparam int MACRO_WORDS = 256;
 
+  // BIST run length, and the core cycles of one BIST_STATUS read with its instruction scan
+  localparam int BIST_RUN_CYCLES = 10259;
+  localparam int BIST_POLL_CYCLES = 1500;
+
   // Staging register set, as written through the register port
   typedef struct packed {
     logic [11:0] center_x;
