@@ -1,0 +1,119 @@
+Hand-off views
+==============
+
+The correlator goes to chip integration as two hardened levels: the block ``mtc_top`` and the partition ``mtc_partition``, which the block places four times. ``make handoff`` writes the views of each level into a folder of its own, ``build/handoff/mtc_top/`` and ``build/handoff/mtc_partition/``. It builds them from the level's final database and from the sign-off run that judged that database. The folders are built from a checkout and are not committed.
+
+Contents of a level's folder
+----------------------------
+
+``LEVEL`` stands for ``mtc_top`` or ``mtc_partition``, ``CORNER`` for ``slow``, ``typ`` or ``fast`` and ``MODE`` for one of the level's modes (``func``, ``shift``, ``capture`` and ``bist``, and ``tap`` at the top).
+
+================================  ==========================================================================
+File                              Content
+================================  ==========================================================================
+``LEVEL.gds``                     Layout. The top's holds the partition's layout in each of its four places.
+``LEVEL.lef``                     Abstract with the signal and supply pins and the blockages
+``LEVEL_CORNER.lib``              Timing model at slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C
+``LEVEL.v``                       Routed gate-level netlist, with the antenna diodes and without fill or decap
+``LEVEL_CORNER.spef``             Parasitics from sign-off's extraction, at maximum RC for ``slow``,
+                                  nominal for ``typ`` and minimum for ``fast``
+``LEVEL_MODE_CORNER.sdc``         Constraints of one mode at one corner
+``LEVEL_scan_chains.txt``         Scan segments of the partition, or chains and top segments of the top
+``mtc_top_scan_chains_flat.txt``  Chains of the top followed through the partitions, for the tester
+``SHA256SUMS``                    Checksums of the files above
+================================  ==========================================================================
+
+The SRAMs' fast views, characterized at -55 C, stand in for the fast corner in the Liberty models. The TAP instruction list is in Interface, section Test access port.
+
+Where the views come from
+-------------------------
+
+The GDS, LEF and Liberty are copied from the level's flow results. The parasitics are copied from the level's sign-off output (``build/signoff/LEVEL/parasitics/``), because the flow's own SPEF holds one corner only. The netlist is written from the final database and keeps the antenna diodes, because the extracted parasitics name them. The flow's ``6_final.v`` leaves the diodes out, so a timer that reads it with these SPEF files would drop the parasitics of every net with a diode.
+
+Before it copies anything, ``make handoff`` checks that the views belong together, and stops with ``handoff: FAIL`` otherwise:
+
+- The sign-off run read the same final database and GDS, and at the top the same partition LEF, Liberty and GDS. The checksums in the run's ``report.json`` are compared with the files.
+- The level's LEF and Liberty are newer than its final database, so that they were written from it.
+
+To build the hand-off from copies while the flow rewrites its results, point the make variables at the copies. ``SIGNOFF_OUT`` must hold one folder for each level, named after it:
+
+.. code-block:: sh
+
+   make handoff HANDOFF_PARTITION_RESULTS=copy/mtc_partition HANDOFF_TOP_RESULTS=copy/mtc_top \
+     HANDOFF_VIEWS_DONE= SIGNOFF_OUT=copy/signoff
+
+Each copied results folder needs ``6_final.odb``, ``6_final.gds``, the LEF and the three Liberty files, and ``scan_chains.txt``. ``HANDOFF_JOBS`` sets how many tool sessions run at a time (4 by default), each on one thread.
+
+Constraints
+-----------
+
+Each mode in ``constraints/LEVEL/`` gives three files, one for each corner. OpenROAD writes them from the final database after it reads the mode's constraints the way sign-off does, with the clock tree built and the clocks propagated. Every port delay, load and exception in them is therefore a number or a named object, and no file sources another. Each file begins with ``set_units -time ns -capacitance pF``, so that a timer whose libraries use other units warns instead of misreading the loads.
+
+The port budgets count from the mean clock arrival at the level's registers (Constraints). In the files each budget is a delay given with ``-reference_pin``, on the clock pin of the register nearest that mean. That register differs between corners, so use each file at its own corner only. The header of each file gives the clock's arrival at every reference pin, for the rising and the falling edge:
+
+.. code-block:: text
+
+   # Clock arrival at the reference pins (ns), mean of early and late
+   #   clock     rise    fall    reference pin
+   #   core_clk  1.313   1.252   u_intensity_sums/g_ring[2].total[22]$_DFF_PN0_/CLK
+
+If your timer has no ``-reference_pin``, add the arrival to the delay, using the falling edge's for a delay given with ``-clock_fall``.
+
+Read a file after the Liberty, netlist and parasitics of the same corner. For the partition at the slow corner in OpenSTA:
+
+.. code-block:: tcl
+
+   read_liberty $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+   read_liberty $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+   read_liberty $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+   read_verilog mtc_partition.v
+   link_design mtc_partition
+   read_spef mtc_partition_slow.spef
+   read_sdc mtc_partition_func_slow.sdc
+
+For the top, also read ``mtc_partition_slow.lib`` from the partition's folder, which times each partition as one cell. The top's slack then leaves out the paths inside the partitions.
+
+Scan chain definition
+---------------------
+
+The chain definition lists every chain element by element in shift order, from the ``scan_in`` side. Flip-flop 1 is the one nearest ``scan_in``, so it receives the first bit shifted in and holds the last bit of a load. The partition's file lists its four segments. The top's file lists its 16 chains, each made of one top segment and one partition segment, and the top segments. The flattened file lists each of the 16 chains whole, with the partition's cells named through their instance, for example ``u_partition2/u_bist/address[3]$_DFF_PN0_``.
+
+=============================================================================  ==========================================================
+Line                                                                           Meaning
+=============================================================================  ==========================================================
+``design mtc_top``                                                             Level of the file
+``scan_enable scan_en high``                                                   Shift enable port and its active level
+``test_mode scan_mode high``                                                   Test mode port and its active level
+``chain 5 scan_in scan_in[5] scan_out scan_out[5] length 877``                 A chain of the top, its ports, its length in flip-flops
+``through segment 5 and u_partition1 segment 1``                               and the two segments that it runs through
+``segment 5 scan_in scan_in[5] scan_out u_partition1/scan_in[1]``              Start of a segment (a chain in the flattened file),
+``length 223 inversion none``                                                  with its ends, length and data inversion
+``flops 1-22 cfg_clk rise``                                                    Flip-flops 1 to 22 take data on the rising edge of ``cfg_clk``
+``lockup after 22 scan_lockup_5_1 cfg_clk fall``                               Lockup latch between flip-flops 22 and 23
+``flop 1 NAME CELL CLOCK EDGE``                                                One flip-flop, its instance, cell, clock and edge
+``lockup NAME CELL CLOCK EDGE``                                                One lockup latch, in its place between the flip-flops
+``end``                                                                        End of the segment or chain
+=============================================================================  ==========================================================
+
+The chain and segment lines are folded in the table and stand on one line in the file, and the element lines are indented by two spaces. The clock is the block's clock port that reaches the cell, through the partition's ``core_clk`` pin for a partition cell. A flip-flop's edge is the one on which it takes data. A lockup latch is transparent while its clock is low, so its edge is ``fall``: it opens on the falling edge and holds its data through the high phase. ``inversion none`` means that the data reaches the end of the segment or chain as it entered. Names are the instance names of the hand-off netlist, in which they are escaped identifiers, because they hold slashes and brackets.
+
+How the views are checked
+-------------------------
+
+``make handoff`` runs every check below and lists both folders even when one fails. It ends with ``handoff: PASS`` only when all of them pass.
+
+Constraints as written
+    Each mode and corner is written in an OpenROAD session of its own, which must print nothing. A warning of an object that the constraints name but the database lacks would otherwise pass unseen, because the writer leaves that object out.
+
+Constraints read back
+    ``scripts/check_handoff_sdc`` reads each mode at the slow and fast corners in a fresh OpenSTA session with nothing but the level's hand-off netlist and SPEF, the kit's Liberty from ``$PDK_ROOT`` and, at the top, the partition's hand-off Liberty. A session fails on any line printed while it reads the views and constraints, which includes every object that does not match, and on any item that ``check_setup`` lists: unconstrained endpoints, unclocked registers, combinational loops, several clocks on one register and generated clocks that do not reach their master. Ports without a delay are not listed, because the asynchronous resets are bounded by ``set_max_delay`` alone. A data port without a delay still shows as unconstrained endpoints. A file also fails when it differs from the constraints that sign-off read at the same mode and corner, which sign-off keeps in ``timing/MODE/CORNER/effective.sdc``, and a missing file or a session that does not finish fails too.
+
+Slack beside sign-off
+    For each session the check prints the worst setup and hold slack over the path groups other than ``asynchronous`` (recovery and removal), beside the same figure from sign-off's ``setup.rpt`` and ``hold.rpt``.
+
+Scan chains
+    ``scripts/scan_chain_definition`` reads the flow's ``scan_chains.txt`` of both levels and follows every segment through the hand-off netlists. Each element's scan input must be driven, through buffers and inverters only, from the element before it, the first from the segment's ``scan_in`` and the segment's ``scan_out`` from the last. Each clock pin is followed back through buffers, inverters and clock gates to a clock port, which gives the clock and edge, and the clock must be the one that the chain file names. The counts must agree with the headings, and each chain's stated length must equal the flip-flops of its top segment and its partition segment. The definition is written only when all of this holds.
+
+The flow and sign-off read the standard-cell Liberty of the flow's platform, revision 0.1.3, while ``$PDK_ROOT`` holds revision 0.1.4, whose tables differ. The check reads the kit's, so its slack differs from sign-off's by the library revision. To compare on the flow's library, run the check by hand with ``--stdcell-dir $FLOW_HOME/platforms/ihp-sg13g2/lib``, and every slack then equals sign-off's.
+
+``make handoff-cases`` shows each check fail on a broken input, using the hand-off that ``make handoff`` wrote. ``tests/cases/handoff/partition_func_broken.sdc`` misspells a port, names a clock that does not exist and leaves the other ports without delays. ``scan_chain_length.awk`` states one chain a flip-flop shorter than its segments, and ``scan_order_swapped.awk`` lists two flip-flops of a top segment in the wrong order.
