@@ -1,23 +1,116 @@
 # Hand-off views
 
+# Sources of the views
+# Each level's GDS, LEF, Liberty and database come from its flow results,
+# and its parasitics from the sign-off run that judged that database. To
+# build the hand-off from copies while the flow rewrites its results, point
+# the results at the copies and empty HANDOFF_VIEWS_DONE.
+HANDOFF_PARTITION_RESULTS ?= $(PARTITION_RESULTS)
+HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
+HANDOFF_VIEWS_DONE ?= $(STAMPS)/partition-abstract.done $(STAMPS)/top-abstract.done
+SIGNOFF_OUT ?= build/signoff
+HANDOFF_JOBS ?= 4
+HANDOFF_LOGS = $(HANDOFF)/logs
+
+# Corners of the standard cells and of the memories
+HANDOFF_CELL_slow = slow_1p08V_125C
+HANDOFF_CELL_typ = typ_1p20V_25C
+HANDOFF_CELL_fast = fast_1p32V_m40C
+HANDOFF_SRAM_slow = slow_1p08V_125C
+HANDOFF_SRAM_typ = typ_1p20V_25C
+HANDOFF_SRAM_fast = fast_1p32V_m55C
+
+# Liberty for writing the constraints
+# These are the views that the flow and sign-off read, so that each port
+# budget counts from the register that sign-off chose.
+HANDOFF_LIBERTY = $(foreach corner,slow typ fast,--liberty $(corner)=$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(HANDOFF_CELL_$(corner)).lib \
+  $(foreach macro,$(SRAM_MACROS),--liberty $(corner)=$(SRAM_DIR)/lib/$(macro)_$(HANDOFF_SRAM_$(corner)).lib))
+HANDOFF_PARTITION_LIBERTY = $(foreach corner,slow typ fast,--liberty $(corner)=$(HANDOFF)/mtc_partition/mtc_partition_$(corner).lib)
+
+# Pin functions of the kit's standard cells, for following the scan chains
+HANDOFF_CELL_FUNCTIONS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+# Hand-off of one level: $(1) level, $(2) its results, $(3) more Liberty
+# The sign-off run must have judged the same database and, at the top, the
+# same partition views, and each level's abstract views must be newer than
+# its database.
+define handoff_level
+	@echo "handoff: $(1) from $(2)"
+	@test -f $(SIGNOFF_OUT)/$(1)/report.json || \
+	  { echo "handoff: FAIL no sign-off output in $(SIGNOFF_OUT)/$(1); run its sign-off or set SIGNOFF_OUT"; exit 1; }
+	@jq -r '.inputs | to_entries[] | select(.key | test("/base/(6_final[.](odb|gds)|mtc_partition([.]lef|_(slow|typ|fast)[.]lib))$$")) | "\(.value)  \(.key)"' \
+	  $(SIGNOFF_OUT)/$(1)/report.json | \
+	  sed -E 's#  .*/mtc_partition/base/#  $(HANDOFF_PARTITION_RESULTS)/#; s#  .*/mtc_top/base/#  $(HANDOFF_TOP_RESULTS)/#' > $(HANDOFF_LOGS)/$(1)_signed.sha256
+	@grep -q '6_final.odb$$' $(HANDOFF_LOGS)/$(1)_signed.sha256 || \
+	  { echo "handoff: FAIL $(SIGNOFF_OUT)/$(1)/report.json names no final database"; exit 1; }
+	@sha256sum --check --quiet $(HANDOFF_LOGS)/$(1)_signed.sha256 || \
+	  { echo "handoff: FAIL $(SIGNOFF_OUT)/$(1) judged other files than $(2)"; exit 1; }
+	@for view in $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typ.lib $(2)/$(1)_fast.lib; do \
+	  test $$view -nt $(2)/6_final.odb || { echo "handoff: FAIL $$view is older than $(2)/6_final.odb"; exit 1; }; \
+	done
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typ.lib $(2)/$(1)_fast.lib $(HANDOFF)/$(1)/
+	$(foreach corner,slow typ fast,cp $(SIGNOFF_OUT)/$(1)/parasitics/$(HANDOFF_CELL_$(corner)).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef;)
+	HANDOFF_DB=$(2)/6_final.odb HANDOFF_OUT=$(HANDOFF)/$(1)/$(1).v \
+	  openroad -no_splash -no_init -threads 1 -exit flow/common/write_handoff_netlist.tcl > $(HANDOFF_LOGS)/$(1)_netlist.log 2>&1
+	@test ! -s $(HANDOFF_LOGS)/$(1)_netlist.log || { cat $(HANDOFF_LOGS)/$(1)_netlist.log; echo "handoff: FAIL netlist of $(1)"; exit 1; }
+	scripts/write_handoff_sdc --design $(1) --db $(2)/6_final.odb --parasitics $(SIGNOFF_OUT)/$(1)/parasitics \
+	  --constraints constraints/$(1) --out $(HANDOFF)/$(1) --logs $(HANDOFF_LOGS)/sdc --jobs $(HANDOFF_JOBS) \
+	  $(HANDOFF_LIBERTY) $(3)
+endef
+
 # Hand-off views of each level
-# Each level's folder gets its GDS, LEF, Liberty for each corner, netlist,
-# SPEF, SDC for each mode and scan chain definition.
+# Each level's folder gets its GDS, LEF, Liberty and parasitics at each
+# corner, the routed netlist, stand-alone constraints for each mode and
+# corner, and the scan chain definition. The constraints are then read
+# back against those views alone. Every check runs even when an earlier
+# one fails, and the folders are listed either way.
 .PHONY: handoff
-handoff: $(STAMPS)/partition-abstract.done $(STAMPS)/top-abstract.done
-	@echo "handoff: $(HANDOFF)"
-	rm -rf $(HANDOFF)/mtc_partition $(HANDOFF)/mtc_top
-	mkdir -p $(HANDOFF)/mtc_partition $(HANDOFF)/mtc_top
-	cp $(PARTITION_RESULTS)/6_final.gds $(HANDOFF)/mtc_partition/mtc_partition.gds
-	cp $(PARTITION_RESULTS)/mtc_partition.lef $(PARTITION_RESULTS)/mtc_partition_{slow,typ,fast}.lib $(HANDOFF)/mtc_partition/
-	cp $(PARTITION_RESULTS)/6_final.v $(HANDOFF)/mtc_partition/mtc_partition.v
-	cp $(PARTITION_RESULTS)/6_final.spef $(HANDOFF)/mtc_partition/mtc_partition.spef
-	cp $(PARTITION_RESULTS)/scan_chains.txt $(HANDOFF)/mtc_partition/mtc_partition_scan_chains.txt
-	cp constraints/mtc_partition/*.sdc $(HANDOFF)/mtc_partition/
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/mtc_top/mtc_top.gds
-	cp $(TOP_RESULTS)/mtc_top.lef $(TOP_RESULTS)/mtc_top_{slow,typ,fast}.lib $(HANDOFF)/mtc_top/
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/mtc_top/mtc_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/mtc_top/mtc_top.spef
-	cp $(TOP_RESULTS)/scan_chains.txt $(HANDOFF)/mtc_top/mtc_top_scan_chains.txt
-	cp constraints/mtc_top/*.sdc $(HANDOFF)/mtc_top/
-	ls -l $(HANDOFF)/mtc_partition $(HANDOFF)/mtc_top
+handoff: $(HANDOFF_VIEWS_DONE)
+	@echo "handoff: writing $(HANDOFF), parasitics from $(SIGNOFF_OUT)"
+	rm -rf $(HANDOFF)/mtc_partition $(HANDOFF)/mtc_top $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF_LOGS)
+	$(call handoff_level,mtc_partition,$(HANDOFF_PARTITION_RESULTS),)
+	$(call handoff_level,mtc_top,$(HANDOFF_TOP_RESULTS),$(HANDOFF_PARTITION_LIBERTY))
+	@status=0; \
+	scripts/scan_chain_definition --liberty $(HANDOFF_CELL_FUNCTIONS) \
+	  --partition-chains $(HANDOFF_PARTITION_RESULTS)/scan_chains.txt --partition-netlist $(HANDOFF)/mtc_partition/mtc_partition.v \
+	  --partition-out $(HANDOFF)/mtc_partition/mtc_partition_scan_chains.txt \
+	  --top-chains $(HANDOFF_TOP_RESULTS)/scan_chains.txt --top-netlist $(HANDOFF)/mtc_top/mtc_top.v \
+	  --top-out $(HANDOFF)/mtc_top/mtc_top_scan_chains.txt || status=1; \
+	scripts/check_handoff_sdc $(HANDOFF)/mtc_partition --signoff $(SIGNOFF_OUT)/mtc_partition \
+	  --jobs $(HANDOFF_JOBS) --work $(HANDOFF_LOGS)/check_mtc_partition || status=1; \
+	scripts/check_handoff_sdc $(HANDOFF)/mtc_top --signoff $(SIGNOFF_OUT)/mtc_top --partition $(HANDOFF)/mtc_partition \
+	  --jobs $(HANDOFF_JOBS) --work $(HANDOFF_LOGS)/check_mtc_top || status=1; \
+	for level in mtc_partition mtc_top; do \
+	  (cd $(HANDOFF)/$$level && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS); \
+	done; \
+	ls -l $(HANDOFF)/mtc_partition $(HANDOFF)/mtc_top; \
+	if [ $$status -ne 0 ]; then echo "handoff: FAIL, the views above did not pass their checks"; exit 1; fi; \
+	echo "handoff: PASS"
+
+# Show that the hand-off checks fail on broken inputs
+# Each case runs against the hand-off folder that make handoff wrote.
+.PHONY: handoff-cases
+handoff-cases:
+	@mkdir -p $(HANDOFF_LOGS)/cases
+	@if scripts/check_handoff_sdc $(HANDOFF)/mtc_partition --signoff $(SIGNOFF_OUT)/mtc_partition --only func \
+	  --sdc tests/cases/handoff/partition_func_broken.sdc --work $(HANDOFF_LOGS)/cases/sdc > $(HANDOFF_LOGS)/cases/sdc.log 2>&1; then \
+	  echo "handoff-cases: the constraints check passed a broken SDC"; exit 1; \
+	fi
+	@grep '^FAIL' $(HANDOFF_LOGS)/cases/sdc.log
+	@echo "handoff-cases: the constraints check fails the broken SDC, as it must"
+	@for edit in tests/cases/handoff/scan_*.awk; do \
+	  edited=$(HANDOFF_LOGS)/cases/$$(basename $$edit .awk).txt; \
+	  awk -f $$edit $(HANDOFF_TOP_RESULTS)/scan_chains.txt > $$edited; \
+	  if cmp -s $$edited $(HANDOFF_TOP_RESULTS)/scan_chains.txt; then echo "handoff-cases: $$edit changed nothing"; exit 1; fi; \
+	  if scripts/scan_chain_definition --liberty $(HANDOFF_CELL_FUNCTIONS) \
+	    --partition-chains $(HANDOFF_PARTITION_RESULTS)/scan_chains.txt --partition-netlist $(HANDOFF)/mtc_partition/mtc_partition.v \
+	    --partition-out $(HANDOFF_LOGS)/cases/partition.txt --top-chains $$edited \
+	    --top-netlist $(HANDOFF)/mtc_top/mtc_top.v --top-out $(HANDOFF_LOGS)/cases/top.txt > $$edited.log 2>&1; then \
+	    echo "handoff-cases: the scan chain definition passed $$edit"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $$edited.log; \
+	  echo "handoff-cases: the scan chain definition fails $$edit, as it must"; \
+	done
