@@ -27,8 +27,8 @@ if {![regexp {time 1(\w+)} $units -> time_unit] || ![regexp {capacitance 1(\w+)}
 
 # Head the file with the clock arrival at each reference pin
 # A port delay given with -reference_pin counts from the clock's arrival
-# at that pin. The helper that the constraints source keeps the pins that
-# it chose.
+# at that pin. The sign-off tool's sdc.tcl, which the constraints source,
+# keeps the pins that it chose.
 with_output_to_variable unused { report_worst_slack -max }
 set stream [open $::env(HANDOFF_OUT) w]
 puts $stream "# [[ord::get_db_block] getName] constraints, mode $::env(HANDOFF_MODE), corner $::env(HANDOFF_CORNER)"
