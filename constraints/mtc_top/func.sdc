@@ -107,6 +107,12 @@ if {$sdc_mode eq "shift"} {
 # Bound each to one period of the clock that it resets, and drop hold, which no clock defines.
 set_max_delay -ignore_clock_latency 7.30 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
+if {$scan_mode_value} {
+  # The tester holds core_rst_n high through shift and capture, because the reset bypass
+  # passes the port straight to every core reset pin and a low level would clear the chains.
+  # Without the hold the partitions' reset pins are endpoints that no clock reaches.
+  set_case_analysis 1 [get_ports core_rst_n]
+}
 set_max_delay -ignore_clock_latency 20.0 -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
 set_max_delay -ignore_clock_latency 50.0 -from [get_ports trst_n]

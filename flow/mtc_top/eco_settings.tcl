@@ -18,3 +18,34 @@ set ::eco_upsize_buffers 1
 set ::eco_clock_pin_slew 0.15
 set ::eco_clock_buffer sg13g2_buf_4
 set ::eco_hold_margin 0.1
+# Bring the top's register branches of core_clk onto the partitions'
+# window: every branch within 0.45 ns of the partitions' latest register,
+# which is the latest partition clock pin plus the partition's own latest
+# register latency from its slow view. The first routed top clocked strip
+# registers from 3.816 ns against partition registers up to 4.518 ns
+# (0.702 ns flat skew, limit 0.6).
+set ::eco_clock_window 0.45
+proc eco_clock_latest { } {
+  set latency_file ""
+  foreach lib $::env(SLOW_LIB_FILES) {
+    if { [string match *mtc_partition_slow.lib $lib] } {
+      set latency_file [file rootname $lib].latency
+    }
+  }
+  if { $latency_file eq "" || ![file exists $latency_file] } {
+    utl::error FLW 976 "No register latency beside the partition's slow view ($latency_file)."
+  }
+  set stream [open $latency_file]
+  set found [regexp -line {^core_clk registers (\S+) (\S+) (\S+)$} [read $stream] -> - - partition_max]
+  close $stream
+  if { !$found } {
+    utl::error FLW 977 "$latency_file gives no core_clk register latency."
+  }
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] eq "mtc_partition" } {
+      lappend pins [pin_arrival [get_pins [$inst getName]/core_clk]]
+    }
+  }
+  return [expr { [tcl::mathfunc::max {*}$pins] + $partition_max }]
+}
