@@ -778,6 +778,9 @@ module mtc_tb;
     bit used[PIXELS];
     int base;
     int runs;
+    int target;
+    int first;
+    int last;
     longint start;
 
     read_stuck_cells(cells);
@@ -846,6 +849,46 @@ module mtc_tb;
     expect_status(3'b100, "after the run in mid-traffic");
 
     // The same staging set restarts the block
+    open_input();
+    wait_packets(2, 20000);
+
+    // Third run, while a commit applied at a marker waits for its readout. The sink holds off
+    // the packet before it, so that readout cannot start, and the run must drop both.
+    settings = settings_c::random(FRAMES);
+    write_config(settings);
+    wait_frame_of_period(1, 6000);
+    start = cycle;
+    while (u_scoreboard.packets_due() != 0 && cycle - start < 20000) @(posedge core_clk);
+    ready_permille = 0;
+    target = u_scoreboard.model.period_index + 1;
+    while (!(u_scoreboard.model.period_index == target && u_scoreboard.model.frames_in_period >= 1) && cycle - start < 20000)
+      @(posedge core_clk);
+    commit(first, last);
+    target++;
+    while (u_scoreboard.model.period_index < target && cycle - start < 20000) @(posedge core_clk);
+    wait_cycles(200);
+    if (u_scoreboard.packets_due() != 2)
+      fail($sformatf("bench: %0d packets due before the third run, expected the held one and the waiting one", u_scoreboard.packets_due()));
+    tap.check_ir_capture(IR_BIST_CTRL);
+    tap.shift_dr(1, 256'd1, captured);
+    start = tap.update_cycle;
+    u_scoreboard.lose_all();
+    u_scoreboard.dropping = 1'b1;
+    note("BIST run started with a committed set waiting for its readout");
+    do begin
+      read_status(status);
+      if (cycle - start > 2000) begin
+        fail($sformatf("STATUS still 0x%08h %0d cycles after the BIST start", status, cycle - start));
+        break;
+      end
+    end while (status[STATUS_READY]);
+    u_scoreboard.dropping = 1'b0;
+    tap.check_ir_capture(IR_BIST_STATUS);
+    poll_bist(start, captured);
+    check_bist_status(captured, none);
+    ready_permille = 1000;
+    wait_ready();
+    expect_status(3'b100, "after the run that met a waiting readout");
     open_input();
     wait_packets(2, 20000);
     feeding = 1'b0;

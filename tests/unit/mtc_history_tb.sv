@@ -165,6 +165,7 @@ module mtc_history_tb;
   longint after_scrub[3] = '{0, 0, 0};
   longint after_event[3] = '{0, 0, 0};
   longint frame_ends = 0;
+  longint saturated = 0;
 
   // Last three operations, for the statistics of back-to-back cases
   int recent_kind[3] = '{0, 0, 0};
@@ -349,6 +350,7 @@ module mtc_history_tb;
       if (frame_end && !scrub_done && scrub_pending != SCRUB_LIMIT) scrub_pending++;
       else if (!frame_end && scrub_done) scrub_pending--;
       if (frame_end) frame_ends++;
+      if (scrub_pending == SCRUB_LIMIT) saturated++;
 
       // Progress
       if (run && head_valid && record_room && !head_pop && scrub_pending == 0) starved++;
@@ -493,8 +495,8 @@ module mtc_history_tb;
     end
     quiesce();
 
-    $display("history: %0d events (%0d reads skipped), %0d scrub reads, %0d markers, %0d frame ends", events, skipped_reads,
-             scrubs, markers, frame_ends);
+    $display("history: %0d events (%0d reads skipped), %0d scrub reads, %0d markers, %0d frame ends, %0d cycles with %0d scrubs pending",
+             events, skipped_reads, scrubs, markers, frame_ends, saturated, SCRUB_LIMIT);
     $display("history: %0d records and %0d write-backs checked, %0d entries paired, %0d entries emptied by scrubs",
              records_checked, writes_checked, entries_paired, entries_expired);
     $display("history: events on the word of a scrub 1, 2 and 3 operations earlier: %0d, %0d, %0d",

@@ -23,7 +23,7 @@ case "$NAME" in
     TOP=mtc_history_tb
     MODELS="$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v $SRAM/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
     RTL="rtl/mtc_pkg.sv rtl/mtc_sram_sp256x64.sv rtl/mtc_history.sv"
-    PATCH=tests/unit/history_without_loads_last.patch
+    PATCHES="tests/unit/history_without_loads_last.patch tests/unit/history_frame_end_lost.patch tests/unit/history_idle_reads.patch"
     MUTATED=rtl/mtc_history.sv
     SEEDS="1 2 3 4 5 6 7 8"
     ;;
@@ -31,7 +31,7 @@ case "$NAME" in
     TOP=mtc_scatter_add_tb
     MODELS="$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $SRAM/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
     RTL="rtl/mtc_pkg.sv rtl/mtc_sram_tp256x32.sv rtl/mtc_lag_lane.sv rtl/mtc_accum_bank.sv rtl/mtc_scatter_add.sv"
-    PATCH=tests/unit/scatter_add_without_older_forward.patch
+    PATCHES=tests/unit/scatter_add_without_older_forward.patch
     MUTATED=rtl/mtc_accum_bank.sv
     SEEDS="1 2 3 4 5 6"
     ;;
@@ -56,49 +56,53 @@ done
 rm -rf "$RUN"
 mkdir -p "$RUN" || fail "cannot create $RUN"
 
-# Apply the mutation to a copy, which must then differ from the RTL
-if [ "$MODE" = --mutant ]; then
-  command -v patch > /dev/null || fail "patch not found"
-  mkdir -p "$RUN/copy/rtl"
-  cp "$MUTATED" "$RUN/copy/$MUTATED" || fail "cannot copy $MUTATED"
-  patch -p1 -d "$RUN/copy" < "$PATCH" > "$RUN/patch.log" 2>&1 || fail "$PATCH does not apply, see $RUN/patch.log"
-  cmp -s "$MUTATED" "$RUN/copy/$MUTATED" && fail "$PATCH changed nothing"
-  RTL=$(echo "$RTL" | sed "s|$MUTATED|$RUN/copy/$MUTATED|")
-  echo "unit $NAME: mutated copy of $MUTATED from $PATCH"
-fi
+# Build one simulator in $1 from the RTL list $2, and run every seed; a run counts only when it reaches its verdict
+simulate() {
+  dir=$1
+  echo "unit $NAME: building in $dir"
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$JOBS" --top-module "$TOP" --timescale 1ns/1ps \
+    +define+FUNCTIONAL --Mdir "$dir/obj" -o "$TOP" $MODELS $2 "tests/unit/$TOP.sv" \
+    > "$dir/build.log" 2>&1 || fail "build failed, see $dir/build.log"
+  [ -x "$dir/obj/$TOP" ] || fail "no simulator in $dir/obj"
+  passed=0
+  failed=0
+  for seed in $SEEDS; do
+    log=$dir/seed$seed.log
+    "$dir/obj/$TOP" +seed="$seed" > "$log" 2>&1
+    status=$?
+    if grep -q '^UNIT PASS$' "$log" && [ $status -eq 0 ]; then
+      passed=$((passed + 1))
+      echo "unit $NAME: seed $seed passes"
+    elif grep -q '^UNIT FAIL' "$log"; then
+      failed=$((failed + 1))
+      echo "unit $NAME: seed $seed fails: $(grep '^UNIT FAIL' "$log")"
+      grep '^ERROR' "$log" | head -2
+    else
+      fail "seed $seed ended without a verdict (exit $status), see $log"
+    fi
+  done
+  grep -h "^$(echo "$NAME" | tr _ -): [0-9]" "$dir/seed1.log"
+}
 
-echo "unit $NAME: building in $RUN"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$JOBS" --top-module "$TOP" --timescale 1ns/1ps \
-  +define+FUNCTIONAL --Mdir "$RUN/obj" -o "$TOP" $MODELS $RTL "tests/unit/$TOP.sv" \
-  > "$RUN/build.log" 2>&1 || fail "build failed, see $RUN/build.log"
-[ -x "$RUN/obj/$TOP" ] || fail "no simulator in $RUN/obj"
-
-# Run every seed; a run counts only when it reaches its verdict
-passed=0
-failed=0
-for seed in $SEEDS; do
-  log=$RUN/seed$seed.log
-  "$RUN/obj/$TOP" +seed="$seed" > "$log" 2>&1
-  status=$?
-  if grep -q '^UNIT PASS$' "$log" && [ $status -eq 0 ]; then
-    passed=$((passed + 1))
-    echo "unit $NAME: seed $seed passes, $(grep -c '' "$log") lines in $log"
-  elif grep -q '^UNIT FAIL' "$log"; then
-    failed=$((failed + 1))
-    echo "unit $NAME: seed $seed fails: $(grep '^UNIT FAIL' "$log")"
-    grep '^ERROR' "$log" | head -2
-  else
-    fail "seed $seed ended without a verdict (exit $status), see $log"
-  fi
-done
-grep -h "^$(echo "$NAME" | tr _ -): [0-9]" "$RUN"/seed1.log
-elapsed=$(( $(date +%s) - start ))
-
-# Judge: the RTL passes every seed, the mutated copy fails every seed
-if [ "$MODE" = --mutant ]; then
-  [ $passed -eq 0 ] || fail "the mutated copy passed $passed seeds, so the testbench misses the mutation"
-  echo "unit $NAME: PASS, the mutated copy fails all $failed seeds ($elapsed s)"
-else
+# Judge: the RTL passes every seed
+if [ "$MODE" != --mutant ]; then
+  simulate "$RUN" "$RTL"
   [ $failed -eq 0 ] || fail "$failed seeds failed"
-  echo "unit $NAME: PASS, $passed seeds ($elapsed s)"
+  echo "unit $NAME: PASS, $passed seeds ($(( $(date +%s) - start )) s)"
+  exit 0
 fi
+
+# Judge: each mutated copy fails every seed, and must differ from the RTL
+command -v patch > /dev/null || fail "patch not found"
+for patch_file in $PATCHES; do
+  copy=$RUN/$(basename "$patch_file" .patch)
+  mkdir -p "$copy/rtl"
+  cp "$MUTATED" "$copy/$MUTATED" || fail "cannot copy $MUTATED"
+  patch -p1 -d "$copy" < "$patch_file" > "$copy/patch.log" 2>&1 || fail "$patch_file does not apply, see $copy/patch.log"
+  cmp -s "$MUTATED" "$copy/$MUTATED" && fail "$patch_file changed nothing"
+  echo "unit $NAME: mutated copy of $MUTATED from $patch_file"
+  simulate "$copy" "$(echo "$RTL" | sed "s|$MUTATED|$copy/$MUTATED|")"
+  [ $passed -eq 0 ] || fail "the copy from $patch_file passed $passed seeds, so the testbench misses the mutation"
+  echo "unit $NAME: the copy from $patch_file fails all $failed seeds"
+done
+echo "unit $NAME: PASS, every mutated copy fails ($(( $(date +%s) - start )) s)"
