@@ -71,7 +71,7 @@ The plan was reviewed by working concrete cases through it, and each fault that 
 Review of the implementation changes
 ------------------------------------
 
-The changes that the implementation made to the plan were reviewed in the same way, against the RTL of commit dfcbcb5. The history loop and the scatter-add were run in unit simulations with the kit's SRAM models (``+define+FUNCTIONAL``) against an independent model, each of which was also seen to fail on a mutated copy of the RTL. The latency case was run in a copy of the latency bench with a changed hit pattern. The other changes were traced cycle by cycle through the RTL and were not simulated. None of these simulations is committed, so the rows below describe what they ran.
+The changes that the implementation made to the plan were reviewed in the same way, against the RTL of commit dfcbcb5. The history loop and the scatter-add are run in the unit testbenches of ``tests/unit``, with the kit's SRAM models (``+define+FUNCTIONAL``) and an independent model in each. ``make unit`` runs both on the RTL and on a mutated copy of each, which must fail. The latency case was run in a copy of the latency bench with a changed hit pattern. The other changes were traced cycle by cycle through the RTL and were not simulated.
 
 .. list-table::
    :header-rows: 1
@@ -87,12 +87,12 @@ The changes that the implementation made to the plan were reviewed in the same w
      - ``tests/latency/run.sh``: lags 1, 4, 5 and 8 measure 14 (the target), lags 1, 4, 6 and 7 report ``latency_one_bank_cycles`` 15.
    * - Pixel history loop (change 1). Worked: a scrub, an event and a second event on one word in consecutive cycles, with both events' reads skipped and the first event forwarded from the scrub's write; an event forwarded from the last-write register while a scrub of another word updates; a scrub issued between an event's skipped read and its write-back. None failed.
      - None
-     - No change. A unit simulation of ``mtc_history`` with both history macros replayed every issued event and scrub, in issue order, into a model of the words and compared every record. It ran eight seeds of 200,000 cycles (about 67,000 events and 67,000 scrubs each, 30% of the reads skipped, a third of the events on the word at the scrub pointer) without a mismatch. With the ``fetch_loads_last`` term removed it gave 1,870 mismatches in one seed.
-     - ``+test=hot``, ``+test=wrap``, ``+test=workload``
+     - No change. The unit testbench ``tests/unit/mtc_history_tb.sv`` drives ``mtc_history`` with both history macros, replays every issued event and scrub in issue order into a model of the words, and compares every record and every write-back. A third of the events fall on the word at the scrub pointer or the one just scrubbed, a third on one of the last four pixels, and frame ends come in phases from none to about one in two cycles. Eight seeds of 200,000 cycles passed, with 37,797 to 52,540 events (36% of their reads skipped), 66,112 to 85,170 scrub reads, 4,614 to 11,638 cycles with 256 scrubs pending, and a flush and clear halfway. With the ``fetch_loads_last`` term removed (``tests/unit/history_without_loads_last.patch``) every seed fails, with 15,055 to 20,759 mismatches.
+     - ``make unit`` (``tests/unit/mtc_history_tb.sv``), ``+test=hot``, ``+test=wrap``, ``+test=workload``
    * - Bank queues and lane mapping (change 2). Worked: a bank queue full when the next record's entries arrive, four updates of one event in one bank, and updates to one accumulator from successive events at distances of one and two cycles through the port-B write and both forwarding registers. None failed.
      - None
-     - No change. A unit simulation of ``mtc_scatter_add`` with both accumulator macros sent about 276,000 updates per seed over three rings and mostly lags 1, 2, 4, 6 and 7, with random gaps and records held off by ``record_room``, and compared every accumulator after the queues drained. Six seeds passed. With the forwarding from the older write removed it gave 69 mismatches.
-     - ``+test=partition``, ``+test=alternate``, ``+test=workload``, ``+test=hot``
+     - No change. The unit testbench ``tests/unit/mtc_scatter_add_tb.sv`` drives ``mtc_scatter_add`` with both accumulator macros. It issues events only against ``record_room`` and sends each record two cycles later, in eight rounds of 20,000 events over three rings, with 80% of the lags from 1, 2, 4, 6 and 7 and gaps in phases. After each round it waits for ``drained``, reads and clears every word of both banks as the readout does, and compares all 512 accumulators with the model, as well as every intensity update. Six seeds of about 480,000 updates each passed. With the forwarding from the older write removed (``tests/unit/scatter_add_without_older_forward.patch``) every seed fails, with 336 to 365 mismatches.
+     - ``make unit`` (``tests/unit/mtc_scatter_add_tb.sv``), ``+test=partition``, ``+test=alternate``, ``+test=workload``, ``+test=hot``
    * - Input buffer (change 3), traced only. Worked: eight entries at depth 8 with the head leaving and an entry arriving in one cycle, the ring slot written for an entry that goes to the head, a marker at the head, and the scrub reference when the head empties after an event with an entry of stamp f-512 left in its word. None failed.
      - None
      - No change. The slot at the write pointer is always free, because an arriving entry holds one of the eight credits. The scrub that follows an event on the same word takes that event's write through forwarding, so the event still pairs with the entry at lag 512.

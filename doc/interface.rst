@@ -192,18 +192,46 @@ An access in the first cycle after a reset's release is held off until its synch
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads ``0001``. Test-Logic-Reset selects ``IDCODE``.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads ``0001``, Update-IR makes the shifted code the instruction, and Test-Logic-Reset selects ``IDCODE``. Each instruction selects one data register, as listed below. Data is shifted in and out least significant bit first, so a register of length n returns at ``tdo`` the bit that entered at ``tdi`` n shifts earlier. ``tdo`` is 0 outside Shift-IR and Shift-DR.
 
-===============  ========  ======  ==========================================================================
-Instruction      Code      Length  Data register
-===============  ========  ======  ==========================================================================
-``IDCODE``       ``0001``  32      ``0x14D54001``: version 1, part ``0x4D54``, manufacturer field 0
-``BIST_CTRL``    ``0010``  1       Update-DR with 1 starts a BIST run. Capture-DR loads 0
-``BIST_STATUS``  ``0011``  164     Capture-DR loads the status below
-``BYPASS``       ``1111``  1       Bypass. Every other code also selects it
-===============  ========  ======  ==========================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 8 30 28
 
-Data is shifted in and out least significant bit first. ``tdo`` is 0 outside Shift-IR and Shift-DR. ``BIST_STATUS``:
+   * - Instruction
+     - Code
+     - Length
+     - Capture-DR loads
+     - Update-DR
+   * - ``IDCODE``
+     - ``0001``
+     - 32
+     - ``0x14D54001``: version 1, part ``0x4D54``, manufacturer field 0
+     - No effect
+   * - ``BIST_CTRL``
+     - ``0010``
+     - 1
+     - 0
+     - With 1 in the register, starts a BIST run. With 0, no effect
+   * - ``BIST_STATUS``
+     - ``0011``
+     - 164
+     - The status below
+     - No effect
+   * - ``BYPASS``
+     - ``1111``
+     - 1
+     - 0
+     - No effect
+   * - Unused
+     - ``0000``, ``0100`` to ``1110``
+     - 1
+     - 0
+     - No effect. These codes act as ``BYPASS``
+
+A start crosses into ``core_clk`` by a handshake. A start while a run is active is dropped, and so is a start while the core is in reset or within three ``tck`` cycles after ``core_rst_n`` rises, while the release crosses into ``tck``. Neither is kept for later.
+
+``BIST_STATUS``:
 
 ==============  ===========================================================
 Bits            Field
