@@ -115,14 +115,45 @@ Utilization
 BIST on the netlist
 -------------------
 
-``scripts/bist_gatesim`` simulates ``mtc_top`` with its partitions as gate-level netlists in Icarus, with the kit's cell models and the kit's memory models with ``FUNCTIONAL`` defined. The cell models are copied without their timing checks and with 0.1 ns on every flip-flop and latch output, because the kit's models change ``Q`` in the same time step as their clock. The bench runs the procedure of Test, section Memory BIST:
+``scripts/bist_gatesim`` simulates ``mtc_top`` with its four partitions as gate-level netlists and runs the procedure of Test, section Memory BIST, through the TAP. The bench (``scripts/bist_gatesim_tb.sv``) takes these steps:
 
 1. All three resets are held for 1 us and released. The bench waits 600 core cycles for the memory clear.
-2. ``IDCODE`` is read and compared with ``0x14D54001``.
+2. ``IDCODE`` is read.
 3. ``BIST_CTRL`` is loaded and a 1 is shifted through Update-DR.
 4. ``BIST_STATUS`` is read until its done bit is set, for at most 60,000 core cycles.
+5. The done and pass bits and every macro's fail flag and first failing address are printed as read.
 
-The count runs from the ``core_clk`` cycle of the Update-DR that starts the run to that of the Capture-DR that first shows done, so it includes up to one status scan (about 1,160 core cycles) after the run ends. The run passes when the pass bit is set, every macro's fail flag and first failing address are 0, and the count is at most 50,000. ``--rtl`` runs the same bench on the RTL.
+The script runs the bench three times and judges each run from what it printed:
+
+==============  =========  ==============================================  ===================================================
+Run             Simulator  Models                                          Passes when
+==============  =========  ==============================================  ===================================================
+``four-state``  Icarus     The kit's cell models, and the kit's memory     Pass bit set, every macro's fail flag and address 0
+                           models with ``FUNCTIONAL`` defined
+``two-state``   Verilator  Cell models written by Yosys from the typical   Pass bit set, every macro's fail flag and address 0
+                           Liberty, and the bench's memory models
+``faults``      Verilator  As ``two-state``, with the stuck cells of the   Pass bit clear, exactly the case's macros failed,
+                           fault case                                      each at the case's address, every other macro 0
+==============  =========  ==============================================  ===================================================
+
+Every run must also read ``0x14D54001`` from ``IDCODE`` and see done within 50,000 core cycles. The count runs from the ``core_clk`` cycle of the Update-DR that starts the run to that of the Capture-DR that first shows done, so it includes up to one status scan (about 1,160 core cycles) after the run ends. The bench also prints how long ``bist_mode`` is high at ``u_partition0``, which is the controller's own run.
+
+Two simulators are used because neither does both jobs. Icarus is four-state, so an unknown that reaches the status shows as a failure, but it cannot compile the bench's memory models (``tb/mtc_tb_sram_sp.sv``, ``tb/mtc_tb_sram_tp.sv``), whose fault package keeps its stuck cells in a queue of structures. Those models are the only ones that hold stuck cells, and Verilator takes them. It is two-state, so every register starts from a random value (``--x-initial unique`` and ``+verilator+rand+reset+2``, with the seed of ``--seed``, 1 by default). In the Icarus run the cell models are copied without their timing checks and with 0.1 ns on every flip-flop and latch output, because the kit's models change ``Q`` in the same time step as their clock and a netlist's clock passes through tree buffers. In the Verilator runs the clock gate takes the behavioural model of ``tests/latency/sg13g2_slgcp_1.v``, because Liberty gives it no function.
+
+The simulations run at zero delay. Timing of the BIST paths is judged by sign-off and by ``flat_timing`` in the ``bist`` mode at both corners, on the extracted parasitics. A run with an SDF file from the sign-off extraction was tried in Icarus, which would take hours to annotate it and cannot match many of its escaped instance names, and Verilator does not read SDF (``runs/2026-12-21-bist-gatesim.rst``).
+
+A fault case (by default ``tests/cases/bist/stuck_cells.txt``) has two kinds of line. A ``fault`` line is one entry of ``+memory_fault``, as the Top-level testbench section Memory models gives it (``u_partition2.u_history1:77:45:1``). An ``expect`` line gives a macro number of ``BIST_STATUS`` and the first failing address that it must report (``expect 9 77``). The item ``faults injected`` passes when each fault line was taken by exactly one memory model. A single stuck cell is found in the first pass at its own address, whatever its bit and value, because the solid background writes and reads both values there.
+
+=============================  ===================================================================
+Option                         Effect
+=============================  ===================================================================
+``--faults CASE``              Takes the stuck cells and the expected macros from ``CASE``
+``--only RUN``                 Runs only ``four-state``, ``two-state`` or ``faults``
+``--seed N``                   Seed of the random start of the Verilator runs
+``--rtl``                      Runs the same bench on the RTL instead of the netlists
+=============================  ===================================================================
+
+The Verilator build uses ``JOBS`` threads (4 by default), and the output goes to ``build/checks/bist_gatesim/`` unless ``OUT`` is set. A whole run takes about 9 minutes, of which the Icarus run takes about 5.5 and the Verilator build about 3.5. Each Verilator run takes about 1 s.
 
 Power of the two workloads
 --------------------------
@@ -141,7 +172,7 @@ The power is an estimate: it is taken at the typical corner, on the parasitics o
 Failure cases
 -------------
 
-Each script has a bad input in ``tests/cases/checks/`` that it must fail. The ``.tcl`` cases are OpenROAD scripts that read a database (``SOURCE_DB``) and write a faulty copy (``BAD_DB``, or ``BAD_NETLIST`` for the BIST case).
+Each script has a bad input in ``tests/cases/checks/`` that it must fail, and the BIST fault run has one in ``tests/cases/bist/``. The ``.tcl`` cases are OpenROAD scripts that read a database (``SOURCE_DB``) and write a faulty copy (``BAD_DB``, or ``BAD_NETLIST`` for the BIST case).
 
 ================================  ===================================================================  ============================
 Case                              Fault                                                                Fails
@@ -154,13 +185,15 @@ Case                              Fault                                         
                                   tree                                                                 ``flat_timing``
 ``bist_stuck_data.tcl``           Ties bit 3 of ``u_history0``'s BIST write data low                   ``bist_gatesim``, macros
                                                                                                        0, 4, 8 and 12
+``stuck_cells_wrong_macro.txt``   The stuck cells of ``stuck_cells.txt``, with the partition's macro   ``bist_gatesim --only faults
+                                  expected as 8 instead of 9                                           --faults``, macros 8 and 9
 ``power_workload_other.toml``     A ``[power]`` table that names ``test=alternate``                    ``ir_drop_workloads``
 ================================  ===================================================================  ============================
 
 Latest results
 --------------
 
-The scripts below ran on the final databases of both levels: the partition after its ECO, whose sign-off run says PASS (``runs/2026-12-21-partition-signoff-4.rst``), and the top after its ECO (``runs/2026-12-21-top-signoff.rst``). The flat scripts read the partition's sign-off output folder and the top's (``build/signoff/mtc_top_final``), with sign-off's extraction at each corner. ``make signoff-checks FLAT_CHECKS=`` ran the others on the flow's final databases and netlists, and every one passed. ``check_scan_wire`` passed then as well, when it left out the control trees. Its row below comes from a later run by hand on copies of the flow's final databases, after the top had been rebuilt.
+The scripts below ran on the final databases of both levels: the partition after its ECO, whose sign-off run says PASS (``runs/2026-12-21-partition-signoff-4.rst``), and the top after its ECO (``runs/2026-12-21-top-signoff.rst``). The flat scripts read the partition's sign-off output folder and the top's (``build/signoff/mtc_top_final``), with sign-off's extraction at each corner. ``make signoff-checks FLAT_CHECKS=`` ran the others on the flow's final databases and netlists, and every one passed. ``check_scan_wire`` passed then as well, when it left out the control trees. Its row below comes from a later run by hand on copies of the flow's final databases, after the top had been rebuilt. The row of ``bist_gatesim`` also comes from a later run by hand, on copies of the flow's final netlists of the same two levels (``runs/2026-12-21-bist-gatesim.rst``).
 
 ==================================  ==================================================================
 Script                              Result
@@ -178,7 +211,9 @@ Script                              Result
                                     (limit 10%)
 ``check_scan_wire``                 Fails: partition 8.29%, top 11.65%, flat 9.37% of routed wire
                                     (limit 8%), table below
-``bist_gatesim``                    Pass: 10,506 core cycles from start to done (limit 50,000)
+``bist_gatesim``                    Pass: 10,506 core cycles from start to done in each of the three
+                                    runs (limit 50,000). The fault run reports exactly macro 9 at
+                                    address 77 and macro 17 at address 200
 ``flat_timing``                     Pass: 10 of 10 mode and corner sessions, table below
 ``clock_tree``                      Fails skew: 0.702 ns at the slow corner (limit 0.6); insertion
                                     4.518 ns passes
@@ -240,6 +275,9 @@ Case                                Result
                                     skew, against 6.79 and 0.78 ns without the fault. ``flat_timing``
                                     in ``func`` at the slow corner gives setup -3.139 ns and hold
                                     -2.245 ns, against -0.464 and -0.314 ns
-``bist_stuck_data.tcl``             Pass bit 0, macros 0, 4, 8 and 12 failed at address 0
+``bist_stuck_data.tcl``             Pass bit 0, macros 0, 4, 8 and 12 failed at address 0, in each of the
+                                    three runs
+``stuck_cells_wrong_macro.txt``     Macro 8 reported clear and macro 9 failed at address 77, so both
+                                    items fail
 ``power_workload_other.toml``       Fails beside both sign-off configurations in the run above
 ==================================  ======================================================================
