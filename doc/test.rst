@@ -179,3 +179,19 @@ The BIST controller in the strip tests all 18 macros at once with March C-, soli
 5. Write 1 to ``CONTROL`` to restart the data path, which BIST leaves as after a core reset.
 
 The instruction codes, the ``BIST_STATUS`` fields and the macro numbering are given in Interface, section Test access port, and the run's steps in the Integration notes, section Memory BIST. A run takes about 10,500 core cycles, against the 50,000 allowed.
+
+Bench mutants
+-------------
+
+The sign-off's mutant check judges how well the top-level bench (``tb/``) finds faults in the RTL. It draws 30 mutants over all modules and 20 in control logic, and a mutant counts as caught when a bench run fails or hangs. The partition's mutants, drawn in ``u_partition0``, run through the same bench. The scores below are those of the bench at commit 400af8c, from ``signoff run signoff/mtc_top.toml --only mutants -j 4`` (467 s) and ``signoff run signoff/mtc_partition.toml --only mutants -j 4`` (262 s):
+
+=================  ===========  =====  ===========
+Level              Draw         Bar    Caught
+=================  ===========  =====  ===========
+``mtc_top``        all, 30      85%    26 (86.7%)
+``mtc_top``        control, 20  70%    19 (95.0%)
+``mtc_partition``  all, 30      85%    28 (93.3%)
+``mtc_partition``  control, 20  70%    17 (85.0%)
+=================  ===========  =====  ===========
+
+The testbench's README (``tb/README.rst``, section Mutants) names every survivor, with the reason that no port of its level shows it or the test that now catches it. ``make unit`` adds the unit testbenches of the history loop and the scatter-add, which also fail on two of the partition's survivors.
