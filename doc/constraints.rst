@@ -131,7 +131,8 @@ Checks in CI
 ======================== ==================================================================== ========================================
 Target                   Runs                                                                 Passes when
 ======================== ==================================================================== ========================================
-``ci-signoff-partition`` ``signoff run signoff/mtc_partition.toml --only lock,design,bench``  The verdict is not FAIL
+``ci-signoff-partition`` ``signoff run signoff/mtc_partition.toml --only`` with the checks     The verdict is not FAIL
+                         of ``SIGNOFF_CHECKS``, ``lock,design,bench,mutants,coverage``
 ``ci-signoff-top``       The same on ``signoff/mtc_top.toml``                                 The verdict is not FAIL
 ``ci-latency``           ``tests/latency/run.sh``                                             It exits 0
 ``ci-model``             ``python3 model/test_mtc_model.py``                                  It exits 0
@@ -146,7 +147,7 @@ Target                   Runs                                                   
                          ``tests/cases/floorplan_rotated_macro.tcl``
 ======================== ==================================================================== ========================================
 
-The flow's placement checks fail on an unconstrained endpoint, a constraint that matches nothing, a misplaced macro and an unconnected supply. Run one at a time from a fresh clone with an empty ``HOME``, the checks took 443 s, of which the partition's flow to global placement took 181 s, the two early runs 51 s and 78 s, and the two bench runs 39 s and 34 s. Three at a time, the flow and the partition's early run set the pace. Mutants are not yet part of the run. Measured alone with four cores they took 280 s at the partition and 627 s at the top, so with them the three parallel jobs still finish within 20 minutes. Set ``SIGNOFF_CHECKS`` to add ``mutants`` or ``coverage`` to the bench checks once the bench passes.
+The flow's placement checks fail on an unconstrained endpoint, a constraint that matches nothing, a misplaced macro and an unconnected supply. Run one at a time from a fresh clone with an empty ``HOME``, the checks took 443 s, of which the partition's flow to global placement took 181 s, the two early runs 51 s and 78 s, and the two bench runs 39 s and 34 s. Three at a time, the flow and the partition's early run set the pace. Those figures were taken before mutants and coverage joined the bench checks. ``SIGNOFF_CHECKS`` in ``mk/checks.mk`` now runs ``lock,design,bench,mutants,coverage`` at both levels. Measured alone with four cores at commit 400af8c, the mutants took 262 s at the partition and 467 s at the top, coverage 49 s and 52 s, and the bench 84 s and 47 s. The top's sign-off job therefore takes about 10 minutes, which fits beside the flow within 20 minutes. The whole of ``make ci`` has not been timed again.
 
 Floorplan and scan check
 ~~~~~~~~~~~~~~~~~~~~~~~~
