@@ -28,6 +28,7 @@ TOP_REPORTS = $(WORK)/mtc_top/reports/ihp-sg13g2/mtc_top/base
 TOP_OBJECTS = $(WORK)/mtc_top/objects/ihp-sg13g2/mtc_top/base
 
 include mk/checks.mk
+include mk/unit.mk
 
 # Inputs of each stage
 design_files = designs/$(1).json $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)

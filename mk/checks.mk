@@ -13,11 +13,11 @@ CHECK_DIR = build/constraints/ci
 step_time = echo "ci: $(1) took $$(( $$(date +%s) - start )) s"
 
 .PHONY: ci ci-count ci-signoff-partition ci-signoff-top ci-latency ci-model ci-place ci-top-synth \
-  ci-early-partition ci-early-top ci-floorplan ci-floorplan-case ci-scan ci-scan-case \
+  ci-early-partition ci-early-top ci-floorplan ci-floorplan-case ci-unit ci-scan ci-scan-case \
   ci-reset-x ci-reset-x-case ci-sram-models
 
 # Run everything that CI holds a landing to
-CI_STEPS = ci-model ci-latency ci-signoff-partition ci-signoff-top ci-early-partition ci-early-top ci-floorplan \
+CI_STEPS = ci-model ci-latency ci-unit ci-signoff-partition ci-signoff-top ci-early-partition ci-early-top ci-floorplan \
   ci-floorplan-case ci-scan ci-scan-case ci-reset-x ci-reset-x-case ci-sram-models
 
 ci: $(CI_STEPS)
@@ -41,6 +41,13 @@ ci-signoff-top:
 ci-latency:
 	@start=$$(date +%s); status=0; \
 	tests/latency/run.sh || status=$$?; \
+	$(call step_time,$@); exit $$status
+
+# Run the unit testbenches of the history loop and the scatter-add, each
+# also on its mutated copy
+ci-unit:
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory unit || status=$$?; \
 	$(call step_time,$@); exit $$status
 
 # Run the reference model's unit tests
