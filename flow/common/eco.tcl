@@ -231,9 +231,9 @@ if { [info exists ::eco_clock_window] } {
         }
       }
       set name eco_clock_leaf_[incr leaves]
-      log_cmd insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [lindex $early 0]] -load_pins $early \
-        -location [list [lindex [spread $xs] 1] [lindex [spread $ys] 1]] -buffer_name $name -net_name ${name}_net
-      set leaf [get_cells $name]
+      set leaf [log_cmd insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [lindex $early 0]] \
+        -load_pins $early -location [list [lindex [spread $xs] 1] [lindex [spread $ys] 1]] -buffer_name $name \
+        -net_name ${name}_net]
       set times [lmap pin $early { pin_arrival $pin }]
       lassign [spread $times] branch_min - branch_max
     }
@@ -246,14 +246,14 @@ if { [info exists ::eco_clock_window] } {
       set head_input [lindex [buffer_pins $head] 0]
       lassign [term_center [sta::sta_to_db_pin $head_input]] x y
       set name eco_clock_pad_[incr pads]
-      log_cmd insert_buffer -buffer_cell [lindex $pad_cells 0] -net [get_nets -of_objects $head_input] \
-        -load_pins $head_input -location [list $x $y] -buffer_name $name -net_name ${name}_net
+      set pad [log_cmd insert_buffer -buffer_cell [lindex $pad_cells 0] -net [get_nets -of_objects $head_input] \
+        -load_pins $head_input -location [list $x $y] -buffer_name $name -net_name ${name}_net]
       set chosen ""
       foreach cell $pad_cells {
-        replace_cell [get_cells $name] $cell
+        replace_cell $pad $cell
         set shift [expr { [pin_arrival $leaf_output] - $base }]
         if { $chosen ne "" && $branch_max + $shift > $latest } {
-          replace_cell [get_cells $name] $chosen
+          replace_cell $pad $chosen
           break
         }
         set chosen $cell
@@ -263,11 +263,11 @@ if { [info exists ::eco_clock_window] } {
       }
       set shift [expr { [pin_arrival $leaf_output] - $base }]
       puts $report [format "clock: %s ahead of %s, %s, branch %.3f to %.3f ns now %.3f to %.3f ns" \
-        $name [get_full_name $leaf] $chosen $branch_min $branch_max [expr { $branch_min + $shift }] [expr { $branch_max + $shift }]]
+        [get_full_name $pad] [get_full_name $leaf] $chosen $branch_min $branch_max [expr { $branch_min + $shift }] [expr { $branch_max + $shift }]]
       set branch_min [expr { $branch_min + $shift }]
       set branch_max [expr { $branch_max + $shift }]
       set base [expr { $base + $shift }]
-      set head [get_cells $name]
+      set head $pad
     }
   }
   set arrivals [dict values [register_arrivals core_clk slow]]
