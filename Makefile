@@ -311,6 +311,12 @@ partition-clock-spread:
 top-clock-spread:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/clock_spread.tcl RUN_LOG_NAME_STEM=clock_spread_$(STAGE) REPORT_SOURCE=$(STAGE)
 
+# Ports that the constraints hold by case analysis, and the repaired
+# trees of those that the functional mode holds
+.PHONY: top-held-ports
+top-held-ports:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report_held_ports.tcl RUN_LOG_NAME_STEM=held_ports_$(STAGE) REPORT_SOURCE=$(STAGE)
+
 include mk/handoff.mk
 
 # Sign-off
