@@ -1,23 +1,23 @@
 name,figure,value
 mtc_partition,bench_alternate_rate_permille,1000
-mtc_partition,bench_bist_cycles,10657
-mtc_partition,bench_bist_done_ns,119686
-mtc_partition,bench_bist_start_ns,33636
+mtc_partition,bench_bist_cycles,10835
+mtc_partition,bench_bist_done_ns,138636
+mtc_partition,bench_bist_start_ns,51286
 mtc_partition,bench_event_rate_permille,1000
 mtc_partition,bench_hot_pixel_cycles_per_event,2.5
 mtc_partition,bench_partition_cycles_per_event,2
-mtc_partition,cell_area_um2,339659
+mtc_partition,cell_area_um2,344939
 mtc_partition,core_area_um2,1.33051e+06
 mtc_partition,die_area_um2,1.35033e+06
 mtc_partition,excepted_endpoints,0
 mtc_partition,exceptions,2
-mtc_partition,hold_slack_ns,0.089588
+mtc_partition,hold_slack_ns,0.087059
 mtc_partition,period_ns,7.3
-mtc_partition,power_mw,42.5913
-mtc_partition,setup_slack_ns,0.157693
+mtc_partition,power_mw,43.4576
+mtc_partition,setup_slack_ns,0.203404
 mtc_partition,synth_cells,16774
 mtc_partition,timed_endpoints,34256
-mtc_partition,wire_length_um,996515
+mtc_partition,wire_length_um,1.00314e+06
 mtc_top,bench_alternate_rate_permille,1000
 mtc_top,bench_bist_cycles,10657
 mtc_top,bench_bist_done_ns,119686
