@@ -96,11 +96,13 @@ modes = ["func", "bist", "tap"]
 reason = "clears the core-alive and BIST done synchronizers of the register port and the TAP while the core is in reset"
 
 # Reset pins in the scan modes
+# The scan modes hold core_rst_n high by case analysis, so only the other
+# two resets reach registers there.
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "cfg_rst_n", "trst_n"]
+from = ["cfg_rst_n", "trst_n"]
 modes = ["shift", "capture"]
-reason = "with scan_mode high the reset synchronizers pass each pin straight through, so the tester drives every reset on its own timing"
+reason = "with scan_mode high the reset synchronizers pass each pin straight through, so the tester drives these resets on its own timing"
 
 # Lockup latches of the scan chains
 [[allow]]
