@@ -193,7 +193,7 @@ Case                              Fault                                         
 Latest results
 --------------
 
-The scripts below ran on the final databases of both levels: the partition after its ECO, whose sign-off run says PASS (``runs/2026-12-21-partition-signoff-4.rst``), and the top after its ECO (``runs/2026-12-21-top-signoff.rst``). The flat scripts read the partition's sign-off output folder and the top's (``build/signoff/mtc_top_final``), with sign-off's extraction at each corner. ``make signoff-checks FLAT_CHECKS=`` ran the others on the flow's final databases and netlists, and every one passed. ``check_scan_wire`` passed then as well, when it left out the control trees. Its row below comes from a later run by hand on copies of the flow's final databases, after the top had been rebuilt. The row of ``bist_gatesim`` also comes from a later run by hand, on copies of the flow's final netlists of the same two levels (``runs/2026-12-21-bist-gatesim.rst``).
+The scripts below ran on the final databases of both levels: the partition after its ECO, whose sign-off run says PASS (``runs/2026-12-21-partition-signoff-4.rst``), and the top after its ECO (``runs/2026-12-21-top-signoff.rst``). The flat scripts read the partition's sign-off output folder and the top's (``build/signoff/mtc_top_final``), with sign-off's extraction at each corner. ``make signoff-checks FLAT_CHECKS=`` ran the others on the flow's final databases and netlists, and every one passed. ``check_scan_wire`` passed then as well, when it left out the control trees. Its row below comes from a later run by hand on copies of the flow's final databases, after the top had been rebuilt. The row of ``bist_gatesim`` also comes from later runs by hand, on copies of the flow's final netlists of the same two levels and again after both levels were built once more (``runs/2026-12-21-bist-gatesim.rst``).
 
 ==================================  ==================================================================
 Script                              Result

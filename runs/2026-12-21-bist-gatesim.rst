@@ -56,6 +56,20 @@ A missing netlist, a fault without    ``FAIL inputs`` with the reason, exit 1
 its bit, a case without ``expect``
 ====================================  ======================================================================
 
+Rebuilt netlists
+----------------
+
+Both levels were then built again by the flow, the top on the new partition. The same command on copies of the two new ``6_final.v`` files gave the same result in 9 min 57 s:
+
+.. code-block:: text
+
+   bist_gatesim: four-state simulated in 402 s
+   bist_gatesim: built in 192 s
+   PASS faults macros: only the expected macros failed: 9 at address 77, 17 at address 200
+   13 passed, 0 failed
+
+Every run again counted 10,506 cycles from start to done and 10,247 cycles of ``bist_mode``.
+
 Delays
 ------
 
@@ -77,6 +91,5 @@ The timing of the BIST paths is left to sign-off and to ``scripts/flat_timing`` 
 Not checked
 -----------
 
-- The netlists rebuilt after these runs have not been simulated.
 - No run has delays, and the Verilator runs cannot show an unknown value.
 - Only one pair of stuck cells was injected. Stuck cells in the other 16 macros, and two cells in one macro, were not run here.
