@@ -89,7 +89,7 @@ A memory therefore reads in the issue cycle and writes in the update cycle, two 
 
 An event's read is skipped when its word is certain to be forwarded. That is the case when the same word is in the fetch stage, or in the update stage with no other event of that memory in fetch, or held in the last-write register with no event of that memory in fetch or update. An event is issued when the record queue has a place, no scrub takes the cycle, and its memory does not write back in that cycle. An event that needs no read is issued even while its memory writes back.
 
-A run of events on one hot pixel therefore issues one event per cycle. Each event takes its word from the write before it and uses only its own write cycle of the memory, so the history loop no longer sets the hot-pixel rate, and the scatter-add does (see Throughput). Events on distinct pixels use a read and a write cycle each, which gives at least one event every two cycles whatever their order over the two memories.
+A run of events on one hot pixel therefore issues one event per cycle. Each event takes its word from the write before it and uses only its own write cycle of the memory, so the history loop does not set the rate of such a run, and the scatter-add does. A pixel hit once per frame is paced by the history instead, because a scrub pair comes between every two of its events (see Throughput). Events on distinct pixels use a read and a write cycle each, which gives at least one event every two cycles whatever their order over the two memories.
 
 Scrub and clear
 ~~~~~~~~~~~~~~~
@@ -226,7 +226,7 @@ Bank conflicts cost cycles beyond that. An event whose updates fall ``n0`` in ba
 
 A run of events on one hot pixel is limited by the scatter-add, not by the history, which issues one such event per cycle. Its rate is therefore the bank cost of its updates, about 2.5 to 2.75 cycles per event for typical runs and at most 4 cycles, when all four updates fall in one bank. In the bench's hot run the pixel is hit in all four streams in every frame, so each frame's four events give 4, 3, 2 and 1 updates at lag 1, all in bank 0, which is 2.5 cycles per event.
 
-Scrubs also take history cycles ahead of events. A long run of empty frames can leave 256 scrubs pending, which delay the next events by up to about 770 cycles.
+Scrubs also take history cycles ahead of events. A pixel hit once per frame, with its partition's input buffer full, runs at 3.00 cycles per event in the bench's hot run. There the history sets the rate, because each frame gives it one event and a scrub pair, and the event's updates at lags 1 to 4 take the scatter-add only two cycles. A long run of empty frames can leave 256 scrubs pending, which delay the next events by up to about 770 cycles.
 
 At each period end the input stalls for the readout. With ``res_tready`` held high and no updates in flight the merge takes no word for about 310 cycles, counted from the RTL: 9 cycles for the marker to reach the partitions and ``dump_ready`` to return, 140 cycles for each of the two halves and 20 for the intensity phase, because a phase starts only when the last word of the previous one has reached the collector. Updates still in flight at the marker add their drain time. Under back-pressure each phase also waits for its store to be sent for the previous period, so the stall grows by as long as the sink holds off the previous period's packet after the marker. Nothing is lost. The bench does not report the stall by itself, but in its workload run a period of 1,024 events repeats every 1,338 cycles, which agrees with it.
 
@@ -318,7 +318,7 @@ Scan uses muxed flip-flops in 16 chains. Each partition's flip-flops form four b
 
 A chain holds one quarter of a partition's flip-flops and one sixteenth of the top's. On the placed databases with scan inserted, a partition has 2,682 scan flip-flops in segments of 670 and 671, and the top 3,568 in 16 segments of 223, so each chain holds 893 or 894 flip-flops, 0.1% apart against the 5% allowed. One load of the longest chain at 25 MHz takes 35.8 us. The Test document gives the chains, lockup latches and checks in detail.
 
-A BIST run applies the ten operations per word of March C- to the 256 words of every macro, with a solid and a checkerboard background, through port A and then port B. That is 10 x 256 x 2 x 2 = 10,240 cycles. With the steps of ``bist_mode`` and ``BIST_EN`` on each side and the wait for the comparators to settle, the controller takes 10,259 cycles from the start request to done, against the 50,000 allowed. The partitions then clear their memories (256 cycles) and return their credits before ``STATUS`` shows the core ready. A read of ``BIST_STATUS`` through the TAP takes about 170 ``tck`` cycles (8.5 us, about 1,200 core cycles), so the start handshake and the polling add up to that much to the measured figure, which is 10,657 cycles in the bench.
+A BIST run applies the ten operations per word of March C- to the 256 words of every macro, with a solid and a checkerboard background, through port A and then port B. That is 10 x 256 x 2 x 2 = 10,240 cycles. With the steps of ``bist_mode`` and ``BIST_EN`` on each side and the wait for the comparators to settle, the controller takes 10,259 cycles from the start request to done, against the 50,000 allowed. The partitions then clear their memories (256 cycles) and return their credits before ``STATUS`` shows the core ready. A read of ``BIST_STATUS`` through the TAP takes about 170 ``tck`` cycles (8.5 us, about 1,200 core cycles), so the start handshake and the polling add up to that much to the measured figure, which is 10,835 cycles in the bench.
 
 Floorplan and clock tree
 ------------------------
@@ -340,7 +340,7 @@ Partition outline
    The outline is 1.5 wide by 1 high at 54% utilization. Utilization counts cells and macros over the core area on the final database, without fill. The macros take 2 x 93,180.53 + 2 x 96,266.63 = 378,894 um2. The core is sized for the final cell area, which adds scan, clock tree, repair and hold cells to the synthesized area. The first outline took that area as 1.15 times the synthesized area. It is now taken as 1.35 times the synthesized area, the growth that the flow measured on the partition with scan, clock tree and hold repair, and the die is 1,423.20 x 948.80 um with a core of 1,413.60 x 941.22 um. The Floorplan document gives the derivation.
 
 Die
-   The row of partitions and channels, with the west margin for the clock trunk and the east margin, sets the width. A partition and the strip under it set the height. The die is 5,881.92 x 1,202.04 um (Floorplan document, section Top die).
+   The row of partitions and channels, with the west margin for the clock trunk and the east margin, sets the width. A partition and the strip under it set the height. The die is 5,881.92 x 1,262.52 um (Floorplan document, section Top die).
 
 IR drop
    The limit is 2% per rail at 1.25 times the heavier of the sustained workload and an all-macro BIST run. Static drop scales with current, so this is 2% / 1.25 = 1.6% at the heavier workload's own power. The drops of the two levels add, so the top has 1.0% and the partition 0.6%. A first power run of both workloads decides which one sign-off uses.
@@ -402,13 +402,13 @@ The self-checking top-level testbench (``tb/``) drives ``mtc_top`` through its p
    * - ``+test=partition``
      - All events sent to one partition, on distinct pixels hit in every frame.
    * - ``+test=hot``
-     - One pixel in all four streams in every frame.
+     - One pixel in all four streams for 64 frames, then a period of nearby pixels, then eight periods in which one pixel is hit once per frame, one pixel in each history memory of each partition. Fails any of the eight above 4.0 cycles per event.
    * - ``+test=bist``
-     - A BIST run through the TAP, with a TAP reset and a commit during it, the status read, then a checked period.
+     - Every instruction and the unused codes ``0000`` and ``0110``, with each register's length and capture value, and scans through the pause states. Then a BIST run with a TAP reset, a commit and a second start during it, and a checked period. Fails a run that takes longer than 10,259 cycles and one status scan.
    * - ``+test=bist_fault``
-     - A BIST run with stuck cells in ten macros, whose fail flags and first failing addresses must match March C-, then a run started in mid-traffic and checked periods.
+     - A BIST run with twelve stuck cells in ten macros, whose fail flags and first failing addresses must match March C-. Then traffic that backs up two partitions, a second run started in mid-period, and a third started while a commit applied at a marker waits for its readout behind a held packet, with checked periods after each.
    * - ``+test=resets``
-     - Each reset alone in mid-traffic, accesses during and right after each reset, and a core reset that leaves one stream a frame ahead.
+     - Each reset alone in mid-traffic, and accesses during and right after each reset, including a scan in the first ``tck`` cycle after ``trst_n`` rises and a BIST start during the core reset. Then a core reset that leaves stream 0 one frame ahead.
    * - ``+test=registers``
      - Register accesses, the first commit, and commits in mid-period, close to a marker and with a new period length.
    * - ``+test=backpressure``
@@ -420,7 +420,7 @@ The self-checking top-level testbench (``tb/``) drives ``mtc_top`` through its p
    * - ``+test=vectors``
      - The cross-check cases in ``tests/cases``, with the model's expected beats.
 
-The bench prints these figures, and the top's limits hold them. The measured column comes from ``signoff run signoff/mtc_top.toml --only bench`` at commit 2742c08 (RTL of commit dfcbcb5), in which all eleven runs passed, and the latency from ``tests/latency/run.sh`` on the same RTL.
+The bench prints these figures, and the top's limits hold them. The measured column comes from the bench check of the partition's sign-off run after its clock-balancing ECO (``signoff run signoff/mtc_partition.toml --record``, bench of commit d5d60f5, RTL of commit dfcbcb5), which gave SIGNOFF PASS and wrote ``runs/signoff.csv`` (``runs/2026-12-21-partition-clock.rst``), and the latency from ``tests/latency/run.sh`` on the same RTL.
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +445,7 @@ The bench prints these figures, and the top's limits hold them. The measured col
    * - ``FIGURE bist_cycles N``
      - Core cycles from the BIST start to the first status read that shows done
      - at most 50,000
-     - 10,657
+     - 10,835
    * - ``FIGURE alternate_rate_permille N``
      - Events accepted per 1,000 cycles with pixels hit every second frame
      - none
