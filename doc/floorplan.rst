@@ -53,14 +53,14 @@ Partition pins
 
 Every signal port is on the south edge on Metal2, facing the top's strip. ``core_clk`` is fixed at the middle of the edge (x = 711.84 um). The placer orders the other ports along the edge after a first placement without them, so each port lands under the logic that it serves.
 
-The first placement put the port groups at these distances from the partition's west edge. The top's bus, reduction and BIST logic under each partition lines up with them.
+The first placement put the port groups at these distances from the partition's west edge, and ``core_clk`` stands where the final LEF has it. The top's bus, reduction and BIST logic under each partition lines up with them.
 
 ==============================================================================  ==============
 Ports                                                                           x (um)
 ==============================================================================  ==============
 ``bist_*`` except ``bist_mode``, ``core_rst_n``, ``scan_in``, ``scan_out``      2 to 382
 ``res_data``                                                                    282 to 784
-``core_clk``                                                                    691.68
+``core_clk``                                                                    711.84
 ``ev_valid``, ``ev_marker``, ``ev_frame_end``, ``ev_credit``, ``dump_*``        704 to 802
 ``res_valid``, ``bist_mode``, ``scan_en``                                       704 to 802
 ``ev_data``                                                                     2 to 935
@@ -109,7 +109,7 @@ Top pins
 Ports                                                      Edge   Place
 =========================================================  =====  ===============================================
 ``core_clk``                                               West   Fixed 20 um below the northwest corner
-``cfg_clk``, ``tck``, resets, ``reg_*``, TAP, ``scan_*``   West   Beside the strip, 5 um to 301 um
+``cfg_clk``, ``tck``, resets, ``reg_*``, TAP, ``scan_*``   West   Beside the strip, 5 um to 304 um
 ``evN_*``                                                  South  Under the merge, 700 um each side of the middle
 ``res_*``                                                  East   Beside the strip, next to the collector
 =========================================================  =====  ===============================================
@@ -119,7 +119,17 @@ Top power grid
 
 The top routes signals on Metal2 to TopMetal1, and TopMetal2 carries nothing but supply. The strip has the same Metal1 rails and TopMetal1 straps as a partition, and the collector memories have the same Metal5 macro grid. The regular strap pitch puts only a VSS strap over the west margin, so a VDD strap of its own is added there (x = 5.30 to 9.30 um). TopMetal2 straps of 16 um run east to west across the whole die, VDD and VSS every 48 um, and a macro grid on each partition joins its TopMetal1 supply pins to them through TopVia2.
 
-Each supply net is fed at six TopMetal2 taps: three on its northmost strap and three on its southmost strap, at one sixth, one half and five sixths of the die width (x = 980, 2,941 and 4,902 um). ``flow/mtc_top/supply_taps.tcl`` makes each tap a 20 um pin on the strap after the grid is built.
+Each supply net is fed at six TopMetal2 taps: three on its northmost strap and three on its southmost strap, near one sixth, one half and five sixths of the die width (980, 2,941 and 4,902 um). ``flow/mtc_top/supply_taps.tcl`` adds them after the grid is built. Each tap is 20 um wide, with the VDD tap 30 um west of each of these points and the VSS tap 30 um east of it, so that the way cut for one tap never crosses the other.
+
+VDD has the outermost strap at both edges, so the VSS taps stand on the second strap from the edge. TopMetal2 is the kit's top metal, and a feed from outside could reach those taps only across the VDD strap. The script therefore cuts the outer strap 10 um clear on each side of every tap behind it and removes that strap's vias from TopMetal1 in the cut. Every tap's metal and pin then run on from its strap to the die's edge, so that your grid can join each of the 12 taps on TopMetal2 from outside the block.
+
+=======  ===========================================  ========================================
+Net      Tap centres, x (um)                          Pin reaches
+=======  ===========================================  ========================================
+VDD      950.34, 2,910.96 and 4,871.58                The north and south die edges
+VSS      1,010.34, 2,970.96 and 4,931.58              The north and south die edges, through
+                                                      a 40 um cut in the VDD strap
+=======  ===========================================  ========================================
 
 Clock plan
 ----------
@@ -176,7 +186,7 @@ Running the flow
 
 You run the flow from the repository's root with make. Each stage is redone when the content of its inputs changes, whatever the file dates, and each stage keeps its database under ``build/flow/LEVEL/results``. ``NUM_CORES`` sets the thread count of every tool (8 by default). When two levels run side by side, give each half. Synthesis settings are in ``flow/common/settings.mk`` and each level's ``config.mk``, layout settings in ``flow/common/layout.mk`` and each level's ``layout.mk``, and routing settings in ``flow/common/route.mk``, so a change to the layout does not synthesize again.
 
-The flow reads its own constraints, ``flow/LEVEL/flow.sdc``. They are the functional constraints with ``scan_en`` left free and given two periods, so that placement buffers its net and hold repair sees the shift paths. Sign-off times every mode with that mode's own constraints.
+The flow reads its own constraints, ``flow/LEVEL/flow.sdc``. They are the functional constraints with ``scan_en`` left free and given two periods, so that placement buffers its net and hold repair sees the shift paths. The top's also leaves ``scan_in`` and ``scan_mode`` free. ``scan_in`` takes a zero input delay, so that hold repair sees each chain's first hop from its pin, which sign-off checks in shift. ``scan_mode`` gets two periods, like ``scan_en``, so that repair buffers its 4.4 mm net to the reset synchronizers' bypass and the partition pins. Held by case analysis, that net was left unbuffered and missed the slew limit at sign-off. Sign-off times every mode with that mode's own constraints.
 
 Every estimate of the flow takes the wire capacitance that sign-off extracts at each corner: 1.12 times the platform's value at the slow corner and 0.88 times at the fast corner (``flow/common/parasitics.tcl``). Repair works with margins of 0.15 ns on setup, 0.05 ns on hold, 30% on slew and 20% on capacitance up to the clock tree, because the first routed partition lost 0.5 ns of setup and missed the macro inputs' slew limit once its wires were extracted. Global route repairs with 0.45 ns on setup, 0.15 ns on hold and 50% on capacitance (``flow/common/grt_layers.tcl``), because against its sign-off the second routed partition lost 0.36 ns of setup and 0.07 ns of hold from global route, and flip-flop outputs reached 349 fF against 300 fF.
 
@@ -203,6 +213,19 @@ Target                      Result
 
 The ECO stage (``flow/common/eco.tcl``, with each level's ``eco_settings.tcl``) works on the routed and filled database. It extracts the wires with the platform's extraction rules and scales their capacitance by 1.12, sign-off's slow-corner factor, to report what sign-off will see, and by 1.12 x 1.25 for repair. Every memory input then over its slew limit gets a buffer placed beside the memory's pins, which drives only the memory pins of that net, and the resizer repairs slew and capacitance everywhere else. The resizer alone cannot close a memory input: it takes the wire behind a buffer that it adds as having no load, and on the third routed partition it put the buffer beside the driver and left 450 um of wire in front of the memory. Cells that the ECO did not add or resize are locked while the new ones are legalized. The detailed router cannot read back some of its own wires (DRT-1010 on 36 nets that end on off-grid memory and port pins), so every signal wire is routed again along the global route's guides, which the incremental global route has updated. The rows are then filled again, and ``eco.rpt`` under the level's reports lists the cells added and the violations before and after. A change to the ECO's files redoes the ECO and the stages after it, not the route.
 
+Where a level sets ``::eco_clock_window``, the ECO also balances the register branches of ``core_clk`` on the extracted wires before it repairs slew. Every branch that arrives earlier than the latest register less the window gets up to three delay cells (``sg13g2_buf_1`` or a ``sg13g2_dlygate4sd`` cell) ahead of its leaf buffer, each chosen as the first that lifts the branch into the window without passing the latest register. Registers that share a net with other loads first get an ``sg13g2_buf_4`` leaf of their own. The late side is left alone, so the insertion delay does not grow and the memories' early branch keeps its lead. Hold is repaired at the end of the session. The windows are set in each level's ``eco_settings.tcl``:
+
+=================  ========  =================================================================
+Level              Window    Aimed at
+=================  ========  =================================================================
+``mtc_partition``  0.30 ns   The partition's own latest register
+``mtc_top``        0.45 ns   The partitions' latest register, which is the latest partition
+                             clock pin plus the latest register latency in the partition's
+                             slow latency file
+=================  ========  =================================================================
+
+The windows are taken on the repair extraction (1.12 x 1.25 times the nominal capacitance), at the slow corner only. The routed tree reached the partition's bands between its west memories across the memories, up to 0.3 ns after the other registers, which the tree builder's placement estimate does not show. On the partition the ECO added 369 delay cells and 109 leaf buffers, and the clock skew at sign-off fell from 0.570 to 0.324 ns (``runs/2026-12-21-partition-clock.rst``). The top's balancing has no run record yet.
+
 The placement checks read the globally placed database in a session of their own, with the flow's constraints, and stop the flow on any of these:
 
 - a warning or error while the SDC is read, such as a constraint that matches nothing;
@@ -220,7 +243,7 @@ The abstract of a hardened partition carries no antenna area, so neither level's
 Open items
 ----------
 
-- The partition is signed off after its ECO (``runs/2026-12-21-partition-signoff-4.rst``). Its own registers spread over 0.600 ns of clock arrival at the slow corner (3.87 to 4.52 ns flat), which uses the whole skew budget of the flat block, so the flat register skew is 0.702 ns against 0.6 ns (``doc/checks.rst``, Latest results). Closing it means balancing the partition's gated branches against its free ones more tightly, from the partition's clock tree on, and then the top's registers against the partitions'.
-- The top's tree was balanced to the register latency in the views of the third routed partition. The ECO keeps the partition's clock wires, so the final views' latency moves only with the coupling of the rerouted neighbours: they differ by at most 8 ps from the views of the partition's first ECO, which had routed every clock wire again. The third routed partition's latency file was overwritten and is not compared. The top was not rebuilt from its clock tree for this difference; the top's sign-off and the flat checks judge the final views and netlists.
-- The top rebuilt with the 5.17 um memory gap has a clean DRC (``runs/2026-12-21-top-signoff.rst``, last section). Its ``scan_mode`` net, 4.4 mm from the west edge to every partition, misses the slew limit at two pins, because the flow's constraints hold it by case analysis and no repair buffers it.
+- The partition is signed off after its clock-balancing ECO, with 0.324 ns of clock skew at sign-off (``runs/2026-12-21-partition-clock.rst``). Before it, the partition's own registers spread over 0.600 ns of flat clock arrival at the slow corner, which used the whole skew budget of the block, and the flat register skew was 0.702 ns against 0.6 ns (``doc/checks.rst``, Latest results). The flat skew over both levels has not been measured since.
+- The top has been built again with its ECO balancing onto the partitions' window, the supply taps reaching the die's edge and ``scan_mode`` free in the flow's constraints. Its LEF shows the taps at the edge, but no run record gives its sign-off, its clock figures or its ``scan_mode`` slew yet. The rebuilt top before these changes had a clean DRC and missed the slew limit only at two pins of the ``scan_mode`` net (``runs/2026-12-21-top-signoff.rst``, last section).
+- The top's LEF still blocks TopMetal2 over the whole block, taps included, so your router must be allowed to reach the tap pins under that blockage.
 - The static IR drop of the top, with the partitions inside, is judged by the top's sign-off only.
