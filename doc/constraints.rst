@@ -108,6 +108,9 @@ Every exception stands in ``func.sdc`` with its reason just above it. No path in
    * - Case analysis 0 on ``scan_in`` (top)
      - not shift
      - The tester holds the chain inputs still.
+   * - Case analysis 1 on ``core_rst_n`` (top)
+     - shift, capture
+     - The tester holds ``core_rst_n`` high, because with ``scan_mode`` high the reset bypass passes the port straight to every core reset pin, and a low level would clear the chains. Without the case analysis the partitions' reset pins are endpoints that no clock reaches.
    * - ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold`` from each reset pin (top)
      - all
      - Each reset is asserted at any time and released through a synchronizer. The bound is one period of the clock that it resets: 7.30 ns for ``core_rst_n``, 20 ns for ``cfg_rst_n`` and 50 ns for ``trst_n``.
@@ -121,7 +124,7 @@ Every exception stands in ``func.sdc`` with its reason just above it. No path in
      - shift
      - Both clocks share the tester's waveform, so scan data between them keeps its checks, through lockup latches. The functional crossings end on D pins, which ``scan_en`` deselects, and on clock-gate enables, which ``scan_en`` overrides.
 
-The bound of a crossing is one period of the receiving clock, so data that the handshake holds settles before the synchronized control that qualifies it is seen. In shift no exception is needed from ``core_clk`` to ``cfg_clk``, because the ``cfg_clk`` tree is the shorter of the two and hold from the core's registers is met without one. The crossing schemes themselves (synchronizer, qualified data and reset) are listed under ``[[crossing]]`` in ``signoff/mtc_top.toml``. In ``shift`` and ``capture`` the reset synchronizers pass their pins straight through, so the resets are listed there with the scheme ``other``.
+The bound of a crossing is one period of the receiving clock, so data that the handshake holds settles before the synchronized control that qualifies it is seen. In shift no exception is needed from ``core_clk`` to ``cfg_clk``, because the ``cfg_clk`` tree is the shorter of the two and hold from the core's registers is met without one. The crossing schemes themselves (synchronizer, qualified data and reset) are listed under ``[[crossing]]`` in ``signoff/mtc_top.toml``. In ``shift`` and ``capture`` the reset synchronizers pass their pins straight through, so ``cfg_rst_n`` and ``trst_n`` are listed there with the scheme ``other``. ``core_rst_n`` is held high by case analysis in those modes and reaches no register there, so it is not listed.
 
 Checks in CI
 ------------
@@ -145,6 +148,20 @@ Target                   Runs                                                   
 ``ci-floorplan``         ``scripts/check_floorplan`` on the globally placed partition         Every item passes or is pending
 ``ci-floorplan-case``    The same on a copy with ``u_history1`` turned to R0, written by      The check fails on orientation
                          ``tests/cases/floorplan_rotated_macro.tcl``
+``ci-unit``              ``make unit``: the unit testbenches of ``mtc_history`` and           Every seed passes on the RTL, and each
+                         ``mtc_scatter_add`` in ``tests/unit``, with the kit's memory         mutated copy fails every seed
+                         models, on the RTL and on copies mutated by the patches there
+``ci-scan``              ``scripts/check_scan`` on the globally placed partition with its     Every item passes
+                         chain definition
+``ci-scan-case``         The same on a copy whose ``scan_out[1]`` skips its lockup latch,     The check fails on lockups
+                         written by ``tests/cases/scan/missing_lockup.tcl``
+``ci-reset-x``           ``scripts/check_reset_x``, the four-state run of the RTL in          No control output is unknown
+                         Icarus
+``ci-reset-x-case``      The same with ``core_rst_n`` left floating                           The check fails
+                         (``tests/cases/scan/reset_x_core_undriven.args``)
+``ci-sram-models``       ``tb/check_sram_models.sh``: the same random traffic through the     The outputs are equal in every cycle,
+                         kit's memory models and the bench's own, then through the bench's    and the stuck cells change them
+                         own with two stuck cells
 ======================== ==================================================================== ========================================
 
 The flow's placement checks fail on an unconstrained endpoint, a constraint that matches nothing, a misplaced macro and an unconnected supply. Run one at a time from a fresh clone with an empty ``HOME``, the checks took 443 s, of which the partition's flow to global placement took 181 s, the two early runs 51 s and 78 s, and the two bench runs 39 s and 34 s. Three at a time, the flow and the partition's early run set the pace. Those figures were taken before mutants and coverage joined the bench checks. ``SIGNOFF_CHECKS`` in ``mk/checks.mk`` now runs ``lock,design,bench,mutants,coverage`` at both levels. Measured alone with four cores at commit 400af8c, the mutants took 262 s at the partition and 467 s at the top, coverage 49 s and 52 s, and the bench 84 s and 47 s. The top's sign-off job therefore takes about 10 minutes, which fits beside the flow within 20 minutes. The whole of ``make ci`` has not been timed again.
