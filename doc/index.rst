@@ -13,6 +13,11 @@ Constraints        Timing constraints by mode, clock and interface
 Test               Scan chains, lockup latches, the chain definition and memory BIST
 Project checks     The scripts that cover the targets that sign-off does not measure
 Design review      Faults found in the plan, each with its fix and covering run
-Integration notes  Clock entry, port budgets, start-up, throughput, BIST, scan, power and
-                   hand-off views
+Integration notes  What you need to place the block in the chip: pins, clocks, port budgets,
+                   supply taps and IR-drop shares, reset and start-up, throughput and the
+                   readout stall, BIST through the TAP, scan, antenna protection, the measured
+                   figures and the open items
+Hand-off views     The files that ``make handoff`` writes for each level, where each comes
+                   from, the constraints by mode and corner, the scan chain definition and the
+                   checks that the views must pass
 ================== ============================================================================
