@@ -68,7 +68,7 @@ At the top the chains must run from the west edge to their partitions and back, 
 Chain definition
 ----------------
 
-The chain definition is a text file that the stitching writes, one for each level. It lists every segment element by element in shift order, from the ``scan_in`` side. The top's file also lists each chain with its total length.
+The stitching writes a chain file for each level, ``scan_chains.txt`` in the flow's results. It lists every segment element by element in shift order, from the ``scan_in`` side. The top's file also lists each chain with its total length.
 
 ==========================================================================  ==========================================================
 Line                                                                        Meaning
@@ -85,7 +85,9 @@ Line                                                                        Mean
 ``end``                                                                     End of the segment
 ==========================================================================  ==========================================================
 
-The chain and segment lines are folded in the table and stand on one line in the file, and the ``flop`` and ``lockup`` lines are indented by two spaces. Flip-flop 1 is the one nearest ``scan_in``, so it receives the first bit shifted in and holds the last bit of a load. The file is copied with the hand-off views.
+The chain and segment lines are folded in the table and stand on one line in the file, and the ``flop`` and ``lockup`` lines are indented by two spaces. Flip-flop 1 is the one nearest ``scan_in``, so it receives the first bit shifted in and holds the last bit of a load.
+
+The hand-off does not carry these files. ``make handoff`` (``mk/handoff.mk``) runs ``scripts/scan_chain_definition`` on the chain files of both levels, which follows every segment through the hand-off netlists and checks its order, each element's clock and edge, the scan enable and the lengths. Only when all of them hold does it write the chain definition that the hand-off carries: ``mtc_partition_scan_chains.txt``, ``mtc_top_scan_chains.txt`` and ``mtc_top_scan_chains_flat.txt``, which gives each of the 16 chains whole through the partitions for the tester. Hand-off views (``doc/handoff.rst``), section Scan chain definition, gives their format, with the clock, edge and cell of every element, and ``make handoff-cases`` shows the script failing on two broken chain files.
 
 Shift and capture
 -----------------
@@ -179,6 +181,24 @@ The BIST controller in the strip tests all 18 macros at once with March C-, soli
 5. Write 1 to ``CONTROL`` to restart the data path, which BIST leaves as after a core reset.
 
 The instruction codes, the ``BIST_STATUS`` fields and the macro numbering are given in Interface, section Test access port, and the run's steps in the Integration notes, section Memory BIST. A run takes about 10,500 core cycles, against the 50,000 allowed.
+
+Unit testbenches
+----------------
+
+Two partition units have testbenches of their own in ``tests/unit/``, each with the unit's memories as the kit's models (``+define+FUNCTIONAL``) and a model of its own.
+
+======================  =====================  ==========================================================
+Testbench               Unit                   Checks
+======================  =====================  ==========================================================
+``mtc_history_tb``      ``mtc_history``        Replays every issued event and scrub into a model of the
+                                               history words, and compares every record, every write-back,
+                                               the memory reads and the pending scrubs. Eight seeds
+``mtc_scatter_add_tb``  ``mtc_scatter_add``    Random records over three rings at a time. Once
+                                               ``drained`` is set, reads every accumulator out as the
+                                               readout does and compares it with the model. Six seeds
+======================  =====================  ==========================================================
+
+``make unit`` (``mk/unit.mk``, ``tests/unit/run.sh``) runs both on the RTL, where every seed must pass, and on copies of the RTL mutated by the patches in ``tests/unit/``, where every seed must fail: three in ``mtc_history`` (the forwarding source, a frame end lost under a finishing scrub, and reads in idle cycles) and one in ``mtc_accum_bank`` (the forwarding from the older write). It prints its progress and takes about 100 s. CI runs it as ``ci-unit`` (Constraints, section Checks in CI). Design review, section Review of the implementation changes, gives the figures of the runs.
 
 Bench mutants
 -------------
