@@ -207,7 +207,7 @@ The block's own pins get no such diode. Its LEF carries no antenna area either, 
 Hand-off views
 --------------
 
-``make handoff`` writes these views of each level into ``build/handoff/``. They are built from a checkout and are not committed.
+``make handoff`` writes the views of each level into a folder of its own, ``build/handoff/mtc_top/`` and ``build/handoff/mtc_partition/``. It builds them from the level's final database and from the sign-off run that judged that database, and it stops when the two do not belong together. The folders are built from a checkout and are not committed. Hand-off views (``doc/handoff.rst``) gives every file, where it comes from, how to read the constraints and the checks that the views must pass.
 
 .. list-table::
    :header-rows: 1
@@ -216,19 +216,21 @@ Hand-off views
    * - View
      - Content
    * - GDS
-     - Layout of the block with the signed-off partition inside
+     - Layout of each level. The top's holds the partition's layout in each of its four places.
    * - LEF
-     - Abstract with the signal pins, the TopMetal2 supply taps and a blockage on every layer over the block
+     - Abstract with the signal pins, the supply pins (the TopMetal2 taps at the top) and a blockage on every layer over the block
    * - Liberty
      - Timing model at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The SRAMs' fast views, characterized at -55 C, stand in for the fast corner.
    * - Netlist
-     - Final gate-level Verilog of each level, without the antenna diodes
+     - Routed gate-level Verilog of each level, written from the final database with the antenna diodes and without fill or decap
    * - SPEF
-     - Parasitics of each level, extracted with the platform's nominal rules
+     - Parasitics of each level from sign-off's extraction, one file per corner: maximum RC for slow, nominal for typ and minimum for fast
    * - SDC
-     - Constraints for each mode: ``func``, ``shift``, ``capture``, ``bist`` and ``tap``
+     - Constraints of each mode at each corner (``func``, ``shift``, ``capture`` and ``bist``, and ``tap`` at the top). Each port budget is given against a reference pin whose register differs between corners, so use each file at its own corner only.
    * - Scan chain definition
-     - Chains, their cells in shift order and the lockup latches
+     - The partition's segments, the top's chains and segments, and the top's chains followed through the partitions for the tester, each cell with its clock and edge, in shift order
+   * - ``SHA256SUMS``
+     - Checksums of the files in the folder
 
 The TAP instruction list is the table in Interface, section Test access port.
 
@@ -399,12 +401,12 @@ Open items
    * - Figures not yet recorded
      - No run record gives the insertion delay of ``cfg_clk`` and ``tck``, the block's insertion delay at the typical and fast corners, or a measured readout stall. The bench shows a period of 1,024 events repeating every 1,338 cycles, which agrees with the stall of about 310 cycles, but it does not report the stall itself.
    * - Hand-off views
-     - ``build/handoff/`` holds views of the databases of commit c421506, whose top has the 0.37 um memory gap. The top's LEF and Liberty views in the flow's results were also written before the rebuild, and 302 of the rebuilt top's 329 signal pins lie elsewhere than in that LEF, by up to 173 um (``ev1_data[0]``). The views are to be written again from the final databases.
+     - ``make handoff`` takes each level's views from its final database and from the sign-off run that judged it, and fails when the run read other files or a LEF or Liberty view is older than its database (Hand-off views, ``doc/handoff.rst``). The views in ``build/handoff/`` were written before the partition's clock-balancing ECO and the top's latest rebuild, and their top LEF still has the VSS taps ending on their strap. They are to be written again once a sign-off run of the rebuilt top is recorded.
    * - Netlist and SPEF of the hand-off
-     - The netlists leave out the antenna diodes that the SPEF files name, so a timer that reads both drops the parasitics of every net with a diode (Project checks, section Running the checks). Sign-off and the flat checks time the extractions that they make themselves, not these files.
+     - The netlist is written from the final database with the antenna diodes, which the SPEF files name, and the SPEF files are sign-off's own extraction at each corner, so a timer that reads both keeps the parasitics of every net. ``make handoff`` reads each mode's constraints back on these views alone and prints the slack beside sign-off's (Hand-off views, ``doc/handoff.rst``, section How the views are checked). The check reads the kit's standard-cell Liberty, revision 0.1.4, where the flow and sign-off read the platform's revision 0.1.3, so its slack differs from sign-off's by the library revision.
    * - Clock tree path of the top's views
      - The top's slow Liberty view, written before the rebuild, gives ``core_clk`` a minimum clock tree path of 3.13 ns and a maximum of 2.68 ns, against 4.518 ns of flat insertion delay. Balance to table Clock, not to the view.
    * - VSS taps
-     - The VSS taps stand on the second strap from each edge, behind the outermost VDD strap, and TopMetal2 is the kit's top metal. A TopMetal2 feed from the north or south edge therefore reaches the VDD taps but cannot reach the VSS taps without crossing VDD. The LEF also blocks TopMetal2 over the whole block, taps included. The tap placement and the abstract need a change before your grid can join the block by routing.
+     - The taps now reach the die's edge (``flow/mtc_top/supply_taps.tcl``). Each VDD tap stands 30 um west of one sixth, one half or five sixths of the die's width and each VSS tap 30 um east of it. The outermost strap, VDD at both edges, is cut 10 um clear around each VSS tap behind it, with its vias from TopMetal1 in the cut removed, and every tap's metal and pin run on to the edge. The rebuilt top's LEF in the flow's results shows six 20 um TopMetal2 pins for each net that reach the edges: VDD at x = 940.34, 2,900.96 and 4,861.58 um (west ends), from y = 1,223.78 um to the north edge and from the south edge to 39.78 um, and VSS at x = 1,000.34, 2,960.96 and 4,921.58 um, from 1,199.78 um to the north edge and from the south edge to 63.78 um. That LEF still blocks TopMetal2 over the whole block, pins included, so your router must be allowed to reach the pins under the blockage. No sign-off run of this top is recorded yet.
    * - Antennas at the block's pins
      - The block's LEF carries no antenna area, and the block puts no diode at its own ports beyond the few that the router's antenna repair adds. Your antenna check cannot see the gate behind each input pin, so put a diode on your nets at the pins or ask for LEF antenna data.
