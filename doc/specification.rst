@@ -327,7 +327,7 @@ The four partitions sit in one row from west to east, with channels of at most 4
 
 The strip holds, from west to east, the TAP, register port, reset synchronizers and BIST controller, then the input registers, merge and distributor under the middle, the event bus, control and reduction stages under each partition, and the collector buffers at the east end. Events enter on the south edge under the merge and results leave on the east edge. The register port, TAP, scan ports, ``cfg_clk`` and ``tck`` are on the west edge near the strip, and ``core_clk`` is at the north end of the west edge.
 
-Partitions route on Metal1 to Metal5 with their grid on Metal5 and TopMetal1. The top routes up to TopMetal1 and uses TopMetal2 for power only. Each supply net is fed at six TopMetal2 taps, three on the north edge and three on the south edge.
+Partitions route on Metal1 to Metal5 with their grid on Metal5 and TopMetal1. The top routes up to TopMetal1 and uses TopMetal2 for power only. Each supply net is fed at six TopMetal2 taps, three on the north edge and three on the south edge, and every tap's metal and pin run to the die's edge.
 
 The clock trunk runs from the northwest pin down the west margin and along the strip to its middle. From there a balanced tree feeds the four partition clock pins and the strip's register groups. Because the partitions are identical, their internal insertion delays are equal, and the top's registers are clocked later by the same amount, to within the skew limit. Port budgets count from the mean clock arrival at the port registers, and the insertion delay does not use them up.
 
