@@ -193,33 +193,31 @@ Case                              Fault                                         
 Latest results
 --------------
 
-The scripts below ran on the final databases of both levels: the partition after its ECO, whose sign-off run says PASS (``runs/2026-12-21-partition-signoff-4.rst``), and the top after its ECO (``runs/2026-12-21-top-signoff.rst``). The flat scripts read the partition's sign-off output folder and the top's (``build/signoff/mtc_top_final``), with sign-off's extraction at each corner. ``make signoff-checks FLAT_CHECKS=`` ran the others on the flow's final databases and netlists, and every one passed. ``check_scan_wire`` passed then as well, when it left out the control trees. Its row below comes from a later run by hand on copies of the flow's final databases, after the top had been rebuilt. The row of ``bist_gatesim`` also comes from later runs by hand, on copies of the flow's final netlists of the same two levels and again after both levels were built once more (``runs/2026-12-21-bist-gatesim.rst``).
+The scripts below ran with ``make signoff-checks`` on the final databases of both levels, rebuilt in the closure: the partition after its clock-balancing ECO, whose sign-off run says PASS (``runs/2026-12-21-partition-clock.rst``), and the top rebuilt from synthesis on it (``runs/2026-12-21-top-closure.rst``). The flat scripts read both levels' sign-off output folders (``build/signoff/mtc_partition`` and ``build/signoff/mtc_top``), with sign-off's extraction at each corner. Every script passed except ``check_scan_wire``.
 
 ==================================  ==================================================================
 Script                              Result
 ==================================  ==================================================================
-``check_floorplan``                 Pass: every item, 51.4% placed in the 47 to 54% band
+``check_floorplan``                 Pass: every item
 ``check_scan`` (partition)          Pass: 4 segments of 654 flip-flops, each closed by a lockup latch
-``check_scan`` (top)                Pass: 16 chains of 877 or 878 flip-flops (0.1% apart), 2,616 of
-                                    2,616 partition flip-flops of ``core_clk`` and ``cfg_clk`` on
-                                    chains
+``check_scan`` (top)                Pass: 16 chains of 877 or 878 flip-flops (0.1% apart)
 ``scan_shift``                      Pass at both levels: 4 chains of 654 and 16 chains of 877 to 878
 ``check_reset_x``                   Pass
 ``tests/latency/run.sh``            Pass: 14 cycles
-``check_utilization``               Pass: 54.01% (band 52 to 56%)
-``check_hold_buffers``              Pass: partition 409 delay cells, 1.97%; top 798, 3.13%
+``check_utilization``               Pass: 54.40% (band 52 to 56%)
+``check_hold_buffers``              Pass: partition 410 delay cells, 1.94%; top 1,041, 4.04%
                                     (limit 10%)
-``check_scan_wire``                 Fails: partition 8.29%, top 11.65%, flat 9.37% of routed wire
+``check_scan_wire``                 Fails: partition 8.22%, top 11.51%, flat 9.28% of routed wire
                                     (limit 8%), table below
 ``bist_gatesim``                    Pass: 10,506 core cycles from start to done in each of the three
                                     runs (limit 50,000). The fault run reports exactly macro 9 at
                                     address 77 and macro 17 at address 200
 ``flat_timing``                     Pass: 10 of 10 mode and corner sessions, table below
-``clock_tree``                      Fails skew: 0.702 ns at the slow corner (limit 0.6); insertion
-                                    4.518 ns passes
-``ir_drop_workloads``               Pass, both configurations: BIST 212.1 mW, workload 132.2 mW
-                                    (top 30.1 and 22.1, each partition 45.5 and 27.1 to 27.7);
-                                    its bench list had lacked the memory fault package (fixed)
+``clock_tree``                      Pass: insertion 4.586 ns (limit 5.1), register skew 0.482 ns
+                                    (limit 0.6) at the slow corner
+``ir_drop_workloads``               Pass, both configurations: BIST 216.7 mW, workload 136.9 mW
+                                    (top 30.0 and 22.0, each partition 46.7 and 28.3 to 28.9;
+                                    typical corner, estimate)
 ==================================  ==================================================================
 
 Flat timing, in ns, with the partitions' netlists and extractions under ``u_partition0`` to ``u_partition3``. The ``capture``, ``bist`` and ``tap`` modes gave the figures of ``func``.
@@ -227,20 +225,20 @@ Flat timing, in ns, with the partitions' netlists and extractions under ``u_part
 =========  ======  =========  =========  ========  ========
 Mode       Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS
 =========  ======  =========  =========  ========  ========
-func       slow    0.361      0          0.159     0
-func       fast    2.181      0          0.041     0
-shift      slow    1.125      0          0.159     0
-shift      fast    4.294      0          0.041     0
+func       slow    0.289      0          0.207     0
+func       fast    2.217      0          0.054     0
+shift      slow    3.616      0          0.207     0
+shift      fast    4.338      0          0.054     0
 =========  ======  =========  =========  ========  ========
 
-The clock reaches the registers at these times at the slow corner. Each partition's own registers spread over 0.600 ns, from 3.87 to 4.52 ns, which uses the whole skew budget, and the top's registers start earlier, at 3.82 ns. The partitions' memories lead their registers by 0.415 ns and the top's by 0.594 ns, as the early taps intend. At the fast corner the register skew is 0.386 ns.
+The clock reaches the registers at these times at the slow corner. The partitions' memories lead their registers by 0.613 ns and the top's by 0.564 ns, as the early taps intend. At the fast corner the register skew is 0.295 ns. Shift-mode hold into and out of each partition is met with at least 0.429 ns at the slow corner.
 
 ============  =========  ======  ======  ======
 Level         Registers  Min     Mean    Max
 ============  =========  ======  ======  ======
-top           3,157      3.816   3.993   4.099
-u_partition0  2,620      3.918   4.122   4.518
-u_partition3  2,620      3.867   4.072   4.467
+top           3,157      4.104   4.246   4.367
+u_partition0  2,620      4.253   4.386   4.586
+u_partition3  2,620      4.215   4.347   4.548
 ============  =========  ======  ======  ======
 
 Scan wiring of the final levels, in mm of routed wire. The flat row counts the top once and the partition four times.
@@ -248,14 +246,14 @@ Scan wiring of the final levels, in mm of routed wire. The flat row counts the t
 =========  =======  ================  ==============  ======  ======
 Level      Chain    Scan-enable tree  scan_mode tree  Routed  Share
 =========  =======  ================  ==============  ======  ======
-partition  39.4     43.2              0               996.5   8.29%
-top        153.1    63.8              4.6             1902.1  11.65%
-flat       310.8    236.5             4.6             5888.2  9.37%
+partition  39.4     43.1              0               1003.1  8.22%
+top        154.6    61.1              4.6             1914.7  11.51%
+flat       312.2    233.5             4.6             5927.3  9.28%
 =========  =======  ================  ==============  ======  ======
 
-At the top, most of the chain wiring runs between the scan ports on the west edge and the segments. From the ``scan_in`` ports to the first cells it takes 44.9 mm, and from the partitions' ``scan_out`` pins back to the ``scan_out`` ports 49.6 mm. Together that is 94.5 mm, or 5.0% of the top's routed wire, and it grows with the distance of each chain's partition from the west edge, from 0.6 mm for chain 0 to 11.4 mm for chain 15. The links within the 16 top segments take the other 58.4 mm. The longest of them are the hops from a closing lockup latch to the partition's ``scan_in`` pin (1,132 um in segment 5 and 829 um in segment 4). With the scan-enable tree at 3.36%, the port hops and the tree alone exceed the limit. Levels 0 to 4 of the tree take only 3.0 of its 63.8 mm, and the rest lies in the nets that reach the flip-flops.
+At the top, most of the chain wiring runs between the scan ports on the west edge and the segments. From the ``scan_in`` ports to the first cells it takes 45.3 mm, and from the partitions' ``scan_out`` pins back to the ``scan_out`` ports 50.1 mm. Together that is 95.4 mm, or 5.0% of the top's routed wire, and it grows with the distance of each chain's partition from the west edge, from 0.9 mm for chain 0 to 11.4 mm for chain 15. Any order of a chain's cells still has to reach its partition from the west edge and come back, so the hops are set by where the plan puts the scan ports. The links within the 16 top segments take the other 59.2 mm; the longest are the hops from a closing lockup latch to the partition's ``scan_in`` pin (1,042 um in segment 5 and 841 um in segment 4). With the scan-enable tree at 3.19%, the port hops and the tree alone exceed the limit.
 
-In the partition the scan-enable tree is the larger part (4.33%), and the chain branches of the ``Q`` nets add 3.58%. The longest partition link (1,056 um of wire for 330 um between its pins) runs around the macro column. Counted as before, with the trees left out and the branches estimated from the half-perimeter, the same copies gave 2.96% and 6.95%.
+In the partition the scan-enable tree is the larger part (4.30%), and the chain branches of the ``Q`` nets add 3.55%. For 2,616 flip-flops spread over about 0.95 mm2 of logic, the usual estimate for evenly spread points (0.7 times the square root of count times area) gives about 35 mm for the shortest tour through them and about as much for the shortest tree. The chains and the enable tree take close to that now, so ordering alone is not expected to bring the partition to 8%; this is an estimate, and no reordered partition was built. The longest partition link (1,056 um of wire for 330 um between its pins) runs around the macro column. This miss stands in ``signoff/pending``.
 
 The earlier results, on the first routed partition and the top after its clock tree on placement parasitics, were setup -1.045 ns in the BIST comparators and shift hold -0.075 ns at ``scan_in[5]`` (flat timing), and 0.617 ns of skew. Both timing misses closed in the routed levels.
 

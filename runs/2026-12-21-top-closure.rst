@@ -1,0 +1,52 @@
+Top closure: scan_mode repair, reachable supply taps and the flat clock window
+=============================================================================
+
+The top was rebuilt from synthesis on the partition of ``runs/2026-12-21-partition-clock.rst`` (RTL dfcbcb5, flow at commit 842379c, 8 threads). The rebuilt top of the previous record missed only on two ``scan_mode`` pins, and the flat clock check missed skew by 0.102 ns. Three changes went in before the rebuild, and the top's ECO gained the clock window.
+
+Changes
+-------
+
+``scan_mode`` is free in the flow. ``flow/mtc_top/flow.sdc`` now removes the functional mode's case analysis from ``scan_mode`` as it did for ``scan_en`` and ``scan_in``, with the same two-period budget. Every repair step then sees the net from the west-edge port to the reset synchronizers' bypass and the four partition pins. ``make top-held-ports STAGE=6_final`` lists the ports that each set of constraints holds by case analysis and, for those that the functional mode holds, the tree that the flow built:
+
+===========  =======  ======  ==================  ==============
+Port         Buffers  Loads   Span (um)           Worst slew, ns
+===========  =======  ======  ==================  ==============
+scan_en      585      3,599   5,823 x 301         1.567
+scan_mode    6        10      4,406 x 59          0.887
+scan_in[*]   1 to 4   1 each  one flip-flop each  0.054 to 0.651
+===========  =======  ======  ==================  ==============
+
+The flow's own constraints hold no port. Sign-off found ``scan_mode`` at 2.865 ns on the previous top (limit 2.507 ns). It now passes the electrical check with every other pin, and the ``mtc_top:electrical`` row left ``signoff/pending``.
+
+``core_rst_n`` is held high in shift and capture. The hand-off constraint check (``scripts/check_handoff_sdc``) found four endpoints that no clock reaches in those modes, ``u_partition0`` to ``u_partition3`` ``core_rst_n``. With ``scan_mode`` high the reset bypass passes the port straight to them. The tester holds the reset inactive through scan, because a low level clears the chains, so ``constraints/mtc_top/func.sdc`` now sets it to 1 by case analysis in those modes, and the scan-mode reset crossing in ``signoff/mtc_top.toml`` names only ``cfg_rst_n`` and ``trst_n``. A first whole run, started before that entry changed, failed ``crossings`` on it and failed ``electrical`` on the stale pending row; it was stopped after 7 minutes.
+
+Every supply tap reaches the die's edge. TopMetal2 is the kit's top metal, and each rail's taps stood on its outermost strap at one edge and behind the other rail's strap at the other. ``flow/mtc_top/supply_taps.tcl`` now puts the VDD tap 30 um west and the VSS tap 30 um east of each sixth point, cuts the outer strap 10 um clear around a tap behind it, removes that strap's TopVia2 cuts in the gap, and runs the tap's metal and pin on to the edge. ``check_power_grid`` finds every shape of both nets connected.
+
+Clock window
+------------
+
+The top's ECO (``flow/mtc_top/eco_settings.tcl``) balances its register branches onto the partitions' window. It aims every branch within 0.45 ns of the partitions' latest register, taken as the latest partition clock pin plus the partition's own latest register latency from its slow view. On the repair extraction the top's registers arrived at 4.040 to 4.362 ns against a window of 3.953 to 4.403 ns, so no delay cell was needed (``eco.rpt``). The partition's later registers (mean latency 1.498 ns at sign-off, 0.19 ns later than before) had already moved the trunk's target, since the tree step balances each strip branch to the partitions' mean arrival.
+
+``scripts/clock_tree`` on the two sign-off outputs now passes at the slow corner:
+
+============  =========  ======  ======  ======
+Level         Registers  Min     Mean    Max
+============  =========  ======  ======  ======
+top           3,157      4.104   4.246   4.367
+u_partition0  2,620      4.253   4.386   4.586
+u_partition1  2,620      4.220   4.353   4.554
+u_partition2  2,620      4.243   4.376   4.576
+u_partition3  2,620      4.215   4.347   4.548
+============  =========  ======  ======  ======
+
+==================  ==================  =================
+Figure              Before (c421506)    After (842379c)
+==================  ==================  =================
+Insertion delay     4.518 ns            4.586 ns
+Register skew       0.702 ns (fails)    0.482 ns
+Fast-corner skew    0.386 ns            0.295 ns
+Macro lead, top     0.594 ns            0.564 ns
+Macro lead, parts   0.415 ns            0.613 ns
+==================  ==================  =================
+
+Shift-mode hold between the partitions' branches and the top's is met with at least 0.429 ns at the slow corner (``u_partition2`` out of it), and ``scripts/flat_timing`` passes all ten mode and corner sessions with setup +0.289 ns at slow and hold +0.054 ns at fast.
