@@ -311,6 +311,11 @@ partition-clock-spread:
 top-clock-spread:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/clock_spread.tcl RUN_LOG_NAME_STEM=clock_spread_$(STAGE) REPORT_SOURCE=$(STAGE)
 
+# Picture of the routed top drawn from its merged GDS, partitions included
+.PHONY: top-gds-picture
+top-gds-picture: $(STAMPS)/top-final.done
+	$(PYTHON_EXE) flow/common/layout_image.py --layout $(TOP_RESULTS)/6_final.gds --out $(TOP_RESULTS)/6_final_gds.png
+
 # Ports that the constraints hold by case analysis, and the repaired
 # trees of those that the functional mode holds
 .PHONY: top-held-ports

@@ -32,3 +32,6 @@ date,level,run,rtl,stage_reached,setup_worst_slack_ns,setup_tns_ns,hold_worst_sl
 2026-12-21,mtc_top,first ECO (every wire routed again) and first whole sign-off,dfcbcb5,GDS (SIGNOFF FAIL: electrical 1 pin; clocks 12 pins; rtl and equiv configuration error; DRC 10 well markers),0.539,0.000,0.074,0,10,416087,,,2026-12-21-top-signoff.rst
 2026-12-21,mtc_top,final ECO (cells for capacitance; clock-pin buffers; hold) and sign-off without DRC,dfcbcb5,GDS (SIGNOFF PARTIAL: 27 pass),0.542,0.000,0.048,0,,416485,21141,,2026-12-21-top-signoff.rst
 2026-12-21,mtc_top,rebuilt with the collector memories 5.17 um apart (floorplan to ECO),dfcbcb5,GDS (SIGNOFF FAIL: electrical 2 slew pins on scan_mode; drc only by a stale pending row),0.379,0.000,0.021,0,0,416590,,,2026-12-21-top-signoff.rst
+2026-12-21,mtc_partition,balancing ECO (clock window 0.30 ns) and whole sign-off with --record,dfcbcb5,GDS (SIGNOFF PASS: 29 checks),0.203,0.000,0.087,0,0,344939,20650,54.4,2026-12-21-partition-clock.rst
+2026-12-21,mtc_top,rebuilt from synthesis: first whole sign-off stopped at 7 min (crossings: stale core_rst_n entry; electrical: stale pending row),dfcbcb5,GDS (stopped),,,,0,,,,,2026-12-21-top-closure.rst
+2026-12-21,both levels,gate-level BIST on the routed netlists with and without stuck cells,dfcbcb5,gate-level simulation (13 of 13 pass; 10506 cycles),,,,,,,,,2026-12-21-bist-gatesim.rst

@@ -32,13 +32,18 @@ def block_sizes(lef_files):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--gds", nargs="+", required=True)
-    parser.add_argument("--map", required=True)
+    parser.add_argument("--def", dest="def_file")
+    parser.add_argument("--layout", help="a merged GDS, drawn as it is, in place of --def")
+    parser.add_argument("--lef", nargs="+", default=[])
+    parser.add_argument("--gds", nargs="+", default=[])
+    parser.add_argument("--map")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1200)
     args = parser.parse_args()
+    if bool(args.def_file) == bool(args.layout):
+        parser.error("give either --def with --lef, --gds and --map, or --layout")
+    if args.def_file and not (args.lef and args.gds and args.map):
+        parser.error("--def needs --lef, --gds and --map")
 
     # Read the design with each cell's own layout
     options = db.LoadLayoutOptions()
@@ -51,9 +56,10 @@ def main():
     config.produce_labels = False
     config.produce_lef_labels = False
     config.produce_cell_outlines = True
-    print(f"layout_image: reading {args.def_file}")
+    source = args.def_file or args.layout
+    print(f"layout_image: reading {source}")
     view = lay.LayoutView()
-    index = view.load_layout(args.def_file, options, True)
+    index = view.load_layout(source, options if args.def_file else db.LoadLayoutOptions(), True)
     layout = view.cellview(index).layout()
 
     # Draw each block that has no layout as a filled box
