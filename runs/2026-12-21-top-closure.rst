@@ -50,3 +50,39 @@ Macro lead, parts   0.415 ns            0.613 ns
 ==================  ==================  =================
 
 Shift-mode hold between the partitions' branches and the top's is met with at least 0.429 ns at the slow corner (``u_partition2`` out of it), and ``scripts/flat_timing`` passes all ten mode and corner sessions with setup +0.289 ns at slow and hold +0.054 ns at fast.
+
+Sign-off
+--------
+
+``signoff run signoff/mtc_top.toml --record -j 12`` on the rebuilt top (started at commit 842379c, 1 h 51 min, of which DRC 6,631 s) gave SIGNOFF PASS with 30 checks; frozen, rebuilt, faults and record were not applicable. It wrote ``runs/signoff.csv``. The partition it reads is the one signed off in ``runs/2026-12-21-partition-clock.rst``.
+
+::
+
+  PASS  crossings    15 of 15 items passed, 167 s
+  PASS  electrical   46 of 46 items passed, 196 s
+  PASS  slack        99 of 99 items passed, 212 s
+  PASS  lvs          11 of 11 items passed, 1131 s
+  PASS  drc          3 of 3 items passed, 6631 s
+  SIGNOFF PASS mtc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+=====================================  ======================  ======================
+Figure                                 Rebuilt top before      Closure top
+=====================================  ======================  ======================
+Verdict                                FAIL, 28 pass           PASS, 30 pass
+Electrical                             2 slew pins on          46 of 46
+                                       ``scan_mode``
+Setup WNS slow / fast (func)           +0.379 / n.a. ns        +0.485 / +2.349 ns
+Setup WNS slow, shift                  n.a.                    +3.614 ns
+Hold WNS fast / slow                   +0.021 / n.a. ns        +0.065 / +0.226 ns
+TNS                                    0                       0 in every mode
+DRC, router markers                    0, 0                    0, 0
+LVS                                    clean                   clean
+IR drop (BIST run, typical, estimate)  n.a.                    0.355% (4.26 mV)
+Power over the BIST run (estimate)     198.55 mW               202.16 mW
+Placed cells                           n.a.                    21,421
+Clock-pin slew, typical                n.a.                    78.3 ps
+=====================================  ======================  ======================
+
+The project's checks (``make signoff-checks``, doc/checks.rst, Latest results) pass on these levels except ``check_scan_wire``, which counts the scan-only wiring in full and fails at 8.22% (partition), 11.51% (top) and 9.28% (flat) against 8%. That miss stands in ``signoff/pending``. The flat timing, clock tree, gate-level BIST (10,506 cycles, and the fault run with exactly the two injected macros) and workload power (BIST 216.7 mW against 136.9 mW, estimate) pass.
+
+Not run: a ``make signoff`` from a clean checkout. These runs judged databases built in the work tree by the committed flow.

@@ -19,22 +19,22 @@ mtc_partition,synth_cells,16774
 mtc_partition,timed_endpoints,34256
 mtc_partition,wire_length_um,1.00314e+06
 mtc_top,bench_alternate_rate_permille,1000
-mtc_top,bench_bist_cycles,10657
-mtc_top,bench_bist_done_ns,119686
-mtc_top,bench_bist_start_ns,33636
+mtc_top,bench_bist_cycles,10835
+mtc_top,bench_bist_done_ns,138636
+mtc_top,bench_bist_start_ns,51286
 mtc_top,bench_event_rate_permille,1000
 mtc_top,bench_hot_pixel_cycles_per_event,2.5
 mtc_top,bench_partition_cycles_per_event,2
-mtc_top,cell_area_um2,416592
+mtc_top,cell_area_um2,420846
 mtc_top,core_area_um2,7.36953e+06
 mtc_top,die_area_um2,7.42604e+06
-mtc_top,excepted_endpoints,20597
-mtc_top,exceptions,18
-mtc_top,hold_slack_ns,0.021299
+mtc_top,excepted_endpoints,7973
+mtc_top,exceptions,19
+mtc_top,hold_slack_ns,0.06489
 mtc_top,max_delays_ns,77.3
 mtc_top,period_ns,7.3
-mtc_top,power_mw,198.55
-mtc_top,setup_slack_ns,0.379361
+mtc_top,power_mw,202.164
+mtc_top,setup_slack_ns,0.485032
 mtc_top,synth_cells,15578
-mtc_top,timed_endpoints,59695
-mtc_top,wire_length_um,1.9021e+06
+mtc_top,timed_endpoints,53383
+mtc_top,wire_length_um,1.91469e+06
