@@ -35,3 +35,4 @@ date,level,run,rtl,stage_reached,setup_worst_slack_ns,setup_tns_ns,hold_worst_sl
 2026-12-21,mtc_partition,balancing ECO (clock window 0.30 ns) and whole sign-off with --record,dfcbcb5,GDS (SIGNOFF PASS: 29 checks),0.203,0.000,0.087,0,0,344939,20650,54.4,2026-12-21-partition-clock.rst
 2026-12-21,mtc_top,rebuilt from synthesis: first whole sign-off stopped at 7 min (crossings: stale core_rst_n entry; electrical: stale pending row),dfcbcb5,GDS (stopped),,,,0,,,,,2026-12-21-top-closure.rst
 2026-12-21,both levels,gate-level BIST on the routed netlists with and without stuck cells,dfcbcb5,gate-level simulation (13 of 13 pass; 10506 cycles),,,,,,,,,2026-12-21-bist-gatesim.rst
+2026-12-21,mtc_top,rebuilt from synthesis (scan_mode free; core_rst_n held in scan modes; taps to the edge) and whole sign-off with --record,dfcbcb5,GDS (SIGNOFF PASS: 30 checks),0.485,0.000,0.065,0,0,420846,21421,,2026-12-21-top-closure.rst
