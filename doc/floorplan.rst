@@ -243,7 +243,7 @@ The abstract of a hardened partition carries no antenna area, so neither level's
 Open items
 ----------
 
-- The partition is signed off after its clock-balancing ECO, with 0.324 ns of clock skew at sign-off (``runs/2026-12-21-partition-clock.rst``). Before it, the partition's own registers spread over 0.600 ns of flat clock arrival at the slow corner, which used the whole skew budget of the block, and the flat register skew was 0.702 ns against 0.6 ns (``doc/checks.rst``, Latest results). The flat skew over both levels has not been measured since.
-- The top has been built again with its ECO balancing onto the partitions' window, the supply taps reaching the die's edge and ``scan_mode`` free in the flow's constraints. Its LEF shows the taps at the edge, but no run record gives its sign-off, its clock figures or its ``scan_mode`` slew yet. The rebuilt top before these changes had a clean DRC and missed the slew limit only at two pins of the ``scan_mode`` net (``runs/2026-12-21-top-signoff.rst``, last section).
+- Both levels are signed off on this floorplan (``runs/2026-12-21-partition-clock.rst``, ``runs/2026-12-21-top-closure.rst``). The partition's clock-balancing ECO brought its skew at sign-off from 0.570 to 0.324 ns, and the flat register skew over both levels is 0.482 ns against 0.6 ns, with 4.586 ns of insertion delay (``doc/checks.rst``, Latest results). The top needed no delay cell in its ECO, because its registers already lay within the partitions' window. ``scan_mode`` is repaired along the strip (6 buffers, worst slew 0.887 ns) and passes sign-off's electrical check.
+- Scan-only wiring counted in full is over 8% at both levels (``signoff/pending``). At the top most of it is the run of each chain from the west-edge scan ports to its partition and back, which the floorplan's port positions set.
 - The top's LEF still blocks TopMetal2 over the whole block, taps included, so your router must be allowed to reach the tap pins under that blockage.
 - The static IR drop of the top, with the partitions inside, is judged by the top's sign-off only.
