@@ -467,4 +467,6 @@ The frozen outlines, from the routed databases (``runs/2026-12-21-partition-sign
 - Partition ``mtc_partition``: die 1,423.20 x 948.80 um (1,350,332 um2), core 1,413.60 x 941.22 um (1,330,509 um2), 54.0% utilization on the final database (339,659 um2 of cells and 378,894 um2 of memories).
 - Top ``mtc_top``: die 5,881.92 x 1,262.52 um (7,426,042 um2), the four partitions in one row over a strip of 302.40 um (Floorplan, section Top die).
 
+Sign-off. Both levels pass ``signoff`` at these outlines: the partition with 29 checks after its clock-balancing ECO (``runs/2026-12-21-partition-clock.rst``, 54.4% utilization on that database) and the top with 30 checks, DRC included (``runs/2026-12-21-top-closure.rst``). The project's own checks pass except the scan-only wiring counted in full, which stands in ``signoff/pending``.
+
 The run table ``runs/runs.csv`` and its records hold the figures of each run; figures taken on placement or global-route parasitics there are estimates.
