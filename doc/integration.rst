@@ -3,7 +3,7 @@ Integration notes
 
 The multi-tau correlator ``mtc_top`` is a hard block of 5,881.92 x 1,262.52 um for the detector readout chip. It takes four event streams from the sensor front-end on its south edge and sends one packet of correlation sums per accumulation period on a 64-bit AXI4-Stream from its east edge. You configure it through a request and acknowledge register port and test it through an IEEE 1149.1 TAP and 16 scan chains, all on its west edge. Inside, four copies of the hardened partition ``mtc_partition`` stand in a row along the north, over a strip of top-level logic along the south edge. Interface gives the ports, the register map and the TAP data registers, and Specification gives the design.
 
-The partition is signed off and the top is not yet. Closing the last misses, listed in Open items, redoes the partition from its clock tree and the top from synthesis, so the measured figures will change. Every measured figure names the run record in ``runs/`` that gave it, or says that none does yet, and the measured figures are kept in the tables of Measured figures so that they can be updated in one place. Open items lists what is still missing.
+Both levels are signed off. ``signoff`` gives SIGNOFF PASS at ``mtc_partition`` with 29 checks (``runs/2026-12-21-partition-clock.rst``) and at ``mtc_top`` with 30 checks (``runs/2026-12-21-top-closure.rst``). The one open miss of the project's own checks is the scan-only wiring counted in full, which stands in ``signoff/pending`` and in Open items. Every measured figure names the run record in ``runs/`` that gave it, or says that none does, and the measured figures are kept in the tables of Measured figures so that they can be updated in one place.
 
 Pins
 ----
@@ -12,50 +12,42 @@ The block routes signals up to TopMetal1 and uses TopMetal2 for its supply only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 8 9 24 25
+   :widths: 40 10 10 40
 
    * - Pins
      - Edge
      - Layer
      - Window
-     - On the rebuilt top
    * - ``core_clk``
      - West
      - Metal3
      - Fixed at y = 1,242.36, 20 um below the northwest corner on the track grid
-     - y = 1,242.36
    * - ``cfg_clk``, ``tck``
      - West
      - Metal3
      - y = 5 to 304
-     - y = 253.26 and 273.42
    * - ``reg_*``
      - West
      - Metal3
      - y = 5 to 304
-     - y = 62.58 to 301.14
    * - ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``cfg_rst_n``, ``core_rst_n``
      - West
      - Metal3
      - y = 5 to 304
-     - y = 250.74 to 270.90
    * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - West
      - Metal3
      - y = 5 to 304
-     - y = 267.54 to 303.66
    * - ``evN_valid``, ``evN_ready``, ``evN_data``
      - South
      - Metal2
      - x = 2,240 to 3,640 (700 um either side of the middle)
-     - x = 2,240.16 to 3,217.44
    * - ``res_tvalid``, ``res_tready``, ``res_tdata``, ``res_tlast``
      - East
      - Metal3
      - y = 5 to 304
-     - y = 44.94 to 266.70
 
-The windows come from ``flow/mtc_top/pins.tcl``, and the last column from the final database of the rebuilt top (``runs/2026-12-21-top-signoff.rst``, section Rebuilt top with the memory gap). Pins on the west and east edges are 0.72 x 0.20 um, pins on the south edge 0.20 x 0.72 um, and ``core_clk`` is 1.00 x 0.30 um.
+The windows come from ``flow/mtc_top/pins.tcl``. Pins on the west and east edges are 0.72 x 0.20 um, pins on the south edge 0.20 x 0.72 um, and ``core_clk`` is 1.00 x 0.30 um.
 
 Each partition has every pin on its own south edge, on Metal2, facing the strip, with ``core_clk`` fixed at the middle of that edge (``flow/mtc_partition/pins.tcl``). The partitions' south edges lie at y = 306.18 um, so their clock pins are at x = 746.40, 2,209.44, 3,672.48 and 5,135.52 um of the block. The partition's supply pins are its TopMetal1 straps, 4 um wide, with VSS and VDD alternating every 30 um, which the top joins from TopMetal2.
 
@@ -72,9 +64,9 @@ Clock        Period            Pin                            Use
 
 The three clocks are asynchronous to each other, and the block synchronizes every crossing. In scan shift, ``core_clk`` and ``cfg_clk`` run on one 40 ns waveform.
 
-``core_clk`` enters at the northwest corner. A trunk runs from the pin down the west margin and along the strip to its middle. From there, branches of equal length with six buffers each take it to the four partition clock pins and, through register taps, to the strip's registers. Each partition builds its own register tree from its clock pin and hangs its memories on a branch tapped about 0.4 ns ahead of its registers. The top pads its register branches to the partitions' mean register arrival, so the whole block is balanced to one arrival time.
+``core_clk`` enters at the northwest corner. A trunk runs from the pin down the west margin and along the strip to its middle. From there, branches of equal length with six buffers each take it to the four partition clock pins and, through register taps, to the strip's registers. Each partition builds its own register tree from its clock pin and hangs its memories on an earlier branch, so that they are clocked ahead of its registers (table Clock gives the lead). The top pads its register branches to the partitions' mean register arrival, so the whole block is balanced to one arrival time.
 
-Balance your tree so that the block's port registers are clocked at the same time as the front-end and serializer registers that they talk to. Take the mean register arrival of the top in table Clock (about 4.0 ns at the slow corner), not the latest. The port budgets below count from the mean clock arrival at the port registers, so the insertion delay does not consume them. The limit on insertion delay is 5.1 ns, and the limit on skew over the registers of both levels is 0.6 ns.
+Balance your tree so that the block's port registers are clocked at the same time as the front-end and serializer registers that they talk to. Take the mean register arrival of the top in table Clock (about 4.25 ns at the slow corner), not the latest. The port budgets below count from the mean clock arrival at the port registers, so the insertion delay does not consume them. The limit on insertion delay is 5.1 ns, and the limit on skew over the registers of both levels is 0.6 ns.
 
 Port timing
 -----------
@@ -98,18 +90,18 @@ Each port is timed with an ``sg13g2_buf_4`` driver and a 20 fF load. ``tdo`` cha
 Supply
 ------
 
-``VDD`` and ``VSS`` are each fed at six TopMetal2 taps of 20 x 16 um, made by ``flow/mtc_top/supply_taps.tcl`` on the block's outermost TopMetal2 straps. These straps are 16 um wide and run east to west, with VDD and VSS alternating every 24 um.
+``VDD`` and ``VSS`` are each fed at six TopMetal2 taps, three on the north edge and three on the south edge, which ``flow/mtc_top/supply_taps.tcl`` puts on the northmost and southmost TopMetal2 strap of each net. The straps are 16 um wide and run east to west, with VDD and VSS alternating every 24 um. Every tap pin is 20 um wide and runs on TopMetal2 from its strap to the block's edge.
 
-=======  =====  ==================================  ==============================
-Net      Edge   Strap (y, um)                       Tap centers (x, um)
-=======  =====  ==================================  ==============================
-``VDD``  North  1,223.78 to 1,239.78, outermost     980.34, 2,940.96, 4,901.58
-``VSS``  North  1,199.78 to 1,215.78, second        980.34, 2,940.96, 4,901.58
-``VDD``  South  23.78 to 39.78, outermost           980.34, 2,940.96, 4,901.58
-``VSS``  South  47.78 to 63.78, second              980.34, 2,940.96, 4,901.58
-=======  =====  ==================================  ==============================
+=======  =====  ==========================  ==============================  ======================
+Net      Edge   Strap (y, um)               Tap pin centers (x, um)         Tap pin (y, um)
+=======  =====  ==========================  ==============================  ======================
+``VDD``  North  1,223.78 to 1,239.78        950.34, 2,910.96, 4,871.58      1,223.78 to 1,262.52
+``VSS``  North  1,199.78 to 1,215.78        1,010.34, 2,970.96, 4,931.58    1,199.78 to 1,262.52
+``VDD``  South  23.78 to 39.78              950.34, 2,910.96, 4,871.58      0 to 39.78
+``VSS``  South  47.78 to 63.78              1,010.34, 2,970.96, 4,931.58    0 to 63.78
+=======  =====  ==========================  ==============================  ======================
 
-The taps sit at one sixth, one half and five sixths of the block's width, and they are the same on the top before and after its rebuild. The VSS taps lie behind the VDD strap as seen from the edge (see Open items).
+Each VDD tap stands 30 um west and each VSS tap 30 um east of one sixth, one half or five sixths of the block's width. The VDD strap is the outermost at both edges, so it is cut 10 um clear on each side of every VSS tap, and its vias from TopMetal1 in the cut are removed. Your grid can therefore join all 12 taps on TopMetal2 from outside the block. The taps are as built in the signed-off top (``runs/2026-12-21-top-closure.rst``, section Changes). Note that the top's LEF blocks TopMetal2 over the whole block, the tap pins included, so your router must be allowed to reach the pins under that blockage (see Open items).
 
 The block's static IR-drop limit is 2% per rail at 1.25 times the heavier of the sustained workload and an all-macro BIST run. Static drop scales with current, so this is 1.6% at the heavier workload's own power. The drops of the two levels add, and the limit is divided between them as below. The budget counts from the taps, so the drop in your grid up to the taps is outside it. The BIST run is the heavier workload, and its figures are in table Power.
 
@@ -176,7 +168,7 @@ Scan
 
 Scan uses 16 chains of muxed flip-flops, from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the west edge. Chain i runs through segment i of the strip and segment i mod 4 of partition i / 4. A lockup latch closes every segment, which covers every partition crossing, and another sits at every change of clock. The TAP is not scanned, so it works during scan test, and the SRAM macros are tested by BIST and not by scan.
 
-Set the test pins as below. While ``scan_mode`` is high the reset pins drive the block's resets directly, bypassing the synchronizers, so hold them high to keep the flip-flops out of reset.
+Set the test pins as below. While ``scan_mode`` is high the reset pins drive the block's resets directly, bypassing the synchronizers, so hold them high to keep the flip-flops out of reset. The top's constraints hold ``core_rst_n`` at 1 by case analysis in ``shift`` and ``capture``, so a reset pulse in capture is not timed.
 
 ================  =====================  ==========================================
 Pin               Shift                  Capture
@@ -185,7 +177,7 @@ Pin               Shift                  Capture
 ``scan_en``       1                      0
 ``core_clk``      40 ns                  7.30 ns
 ``cfg_clk``       40 ns, same waveform   20 ns
-``core_rst_n``    1                      1, or pulsed low to test the reset paths
+``core_rst_n``    1                      1
 ``cfg_rst_n``     1                      1
 ``trst_n``        0, or the TAP in use   0, or the TAP in use
 ================  =====================  ==========================================
@@ -200,7 +192,7 @@ A net between the strip and a partition is split between the levels. Its long wi
 - the partition beside every gate that one of its inputs reaches (``flow/mtc_partition/antennas.tcl``)
 - the top under every partition input pin, in the strip's row below it, and beside every gate that a partition output reaches (``flow/mtc_top/antennas.tcl``)
 
-The router's own antenna repair then runs after global and after detailed routing. A diode in parallel with the gate gives the charge that the wire collects during plasma etching a leakage path around the gate oxide, which is the diode protection of *Strategies to Cope with Plasma Charging Damage in Design and Layout Phases*, section III (Use of Diode Protection). The same section notes that the diodes load the circuit, and they are part of the extracted netlists that sign-off times. The antenna check of sign-off passes at both levels (``runs/2026-12-21-partition-signoff-4.rst``, ``runs/2026-12-21-top-signoff.rst``).
+The router's own antenna repair then runs after global and after detailed routing. A diode in parallel with the gate gives the charge that the wire collects during plasma etching a leakage path around the gate oxide, which is the diode protection of *Strategies to Cope with Plasma Charging Damage in Design and Layout Phases*, section III (Use of Diode Protection). The same section notes that the diodes load the circuit, and they are part of the extracted netlists that sign-off times. The antenna check of sign-off passes at both levels (``runs/2026-12-21-partition-clock.rst``, ``runs/2026-12-21-top-closure.rst``).
 
 The block's own pins get no such diode. Its LEF carries no antenna area either, so your antenna check cannot see the gate behind each input pin (see Open items).
 
@@ -237,7 +229,7 @@ The TAP instruction list is the table in Interface, section Test access port.
 Measured figures
 ----------------
 
-The figures below are at the slow corner unless a row says otherwise. Power and IR drop are taken at the typical corner on the SRAMs' typical views, and they are estimates. The flat figures come from the project's checks on the final databases of both levels before the top was rebuilt (Project checks, section Latest results), which the run record named in their rows points to. They carry the constraints' 5% late derate at every pin.
+The figures below are at the slow corner unless a row says otherwise. Power and IR drop are taken at the typical corner on the SRAMs' typical views, and they are estimates. The flat figures come from the project's checks on the sign-off outputs of both levels (Project checks, section Latest results), which the run record named in their rows gives. They carry the constraints' 5% late derate at every pin.
 
 Clock
 ~~~~~
@@ -251,45 +243,45 @@ Clock
      - Limit
      - Run record
    * - Block insertion delay, pin to the latest register (flat)
-     - 4.518 ns
+     - 4.586 ns
      - 5.1 ns
-     - ``runs/2026-12-21-top-signoff.rst``
+     - ``runs/2026-12-21-top-closure.rst``
    * - Block register skew, top and partitions (flat)
-     - 0.702 ns, 0.386 ns at the fast corner
+     - 0.482 ns, 0.295 ns at the fast corner
      - 0.6 ns
-     - ``runs/2026-12-21-top-signoff.rst``
+     - ``runs/2026-12-21-top-closure.rst``
    * - Top registers, earliest, mean and latest (flat)
-     - 3.816, 3.993, 4.099 ns
+     - 4.104, 4.246, 4.367 ns
      -
-     - ``runs/2026-12-21-top-signoff.rst``
+     - ``runs/2026-12-21-top-closure.rst``
    * - ``u_partition0`` registers (flat)
-     - 3.918, 4.122, 4.518 ns
+     - 4.253, 4.386, 4.586 ns
      -
-     - ``runs/2026-12-21-top-signoff.rst``
+     - ``runs/2026-12-21-top-closure.rst``
    * - ``u_partition3`` registers (flat)
-     - 3.867, 4.072, 4.467 ns
+     - 4.215, 4.347, 4.548 ns
      -
-     - ``runs/2026-12-21-top-signoff.rst``
+     - ``runs/2026-12-21-top-closure.rst``
    * - Memory clock lead on the registers, partition and top (flat)
-     - 0.415, 0.594 ns
+     - 0.613, 0.564 ns
      -
-     - ``runs/2026-12-21-top-signoff.rst``
+     - ``runs/2026-12-21-top-closure.rst``
    * - Top alone with the partitions as views, latency, register skew and port-register skew
-     - 3.78, 0.93 (judged only at ports) and 0.741 ns
+     - 4.023, 0.850 (judged only at ports) and 0.636 ns
      -
-     - ``runs/2026-12-21-top-signoff.rst``, section Final top
+     - ``runs/2026-12-21-top-closure.rst``, section Sign-off
    * - Top clock-pin slew, typical
-     - 102.2 ps
+     - 78.3 ps
      - 150 ps
-     - ``runs/2026-12-21-top-signoff.rst``, section Final top
+     - ``runs/2026-12-21-top-closure.rst``, section Sign-off
    * - Partition alone from its clock pin, latency, skew and port-register skew
-     - 1.313, 0.570 and 0.378 ns
+     - 1.498, 0.324 and 0.196 ns
      - 0.5 ns at ports
-     - ``runs/2026-12-21-partition-signoff-4.rst``
+     - ``runs/2026-12-21-partition-clock.rst``
    * - Partition clock-pin slew, typical
-     - 60.2 ps
+     - 97.4 ps
      - 150 ps
-     - ``runs/2026-12-21-partition-signoff-4.rst``
+     - ``runs/2026-12-21-partition-clock.rst``
 
 Power
 ~~~~~
@@ -303,31 +295,31 @@ Power
      - Limit
      - Run record
    * - Block power, sustained workload (flat, estimate)
-     - 132.2 mW (top 22.1, each partition 27.1 to 27.7)
+     - 136.9 mW (top 22.0, each partition 28.3 to 28.9)
      -
-     - ``runs/2026-12-21-top-signoff.rst``
+     - ``runs/2026-12-21-top-closure.rst``
    * - Block power, BIST run (flat, estimate)
-     - 212.1 mW (top 30.1, each partition 45.5)
+     - 216.7 mW (top 30.0, each partition 46.7)
      -
-     - ``runs/2026-12-21-top-signoff.rst``
+     - ``runs/2026-12-21-top-closure.rst``
    * - Top power over the BIST run, as sign-off takes it for IR drop (estimate)
-     - 198.9 mW, of which memories and partitions 177.3 mW. Rebuilt top 198.55 mW
+     - 202.16 mW
      -
-     - ``runs/2026-12-21-top-signoff.rst``
+     - ``runs/2026-12-21-top-closure.rst``, section Sign-off
    * - Partition power over the BIST run, as sign-off takes it (estimate)
-     - 42.59 mW (macros 21.18, clock 9.17)
+     - 43.46 mW
      -
-     - ``runs/2026-12-21-partition-signoff-4.rst``
-   * - Top static IR drop (estimate)
-     - VSS 0.251% (3.01 mV), VDD 0.228%
+     - ``runs/2026-12-21-partition-clock.rst``
+   * - Top static IR drop, worst rail (estimate)
+     - 0.355% (4.26 mV)
      - 1.0%
-     - ``runs/2026-12-21-top-signoff.rst``, section Final top
-   * - Partition static IR drop (estimate)
-     - VDD 0.080% (0.96 mV), VSS 0.073%
+     - ``runs/2026-12-21-top-closure.rst``, section Sign-off
+   * - Partition static IR drop, worst rail (estimate)
+     - 0.080% (0.96 mV)
      - 0.6%
-     - ``runs/2026-12-21-partition-signoff-4.rst``
+     - ``runs/2026-12-21-partition-clock.rst``
    * - Block static IR drop, the sum of both levels (estimate)
-     - 0.331%, and 0.41% at 1.25 times the power
+     - 0.435%, and 0.54% at 1.25 times the power
      - 1.6%, 2.0%
      - Sum of the two rows above
 
@@ -345,19 +337,19 @@ Test
    * - Input rate, pixels spread evenly
      - 1,000 events per 1,000 cycles
      - 990
-     - ``runs/signoff.csv``, ``runs/2026-12-21-top-signoff.rst``
+     - ``runs/signoff.csv``, ``runs/2026-12-21-top-closure.rst``
    * - One partition, distinct pixels hit every frame
      - 2.00 cycles per event
      - 2.0
-     - ``runs/signoff.csv``, ``runs/2026-12-21-top-signoff.rst``
+     - ``runs/signoff.csv``, ``runs/2026-12-21-top-closure.rst``
    * - One hot pixel in all four streams
      - 2.50 cycles per event
      - 4.0
-     - ``runs/signoff.csv``, ``runs/2026-12-21-top-signoff.rst``
+     - ``runs/signoff.csv``, ``runs/2026-12-21-top-closure.rst``
    * - Pixels hit every second frame
      - 1,000 events per 1,000 cycles
      -
-     - ``runs/signoff.csv``, ``runs/2026-12-21-top-signoff.rst``
+     - ``runs/signoff.csv``, ``runs/2026-12-21-top-closure.rst``
    * - Readout stall per period, ``res_tready`` high
      - About 310 cycles
      -
@@ -367,17 +359,17 @@ Test
      -
      - None, counted from the RTL (Interface, section Memory BIST)
    * - BIST through the TAP, ``BIST_CTRL`` to the first status read that shows done, RTL
-     - 10,657 core cycles
+     - 10,835 core cycles
      - 50,000
-     - ``runs/signoff.csv``, ``runs/2026-12-21-top-signoff.rst``
+     - ``runs/signoff.csv``, ``runs/2026-12-21-top-closure.rst``
    * - The same on the routed netlists of both levels
-     - 10,506 core cycles, pass
+     - 10,506 core cycles, pass. A fault run reports exactly the two macros with stuck cells, each at its own address
      - 50,000
-     - ``runs/2026-12-21-top-signoff.rst``
+     - ``runs/2026-12-21-bist-gatesim.rst``
    * - Scan chains
      - 16 chains of 877 or 878 flip-flops, each with a partition segment of 654
      - Within 5%
-     - ``runs/2026-12-21-top-signoff.rst``
+     - ``runs/2026-12-21-top-closure.rst`` (Project checks, section Latest results)
    * - One load of the longest chain at 25 MHz
      - 35.1 us
      -
@@ -392,21 +384,17 @@ Open items
 
    * - Item
      - State
-   * - Top sign-off
-     - The rebuilt top's whole run ended SIGNOFF FAIL with 28 checks passed and no DRC marker in any deck. Its ``drc`` check failed only on a pending row for the old well markers, which has since been removed. Electrical fails on the slew at two antenna diodes on the ``scan_mode`` net (2.865 and 2.546 ns against 2.507 ns), because the flow holds ``scan_mode`` by case analysis and no repair buffers its 4.4 mm net. Leaving it free in the flow's constraints is the fix, and it redoes the top from synthesis (``runs/2026-12-21-top-signoff.rst``, ``signoff/pending``).
-   * - Block register skew
-     - 0.702 ns against 0.6 ns. Each partition's own registers spread over 0.600 ns, so the partition's tree must be balanced more tightly, from its clock tree on, and the top's registers then moved to match (``signoff/pending``, row ``clock_tree``).
-   * - Flat checks on the rebuilt top
-     - Flat timing, the block's clock tree, gate-level BIST and the workload power ran on the top before its rebuild, whose collector memories were 0.37 um apart. They have not been run on the rebuilt top, and its IR drop, clock-pin slew and port-register skew are not in its run record.
+   * - Scan-only wiring
+     - Counted in full (chain links, lockup nets, scan ports and the scan-enable and ``scan_mode`` trees), the scan-only wiring is 8.22% of the routed wire in the partition, 11.51% in the top and 9.28% flat, against 8%. This is the one miss of the project's own checks, and it stands in ``signoff/pending`` (row ``check_scan_wire``). At the top, the hops of the 16 chains between the west-edge scan ports and their partitions take 95.4 mm (5.0%), and with the scan-enable tree (3.19%) they alone exceed the limit. In the partition the scan-enable tree (4.30%) and the chain links (3.55%) are close to the shortest tree and tour that its flip-flops allow, which is an estimate. No reordered or re-pinned level has been built (``runs/2026-12-21-top-closure.rst``, Project checks, section Latest results). The miss does not change the views or the test pins.
+   * - TopMetal2 blockage over the taps
+     - The top's LEF blocks TopMetal2 over the whole block, the supply tap pins included. Your router must be allowed to reach the tap pins under that blockage, or the blockage must be cut back at the taps.
+   * - Clean-checkout release
+     - No ``make signoff`` and ``make handoff`` from a clean checkout on one commit has been run. Both sign-off runs judged databases built in the work tree by the committed flow (``runs/2026-12-21-top-closure.rst``).
    * - Figures not yet recorded
      - No run record gives the insertion delay of ``cfg_clk`` and ``tck``, the block's insertion delay at the typical and fast corners, or a measured readout stall. The bench shows a period of 1,024 events repeating every 1,338 cycles, which agrees with the stall of about 310 cycles, but it does not report the stall itself.
-   * - Hand-off views
-     - ``make handoff`` takes each level's views from its final database and from the sign-off run that judged it, and fails when the run read other files or a LEF or Liberty view is older than its database (Hand-off views, ``doc/handoff.rst``). The views in ``build/handoff/`` were written before the partition's clock-balancing ECO and the top's latest rebuild, and their top LEF still has the VSS taps ending on their strap. They are to be written again once a sign-off run of the rebuilt top is recorded.
    * - Netlist and SPEF of the hand-off
      - The netlist is written from the final database with the antenna diodes, which the SPEF files name, and the SPEF files are sign-off's own extraction at each corner, so a timer that reads both keeps the parasitics of every net. ``make handoff`` reads each mode's constraints back on these views alone and prints the slack beside sign-off's (Hand-off views, ``doc/handoff.rst``, section How the views are checked). The check reads the kit's standard-cell Liberty, revision 0.1.4, where the flow and sign-off read the platform's revision 0.1.3, so its slack differs from sign-off's by the library revision.
    * - Clock tree path of the top's views
-     - The top's slow Liberty view, written before the rebuild, gives ``core_clk`` a minimum clock tree path of 3.13 ns and a maximum of 2.68 ns, against 4.518 ns of flat insertion delay. Balance to table Clock, not to the view.
-   * - VSS taps
-     - The taps now reach the die's edge (``flow/mtc_top/supply_taps.tcl``). Each VDD tap stands 30 um west of one sixth, one half or five sixths of the die's width and each VSS tap 30 um east of it. The outermost strap, VDD at both edges, is cut 10 um clear around each VSS tap behind it, with its vias from TopMetal1 in the cut removed, and every tap's metal and pin run on to the edge. The rebuilt top's LEF in the flow's results shows six 20 um TopMetal2 pins for each net that reach the edges: VDD at x = 940.34, 2,900.96 and 4,861.58 um (west ends), from y = 1,223.78 um to the north edge and from the south edge to 39.78 um, and VSS at x = 1,000.34, 2,960.96 and 4,921.58 um, from 1,199.78 um to the north edge and from the south edge to 63.78 um. That LEF still blocks TopMetal2 over the whole block, pins included, so your router must be allowed to reach the pins under the blockage. No sign-off run of this top is recorded yet.
+     - The clock tree path that the top's Liberty views give ``core_clk`` is not the block's insertion delay and falls well short of it. Balance your tree to table Clock, not to the view.
    * - Antennas at the block's pins
      - The block's LEF carries no antenna area, and the block puts no diode at its own ports beyond the few that the router's antenna repair adds. Your antenna check cannot see the gate behind each input pin, so put a diode on your nets at the pins or ask for LEF antenna data.
