@@ -86,3 +86,17 @@ Clock-pin slew, typical                n.a.                    78.3 ps
 The project's checks (``make signoff-checks``, doc/checks.rst, Latest results) pass on these levels except ``check_scan_wire``, which counts the scan-only wiring in full and fails at 8.22% (partition), 11.51% (top) and 9.28% (flat) against 8%. That miss stands in ``signoff/pending``. The flat timing, clock tree, gate-level BIST (10,506 cycles, and the fault run with exactly the two injected macros) and workload power (BIST 216.7 mW against 136.9 mW, estimate) pass.
 
 Not run: a ``make signoff`` from a clean checkout. These runs judged databases built in the work tree by the committed flow.
+
+Scan wiring attempt
+-------------------
+
+One change of chain order was judged at global placement, in a copy of the flow outside the repository. The partition's segments are split west to east, and the western ones weave between the memory bands. Splitting them south to north instead was tried, to keep each segment's walk off the memories. ``scripts/check_scan_wire --estimate`` on the two placed partitions, built side by side from the same commit with 4 threads:
+
+=======================  ===========  ===========  =========
+Split                    Chain (mm)   Enable (mm)  Share
+=======================  ===========  ===========  =========
+West to east (as built)  42.9         29.8         10.19%
+South to north           43.2         29.8         10.22%
+=======================  ===========  ===========  =========
+
+The chain branches fell by 1.7 mm, but the hops to the south-edge ports grew by 1.9 mm, so the split stays as built. The estimate reads higher than the routed figure (8.22% on the routed partition) because it counts each net's spanning tree over its pins.

@@ -36,3 +36,4 @@ date,level,run,rtl,stage_reached,setup_worst_slack_ns,setup_tns_ns,hold_worst_sl
 2026-12-21,mtc_top,rebuilt from synthesis: first whole sign-off stopped at 7 min (crossings: stale core_rst_n entry; electrical: stale pending row),dfcbcb5,GDS (stopped),,,,0,,,,,2026-12-21-top-closure.rst
 2026-12-21,both levels,gate-level BIST on the routed netlists with and without stuck cells,dfcbcb5,gate-level simulation (13 of 13 pass; 10506 cycles),,,,,,,,,2026-12-21-bist-gatesim.rst
 2026-12-21,mtc_top,rebuilt from synthesis (scan_mode free; core_rst_n held in scan modes; taps to the edge) and whole sign-off with --record,dfcbcb5,GDS (SIGNOFF PASS: 30 checks),0.485,0.000,0.065,0,0,420846,21421,,2026-12-21-top-closure.rst
+2026-12-21,mtc_partition,scan segments split south to north (trial in a copy of the flow),dfcbcb5,global placement (scan wiring estimate 10.22% against 10.19% as built),,,,,,,,,2026-12-21-top-closure.rst
