@@ -87,16 +87,24 @@ The project's checks (``make signoff-checks``, doc/checks.rst, Latest results) p
 
 Not run: a ``make signoff`` from a clean checkout. These runs judged databases built in the work tree by the committed flow.
 
-Scan wiring attempt
--------------------
+Scan wiring attempts
+--------------------
 
-One change of chain order was judged at global placement, in a copy of the flow outside the repository. The partition's segments are split west to east, and the western ones weave between the memory bands. Splitting them south to north instead was tried, to keep each segment's walk off the memories. ``scripts/check_scan_wire --estimate`` on the two placed partitions, built side by side from the same commit with 4 threads:
+Three changes of chain order were judged at global placement, each in a copy of the flow outside the repository, on partitions placed side by side from the same commit with 4 threads. The partition's segments are split west to east, the western ones weave between the memory bands, and each segment is walked by nearest neighbour and then shortened by 2-opt.
 
-=======================  ===========  ===========  =========
-Split                    Chain (mm)   Enable (mm)  Share
-=======================  ===========  ===========  =========
-West to east (as built)  42.9         29.8         10.19%
-South to north           43.2         29.8         10.22%
-=======================  ===========  ===========  =========
+- Split south to north instead, to keep each segment's walk off the memories.
+- Walk to the flip-flop that least grows the previous flip-flop's output net (the distance to that net's pin box, plus a tenth of the distance to the flip-flop), since the routed share is mostly those nets' scan branches, without the 2-opt pass, which measures flip-flop to flip-flop.
+- The same walk, followed by the 2-opt pass.
 
-The chain branches fell by 1.7 mm, but the hops to the south-edge ports grew by 1.9 mm, so the split stays as built. The estimate reads higher than the routed figure (8.22% on the routed partition) because it counts each net's spanning tree over its pins.
+``scripts/check_scan_wire --estimate`` on the placed partitions:
+
+===============================  ===========  ===========  =========
+Order                            Chain (mm)   Enable (mm)  Share
+===============================  ===========  ===========  =========
+As built                         42.9         29.8         10.19%
+Split south to north             43.2         29.8         10.22%
+Net growth, no 2-opt             46.7         29.8         10.67%
+Net growth, then 2-opt           42.7         29.8         10.17%
+===============================  ===========  ===========  =========
+
+The south-to-north split cut the chain branches by 1.7 mm but lengthened the hops to the south-edge ports by 1.9 mm. The growth walk alone was worse, and with 2-opt it gained 0.2 mm, which is within what a different placement would move. None of the three was taken. The estimate reads higher than the routed figure (8.22% on the routed partition) because it counts each net's spanning tree over its pins. At the top no order can remove the runs to and from the west-edge scan ports (95.4 mm), which the floorplan's port positions set.

@@ -37,3 +37,5 @@ date,level,run,rtl,stage_reached,setup_worst_slack_ns,setup_tns_ns,hold_worst_sl
 2026-12-21,both levels,gate-level BIST on the routed netlists with and without stuck cells,dfcbcb5,gate-level simulation (13 of 13 pass; 10506 cycles),,,,,,,,,2026-12-21-bist-gatesim.rst
 2026-12-21,mtc_top,rebuilt from synthesis (scan_mode free; core_rst_n held in scan modes; taps to the edge) and whole sign-off with --record,dfcbcb5,GDS (SIGNOFF PASS: 30 checks),0.485,0.000,0.065,0,0,420846,21421,,2026-12-21-top-closure.rst
 2026-12-21,mtc_partition,scan segments split south to north (trial in a copy of the flow),dfcbcb5,global placement (scan wiring estimate 10.22% against 10.19% as built),,,,,,,,,2026-12-21-top-closure.rst
+2026-12-21,mtc_partition,scan walk by output-net growth without 2-opt (trial in a copy of the flow),dfcbcb5,global placement (scan wiring estimate 10.67%),,,,,,,,,2026-12-21-top-closure.rst
+2026-12-21,mtc_partition,scan walk by output-net growth then 2-opt (trial in a copy of the flow),dfcbcb5,global placement (scan wiring estimate 10.17%),,,,,,,,,2026-12-21-top-closure.rst
