@@ -253,7 +253,7 @@ flat       312.2    233.5             4.6             5927.3  9.28%
 
 At the top, most of the chain wiring runs between the scan ports on the west edge and the segments. From the ``scan_in`` ports to the first cells it takes 45.3 mm, and from the partitions' ``scan_out`` pins back to the ``scan_out`` ports 50.1 mm. Together that is 95.4 mm, or 5.0% of the top's routed wire, and it grows with the distance of each chain's partition from the west edge, from 0.9 mm for chain 0 to 11.4 mm for chain 15. Any order of a chain's cells still has to reach its partition from the west edge and come back, so the hops are set by where the plan puts the scan ports. The links within the 16 top segments take the other 59.2 mm; the longest are the hops from a closing lockup latch to the partition's ``scan_in`` pin (1,042 um in segment 5 and 841 um in segment 4). With the scan-enable tree at 3.19%, the port hops and the tree alone exceed the limit.
 
-In the partition the scan-enable tree is the larger part (4.30%), and the chain branches of the ``Q`` nets add 3.55%. For 2,616 flip-flops spread over about 0.95 mm2 of logic, the usual estimate for evenly spread points (0.7 times the square root of count times area) gives about 35 mm for the shortest tour through them and about as much for the shortest tree. The chains and the enable tree take close to that now, so ordering alone is not expected to bring the partition to 8%; this is an estimate, and no reordered partition was built. The longest partition link (1,056 um of wire for 330 um between its pins) runs around the macro column. This miss stands in ``signoff/pending``.
+In the partition the scan-enable tree is the larger part (4.30%), and the chain branches of the ``Q`` nets add 3.55%. For 2,616 flip-flops spread over about 0.95 mm2 of logic, the usual estimate for evenly spread points (0.7 times the square root of count times area) gives about 35 mm for the shortest tour through them and about as much for the shortest tree. The chains and the enable tree take close to that now, so ordering alone is not expected to bring the partition to 8%; this is an estimate. Three trials of the chain order, judged at placement, gained at most 0.02 points (``runs/2026-12-21-top-closure.rst``). The longest partition link (1,056 um of wire for 330 um between its pins) runs around the macro column. This miss stands in ``signoff/pending``.
 
 The earlier results, on the first routed partition and the top after its clock tree on placement parasitics, were setup -1.045 ns in the BIST comparators and shift hold -0.075 ns at ``scan_in[5]`` (flat timing), and 0.617 ns of skew. Both timing misses closed in the routed levels.
 

@@ -58,7 +58,7 @@ The design is specified in `doc/` (reStructuredText): `doc/specification.rst`, `
 
 ## Open
 
-- Scan-only wiring counted in full misses 8% at both levels and flat (`signoff/pending`, row `check_scan_wire`). At the top the 16 chains run from the west-edge scan ports to their partitions and back (95.4 mm, 5.0%), and with the scan-enable tree (3.19%) that alone passes the limit. In the partition the scan-enable tree (4.30%) and the chain links (3.55%) are close to the shortest tree and tour that its 2,616 flip-flops allow (an estimate). No reordered or re-pinned level was built.
+- Scan-only wiring counted in full misses 8% at both levels and flat (`signoff/pending`, row `check_scan_wire`). At the top the 16 chains run from the west-edge scan ports to their partitions and back (95.4 mm, 5.0%), and with the scan-enable tree (3.19%) that alone passes the limit. In the partition the scan-enable tree (4.30%) and the chain links (3.55%) are close to the shortest tree and tour that its 2,616 flip-flops allow (an estimate). Three trials of the partition's chain order, judged at placement, gained at most 0.02 points (runs/2026-12-21-top-closure.rst), and no re-pinned top was built.
 - Release 1.0 (a `make signoff` and `make handoff` from a clean clone on one commit) has not been run. The sign-off runs above judged databases built in the work tree from the committed flow, and no run has rebuilt both levels from a clean checkout.
 - The top's LEF blocks TopMetal2 over the whole block, the supply tap pins included; a chip router may need the blockage cut back at the taps.
 - Latency is 15 cycles when all four updates of an event fall in one bank (counted as contention).
