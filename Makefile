@@ -326,9 +326,12 @@ include mk/handoff.mk
 
 # Sign-off
 # Each level is built to GDS and judged in full, the partition first. The
-# project's own checks then run on the routed databases and netlists, and
-# every one of them runs even when an earlier one fails.
+# project's own checks run on the routed databases and netlists, and every
+# one of them runs even when an earlier one fails. SIGNOFF_FLAGS passes
+# options to both runs (a release takes --release --record).
 SIGNOFF_JOBS ?= 4
+TOP_SIGNOFF_JOBS ?= 10
+SIGNOFF_FLAGS ?=
 SIGNOFF_OUT ?= build/signoff
 PARTITION_FINAL = $(PARTITION_RESULTS)/6_final
 TOP_FINAL = $(TOP_RESULTS)/6_final
@@ -338,14 +341,14 @@ POST_ROUTE_CHECKS ?= \
   "scripts/check_utilization $(PARTITION_FINAL).odb" \
   "scripts/check_hold_buffers --logs $(PARTITION_LOGS) $(PARTITION_FINAL).odb --logs $(TOP_LOGS) $(TOP_FINAL).odb" \
   "scripts/check_scan_wire $(PARTITION_FINAL).odb $(TOP_FINAL).odb"
-# The flat checks read the netlists and the slow and fast parasitics of
-# each level's sign-off output, so they follow the two sign-off runs.
+# The flat checks read the slow and fast parasitics of each level's
+# sign-off output, so they follow the two sign-off runs. The others read
+# only the routed databases and netlists.
 FLAT_CHECKS ?= \
   "scripts/flat_timing --top $(SIGNOFF_OUT)/mtc_top --partition $(SIGNOFF_OUT)/mtc_partition" \
   "scripts/clock_tree --top $(SIGNOFF_OUT)/mtc_top --partition $(SIGNOFF_OUT)/mtc_partition" \
-  "scripts/bist_gatesim --netlist $(TOP_FINAL).v --partition-netlist $(PARTITION_FINAL).v" \
   "scripts/ir_drop_workloads --top $(SIGNOFF_OUT)/mtc_top --partition $(SIGNOFF_OUT)/mtc_partition"
-PROJECT_CHECKS = \
+LAYOUT_CHECKS = \
   "scripts/check_floorplan $(PARTITION_RESULTS)/3_3_place_gp.odb" \
   "scripts/check_scan $(PARTITION_FINAL).odb --chains $(PARTITION_RESULTS)/scan_chains.txt" \
   "scripts/check_scan $(TOP_FINAL).odb --chains $(TOP_RESULTS)/scan_chains.txt --partition-chains $(PARTITION_RESULTS)/scan_chains.txt" \
@@ -353,33 +356,48 @@ PROJECT_CHECKS = \
   "scripts/scan_shift --chains $(TOP_RESULTS)/scan_chains.txt $(TOP_FINAL).v --partition-chains $(PARTITION_RESULTS)/scan_chains.txt --partition-netlist $(PARTITION_FINAL).v" \
   "scripts/check_reset_x --netlist $(TOP_FINAL).v --partition-netlist $(PARTITION_FINAL).v" \
   "tests/latency/run.sh" \
-  $(POST_ROUTE_CHECKS) \
-  $(FLAT_CHECKS)
+  "scripts/bist_gatesim --netlist $(TOP_FINAL).v --partition-netlist $(PARTITION_FINAL).v" \
+  $(POST_ROUTE_CHECKS)
+PROJECT_CHECKS = $(LAYOUT_CHECKS) $(FLAT_CHECKS)
 
-.PHONY: signoff signoff-partition signoff-top signoff-checks
+.PHONY: signoff signoff-partition signoff-top signoff-checks signoff-checks-layout signoff-checks-flat
+# The partition's sign-off runs beside the top's flow, and the checks that
+# read only the databases and netlists run beside the top's sign-off. Every
+# step runs even when an earlier one fails (-k).
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-partition || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-partition top-final || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-top signoff-checks-layout || status=1; \
+	$(MAKE) --no-print-directory signoff-checks-flat || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: PASS"; fi; \
 	exit $$status
 
 signoff-partition: $(STAMPS)/partition-final.done
-	signoff run signoff/mtc_partition.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mtc_partition
+	signoff run signoff/mtc_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mtc_partition
 
 signoff-top: $(STAMPS)/top-final.done
-	signoff run signoff/mtc_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mtc_top
+	signoff run signoff/mtc_top.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mtc_top
 
-signoff-checks: $(STAMPS)/partition-final.done $(STAMPS)/top-final.done
+# Run a list of checks, each even when an earlier one fails
+define run_checks
 	@failed=0; \
-	for check in $(PROJECT_CHECKS); do \
+	for check in $(1); do \
 	  echo "signoff-checks: $$check"; \
 	  if $$check; then echo "signoff-checks: PASS $$check"; \
 	  else echo "signoff-checks: FAIL $$check"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "signoff-checks: $$failed failed"; \
 	[ $$failed -eq 0 ]
+endef
+
+signoff-checks: $(STAMPS)/partition-final.done $(STAMPS)/top-final.done
+	$(call run_checks,$(PROJECT_CHECKS))
+
+signoff-checks-layout: $(STAMPS)/partition-final.done $(STAMPS)/top-final.done
+	$(call run_checks,$(LAYOUT_CHECKS))
+
+signoff-checks-flat: $(STAMPS)/partition-final.done $(STAMPS)/top-final.done
+	$(call run_checks,$(FLAT_CHECKS))
 
 .PHONY: clean-flow
 clean-flow:
