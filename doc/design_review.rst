@@ -61,7 +61,7 @@ The plan was reviewed by working concrete cases through it, and each fault that 
      - ``+test=resets`` (a core reset that leaves one stream a frame ahead), ``+test=vectors`` (case ``wrap``, whose stream 3 starts a frame ahead)
    * - A period with a partial or mixed configuration. A period marker that passes while the thresholds are still being written starts a period with a partly written set, or the partitions load it at different markers.
      - Medium
-     - Staging registers and a commit register. The committed set is written into every partition while all four wait in the readout, and the merge takes the new period at the same marker.
+     - Staging registers and a commit, which is a write of 1 to ``CONTROL``. The committed set is written into every partition while all four wait in the readout, and the merge takes the new period at the same marker.
      - ``+test=registers``
    * - The first period after a core reset not using the programmed set. The working copies return to their reset values while the staging registers keep the programmed ones, so the first period classifies with the wrong ring map and period.
      - Medium
@@ -71,7 +71,7 @@ The plan was reviewed by working concrete cases through it, and each fault that 
 Review of the implementation changes
 ------------------------------------
 
-The changes that the implementation made to the plan were reviewed in the same way, against the RTL of commit dfcbcb5. The history loop and the scatter-add are run in the unit testbenches of ``tests/unit``, with the kit's SRAM models (``+define+FUNCTIONAL``) and an independent model in each. ``make unit`` runs both on the RTL and on a mutated copy of each, which must fail. The latency case was run in a copy of the latency bench with a changed hit pattern. The other changes were traced cycle by cycle through the RTL and were not simulated.
+The changes that the implementation made to the plan were reviewed in the same way, against the RTL of commit dfcbcb5. The history loop and the scatter-add are run in the unit testbenches of ``tests/unit``, with the kit's SRAM models (``+define+FUNCTIONAL``) and an independent model in each. ``make unit`` runs both on the RTL and on mutated copies of their RTL, three of ``mtc_history`` and one of ``mtc_accum_bank``, each of which must fail. The latency case was run in a copy of the latency bench with a changed hit pattern. The other changes were traced cycle by cycle through the RTL and were not simulated.
 
 .. list-table::
    :header-rows: 1
@@ -87,11 +87,11 @@ The changes that the implementation made to the plan were reviewed in the same w
      - ``tests/latency/run.sh``: lags 1, 4, 5 and 8 measure 14 (the target), lags 1, 4, 6 and 7 report ``latency_one_bank_cycles`` 15.
    * - Pixel history loop (change 1). Worked: a scrub, an event and a second event on one word in consecutive cycles, with both events' reads skipped and the first event forwarded from the scrub's write; an event forwarded from the last-write register while a scrub of another word updates; a scrub issued between an event's skipped read and its write-back. None failed.
      - None
-     - No change. The unit testbench ``tests/unit/mtc_history_tb.sv`` drives ``mtc_history`` with both history macros, replays every issued event and scrub in issue order into a model of the words, and compares every record and every write-back. A third of the events fall on the word at the scrub pointer or the one just scrubbed, a third on one of the last four pixels, and frame ends come in phases from none to about one in two cycles. Eight seeds of 200,000 cycles passed, with 37,797 to 52,540 events (36% of their reads skipped), 66,112 to 85,170 scrub reads, 4,614 to 11,638 cycles with 256 scrubs pending, and a flush and clear halfway. With the ``fetch_loads_last`` term removed (``tests/unit/history_without_loads_last.patch``) every seed fails, with 15,055 to 20,759 mismatches.
+     - No change. The unit testbench ``tests/unit/mtc_history_tb.sv`` drives ``mtc_history`` with both history macros, replays every issued event and scrub in issue order into a model of the words, and compares every record and every write-back. A third of the events fall on the word at the scrub pointer or the one just scrubbed, a third on one of the last four pixels, and frame ends come in phases from none to about one in two cycles. Eight seeds of 200,000 cycles passed, with 37,797 to 52,540 events (36% of their reads skipped), 66,112 to 85,170 scrub reads, 4,614 to 11,638 cycles with 256 scrubs pending, and a flush and clear halfway. With the ``fetch_loads_last`` term removed (``tests/unit/history_without_loads_last.patch``) every seed fails, with 15,055 to 20,759 mismatches. The figures are those that the testbench prints as committed at 400af8c, which added the count of cycles with 256 scrubs pending, and ``runs/`` keeps no record of the run. The other two mutated copies (``tests/unit/history_frame_end_lost.patch`` and ``tests/unit/history_idle_reads.patch``) must fail too, and their failing figures are not given here.
      - ``make unit`` (``tests/unit/mtc_history_tb.sv``), ``+test=hot``, ``+test=wrap``, ``+test=workload``
    * - Bank queues and lane mapping (change 2). Worked: a bank queue full when the next record's entries arrive, four updates of one event in one bank, and updates to one accumulator from successive events at distances of one and two cycles through the port-B write and both forwarding registers. None failed.
      - None
-     - No change. The unit testbench ``tests/unit/mtc_scatter_add_tb.sv`` drives ``mtc_scatter_add`` with both accumulator macros. It issues events only against ``record_room`` and sends each record two cycles later, in eight rounds of 20,000 events over three rings, with 80% of the lags from 1, 2, 4, 6 and 7 and gaps in phases. After each round it waits for ``drained``, reads and clears every word of both banks as the readout does, and compares all 512 accumulators with the model, as well as every intensity update. Six seeds of about 480,000 updates each passed. With the forwarding from the older write removed (``tests/unit/scatter_add_without_older_forward.patch``) every seed fails, with 336 to 365 mismatches.
+     - No change. The unit testbench ``tests/unit/mtc_scatter_add_tb.sv`` drives ``mtc_scatter_add`` with both accumulator macros. It issues events only against ``record_room`` and sends each record two cycles later, in eight rounds of 20,000 events over three rings, with 80% of the lags from 1, 2, 4, 6 and 7 and gaps in phases. After each round it waits for ``drained``, reads and clears every word of both banks as the readout does, and compares all 512 accumulators with the model, as well as every intensity update. Six seeds of about 480,000 updates each passed. With the forwarding from the older write removed (``tests/unit/scatter_add_without_older_forward.patch``) every seed fails, with 336 to 365 mismatches. ``runs/`` keeps no record of this run either.
      - ``make unit`` (``tests/unit/mtc_scatter_add_tb.sv``), ``+test=partition``, ``+test=alternate``, ``+test=workload``, ``+test=hot``
    * - Input buffer (change 3), traced only. Worked: eight entries at depth 8 with the head leaving and an entry arriving in one cycle, the ring slot written for an entry that goes to the head, a marker at the head, and the scrub reference when the head empties after an event with an entry of stamp f-512 left in its word. None failed.
      - None
