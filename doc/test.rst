@@ -92,7 +92,7 @@ The hand-off does not carry these files. ``make handoff`` (``mk/handoff.mk``) ru
 Shift and capture
 -----------------
 
-Set the test pins as below before you shift. While ``scan_mode`` is high the reset synchronizers pass ``core_rst_n`` and ``cfg_rst_n`` straight through, so hold them high to keep the flip-flops out of reset.
+Set the test pins as below before you shift. While ``scan_mode`` is high the reset synchronizers pass ``core_rst_n`` and ``cfg_rst_n`` straight through, so hold them high to keep the flip-flops out of reset. The top's constraints hold ``core_rst_n`` at 1 by case analysis in ``shift`` and ``capture`` (Constraints, section Exceptions), so a reset pulse in capture is not timed.
 
 ================  =====================  ==========================================
 Pin               Shift                  Capture
@@ -101,7 +101,7 @@ Pin               Shift                  Capture
 ``scan_en``       1                      0
 ``core_clk``      40 ns                  7.30 ns
 ``cfg_clk``       40 ns, same waveform   20 ns
-``core_rst_n``    1                      1, or pulsed low to test the reset paths
+``core_rst_n``    1                      1
 ``cfg_rst_n``     1                      1
 ``trst_n``        0, or the TAP in use   0, or the TAP in use
 ================  =====================  ==========================================
@@ -153,7 +153,7 @@ Case                            Fault                                           
 
 The two ``.tcl`` cases are OpenROAD scripts that read a stitched partition (``SOURCE_DB``, and ``SOURCE_CHAINS`` for the second) and write the faulty copy (``BAD_DB``, and ``BAD_NETLIST`` for the second). The ``.args`` case is given to ``check_reset_x`` with ``--plusargs``.
 
-The checks were last run on the placed databases that the flow wrote with scan inserted, before the clock tree and routing:
+The first runs of the checks were on the placed databases that the flow wrote with scan inserted, before the clock tree and routing:
 
 ======================================  ======================================================================
 Run                                     Result
@@ -167,7 +167,7 @@ Run                                     Result
 Each case in ``tests/cases/scan/``      Fails as listed above
 ======================================  ======================================================================
 
-The routed netlists have not been simulated yet. Shift-mode hold between the partitions' clock branches is left to sign-off timing, because the simulations have no delays but the 0.1 ns on each output.
+``make signoff-checks`` then ran all three on the final routed databases and netlists of both levels, and each passed (Project checks, section Latest results). The bit counts and times of those runs are not recorded. Shift-mode hold between the partitions' clock branches is left to sign-off timing and ``scripts/flat_timing``, because the simulations have no delays but the 0.1 ns on each output.
 
 Memory BIST
 -----------
@@ -180,7 +180,7 @@ The BIST controller in the strip tests all 18 macros at once with March C-, soli
 4. Read bit 1 (pass), and for each macro its fail flag and first failing address.
 5. Write 1 to ``CONTROL`` to restart the data path, which BIST leaves as after a core reset.
 
-The instruction codes, the ``BIST_STATUS`` fields and the macro numbering are given in Interface, section Test access port, and the run's steps in the Integration notes, section Memory BIST. A run takes about 10,500 core cycles, against the 50,000 allowed.
+The instruction codes, the ``BIST_STATUS`` fields and the macro numbering are given in Interface, section Test access port, and the run's steps in the Integration notes, section Memory BIST. A run takes about 10,500 core cycles, against the 50,000 allowed: 10,506 from start to done on the routed netlists of both levels (``runs/2026-12-21-bist-gatesim.rst``), and 10,835 in the RTL bench, whose count includes the start handshake and the polling (Specification, section Test).
 
 Unit testbenches
 ----------------
@@ -198,7 +198,7 @@ Testbench               Unit                   Checks
                                                readout does and compares it with the model. Six seeds
 ======================  =====================  ==========================================================
 
-``make unit`` (``mk/unit.mk``, ``tests/unit/run.sh``) runs both on the RTL, where every seed must pass, and on copies of the RTL mutated by the patches in ``tests/unit/``, where every seed must fail: three in ``mtc_history`` (the forwarding source, a frame end lost under a finishing scrub, and reads in idle cycles) and one in ``mtc_accum_bank`` (the forwarding from the older write). It prints its progress and takes about 100 s. CI runs it as ``ci-unit`` (Constraints, section Checks in CI). Design review, section Review of the implementation changes, gives the figures of the runs.
+``make unit`` (``mk/unit.mk``, ``tests/unit/run.sh``) runs both on the RTL, where every seed must pass, and on copies of the RTL mutated by the patches in ``tests/unit/``, where every seed must fail: three in ``mtc_history`` (the forwarding source, a frame end lost under a finishing scrub, and reads in idle cycles) and one in ``mtc_accum_bank`` (the forwarding from the older write). It prints its progress and takes about 100 s, a time that no run record gives. CI runs it as ``ci-unit`` (Constraints, section Checks in CI). Design review, section Review of the implementation changes, gives the figures of the RTL runs and of the first mutated copy of each unit.
 
 Bench mutants
 -------------
