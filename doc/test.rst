@@ -180,7 +180,7 @@ The BIST controller in the strip tests all 18 macros at once with March C-, soli
 4. Read bit 1 (pass), and for each macro its fail flag and first failing address.
 5. Write 1 to ``CONTROL`` to restart the data path, which BIST leaves as after a core reset.
 
-The instruction codes, the ``BIST_STATUS`` fields and the macro numbering are given in Interface, section Test access port, and the run's steps in the Integration notes, section Memory BIST. A run takes about 10,500 core cycles, against the 50,000 allowed: 10,506 from start to done on the routed netlists of both levels (``runs/2026-12-21-bist-gatesim.rst``), and 10,835 in the RTL bench, whose count includes the start handshake and the polling (Specification, section Test).
+The instruction codes, the ``BIST_STATUS`` fields and the macro numbering are given in Interface, section Test access port, and the run's steps in the Integration notes, section Memory BIST through the TAP. A run takes about 10,500 core cycles, against the 50,000 allowed: 10,506 from start to done on the routed netlists of both levels (``runs/2026-12-21-bist-gatesim.rst``), and 10,835 in the RTL bench, whose count includes the start handshake and the polling (Specification, section Test).
 
 Unit testbenches
 ----------------
