@@ -1,14 +1,14 @@
 Floorplan
 =========
 
-The block is built at two levels. The partition ``mtc_partition`` is hardened once and placed four times in a row along the north of the top ``mtc_top``. The top's own logic and its two collector memories sit in a strip along the south edge, under the partitions' south-edge pins. This document derives the outlines, the macro and pin placement, the power grid and the clock plan, and says how you run the flow that builds them.
+The block is built at two levels. The partition ``mtc_partition`` is hardened once and placed four times in a row along the north of the top ``mtc_top``. The top's own logic and its two collector memories sit in a strip along the south edge, under the partitions' south-edge pins.
 
 Partition outline
 -----------------
 
 The outline is 1.5 wide by 1 high, and the core is sized so that cells and macros fill 54% of it on the final database, without fill. The four macros take 2 x 93,180.53 + 2 x 96,266.63 = 378,894 um2.
 
-The core is sized from the growth that the flow measured on the partition with scan, from synthesis to global route, with the RTL at commit a37f8d7. The routed run with the RTL at dfcbcb5 is given beside it.
+The core is sized from the growth that the flow measured on the partition with scan, from synthesis to global route, with the RTL at commit a37f8d7. The third routed partition with the RTL at dfcbcb5 (``runs/2026-12-20-partition-signoff-3.rst``) is given beside it.
 
 ===================================================  ===========  ======  ===========
 Stage                                                a37f8d7      Growth  dfcbcb5
@@ -21,7 +21,7 @@ Global route with repair and antenna diodes          337,576 um2  0.4%    339,58
 Detailed route, final database                                            339,607 um2
 ===================================================  ===========  ======  ===========
 
-The final cell area is therefore 1.35 times the synthesized area, and 1.37 times on the routed run at dfcbcb5. Detailed routing adds only antenna diodes. The core must hold (337,576 + 378,894) / 0.54 = 1,326,796 um2. Rows are 3.78 um high and sites 0.48 um wide, and the tracks of Metal1 to Metal5 lie on the same 0.48 x 0.42 um grid, so the core edges are kept on that grid. The core of 2,945 sites by 249 rows comes to 1,413.60 x 941.22 um, or 1,330,509 um2, which is 53.9% at the measured final area. The routed run at dfcbcb5, whose global route repairs hold with a wider margin (306 hold cells), ends at 54.0%. A margin of 4.80 um on the west and east, 3.78 um on the south and 3.80 um on the north gives a die of exactly 1.5:1.
+The final cell area is therefore 1.35 times the synthesized area, and 1.37 times on the routed run at dfcbcb5. Detailed routing adds only antenna diodes. The core must hold (337,576 + 378,894) / 0.54 = 1,326,796 um2. Rows are 3.78 um high and sites 0.48 um wide, and the tracks of Metal1 to Metal5 lie on the same 0.48 x 0.42 um grid, so the core edges are kept on that grid. The core of 2,945 sites by 249 rows comes to 1,413.60 x 941.22 um, or 1,330,509 um2, which is 53.9% at the measured final area. The third routed partition, whose global route repairs hold with a wider margin (306 hold cells), ends at 54.0%. The final database, after the ECO stage with its clock balancing, holds 344,939 um2 of cells at 54.40% (``runs/2026-12-21-partition-clock.rst``). A margin of 4.80 um on the west and east, 3.78 um on the south and 3.80 um on the north gives a die of exactly 1.5:1.
 
 ====  =====================================  ==================
 Item  Corners (um)                           Size (um)
@@ -184,7 +184,7 @@ The top reads the partition through views written from the partition's routed da
 Running the flow
 ----------------
 
-You run the flow from the repository's root with make. Each stage is redone when the content of its inputs changes, whatever the file dates, and each stage keeps its database under ``build/flow/LEVEL/results``. ``NUM_CORES`` sets the thread count of every tool (8 by default). When two levels run side by side, give each half. Synthesis settings are in ``flow/common/settings.mk`` and each level's ``config.mk``, layout settings in ``flow/common/layout.mk`` and each level's ``layout.mk``, and routing settings in ``flow/common/route.mk``, so a change to the layout does not synthesize again.
+You run the flow from the repository's root with make. Each stage is redone when the content of its inputs changes, whatever the file dates, and each stage keeps its database under ``build/flow/LEVEL/results``. ``NUM_CORES`` sets the thread count of every flow stage (8 by default). Sign-off takes ``SIGNOFF_JOBS`` (4) at the partition and ``TOP_SIGNOFF_JOBS`` (10) at the top, and the hand-off ``HANDOFF_JOBS`` (4). When two levels run side by side, give each half. Synthesis settings are in ``flow/common/settings.mk`` and each level's ``config.mk``, layout settings in ``flow/common/layout.mk`` and each level's ``layout.mk``, and routing settings in ``flow/common/route.mk``, so a change to the layout does not synthesize again.
 
 The flow reads its own constraints, ``flow/LEVEL/flow.sdc``. They are the functional constraints with ``scan_en`` left free and given two periods, so that placement buffers its net and hold repair sees the shift paths. The top's also leaves ``scan_in`` and ``scan_mode`` free. ``scan_in`` takes a zero input delay, so that hold repair sees each chain's first hop from its pin, which sign-off checks in shift. ``scan_mode`` gets two periods, like ``scan_en``, so that repair buffers its 4.4 mm net to the reset synchronizers' bypass and the partition pins. Held by case analysis, that net was left unbuffered and missed the slew limit at sign-off. Sign-off times every mode with that mode's own constraints.
 
@@ -207,11 +207,12 @@ Target                      Result
 ``top-synth`` to            As for the partition, with the scripted clock trunk at ``top-cts`` and
 ``top-abstract``            diodes at the partitions' pins at ``top-grt``
 ``handoff``                 Hand-off views of both levels in ``build/handoff``
-``signoff``                 Both levels to GDS, sign-off of the partition and then the top, and the
-                            project's own checks on the routed databases
+``signoff``                 Both levels to GDS, the partition's sign-off beside the top's flow, the
+                            top's sign-off beside the project's checks on the routed databases and
+                            netlists, and then the flat checks on both sign-off outputs
 ==========================  ===========================================================================
 
-The ECO stage (``flow/common/eco.tcl``, with each level's ``eco_settings.tcl``) works on the routed and filled database. It extracts the wires with the platform's extraction rules and scales their capacitance by 1.12, sign-off's slow-corner factor, to report what sign-off will see, and by 1.12 x 1.25 for repair. Every memory input then over its slew limit gets a buffer placed beside the memory's pins, which drives only the memory pins of that net, and the resizer repairs slew and capacitance everywhere else. The resizer alone cannot close a memory input: it takes the wire behind a buffer that it adds as having no load, and on the third routed partition it put the buffer beside the driver and left 450 um of wire in front of the memory. Cells that the ECO did not add or resize are locked while the new ones are legalized. The detailed router cannot read back some of its own wires (DRT-1010 on 36 nets that end on off-grid memory and port pins), so every signal wire is routed again along the global route's guides, which the incremental global route has updated. The rows are then filled again, and ``eco.rpt`` under the level's reports lists the cells added and the violations before and after. A change to the ECO's files redoes the ECO and the stages after it, not the route.
+The ECO stage (``flow/common/eco.tcl``, with each level's ``eco_settings.tcl``) works on the routed and filled database. It extracts the wires with the platform's extraction rules and scales their capacitance by 1.12, sign-off's slow-corner factor, to report what sign-off will see, and by 1.12 x 1.25 for repair. Every memory input then over its slew limit gets a buffer placed beside the memory's pins, which drives only the memory pins of that net, and the resizer repairs slew and capacitance everywhere else. The resizer alone cannot close a memory input: it takes the wire behind a buffer that it adds as having no load, and on the third routed partition it put the buffer beside the driver and left 450 um of wire in front of the memory. Cells that the ECO did not add or resize are locked while the new ones are legalized. The detailed router cannot read back some of its own wires (DRT-1010 on 36 nets that end on off-grid memory and port pins). A probe session therefore makes the same changes first and lists every such net (``eco_reroute.txt``), and the repair session removes the wires of those nets and of the nets that it changed and routes them again along the guides of the incremental global route. Every other wire stays as routed. The rows are then filled again, and ``eco.rpt`` under the level's reports lists the cells added and the violations before and after. A change to the ECO's files redoes the ECO and the stages after it, not the route.
 
 Where a level sets ``::eco_clock_window``, the ECO also balances the register branches of ``core_clk`` on the extracted wires before it repairs slew. Every branch that arrives earlier than the latest register less the window gets up to three delay cells (``sg13g2_buf_1`` or a ``sg13g2_dlygate4sd`` cell) ahead of its leaf buffer, each chosen as the first that lifts the branch into the window without passing the latest register. Registers that share a net with other loads first get an ``sg13g2_buf_4`` leaf of their own. The late side is left alone, so the insertion delay does not grow and the memories' early branch keeps its lead. Hold is repaired at the end of the session. The windows are set in each level's ``eco_settings.tcl``:
 
@@ -224,7 +225,7 @@ Level              Window    Aimed at
                              slow latency file
 =================  ========  =================================================================
 
-The windows are taken on the repair extraction (1.12 x 1.25 times the nominal capacitance), at the slow corner only. The routed tree reached the partition's bands between its west memories across the memories, up to 0.3 ns after the other registers, which the tree builder's placement estimate does not show. On the partition the ECO added 369 delay cells and 109 leaf buffers, and the clock skew at sign-off fell from 0.570 to 0.324 ns (``runs/2026-12-21-partition-clock.rst``). The top's balancing has no run record yet.
+The windows are taken on the repair extraction (1.12 x 1.25 times the nominal capacitance), at the slow corner only. The routed tree reached the partition's bands between its west memories across the memories, up to 0.3 ns after the other registers, which the tree builder's placement estimate does not show. On the partition the ECO added 369 delay cells and 109 leaf buffers, and the clock skew at sign-off fell from 0.570 to 0.324 ns (``runs/2026-12-21-partition-clock.rst``). At the top the repair extraction put every register branch inside the window, so the ECO added no delay cell (``runs/2026-12-21-top-closure.rst``, section Clock window).
 
 The placement checks read the globally placed database in a session of their own, with the flow's constraints, and stop the flow on any of these:
 
