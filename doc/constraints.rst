@@ -46,7 +46,7 @@ Partition
 
 Every partition port is driven or captured by a register of the top's strip (the event bus stages, the control stages and the reduction stages), up to 1.38 mm away when the partition is placed. The budget of a partition port is the time that the top needs for that run, with margin, plus the skew allowed between the levels.
 
-The run was timed by ``constraints/wire_delay.tcl`` (``sta -no_splash -exit constraints/wire_delay.tcl``). It places ``sg13g2_buf_8`` every 300 um between two ``sg13g2_dfrbpq_1`` and times the path at the slow corner with 5% derates. The wire takes the platform's mean signal resistance and capacitance (2.07 ohm/um and 0.173 fF/um), raised 11% for the maximum-RC extraction. The figures are estimates until the top is routed.
+The run was timed by ``constraints/wire_delay.tcl`` (``sta -no_splash -exit constraints/wire_delay.tcl``). It places ``sg13g2_buf_8`` every 300 um between two ``sg13g2_dfrbpq_1`` and times the path at the slow corner with 5% derates. The wire takes the platform's mean signal resistance and capacitance (2.07 ohm/um and 0.173 fF/um), raised 11% for the maximum-RC extraction. The figures are estimates. On the routed levels, ``scripts/flat_timing`` times the paths across the partition boundary in full and passes in every mode and corner (Project checks, section Latest results).
 
 ======== ========== ============ ======== ========
 Length   Repeaters  Clock-to-Q   Wire     Setup
@@ -129,7 +129,7 @@ The bound of a crossing is one period of the receiving clock, so data that the h
 Checks in CI
 ------------
 
-``.ci/run`` installs the system packages it uses and runs ``make ci``. The targets are defined in ``mk/checks.mk`` and run three at a time, and each prints the time it took.
+``.ci/run`` installs the system packages it uses and runs ``make ci``. The targets are defined in ``mk/checks.mk`` and run three at a time, and each prints the time it took, except the three bad cases.
 
 ======================== ==================================================================== ========================================
 Target                   Runs                                                                 Passes when
@@ -164,7 +164,7 @@ Target                   Runs                                                   
                          own with two stuck cells
 ======================== ==================================================================== ========================================
 
-The flow's placement checks fail on an unconstrained endpoint, a constraint that matches nothing, a misplaced macro and an unconnected supply. Run one at a time from a fresh clone with an empty ``HOME``, the checks took 443 s, of which the partition's flow to global placement took 181 s, the two early runs 51 s and 78 s, and the two bench runs 39 s and 34 s. Three at a time, the flow and the partition's early run set the pace. Those figures were taken before mutants and coverage joined the bench checks. ``SIGNOFF_CHECKS`` in ``mk/checks.mk`` now runs ``lock,design,bench,mutants,coverage`` at both levels. Measured alone with four cores at commit 400af8c, the mutants took 262 s at the partition and 467 s at the top, coverage 49 s and 52 s, and the bench 84 s and 47 s. The top's sign-off job therefore takes about 10 minutes, which fits beside the flow within 20 minutes. The whole of ``make ci`` has not been timed again.
+The flow's placement checks fail on an unconstrained endpoint, a constraint that matches nothing, a misplaced macro and an unconnected supply. Run one at a time from a fresh clone with an empty ``HOME``, the checks took 443 s, of which the partition's flow to global placement took 181 s, the two early runs 51 s and 78 s, and the two bench runs 39 s and 34 s. Three at a time, the flow and the partition's early run set the pace. Those figures were taken at commit fd68dca, when CI held eight steps, before ``ci-scan``, ``ci-scan-case``, ``ci-reset-x``, ``ci-reset-x-case``, ``ci-sram-models`` and ``ci-unit`` joined it and before mutants and coverage joined the bench checks. ``SIGNOFF_CHECKS`` in ``mk/checks.mk`` now runs ``lock,design,bench,mutants,coverage`` at both levels. Measured alone with four cores at commit 400af8c, the mutants took 262 s at the partition and 467 s at the top, coverage 49 s and 52 s, and the bench 84 s and 47 s. The top's sign-off job therefore takes about 10 minutes, which fits beside the flow within 20 minutes. The whole of ``make ci`` has not been timed again.
 
 Floorplan and scan check
 ~~~~~~~~~~~~~~~~~~~~~~~~
