@@ -114,6 +114,6 @@ Slack beside sign-off
 Scan chains
     ``scripts/scan_chain_definition`` reads the flow's ``scan_chains.txt`` of both levels and follows every segment through the hand-off netlists. Each element's scan input must be driven, through buffers and inverters only, from the element before it, the first from the segment's ``scan_in`` and the segment's ``scan_out`` from the last. Each clock pin is followed back through buffers, inverters and clock gates to a clock port, which gives the clock and edge, and the clock must be the one that the chain file names. The counts must agree with the headings, and each chain's stated length must equal the flip-flops of its top segment and its partition segment. The definition is written only when all of this holds.
 
-The flow and sign-off read the standard-cell Liberty of the flow's platform, revision 0.1.3, while ``$PDK_ROOT`` holds revision 0.1.4, whose tables differ. The check reads the kit's, so its slack differs from sign-off's by the library revision. To compare on the flow's library, run the check by hand with ``--stdcell-dir $FLOW_HOME/platforms/ihp-sg13g2/lib``, and every slack then equals sign-off's.
+The flow and sign-off read the standard-cell Liberty of the flow's platform, revision 0.1.3, while ``$PDK_ROOT`` holds revision 0.1.4, whose tables differ. The check reads the kit's, so its slack differs from sign-off's by the library revision. To compare on the flow's library, run the check by hand with ``--stdcell-dir $FLOW_HOME/platforms/ihp-sg13g2/lib``, so that it reads the same Liberty as sign-off. No run with that option is recorded.
 
 ``make handoff-cases`` shows each check fail on a broken input, using the hand-off that ``make handoff`` wrote. ``tests/cases/handoff/partition_func_broken.sdc`` misspells a port, names a clock that does not exist and leaves the other ports without delays. ``scan_chain_length.awk`` states one chain a flip-flop shorter than its segments, and ``scan_order_swapped.awk`` lists two flip-flops of a top segment in the wrong order.
