@@ -10,7 +10,8 @@ Specification      The design, its units, pipeline, memories, clocks, test and d
 Interface          Ports, registers, result stream, resets and TAP, written to verify from
 Floorplan          Placement of partitions, macros and pins, the power grid and the clock tree
 Constraints        Timing constraints by mode, clock and interface
-Test               Scan chains, lockup latches, the chain definition and memory BIST
+Test               Scan chains, lockup latches, the chain definition, memory BIST, the unit
+                   testbenches and the bench's mutant scores
 Project checks     The scripts that cover the targets that sign-off does not measure
 Design review      Faults found in the plan, each with its fix and covering run
 Integration notes  What you need to place the block in the chip: pins, clocks, port budgets,
