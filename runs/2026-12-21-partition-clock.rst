@@ -27,12 +27,12 @@ The clock gates are not the cause: the 33 gated branches sit inside 0.11 ns, and
   clkbuf_6_20__f_core_clk_regs   sg13g2_buf_16  (290, 421)  in 1.041  out 1.211
   clkbuf_4_5_0_core_clk_regs     sg13g2_buf_16  (252, 421)  in 0.885  out 1.017
 
-The tree builder put the last branch buffer of the history band at y = 421 um, in the middle band, and reached the band 375 um away across ``u_accum0`` and ``u_history1``. The long branch slows the leaf's input, and the leaf takes 0.24 ns instead of 0.12 ns. On placement parasitics the tree step saw the band only 0.07 ns late (1.187 to 1.456 ns in all); the routed wire across the memories doubled it. At the other end, eight registers hang directly on upper-level buffers and arrive 0.1 ns before the rest.
+The tree builder put the last branch buffer of the history band at y = 421 um, in the middle band, and reached the band 375 um away across ``u_accum0`` and ``u_history1``. The long branch slows the leaf's input, and the leaf takes 0.24 ns instead of 0.12 ns. On placement parasitics the tree step saw the band only 0.07 ns late (1.187 to 1.456 ns in all). The routed wire across the memories doubled it. At the other end, eight registers hang directly on upper-level buffers and arrive 0.1 ns before the rest.
 
 Fix
 ---
 
-The ECO's repair session (``flow/common/eco.tcl``) now balances the register branches of ``core_clk`` on the extracted wires when the level sets ``::eco_clock_window``. Every branch that arrives earlier than the latest register less the window gets delay cells ahead of its leaf buffer. Each cell is chosen from ``sg13g2_buf_1`` and the three ``sg13g2_dlygate4sd`` cells as the first that lifts the branch into the window without passing the latest register, with up to three in series. Registers that share a net with other loads first get a ``sg13g2_buf_4`` leaf of their own. Hold is repaired afterwards. The late side is left alone, so the insertion delay does not grow, and the memories' early branch keeps its 0.4 ns lead on the register mean for their read paths. The partition asks for a window of 0.30 ns on the repair extraction (1.4 times the nominal capacitance), which is wider than sign-off's.
+The ECO's repair session (``flow/common/eco.tcl``) now balances the register branches of ``core_clk`` on the extracted wires when the level sets ``::eco_clock_window``. Every branch that arrives earlier than the latest register less the window gets delay cells ahead of its leaf buffer. Each cell is chosen from ``sg13g2_buf_1`` and the three ``sg13g2_dlygate4sd`` cells as the first that lifts the branch into the window without passing the latest register, with up to three in series. Registers that share a net with other loads first get a ``sg13g2_buf_4`` leaf of their own. Hold is repaired afterwards. The late side is left alone, so the insertion delay does not grow, and the memories' early branch is left as built, so it stays ahead of the register mean for their read paths (0.613 ns in the flat clock check of ``runs/2026-12-21-top-closure.rst``). The partition asks for a window of 0.30 ns on the repair extraction (1.4 times the nominal capacitance), which is wider than sign-off's.
 
 The repair session measured 1.152 to 1.757 ns and added 369 delay cells and 109 leaf buffers (``eco.rpt``), which left the registers at 1.379 to 1.757 ns. Two earlier tries of the script stopped on netlist names. Escaped bus names do not survive a round trip through ``get_pins``, and ``insert_buffer`` appends a number to the buffer name, so the script now keeps timer objects and the instance that ``insert_buffer`` returns.
 
@@ -57,4 +57,4 @@ IR drop                  0.080%              0.080%
 DRC, router markers      0, 0                0, 0
 =======================  ==================  ==================
 
-The mean latency rose by 0.19 ns, which the top's tree follows through the partition's latency file. The flat skew over both levels is judged by ``scripts/clock_tree`` once the top is rebuilt on the new views. The delay cells are estimates of the routed wire's effect at the slow corner only; the fast corner was not balanced separately.
+The mean latency rose by 0.19 ns, which the top's tree follows through the partition's latency file. The flat skew over both levels was judged by ``scripts/clock_tree`` after the top was rebuilt on the new views, at 0.482 ns (``runs/2026-12-21-top-closure.rst``). The delay cells are estimates of the routed wire's effect at the slow corner only. The fast corner was not balanced separately.

@@ -32,7 +32,7 @@ Findings
 --------
 
 - The resizer's ``repair_design`` on read-in parasitics put its buffer beside the driver and left the 450 um wire in front of the memory (run 1), because it takes the wire behind a buffer that it adds as having no load (EST-0027). The ECO now places one ``sg13g2_buf_4`` beside the memory's pins for each memory input over its limit: on ``net6861`` (``A_BIST_ADDR[4]``, ``B_BIST_ADDR[4]``), ``net7885`` (``A_BIST_ADDR[5]``, ``B_BIST_ADDR[5]``) and ``bist_read`` (``A_BIST_REN``, ``B_BIST_REN``) of ``u_accum1``.
-- ``extract_parasitics`` drops the router's patch wires from the database that it reads. Run 1 wrote the database after extracting it, and sign-off's routing and DRC checks found the minimum-area errors above; its routing check noted that no wire had a patch. The ECO now extracts in sessions of its own.
+- ``extract_parasitics`` drops the router's patch wires from the database that it reads. Run 1 wrote the database after extracting it, and sign-off's routing and DRC checks found the minimum-area errors above. Its routing check noted that no wire had a patch. The ECO now extracts in sessions of its own.
 - In a session that had extracted, the detailed router stopped on 36 nets with DRT-1010 (a diagonal wire, on off-grid memory and port pins). Run 1 therefore routed every wire again, which moved the BIST comparator path from +0.073 ns to -0.046 ns: the routed wires loaded ``u_bist/port_b_returned`` with 231 fF and a NAND2 of the comparator with 264 fF. Without extraction in the session, the probe of run 4 found no such wire, and only the changed nets were routed again.
 
 Figures of run 3 (full signal reroute, not kept)
@@ -45,4 +45,4 @@ Figures of run 3 (full signal reroute, not kept)
    figures: cell_area_um2=3.3966e+05 wire_length_um=9.9512e+05 power_mw=42.583 setup_slack_ns=0.15571 hold_slack_ns=0.087209
    PASS  drc          3 of 3 items passed, 1547 s
 
-Run 3's database was replaced by run 4's, whose stage files are the ones committed.
+Run 3's database was replaced by run 4's, whose ECO script is the one committed at 57dc99e.
