@@ -1,5 +1,5 @@
 Top closure: scan_mode repair, reachable supply taps and the flat clock window
-=============================================================================
+==============================================================================
 
 The top was rebuilt from synthesis on the partition of ``runs/2026-12-21-partition-clock.rst`` (RTL dfcbcb5, flow at commit 842379c, 8 threads). The rebuilt top of the previous record missed only on two ``scan_mode`` pins, and the flat clock check missed skew by 0.102 ns. Three changes went in before the rebuild, and the top's ECO gained the clock window.
 
@@ -18,7 +18,7 @@ scan_in[*]   1 to 4   1 each  one flip-flop each  0.054 to 0.651
 
 The flow's own constraints hold no port. Sign-off found ``scan_mode`` at 2.865 ns on the previous top (limit 2.507 ns). It now passes the electrical check with every other pin, and the ``mtc_top:electrical`` row left ``signoff/pending``.
 
-``core_rst_n`` is held high in shift and capture. The hand-off constraint check (``scripts/check_handoff_sdc``) found four endpoints that no clock reaches in those modes, ``u_partition0`` to ``u_partition3`` ``core_rst_n``. With ``scan_mode`` high the reset bypass passes the port straight to them. The tester holds the reset inactive through scan, because a low level clears the chains, so ``constraints/mtc_top/func.sdc`` now sets it to 1 by case analysis in those modes, and the scan-mode reset crossing in ``signoff/mtc_top.toml`` names only ``cfg_rst_n`` and ``trst_n``. A first whole run, started before that entry changed, failed ``crossings`` on it and failed ``electrical`` on the stale pending row; it was stopped after 7 minutes.
+``core_rst_n`` is held high in shift and capture. The hand-off constraint check (``scripts/check_handoff_sdc``) found four endpoints that no clock reaches in those modes, ``u_partition0`` to ``u_partition3`` ``core_rst_n``. With ``scan_mode`` high the reset bypass passes the port straight to them. The tester holds the reset inactive through scan, because a low level clears the chains, so ``constraints/mtc_top/func.sdc`` now sets it to 1 by case analysis in those modes, and the scan-mode reset crossing in ``signoff/mtc_top.toml`` names only ``cfg_rst_n`` and ``trst_n``. A first whole run, started before that entry changed, failed ``crossings`` on it and failed ``electrical`` on the stale pending row. It was stopped after 7 minutes.
 
 Every supply tap reaches the die's edge. TopMetal2 is the kit's top metal, and each rail's taps stood on its outermost strap at one edge and behind the other rail's strap at the other. ``flow/mtc_top/supply_taps.tcl`` now puts the VDD tap 30 um west and the VSS tap 30 um east of each sixth point, cuts the outer strap 10 um clear around a tap behind it, removes that strap's TopVia2 cuts in the gap, and runs the tap's metal and pin on to the edge. ``check_power_grid`` finds every shape of both nets connected.
 
@@ -54,7 +54,7 @@ Shift-mode hold between the partitions' branches and the top's is met with at le
 Sign-off
 --------
 
-``signoff run signoff/mtc_top.toml --record -j 12`` on the rebuilt top (started at commit 842379c, 1 h 51 min, of which DRC 6,631 s) gave SIGNOFF PASS with 30 checks; frozen, rebuilt, faults and record were not applicable. It wrote ``runs/signoff.csv``. The partition it reads is the one signed off in ``runs/2026-12-21-partition-clock.rst``.
+``signoff run signoff/mtc_top.toml --record -j 12`` on the rebuilt top (started at commit 842379c, 1 h 51 min, of which DRC 6,631 s) gave SIGNOFF PASS with 30 checks. Frozen, rebuilt, faults and record were not applicable. It wrote ``runs/signoff.csv``. The partition it reads is the one signed off in ``runs/2026-12-21-partition-clock.rst``.
 
 ::
 

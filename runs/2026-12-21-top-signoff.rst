@@ -37,7 +37,7 @@ The DRC found 10 markers, all in one 0.37 um sliver between the two collector me
    'NW.b1' mtc_top polygon: (5173.55,89.365;5173.55,140.975;5173.92,140.975;5173.92,89.365)
    'NBL.c' (4 markers) and 'NBL.d' (4 markers) in the same sliver, y = 94 to 135 um
 
-The memories had been placed on adjacent sites, 0.37 um apart, and the wells at their facing edges break the well rules in that gap. ``flow/mtc_top/macros.tcl`` now leaves 10 sites between them (5.17 um with the grid, above the 3.2 um of NBL.c); the top is being rebuilt with it. The routed top of the figures below still has the 0.37 um gap.
+The memories had been placed on adjacent sites, 0.37 um apart, and the wells at their facing edges break the well rules in that gap. ``flow/mtc_top/macros.tcl`` now leaves 10 sites between them (5.17 um with the grid, above the 3.2 um of NBL.c), and the top was rebuilt with it (section Rebuilt top with the memory gap). The routed top of the figures below still has the 0.37 um gap.
 
 Fixes
 -----
@@ -45,18 +45,18 @@ Fixes
 - ``rtl`` and ``equiv``: sign-off takes only the final netlist's ports under ``[[inserted]] ports``. The partitions' ``scan_in`` pins, which the stitching rewires, are now held at 0 in both netlists instead (``hold``), with the reason in ``signoff/mtc_top.toml``: with ``scan_en`` at 0 they reach only deselected scan inputs, which the partition's own ``equiv`` proves.
 - ``electrical``: ``place7600`` is a ``sg13g2_buf_1`` at (4270, 284) um driving ``u_partition3/cfg_data[21]`` and its diode. The resizer left that net, and a scan flip-flop's output into ``u_partition3``, over the limit. The ECO now replaces a buffer or flip-flop still over its capacitance limit by the same cell with twice the drive (11 buffers to ``sg13g2_buf_2``, ``u_bus_stage3/out_valid`` to ``sg13g2_sdfrbpq_2``).
 - ``clocks``: the TAP's data register is spread along 1.5 mm of the strip, and the tree builder left leaf nets of ``u_tap/data_clk`` with pins up to 1.47 mm apart. The ECO now gives each register clock pin over 0.15 ns at the slow corner, on the extraction scaled by 1.4, a ``sg13g2_buf_4`` beside it (21 pins), then repairs hold with 0.1 ns in hand (4 hold buffers).
-- The first ECO had also routed every signal and clock wire again; the ECO now routes only the nets that it changed (500 of the top's nets).
+- The first ECO had also routed every signal and clock wire again. The ECO now routes only the nets that it changed (500 of the top's nets).
 
 Final top: sign-off without DRC
 -------------------------------
 
-``signoff run signoff/mtc_top.toml --only lock,design,size,structure,equiv,rtl,grid,placement,coverage,bench,parasitics,electrical,corners,slack,crossings,antenna,macros,lvs,exceptions,clocks,constrained,sdc,power,routing,gatesim,ir,levels -j 8 --out build/signoff/mtc_top_final`` on the final top (commit of this record's landing):
+``signoff run signoff/mtc_top.toml --only lock,design,size,structure,equiv,rtl,grid,placement,coverage,bench,parasitics,electrical,corners,slack,crossings,antenna,macros,lvs,exceptions,clocks,constrained,sdc,power,routing,gatesim,ir,levels -j 8 --out build/signoff/mtc_top_final`` on the final top (commit e64114f, which landed this record):
 
 .. code-block:: text
 
    SIGNOFF PARTIAL mtc_top (not signed off): 27 passed; not run: mutants, frozen, drc, rebuilt, goals, faults, record
 
-``mutants`` is judged on the RTL, which the ECO does not change, and passed in the first whole run. ``drc`` was left out of this run because the top's DRC takes over 90 minutes. This top has the collector memories' 0.37 um gap, so its DRC would find the 10 well markers above; a whole run on it was started and then stopped to give its cores to the rebuild with the wider gap.
+``mutants`` is judged on the RTL, which the ECO does not change, and passed in the first whole run. ``drc`` was left out of this run because the top's DRC takes over 90 minutes. This top has the collector memories' 0.37 um gap, so its DRC would find the 10 well markers above. A whole run on it was started and then stopped to give its cores to the rebuild with the wider gap.
 
 =============================================  ===================================================
 Figure (``report.json`` of the final run)      Value
@@ -77,7 +77,7 @@ Wire                                           1,899.6 mm
 Coverage                                       100% lines, 99.6% branches
 =============================================  ===================================================
 
-The project's own checks on the final databases and this run's output are in ``doc/checks.rst``, section Results.
+The project's own checks on these final databases and this run's output were given in Project checks (``doc/checks.rst``), section Latest results, at commit e64114f. That section now gives the closure's levels (``runs/2026-12-21-top-closure.rst``) in their place.
 
 Rebuilt top with the memory gap
 -------------------------------
@@ -93,9 +93,9 @@ The top was then built again from its floorplan with the collector memories 5.17
    PASS  lvs          11 of 11 items passed, 927 s
    PASS  mutants      2 of 2 items passed, 773 s
 
-DRC's wells, front, back and four of its other decks had ended with no marker, so the wells rules that failed between the memories now pass; the decks ``extra0`` and ``extra4`` had not ended.
+DRC's wells, front, back and four of its other decks had ended with no marker, so the wells rules that failed between the memories now pass. The decks ``extra0`` and ``extra4`` had not ended.
 
-The two slew pins are antenna diodes on ``scan_mode``, the top's input port, which runs 4.4 mm from the west edge to every partition's ``scan_mode`` pin. The constraints hold ``scan_mode`` by case analysis in every mode, and the flow keeps that case analysis, so neither the port buffering nor the repair sees the net, and on this placement its far end reaches 2.87 ns. The fix is to leave ``scan_mode`` free in ``flow/mtc_top/flow.sdc``, as ``scan_en`` is, so that repair buffers it; that change redoes the top from synthesis and is not made in this record.
+The two slew pins are antenna diodes on ``scan_mode``, the top's input port, which runs 4.4 mm from the west edge to every partition's ``scan_mode`` pin. The constraints hold ``scan_mode`` by case analysis in every mode, and the flow keeps that case analysis, so neither the port buffering nor the repair sees the net, and on this placement its far end reaches 2.87 ns. The fix is to leave ``scan_mode`` free in ``flow/mtc_top/flow.sdc``, as ``scan_en`` is, so that repair buffers it. That change redoes the top from synthesis, so it is not made in this record, and ``runs/2026-12-21-top-closure.rst`` records the rebuild with it.
 
 The run ended at 08:10 (DRC 5,196 s) and wrote its 20 figures to ``runs/signoff.csv``:
 
@@ -106,4 +106,4 @@ The run ended at 08:10 (DRC 5,196 s) and wrote its 20 figures to ``runs/signoff.
    figures: ... cell_area_um2=4.1659e+05 wire_length_um=1.9021e+06 power_mw=198.55 period_ns=7.3 setup_slack_ns=0.37936 hold_slack_ns=0.021299
    SIGNOFF FAIL mtc_top (not signed off): 28 passed; failed: drc, electrical; not applicable: frozen, rebuilt, faults, record
 
-Every DRC deck ended without a marker; ``drc`` failed only on the pending row for the old well markers, which the run had read at its start and which has since been removed. The one real miss is the ``scan_mode`` slew above, now in ``signoff/pending``. Setup +0.379 ns and hold +0.021 ns at their worst corners.
+Every DRC deck ended without a marker, and ``drc`` failed only on the pending row for the old well markers, which the run had read at its start and which has since been removed. The one real miss was the ``scan_mode`` slew above, which stood in ``signoff/pending`` until the closure rebuild passed it (``runs/2026-12-21-top-closure.rst``). Setup +0.379 ns and hold +0.021 ns at their worst corners.
