@@ -19,16 +19,16 @@ The scan chain definition follows all 16 chains through the hand-off netlists: 3
 
 ``scripts/check_handoff_sdc`` read each mode's hand-off SDC into a fresh session with only that level's hand-off netlist, SPEF and Liberty, and found no unmatched object and no unconstrained endpoint in any mode. Its slacks, in ns, beside sign-off's:
 
-==============  ======  ========  ========  ========  ========
-Level, modes    Corner  Setup     Sign-off  Hold      Sign-off
-==============  ======  ========  ========  ========  ========
-partition func  slow    0.151     0.203     0.217     0.273
-partition func  fast    0.428     0.463     0.054     0.087
-partition shift slow    4.083     4.081     0.217     0.273
-top func        slow    0.386     0.485     0.207     0.226
-top func        fast    2.282     2.349     0.054     0.065
-top shift       slow    3.616     3.614     0.207     0.226
-==============  ======  ========  ========  ========  ========
+===============  ======  ========  ========  ========  ========
+Level, modes     Corner  Setup     Sign-off  Hold      Sign-off
+===============  ======  ========  ========  ========  ========
+partition func   slow    0.151     0.203     0.217     0.273
+partition func   fast    0.428     0.463     0.054     0.087
+partition shift  slow    4.083     4.081     0.217     0.273
+top func         slow    0.386     0.485     0.207     0.226
+top func         fast    2.282     2.349     0.054     0.065
+top shift        slow    3.616     3.614     0.207     0.226
+===============  ======  ========  ========  ========  ========
 
 The ``capture``, ``bist`` and ``tap`` modes gave the figures of ``func``. The check reads the kit's standard-cell Liberty from ``$PDK_ROOT`` (revision 0.1.4), while the flow and sign-off read the platform's copy (revision 0.1.3), and the kit's revision gives up to 0.1 ns less setup and 0.033 ns less hold. Every slack stays positive on both. Which revision is the reference for the chip is left to integration (doc/handoff.rst).
 
