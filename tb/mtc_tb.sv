@@ -187,6 +187,7 @@ module mtc_tb;
     u_stream1.stop_at_frame = frame;
     u_stream2.stop_at_frame = frame;
     u_stream3.stop_at_frame = frame;
+    u_scoreboard.inputs_held = value;
   endfunction
 
   function automatic void set_gaps(int permille);
@@ -264,6 +265,21 @@ module mtc_tb;
       return 0;
     end
     return (times[last] - times[first]) * 100 / (last - first);
+  endfunction
+
+  // Least and greatest readout stall over the period ends that a frame followed
+  function automatic void report_stall();
+    int stalls[$];
+    stalls = u_scoreboard.stall_cycles;
+    if (stalls.size() == 0) begin
+      fail("bench: no period end was followed by a frame, so no readout stall was measured");
+      return;
+    end
+    stalls.sort();
+    note($sformatf("readout stall at %0d period ends: %0d to %0d cycles, %0d period ends held for a commit",
+                   stalls.size(), stalls[0], stalls[$], u_scoreboard.stall_held_periods));
+    $display("FIGURE readout_stall_cycles_min %0d", stalls[0]);
+    $display("FIGURE readout_stall_cycles_max %0d", stalls[$]);
   endfunction
 
   function automatic string centi(longint value);
@@ -509,12 +525,14 @@ module mtc_tb;
     wait_ready();
     write_config(settings);
     for (int f = 0; f < 1 + FRAMES * PERIODS; f++) traffic.push_random_frame(128);
+    u_scoreboard.watching_stall = 1'b1;
     open_input();
     drain(40000);
     expect_packets(PERIODS);
     rate = rate_permille(1, FRAMES, PERIODS, events, cycles);
     note($sformatf("%0d events in %0d cycles between period ends", events, cycles));
     $display("FIGURE event_rate_permille %0d", rate);
+    report_stall();
   endtask
 
   // Every event to one partition, distinct pixels each hit in every frame
@@ -1187,6 +1205,7 @@ module mtc_tb;
     feeding = 1'b1;
     set_gaps(150);
     ready_permille = 500;
+    u_scoreboard.watching_stall = 1'b1;
     open_input();
     wait_packets(4, 12000);
 
@@ -1208,6 +1227,7 @@ module mtc_tb;
     wait_packets(3, 12000);
     feeding = 1'b0;
     drain(20000);
+    report_stall();
   endtask
 
   // Silent pixels across a stamp wrap, and the scrub while events wait

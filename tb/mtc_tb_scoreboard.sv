@@ -49,6 +49,22 @@ module mtc_tb_scoreboard
   logic [63:0] held_data = '0;
   logic held_last = 1'b0;
 
+  // Readout stall of each period end. It is the longest run of cycles, from the period's
+  // last end-of-frame word to the end of the next frame, in which a stream offers a word and
+  // no stream transfers one. A cycle with nothing offered neither counts nor ends a run. The
+  // input registers still take a few words after the marker, so the run starts a few cycles
+  // after that word. Period ends at which the bench holds the inputs for a commit are left out.
+  bit watching_stall = 1'b0;
+  bit inputs_held = 1'b0;
+  bit stall_open = 1'b0;
+  bit stall_held = 1'b0;
+  int stall_period = 0;
+  int stall_run = 0;
+  int stall_longest = 0;
+  longint stall_frame = 0;
+  int stall_cycles[$];
+  int stall_held_periods = 0;
+
   // Drop everything in flight, as a core reset or BIST run does
   function automatic void lose_all();
     model.reset();
@@ -108,6 +124,40 @@ module mtc_tb_scoreboard
     beat_index = 0;
   endfunction
 
+  function automatic void finish_stall();
+    stall_open = 1'b0;
+    if (stall_held) begin
+      stall_held_periods++;
+      note($sformatf("period %0d end: inputs held for a commit, stall not counted", stall_period));
+    end else begin
+      stall_cycles.push_back(stall_longest);
+      note($sformatf("period %0d end: input stalled for %0d cycles", stall_period, stall_longest));
+    end
+  endfunction
+
+  function automatic void measure_stall(int periods_before, logic [STREAMS-1:0] offered, logic [STREAMS-1:0] taken);
+    if (stall_open) begin
+      if (inputs_held) stall_held = 1'b1;
+      if (taken != '0) begin
+        stall_run = 0;
+      end else if (offered != '0) begin
+        stall_run++;
+        if (stall_run > stall_longest) stall_longest = stall_run;
+      end
+      if (model.frame_number != stall_frame) finish_stall();
+    end
+
+    // Open a window at the period's last end-of-frame word
+    if (model.period_index != periods_before) begin
+      stall_open = 1'b1;
+      stall_held = inputs_held;
+      stall_period = periods_before;
+      stall_run = 0;
+      stall_longest = 0;
+      stall_frame = model.frame_number;
+    end
+  endfunction
+
   function automatic void check_beat(logic [63:0] data, logic last);
     bit any;
     if (beat_index == 0) begin
@@ -135,6 +185,8 @@ module mtc_tb_scoreboard
   endfunction
 
   always @(posedge core_clk) begin
+    int periods_before;
+    periods_before = model.period_index;
     if (checking && !core_rst_n) begin
       if (ev_ready != '0) fail($sformatf("evN_ready 0b%04b while core_rst_n is low", ev_ready));
       if (res_tvalid) fail("res_tvalid high while core_rst_n is low");
@@ -147,6 +199,9 @@ module mtc_tb_scoreboard
         else model.push(s, ev_data[s]);
       end
     end
+
+    // Readout stall
+    if (watching_stall && checking && core_rst_n && !dropping) measure_stall(periods_before, ev_valid, ev_valid & ev_ready);
 
     // Result beats
     if (checking && core_rst_n && !dropping) begin
