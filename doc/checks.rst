@@ -8,7 +8,7 @@ Every script prints its progress, one ``PASS`` or ``FAIL`` line for each item, a
 Running the checks
 ------------------
 
-``make signoff`` runs ``check_utilization``, ``check_hold_buffers`` and ``check_scan_wire`` on the routed databases after both sign-off runs. The four other scripts are not part of it yet, and you run them by hand from the repository's root, as every script can be. The flat scripts take each level in one of three forms:
+``make signoff`` runs all seven. ``bist_gatesim``, ``check_utilization``, ``check_hold_buffers`` and ``check_scan_wire`` read only the routed databases and netlists, and they run beside the top's sign-off (``make signoff-checks-layout``). ``flat_timing``, ``clock_tree`` and ``ir_drop_workloads`` read both sign-off outputs, so they run after both sign-off runs (``make signoff-checks-flat``). You can also run every script by hand from the repository's root. The flat scripts take each level in one of three forms:
 
 - the output folder of a sign-off run (``build/signoff/mtc_top``), which holds ``layout/final.v`` and an extracted SPEF for each corner under ``parasitics/``;
 - a netlist with its SPEF beside it under the same name, such as the flow's ``6_final.v`` and ``6_final.spef``;
@@ -110,7 +110,7 @@ A segment that does not lead from its ``scan_in`` port through one cell after an
 Utilization
 -----------
 
-``scripts/check_utilization`` divides the area of the standard cells and macros of the final partition by its core area, leaving out fill and decap cells. It passes in the band of 52% to 56% round the 54% that the core is sized for, the same band as the placement check of ``scripts/check_floorplan``. That check projects the placed cells to the final area by a factor of 1.15, which is wrong on a final database, so the final figure is taken here.
+``scripts/check_utilization`` divides the area of the standard cells and macros of the final partition by its core area, leaving out fill and decap cells. It passes in the band of 52% to 56% round the 54% that the core is sized for. The placement check of ``scripts/check_floorplan`` takes 47% to 54% instead, because the clock tree, repair and hold cells are still to come on a placed database, so the final figure is judged here.
 
 BIST on the netlist
 -------------------
