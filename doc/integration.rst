@@ -148,7 +148,7 @@ Throughput and readout stall
 
 The block takes one event per cycle when the pixels are spread evenly over the four partitions (``pixel[1:0]``). Traffic that falls on one partition runs at one event every two cycles, and a run of events on one hot pixel at 2.5 to 4 cycles per event. Once that partition's input buffer is full, the events of the other partitions wait behind it, because the merge keeps one order. Table Test gives the bench's rates.
 
-At each period end the block takes no event while the partitions are read out. With ``res_tready`` held high the stall lasts about 310 core cycles (2.3 us). Under back-pressure it grows by as long as your sink holds off the previous period's packet, and no beat is lost. Size the front-end's buffers for this stall. The rates in table Test are counted between period ends and leave it out.
+At each period end the block takes no event while the partitions are read out. With ``res_tready`` held high the stall lasts about 310 core cycles (2.3 us), counted from the RTL, and the bench measures 313 to 319 cycles at the ports. Under back-pressure it grows by as long as your sink holds off the previous period's packet, and no beat is lost. With ``res_tready`` high in half of the cycles the bench measures up to 950 cycles (6.9 us), where the sink has also held one beat for 600 cycles. Size the front-end's buffers for the longest stall that your sink can cause. Interface, section Periods, defines the stall at the ports, and table Test gives the runs. The rates in that table are counted between period ends and leave the stall out.
 
 Memory BIST through the TAP
 ---------------------------
@@ -350,10 +350,14 @@ Test
      - 1,000 events per 1,000 cycles
      -
      - ``runs/signoff.csv``, ``runs/2026-12-21-top-closure.rst``
-   * - Readout stall per period, ``res_tready`` high
-     - About 310 cycles
+   * - Readout stall per period at the ports, ``res_tready`` high
+     - 313 to 319 cycles, against about 310 counted from the RTL (Specification, section Throughput)
      -
-     - None, counted from the RTL (Specification, section Throughput)
+     - ``signoff run signoff/mtc_top.toml --only bench``, run ``+test=workload``, commit b0ac670
+   * - The same with ``res_tready`` high in half of the cycles
+     - 311 to 950 cycles, the longest after a hold of 600 cycles on one beat
+     -
+     - The same, run ``+test=backpressure``
    * - BIST controller, start to done
      - 10,259 cycles (74.9 us)
      -
@@ -391,7 +395,7 @@ Open items
    * - Clean-checkout release
      - No ``make signoff`` and ``make handoff`` from a clean checkout on one commit has been run. Both sign-off runs judged databases built in the work tree by the committed flow (``runs/2026-12-21-top-closure.rst``).
    * - Figures not yet recorded
-     - No run record gives the insertion delay of ``cfg_clk`` and ``tck``, the block's insertion delay at the typical and fast corners, or a measured readout stall. The bench shows a period of 1,024 events repeating every 1,338 cycles, which agrees with the stall of about 310 cycles, but it does not report the stall itself.
+     - No run record gives the insertion delay of ``cfg_clk`` and ``tck`` or the block's insertion delay at the typical and fast corners.
    * - Netlist and SPEF of the hand-off
      - The netlist is written from the final database with the antenna diodes, which the SPEF files name, and the SPEF files are sign-off's own extraction at each corner, so a timer that reads both keeps the parasitics of every net. ``make handoff`` reads each mode's constraints back on these views alone and prints the slack beside sign-off's (Hand-off views, ``doc/handoff.rst``, section How the views are checked). The check reads the kit's standard-cell Liberty, revision 0.1.4, where the flow and sign-off read the platform's revision 0.1.3, so its slack differs from sign-off's by the library revision.
    * - Clock tree path of the top's views

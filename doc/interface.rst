@@ -71,7 +71,7 @@ The first frame that all four streams then carry is the first frame of the first
 Periods
 ~~~~~~~
 
-The merge counts frames against the accumulation period ``PERIOD`` (frames). After the end-of-frame words of the last frame of a period it sends a period marker to all four partitions. It then takes no further word until the readout of that period has finished in all four partitions. The input stall at a period end is therefore the readout time, about 310 cycles when ``res_tready`` is held high, and longer under back-pressure (see Result stream).
+The merge counts frames against the accumulation period ``PERIOD`` (frames). After the end-of-frame words of the last frame of a period it sends a period marker to all four partitions. It then takes no further word until the readout of that period has finished in all four partitions. The input stall at a period end is therefore the readout time, about 310 cycles when ``res_tready`` is held high, and longer under back-pressure (see Result stream). The input registers in front of the merge still take a few words from the streams after the marker, so at the ports the stall of a period end is the longest run of cycles in which at least one stream offers a word and no stream transfers one, counted from the cycle after the period's last end-of-frame word is transferred to the end of the next frame. A cycle in which no stream offers a word neither counts nor ends the run. The top-level testbench measures 313 to 319 cycles with ``res_tready`` held high (``+test=workload``) and 311 to 950 cycles with ``res_tready`` high in half of the cycles (``+test=backpressure``), in ``signoff run signoff/mtc_top.toml --only bench`` on the bench and RTL of commit b0ac670.
 
 Processing
 ----------

@@ -228,7 +228,7 @@ A run of events on one hot pixel is limited by the scatter-add, not by the histo
 
 Scrubs also take history cycles ahead of events. A pixel hit once per frame, with its partition's input buffer full, runs at 3.00 cycles per event in the bench's hot run. There the history sets the rate, because each frame gives it one event and a scrub pair, and the event's updates at lags 1 to 4 take the scatter-add only two cycles. A long run of empty frames can leave 256 scrubs pending, which delay the next events by up to about 770 cycles.
 
-At each period end the input stalls for the readout. With ``res_tready`` held high and no updates in flight the merge takes no word for about 310 cycles, counted from the RTL: 9 cycles for the marker to reach the partitions and ``dump_ready`` to return, 140 cycles for each of the two halves and 20 for the intensity phase, because a phase starts only when the last word of the previous one has reached the collector. Updates still in flight at the marker add their drain time. Under back-pressure each phase also waits for its store to be sent for the previous period, so the stall grows by as long as the sink holds off the previous period's packet after the marker. Nothing is lost. The bench does not report the stall by itself, but in its workload run a period of 1,024 events repeats every 1,338 cycles, which agrees with it.
+At each period end the input stalls for the readout. With ``res_tready`` held high and no updates in flight the merge takes no word for about 310 cycles, counted from the RTL: 9 cycles for the marker to reach the partitions and ``dump_ready`` to return, 140 cycles for each of the two halves and 20 for the intensity phase, because a phase starts only when the last word of the previous one has reached the collector. Updates still in flight at the marker add their drain time. Under back-pressure each phase also waits for its store to be sent for the previous period, so the stall grows by as long as the sink holds off the previous period's packet after the marker. Nothing is lost. The top-level testbench measures the stall at the ports, as Interface, section Periods, defines it. With ``res_tready`` held high, its workload run measures 313 to 319 cycles at the four period ends that a frame follows, where each period carries 1,024 events and updates are still in flight at the marker. Its back-pressure run, with ``res_tready`` high in half of the cycles, measures 311 to 950 cycles at 12 period ends, and the longest follows a hold of 600 cycles on an intensity beat. Both come from ``signoff run signoff/mtc_top.toml --only bench`` on the bench and RTL of commit b0ac670.
 
 Memories
 --------
