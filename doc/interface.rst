@@ -106,8 +106,9 @@ from several
 Several events on one pixel, back to back            Each sees the entries of those before it, in merge order.
 An event and the stamp-wrap scrub on one history     The order is free. The scrub empties only entries that no waiting
 word                                                 or later event can use.
-A register write and a period marker                 Staging registers take effect only through ``COMMIT``, see below.
-A ``COMMIT`` and a period marker                     The new set applies from the period after that marker if the
+A register write and a period marker                 Staging registers take effect only through a commit (a write of 1
+                                                     to ``CONTROL``), see below.
+A commit and a period marker                         The new set applies from the period after that marker if the
                                                      commit is taken first, else from the period after the next one.
                                                      Either way it applies at the same event in every partition.
 A readout and back-pressure                          No beat is lost or repeated. The input stalls instead.
