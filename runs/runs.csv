@@ -39,3 +39,4 @@ date,level,run,rtl,stage_reached,setup_worst_slack_ns,setup_tns_ns,hold_worst_sl
 2026-12-21,mtc_partition,scan segments split south to north (trial in a copy of the flow),dfcbcb5,global placement (scan wiring estimate 10.22% against 10.19% as built),,,,,,,,,2026-12-21-top-closure.rst
 2026-12-21,mtc_partition,scan walk by output-net growth without 2-opt (trial in a copy of the flow),dfcbcb5,global placement (scan wiring estimate 10.67%),,,,,,,,,2026-12-21-top-closure.rst
 2026-12-21,mtc_partition,scan walk by output-net growth then 2-opt (trial in a copy of the flow),dfcbcb5,global placement (scan wiring estimate 10.17%),,,,,,,,,2026-12-21-top-closure.rst
+2026-12-21,mtc_top,bench measures the readout stall at each period end (workload and back-pressure runs),dfcbcb5,RTL bench (16 of 16 pass; stall 313 to 319 cycles with res_tready high and 311 to 950 under back-pressure),,,,,,,,,2026-12-21-readout-stall.rst
