@@ -353,11 +353,11 @@ Test
    * - Readout stall per period at the ports, ``res_tready`` high
      - 313 to 319 cycles, against about 310 counted from the RTL (Specification, section Throughput)
      -
-     - ``signoff run signoff/mtc_top.toml --only bench``, run ``+test=workload``, commit b0ac670
+     - ``runs/2026-12-21-readout-stall.rst``, run ``+test=workload``
    * - The same with ``res_tready`` high in half of the cycles
      - 311 to 950 cycles, the longest after a hold of 600 cycles on one beat
      -
-     - The same, run ``+test=backpressure``
+     - ``runs/2026-12-21-readout-stall.rst``, run ``+test=backpressure``
    * - BIST controller, start to done
      - 10,259 cycles (74.9 us)
      -
