@@ -318,7 +318,7 @@ Scan uses muxed flip-flops in 16 chains. Each partition's flip-flops form four b
 
 A chain holds one quarter of a partition's flip-flops and one sixteenth of the top's. On the placed databases with scan inserted, a partition has 2,682 scan flip-flops in segments of 670 and 671, and the top 3,568 in 16 segments of 223, so each chain holds 893 or 894 flip-flops, 0.1% apart against the 5% allowed. One load of the longest chain at 25 MHz takes 35.8 us. The Test document gives the chains, lockup latches and checks in detail.
 
-A BIST run applies the ten operations per word of March C- to the 256 words of every macro, with a solid and a checkerboard background, through port A and then port B. That is 10 x 256 x 2 x 2 = 10,240 cycles. With the steps of ``bist_mode`` and ``BIST_EN`` on each side and the wait for the comparators to settle, the controller takes 10,259 cycles from the start request to done, against the 50,000 allowed. The partitions then clear their memories (256 cycles) and return their credits before ``STATUS`` shows the core ready. A read of ``BIST_STATUS`` through the TAP takes about 170 ``tck`` cycles (8.5 us, about 1,200 core cycles), so the start handshake and the polling add up to that much to the measured figure, which is 10,835 cycles in the bench.
+A BIST run applies the ten operations per word of March C- to the 256 words of every macro, with a solid and a checkerboard background, through port A and then port B. That is 10 x 256 x 2 x 2 = 10,240 cycles. With the steps of ``bist_mode`` and ``BIST_EN`` on each side and the wait for the comparators to settle, the controller takes 10,259 cycles from the start request to done, against the 50,000 allowed. The partitions then clear their memories (256 cycles) and return their credits before ``STATUS`` shows the core ready. A read of ``BIST_STATUS`` through the TAP takes about 170 ``tck`` cycles (8.5 us, about 1,160 core cycles), so the start handshake and the polling add up to that much to the measured figure, which is 10,835 cycles in the bench.
 
 Floorplan and clock tree
 ------------------------

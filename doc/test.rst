@@ -198,7 +198,7 @@ Testbench               Unit                   Checks
                                                readout does and compares it with the model. Six seeds
 ======================  =====================  ==========================================================
 
-``make unit`` (``mk/unit.mk``, ``tests/unit/run.sh``) runs both on the RTL, where every seed must pass, and on copies of the RTL mutated by the patches in ``tests/unit/``, where every seed must fail: three in ``mtc_history`` (the forwarding source, a frame end lost under a finishing scrub, and reads in idle cycles) and one in ``mtc_accum_bank`` (the forwarding from the older write). It prints its progress and takes about 100 s, a time that no run record gives. CI runs it as ``ci-unit`` (Constraints, section Checks in CI). Design review, section Review of the implementation changes, gives the figures of the RTL runs and of the first mutated copy of each unit.
+``make unit`` (``mk/unit.mk``, ``tests/unit/run.sh``) runs both on the RTL, where every seed must pass, and on copies of the RTL mutated by the patches in ``tests/unit/``, where every seed must fail: three in ``mtc_history`` (the forwarding source, a frame end lost under a finishing scrub, and reads in idle cycles) and one in ``mtc_accum_bank`` (the forwarding from the older write). It prints its progress and took 62 s at commit 757018d (``runs/2026-12-21-readout-stall.rst``, section Not run). CI runs it as ``ci-unit`` (Constraints, section Checks in CI). Design review, section Review of the implementation changes, gives the figures of the RTL runs and of the first mutated copy of each unit.
 
 Bench mutants
 -------------
