@@ -328,7 +328,9 @@ include mk/handoff.mk
 # Each level is built to GDS and judged in full, the partition first. The
 # project's own checks run on the routed databases and netlists, and every
 # one of them runs even when an earlier one fails. SIGNOFF_FLAGS passes
-# options to both runs (a release takes --release --record).
+# options to both runs. A release takes --release, which holds the figures
+# to runs/signoff.csv, and --record renews that file in a run of its own,
+# because signoff refuses the two together.
 SIGNOFF_JOBS ?= 4
 TOP_SIGNOFF_JOBS ?= 10
 SIGNOFF_FLAGS ?=
