@@ -51,6 +51,38 @@ if {[catch {
   set latest [tcl::mathfunc::max {*}$all]
   set skew [expr {$latest - [tcl::mathfunc::min {*}$all]}]
   set register_skew [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}]
+
+  # Report the register arrivals of the slow clocks
+  # A register on the falling edge sees the clock half a period later, and no
+  # insertion delay comes near half of these periods, so the later arrivals
+  # are taken as falling-edge ones and counted from that edge.
+  foreach clock {cfg_clk tck} {
+    set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
+    set edges {rise {} fall {}}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+        continue
+      }
+      if {$arrival >= $half} {
+        dict lappend edges fall [expr {$arrival - $half}]
+      } else {
+        dict lappend edges rise $arrival
+      }
+    }
+    if {![llength [dict get $edges rise]]} {
+      error "$clock reaches no register on its rising edge"
+    }
+    dict for {edge values} $edges {
+      if {![llength $values]} {
+        continue
+      }
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      puts [format "CLOCK %s %s %d %.3f %.3f %.3f" $clock $edge [llength $values] \
+        [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+    }
+  }
+
   puts [format "RESULT %s %d %.3f %.3f %.3f" $corner [llength $all] $latest $skew $register_skew]
 } message]} {
   puts "ERROR $message"
