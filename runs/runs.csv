@@ -40,3 +40,8 @@ date,level,run,rtl,stage_reached,setup_worst_slack_ns,setup_tns_ns,hold_worst_sl
 2026-12-21,mtc_partition,scan walk by output-net growth without 2-opt (trial in a copy of the flow),dfcbcb5,global placement (scan wiring estimate 10.67%),,,,,,,,,2026-12-21-top-closure.rst
 2026-12-21,mtc_partition,scan walk by output-net growth then 2-opt (trial in a copy of the flow),dfcbcb5,global placement (scan wiring estimate 10.17%),,,,,,,,,2026-12-21-top-closure.rst
 2026-12-21,mtc_top,bench measures the readout stall at each period end (workload and back-pressure runs),dfcbcb5,RTL bench (16 of 16 pass; stall 313 to 319 cycles with res_tready high and 311 to 950 under back-pressure),,,,,,,,,2026-12-21-readout-stall.rst
+2026-12-21,both levels,release 1.0 first make signoff from a clean clone with --release --record,dfcbcb5,GDS of both levels (both sign-off runs refused the two options together: SIGNOFF ERROR),,,,,,,,,2026-12-21-release-1.0.rst
+2026-12-21,mtc_partition,release 1.0 make signoff from a clean clone (signoff run --release),dfcbcb5,GDS (SIGNOFF PASS: 29 checks; record 21 of 21),0.203,0.000,0.087,0,0,344939,20650,54.40,2026-12-21-release-1.0.rst
+2026-12-21,mtc_top,release 1.0 make signoff from a clean clone (signoff run --release),dfcbcb5,GDS (SIGNOFF PASS: 30 checks; record 22 of 22),0.485,0.000,0.065,0,0,420846,21421,,2026-12-21-release-1.0.rst
+2026-12-21,both levels,release 1.0 project checks (make signoff),dfcbcb5,project checks (12 of 13 scripts pass; check_scan_wire fails as listed),0.289,0.000,0.054,,,,,,2026-12-21-release-1.0.rst
+2026-12-21,both levels,release 1.0 make handoff,dfcbcb5,hand-off views (PASS: every view and check),,,,,,,,,2026-12-21-release-1.0.rst
