@@ -1,44 +1,46 @@
 # kindersley-mtc
 
-A sparse-event multi-tau correlator for an XPCS detector readout chip, implemented in IHP SG13G2 at a 137 MHz core clock. The block reduces the photon-event lists of one 64 x 32-pixel sensor tile to multi-tau correlation sums: four sorted event streams are merged, each event is classified into one of 16 q-rings, paired with the last four events on its pixel, and the count products are added into 32 lag bins per ring. The results leave on a 64-bit AXI4-Stream once per accumulation period. The block is built in two levels: the partition `mtc_partition` (512 pixels, four SRAMs) is hardened once and placed four times, and the top `mtc_top` holds the merge, the event bus, the result collector with its two SRAMs, the register port, an IEEE 1149.1 TAP and the memory BIST controller.
+A sparse-event multi-tau correlator for an XPCS detector readout chip, implemented in IHP SG13G2 at a 137 MHz core clock. The block reduces the photon-event lists of one 64 x 32-pixel sensor tile to multi-tau correlation sums. Four sorted event streams are merged, each event is classified into one of 16 q-rings, paired with the last four events on its pixel, and the count products are added into 32 lag bins per ring. The results leave on a 64-bit AXI4-Stream once per accumulation period. The block is built in two levels: the partition `mtc_partition` (512 pixels, four SRAMs) is hardened once and placed four times, and the top `mtc_top` holds the merge, the event bus, the result collector with its two SRAMs, the register port, an IEEE 1149.1 TAP and the memory BIST controller.
 
-![Routed top level drawn from its merged GDS: four partitions in a row over the south strip, the collector memories at the east end](runs/2026-12-21-top-final.png)
+![Routed top level of release 1.0, drawn from its merged GDS: four partitions in a row over the south strip, the collector memories at the east end](runs/2026-12-21-top-final.png)
 
-![Routed partition: the memory column on the west edge](runs/2026-12-21-partition-final.png)
-
-**Status: both levels are signed off.** `signoff` says SIGNOFF PASS at `mtc_partition` (29 checks) and at `mtc_top` (30 checks, DRC included). The RTL is frozen at commit dfcbcb5 (`doc/specification.rst`, section Status). Both levels were rebuilt in the closure: the partition through a clock-balancing ECO (`runs/2026-12-21-partition-clock.rst`), the top from synthesis on it (`runs/2026-12-21-top-closure.rst`). The one miss of the project's own checks is the scan-only wiring counted in full, listed in `signoff/pending` and under "Open" below. Every figure below names the run that gave it. The two sign-off runs were started at commits ee1a129 (partition) and 842379c (top), on databases built in the work tree by the committed flow, whose stage inputs have not changed since commit b3f839d.
+**Status: not signed off, released as 1.0 with one listed miss.** Release 1.0 is commit 1c16ff9 (tag `v1.0`). A `make signoff` from a clean clone of it rebuilt both levels from synthesis to GDS and gave SIGNOFF PASS at `mtc_partition` (29 checks) and at `mtc_top` (30 checks, DRC included), and `make handoff` wrote and checked every hand-off view (`runs/2026-12-21-release-1.0.rst`). Every project check passed except one. The scan-only wiring, counted in full, misses 8% at both levels and flat. It stands in `signoff/pending` and under "Open" below after three trials. The design counts as signed off only when every level passes and every project check passes, so this release hands over the best routed databases with that miss open. The RTL is frozen at commit dfcbcb5 (`doc/specification.rst`, section Status). Every figure below comes from the release run unless its row names another run.
 
 ## Targets and results
 
+The release run is `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` and `make handoff NUM_CORES=8` on a clean clone of commit 1c16ff9. Both sign-off runs found every figure as `runs/signoff.csv` records it.
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | `signoff run signoff/mtc_partition.toml --record`, runs/2026-12-21-partition-clock.rst |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass (DRC 6,631 s of the 1 h 51 min run) | `signoff run signoff/mtc_top.toml --record`, runs/2026-12-21-top-closure.rst |
-| Core clock, partition | 7.30 ns (137 MHz), slack at least 0 in every mode and corner | setup +0.203 ns (slow), +0.463 ns (fast); hold +0.087 ns (fast), +0.273 ns (slow); shift setup +4.081 ns; TNS 0 | partition sign-off |
-| Core clock, top (partitions by their Liberty views) | 7.30 ns, slack at least 0 | setup +0.485 ns (slow), +2.349 ns (fast); hold +0.065 ns (fast), +0.226 ns (slow); shift setup +3.614 ns; TNS 0 in every mode | top sign-off |
-| Core clock, flat (top with four partition netlists and their extractions) | slack at least 0 | 10 of 10 mode and corner sessions pass: setup +0.289 ns (slow), hold +0.054 ns (fast), TNS 0 | scripts/flat_timing on the sign-off outputs (doc/checks.rst, Latest results) |
-| Input rate, evenly spread pixels | at least 990 events per 1,000 cycles | 1000 | bench, run test=workload (both sign-off runs) |
-| One partition, distinct pixels hit every frame | at most 2.0 cycles per event | 2.00 | bench, run test=partition |
-| Hot pixel | at most 4.0 cycles per event | 2.50 | bench, run test=hot |
-| Memory BIST through the TAP | pass within 50,000 core cycles | RTL 10,835 (bench); gate level 10,506 on the routed netlists of both levels, and a fault run that reports exactly the two macros with stuck cells and their addresses | run test=bist; scripts/bist_gatesim (runs/2026-12-21-bist-gatesim.rst) |
-| Latency, input to last accumulator write | at most 14 cycles without contention | 14 (13 when no two updates share a bank; 15 when all four share one bank, counted as contention) | tests/latency/run.sh |
-| Mutants caught | 85% overall, 70% control | top 86.7% and 95.0% control; partition 93.3% and 85.0%; every survivor named in `tb/README.rst` | sign-off runs |
-| Coverage | 90% of lines and branches | top 100% lines, 99.6% branches; partition 100% and 100% | sign-off runs; CI runs coverage at both levels |
-| Scan chains | 16, lengths within 5% | 16 chains of 877 or 878 flip-flops (0.1% apart), 4 partition segments of 654, a lockup latch at every segment end and clock change | scripts/check_scan on the final databases |
-| Scan-only wiring, counted in full | at most 8% of routed wirelength | **fails**: partition 8.22%, top 11.51%, flat 9.28% (chains, scan-enable and scan_mode trees) | scripts/check_scan_wire (doc/checks.rst, Latest results) |
-| Partition utilization | 54% on the final database | 54.40% (check band 52 to 56%) | partition sign-off; scripts/check_utilization |
-| Clock insertion delay, skew, flat | at most 5.1 ns, at most 0.6 ns | insertion 4.586 ns, register skew 0.482 ns (slow); partition alone 0.324 ns | scripts/clock_tree on the sign-off outputs |
-| Hold buffers | at most 10% of cell area | partition 1.94%, top 4.04% | scripts/check_hold_buffers |
-| Static IR drop | partition 0.6%, top 1.0% at the heavier workload's power | partition 0.080% at 43.46 mW over the BIST run; top 0.355% (4.26 mV) at 202.2 mW over the BIST run | sign-off runs (typical SRAM views, estimate) |
-| Heavier workload named for power | the heavier of the sustained workload and all-macro BIST | BIST 216.7 mW against 136.9 mW for the sustained workload (typical corner, estimate); both sign-off configurations name test=bist | scripts/ir_drop_workloads |
-| DRC and LVS | no violation | partition 0 DRC, LVS clean; top 0 DRC in every deck, LVS clean with the partition as signed off | sign-off runs |
-| Router violations | none | partition 0; top 0 | sign-off runs (routing) |
-| Cells | partition at most 32,000, top at most 24,000 | partition 16,774 synthesized, 20,650 placed; top 15,578 synthesized, 21,421 placed; 77,940 across all levels | sign-off runs |
-| Outlines (frozen) | partition at most 1,350,400 um2, top at most 7,426,100 um2 | partition die 1,423.20 x 948.80 um (1,350,332 um2); top die 5,881.92 x 1,262.52 um (7,426,042 um2) | sign-off runs (goals) |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | `signoff run signoff/mtc_partition.toml --release`, release 1.0 (`runs/2026-12-21-release-1.0.rst`) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, DRC included | `signoff run signoff/mtc_top.toml --release`, release 1.0 (`runs/2026-12-21-release-1.0.rst`) |
+| Core clock, partition | 7.30 ns (137 MHz), slack at least 0 in every mode and corner | setup +0.203 ns (slow), +0.463 ns (fast). Hold +0.087 ns (fast), +0.273 ns (slow). Shift setup +4.081 ns. TNS 0 | partition sign-off, release 1.0 (`runs/2026-12-21-release-1.0.rst`) |
+| Core clock, top (partitions by their Liberty views) | 7.30 ns, slack at least 0 | setup +0.485 ns (slow), +2.349 ns (fast). Hold +0.065 ns (fast), +0.226 ns (slow). Shift setup +3.614 ns. TNS 0 in every mode | top sign-off, release 1.0 (`runs/2026-12-21-release-1.0.rst`) |
+| Core clock, flat (top with four partition netlists and their extractions) | slack at least 0 | 10 of 10 mode and corner sessions pass: setup +0.289 ns (slow), hold +0.054 ns (fast), TNS 0 | `scripts/flat_timing`, release 1.0 (`runs/2026-12-21-release-1.0.rst`) |
+| Input rate, evenly spread pixels | at least 990 events per 1,000 cycles | 1000 | bench, run test=workload, both sign-off runs of release 1.0 (`runs/2026-12-21-release-1.0.rst`) |
+| One partition, distinct pixels hit every frame | at most 2.0 cycles per event | 2.00 | bench, run test=partition, release 1.0 (`runs/2026-12-21-release-1.0.rst`) |
+| Hot pixel | at most 4.0 cycles per event | 2.50 | bench, run test=hot, release 1.0 (`runs/2026-12-21-release-1.0.rst`) |
+| Memory BIST through the TAP | pass within 50,000 core cycles | RTL 10,835 (bench). Gate level 10,506 on the routed netlists of both levels, at zero delay, and a fault run that reports exactly the two macros with stuck cells and their addresses | run test=bist and `scripts/bist_gatesim`, release 1.0 (`runs/2026-12-21-release-1.0.rst`) |
+| Latency, input to last accumulator write | at most 14 cycles without contention | 14 (15 when all four updates share one bank, counted as contention) | `tests/latency/run.sh`, release 1.0 (`runs/2026-12-21-release-1.0.rst`) |
+| Readout stall at a period end | stated in the specification | 313 to 319 cycles with `res_tready` high, 311 to 950 under back-pressure | bench at commit b0ac670 (`runs/2026-12-21-readout-stall.rst`) |
+| Mutants caught | 85% overall, 70% control | top 86.7% and 95.0% control. Partition 93.3% and 85.0%. Every survivor named in `tb/README.rst` | both sign-off runs, release 1.0 (`runs/2026-12-21-release-1.0.rst`) |
+| Coverage | 90% of lines and branches | top 100% lines, 99.6% branches. Partition 100% and 100% | both sign-off runs, release 1.0 (`runs/2026-12-21-release-1.0.rst`) |
+| Scan chains | 16, lengths within 5% | 16 chains of 877 or 878 flip-flops (0.1% apart), 4 partition segments of 654, a lockup latch at every segment end and clock change | `scripts/check_scan`, release 1.0 (`runs/2026-12-21-release-1.0.rst`) |
+| Scan-only wiring, counted in full | at most 8% of routed wirelength | **fails**: partition 8.22%, top 11.51%, flat 9.28% (chains, scan-enable and `scan_mode` trees) | `scripts/check_scan_wire`, release 1.0 (`runs/2026-12-21-release-1.0.rst`) |
+| Partition utilization | 54% on the final database | 54.40% (check band 52 to 56%) | partition sign-off and `scripts/check_utilization`, release 1.0 (`runs/2026-12-21-release-1.0.rst`) |
+| Clock insertion delay, skew, flat | at most 5.1 ns, at most 0.6 ns | insertion 4.586 ns, register skew 0.482 ns (slow). Partition alone 0.324 ns | `scripts/clock_tree`, release 1.0 (`runs/2026-12-21-release-1.0.rst`) |
+| Hold buffers | at most 10% of cell area | partition 1.94%, top 4.04% | `scripts/check_hold_buffers`, release 1.0 (`runs/2026-12-21-release-1.0.rst`) |
+| Static IR drop | partition 0.6%, top 1.0% at the heavier workload's power | partition 0.080% (0.96 mV) at 43.46 mW over the BIST run. Top 0.355% (4.26 mV) at 202.2 mW over the BIST run (typical SRAM views, estimate) | both sign-off runs, release 1.0 (`runs/2026-12-21-release-1.0.rst`) |
+| Heavier workload named for power | the heavier of the sustained workload and all-macro BIST | BIST 216.7 mW against 136.9 mW for the sustained workload (typical corner, estimate). Both sign-off configurations name test=bist | `scripts/ir_drop_workloads`, release 1.0 (`runs/2026-12-21-release-1.0.rst`) |
+| DRC and LVS | no violation | partition 0 DRC, LVS clean. Top 0 DRC in every deck, LVS clean with the partition as signed off | both sign-off runs, release 1.0 (`runs/2026-12-21-release-1.0.rst`) |
+| Router violations | none | partition 0, top 0 | both sign-off runs, release 1.0 (`runs/2026-12-21-release-1.0.rst`) |
+| Cells | partition at most 32,000, top at most 24,000 | partition 16,774 synthesized, 20,650 placed. Top 15,578 synthesized, 21,421 placed. 77,940 across all levels | both sign-off runs, release 1.0 (`runs/2026-12-21-release-1.0.rst`) |
+| Outlines (frozen) | partition at most 1,350,400 um2, top at most 7,426,100 um2 | partition die 1,423.20 x 948.80 um (1,350,332 um2). Top die 5,881.92 x 1,262.52 um (7,426,042 um2) | both sign-off runs (goals), release 1.0 (`runs/2026-12-21-release-1.0.rst`) |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC per mode, scan chain definition | every view of both levels written, the stand-alone SDC read back on the hand-off views alone in every mode with no unmatched object or unconstrained endpoint | `make handoff`, release 1.0 (`runs/2026-12-21-release-1.0.rst`) |
 
 ## Using the repository
 
-The build needs the tools of the `chip` machine image: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, the IHP SG13G2 PDK in `$PDK_ROOT`, and `signoff`, the project's sign-off command, which judges every level; only its SIGNOFF PASS counts as signed off. `build/` holds all results and is never committed.
+The build needs the tools of the `chip` machine image: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, the IHP SG13G2 PDK in `$PDK_ROOT`, and `signoff`, the project's sign-off command, which judges every level. Only its SIGNOFF PASS counts as signed off. `build/` holds all results and is never committed.
 
 | Command | What it does |
 |---|---|
@@ -47,10 +49,10 @@ The build needs the tools of the `chip` machine image: OpenROAD and OpenROAD-flo
 | `make partition-eco`, `make top-eco` | The ECO stage on a routed level: clock-branch balancing, electrical, setup and hold repair (doc/floorplan.rst) |
 | `make all` | Both levels through routing, ECO and GDS |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and corner and the scan chain definition into `build/handoff/`, checked against the sign-off run that judged the same files (doc/handoff.rst) |
-| `make signoff` | Every level from a clean checkout to GDS, then `signoff run` in full at each level (partition first) and the project's own checks, flat timing, clock tree, gate-level BIST and workload power among them |
+| `make signoff` | Every level to GDS, with the partition's `signoff run` beside the top's flow, then the top's beside the project's checks on the databases and netlists, and last the flat checks (flat timing, clock tree, workload power) on both sign-off outputs. `SIGNOFF_FLAGS=--release` makes both runs hold their figures to `runs/signoff.csv` |
 | `make unit` | The unit testbenches, each also on its mutated copy |
 
-CI runs `.ci/run`, which installs what it needs and calls `make ci`. Its last clean-clone run is given in the closing note of the issue that landed it.
+CI runs `.ci/run`, which installs what it needs and calls `make ci`. A clean clone of commit b62087d passed it with 14 of 14 steps in 875 s, beside the release run (`runs/2026-12-21-release-1.0.rst`, section Not run).
 
 ## Documents
 
@@ -58,9 +60,13 @@ The design is specified in `doc/` (reStructuredText): `doc/specification.rst`, `
 
 ## Open
 
-- Scan-only wiring counted in full misses 8% at both levels and flat (`signoff/pending`, row `check_scan_wire`). At the top the 16 chains run from the west-edge scan ports to their partitions and back (95.4 mm, 5.0%), and with the scan-enable tree (3.19%) that alone passes the limit. In the partition the scan-enable tree (4.30%) and the chain links (3.55%) are close to the shortest tree and tour that its 2,616 flip-flops allow (an estimate). Three trials of the partition's chain order, judged at placement, gained at most 0.02 points (runs/2026-12-21-top-closure.rst), and no re-pinned top was built.
-- Release 1.0 (a `make signoff` and `make handoff` from a clean clone on one commit) has not been run. The sign-off runs above judged databases built in the work tree from the committed flow, and no run has rebuilt both levels from a clean checkout.
-- The top's LEF blocks TopMetal2 over the whole block, the supply tap pins included; a chip router may need the blockage cut back at the taps.
+- Scan-only wiring counted in full misses 8% at both levels and flat (`signoff/pending`, row `check_scan_wire`). At the top the chain wiring alone is 154.6 mm (8.08%), most of it the 16 chains' runs from the west-edge scan ports, where the requirements put them, to their partitions and back. The scan-enable tree (3.19%) and the `scan_mode` tree (0.24%) bring the top to 11.51%. In the partition the scan-enable tree (4.30%) and the chain wiring (3.92%) are close to the shortest tree and tour that its 2,616 flip-flops allow (an estimate). Three trials of the partition's chain order, judged at placement, gained at most 0.02 points (`runs/2026-12-21-top-closure.rst`), and no re-pinned top was built.
+- The static test nets (`scan_en`, `scan_mode`) get their buffer trees from the flow's repair, not from a scripted tree along the strip. They meet every slew and capacitance limit at sign-off.
+- The top's LEF blocks TopMetal2 over the whole block, the supply tap pins included. Each tap pin reaches the block's edge, but a chip router may need the blockage cut back at the taps.
 - Latency is 15 cycles when all four updates of an event fall in one bank (counted as contention).
-- The gate-level BIST runs at zero delay: an SDF-annotated run was estimated at four hours in Icarus, so BIST timing rests on sign-off and flat timing (runs/2026-12-21-bist-gatesim.rst).
-- The hand-off constraint check reads sign-off's own effective constraints; the platform's standard-cell Liberty that the flow and sign-off use is revision 0.1.3, while `$PDK_ROOT` holds 0.1.4, with smaller margins (doc/handoff.rst).
+- The gate-level BIST runs at zero delay. An SDF-annotated run was estimated at four hours in Icarus, so BIST timing rests on sign-off and flat timing (`runs/2026-12-21-bist-gatesim.rst`).
+- The flow and sign-off read the platform's standard-cell Liberty, revision 0.1.3, while `$PDK_ROOT` holds 0.1.4. The hand-off constraint check reads 0.1.4 and finds every mode met with less margin, at worst 0.052 ns less setup slack in the partition and 0.099 ns at the top (`runs/2026-12-21-release-1.0.rst`, section Hand-off).
+
+## Release 1.0
+
+Release 1.0 is commit 1c16ff9, tagged `v1.0`. Its run is recorded in `runs/2026-12-21-release-1.0.rst`: a `make signoff` and a `make handoff` from a clean clone, SIGNOFF PASS at both levels, every project check passed but the scan-wiring miss above, and every hand-off view written and checked. The later commits change the bench's stall report, `scripts/clock_tree`'s report of the slow clocks, comments and documents, and no stage of the flow.
