@@ -54,6 +54,8 @@ skew       Latest less earliest arrival over the register clock pins,  0.6 ns
 
 The fast corner is reported with the same figures and is not judged. The macros' clock branch is tapped early on purpose, to ease the macros' hold and gain setup on their read paths, so each level's macro lead on its registers is printed and kept out of the skew. The skew over every register and macro pin is printed as well.
 
+The same session also reports the register arrivals of ``cfg_clk`` and ``tck``, which are not judged. A register on the falling edge sees its clock half a period later, and no insertion delay comes near half of these periods, so an arrival of half a period or more is counted as a falling-edge one, from that edge. The session fails when either clock reaches no register on its rising edge.
+
 A second session per corner reads the ``shift`` constraints and reports the worst hold slack of the paths into and out of each partition, which are the paths between the top's clock branch and the partitions' branches. These lines are for diagnosis, because ``flat_timing`` judges shift-mode hold on every path.
 
 Hold buffers
@@ -193,7 +195,7 @@ Case                              Fault                                         
 Latest results
 --------------
 
-The scripts below ran with ``make signoff-checks`` on the final databases of both levels, rebuilt in the closure: the partition after its clock-balancing ECO, whose sign-off run says PASS (``runs/2026-12-21-partition-clock.rst``), and the top rebuilt from synthesis on it (``runs/2026-12-21-top-closure.rst``). The flat scripts read both levels' sign-off output folders (``build/signoff/mtc_partition`` and ``build/signoff/mtc_top``), with sign-off's extraction at each corner. Every script passed except ``check_scan_wire``.
+The scripts below ran in release 1.0, a ``make signoff`` from a clean clone of commit 1c16ff9 (``runs/2026-12-21-release-1.0.rst``), on the final databases that it built and, for the flat scripts, on both levels' sign-off output folders (``build/signoff/mtc_partition`` and ``build/signoff/mtc_top``), with sign-off's extraction at each corner. Every script passed except ``check_scan_wire``. Every figure equals that of the closure runs in the work tree (``runs/2026-12-21-partition-clock.rst`` and ``runs/2026-12-21-top-closure.rst``).
 
 ==================================  ==================================================================
 Script                              Result
@@ -232,6 +234,8 @@ shift      fast    4.338      0          0.054     0
 =========  ======  =========  =========  ========  ========
 
 The clock reaches the registers at these times at the slow corner. The partitions' memories lead their registers by 0.613 ns and the top's by 0.564 ns, as the early taps intend. At the fast corner the register skew is 0.295 ns. Shift-mode hold into and out of each partition is met with at least 0.429 ns at the slow corner.
+
+The slow clocks' arrivals were added after the release. ``scripts/clock_tree`` at commit bcbba4b, on the release's two sign-off output folders, gives ``cfg_clk`` 1.149 to 1.289 ns at slow and 0.487 to 0.549 ns at fast over its 442 registers, and ``tck`` 2.874 to 3.488 ns and 1.346 to 1.672 ns over its 198 rising-edge registers, with 3.763 ns and 1.669 ns from the falling edge at its one falling-edge register (``runs/2026-12-21-release-1.0.rst``, section After the release).
 
 ============  =========  ======  ======  ======
 Level         Registers  Min     Mean    Max

@@ -139,3 +139,20 @@ Not run
 -------
 
 The gate-level BIST ran at zero delay, as in every earlier run (``runs/2026-12-21-bist-gatesim.rst``). No CI run was made on 1c16ff9 itself. A clean clone of commit b62087d, which differs from it in the bench's stall report and in documents, passed ``.ci/run`` with 14 of 14 steps in 875 s beside the release.
+
+After the release
+-----------------
+
+``scripts/clock_tree`` gained a report of the ``cfg_clk`` and ``tck`` register arrivals in commit bcbba4b, and it ran once at that commit on the release's two sign-off output folders, with sign-off's extraction. The ``core_clk`` figures equal the release's, and the new lines are reported, not judged::
+
+   clock_tree: slow  cfg_clk        rise edge    442    1.149    1.211    1.289 (reported, not judged)
+   clock_tree: slow  tck            rise edge    198    2.874    3.095    3.488 (reported, not judged)
+   clock_tree: slow  tck            fall edge      1    3.763    3.763    3.763 (reported, not judged)
+   clock_tree: fast  cfg_clk        rise edge    442    0.487    0.513    0.549 (reported, not judged)
+   clock_tree: fast  tck            rise edge    198    1.346    1.440    1.672 (reported, not judged)
+   clock_tree: fast  tck            fall edge      1    1.669    1.669    1.669 (reported, not judged)
+   PASS insertion/slow: latest arrival 4.586 ns (limit 5.1 ns)
+   PASS skew/slow: 0.482 ns over the register clock pins of the top and the partitions (limit 0.6 ns)
+
+Its new failure path, a slow clock that reaches no register on its rising edge, was not exercised on a bad input.
+
