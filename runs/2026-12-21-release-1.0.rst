@@ -154,5 +154,8 @@ After the release
    PASS insertion/slow: latest arrival 4.586 ns (limit 5.1 ns)
    PASS skew/slow: 0.482 ns over the register clock pins of the top and the partitions (limit 0.6 ns)
 
-Its new failure path, a slow clock that reaches no register on its rising edge, was not exercised on a bad input.
+Its new failure path was seen to fail once, on a copy of ``constraints/mtc_top/func.sdc`` that defines ``tck`` on ``trst_n``, in one slow session of ``scripts/clock_tree.tcl`` run by hand on the same inputs. It ends with exit status 1 and no ``RESULT`` line, so the script fails the corner::
+
+   CLOCK cfg_clk rise 442 1.149 1.211 1.289
+   ERROR tck reaches no register on its rising edge
 
