@@ -3,7 +3,7 @@ Integration notes
 
 The multi-tau correlator ``mtc_top`` is a hard block of 5,881.92 x 1,262.52 um for the detector readout chip. It takes four event streams from the sensor front-end on its south edge and sends one packet of correlation sums per accumulation period on a 64-bit AXI4-Stream from its east edge. You configure it through a request and acknowledge register port and test it through an IEEE 1149.1 TAP and 16 scan chains, all on its west edge. Inside, four copies of the hardened partition ``mtc_partition`` stand in a row along the north, over a strip of top-level logic along the south edge. Interface gives the ports, the register map and the TAP data registers, and Specification gives the design.
 
-Both levels are signed off. ``signoff`` gives SIGNOFF PASS at ``mtc_partition`` with 29 checks (``runs/2026-12-21-partition-clock.rst``) and at ``mtc_top`` with 30 checks (``runs/2026-12-21-top-closure.rst``). The one open miss of the project's own checks is the scan-only wiring counted in full, which stands in ``signoff/pending`` and in Open items. Every measured figure names the run record in ``runs/`` that gave it, or says that none does, and the measured figures are kept in the tables of Measured figures so that they can be updated in one place.
+The block is released as 1.0 (commit 1c16ff9) and is not signed off. In that release, a ``make signoff`` from a clean clone, ``signoff`` gives SIGNOFF PASS at ``mtc_partition`` with 29 checks and at ``mtc_top`` with 30 checks (``runs/2026-12-21-release-1.0.rst``). The one miss is of the project's own checks, the scan-only wiring counted in full, which stands in ``signoff/pending`` and in Open items. Every measured figure names the run record in ``runs/`` that gave it, or says that none does, and the measured figures are kept in the tables of Measured figures so that they can be updated in one place.
 
 Pins
 ----
@@ -245,43 +245,63 @@ Clock
    * - Block insertion delay, pin to the latest register (flat)
      - 4.586 ns
      - 5.1 ns
-     - ``runs/2026-12-21-top-closure.rst``
+     - ``runs/2026-12-21-release-1.0.rst``
    * - Block register skew, top and partitions (flat)
      - 0.482 ns, 0.295 ns at the fast corner
      - 0.6 ns
-     - ``runs/2026-12-21-top-closure.rst``
+     - ``runs/2026-12-21-release-1.0.rst``
    * - Top registers, earliest, mean and latest (flat)
      - 4.104, 4.246, 4.367 ns
      -
-     - ``runs/2026-12-21-top-closure.rst``
+     - ``runs/2026-12-21-release-1.0.rst``
    * - ``u_partition0`` registers (flat)
      - 4.253, 4.386, 4.586 ns
      -
-     - ``runs/2026-12-21-top-closure.rst``
+     - ``runs/2026-12-21-release-1.0.rst``
    * - ``u_partition3`` registers (flat)
      - 4.215, 4.347, 4.548 ns
      -
-     - ``runs/2026-12-21-top-closure.rst``
+     - ``runs/2026-12-21-release-1.0.rst``
    * - Memory clock lead on the registers, partition and top (flat)
      - 0.613, 0.564 ns
      -
-     - ``runs/2026-12-21-top-closure.rst``
+     - ``runs/2026-12-21-release-1.0.rst``
    * - Top alone with the partitions as views, latency, register skew and port-register skew
      - 4.023, 0.850 (judged only at ports) and 0.636 ns
      -
-     - ``runs/2026-12-21-top-closure.rst``, section Sign-off
+     - ``runs/2026-12-21-release-1.0.rst``
    * - Top clock-pin slew, typical
      - 78.3 ps
      - 150 ps
-     - ``runs/2026-12-21-top-closure.rst``, section Sign-off
+     - ``runs/2026-12-21-release-1.0.rst``
    * - Partition alone from its clock pin, latency, skew and port-register skew
      - 1.498, 0.324 and 0.196 ns
      - 0.5 ns at ports
-     - ``runs/2026-12-21-partition-clock.rst``
+     - ``runs/2026-12-21-release-1.0.rst``
    * - Partition clock-pin slew, typical
      - 97.4 ps
      - 150 ps
-     - ``runs/2026-12-21-partition-clock.rst``
+     - ``runs/2026-12-21-release-1.0.rst``
+   * - Top alone, ``core_clk`` latency at the typical and fast corners
+     - 2.556 and 1.747 ns
+     -
+     - ``runs/2026-12-21-release-1.0.rst``
+   * - Partition alone, latency at the typical and fast corners
+     - 0.954 and 0.648 ns
+     -
+     - ``runs/2026-12-21-release-1.0.rst``
+   * - Block insertion delay and register skew at the fast corner (flat)
+     - 2.079 ns and 0.295 ns
+     -
+     - ``runs/2026-12-21-release-1.0.rst``
+   * - ``cfg_clk`` registers, earliest to latest (flat), slow and fast
+     - 1.149 to 1.289 ns, 0.487 to 0.549 ns
+     -
+     - ``runs/2026-12-21-release-1.0.rst``, section After the release
+   * - ``tck`` registers on the rising edge (flat), slow and fast
+     - 2.874 to 3.488 ns, 1.346 to 1.672 ns. The one falling-edge register 3.763 and 1.669 ns after that edge
+     -
+     - ``runs/2026-12-21-release-1.0.rst``, section After the release
 
 Power
 ~~~~~
@@ -297,27 +317,27 @@ Power
    * - Block power, sustained workload (flat, estimate)
      - 136.9 mW (top 22.0, each partition 28.3 to 28.9)
      -
-     - ``runs/2026-12-21-top-closure.rst``
+     - ``runs/2026-12-21-release-1.0.rst``
    * - Block power, BIST run (flat, estimate)
      - 216.7 mW (top 30.0, each partition 46.7)
      -
-     - ``runs/2026-12-21-top-closure.rst``
+     - ``runs/2026-12-21-release-1.0.rst``
    * - Top power over the BIST run, as sign-off takes it for IR drop (estimate)
      - 202.16 mW
      -
-     - ``runs/2026-12-21-top-closure.rst``, section Sign-off
+     - ``runs/2026-12-21-release-1.0.rst``
    * - Partition power over the BIST run, as sign-off takes it (estimate)
      - 43.46 mW
      -
-     - ``runs/2026-12-21-partition-clock.rst``
+     - ``runs/2026-12-21-release-1.0.rst``
    * - Top static IR drop, worst rail (estimate)
      - 0.355% (4.26 mV)
      - 1.0%
-     - ``runs/2026-12-21-top-closure.rst``, section Sign-off
+     - ``runs/2026-12-21-release-1.0.rst``
    * - Partition static IR drop, worst rail (estimate)
      - 0.080% (0.96 mV)
      - 0.6%
-     - ``runs/2026-12-21-partition-clock.rst``
+     - ``runs/2026-12-21-release-1.0.rst``
    * - Block static IR drop, the sum of both levels (estimate)
      - 0.435%, and 0.54% at 1.25 times the power
      - 1.6%, 2.0%
@@ -337,19 +357,19 @@ Test
    * - Input rate, pixels spread evenly
      - 1,000 events per 1,000 cycles
      - 990
-     - ``runs/signoff.csv``, ``runs/2026-12-21-top-closure.rst``
+     - ``runs/2026-12-21-release-1.0.rst``
    * - One partition, distinct pixels hit every frame
      - 2.00 cycles per event
      - 2.0
-     - ``runs/signoff.csv``, ``runs/2026-12-21-top-closure.rst``
+     - ``runs/2026-12-21-release-1.0.rst``
    * - One hot pixel in all four streams
      - 2.50 cycles per event
      - 4.0
-     - ``runs/signoff.csv``, ``runs/2026-12-21-top-closure.rst``
+     - ``runs/2026-12-21-release-1.0.rst``
    * - Pixels hit every second frame
      - 1,000 events per 1,000 cycles
      -
-     - ``runs/signoff.csv``, ``runs/2026-12-21-top-closure.rst``
+     - ``runs/2026-12-21-release-1.0.rst``
    * - Readout stall per period at the ports, ``res_tready`` high
      - 313 to 319 cycles, against about 310 counted from the RTL (Specification, section Throughput)
      -
@@ -365,15 +385,15 @@ Test
    * - BIST through the TAP, ``BIST_CTRL`` to the first status read that shows done, RTL
      - 10,835 core cycles
      - 50,000
-     - ``runs/signoff.csv``, ``runs/2026-12-21-top-closure.rst``
+     - ``runs/2026-12-21-release-1.0.rst``
    * - The same on the routed netlists of both levels
-     - 10,506 core cycles, pass. A fault run reports exactly the two macros with stuck cells, each at its own address
+     - 10,506 core cycles at zero delay, pass. A fault run reports exactly the two macros with stuck cells, each at its own address
      - 50,000
-     - ``runs/2026-12-21-bist-gatesim.rst``
+     - ``runs/2026-12-21-release-1.0.rst``, ``runs/2026-12-21-bist-gatesim.rst``
    * - Scan chains
      - 16 chains of 877 or 878 flip-flops, each with a partition segment of 654
      - Within 5%
-     - ``runs/2026-12-21-top-closure.rst`` (Project checks, section Latest results)
+     - ``runs/2026-12-21-release-1.0.rst``
    * - One load of the longest chain at 25 MHz
      - 35.1 us
      -
@@ -389,13 +409,11 @@ Open items
    * - Item
      - State
    * - Scan-only wiring
-     - Counted in full (chain links, lockup nets, scan ports and the scan-enable and ``scan_mode`` trees), the scan-only wiring is 8.22% of the routed wire in the partition, 11.51% in the top and 9.28% flat, against 8%. This is the one miss of the project's own checks, and it stands in ``signoff/pending`` (row ``check_scan_wire``). At the top, the hops of the 16 chains between the west-edge scan ports and their partitions take 95.4 mm (5.0%), and with the scan-enable tree (3.19%) they alone exceed the limit. In the partition the scan-enable tree (4.30%) and the chain links (3.55%) are close to the shortest tree and tour that its flip-flops allow, which is an estimate. No reordered or re-pinned level has been built (``runs/2026-12-21-top-closure.rst``, Project checks, section Latest results). The miss does not change the views or the test pins.
+     - Counted in full (chain links, lockup nets, scan ports and the scan-enable and ``scan_mode`` trees), the scan-only wiring is 8.22% of the routed wire in the partition, 11.51% in the top and 9.28% flat, against 8%. This is the one miss of the project's own checks, and it stands in ``signoff/pending`` (row ``check_scan_wire``). At the top the chain wiring alone is 154.6 mm (8.08%), most of it the 16 chains' runs between the west-edge scan ports and their partitions, and the scan-enable tree (3.19%) and ``scan_mode`` tree (0.24%) come on top. In the partition the scan-enable tree (4.30%) and the chain wiring (3.92%) are close to the shortest tree and tour that its flip-flops allow, which is an estimate. Three reordered partitions were placed and judged at global placement, none gained more than 0.02 points, and no re-pinned level has been built (``runs/2026-12-21-top-closure.rst``). The miss does not change the views or the test pins.
    * - TopMetal2 blockage over the taps
      - The top's LEF blocks TopMetal2 over the whole block, the supply tap pins included. Your router must be allowed to reach the tap pins under that blockage, or the blockage must be cut back at the taps.
-   * - Clean-checkout release
-     - No ``make signoff`` and ``make handoff`` from a clean checkout on one commit has been run. Both sign-off runs judged databases built in the work tree by the committed flow (``runs/2026-12-21-top-closure.rst``).
    * - Figures not yet recorded
-     - No run record gives the insertion delay of ``cfg_clk`` and ``tck`` or the block's insertion delay at the typical and fast corners.
+     - The block's flat insertion delay at the typical corner is not measured, because the flat checks read the slow and fast extractions only. The top's own registers, with the partitions as views, arrive at 2.556 ns there.
    * - Netlist and SPEF of the hand-off
      - The netlist is written from the final database with the antenna diodes, which the SPEF files name, and the SPEF files are sign-off's own extraction at each corner, so a timer that reads both keeps the parasitics of every net. ``make handoff`` reads each mode's constraints back on these views alone and prints the slack beside sign-off's (Hand-off views, ``doc/handoff.rst``, section How the views are checked). The check reads the kit's standard-cell Liberty, revision 0.1.4, where the flow and sign-off read the platform's revision 0.1.3, so its slack differs from sign-off's by the library revision.
    * - Clock tree path of the top's views

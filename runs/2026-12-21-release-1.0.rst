@@ -96,6 +96,27 @@ Script                    Result
 ``ir_drop_workloads``     Pass: BIST 216.7 mW, workload 136.9 mW (typical corner, estimate)
 ========================  ==============================================================================================================================================
 
+``clock_tree`` gives these register arrivals in ns, at the slow corner, with the memories of each partition leading its registers by 0.613 to 0.614 ns on average and those of the top by 0.564 ns. Shift-mode hold into and out of each partition is met with at least 0.429 ns at slow and 0.172 ns at fast.
+
+============  =========  =====  =====  =====
+Level         Registers  Min    Mean   Max
+============  =========  =====  =====  =====
+top           3,157      4.104  4.246  4.367
+u_partition0  2,620      4.253  4.386  4.586
+u_partition1  2,620      4.220  4.353  4.554
+u_partition2  2,620      4.243  4.376  4.576
+u_partition3  2,620      4.215  4.347  4.548
+============  =========  =====  =====  =====
+
+``ir_drop_workloads`` gives the power of each window in mW at the typical corner, on the SRAMs' typical views (estimate):
+
+==================  ======  =====  ============  ============  ============  ============
+Window              Block   Top    u_partition0  u_partition1  u_partition2  u_partition3
+==================  ======  =====  ============  ============  ============  ============
+Sustained workload  136.88  21.99  28.90         28.90         28.83         28.27
+BIST run            216.71  30.02  46.67         46.67         46.67         46.67
+==================  ======  =====  ============  ============  ============  ============
+
 ::
 
    check_scan_wire: mtc_top chain wiring       154.6 mm ( 8.08%): 514 test-only nets 105.6 mm, branches of 3593 shared nets 49.0 mm
