@@ -3,7 +3,7 @@ Specification
 
 The multi-tau correlator reduces the photon events of one 64 x 32-pixel sensor tile (2,048 pixels) to multi-tau correlation sums for X-ray photon correlation spectroscopy. For each new photon event it looks up the pixel's last four events, and for each of them it adds the product of the two photon counts to an accumulator chosen by the pixel's q-ring and by the lag between the two frames. At the end of each accumulation period the sums of 16 rings and 32 lag bins, with the photon count of each ring, leave the block as one packet on a 64-bit AXI4-Stream.
 
-The block runs on ``core_clk`` at 137 MHz (7.30 ns) in IHP SG13G2 and is built at two levels. The partition ``mtc_partition`` serves 512 pixels. It is hardened once and placed four times, as ``u_partition0`` to ``u_partition3`` from west to east. The top ``mtc_top`` holds the input merge, the distributor, the result collector, the register port, the TAP and the memory BIST controller in a strip along the south edge. The block holds 18 SRAM macros and about 98,000 placed instances (see Budgets, Cells).
+The block runs on ``core_clk`` at 137 MHz (7.30 ns) in IHP SG13G2 and is built at two levels. The partition ``mtc_partition`` serves 512 pixels. It is hardened once and placed four times, as ``u_partition0`` to ``u_partition3`` from west to east. The top ``mtc_top`` holds the input merge, the distributor, the result collector, the register port, the TAP and the memory BIST controller in a strip along the south edge. The block holds 18 SRAM macros and 77,940 instances across all levels on the final databases (``runs/2026-12-21-release-1.0.rst``), against about 98,000 in the corrected plan (see Budgets, Cells).
 
 What is seen at the ports and registers, and every number that a testbench needs, is given in Interface. This document describes how the block is built to meet it. Constants in capitals are those of ``rtl/mtc_pkg.sv``.
 
@@ -316,7 +316,7 @@ Test
 
 Scan uses muxed flip-flops in 16 chains. Each partition's flip-flops form four balanced segments, and the top's form 16 segments taken in order of location along the strip. Chain i runs from ``scan_in[i]`` through top segment i into segment (i mod 4) of partition (i / 4) and back to ``scan_out[i]``. The location order puts the top segment of each chain near its partition. A lockup latch closes each segment, which covers each partition crossing in both directions, and another sits wherever a segment changes clock, in either direction. The TAP and its registers are not scanned. Clock gates take ``scan_en`` on their test-enable pin, and the reset synchronizers pass the reset pin straight through while ``scan_mode`` is high, so the tester controls the resets.
 
-A chain holds one quarter of a partition's flip-flops and one sixteenth of the top's. On the placed databases with scan inserted, a partition has 2,682 scan flip-flops in segments of 670 and 671, and the top 3,568 in 16 segments of 223, so each chain holds 893 or 894 flip-flops, 0.1% apart against the 5% allowed. One load of the longest chain at 25 MHz takes 35.8 us. The Test document gives the chains, lockup latches and checks in detail.
+A chain holds one quarter of a partition's flip-flops and one sixteenth of the top's. On the final databases a partition has 2,616 scan flip-flops in four segments of 654, and the top 3,571 in 16 segments of 223 or 224, so each chain holds 877 or 878 flip-flops, 0.1% apart against the 5% allowed (``runs/2026-12-21-release-1.0.rst``). One load of the longest chain at 25 MHz takes 35.1 us. The Test document gives the chains, lockup latches and checks in detail.
 
 A BIST run applies the ten operations per word of March C- to the 256 words of every macro, with a solid and a checkerboard background, through port A and then port B. That is 10 x 256 x 2 x 2 = 10,240 cycles. With the steps of ``bist_mode`` and ``BIST_EN`` on each side and the wait for the comparators to settle, the controller takes 10,259 cycles from the start request to done, against the 50,000 allowed. The partitions then clear their memories (256 cycles) and return their credits before ``STATUS`` shows the core ready. A read of ``BIST_STATUS`` through the TAP takes about 170 ``tck`` cycles (8.5 us, about 1,160 core cycles), so the start handshake and the polling add up to that much to the measured figure, which is 10,835 cycles in the bench.
 
@@ -352,7 +352,7 @@ Hold buffers
    Hold buffers must stay under 10% of cell area. The macro inputs are the largest hold load, which the early macro clock eases.
 
 Scan wiring
-   Scan-only wiring must stay under 8% of routed wirelength. The runs of the 16 chains to and from the west edge dominate, so each segment is ordered by placement to keep the rest short. On the placed databases the scan share of the half-perimeter wirelength is 3.2% in the partition, 7.6% at the top and 4.8% over the block (estimates, Test document). Only a routed run measures the target.
+   Scan-only wiring must stay under 8% of routed wirelength. The runs of the 16 chains to and from the west edge dominate, so each segment is ordered by placement to keep the rest short. Counted in full, with the scan-enable and ``scan_mode`` trees, the routed levels measure 8.22% in the partition, 11.51% at the top and 9.28% flat, against 8%, and the miss stands in ``signoff/pending`` (``runs/2026-12-21-release-1.0.rst``).
 
 Cells
    The requirements planned 16,000 instances per partition and 12,000 at the top. The synthesized and placed design is larger, and the planned size is corrected as below, with the function and ``LANES`` (2) kept. The corrected plan counts instances on the final database and is an estimate.
@@ -361,12 +361,12 @@ Cells
    Level                Plan      Synthesis      Placed             Corrected    Sign-off
                                                                     plan         limit
    ===================  ========  =============  =================  ===========  ============
-   ``mtc_partition``    16,000    16,778         19,726             20,000       32,000
-   ``mtc_top``          12,000    15,584         17,454             18,000       24,000
-   Block                76,000    82,696         96,358             98,000
+   ``mtc_partition``    16,000    16,774         19,726             20,000       32,000
+   ``mtc_top``          12,000    15,578         17,454             18,000       24,000
+   Block                76,000    82,674         96,358             98,000
    ===================  ========  =============  =================  ===========  ============
 
-   Synthesis counts the cells of the flow's synthesis of the current RTL. The placed counts come from the runs at RTL commit 0830d91, before the pipeline changes that followed it and before scan (run records Partition placement, first full RTL, and Top clock tree, first look). The partition synthesizes close to the plan, and placement adds port and repair buffers. The clock tree and hold cells, which the placed counts do not yet hold, are allowed for in the corrected plan. The top's is its registers, 3,776 flip-flops at synthesis against about 2,500 planned:
+   Synthesis gives the synthesized cells that sign-off counts in release 1.0 (``runs/2026-12-21-release-1.0.rst``). The placed counts come from the runs at RTL commit 0830d91, before the pipeline changes that followed it and before scan (run records Partition placement, first full RTL, and Top clock tree, first look). The partition synthesizes close to the plan, and placement adds port and repair buffers. The clock tree and hold cells, which the placed counts do not yet hold, are allowed for in the corrected plan. The top's is its registers, 3,776 flip-flops at synthesis against about 2,500 planned:
 
    ========================================================================  ===========
    Registers of ``mtc_top``                                                  Flip-flops
@@ -420,7 +420,7 @@ The self-checking top-level testbench (``tb/``) drives ``mtc_top`` through its p
    * - ``+test=vectors``
      - The cross-check cases in ``tests/cases``, with the model's expected beats.
 
-The bench prints these figures, and the top's limits hold them. The measured column comes from the bench check of the partition's sign-off run after its clock-balancing ECO (``signoff run signoff/mtc_partition.toml --record``, bench of commit d5d60f5, RTL of commit dfcbcb5), which gave SIGNOFF PASS and wrote ``runs/signoff.csv`` (``runs/2026-12-21-partition-clock.rst``), and the latency from ``tests/latency/run.sh`` on the same RTL.
+The bench prints these figures, and the top's limits hold them. The measured column comes from the bench checks of both sign-off runs of release 1.0 and the latency from ``tests/latency/run.sh`` in the same run (``runs/2026-12-21-release-1.0.rst``, RTL of commit dfcbcb5). The bench of commit b0ac670 also prints ``readout_stall_cycles_min`` and ``_max`` (``runs/2026-12-21-readout-stall.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -450,10 +450,14 @@ The bench prints these figures, and the top's limits hold them. The measured col
      - Events accepted per 1,000 cycles with pixels hit every second frame
      - none
      - 1000
+   * - ``FIGURE readout_stall_cycles_min N``, ``_max N``
+     - Cycles of input stall at each period end, at the ports (Interface, section Periods), with ``res_tready`` high
+     - none
+     - 313, 319 (bench of commit b0ac670)
    * - ``FIGURE latency_cycles N``
-     - Cycles from the input handshake to the last accumulator write, pixels hit in every frame
+     - Cycles from the input handshake to the last accumulator write, the worst event without contention
      - at most 14
-     - 13
+     - 14
 
 Sign-off is the ``signoff`` command, run on ``signoff/mtc_partition.toml`` and on ``signoff/mtc_top.toml``. The project's own checks are described in Project checks and in Test.
 
@@ -467,6 +471,6 @@ The frozen outlines, from the routed databases (``runs/2026-12-21-partition-sign
 - Partition ``mtc_partition``: die 1,423.20 x 948.80 um (1,350,332 um2), core 1,413.60 x 941.22 um (1,330,509 um2), 54.0% utilization on the final database (339,659 um2 of cells and 378,894 um2 of memories).
 - Top ``mtc_top``: die 5,881.92 x 1,262.52 um (7,426,042 um2), the four partitions in one row over a strip of 302.40 um (Floorplan, section Top die).
 
-Sign-off. Both levels pass ``signoff`` at these outlines: the partition with 29 checks after its clock-balancing ECO (``runs/2026-12-21-partition-clock.rst``, 54.4% utilization on that database) and the top with 30 checks, DRC included (``runs/2026-12-21-top-closure.rst``). The project's own checks pass except the scan-only wiring counted in full, which stands in ``signoff/pending``.
+Sign-off. Both levels pass ``signoff`` at these outlines in release 1.0, a ``make signoff`` from a clean clone of commit 1c16ff9 (``runs/2026-12-21-release-1.0.rst``): the partition with 29 checks at 54.4% utilization, and the top with 30 checks, DRC included. The project's own checks pass except the scan-only wiring counted in full, which stands in ``signoff/pending``, so the design is not signed off.
 
-The run table ``runs/runs.csv`` and its records hold the figures of each run; figures taken on placement or global-route parasitics there are estimates.
+The run table ``runs/runs.csv`` and its records hold the figures of each run. Figures taken on placement or global-route parasitics there are estimates.
