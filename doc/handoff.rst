@@ -55,7 +55,7 @@ The port budgets count from the mean clock arrival at the level's registers (Con
 
    # Clock arrival at the reference pins (ns), mean of early and late
    #   clock     rise    fall    reference pin
-   #   core_clk  1.313   1.252   u_intensity_sums/g_ring[2].total[22]$_DFF_PN0_/CLK
+   #   core_clk  1.498   1.419   u_intensity_sums/g_ring[0].total[3]$_DFF_PN0_/CLK
 
 If your timer has no ``-reference_pin``, add the arrival to the delay, using the falling edge's for a delay given with ``-clock_fall``.
 

@@ -75,7 +75,7 @@ Line                                                                        Mean
 ==========================================================================  ==========================================================
 ``design mtc_top``                                                          Level of the file
 ``scan_enable scan_en``, ``test_mode scan_mode``                            Shift enable and test mode ports
-``segments 16``, ``flops 3568``, ``lockups 21``                             Totals of the level
+``segments 16``, ``flops 3571``, ``lockups 22``                             Totals of the level
 ``chain 5 from scan_in[5] to scan_out[5] length 877 through segment 5``     A top chain, its length in flip-flops and its two segments
 ``and u_partition1 segment 1``
 ``segment 5 from scan_in[5] to u_partition1/scan_in[1] flops 223``          Start of a segment, with its ends and counts
