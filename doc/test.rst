@@ -214,6 +214,6 @@ Level              Draw         Bar    Caught
 ``mtc_partition``  control, 20  70%    17 (85.0%)
 =================  ===========  =====  ===========
 
-The mutant checks of both sign-off runs of release 1.0, on the same bench and RTL, gave the same four scores (``runs/2026-12-21-release-1.0.rst``).
+The mutant checks of both sign-off runs of release 1.0, on the bench and RTL of commit 1c16ff9, gave the same four scores (``runs/2026-12-21-release-1.0.rst``).
 
 The testbench's README (``tb/README.rst``, section Mutants) names every survivor, with the reason that no port of its level shows it or the test that now catches it. ``make unit`` adds the unit testbenches of the history loop and the scatter-add, which also fail on two of the partition's survivors.
