@@ -47,6 +47,29 @@ module bist_gatesim_tb;
   integer core_cycle = 0;
   always @(posedge core_clk) core_cycle = core_cycle + 1;
 
+`ifdef SDF
+  // Annotate the delays before the first clock edge
+  // Each partition has a file of its own under its own scope, because Icarus
+  // finds every instance by a linear search of the scope that it starts from.
+  initial begin
+    $display("bist_gatesim: annotating %s/top.sdf", `SDF);
+    $sdf_annotate({`SDF, "/top.sdf"}, dut);
+    $display("bist_gatesim: annotating %s/u_partition0.sdf", `SDF);
+    $sdf_annotate({`SDF, "/u_partition0.sdf"}, dut.u_partition0);
+    $display("bist_gatesim: annotating %s/u_partition1.sdf", `SDF);
+    $sdf_annotate({`SDF, "/u_partition1.sdf"}, dut.u_partition1);
+    $display("bist_gatesim: annotating %s/u_partition2.sdf", `SDF);
+    $sdf_annotate({`SDF, "/u_partition2.sdf"}, dut.u_partition2);
+    $display("bist_gatesim: annotating %s/u_partition3.sdf", `SDF);
+    $sdf_annotate({`SDF, "/u_partition3.sdf"}, dut.u_partition3);
+    $display("bist_gatesim: annotated at %0t", $time);
+  end
+
+  // Report progress for the rate of the delay run
+  always @(posedge core_clk)
+    if (core_cycle % 1000 == 0) $display("bist_gatesim: core cycle %0d at %0.1f ns", core_cycle, $realtime);
+`endif
+
   // Time the controller by bist_mode at the first partition
   reg watch_mode = 1'b0;
   integer mode_rise = -1;
