@@ -6,6 +6,8 @@ mtc_partition,bench_bist_start_ns,51286
 mtc_partition,bench_event_rate_permille,1000
 mtc_partition,bench_hot_pixel_cycles_per_event,2.5
 mtc_partition,bench_partition_cycles_per_event,2
+mtc_partition,bench_readout_stall_cycles_max,319
+mtc_partition,bench_readout_stall_cycles_min,313
 mtc_partition,cell_area_um2,344939
 mtc_partition,core_area_um2,1.33051e+06
 mtc_partition,die_area_um2,1.35033e+06
@@ -25,6 +27,8 @@ mtc_top,bench_bist_start_ns,51286
 mtc_top,bench_event_rate_permille,1000
 mtc_top,bench_hot_pixel_cycles_per_event,2.5
 mtc_top,bench_partition_cycles_per_event,2
+mtc_top,bench_readout_stall_cycles_max,319
+mtc_top,bench_readout_stall_cycles_min,313
 mtc_top,cell_area_um2,420846
 mtc_top,core_area_um2,7.36953e+06
 mtc_top,die_area_um2,7.42604e+06
