@@ -45,6 +45,11 @@ The 3 to 9 cycles over the RTL count are the updates still in flight at each mar
 
 The new check that a run measured at least one period end was seen to fail once, on a copy of the bench whose workload run had the measurement switched off: ``bench: no period end was followed by a frame, so no readout stall was measured`` and ``BENCH FAIL: 1 errors``.
 
+Recorded
+--------
+
+``signoff run signoff/mtc_top.toml --only bench --record -j 2`` and the same for ``signoff/mtc_partition.toml``, at commit 15da16a, passed again with the same figures and added ``bench_readout_stall_cycles_min`` (313) and ``_max`` (319) of each level to ``runs/signoff.csv``. No other line of that file changed.
+
 Not run
 -------
 
