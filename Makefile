@@ -401,6 +401,22 @@ signoff-checks-layout: $(STAMPS)/partition-final.done $(STAMPS)/top-final.done
 signoff-checks-flat: $(STAMPS)/partition-final.done $(STAMPS)/top-final.done
 	$(call run_checks,$(FLAT_CHECKS))
 
+# Gate-level BIST with the slow corner's delays
+# The SDF names the antenna diodes of sign-off's netlists, so the simulation
+# reads those netlists too. It takes about 35 minutes on one thread and is
+# not part of make signoff.
+BIST_SDF_DIR ?= build/checks/bist_sdf
+BIST_SDF_NETLISTS = --netlist $(SIGNOFF_OUT)/mtc_top/layout/final.v --partition-netlist $(SIGNOFF_OUT)/mtc_partition/layout/final.v
+.PHONY: bist-sdf
+bist-sdf:
+	mkdir -p $(BIST_SDF_DIR)
+	FLAT_LIBS="$$(bash -c 'source scripts/flat_inputs.sh && corner_libraries slow')" FLAT_SDC=constraints/mtc_top/bist.sdc \
+	  FLAT_TOP_NETLIST=$(SIGNOFF_OUT)/mtc_top/layout/final.v FLAT_TOP_SPEF=$(SIGNOFF_OUT)/mtc_top/parasitics/slow_1p08V_125C.spef \
+	  FLAT_PARTITION_NETLIST=$(SIGNOFF_OUT)/mtc_partition/layout/final.v \
+	  FLAT_PARTITION_SPEF=$(SIGNOFF_OUT)/mtc_partition/parasitics/slow_1p08V_125C.spef \
+	  BIST_SDF=$(BIST_SDF_DIR)/flat_slow.sdf sta -no_splash -threads 1 -exit scripts/write_bist_sdf.tcl
+	OUT=$(BIST_SDF_DIR) scripts/bist_gatesim $(BIST_SDF_NETLISTS) --sdf $(BIST_SDF_DIR)/flat_slow.sdf --only sdf
+
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(WORK)

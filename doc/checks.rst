@@ -24,7 +24,7 @@ Command                                                                Measures
 ``scripts/check_hold_buffers [--logs DIR] LEVEL.odb ...``              Hold buffer area of each level
 ``scripts/check_scan_wire [--estimate] [--details] LEVEL.odb ...``     Scan wiring of each level and of the flat block
 ``scripts/check_utilization PARTITION.odb``                            Utilization of the final partition
-``scripts/bist_gatesim --netlist TOP.v --partition-netlist PART.v``    Memory BIST on the gate-level netlists
+``scripts/bist_gatesim --netlist TOP.v --partition-netlist PART.v``    Memory BIST on the gate-level netlists, with ``--sdf FILE`` also with delays
 ``scripts/ir_drop_workloads --top TOP --partition PARTITION``          Power of the sustained workload and of BIST
 =====================================================================  ========================================================
 
@@ -142,7 +142,16 @@ Every run must also read ``0x14D54001`` from ``IDCODE`` and see done within 50,0
 
 Two simulators are used because neither does both jobs. Icarus is four-state, so an unknown that reaches the status shows as a failure, but it cannot compile the bench's memory models (``tb/mtc_tb_sram_sp.sv``, ``tb/mtc_tb_sram_tp.sv``), whose fault package keeps its stuck cells in a queue of structures. Those models are the only ones that hold stuck cells, and Verilator takes them. It is two-state, so every register starts from a random value (``--x-initial unique`` and ``+verilator+rand+reset+2``, with the seed of ``--seed``, 1 by default). In the Icarus run the cell models are copied without their timing checks and with 0.1 ns on every flip-flop and latch output, because the kit's models change ``Q`` in the same time step as their clock and a netlist's clock passes through tree buffers. In the Verilator runs the clock gate takes the behavioural model of ``tests/latency/sg13g2_slgcp_1.v``, because Liberty gives it no function.
 
-The simulations run at zero delay. Timing of the BIST paths is judged by sign-off and by ``flat_timing`` in the ``bist`` mode at both corners, on the extracted parasitics. A run with an SDF file from the sign-off extraction was tried in Icarus, which would take hours to annotate it and cannot match many of its escaped instance names, and Verilator does not read SDF (``runs/2026-12-21-bist-gatesim.rst``).
+These three runs are at zero delay, and ``make signoff`` runs them. Timing of the BIST paths is judged by sign-off and by ``flat_timing`` in the ``bist`` mode at both corners, on the extracted parasitics.
+
+With ``--sdf FILE`` a fourth run, ``sdf``, repeats the ``four-state`` run in Icarus with the delays of an SDF file and passes on the same items. ``make bist-sdf`` writes that file at the slow corner from both levels' sign-off netlists and extractions (``scripts/write_bist_sdf.tcl``, in the flat session of ``flat_timing``) and runs it on those netlists, because the SDF names the antenna diodes that only sign-off's netlists hold. Icarus needs the input prepared, and the script does so in copies:
+
+- every escaped dot of an instance name is spelt ``%``, because Icarus splits a name at it;
+- the read-data bits of each macro share one IOPATH with the largest delay of their bits and edges, because Icarus gives a bus one delay;
+- timing checks, wires to antenna diodes and wires to single bits of a partition's bus ports are left out, and counted, because Icarus applies no timing check, the diode model has no net behind its pin, and Icarus cannot insert a delay there;
+- conditional IOPATHs are skipped by Icarus, and each such arc takes the cell's unconditional IOPATH.
+
+Every instance with a timing arc must have an entry, and the SDF may name no other. Any error of the annotation fails the run, and the simulation is stopped as soon as the annotation ends. Icarus checks no setup or hold time, so a timing fault would show only as wrong data in the status. The run takes about 35 minutes on one thread, of which the annotation takes about 17.
 
 A fault case (by default ``tests/cases/bist/stuck_cells.txt``) has two kinds of line. A ``fault`` line is one entry of ``+memory_fault``, as the Top-level testbench section Memory models gives it (``u_partition2.u_history1:77:45:1``). An ``expect`` line gives a macro number of ``BIST_STATUS`` and the first failing address that it must report (``expect 9 77``). The item ``faults injected`` passes when each fault line was taken by exactly one memory model. A single stuck cell is found in the first pass at its own address, whatever its bit and value, because the solid background writes and reads both values there.
 
@@ -150,7 +159,8 @@ A fault case (by default ``tests/cases/bist/stuck_cells.txt``) has two kinds of 
 Option                         Effect
 =============================  ===================================================================
 ``--faults CASE``              Takes the stuck cells and the expected macros from ``CASE``
-``--only RUN``                 Runs only ``four-state``, ``two-state`` or ``faults``
+``--only RUN``                 Runs only ``four-state``, ``sdf``, ``two-state`` or ``faults``
+``--sdf FILE``                  Adds the ``sdf`` run with the delays of ``FILE``
 ``--seed N``                   Seed of the random start of the Verilator runs
 ``--rtl``                      Runs the same bench on the RTL instead of the netlists
 =============================  ===================================================================

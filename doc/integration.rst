@@ -387,7 +387,7 @@ Test
      - 50,000
      - ``runs/2026-12-21-release-1.0.rst``
    * - The same on the routed netlists of both levels
-     - 10,506 core cycles at zero delay, pass. A fault run reports exactly the two macros with stuck cells, each at its own address
+     - 10,506 core cycles at zero delay, pass. A fault run reports exactly the two macros with stuck cells, each at its own address. With the slow corner's delays from the sign-off extraction, 10,506 core cycles, pass (``runs/2026-12-21-bist-sdf.rst``)
      - 50,000
      - ``runs/2026-12-21-release-1.0.rst``, ``runs/2026-12-21-bist-gatesim.rst``
    * - Scan chains

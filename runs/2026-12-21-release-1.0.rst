@@ -159,7 +159,7 @@ Scan chain definition          229,690                        296,504, and 1,348
 Not run
 -------
 
-The gate-level BIST ran at zero delay, as in every earlier run (``runs/2026-12-21-bist-gatesim.rst``). No CI run was made on 1c16ff9 itself. A clean clone of commit b62087d, which differs from it in the bench's stall report and in documents, passed ``.ci/run`` with 14 of 14 steps in 875 s beside the release.
+The gate-level BIST of the release ran at zero delay, as in every earlier run (``runs/2026-12-21-bist-gatesim.rst``). A run with the slow corner's delays followed on the release's sign-off outputs (``runs/2026-12-21-bist-sdf.rst``). No CI run was made on 1c16ff9 itself. A clean clone of commit b62087d, which differs from it in the bench's stall report and in documents, passed ``.ci/run`` with 14 of 14 steps in 875 s beside the release.
 
 After the release
 -----------------

@@ -20,7 +20,7 @@ The release run is `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` and `make 
 | Input rate, evenly spread pixels | at least 990 events per 1,000 cycles | 1000 | bench, run test=workload, both sign-off runs of release 1.0 (`runs/2026-12-21-release-1.0.rst`) |
 | One partition, distinct pixels hit every frame | at most 2.0 cycles per event | 2.00 | bench, run test=partition, release 1.0 (`runs/2026-12-21-release-1.0.rst`) |
 | Hot pixel | at most 4.0 cycles per event | 2.50 | bench, run test=hot, release 1.0 (`runs/2026-12-21-release-1.0.rst`) |
-| Memory BIST through the TAP | pass within 50,000 core cycles | RTL 10,835 (bench). Gate level 10,506 on the routed netlists of both levels, at zero delay, and a fault run that reports exactly the two macros with stuck cells and their addresses | run test=bist and `scripts/bist_gatesim`, release 1.0 (`runs/2026-12-21-release-1.0.rst`) |
+| Memory BIST through the TAP | pass within 50,000 core cycles | RTL 10,835 (bench). Gate level 10,506 on the routed netlists of both levels at zero delay, and a fault run that reports exactly the two macros with stuck cells and their addresses. 10,506 also with the slow corner's SDF delays on sign-off's netlists | run test=bist and `scripts/bist_gatesim`, release 1.0 (`runs/2026-12-21-release-1.0.rst`). The SDF run at commit 1bf7e42 on the release's sign-off outputs (`runs/2026-12-21-bist-sdf.rst`) |
 | Latency, input to last accumulator write | at most 14 cycles without contention | 14 (15 when all four updates share one bank, counted as contention) | `tests/latency/run.sh`, release 1.0 (`runs/2026-12-21-release-1.0.rst`) |
 | Readout stall at a period end | stated in the specification | 313 to 319 cycles with `res_tready` high, 311 to 950 under back-pressure | bench at commit b0ac670 (`runs/2026-12-21-readout-stall.rst`) |
 | Mutants caught | 85% overall, 70% control | top 86.7% and 95.0% control. Partition 93.3% and 85.0%. Every survivor named in `tb/README.rst` | both sign-off runs, release 1.0 (`runs/2026-12-21-release-1.0.rst`) |
@@ -64,9 +64,9 @@ The design is specified in `doc/` (reStructuredText): `doc/specification.rst`, `
 - The static test nets (`scan_en`, `scan_mode`) get their buffer trees from the flow's repair, not from a scripted tree along the strip. They meet every slew and capacitance limit at sign-off.
 - The top's LEF blocks TopMetal2 over the whole block, the supply tap pins included. Each tap pin reaches the block's edge, but a chip router may need the blockage cut back at the taps.
 - Latency is 15 cycles when all four updates of an event fall in one bank (counted as contention).
-- The gate-level BIST runs at zero delay. An SDF-annotated run was estimated at four hours in Icarus, so BIST timing rests on sign-off and flat timing (`runs/2026-12-21-bist-gatesim.rst`).
+- The gate-level BIST with delays ran at the slow corner only, in Icarus, which checks no setup or hold time (`runs/2026-12-21-bist-sdf.rst`). It is not part of `make signoff` (`make bist-sdf`, about 35 minutes), and the release ran the zero-delay runs only.
 - The flow and sign-off read the platform's standard-cell Liberty, revision 0.1.3, while `$PDK_ROOT` holds 0.1.4. The hand-off constraint check reads 0.1.4 and finds every mode met with less margin, at worst 0.052 ns less setup slack in the partition and 0.099 ns at the top (`runs/2026-12-21-release-1.0.rst`, section Hand-off).
 
 ## Release 1.0
 
-Release 1.0 is commit 1c16ff9, tagged `v1.0`. Its run is recorded in `runs/2026-12-21-release-1.0.rst`: a `make signoff` and a `make handoff` from a clean clone, SIGNOFF PASS at both levels, every project check passed but the scan-wiring miss above, and every hand-off view written and checked. The later commits change the bench's stall report, `scripts/clock_tree`'s report of the slow clocks, comments and documents, and no stage of the flow.
+Release 1.0 is commit 1c16ff9, tagged `v1.0`. Its run is recorded in `runs/2026-12-21-release-1.0.rst`: a `make signoff` and a `make handoff` from a clean clone, SIGNOFF PASS at both levels, every project check passed but the scan-wiring miss above, and every hand-off view written and checked. The later commits add the bench's stall report, `scripts/clock_tree`'s report of the slow clocks and the gate-level BIST with SDF delays (`make bist-sdf`), and change comments and documents. They change no input of a flow stage. The bench's new figures were added to `runs/signoff.csv` by `signoff run --only bench --record` at both levels, which left every other recorded figure as it was.
