@@ -114,6 +114,19 @@ In the second, the instance names match, but one IOPATH of a ``sg13g2_buf_2`` na
 
 Without ``--sdf`` the script runs as before: ``scripts/bist_gatesim --rtl --only four-state`` passed with 10,506 and 10,247 cycles in 38 s, and ``--only sdf`` without ``--sdf`` and ``--rtl`` with ``--sdf`` are refused with the usage. The call in ``make signoff-checks-layout`` has no ``--sdf`` and is unchanged, and none of the steps of ``make ci`` calls the script.
 
+From make
+---------
+
+``make bist-sdf SIGNOFF_OUT=<release>/build/signoff``, the target added in commit ab89eb0, wrote the SDF straight from the sign-off netlists and extractions of release 1.0, byte for byte the file above, and passed the same six items in 31 minutes (annotation 16 minutes, simulation 1,803 s in all):
+
+.. code-block:: text
+
+   PASS sdf annotation: 194248 IOPATH and 241521 INTERCONNECT entries taken without an error
+   PASS sdf cycles: 10506 core cycles from start to done (limit 50000), bist_mode high for 10247 cycles
+   PASS sdf pass bit: 1
+   PASS sdf macros: all 18 fail flags and addresses clear
+   6 passed, 0 failed
+
 Not checked
 -----------
 
