@@ -117,7 +117,7 @@ Without ``--sdf`` the script runs as before: ``scripts/bist_gatesim --rtl --only
 From make
 ---------
 
-``make bist-sdf SIGNOFF_OUT=<release>/build/signoff``, the target added in commit ab89eb0, wrote the SDF straight from the sign-off netlists and extractions of release 1.0, byte for byte the file above, and passed the same six items in 31 minutes (annotation 16 minutes, simulation 1,803 s in all):
+``make bist-sdf SIGNOFF_OUT=<release>/build/signoff``, the target added in commit ab89eb0, wrote the SDF straight from the sign-off netlists and extractions of release 1.0, byte for byte the file above, and passed the same six items in 31 minutes, 1,803 s of them in Icarus, whose annotation took 15 minutes:
 
 .. code-block:: text
 
