@@ -403,7 +403,7 @@ signoff-checks-flat: $(STAMPS)/partition-final.done $(STAMPS)/top-final.done
 
 # Gate-level BIST with the slow corner's delays
 # The SDF names the antenna diodes of sign-off's netlists, so the simulation
-# reads those netlists too. It takes about 35 minutes on one thread and is
+# reads those netlists too. It takes about half an hour on one thread and is
 # not part of make signoff.
 BIST_SDF_DIR ?= build/checks/bist_sdf
 BIST_SDF_NETLISTS = --netlist $(SIGNOFF_OUT)/mtc_top/layout/final.v --partition-netlist $(SIGNOFF_OUT)/mtc_partition/layout/final.v

@@ -151,7 +151,7 @@ With ``--sdf FILE`` a fourth run, ``sdf``, repeats the ``four-state`` run in Ica
 - timing checks, wires to antenna diodes and wires to single bits of a partition's bus ports are left out, and counted, because Icarus applies no timing check, the diode model has no net behind its pin, and Icarus cannot insert a delay there;
 - conditional IOPATHs are skipped by Icarus, and each such arc takes the cell's unconditional IOPATH.
 
-Every instance with a timing arc must have an entry, and the SDF may name no other. Any error of the annotation fails the run, and the simulation is stopped as soon as the annotation ends. Icarus checks no setup or hold time, so a timing fault would show only as wrong data in the status. The run takes about 35 minutes on one thread, of which the annotation takes about 17.
+Every instance with a timing arc must have an entry, and the SDF may name no other. Any error of the annotation fails the run, and the simulation is stopped as soon as the annotation ends. Icarus checks no setup or hold time, so a timing fault would show only as wrong data in the status. The run took 31 minutes on one thread, of which the annotation took 15 (``runs/2026-12-21-bist-sdf.rst``).
 
 A fault case (by default ``tests/cases/bist/stuck_cells.txt``) has two kinds of line. A ``fault`` line is one entry of ``+memory_fault``, as the Top-level testbench section Memory models gives it (``u_partition2.u_history1:77:45:1``). An ``expect`` line gives a macro number of ``BIST_STATUS`` and the first failing address that it must report (``expect 9 77``). The item ``faults injected`` passes when each fault line was taken by exactly one memory model. A single stuck cell is found in the first pass at its own address, whatever its bit and value, because the solid background writes and reads both values there.
 

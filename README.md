@@ -64,7 +64,7 @@ The design is specified in `doc/` (reStructuredText): `doc/specification.rst`, `
 - The static test nets (`scan_en`, `scan_mode`) get their buffer trees from the flow's repair, not from a scripted tree along the strip. They meet every slew and capacitance limit at sign-off.
 - The top's LEF blocks TopMetal2 over the whole block, the supply tap pins included. Each tap pin reaches the block's edge, but a chip router may need the blockage cut back at the taps.
 - Latency is 15 cycles when all four updates of an event fall in one bank (counted as contention).
-- The gate-level BIST with delays ran at the slow corner only, in Icarus, which checks no setup or hold time (`runs/2026-12-21-bist-sdf.rst`). It is not part of `make signoff` (`make bist-sdf`, about 35 minutes), and the release ran the zero-delay runs only.
+- The gate-level BIST with delays ran at the slow corner only, in Icarus, which checks no setup or hold time (`runs/2026-12-21-bist-sdf.rst`). It is not part of `make signoff` (`make bist-sdf`, 31 minutes on one thread), and the release ran the zero-delay runs only.
 - The flow and sign-off read the platform's standard-cell Liberty, revision 0.1.3, while `$PDK_ROOT` holds 0.1.4. The hand-off constraint check reads 0.1.4 and finds every mode met with less margin, at worst 0.052 ns less setup slack in the partition and 0.099 ns at the top (`runs/2026-12-21-release-1.0.rst`, section Hand-off).
 
 ## Release 1.0
