@@ -223,7 +223,9 @@ Script                              Result
                                     (limit 8%), table below
 ``bist_gatesim``                    Pass: 10,506 core cycles from start to done in each of the three
                                     runs (limit 50,000). The fault run reports exactly macro 9 at
-                                    address 77 and macro 17 at address 200
+                                    address 77 and macro 17 at address 200. After the release, the
+                                    ``sdf`` run (``make bist-sdf``) passed with 10,506 cycles at the
+                                    slow corner's delays (``runs/2026-12-21-bist-sdf.rst``)
 ``flat_timing``                     Pass: 10 of 10 mode and corner sessions, table below
 ``clock_tree``                      Pass: insertion 4.586 ns (limit 5.1), register skew 0.482 ns
                                     (limit 0.6) at the slow corner
