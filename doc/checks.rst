@@ -66,7 +66,7 @@ Hold buffers
 Scan wiring
 -----------
 
-``scripts/check_scan_wire`` sums the routed length of every signal net of a level and the part of it that serves test alone. The limit is 8% of the routed wire at each level and over the flat block. The flat figure counts every partition that the top places with the partition's own figures, so for this block it is the top's scan wire plus four times the partition's, over the top's routed wire plus four times the partition's. Give the databases of both levels to get it, in any order. A top whose partition database is not given fails the flat item.
+``scripts/check_scan_wire`` sums the routed length of every signal net of a level and the part of it that serves test alone. The limit is 8% of the block's routed wire, and the block is the top with its four partitions in place. The judged figure is therefore the flat one: the top's scan wire plus four times the partition's, over the top's routed wire plus four times the partition's. Each level's own share is printed beside it as that level's part and is not judged, because where the level boundary falls decides how the wire divides (the top holds the chains' long runs and none of the partitions' functional wire). Give the databases of both levels, in any order. The check fails when either database is missing, cannot be read or lacks a section, and a partition's database alone fails because the block's figure cannot be formed. On release 1.0's routed databases it fails, with the flat figure at 9.28%.
 
 The scan wire is printed in three parts:
 
@@ -281,7 +281,8 @@ Each failure case fails as listed, on these runs:
 Case                                Result
 ==================================  ======================================================================
 ``hold_buffers_excess.tcl``         Partition after the clock tree: 2,342 buffers, 11.00%
-``scan_wire_shuffled.tcl``          Placed partition: 1,292.1 of 1,966.5 mm, 65.70%
+``scan_wire_shuffled.tcl``          Placed partition with release 1.0's placed top: flat 5,363.5 of
+                                    9,525.5 mm, 56.31% (estimate)
 ``scan_wire_enable_cut.tcl``        Routed partition: 2,616 of 2,616 scan flip-flops take ``SCE`` from
                                     outside the ``scan_en`` tree
 ``utilization_overfull.tcl``        Partition after the clock tree: 58.44%

@@ -352,7 +352,7 @@ Hold buffers
    Hold buffers must stay under 10% of cell area. The macro inputs are the largest hold load, which the early macro clock eases.
 
 Scan wiring
-   Scan-only wiring must stay under 8% of routed wirelength. The runs of the 16 chains to and from the west edge dominate, so each segment is ordered by placement to keep the rest short. Counted in full, with the scan-enable and ``scan_mode`` trees, the routed levels measure 8.22% in the partition, 11.51% at the top and 9.28% flat, against 8%, and the miss stands in ``signoff/pending`` (``runs/2026-12-21-release-1.0.rst``).
+   Scan-only wiring must stay under 8% of the block's routed wirelength, counted flat: the top's scan wire plus four times the partition's, over the top's routed wire plus four times the partition's. Each level's own share is reported as its part and not judged, since the top holds the chains' long runs and none of the partitions' functional wire. The runs of the 16 chains to and from the west edge dominate, so each segment is ordered by placement to keep the rest short. Counted in full, with the scan-enable and ``scan_mode`` trees, the routed levels measure 8.22% in the partition, 11.51% at the top and 9.28% flat, against 8%, and the miss stands in ``signoff/pending`` (``runs/2026-12-21-release-1.0.rst``).
 
 Cells
    The requirements planned 16,000 instances per partition and 12,000 at the top. The synthesized and placed design is larger, and the planned size is corrected as below, with the function and ``LANES`` (2) kept. The corrected plan counts instances on the final database and is an estimate.

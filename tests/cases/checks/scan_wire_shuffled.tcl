@@ -2,7 +2,7 @@
 
 # Reconnects every scan flip-flop's SCD to the Q net of a flip-flop drawn at random,
 # in a copy of a placed level, so that the chains zigzag across the die.
-# scripts/check_scan_wire --estimate must fail it.
+# scripts/check_scan_wire --estimate must fail it, given with the placed top.
 read_db $::env(SOURCE_DB)
 set block [ord::get_db_block]
 expr {srand(7)}
