@@ -14,7 +14,7 @@ step_time = echo "ci: $(1) took $$(( $$(date +%s) - start )) s"
 
 .PHONY: ci ci-count ci-signoff-partition ci-signoff-top ci-latency ci-model ci-place ci-top-synth \
   ci-early-partition ci-early-top ci-floorplan ci-floorplan-case ci-unit ci-scan ci-scan-case \
-  ci-reset-x ci-reset-x-case ci-sram-models
+  ci-reset-x ci-reset-x-case ci-sram-models lef-pins
 
 # Run everything that CI holds a landing to
 CI_STEPS = ci-model ci-latency ci-unit ci-signoff-partition ci-signoff-top ci-early-partition ci-early-top ci-floorplan \
@@ -134,3 +134,21 @@ ci-sram-models:
 	@start=$$(date +%s); status=0; \
 	tb/check_sram_models.sh || status=$$?; \
 	$(call step_time,$@); exit $$status
+
+# Hold the flow's abstract views to pin access, and see the check fail on
+# a blockage over the pins
+# The views are read as they stand, so build them first (make top-abstract).
+FLOW_LEFS = build/flow/mtc_partition/results/ihp-sg13g2/mtc_partition/base/mtc_partition.lef \
+  build/flow/mtc_top/results/ihp-sg13g2/mtc_top/base/mtc_top.lef
+lef-pins:
+	@mkdir -p $(CHECK_DIR)
+	scripts/check_lef_pins $(FLOW_LEFS)
+	@for lef in $(FLOW_LEFS); do \
+	  edited=$(CHECK_DIR)/$$(basename $$lef .lef)_blockage_over_pins.lef; \
+	  awk -f tests/cases/handoff/lef_blockage_over_pins.awk $$lef > $$edited; \
+	  if scripts/check_lef_pins $$edited > $$edited.log 2>&1; then \
+	    echo "lef-pins: the check passed $$edited"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $$edited.log; \
+	  echo "lef-pins: the check fails $$edited, as it must"; \
+	done

@@ -83,6 +83,7 @@ handoff: $(HANDOFF_VIEWS_DONE)
 	  --jobs $(HANDOFF_JOBS) --work $(HANDOFF_LOGS)/check_mtc_partition || status=1; \
 	scripts/check_handoff_sdc $(HANDOFF)/mtc_top --signoff $(SIGNOFF_OUT)/mtc_top --partition $(HANDOFF)/mtc_partition \
 	  --jobs $(HANDOFF_JOBS) --work $(HANDOFF_LOGS)/check_mtc_top || status=1; \
+	scripts/check_lef_pins $(HANDOFF)/mtc_partition/mtc_partition.lef $(HANDOFF)/mtc_top/mtc_top.lef || status=1; \
 	for level in mtc_partition mtc_top; do \
 	  (cd $(HANDOFF)/$$level && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS); \
 	done; \
@@ -113,4 +114,13 @@ handoff-cases:
 	  fi; \
 	  grep '^FAIL' $$edited.log; \
 	  echo "handoff-cases: the scan chain definition fails $$edit, as it must"; \
+	done
+	@for level in mtc_partition mtc_top; do \
+	  edited=$(HANDOFF_LOGS)/cases/$${level}_blockage_over_pins.lef; \
+	  awk -f tests/cases/handoff/lef_blockage_over_pins.awk $(HANDOFF)/$$level/$$level.lef > $$edited; \
+	  if scripts/check_lef_pins $$edited > $$edited.log 2>&1; then \
+	    echo "handoff-cases: the LEF pin check passed $$level with its pins under a blockage"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $$edited.log; \
+	  echo "handoff-cases: the LEF pin check fails $$level with its pins under a blockage, as it must"; \
 	done
