@@ -312,9 +312,12 @@ top-clock-spread:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/clock_spread.tcl RUN_LOG_NAME_STEM=clock_spread_$(STAGE) REPORT_SOURCE=$(STAGE)
 
 # Picture of the routed top drawn from its merged GDS, partitions included
+# The standard cells are shaded by their share of each 20 um square,
+# because their own outlines merge into one grey area at the die's scale.
 .PHONY: top-gds-picture
 top-gds-picture: $(STAMPS)/top-final.done
-	$(PYTHON_EXE) flow/common/layout_image.py --layout $(TOP_RESULTS)/6_final.gds --out $(TOP_RESULTS)/6_final_gds.png
+	$(PYTHON_EXE) flow/common/layout_image.py --layout $(TOP_RESULTS)/6_final.gds --density 20 --width 1600 \
+	  --out $(TOP_RESULTS)/6_final_gds.png
 
 # Ports that the constraints hold by case analysis, and the repaired
 # trees of those that the functional mode holds

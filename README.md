@@ -2,7 +2,7 @@
 
 A sparse-event multi-tau correlator for an XPCS detector readout chip, implemented in IHP SG13G2 at a 137 MHz core clock. The block reduces the photon-event lists of one 64 x 32-pixel sensor tile to multi-tau correlation sums. Four sorted event streams are merged, each event is classified into one of 16 q-rings, paired with the last four events on its pixel, and the count products are added into 32 lag bins per ring. The results leave on a 64-bit AXI4-Stream once per accumulation period. The block is built in two levels: the partition `mtc_partition` (512 pixels, four SRAMs) is hardened once and placed four times, and the top `mtc_top` holds the merge, the event bus, the result collector with its two SRAMs, the register port, an IEEE 1149.1 TAP and the memory BIST controller.
 
-![Routed top level of release 1.0, drawn from its merged GDS: four partitions in a row over the south strip, the collector memories at the east end](runs/2026-12-21-top-final.png)
+![Routed top level of release 1.0, drawn from its merged GDS by make top-gds-picture: four partitions in a row over the south strip, the SRAMs in tan with the collector memories at the east end, and the standard cells shaded by their share of each 20 um square, from light (under 20%) to dark (80% or more)](runs/2026-12-21-top-final-density.png)
 
 **Status: not signed off, released as 1.0 with one listed miss.** Release 1.0 is commit 1c16ff9 (tag `v1.0`). A `make signoff` from a clean clone of it rebuilt both levels from synthesis to GDS and gave SIGNOFF PASS at `mtc_partition` (29 checks) and at `mtc_top` (30 checks, DRC included), and `make handoff` wrote and checked every hand-off view (`runs/2026-12-21-release-1.0.rst`). Every project check passed except one. The scan-only wiring, counted in full, misses 8% at both levels and flat. It stands in `signoff/pending` and under "Open" below after three trials. The design counts as signed off only when every level passes and every project check passes, so this release hands over the best routed databases with that miss open. The RTL is frozen at commit dfcbcb5 (`doc/specification.rst`, section Status). Every figure below comes from the release run unless its row names another run.
 
