@@ -12,7 +12,8 @@ Contents of a level's folder
 File                              Content
 ================================  ==========================================================================
 ``LEVEL.gds``                     Layout. The top's holds the partition's layout in each of its four places.
-``LEVEL.lef``                     Abstract with the signal and supply pins and the blockages
+``LEVEL.lef``                     Abstract with the signal and supply pins, and a blockage on every
+                                  occupied layer that leaves each pin open by the layer's spacing
 ``LEVEL_CORNER.lib``              Timing model at slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C
 ``LEVEL.v``                       Routed gate-level netlist, with the antenna diodes and without fill or decap
 ``LEVEL_CORNER.spef``             Parasitics from sign-off's extraction, at maximum RC for ``slow``,
@@ -28,7 +29,7 @@ The SRAMs' fast views, characterized at -55 C, stand in for the fast corner in t
 Where the views come from
 -------------------------
 
-The GDS, LEF and Liberty are copied from the level's flow results. The parasitics are copied from the level's sign-off output (``build/signoff/LEVEL/parasitics/``), because the flow's own SPEF holds one corner only. The netlist is written from the final database and keeps the antenna diodes, because the extracted parasitics name them. The flow's ``6_final.v`` leaves the diodes out, so a timer that reads it with these SPEF files would drop the parasitics of every net with a diode.
+The GDS, LEF and Liberty are copied from the level's flow results. The flow writes the LEF with ``write_abstract_lef -bloat_occupied_layers``, which blocks each layer that the level uses over the whole block, pins included. It then cuts every pin shape out of the blockage on its layer, grown on all sides by that layer's spacing to a wide shape (0.21 um for the 0.72 um signal pins on Metal2 and Metal3, 1.64 um on TopMetal1 and 2.0 um on TopMetal2), so that your router can reach each pin from outside the block and nowhere else. The parasitics are copied from the level's sign-off output (``build/signoff/LEVEL/parasitics/``), because the flow's own SPEF holds one corner only. The netlist is written from the final database and keeps the antenna diodes, because the extracted parasitics name them. The flow's ``6_final.v`` leaves the diodes out, so a timer that reads it with these SPEF files would drop the parasitics of every net with a diode.
 
 Before it copies anything, ``make handoff`` checks that the views belong together, and stops with ``handoff: FAIL`` otherwise:
 
@@ -111,9 +112,12 @@ Constraints read back
 Slack beside sign-off
     For each session the check prints the worst setup and hold slack over the path groups other than ``asynchronous`` (recovery and removal), beside the same figure from sign-off's ``setup.rpt`` and ``hold.rpt``.
 
+Pins clear of the blockage
+    ``scripts/check_lef_pins`` reads each level's hand-off LEF back with OpenROAD's LEF reader after the kit's technology LEF. It fails when a pin shape overlaps a blockage on its own layer or comes closer to one than the spacing above, when the LEF holds no pin or no blockage, and when the reader stops or warns. It lists the blockage of each layer with its share of the block.
+
 Scan chains
     ``scripts/scan_chain_definition`` reads the flow's ``scan_chains.txt`` of both levels and follows every segment through the hand-off netlists. Each element's scan input must be driven, through buffers and inverters only, from the element before it, the first from the segment's ``scan_in`` and the segment's ``scan_out`` from the last. Each clock pin is followed back through buffers, inverters and clock gates to a clock port, which gives the clock and edge, and the clock must be the one that the chain file names. The counts must agree with the headings, and each chain's stated length must equal the flip-flops of its top segment and its partition segment. The definition is written only when all of this holds.
 
 The flow and sign-off read the standard-cell Liberty of the flow's platform, revision 0.1.3, while ``$PDK_ROOT`` holds revision 0.1.4, whose tables differ. The check reads the kit's, so its slack differs from sign-off's by the library revision. To compare on the flow's library, run the check by hand with ``--stdcell-dir $FLOW_HOME/platforms/ihp-sg13g2/lib``, so that it reads the same Liberty as sign-off. No run with that option is recorded.
 
-``make handoff-cases`` shows each check fail on a broken input, using the hand-off that ``make handoff`` wrote. ``tests/cases/handoff/partition_func_broken.sdc`` misspells a port, names a clock that does not exist and leaves the other ports without delays. ``scan_chain_length.awk`` states one chain a flip-flop shorter than its segments, and ``scan_order_swapped.awk`` lists two flip-flops of a top segment in the wrong order.
+``make handoff-cases`` shows each check fail on a broken input, using the hand-off that ``make handoff`` wrote. ``tests/cases/handoff/partition_func_broken.sdc`` misspells a port, names a clock that does not exist and leaves the other ports without delays. ``scan_chain_length.awk`` states one chain a flip-flop shorter than its segments, and ``scan_order_swapped.awk`` lists two flip-flops of a top segment in the wrong order. ``lef_blockage_over_pins.awk`` lays a rectangle over the whole block on every blocked layer of each level's LEF again, as release 1.0 wrote it. ``make lef-pins`` runs the LEF check on the flow's own LEFs and on that case without a hand-off or a sign-off output, so you can run it right after ``make top-abstract``.

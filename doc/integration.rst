@@ -101,7 +101,7 @@ Net      Edge   Strap (y, um)               Tap pin centers (x, um)         Tap 
 ``VSS``  South  47.78 to 63.78              1,010.34, 2,970.96, 4,931.58    0 to 63.78
 =======  =====  ==========================  ==============================  ======================
 
-Each VDD tap stands 30 um west and each VSS tap 30 um east of one sixth, one half or five sixths of the block's width. The VDD strap is the outermost at both edges, so it is cut 10 um clear on each side of every VSS tap, and its vias from TopMetal1 in the cut are removed. Your grid can therefore join all 12 taps on TopMetal2 from outside the block. The taps are as built in the signed-off top (``runs/2026-12-21-top-closure.rst``, section Changes). Note that the top's LEF blocks TopMetal2 over the whole block, the tap pins included, so your router must be allowed to reach the pins under that blockage (see Open items).
+Each VDD tap stands 30 um west and each VSS tap 30 um east of one sixth, one half or five sixths of the block's width. The VDD strap is the outermost at both edges, so it is cut 10 um clear on each side of every VSS tap, and its vias from TopMetal1 in the cut are removed. Your grid can therefore join all 12 taps on TopMetal2 from outside the block. The taps are as built in the signed-off top (``runs/2026-12-21-top-closure.rst``, section Changes). The LEF leaves each tap pin open by 2.0 um, the TopMetal2 spacing, within a blockage that covers the rest of TopMetal2 over the block.
 
 The block's static IR-drop limit is 2% per rail at 1.25 times the heavier of the sustained workload and an all-macro BIST run. Static drop scales with current, so this is 1.6% at the heavier workload's own power. The drops of the two levels add, and the limit is divided between them as below. The budget counts from the taps, so the drop in your grid up to the taps is outside it. The BIST run is the heavier workload, and its figures are in table Power.
 
@@ -210,7 +210,7 @@ Hand-off views
    * - GDS
      - Layout of each level. The top's holds the partition's layout in each of its four places.
    * - LEF
-     - Abstract with the signal pins, the supply pins (the TopMetal2 taps at the top) and a blockage on every layer over the block
+     - Abstract with the signal pins, the supply pins (the TopMetal2 taps at the top) and a blockage on every layer over the block. Each pin is left open by its layer's spacing, so that your router reaches it from outside the block. ``scripts/check_lef_pins`` reads the LEF back and fails a pin under or too near a blockage on its own layer (``runs/2026-12-21-lef-pins.rst``).
    * - Liberty
      - Timing model at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The SRAMs' fast views, characterized at -55 C, stand in for the fast corner.
    * - Netlist
@@ -410,8 +410,8 @@ Open items
      - State
    * - Scan-only wiring
      - Counted in full (chain links, lockup nets, scan ports and the scan-enable and ``scan_mode`` trees), the scan-only wiring is 8.22% of the routed wire in the partition, 11.51% in the top and 9.28% flat, against 8%. This is the one miss of the project's own checks, and it stands in ``signoff/pending`` (row ``check_scan_wire``). At the top the chain wiring alone is 154.6 mm (8.08%), most of it the 16 chains' runs between the west-edge scan ports and their partitions, and the scan-enable tree (3.19%) and ``scan_mode`` tree (0.24%) come on top. In the partition the scan-enable tree (4.30%) and the chain wiring (3.92%) are close to the shortest tree and tour that its flip-flops allow, which is an estimate. Three reordered partitions were placed and judged at global placement, none gained more than 0.02 points, and no re-pinned level has been built (``runs/2026-12-21-top-closure.rst``). The miss does not change the views or the test pins.
-   * - TopMetal2 blockage over the taps
-     - The top's LEF blocks TopMetal2 over the whole block, the supply tap pins included. Your router must be allowed to reach the tap pins under that blockage, or the blockage must be cut back at the taps.
+   * - Blockage cut back at the pins
+     - Release 1.0's LEFs blocked every pin of both levels, the top's TopMetal2 taps included. The flow now leaves each pin open, and views written that way from release 1.0's final databases pass ``scripts/check_lef_pins`` (``runs/2026-12-21-lef-pins.rst``). No router has yet connected to them, and the top has not been built against the partition's new LEF, so a hand-off with these LEFs needs the next release's build and sign-off.
    * - Figures not yet recorded
      - The block's flat insertion delay at the typical corner is not measured, because the flat checks read the slow and fast extractions only. The top's own registers, with the partitions as views, arrive at 2.556 ns there.
    * - Netlist and SPEF of the hand-off
