@@ -51,6 +51,18 @@ Effect on the top's build
 
 The partition's LEF is an input of the top's floorplan by content, so the first ``make top-abstract`` redid the top's floorplan. It was stopped in global placement, and the top's views were written from release 1.0's final top database instead. The redone floorplan's power grid equals release 1.0's shape for shape (every special wire and via of ``VDD`` and ``VSS`` counted per layer and via type, for example 2,511 TopMetal2 to TopMetal1 vias on ``VDD``), so the cut at the partition's TopMetal1 stripes does not change how the top's grid joins them. In this work tree the top now starts again from global placement at the next ``make top-place``.
 
+Picture of the top
+------------------
+
+The README's picture of release 1.0's routed top showed the partitions and the memories, but the strip's cells merged with their fill into one grey area at the die's scale. ``flow/common/layout_image.py --density 20`` now draws the die, partition and memory outlines and shades each 20 um square by the share of it that logic cells take, fill and decap left out. ``make top-gds-picture`` draws it from release 1.0's merged GDS in this work tree (``runs/2026-12-21-top-final-density.png``):
+
+.. code-block:: text
+
+   layout_image: cell share of the occupied bins at the 10th, 50th and 90th percentile: 0.12, 0.56, 0.79
+   layout_image: 104021 logic cells in 20 um bins
+
+The 104,021 cells are the top's 21,421 placed cells and four times the partition's 20,650.
+
 Not run
 -------
 
