@@ -242,7 +242,7 @@ foreach port_name {scan_en scan_mode} {
     continue
   }
   if { [llength $port_loads] != 1 || ![regexp {^sg13g2_buf_} [[[[lindex $port_loads 0] getInst] getMaster] getName]] } {
-    utl::warn FLW 950 "$port_name has no port buffer, so its tree is left to repair."
+    utl::warn FLW 980 "$port_name has no port buffer, so its tree is left to repair."
     continue
   }
   set port_buffer [[lindex $port_loads 0] getInst]
@@ -324,14 +324,14 @@ foreach port_name {scan_en scan_mode} {
       set depth [expr { max($depth, [lindex $load 3] + 1) }]
     }
     set wire [scan_tree_wire $root $top]
-    utl::info FLW 951 [format "%s tree with regions of %d and alpha %.2f: %d buffers, %d levels, %.1f mm estimated." \
+    utl::info FLW 981 [format "%s tree with regions of %d and alpha %.2f: %d buffers, %d levels, %.1f mm estimated." \
       $port_name $size $alpha [llength $::scan_tree_buffers] $depth [expr { $wire / 1000 }]]
     if { $depth <= $scan_tree_max_depth && ($best eq "" || $wire < [lindex $best 0]) } {
       set best [list $wire $depth $top $::scan_tree_buffers $size $alpha]
     }
   }
   if { $best eq "" } {
-    utl::error FLW 952 "No $port_name tree stays within $scan_tree_max_depth levels."
+    utl::error FLW 982 "No $port_name tree stays within $scan_tree_max_depth levels."
   }
   lassign $best wire depth top buffers size alpha
 
@@ -385,7 +385,7 @@ foreach port_name {scan_en scan_mode} {
   }
   lappend scan_tree_instances {*}$instances
   lappend scan_tree_drivers $port_buffer {*}$instances
-  utl::info FLW 953 [format "Built the %s tree: %d loads, %d buffers in %d levels (regions of %d, alpha %.2f),\
+  utl::info FLW 983 [format "Built the %s tree: %d loads, %d buffers in %d levels (regions of %d, alpha %.2f),\
 %.1f mm estimated against %.1f mm in %d buffers before." $port_name [llength $pins] [llength $buffers] $depth $size $alpha \
     [expr { $wire / 1000 }] [expr { $old_wire / 1000 }] [llength $old_buffers]]
 }
@@ -415,7 +415,7 @@ if { [info exists scan_tree_drivers] } {
     if { $raised == 0 } {
       break
     }
-    utl::info FLW 954 "Raised $raised scan tree drivers one size for slew."
+    utl::info FLW 984 "Raised $raised scan tree drivers one size for slew."
   }
   estimate_parasitics -placement
 }
