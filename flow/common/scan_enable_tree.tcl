@@ -383,7 +383,6 @@ foreach port_name {scan_en scan_mode} {
   foreach net [concat [list $root_net] $nets] {
     $net setDoNotTouch 1
   }
-  lappend scan_tree_instances {*}$instances
   lappend scan_tree_drivers $port_buffer {*}$instances
   utl::info FLW 983 [format "Built the %s tree: %d loads, %d buffers in %d levels (regions of %d, alpha %.2f),\
 %.1f mm estimated against %.1f mm in %d buffers before." $port_name [llength $pins] [llength $buffers] $depth $size $alpha \
@@ -392,7 +391,7 @@ foreach port_name {scan_en scan_mode} {
 
 # Size the tree drivers for slew
 # Every buffer starts as sg13g2_buf_2 and is raised one size at a time
-# while its output slew at the slow corner exceeds the target, well inside
+# while the worst slew on its net at the slow corner exceeds the target, well inside
 # Liberty's limit less SLEW_MARGIN, so that each level stays fast.
 if { [info exists scan_tree_drivers] } {
   set slew_target 0.5
