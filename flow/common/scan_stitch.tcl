@@ -124,6 +124,17 @@ proc scan_order_segment { points x y { last "" } { first_clock "" } } {
   return $order
 }
 
+# Return the place of a port in microns
+proc scan_port_place { term } {
+  if { [$term getFirstPinPlacementStatus] eq "NONE" } {
+    utl::error FLW 949 "[$term getName] is not placed, so its scan segment has no end."
+  }
+  set box [$term getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] \
+    [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+}
+
 # Add a lockup latch behind a net
 # The latch is open while its clock is low, so it holds the launching
 # flip-flop's data for half a period. Its reset is tied off.
@@ -232,19 +243,42 @@ for { set segment 0 } { $segment < $segments } { incr segment } {
   incr first $size
 }
 
+# Deal the flip-flops out by bearing from the scan ports instead
+# Where the segments end at ports, each takes a sector of the level seen
+# from the ports' center, so that it can run out from its own scan_in and
+# come back to its scan_out. Bearings are measured from the direction of
+# the die's center, which keeps the sectors' seam outside the die.
+if { [llength [lsearch -all -index 0 $exits port]] == $segments } {
+  set port_points {}
+  for { set segment 0 } { $segment < $segments } { incr segment } {
+    lappend port_points [scan_port_place [lindex $entries $segment]] [scan_port_place [lindex $exits $segment 1]]
+  }
+  set center_x [expr { [tcl::mathop::+ {*}[lmap point $port_points { lindex $point 0 }]] / [llength $port_points] }]
+  set center_y [expr { [tcl::mathop::+ {*}[lmap point $port_points { lindex $point 1 }]] / [llength $port_points] }]
+  lassign $die_box lx ly ux uy
+  set inward_x [expr { ($lx + $ux) / 2.0 - $center_x }]
+  set inward_y [expr { ($ly + $uy) / 2.0 - $center_y }]
+  set bearings {}
+  foreach point $flops {
+    set dx [expr { [lindex $point 1] - $center_x }]
+    set dy [expr { [lindex $point 2] - $center_y }]
+    lappend bearings [list [expr { atan2($inward_x * $dy - $inward_y * $dx, $inward_x * $dx + $inward_y * $dy) }] $point]
+  }
+  set flops [lmap bearing [lsort -real -index 0 $bearings] { lindex $bearing 1 }]
+  set groups {}
+  set first 0
+  for { set segment 0 } { $segment < $segments } { incr segment } {
+    set size [expr { $flop_count / $segments + ($segment < $flop_count % $segments) }]
+    lappend groups [lrange $flops $first [expr { $first + $size - 1 }]]
+    incr first $size
+  }
+}
+
 # Stitch each segment
 # Where the segment ends at a partition pin, the walk starts there and is
-# reversed, so that the segment ends beside the pin. Otherwise the segment
-# starts and ends at the flip-flops nearest to the edge that takes the scan
-# ports (SCAN_PORT_EDGE, else any edge), one in each half of the group, and
-# the pin placer puts scan_in and scan_out beside them.
-set port_edge any
-if { [info exists ::env(SCAN_PORT_EDGE)] && $::env(SCAN_PORT_EDGE) ne "" } {
-  set port_edge $::env(SCAN_PORT_EDGE)
-}
-if { $port_edge ni {any bottom top left right} } {
-  utl::error FLW 949 "SCAN_PORT_EDGE is $port_edge, not bottom, top, left or right."
-}
+# reversed, so that the segment ends beside the pin. Otherwise it starts
+# at its scan_in port and is walked back to its scan_out port, which
+# stands in the walk as a last point without a flip-flop.
 set chain_file [file join $::env(RESULTS_DIR) scan_chains.txt]
 set records {}
 set total_lockups 0
@@ -258,36 +292,9 @@ for { set segment 0 } { $segment < $segments } { incr segment } {
     set order [lreverse [scan_order_segment $group [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] \
       "" $::scan_partition_clock]]
   } else {
-    lassign $die_box lx ly ux uy
-    if { $port_edge in {left right} } {
-      set group [lsort -real -index 2 $group]
-    }
-    set half [expr { [llength $group] / 2 }]
-    set ends {}
-    foreach members [list [lrange $group 0 $half-1] [lrange $group $half end]] {
-      set nearest ""
-      set nearest_distance Inf
-      foreach point $members {
-        lassign $point item px py
-        switch $port_edge {
-          bottom { set distance [expr { $py - $ly }] }
-          top { set distance [expr { $uy - $py }] }
-          left { set distance [expr { $px - $lx }] }
-          right { set distance [expr { $ux - $px }] }
-          default { set distance [expr { min($px - $lx, $ux - $px, $py - $ly, $uy - $py) }] }
-        }
-        if { $distance < $nearest_distance } {
-          set nearest_distance $distance
-          set nearest $point
-        }
-      }
-      lappend ends $nearest
-    }
-    lassign $ends start last
-    if { $port_edge eq "any" } {
-      set last ""
-    }
-    set order [scan_order_segment $group [lindex $start 1] [lindex $start 2] $last]
+    set end_point [list [list $exit [lindex $group 0 0 1]] {*}[scan_port_place $exit]]
+    set order [scan_order_segment [concat $group [list $end_point]] {*}[scan_port_place $entry] $end_point]
+    set order [lsearch -all -inline -not -exact $order $end_point]
   }
 
   # Connect the flip-flops in order, with a lockup latch at each change of clock

@@ -15,11 +15,10 @@ export TAPCELL_TCL = $(LEVEL_DIR)/rows.tcl
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 
 # Placement
-# Scan segments are stitched after global placement, with their ports
-# on the south edge beside the segments' ends.
+# Scan segments are stitched after global placement. Each runs out from
+# its scan_in port near the south-west corner and back to its scan_out.
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
-export SCAN_PORT_EDGE = bottom
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/report_place.tcl
 
 # Clock tree
