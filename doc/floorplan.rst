@@ -58,7 +58,7 @@ The first placement put the port groups at these distances from the partition's 
 ==============================================================================  ==============
 Ports                                                                           x (um)
 ==============================================================================  ==============
-``bist_*`` except ``bist_mode``, ``core_rst_n``, ``scan_in``, ``scan_out``      2 to 382
+``bist_*`` except ``bist_mode``, ``core_rst_n``                                 2 to 382
 ``res_data``                                                                    282 to 784
 ``core_clk``                                                                    711.84
 ``ev_valid``, ``ev_marker``, ``ev_frame_end``, ``ev_credit``, ``dump_*``        704 to 802
@@ -66,6 +66,8 @@ Ports                                                                           
 ``ev_data``                                                                     2 to 935
 ``cfg_*``                                                                       945 to 1,304
 ==============================================================================  ==============
+
+The scan ports are the exception. The pin plan holds ``scan_in`` and ``scan_out`` between 20 and 120 um, because every scan segment starts and ends there, so that the top's chains stop at the partition's west end. The placement of ``runs/2026-12-21-scan-wire-partition-pins.rst`` put them at 28 to 120 um.
 
 Partition power grid
 --------------------

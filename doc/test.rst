@@ -47,7 +47,7 @@ Scan is inserted by two scripts on the database, because OpenROAD's own scan ins
 
 ``flow/common/scan_replace.tcl`` runs at the end of the floorplan step, ahead of the power grid. It replaces every ``sg13g2_dfrbp_N`` and ``sg13g2_dfrbpq_N`` of ``core_clk`` or ``cfg_clk`` by ``sg13g2_sdfrbp_N`` or ``sg13g2_sdfrbpq_N`` under the same name, and connects ``SCE`` to ``scan_en``. The clock of a flip-flop is found by walking back from its clock pin through clock gates, buffers and inverters to a port. Flip-flops of other clocks and synchronizer first stages keep their plain cells. The clock gates already take ``scan_en`` on ``SCE`` in the RTL.
 
-``flow/common/scan_stitch.tcl`` runs after global placement. It splits the scan flip-flops west to east into as many groups as there are ``scan_in`` ports, and orders each group by nearest neighbour, improved by reversing stretches of the order where that shortens it (2-opt). At the top, each segment is walked from its partition pin backwards, so that it ends beside that pin. In a partition, each segment starts and ends at the flip-flops nearest to the edge named by ``SCAN_PORT_EDGE``. The script then connects ``SCD`` pins and lockup latches, places the pins again so that each scan port lies beside its segment's end, and writes the chain definition to ``scan_chains.txt`` in the flow's results. At the top, ``SCAN_PARTITION_CHAINS`` names the partition's chain definition, from which the chain lengths are added up.
+``flow/common/scan_stitch.tcl`` runs after global placement. It splits the scan flip-flops into as many groups as there are ``scan_in`` ports, and orders each group by nearest neighbour, improved by reversing stretches of the order where that shortens it (2-opt). At the top, the groups run west to east, and each segment is walked from its partition pin backwards, so that it ends beside that pin. In a partition, the pin plan keeps the eight scan ports within 120 um of the south-west corner. The groups are then sectors of the partition as seen from those ports, and each segment is walked from its ``scan_in`` port out through its sector and back to its ``scan_out`` port. The top's chains therefore end at each partition's west end rather than up to 1.1 mm further east. The script then connects ``SCD`` pins and lockup latches, places the pins again so that each scan port lies beside its segment's end, and writes the chain definition to ``scan_chains.txt`` in the flow's results. At the top, ``SCAN_PARTITION_CHAINS`` names the partition's chain definition, from which the chain lengths are added up.
 
 Stitching after global placement was chosen over stitching after the first placement without pins, because chains stitched that early pull the final placement out of shape. Both were run from the same synthesized netlist and floorplan, and the column without scan is the flow's own placement of that netlist. The figures are taken after repair and detailed placement at the slow corner, with placement parasitics, so they are estimates.
 

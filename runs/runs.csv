@@ -47,3 +47,5 @@ date,level,run,rtl,stage_reached,setup_worst_slack_ns,setup_tns_ns,hold_worst_sl
 2026-12-21,both levels,release 1.0 make handoff,dfcbcb5,hand-off views (PASS: every view and check),,,,,,,,,2026-12-21-release-1.0.rst
 2026-12-21,both levels,gate-level BIST on the sign-off netlists with slow-corner SDF delays (Icarus four-state),dfcbcb5,gate-level simulation with delays (6 of 6 pass; 10506 cycles; 194248 IOPATH and 241521 INTERCONNECT entries annotated with 0 errors),,,,,,,,,2026-12-21-bist-sdf.rst
 2026-12-21,both levels,make bist-sdf on release 1.0's sign-off outputs (slow-corner SDF),dfcbcb5,gate-level simulation with delays (6 of 6 pass; 10506 cycles),,,,,,,,,2026-12-21-bist-sdf.rst
+2026-12-21,mtc_partition,scan segments out and back from scan ports within 120 um of the south-west corner (make partition-place),dfcbcb5,placement,0.260,0.000,,,,305215,18784,51.4,2026-12-21-scan-wire-partition-pins.rst
+2026-12-21,mtc_top,placement on that partition's views from its clock tree stage (make top-place PARTITION_VIEW_SOURCE=4_cts),dfcbcb5,placement,0.779,0.000,,,,363856,18375,,2026-12-21-scan-wire-partition-pins.rst
