@@ -78,9 +78,9 @@ Setup TNS is zero in every case. The flow's own placed-timing line (``FLW-0920``
 
    0.260    6.467      1  setup     scan_in[0] -> u_bist/g_history[0].u_compare/fail_addr[3]$_DFFE_PN0P_/SCD
 
-After the clock tree stage the partition met setup and hold at both corners (slow 0.294 and 0.196 ns, fast 0.574 and 0.035 ns) with 30 hold cells. ``scripts/check_floorplan`` passed 11 of 11 items on the placed partition, with every port on the south edge and the segments at 654 flip-flops each. ``scripts/check_scan`` passed 13 of 13, including the comparison with ``scan_chains.txt``, and 25 of 25 on the placed top with the partition's chain definition (16 chains of 877 to 878 flip-flops). ``scripts/scan_shift`` passed all four segments on a netlist written from the partition's ``4_cts`` database.
+After the clock tree stage the partition met setup and hold at both corners (slow 0.294 and 0.196 ns, fast 0.574 and 0.035 ns) with 30 hold cells. ``scripts/check_floorplan`` passed 11 of 11 items on the placed partition, with every port on the south edge and the segments at 654 flip-flops each. ``scripts/check_scan`` passed 13 of 13, including the comparison with ``scan_chains.txt``, and 25 of 25 on the placed top with the partition's chain definition (16 chains of 877 to 878 flip-flops). ``scripts/scan_shift`` passed all four segments on a netlist written from the partition's ``4_cts`` database, and all 16 chains on the placed top's netlist with that partition netlist in it.
 
 Not checked
 -----------
 
-Neither level was routed, so every wire figure here is an estimate. Shift and capture timing were not run, because the flow times only its own constraints, and the shift simulation of the whole chains through the top was not run. The top's path was not changed to arrive at the pins from the west.
+Neither level was routed, so every wire figure here is an estimate. Shift and capture timing were not run, because the flow times only its own constraints. The shift simulations ran without delays. The top's path was not changed to arrive at the pins from the west.
