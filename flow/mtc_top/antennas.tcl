@@ -3,6 +3,16 @@
 source [file join [file dirname [info script]] .. common grt_layers.tcl]
 source [file join [file dirname [info script]] .. common antenna_procs.tcl]
 
+# Free the scan trees
+# The trees are held from the placement repairs, which would rebuild them
+# under the fanout limit. Antenna repair must reach their nets, and the
+# routed repairs must fix any slew that the extracted wire brings.
+foreach net [[ord::get_db_block] getNets] {
+  if { [string match {scan_*_tree_*} [$net getName]] } {
+    $net setDoNotTouch 0
+  }
+}
+
 # Leave Metal3 more of its tracks than in a partition
 # Every horizontal route of the top runs in the strip, and over the
 # collector memories only Metal5 is left. With Metal3 cut by half, the
