@@ -35,7 +35,7 @@ design_files = designs/$(1).json $(shell python3 -c 'import json, sys; print(" "
 SYNTH_COMMON = flow/common/settings.mk
 FLOORPLAN_COMMON = flow/common/layout.mk flow/common/parasitics.tcl flow/common/procs.tcl flow/common/tracks.tcl flow/common/fastroute.tcl \
   flow/common/scan_procs.tcl flow/common/scan_replace.tcl
-PLACE_COMMON = flow/common/check_place.tcl flow/common/report_place.tcl flow/common/scan_stitch.tcl
+PLACE_COMMON = flow/common/check_place.tcl flow/common/report_place.tcl flow/common/scan_stitch.tcl flow/common/scan_corridors.tcl
 CTS_COMMON = flow/common/clock_procs.tcl
 GRT_COMMON = flow/common/grt_layers.tcl flow/common/antenna_procs.tcl flow/common/route.mk
 VIEWS_COMMON = flow/common/write_views.tcl flow/common/clock_procs.tcl

@@ -1,6 +1,7 @@
 # Scan chain stitching
 
 source [file join [file dirname [info script]] scan_procs.tcl]
+source [file join [file dirname [info script]] scan_corridors.tcl]
 
 # Order points by nearest neighbour from a start point, then shorten the walk
 # Each point is {item x y} in microns. Distances are Manhattan, as routed.
@@ -146,6 +147,78 @@ proc scan_add_lockup { name data_net clock_net x y } {
   return $output_net
 }
 
+# Take out the buffers between a scan port and a partition pin
+# Placement repair buffers the long nets between the west edge and the
+# partition pins. Once flip-flops sit along the way these buffers would
+# pull every chain back to where the empty run lay, so they are removed
+# and the ports are buffered again after stitching.
+proc scan_remove_port_buffers { port } {
+  set net [$port getNet]
+  set removed 0
+  while 1 {
+    if { [$port getIoType] eq "INPUT" } {
+      set loads [lsearch -all -inline -not -exact [$net getITerms] [scan_driver $net]]
+      if { [llength $loads] != 1 || ![regexp {^sg13g2_buf_} [[[[lindex $loads 0] getInst] getMaster] getName]] } {
+        return $removed
+      }
+      set buffer [[lindex $loads 0] getInst]
+      set next [[$buffer findITerm X] getNet]
+    } else {
+      set driver [scan_driver $net]
+      if { $driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]] } {
+        return $removed
+      }
+      set buffer [$driver getInst]
+      set next [[$buffer findITerm A] getNet]
+      if { [llength [$next getITerms]] != 2 } {
+        return $removed
+      }
+    }
+    odb::dbInst_destroy $buffer
+    foreach iterm [$next getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    odb::dbNet_destroy $next
+    incr removed
+  }
+}
+
+# Connect flip-flops in order behind a net
+# A lockup latch goes in at each change of clock. Returns the net after the
+# last flip-flop, the definition lines, the latch count, the flip-flop
+# count, the last flip-flop {inst clock x y} and the wire by placement.
+proc scan_connect_order { segment net order } {
+  set block [ord::get_db_block]
+  set lines {}
+  set lockups 0
+  set position 0
+  set previous ""
+  set wire 0.0
+  foreach point $order {
+    lassign $point item x y
+    lassign $item inst clock
+    if { $previous ne "" } {
+      lassign $previous previous_inst previous_clock previous_x previous_y
+      set wire [expr { $wire + abs($x - $previous_x) + abs($y - $previous_y) }]
+      if { $clock ne $previous_clock } {
+        set name scan_lockup_${segment}_[incr lockups]
+        set net [scan_add_lockup $name $net [[$previous_inst findITerm CLK] getNet] $previous_x $previous_y]
+        lappend lines "  lockup $name $previous_clock"
+      }
+    }
+    [$inst findITerm SCD] connect $net
+    set net [[$inst findITerm Q] getNet]
+    if { $net eq "NULL" } {
+      set net [odb::dbNet_create $block scan_${segment}_[expr { $position + 1 }]]
+      [$inst findITerm Q] connect $net
+    }
+    lappend lines "  flop [incr position] [$inst getName] $clock"
+    set previous [list $inst $clock $x $y]
+  }
+  return [list $net $lines $lockups $position $previous $wire]
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -232,9 +305,60 @@ for { set segment 0 } { $segment < $segments } { incr segment } {
   incr first $size
 }
 
+# Share the flip-flops between each chain's way out and way back
+# Where the segments continue into partitions, each chain comes back from
+# its partition's scan_out pin through a return segment of its own, and
+# every top flip-flop goes to a run that passes it.
+set pin_exits [llength [lsearch -all -index 0 $exits pin]]
+if { $pin_exits && $pin_exits != $segments } {
+  utl::error FLW 933 "$pin_exits of $segments segments continue into a partition, not all."
+}
+set returns {}
+if { $pin_exits } {
+  set legs {}
+  set targets {}
+  set removed 0
+  for { set segment 0 } { $segment < $segments } { incr segment } {
+    set entry [lindex $entries $segment]
+    set pin [lindex $exits $segment 1]
+    set partition [$pin getInst]
+    set return_name [string map {scan_in scan_out} [[$pin getMTerm] getName]]
+    set return_pin [$partition findITerm $return_name]
+    set port [$block findBTerm "scan_out\[$segment\]"]
+    if { $return_pin eq "NULL" || $port eq "NULL" || [$port getNet] eq "NULL" } {
+      utl::error FLW 934 "Segment $segment has no [$partition getName]/$return_name or no connected scan_out\[$segment\]."
+    }
+
+    # Free both ports of the buffers on their empty runs
+    incr removed [scan_remove_port_buffers $entry]
+    lset entry_nets $segment [$entry getNet]
+    incr removed [scan_remove_port_buffers $port]
+    if { [$return_pin getNet] ne [$port getNet] } {
+      utl::error FLW 935 "[$partition getName]/$return_name does not drive scan_out\[$segment\]."
+    }
+    $return_pin disconnect
+    lappend returns [list $return_pin $port]
+
+    # Describe both legs by their ends
+    lassign [$entry getFirstPinLocation] placed in_x in_y
+    lassign [$pin getAvgXY] placed pin_x pin_y
+    lassign [$return_pin getAvgXY] placed return_x return_y
+    lassign [$port getFirstPinLocation] placed out_x out_y
+    set ends [lmap value [list $in_x $in_y $pin_x $pin_y $return_x $return_y $out_x $out_y] { expr { $value / double($dbu) } }]
+    lappend legs [list $segment out {*}[lrange $ends 0 3]] [list $segment back {*}[lrange $ends 4 7]]
+    dict set targets $segment [expr { $flop_count / $segments + ($segment < $flop_count % $segments) }]
+  }
+
+  # Allow each chain 8 flip-flops either side of an even share
+  # Chains then stay within 2% of each other, and the moves that this
+  # allows between chains save more wire than an exact balance would.
+  set corridor_orders [scan_corridors $flops $legs $targets $::scan_partition_clock 50.0 8]
+  utl::info FLW 937 "Shared the flip-flops between [llength $legs] runs, after removing $removed buffers from them."
+}
+
 # Stitch each segment
-# Where the segment ends at a partition pin, the walk starts there and is
-# reversed, so that the segment ends beside the pin. Otherwise the segment
+# Where the segment ends at a partition pin, it takes the outbound order of
+# its chain's corridor, which ends beside the pin. Otherwise the segment
 # starts and ends at the flip-flops nearest to the edge that takes the scan
 # ports (SCAN_PORT_EDGE, else any edge), one in each half of the group, and
 # the pin placer puts scan_in and scan_out beside them.
@@ -254,9 +378,7 @@ for { set segment 0 } { $segment < $segments } { incr segment } {
   lassign [lindex $exits $segment] exit_kind exit
   set group [lindex $groups $segment]
   if { $exit_kind eq "pin" } {
-    lassign [$exit getAvgXY] placed x y
-    set order [lreverse [scan_order_segment $group [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] \
-      "" $::scan_partition_clock]]
+    set order [lindex $corridor_orders [expr { 2 * $segment }]]
   } else {
     lassign $die_box lx ly ux uy
     if { $port_edge in {left right} } {
@@ -291,32 +413,8 @@ for { set segment 0 } { $segment < $segments } { incr segment } {
   }
 
   # Connect the flip-flops in order, with a lockup latch at each change of clock
-  set net [lindex $entry_nets $segment]
-  set lines {}
-  set lockups 0
-  set position 0
-  set previous ""
-  foreach point $order {
-    lassign $point item x y
-    lassign $item inst clock
-    if { $previous ne "" } {
-      lassign $previous previous_inst previous_clock previous_x previous_y
-      set total_wire [expr { $total_wire + abs($x - $previous_x) + abs($y - $previous_y) }]
-      if { $clock ne $previous_clock } {
-        set name scan_lockup_${segment}_[incr lockups]
-        set net [scan_add_lockup $name $net [[$previous_inst findITerm CLK] getNet] $previous_x $previous_y]
-        lappend lines "  lockup $name $previous_clock"
-      }
-    }
-    [$inst findITerm SCD] connect $net
-    set net [[$inst findITerm Q] getNet]
-    if { $net eq "NULL" } {
-      set net [odb::dbNet_create $block scan_${segment}_[expr { $position + 1 }]]
-      [$inst findITerm Q] connect $net
-    }
-    lappend lines "  flop [incr position] [$inst getName] $clock"
-    set previous [list $inst $clock $x $y]
-  }
+  lassign [scan_connect_order $segment [lindex $entry_nets $segment] $order] net lines lockups position previous wire
+  set total_wire [expr { $total_wire + $wire }]
 
   # Close the segment with a lockup latch
   lassign $previous previous_inst previous_clock previous_x previous_y
@@ -353,6 +451,42 @@ for { set segment 0 } { $segment < $segments } { incr segment } {
   utl::info FLW 946 "Scan segment $segment: [$entry getName] to $exit_name, $position flip-flops, $lockups lockup latches."
 }
 
+# Stitch the return segments
+# Return segment segments + i takes chain i from its partition's scan_out
+# pin to port scan_out[i]. The partition's closing lockup latch launches
+# into its first flip-flop, and a lockup latch of its own drives the port.
+set chain_segments {}
+foreach return_ends $returns {
+  lassign $return_ends return_pin port
+  set chain [llength $chain_segments]
+  set segment [expr { $segments + $chain }]
+  set partition_name [[$return_pin getInst] getName]/[[$return_pin getMTerm] getName]
+  set net [odb::dbNet_create $block scan_${segment}_0]
+  $return_pin connect $net
+  lassign [scan_connect_order $segment $net [lindex $corridor_orders [expr { 2 * $chain + 1 }]]] \
+    net lines lockups position previous wire
+  set total_wire [expr { $total_wire + $wire }]
+  if { $position == 0 } {
+    utl::error FLW 936 "Return segment $segment has no flip-flop."
+  }
+
+  # Close it with a lockup latch on the port's net
+  lassign $previous previous_inst previous_clock previous_x previous_y
+  set name scan_lockup_${segment}_end
+  set port_net [$port getNet]
+  set latch_net [scan_add_lockup $name $net [[$previous_inst findITerm CLK] getNet] $previous_x $previous_y]
+  set latch_output [[$block findInst $name] findITerm Q]
+  $latch_output disconnect
+  odb::dbNet_destroy $latch_net
+  $latch_output connect $port_net
+  incr lockups
+  lappend lines "  lockup $name $previous_clock"
+  incr total_lockups $lockups
+  lappend records [list $segment $partition_name [$port getName] $position $lockups $lines]
+  lappend chain_segments $segment
+  utl::info FLW 946 "Scan segment $segment: $partition_name to [$port getName], $position flip-flops, $lockups lockup latches."
+}
+
 # Place the pins again if they were placed unconnected
 # Otherwise each scan port stays where the pin placer put it before it had
 # a load, up to a die width away from its segment's end.
@@ -380,7 +514,7 @@ puts $stream "# Generated by flow/common/scan_stitch.tcl from the placed databas
 puts $stream "design [$block getName]"
 puts $stream "scan_enable scan_en"
 puts $stream "test_mode scan_mode"
-puts $stream "segments $segments"
+puts $stream "segments [llength $records]"
 puts $stream "flops $flop_count"
 puts $stream "lockups $total_lockups"
 puts $stream ""
@@ -389,13 +523,15 @@ foreach record $records {
   lassign $record segment entry exit_name length lockups lines
   if { [regexp {^(.+)/scan_in\[(\d+)\]$} $exit_name -> partition partition_segment] } {
     set partition_chains 1
+    set return_segment [lindex $chain_segments $segment]
+    set return_length [lindex $records $return_segment 3]
     if { [dict exists $partition_lengths $partition_segment] } {
-      set chain_length [expr { $length + [dict get $partition_lengths $partition_segment] }]
+      set chain_length [expr { $length + [dict get $partition_lengths $partition_segment] + $return_length }]
     } else {
       set chain_length unknown
     }
     puts $stream "chain $segment from scan_in\[$segment\] to scan_out\[$segment\] length $chain_length\
-      through segment $segment and $partition segment $partition_segment"
+      through segment $segment, $partition segment $partition_segment and segment $return_segment"
   }
 }
 if { $partition_chains } {
@@ -411,7 +547,7 @@ foreach record $records {
 close $stream
 
 utl::info FLW 947 [format "Stitched %d flip-flops into %d segments with %d lockup latches, %.1f mm of scan wire between flip-flops by placement." \
-  $flop_count $segments $total_lockups [expr { $total_wire / 1000.0 }]]
+  $flop_count [llength $records] $total_lockups [expr { $total_wire / 1000.0 }]]
 utl::info FLW 948 "Wrote the scan chain definition to $chain_file."
 
 # Buffer every scan port
