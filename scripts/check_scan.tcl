@@ -56,9 +56,12 @@ proc scan_sinks { net } {
 }
 
 # Read a chain definition: segment number to its items, each {kind name clock}
+# A top chain runs through the segments that its chain line names, the
+# return segment after the partition included.
 proc read_chain_file { path } {
   set segments {}
   set lengths {}
+  set chain_segments {}
   set stream [open $path]
   foreach line [split [read $stream] "\n"] {
     if { [regexp {^segment (\d+) from \S+ to \S+ flops (\d+) lockups (\d+)$} $line -> segment flops lockups] } {
@@ -68,14 +71,21 @@ proc read_chain_file { path } {
       dict lappend segments $current [list flop $name $clock]
     } elseif { [regexp {^  lockup (\S+) (\S+)$} $line -> name clock] } {
       dict lappend segments $current [list lockup $name $clock]
-    } elseif { [regexp {^chain (\d+) from \S+ to \S+ length (\S+)} $line -> chain length] } {
+    } elseif { [regexp {^chain (\d+) from \S+ to \S+ length (\S+) (through .*)$} $line -> chain length parts] } {
       dict set lengths $chain $length
+      set own {}
+      foreach { match word number } [regexp -all -inline {(\S+) segment (\d+)} $parts] {
+        if { $word in {through and} } {
+          lappend own $number
+        }
+      }
+      dict set chain_segments $chain $own
     } elseif { $line ne "" && ![regexp {^(#|design|scan_enable|test_mode|segments|flops|lockups|end$)} $line] } {
       error "$path: unreadable line: $line"
     }
   }
   close $stream
-  return [list $segments $lengths]
+  return [list $segments $lengths $chain_segments]
 }
 
 puts "check_scan: reading $::env(SCAN_DB)"
@@ -101,7 +111,7 @@ set defined {}
 set defined_lengths {}
 if { [info exists ::env(SCAN_CHAINS)] && $::env(SCAN_CHAINS) ne "" } {
   puts "check_scan: reading the chain definition $::env(SCAN_CHAINS)"
-  lassign [read_chain_file $::env(SCAN_CHAINS)] defined defined_lengths
+  lassign [read_chain_file $::env(SCAN_CHAINS)] defined defined_lengths defined_chains
 }
 
 # Trace every chain from its scan_in port
@@ -294,6 +304,7 @@ check lockup_reset [expr { ![llength $reset_faults] }] \
 # Compare with the chain definition
 if { [info exists ::env(SCAN_CHAINS)] && $::env(SCAN_CHAINS) ne "" } {
   set differences {}
+  set parts_named 0
   for { set chain 0 } { $chain < $ports } { incr chain } {
     set here {}
     foreach element [lindex $traced $chain] {
@@ -301,7 +312,16 @@ if { [info exists ::env(SCAN_CHAINS)] && $::env(SCAN_CHAINS) ne "" } {
         lappend here [lrange $element 0 1]
       }
     }
-    set there [expr { [dict exists $defined $chain] ? [lmap item [dict get $defined $chain] { lrange $item 0 1 }] : {} }]
+    set parts [expr { [dict exists $defined_chains $chain] ? [dict get $defined_chains $chain] : [list $chain] }]
+    set there {}
+    foreach part $parts {
+      if { [dict exists $defined $part] } {
+        lappend there {*}[lmap item [dict get $defined $part] { lrange $item 0 1 }]
+      } else {
+        lappend differences "segment $part of $unit $chain undefined"
+      }
+    }
+    incr parts_named [llength $parts]
     if { $here ne $there } {
       lappend differences "$unit $chain"
     }
@@ -309,8 +329,8 @@ if { [info exists ::env(SCAN_CHAINS)] && $::env(SCAN_CHAINS) ne "" } {
       lappend differences "length of chain $chain"
     }
   }
-  if { [dict size $defined] != $ports } {
-    lappend differences "[dict size $defined] segments defined"
+  if { [dict size $defined] != $parts_named } {
+    lappend differences "[dict size $defined] segments defined, $parts_named named by the chains"
   }
   check definition [expr { ![llength $differences] }] \
     "[expr { [llength $differences] ? "differs from [file tail $::env(SCAN_CHAINS)]: [join [lrange $differences 0 5] {, }]" : "every $unit matches [file tail $::env(SCAN_CHAINS)] element by element" }]"

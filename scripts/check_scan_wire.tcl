@@ -799,43 +799,35 @@ proc distance {from to} {
   return [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
 }
 
-# Walk one segment from its scan_in port
-# Returns flops, lockups, in-hop, links, out-hop, the links as
-# {wire distance from to}, and where the segment ends.
-proc walk_segment {index} {
-  global block
-  set term [$block findBTerm "scan_in\[$index\]"]
-  if {[$term getNet] eq "NULL"} {
-    report_error "scan_in\[$index\] is not connected"
-    return {}
-  }
-  set reached [next_cells [$term getNet]]
-  if {[llength $reached] != 1} {
-    report_error "scan_in\[$index\] reaches [llength $reached] scan cells, not 1"
-    return {}
-  }
-  lassign [lindex $reached 0] target path
-  set in_hop [counted_length $path]
+# Follow scan cells from a net up to a partition pin or a scan_out port
+# Returns the cell counts, the links as {wire distance from to}, the pin
+# or port reached, and the first data pin with the nets to it, or an
+# empty list after an error.
+proc walk_cells {index net} {
   set flops 0
   set lockups 0
   set links {}
-  set source $target
-  while 1 {
-    if {[is_port $target] || [[[$target getInst] getMaster] isBlock]} {
-      break
-    }
+  set reached [next_cells $net]
+  if {[llength $reached] != 1} {
+    report_error "the chain of scan_in\[$index\] reaches [llength $reached] scan cells, not 1"
+    return {}
+  }
+  lassign [lindex $reached 0] target path
+  set first $target
+  set first_path $path
+  while {![is_port $target] && ![[[$target getInst] getMaster] isBlock]} {
     set inst [$target getInst]
     if {[is_lockup $inst]} {
       incr lockups
     } else {
       incr flops
     }
-    set output [lindex [output_nets $inst] 0]
-    if {$output eq "" || [llength [output_nets $inst]] != 1} {
+    set outputs [output_nets $inst]
+    if {[llength $outputs] != 1} {
       report_error "chain of scan_in\[$index\] stops at [$inst getName] with no output net"
       return {}
     }
-    set reached [next_cells $output]
+    set reached [next_cells [lindex $outputs 0]]
     if {[llength $reached] != 1} {
       report_error "[$inst getName] on the chain of scan_in\[$index\] reaches [llength $reached] scan cells, not 1"
       return {}
@@ -843,34 +835,74 @@ proc walk_segment {index} {
     lassign [lindex $reached 0] target path
     set from [lindex [lsearch -all -inline -not [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : ""}}] ""] 0]
     lappend links [list [counted_length $path] [distance $from $target] [$inst getName] [pin_name $target]]
-    if {[is_port $target]} {
-      break
-    }
   }
+  return [list $flops $lockups $links $target $first $first_path]
+}
 
-  # Take the hop from the partition's scan_out pin to the port
-  set out_hop 0.0
+# Walk one chain from its scan_in port
+# Returns flops, lockups, in-hop, outbound links, return, out-hop, the
+# links as {wire distance from to}, and the partition pin or port that
+# ends the outbound run. The return counts the wire from the partition's
+# scan_out pin to the last cell ahead of the port.
+proc walk_segment {index} {
+  global block
+  set term [$block findBTerm "scan_in\[$index\]"]
+  if {[$term getNet] eq "NULL"} {
+    report_error "scan_in\[$index\] is not connected"
+    return {}
+  }
+  set walk [walk_cells $index [$term getNet]]
+  if {![llength $walk]} {
+    return {}
+  }
+  lassign $walk flops lockups links target first first_path
+  set in_hop [counted_length $first_path]
   set end [pin_name $target]
+  set return_sum 0.0
+  set out_hop 0.0
+
+  # Take the last hop to the port
   if {[is_port $target]} {
-    set last [lindex $links end]
-    set links [lrange $links 0 end-1]
-    set out_hop [lindex $last 0]
+    if {[llength $links]} {
+      set out_hop [lindex $links end 0]
+      set links [lrange $links 0 end-1]
+    } else {
+      set out_hop $in_hop
+      set in_hop 0.0
+    }
     if {[$target getName] ne "scan_out\[$index\]"} {
       report_error "the segment of scan_in\[$index\] ends at [$target getName]"
     }
   } else {
+    # Follow the partition's scan_out pin, straight to the port or through a return segment
     set out_pin [[$target getInst] findITerm [string map {scan_in scan_out} [[$target getMTerm] getName]]]
     if {$out_pin eq "NULL" || [$out_pin getNet] eq "NULL"} {
       report_error "[pin_name $target] has no connected scan_out pin beside it"
       return {}
     }
-    set reached [next_cells [$out_pin getNet]]
-    if {[llength $reached] != 1 || ![is_port [lindex $reached 0 0]]} {
-      report_error "[pin_name $out_pin] does not reach one scan_out port"
+    set walk [walk_cells $index [$out_pin getNet]]
+    if {![llength $walk]} {
       return {}
     }
-    lassign [lindex $reached 0] port path
-    set out_hop [counted_length $path]
+    lassign $walk return_flops return_lockups return_links port first first_path
+    if {![is_port $port]} {
+      report_error "[pin_name $out_pin] reaches [pin_name $port], not a scan_out port"
+      return {}
+    }
+    incr flops $return_flops
+    incr lockups $return_lockups
+    if {[llength $return_links]} {
+      set out_hop [lindex $return_links end 0]
+      set return_links [lrange $return_links 0 end-1]
+      set return_sum [counted_length $first_path]
+      lappend links [list $return_sum [distance $out_pin $first] [pin_name $out_pin] [pin_name $first]]
+    } else {
+      set out_hop [counted_length $first_path]
+    }
+    foreach link $return_links {
+      set return_sum [expr {$return_sum + [lindex $link 0]}]
+    }
+    set links [concat $links $return_links]
     if {[$port getName] ne "scan_out\[$index\]"} {
       report_error "chain of scan_in\[$index\] leaves at [$port getName]"
     }
@@ -879,28 +911,28 @@ proc walk_segment {index} {
   foreach link $links {
     set link_sum [expr {$link_sum + [lindex $link 0]}]
   }
-  return [list $flops $lockups $in_hop $link_sum $out_hop $links $end]
+  return [list $flops $lockups $in_hop [expr {$link_sum - $return_sum}] $return_sum $out_hop $links $end]
 }
 
 if {$details} {
   # Break the chain wiring down by segment
   set all_links {}
   set chain_sum 0.0
-  puts "DETAIL chain segment  flops  lockups  in_mm  links_mm  out_mm  total_mm  longest_um  longest link"
+  puts "DETAIL chain segment  flops  lockups  in_mm  links_mm  return_mm  out_mm  total_mm  longest_um  longest link"
   for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
     set walk [walk_segment $index]
     if {![llength $walk]} {
       continue
     }
-    lassign $walk flops lockups in_hop link_sum out_hop links end
-    set segment_total [expr {$in_hop + $link_sum + $out_hop}]
+    lassign $walk flops lockups in_hop link_sum return_sum out_hop links end
+    set segment_total [expr {$in_hop + $link_sum + $return_sum + $out_hop}]
     set chain_sum [expr {$chain_sum + $segment_total}]
     set longest [lindex [lsort -real -decreasing -index 0 $links] 0]
     foreach link $links {
       lappend all_links [concat $index $link]
     }
-    puts [format "DETAIL chain %7d %6d %8d %6.2f %9.2f %7.2f %9.2f %11.0f  %s -> %s" $index $flops $lockups \
-      [expr {$in_hop / 1000}] [expr {$link_sum / 1000}] [expr {$out_hop / 1000}] [expr {$segment_total / 1000}] \
+    puts [format "DETAIL chain %7d %6d %8d %6.2f %9.2f %10.2f %7.2f %9.2f %11.0f  %s -> %s" $index $flops $lockups \
+      [expr {$in_hop / 1000}] [expr {$link_sum / 1000}] [expr {$return_sum / 1000}] [expr {$out_hop / 1000}] [expr {$segment_total / 1000}] \
       [lindex $longest 0] [lindex $longest 2] [lindex $longest 3]]
   }
   set chain_total [expr {[dict get $sums chain um] + [dict get $sums chain branch_um]}]
