@@ -73,8 +73,8 @@ The scan wire is printed in three parts:
 ================  ==============================================================================
 Part              Nets
 ================  ==============================================================================
-Chain wiring      Scan data from each ``scan_in`` port through the ``SCD`` pins, lockup latches
-                  and partition ``scan_in`` pins to each ``scan_out`` port, with the lockup
+Chain wiring      Scan data from each ``scan_in`` port through the ``SCD`` pins, lockup latches,
+                  partition pins and return segments to each ``scan_out`` port, with the lockup
                   latches' reset ties and their clock branches
 Scan-enable tree  The ``scan_en`` port net and every buffer net below it
 scan_mode tree    The ``scan_mode`` port net and every buffer or inverter net below it
@@ -104,7 +104,7 @@ Use ``--details`` to see where the scan wire goes. It adds these lines for each 
 
 - every pin of the ``scan_mode`` tree with its class;
 - the ``scan_en`` tree by buffer level, with its nets, their wire and their loads;
-- one row per segment, from its ``scan_in`` port: flip-flops, lockup latches, the wire from the port to the first cell, the links up to the partition pin or the last latch, the wire into the ``scan_out`` port (at the top, from the partition's ``scan_out`` pin), and the longest link;
+- one row per chain, from its ``scan_in`` port: flip-flops and lockup latches at the level, the wire from the port to the first cell (``in_mm``), the links up to the partition pin or the last latch (``links_mm``), the wire from the partition's ``scan_out`` pin through the return segment to its closing latch (``return_mm``, at the top), the wire into the ``scan_out`` port (``out_mm``), and the longest link;
 - the ten longest links, with their routed wire and the distance between their pins.
 
 A segment that does not lead from its ``scan_in`` port through one cell after another to its own ``scan_out`` port fails the level. The segments hold all the chain wiring but the lockup latches' reset ties and clock branches, and the script prints both sums.
@@ -267,7 +267,9 @@ top        154.6    61.1              4.6             1914.7  11.51%
 flat       312.2    233.5             4.6             5927.3  9.28%
 =========  =======  ================  ==============  ======  ======
 
-At the top, most of the chain wiring runs between the scan ports on the west edge and the segments. From the ``scan_in`` ports to the first cells it takes 45.3 mm, and from the partitions' ``scan_out`` pins back to the ``scan_out`` ports 50.1 mm. Together that is 95.4 mm, or 5.0% of the top's routed wire, and it grows with the distance of each chain's partition from the west edge, from 0.9 mm for chain 0 to 11.4 mm for chain 15. Any order of a chain's cells still has to reach its partition from the west edge and come back, so the hops are set by where the plan puts the scan ports. The links within the 16 top segments take the other 59.2 mm; the longest are the hops from a closing lockup latch to the partition's ``scan_in`` pin (1,042 um in segment 5 and 841 um in segment 4). With the scan-enable tree at 3.19%, the port hops and the tree alone exceed the limit.
+At the top, most of the chain wiring runs between the scan ports on the west edge and the segments. From the ``scan_in`` ports to the first cells it takes 45.3 mm, and from the partitions' ``scan_out`` pins back to the ``scan_out`` ports 50.1 mm. Together that is 95.4 mm, or 5.0% of the top's routed wire, and it grows with the distance of each chain's partition from the west edge, from 0.9 mm for chain 0 to 11.4 mm for chain 15. The links within the 16 top segments take the other 59.2 mm; the longest are the hops from a closing lockup latch to the partition's ``scan_in`` pin (1,042 um in segment 5 and 841 um in segment 4). With the scan-enable tree at 3.19%, the port hops and the tree alone exceed the limit.
+
+Every chain still has to reach its partition from the west edge and come back, but these runs can carry the top's own flip-flops. Since the corridor run (``runs/2026-12-21-scan-wire-top-corridors.rst``) they do, and the placed estimate of the top's chain wiring fell from 146.2 to 126.9 mm. The routed figure of that shape is not measured yet.
 
 In the partition the scan-enable tree is the larger part (4.30%), and the chain branches of the ``Q`` nets add 3.55%. For 2,616 flip-flops spread over about 0.95 mm2 of logic, the usual estimate for evenly spread points (0.7 times the square root of count times area) gives about 35 mm for the shortest tour through them and about as much for the shortest tree. The chains and the enable tree take close to that now, so ordering alone is not expected to bring the partition to 8%; this is an estimate. Three trials of the chain order, judged at placement, gained at most 0.02 points (``runs/2026-12-21-top-closure.rst``). The longest partition link (1,056 um of wire for 330 um between its pins) runs around the macro column. This miss stands in ``signoff/pending``.
 

@@ -86,7 +86,7 @@ Times are in ns. The top's share is its estimated delay times 1.5, because repea
      - 5.5
      - 7.30 - 0.22 - 5.5 = 1.58
 
-The partition budgets are the same in every mode, apart from ``scan_out``. The top's lockup latch at the end of each top segment opens on the falling edge, so ``scan_in`` counts from that edge and leaves only 0.73 ns for the partition's input buffer and the set-up of the segment's first flip-flop. The flow must therefore start each segment at the flip-flop nearest its ``scan_in`` pin. Each ``scan_out`` leaves through the partition's own lockup latch and runs on to the top's ``scan_out`` pin on the west edge, up to 4.3 mm away. In shift the tester's 10 ns follow, and in the other modes the 1 ns that the top keeps at its pin, so the segment's last latch must also stand by its pin.
+The partition budgets are the same in every mode, apart from ``scan_out``. The top's lockup latch at the end of each top segment opens on the falling edge, so ``scan_in`` counts from that edge and leaves only 0.73 ns for the partition's input buffer and the set-up of the segment's first flip-flop. The flow must therefore start each segment at the flip-flop nearest its ``scan_in`` pin. Each ``scan_out`` leaves through the partition's own lockup latch into the first flip-flop of the top's return segment (Test, section Scan chains). The ``scan_out`` budgets were derived for a run on to the top's ``scan_out`` pin on the west edge, up to 4.3 mm away, with the tester's 10 ns in shift and the 1 ns that the top keeps at its pin in the other modes. They still hold, because the return segment's first flip-flop takes less of the period than that run and the top's timing checks the hop to it. The segment's last latch must still stand by its pin.
 
 ``core_rst_n`` is timed like a bus input. The partition has no reset synchronizer of its own, and the top releases the reset from its synchronizer on ``core_clk``. The release must therefore meet recovery and removal at every register of the partition. The sign-off configuration holds these budgets under ``[[timing.port]]``.
 

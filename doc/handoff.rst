@@ -76,7 +76,7 @@ For the top, also read ``mtc_partition_slow.lib`` from the partition's folder, w
 Scan chain definition
 ---------------------
 
-The chain definition lists every chain element by element in shift order, from the ``scan_in`` side. Flip-flop 1 is the one nearest ``scan_in``, so it receives the first bit shifted in and holds the last bit of a load. The partition's file lists its four segments. The top's file lists its 16 chains, each made of one top segment and one partition segment, and the top segments. The flattened file lists each of the 16 chains whole, with the partition's cells named through their instance, for example ``u_partition2/u_bist/address[3]$_DFF_PN0_``.
+The chain definition lists every chain element by element in shift order, from the ``scan_in`` side. Flip-flop 1 is the one nearest ``scan_in``, so it receives the first bit shifted in and holds the last bit of a load. The partition's file lists its four segments. The top's file lists its 16 chains and its 32 segments. Chain i runs through top segment i from ``scan_in[i]`` to its partition's ``scan_in`` pin, through the partition's segment, and through top segment 16 + i from the partition's ``scan_out`` pin to ``scan_out[i]``. The flattened file lists each of the 16 chains whole, with the partition's cells named through their instance, for example ``u_partition2/u_bist/address[3]$_DFF_PN0_``.
 
 =============================================================================  ==========================================================
 Line                                                                           Meaning
@@ -84,18 +84,18 @@ Line                                                                           M
 ``design mtc_top``                                                             Level of the file
 ``scan_enable scan_en high``                                                   Shift enable port and its active level
 ``test_mode scan_mode high``                                                   Test mode port and its active level
-``chain 5 scan_in scan_in[5] scan_out scan_out[5] length 877``                 A chain of the top, its ports, its length in flip-flops
-``through segment 5 and u_partition1 segment 1``                               and the two segments that it runs through
+``chain 5 scan_in scan_in[5] scan_out scan_out[5] length 876``                 A chain of the top, its ports, its length in flip-flops
+``through segment 5, u_partition1 segment 1 and segment 21``                   and the three segments that it runs through
 ``segment 5 scan_in scan_in[5] scan_out u_partition1/scan_in[1]``              Start of a segment (a chain in the flattened file),
-``length 223 inversion none``                                                  with its ends, length and data inversion
-``flops 1-22 cfg_clk rise``                                                    Flip-flops 1 to 22 take data on the rising edge of ``cfg_clk``
-``lockup after 22 scan_lockup_5_1 cfg_clk fall``                               Lockup latch between flip-flops 22 and 23
+``length 109 inversion none``                                                  with its ends, length and data inversion
+``flops 1-55 cfg_clk rise``                                                    Flip-flops 1 to 55 take data on the rising edge of ``cfg_clk``
+``lockup after 55 scan_lockup_5_1 cfg_clk fall``                               Lockup latch between flip-flops 55 and 56
 ``flop 1 NAME CELL CLOCK EDGE``                                                One flip-flop, its instance, cell, clock and edge
 ``lockup NAME CELL CLOCK EDGE``                                                One lockup latch, in its place between the flip-flops
 ``end``                                                                        End of the segment or chain
 =============================================================================  ==========================================================
 
-The chain and segment lines are folded in the table and stand on one line in the file, and the element lines are indented by two spaces. The clock is the block's clock port that reaches the cell, through the partition's ``core_clk`` pin for a partition cell. A flip-flop's edge is the one on which it takes data. A lockup latch is transparent while its clock is low, so its edge is ``fall``: it opens on the falling edge and holds its data through the high phase. ``inversion none`` means that the data reaches the end of the segment or chain as it entered. Names are the instance names of the hand-off netlist, in which they are escaped identifiers, because they hold slashes and brackets.
+The chain and segment lines are folded in the table and stand on one line in the file, and the element lines are indented by two spaces. The example lines come from the placed top of the corridor run (``runs/2026-12-21-scan-wire-top-corridors.rst``), and the counts of a build are those of its own file. A return segment starts at a partition pin, for example ``segment 21 scan_in u_partition1/scan_out[1] scan_out scan_out[5]``, and its first flip-flop takes the data that the partition's closing lockup latch holds. The clock is the block's clock port that reaches the cell, through the partition's ``core_clk`` pin for a partition cell. A flip-flop's edge is the one on which it takes data. A lockup latch is transparent while its clock is low, so its edge is ``fall``: it opens on the falling edge and holds its data through the high phase. ``inversion none`` means that the data reaches the end of the segment or chain as it entered. Names are the instance names of the hand-off netlist, in which they are escaped identifiers, because they hold slashes and brackets.
 
 How the views are checked
 -------------------------
@@ -112,8 +112,8 @@ Slack beside sign-off
     For each session the check prints the worst setup and hold slack over the path groups other than ``asynchronous`` (recovery and removal), beside the same figure from sign-off's ``setup.rpt`` and ``hold.rpt``.
 
 Scan chains
-    ``scripts/scan_chain_definition`` reads the flow's ``scan_chains.txt`` of both levels and follows every segment through the hand-off netlists. Each element's scan input must be driven, through buffers and inverters only, from the element before it, the first from the segment's ``scan_in`` and the segment's ``scan_out`` from the last. Each clock pin is followed back through buffers, inverters and clock gates to a clock port, which gives the clock and edge, and the clock must be the one that the chain file names. The counts must agree with the headings, and each chain's stated length must equal the flip-flops of its top segment and its partition segment. The definition is written only when all of this holds.
+    ``scripts/scan_chain_definition`` reads the flow's ``scan_chains.txt`` of both levels and follows every segment through the hand-off netlists. Each element's scan input must be driven, through buffers and inverters only, from the element before it, the first from the segment's ``scan_in`` (a port, or a partition's ``scan_out`` pin for a return segment) and the segment's ``scan_out`` from the last. Each clock pin is followed back through buffers, inverters and clock gates to a clock port, which gives the clock and edge, and the clock must be the one that the chain file names. The counts must agree with the headings, and each chain's stated length must equal the flip-flops of its top segments and its partition segment. A return segment must start at the ``scan_out`` pin that ends the chain's partition segment and end at the chain's ``scan_out`` port. The definition is written only when all of this holds.
 
 The flow and sign-off read the standard-cell Liberty of the flow's platform, revision 0.1.3, while ``$PDK_ROOT`` holds revision 0.1.4, whose tables differ. The check reads the kit's, so its slack differs from sign-off's by the library revision. To compare on the flow's library, run the check by hand with ``--stdcell-dir $FLOW_HOME/platforms/ihp-sg13g2/lib``, so that it reads the same Liberty as sign-off. No run with that option is recorded.
 
-``make handoff-cases`` shows each check fail on a broken input, using the hand-off that ``make handoff`` wrote. ``tests/cases/handoff/partition_func_broken.sdc`` misspells a port, names a clock that does not exist and leaves the other ports without delays. ``scan_chain_length.awk`` states one chain a flip-flop shorter than its segments, and ``scan_order_swapped.awk`` lists two flip-flops of a top segment in the wrong order.
+``make handoff-cases`` shows each check fail on a broken input, using the hand-off that ``make handoff`` wrote. ``tests/cases/handoff/partition_func_broken.sdc`` misspells a port, names a clock that does not exist and leaves the other ports without delays. ``scan_chain_length.awk`` states one chain a flip-flop shorter than its segments, ``scan_order_swapped.awk`` lists two flip-flops of a top segment in the wrong order, and ``scan_return_swapped.awk`` does the same in a return segment.

@@ -166,7 +166,7 @@ A BIST run tests all 18 SRAM macros with March C- and is started and read throug
 Scan
 ----
 
-Scan uses 16 chains of muxed flip-flops, from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the west edge. Chain i runs through segment i of the strip and segment i mod 4 of partition i / 4. A lockup latch closes every segment, which covers every partition crossing, and another sits at every change of clock. The TAP is not scanned, so it works during scan test, and the SRAM macros are tested by BIST and not by scan.
+Scan uses 16 chains of muxed flip-flops, from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the west edge. Chain i runs through segment i of the strip, segment i mod 4 of partition i / 4, and return segment 16 + i of the strip. A lockup latch closes every segment, which covers every partition crossing, and another sits at every change of clock. The TAP is not scanned, so it works during scan test, and the SRAM macros are tested by BIST and not by scan.
 
 Set the test pins as below. While ``scan_mode`` is high the reset pins drive the block's resets directly, bypassing the synchronizers, so hold them high to keep the flip-flops out of reset. The top's constraints hold ``core_rst_n`` at 1 by case analysis in ``shift`` and ``capture``, so a reset pulse in capture is not timed.
 

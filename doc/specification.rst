@@ -314,7 +314,7 @@ Clock periods are in ns. The partition has the modes ``func``, ``shift``, ``capt
 Test
 ----
 
-Scan uses muxed flip-flops in 16 chains. Each partition's flip-flops form four balanced segments, and the top's form 16 segments taken in order of location along the strip. Chain i runs from ``scan_in[i]`` through top segment i into segment (i mod 4) of partition (i / 4) and back to ``scan_out[i]``. The location order puts the top segment of each chain near its partition. A lockup latch closes each segment, which covers each partition crossing in both directions, and another sits wherever a segment changes clock, in either direction. The TAP and its registers are not scanned. Clock gates take ``scan_en`` on their test-enable pin, and the reset synchronizers pass the reset pin straight through while ``scan_mode`` is high, so the tester controls the resets.
+Scan uses muxed flip-flops in 16 chains. Each partition's flip-flops form four balanced segments. Chain i runs from ``scan_in[i]`` through top segment i into segment (i mod 4) of partition (i / 4), and from that segment's ``scan_out`` pin through top return segment 16 + i back to ``scan_out[i]``. Each top flip-flop belongs to one of these 32 runs that passes it, so the runs between the west edge and the partitions carry the top's flip-flops. A lockup latch closes each segment, which covers each partition crossing in both directions, and another sits wherever a segment changes clock, in either direction. The TAP and its registers are not scanned. Clock gates take ``scan_en`` on their test-enable pin, and the reset synchronizers pass the reset pin straight through while ``scan_mode`` is high, so the tester controls the resets.
 
 A chain holds one quarter of a partition's flip-flops and one sixteenth of the top's. On the final databases a partition has 2,616 scan flip-flops in four segments of 654, and the top 3,571 in 16 segments of 223 or 224, so each chain holds 877 or 878 flip-flops, 0.1% apart against the 5% allowed (``runs/2026-12-21-release-1.0.rst``). One load of the longest chain at 25 MHz takes 35.1 us. The Test document gives the chains, lockup latches and checks in detail.
 

@@ -6,27 +6,28 @@ The block is tested by scan and by memory BIST. Scan covers the flip-flops of ``
 Scan chains
 -----------
 
-Every chain starts at a ``scan_in`` pin on the top's west edge, passes through a segment of the top's strip, enters one partition and leaves it at the partition's ``scan_out`` pin, and ends at the top's ``scan_out`` pin of the same number.
+Every chain starts at a ``scan_in`` pin on the top's west edge, runs through the top's strip to one partition, passes through a segment of that partition, and comes back through the strip from the partition's ``scan_out`` pin to the top's ``scan_out`` pin of the same number. Both runs through the strip carry top flip-flops.
 
-===========  ================  ===========  ====================================  ================
-Chain        Input             Top segment  Partition segment                     Output
-===========  ================  ===========  ====================================  ================
-i, 0 to 15   ``scan_in[i]``    i            Segment i mod 4 of partition i / 4    ``scan_out[i]``
-===========  ================  ===========  ====================================  ================
+===========  ================  ========  ====================================  ========  ================
+Chain        Input             Way out   Partition segment                     Way back  Output
+===========  ================  ========  ====================================  ========  ================
+i, 0 to 15   ``scan_in[i]``    i         Segment i mod 4 of partition i / 4    16 + i    ``scan_out[i]``
+===========  ================  ========  ====================================  ========  ================
 
-A partition holds four segments. Each runs from the partition's ``scan_in[j]`` to its ``scan_out[j]`` and ends in a lockup latch. The top's scan flip-flops are split west to east into 16 segments of equal count. Top segment i is put ahead of that partition's ``scan_in`` pin, so the segments of the western chains lie under the western partitions.
+A partition holds four segments. Each runs from the partition's ``scan_in[j]`` to its ``scan_out[j]`` and ends in a lockup latch. At the top, segment i runs from ``scan_in[i]`` to the partition's ``scan_in`` pin, and return segment 16 + i from the partition's ``scan_out`` pin to ``scan_out[i]``. Each top flip-flop is given to one of these 32 runs that passes it, so the runs to the eastern partitions take the flip-flops at the east end and the runs of the western chains take most of the strip's western flip-flops. A chain's top flip-flops may differ from an even share by up to 8, which keeps the chains within 2% of each other.
 
-The counts below come from the final routed databases (``scripts/check_scan``, ``doc/checks.rst``, Latest results). They change with the RTL, and the chain definition of each build gives the final ones.
+The counts below come from the partition's final routed database of release 1.0 and from the placed top of the corridor run (``runs/2026-12-21-scan-wire-top-corridors.rst``), read by ``scripts/check_scan``. They change with the RTL and the placement, and the chain definition of each build gives the final ones.
 
-=================  ================  ======================  ===============================================
-Level              Scan flip-flops   Segments                Flip-flops left out
-=================  ================  ======================  ===============================================
-``mtc_partition``  2,616             4 of 654                None
-``mtc_top``        3,571             3 of 224 and 13 of 223  199 on ``tck`` (one on its falling edge) and
-                                                             6 synchronizer first stages
-=================  ================  ======================  ===============================================
+=================  ================  ===================================  =========================================
+Level              Scan flip-flops   Segments                             Flip-flops left out
+=================  ================  ===================================  =========================================
+``mtc_partition``  2,616             4 of 654                             None
+``mtc_top``        3,571             16 outbound of 8 to 109 and 16       199 on ``tck`` (one on its falling edge)
+                                     return of 112 to 223, 215 to 231     and 6 synchronizer first stages
+                                     per chain
+=================  ================  ===================================  =========================================
 
-Each chain therefore holds 877 or 878 flip-flops, 0.1% apart against the 5% allowed.
+The chains of that run hold 869 to 885 flip-flops, 1.8% apart against the 5% allowed.
 
 A synchronizer's first stage (``stage1`` of ``mtc_sync``) is never scanned, because the crossing checks require it to feed the second stage and nothing else. The second stage is scanned like any other flip-flop. The reset synchronizers of ``core_rst_n`` and ``cfg_rst_n`` are treated the same way.
 
@@ -35,10 +36,10 @@ Lockup latches
 
 A lockup latch is an ``sg13g2_dllrq_1`` with ``RESET_B`` tied high by its own ``sg13g2_tiehi``. Its ``GATE_N`` takes the clock net of the flip-flop ahead of it, so it is open while that clock is low and passes the data half a shift cycle after it was launched. The next flip-flop then has half a period of hold margin against clock skew, whichever tree clocks it. A latch stands at these places:
 
-- at the end of every segment, in the partitions and at the top, which also covers each partition crossing in both directions;
+- at the end of every segment, in the partitions and at the top, which also covers each partition crossing in both directions, because the partition's closing latch launches into the first flip-flop of the return segment;
 - wherever two neighbouring flip-flops in a segment are on different clocks (``core_clk`` and ``cfg_clk``), in either direction.
 
-The flow orders the flip-flops of a top segment one clock after the other, so a segment changes clock at most once. The placed top has 21 lockup latches (16 segment ends and 5 changes of clock), and each partition 4. Lockup latches are named ``scan_lockup_S_K`` for the K-th change of clock in segment S, and ``scan_lockup_S_end`` for the segment's end. Their tie cells add ``_tie``, and the nets that the stitching adds end in ``_q`` and ``_reset``.
+The flow orders the flip-flops of a top segment one clock after the other, so a segment changes clock at most once. The ``cfg_clk`` flip-flops all go to outbound segments, ahead of their ``core_clk`` flip-flops, so every outbound segment ends on ``core_clk`` before its partition pin and every return segment holds ``core_clk`` alone. The placed top of the corridor run has 41 lockup latches (32 segment ends and 9 changes of clock), and each partition 4. Lockup latches are named ``scan_lockup_S_K`` for the K-th change of clock in segment S, and ``scan_lockup_S_end`` for the segment's end. Their tie cells add ``_tie``, and the nets that the stitching adds end in ``_q`` and ``_reset``.
 
 Scan insertion in the flow
 --------------------------
@@ -47,7 +48,9 @@ Scan is inserted by two scripts on the database, because OpenROAD's own scan ins
 
 ``flow/common/scan_replace.tcl`` runs at the end of the floorplan step, ahead of the power grid. It replaces every ``sg13g2_dfrbp_N`` and ``sg13g2_dfrbpq_N`` of ``core_clk`` or ``cfg_clk`` by ``sg13g2_sdfrbp_N`` or ``sg13g2_sdfrbpq_N`` under the same name, and connects ``SCE`` to ``scan_en``. The clock of a flip-flop is found by walking back from its clock pin through clock gates, buffers and inverters to a port. Flip-flops of other clocks and synchronizer first stages keep their plain cells. The clock gates already take ``scan_en`` on ``SCE`` in the RTL.
 
-``flow/common/scan_stitch.tcl`` runs after global placement. It splits the scan flip-flops west to east into as many groups as there are ``scan_in`` ports, and orders each group by nearest neighbour, improved by reversing stretches of the order where that shortens it (2-opt). At the top, each segment is walked from its partition pin backwards, so that it ends beside that pin. In a partition, each segment starts and ends at the flip-flops nearest to the edge named by ``SCAN_PORT_EDGE``. The script then connects ``SCD`` pins and lockup latches, places the pins again so that each scan port lies beside its segment's end, and writes the chain definition to ``scan_chains.txt`` in the flow's results. At the top, ``SCAN_PARTITION_CHAINS`` names the partition's chain definition, from which the chain lengths are added up.
+``flow/common/scan_stitch.tcl`` runs after global placement. In a partition it splits the scan flip-flops west to east into as many groups as there are ``scan_in`` ports, and orders each group by nearest neighbour, improved by reversing stretches of the order where that shortens it (2-opt). Each segment starts and ends at the flip-flops nearest to the edge named by ``SCAN_PORT_EDGE``.
+
+At the top, where every ``scan_in`` reaches a partition pin, the script first removes the buffers that placement repair put on the empty runs between the ports and the partition pins, and disconnects each partition's ``scan_out`` pin from its port. ``flow/common/scan_corridors.tcl`` then shares the flip-flops between the 32 runs. It cuts the strip into slices 50 um wide, and a run may take flip-flops from every slice between the west edge and its pin. Where the flip-flops east of a point outnumber what the chains that reach it can take, the run whose pin lies nearest to the west is stretched east to that point. One weight per chain is scaled until every chain gets its share, and in each slice the flip-flops are handed out from south to north, the run that reaches furthest first, so that each run keeps to a band of the strip. Each run is then ordered along the strip and shortened by 2-opt, and single flip-flops are moved to the place in any run where they add the least wire, within the 8 flip-flops of slack per chain. The script then connects ``SCD`` pins and lockup latches, places the pins again so that each scan port lies beside its segment's end, and writes the chain definition to ``scan_chains.txt`` in the flow's results. At the top, ``SCAN_PARTITION_CHAINS`` names the partition's chain definition, from which the chain lengths are added up.
 
 Stitching after global placement was chosen over stitching after the first placement without pins, because chains stitched that early pull the final placement out of shape. Both were run from the same synthesized netlist and floorplan, and the column without scan is the flow's own placement of that netlist. The figures are taken after repair and detailed placement at the slow corner, with placement parasitics, so they are estimates.
 
@@ -68,26 +71,26 @@ At the top the chains must run from the west edge to their partitions and back, 
 Chain definition
 ----------------
 
-The stitching writes a chain file for each level, ``scan_chains.txt`` in the flow's results. It lists every segment element by element in shift order, from the ``scan_in`` side. The top's file also lists each chain with its total length.
+The stitching writes a chain file for each level, ``scan_chains.txt`` in the flow's results. It lists every segment element by element in shift order, from the ``scan_in`` side. The top's file also lists each chain with its total length and the three segments that it runs through.
 
 ==========================================================================  ==========================================================
 Line                                                                        Meaning
 ==========================================================================  ==========================================================
 ``design mtc_top``                                                          Level of the file
 ``scan_enable scan_en``, ``test_mode scan_mode``                            Shift enable and test mode ports
-``segments 16``, ``flops 3571``, ``lockups 22``                             Totals of the level
-``chain 5 from scan_in[5] to scan_out[5] length 877 through segment 5``     A top chain, its length in flip-flops and its two segments
-``and u_partition1 segment 1``
-``segment 5 from scan_in[5] to u_partition1/scan_in[1] flops 223``          Start of a segment, with its ends and counts
+``segments 32``, ``flops 3571``, ``lockups 41``                             Totals of the level
+``chain 5 from scan_in[5] to scan_out[5] length 876 through segment 5,``    A top chain, its length in flip-flops and its three segments
+``u_partition1 segment 1 and segment 21``
+``segment 5 from scan_in[5] to u_partition1/scan_in[1] flops 109``          Start of a segment, with its ends and counts
 ``lockups 2``
 ``flop 1 NAME CLOCK``                                                       Scan flip-flop, its place in the segment and its clock
 ``lockup NAME CLOCK``                                                       Lockup latch and the clock on its ``GATE_N``
 ``end``                                                                     End of the segment
 ==========================================================================  ==========================================================
 
-The chain and segment lines are folded in the table and stand on one line in the file, and the ``flop`` and ``lockup`` lines are indented by two spaces. Flip-flop 1 is the one nearest ``scan_in``, so it receives the first bit shifted in and holds the last bit of a load.
+The chain and segment lines are folded in the table and stand on one line in the file, and the ``flop`` and ``lockup`` lines are indented by two spaces. A return segment starts at a partition pin, for example ``segment 21 from u_partition1/scan_out[1] to scan_out[5] flops 113 lockups 1``. Flip-flop 1 is the one nearest ``scan_in``, so it receives the first bit shifted in and holds the last bit of a load. The example lines come from the corridor run.
 
-The hand-off does not carry these files. ``make handoff`` (``mk/handoff.mk``) runs ``scripts/scan_chain_definition`` on the chain files of both levels, which follows every segment through the hand-off netlists and checks its order, each element's clock and edge, the scan enable and the lengths. Only when all of them hold does it write the chain definition that the hand-off carries: ``mtc_partition_scan_chains.txt``, ``mtc_top_scan_chains.txt`` and ``mtc_top_scan_chains_flat.txt``, which gives each of the 16 chains whole through the partitions for the tester. Hand-off views (``doc/handoff.rst``), section Scan chain definition, gives their format, with the clock, edge and cell of every element, and ``make handoff-cases`` shows the script failing on two broken chain files.
+The hand-off does not carry these files. ``make handoff`` (``mk/handoff.mk``) runs ``scripts/scan_chain_definition`` on the chain files of both levels, which follows every segment through the hand-off netlists and checks its order, each element's clock and edge, the scan enable and the lengths. Only when all of them hold does it write the chain definition that the hand-off carries: ``mtc_partition_scan_chains.txt``, ``mtc_top_scan_chains.txt`` and ``mtc_top_scan_chains_flat.txt``, which gives each of the 16 chains whole through the partitions for the tester. Hand-off views (``doc/handoff.rst``), section Scan chain definition, gives their format, with the clock, edge and cell of every element, and ``make handoff-cases`` shows the script failing on three broken chain files.
 
 Shift and capture
 -----------------
@@ -106,7 +109,7 @@ Pin               Shift                  Capture
 ``trst_n``        0, or the TAP in use   0, or the TAP in use
 ================  =====================  ==========================================
 
-Change ``scan_in`` after the falling edge of the shift clock, because the first flip-flop of each chain samples it on the rising edge. Each ``scan_out`` comes from a lockup latch, which opens on the falling edge, so sample ``scan_out`` before the next rising edge. A chain of L flip-flops is loaded in L shift cycles. The bit that you drive in cycle c appears at ``scan_out`` in cycle c + L. A full load of the longest chain (878 flip-flops) takes 35.1 us at 25 MHz, and you unload one pattern while you load the next. ``tck`` does not take part in shift.
+Change ``scan_in`` after the falling edge of the shift clock, because the first flip-flop of each chain samples it on the rising edge. Each ``scan_out`` comes from the closing lockup latch of a return segment, which opens on the falling edge, so sample ``scan_out`` before the next rising edge. A chain of L flip-flops is loaded in L shift cycles. The bit that you drive in cycle c appears at ``scan_out`` in cycle c + L. A full load of the longest chain (885 flip-flops in the corridor run) takes 35.4 us at 25 MHz, and you unload one pattern while you load the next. ``tck`` does not take part in shift.
 
 Scan checks
 -----------
@@ -117,7 +120,8 @@ Three scripts check scan and reset. Each prints its progress, ends with a verdic
 Command                                                         Checks
 ==============================================================  ===============================================================
 ``scripts/check_scan DB.odb --chains CHAINS.txt``               Traces every chain in the database from its ``scan_in``
-``[--partition-chains PARTITION_CHAINS.txt]``                   port, through buffers, to its ``scan_out`` port, and checks
+``[--partition-chains PARTITION_CHAINS.txt]``                   port, through buffers, partitions and return segments, to
+                                                                its ``scan_out`` port, and checks
                                                                 the count (16 chains, 4 segments in a partition), the lengths
                                                                 within 5%, a lockup latch at every segment end, change of
                                                                 clock and partition crossing, each latch on its launching
@@ -148,10 +152,12 @@ Case                            Fault                                           
                                 without the closing lockup latch
 ``skipped_flop.tcl``            Connects the 101st flip-flop of partition segment 2 to the net      ``scan_shift``, chain 2,
                                 ahead of the 100th, so the segment is one flip-flop short           and ``check_scan``
+``missing_return_lockup.tcl``   Drives the top's ``scan_out[5]`` from the last flip-flop of         ``check_scan``, lockups
+                                return segment 21, without its closing lockup latch                 and definition
 ``reset_x_core_undriven.args``  Leaves ``core_rst_n`` floating                                      ``check_reset_x``
 ==============================  ==================================================================  ==========================
 
-The two ``.tcl`` cases are OpenROAD scripts that read a stitched partition (``SOURCE_DB``, and ``SOURCE_CHAINS`` for the second) and write the faulty copy (``BAD_DB``, and ``BAD_NETLIST`` for the second). The ``.args`` case is given to ``check_reset_x`` with ``--plusargs``.
+The ``.tcl`` cases are OpenROAD scripts that read a stitched database (``SOURCE_DB``, and ``SOURCE_CHAINS`` for ``skipped_flop.tcl``) and write the faulty copy (``BAD_DB``, and ``BAD_NETLIST`` for ``skipped_flop.tcl``). ``missing_return_lockup.tcl`` reads a stitched top, and the others a stitched partition. The ``.args`` case is given to ``check_reset_x`` with ``--plusargs``.
 
 The first runs of the checks were on the placed databases that the flow wrote with scan inserted, before the clock tree and routing:
 

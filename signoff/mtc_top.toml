@@ -133,7 +133,7 @@ reason = "the widest register (THRESHOLDk) has 24 bits, and writes to unused bit
 hold = { scan_en = 0, scan_mode = 0, "u_partition*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow replaces flip-flops by scan flip-flops, adds lockup latches and stitches the 16 chains after placement, through the partitions' scan_in pins; with scan_en = 0 a partition's scan_in reaches only the scan inputs that scan_en deselects, which the partition's own equiv check proves, so those pins are held at 0 in both netlists"
+reason = "the flow replaces flip-flops by scan flip-flops, adds lockup latches and stitches the 16 chains after placement, out through the partitions' scan_in pins and back from their scan_out pins through top flip-flops to the scan_out ports; with scan_en = 0 a partition's scan_in reaches only the scan inputs that scan_en deselects, which the partition's own equiv check proves, so those pins are held at 0 in both netlists, and a partition's scan_out reaches only top SCD pins, which scan_en deselects"
 
 # Power from the BIST run, which draws more than the sustained workload
 [power]
