@@ -210,8 +210,9 @@ proc scan_corridor_order_runs { points start_x start_y end_x end_y partition_clo
 # gives each chain's count of top flip-flops, and slack how far a chain may
 # stray from it. Flip-flops off the partition clock go to outbound legs
 # only, and an outbound leg takes partition-clock flip-flops only east of
-# every other clock's flip-flop. Returns one ordered point list per leg.
-proc scan_corridors { flops legs targets partition_clock slice_width slack } {
+# every other clock's flip-flop. No item of unsettled ends a return leg.
+# Returns one ordered point list per leg.
+proc scan_corridors { flops legs targets partition_clock slice_width slack unsettled } {
   set reach [scan_corridor_reach $flops $legs $targets]
   set other_east -Inf
   foreach point $flops {
@@ -263,7 +264,29 @@ proc scan_corridors { flops legs targets partition_clock slice_width slack } {
     lset shares $index [concat [lindex $shares $index] [list $point]]
   }
   set orders [lmap leg $legs share $shares { scan_corridor_order $share $leg $partition_clock }]
-  return [scan_corridor_improve $orders $legs $targets $partition_clock $slack]
+  set orders [scan_corridor_improve $orders $legs $targets $partition_clock $slack]
+
+  # End every return leg on a settled flip-flop
+  # The latch behind a return leg's last flip-flop drives a scan_out port,
+  # which must be known after reset. A flip-flop that registers a macro's
+  # output holds X in simulation until the macro is first read.
+  set settled_orders {}
+  foreach leg $legs order $orders {
+    if { [lindex $leg 1] eq "back" && [lsearch -exact $unsettled [lindex $order end 0]] >= 0 } {
+      for { set position [expr { [llength $order] - 2 }] } { $position >= 0 } { incr position -1 } {
+        if { [lsearch -exact $unsettled [lindex $order $position 0]] < 0 } {
+          break
+        }
+      }
+      if { $position < 0 } {
+        error "return leg of chain [lindex $leg 0] holds no settled flip-flop"
+      }
+      set point [lindex $order $position]
+      set order [concat [lreplace $order $position $position] [list $point]]
+    }
+    lappend settled_orders $order
+  }
+  return $settled_orders
 }
 
 # Move single flip-flops to where they lengthen a leg least

@@ -349,10 +349,27 @@ if { $pin_exits } {
     dict set targets $segment [expr { $flop_count / $segments + ($segment < $flop_count % $segments) }]
   }
 
+  # Find the flip-flops that register a macro's or partition's output
+  set unsettled {}
+  foreach point $flops {
+    set net [[[lindex $point 0 0] findITerm D] getNet]
+    while { $net ne "NULL" && [set driver [scan_driver $net]] ne "NULL" } {
+      set source [$driver getInst]
+      if { [[$source getMaster] isBlock] } {
+        lappend unsettled [lindex $point 0]
+        break
+      }
+      if { ![regexp {^sg13g2_(buf|dlygate)} [[$source getMaster] getName]] } {
+        break
+      }
+      set net [[$source findITerm A] getNet]
+    }
+  }
+
   # Allow each chain 8 flip-flops either side of an even share
   # Chains then stay within 2% of each other, and the moves that this
   # allows between chains save more wire than an exact balance would.
-  set corridor_orders [scan_corridors $flops $legs $targets $::scan_partition_clock 50.0 8]
+  set corridor_orders [scan_corridors $flops $legs $targets $::scan_partition_clock 50.0 8 $unsettled]
   utl::info FLW 937 "Shared the flip-flops between [llength $legs] runs, after removing $removed buffers from them."
 }
 
