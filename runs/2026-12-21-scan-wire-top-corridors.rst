@@ -3,7 +3,7 @@ Top scan chains along their runs
 
 In release 1.0 every top chain ran empty from its ``scan_in`` port on the west edge to a group of top flip-flops, and empty again from its partition's ``scan_out`` pin back to its ``scan_out`` port. The groups were slices of the strip taken west to east, so the chain of ``u_partition3`` crossed the whole strip twice with nothing on the way. On the release's placed databases these runs took 93.8 mm of the top's 146.0 mm of chain wiring, estimated by half-perimeter.
 
-This run gives each chain a return segment of top flip-flops and shares the top's flip-flops between the 32 runs that pass them. The top was rebuilt from global placement to global routing with the partition views of release 1.0 (``make top-grt NUM_CORES=3``, with the partition's stamps held old so that the partition was not rebuilt), at commit ef9445c.
+This run gives each chain a return segment of top flip-flops and shares the top's flip-flops between the 32 runs that pass them. The top was rebuilt from global placement to global routing with the partition views of release 1.0 (``make top-grt NUM_CORES=3``, with the partition's stamps held old so that the partition was not rebuilt), at commit c75bf32.
 
 Change
 ------
@@ -22,23 +22,23 @@ Results
 =======  ======================================  ===================================================
 Chain    Release 1.0: in, links, out, total      Corridor run: in, links, return, out, total
 =======  ======================================  ===================================================
-0        0.39, 3.65, 0.49, 4.54                  0.02, 0.57, 3.39, 0.04, 4.02
-1        0.68, 3.33, 0.77, 4.78                  0.18, 0.96, 2.80, 0.22, 4.15
-2        1.34, 3.78, 1.01, 6.14                  0.20, 1.22, 2.08, 0.26, 3.76
-3        0.93, 3.99, 1.16, 6.08                  0.14, 1.50, 2.54, 0.24, 4.43
-4        1.00, 3.78, 1.97, 6.75                  0.15, 1.51, 2.95, 0.25, 4.85
-5        0.98, 4.04, 2.24, 7.26                  0.19, 1.83, 2.95, 0.24, 5.22
-6        1.11, 3.81, 2.48, 7.41                  0.13, 1.41, 3.20, 0.26, 5.00
-7        1.87, 2.50, 2.63, 7.00                  0.17, 1.88, 3.70, 0.30, 6.05
-8        3.17, 2.24, 3.44, 8.85                  1.18, 1.72, 2.08, 2.54, 7.53
-9        3.42, 2.75, 3.70, 9.87                  0.83, 2.79, 1.81, 2.85, 8.28
-10       4.12, 3.12, 3.94, 11.18                 2.88, 0.90, 2.66, 3.73, 10.18
-11       4.67, 3.49, 4.09, 12.26                 3.84, 0.14, 3.69, 3.85, 11.52
-12       4.77, 2.95, 4.89, 12.61                 4.28, 0.23, 3.51, 4.10, 12.12
-13       5.18, 3.20, 5.16, 13.54                 4.71, 0.10, 3.69, 4.66, 13.16
-14       5.44, 3.08, 5.40, 13.92                 4.78, 0.66, 2.72, 4.75, 12.92
-15       5.77, 2.51, 5.55, 13.83                 5.08, 0.55, 2.72, 4.98, 13.33
-Sum      44.84, 52.22, 48.92, 146.02             28.76, 17.97, 46.49, 33.27, 126.52
+0        0.39, 3.65, 0.49, 4.54                  0.02, 0.55, 3.36, 0.03, 3.97
+1        0.68, 3.33, 0.77, 4.78                  0.18, 0.99, 2.83, 0.22, 4.22
+2        1.34, 3.78, 1.01, 6.14                  0.20, 1.20, 2.06, 0.26, 3.71
+3        0.93, 3.99, 1.16, 6.08                  0.14, 1.45, 2.41, 0.24, 4.24
+4        1.00, 3.78, 1.97, 6.75                  0.15, 1.55, 2.89, 0.25, 4.84
+5        0.98, 4.04, 2.24, 7.26                  0.20, 1.84, 2.91, 0.24, 5.18
+6        1.11, 3.81, 2.48, 7.41                  0.13, 1.41, 3.12, 0.26, 4.91
+7        1.87, 2.50, 2.63, 7.00                  0.17, 1.89, 3.72, 0.30, 6.08
+8        3.17, 2.24, 3.44, 8.85                  1.18, 1.76, 2.04, 2.54, 7.52
+9        3.42, 2.75, 3.70, 9.87                  0.84, 2.78, 1.94, 2.85, 8.41
+10       4.12, 3.12, 3.94, 11.18                 2.88, 0.95, 2.60, 3.81, 10.24
+11       4.67, 3.49, 4.09, 12.26                 3.84, 0.14, 3.65, 3.86, 11.48
+12       4.77, 2.95, 4.89, 12.61                 4.30, 0.23, 3.52, 4.10, 12.14
+13       5.18, 3.20, 5.16, 13.54                 4.71, 0.12, 3.65, 4.71, 13.19
+14       5.44, 3.08, 5.40, 13.92                 4.78, 0.67, 2.78, 4.75, 12.98
+15       5.77, 2.51, 5.55, 13.83                 5.08, 0.56, 2.80, 4.98, 13.42
+Sum      44.84, 52.22, 48.92, 146.02             28.80, 18.09, 46.28, 33.40, 126.53
 =======  ======================================  ===================================================
 
 ``in`` runs from the ``scan_in`` port to the first cell, ``links`` up to the partition pin, ``return`` from the partition's ``scan_out`` pin to the last cell of the return segment, and ``out`` into the ``scan_out`` port. In release 1.0 the ``out`` column holds the whole empty run from the partition pin to the port.
@@ -47,18 +47,18 @@ Sum      44.84, 52.22, 48.92, 146.02             28.76, 17.97, 46.49, 33.27, 126
 Level               Chain wiring            Scan-only wiring        Share
 ==================  ======================  ======================  =====================
 top, release 1.0    146.2 of 1,659.3 mm     195.1 of 1,659.3 mm     11.76%
-top, corridors      126.9 of 1,641.0 mm     175.7 of 1,641.0 mm     10.71%
+top, corridors      126.9 of 1,641.4 mm     175.8 of 1,641.4 mm     10.71%
 flat, release 1.0                           435.3 of 4,584.2 mm     9.50%
-flat, corridors                             415.9 of 4,565.9 mm     9.11%
+flat, corridors                             416.0 of 4,566.2 mm     9.11%
 ==================  ======================  ======================  =====================
 
-The partition is release 1.0's in both rows (60.0 of 731.2 mm, 8.21%). The scan-enable tree (44.3 mm) and the ``scan_mode`` tree (4.5 mm) did not change. The top's chain wiring fell by 19.3 mm, and the flat figure by 0.39 points. About 83 mm must go for 8%, so this alone does not reach the target.
+The partition is release 1.0's in both rows (60.0 of 731.2 mm, 8.21%). The scan-enable tree (44.4 mm) and the ``scan_mode`` tree (4.5 mm) did not change. The top's chain wiring fell by 19.3 mm, and the flat figure by 0.39 points. About 83 mm must go for 8%, so this alone does not reach the target.
 
 ::
 
-  check_scan_wire: mtc_top chain wiring       126.9 mm ( 7.73%): 171 test-only nets 66.4 mm, branches of 3583 shared nets 60.5 mm
-  FAIL mtc_top: scan-only wiring 175.7 of 1641.0 mm estimated half-perimeter, 10.71% (limit 8.0%)
-  FAIL mtc_top flat: scan-only wiring 415.9 of 4565.9 mm estimated half-perimeter, 9.11% (limit 8.0%)
+  check_scan_wire: mtc_top chain wiring       126.9 mm ( 7.73%): 171 test-only nets 66.5 mm, branches of 3583 shared nets 60.3 mm
+  FAIL mtc_top: scan-only wiring 175.8 of 1641.4 mm estimated half-perimeter, 10.71% (limit 8.0%)
+  FAIL mtc_top flat: scan-only wiring 416.0 of 4566.2 mm estimated half-perimeter, 9.11% (limit 8.0%)
 
 Chains and lockup latches
 -------------------------
@@ -71,7 +71,13 @@ The stitching reported 3,571 flip-flops in 32 segments with 41 lockup latches: 3
   PASS lockups        41 lockup latches, one at every segment end, change of clock and partition crossing
   PASS definition     every chain matches scan_chains.txt element by element
 
-``scripts/scan_shift`` on a netlist written from the placed top by ``write_verilog``, with release 1.0's final partition netlist, passed all 16 chains (869 to 885 flip-flops, 1,778 shift cycles, 14,413 bits compared, 2 min 13 s). ``scripts/scan_chain_definition`` followed every chain through the same two netlists and passed, for example ``chain 5: 109 + 654 + 113 = 876 flip-flops``.
+``scripts/scan_shift`` on a netlist written from the placed top by ``write_verilog``, with release 1.0's final partition netlist, passed all 16 chains (869 to 885 flip-flops, 1,778 shift cycles, 14,413 bits compared, 2 min 27 s). ``scripts/scan_chain_definition`` followed every chain through the same two netlists and passed, for example ``chain 5: 109 + 654 + 113 = 876 flip-flops``.
+
+``scripts/check_reset_x`` on the same netlists failed on the first stitch of this shape::
+
+  FAIL scan_out[13] unknown from 431 ns
+
+Return segment 29 ended on ``u_collector/data0b[9]``, which registers the collector memory's ``B_DOUT[9]`` and holds X in simulation until the memory is first read. Its closing latch passes that X to ``scan_out[13]`` while the clock is low. In release 1.0 every ``scan_out`` came from a partition's latch behind an ordinary flip-flop. The stitching now ends every return segment on a flip-flop that does not take its data from a macro or partition output, which moved the last flip-flop of two segments. The rebuilt top passes (712 samples of 24 outputs from 200 ns to 5.4 us), and every figure in this record is from that rebuild.
 
 Each changed check failed on a bad input:
 
@@ -90,24 +96,24 @@ Segment 21 stated one flip-flop short            ``scan_shift`` fails chain 5, 4
 Timing
 ------
 
-The flow's placed timing (``func`` constraints of ``flow/mtc_top/flow.sdc``, slow corner, ideal clocks) gave setup +0.302 ns and TNS 0 against +0.280 ns in release 1.0. The flow reports no hold at placement. A session on ``3_place.odb`` with the shift constraints and placement parasitics gave the same figures for both databases except the hold TNS: setup +4.354 ns, hold -0.687 ns with TNS -86.59 ns (release 1.0: -86.43 ns). The worst hold misses lie on the collector memories' data inputs, before any hold repair.
+The flow's placed timing (``func`` constraints of ``flow/mtc_top/flow.sdc``, slow corner, ideal clocks) gave setup +0.294 ns and TNS 0 against +0.280 ns in release 1.0. The flow reports no hold at placement. A session on ``3_place.odb`` with the shift constraints and placement parasitics gave the same figures for both databases except the hold TNS: setup +4.354 ns, hold -0.687 ns with TNS -86.59 ns (release 1.0: -86.43 ns). The worst hold misses lie on the collector memories' data inputs, before any hold repair.
 
 The later stages ran without a fault:
 
 =================================  ==================  ==================
 Figure                             Release 1.0         Corridor run
 =================================  ==================  ==================
-Insertion delay, slow              4.652 ns            4.718 ns
-Skew over all registers, slow      0.358 ns            0.433 ns
-Hold endpoints before CTS repair   239                 243
-Setup after CTS repair             +0.196 ns           +0.159 ns
+Insertion delay, slow              4.652 ns            4.793 ns
+Skew over all registers, slow      0.358 ns            0.515 ns
+Hold endpoints before CTS repair   239                 241
+Setup after CTS repair             +0.196 ns           +0.182 ns
 Global route overflow              0                   0
-Global route wirelength            2,310.7 mm          2,294.1 mm
-Setup after global route repair    +0.472 ns           +0.492 ns
-Hold buffers after global route    851, 3.31%          908, 3.52%
+Global route wirelength            2,310.7 mm          2,295.1 mm
+Setup after global route repair    +0.472 ns           +0.449 ns
+Hold buffers after global route    851, 3.31%          809, 3.14%
 =================================  ==================  ==================
 
-The skew of 0.433 ns is inside the 0.6 ns window before the top's ECO, which balances the register branches on the routed database.
+The skew of 0.515 ns is inside the 0.6 ns window, but with 0.157 ns less margin than the release had at this stage. The strip's registers moved with the new stitching, and the tree step built their branches anew. The top's ECO, which balances the register branches onto the partitions' window on the routed database, was not run, so the skew at sign-off is not known.
 
 Constraints
 -----------

@@ -47,4 +47,4 @@ date,level,run,rtl,stage_reached,setup_worst_slack_ns,setup_tns_ns,hold_worst_sl
 2026-12-21,both levels,release 1.0 make handoff,dfcbcb5,hand-off views (PASS: every view and check),,,,,,,,,2026-12-21-release-1.0.rst
 2026-12-21,both levels,gate-level BIST on the sign-off netlists with slow-corner SDF delays (Icarus four-state),dfcbcb5,gate-level simulation with delays (6 of 6 pass; 10506 cycles; 194248 IOPATH and 241521 INTERCONNECT entries annotated with 0 errors),,,,,,,,,2026-12-21-bist-sdf.rst
 2026-12-21,both levels,make bist-sdf on release 1.0's sign-off outputs (slow-corner SDF),dfcbcb5,gate-level simulation with delays (6 of 6 pass; 10506 cycles),,,,,,,,,2026-12-21-bist-sdf.rst
-2026-12-21,mtc_top,scan chains along their runs (return segments and corridors) on release 1.0 partition views,dfcbcb5,global route (overflow 0; placed scan-wire estimate top 10.71% and flat 9.11%),0.492,0.000,,0,,,,,2026-12-21-scan-wire-top-corridors.rst
+2026-12-21,mtc_top,scan chains along their runs (return segments and corridors) on release 1.0 partition views,dfcbcb5,global route (overflow 0; placed scan-wire estimate top 10.71% and flat 9.11%),0.449,0.000,,0,,,,,2026-12-21-scan-wire-top-corridors.rst
