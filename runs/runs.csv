@@ -49,3 +49,4 @@ date,level,run,rtl,stage_reached,setup_worst_slack_ns,setup_tns_ns,hold_worst_sl
 2026-12-21,both levels,make bist-sdf on release 1.0's sign-off outputs (slow-corner SDF),dfcbcb5,gate-level simulation with delays (6 of 6 pass; 10506 cycles),,,,,,,,,2026-12-21-bist-sdf.rst
 2026-12-21,mtc_partition,scan segments out and back from scan ports within 120 um of the south-west corner (make partition-place),dfcbcb5,placement,0.260,0.000,,,,305215,18784,51.4,2026-12-21-scan-wire-partition-pins.rst
 2026-12-21,mtc_top,placement on that partition's views from its clock tree stage (make top-place PARTITION_VIEW_SOURCE=4_cts),dfcbcb5,placement,0.779,0.000,,,,363856,18375,,2026-12-21-scan-wire-partition-pins.rst
+2026-12-21,mtc_top,scan chains along their runs (return segments and corridors) on release 1.0 partition views,dfcbcb5,global route (overflow 0; placed scan-wire estimate top 10.71% and flat 9.11%),0.449,0.000,,0,,,,,2026-12-21-scan-wire-top-corridors.rst
