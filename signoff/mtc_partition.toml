@@ -51,7 +51,7 @@ output_ns = [0.0, 2.3]
 name = ["scan_in*"]
 input_ns = [0.0, 2.7]
 
-# Scan segment outputs, on to the tester through the top's west edge
+# Scan segment outputs, into the top's return segments near the south-west corner
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]

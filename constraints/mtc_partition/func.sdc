@@ -78,14 +78,15 @@ set_output_delay {*}$core -min 0.0 $bist_outputs
 set_input_delay {*}$core -clock_fall -max $outside_input [get_ports {scan_in[*]}]
 set_input_delay {*}$core -clock_fall -min 0.0 [get_ports {scan_in[*]}]
 if {$sdc_mode eq "shift"} {
-  # Each segment output runs on to the top's scan_out pin on the west edge, up to 4.3 mm
-  # away, ahead of the tester's 10 ns.
+  # Each segment output feeds the first flip-flop of its chain's return segment at the top,
+  # near the partition's south-west corner. The 14.5 ns once covered a run to the west edge
+  # and is kept, looser than the hop needs.
   set_output_delay {*}$core -max 14.5 [get_ports {scan_out[*]}]
   set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 } else {
-  # Nothing samples scan_out outside shift. Hold it to one period from the falling edge
-  # on which the segment's last latch opens, less the top's wire to the west edge and the
-  # 1 ns that the top keeps at its pin.
+  # Nothing samples scan_out outside shift, because scan_en deselects the top's flip-flop
+  # behind it. Hold it to one period from the falling edge on which the segment's last
+  # latch opens, less 1.8 ns kept for the top's wire.
   set_output_delay {*}$core -clock_fall -max 5.5 [get_ports {scan_out[*]}]
   set_output_delay {*}$core -clock_fall -min 0.0 [get_ports {scan_out[*]}]
 }
