@@ -53,7 +53,7 @@ PARTITION_ABSTRACT = $(VIEWS_COMMON) flow/mtc_partition/flow.sdc
 TOP_SYNTH = $(call design_files,mtc_top) constraints/mtc_top/func.sdc flow/mtc_top/flow.sdc \
   $(SYNTH_COMMON) flow/mtc_top/config.mk
 TOP_FLOORPLAN = $(FLOORPLAN_COMMON) $(addprefix flow/mtc_top/,layout.mk setup.tcl floorplan.tcl macros.tcl rows.tcl pins.tcl pdn.tcl supply_taps.tcl)
-TOP_PLACE = $(PLACE_COMMON)
+TOP_PLACE = $(PLACE_COMMON) flow/mtc_top/place_scan.tcl
 TOP_CTS = $(CTS_COMMON) flow/mtc_top/trunk.tcl flow/mtc_top/cts.tcl
 TOP_GRT = $(GRT_COMMON) flow/mtc_top/antennas.tcl
 TOP_ROUTE = flow/common/route.mk

@@ -49,6 +49,8 @@ Scan is inserted by two scripts on the database, because OpenROAD's own scan ins
 
 ``flow/common/scan_stitch.tcl`` runs after global placement. It splits the scan flip-flops west to east into as many groups as there are ``scan_in`` ports, and orders each group by nearest neighbour, improved by reversing stretches of the order where that shortens it (2-opt). At the top, each segment is walked from its partition pin backwards, so that it ends beside that pin. In a partition, each segment starts and ends at the flip-flops nearest to the edge named by ``SCAN_PORT_EDGE``. The script then connects ``SCD`` pins and lockup latches, places the pins again so that each scan port lies beside its segment's end, and writes the chain definition to ``scan_chains.txt`` in the flow's results. At the top, ``SCAN_PARTITION_CHAINS`` names the partition's chain definition, from which the chain lengths are added up.
 
+At the top, ``flow/mtc_top/place_scan.tcl`` runs the stitching and then a second, timing-driven global placement from the stitched positions. The first placement saw no link between the flip-flops, and the second pulls each chain's neighbours together without changing the order. It cut the top's estimated scan wiring at placement from 195.1 to 188.6 mm, mostly in the links between flip-flops (``runs/2026-12-21-scan-wire-top-placement.rst``).
+
 Stitching after global placement was chosen over stitching after the first placement without pins, because chains stitched that early pull the final placement out of shape. Both were run from the same synthesized netlist and floorplan, and the column without scan is the flow's own placement of that netlist. The figures are taken after repair and detailed placement at the slow corner, with placement parasitics, so they are estimates.
 
 ==============================  ============  =====================  ====================
