@@ -109,3 +109,61 @@ The changes that the implementation made to the plan were reviewed in the same w
      - None
      - No change. A commit in the marker's cycle stays pending and applies at the next marker, which Interface, section Where requests meet, allows. A core reset while a commit crosses ends the handshake through ``core_alive``, and the commit is lost as that document states. A ``cfg_rst_n`` during a commit is excluded by that document and was not worked.
      - ``+test=registers``, ``+test=resets``
+
+Review of the scan-wiring change
+--------------------------------
+
+The plan of the scan-wiring change of release 1.1 (chains along their runs with return segments, scan ports at each partition's south-west corner, scripted scan-enable trees, functional shift links and a second placement of the top) was reviewed before the levels were rebuilt, against this specification, the constraints, the sign-off configurations, the scan scripts and release 1.0's databases and chain definitions. The counts below were read from release 1.0's placed and routed databases, so they are estimates of what the rebuilt levels hold. Functional shift links were measured but not built (``runs/2026-12-21-scan-wire-shift-paths.rst``), so the findings on them stand as conditions for any later use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 9 36 25
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Chain length counted in scan cells where the tester counts shift positions. With functional shift links, 329 plain flip-flops of ``u_collector`` would fall to chains 12 to 15 uncounted, up to 82 positions per chain, about 9.4% over the others.
+     - High
+     - Functional shift links are not built, so every shift position is a scan flip-flop or the partition's segment and the counts agree. A later use must count positions in the corridor targets, the partition split, the segment headings, ``scripts/check_scan``, ``scripts/scan_shift`` and the hand-off.
+     - ``scripts/check_scan`` (traced lengths against the definition) and ``scripts/scan_shift`` on both routed levels
+   * - East end. About 990 top flip-flops lie east of ``u_partition3``'s scan pins, more than its four chains can take within 5%.
+     - Medium
+     - The corridor sharing stretches the leg of the chain whose pin lies furthest west among those that reach the excess, and keeps every chain within 8 flip-flops of an even share. The second placement is judged at global route.
+     - ``scripts/check_scan`` (16 chains within 5%), the top's global route (no overflow)
+   * - West end. With ``u_partition0``'s pins within 120 um of its west corner, few ``core_clk`` flip-flops lie west of them, so an outbound leg of chains 0 to 3 could end on a ``cfg_clk`` latch and a return leg could hold no flip-flop for its closing latch.
+     - Medium
+     - Every leg is given the partition-clock flip-flop nearest to its pin before the legs are ordered, so each outbound leg ends on ``core_clk`` and each return leg has a flip-flop ahead of its latch. The stitching stops (``FLW-0936``) on a return segment without a flip-flop.
+     - ``scripts/check_scan`` (clock ahead of each partition pin, lockups), sign-off ``shift`` hold at the top
+   * - Hand-off chain definition. ``scripts/scan_chain_definition`` read a chain as one top segment and one partition segment, so a return segment would fail it, and the format had no return part.
+     - Medium
+     - The chain definition lists each chain's way out, its partition segment and its way back, and ``scripts/scan_chain_definition``, ``scripts/check_scan`` and ``scripts/scan_shift`` read all three. Hand-off views, section Scan chain definition, gives the new format.
+     - ``make handoff``, ``make handoff-cases`` (``scan_return_swapped.awk``), ``tests/cases/scan/missing_return_lockup.tcl``
+   * - CI placement check under functional shift links. ``scripts/check_floorplan.tcl`` counts every plain flip-flop of a scan clock as a fault and traces only ``SCD``.
+     - Medium
+     - Not reached, because functional shift links are not built. A later use must teach the check the same rule as ``scripts/check_scan``, with a bad case.
+     - CI placement check of the partition
+   * - The scripted scan-enable trees were held by ``dont_touch``, so antenna repair and the routed repairs could not reach them (antenna repair stopped the partition's global route with ``ODB-0373``).
+     - Low
+     - The trees are freed before global routing (``antennas.tcl`` of each level), so antenna diodes, the routed repair and the ECO stage can fix their nets.
+     - Sign-off slew, capacitance and fanout at both levels
+   * - The partition's ``scan_out`` budgets were written for a run to the top's west edge.
+     - Low
+     - The budgets stay (14.5 ns in ``shift``, 5.5 ns from the falling edge elsewhere), and their reasons in ``constraints/mtc_partition/func.sdc`` and ``signoff/mtc_partition.toml`` now describe the hop into the return segment.
+     - Partition sign-off in ``shift``
+   * - The top's ``[[inserted]]`` reason named only the partitions' ``scan_in`` pins.
+     - Low
+     - The reason also names the return segments, whose first flip-flops take a partition's ``scan_out`` on ``SCD``, which ``scan_en = 0`` deselects. No new hold is needed.
+     - Top equivalence check
+   * - ``doc/test.rst`` gave 21 lockup latches at the top, where release 1.0's chain file has 22.
+     - Low
+     - The document takes its counts from the rebuilt chain files.
+     - ``scripts/check_scan`` output against Test
+   * - Shift hold across the partition boundaries, both ways, and at the east end. Worked: the partition's closing latch into the first return flip-flop (the view's ``scan_out`` arc is on the falling edge, 1.04 to 1.61 ns after it at fast), and the top's latch into the partition's first flip-flop (half a period less 0.46 ns of skew). None failed.
+     - None
+     - No change. Each hop keeps about half of the 40 ns shift period.
+     - Sign-off ``shift`` hold at both levels, ``scripts/flat_timing`` in ``shift``, ``scripts/clock_tree``
+   * - Other cases worked without a failure: latches at every partition crossing and clock change, ``cfg_clk`` and ``core_clk`` flip-flops in one outbound segment (``cfg_clk`` first, one change), the ``shift``-mode exception from ``cfg_clk`` into ``core_clk`` ``D`` pins, equivalence with the return segments, what the 39.84 um channels carry (only TopMetal1 supply straps, since the scan pins stay on the south edge), and room for the eight scan pins near the south-west corner.
+     - None
+     - No change.
+     - ``scripts/check_scan``, sign-off ``equiv`` and ``routing`` at the top
