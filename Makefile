@@ -35,8 +35,8 @@ design_files = designs/$(1).json $(shell python3 -c 'import json, sys; print(" "
 SYNTH_COMMON = flow/common/settings.mk
 FLOORPLAN_COMMON = flow/common/layout.mk flow/common/parasitics.tcl flow/common/procs.tcl flow/common/tracks.tcl flow/common/fastroute.tcl \
   flow/common/scan_procs.tcl flow/common/scan_replace.tcl
-PLACE_COMMON = flow/common/check_place.tcl flow/common/report_place.tcl flow/common/scan_stitch.tcl \
-  flow/common/scan_corridors.tcl flow/common/scan_enable_tree.tcl
+PLACE_COMMON = flow/common/check_place.tcl flow/common/report_place.tcl flow/common/place_scan.tcl \
+  flow/common/scan_stitch.tcl flow/common/scan_corridors.tcl flow/common/scan_enable_tree.tcl
 CTS_COMMON = flow/common/clock_procs.tcl
 GRT_COMMON = flow/common/grt_layers.tcl flow/common/antenna_procs.tcl flow/common/route.mk
 VIEWS_COMMON = flow/common/write_views.tcl flow/common/clock_procs.tcl
@@ -54,7 +54,7 @@ PARTITION_ABSTRACT = $(VIEWS_COMMON) flow/mtc_partition/flow.sdc
 TOP_SYNTH = $(call design_files,mtc_top) constraints/mtc_top/func.sdc flow/mtc_top/flow.sdc \
   $(SYNTH_COMMON) flow/mtc_top/config.mk
 TOP_FLOORPLAN = $(FLOORPLAN_COMMON) $(addprefix flow/mtc_top/,layout.mk setup.tcl floorplan.tcl macros.tcl rows.tcl pins.tcl pdn.tcl supply_taps.tcl)
-TOP_PLACE = $(PLACE_COMMON) flow/mtc_top/place_scan.tcl
+TOP_PLACE = $(PLACE_COMMON)
 TOP_CTS = $(CTS_COMMON) flow/mtc_top/trunk.tcl flow/mtc_top/cts.tcl
 TOP_GRT = $(GRT_COMMON) flow/mtc_top/antennas.tcl
 TOP_ROUTE = flow/common/route.mk

@@ -52,7 +52,7 @@ Scan is inserted by two scripts on the database, because OpenROAD's own scan ins
 
 At the top, where every ``scan_in`` reaches a partition pin, the script first removes the buffers that placement repair put on the empty runs between the ports and the partition pins, and disconnects each partition's ``scan_out`` pin from its port. ``flow/common/scan_corridors.tcl`` then shares the flip-flops between the 32 runs. It cuts the strip into slices 50 um wide, and a run may take flip-flops from every slice between the west edge and its pin. Where the flip-flops east of a point outnumber what the chains that reach it can take, the run whose pin lies nearest to the west is stretched east to that point. One weight per chain is scaled until every chain gets its share, and in each slice the flip-flops are handed out from south to north, the run that reaches furthest first, so that each run keeps to a band of the strip. Each run is then ordered along the strip and shortened by 2-opt, and single flip-flops are moved to the place in any run where they add the least wire, within the 8 flip-flops of slack per chain. A return segment never ends on a flip-flop that registers the output of a macro or partition. Such a flip-flop holds X in simulation until the macro is first read, and the latch behind it drives a ``scan_out`` port, which ``scripts/check_reset_x`` requires to be known after reset. The script then connects ``SCD`` pins and lockup latches, places the pins again so that each scan port lies beside its segment's end, and writes the chain definition to ``scan_chains.txt`` in the flow's results. At the top, ``SCAN_PARTITION_CHAINS`` names the partition's chain definition, from which the chain lengths are added up.
 
-At the top, ``flow/mtc_top/place_scan.tcl`` runs the stitching and then a second, timing-driven global placement from the stitched positions. The first placement saw no link between the flip-flops, and the second pulls each chain's neighbours together without changing the order. It cut the top's estimated scan wiring at placement from 195.1 to 188.6 mm, mostly in the links between flip-flops (``runs/2026-12-21-scan-wire-top-placement.rst``).
+At both levels, ``flow/common/place_scan.tcl`` runs the stitching, then a second, timing-driven global placement from the stitched positions, and then builds the scan-enable and ``scan_mode`` trees (``flow/common/scan_enable_tree.tcl``) at the places where that pass left their loads. The first placement saw no link between the flip-flops, and the second pulls each chain's neighbours together without changing the order. At the top it cut the estimated scan wiring at placement from 195.1 to 188.6 mm, mostly in the links between flip-flops (``runs/2026-12-21-scan-wire-top-placement.rst``). In the partition it cut the chain wiring from 30.1 to 26.0 mm, estimated, with the trees still built before the pass (``runs/2026-12-21-scan-wire-attempts.rst``).
 
 Stitching after global placement was chosen over stitching after the first placement without pins, because chains stitched that early pull the final placement out of shape. Both were run from the same synthesized netlist and floorplan, and the column without scan is the flow's own placement of that netlist. The figures are taken after repair and detailed placement at the slow corner, with placement parasitics, so they are estimates.
 

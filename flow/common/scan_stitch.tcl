@@ -601,6 +601,3 @@ foreach term [$block getBTerms] {
   insert_buffer -buffer_cell sg13g2_buf_2 -net [[$term getNet] getName] -buffer_name scan_port_buffer_[incr buffered]
 }
 utl::info FLW 939 "Buffered $buffered scan ports."
-
-# Replace the scan control trees that placement buffered
-source [file join [file dirname [info script]] scan_enable_tree.tcl]

@@ -16,9 +16,11 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 
 # Placement
 # Scan segments are stitched after global placement. Each runs out from
-# its scan_in port near the south-west corner and back to its scan_out.
+# its scan_in port near the south-west corner and back to its scan_out. A
+# second global placement from the stitched positions then shortens the
+# links between flip-flops.
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/place_scan.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/report_place.tcl
 
 # Clock tree

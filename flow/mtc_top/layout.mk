@@ -25,7 +25,7 @@ export PLACE_DENSITY = 0.50
 # Each segment is stitched after global placement and ends beside the
 # partition pin that continues its chain. A second global placement from
 # the stitched positions then shortens the links between flip-flops.
-export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/place_scan.tcl
 export SCAN_PARTITION_CHAINS = $(PARTITION_VIEWS)/scan_chains.txt
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/report_place.tcl
 
