@@ -1,7 +1,7 @@
 Scan wiring: shift paths as chain links
 =======================================
 
-Many flip-flops take ``D`` straight from another flip-flop of their clock. Such a flip-flop already receives its neighbour's data in every cycle, so it can follow that neighbour on the chain as a plain ``sg13g2_dfrbp`` cell, without a scan multiplexer, a ``scan_en`` load or a link of its own. The stitching now does this wherever placement puts the two within 40 um (commit e6bc6c7), and the scan checks follow such links (commit 44b2e05). Both levels were placed with ``make partition-place NUM_CORES=2`` and ``make top-place NUM_CORES=2``, the top with release 1.0's partition views, and measured with ``scripts/check_scan_wire --estimate --details`` against release 1.0's placed databases. Every wire figure below is a half-perimeter estimate at placement.
+Many flip-flops take ``D`` straight from another flip-flop of their clock. Such a flip-flop already receives its neighbour's data in every cycle, so it can follow that neighbour on the chain as a plain ``sg13g2_dfrbp`` cell, without a scan multiplexer, a ``scan_en`` load or a link of its own. For this attempt the stitching did this wherever placement put the two within 40 um (commit e6bc6c7), and the scan checks followed such links (commit 44b2e05). Both commits stay on a side branch and are not part of the flow, for the reasons under Outcome. Both levels were placed with ``make partition-place NUM_CORES=2`` and ``make top-place NUM_CORES=2``, the top with release 1.0's partition views, and measured with ``scripts/check_scan_wire --estimate --details`` against release 1.0's placed databases. Every wire figure below is a half-perimeter estimate at placement.
 
 Shift paths found
 -----------------
@@ -95,3 +95,8 @@ Not run
 -------
 
 No level was taken past placement, so there is no routed figure. Sign-off was not run. Its equivalence check was expected to hold, because a follower keeps its ``D`` connection and the scan multiplexers are held off by ``scan_en`` as before, but that is not checked. ``make ci-scan ci-floorplan ci-scan-shift-path-case`` passed on the globally placed partition, the last with both checks failing the and2 case. ``make handoff-cases`` was not run, because it needs the hand-off folder, and its new case was run by hand on the placed netlists instead.
+
+Outcome
+-------
+
+With the scripted scan-enable trees of ``runs/2026-12-21-scan-wire-enable-trees.rst`` merged into the same branch (commit b2f2af9), the trees were built after the flip-flops had lost their ``SCE`` loads. Both levels were placed again (``make partition-place`` and ``make top-place``, two threads). The flat estimate was 413.0 of 4,556.0 mm (9.06%), against 9.14% for the trees alone, so the links saved 4.0 mm of the block's scan wire. The lever changes the chain definition's format and every reader of it, and the review of the change found that chain lengths would then have to be counted in shift positions throughout (Design review, section Review of the scan-wiring change). For 4.0 mm it was not built into release 1.1.
