@@ -357,7 +357,7 @@ foreach port_name {scan_en scan_mode} {
     lassign $buffer x y
     set name ${port_name}_tree_$index
     set inst [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$inst findITerm X] connect $net
     $inst setLocation [expr { round($x * $dbu - $width / 2.0) }] [expr { round($y * $dbu - $height / 2.0) }]
     $inst setPlacementStatus PLACED
@@ -380,6 +380,9 @@ foreach port_name {scan_en scan_mode} {
 
   # Keep repair from rebuilding the tree
   # Only the nets are held, so that later repair can still size the buffers.
+  # The root net is named with the tree, so that the flow can free every
+  # net of the tree by name before global routing.
+  $root_net rename ${port_name}_tree_root
   foreach net [concat [list $root_net] $nets] {
     $net setDoNotTouch 1
   }

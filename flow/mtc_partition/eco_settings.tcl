@@ -8,6 +8,10 @@
 set ::eco_cap_factor 1.12
 set ::eco_margin 25
 set ::eco_memory_buffer sg13g2_buf_4
+# Replace a buffer or flip-flop that repair leaves over its capacitance
+# limit by a stronger one: a rebuilt partition left a sg13g2_buf_1 on eight
+# reset pins at 323 fF against 300 fF at sign-off.
+set ::eco_upsize_buffers 1
 # Routing every signal wire again cost the BIST comparators 0.12 ns of
 # setup at sign-off (-0.046 ns after the first ECO), on flip-flop and gate
 # outputs that the new wires loaded with 230 to 260 fF, so the ECO also
