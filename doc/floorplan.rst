@@ -188,7 +188,7 @@ Running the flow
 
 You run the flow from the repository's root with make. Each stage is redone when the content of its inputs changes, whatever the file dates, and each stage keeps its database under ``build/flow/LEVEL/results``. ``NUM_CORES`` sets the thread count of every flow stage (8 by default). Sign-off takes ``SIGNOFF_JOBS`` (4) at the partition and ``TOP_SIGNOFF_JOBS`` (10) at the top, and the hand-off ``HANDOFF_JOBS`` (4). When two levels run side by side, give each half. Synthesis settings are in ``flow/common/settings.mk`` and each level's ``config.mk``, layout settings in ``flow/common/layout.mk`` and each level's ``layout.mk``, and routing settings in ``flow/common/route.mk``, so a change to the layout does not synthesize again.
 
-The flow reads its own constraints, ``flow/LEVEL/flow.sdc``. They are the functional constraints with ``scan_en`` left free and given two periods, so that placement buffers its net and hold repair sees the shift paths. The top's also leaves ``scan_in`` and ``scan_mode`` free. ``scan_in`` takes a zero input delay, so that hold repair sees each chain's first hop from its pin, which sign-off checks in shift. ``scan_mode`` gets two periods, like ``scan_en``, so that repair buffers its 4.4 mm net to the reset synchronizers' bypass and the partition pins. Held by case analysis, that net was left unbuffered and missed the slew limit at sign-off. Sign-off times every mode with that mode's own constraints.
+The flow reads its own constraints, ``flow/LEVEL/flow.sdc``. They are the functional constraints with ``scan_en`` left free and given two periods, so that its tree is timed and hold repair sees the shift paths. The top's also leaves ``scan_in`` and ``scan_mode`` free. ``scan_in`` takes a zero input delay, so that hold repair sees each chain's first hop from its pin, which sign-off checks in shift. ``scan_mode`` gets two periods, like ``scan_en``, so that its 4.4 mm net to the reset synchronizers' bypass and the partition pins is timed and repaired once routed. Held by case analysis, that net was left unbuffered in release 1.0's first top and missed the slew limit at sign-off. The trees of both nets are built by ``flow/common/scan_enable_tree.tcl`` after the second placement, held from the placement repairs and freed before global routing (Test, section Scan insertion in the flow). Sign-off times every mode with that mode's own constraints.
 
 Every estimate of the flow takes the wire capacitance that sign-off extracts at each corner: 1.12 times the platform's value at the slow corner and 0.88 times at the fast corner (``flow/common/parasitics.tcl``). Repair works with margins of 0.15 ns on setup, 0.05 ns on hold, 30% on slew and 20% on capacitance up to the clock tree, because the first routed partition lost 0.5 ns of setup and missed the macro inputs' slew limit once its wires were extracted. Global route repairs with 0.45 ns on setup, 0.15 ns on hold and 50% on capacitance (``flow/common/grt_layers.tcl``), because against its sign-off the second routed partition lost 0.36 ns of setup and 0.07 ns of hold from global route, and flip-flop outputs reached 349 fF against 300 fF.
 
@@ -248,5 +248,4 @@ Open items
 
 - Both levels are signed off on this floorplan (``runs/2026-12-21-partition-clock.rst``, ``runs/2026-12-21-top-closure.rst``). The partition's clock-balancing ECO brought its skew at sign-off from 0.570 to 0.324 ns, and the flat register skew over both levels is 0.482 ns against 0.6 ns, with 4.586 ns of insertion delay (``doc/checks.rst``, Latest results). The top needed no delay cell in its ECO, because its registers already lay within the partitions' window. ``scan_mode`` is repaired along the strip (6 buffers, worst slew 0.887 ns) and passes sign-off's electrical check.
 - Scan-only wiring counted in full is over 8% at both levels (``signoff/pending``). At the top most of it is the run of each chain from the west-edge scan ports to its partition and back, which the floorplan's port positions set.
-- The top's LEF still blocks TopMetal2 over the whole block, taps included, so your router must be allowed to reach the tap pins under that blockage.
 - The static IR drop of the top, with the partitions inside, is judged by the top's sign-off only.
