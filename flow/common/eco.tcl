@@ -321,7 +321,46 @@ dict for { net_name pins } $memory_loads {
 }
 
 # Repair the rest, then setup on the same wires
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] 1
+}
 log_cmd repair_design -verbose
+
+# Where the level gives a limit (::eco_buffer_slew, ns), a buffer that
+# repair_design added above and whose output slew is over it is sized up
+# to at least twice its drive. repair_design counts antenna diodes as
+# fanout, which sign-off does not, and split such a net on the top's core
+# reset with two sg13g2_buf_1 that slowed it by 1.9 ns. repair_timing does
+# not repair recovery, so that reset path missed it by 0.015 ns.
+if { [info exists ::eco_buffer_slew] } {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if { [dict exists $cells_before $name] || ![regexp {^sg13g2_buf_([0-9]+)$} $master -> drive] } {
+      continue
+    }
+    set pin [get_pins -quiet -of_objects [get_cells -quiet $name] -filter "direction == output"]
+    if { $pin eq "" } {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if { $slew <= $::eco_buffer_slew } {
+      continue
+    }
+    set stronger ""
+    foreach size { 2 4 8 16 } {
+      if { $size >= 2 * $drive && [[ord::get_db] findMaster sg13g2_buf_$size] ne "NULL" } {
+        set stronger sg13g2_buf_$size
+        break
+      }
+    }
+    if { $stronger ne "" } {
+      log_cmd replace_cell [get_cells $name] $stronger
+      puts $report [format "%s from %s to %s, for its output slew of %.3f ns" $name $master $stronger $slew]
+    }
+  }
+}
 log_cmd repair_timing -setup -setup_margin $::eco_setup_margin -verbose
 
 # Where the level asks for it (::eco_upsize_buffers), a buffer or
