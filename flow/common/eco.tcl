@@ -327,37 +327,24 @@ foreach inst [$block getInsts] {
 }
 log_cmd repair_design -verbose
 
-# Where the level gives a limit (::eco_buffer_slew, ns), a buffer that
-# repair_design added above and whose output slew is over it is sized up
-# to at least twice its drive. repair_design counts antenna diodes as
-# fanout, which sign-off does not, and split such a net on the top's core
-# reset with two sg13g2_buf_1 that slowed it by 1.9 ns. repair_timing does
-# not repair recovery, so that reset path missed it by 0.015 ns.
-if { [info exists ::eco_buffer_slew] } {
+# Where the level gives a size (::eco_buffer_drive), a buffer that
+# repair_design added above with less drive is given that size. The new
+# buffers' wires have no extraction yet (EST-0027), so repair_design picks
+# sg13g2_buf_1 for them. It counts antenna diodes as fanout, which
+# sign-off does not, and split such a net on the top's core reset with two
+# sg13g2_buf_1 that slowed it by 1.9 ns. repair_timing does not repair
+# recovery, so that reset path then missed it by 0.015 ns.
+if { [info exists ::eco_buffer_drive] } {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if { [dict exists $cells_before $name] || ![regexp {^sg13g2_buf_([0-9]+)$} $master -> drive] } {
       continue
     }
-    set pin [get_pins -quiet -of_objects [get_cells -quiet $name] -filter "direction == output"]
-    if { $pin eq "" } {
-      continue
-    }
-    set slew [get_property $pin slew_max]
-    if { $slew <= $::eco_buffer_slew } {
-      continue
-    }
-    set stronger ""
-    foreach size { 2 4 8 16 } {
-      if { $size >= 2 * $drive && [[ord::get_db] findMaster sg13g2_buf_$size] ne "NULL" } {
-        set stronger sg13g2_buf_$size
-        break
-      }
-    }
-    if { $stronger ne "" } {
-      log_cmd replace_cell [get_cells $name] $stronger
-      puts $report [format "%s from %s to %s, for its output slew of %.3f ns" $name $master $stronger $slew]
+    set cell [get_cells -quiet $name]
+    if { $drive < $::eco_buffer_drive && $cell ne "" } {
+      log_cmd replace_cell $cell sg13g2_buf_$::eco_buffer_drive
+      puts $report "$name from $master to sg13g2_buf_$::eco_buffer_drive, as a buffer that repair added"
     }
   }
 }

@@ -10,9 +10,9 @@ set ::eco_setup_margin 0.1
 # limit by a stronger one: the first top ECO left a sg13g2_buf_1 driving
 # 324 fF to a partition pin at sign-off, and a scan flip-flop's output.
 set ::eco_upsize_buffers 1
-# Size up a buffer that repair adds here when its output slew on the
-# repair factor's extraction is over 0.5 ns.
-set ::eco_buffer_slew 0.5
+# Give every buffer that repair adds here at least the drive of
+# sg13g2_buf_4.
+set ::eco_buffer_drive 4
 # Buffer each register clock pin whose slew on the scaled extraction is
 # over 0.15 ns (sign-off's clock-pin limit at the typical corner, taken
 # here at the slow corner with 25% more capacitance), then repair hold
