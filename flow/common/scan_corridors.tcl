@@ -1,10 +1,14 @@
 # Scan corridors of the top
 
 # Find how far east each leg must reach
-# A leg reaches its pin. Where the flip-flops east of some point outnumber
-# what the chains that pass it can take, the leg whose pin lies nearest to
-# the west of that point is stretched to it.
-proc scan_corridor_reach { flops legs targets } {
+# A leg reaches its pin. The chains that end at some point can take
+# flip-flops only west of it, so where fewer partition-clock flip-flops
+# lie there than those chains take together, the chain that ends furthest
+# east among them is stretched east on its way back, which takes only the
+# partition clock. Where the flip-flops east of some point outnumber what
+# the chains that pass it can take, the leg whose pin lies nearest to the
+# west of that point is stretched to it.
+proc scan_corridor_reach { flops legs targets partition_clock } {
   set reach {}
   set chain_reach {}
   foreach leg $legs {
@@ -13,6 +17,31 @@ proc scan_corridor_reach { flops legs targets } {
     lappend reach $pin_x
     if { ![dict exists $chain_reach $chain] || [dict get $chain_reach $chain] < $pin_x } {
       dict set chain_reach $chain $pin_x
+    }
+  }
+
+  set own_x [lsort -real [lmap point [lsearch -all -inline -index {0 1} $flops $partition_clock] { lindex $point 1 }]]
+  set stretched 1
+  while { $stretched } {
+    set stretched 0
+    set required 0
+    foreach { chain chain_x } [lsort -real -stride 2 -index 1 $chain_reach] {
+      incr required [dict get $targets $chain]
+      if { $required > [llength $own_x] } {
+        break
+      }
+      set needed_x [lindex $own_x [expr { $required - 1 }]]
+      if { $needed_x <= $chain_x } {
+        continue
+      }
+      foreach index [lsearch -all -index 0 $legs $chain] {
+        if { [lindex $legs $index 1] eq "back" } {
+          lset reach $index $needed_x
+        }
+      }
+      dict set chain_reach $chain $needed_x
+      set stretched 1
+      break
     }
   }
 
@@ -213,7 +242,7 @@ proc scan_corridor_order_runs { points start_x start_y end_x end_y partition_clo
 # every other clock's flip-flop. No item of unsettled ends a return leg.
 # Returns one ordered point list per leg.
 proc scan_corridors { flops legs targets partition_clock slice_width slack unsettled } {
-  set reach [scan_corridor_reach $flops $legs $targets]
+  set reach [scan_corridor_reach $flops $legs $targets $partition_clock]
   set other_east -Inf
   foreach point $flops {
     if { [lindex $point 0 1] ne $partition_clock } {
