@@ -16,18 +16,18 @@ i, 0 to 15   ``scan_in[i]``    i         Segment i mod 4 of partition i / 4    1
 
 A partition holds four segments. Each runs from the partition's ``scan_in[j]`` to its ``scan_out[j]`` and ends in a lockup latch. At the top, segment i runs from ``scan_in[i]`` to the partition's ``scan_in`` pin, and return segment 16 + i from the partition's ``scan_out`` pin to ``scan_out[i]``. Each top flip-flop is given to one of these 32 runs that passes it, so the runs to the eastern partitions take the flip-flops at the east end and the runs of the western chains take most of the strip's western flip-flops. A chain's top flip-flops may differ from an even share by up to 8, which keeps the chains within 2% of each other.
 
-The counts below come from the partition's final routed database of release 1.0 and from the placed top of the corridor run (``runs/2026-12-21-scan-wire-top-corridors.rst``), read by ``scripts/check_scan``. They change with the RTL and the placement, and the chain definition of each build gives the final ones.
+The counts below come from the final routed databases of the release 1.1 candidate (``runs/2026-12-22-release-1.1-candidate.rst``), read by ``scripts/check_scan``. They change with the RTL and the placement, and the chain definition of each build gives the final ones.
 
 =================  ================  ===================================  =========================================
 Level              Scan flip-flops   Segments                             Flip-flops left out
 =================  ================  ===================================  =========================================
 ``mtc_partition``  2,616             4 of 654                             None
-``mtc_top``        3,571             16 outbound of 8 to 109 and 16       199 on ``tck`` (one on its falling edge)
-                                     return of 112 to 223, 215 to 231     and 6 synchronizer first stages
+``mtc_top``        3,571             16 outbound of 1 to 154 and 16       199 on ``tck`` (one on its falling edge)
+                                     return of 61 to 215, 215 to 231      and 6 synchronizer first stages
                                      per chain
 =================  ================  ===================================  =========================================
 
-The chains of that run hold 869 to 885 flip-flops, 1.8% apart against the 5% allowed.
+The chains hold 869 to 885 flip-flops, 1.8% apart against the 5% allowed, with 45 lockup latches at the top: one at the end of each of the 32 top segments and one at each of the 13 changes of clock.
 
 A synchronizer's first stage (``stage1`` of ``mtc_sync``) is never scanned, because the crossing checks require it to feed the second stage and nothing else. The second stage is scanned like any other flip-flop. The reset synchronizers of ``core_rst_n`` and ``cfg_rst_n`` are treated the same way.
 

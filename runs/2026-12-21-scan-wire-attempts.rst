@@ -44,3 +44,32 @@ Partition b + c + second placement, with that top (old pins)   54.4 / 754.1     
 =============================================================  ==================  ==================  ===============
 
 The partition's second placement cut its chain wiring from 30.1 to 26.0 mm, while its scan-enable tree, built before that pass, grew from 27.2 to 28.4 mm as the pass moved the tree's loads. The flow therefore builds the trees after the second placement (``flow/common/place_scan.tcl``).
+
+Chain balance at the west end
+-----------------------------
+
+The first routed build of all levers (commit 2276d5b) gave 7.92% flat, routed, on the work tree's databases, but its chains failed ``scripts/check_scan``: 774 to 902 flip-flops, 14.2% apart against 5%. With the scan pins at each partition's south-west corner, the four chains of ``u_partition0`` reach only the first 150 um of the strip, where few flip-flops lie, and the corridor sharing stretched only the eastern chains. The review had named this case (Design review, section Review of the scan-wiring change). The corridor sharing now stretches the way back of such a chain east until the partition-clock flip-flops west of its reach cover the chains that end there (commit 27d3e81), and every chain holds 215 to 223 of the top's flip-flops. The balance costs scan wire. Placed on the same partition, figures in mm, estimated:
+
+==========================================================  ==================  ===============
+Top placement                                               Top scan / wire     Flat share
+==========================================================  ==================  ===============
+Corridors as built in 2276d5b (chains 14.2% apart)          162.6 / 1,609.0     8.20%
+West chains stretched (27d3e81)                             172.6 / 1,629.8     8.38%
+West chains stretched, with 15 fewer flip-flops each        171.2 / 1,626.5     8.35%
+==========================================================  ==================  ===============
+
+The last row gave the chains of ``u_partition0`` 208 top flip-flops and the others 228 or 229, inside the 5% window. It saved 1.4 mm and was not kept.
+
+Routed result
+-------------
+
+The combination of levers a, b, c and e, with the chains balanced, was routed and signed off in the release 1.1 candidate run (``runs/2026-12-22-release-1.1-candidate.rst``). ``scripts/check_scan_wire`` on its final databases:
+
+=====================================  ==================  ==================  ===============
+Build, routed                          Partition           Top                 Flat
+=====================================  ==================  ==================  ===============
+Release 1.0                            82.5 / 1,003.1      220.3 / 1,914.7     9.28%
+Release 1.1 candidate                  71.0 / 1,013.8      196.7 / 1,881.1     8.10%
+=====================================  ==================  ==================  ===============
+
+The block's scan wire fell by 69.3 mm, and 6.0 mm more must go for 8%. Of the remainder, the scan-enable trees take 215.6 mm (56.0 at the top and 39.9 in each partition), about 1.4 times their placed estimate, and the top's chains 136.1 mm, of which 60.5 mm are nets that carry only scan data. Functional shift links, the lever that was not built, were worth about 4 mm at placement.
