@@ -50,3 +50,5 @@ date,level,run,rtl,stage_reached,setup_worst_slack_ns,setup_tns_ns,hold_worst_sl
 2026-12-21,mtc_partition,scan segments out and back from scan ports within 120 um of the south-west corner (make partition-place),dfcbcb5,placement,0.260,0.000,,,,305215,18784,51.4,2026-12-21-scan-wire-partition-pins.rst
 2026-12-21,mtc_top,placement on that partition's views from its clock tree stage (make top-place PARTITION_VIEW_SOURCE=4_cts),dfcbcb5,placement,0.779,0.000,,,,363856,18375,,2026-12-21-scan-wire-partition-pins.rst
 2026-12-21,mtc_top,scan chains along their runs (return segments and corridors) on release 1.0 partition views,dfcbcb5,global route (overflow 0; placed scan-wire estimate top 10.71% and flat 9.11%),0.449,0.000,,0,,,,,2026-12-21-scan-wire-top-corridors.rst
+2026-12-22,mtc_partition,release 1.1 candidate make signoff --record in a clone brought to 27d3e81,dfcbcb5,sign-off (SIGNOFF PASS: 28 checks),0.189,0.000,0.075,0,0,346393,20706,54.51,2026-12-22-release-1.1-candidate.rst
+2026-12-22,mtc_top,release 1.1 candidate make signoff --record in a clone brought to 27d3e81,dfcbcb5,sign-off (SIGNOFF PASS: 29 checks; project checks pass but check_scan_wire at 8.10% flat),0.283,0.000,0.099,0,0,417584,21158,81.57,2026-12-22-release-1.1-candidate.rst

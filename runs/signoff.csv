@@ -29,16 +29,16 @@ mtc_top,bench_hot_pixel_cycles_per_event,2.5
 mtc_top,bench_partition_cycles_per_event,2
 mtc_top,bench_readout_stall_cycles_max,319
 mtc_top,bench_readout_stall_cycles_min,313
-mtc_top,cell_area_um2,420846
+mtc_top,cell_area_um2,417584
 mtc_top,core_area_um2,7.36953e+06
 mtc_top,die_area_um2,7.42604e+06
-mtc_top,excepted_endpoints,7973
+mtc_top,excepted_endpoints,8029
 mtc_top,exceptions,19
-mtc_top,hold_slack_ns,0.06489
+mtc_top,hold_slack_ns,0.098577
 mtc_top,max_delays_ns,77.3
 mtc_top,period_ns,7.3
-mtc_top,power_mw,202.164
-mtc_top,setup_slack_ns,0.485032
+mtc_top,power_mw,204.585
+mtc_top,setup_slack_ns,0.283083
 mtc_top,synth_cells,15578
-mtc_top,timed_endpoints,53383
-mtc_top,wire_length_um,1.91469e+06
+mtc_top,timed_endpoints,53498
+mtc_top,wire_length_um,1.88115e+06
