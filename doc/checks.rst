@@ -205,6 +205,37 @@ Case                              Fault                                         
 Latest results
 --------------
 
+The scripts ran in the release 1.1 candidate, ``make signoff --record`` in a clone that started with an empty ``build/`` (``runs/2026-12-22-release-1.1-candidate.rst``), on the final databases that it built and on both levels' sign-off output folders. Every script passed except ``check_scan_wire``.
+
+==================================  ==================================================================
+Script                              Result
+==================================  ==================================================================
+``check_floorplan``                 Pass: every item
+``check_scan`` (partition)          Pass: 4 segments of 654 flip-flops, each closed by a lockup latch
+``check_scan`` (top)                Pass: 16 chains of 869 to 885 flip-flops (1.8% apart), 45 lockup
+                                    latches
+``scan_shift``                      Pass at both levels
+``check_reset_x``                   Pass
+``tests/latency/run.sh``            Pass: 14 cycles
+``check_utilization``               Pass: 54.51% (band 52 to 56%)
+``check_hold_buffers``              Pass: partition 384 delay cells, 1.81%; top 720, 2.82% (limit 10%)
+``check_scan_wire``                 Fails: flat 480.9 of 5,936.4 mm, 8.10% (limit 8%). Parts, not
+                                    judged: partition 7.01%, top 10.46%
+``bist_gatesim``                    Pass: 10,506 core cycles from start to done in each run (limit
+                                    50,000), and the fault run reports exactly the two stuck macros
+``flat_timing``                     Pass: 10 of 10 sessions, setup 0.219 ns (slow), hold 0.052 ns
+                                    (fast), TNS 0
+``clock_tree``                      Pass: insertion 4.445 ns (limit 5.1), register skew 0.506 ns
+                                    (limit 0.6) at the slow corner. Shift-mode hold into and out of
+                                    each partition at least 0.505 ns (slow) and 0.214 ns (fast)
+``ir_drop_workloads``               Pass, both configurations: BIST 219.0 mW, workload 139.6 mW
+                                    (top 30.1 and 22.1, each partition 47.2 and 28.9 to 29.6;
+                                    typical corner, estimate)
+==================================  ==================================================================
+
+Results of release 1.0
+----------------------
+
 The scripts below ran in release 1.0, a ``make signoff`` from a clean clone of commit 1c16ff9 (``runs/2026-12-21-release-1.0.rst``), on the final databases that it built and, for the flat scripts, on both levels' sign-off output folders (``build/signoff/mtc_partition`` and ``build/signoff/mtc_top``), with sign-off's extraction at each corner. Every script passed except ``check_scan_wire``. Every figure equals that of the closure runs in the work tree (``runs/2026-12-21-partition-clock.rst`` and ``runs/2026-12-21-top-closure.rst``).
 
 ==================================  ==================================================================

@@ -352,7 +352,7 @@ Hold buffers
    Hold buffers must stay under 10% of cell area. The macro inputs are the largest hold load, which the early macro clock eases.
 
 Scan wiring
-   Scan-only wiring must stay under 8% of the block's routed wirelength, counted flat: the top's scan wire plus four times the partition's, over the top's routed wire plus four times the partition's. Each level's own share is reported as its part and not judged, since the top holds the chains' long runs and none of the partitions' functional wire. The runs of the 16 chains to and from the west edge dominate, so each segment is ordered by placement to keep the rest short. Counted in full, with the scan-enable and ``scan_mode`` trees, the routed levels measure 8.22% in the partition, 11.51% at the top and 9.28% flat, against 8%, and the miss stands in ``signoff/pending`` (``runs/2026-12-21-release-1.0.rst``).
+   Scan-only wiring must stay under 8% of the block's routed wirelength, counted flat: the top's scan wire plus four times the partition's, over the top's routed wire plus four times the partition's. Each level's own share is reported as its part and not judged, since the top holds the chains' long runs and none of the partitions' functional wire. The runs of the 16 chains to and from the west edge dominate, so each segment is ordered by placement to keep the rest short. Counted in full, with the scan-enable and ``scan_mode`` trees, the block measured 9.28% in release 1.0 (``runs/2026-12-21-release-1.0.rst``). Release 1.1 carries the top's flip-flops on each chain's way to its partition and back, puts the partitions' scan pins at their south-west corners, builds the scan-enable trees by script and places both levels again after stitching, and its candidate measures 8.10%, which stands in ``signoff/pending`` (``runs/2026-12-22-release-1.1-candidate.rst``).
 
 Cells
    The requirements planned 16,000 instances per partition and 12,000 at the top. The synthesized and placed design is larger, and the planned size is corrected as below, with the function and ``LANES`` (2) kept. The corrected plan counts instances on the final database and is an estimate.
@@ -471,6 +471,6 @@ The frozen outlines, from the routed databases (``runs/2026-12-21-partition-sign
 - Partition ``mtc_partition``: die 1,423.20 x 948.80 um (1,350,332 um2), core 1,413.60 x 941.22 um (1,330,509 um2), 54.0% utilization on the final database (339,659 um2 of cells and 378,894 um2 of memories).
 - Top ``mtc_top``: die 5,881.92 x 1,262.52 um (7,426,042 um2), the four partitions in one row over a strip of 302.40 um (Floorplan, section Top die).
 
-Sign-off. Both levels pass ``signoff`` at these outlines in release 1.0, a ``make signoff`` from a clean clone of commit 1c16ff9 (``runs/2026-12-21-release-1.0.rst``): the partition with 29 checks at 54.4% utilization, and the top with 30 checks, DRC included. The project's own checks pass except the scan-only wiring counted in full, which stands in ``signoff/pending``, so the design is not signed off.
+Sign-off. Both levels pass ``signoff`` at these outlines in release 1.0, a ``make signoff`` from a clean clone of commit 1c16ff9 (``runs/2026-12-21-release-1.0.rst``): the partition with 29 checks at 54.4% utilization, and the top with 30 checks, DRC included. The project's own checks pass except the scan-only wiring counted in full, which stands in ``signoff/pending``, so the design is not signed off. The scan wiring was rebuilt for release 1.1 on the same RTL and outlines. Its candidate run, a ``make signoff --record`` in a clone that started empty (``runs/2026-12-22-release-1.1-candidate.rst``), passes ``signoff`` at the partition with 28 checks at 54.5% utilization and at the top with 29 checks, DRC included, and the scan-only wiring of the block is 8.10% against 8%, the one miss left.
 
 The run table ``runs/runs.csv`` and its records hold the figures of each run. Figures taken on placement or global-route parasitics there are estimates.
