@@ -409,9 +409,9 @@ Open items
    * - Item
      - State
    * - Scan-only wiring
-     - Counted in full (chain links, lockup nets, scan ports and the scan-enable and ``scan_mode`` trees), the scan-only wiring is 8.22% of the routed wire in the partition, 11.51% in the top and 9.28% flat, against 8%. This is the one miss of the project's own checks, and it stands in ``signoff/pending`` (row ``check_scan_wire``). At the top the chain wiring alone is 154.6 mm (8.08%), most of it the 16 chains' runs between the west-edge scan ports and their partitions, and the scan-enable tree (3.19%) and ``scan_mode`` tree (0.24%) come on top. In the partition the scan-enable tree (4.30%) and the chain wiring (3.92%) are close to the shortest tree and tour that its flip-flops allow, which is an estimate. Three reordered partitions were placed and judged at global placement, none gained more than 0.02 points, and no re-pinned level has been built (``runs/2026-12-21-top-closure.rst``). The miss does not change the views or the test pins.
+     - Counted in full (chain links, lockup nets, scan ports and the scan-enable and ``scan_mode`` trees), the scan-only wiring of the release 1.1 candidate is 480.9 of 5,936.4 mm of the block's routed wire, 8.10% against 8%, down from 9.28% in release 1.0. This is the one miss of the project's own checks, and it stands in ``signoff/pending`` (row ``check_scan_wire``). The miss does not change the views or the test pins. The scan-enable trees take 56.0 mm at the top and 39.9 mm in each partition, and the top's chains 136.1 mm (``runs/2026-12-22-release-1.1-candidate.rst``, ``runs/2026-12-21-scan-wire-attempts.rst``).
    * - Blockage cut back at the pins
-     - Release 1.0's LEFs blocked every pin of both levels, the top's TopMetal2 taps included. The flow now leaves each pin open, and views written that way from release 1.0's final databases pass ``scripts/check_lef_pins`` (``runs/2026-12-21-lef-pins.rst``). No router has yet connected to them, and the top has not been built against the partition's new LEF, so a hand-off with these LEFs needs the next release's build and sign-off.
+     - Release 1.0's LEFs blocked every pin of both levels, the top's TopMetal2 taps included. The flow now leaves each pin open. The release 1.1 candidate's top was built and signed off against the partition's new LEF, and ``make handoff`` on its outputs found none of the 339 and 341 pin shapes covered (``runs/2026-12-22-release-1.1-candidate.rst``). No router outside the block has connected to them.
    * - Figures not yet recorded
      - The block's flat insertion delay at the typical corner is not measured, because the flat checks read the slow and fast extractions only. The top's own registers, with the partitions as views, arrive at 2.556 ns there.
    * - Netlist and SPEF of the hand-off
