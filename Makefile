@@ -353,6 +353,7 @@ POST_ROUTE_CHECKS ?= \
 FLAT_CHECKS ?= \
   "scripts/flat_timing --top $(SIGNOFF_OUT)/mtc_top --partition $(SIGNOFF_OUT)/mtc_partition" \
   "scripts/clock_tree --top $(SIGNOFF_OUT)/mtc_top --partition $(SIGNOFF_OUT)/mtc_partition" \
+  "scripts/scan_enable_timing --top $(SIGNOFF_OUT)/mtc_top --partition $(SIGNOFF_OUT)/mtc_partition" \
   "scripts/ir_drop_workloads --top $(SIGNOFF_OUT)/mtc_top --partition $(SIGNOFF_OUT)/mtc_partition"
 LAYOUT_CHECKS = \
   "scripts/check_floorplan $(PARTITION_RESULTS)/3_3_place_gp.odb" \

@@ -1,14 +1,14 @@
 Project checks
 ==============
 
-The sign-off tool judges each level by itself: the partition with its own constraints, and the top with the partition as a Liberty view. Seven scripts cover the targets of the specification that it does not measure. They judge the block as a whole (flat timing, the clock tree across the levels, BIST on the routed netlist and the power of the two workloads) or a figure of one level that no sign-off check reports (hold buffers, scan wiring, final utilization).
+The sign-off tool judges each level by itself: the partition with its own constraints, and the top with the partition as a Liberty view. Eight scripts cover the targets of the specification that it does not measure. They judge the block as a whole (flat timing, the clock tree across the levels, the timing of ``scan_en``, BIST on the routed netlist and the power of the two workloads) or a figure of one level that no sign-off check reports (hold buffers, scan wiring, final utilization).
 
 Every script prints its progress, one ``PASS`` or ``FAIL`` line for each item, and a last line ``N passed, N failed``. It exits non-zero when an item fails and when it cannot run: a missing tool, file or result line, a tool that stops with an error, or a time-out. Scratch files go to ``build/checks/``.
 
 Running the checks
 ------------------
 
-``make signoff`` runs all seven. ``bist_gatesim``, ``check_utilization``, ``check_hold_buffers`` and ``check_scan_wire`` read only the routed databases and netlists, and they run beside the top's sign-off (``make signoff-checks-layout``). ``flat_timing``, ``clock_tree`` and ``ir_drop_workloads`` read both sign-off outputs, so they run after both sign-off runs (``make signoff-checks-flat``). You can also run every script by hand from the repository's root. The flat scripts take each level in one of three forms:
+``make signoff`` runs all eight. ``bist_gatesim``, ``check_utilization``, ``check_hold_buffers`` and ``check_scan_wire`` read only the routed databases and netlists, and they run beside the top's sign-off (``make signoff-checks-layout``). ``flat_timing``, ``clock_tree``, ``scan_enable_timing`` and ``ir_drop_workloads`` read both sign-off outputs, so they run after both sign-off runs (``make signoff-checks-flat``). You can also run every script by hand from the repository's root. The flat scripts take each level in one of three forms:
 
 - the output folder of a sign-off run (``build/signoff/mtc_top``), which holds ``layout/final.v`` and an extracted SPEF for each corner under ``parasitics/``;
 - a netlist with its SPEF beside it under the same name, such as the flow's ``6_final.v`` and ``6_final.spef``;
@@ -21,6 +21,7 @@ Command                                                                Measures
 =====================================================================  ========================================================
 ``scripts/flat_timing --top TOP --partition PARTITION``                Setup and hold of the flat block in every mode and corner
 ``scripts/clock_tree --top TOP --partition PARTITION``                 Clock insertion delay and skew across all levels
+``scripts/scan_enable_timing --top TOP --partition PARTITION``         Setup and hold of ``scan_en`` at every scan-enable pin
 ``scripts/check_hold_buffers [--logs DIR] LEVEL.odb ...``              Hold buffer area of each level
 ``scripts/check_scan_wire [--estimate] [--details] LEVEL.odb ...``     Scan wiring of each level and of the flat block
 ``scripts/check_utilization PARTITION.odb``                            Utilization of the final partition
@@ -57,6 +58,13 @@ The fast corner is reported with the same figures and is not judged. The macros'
 The same session also reports the register arrivals of ``cfg_clk`` and ``tck``, which are not judged. A register on the falling edge sees its clock half a period later, and no insertion delay comes near half of these periods, so an arrival of half a period or more is counted as a falling-edge one, from that edge. The session fails when either clock reaches no register on its rising edge.
 
 A second session per corner reads the ``shift`` constraints and reports the worst hold slack of the paths into and out of each partition, which are the paths between the top's clock branch and the partitions' branches. These lines are for diagnosis, because ``flat_timing`` judges shift-mode hold on every path.
+
+Scan enable timing
+------------------
+
+Every sign-off mode holds ``scan_en`` by case analysis, so no mode times its tree, and the flow times each level's part of it separately. ``scripts/scan_enable_timing`` times the whole tree, from the port through the top's tree and each partition's, in the same flat session as ``flat_timing``. It reads the ``shift`` constraints, frees ``scan_en`` and gives it the tester's budget of ``scan_in``: the tester changes it up to 10 ns after the clock (``--budget``), and it must settle at every scan-enable pin before the next rising edge of the shift clock, 40 ns later. This is the switch from shift to capture and back, with one shift period between the last shift edge and the first capture edge. Only paths from ``scan_en`` are judged, at the slow and the fast corner, one session each.
+
+Each corner gives two items, setup and hold, and an item fails on a negative slack and when any ``SCE`` pin of the flat netlist, of a scan flip-flop or a clock gate, has no path from the port. The constraints drop hold from ``core_clk`` to ``tck``, so the TAP's clock gate has a setup path and no hold path, and the script counts it apart and says so. The setup line gives the latest arrival at an ``SCE`` pin, from the clock's edge and from the port. The worst paths go to ``build/checks/scan_enable_timing/CORNER.rpt``.
 
 Hold buffers
 ------------
@@ -193,6 +201,8 @@ Case                              Fault                                         
 ``scan_wire_shuffled.tcl``        Feeds every ``SCD`` from a flip-flop drawn at random                 ``check_scan_wire --estimate``
 ``scan_wire_enable_cut.tcl``      Takes the ``scan_en`` port off its net                               ``check_scan_wire``
 ``utilization_overfull.tcl``      Adds 40,000 um2 of placed buffers to the partition                   ``check_utilization``
+``scan_enable_pin_cut.tcl``       Takes the first scan flip-flop's ``SCE`` of the partition off the    ``scan_enable_timing``
+                                  ``scan_en`` tree
 ``clock_root_delay.tcl``          Puts four delay cells between the partition's clock port and its     ``clock_tree``,
                                   tree                                                                 ``flat_timing``
 ``bist_stuck_data.tcl``           Ties bit 3 of ``u_history0``'s BIST write data low                   ``bist_gatesim``, macros
@@ -323,6 +333,12 @@ Case                                Result
                                     skew, against 6.79 and 0.78 ns without the fault. ``flat_timing``
                                     in ``func`` at the slow corner gives setup -3.139 ns and hold
                                     -2.245 ns, against -0.464 and -0.314 ns
+``scan_enable_pin_cut.tcl``         Release 1.1 candidate's routed partition, with the candidate's top:
+                                    the cut pin has no path from ``scan_en`` in each of the four
+                                    partitions, so all four items fail
+``--budget 30``                     ``scan_enable_timing`` on the candidate's sign-off outputs with the
+                                    tester's budget at 30 ns: setup at the slow corner fails at
+                                    -3.510 ns
 ``bist_stuck_data.tcl``             Pass bit 0, macros 0, 4, 8 and 12 failed at address 0, in each of the
                                     three runs
 ``stuck_cells_wrong_macro.txt``     Macro 8 reported clear and macro 9 failed at address 77, so both

@@ -182,7 +182,7 @@ Pin               Shift                  Capture
 ``trst_n``        0, or the TAP in use   0, or the TAP in use
 ================  =====================  ==========================================
 
-Change ``scan_in`` after the falling edge of the shift clock and sample ``scan_out`` before the next rising edge, because each chain ends in a lockup latch that opens on the falling edge. A chain of L flip-flops is loaded in L shift cycles, and you unload one pattern while you load the next. The chain definition of each hand-off lists the cells of every chain in shift order, and Test gives its format. Table Test gives the chain lengths.
+Change ``scan_in`` after the falling edge of the shift clock and sample ``scan_out`` before the next rising edge, because each chain ends in a lockup latch that opens on the falling edge. Change ``scan_en`` within 10 ns after a rising edge of the shift clock and leave one shift period (40 ns) from the last shift edge to the first capture edge, and the same from the last capture edge to the next shift edge. Its tree takes up to 12.44 ns from the port to the last of 14,191 scan-enable pins at the slow corner, and ``scripts/scan_enable_timing`` passes with 16.49 ns of setup slack at that budget and hold met by 0.262 ns at the fast corner (Project checks, section Scan enable timing, on the release 1.1 candidate's outputs). A chain of L flip-flops is loaded in L shift cycles, and you unload one pattern while you load the next. The chain definition of each hand-off lists the cells of every chain in shift order, and Test gives its format. Table Test gives the chain lengths.
 
 Antenna protection at the partition ports
 -----------------------------------------

@@ -54,7 +54,7 @@ At the top, where every ``scan_in`` reaches a partition pin, the script first re
 
 At both levels, ``flow/common/place_scan.tcl`` runs the stitching, then a second, timing-driven global placement from the stitched positions, and then builds the scan-enable and ``scan_mode`` trees (``flow/common/scan_enable_tree.tcl``) at the places where that pass left their loads. The first placement saw no link between the flip-flops, and the second pulls each chain's neighbours together without changing the order. At the top it cut the estimated scan wiring at placement from 195.1 to 188.6 mm, mostly in the links between flip-flops (``runs/2026-12-21-scan-wire-top-placement.rst``). In the partition it cut the chain wiring from 30.1 to 26.0 mm, estimated, with the trees still built before the pass (``runs/2026-12-21-scan-wire-attempts.rst``).
 
-``flow/common/scan_enable_tree.tcl`` replaces the buffer tree that placement built on ``scan_en``, and at the top on ``scan_mode``. It splits the loads into regions, grows a Prim-Dijkstra tree over each region from its median point, and cuts that tree from the leaves into nets of at most eight loads, each driven by a buffer at the corner of its loads' box nearest to its parent. The region roots are joined from the port buffer by a second tree, with a repeater at least every 500 um. Of five region sizes the script keeps the shortest tree within 24 levels, and it sizes each buffer until the worst slew on its net at the slow corner is at most 0.5 ns. The tree's nets are held (``dont_touch``) so that the placement repairs leave them, and each level's ``antennas.tcl`` frees them before global routing, so that antenna repair and the routed repairs can reach them. At placement the partition's tree took 26.6 mm against 30.9 mm for the repair's tree, and the top's 40.0 mm against 44.4 mm, estimated (``runs/2026-12-21-scan-wire-enable-trees.rst``). The deeper tree brings ``scan_en`` to its last pin later, 6.80 ns against 5.61 ns in the partition at placement, within the two periods that the flow gives it.
+``flow/common/scan_enable_tree.tcl`` replaces the buffer tree that placement built on ``scan_en``, and at the top on ``scan_mode``. It splits the loads into regions, grows a Prim-Dijkstra tree over each region from its median point, and cuts that tree from the leaves into nets of at most eight loads, each driven by a buffer at the corner of its loads' box nearest to its parent. The region roots are joined from the port buffer by a second tree, with a repeater at least every 500 um. Of five region sizes the script keeps the shortest tree within 24 levels, and it sizes each buffer until the worst slew on its net at the slow corner is at most 0.5 ns. The tree's nets are held (``dont_touch``) so that the placement repairs leave them, and each level's ``antennas.tcl`` frees them before global routing, so that antenna repair and the routed repairs can reach them. At placement the partition's tree took 26.6 mm against 30.9 mm for the repair's tree, and the top's 40.0 mm against 44.4 mm, estimated (``runs/2026-12-21-scan-wire-enable-trees.rst``). The deeper tree brings ``scan_en`` to its last pin later, 6.80 ns against 5.61 ns in the partition at placement, within the two periods that the flow gives it. No sign-off mode times ``scan_en``, because each holds it by case analysis, so ``scripts/scan_enable_timing`` times the whole tree, top and partitions flat, from the sign-off netlists and extractions (Project checks, section Scan enable timing). On the release 1.1 candidate's outputs it reached all 14,191 scan-enable pins 12.44 ns after the port at the slow corner, with 16.49 ns of setup slack against the next shift edge and hold met by 0.262 ns at the fast corner.
 
 Stitching after global placement was chosen over stitching after the first placement without pins, because chains stitched that early pull the final placement out of shape. Both were run from the same synthesized netlist and floorplan, and the column without scan is the flow's own placement of that netlist. The figures are taken after repair and detailed placement at the slow corner, with placement parasitics, so they are estimates.
 

@@ -63,7 +63,7 @@ The design is specified in `doc/` (reStructuredText): `doc/specification.rst`, `
 
 - Scan-only wiring counted in full is 8.10% of the block's routed wire against 8% (`signoff/pending`, row `check_scan_wire`), down from 9.28% in release 1.0. Four levers were built: chains along their runs with return segments, the partitions' scan pins at their south-west corners, scripted scan-enable trees and a second placement after stitching. Functional shift links were measured and not built (4.0 mm estimated, `runs/2026-12-21-scan-wire-shift-paths.rst`). What remains is the scan-enable trees (56.0 mm at the top and 39.9 mm in each partition, routed) and the top chains' runs from the west-edge ports to the partitions, which the 5% chain balance lengthens: balancing the chains of `u_partition0` cost about 10 mm, estimated (`runs/2026-12-21-scan-wire-attempts.rst`).
 - Release 1.1 is a candidate. Its figures come from a `--record` run in a clone that was brought forward through two fixes, with `make handoff` on its outputs. The confirming `make signoff SIGNOFF_FLAGS=--release` and `make handoff` from a clean clone of the commit that holds the figures have not been run.
-- The scripted scan-enable trees are up to 20 levels deep in the partition and 24 at the top, so `scan_en` reaches its last pin later than through the repair's tree (6.80 against 5.61 ns in the partition at placement, `runs/2026-12-21-scan-wire-enable-trees.rst`). It is timed only in the flow, where it has two core periods. No sign-off mode times it, since every mode holds it by case analysis.
+- The scripted scan-enable trees are up to 20 levels deep in the partition and 24 at the top, so `scan_en` reaches its last pin later than through the repair's tree (6.80 against 5.61 ns in the partition at placement, `runs/2026-12-21-scan-wire-enable-trees.rst`). No sign-off mode times it, since every mode holds it by case analysis. `scripts/scan_enable_timing`, added to `make signoff` after the release 1.1 commit, times the whole tree flat from the sign-off outputs: on the release 1.1 candidate's, `scan_en` reached all 14,191 scan-enable pins 12.44 ns after the port at the slow corner, 16.49 ns before the next shift edge with the tester's 10 ns, and hold was met by 0.262 ns at the fast corner (`doc/checks.rst`, section Scan enable timing).
 - Latency is 15 cycles when all four updates of an event fall in one bank (counted as contention).
 - The gate-level BIST with delays ran on release 1.0's netlists, at the slow corner only, in Icarus, which checks no setup or hold time (`runs/2026-12-21-bist-sdf.rst`). It is not part of `make signoff` (`make bist-sdf`, 31 minutes on one thread).
 - The flow and sign-off read the platform's standard-cell Liberty, revision 0.1.3, while `$PDK_ROOT` holds 0.1.4. In release 1.0 the hand-off constraint check read 0.1.4 and found every mode met with less margin, at worst 0.052 ns less setup slack in the partition and 0.099 ns at the top (`runs/2026-12-21-release-1.0.rst`, section Hand-off).
