@@ -12,8 +12,9 @@ Contents of a level's folder
 File                              Content
 ================================  ==========================================================================
 ``LEVEL.gds``                     Layout. The top's holds the partition's layout in each of its four places.
-``LEVEL.lef``                     Abstract with the signal and supply pins, and a blockage on every
-                                  occupied layer that leaves each pin open by the layer's spacing
+``LEVEL.lef``                     Abstract with the signal and supply pins, the gate and diffusion area
+                                  behind each signal pin, and a blockage on every occupied layer that
+                                  leaves each pin open by the layer's spacing
 ``LEVEL_CORNER.lib``              Timing model at slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C
 ``LEVEL.v``                       Routed gate-level netlist, with the antenna diodes and without fill or decap
 ``LEVEL_CORNER.spef``             Parasitics from sign-off's extraction, at maximum RC for ``slow``,
@@ -29,7 +30,7 @@ The SRAMs' fast views, characterized at -55 C, stand in for the fast corner in t
 Where the views come from
 -------------------------
 
-The GDS, LEF and Liberty are copied from the level's flow results. The flow writes the LEF with ``write_abstract_lef -bloat_occupied_layers``, which blocks each layer that the level uses over the whole block, pins included. It then cuts every pin shape out of the blockage on its layer, grown on all sides by that layer's spacing to a wide shape (0.21 um for the 0.72 um signal pins on Metal2 and Metal3, 1.64 um on TopMetal1 and 2.0 um on TopMetal2), so that your router can reach each pin from outside the block and nowhere else. The parasitics are copied from the level's sign-off output (``build/signoff/LEVEL/parasitics/``), because the flow's own SPEF holds one corner only. The netlist is written from the final database and keeps the antenna diodes, because the extracted parasitics name them. The flow's ``6_final.v`` leaves the diodes out, so a timer that reads it with these SPEF files would drop the parasitics of every net with a diode.
+The GDS, LEF and Liberty are copied from the level's flow results. The flow writes the LEF with ``write_abstract_lef -bloat_occupied_layers``, which blocks each layer that the level uses over the whole block, pins included. It then cuts every pin shape out of the blockage on its layer, grown on all sides by that layer's spacing to a wide shape (0.21 um for the 0.72 um signal pins on Metal2 and Metal3, 1.64 um on TopMetal1 and 2.0 um on TopMetal2), so that your router can reach each pin from outside the block and nowhere else. ``write_abstract_lef`` gives the pins no antenna data, so ``make handoff`` writes the hand-off copy with ``scripts/lef_antenna``: each signal pin gets ``ANTENNAGATEAREA`` (under ``ANTENNAMODEL OXIDE1``), the sum of the kit's gate areas over the cell inputs on the pin's net in the final database, and ``ANTENNADIFFAREA``, the sum over its drivers and antenna diodes, so that your antenna check sees what your wire reaches behind each pin. A pin with no gate or no diffusion on its net gets no line of that kind. The metal inside the block on the pin's net (``ANTENNAPARTIALMETALAREA``) is not given; each level's own antenna check covers that wire. The flow's LEF, which the top's flow reads for the partition, stays without antenna data. The parasitics are copied from the level's sign-off output (``build/signoff/LEVEL/parasitics/``), because the flow's own SPEF holds one corner only. The netlist is written from the final database and keeps the antenna diodes, because the extracted parasitics name them. The flow's ``6_final.v`` leaves the diodes out, so a timer that reads it with these SPEF files would drop the parasitics of every net with a diode.
 
 Before it copies anything, ``make handoff`` checks that the views belong together, and stops with ``handoff: FAIL`` otherwise:
 
@@ -115,9 +116,12 @@ Slack beside sign-off
 Pins clear of the blockage
     ``scripts/check_lef_pins`` reads each level's hand-off LEF back with OpenROAD's LEF reader after the kit's technology LEF. It fails when a pin shape overlaps a blockage on its own layer or comes closer to one than the spacing above, when the LEF holds no pin or no blockage, and when the reader stops or warns. It lists the blockage of each layer with its share of the block.
 
+Antenna areas of the pins
+    ``scripts/lef_antenna`` without ``--out`` sums the areas again from the level's final database and the cell LEF and compares them with every pin of the hand-off LEF, to 0.0001 um2. It fails when a pin of the database is missing from the LEF, when an area differs or is missing, when a pin carries an area that its net does not have, when a cell pin on a pin's net has no entry in the cell LEF, and when OpenROAD stops. ``scripts/check_lef_pins`` reads the same LEF with OpenROAD's reader and fails on any warning, which covers the syntax of the antenna lines.
+
 Scan chains
     ``scripts/scan_chain_definition`` reads the flow's ``scan_chains.txt`` of both levels and follows every segment through the hand-off netlists. Each element's scan input must be driven, through buffers and inverters only, from the element before it, the first from the segment's ``scan_in`` (a port, or a partition's ``scan_out`` pin for a return segment) and the segment's ``scan_out`` from the last. Each clock pin is followed back through buffers, inverters and clock gates to a clock port, which gives the clock and edge, and the clock must be the one that the chain file names. The counts must agree with the headings, and each chain's stated length must equal the flip-flops of its top segments and its partition segment. A return segment must start at the ``scan_out`` pin that ends the chain's partition segment and end at the chain's ``scan_out`` port. The definition is written only when all of this holds.
 
 The flow and sign-off read the standard-cell Liberty of the flow's platform, revision 0.1.3, while ``$PDK_ROOT`` holds revision 0.1.4, whose tables differ. The check reads the kit's, so its slack differs from sign-off's by the library revision. To compare on the flow's library, run the check by hand with ``--stdcell-dir $FLOW_HOME/platforms/ihp-sg13g2/lib``, so that it reads the same Liberty as sign-off. No run with that option is recorded.
 
-``make handoff-cases`` shows each check fail on a broken input, using the hand-off that ``make handoff`` wrote. ``tests/cases/handoff/partition_func_broken.sdc`` misspells a port, names a clock that does not exist and leaves the other ports without delays. ``scan_chain_length.awk`` states one chain a flip-flop shorter than its segments, ``scan_order_swapped.awk`` lists two flip-flops of a top segment in the wrong order, and ``scan_return_swapped.awk`` does the same in a return segment. ``lef_blockage_over_pins.awk`` lays a rectangle over the whole block on every blocked layer of each level's LEF again, as release 1.0 wrote it. ``make lef-pins`` runs the LEF check on the flow's own LEFs and on that case without a hand-off or a sign-off output, so you can run it right after ``make top-abstract``.
+``make handoff-cases`` shows each check fail on a broken input, using the hand-off that ``make handoff`` wrote. ``tests/cases/handoff/partition_func_broken.sdc`` misspells a port, names a clock that does not exist and leaves the other ports without delays. ``scan_chain_length.awk`` states one chain a flip-flop shorter than its segments, ``scan_order_swapped.awk`` lists two flip-flops of a top segment in the wrong order, and ``scan_return_swapped.awk`` does the same in a return segment. ``lef_blockage_over_pins.awk`` lays a rectangle over the whole block on every blocked layer of each level's LEF again, as release 1.0 wrote it. ``lef_gate_area_dropped.awk`` drops the first ``ANTENNAGATEAREA`` line of each level's hand-off LEF, which ``scripts/lef_antenna`` must fail. ``make lef-pins`` runs the LEF check on the flow's own LEFs and on that case without a hand-off or a sign-off output, so you can run it right after ``make top-abstract``.

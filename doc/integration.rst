@@ -194,7 +194,7 @@ A net between the strip and a partition is split between the levels. Its long wi
 
 The router's own antenna repair then runs after global and after detailed routing. A diode in parallel with the gate gives the charge that the wire collects during plasma etching a leakage path around the gate oxide, which is the diode protection of *Strategies to Cope with Plasma Charging Damage in Design and Layout Phases*, section III (Use of Diode Protection). The same section notes that the diodes load the circuit, and they are part of the extracted netlists that sign-off times. The antenna check of sign-off passes at both levels (``runs/2026-12-21-partition-clock.rst``, ``runs/2026-12-21-top-closure.rst``).
 
-The block's own pins get no such diode. Its LEF carries no antenna area either, so your antenna check cannot see the gate behind each input pin (see Open items).
+The block's own pins get no such diode beyond the few that the router's antenna repair adds. The hand-off LEF of each level gives every signal pin the gate area and the diffusion area on its net inside the block (``ANTENNAGATEAREA`` under ``ANTENNAMODEL OXIDE1``, and ``ANTENNADIFFAREA``), summed from the kit's cell LEF, so that your antenna check sees the gates behind each input pin and the driver behind each output pin. The metal inside the block is not given (Hand-off views, ``doc/handoff.rst``).
 
 Hand-off views
 --------------
@@ -419,4 +419,4 @@ Open items
    * - Clock tree path of the top's views
      - The clock tree path that the top's Liberty views give ``core_clk`` is not the block's insertion delay and falls well short of it. Balance your tree to table Clock, not to the view.
    * - Antennas at the block's pins
-     - The block's LEF carries no antenna area, and the block puts no diode at its own ports beyond the few that the router's antenna repair adds. Your antenna check cannot see the gate behind each input pin, so put a diode on your nets at the pins or ask for LEF antenna data.
+     - The block puts no diode at its own ports beyond the few that the router's antenna repair adds. The hand-off LEF gives each pin's gate and diffusion area on its net inside the block, but not the block's own metal on that net (``ANTENNAPARTIALMETALAREA``). Where your check needs the partial metal area, put a diode on your nets at the input pins.

@@ -27,6 +27,10 @@ HANDOFF_LIBERTY = $(foreach corner,slow typ fast,--liberty $(corner)=$(PLATFORM_
   $(foreach macro,$(SRAM_MACROS),--liberty $(corner)=$(SRAM_DIR)/lib/$(macro)_$(HANDOFF_SRAM_$(corner)).lib))
 HANDOFF_PARTITION_LIBERTY = $(foreach corner,slow typ fast,--liberty $(corner)=$(HANDOFF)/mtc_partition/mtc_partition_$(corner).lib)
 
+# Antenna areas of the cells, for the pins of each level's LEF
+# The flow's copy of the kit's cell LEF, which the levels were built with.
+HANDOFF_CELL_LEF = --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
 # Pin functions of the kit's standard cells, for following the scan chains
 HANDOFF_CELL_FUNCTIONS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
@@ -50,7 +54,9 @@ define handoff_level
 	done
 	mkdir -p $(HANDOFF)/$(1)
 	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typ.lib $(2)/$(1)_fast.lib $(HANDOFF)/$(1)/
+	cp $(2)/$(1)_slow.lib $(2)/$(1)_typ.lib $(2)/$(1)_fast.lib $(HANDOFF)/$(1)/
+	scripts/lef_antenna --db $(2)/6_final.odb --lef $(2)/$(1).lef $(HANDOFF_CELL_LEF) \
+	  --out $(HANDOFF)/$(1)/$(1).lef --log $(HANDOFF_LOGS)/$(1)_lef_antenna.log
 	$(foreach corner,slow typ fast,cp $(SIGNOFF_OUT)/$(1)/parasitics/$(HANDOFF_CELL_$(corner)).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef;)
 	HANDOFF_DB=$(2)/6_final.odb HANDOFF_OUT=$(HANDOFF)/$(1)/$(1).v \
 	  openroad -no_splash -no_init -threads 1 -exit flow/common/write_handoff_netlist.tcl > $(HANDOFF_LOGS)/$(1)_netlist.log 2>&1
@@ -84,6 +90,10 @@ handoff: $(HANDOFF_VIEWS_DONE)
 	scripts/check_handoff_sdc $(HANDOFF)/mtc_top --signoff $(SIGNOFF_OUT)/mtc_top --partition $(HANDOFF)/mtc_partition \
 	  --jobs $(HANDOFF_JOBS) --work $(HANDOFF_LOGS)/check_mtc_top || status=1; \
 	scripts/check_lef_pins $(HANDOFF)/mtc_partition/mtc_partition.lef $(HANDOFF)/mtc_top/mtc_top.lef || status=1; \
+	scripts/lef_antenna --db $(HANDOFF_PARTITION_RESULTS)/6_final.odb --lef $(HANDOFF)/mtc_partition/mtc_partition.lef \
+	  $(HANDOFF_CELL_LEF) --log $(HANDOFF_LOGS)/mtc_partition_lef_antenna_check.log || status=1; \
+	scripts/lef_antenna --db $(HANDOFF_TOP_RESULTS)/6_final.odb --lef $(HANDOFF)/mtc_top/mtc_top.lef \
+	  $(HANDOFF_CELL_LEF) --log $(HANDOFF_LOGS)/mtc_top_lef_antenna_check.log || status=1; \
 	for level in mtc_partition mtc_top; do \
 	  (cd $(HANDOFF)/$$level && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS); \
 	done; \
@@ -123,4 +133,16 @@ handoff-cases:
 	  fi; \
 	  grep '^FAIL' $$edited.log; \
 	  echo "handoff-cases: the LEF pin check fails $$level with its pins under a blockage, as it must"; \
+	done
+	@for level in mtc_partition mtc_top; do \
+	  results=$(HANDOFF_PARTITION_RESULTS); [ $$level = mtc_top ] && results=$(HANDOFF_TOP_RESULTS); \
+	  edited=$(HANDOFF_LOGS)/cases/$${level}_gate_area_dropped.lef; \
+	  awk -f tests/cases/handoff/lef_gate_area_dropped.awk $(HANDOFF)/$$level/$$level.lef > $$edited; \
+	  if cmp -s $$edited $(HANDOFF)/$$level/$$level.lef; then echo "handoff-cases: lef_gate_area_dropped.awk changed nothing"; exit 1; fi; \
+	  if scripts/lef_antenna --db $$results/6_final.odb --lef $$edited $(HANDOFF_CELL_LEF) \
+	    --log $$edited.openroad.log > $$edited.log 2>&1; then \
+	    echo "handoff-cases: the LEF antenna check passed $$level with a gate area dropped"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $$edited.log; \
+	  echo "handoff-cases: the LEF antenna check fails $$level with a gate area dropped, as it must"; \
 	done
