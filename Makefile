@@ -346,7 +346,8 @@ TOP_LOGS = $(WORK)/mtc_top/logs/ihp-sg13g2/mtc_top/base
 POST_ROUTE_CHECKS ?= \
   "scripts/check_utilization $(PARTITION_FINAL).odb" \
   "scripts/check_hold_buffers --logs $(PARTITION_LOGS) $(PARTITION_FINAL).odb --logs $(TOP_LOGS) $(TOP_FINAL).odb" \
-  "scripts/check_scan_wire $(PARTITION_FINAL).odb $(TOP_FINAL).odb"
+  "scripts/check_scan_wire $(PARTITION_FINAL).odb $(TOP_FINAL).odb" \
+  "scripts/antenna_deck $(TOP_FINAL).gds --topcell mtc_top"
 # The flat checks read the slow and fast parasitics of each level's
 # sign-off output, so they follow the two sign-off runs. The others read
 # only the routed databases and netlists.

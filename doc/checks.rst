@@ -1,14 +1,14 @@
 Project checks
 ==============
 
-The sign-off tool judges each level by itself: the partition with its own constraints, and the top with the partition as a Liberty view. Eight scripts cover the targets of the specification that it does not measure. They judge the block as a whole (flat timing, the clock tree across the levels, the timing of ``scan_en``, BIST on the routed netlist and the power of the two workloads) or a figure of one level that no sign-off check reports (hold buffers, scan wiring, final utilization).
+The sign-off tool judges each level by itself: the partition with its own constraints, and the top with the partition as a Liberty view. Nine scripts cover the targets of the specification that it does not measure. They judge the block as a whole (flat timing, the clock tree across the levels, the timing of ``scan_en``, antennas across the partitions' edges, BIST on the routed netlist and the power of the two workloads) or a figure of one level that no sign-off check reports (hold buffers, scan wiring, final utilization).
 
 Every script prints its progress, one ``PASS`` or ``FAIL`` line for each item, and a last line ``N passed, N failed``. It exits non-zero when an item fails and when it cannot run: a missing tool, file or result line, a tool that stops with an error, or a time-out. Scratch files go to ``build/checks/``.
 
 Running the checks
 ------------------
 
-``make signoff`` runs all eight. ``bist_gatesim``, ``check_utilization``, ``check_hold_buffers`` and ``check_scan_wire`` read only the routed databases and netlists, and they run beside the top's sign-off (``make signoff-checks-layout``). ``flat_timing``, ``clock_tree``, ``scan_enable_timing`` and ``ir_drop_workloads`` read both sign-off outputs, so they run after both sign-off runs (``make signoff-checks-flat``). You can also run every script by hand from the repository's root. The flat scripts take each level in one of three forms:
+``make signoff`` runs all nine. ``bist_gatesim``, ``check_utilization``, ``check_hold_buffers``, ``check_scan_wire`` and ``antenna_deck`` read only the routed databases and netlists, and they run beside the top's sign-off (``make signoff-checks-layout``). ``flat_timing``, ``clock_tree``, ``scan_enable_timing`` and ``ir_drop_workloads`` read both sign-off outputs, so they run after both sign-off runs (``make signoff-checks-flat``). You can also run every script by hand from the repository's root. The flat scripts take each level in one of three forms:
 
 - the output folder of a sign-off run (``build/signoff/mtc_top``), which holds ``layout/final.v`` and an extracted SPEF for each corner under ``parasitics/``;
 - a netlist with its SPEF beside it under the same name, such as the flow's ``6_final.v`` and ``6_final.spef``;
@@ -25,6 +25,7 @@ Command                                                                Measures
 ``scripts/check_hold_buffers [--logs DIR] LEVEL.odb ...``              Hold buffer area of each level
 ``scripts/check_scan_wire [--estimate] [--details] LEVEL.odb ...``     Scan wiring of each level and of the flat block
 ``scripts/check_utilization PARTITION.odb``                            Utilization of the final partition
+``scripts/antenna_deck TOP.gds``                                       Antenna ratios of the merged top, partitions included
 ``scripts/bist_gatesim --netlist TOP.v --partition-netlist PART.v``    Memory BIST on the gate-level netlists, with ``--sdf FILE`` also with delays
 ``scripts/ir_drop_workloads --top TOP --partition PARTITION``          Power of the sustained workload and of BIST
 =====================================================================  ========================================================
@@ -122,6 +123,13 @@ Utilization
 
 ``scripts/check_utilization`` divides the area of the standard cells and macros of the final partition by its core area, leaving out fill and decap cells. It passes in the band of 52% to 56% round the 54% that the core is sized for. The placement check of ``scripts/check_floorplan`` takes 47% to 54% instead, because the clock tree, repair and hold cells are still to come on a placed database, so the final figure is judged here.
 
+Antennas across the partitions' edges
+-------------------------------------
+
+Sign-off's antenna check reads each level's database, where a partition is an abstract without antenna data, so a net between the strip and a partition is never seen whole. Both levels put diodes on these nets (Integration, section Antenna protection at the partition ports), and ``scripts/antenna_deck`` checks the result on the top's merged GDS, in which every net is whole. It runs the kit's KLayout antenna deck (``$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc``) in a copy written at run time with the two changes that ``signoff help closing`` (section ihp-sg13g2) gives: a gate counts as protected only by an antenna diode larger than 0.16 um2 on its net, and the higher limits for a protected gate are not used. The kit's deck also counts a driver's diffusion that only a higher metal joins, so it passes nets that the etch of a lower metal still charges; the copy counts no driver at all, which is stricter than the process. The script fails when an edit does not find its place in the kit's deck, when KLayout stops, writes no report or reads no gate, and when a reported item has no limit or ratio that it can read.
+
+Each item is a gate shape over one rule's limit. The same guidance lets a ratio of up to 220 stand against the limit of 200 for this copy, so the check fails on any item over 1.1 times its limit and lists every item over the limit itself, one line for each gate with its worst ratio and rules. The deck takes about 11 minutes on the top.
+
 BIST on the netlist
 -------------------
 
@@ -192,7 +200,7 @@ The power is an estimate: it is taken at the typical corner, on the parasitics o
 Failure cases
 -------------
 
-Each script has a bad input in ``tests/cases/checks/`` that it must fail, and the BIST fault run has one in ``tests/cases/bist/``. The ``.tcl`` cases are OpenROAD scripts that read a database (``SOURCE_DB``) and write a faulty copy (``BAD_DB``, or ``BAD_NETLIST`` for the BIST case).
+Each script has a bad input in ``tests/cases/checks/`` that it must fail, and the BIST fault run has one in ``tests/cases/bist/``. The ``.tcl`` cases are OpenROAD scripts that read a database (``SOURCE_DB``) and write a faulty copy (``BAD_DB``, or ``BAD_NETLIST`` for the BIST case). ``antenna_long_wire.py`` is a KLayout Python script that writes its GDS (``$PYTHON_EXE tests/cases/checks/antenna_long_wire.py OUT.gds``).
 
 ================================  ===================================================================  ============================
 Case                              Fault                                                                Fails
@@ -205,6 +213,8 @@ Case                              Fault                                         
                                   ``scan_en`` tree
 ``clock_root_delay.tcl``          Puts four delay cells between the partition's clock port and its     ``clock_tree``,
                                   tree                                                                 ``flat_timing``
+``antenna_long_wire.py``          A GDS with one ``sg13g2_inv_1`` from the kit's cell GDS and a        ``antenna_deck``
+                                  Metal2 wire of 1,000 x 0.2 um on its input
 ``bist_stuck_data.tcl``           Ties bit 3 of ``u_history0``'s BIST write data low                   ``bist_gatesim``, macros
                                                                                                        0, 4, 8 and 12
 ``stuck_cells_wrong_macro.txt``   The stuck cells of ``stuck_cells.txt``, with the partition's macro   ``bist_gatesim --only faults
@@ -339,6 +349,8 @@ Case                                Result
 ``--budget 30``                     ``scan_enable_timing`` on the candidate's sign-off outputs with the
                                     tester's budget at 30 ns: setup at the slow corner fails at
                                     -3.510 ns
+``antenna_long_wire.py``            The inverter's two gate fingers at a ratio of 827.6, 4.138 times the
+                                    limit of every cumulative rule from Metal2 up
 ``bist_stuck_data.tcl``             Pass bit 0, macros 0, 4, 8 and 12 failed at address 0, in each of the
                                     three runs
 ``stuck_cells_wrong_macro.txt``     Macro 8 reported clear and macro 9 failed at address 77, so both
