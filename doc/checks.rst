@@ -128,7 +128,7 @@ Antennas across the partitions' edges
 
 Sign-off's antenna check reads each level's database, where a partition is an abstract without antenna data, so a net between the strip and a partition is never seen whole. Both levels put diodes on these nets (Integration, section Antenna protection at the partition ports), and ``scripts/antenna_deck`` checks the result on the top's merged GDS, in which every net is whole. It runs the kit's KLayout antenna deck (``$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc``) in a copy written at run time with the two changes that ``signoff help closing`` (section ihp-sg13g2) gives: a gate counts as protected only by an antenna diode larger than 0.16 um2 on its net, and the higher limits for a protected gate are not used. The kit's deck also counts a driver's diffusion that only a higher metal joins, so it passes nets that the etch of a lower metal still charges; the copy counts no driver at all, which is stricter than the process. The script fails when an edit does not find its place in the kit's deck, when KLayout stops, writes no report or reads no gate, and when a reported item has no limit or ratio that it can read.
 
-Each item is a gate shape over one rule's limit. The same guidance lets a ratio of up to 220 stand against the limit of 200 for this copy, so the check fails on any item over 1.1 times its limit and lists every item over the limit itself, one line for each gate with its worst ratio and rules. The deck takes about 11 minutes on the top.
+Each item is a gate shape over one rule's limit. The same guidance lets a ratio of up to 220 stand against the limit of 200 for this copy, so the check fails on any item over 1.1 times its limit and lists every item over the limit itself, one line for each gate with its worst ratio and rules. The deck takes about 11 minutes on the top. On the release 1.1 candidate's top the copy found one gate, the two fingers of a gate inside ``u_collector/u_buffer1/u_macro`` behind its pin ``B_DIN[21]``, at a cumulative ratio of 205.2 from Metal4 up (1.026 times the limit), and the kit's deck itself, run unchanged by hand on the same GDS, reported no item. OpenROAD's check, which counts a driver's diffusion where the routing joins it, passes that net too.
 
 BIST on the netlist
 -------------------
