@@ -126,9 +126,9 @@ Utilization
 Antennas across the partitions' edges
 -------------------------------------
 
-Sign-off's antenna check reads each level's database, where a partition is an abstract without antenna data, so a net between the strip and a partition is never seen whole. Both levels put diodes on these nets (Integration, section Antenna protection at the partition ports), and ``scripts/antenna_deck`` checks the result on the top's merged GDS, in which every net is whole. It runs the kit's KLayout antenna deck (``$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc``) in a copy written at run time with the two changes that ``signoff help closing`` (section ihp-sg13g2) gives: a gate counts as protected only by an antenna diode larger than 0.16 um2 on its net, and the higher limits for a protected gate are not used. The kit's deck also counts a driver's diffusion that only a higher metal joins, so it passes nets that the etch of a lower metal still charges; the copy counts no driver at all, which is stricter than the process. The script fails when an edit does not find its place in the kit's deck, when KLayout stops, writes no report or reads no gate, and when a reported item has no limit or ratio that it can read.
+Sign-off's antenna check reads each level's database, where a partition is an abstract without antenna data, so a net between the strip and a partition is never seen whole. Both levels put diodes on these nets (Integration, section Antenna protection at the partition ports), and ``scripts/antenna_deck`` checks the result on the top's merged GDS, in which every net is whole. It runs the kit's KLayout antenna deck (``$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc``) in a copy written at run time with the changes that ``signoff help closing`` (section ihp-sg13g2) gives. The kit's deck takes a gate as protected when its net joins more than 0.16 um2 of contacted diffusion, an antenna diode or a driver, on any metal, so a driver that only a higher metal joins protects the gate while the lower metals are etched. The copy asks that for each metal, with the net as it stands up to that metal, counts the metal's ratio only where no such diffusion is joined yet, and does not use the higher limits of a protected gate. The script fails when an edit does not find its place in the kit's deck, when KLayout stops, writes no report or reads no gate, and when a reported item has no limit or ratio that it can read.
 
-Each item is a gate shape over one rule's limit. The same guidance lets a ratio of up to 220 stand against the limit of 200 for this copy, so the check fails on any item over 1.1 times its limit and lists every item over the limit itself, one line for each gate with its worst ratio and rules. The deck takes about 11 minutes on the top. On the release 1.1 candidate's top the copy found one gate, the two fingers of a gate inside ``u_collector/u_buffer1/u_macro`` behind its pin ``B_DIN[21]``, at a cumulative ratio of 205.2 from Metal4 up (1.026 times the limit), and the kit's deck itself, run unchanged by hand on the same GDS, reported no item. OpenROAD's check, which counts a driver's diffusion where the routing joins it, passes that net too.
+Each item is a gate shape over one rule's limit. The same guidance lets a ratio of up to 220 stand against the limit of 200 for this copy, so the check fails on any item over 1.1 times its limit and lists every item over the limit itself, one line for each gate with its worst ratio and rules. The deck takes about 11 minutes on the top. On the release 1.1 candidate's top the copy found one gate, the two fingers of a gate inside ``u_collector/u_buffer1/u_macro`` behind its pin ``B_DIN[21]``, at a cumulative ratio of 205.2 from Metal4 up (1.026 times the limit), and the kit's deck itself, run unchanged by hand on the same GDS, reported no item. The net has no diode, and the copy finds its driver, an ``sg13g2_buf_8``, joined only once Metal5 is in place. OpenROAD's check passes the net.
 
 BIST on the netlist
 -------------------
@@ -225,7 +225,7 @@ Case                              Fault                                         
 Latest results
 --------------
 
-The scripts ran in the release 1.1 candidate, ``make signoff --record`` in a clone that started with an empty ``build/`` (``runs/2026-12-22-release-1.1-candidate.rst``), on the final databases that it built and on both levels' sign-off output folders. Every script passed except ``check_scan_wire``.
+The scripts ran in release 1.1, ``make signoff --release`` from a clean clone of commit 6214846 (``runs/2026-12-22-release-1.1.rst``), on the final databases that it built and on both levels' sign-off output folders. Every script passed except ``check_scan_wire``, and every figure equals that of the release 1.1 candidate (``runs/2026-12-22-release-1.1-candidate.rst``). ``scan_enable_timing`` and ``antenna_deck`` were added after that commit and ran by hand on the release's outputs.
 
 ==================================  ==================================================================
 Script                              Result
@@ -251,7 +251,14 @@ Script                              Result
 ``ir_drop_workloads``               Pass, both configurations: BIST 219.0 mW, workload 139.6 mW
                                     (top 30.1 and 22.1, each partition 47.2 and 28.9 to 29.6;
                                     typical corner, estimate)
+``scan_enable_timing``              Pass, 4 of 4: 14,191 scan-enable pins, latest 12.438 ns from the
+                                    port (slow), setup slack 16.490 ns, hold 0.808 ns (slow) and
+                                    0.262 ns (fast)
+``antenna_deck``                    Pass: one gate at 205.2, 1.026 times the limit of 200, none over
+                                    1.1 times; 736 s
 ==================================  ==================================================================
+
+``make bist-sdf`` ran on the candidate's netlists, which are byte for byte the release's, and passed with 10,506 core cycles at the slow corner's delays (``runs/2026-12-22-release-1.1.rst``, section Gate-level BIST with delays).
 
 Results of release 1.0
 ----------------------

@@ -409,9 +409,11 @@ Open items
    * - Item
      - State
    * - Scan-only wiring
-     - Counted in full (chain links, lockup nets, scan ports and the scan-enable and ``scan_mode`` trees), the scan-only wiring of the release 1.1 candidate is 480.9 of 5,936.4 mm of the block's routed wire, 8.10% against 8%, down from 9.28% in release 1.0. This is the one miss of the project's own checks, and it stands in ``signoff/pending`` (row ``check_scan_wire``). The miss does not change the views or the test pins. The scan-enable trees take 56.0 mm at the top and 39.9 mm in each partition, and the top's chains 136.1 mm (``runs/2026-12-22-release-1.1-candidate.rst``, ``runs/2026-12-21-scan-wire-attempts.rst``).
+     - Counted in full (chain links, lockup nets, scan ports and the scan-enable and ``scan_mode`` trees), the scan-only wiring of release 1.1 is 480.9 of 5,936.4 mm of the block's routed wire, 8.10% against 8%, down from 9.28% in release 1.0. This is the one miss of the project's own checks, and it stands in ``signoff/pending`` (row ``check_scan_wire``). The miss does not change the views or the test pins. The scan-enable trees take 56.0 mm at the top and 39.9 mm in each partition, and the top's chains 136.1 mm (``runs/2026-12-22-release-1.1.rst``, ``runs/2026-12-21-scan-wire-attempts.rst``).
    * - Blockage cut back at the pins
-     - Release 1.0's LEFs blocked every pin of both levels, the top's TopMetal2 taps included. The flow now leaves each pin open. The release 1.1 candidate's top was built and signed off against the partition's new LEF, and ``make handoff`` on its outputs found none of the 339 and 341 pin shapes covered (``runs/2026-12-22-release-1.1-candidate.rst``). No router outside the block has connected to them.
+     - Release 1.0's LEFs blocked every pin of both levels, the top's TopMetal2 taps included. The flow now leaves each pin open. Release 1.1's top was built and signed off against the partition's new LEF, and its ``make handoff`` found none of the 339 and 341 pin shapes covered (``runs/2026-12-22-release-1.1.rst``). No router outside the block has connected to them.
+   * - Metal fill and density
+     - The flow adds no metal fill to either level, and no run checked density: sign-off's DRC leaves it out. Fill the block with the chip and run the kit's density rules on the whole die.
    * - Figures not yet recorded
      - The block's flat insertion delay at the typical corner is not measured, because the flat checks read the slow and fast extractions only. The top's own registers, with the partitions as views, arrive at 2.556 ns there.
    * - Netlist and SPEF of the hand-off

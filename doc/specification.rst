@@ -471,6 +471,6 @@ The frozen outlines, from the routed databases (``runs/2026-12-21-partition-sign
 - Partition ``mtc_partition``: die 1,423.20 x 948.80 um (1,350,332 um2), core 1,413.60 x 941.22 um (1,330,509 um2), 54.0% utilization on the final database (339,659 um2 of cells and 378,894 um2 of memories).
 - Top ``mtc_top``: die 5,881.92 x 1,262.52 um (7,426,042 um2), the four partitions in one row over a strip of 302.40 um (Floorplan, section Top die).
 
-Sign-off. Both levels pass ``signoff`` at these outlines in release 1.0, a ``make signoff`` from a clean clone of commit 1c16ff9 (``runs/2026-12-21-release-1.0.rst``): the partition with 29 checks at 54.4% utilization, and the top with 30 checks, DRC included. The project's own checks pass except the scan-only wiring counted in full, which stands in ``signoff/pending``, so the design is not signed off. The scan wiring was rebuilt for release 1.1 on the same RTL and outlines. Its candidate run, a ``make signoff --record`` in a clone that started empty (``runs/2026-12-22-release-1.1-candidate.rst``), passes ``signoff`` at the partition with 28 checks at 54.5% utilization and at the top with 29 checks, DRC included, and the scan-only wiring of the block is 8.10% against 8%, the one miss left.
+Sign-off. Both levels pass ``signoff`` at these outlines in release 1.0, a ``make signoff`` from a clean clone of commit 1c16ff9 (``runs/2026-12-21-release-1.0.rst``): the partition with 29 checks at 54.4% utilization, and the top with 30 checks, DRC included. The project's own checks pass except the scan-only wiring counted in full, which stands in ``signoff/pending``, so the design is not signed off. The scan wiring was rebuilt for release 1.1 on the same RTL and outlines. Release 1.1, a ``make signoff --release`` from a clean clone of commit 6214846 (``runs/2026-12-22-release-1.1.rst``), passes ``signoff`` at the partition with 30 checks at 54.5% utilization and at the top with 31 checks, DRC, lock and record included, and the scan-only wiring of the block is 8.10% against 8%, the one miss left.
 
 The run table ``runs/runs.csv`` and its records hold the figures of each run. Figures taken on placement or global-route parasitics there are estimates.

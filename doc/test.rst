@@ -16,7 +16,7 @@ i, 0 to 15   ``scan_in[i]``    i         Segment i mod 4 of partition i / 4    1
 
 A partition holds four segments. Each runs from the partition's ``scan_in[j]`` to its ``scan_out[j]`` and ends in a lockup latch. At the top, segment i runs from ``scan_in[i]`` to the partition's ``scan_in`` pin, and return segment 16 + i from the partition's ``scan_out`` pin to ``scan_out[i]``. Each top flip-flop is given to one of these 32 runs that passes it, so the runs to the eastern partitions take the flip-flops at the east end and the runs of the western chains take most of the strip's western flip-flops. A chain's top flip-flops may differ from an even share by up to 8, which keeps the chains within 2% of each other.
 
-The counts below come from the final routed databases of the release 1.1 candidate (``runs/2026-12-22-release-1.1-candidate.rst``), read by ``scripts/check_scan``. They change with the RTL and the placement, and the chain definition of each build gives the final ones.
+The counts below come from the final routed databases of release 1.1 (``runs/2026-12-22-release-1.1.rst``), which equal the candidate's, read by ``scripts/check_scan``. They change with the RTL and the placement, and the chain definition of each build gives the final ones.
 
 =================  ================  ===================================  =========================================
 Level              Scan flip-flops   Segments                             Flip-flops left out
