@@ -134,4 +134,4 @@ Every mode passes with no unmatched object and no unconstrained endpoint. ``scri
 Not run
 -------
 
-The typical-corner flat insertion delay and a gate-level BIST with fast-corner delays were not run. The tag ``v1.1`` marks commit 6214846.
+The typical-corner flat insertion delay and a gate-level BIST with fast-corner delays were not run. The release is named by its commit, 6214846; a tag ``v1.1`` marks it in the work repository.

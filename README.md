@@ -4,7 +4,7 @@ A sparse-event multi-tau correlator for an XPCS detector readout chip, implement
 
 ![Routed top level of release 1.1 (the candidate's database, byte for byte the release's), drawn from its merged GDS by make top-gds-picture: four partitions in a row over the south strip, the SRAMs in tan with the collector memories at the east end, and the standard cells shaded by their share of each 20 um square, from light (under 20%) to dark (80% or more)](runs/2026-12-22-top-final-density.png)
 
-**Status: not signed off. Release 1.1 (commit 6214846, tag `v1.1`) passes sign-off at both levels, with one listed miss.** The scan wiring was rebuilt for release 1.1: each chain now carries the top's flip-flops on its way to its partition and back, the partitions' scan pins sit at their south-west corners, the scan-enable trees are built by script, and both levels are placed a second time after stitching. A `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` from a clean clone of 6214846, with the locked limits beside it, gave SIGNOFF PASS at `mtc_partition` (30 checks) and at `mtc_top` (31 checks, DRC included), with the lock and record checks passing, and every project check passed but one; `make handoff` then passed (`runs/2026-12-22-release-1.1.rst`). The scan-only wiring of the block is 8.10% of its routed wire against 8%, down from 9.28% in release 1.0. It stands in `signoff/pending` and under "Open" below, after four levers were built and a fifth was measured. The design counts as signed off only when every level passes and every project check passes. The RTL is frozen at commit dfcbcb5 (`doc/specification.rst`, section Status). Every figure below comes from the release 1.1 run unless its row names another run.
+**Status: not signed off. Release 1.1 (commit 6214846) passes sign-off at both levels, with one listed miss.** The scan wiring was rebuilt for release 1.1: each chain now carries the top's flip-flops on its way to its partition and back, the partitions' scan pins sit at their south-west corners, the scan-enable trees are built by script, and both levels are placed a second time after stitching. A `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` from a clean clone of 6214846, with the locked limits beside it, gave SIGNOFF PASS at `mtc_partition` (30 checks) and at `mtc_top` (31 checks, DRC included), with the lock and record checks passing, and every project check passed but one; `make handoff` then passed (`runs/2026-12-22-release-1.1.rst`). The scan-only wiring of the block is 8.10% of its routed wire against 8%, down from 9.28% in release 1.0. It stands in `signoff/pending` and under "Open" below, after four levers were built and a fifth was measured. The design counts as signed off only when every level passes and every project check passes. The RTL is frozen at commit dfcbcb5 (`doc/specification.rst`, section Status). Every figure below comes from the release 1.1 run unless its row names another run.
 
 ## Targets and results
 
@@ -73,8 +73,8 @@ The design is specified in `doc/` (reStructuredText): `doc/specification.rst`, `
 
 ## Release 1.1
 
-Release 1.1 is commit 6214846, tagged `v1.1`. Its run is recorded in `runs/2026-12-22-release-1.1.rst`: a `make signoff SIGNOFF_FLAGS=--release` and a `make handoff` from a clean clone with the locked limits beside it, SIGNOFF PASS at both levels with the lock and record checks, every project check passed but the scan-wiring miss above, and every hand-off view written and checked. It confirms the release 1.1 candidate (`runs/2026-12-22-release-1.1-candidate.rst`), a `make signoff SIGNOFF_FLAGS=--record` in a clone brought from b7190f2 to 27d3e81 through two fixes, whose databases and figures it gave again exactly. The scan-wiring attempts and their figures are in `runs/2026-12-21-scan-wire-attempts.rst`, and the review of the change in `doc/design_review.rst`, section Review of the scan-wiring change. The commits after 6214846 add `scripts/scan_enable_timing` and `scripts/antenna_deck` to `make signoff` and the pins' antenna areas to the hand-off LEFs (`scripts/lef_antenna`). They change no input of a flow stage.
+Release 1.1 is commit 6214846 (tag `v1.1` where tags are kept). Its run is recorded in `runs/2026-12-22-release-1.1.rst`: a `make signoff SIGNOFF_FLAGS=--release` and a `make handoff` from a clean clone with the locked limits beside it, SIGNOFF PASS at both levels with the lock and record checks, every project check passed but the scan-wiring miss above, and every hand-off view written and checked. It confirms the release 1.1 candidate (`runs/2026-12-22-release-1.1-candidate.rst`), a `make signoff SIGNOFF_FLAGS=--record` in a clone brought from b7190f2 to 27d3e81 through two fixes, whose databases and figures it gave again exactly. The scan-wiring attempts and their figures are in `runs/2026-12-21-scan-wire-attempts.rst`, and the review of the change in `doc/design_review.rst`, section Review of the scan-wiring change. The commits after 6214846 add `scripts/scan_enable_timing` and `scripts/antenna_deck` to `make signoff` and the pins' antenna areas to the hand-off LEFs (`scripts/lef_antenna`). They change no input of a flow stage.
 
 ## Release 1.0
 
-Release 1.0 is commit 1c16ff9, tagged `v1.0`. Its run is recorded in `runs/2026-12-21-release-1.0.rst`: a `make signoff` and a `make handoff` from a clean clone, SIGNOFF PASS at both levels, every project check passed but the scan-wiring miss above, and every hand-off view written and checked. The commits after it up to 65cbf27 add the bench's stall report, `scripts/clock_tree`'s report of the slow clocks and the gate-level BIST with SDF delays (`make bist-sdf`), and change comments and documents. They change no input of a flow stage. The release 1.1 work that follows rebuilds both levels. The bench's new figures were added to `runs/signoff.csv` by `signoff run --only bench --record` at both levels, which left every other recorded figure as it was.
+Release 1.0 is commit 1c16ff9 (tag `v1.0` where tags are kept). Its run is recorded in `runs/2026-12-21-release-1.0.rst`: a `make signoff` and a `make handoff` from a clean clone, SIGNOFF PASS at both levels, every project check passed but the scan-wiring miss above, and every hand-off view written and checked. The commits after it up to 65cbf27 add the bench's stall report, `scripts/clock_tree`'s report of the slow clocks and the gate-level BIST with SDF delays (`make bist-sdf`), and change comments and documents. They change no input of a flow stage. The release 1.1 work that follows rebuilds both levels. The bench's new figures were added to `runs/signoff.csv` by `signoff run --only bench --record` at both levels, which left every other recorded figure as it was.
