@@ -55,7 +55,7 @@ The build needs the tools of the `chip` machine image: OpenROAD and OpenROAD-flo
 | `make signoff` | Every level to GDS, with the partition's `signoff run` beside the top's flow, then the top's beside the project's checks on the databases and netlists, and last the flat checks (flat timing, clock tree, workload power) on both sign-off outputs. `SIGNOFF_FLAGS=--release` makes both runs hold their figures to `runs/signoff.csv` |
 | `make unit` | The unit testbenches, each also on its mutated copy |
 
-CI runs `.ci/run`, which installs what it needs and calls `make ci`. A clean clone of commit cfcf348, with an empty home folder, passed it with 14 of 14 steps in 436 s, and one of 27d3e81, the candidate's flow, in 474 s.
+CI runs `.ci/run`, which installs what it needs and calls `make ci`. A clean clone of commit 715ee3a, with an empty home folder, passed it with 14 of 14 steps in 385 s.
 
 ## Documents
 
