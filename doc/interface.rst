@@ -110,7 +110,8 @@ A register write and a period marker                 Staging registers take effe
                                                      to ``CONTROL``), see below.
 A commit and a period marker                         The new set applies from the period after that marker if the
                                                      commit is taken first, else from the period after the next one.
-                                                     Either way it applies at the same event in every partition.
+                                                     Either way it applies at the same event in every partition, and
+                                                     the header's set number shows which (see Packet header).
 A readout and back-pressure                          No beat is lost or repeated. The input stalls instead.
 ===================================================  ==================================================================
 
@@ -119,17 +120,47 @@ Result stream
 
 The result stream is an AXI4-Stream source without ``TKEEP`` or ``TSTRB``. A beat is transferred when ``res_tvalid`` and ``res_tready`` are high at a rising edge of ``core_clk``. Once ``res_tvalid`` is high it stays high, with the beat unchanged, until the transfer, except when a core reset or a BIST run starts.
 
-Each period gives one packet of 264 beats, the sums of all four partitions added together:
+Each period gives one packet of 265 beats: a header, then the sums of all four partitions added together. In the table ``s = b - 1`` is the number of the sum beat.
 
 =============  ===============================================  ============================
 Beats          ``res_tdata[31:0]``                              ``res_tdata[63:32]``
 =============  ===============================================  ============================
-0 to 127       Ring ``b/16``, bin ``2*(b%16)``                  Ring ``b/16``, bin ``2*(b%16)+1``
-128 to 255     Ring ``8 + (b-128)/16``, bin ``2*(b%16)``        The same ring, next bin
-256 to 263     Intensity of ring ``2*(b-256)``                  Intensity of ring ``2*(b-256)+1``
+0              Header: bits 15:0 period number, bits 31:16      0
+               configuration set number
+1 to 128       Ring ``s/16``, bin ``2*(s%16)``                  Ring ``s/16``, bin ``2*(s%16)+1``
+129 to 256     Ring ``8 + (s-128)/16``, bin ``2*(s%16)``        The same ring, next bin
+257 to 264     Intensity of ring ``2*(s-256)``                  Intensity of ring ``2*(s-256)+1``
 =============  ===============================================  ============================
 
-``res_tlast`` is high on beat 263 only.
+``res_tlast`` is high on beat 264 only.
+
+Release 1.1 (commit 6214846) sends packets of 264 beats without the header, so its beat ``b`` is beat ``b + 1`` here, and its ``res_tlast`` is on beat 263.
+
+Packet header
+~~~~~~~~~~~~~
+
+The header tells the receiver which period a packet belongs to and which configuration set it was summed under. Both numbers are 16 bits and wrap from 65,535 to 0.
+
+- The period number is 0 in the first packet after the input opens and one more in each packet after it. A gap in the numbers can only come from a core reset or a BIST run, which restart them.
+- The configuration set number is 0 for the set loaded by the commit that opens the input. It is one more for each commit applied at a period marker after that, so it counts the commits applied since the input opened. A packet carries the number of the set that was in force during its whole period.
+- Bits 63:32 are 0.
+
+A commit taken while running applies at the next period marker or at the one after it, depending on whether the core takes it before that marker (see Where requests meet). The packet of the period that ends at that marker carries the old number in either case. If the commit was taken first, the next packet carries the old number plus one. If the marker came first, the next packet carries the old number, and the packet after it carries the old number plus one. Several commits taken between two markers are one applied set and count once.
+
+==========================================  ===================================================================
+Event                                       Header afterwards
+==========================================  ===================================================================
+``core_rst_n`` alone, in mid-traffic        The packet in progress is lost. The first packet after the next
+                                            commit has period number 0 and set number 0.
+``cfg_rst_n`` alone, in mid-traffic         No effect. The numbers go on counting. A commit already taken by the
+                                            core is applied and counted.
+A BIST run between packets                  As after a core reset. The first packet after the next commit has
+                                            period number 0 and set number 0.
+Back-pressure on the header beat            The header is held unchanged with ``res_tvalid`` high until it is
+                                            transferred, as for any other beat.
+==========================================  ===================================================================
+
+The header of a packet is formed when the readout of its period starts, and it is sent ahead of the first sum beat. When ``res_tready`` is held high, it leaves while ring 0 to 7 are still collected, so it adds no cycle to the readout. Under back-pressure the stream carries one more beat per period, so the input stall at a period end can be longer by up to the time of one beat.
 
 The readout runs in three phases that follow from the two collector buffers (one per half) and the one set of intensity registers. Phase 0 collects rings 0 to 7 into buffer 0, phase 1 rings 8 to 15 into buffer 1, and phase 2 the intensity sums. Each phase starts only when its own store has been completely sent for the previous period. The partitions take no event from the period marker until phase 2 ends. With ``res_tready`` held high this takes about 310 cycles. With back-pressure it takes longer, and nothing is overwritten before it is sent.
 
@@ -207,7 +238,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads 
    * - ``IDCODE``
      - ``0001``
      - 32
-     - ``0x14D54001``: version 1, part ``0x4D54``, manufacturer field 0
+     - ``0x24D54001``: version 2, part ``0x4D54``, manufacturer field 0 (release 1.1 reads ``0x14D54001``, version 1)
      - No effect
    * - ``BIST_CTRL``
      - ``0010``
