@@ -461,6 +461,36 @@ The bench prints these figures, and the top's limits hold them. The measured col
 
 Sign-off is the ``signoff`` command, run on ``signoff/mtc_partition.toml`` and on ``signoff/mtc_top.toml``. The project's own checks are described in Project checks and in Test.
 
+ECO 1: packet header
+--------------------
+
+Release 1.1 (commit 6214846) sends each period's sums without saying which period or configuration set they belong to. ECO 1 puts one header beat ahead of the sums of every packet and raises the TAP's ``IDCODE`` version to 2 (Interface, sections Result stream and Packet header). It is made as a late change on release 1.1's routed top. The partition is not touched, and release 1.1's RTL, bench and flow scripts stay as they are, so that ``make`` still rebuilds release 1.1.
+
+RTL
+~~~
+
+The change is ``eco/eco1/rtl.patch`` on release 1.1's ``rtl/``, and ``make eco1-source`` applies it, with the bench and model patches beside it, to a copy in ``build/eco1/src``.
+
+- The collector drains a header store ahead of its three stores, so the drain order is header, buffer 0, buffer 1, intensity registers. A flag (``drain_body``) tells the header from the stores, so the store numbers and their encoding are those of release 1.1.
+- The header is taken when the readout of a period starts (``dump_start`` with phase 0). The previous header has been read by then, because it goes out ahead of buffer 0, and a readout starts only when buffer 0 is empty.
+- The period and set numbers are two 16-bit counters in the collector. They advance when the header beat lands in the result queue, so they hold still from the capture to the read, and the header beat itself is formed from them at the landing. The set number advances by one if a commit was applied at the marker that ended the period, which the configuration logic shows by its ``armed`` flag (set at the marker, cleared at the start of readout phase 0). That flag is now a port of ``mtc_config``, and the collector samples it at the readout start.
+- A core reset and a BIST run (``flush``) clear both counters and the header flags. ``cfg_rst_n`` does not reach them.
+- ``IDCODE`` is ``0x24D54001``.
+
+The change adds 37 flip-flops on ``core_clk`` with the core reset, all in the collector: the two counters, ``drain_body``, ``header_full``, ``header_advance``, ``flight_header`` and ``land_header``. ``armed`` lies in the configuration logic at the west half of the strip and the collector at its east end, so that path crosses the strip, as ``dump_start`` and ``dump_phase`` already do the other way.
+
+Layout
+~~~~~~
+
+The ECO is a script on release 1.1's final top database (``make eco1-final``):
+
+#. The patched RTL is synthesized with release 1.1's settings (``build/eco1/flow/.../1_2_yosys.v``, which sign-off's equivalence check takes as the new netlist).
+#. ``scripts/eco_cones`` compares the old and new synthesized netlists endpoint by endpoint (register, clock gate and memory inputs and output ports). An endpoint whose cone is built differently is simulated on 65,536 random patterns in both netlists, and it is changed only where the two differ. The new cones are then copied, each down to the registers, ports and memories, or to a net of the old netlist that computes the same function and is still in the layout. The plan adds 808 gates and 37 registers and rewires 283 endpoint pins.
+#. ``flow/common/eco_patch.tcl`` applies the plan to a copy of release 1.1's ``6_final.odb``. New registers are scan flip-flops and take their clock, reset and scan enable from the same pins of an unchanged register of the collector. Gates that then drive nothing are removed. Every new cell is placed where the cells that it joins are and legalized with every other cell locked. Each new register goes into top chain 12, 13, 14 or 15, in turn, behind the nearest ``core_clk`` register of that chain, so no lockup latch is needed, and ``scan_chains.txt`` is written again. An antenna diode is put on the net of ``u_collector.u_buffer1`` pin ``B_DIN[21]``. The changed nets are routed again incrementally.
+#. The flow's own ECO stage (``flow/common/eco.tcl`` with the top's settings) repairs slew, capacitance, setup and hold on extracted parasitics, and the flow's final steps write the GDS.
+
+``signoff/mtc_top-eco1.toml`` judges the result with the top's locked limits. Its ``[frozen]`` table starts from release 1.1's final database and keeps the pins, their order, the outline, the placement and the clock tree, except for the cells that the ECO adds and removes. Its goals bound the cells added and removed and the nets routed again, from the plan.
+
 Status
 ------
 
