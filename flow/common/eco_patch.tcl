@@ -1,7 +1,7 @@
 # Functional ECO on the final database
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design $::env(ECO_START_ODB) $::env(ECO_START_SDC)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
