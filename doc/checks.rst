@@ -54,9 +54,11 @@ skew       Latest less earliest arrival over the register clock pins,  0.6 ns
            top and partitions together, slow
 ========== =========================================================== ===========
 
-The fast corner is reported with the same figures and is not judged. The macros' clock branch is tapped early on purpose, to ease the macros' hold and gain setup on their read paths, so each level's macro lead on its registers is printed and kept out of the skew. The skew over every register and macro pin is printed as well.
+The typical and fast corners are reported with the same figures and are not judged. The macros' clock branch is tapped early on purpose, to ease the macros' hold and gain setup on their read paths, so each level's macro lead on its registers is printed and kept out of the skew. The skew over every register and macro pin is printed as well.
 
 The same session also reports the register arrivals of ``cfg_clk`` and ``tck``, which are not judged. A register on the falling edge sees its clock half a period later, and no insertion delay comes near half of these periods, so an arrival of half a period or more is counted as a falling-edge one, from that edge. The session fails when either clock reaches no register on its rising edge.
+
+Last, each session removes the derate and prints every clock's clock tree paths as a Liberty view gives them (``PATH`` lines): the earliest and the latest arrival at the register and memory clock pins, for the rising and the falling edge, positive where the sink sees the edge that left the clock pin and negative where it sees the opposite one. ``make handoff`` compares the top's views with these lines (Hand-off views, section How the views are checked).
 
 A second session per corner reads the ``shift`` constraints and reports the worst hold slack of the paths into and out of each partition, which are the paths between the top's clock branch and the partitions' branches. These lines are for diagnosis, because ``flat_timing`` judges shift-mode hold on every path.
 

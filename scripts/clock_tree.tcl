@@ -2,6 +2,7 @@
 
 if {[catch {
   source [file join [file dirname [info script]] flat_session.tcl]
+  source [file join [file dirname [info script]] .. flow common clock_tree_paths.tcl]
   set corner $::env(FLAT_CORNER)
 
   # Collect the sinks: register clock pins, and every clock pin of the macros
@@ -84,6 +85,20 @@ if {[catch {
   }
 
   puts [format "RESULT %s %d %.3f %.3f %.3f" $corner [llength $all] $latest $skew $register_skew]
+
+  # Report every clock's tree paths without the derate
+  # A timing view carries its clock tree paths without on-chip variation,
+  # so these are the figures that the top's views must give.
+  unset_timing_derate
+  dict for {clock senses} [clock_tree_paths] {
+    dict for {sense sides} $senses {
+      dict for {side transitions} $sides {
+        dict for {transition time} $transitions {
+          puts [format "PATH %s %s %s %s %.4f" $clock $sense $side $transition $time]
+        }
+      }
+    }
+  }
 } message]} {
   puts "ERROR $message"
   exit 1

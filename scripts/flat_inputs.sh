@@ -10,6 +10,9 @@ corner_libraries() {
     slow) echo "$LIBRARY_DIR/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib" \
             "$LIBRARY_DIR/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib" \
             "$LIBRARY_DIR/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib" ;;
+    typ)  echo "$LIBRARY_DIR/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib" \
+            "$LIBRARY_DIR/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib" \
+            "$LIBRARY_DIR/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib" ;;
     fast) echo "$LIBRARY_DIR/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib" \
             "$LIBRARY_DIR/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" \
             "$LIBRARY_DIR/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" ;;
@@ -23,18 +26,19 @@ corner_libraries() {
 # name (the flow's 6_final.v and 6_final.spef), or a database. A database is
 # exported here, with parasitics extracted at the nominal corner when it is
 # routed and estimated from placement otherwise. Sets NETLIST, SPEF_slow,
-# SPEF_fast and PARASITICS, or PROBLEM on a failure.
+# SPEF_typ, SPEF_fast and PARASITICS, or PROBLEM on a failure.
 prepare_level() {
   local level=$1 source=$2 out=$3 corner file
   NETLIST=""
   SPEF_slow=""
+  SPEF_typ=""
   SPEF_fast=""
   PARASITICS=""
   PROBLEM=""
   if [ -d "$source" ]; then
     NETLIST=$source/layout/final.v
     [ -f "$NETLIST" ] || { PROBLEM="$NETLIST does not exist"; return 1; }
-    for corner in slow fast; do
+    for corner in slow typ fast; do
       file=$(ls "$source"/parasitics/*"$corner"*.spef 2> /dev/null | head -1)
       [ -n "$file" ] || { PROBLEM="no $corner parasitics in $source/parasitics"; return 1; }
       printf -v "SPEF_$corner" '%s' "$file"
@@ -43,6 +47,7 @@ prepare_level() {
   elif [ -f "$source" ] && [ "${source##*.}" = v ]; then
     NETLIST=$source
     SPEF_slow=${source%.v}.spef
+    SPEF_typ=$SPEF_slow
     SPEF_fast=$SPEF_slow
     [ -f "$SPEF_slow" ] || { PROBLEM="no $SPEF_slow beside $source"; return 1; }
     PARASITICS="the flow's extraction, one set for both corners"
@@ -55,6 +60,7 @@ prepare_level() {
     NETLIST=$out/$level/$level.v
     [ -n "$kind" ] && [ -f "$NETLIST" ] || { PROBLEM="export of $source failed, see $out/$level/export.log"; return 1; }
     SPEF_slow=$out/$level/$level.spef
+    SPEF_typ=$SPEF_slow
     SPEF_fast=$SPEF_slow
     case $kind in
       extracted) PARASITICS="nominal extraction of the routed database, one set for both corners" ;;
