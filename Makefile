@@ -60,7 +60,8 @@ TOP_CTS = $(CTS_COMMON) flow/mtc_top/trunk.tcl flow/mtc_top/cts.tcl
 TOP_GRT = $(GRT_COMMON) flow/mtc_top/antennas.tcl
 TOP_ROUTE = flow/common/route.mk
 TOP_ECO = flow/common/eco.tcl flow/common/route.mk flow/mtc_top/eco_settings.tcl
-TOP_ABSTRACT = $(VIEWS_COMMON) flow/mtc_top/flow.sdc
+TOP_ABSTRACT = $(VIEWS_COMMON) flow/mtc_top/flow.sdc flow/mtc_top/view_clock_paths.tcl flow/common/clock_tree_paths.tcl \
+  flow/common/write_handoff_netlist.tcl
 
 # Stage of the partition that its views come from, 6_final or 4_cts
 PARTITION_VIEW_SOURCE ?= 6_final
@@ -98,6 +99,18 @@ FORCE:
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# Corners of the standard cells and of the memories
+CELL_CORNER_slow = slow_1p08V_125C
+CELL_CORNER_typ = typ_1p20V_25C
+CELL_CORNER_fast = fast_1p32V_m40C
+SRAM_CORNER_slow = slow_1p08V_125C
+SRAM_CORNER_typ = typ_1p20V_25C
+SRAM_CORNER_fast = fast_1p32V_m55C
+
+# Liberty that the flow reads at a corner
+flow_libraries = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(CELL_CORNER_$(1)).lib \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_$(SRAM_CORNER_$(1)).lib)
 IMAGE = $(PYTHON_EXE) flow/common/layout_image.py --map $(PLATFORM_DIR)/sg13g2.map \
   --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 IMAGE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
@@ -284,12 +297,36 @@ $(STAMPS)/top-final.done: $(STAMPS)/top-eco.done $(STAMPS)/partition-final.done
 	  --out $(TOP_RESULTS)/6_final.png
 	touch $@
 
+# Clock tree paths of the top's view at corner $(1)
+define view_clock_paths
+	VIEW_CORNER=$(1) VIEW_LIB=$(TOP_RESULTS)/mtc_top_$(1).lib VIEW_LIBS="$(call flow_libraries,$(1))" VIEW_WORK=$(TOP_OBJECTS)/views \
+	  VIEW_PARTITION_NETLIST=$(TOP_OBJECTS)/views/mtc_partition.v VIEW_PARTITION_SPEF=$(PARTITION_RESULTS)/6_final.spef \
+	  VIEW_TOP_NETLIST=$(TOP_OBJECTS)/views/mtc_top.v VIEW_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  VIEW_SDC=$(CURDIR)/constraints/mtc_top/func.sdc \
+	  sta -no_splash -threads 1 -exit flow/mtc_top/view_clock_paths.tcl > $(TOP_LOGS)/views_clock_paths_$(1).log 2>&1 || true
+	@grep '^view_clock_paths:' $(TOP_LOGS)/views_clock_paths_$(1).log || true
+	@grep -q '^view_clock_paths: wrote' $(TOP_LOGS)/views_clock_paths_$(1).log || \
+	  { grep -m5 -E '^(Error|ERROR)' $(TOP_LOGS)/views_clock_paths_$(1).log; echo "top: flat clock tree paths failed at $(1)"; exit 1; }
+endef
+
+# The top's views then get their clock tree paths from a flat session of
+# both levels' final databases, one corner at a time, because
+# write_timing_model stops each path at the partitions' clock pins.
 $(STAMPS)/top-abstract.done: $(STAMPS)/top-final.done $(STAMPS)/top-abstract.sha256
 	@echo "top: abstract views"
 	for corner in slow typ fast; do \
 	  $(TOP_FLOW) CORNERS=$$corner VIEW_SOURCE=6_final \
 	    run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner; \
 	done
+	@echo "top: flat clock tree paths of the views"
+	mkdir -p $(TOP_OBJECTS)/views
+	HANDOFF_DB=$(PARTITION_RESULTS)/6_final.odb HANDOFF_OUT=$(TOP_OBJECTS)/views/mtc_partition.v \
+	  openroad -no_splash -no_init -threads 1 -exit flow/common/write_handoff_netlist.tcl > $(TOP_LOGS)/views_netlist_mtc_partition.log 2>&1
+	HANDOFF_DB=$(TOP_RESULTS)/6_final.odb HANDOFF_OUT=$(TOP_OBJECTS)/views/mtc_top.v \
+	  openroad -no_splash -no_init -threads 1 -exit flow/common/write_handoff_netlist.tcl > $(TOP_LOGS)/views_netlist_mtc_top.log 2>&1
+	$(call view_clock_paths,slow)
+	$(call view_clock_paths,typ)
+	$(call view_clock_paths,fast)
 	touch $@
 
 .PHONY: all
@@ -349,8 +386,8 @@ POST_ROUTE_CHECKS ?= \
   "scripts/check_hold_buffers --logs $(PARTITION_LOGS) $(PARTITION_FINAL).odb --logs $(TOP_LOGS) $(TOP_FINAL).odb" \
   "scripts/check_scan_wire $(PARTITION_FINAL).odb $(TOP_FINAL).odb" \
   "scripts/antenna_deck $(TOP_FINAL).gds --topcell mtc_top"
-# The flat checks read the slow and fast parasitics of each level's
-# sign-off output, so they follow the two sign-off runs. The others read
+# The flat checks read the parasitics of each level's sign-off output, so
+# they follow the two sign-off runs. The others read
 # only the routed databases and netlists.
 FLAT_CHECKS ?= \
   "scripts/flat_timing --top $(SIGNOFF_OUT)/mtc_top --partition $(SIGNOFF_OUT)/mtc_partition" \

@@ -32,6 +32,8 @@ Where the views come from
 
 The GDS, LEF and Liberty are copied from the level's flow results. The flow writes the LEF with ``write_abstract_lef -bloat_occupied_layers``, which blocks each layer that the level uses over the whole block, pins included. It then cuts every pin shape out of the blockage on its layer, grown on all sides by that layer's spacing to a wide shape (0.21 um for the 0.72 um signal pins on Metal2 and Metal3, 1.64 um on TopMetal1 and 2.0 um on TopMetal2), so that your router can reach each pin from outside the block and nowhere else. ``write_abstract_lef`` gives the pins no antenna data, so ``make handoff`` writes the hand-off copy with ``scripts/lef_antenna``: each signal pin gets ``ANTENNAGATEAREA`` (under ``ANTENNAMODEL OXIDE1``), the sum of the kit's gate areas over the cell inputs on the pin's net in the final database, and ``ANTENNADIFFAREA``, the sum over its drivers and antenna diodes, so that your antenna check sees what your wire reaches behind each pin. A pin with no gate or no diffusion on its net gets no line of that kind. The metal inside the block on the pin's net (``ANTENNAPARTIALMETALAREA``) is not given; each level's own antenna check covers that wire. The flow's LEF, which the top's flow reads for the partition, stays without antenna data. The parasitics are copied from the level's sign-off output (``build/signoff/LEVEL/parasitics/``), because the flow's own SPEF holds one corner only. The netlist is written from the final database and keeps the antenna diodes, because the extracted parasitics name them. The flow's ``6_final.v`` leaves the diodes out, so a timer that reads it with these SPEF files would drop the parasitics of every net with a diode.
 
+The Liberty of each level is written by ``write_timing_model`` at one corner in a session of its own, because a session with several corners loaded gives every view the slow corner's delays. For the top, that command ends each clock's ``min_clock_tree_path`` and ``max_clock_tree_path`` at the partitions' clock pins and leaves out the partitions' own tree behind them, so in release 1.1 ``core_clk`` got a maximum path of 2.657 ns at the slow corner against 4.203 ns at the latest register (``runs/2026-12-22-top-view-clock-paths.rst``). The top's abstract stage therefore replaces every clock tree path of the top's views with the flat arrivals (``flow/mtc_top/view_clock_paths.tcl``). It reads both levels' final netlists with the flow's 6_final.spef of each level, its capacitance scaled by sign-off's factor for the corner (1.12 at slow, 1.0 at typ and 0.88 at fast), and the functional constraints with the tree built. The minimum path is the earliest arrival at any register or memory clock pin, which is a memory on the early branch, and the maximum path the latest arrival, which is a partition register. The arrivals carry no derate, like every other arc of the views, because your timing puts its own on-chip variation on the block. Each corner's change is printed in ``views_clock_paths_CORNER.log`` among the top's flow logs. ``cfg_clk`` and ``tck`` reach no partition, so their paths change only by the capacitance factor.
+
 Before it copies anything, ``make handoff`` checks that the views belong together, and stops with ``handoff: FAIL`` otherwise:
 
 - The sign-off run read the same final database and GDS, and at the top the same partition LEF, Liberty and GDS. The checksums in the run's ``report.json`` are compared with the files.
@@ -119,9 +121,12 @@ Pins clear of the blockage
 Antenna areas of the pins
     ``scripts/lef_antenna`` without ``--out`` sums the areas again from the level's final database and the cell LEF and compares them with every pin of the hand-off LEF, to 0.0001 um2. It fails when a pin of the database is missing from the LEF, when an area differs or is missing, when a pin carries an area that its net does not have, when a cell pin on a pin's net has no entry in the cell LEF, and when OpenROAD stops. ``scripts/check_lef_pins`` reads the same LEF with OpenROAD's reader and fails on any warning, which covers the syntax of the antenna lines.
 
+Clock tree paths of the top
+    ``scripts/clock_tree`` measures the flat clock tree again on the sign-off outputs, at the slow, typical and fast corners, and prints each clock's earliest and latest arrival at its sinks without the derate. ``scripts/check_clock_tree_path`` compares the ``core_clk`` paths of the top's three Liberty views with these figures, minimum and maximum, rising and falling. It fails a path that differs by more than 0.05 ns, a path that one side has and the other lacks, and a missing view or figure. The tolerance covers the library revision: the flow writes the views with the platform's Liberty, revision 0.1.3, and ``scripts/clock_tree`` reads the kit's 0.1.4, which moves the figures by up to 0.03 ns on the same netlists and wires (``runs/2026-12-22-top-view-clock-paths.rst``). The insertion and skew limits of ``scripts/clock_tree`` are judged by ``make signoff``, not here.
+
 Scan chains
     ``scripts/scan_chain_definition`` reads the flow's ``scan_chains.txt`` of both levels and follows every segment through the hand-off netlists. Each element's scan input must be driven, through buffers and inverters only, from the element before it, the first from the segment's ``scan_in`` (a port, or a partition's ``scan_out`` pin for a return segment) and the segment's ``scan_out`` from the last. Each clock pin is followed back through buffers, inverters and clock gates to a clock port, which gives the clock and edge, and the clock must be the one that the chain file names. The counts must agree with the headings, and each chain's stated length must equal the flip-flops of its top segments and its partition segment. A return segment must start at the ``scan_out`` pin that ends the chain's partition segment and end at the chain's ``scan_out`` port. The definition is written only when all of this holds.
 
 The flow and sign-off read the standard-cell Liberty of the flow's platform, revision 0.1.3, while ``$PDK_ROOT`` holds revision 0.1.4, whose tables differ. The check reads the kit's, so its slack differs from sign-off's by the library revision. To compare on the flow's library, run the check by hand with ``--stdcell-dir $FLOW_HOME/platforms/ihp-sg13g2/lib``, so that it reads the same Liberty as sign-off. No run with that option is recorded.
 
-``make handoff-cases`` shows each check fail on a broken input, using the hand-off that ``make handoff`` wrote. ``tests/cases/handoff/partition_func_broken.sdc`` misspells a port, names a clock that does not exist and leaves the other ports without delays. ``scan_chain_length.awk`` states one chain a flip-flop shorter than its segments, ``scan_order_swapped.awk`` lists two flip-flops of a top segment in the wrong order, and ``scan_return_swapped.awk`` does the same in a return segment. ``lef_blockage_over_pins.awk`` lays a rectangle over the whole block on every blocked layer of each level's LEF again, as release 1.0 wrote it. ``lef_gate_area_dropped.awk`` drops the first ``ANTENNAGATEAREA`` line of each level's hand-off LEF, which ``scripts/lef_antenna`` must fail. ``make lef-pins`` runs the LEF check on the flow's own LEFs and on that case without a hand-off or a sign-off output, so you can run it right after ``make top-abstract``.
+``make handoff-cases`` shows each check fail on a broken input, using the hand-off that ``make handoff`` wrote. ``tests/cases/handoff/partition_func_broken.sdc`` misspells a port, names a clock that does not exist and leaves the other ports without delays. ``scan_chain_length.awk`` states one chain a flip-flop shorter than its segments, ``scan_order_swapped.awk`` lists two flip-flops of a top segment in the wrong order, and ``scan_return_swapped.awk`` does the same in a return segment. ``lef_blockage_over_pins.awk`` lays a rectangle over the whole block on every blocked layer of each level's LEF again, as release 1.0 wrote it. ``lef_gate_area_dropped.awk`` drops the first ``ANTENNAGATEAREA`` line of each level's hand-off LEF, which ``scripts/lef_antenna`` must fail. ``top_clock_tree_path_partitions_left_out.awk`` takes the partition view's own clock tree paths off the top's slow ``core_clk`` paths, which gives about what ``write_timing_model`` alone wrote, and the clock tree path check must fail the slow view and pass the other two. ``make lef-pins`` runs the LEF check on the flow's own LEFs and on that case without a hand-off or a sign-off output, so you can run it right after ``make top-abstract``.

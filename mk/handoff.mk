@@ -12,19 +12,10 @@ SIGNOFF_OUT ?= build/signoff
 HANDOFF_JOBS ?= 4
 HANDOFF_LOGS = $(HANDOFF)/logs
 
-# Corners of the standard cells and of the memories
-HANDOFF_CELL_slow = slow_1p08V_125C
-HANDOFF_CELL_typ = typ_1p20V_25C
-HANDOFF_CELL_fast = fast_1p32V_m40C
-HANDOFF_SRAM_slow = slow_1p08V_125C
-HANDOFF_SRAM_typ = typ_1p20V_25C
-HANDOFF_SRAM_fast = fast_1p32V_m55C
-
 # Liberty for writing the constraints
 # These are the views that the flow and sign-off read, so that each port
 # budget counts from the register that sign-off chose.
-HANDOFF_LIBERTY = $(foreach corner,slow typ fast,--liberty $(corner)=$(PLATFORM_DIR)/lib/sg13g2_stdcell_$(HANDOFF_CELL_$(corner)).lib \
-  $(foreach macro,$(SRAM_MACROS),--liberty $(corner)=$(SRAM_DIR)/lib/$(macro)_$(HANDOFF_SRAM_$(corner)).lib))
+HANDOFF_LIBERTY = $(foreach corner,slow typ fast,$(addprefix --liberty $(corner)=,$(call flow_libraries,$(corner))))
 HANDOFF_PARTITION_LIBERTY = $(foreach corner,slow typ fast,--liberty $(corner)=$(HANDOFF)/mtc_partition/mtc_partition_$(corner).lib)
 
 # Antenna areas of the cells, for the pins of each level's LEF
@@ -57,7 +48,7 @@ define handoff_level
 	cp $(2)/$(1)_slow.lib $(2)/$(1)_typ.lib $(2)/$(1)_fast.lib $(HANDOFF)/$(1)/
 	scripts/lef_antenna --db $(2)/6_final.odb --lef $(2)/$(1).lef $(HANDOFF_CELL_LEF) \
 	  --out $(HANDOFF)/$(1)/$(1).lef --log $(HANDOFF_LOGS)/$(1)_lef_antenna.log
-	$(foreach corner,slow typ fast,cp $(SIGNOFF_OUT)/$(1)/parasitics/$(HANDOFF_CELL_$(corner)).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef;)
+	$(foreach corner,slow typ fast,cp $(SIGNOFF_OUT)/$(1)/parasitics/$(CELL_CORNER_$(corner)).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef;)
 	HANDOFF_DB=$(2)/6_final.odb HANDOFF_OUT=$(HANDOFF)/$(1)/$(1).v \
 	  openroad -no_splash -no_init -threads 1 -exit flow/common/write_handoff_netlist.tcl > $(HANDOFF_LOGS)/$(1)_netlist.log 2>&1
 	@test ! -s $(HANDOFF_LOGS)/$(1)_netlist.log || { cat $(HANDOFF_LOGS)/$(1)_netlist.log; echo "handoff: FAIL netlist of $(1)"; exit 1; }
@@ -71,7 +62,10 @@ endef
 # corner, the routed netlist, stand-alone constraints for each mode and
 # corner, and the scan chain definition. The constraints are then read
 # back against those views alone. Every check runs even when an earlier
-# one fails, and the folders are listed either way.
+# one fails, and the folders are listed either way. The flat clock tree
+# is measured again on the sign-off outputs for the top views' clock tree
+# paths; its own limits are judged by make signoff, so only its figures
+# count here, and a run that gives none fails the comparison.
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS_DONE)
 	@echo "handoff: writing $(HANDOFF), parasitics from $(SIGNOFF_OUT)"
@@ -94,6 +88,9 @@ handoff: $(HANDOFF_VIEWS_DONE)
 	  $(HANDOFF_CELL_LEF) --log $(HANDOFF_LOGS)/mtc_partition_lef_antenna_check.log || status=1; \
 	scripts/lef_antenna --db $(HANDOFF_TOP_RESULTS)/6_final.odb --lef $(HANDOFF)/mtc_top/mtc_top.lef \
 	  $(HANDOFF_CELL_LEF) --log $(HANDOFF_LOGS)/mtc_top_lef_antenna_check.log || status=1; \
+	OUT=$(HANDOFF_LOGS)/clock_tree scripts/clock_tree --top $(SIGNOFF_OUT)/mtc_top --partition $(SIGNOFF_OUT)/mtc_partition \
+	  --jobs $(HANDOFF_JOBS) > $(HANDOFF_LOGS)/clock_tree.log 2>&1; \
+	scripts/check_clock_tree_path --views $(HANDOFF)/mtc_top --flat $(HANDOFF_LOGS)/clock_tree || status=1; \
 	for level in mtc_partition mtc_top; do \
 	  (cd $(HANDOFF)/$$level && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS); \
 	done; \
@@ -146,3 +143,16 @@ handoff-cases:
 	  grep '^FAIL' $$edited.log; \
 	  echo "handoff-cases: the LEF antenna check fails $$level with a gate area dropped, as it must"; \
 	done
+	@edited=$(HANDOFF_LOGS)/cases/clock_tree_path; \
+	rm -rf $$edited; mkdir -p $$edited; \
+	cp $(HANDOFF)/mtc_top/mtc_top_typ.lib $(HANDOFF)/mtc_top/mtc_top_fast.lib $$edited/; \
+	awk -f tests/cases/handoff/top_clock_tree_path_partitions_left_out.awk $(HANDOFF)/mtc_partition/mtc_partition_slow.lib \
+	  $(HANDOFF)/mtc_top/mtc_top_slow.lib > $$edited/mtc_top_slow.lib; \
+	if cmp -s $$edited/mtc_top_slow.lib $(HANDOFF)/mtc_top/mtc_top_slow.lib; then \
+	  echo "handoff-cases: top_clock_tree_path_partitions_left_out.awk changed nothing"; exit 1; \
+	fi; \
+	if scripts/check_clock_tree_path --views $$edited --flat $(HANDOFF_LOGS)/clock_tree > $$edited.log 2>&1; then \
+	  echo "handoff-cases: the clock tree path check passed a top view without the partitions' clock tree"; exit 1; \
+	fi; \
+	grep '^FAIL' $$edited.log; \
+	echo "handoff-cases: the clock tree path check fails a top view without the partitions' clock tree, as it must"
