@@ -3,7 +3,37 @@ Integration notes
 
 The multi-tau correlator ``mtc_top`` is a hard block of 5,881.92 x 1,262.52 um for the detector readout chip. It takes four event streams from the sensor front-end on its south edge and sends one packet of correlation sums per accumulation period on a 64-bit AXI4-Stream from its east edge. You configure it through a request and acknowledge register port and test it through an IEEE 1149.1 TAP and 16 scan chains, all on its west edge. Inside, four copies of the hardened partition ``mtc_partition`` stand in a row along the north, over a strip of top-level logic along the south edge. Interface gives the ports, the register map and the TAP data registers, and Specification gives the design.
 
-The block is released as 1.0 (commit 1c16ff9) and is not signed off. In that release, a ``make signoff`` from a clean clone, ``signoff`` gives SIGNOFF PASS at ``mtc_partition`` with 29 checks and at ``mtc_top`` with 30 checks (``runs/2026-12-21-release-1.0.rst``). The one miss is of the project's own checks, the scan-only wiring counted in full, which stands in ``signoff/pending`` and in Open items. Every measured figure names the run record in ``runs/`` that gave it, or says that none does, and the measured figures are kept in the tables of Measured figures so that they can be updated in one place.
+These notes describe release 1.1, commit 6214846. A ``make signoff`` with the release bars from a clean clone of that commit gives SIGNOFF PASS at ``mtc_partition`` with 30 checks and at ``mtc_top`` with 31 checks, the lock and record checks included, and ``make handoff`` passes (``runs/2026-12-22-release-1.1.rst``). The block is not signed off, because one of the project's own checks misses: the scan-only wiring, counted in full, is 8.10% of the routed wire against 8% (Open items). Every measured figure names the run record in ``runs/`` that gave it, and the figures are kept in the tables of Measured figures so that they can be updated in one place.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each level into a folder of its own, ``build/handoff/mtc_top/`` and ``build/handoff/mtc_partition/``. It builds them from the level's final database and from the sign-off run that judged that database, and it stops when the two do not belong together. The folders are built from a checkout and are not committed. Hand-off views (``doc/handoff.rst``) gives every file, where it comes from, how to read the constraints and the checks that the views must pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Content
+   * - GDS
+     - Layout of each level. The top's holds the partition's layout in each of its four places.
+   * - LEF
+     - Abstract with the signal pins, the supply pins (the TopMetal2 taps at the top) and a blockage on every layer over the block. Each pin is left open by its layer's spacing, so that your router reaches it from outside the block. In release 1.1 none of the 339 and 341 pin shapes is covered (``runs/2026-12-22-release-1.1.rst``).
+   * - Liberty
+     - Timing model at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The SRAMs' fast views, characterized at -55 C, stand in for the fast corner. Section Clocks says how to use the clock tree paths of the top's views.
+   * - Netlist
+     - Routed gate-level Verilog of each level, written from the final database with the antenna diodes and without fill or decap
+   * - SPEF
+     - Parasitics of each level from sign-off's extraction, one file per corner: maximum RC for slow, nominal for typ and minimum for fast
+   * - SDC
+     - Constraints of each mode at each corner (``func``, ``shift``, ``capture`` and ``bist``, and ``tap`` at the top). Each port budget is given against a reference pin whose register differs between corners, so use each file at its own corner only.
+   * - Scan chain definition
+     - The partition's segments, the top's chains and segments, and the top's chains followed through the partitions for the tester, each cell with its clock and edge, in shift order
+   * - ``SHA256SUMS``
+     - Checksums of the files in the folder
+
+The TAP instruction list is the table in Interface, section Test access port.
 
 Pins
 ----
@@ -66,7 +96,9 @@ The three clocks are asynchronous to each other, and the block synchronizes ever
 
 ``core_clk`` enters at the northwest corner. A trunk runs from the pin down the west margin and along the strip to its middle. From there, branches of equal length with six buffers each take it to the four partition clock pins and, through register taps, to the strip's registers. Each partition builds its own register tree from its clock pin and hangs its memories on an earlier branch, so that they are clocked ahead of its registers (table Clock gives the lead). The top pads its register branches to the partitions' mean register arrival, so the whole block is balanced to one arrival time.
 
-Balance your tree so that the block's port registers are clocked at the same time as the front-end and serializer registers that they talk to. Take the mean register arrival of the top in table Clock (about 4.25 ns at the slow corner), not the latest. The port budgets below count from the mean clock arrival at the port registers, so the insertion delay does not consume them. The limit on insertion delay is 5.1 ns, and the limit on skew over the registers of both levels is 0.6 ns.
+Balance your tree so that the block's port registers are clocked at the same time as the front-end and serializer registers that they talk to. Take the mean register arrival of the top as sign-off measures it, 3.890 ns at the slow corner, 2.474 ns at typical and 1.695 ns at fast (table Clock), not the latest. The port budgets below count from the mean clock arrival at the port registers, so the insertion delay does not consume them. The limit on insertion delay is 5.1 ns, and the limit on skew over the registers of both levels is 0.6 ns.
+
+The top's Liberty views give each clock a ``min_clock_tree_path`` and a ``max_clock_tree_path``. Release 1.1's views end the ``core_clk`` paths at the partitions' clock pins and leave out the partitions' own tree, so they fall about 1.6 ns short at the slow corner (Open items). From commit 54cab8b on, the views carry the flat arrivals without derate, the minimum at a memory on the early branch and the maximum at the latest register of the block, for example 3.367 and 4.203 ns at the slow corner (table Clock). ``make handoff`` fails a view whose ``core_clk`` paths are more than 0.05 ns from the flat figures. A tool that balances a macro on its ``max_clock_tree_path`` balances to the latest register, 0.31 ns after the mean at the slow corner, so give such a tool the mean above as the block's insertion delay.
 
 Port timing
 -----------
@@ -101,7 +133,7 @@ Net      Edge   Strap (y, um)               Tap pin centers (x, um)         Tap 
 ``VSS``  South  47.78 to 63.78              1,010.34, 2,970.96, 4,931.58    0 to 63.78
 =======  =====  ==========================  ==============================  ======================
 
-Each VDD tap stands 30 um west and each VSS tap 30 um east of one sixth, one half or five sixths of the block's width. The VDD strap is the outermost at both edges, so it is cut 10 um clear on each side of every VSS tap, and its vias from TopMetal1 in the cut are removed. Your grid can therefore join all 12 taps on TopMetal2 from outside the block. The taps are as built in the signed-off top (``runs/2026-12-21-top-closure.rst``, section Changes). The LEF leaves each tap pin open by 2.0 um, the TopMetal2 spacing, within a blockage that covers the rest of TopMetal2 over the block.
+Each VDD tap stands 30 um west and each VSS tap 30 um east of one sixth, one half or five sixths of the block's width. The VDD strap is the outermost at both edges, so it is cut 10 um clear on each side of every VSS tap, and its vias from TopMetal1 in the cut are removed. Your grid can therefore join all 12 taps on TopMetal2 from outside the block. The taps are as built since the top's closure run (``runs/2026-12-21-top-closure.rst``, section Changes) and are unchanged in release 1.1. The LEF leaves each tap pin open by 2.0 um, the TopMetal2 spacing, within a blockage that covers the rest of TopMetal2 over the block.
 
 The block's static IR-drop limit is 2% per rail at 1.25 times the heavier of the sustained workload and an all-macro BIST run. Static drop scales with current, so this is 1.6% at the heavier workload's own power. The drops of the two levels add, and the limit is divided between them as below. The budget counts from the taps, so the drop in your grid up to the taps is outside it. The BIST run is the heavier workload, and its figures are in table Power.
 
@@ -182,7 +214,7 @@ Pin               Shift                  Capture
 ``trst_n``        0, or the TAP in use   0, or the TAP in use
 ================  =====================  ==========================================
 
-Change ``scan_in`` after the falling edge of the shift clock and sample ``scan_out`` before the next rising edge, because each chain ends in a lockup latch that opens on the falling edge. Change ``scan_en`` within 10 ns after a rising edge of the shift clock and leave one shift period (40 ns) from the last shift edge to the first capture edge, and the same from the last capture edge to the next shift edge. Its tree takes up to 12.44 ns from the port to the last of 14,191 scan-enable pins at the slow corner, and ``scripts/scan_enable_timing`` passes with 16.49 ns of setup slack at that budget and hold met by 0.262 ns at the fast corner (Project checks, section Scan enable timing, on the release 1.1 candidate's outputs). A chain of L flip-flops is loaded in L shift cycles, and you unload one pattern while you load the next. The chain definition of each hand-off lists the cells of every chain in shift order, and Test gives its format. Table Test gives the chain lengths.
+Change ``scan_in`` after the falling edge of the shift clock and sample ``scan_out`` before the next rising edge, because each chain ends in a lockup latch that opens on the falling edge. Change ``scan_en`` within 10 ns after a rising edge of the shift clock and leave one shift period (40 ns) from the last shift edge to the first capture edge, and the same from the last capture edge to the next shift edge. Its tree takes up to 12.44 ns from the port to the last of 14,191 scan-enable pins at the slow corner, and ``scripts/scan_enable_timing`` passes with 16.49 ns of setup slack at that budget and hold met by 0.262 ns at the fast corner, on release 1.1's outputs (``runs/2026-12-22-release-1.1.rst``, section Checks added after the release commit). A chain of L flip-flops is loaded in L shift cycles, and you unload one pattern while you load the next. The chain definition of each hand-off lists the cells of every chain in shift order, and Test gives its format. Table Test gives the chain lengths.
 
 Antenna protection at the partition ports
 -----------------------------------------
@@ -192,44 +224,14 @@ A net between the strip and a partition is split between the levels. Its long wi
 - the partition beside every gate that one of its inputs reaches (``flow/mtc_partition/antennas.tcl``)
 - the top under every partition input pin, in the strip's row below it, and beside every gate that a partition output reaches (``flow/mtc_top/antennas.tcl``)
 
-The router's own antenna repair then runs after global and after detailed routing. A diode in parallel with the gate gives the charge that the wire collects during plasma etching a leakage path around the gate oxide, which is the diode protection of *Strategies to Cope with Plasma Charging Damage in Design and Layout Phases*, section III (Use of Diode Protection). The same section notes that the diodes load the circuit, and they are part of the extracted netlists that sign-off times. The antenna check of sign-off passes at both levels (``runs/2026-12-21-partition-clock.rst``, ``runs/2026-12-21-top-closure.rst``).
+The router's own antenna repair then runs after global and after detailed routing. A diode in parallel with the gate gives the charge that the wire collects during plasma etching a leakage path around the gate oxide, which is the diode protection of *Strategies to Cope with Plasma Charging Damage in Design and Layout Phases*, section III (Use of Diode Protection). The same section notes that the diodes load the circuit, and they are part of the extracted netlists that sign-off times. The antenna check of sign-off passes at both levels in release 1.1 (``runs/2026-12-22-release-1.1.rst``). Sign-off cannot see a net across a partition's edge, so ``scripts/antenna_deck`` runs a stricter copy of the kit's deck on the merged top. On release 1.1 it finds one gate, behind ``u_collector/u_buffer1/u_macro/B_DIN[21]``, at 205.2 against 200, within the 1.1 times that the guidance lets stand for that copy, and the kit's deck itself reports no item (same record).
 
-The block's own pins get no such diode beyond the few that the router's antenna repair adds. The hand-off LEF of each level gives every signal pin the gate area and the diffusion area on its net inside the block (``ANTENNAGATEAREA`` under ``ANTENNAMODEL OXIDE1``, and ``ANTENNADIFFAREA``), summed from the kit's cell LEF, so that your antenna check sees the gates behind each input pin and the driver behind each output pin. The metal inside the block is not given (Hand-off views, ``doc/handoff.rst``).
-
-Hand-off views
---------------
-
-``make handoff`` writes the views of each level into a folder of its own, ``build/handoff/mtc_top/`` and ``build/handoff/mtc_partition/``. It builds them from the level's final database and from the sign-off run that judged that database, and it stops when the two do not belong together. The folders are built from a checkout and are not committed. Hand-off views (``doc/handoff.rst``) gives every file, where it comes from, how to read the constraints and the checks that the views must pass.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
-
-   * - View
-     - Content
-   * - GDS
-     - Layout of each level. The top's holds the partition's layout in each of its four places.
-   * - LEF
-     - Abstract with the signal pins, the supply pins (the TopMetal2 taps at the top) and a blockage on every layer over the block. Each pin is left open by its layer's spacing, so that your router reaches it from outside the block. ``scripts/check_lef_pins`` reads the LEF back and fails a pin under or too near a blockage on its own layer (``runs/2026-12-21-lef-pins.rst``).
-   * - Liberty
-     - Timing model at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. The SRAMs' fast views, characterized at -55 C, stand in for the fast corner.
-   * - Netlist
-     - Routed gate-level Verilog of each level, written from the final database with the antenna diodes and without fill or decap
-   * - SPEF
-     - Parasitics of each level from sign-off's extraction, one file per corner: maximum RC for slow, nominal for typ and minimum for fast
-   * - SDC
-     - Constraints of each mode at each corner (``func``, ``shift``, ``capture`` and ``bist``, and ``tap`` at the top). Each port budget is given against a reference pin whose register differs between corners, so use each file at its own corner only.
-   * - Scan chain definition
-     - The partition's segments, the top's chains and segments, and the top's chains followed through the partitions for the tester, each cell with its clock and edge, in shift order
-   * - ``SHA256SUMS``
-     - Checksums of the files in the folder
-
-The TAP instruction list is the table in Interface, section Test access port.
+The block's own pins get no such diode beyond the few that the router's antenna repair adds. From commit 09c57e7 on, the hand-off LEF of each level gives every signal pin the gate area and the diffusion area on its net inside the block (``ANTENNAGATEAREA`` under ``ANTENNAMODEL OXIDE1``, and ``ANTENNADIFFAREA``), summed from the kit's cell LEF, so that your antenna check sees the gates behind each input pin and the driver behind each output pin. The metal inside the block is not given (Hand-off views, ``doc/handoff.rst``).
 
 Measured figures
 ----------------
 
-The figures below are at the slow corner unless a row says otherwise. Power and IR drop are taken at the typical corner on the SRAMs' typical views, and they are estimates. The flat figures come from the project's checks on the sign-off outputs of both levels (Project checks, section Latest results), which the run record named in their rows gives. They carry the constraints' 5% late derate at every pin.
+The figures below are at the slow corner unless a row says otherwise. Power and IR drop are taken at the typical corner on the SRAMs' typical views, and they are estimates. The flat figures come from the project's checks on the sign-off outputs of both levels (Project checks, section Latest results). They carry the constraints' 5% late derate at every pin, except the clock tree paths of the views, which carry none.
 
 Clock
 ~~~~~
@@ -243,65 +245,69 @@ Clock
      - Limit
      - Run record
    * - Block insertion delay, pin to the latest register (flat)
-     - 4.586 ns
+     - 4.445 ns
      - 5.1 ns
-     - ``runs/2026-12-21-release-1.0.rst``
+     - ``runs/2026-12-22-release-1.1.rst``
    * - Block register skew, top and partitions (flat)
-     - 0.482 ns, 0.295 ns at the fast corner
+     - 0.506 ns
      - 0.6 ns
-     - ``runs/2026-12-21-release-1.0.rst``
+     - ``runs/2026-12-22-release-1.1.rst``
+   * - Block insertion delay and register skew at the typical and fast corners (flat)
+     - 2.895 and 0.379 ns, 2.029 and 0.306 ns
+     -
+     - ``runs/2026-12-22-top-view-clock-paths.rst``
    * - Top registers, earliest, mean and latest (flat)
-     - 4.104, 4.246, 4.367 ns
+     - 3.939, 4.109, 4.281 ns
      -
-     - ``runs/2026-12-21-release-1.0.rst``
+     - ``runs/2026-12-22-top-view-clock-paths.rst``
    * - ``u_partition0`` registers (flat)
-     - 4.253, 4.386, 4.586 ns
+     - 4.155, 4.276, 4.445 ns
      -
-     - ``runs/2026-12-21-release-1.0.rst``
+     - ``runs/2026-12-22-top-view-clock-paths.rst``
    * - ``u_partition3`` registers (flat)
-     - 4.215, 4.347, 4.548 ns
+     - 4.117, 4.237, 4.406 ns
      -
-     - ``runs/2026-12-21-release-1.0.rst``
+     - ``runs/2026-12-22-top-view-clock-paths.rst``
    * - Memory clock lead on the registers, partition and top (flat)
-     - 0.613, 0.564 ns
+     - 0.603, 0.524 ns
      -
-     - ``runs/2026-12-21-release-1.0.rst``
-   * - Top alone with the partitions as views, latency, register skew and port-register skew
-     - 4.023, 0.850 (judged only at ports) and 0.636 ns
+     - ``runs/2026-12-22-top-view-clock-paths.rst``
+   * - Top alone with the partitions as views, mean register arrival, register skew and port-register skew
+     - 3.890, 0.547 (judged only at ports) and 0.429 ns
      -
-     - ``runs/2026-12-21-release-1.0.rst``
+     - ``runs/2026-12-22-release-1.1.rst``
+   * - The same mean at the typical and fast corners
+     - 2.474 and 1.695 ns
+     -
+     - ``runs/2026-12-22-top-view-clock-paths.rst``
    * - Top clock-pin slew, typical
-     - 78.3 ps
+     - 76.0 ps
      - 150 ps
-     - ``runs/2026-12-21-release-1.0.rst``
-   * - Partition alone from its clock pin, latency, skew and port-register skew
-     - 1.498, 0.324 and 0.196 ns
+     - ``runs/2026-12-22-release-1.1.rst``
+   * - Partition alone from its clock pin, mean register arrival, skew and port-register skew
+     - 1.468, 0.280 and 0.165 ns
      - 0.5 ns at ports
-     - ``runs/2026-12-21-release-1.0.rst``
+     - ``runs/2026-12-22-release-1.1.rst``
+   * - The same mean at the typical and fast corners
+     - 0.933 and 0.631 ns
+     -
+     - ``runs/2026-12-22-top-view-clock-paths.rst``
    * - Partition clock-pin slew, typical
-     - 97.4 ps
+     - 52.4 ps
      - 150 ps
-     - ``runs/2026-12-21-release-1.0.rst``
-   * - Top alone, ``core_clk`` latency at the typical and fast corners
-     - 2.556 and 1.747 ns
+     - ``runs/2026-12-22-release-1.1.rst``
+   * - ``core_clk`` clock tree path of the top's views from commit 54cab8b on, minimum and maximum (no derate)
+     - 3.367 and 4.203 ns, 2.150 and 2.731 ns at typical, 1.475 and 1.909 ns at fast. Release 1.1's views: 2.601 and 2.657 ns
      -
-     - ``runs/2026-12-21-release-1.0.rst``
-   * - Partition alone, latency at the typical and fast corners
-     - 0.954 and 0.648 ns
-     -
-     - ``runs/2026-12-21-release-1.0.rst``
-   * - Block insertion delay and register skew at the fast corner (flat)
-     - 2.079 ns and 0.295 ns
-     -
-     - ``runs/2026-12-21-release-1.0.rst``
+     - ``runs/2026-12-22-top-view-clock-paths.rst``
    * - ``cfg_clk`` registers, earliest to latest (flat), slow and fast
-     - 1.149 to 1.289 ns, 0.487 to 0.549 ns
+     - 1.161 to 1.243 ns, 0.488 to 0.533 ns
      -
-     - ``runs/2026-12-21-release-1.0.rst``, section After the release
+     - ``runs/2026-12-22-top-view-clock-paths.rst``
    * - ``tck`` registers on the rising edge (flat), slow and fast
-     - 2.874 to 3.488 ns, 1.346 to 1.672 ns. The one falling-edge register 3.763 and 1.669 ns after that edge
+     - 2.930 to 3.411 ns, 1.319 to 1.564 ns. The one falling-edge register 3.500 and 1.528 ns after that edge
      -
-     - ``runs/2026-12-21-release-1.0.rst``, section After the release
+     - ``runs/2026-12-22-top-view-clock-paths.rst``
 
 Power
 ~~~~~
@@ -315,31 +321,31 @@ Power
      - Limit
      - Run record
    * - Block power, sustained workload (flat, estimate)
-     - 136.9 mW (top 22.0, each partition 28.3 to 28.9)
+     - 139.6 mW (top 22.1, each partition 28.9 to 29.6)
      -
-     - ``runs/2026-12-21-release-1.0.rst``
+     - ``runs/2026-12-22-release-1.1.rst``
    * - Block power, BIST run (flat, estimate)
-     - 216.7 mW (top 30.0, each partition 46.7)
+     - 219.0 mW (top 30.1, each partition 47.2)
      -
-     - ``runs/2026-12-21-release-1.0.rst``
+     - ``runs/2026-12-22-release-1.1.rst``
    * - Top power over the BIST run, as sign-off takes it for IR drop (estimate)
-     - 202.16 mW
+     - 204.58 mW
      -
-     - ``runs/2026-12-21-release-1.0.rst``
+     - ``runs/2026-12-22-release-1.1.rst``
    * - Partition power over the BIST run, as sign-off takes it (estimate)
-     - 43.46 mW
+     - 44.04 mW
      -
-     - ``runs/2026-12-21-release-1.0.rst``
+     - ``runs/2026-12-22-release-1.1.rst``
    * - Top static IR drop, worst rail (estimate)
-     - 0.355% (4.26 mV)
+     - 0.359% (4.31 mV)
      - 1.0%
-     - ``runs/2026-12-21-release-1.0.rst``
+     - ``runs/2026-12-22-release-1.1.rst``
    * - Partition static IR drop, worst rail (estimate)
-     - 0.080% (0.96 mV)
+     - 0.088% (1.05 mV)
      - 0.6%
-     - ``runs/2026-12-21-release-1.0.rst``
+     - ``runs/2026-12-22-release-1.1.rst``
    * - Block static IR drop, the sum of both levels (estimate)
-     - 0.435%, and 0.54% at 1.25 times the power
+     - 0.447%, and 0.56% at 1.25 times the power
      - 1.6%, 2.0%
      - Sum of the two rows above
 
@@ -357,23 +363,23 @@ Test
    * - Input rate, pixels spread evenly
      - 1,000 events per 1,000 cycles
      - 990
-     - ``runs/2026-12-21-release-1.0.rst``
+     - ``runs/2026-12-22-release-1.1.rst``
    * - One partition, distinct pixels hit every frame
      - 2.00 cycles per event
      - 2.0
-     - ``runs/2026-12-21-release-1.0.rst``
+     - ``runs/2026-12-22-release-1.1.rst``
    * - One hot pixel in all four streams
      - 2.50 cycles per event
      - 4.0
-     - ``runs/2026-12-21-release-1.0.rst``
+     - ``runs/2026-12-22-release-1.1.rst``
    * - Pixels hit every second frame
      - 1,000 events per 1,000 cycles
      -
-     - ``runs/2026-12-21-release-1.0.rst``
+     - ``runs/2026-12-22-top-view-clock-paths.rst``, from the release's bench
    * - Readout stall per period at the ports, ``res_tready`` high
      - 313 to 319 cycles, against about 310 counted from the RTL (Specification, section Throughput)
      -
-     - ``runs/2026-12-21-readout-stall.rst``, run ``+test=workload``
+     - ``runs/2026-12-21-readout-stall.rst``, run ``+test=workload``, and ``runs/2026-12-22-release-1.1.rst``
    * - The same with ``res_tready`` high in half of the cycles
      - 311 to 950 cycles, the longest after a hold of 600 cycles on one beat
      -
@@ -385,17 +391,17 @@ Test
    * - BIST through the TAP, ``BIST_CTRL`` to the first status read that shows done, RTL
      - 10,835 core cycles
      - 50,000
-     - ``runs/2026-12-21-release-1.0.rst``
+     - ``runs/2026-12-22-release-1.1.rst``
    * - The same on the routed netlists of both levels
-     - 10,506 core cycles at zero delay, pass. A fault run reports exactly the two macros with stuck cells, each at its own address. With the slow corner's delays from the sign-off extraction, 10,506 core cycles, pass (``runs/2026-12-21-bist-sdf.rst``)
+     - 10,506 core cycles at zero delay and with the slow corner's delays from the sign-off extraction, pass. A fault run reports exactly the two macros with stuck cells, each at its own address
      - 50,000
-     - ``runs/2026-12-21-release-1.0.rst``, ``runs/2026-12-21-bist-gatesim.rst``
+     - ``runs/2026-12-22-release-1.1.rst``
    * - Scan chains
-     - 16 chains of 877 or 878 flip-flops, each with a partition segment of 654
+     - 16 chains of 869 to 885 flip-flops (1.8% apart), each with a partition segment of 654, and 45 lockup latches at the top
      - Within 5%
-     - ``runs/2026-12-21-release-1.0.rst``
+     - ``runs/2026-12-22-release-1.1.rst``
    * - One load of the longest chain at 25 MHz
-     - 35.1 us
+     - 35.4 us
      -
      - From the row above
 
@@ -410,15 +416,26 @@ Open items
      - State
    * - Scan-only wiring
      - Counted in full (chain links, lockup nets, scan ports and the scan-enable and ``scan_mode`` trees), the scan-only wiring of release 1.1 is 480.9 of 5,936.4 mm of the block's routed wire, 8.10% against 8%, down from 9.28% in release 1.0. This is the one miss of the project's own checks, and it stands in ``signoff/pending`` (row ``check_scan_wire``). The miss does not change the views or the test pins. The scan-enable trees take 56.0 mm at the top and 39.9 mm in each partition, and the top's chains 136.1 mm (``runs/2026-12-22-release-1.1.rst``, ``runs/2026-12-21-scan-wire-attempts.rst``).
+   * - Clock tree paths of release 1.1's top views
+     - The hand-off of commit 6214846 gives ``core_clk`` a maximum clock tree path of 2.657 ns at the slow corner against 4.233 ns flat, because the paths end at the partitions' clock pins. Balance your tree to table Clock with those views. A hand-off rebuilt from commit 54cab8b on carries the flat arrivals and checks them (``runs/2026-12-22-top-view-clock-paths.rst``).
+   * - Liberty arcs on the nominal extraction
+     - Both levels' Liberty views are written on the flow's nominal extraction at every corner, while sign-off times the slow corner with 1.12 times the wire capacitance and the fast corner with 0.88 times. The flat timing check covers the block at both corners with sign-off's extraction. No run has measured how far the views' port arcs would move. The top's clock tree paths from commit 54cab8b on are taken on sign-off's factors.
    * - Blockage cut back at the pins
      - Release 1.0's LEFs blocked every pin of both levels, the top's TopMetal2 taps included. The flow now leaves each pin open. Release 1.1's top was built and signed off against the partition's new LEF, and its ``make handoff`` found none of the 339 and 341 pin shapes covered (``runs/2026-12-22-release-1.1.rst``). No router outside the block has connected to them.
    * - Metal fill and density
      - The flow adds no metal fill to either level, and no run checked density: sign-off's DRC leaves it out. Fill the block with the chip and run the kit's density rules on the whole die.
-   * - Figures not yet recorded
-     - The block's flat insertion delay at the typical corner is not measured, because the flat checks read the slow and fast extractions only. The top's own registers, with the partitions as views, arrive at 2.556 ns there.
+   * - Gate-level BIST with delays
+     - The BIST simulation with delays ran with the slow corner's delays only, in Icarus, which checks no setup or hold time (``runs/2026-12-21-bist-sdf.rst``, ``runs/2026-12-22-release-1.1.rst``). No run with the fast corner's delays was made.
    * - Netlist and SPEF of the hand-off
-     - The netlist is written from the final database with the antenna diodes, which the SPEF files name, and the SPEF files are sign-off's own extraction at each corner, so a timer that reads both keeps the parasitics of every net. ``make handoff`` reads each mode's constraints back on these views alone and prints the slack beside sign-off's (Hand-off views, ``doc/handoff.rst``, section How the views are checked). The check reads the kit's standard-cell Liberty, revision 0.1.4, where the flow and sign-off read the platform's revision 0.1.3, so its slack differs from sign-off's by the library revision.
-   * - Clock tree path of the top's views
-     - The clock tree path that the top's Liberty views give ``core_clk`` is not the block's insertion delay and falls well short of it. Balance your tree to table Clock, not to the view.
+     - The netlist is written from the final database with the antenna diodes, which the SPEF files name, and the SPEF files are sign-off's own extraction at each corner, so a timer that reads both keeps the parasitics of every net. ``make handoff`` reads each mode's constraints back on these views alone and prints the slack beside sign-off's (Hand-off views, ``doc/handoff.rst``, section How the views are checked). The check reads the kit's standard-cell Liberty, revision 0.1.4, where the flow and sign-off read the platform's revision 0.1.3, so its slack differs from sign-off's by the library revision. In release 1.1 it gave at worst 0.048 ns less setup slack in the partition and 0.051 ns less hold slack at the top (``runs/2026-12-22-release-1.1.rst``, section Hand-off).
    * - Antennas at the block's pins
-     - The block puts no diode at its own ports beyond the few that the router's antenna repair adds. The hand-off LEF gives each pin's gate and diffusion area on its net inside the block, but not the block's own metal on that net (``ANTENNAPARTIALMETALAREA``). Where your check needs the partial metal area, put a diode on your nets at the input pins.
+     - The block puts no diode at its own ports beyond the few that the router's antenna repair adds. The hand-off LEF gives each pin's gate and diffusion area on its net inside the block, but not the block's own metal on that net (``ANTENNAPARTIALMETALAREA``). Where your check needs the partial metal area, put a diode on your nets at the input pins. Release 1.1's own hand-off LEFs, written at commit 6214846, carry no antenna areas.
+
+Release 1.2
+-----------
+
+.. note::
+
+   This section is reserved for release 1.2, which is not released. Every statement and figure above is release 1.1's.
+
+Release 1.2 will be ECO 1 on release 1.1's databases: a header beat ahead of every result packet, which takes a packet from 264 to 265 beats, and ``IDCODE`` version 2 (Interface, sections Result stream, Packet header and Test access port). This section will give its commit, its sign-off record and the figures of these notes that it changes.

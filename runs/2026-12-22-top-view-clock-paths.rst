@@ -85,6 +85,20 @@ typ     2.895      0.379  2.516 to 2.735  0.337, 0.382
 fast    2.029      0.306  1.723 to 1.874  0.229, 0.257
 ======  =========  =====  ==============  ==============================
 
+Some of its lines, minimum, mean and maximum in ns:
+
+.. code-block:: text
+
+   clock_tree: slow  top            register    3173    3.939    4.109    4.281
+   clock_tree: slow  u_partition0   register    2620    4.155    4.276    4.445
+   clock_tree: slow  u_partition3   register    2620    4.117    4.237    4.406
+   clock_tree: slow  cfg_clk        rise edge    449    1.161    1.197    1.243 (reported, not judged)
+   clock_tree: slow  tck            rise edge    198    2.930    3.052    3.411 (reported, not judged)
+   clock_tree: slow  tck            fall edge      1    3.500    3.500    3.500 (reported, not judged)
+   clock_tree: fast  cfg_clk        rise edge    449    0.488    0.509    0.533 (reported, not judged)
+   clock_tree: fast  tck            rise edge    198    1.319    1.369    1.564 (reported, not judged)
+   clock_tree: fast  tck            fall edge      1    1.528    1.528    1.528 (reported, not judged)
+
 The script prints the memory lead at the slow corner only. At typ and fast it is taken here from the group means that it prints, the same way (``u_partition0`` for the partition).
 
 Mean register arrival as sign-off takes it (midway between early and late, the top with the partitions as views, and the partition alone), from the release's ``report.json``: top 3.890, 2.474 and 1.695 ns, partition 1.468, 0.933 and 0.631 ns at slow, typ and fast. The release's bench gave 1,000 events per 1,000 cycles with pixels hit every second frame (``test=alternate``).
