@@ -164,6 +164,8 @@ The gate-level BIST of the release ran at zero delay, as in every earlier run (`
 After the release
 -----------------
 
+The commits after 1c16ff9 up to 65cbf27 add the bench's stall report (``runs/2026-12-21-readout-stall.rst``), the report of the slow clocks below and the gate-level BIST with SDF delays (``make bist-sdf``), and change comments and documents. They change no input of a flow stage. The release 1.1 work that follows rebuilds both levels. Where tags are kept, the tag ``v1.0`` names 1c16ff9.
+
 ``scripts/clock_tree`` gained a report of the ``cfg_clk`` and ``tck`` register arrivals in commit bcbba4b, and it ran once at that commit on the release's two sign-off output folders, with sign-off's extraction. The ``core_clk`` figures equal the release's, and the new lines are reported, not judged::
 
    clock_tree: slow  cfg_clk        rise edge    442    1.149    1.211    1.289 (reported, not judged)

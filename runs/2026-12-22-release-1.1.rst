@@ -131,7 +131,12 @@ top        shift   slow    3.759 (3.756)        0.294 (0.345)
 
 Every mode passes with no unmatched object and no unconstrained endpoint. ``scripts/scan_chain_definition`` traced every chain through the hand-off netlists, and ``scripts/check_lef_pins`` found none of the 339 and 341 pin shapes covered by a blockage.
 
+Continuous integration
+----------------------
+
+No CI run was made on 6214846 itself. Before the release, clean clones of commit cfcf348 and of 27d3e81, the candidate's flow, passed ``.ci/run`` with 14 of 14 steps in 436 s and 474 s. After it, a clean clone of commit 715ee3a, which adds the three checks above, passed with an empty home folder, 14 of 14 steps in 385 s.
+
 Not run
 -------
 
-The typical-corner flat insertion delay and a gate-level BIST with fast-corner delays were not run. The release is named by its commit, 6214846; a tag ``v1.1`` marks it in the work repository.
+The typical-corner flat insertion delay and a gate-level BIST with fast-corner delays were not run. The typical corner was measured later on this run's sign-off outputs (``runs/2026-12-22-top-view-clock-paths.rst``). The release is named by its commit, 6214846; a tag ``v1.1`` marks it in the work repository.
