@@ -129,4 +129,4 @@ Scan chains
 
 The flow and sign-off read the standard-cell Liberty of the flow's platform, revision 0.1.3, while ``$PDK_ROOT`` holds revision 0.1.4, whose tables differ. The check reads the kit's, so its slack differs from sign-off's by the library revision. To compare on the flow's library, run the check by hand with ``--stdcell-dir $FLOW_HOME/platforms/ihp-sg13g2/lib``, so that it reads the same Liberty as sign-off. No run with that option is recorded.
 
-``make handoff-cases`` shows each check fail on a broken input, using the hand-off that ``make handoff`` wrote. ``tests/cases/handoff/partition_func_broken.sdc`` misspells a port, names a clock that does not exist and leaves the other ports without delays. ``scan_chain_length.awk`` states one chain a flip-flop shorter than its segments, ``scan_order_swapped.awk`` lists two flip-flops of a top segment in the wrong order, and ``scan_return_swapped.awk`` does the same in a return segment. ``lef_blockage_over_pins.awk`` lays a rectangle over the whole block on every blocked layer of each level's LEF again, as release 1.0 wrote it. ``lef_gate_area_dropped.awk`` drops the first ``ANTENNAGATEAREA`` line of each level's hand-off LEF, which ``scripts/lef_antenna`` must fail. ``top_clock_tree_path_partitions_left_out.awk`` takes the partition view's own clock tree paths off the top's slow ``core_clk`` paths, which gives about what ``write_timing_model`` alone wrote, and the clock tree path check must fail the slow view and pass the other two. ``make lef-pins`` runs the LEF check on the flow's own LEFs and on that case without a hand-off or a sign-off output, so you can run it right after ``make top-abstract``.
+``make handoff-cases`` shows each check fail on a broken input, using the hand-off that ``make handoff`` wrote. ``tests/cases/handoff/partition_func_broken.sdc`` misspells a port, names a clock that does not exist and leaves the other ports without delays. ``scan_chain_length.awk`` states one chain a flip-flop shorter than its segments, ``scan_order_swapped.awk`` lists two flip-flops of a top segment in the wrong order, and ``scan_return_swapped.awk`` does the same in a return segment. ``lef_blockage_over_pins.awk`` lays a rectangle over the whole block on every blocked layer of each level's LEF again, as release 1.0 wrote it. ``lef_gate_area_dropped.awk`` drops the first ``ANTENNAGATEAREA`` line of each level's hand-off LEF, which ``scripts/lef_antenna`` must fail. ``top_clock_tree_path_partitions_left_out.awk`` takes the partition view's own clock tree paths off the top's slow ``core_clk`` paths, so that they leave the partitions' tree out as release 1.1's views did, and the clock tree path check must fail the slow view and pass the other two. ``make lef-pins`` runs the LEF check on the flow's own LEFs and on that case without a hand-off or a sign-off output, so you can run it right after ``make top-abstract``.
