@@ -21,9 +21,11 @@ set factor [dict get { slow 1.12 typ 1.0 fast 0.88 } $corner]
 proc scaled_spef { spef copy factor } {
   set input [open $spef]
   set output [open $copy w]
+  set scaled 0
   while { [gets $input line] >= 0 } {
     if { [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit] } {
       puts $output "*C_UNIT [expr { $value * $factor }] $unit"
+      set scaled 1
       break
     }
     puts $output $line
@@ -31,6 +33,9 @@ proc scaled_spef { spef copy factor } {
   fcopy $input $output
   close $input
   close $output
+  if { !$scaled } {
+    error "view_clock_paths: $spef has no *C_UNIT line to scale"
+  }
   return $copy
 }
 read_spef [scaled_spef $::env(VIEW_TOP_SPEF) $::env(VIEW_WORK)/mtc_top_$corner.spef $factor]
