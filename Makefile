@@ -296,16 +296,26 @@ $(STAMPS)/top-final.done: $(STAMPS)/top-eco.done $(STAMPS)/partition-final.done
 	  --out $(TOP_RESULTS)/6_final.png
 	touch $@
 
-# Clock tree paths of the top's view at corner $(1)
+# Clock tree paths of the top's view at corner $(1), from the top's
+# results, objects and logs in $(2), $(3) and $(4)
 define view_clock_paths
-	VIEW_CORNER=$(1) VIEW_LIB=$(TOP_RESULTS)/mtc_top_$(1).lib VIEW_LIBS="$(call flow_libraries,$(1))" VIEW_WORK=$(TOP_OBJECTS)/views \
-	  VIEW_PARTITION_NETLIST=$(TOP_OBJECTS)/views/mtc_partition.v VIEW_PARTITION_SPEF=$(PARTITION_RESULTS)/6_final.spef \
-	  VIEW_TOP_NETLIST=$(TOP_OBJECTS)/views/mtc_top.v VIEW_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	VIEW_CORNER=$(1) VIEW_LIB=$(2)/mtc_top_$(1).lib VIEW_LIBS="$(call flow_libraries,$(1))" VIEW_WORK=$(3)/views \
+	  VIEW_PARTITION_NETLIST=$(3)/views/mtc_partition.v VIEW_PARTITION_SPEF=$(PARTITION_RESULTS)/6_final.spef \
+	  VIEW_TOP_NETLIST=$(3)/views/mtc_top.v VIEW_TOP_SPEF=$(2)/6_final.spef \
 	  VIEW_SDC=$(CURDIR)/constraints/mtc_top/func.sdc \
-	  sta -no_splash -threads 1 -exit flow/mtc_top/view_clock_paths.tcl > $(TOP_LOGS)/views_clock_paths_$(1).log 2>&1 || true
-	@grep '^view_clock_paths:' $(TOP_LOGS)/views_clock_paths_$(1).log || true
-	@grep -q '^view_clock_paths: wrote' $(TOP_LOGS)/views_clock_paths_$(1).log || \
-	  { grep -m5 -E '^(Error|ERROR)' $(TOP_LOGS)/views_clock_paths_$(1).log; echo "top: flat clock tree paths failed at $(1)"; exit 1; }
+	  sta -no_splash -threads 1 -exit flow/mtc_top/view_clock_paths.tcl > $(4)/views_clock_paths_$(1).log 2>&1 || true
+	@grep '^view_clock_paths:' $(4)/views_clock_paths_$(1).log || true
+	@grep -q '^view_clock_paths: wrote' $(4)/views_clock_paths_$(1).log || \
+	  { grep -m5 -E '^(Error|ERROR)' $(4)/views_clock_paths_$(1).log; echo "top: flat clock tree paths failed at $(1)"; exit 1; }
+endef
+
+# Netlists of both levels for the top views' clock tree paths, into $(1)
+define view_netlists
+	mkdir -p $(1)/views
+	HANDOFF_DB=$(PARTITION_RESULTS)/6_final.odb HANDOFF_OUT=$(1)/views/mtc_partition.v \
+	  openroad -no_splash -no_init -threads 1 -exit flow/common/write_handoff_netlist.tcl > $(2)/views_netlist_mtc_partition.log 2>&1
+	HANDOFF_DB=$(3)/6_final.odb HANDOFF_OUT=$(1)/views/mtc_top.v \
+	  openroad -no_splash -no_init -threads 1 -exit flow/common/write_handoff_netlist.tcl > $(2)/views_netlist_mtc_top.log 2>&1
 endef
 
 # The top's views then get their clock tree paths from a flat session of
@@ -318,14 +328,10 @@ $(STAMPS)/top-abstract.done: $(STAMPS)/top-final.done $(STAMPS)/top-abstract.sha
 	    run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner; \
 	done
 	@echo "top: flat clock tree paths of the views"
-	mkdir -p $(TOP_OBJECTS)/views
-	HANDOFF_DB=$(PARTITION_RESULTS)/6_final.odb HANDOFF_OUT=$(TOP_OBJECTS)/views/mtc_partition.v \
-	  openroad -no_splash -no_init -threads 1 -exit flow/common/write_handoff_netlist.tcl > $(TOP_LOGS)/views_netlist_mtc_partition.log 2>&1
-	HANDOFF_DB=$(TOP_RESULTS)/6_final.odb HANDOFF_OUT=$(TOP_OBJECTS)/views/mtc_top.v \
-	  openroad -no_splash -no_init -threads 1 -exit flow/common/write_handoff_netlist.tcl > $(TOP_LOGS)/views_netlist_mtc_top.log 2>&1
-	$(call view_clock_paths,slow)
-	$(call view_clock_paths,typ)
-	$(call view_clock_paths,fast)
+	$(call view_netlists,$(TOP_OBJECTS),$(TOP_LOGS),$(TOP_RESULTS))
+	$(call view_clock_paths,slow,$(TOP_RESULTS),$(TOP_OBJECTS),$(TOP_LOGS))
+	$(call view_clock_paths,typ,$(TOP_RESULTS),$(TOP_OBJECTS),$(TOP_LOGS))
+	$(call view_clock_paths,fast,$(TOP_RESULTS),$(TOP_OBJECTS),$(TOP_LOGS))
 	touch $@
 
 .PHONY: all
@@ -363,8 +369,8 @@ top-gds-picture: $(STAMPS)/top-final.done
 top-held-ports:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report_held_ports.tcl RUN_LOG_NAME_STEM=held_ports_$(STAGE) REPORT_SOURCE=$(STAGE)
 
-include mk/handoff.mk
 include mk/eco.mk
+include mk/handoff.mk
 
 # Sign-off
 # Each level is built to GDS and judged in full, the partition first. The

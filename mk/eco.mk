@@ -129,6 +129,11 @@ $(STAMPS)/eco1-abstract.done: $(STAMPS)/eco1-final.done $(STAMPS)/eco1-abstract.
 	  $(ECO1_FLOW) CORNERS=$$corner VIEW_SOURCE=6_final \
 	    run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner; \
 	done
+	@echo "eco1: flat clock tree paths of the views"
+	$(call view_netlists,$(ECO1_OBJECTS),$(ECO1_LOGS),$(ECO1_RESULTS))
+	$(call view_clock_paths,slow,$(ECO1_RESULTS),$(ECO1_OBJECTS),$(ECO1_LOGS))
+	$(call view_clock_paths,typ,$(ECO1_RESULTS),$(ECO1_OBJECTS),$(ECO1_LOGS))
+	$(call view_clock_paths,fast,$(ECO1_RESULTS),$(ECO1_OBJECTS),$(ECO1_LOGS))
 	touch $@
 
 # List the cells that the ECO added and removed, for sign-off's [frozen]

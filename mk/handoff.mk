@@ -2,13 +2,18 @@
 
 # Sources of the views
 # Each level's GDS, LEF, Liberty and database come from its flow results,
-# and its parasitics from the sign-off run that judged that database. To
-# build the hand-off from copies while the flow rewrites its results, point
-# the results at the copies and empty HANDOFF_VIEWS_DONE.
+# and its parasitics from the sign-off run that judged that database. The
+# top is ECO 1's. To build the hand-off from copies while the flow
+# rewrites its results, point the results at the copies and empty
+# HANDOFF_VIEWS_DONE. Release 1.1's top takes
+# HANDOFF_TOP_RESULTS=$(TOP_RESULTS) HANDOFF_SIGNOFF_mtc_top=build/signoff/mtc_top
+# and HANDOFF_VIEWS_DONE="$(STAMPS)/partition-abstract.done $(STAMPS)/top-abstract.done".
 HANDOFF_PARTITION_RESULTS ?= $(PARTITION_RESULTS)
-HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
-HANDOFF_VIEWS_DONE ?= $(STAMPS)/partition-abstract.done $(STAMPS)/top-abstract.done
+HANDOFF_TOP_RESULTS ?= $(ECO1_RESULTS)
+HANDOFF_VIEWS_DONE ?= $(STAMPS)/partition-abstract.done $(STAMPS)/eco1-abstract.done
 SIGNOFF_OUT ?= build/signoff
+HANDOFF_SIGNOFF_mtc_partition ?= $(SIGNOFF_OUT)/mtc_partition
+HANDOFF_SIGNOFF_mtc_top ?= $(SIGNOFF_OUT)/mtc_top-eco1
 HANDOFF_JOBS ?= 4
 HANDOFF_LOGS = $(HANDOFF)/logs
 
@@ -31,15 +36,15 @@ HANDOFF_CELL_FUNCTIONS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13
 # its database.
 define handoff_level
 	@echo "handoff: $(1) from $(2)"
-	@test -f $(SIGNOFF_OUT)/$(1)/report.json || \
-	  { echo "handoff: FAIL no sign-off output in $(SIGNOFF_OUT)/$(1); run its sign-off or set SIGNOFF_OUT"; exit 1; }
+	@test -f $(HANDOFF_SIGNOFF_$(1))/report.json || \
+	  { echo "handoff: FAIL no sign-off output in $(HANDOFF_SIGNOFF_$(1)); run its sign-off or set SIGNOFF_OUT"; exit 1; }
 	@jq -r '.inputs | to_entries[] | select(.key | test("/base/(6_final[.](odb|gds)|mtc_partition([.]lef|_(slow|typ|fast)[.]lib))$$")) | "\(.value)  \(.key)"' \
-	  $(SIGNOFF_OUT)/$(1)/report.json | \
+	  $(HANDOFF_SIGNOFF_$(1))/report.json | \
 	  sed -E 's#  .*/mtc_partition/base/#  $(HANDOFF_PARTITION_RESULTS)/#; s#  .*/mtc_top/base/#  $(HANDOFF_TOP_RESULTS)/#' > $(HANDOFF_LOGS)/$(1)_signed.sha256
 	@grep -q '6_final.odb$$' $(HANDOFF_LOGS)/$(1)_signed.sha256 || \
-	  { echo "handoff: FAIL $(SIGNOFF_OUT)/$(1)/report.json names no final database"; exit 1; }
+	  { echo "handoff: FAIL $(HANDOFF_SIGNOFF_$(1))/report.json names no final database"; exit 1; }
 	@sha256sum --check --quiet $(HANDOFF_LOGS)/$(1)_signed.sha256 || \
-	  { echo "handoff: FAIL $(SIGNOFF_OUT)/$(1) judged other files than $(2)"; exit 1; }
+	  { echo "handoff: FAIL $(HANDOFF_SIGNOFF_$(1)) judged other files than $(2)"; exit 1; }
 	@for view in $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typ.lib $(2)/$(1)_fast.lib; do \
 	  test $$view -nt $(2)/6_final.odb || { echo "handoff: FAIL $$view is older than $(2)/6_final.odb"; exit 1; }; \
 	done
@@ -48,11 +53,11 @@ define handoff_level
 	cp $(2)/$(1)_slow.lib $(2)/$(1)_typ.lib $(2)/$(1)_fast.lib $(HANDOFF)/$(1)/
 	scripts/lef_antenna --db $(2)/6_final.odb --lef $(2)/$(1).lef $(HANDOFF_CELL_LEF) \
 	  --out $(HANDOFF)/$(1)/$(1).lef --log $(HANDOFF_LOGS)/$(1)_lef_antenna.log
-	$(foreach corner,slow typ fast,cp $(SIGNOFF_OUT)/$(1)/parasitics/$(CELL_CORNER_$(corner)).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef;)
+	$(foreach corner,slow typ fast,cp $(HANDOFF_SIGNOFF_$(1))/parasitics/$(CELL_CORNER_$(corner)).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef;)
 	HANDOFF_DB=$(2)/6_final.odb HANDOFF_OUT=$(HANDOFF)/$(1)/$(1).v \
 	  openroad -no_splash -no_init -threads 1 -exit flow/common/write_handoff_netlist.tcl > $(HANDOFF_LOGS)/$(1)_netlist.log 2>&1
 	@test ! -s $(HANDOFF_LOGS)/$(1)_netlist.log || { cat $(HANDOFF_LOGS)/$(1)_netlist.log; echo "handoff: FAIL netlist of $(1)"; exit 1; }
-	scripts/write_handoff_sdc --design $(1) --db $(2)/6_final.odb --parasitics $(SIGNOFF_OUT)/$(1)/parasitics \
+	scripts/write_handoff_sdc --design $(1) --db $(2)/6_final.odb --parasitics $(HANDOFF_SIGNOFF_$(1))/parasitics \
 	  --constraints constraints/$(1) --out $(HANDOFF)/$(1) --logs $(HANDOFF_LOGS)/sdc --jobs $(HANDOFF_JOBS) \
 	  $(HANDOFF_LIBERTY) $(3)
 endef
@@ -79,16 +84,16 @@ handoff: $(HANDOFF_VIEWS_DONE)
 	  --partition-out $(HANDOFF)/mtc_partition/mtc_partition_scan_chains.txt \
 	  --top-chains $(HANDOFF_TOP_RESULTS)/scan_chains.txt --top-netlist $(HANDOFF)/mtc_top/mtc_top.v \
 	  --top-out $(HANDOFF)/mtc_top/mtc_top_scan_chains.txt || status=1; \
-	scripts/check_handoff_sdc $(HANDOFF)/mtc_partition --signoff $(SIGNOFF_OUT)/mtc_partition \
+	scripts/check_handoff_sdc $(HANDOFF)/mtc_partition --signoff $(HANDOFF_SIGNOFF_mtc_partition) \
 	  --jobs $(HANDOFF_JOBS) --work $(HANDOFF_LOGS)/check_mtc_partition || status=1; \
-	scripts/check_handoff_sdc $(HANDOFF)/mtc_top --signoff $(SIGNOFF_OUT)/mtc_top --partition $(HANDOFF)/mtc_partition \
+	scripts/check_handoff_sdc $(HANDOFF)/mtc_top --signoff $(HANDOFF_SIGNOFF_mtc_top) --partition $(HANDOFF)/mtc_partition \
 	  --jobs $(HANDOFF_JOBS) --work $(HANDOFF_LOGS)/check_mtc_top || status=1; \
 	scripts/check_lef_pins $(HANDOFF)/mtc_partition/mtc_partition.lef $(HANDOFF)/mtc_top/mtc_top.lef || status=1; \
 	scripts/lef_antenna --db $(HANDOFF_PARTITION_RESULTS)/6_final.odb --lef $(HANDOFF)/mtc_partition/mtc_partition.lef \
 	  $(HANDOFF_CELL_LEF) --log $(HANDOFF_LOGS)/mtc_partition_lef_antenna_check.log || status=1; \
 	scripts/lef_antenna --db $(HANDOFF_TOP_RESULTS)/6_final.odb --lef $(HANDOFF)/mtc_top/mtc_top.lef \
 	  $(HANDOFF_CELL_LEF) --log $(HANDOFF_LOGS)/mtc_top_lef_antenna_check.log || status=1; \
-	OUT=$(HANDOFF_LOGS)/clock_tree scripts/clock_tree --top $(SIGNOFF_OUT)/mtc_top --partition $(SIGNOFF_OUT)/mtc_partition \
+	OUT=$(HANDOFF_LOGS)/clock_tree scripts/clock_tree --top $(HANDOFF_SIGNOFF_mtc_top) --partition $(HANDOFF_SIGNOFF_mtc_partition) \
 	  --jobs $(HANDOFF_JOBS) > $(HANDOFF_LOGS)/clock_tree.log 2>&1; \
 	scripts/check_clock_tree_path --views $(HANDOFF)/mtc_top --flat $(HANDOFF_LOGS)/clock_tree || status=1; \
 	for level in mtc_partition mtc_top; do \
@@ -103,7 +108,7 @@ handoff: $(HANDOFF_VIEWS_DONE)
 .PHONY: handoff-cases
 handoff-cases:
 	@mkdir -p $(HANDOFF_LOGS)/cases
-	@if scripts/check_handoff_sdc $(HANDOFF)/mtc_partition --signoff $(SIGNOFF_OUT)/mtc_partition --only func \
+	@if scripts/check_handoff_sdc $(HANDOFF)/mtc_partition --signoff $(HANDOFF_SIGNOFF_mtc_partition) --only func \
 	  --sdc tests/cases/handoff/partition_func_broken.sdc --work $(HANDOFF_LOGS)/cases/sdc > $(HANDOFF_LOGS)/cases/sdc.log 2>&1; then \
 	  echo "handoff-cases: the constraints check passed a broken SDC"; exit 1; \
 	fi

@@ -391,6 +391,100 @@ foreach inst $locked {
 }
 check_placement
 
+# Move each new register's clock, reset and scan enable to the nearest branch
+# The plan gives these pins the net of one register of the unit, and 37
+# more sinks on one clock leaf would break its slew. Each pin goes instead
+# to the same pin's net of the nearest unchanged register whose net comes
+# from the same source through buffers alone, and no branch takes more
+# than two new sinks.
+proc net_root { net } {
+  set seen 0
+  while { $net ne "NULL" && $seen < 64 } {
+    incr seen
+    if { [llength [$net getBTerms]] > 0 } {
+      return "port [[lindex [$net getBTerms] 0] getName]"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "" } {
+      return ""
+    }
+    set master [[$driver getInst] getMaster]
+    if { ![regexp {^sg13g2_(buf|dlygate)} [$master getName]] } {
+      return "[[$driver getInst] getName] [[$driver getMTerm] getName]"
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+set is_new_register [dict create]
+foreach inst $new_registers {
+  dict set is_new_register [$inst getName] 1
+}
+set registers {}
+foreach other [$block getInsts] {
+  if { ![dict exists $is_new_register [$other getName]] && [[$other getMaster] isSequential] } {
+    set other_box [$other getBBox]
+    lappend registers [list $other [$other_box xMin] [$other_box yMin]]
+  }
+}
+set branch_load [dict create]
+set root_of [dict create]
+foreach pin_name { CLK RESET_B SCE } {
+  foreach inst $new_registers {
+    set iterm [$inst findITerm $pin_name]
+    set root [net_root [$iterm getNet]]
+    if { $root eq "" } {
+      error "eco_patch: [$inst getName]/$pin_name has no source"
+    }
+    set box [$inst getBBox]
+    set best ""
+    set best_distance 0
+    set x [$box xMin]
+    set y [$box yMin]
+    foreach entry $registers {
+      lassign $entry other other_x other_y
+      set distance [expr { abs($other_x - $x) + abs($other_y - $y) }]
+      if { $best ne "" && $distance >= $best_distance } {
+        continue
+      }
+      set other_iterm [$other findITerm $pin_name]
+      if { $other_iterm eq "NULL" || [$other_iterm getNet] eq "NULL" } {
+        continue
+      }
+      set net [$other_iterm getNet]
+      set net_name [$net getName]
+      if { [dict exists $branch_load $net_name] && [dict get $branch_load $net_name] >= 2 } {
+        continue
+      }
+      if { ![dict exists $root_of $net_name] } {
+        dict set root_of $net_name [net_root $net]
+      }
+      if { [dict get $root_of $net_name] ne $root } {
+        continue
+      }
+      set best $net
+      set best_distance $distance
+    }
+    if { $best eq "" } {
+      error "eco_patch: no branch of $root near [$inst getName]"
+    }
+    if { $best ne [$iterm getNet] } {
+      lappend touched [[$iterm getNet] getName]
+      $iterm disconnect
+      $iterm connect $best
+    }
+    lappend touched [$best getName]
+    dict incr branch_load [$best getName]
+  }
+  note "new registers' $pin_name pins on [llength [lsort -unique [lmap inst $new_registers { [[$inst findITerm $pin_name] getNet] getName }]]] branches"
+}
+
 # Stitch each new register into the nearest of the named chains
 # A register of the chain can take a new one behind it when its output
 # net carries exactly one scan input, that of the register after it. The
