@@ -32,3 +32,12 @@ eco1-source:
 	  $(ECO1_SRC)/designs/mtc_top.json build/eco1/src/ $(ECO1)/mtc_top-eco1.json
 	@cmp -s $(ECO1)/mtc_top-eco1.json.new $(ECO1)/mtc_top-eco1.json && rm $(ECO1)/mtc_top-eco1.json.new || mv $(ECO1)/mtc_top-eco1.json.new $(ECO1)/mtc_top-eco1.json
 	@echo "eco1: design description in $(ECO1)/mtc_top-eco1.json"
+
+.PHONY: eco1-unit
+
+# Run the unit testbenches on the patched copy, each also on its mutated copies
+eco1-unit: eco1-source
+	@for unit in history scatter_add collector; do \
+	  OUT=$(ECO1)/unit $(ECO1_SRC)/tests/unit/run.sh $$unit || exit 1; \
+	  OUT=$(ECO1)/unit $(ECO1_SRC)/tests/unit/run.sh $$unit --mutant || exit 1; \
+	done
