@@ -147,3 +147,12 @@ eco1-frozen: $(STAMPS)/eco1-final.done
 	@cmp -s $(ECO1)/frozen.toml $(ECO1_FROZEN) || \
 	  { echo "eco1: FAIL the ECO's added and removed cells differ from $(ECO1_FROZEN); see $(ECO1)/frozen.toml"; exit 1; }
 	@echo "eco1: $(ECO1_FROZEN) lists the ECO's cells"
+
+.PHONY: eco1-unit
+
+# Run the unit testbenches on the patched copy, each also on its mutated copies
+eco1-unit: eco1-source
+	@for unit in history scatter_add collector; do \
+	  OUT=$(ECO1)/unit $(ECO1_SRC)/tests/unit/run.sh $$unit || exit 1; \
+	  OUT=$(ECO1)/unit $(ECO1_SRC)/tests/unit/run.sh $$unit --mutant || exit 1; \
+	done
