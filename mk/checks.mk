@@ -37,11 +37,15 @@ ci-signoff-top:
 	signoff run signoff/mtc_top.toml --only $(SIGNOFF_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/mtc_top.ci || status=$$?; \
 	$(call step_time,$@); exit $$status
 
-# Run the patched RTL's bench, mutants and coverage for ECO 1
+# Run the patched RTL's bench, mutants, coverage, model, unit benches and
+# latency for ECO 1
 ci-eco1:
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory eco1-source || status=$$?; \
 	signoff run signoff/mtc_top-eco1.toml --only $(SIGNOFF_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/mtc_top-eco1.ci || status=$$?; \
+	python3 build/eco1/src/model/test_mtc_model.py || status=$$?; \
+	$(MAKE) --no-print-directory eco1-unit || status=$$?; \
+	DESIGN=build/eco1/mtc_top-eco1.json BENCH=build/eco1/src/tests/latency tests/latency/run.sh || status=$$?; \
 	$(call step_time,$@); exit $$status
 
 # Run the latency simulation

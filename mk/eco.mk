@@ -56,7 +56,7 @@ $(STAMPS)/eco1-synth.sha256: eco1-source
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco1-synth: inputs changed"; fi
 $(eval $(call content_rule,eco1-plan,scripts/eco_flatten scripts/eco_cones flow/common/eco_layout_nets.tcl,$(ECO1_PREFIX)))
 $(eval $(call content_rule,eco1-patch,flow/common/eco_patch.tcl $(TOP_ROUTE),$(ECO1_SCAN_CHAINS) $(ECO1_DIODE_PINS)))
-$(eval $(call content_rule,eco1-repair,$(TOP_ECO)))
+$(eval $(call content_rule,eco1-repair,$(TOP_ECO) flow/mtc_top/eco1_settings.tcl))
 $(eval $(call content_rule,eco1-abstract,$(TOP_ABSTRACT)))
 
 eco1-synth: $(STAMPS)/eco1-synth.done
@@ -91,9 +91,9 @@ $(STAMPS)/eco1-patch.done: $(STAMPS)/eco1-plan.done $(STAMPS)/eco1-patch.sha256
 	@echo "eco1: layout patch on release 1.1's final top"
 	cp $(TOP_RESULTS)/6_final.odb $(ECO1_RESULTS)/5_3_eco_start.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO1_RESULTS)/5_3_eco_start.sdc
-	cp $(TOP_RESULTS)/scan_chains.txt $(ECO1_RESULTS)/scan_chains.txt
+	cp $(TOP_RESULTS)/scan_chains.txt $(ECO1_RESULTS)/5_3_eco_start_chains.txt
 	$(ECO1_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_patch.tcl RUN_LOG_NAME_STEM=5_3_eco_patch \
-	  ECO_START_ODB=5_3_eco_start.odb ECO_START_SDC=5_3_eco_start.sdc \
+	  ECO_START_ODB=5_3_eco_start.odb ECO_START_SDC=5_3_eco_start.sdc ECO_START_CHAINS=5_3_eco_start_chains.txt \
 	  ECO_PLAN=$(ECO1_OBJECTS)/eco_plan.tcl ECO_PREFIX=$(ECO1_PREFIX) ECO_SCAN_CHAINS="$(ECO1_SCAN_CHAINS)" \
 	  ECO_DIODE_PINS="$(ECO1_DIODE_PINS)"
 	touch $@
@@ -104,7 +104,7 @@ $(STAMPS)/eco1-repair.done: $(STAMPS)/eco1-patch.done $(STAMPS)/eco1-repair.sha2
 	rm -f $(ECO1_OBJECTS)/eco_reroute.txt
 	for step in extract probe repair check; do \
 	  $(ECO1_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$step \
-	    ECO_STEP=$$step ECO_SETTINGS=$(CURDIR)/flow/mtc_top/eco_settings.tcl; \
+	    ECO_STEP=$$step ECO_SETTINGS=$(CURDIR)/flow/mtc_top/eco1_settings.tcl ECO_NEW_CELLS=$(ECO1_RESULTS)/eco_patch_cells.txt; \
 	  if [ $$step = probe ]; then \
 	    sed -n 's/.*DRT-1010.* on net \(.*\)$$/\1/p' $(ECO1_LOGS)/5_4_eco_probe.log | sort -u > $(ECO1_OBJECTS)/eco_reroute.txt; \
 	    echo "eco1: $$(wc -l < $(ECO1_OBJECTS)/eco_reroute.txt) wires that the router cannot read back"; \

@@ -245,6 +245,7 @@ proc is_dead { net } {
 }
 set removed_cells {}
 set removed_nets 0
+set orphans {}
 while { [llength $worklist] > 0 } {
   set name [lindex $worklist 0]
   set worklist [lrange $worklist 1 end]
@@ -262,6 +263,7 @@ while { [llength $worklist] > 0 } {
   foreach inst $drivers {
     set master [$inst getMaster]
     if { [$master isSequential] || [$master getType] ne "CORE" || [string match sg13g2_slgcp* [$master getName]] } {
+      lappend orphans "[$inst getName] ([$net getName])"
       set keep 1
       continue
     }
@@ -300,6 +302,16 @@ while { [llength $worklist] > 0 } {
   }
 }
 note "cells removed: [llength $removed_cells], nets removed: $removed_nets"
+
+# Stop where a register, clock gate or macro output lost every load
+# The new netlist reads every boundary output that it keeps, so such a net
+# means that a new cone took another net in its place.
+if { [llength $orphans] > 0 } {
+  foreach orphan $orphans {
+    note "output without a load: $orphan"
+  }
+  error "eco_patch: [llength $orphans] register, clock gate or macro outputs lost every load"
+}
 set removed_file [open $::env(REPORTS_DIR)/eco_removed.txt w]
 foreach name [lsort $removed_cells] {
   puts $removed_file $name
@@ -491,7 +503,7 @@ foreach pin_name { CLK RESET_B SCE } {
 # chains take turns, so that their lengths stay within a register of each
 # other.
 set chain_file $::env(RESULTS_DIR)/scan_chains.txt
-set stream [open $chain_file]
+set stream [open $::env(RESULTS_DIR)/$::env(ECO_START_CHAINS)]
 set chain_lines [split [string trimright [read $stream] "\n"] "\n"]
 close $stream
 set segment_chain [dict create]
@@ -610,6 +622,7 @@ foreach line $chain_lines {
 }
 close $out
 file rename -force $chain_file.new $chain_file
+note "scan chains written to $chain_file"
 
 # Route again every net whose pins changed or moved
 set after_cells [dict create]
@@ -658,6 +671,15 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_patch_antennas.log
 if { ![design_is_routed] } {
   error "eco_patch: unrouted nets are left"
 }
+
+# List the cells that the patch added, which later repair may change
+set new_list [open $::env(RESULTS_DIR)/eco_patch_cells.txt w]
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isFiller] && ![dict exists $before_cells [$inst getName]] } {
+    puts $new_list [$inst getName]
+  }
+}
+close $new_list
 
 # Fill the rows again and join the supplies
 filler_placement $::env(FILL_CELLS)
