@@ -143,6 +143,9 @@ Command                                                         Checks
                                                                 the clocks running, and checks that ``evN_ready``,
                                                                 ``res_tvalid``, ``res_tlast``, ``reg_ack``, ``tdo`` and every
                                                                 ``scan_out`` are 0 or 1 from 200 ns to 5.4 us.
+``scripts/check_reset_x --design DESIGN.json``                  Runs the RTL that ``DESIGN.json`` lists instead of
+                                                                ``designs/mtc_top.json``, such as the patched copy of an ECO
+                                                                (``build/eco1/mtc_top-eco1.json``).
 ==============================================================  ===============================================================
 
 The simulations take the kit's cell models, with the timing checks left out and 0.1 ns on every flip-flop and latch output. The kit's models change ``Q`` in the same time step as their clock, so without that delay a flip-flop whose clock passes through tree buffers takes its neighbour's new value. The SRAMs take the kit's models with ``FUNCTIONAL`` defined.

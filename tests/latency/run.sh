@@ -6,6 +6,8 @@ set -u
 LIMIT=14
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 OUT=${OUT:-$ROOT/build/latency}
+DESIGN=${DESIGN:-designs/mtc_top.json}
+BENCH=${BENCH:-tests/latency}
 SRAM=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 fail() {
@@ -22,18 +24,22 @@ for model in RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_
              RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v; do
   [ -f "$SRAM/$model" ] || fail "missing $SRAM/$model"
 done
+for file in "$DESIGN" "$BENCH/mtc_latency_tb.sv" "$BENCH/sg13g2_slgcp_1.v"; do
+  [ -f "$file" ] || fail "missing $file"
+done
 
 # Take the design's files from its description
-RTL=$(python3 -c "import json; print(' '.join(json.load(open('designs/mtc_top.json'))['files']))") \
-  || fail "cannot read designs/mtc_top.json"
+RTL=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$DESIGN") \
+  || fail "cannot read $DESIGN"
 mkdir -p "$OUT" || fail "cannot create $OUT"
 
+echo "latency: RTL of $DESIGN, bench from $BENCH"
 echo "latency: building in $OUT"
 verilator --binary --timing -Wno-fatal -j 3 --top-module mtc_latency_tb --timescale 1ns/1ps \
   +define+FUNCTIONAL --Mdir "$OUT/obj" -o mtc_latency_tb \
   "$SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$SRAM/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
   "$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$SRAM/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
-  tests/latency/sg13g2_slgcp_1.v $RTL tests/latency/mtc_latency_tb.sv \
+  "$BENCH/sg13g2_slgcp_1.v" $RTL "$BENCH/mtc_latency_tb.sv" \
   > "$OUT/build.log" 2>&1 || fail "build failed, see $OUT/build.log"
 
 echo "latency: running, limit $LIMIT cycles"
