@@ -154,7 +154,7 @@ Run             Simulator  Models                                          Passe
                            fault case                                      each at the case's address, every other macro 0
 ==============  =========  ==============================================  ===================================================
 
-Every run must also read ``0x14D54001`` from ``IDCODE`` and see done within 50,000 core cycles. The count runs from the ``core_clk`` cycle of the Update-DR that starts the run to that of the Capture-DR that first shows done, so it includes up to one status scan (about 1,160 core cycles) after the run ends. The bench also prints how long ``bist_mode`` is high at ``u_partition0``, which is the controller's own run.
+Every run must also read the ``IDCODE`` of ``--idcode`` (release 1.1's ``0x14D54001`` by default) and see done within 50,000 core cycles. The count runs from the ``core_clk`` cycle of the Update-DR that starts the run to that of the Capture-DR that first shows done, so it includes up to one status scan (about 1,160 core cycles) after the run ends. The bench also prints how long ``bist_mode`` is high at ``u_partition0``, which is the controller's own run.
 
 Two simulators are used because neither does both jobs. Icarus is four-state, so an unknown that reaches the status shows as a failure, but it cannot compile the bench's memory models (``tb/mtc_tb_sram_sp.sv``, ``tb/mtc_tb_sram_tp.sv``), whose fault package keeps its stuck cells in a queue of structures. Those models are the only ones that hold stuck cells, and Verilator takes them. It is two-state, so every register starts from a random value (``--x-initial unique`` and ``+verilator+rand+reset+2``, with the seed of ``--seed``, 1 by default). In the Icarus run the cell models are copied without their timing checks and with 0.1 ns on every flip-flop and latch output, because the kit's models change ``Q`` in the same time step as their clock and a netlist's clock passes through tree buffers. In the Verilator runs the clock gate takes the behavioural model of ``tests/latency/sg13g2_slgcp_1.v``, because Liberty gives it no function.
 
@@ -179,6 +179,10 @@ Option                         Effect
 ``--sdf FILE``                  Adds the ``sdf`` run with the delays of ``FILE``
 ``--seed N``                   Seed of the random start of the Verilator runs
 ``--rtl``                      Runs the same bench on the RTL instead of the netlists
+``--design DESIGN.json``       Takes the RTL of ``--rtl`` and the bench's memory models from
+                               ``DESIGN.json`` and its bench folder instead of
+                               ``designs/mtc_top.json`` and ``tb/``
+``--idcode HEX``               Expects ``HEX`` from ``IDCODE`` instead of ``0x14d54001``
 =============================  ===================================================================
 
 The Verilator build uses ``JOBS`` threads (4 by default), and the output goes to ``build/checks/bist_gatesim/`` unless ``OUT`` is set. A whole run takes about 9 minutes, of which the Icarus run takes about 5.5 and the Verilator build about 3.5. Each Verilator run takes about 1 s.
@@ -188,7 +192,7 @@ Power of the two workloads
 
 The static IR drop is judged by the sign-off tool at the power of its ``[power]`` run, and the specification asks for the heavier of the sustained workload and the all-macro BIST run. ``scripts/ir_drop_workloads`` measures both and checks that each sign-off configuration names the heavier run.
 
-The script builds the bench of ``designs/mtc_top.json`` with Verilator on the gate-level netlists. The cell models are written by Yosys from the typical Liberty, and the clock gate takes the model of the latency bench. A window module around the bench stops the run at the start or at the end of its window:
+The script builds the bench of ``designs/mtc_top.json`` (or of the description given with ``--design``) with Verilator on the gate-level netlists, with the memory fault package from the bench's own folder. The cell models are written by Yosys from the typical Liberty, and the clock gate takes the model of the latency bench. A window module around the bench stops the run at the start or at the end of its window:
 
 - ``+test=workload``: 6,000 core cycles from the 200th cycle after the first accepted event, which hold four of the run's five accumulation periods with their readouts;
 - ``+test=bist``: from the rise of ``bist_mode`` at ``u_partition0`` to its fall.
@@ -196,6 +200,33 @@ The script builds the bench of ``designs/mtc_top.json`` with Verilator on the ga
 Verilator's SAIF covers a whole run, so each test is run twice, and ``scripts/saif_activity.py`` takes the window's activity as the difference of the two files, as a toggle density and a duty cycle for every cell pin. It fails when the two runs do not agree up to the start of the window. OpenSTA then sets that activity on the flat netlist (``set_power_activity``, because its SAIF reader takes no ``/`` inside a name, which the netlists' flat names hold) at the typical corner, with the ``func`` constraints, and reports the power of the whole block and of each level. The item of each configuration given with ``--config`` (by default both of ``signoff/``) passes when its ``[power] workload`` names ``test=`` of the heavier run.
 
 The power is an estimate: it is taken at the typical corner, on the parasitics of the chosen input, and without glitches.
+
+Checks of ECO 1
+---------------
+
+ECO 1 changes only the top (Specification, section ECO 1: packet header), so its checks are release 1.1's checks of the top, run on the patched top with release 1.1's partition. ``mk/eco_checks.mk`` lists them:
+
+- ``make eco1-signoff-checks-layout`` runs ``check_scan``, ``scan_shift``, ``check_reset_x``, the latency simulation, ``bist_gatesim``, ``check_hold_buffers``, ``check_scan_wire`` and ``antenna_deck`` on the ECO's layout in ``build/eco1/flow/results/ihp-sg13g2/mtc_top/base`` (``6_final.odb``, ``6_final.v``, ``6_final.gds`` and ``scan_chains.txt``) and the partition's final database and netlist;
+- ``make eco1-signoff-checks-flat`` runs ``flat_timing``, ``clock_tree``, ``scan_enable_timing`` and ``ir_drop_workloads`` on the ECO's sign-off output (``build/signoff/mtc_top-eco1``) and the partition's (``build/signoff/mtc_partition``), so you run it after the ECO's sign-off run.
+
+The partition's own checks (``check_floorplan``, ``check_utilization``, and ``check_scan`` and ``scan_shift`` of the partition alone) are not repeated, because the ECO does not touch the partition. Scratch files go to ``build/eco1/checks/``, so that a check of the ECO can run beside the same check of the release. Hold buffers are compared with the ECO flow's logs (``build/eco1/flow/logs/ihp-sg13g2/mtc_top/base``).
+
+Four scripts read the design description or the ``IDCODE``. Their defaults are release 1.1's, and the ECO's targets pass the ECO's values:
+
+=============================  ===========================================  ==================================================
+Script                         Release 1.1 (default)                        ECO 1
+=============================  ===========================================  ==================================================
+``tests/latency/run.sh``       ``DESIGN=designs/mtc_top.json``,             ``DESIGN=build/eco1/mtc_top-eco1.json``,
+                               ``BENCH=tests/latency``                      ``BENCH=build/eco1/src/tests/latency``
+``scripts/check_reset_x``      ``--design designs/mtc_top.json``            The ECO's netlist, with ``--netlist``
+``scripts/bist_gatesim``       ``--design designs/mtc_top.json``,           ``--design build/eco1/mtc_top-eco1.json``,
+                               ``--idcode 0x14d54001``                      ``--idcode 0x24d54001``
+``scripts/ir_drop_workloads``  ``--design designs/mtc_top.json``, both      ``--design build/eco1/mtc_top-eco1.json``,
+                               configurations of release 1.1                ``--config signoff/mtc_top-eco1.toml``
+                                                                            ``--config signoff/mtc_partition.toml``
+=============================  ===========================================  ==================================================
+
+The latency simulation counts cycles from the input handshake of an event to its last accumulator write, and it holds the accumulation period at 1,000 frames, so no readout falls into it. The header beat that the ECO adds to each result packet therefore does not enter the figure. The simulation runs the patched RTL with the latency bench of the patched copy, which ``make eco1-source`` writes together with the RTL, and with the frozen ``tests/latency`` when there is no copy. ``ir_drop_workloads`` follows a configuration's includes to find its ``[power]`` table, so the ECO's configuration may take the table from the file that it shares with the release.
 
 Failure cases
 -------------
