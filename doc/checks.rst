@@ -228,6 +228,8 @@ Script                         Release 1.1 (default)                        ECO 
 
 The latency simulation counts cycles from the input handshake of an event to its last accumulator write, and it holds the accumulation period at 1,000 frames, so no readout falls into it. The header beat that the ECO adds to each result packet therefore does not enter the figure. The simulation runs the patched RTL with the latency bench of the patched copy, which ``make eco1-source`` writes together with the RTL, and with the frozen ``tests/latency`` when there is no copy. ``ir_drop_workloads`` follows a configuration's includes to find its ``[power]`` table, so the ECO's configuration may take the table from the file that it shares with the release.
 
+Both targets have so far run with release 1.1's top in place of the ECO's, because the ECO's layout had not been built. Every check passed as in release 1.1 except three. ``bist_gatesim`` failed its ``IDCODE`` items as it must, ``check_scan_wire`` failed at 8.10% as in release 1.1, and ``ir_drop_workloads`` failed because ``signoff/mtc_top-eco1.toml`` was missing (``runs/2026-12-22-eco1-checks.rst``).
+
 Failure cases
 -------------
 
