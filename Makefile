@@ -29,6 +29,9 @@ TOP_OBJECTS = $(WORK)/mtc_top/objects/ihp-sg13g2/mtc_top/base
 
 include mk/checks.mk
 include mk/unit.mk
+<<<<<<< HEAD
+=======
+>>>>>>> wt7-checks
 
 # Inputs of each stage
 design_files = designs/$(1).json $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
@@ -370,6 +373,7 @@ top-held-ports:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report_held_ports.tcl RUN_LOG_NAME_STEM=held_ports_$(STAGE) REPORT_SOURCE=$(STAGE)
 
 include mk/eco.mk
+include mk/eco_checks.mk
 include mk/handoff.mk
 
 # Sign-off
