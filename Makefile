@@ -29,9 +29,6 @@ TOP_OBJECTS = $(WORK)/mtc_top/objects/ihp-sg13g2/mtc_top/base
 
 include mk/checks.mk
 include mk/unit.mk
-<<<<<<< HEAD
-=======
->>>>>>> wt7-checks
 
 # Inputs of each stage
 design_files = designs/$(1).json $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
