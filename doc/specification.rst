@@ -485,9 +485,9 @@ Layout
 The ECO is a script on release 1.1's final top database (``make eco1-final``):
 
 #. The patched RTL is synthesized with release 1.1's settings (``build/eco1/flow/.../1_2_yosys.v``, which sign-off's equivalence check takes as the new netlist).
-#. ``scripts/eco_cones`` compares the old and new synthesized netlists endpoint by endpoint (register, clock gate and memory inputs and output ports). An endpoint whose cone is built differently is simulated on 65,536 random patterns in both netlists, and it is changed only where the two differ. The new cones are then copied, each down to the registers, ports and memories, or to a net of the old netlist that computes the same function and is still in the layout. The plan adds 808 gates and 37 registers and rewires 283 endpoint pins.
-#. ``flow/common/eco_patch.tcl`` applies the plan to a copy of release 1.1's ``6_final.odb``. New registers are scan flip-flops and take their clock, reset and scan enable from the same pins of an unchanged register of the collector. Gates that then drive nothing are removed. Every new cell is placed where the cells that it joins are and legalized with every other cell locked. Each new register goes into top chain 12, 13, 14 or 15, in turn, behind the nearest ``core_clk`` register of that chain, so no lockup latch is needed, and ``scan_chains.txt`` is written again. An antenna diode is put on the net of ``u_collector.u_buffer1`` pin ``B_DIN[21]``. The changed nets are routed again incrementally.
-#. The flow's own ECO stage (``flow/common/eco.tcl`` with the top's settings) repairs slew, capacitance, setup and hold on extracted parasitics, and the flow's final steps write the GDS.
+#. ``scripts/eco_cones`` compares the old and new synthesized netlists endpoint by endpoint (register, clock gate and memory inputs and output ports). An endpoint whose cone is built differently is simulated on 65,536 random patterns in both netlists, and it is changed only where the two differ. Bus pins are compared bit by bit. The new cones are then copied, each down to the registers, ports and memories, or to a net of the old netlist of the same unit that agrees with the new one on every simulated pattern and is still in the layout. A buffer is copied with its tree, so that a reused net takes no more loads than synthesis gave it. The plan adds 860 gates and 37 registers and rewires 283 endpoint pins, and sign-off's equivalence check proves the result.
+#. ``flow/common/eco_patch.tcl`` applies the plan to a copy of release 1.1's ``6_final.odb``. New registers are scan flip-flops. Once placed, each takes its clock, reset and scan enable from the same pin's net of the nearest unchanged register whose net comes from the same source through buffers alone, has fewer than 8 loads, antenna diodes aside, and takes at most two new ones, so that no branch goes over the kit's fanout limit of 8. Gates that then drive nothing are removed. Every new cell is placed where the cells that it joins are and legalized with every other cell locked. Each new register goes into top chain 12, 13, 14 or 15, in turn, behind the nearest ``core_clk`` register of that chain, so no lockup latch is needed, and ``scan_chains.txt`` is written again. An antenna diode is put on the net of ``u_collector.u_buffer1`` pin ``B_DIN[21]``. The changed nets are routed again incrementally.
+#. The flow's own ECO stage (``flow/common/eco.tcl``) repairs slew, capacitance, setup and hold on extracted parasitics with the top's settings and ``flow/mtc_top/eco1_settings.tcl``, which locks every cell of release 1.1 through each legalization and keeps the resizer from removing buffers, swapping pins and cloning gates. The flow's final steps then write the GDS.
 
 ``signoff/mtc_top-eco1.toml`` judges the result with the top's locked limits. Its ``[frozen]`` table starts from release 1.1's final database and keeps the pins, their order, the outline, the placement and the clock tree, except for the cells that the ECO adds and removes. Its goals bound the cells added and removed and the nets routed again, from the plan.
 

@@ -319,6 +319,8 @@ foreach name [lsort $removed_cells] {
 close $removed_file
 
 # Place each new cell where the cells that it joins are
+# A cell is pulled to the driver of each of its inputs and to the loads of
+# its output, so that a net with many loads pulls only by its driver.
 # Cells joined only to other new cells take their places in later rounds.
 proc pin_point { iterm } {
   set inst [$iterm getInst]
@@ -328,25 +330,29 @@ proc pin_point { iterm } {
   set box [$inst getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
-for { set round 0 } { $round < 6 } { incr round } {
+for { set round 0 } { $round < 8 } { incr round } {
   foreach inst $new_cells {
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getSigType] eq "RESET" } {
+      if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" } {
         continue
       }
-      if { [llength [$net getITerms]] > 32 } {
-        continue
-      }
+      set others {}
       foreach other [$net getITerms] {
-        if { [$other getInst] ne $inst } {
-          set point [pin_point $other]
-          if { $point ne {} } {
-            lappend xs [lindex $point 0]
-            lappend ys [lindex $point 1]
-          }
+        if { [$other getInst] eq $inst } {
+          continue
+        }
+        if { [$iterm isInputSignal] ? [$other isOutputSignal] : ([$other isInputSignal] && [llength [$net getITerms]] <= 32) } {
+          lappend others $other
+        }
+      }
+      foreach other $others {
+        set point [pin_point $other]
+        if { $point ne {} } {
+          lappend xs [lindex $point 0]
+          lappend ys [lindex $point 1]
         }
       }
     }
@@ -407,8 +413,8 @@ check_placement
 # The plan gives these pins the net of one register of the unit, and 37
 # more sinks on one clock leaf would break its slew. Each pin goes instead
 # to the same pin's net of the nearest unchanged register whose net comes
-# from the same source through buffers alone, and no branch takes more
-# than two new sinks.
+# from the same source through buffers alone and has fewer loads than the
+# fanout limit (ECO_MAX_FANOUT), and no branch takes more than two new sinks.
 proc net_root { net } {
   set seen 0
   while { $net ne "NULL" && $seen < 64 } {
@@ -432,6 +438,17 @@ proc net_root { net } {
     set net [[[$driver getInst] findITerm A] getNet]
   }
   return ""
+}
+
+# Count a net's loads, antenna diodes aside
+proc net_loads { net } {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && ![string match sg13g2_antennanp* [[[$iterm getInst] getMaster] getName]] } {
+      incr loads
+    }
+  }
+  return $loads
 }
 
 set is_new_register [dict create]
@@ -474,6 +491,9 @@ foreach pin_name { CLK RESET_B SCE } {
       if { [dict exists $branch_load $net_name] && [dict get $branch_load $net_name] >= 2 } {
         continue
       }
+      if { [net_loads $net] >= $::env(ECO_MAX_FANOUT) } {
+        continue
+      }
       if { ![dict exists $root_of $net_name] } {
         dict set root_of $net_name [net_root $net]
       }
@@ -496,6 +516,79 @@ foreach pin_name { CLK RESET_B SCE } {
   }
   note "new registers' $pin_name pins on [llength [lsort -unique [lmap inst $new_registers { [[$inst findITerm $pin_name] getNet] getName }]]] branches"
 }
+
+# Take each input of a new cell from the nearest point of its buffer tree
+# A new cone reads a register or an old net by its name, which is the root
+# of the tree that the flow built to carry it, and the root can lie
+# millimetres away (the flush register drives the collector from the
+# strip's west half through three repeaters). Each input goes instead to
+# the net of the tree, through buffers of release 1.1 alone, whose driver is
+# nearest the cell.
+proc tree_nets { net } {
+  set found [list $net]
+  set index 0
+  while { $index < [llength $found] } {
+    set current [lindex $found $index]
+    incr index
+    foreach iterm [$current getITerms] {
+      set load [$iterm getInst]
+      if { ![$iterm isInputSignal] || [dict exists $::is_new [$load getName]] || ![regexp {^sg13g2_buf_} [[$load getMaster] getName]] } {
+        continue
+      }
+      set output [[$load findITerm X] getNet]
+      if { $output ne "NULL" && [lsearch -exact $found $output] < 0 } {
+        lappend found $output
+      }
+    }
+  }
+  return $found
+}
+
+proc driver_point { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [pin_point $iterm]
+    }
+  }
+  return {}
+}
+
+set tapped 0
+set trees [dict create]
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [string match "$prefix*" [$net getName]] } {
+      continue
+    }
+    if { ![dict exists $trees [$net getName]] } {
+      dict set trees [$net getName] [tree_nets $net]
+    }
+    set best $net
+    set best_distance -1
+    foreach candidate [dict get $trees [$net getName]] {
+      set point [driver_point $candidate]
+      if { $point eq {} } {
+        continue
+      }
+      set distance [expr { abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) }]
+      if { $best_distance < 0 || $distance < $best_distance } {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    if { $best ne $net } {
+      lappend touched [$net getName] [$best getName]
+      $iterm disconnect
+      $iterm connect $best
+      incr tapped
+    }
+  }
+}
+note "inputs of new cells moved to a nearer net of their buffer tree: $tapped"
 
 # Stitch each new register into the nearest of the named chains
 # A register of the chain can take a new one behind it when its output
