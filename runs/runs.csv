@@ -56,3 +56,4 @@ date,level,run,rtl,stage_reached,setup_worst_slack_ns,setup_tns_ns,hold_worst_sl
 2026-12-22,mtc_top,release 1.1 make signoff --release from a clean clone of 6214846,dfcbcb5,sign-off (SIGNOFF PASS: 31 checks with lock and record; project checks pass but check_scan_wire at 8.10% flat),0.283,0.000,0.099,0,0,417584,21158,81.57,2026-12-22-release-1.1.rst
 2026-12-22,mtc_top,top views given the flat clock tree paths on release 1.1's databases and sign-off outputs,dfcbcb5,abstract views and hand-off (handoff: PASS; core_clk view paths within 0.030 ns of flat at every corner),,,,,,,,,2026-12-22-top-view-clock-paths.rst
 2026-12-22,mtc_top,ECO 1 check targets and design options on release 1.1's outputs,dfcbcb5,checks only (layout: 2 of 8 fail as they must; flat: 1 of 4 fails on the missing ECO configuration),,,,,,,,,2026-12-22-eco1-checks.rst
+2026-12-22,mtc_partition,rebuild of release 1.1 on a new machine: make all and make signoff-partition on 86d7d36,dfcbcb5,sign-off (SIGNOFF PASS: 30 checks),0.189,0.000,0.075,0,0,346393,,,2026-12-22-eco1-layout.rst

@@ -62,4 +62,4 @@ The documents are in `doc/` (`doc/index.rst` lists them), and `doc/integration.r
 - The gate-level BIST with delays ran at the slow corner only, in Icarus, which checks no setup or hold (`runs/2026-12-21-bist-sdf.rst`).
 - No run checked metal density, and the flow adds no fill. With `--release`, sign-off ran 590 DRC rules at each level; the candidate's run, 862 (`runs/2026-12-22-release-1.1-candidate.rst`).
 - The flow and sign-off read the platform's cell Liberty, revision 0.1.3, and the flat and hand-off checks the kit's 0.1.4 (`doc/handoff.rst`).
-- Release 1.2 will be ECO 1: a header beat ahead of every result packet and `IDCODE` version 2 (`doc/interface.rst`, Packet header).
+- Release 1.2 will be ECO 1: a header beat ahead of every result packet and `IDCODE` version 2 (`doc/interface.rst`, Packet header). Its RTL, bench and mutant checks pass on the patched copy (`runs/2026-12-22-eco1-bench.rst`); its layout has not closed: the last routed patch left setup at −2.729 ns on the `res_tready` cone, and no ECO sign-off, `[frozen]` list or hand-off has run (`runs/2026-12-22-eco1-layout.rst`).
