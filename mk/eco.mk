@@ -21,6 +21,8 @@ ECO1_PREFIX = eco1_
 ECO1_SCAN_CHAINS = 12 13 14 15
 ECO1_DIODE_PINS = u_collector/u_buffer1/u_macro/B_DIN[21]
 ECO1_MAX_FANOUT = 8
+# Setup margin (ns) of the patch's repair on estimated wires before routing
+ECO1_PRE_ROUTE_MARGIN = 0.3
 
 .PHONY: eco1-source eco1-synth eco1-plan eco1-patch eco1-repair eco1-final eco1-abstract
 
@@ -56,7 +58,7 @@ $(STAMPS)/eco1-synth.sha256: eco1-source
 	@{ sha256sum $(ECO1_VERILOG) constraints/mtc_top/func.sdc flow/mtc_top/flow.sdc $(SYNTH_COMMON) flow/mtc_top/config.mk; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco1-synth: inputs changed"; fi
 $(eval $(call content_rule,eco1-plan,scripts/eco_flatten scripts/eco_cones flow/common/eco_layout_nets.tcl,$(ECO1_PREFIX)))
-$(eval $(call content_rule,eco1-patch,flow/common/eco_patch.tcl $(TOP_ROUTE),$(ECO1_SCAN_CHAINS) $(ECO1_DIODE_PINS) $(ECO1_MAX_FANOUT)))
+$(eval $(call content_rule,eco1-patch,flow/common/eco_patch.tcl $(TOP_ROUTE),$(ECO1_SCAN_CHAINS) $(ECO1_DIODE_PINS) $(ECO1_MAX_FANOUT) $(ECO1_PRE_ROUTE_MARGIN)))
 $(eval $(call content_rule,eco1-repair,$(TOP_ECO) flow/mtc_top/eco1_settings.tcl))
 $(eval $(call content_rule,eco1-abstract,$(TOP_ABSTRACT)))
 
@@ -94,7 +96,7 @@ $(STAMPS)/eco1-patch.done: $(STAMPS)/eco1-plan.done $(STAMPS)/eco1-patch.sha256
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO1_RESULTS)/5_3_eco_start.sdc
 	cp $(TOP_RESULTS)/scan_chains.txt $(ECO1_RESULTS)/5_3_eco_start_chains.txt
 	$(ECO1_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_patch.tcl RUN_LOG_NAME_STEM=5_3_eco_patch \
-	  ECO_START_ODB=5_3_eco_start.odb ECO_START_SDC=5_3_eco_start.sdc ECO_START_CHAINS=5_3_eco_start_chains.txt ECO_MAX_FANOUT=$(ECO1_MAX_FANOUT) \
+	  ECO_START_ODB=5_3_eco_start.odb ECO_START_SDC=5_3_eco_start.sdc ECO_START_CHAINS=5_3_eco_start_chains.txt ECO_MAX_FANOUT=$(ECO1_MAX_FANOUT) ECO_PRE_ROUTE_MARGIN=$(ECO1_PRE_ROUTE_MARGIN) \
 	  ECO_PLAN=$(ECO1_OBJECTS)/eco_plan.tcl ECO_PREFIX=$(ECO1_PREFIX) ECO_SCAN_CHAINS="$(ECO1_SCAN_CHAINS)" \
 	  ECO_DIODE_PINS="$(ECO1_DIODE_PINS)"
 	touch $@

@@ -462,9 +462,159 @@ foreach other [$block getInsts] {
     lappend registers [list $other [$other_box xMin] [$other_box yMin]]
   }
 }
+# Give the new registers' clock pins leaf buffers of their own
+# Nearly every leaf of the tree already drives the fanout limit's 8
+# registers, so a branch with room lies far from the collector, and a
+# first patch that took such branches left a new register's clock pin at
+# the end of 0.9 pF with 2.2 ns of skew to its neighbours. Each new
+# register instead goes to a new leaf buffer (sg13g2_buf_8, as the tree's
+# leaves) at the middle of up to ECO_MAX_FANOUT new registers within
+# 150 um of each other, and that leaf hangs on the net of the same tree
+# (the same source through buffers alone) that is one level above the
+# unit's own leaves, has only buffers as loads and fewer than
+# ECO_MAX_FANOUT of them, and lies nearest. No register of release 1.1
+# changes its clock net.
+proc root_net { root } {
+  if { [lindex $root 0] eq "port" } {
+    return [[$::block findBTerm [lindex $root 1]] getNet]
+  }
+  return [[[$::block findInst [lindex $root 0]] findITerm [lindex $root 1]] getNet]
+}
+proc is_buffer_load { iterm } {
+  return [expr { [$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]] }]
+}
+# Return each net below a root through buffers, with its depth in buffers
+proc tree_depths { net } {
+  set depths [dict create [$net getName] 0]
+  set queue [list $net]
+  while { [llength $queue] > 0 } {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set depth [dict get $depths [$current getName]]
+    foreach iterm [$current getITerms] {
+      if { ![is_buffer_load $iterm] } {
+        continue
+      }
+      set output [[[$iterm getInst] findITerm X] getNet]
+      if { $output ne "NULL" && ![dict exists $depths [$output getName]] } {
+        dict set depths [$output getName] [expr { $depth + 1 }]
+        lappend queue $output
+      }
+    }
+  }
+  return $depths
+}
+set leaf_master [$db findMaster sg13g2_buf_8]
+set clock_trees [dict create]
+set new_leaves {}
+set leaf_count 0
+set leaf_reach [expr { 150 * $units }]
+foreach inst [lsort -command { apply { { a b } { expr { [[$a getBBox] xMin] - [[$b getBBox] xMin] } } } } $new_registers] {
+  set iterm [$inst findITerm CLK]
+  set like_net [$iterm getNet]
+  set root [net_root $like_net]
+  if { $root eq "" } {
+    error "eco_patch: [$inst getName]/CLK has no source"
+  }
+  if { ![dict exists $clock_trees $root] } {
+    dict set clock_trees $root [tree_depths [root_net $root]]
+  }
+  set depths [dict get $clock_trees $root]
+  if { ![dict exists $depths [$like_net getName]] } {
+    error "eco_patch: [$inst getName]/CLK is not on the tree of $root"
+  }
+  lassign [pin_point $iterm] x y
+  # Join a new leaf of the same tree nearby with room
+  set chosen ""
+  foreach entry $new_leaves {
+    lassign $entry leaf leaf_root leaf_net
+    if { $leaf_root ne $root || [net_loads $leaf_net] >= $::env(ECO_MAX_FANOUT) } {
+      continue
+    }
+    set loc [$leaf getLocation]
+    if { abs([lindex $loc 0] - $x) + abs([lindex $loc 1] - $y) <= $leaf_reach } {
+      set chosen $leaf_net
+      break
+    }
+  }
+  if { $chosen eq "" } {
+    # Hang a new leaf one level above the unit's leaves, on the nearest net
+    set level [expr { [dict get $depths [$like_net getName]] - 1 }]
+    set best ""
+    set best_distance 0
+    dict for { name depth } $depths {
+      if { $depth != $level } {
+        continue
+      }
+      set net [$block findNet $name]
+      set loads 0
+      set all_buffers 1
+      set nearest -1
+      foreach load [$net getITerms] {
+        if { ![$load isInputSignal] || [string match sg13g2_antennanp* [[[$load getInst] getMaster] getName]] } {
+          continue
+        }
+        incr loads
+        if { ![is_buffer_load $load] } {
+          set all_buffers 0
+          break
+        }
+        lassign [pin_point $load] load_x load_y
+        set distance [expr { abs($load_x - $x) + abs($load_y - $y) }]
+        if { $nearest < 0 || $distance < $nearest } {
+          set nearest $distance
+        }
+      }
+      if { !$all_buffers || $loads >= $::env(ECO_MAX_FANOUT) || $nearest < 0 } {
+        continue
+      }
+      if { $best eq "" || $nearest < $best_distance } {
+        set best $net
+        set best_distance $nearest
+      }
+    }
+    if { $best eq "" } {
+      error "eco_patch: no net of $root at level $level has room for a leaf near [$inst getName]"
+    }
+    incr leaf_count
+    set leaf [odb::dbInst_create $block $leaf_master "${prefix}clock_leaf_$leaf_count"]
+    set chosen [patch_net "${prefix}clock_leaf_net_$leaf_count"]
+    $chosen setSigType CLOCK
+    [$leaf findITerm A] connect $best
+    [$leaf findITerm X] connect $chosen
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+    lappend new_cells $leaf
+    dict set is_new [$leaf getName] 1
+    lappend new_leaves [list $leaf $root $chosen]
+    lappend touched [$best getName]
+    dict set depths [$chosen getName] [expr { $level + 1 }]
+    dict set clock_trees $root $depths
+    note "clock: leaf ${prefix}clock_leaf_$leaf_count on [$best getName] (level $level of $root), [format %.1f [expr { $best_distance / double($units) }]] um from its nearest load"
+  }
+  lappend touched [$like_net getName]
+  $iterm disconnect
+  $iterm connect $chosen
+}
+# Put each new leaf at the middle of its registers
+foreach entry $new_leaves {
+  lassign $entry leaf leaf_root leaf_net
+  set xs {}
+  set ys {}
+  foreach load [$leaf_net getITerms] {
+    if { [$load isInputSignal] } {
+      lassign [pin_point $load] load_x load_y
+      lappend xs $load_x
+      lappend ys $load_y
+    }
+  }
+  $leaf setLocation [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs])) }] [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]
+  note "clock: ${prefix}[regsub {^.*clock_leaf_} [$leaf getName] clock_leaf_] drives [llength $xs] new registers"
+}
+
 set branch_load [dict create]
 set root_of [dict create]
-foreach pin_name { CLK RESET_B SCE } {
+foreach pin_name { RESET_B SCE } {
   foreach inst $new_registers {
     set iterm [$inst findITerm $pin_name]
     set root [net_root [$iterm getNet]]
@@ -556,6 +706,9 @@ proc driver_point { net } {
 set tapped 0
 set trees [dict create]
 foreach inst $new_cells {
+  if { [string match "${prefix}clock_leaf_*" [$inst getName]] } {
+    continue
+  }
   set box [$inst getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
@@ -716,6 +869,131 @@ foreach line $chain_lines {
 close $out
 file rename -force $chain_file.new $chain_file
 note "scan chains written to $chain_file"
+
+# Repair the patch on estimated wires before it is routed
+# The new gates come from synthesis at their smallest sizes, and the
+# star-model placement puts a gate between cells that can lie millimetres
+# apart, so the patch's nets can be long and weakly driven. The resizer
+# repairs slew, capacitance and setup on wires estimated from the
+# placement, while every net that the patch did not touch and every cell
+# of release 1.1 with no pin on such a net is dont_touch, so that only the
+# patch and the release cells that drive or load its nets change. Clock
+# nets, their drivers and the macros are not changed. Setup is repaired
+# with ECO_PRE_ROUTE_MARGIN (ns) in hand; the repair on extracted wires
+# after routing follows in the top's ECO stage.
+set patch_nets [dict create]
+foreach name $touched {
+  dict set patch_nets $name 1
+}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
+      dict set patch_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net isDoNotTouch] } {
+    continue
+  }
+  if { ![dict exists $patch_nets [$net getName]] || [$net getSigType] eq "CLOCK" } {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+set held_insts {}
+set free_start 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [dict exists $is_new [$inst getName]] || [$master isFiller] || [$inst isDoNotTouch] } {
+    continue
+  }
+  if { [$master isBlock] } {
+    continue
+  }
+  set free 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] && [dict exists $patch_nets [$net getName]] && [$net getSigType] ne "CLOCK" } {
+      set free 1
+    }
+  }
+  if { [$master isSequential] && ![regexp {^sg13g2_s?dfrbpq_} [$master getName]] } {
+    set free 0
+  }
+  if { $free } {
+    incr free_start
+  } else {
+    $inst setDoNotTouch 1
+    lappend held_insts $inst
+  }
+}
+note "pre-route repair: [dict size $patch_nets] patch nets free, [llength $held_nets] nets and [llength $held_insts] cells held, $free_start cells of release 1.1 free"
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::redirect_string_begin
+report_worst_slack -max -digits 3
+report_tns -digits 3
+set text [sta::redirect_string_end]
+note "pre-route repair, before, on placement wires:\n[string trim $text]"
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
+set cells_before_repair [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before_repair [$inst getName] [[$inst getMaster] getName]
+}
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(ECO_PRE_ROUTE_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+sta::redirect_string_begin
+report_worst_slack -max -digits 3
+report_tns -digits 3
+set text [sta::redirect_string_end]
+note "pre-route repair, after, on placement wires:\n[string trim $text]"
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+foreach inst $held_insts {
+  $inst setDoNotTouch 0
+}
+set repaired_new 0
+set resized_start {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [[$inst getMaster] isFiller] } {
+    continue
+  }
+  if { ![dict exists $cells_before_repair $name] } {
+    incr repaired_new
+    lappend new_cells $inst
+    dict set is_new $name 1
+  } elseif { [dict get $cells_before_repair $name] ne [[$inst getMaster] getName] && ![dict exists $is_new $name] } {
+    lappend resized_start "$name ([dict get $cells_before_repair $name] to [[$inst getMaster] getName])"
+  }
+}
+note "pre-route repair: $repaired_new cells added, [llength $resized_start] cells of release 1.1 resized"
+foreach entry $resized_start {
+  note "  resized: $entry"
+}
+
+# Legalize the new and resized cells alone
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $is_new $name] || [$inst getPlacementStatus] ne "PLACED" } {
+    continue
+  }
+  if { [dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName] } {
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
 
 # Route again every net whose pins changed or moved
 set after_cells [dict create]
