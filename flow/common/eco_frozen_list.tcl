@@ -47,7 +47,7 @@ puts $out ""
 puts $out "\[frozen\]"
 puts $out "start = \"$::env(ECO_START_NAME)\""
 puts $out "keep = \[\"pins\", \"pin_order\", \"outline\", \"placement\", \"clock_tree\"\]"
-puts $out "reason = \"ECO 1 adds the gates of the changed cones, the 37 flip-flops of the packet header, their repair buffers and one antenna diode, and removes the gates of release 1.1's cones that then drive nothing; each name below is one of these, listed by the script from the two databases\""
+puts $out "reason = \"ECO 1 adds the gates of the changed cones, the 37 flip-flops of the packet header, their clock leaf buffers, the repair buffers and antenna diodes, and one antenna diode on a memory pin, and removes the gates of release 1.1's cones that then drive nothing; each name below is one of these, listed by the script from the two databases\""
 puts $out "except = \["
 foreach { label names } [list "added" $added "removed" $removed] {
   puts $out "  # $label: [llength $names]"
