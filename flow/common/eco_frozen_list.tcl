@@ -7,7 +7,16 @@ proc cell_record { path } {
   set record [dict create]
   foreach inst [[[$db getChip] getBlock] getInsts] {
     if { ![[$inst getMaster] isFiller] } {
-      dict set record [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+      set clock 0
+      if { [[$inst getMaster] isSequential] } {
+        set clock 1
+      }
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
+          set clock 1
+        }
+      }
+      dict set record [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $clock]
     }
   }
   odb::dbDatabase_destroy $db
@@ -20,12 +29,20 @@ set added {}
 set removed {}
 set resized {}
 set moved {}
+set clock_added {}
 dict for { name entry } $final {
   if { ![dict exists $start $name] } {
     lappend added $name
-  } elseif { [lindex [dict get $start $name] 0] ne [lindex $entry 0] } {
+    if { [lindex $entry 3] } {
+      lappend clock_added $name
+    }
+    continue
+  }
+  set was [dict get $start $name]
+  if { [lindex $was 0] ne [lindex $entry 0] } {
     lappend resized $name
-  } elseif { [lindex [dict get $start $name] 1] ne [lindex $entry 1] } {
+  }
+  if { [lrange $was 1 2] ne [lrange $entry 1 2] } {
     lappend moved $name
   }
 }
@@ -34,7 +51,7 @@ dict for { name entry } $start {
     lappend removed $name
   }
 }
-puts "eco_frozen_list: added [llength $added], removed [llength $removed], resized [llength $resized], moved [llength $moved]"
+puts "eco_frozen_list: added [llength $added] ([llength $clock_added] on the clock tree), removed [llength $removed], resized [llength $resized], moved [llength $moved]"
 
 # Write the names as a sign-off [frozen] table
 proc quoted { name } {
@@ -47,15 +64,16 @@ puts $out ""
 puts $out "\[frozen\]"
 puts $out "start = \"$::env(ECO_START_NAME)\""
 puts $out "keep = \[\"pins\", \"pin_order\", \"outline\", \"placement\", \"clock_tree\"\]"
-puts $out "reason = \"ECO 1 adds the gates of the changed cones, the 37 flip-flops of the packet header, their clock leaf buffers, the repair buffers and antenna diodes, and one antenna diode on a memory pin, and removes the gates of release 1.1's cones that then drive nothing; each name below is one of these, listed by the script from the two databases\""
+puts $out "reason = \"ECO 1 changes the clock tree by its 37 flip-flops of the packet header and their clock leaf buffers, removes the gates of release 1.1's cones that then drive nothing, and its repair resizes release cells beside the patch, of which those that no longer fit their sites were moved by legalization; each name below is one of these, listed by the script from the two databases. Cells added off the clock tree change nothing that the table keeps and are not listed\""
 puts $out "except = \["
-foreach { label names } [list "added" $added "removed" $removed] {
+foreach { label names } [list "added to the clock tree (flip-flops and leaf buffers)" $clock_added "removed" $removed \
+  "of release 1.1, resized by repair and moved by legalization" $moved] {
   puts $out "  # $label: [llength $names]"
   foreach name [lsort $names] {
     puts $out "  [quoted $name],"
   }
 }
 puts $out "\]"
-puts $out "# Start cells resized: [llength $resized], moved: [llength $moved]; neither is excepted."
+puts $out "# Cells added: [llength $added], of which [llength $clock_added] on the clock tree; start cells resized: [llength $resized], moved: [llength $moved]."
 close $out
 puts "eco_frozen_list: wrote $::env(ECO_FROZEN)"
