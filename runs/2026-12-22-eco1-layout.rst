@@ -1,7 +1,7 @@
 ECO 1 layout attempts on release 1.1's routed top
 =================================================
 
-Status: open. No run of the ECO has reached ``6_final.odb``, so ``signoff/mtc_top-eco1.toml`` has not been run past its ``lock`` check on the layout, and ``signoff/mtc_top-eco1.frozen.toml`` is still the draft with an empty ``except`` list.
+Status: the ECO's layout is routed, filled and streamed with setup and hold met (tries 7 to 10 below, commits d27ac56, f7235fb and d31a550). Sign-off of ``signoff/mtc_top-eco1.toml`` fails only on the ECO's own goals ``cells_added`` and ``nets_rerouted``, which stand in ``signoff/pending`` (section Sign-off of the ECO). Release 1.2 has not been cut: no clean-clone ``make signoff`` and no ``make handoff`` on the ECO'd top has run.
 
 Rebuild of release 1.1 from committed files
 -------------------------------------------
@@ -32,6 +32,83 @@ Try    Change                                                      Result
        cone sits at its endpoints and only its source wire is      ``grt::GlobalRouter::updateDirtyRoutes``, twice, at the same point
        long                                                        (1,578 nets dirty). Not committed; the cause inside the global
                                                                    router was not found
+7      Repair before routing on placement wires: every net that    Before: −3.038 ns (``u_bist_controller/active`` through release
+       the patch did not touch and every release cell with no      1.1's strip repeaters and eight new gates to ``outstanding[2]``);
+       pin on such a net held ``dont_touch``; ``repair_design``,   after: +0.111 ns on placement wires, 155 cells added, 13 release
+       then ``repair_timing`` with 0.3 ns in hand                  cells resized. Routed and repaired: setup −0.083 ns, hold −1.527 ns
+                                                                   at sign-off's factor. The hold miss: ``set_number[2]`` had taken
+                                                                   its clock from a leaf of ``clock_tap_0``'s tree whose net reached
+                                                                   0.911 pF, 2.2 ns later than its neighbours at the fast corner; the
+                                                                   top's ECO stage then added 4 delay cells, 4 leaf buffers and 30
+                                                                   clock-pin buffers
+8      Each new register on a new leaf buffer (``sg13g2_buf_8``)   6 leaves, 2 to 8 registers each, 20 to 303 um from their parent's
+       at the middle of up to 8 new registers within 150 um, hung  nearest load. Before routing: −3.035 to +0.109 ns, 132 cells added
+       on the nearest net of the same tree one level above the     (79 buffers for 74 nets over the fanout limit of 8 and 3 slews, 53
+       unit's leaves with fewer than 8 loads, all buffers          for setup), 11 release cells resized. After routing the registers'
+       (commit d27ac56)                                            arrivals were 3.835 to 4.204 ns at the slow corner and the ECO stage
+                                                                   added no clock cell. Repaired: setup −0.217 ns at ``full[0]``
+                                                                   (``res_tready`` through release 1.1's ``o21ai_1`` ``_0779_``
+                                                                   driving 0.109 pF) and −0.207 ns at ``outstanding[2]`` (a new
+                                                                   ``nor3_2`` driving 0.131 pF), hold +0.106 ns
+9      Setup repair after routing may also change the release      43 release cells on such paths freed, and the cells on the patch's nets (2,394);
+       cells that share a net with the patch and those on paths    setup −0.181 ns at sign-off's factor. The resizer sized 47 cells
+       under the 0.1 ns margin                                     and inserted no buffer on the extracted wires
+10     After setup repair, an ``sg13g2_buf_8`` beside each output  3 buffers: after ``eco1_cell_852`` (1.500 ns), ``_0779_`` (1.828
+       over 0.6 ns of slew on a path under the margin, taking all  ns) and ``eco1_cell_494`` (1.133 ns). Setup +0.397 ns, hold +0.106
+       of its loads (commit f7235fb)                               ns, no slew or capacitance violation at sign-off's factor in the
+                                                                   ECO's own check (``eco.rpt``)
 =====  ==========================================================  ===================================================================
 
-What is open: setup on the ``res_tready`` to ``u_queue`` cone (try 5), so the repair, fill, GDS, abstract views, the ``[frozen]`` list, the ECO's sign-off and hand-off and release 1.2 have not run. The next tries are to place only the cells of cones that end at registers by their loads, with the star model kept elsewhere, and to let setup repair size the release cells on that path (which the ``[frozen]`` figures would list as resized).
+Tries 7 to 10 ran on this machine; their logs are in ``build/eco1`` and are not committed. Try 10's patch is try 8's: only the repair step ran again for tries 9 and 10. ``make eco1-abstract`` then wrote the fill, the GDS and the views of the three corners one session each, in about 7 minutes.
+
+.. image:: 2026-12-22-eco1-final.png
+
+The picture is the ECO'd ``6_final`` (partitions as their abstracts, the collector's memories at the south-east).
+
+The [frozen] table
+------------------
+
+``make eco1-frozen`` (``flow/common/eco_frozen_list.tcl``) compares the two final databases: 1,065 cells added (43 of them on the clock tree: the 37 flip-flops and 6 leaf buffers), 655 removed, 15 release cells resized, of which 7 no longer fitted their sites and were moved by legalization. A first sign-off run showed that ``except`` must name only what the keeps compare (a list of every added cell gave 1,022 names that match no change, and the 7 moved cells were missing), so the table lists the 43 cells on the clock tree, the 655 removed cells and the 7 moved cells. ``signoff run signoff/mtc_top-eco1.toml --only frozen`` then passed 6 of 6 items.
+
+Sign-off of the ECO
+-------------------
+
+``signoff run signoff/mtc_top-eco1.toml --release -j 8`` on commit f7235fb's layout, with the first table, failed ``frozen`` (above), ``goals`` and ``record``; every other check passed, DRC with the 590 rules of a release run in 516 s. ``signoff run signoff/mtc_top-eco1.toml --record -j 10 --out build/signoff/mtc_top-eco1`` on the same layout with the generated table (commit d31a550, with the two goal rows in ``signoff/pending``) ended ``SIGNOFF OPEN mtc_top-eco1 (not signed off): 30 passed; open: goals`` and wrote its 23 figures to ``runs/signoff.csv``. DRC ran 862 KLayout rules with no marker, LVS found no open and no fault at a macro's edge, IR drop was 0.359% on VDD and 0.260% on VSS, and ``frozen`` passed 6 of 6 (0 changes to pins, pin order, outline, placement and clock tree beyond the list).
+
+=========  ==============================  ==============================
+Mode       Slow: setup, hold (ns)          Fast: setup, hold (ns)
+=========  ==============================  ==============================
+func       +0.466, +0.345                  +2.171, +0.099
+shift      +3.766, +0.345                  +4.398, +0.099
+capture    +0.466, +0.345                  +2.171, +0.099
+bist       +0.466, +0.345                  +2.171, +0.099
+tap        +0.466, +0.345                  +2.171, +0.099
+=========  ==============================  ==============================
+
+Each figure is the worst of setup, recovery and output setup (or hold, removal and output hold) in the mode at that corner; no endpoint is negative, so every TNS is 0. The worst setup is at the slow corner, 0.466 ns against release 1.1's 0.283 ns; the worst hold, 0.099 ns at the fast corner, is release 1.1's. The bench gives 265 beats a packet (``bench_packet_beats``) and a readout stall of 313 to 319 cycles with ``res_tready`` high, release 1.1's figure, since the header leaves while rings 0 to 7 are collected (``runs/2026-12-22-eco1-bench.rst``); 15,806 synthesized cells, 21,568 placed, 424,620 um2 of cells, 204.8 mW on the workload.
+
+[frozen] figures against their goals: 1,042 cells added (at most 1,000: fails), 655 removed (at most 750), 15 resized, 7 moved, 2,727 nets rerouted (at most 2,000: fails).
+
+Goals, set from the plan before these tries: ``cells_added`` 1,042 as sign-off counts them against at most 1,000, and ``nets_rerouted`` 2,727 against at most 2,000, both in ``signoff/pending``. The plan counted 898 cells and left 102 for repair; it copies the cones from the resynthesized netlist, which has no fanout buffers, so the kit's fanout limit of 8 alone took 79 buffers before routing. The patch destroyed and routed 1,696 nets and the repair after routing 151; the rest of the 2,727 are nets whose wires the detailed router changed without either step destroying them. Neither goal has had an attempt aimed at it.
+
+Project checks on the ECO'd top
+-------------------------------
+
+``make eco1-signoff-checks-layout`` on the same layout: 8 of 8 passed.
+
+- ``scripts/check_scan``: 16 chains of 869 to 895 flip-flops, 2.9% apart (5% allowed), 45 lockup latches. The 37 new flip-flops went into chains 12 to 15 (894 or 895 each).
+- ``scripts/check_scan_wire``: scan-only wiring 483.4 of 6,074.4 mm flat, 7.96% against 8%. It passes because the ECO added 138.0 mm of routed wire, of which 2.5 mm is scan-only (480.9 mm in release 1.1). Release 1.1's top measured 8.10% (``runs/2026-12-22-release-1.1.rst``; not measured again here), so the row in ``signoff/pending`` stays open.
+- ``scripts/antenna_deck`` (the stricter deck): no gate over its limit on the ECO'd GDS; release 1.1's one item, behind ``u_collector/u_buffer1/u_macro`` pin ``B_DIN[21]`` (205.2), has the ECO's diode ``eco1_diode_1``.
+- ``scan_shift``, ``check_reset_x``, the latency bench, ``bist_gatesim`` with ``IDCODE`` 0x24d54001, and ``check_hold_buffers`` (721 hold buffers, 2.77% of the top's cell area) passed.
+
+FLAT_RESULT
+
+Release 1.1's top again
+-----------------------
+
+``make signoff-partition`` gave SIGNOFF PASS for ``mtc_partition`` (30 checks, setup +0.189 ns, hold +0.075 ns). ``make signoff-top SIGNOFF_FLAGS=--release TOP_SIGNOFF_JOBS=4`` then gave ``SIGNOFF PASS mtc_top: 31 passed``: setup +0.283 ns and hold +0.099 ns, DRC and LVS clean, IR drop 0.36% on VDD, release 1.1's figures. A first top run, started before the partition's sign-off on this machine, had stopped LVS with "nothing shows that this macro is clean" for ``mtc_partition``, as a top run must follow its partition's.
+
+What is open
+------------
+
+The ECO's two goals; ``make handoff`` on the ECO'd top; integration notes for release 1.2; and release 1.2's clean-clone ``make signoff`` and ``make handoff``.

@@ -57,3 +57,5 @@ date,level,run,rtl,stage_reached,setup_worst_slack_ns,setup_tns_ns,hold_worst_sl
 2026-12-22,mtc_top,top views given the flat clock tree paths on release 1.1's databases and sign-off outputs,dfcbcb5,abstract views and hand-off (handoff: PASS; core_clk view paths within 0.030 ns of flat at every corner),,,,,,,,,2026-12-22-top-view-clock-paths.rst
 2026-12-22,mtc_top,ECO 1 check targets and design options on release 1.1's outputs,dfcbcb5,checks only (layout: 2 of 8 fail as they must; flat: 1 of 4 fails on the missing ECO configuration),,,,,,,,,2026-12-22-eco1-checks.rst
 2026-12-22,mtc_partition,rebuild of release 1.1 on a new machine: make all and make signoff-partition on 86d7d36,dfcbcb5,sign-off (SIGNOFF PASS: 30 checks),0.189,0.000,0.075,0,0,346393,,,2026-12-22-eco1-layout.rst
+2026-12-22,mtc_top-eco1,ECO 1 on release 1.1's routed top: make eco1-abstract and signoff run --record on d31a550's layout (patch d27ac56; repair f7235fb),3099f48,sign-off (SIGNOFF OPEN: 30 passed; open: goals cells_added 1042 of 1000 and nets_rerouted 2727 of 2000),0.466,0.000,0.099,0,0,424620,21568,,2026-12-22-eco1-layout.rst
+2026-12-22,mtc_top,release 1.1's top again after the partition's sign-off on this machine: make signoff-top SIGNOFF_FLAGS=--release on d31a550,dfcbcb5,sign-off (SIGNOFF PASS: 31 checks),0.283,0.000,0.099,0,0,417584,21158,,2026-12-22-eco1-layout.rst

@@ -42,3 +42,26 @@ mtc_top,setup_slack_ns,0.283083
 mtc_top,synth_cells,15578
 mtc_top,timed_endpoints,53498
 mtc_top,wire_length_um,1.88115e+06
+mtc_top-eco1,bench_alternate_rate_permille,1000
+mtc_top-eco1,bench_bist_cycles,10835
+mtc_top-eco1,bench_bist_done_ns,138636
+mtc_top-eco1,bench_bist_start_ns,51286
+mtc_top-eco1,bench_event_rate_permille,1000
+mtc_top-eco1,bench_hot_pixel_cycles_per_event,2.5
+mtc_top-eco1,bench_packet_beats,265
+mtc_top-eco1,bench_partition_cycles_per_event,2
+mtc_top-eco1,bench_readout_stall_cycles_max,319
+mtc_top-eco1,bench_readout_stall_cycles_min,313
+mtc_top-eco1,cell_area_um2,424620
+mtc_top-eco1,core_area_um2,7.36953e+06
+mtc_top-eco1,die_area_um2,7.42604e+06
+mtc_top-eco1,excepted_endpoints,8029
+mtc_top-eco1,exceptions,19
+mtc_top-eco1,hold_slack_ns,0.098772
+mtc_top-eco1,max_delays_ns,77.3
+mtc_top-eco1,period_ns,7.3
+mtc_top-eco1,power_mw,204.817
+mtc_top-eco1,setup_slack_ns,0.465563
+mtc_top-eco1,synth_cells,15806
+mtc_top-eco1,timed_endpoints,53979
+mtc_top-eco1,wire_length_um,2.01909e+06
