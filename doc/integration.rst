@@ -439,3 +439,5 @@ Release 1.2
    This section is reserved for release 1.2, which is not released. Every statement and figure above is release 1.1's.
 
 Release 1.2 will be ECO 1 on release 1.1's databases: a header beat ahead of every result packet, which takes a packet from 264 to 265 beats, and ``IDCODE`` version 2 (Interface, sections Result stream, Packet header and Test access port). This section will give its commit, its sign-off record and the figures of these notes that it changes.
+
+Its state at the time of writing: the ECO's layout on release 1.1's routed top meets setup (+0.466 ns) and hold (+0.099 ns) in every mode at both corners, with DRC and LVS clean, and its sign-off configuration ``signoff/mtc_top-eco1.toml`` is open only on the ECO's own goals for cells added and nets rerouted (``runs/2026-12-22-eco1-layout.rst``). The new flip-flops are in top chains 12 to 15, which grow to 894 and 895 flip-flops, so the chain lengths of section Test change for release 1.2. No hand-off view of the ECO'd top has been released.
