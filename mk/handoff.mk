@@ -33,16 +33,23 @@ HANDOFF_CELL_FUNCTIONS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13
 # Hand-off of one level: $(1) level, $(2) its results, $(3) more Liberty
 # The sign-off run must have judged the same database and, at the top, the
 # same partition views, and each level's abstract views must be newer than
-# its database.
+# its database. A top database of another folder, such as the ECO's
+# [frozen] start, is not one that the hand-off writes, and is left out; the
+# run must then name the GDS of the same folder, which a [frozen] start
+# never has, so that a sign-off run of the ECO does not pass for release
+# 1.1's top.
 define handoff_level
 	@echo "handoff: $(1) from $(2)"
 	@test -f $(HANDOFF_SIGNOFF_$(1))/report.json || \
 	  { echo "handoff: FAIL no sign-off output in $(HANDOFF_SIGNOFF_$(1)); run its sign-off or set SIGNOFF_OUT"; exit 1; }
-	@jq -r '.inputs | to_entries[] | select(.key | test("/base/(6_final[.](odb|gds)|mtc_partition([.]lef|_(slow|typ|fast)[.]lib))$$")) | "\(.value)  \(.key)"' \
+	@jq -r --arg top "$(patsubst $(CURDIR)/%,%,$(HANDOFF_TOP_RESULTS))/" \
+	  '.inputs | to_entries[] | select(.key | test("/base/(6_final[.](odb|gds)|mtc_partition([.]lef|_(slow|typ|fast)[.]lib))$$")) | select((.key | test("/mtc_top/base/") | not) or (.key | startswith($$top))) | "\(.value)  \(.key)"' \
 	  $(HANDOFF_SIGNOFF_$(1))/report.json | \
 	  sed -E 's#  .*/mtc_partition/base/#  $(HANDOFF_PARTITION_RESULTS)/#; s#  .*/mtc_top/base/#  $(HANDOFF_TOP_RESULTS)/#' > $(HANDOFF_LOGS)/$(1)_signed.sha256
 	@grep -q '6_final.odb$$' $(HANDOFF_LOGS)/$(1)_signed.sha256 || \
 	  { echo "handoff: FAIL $(HANDOFF_SIGNOFF_$(1))/report.json names no final database"; exit 1; }
+	@grep -qF '  $(2)/6_final.gds' $(HANDOFF_LOGS)/$(1)_signed.sha256 || \
+	  { echo "handoff: FAIL $(HANDOFF_SIGNOFF_$(1))/report.json names no final GDS beside the database of $(2)"; exit 1; }
 	@sha256sum --check --quiet $(HANDOFF_LOGS)/$(1)_signed.sha256 || \
 	  { echo "handoff: FAIL $(HANDOFF_SIGNOFF_$(1)) judged other files than $(2)"; exit 1; }
 	@for view in $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typ.lib $(2)/$(1)_fast.lib; do \

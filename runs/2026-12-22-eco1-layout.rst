@@ -101,7 +101,19 @@ Project checks on the ECO'd top
 - ``scripts/antenna_deck`` (the stricter deck): no gate over its limit on the ECO'd GDS; release 1.1's one item, behind ``u_collector/u_buffer1/u_macro`` pin ``B_DIN[21]`` (205.2), has the ECO's diode ``eco1_diode_1``.
 - ``scan_shift``, ``check_reset_x``, the latency bench, ``bist_gatesim`` with ``IDCODE`` 0x24d54001, and ``check_hold_buffers`` (721 hold buffers, 2.77% of the top's cell area) passed.
 
-FLAT_RESULT
+``make eco1-signoff-checks-flat`` after the ECO's sign-off run: 4 of 4 passed.
+
+- ``scripts/flat_timing`` (the ECO'd top with the four partitions, 10 sessions): setup +0.219 ns and hold +0.218 ns at slow, setup +2.157 ns and hold +0.052 ns at fast, in func, capture, bist and tap; shift +3.768 / +4.399 ns setup. Every TNS is 0.
+- ``scripts/clock_tree``: latest arrival 4.445 ns (limit 5.1 ns), skew 0.507 ns (limit 0.6 ns) at slow.
+- ``scripts/scan_enable_timing``: 14,228 SCE pins, setup +16.338 ns and hold +0.801 ns at slow, hold +0.264 ns at fast.
+- ``scripts/ir_drop_workloads``: the BIST window draws 219.2 mW (30.3 mW in the top, 47.2 mW in each partition) against the workload's 140.0 mW, and both configurations' ``[power]`` name the BIST window.
+
+Both make runs had first been started side by side: they raced on ``build/flow/stamps/partition-grt.sha256``, one read the other's half-written copy as changed inputs and began routing the partition again. It was stopped in detailed routing; only ``5_1_grt.odb``, ``route.guide`` and ``updated_clks.sdc`` of the partition had been written again, and the stamps were set back. The checks above were run again one after the other. Two make runs must not share a build folder.
+
+Hand-off of the ECO'd top
+-------------------------
+
+``make handoff`` first stopped with "build/signoff/mtc_top-eco1 judged other files than" the ECO's results: it took every ``6_final.odb`` that the sign-off report names, and the ECO's report also names its ``[frozen]`` start, release 1.1's database. ``mk/handoff.mk`` now leaves out a top database of another folder and asks for the GDS of the level's own folder beside it. Paired on purpose with release 1.1's top results, the ECO's sign-off run now fails with "names no final GDS beside the database of" that folder; before that second line it would have passed, since the start database is release 1.1's own. With the ECO's results, ``make handoff`` passed: the LEF's 341 pin shapes free of blockages and with their antenna areas, 16 chains of 869 to 895 flip-flops (14,072 in all) in the chain definition, the SDC of 5 modes read back at slow and fast with no unmatched object and no unconstrained endpoint,  and ``core_clk``'s view paths within 0.031 ns of the flat arrivals at every corner. The read-back, on the kit's cell Liberty revision 0.1.4, gives 0.350 ns of setup at slow against sign-off's 0.466 ns, and 0.053 ns of hold at fast against 0.099 ns. Release 1.1's read-back differed from its sign-off by at most 0.051 ns; the cause of the ECO's larger setup difference (0.116 ns) was not looked into, and is listed as open. After the second change ``make handoff`` passed again with the same figures.
 
 Release 1.1's top again
 -----------------------
@@ -111,4 +123,4 @@ Release 1.1's top again
 What is open
 ------------
 
-The ECO's two goals; ``make handoff`` on the ECO'd top; integration notes for release 1.2; and release 1.2's clean-clone ``make signoff`` and ``make handoff``.
+The ECO's two goals (``signoff/pending``); release 1.2's commit, with its clean-clone ``make signoff`` and ``make handoff``, its record and the integration notes' figures; the hand-off read-back's setup at slow, 0.116 ns under sign-off's; and ``make handoff-cases`` was not run again after the change to ``mk/handoff.mk``.

@@ -62,4 +62,4 @@ The documents are in `doc/` (`doc/index.rst` lists them), and `doc/integration.r
 - The gate-level BIST with delays ran at the slow corner only, in Icarus, which checks no setup or hold (`runs/2026-12-21-bist-sdf.rst`).
 - No run checked metal density, and the flow adds no fill. With `--release`, sign-off ran 590 DRC rules at each level; the candidate's run, 862 (`runs/2026-12-22-release-1.1-candidate.rst`).
 - The flow and sign-off read the platform's cell Liberty, revision 0.1.3, and the flat and hand-off checks the kit's 0.1.4 (`doc/handoff.rst`).
-- Release 1.2 will be ECO 1: a header beat ahead of every result packet (265 beats) and `IDCODE` version 2 (`doc/interface.rst`, Packet header). Its RTL, bench and mutant checks pass on the patched copy (`runs/2026-12-22-eco1-bench.rst`). Its layout on release 1.1's routed top is closed in timing: `signoff run signoff/mtc_top-eco1.toml --record` on d31a550's layout gave SIGNOFF OPEN, 30 checks passed, setup +0.466 ns, hold +0.099 ns, DRC (862 rules) and LVS clean, IR drop 0.36%, `[frozen]` 6 of 6. It is open on its own goals: 1,042 cells added against 1,000 and 2,727 nets rerouted against 2,000, both in `signoff/pending`. On the ECO'd top the chains are 869 to 895 flip-flops (2.9% apart), the stricter antenna deck lists no gate over 200, and the scan-only wiring is 7.96% (`runs/2026-12-22-eco1-layout.rst`). Release 1.2's clean-clone `make signoff` and `make handoff` have not run.
+- Release 1.2 will be ECO 1: a header beat ahead of every result packet (265 beats) and `IDCODE` version 2 (`doc/interface.rst`, Packet header). Its RTL, bench and mutant checks pass on the patched copy (`runs/2026-12-22-eco1-bench.rst`). Its layout on release 1.1's routed top is closed in timing: `signoff run signoff/mtc_top-eco1.toml --record` on d31a550's layout gave SIGNOFF OPEN, 30 checks passed, setup +0.466 ns, hold +0.099 ns, DRC (862 rules) and LVS clean, IR drop 0.36%, `[frozen]` 6 of 6. It is open on its own goals: 1,042 cells added against 1,000 and 2,727 nets rerouted against 2,000, both in `signoff/pending`. On the ECO'd top the chains are 869 to 895 flip-flops (2.9% apart), the stricter antenna deck lists no gate over 200, and the scan-only wiring is 7.96% (`runs/2026-12-22-eco1-layout.rst`). The project's checks on the ECO'd top pass (8 layout, 4 flat: flat setup +0.219 ns, hold +0.052 ns), and `make handoff` passes on it. Release 1.2's commit, with its clean-clone `make signoff` and `make handoff`, has not been cut.
