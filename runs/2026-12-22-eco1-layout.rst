@@ -113,7 +113,7 @@ Both make runs had first been started side by side: they raced on ``build/flow/s
 Hand-off of the ECO'd top
 -------------------------
 
-``make handoff`` first stopped with "build/signoff/mtc_top-eco1 judged other files than" the ECO's results: it took every ``6_final.odb`` that the sign-off report names, and the ECO's report also names its ``[frozen]`` start, release 1.1's database. ``mk/handoff.mk`` now leaves out a top database of another folder and asks for the GDS of the level's own folder beside it. Paired on purpose with release 1.1's top results, the ECO's sign-off run now fails with "names no final GDS beside the database of" that folder; before that second line it would have passed, since the start database is release 1.1's own. With the ECO's results, ``make handoff`` passed: the LEF's 341 pin shapes free of blockages and with their antenna areas, 16 chains of 869 to 895 flip-flops (14,072 in all) in the chain definition, the SDC of 5 modes read back at slow and fast with no unmatched object and no unconstrained endpoint,  and ``core_clk``'s view paths within 0.031 ns of the flat arrivals at every corner. The read-back, on the kit's cell Liberty revision 0.1.4, gives 0.350 ns of setup at slow against sign-off's 0.466 ns, and 0.053 ns of hold at fast against 0.099 ns. Release 1.1's read-back differed from its sign-off by at most 0.051 ns; the cause of the ECO's larger setup difference (0.116 ns) was not looked into, and is listed as open. After the second change ``make handoff`` passed again with the same figures.
+``make handoff`` first stopped with "build/signoff/mtc_top-eco1 judged other files than" the ECO's results: it took every ``6_final.odb`` that the sign-off report names, and the ECO's report also names its ``[frozen]`` start, release 1.1's database. ``mk/handoff.mk`` now leaves out a top database of another folder and asks for the GDS of the level's own folder beside it. Paired on purpose with release 1.1's top results, the ECO's sign-off run now fails with "names no final GDS beside the database of" that folder; before that second line it would have passed, since the start database is release 1.1's own. With the ECO's results, ``make handoff`` passed: the LEF's 341 pin shapes free of blockages and with their antenna areas, 16 chains of 869 to 895 flip-flops (14,072 in all) in the chain definition, the SDC of 5 modes read back at slow and fast with no unmatched object and no unconstrained endpoint,  and ``core_clk``'s view paths within 0.031 ns of the flat arrivals at every corner. The read-back, on the kit's cell Liberty revision 0.1.4, gives 0.350 ns of setup at slow against sign-off's 0.466 ns, and 0.053 ns of hold at fast against 0.099 ns. Release 1.1's read-back differed from its sign-off by at most 0.051 ns; the cause of the ECO's larger setup difference (0.116 ns) was not looked into, and is listed as open. After the second change ``make handoff`` passed again with the same figures, and ``make handoff-cases`` passed: each of its broken inputs (SDC, scan chain edits, LEF pins and antenna areas, top view clock paths) failed its check on the ECO'd views.
 
 Release 1.1's top again
 -----------------------
@@ -123,4 +123,4 @@ Release 1.1's top again
 What is open
 ------------
 
-The ECO's two goals (``signoff/pending``); release 1.2's commit, with its clean-clone ``make signoff`` and ``make handoff``, its record and the integration notes' figures; the hand-off read-back's setup at slow, 0.116 ns under sign-off's; and ``make handoff-cases`` was not run again after the change to ``mk/handoff.mk``.
+The ECO's two goals (``signoff/pending``); release 1.2's commit, with its clean-clone ``make signoff`` and ``make handoff``, its record and the integration notes' figures; the hand-off read-back's setup at slow, 0.116 ns under sign-off's.
