@@ -369,8 +369,9 @@ top-gds-picture: $(STAMPS)/top-final.done
 top-held-ports:
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/report_held_ports.tcl RUN_LOG_NAME_STEM=held_ports_$(STAGE) REPORT_SOURCE=$(STAGE)
 
-include mk/eco.mk
-include mk/eco_checks.mk
+# ECO 1's make files, mk/eco.mk and mk/eco_checks.mk, stay in the tree
+# outside the build: the RTL now holds its change, and they run at commit
+# 28bda3e, on the RTL of release 1.1 (README, Releases).
 include mk/handoff.mk
 
 # Sign-off
@@ -413,19 +414,15 @@ LAYOUT_CHECKS = \
   $(POST_ROUTE_CHECKS)
 PROJECT_CHECKS = $(LAYOUT_CHECKS) $(FLAT_CHECKS)
 
-.PHONY: signoff signoff-partition signoff-top signoff-eco1 signoff-checks signoff-checks-layout signoff-checks-flat
+.PHONY: signoff signoff-partition signoff-top signoff-checks signoff-checks-layout signoff-checks-flat
 # The partition's sign-off runs beside the top's flow, and the checks that
 # read only the databases and netlists run beside the top's sign-off. Every
 # step runs even when an earlier one fails (-k).
-# ECO 1 is built on release 1.1's final top beside the top's sign-off, and
-# judged with its own configuration and the same checks afterwards.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j2 signoff-partition top-final || status=1; \
-	$(MAKE) --no-print-directory -k -j3 signoff-top signoff-checks-layout eco1-abstract || status=1; \
-	$(MAKE) --no-print-directory -k -j2 signoff-checks-flat signoff-eco1 || status=1; \
-	$(MAKE) --no-print-directory -k -j2 eco1-frozen eco1-signoff-checks-layout || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff-checks-flat || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-top signoff-checks-layout || status=1; \
+	$(MAKE) --no-print-directory signoff-checks-flat || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: FAIL"; else echo "signoff: PASS"; fi; \
 	exit $$status
 
@@ -434,9 +431,6 @@ signoff-partition: $(STAMPS)/partition-final.done
 
 signoff-top: $(STAMPS)/top-final.done
 	signoff run signoff/mtc_top.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mtc_top
-
-signoff-eco1: $(STAMPS)/eco1-abstract.done
-	signoff run signoff/mtc_top-eco1.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mtc_top-eco1
 
 # Run a list of checks, each even when an earlier one fails
 define run_checks

@@ -96,7 +96,8 @@
       "+test=backpressure",
       "+test=wrap",
       "+test=alternate",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=header"
     ],
     "timescale": "1ns/1ps"
   },

@@ -12,13 +12,13 @@ CHECK_DIR = build/constraints/ci
 # Print the time that a step took
 step_time = echo "ci: $(1) took $$(( $$(date +%s) - start )) s"
 
-.PHONY: ci ci-count ci-signoff-partition ci-signoff-top ci-eco1 ci-latency ci-model ci-place ci-top-synth \
+.PHONY: ci ci-count ci-signoff-partition ci-signoff-top ci-latency ci-model ci-place ci-top-synth \
   ci-early-partition ci-early-top ci-floorplan ci-floorplan-case ci-unit ci-scan ci-scan-case \
   ci-reset-x ci-reset-x-case ci-sram-models lef-pins
 
 # Run everything that CI holds a landing to
 CI_STEPS = ci-model ci-latency ci-unit ci-signoff-partition ci-signoff-top ci-early-partition ci-early-top ci-floorplan \
-  ci-floorplan-case ci-scan ci-scan-case ci-reset-x ci-reset-x-case ci-sram-models ci-eco1
+  ci-floorplan-case ci-scan ci-scan-case ci-reset-x ci-reset-x-case ci-sram-models
 
 ci: $(CI_STEPS)
 
@@ -35,17 +35,6 @@ ci-signoff-partition:
 ci-signoff-top:
 	@start=$$(date +%s); status=0; \
 	signoff run signoff/mtc_top.toml --only $(SIGNOFF_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/mtc_top.ci || status=$$?; \
-	$(call step_time,$@); exit $$status
-
-# Run the patched RTL's bench, mutants, coverage, model, unit benches and
-# latency for ECO 1
-ci-eco1:
-	@start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory eco1-source || status=$$?; \
-	signoff run signoff/mtc_top-eco1.toml --only $(SIGNOFF_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/mtc_top-eco1.ci || status=$$?; \
-	python3 build/eco1/src/model/test_mtc_model.py || status=$$?; \
-	$(MAKE) --no-print-directory eco1-unit || status=$$?; \
-	DESIGN=build/eco1/mtc_top-eco1.json BENCH=build/eco1/src/tests/latency tests/latency/run.sh || status=$$?; \
 	$(call step_time,$@); exit $$status
 
 # Run the latency simulation

@@ -2,18 +2,15 @@
 
 # Sources of the views
 # Each level's GDS, LEF, Liberty and database come from its flow results,
-# and its parasitics from the sign-off run that judged that database. The
-# top is ECO 1's. To build the hand-off from copies while the flow
-# rewrites its results, point the results at the copies and empty
-# HANDOFF_VIEWS_DONE. Release 1.1's top takes
-# HANDOFF_TOP_RESULTS=$(TOP_RESULTS) HANDOFF_SIGNOFF_mtc_top=build/signoff/mtc_top
-# and HANDOFF_VIEWS_DONE="$(STAMPS)/partition-abstract.done $(STAMPS)/top-abstract.done".
+# and its parasitics from the sign-off run that judged that database. To
+# build the hand-off from copies while the flow rewrites its results, point
+# the results at the copies and empty HANDOFF_VIEWS_DONE.
 HANDOFF_PARTITION_RESULTS ?= $(PARTITION_RESULTS)
-HANDOFF_TOP_RESULTS ?= $(ECO1_RESULTS)
-HANDOFF_VIEWS_DONE ?= $(STAMPS)/partition-abstract.done $(STAMPS)/eco1-abstract.done
+HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
+HANDOFF_VIEWS_DONE ?= $(STAMPS)/partition-abstract.done $(STAMPS)/top-abstract.done
 SIGNOFF_OUT ?= build/signoff
 HANDOFF_SIGNOFF_mtc_partition ?= $(SIGNOFF_OUT)/mtc_partition
-HANDOFF_SIGNOFF_mtc_top ?= $(SIGNOFF_OUT)/mtc_top-eco1
+HANDOFF_SIGNOFF_mtc_top ?= $(SIGNOFF_OUT)/mtc_top
 HANDOFF_JOBS ?= 4
 HANDOFF_LOGS = $(HANDOFF)/logs
 

@@ -305,6 +305,8 @@ def readme(summaries):
         "",
         "Every stream begins with one frame that the alignment drops. In ``wrap``, stream 3 begins one",
         "frame earlier than the others, so the second alignment step drops one more frame there.",
+        "Each packet of 265 beats begins with its header beat. The configuration is committed once, before",
+        "traffic, so the headers carry the period numbers 0, 1, 2 and so on, with set number 0.",
         "",
         "========  ======  ======  =======  =======  =======  =======  =======  =====",
         "Case      PERIOD  Frames  Periods  Stream0  Stream1  Stream2  Stream3  Beats",

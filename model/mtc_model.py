@@ -33,9 +33,11 @@ PERIOD_ZERO_FRAMES = 65536
 REGISTER_WORDS = 3 + THRESHOLDS
 
 # Result packet
-PACKET_BEATS = 264
+HEADER_BEATS = 1
 HALF_BEATS = 128
 INTENSITY_BEATS = 8
+PACKET_BEATS = HEADER_BEATS + 2 * HALF_BEATS + INTENSITY_BEATS
+NUMBER_MASK = 0xFFFF
 
 
 def decode(word):
@@ -53,6 +55,10 @@ def encode(stamp, pixel, count, end_of_frame):
     if end_of_frame:
         word |= 1 << EOF_BIT
     return word
+
+
+def header(period_number, set_number):
+    return ((set_number & NUMBER_MASK) << 16) | (period_number & NUMBER_MASK)
 
 
 def lag_bin(lag):
@@ -262,8 +268,8 @@ class Correlator:
         # Shift the event in, newest first
         self.history[pixel] = [(frame, count)] + entries[:HISTORY_DEPTH - 1]
 
-    def packet(self):
-        beats = []
+    def packet(self, period_number=0, set_number=0):
+        beats = [(0, header(period_number, set_number))]
         for beat in range(2 * HALF_BEATS):
             ring = beat // 16
             low = self.accumulators[ring][2 * (beat % 16)]
@@ -282,7 +288,7 @@ def run(streams, registers, commits=None, correlator=None):
     """Return the result packets of every complete period.
 
     commits maps a period index to the Registers committed while that period
-    runs; the set applies from the next period on.
+    runs; the set applies from the next period on and counts as one more set.
     """
     if len(streams) != STREAMS:
         raise ValueError("expected %d streams" % STREAMS)
@@ -297,6 +303,7 @@ def run(streams, registers, commits=None, correlator=None):
 
     rings = registers.ring_table()
     counter = PeriodCounter(registers.period)
+    set_number = 0
     frame_number = None
     previous_stamp = None
     for stamp, events in merged_frames(streams, positions):
@@ -312,11 +319,12 @@ def run(streams, registers, commits=None, correlator=None):
 
         # Read out at the period marker and apply a held commit
         if counter.frame_end():
-            packets.append(correlator.packet())
+            packets.append(correlator.packet(len(packets), set_number))
             committed = pending.pop(len(packets) - 1, None)
             if committed is not None:
                 rings = committed.ring_table()
                 counter = PeriodCounter(committed.period)
+                set_number += 1
     return packets
 
 

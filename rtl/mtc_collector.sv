@@ -9,6 +9,7 @@ module mtc_collector (
   output logic        dump_start,
   output logic [1:0]  dump_phase,
   output logic        readout_done,
+  input  logic        set_advance,
   input  logic        sum_valid,
   input  logic [63:0] sum,
   output logic        res_tvalid,
@@ -47,15 +48,24 @@ module mtc_collector (
   logic [2:0]   full;
   logic [2:0]   sent;
 
+  logic         readout_start;
+  logic         header_full;
+  logic         header_advance;
+  logic [15:0]  period_number;
+  logic [15:0]  set_number;
+
+  logic         drain_body;
   logic [1:0]   drain_store;
   logic [6:0]   drain_index;
   logic         drain_last;
   logic         space;
   logic         issue;
   logic         flight_valid;
+  logic         flight_header;
   logic [1:0]   flight_store;
   logic [2:0]   flight_end;
   logic         land_valid;
+  logic         land_header;
   logic [1:0]   land_store;
   logic [2:0]   land_end;
   logic [63:0]  land_data;
@@ -167,18 +177,58 @@ module mtc_collector (
     end
   end
 
-  // Read the stores in stream order
-  assign drain_last = (drain_store == PHASE_INTENSITY) ? (drain_index == INTENSITY_LAST) : (drain_index == HALF_LAST);
-  assign issue = !flush & full[drain_store] & space;
+  // Take the header of each packet when its readout starts
+  // The header of the previous packet has been read by then, because it goes out ahead of
+  // store 0, which must be empty for the readout to start. The numbers advance when the
+  // header lands, so they stay fixed from the capture to the read.
+  assign readout_start = dump_start & (dump_phase == PHASE_HALF0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      header_full <= 1'b0;
+      header_advance <= 1'b0;
+    end else if (flush) begin
+      header_full <= 1'b0;
+      header_advance <= 1'b0;
+    end else if (readout_start) begin
+      header_full <= 1'b1;
+      header_advance <= set_advance;
+    end else if (issue && !drain_body) begin
+      header_full <= 1'b0;
+    end
+  end
+
+  // Count the packets and the configuration sets since the input opened
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      period_number <= '0;
+      set_number <= '0;
+    end else if (flush) begin
+      period_number <= '0;
+      set_number <= '0;
+    end else if (land_valid && land_header) begin
+      period_number <= period_number + 16'd1;
+      set_number <= set_number + 16'(header_advance);
+    end
+  end
+
+  // Read the header and then the stores in stream order
+  assign drain_last = (drain_store == PHASE_INTENSITY) ? (drain_index == INTENSITY_LAST) : (drain_index == HALF_LAST);
+  assign issue = !flush & space & (drain_body ? full[drain_store] : header_full);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_body <= 1'b0;
       drain_store <= PHASE_HALF0;
       drain_index <= '0;
     end else if (flush) begin
+      drain_body <= 1'b0;
       drain_store <= PHASE_HALF0;
       drain_index <= '0;
+    end else if (issue && !drain_body) begin
+      drain_body <= 1'b1;
     end else if (issue && drain_last) begin
+      drain_body <= drain_store != PHASE_INTENSITY;
       drain_store <= (drain_store == PHASE_INTENSITY) ? PHASE_HALF0 : drain_store + 2'd1;
       drain_index <= '0;
     end else if (issue) begin
@@ -190,9 +240,11 @@ module mtc_collector (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flight_valid <= 1'b0;
+      flight_header <= 1'b0;
       flight_store <= '0;
       flight_end <= '0;
       land_valid <= 1'b0;
+      land_header <= 1'b0;
       land_store <= '0;
       land_end <= '0;
     end else if (flush) begin
@@ -200,9 +252,11 @@ module mtc_collector (
       land_valid <= 1'b0;
     end else begin
       flight_valid <= issue;
+      flight_header <= !drain_body;
       flight_store <= drain_store;
-      flight_end <= (issue && drain_last) ? (3'd1 << drain_store) : 3'd0;
+      flight_end <= (issue && drain_body && drain_last) ? (3'd1 << drain_store) : 3'd0;
       land_valid <= flight_valid;
+      land_header <= flight_header;
       land_store <= flight_store;
       land_end <= flight_end;
     end
@@ -211,8 +265,8 @@ module mtc_collector (
   // Address the buffers, writing one half while the other drains
   assign write0 = word_in & (phase == PHASE_HALF0);
   assign write1 = word_in & (phase == PHASE_HALF1);
-  assign read0 = issue & (drain_store == PHASE_HALF0);
-  assign read1 = issue & (drain_store == PHASE_HALF1);
+  assign read0 = issue & drain_body & (drain_store == PHASE_HALF0);
+  assign read1 = issue & drain_body & (drain_store == PHASE_HALF1);
   assign index0 = write0 ? collect_index : drain_index;
   assign index1 = write1 ? collect_index : drain_index;
 
@@ -348,7 +402,7 @@ module mtc_collector (
   );
 
   // Shift intensity words in during phase 2 and out to the stream
-  assign intensity_shift = (word_in & (phase == PHASE_INTENSITY)) | (land_valid & (land_store == PHASE_INTENSITY));
+  assign intensity_shift = (word_in & (phase == PHASE_INTENSITY)) | (land_valid & !land_header & (land_store == PHASE_INTENSITY));
 
   mtc_clock_gate u_intensity_gate (
     .clk         (clk),
@@ -367,11 +421,15 @@ module mtc_collector (
 
   // Select the landed beat
   always_comb begin
-    case (land_store)
-      PHASE_HALF0: land_data = {data0b, data0a};
-      PHASE_HALF1: land_data = {data1b, data1a};
-      default: land_data = intensity[0];
-    endcase
+    if (land_header) begin
+      land_data = {32'd0, set_number, period_number};
+    end else begin
+      case (land_store)
+        PHASE_HALF0: land_data = {data0b, data0a};
+        PHASE_HALF1: land_data = {data1b, data1a};
+        default: land_data = intensity[0];
+      endcase
+    end
   end
 
   mtc_result_queue u_queue (

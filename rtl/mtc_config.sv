@@ -18,6 +18,7 @@ module mtc_config (
   input  logic              dump_start,
   input  logic [1:0]        dump_phase,
   output logic              running,
+  output logic              armed,
   output logic [15:0]       period,
   output logic              cfg_valid,
   output logic [4:0]        cfg_addr,
@@ -34,7 +35,6 @@ module mtc_config (
   logic                 core_ready;
   logic                 pending;
   logic                 opening;
-  logic                 armed;
   logic                 writing;
   logic [4:0]           word_index;
   logic                 apply_first;

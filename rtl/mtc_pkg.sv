@@ -57,7 +57,7 @@ package mtc_pkg;
   localparam logic [3:0] IR_BIST_CTRL = 4'b0010;
   localparam logic [3:0] IR_BIST_STATUS = 4'b0011;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
-  localparam logic [31:0] IDCODE = 32'h14D5_4001;
+  localparam logic [31:0] IDCODE = 32'h24D5_4001;
 
   // Memory BIST
   localparam int MACROS = 18;

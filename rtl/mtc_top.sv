@@ -43,6 +43,7 @@ module mtc_top (
   logic                test_reset_n;
 
   logic                running;
+  logic                commit_armed;
   logic                flush;
   logic [15:0]         period;
   logic [3:0]          head_valid;
@@ -195,6 +196,7 @@ module mtc_top (
     .dump_start       (dump_start),
     .dump_phase       (dump_phase),
     .running          (running),
+    .armed            (commit_armed),
     .period           (period),
     .cfg_valid        (cfg_valid),
     .cfg_addr         (cfg_addr),
@@ -605,6 +607,7 @@ module mtc_top (
     .dump_start     (dump_start),
     .dump_phase     (dump_phase),
     .readout_done   (readout_done),
+    .set_advance    (commit_armed),
     .sum_valid      (sum_valid[4]),
     .sum            (sum[4]),
     .res_tvalid     (res_tvalid),

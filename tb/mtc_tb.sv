@@ -129,6 +129,18 @@ module mtc_tb;
   // Result stream back-pressure
 
   int ready_permille = 1000;
+
+  // Hold on the next header beat: ready falls as the last beat of a packet is taken, or in a
+  // cycle with no packet in progress and no beat offered, so that the next beat offered is a
+  // header, and rises once that beat has waited the length
+  localparam int HEADER_HOLD_IDLE = 0;
+  localparam int HEADER_HOLD_ARMED = 1;
+  localparam int HEADER_HOLD_ACTIVE = 2;
+  int header_hold_state = HEADER_HOLD_IDLE;
+  int header_hold_length = 0;
+  int header_hold_cycles = 0;
+  logic [63:0] header_hold_data = '0;
+
   bit stall_armed = 1'b0;
   int stall_length = 600;
   int stall_left = 0;
@@ -143,10 +155,27 @@ module mtc_tb;
         stall_due_periods = u_scoreboard.model.expected.size();
       end
       res_tready <= 1'b0;
-    end else if (stall_armed && res_tvalid && res_tready && u_scoreboard.beat_index_seen == 2 * HALF_BEATS - 1) begin
+    end else if (stall_armed && res_tvalid && res_tready && u_scoreboard.beat_index_seen == FIRST_INTENSITY_BEAT - 1) begin
       stall_armed = 1'b0;
       stall_left = stall_length;
       res_tready <= 1'b0;
+    end else if (header_hold_state == HEADER_HOLD_ARMED
+                 && ((res_tvalid && res_tready && res_tlast) || (!res_tvalid && u_scoreboard.beat_index_seen == 0))) begin
+      header_hold_state = HEADER_HOLD_ACTIVE;
+      header_hold_cycles = 0;
+      res_tready <= 1'b0;
+    end else if (header_hold_state == HEADER_HOLD_ACTIVE) begin
+      if (res_tvalid) begin
+        if (u_scoreboard.beat_index_seen != 0) fail($sformatf("bench: the beat held for the header is beat %0d", u_scoreboard.beat_index_seen));
+        if (header_hold_cycles == 0) header_hold_data = res_tdata;
+        header_hold_cycles++;
+      end
+      if (header_hold_cycles >= header_hold_length) begin
+        header_hold_state = HEADER_HOLD_IDLE;
+        res_tready <= 1'b1;
+      end else begin
+        res_tready <= 1'b0;
+      end
     end else begin
       res_tready <= $urandom_range(999) < ready_permille;
     end
@@ -276,6 +305,8 @@ module mtc_tb;
       return;
     end
     stalls.sort();
+    note($sformatf("packets of %0d to %0d beats, counted from res_tlast to res_tlast", u_scoreboard.packet_beats_min, u_scoreboard.packet_beats_max));
+    $display("FIGURE packet_beats %0d", u_scoreboard.packet_beats_max);
     note($sformatf("readout stall at %0d period ends: %0d to %0d cycles, %0d period ends held for a commit",
                    stalls.size(), stalls[0], stalls[$], u_scoreboard.stall_held_periods));
     $display("FIGURE readout_stall_cycles_min %0d", stalls[0]);
@@ -376,8 +407,9 @@ module mtc_tb;
     if (first != last) fail($sformatf("bench: commit meant to be decided may apply from period %0d to %0d", first, last));
   endtask
 
-  // Commit with the inputs held at a frame end and every closed period in readout
-  task automatic commit_quiet();
+  // Hold the inputs at the next frame end, and wait until they are idle and every closed period
+  // has begun its packet
+  task automatic settle_inputs();
     longint start;
     start = cycle;
     set_pause(1'b1);
@@ -392,8 +424,78 @@ module mtc_tb;
         break;
       end
     end
+  endtask
+
+  // Commit with the inputs held at a frame end and every closed period in readout
+  task automatic commit_quiet();
+    settle_inputs();
     commit_decided();
     set_pause(1'b0);
+  endtask
+
+  // Hold the inputs at a frame end inside a period, or at a period end once the packet of the
+  // closed period has begun, which shows that its marker has passed
+  task automatic hold_inputs_at(input bit period_end);
+    int target;
+    longint start;
+    start = cycle;
+    forever begin
+      settle_inputs();
+      if ((u_scoreboard.model.frames_in_period == 0) == period_end) return;
+
+      // Let one more frame in
+      target = ends_accepted(0) + 1;
+      set_pause(1'b0);
+      while (ends_accepted(0) < target || ends_accepted(1) < target || ends_accepted(2) < target || ends_accepted(3) < target) begin
+        @(posedge core_clk);
+        if (cycle - start > 20000) begin
+          fail($sformatf("bench: no %s reached to hold the inputs at", period_end ? "period end" : "frame end inside a period"));
+          return;
+        end
+      end
+    end
+  endtask
+
+  // Header of a received packet, by period index
+  function automatic void expect_header(input int index, input int period_number, input int set_number, input string when);
+    if (!u_scoreboard.header_period.exists(index)) begin
+      fail($sformatf("no header received for period %0d %s", index, when));
+    end else if (u_scoreboard.header_period[index] != period_number || u_scoreboard.header_set[index] != set_number) begin
+      fail($sformatf("period %0d header %s: period number %0d, set number %0d, expected %0d and %0d", index, when,
+                     u_scoreboard.header_period[index], u_scoreboard.header_set[index], period_number, set_number));
+    end else begin
+      note($sformatf("period %0d header %s: period number %0d, set number %0d", index, when, period_number, set_number));
+    end
+  endfunction
+
+  // Wait until the header of a period has been received
+  task automatic wait_header(input int index, input int limit_cycles);
+    longint start;
+    start = cycle;
+    while (!u_scoreboard.header_period.exists(index)) begin
+      @(posedge core_clk);
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("no header of period %0d after %0d cycles", index, limit_cycles));
+        return;
+      end
+    end
+  endtask
+
+  // Hold ready low on the next header beat for a number of cycles
+  task automatic hold_header(input int length);
+    longint start;
+    start = cycle;
+    header_hold_length = length;
+    header_hold_state = HEADER_HOLD_ARMED;
+    while (header_hold_state != HEADER_HOLD_IDLE) begin
+      @(posedge core_clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("bench: no header beat held for %0d cycles", length));
+        header_hold_state = HEADER_HOLD_IDLE;
+        return;
+      end
+    end
+    note($sformatf("header 0x%016h held for %0d cycles with res_tvalid high", header_hold_data, header_hold_cycles));
   endtask
 
   // Wait until the checker has seen count more packets
@@ -925,6 +1027,9 @@ module mtc_tb;
     logic [3:0] ir;
     bit completed;
     int packets_before;
+    int base;
+    int applied;
+    int index;
 
     first_set = settings_c::standard(FRAMES);
     second_set = settings_c::random(FRAMES);
@@ -968,6 +1073,12 @@ module mtc_tb;
     note("cfg_rst_n done");
     wait_packets(3, 8000);
 
+    // The numbers go on, and the commit taken ahead of the reset counts
+    base = u_scoreboard.model.open_index;
+    applied = u_scoreboard.model.changes[$].first;
+    expect_header(applied - 1, applied - 1 - base, 0, "before the commit taken ahead of cfg_rst_n");
+    expect_header(applied, applied - base, 1, "after cfg_rst_n, with the commit taken ahead of it");
+
     // Test reset in the middle of an instruction scan
     fork
       tap.shift_ir(IR_BYPASS, ir);
@@ -1001,6 +1112,8 @@ module mtc_tb;
       fail($sformatf("scan from the first cycle after trst_n: tdo 0x%010h, expected 0x%010h", captured[39:0], expected_tdo[39:0]));
     note("trst_n done");
     wait_packets(2, 8000);
+    index = u_scoreboard.last_packet_index;
+    expect_header(index, index - base, 1, "after trst_n");
 
     // Core reset in mid-period, while the request of a commit is high at the core. The
     // reset loses the commit, so the input must stay closed afterwards.
@@ -1045,6 +1158,11 @@ module mtc_tb;
     note("core_rst_n done");
     wait_packets(2, 12000);
 
+    // Both numbers start again from the commit that reopens the input
+    base = u_scoreboard.model.open_index;
+    expect_header(base, 0, 0, "of the first packet after core_rst_n");
+    expect_header(base + 1, 1, 0, "of the second packet after core_rst_n");
+
     // Core reset that leaves stream 0 one frame ahead, and a commit in the first
     // cfg_clk cycle after the release. The register port still sees the core in reset
     // then, so the commit must have no effect, and a later one opens the input.
@@ -1066,6 +1184,9 @@ module mtc_tb;
     expect_status(3'b110, "after the commit that follows the clear");
     note("second core_rst_n done, stream 0 one frame ahead");
     wait_packets(2, 12000);
+    base = u_scoreboard.model.open_index;
+    expect_header(base, 0, 0, "of the first packet after the second core_rst_n");
+    expect_header(base + 1, 1, 0, "of the second packet after the second core_rst_n");
     feeding = 1'b0;
     drain(12000);
     if (u_scoreboard.model.words_discarded == 0) fail("bench: alignment discarded nothing");
@@ -1082,6 +1203,7 @@ module mtc_tb;
     int first;
     int last;
     int attempt;
+    int applied;
 
     start_up(1'b0);
     wait_ready();
@@ -1188,6 +1310,9 @@ module mtc_tb;
     staging = later;
     commit_decided();
     wait_packets(3, 8000);
+    applied = u_scoreboard.model.changes[$].first;
+    expect_header(applied, applied - u_scoreboard.model.open_index, u_scoreboard.header_set[applied - 1] + 1,
+                  "after two commits in one period, which count once");
     expect_status(3'b110, "at the end");
     feeding = 1'b0;
     drain(12000);
@@ -1353,6 +1478,141 @@ module mtc_tb;
     $display("FIGURE alternate_rate_permille %0d", rate);
   endtask
 
+  // Header numbers across commits on either side of a marker, holds on the header beat, and a
+  // BIST run between packets
+  task automatic test_header();
+    localparam int FRAMES = 2;
+    localparam int RACE_ATTEMPTS = 12;
+    int holds[$];
+    logic [255:0] captured;
+    longint start;
+    int base;
+    int period;
+    int set_before;
+    int first;
+    int last;
+    int offset;
+    int outcomes[2];
+    int undecided;
+    bit taken_first;
+    string release_text;
+    string outcome_text;
+
+    holds = '{1, 3, 40, 600};
+    start_up(1'b1);
+    wait_ready();
+    tap.idle(2);
+    write_config(settings_c::random(FRAMES));
+    feed_events = 12;
+    feeding = 1'b1;
+    open_input();
+    wait_packets(3, 6000);
+    base = u_scoreboard.model.open_index;
+    for (int k = 0; k < 3; k++) expect_header(base + k, k, 0, "after the opening commit");
+
+    // Back-pressure on the header beat, up to past the collection of the period behind it
+    foreach (holds[i]) hold_header(holds[i]);
+    wait_packets(2, 8000);
+
+    // Commit taken before the marker: the inputs are held inside the period, so the marker
+    // cannot pass until they are released
+    write_config(settings_c::random(FRAMES));
+    hold_inputs_at(1'b0);
+    period = u_scoreboard.model.period_index;
+    set_before = u_scoreboard.header_set[period - 1];
+    commit_decided();
+    set_pause(1'b0);
+    wait_header(period + 1, 8000);
+    expect_header(period, period - base, set_before, "ending at the marker after a commit");
+    expect_header(period + 1, period + 1 - base, set_before + 1, "after a commit taken before the marker");
+
+    // Commit taken after the marker: the inputs are held at the period end until its packet
+    // has begun
+    write_config(settings_c::random(FRAMES));
+    hold_inputs_at(1'b1);
+    period = u_scoreboard.model.period_index;
+    set_before = u_scoreboard.header_set[period - 1];
+    commit_decided();
+    set_pause(1'b0);
+    wait_header(period + 1, 8000);
+    expect_header(period - 1, period - 1 - base, set_before, "ending at the marker before a commit");
+    expect_header(period, period - base, set_before, "after a commit taken after the marker");
+    expect_header(period + 1, period + 1 - base, set_before + 1, "one period later");
+
+    // The race itself: the inputs are held before the period's last frame and released from
+    // 24 cycles after to 20 cycles before the commit starts, until both outcomes are seen. The
+    // header of the next packet shows which came first.
+    outcomes = '{0, 0};
+    undecided = 0;
+    for (int attempt = 0; attempt < RACE_ATTEMPTS && (outcomes[0] == 0 || outcomes[1] == 0); attempt++) begin
+      offset = 24 - 4 * attempt;
+      write_config(settings_c::random(FRAMES));
+      hold_inputs_at(1'b0);
+      while (u_scoreboard.model.frames_in_period != FRAMES - 1) begin
+        set_pause(1'b0);
+        hold_inputs_at(1'b0);
+      end
+      period = u_scoreboard.model.period_index;
+      set_before = u_scoreboard.header_set[period - 1];
+      fork
+        begin
+          if (offset < 0) wait_cycles(-offset);
+          commit(first, last);
+        end
+        begin
+          if (offset > 0) wait_cycles(offset);
+          set_pause(1'b0);
+        end
+      join
+      if (first != last) undecided++;
+      wait_header(period + 2, 12000);
+      taken_first = u_scoreboard.header_set[period + 1] == set_before + 1;
+      outcomes[taken_first]++;
+      release_text = offset >= 0 ? $sformatf("%0d cycles after", offset) : $sformatf("%0d cycles before", -offset);
+      outcome_text = taken_first ? "before" : "after";
+      note($sformatf("race attempt %0d, inputs released %s the commit began: taken %s the marker of period %0d", attempt,
+                     release_text, outcome_text, period));
+      expect_header(period, period - base, set_before, "ending at the raced marker");
+      expect_header(period + 1, period + 1 - base, taken_first ? set_before + 1 : set_before, "after the raced marker");
+      expect_header(period + 2, period + 2 - base, set_before + 1, "one period after the raced marker");
+    end
+    note($sformatf("commit race: %0d taken before the marker, %0d after, %0d left open by the bench until the header", outcomes[1],
+                   outcomes[0], undecided));
+    if (outcomes[0] == 0 || outcomes[1] == 0) fail("the commit race did not give both outcomes");
+
+    // BIST run between packets: the numbers start again from the next commit
+    feeding = 1'b0;
+    drain(20000);
+    period = u_scoreboard.last_packet_index;
+    if (u_scoreboard.header_period[period] == 0 || u_scoreboard.header_set[period] == 0)
+      fail("bench: the numbers before the BIST run are still 0, so a restart would not show");
+    tap.check_ir_capture(IR_BIST_CTRL);
+    tap.shift_dr(1, 256'd1, captured);
+    start = tap.update_cycle;
+    u_scoreboard.lose_all();
+    note("BIST run between packets started");
+    tap.check_ir_capture(IR_BIST_STATUS);
+    poll_bist(start, captured);
+    if (captured[1:0] !== 2'b11) fail($sformatf("BIST_STATUS reads done %0b pass %0b", captured[0], captured[1]));
+    wait_ready();
+    expect_status(3'b100, "after the BIST run between packets");
+    write_config(settings_c::random(FRAMES));
+    feeding = 1'b1;
+    open_input();
+    wait_packets(2, 8000);
+    base = u_scoreboard.model.open_index;
+    expect_header(base, 0, 0, "of the first packet after the BIST run");
+    expect_header(base + 1, 1, 0, "of the second packet after the BIST run");
+    write_config(settings_c::random(FRAMES));
+    commit_quiet();
+    period = u_scoreboard.model.changes[$].first;
+    wait_header(period, 8000);
+    expect_header(period - 1, period - 1 - base, 0, "before the first commit after the BIST run");
+    expect_header(period, period - base, 1, "after the first commit after the BIST run");
+    feeding = 1'b0;
+    drain(20000);
+  endtask
+
   // Case files against the Python model and against the scoreboard
 
   logic [64:0] vector_beats[$];
@@ -1400,7 +1660,7 @@ module mtc_tb;
     $fclose(fd);
   endtask
 
-  task automatic run_case(input string name, input bit first_case);
+  task automatic run_case(input string folder_root, input string name, input bit first_case);
     string folder;
     logic [67:0] counts[$];
     logic [67:0] settings_values[$];
@@ -1409,7 +1669,7 @@ module mtc_tb;
     config_t settings;
     int packets_before;
 
-    folder = {"tests/cases/", name, "/"};
+    folder = {folder_root, "/", name, "/"};
     read_hex({folder, "counts.hex"}, 8, counts);
     read_hex({folder, "config.hex"}, 8, settings_values);
     read_hex({folder, "expected.hex"}, 17, beats);
@@ -1474,11 +1734,15 @@ module mtc_tb;
     note($sformatf("case %s: %0d beats match expected.hex and the scoreboard", name, beats.size()));
   endtask
 
+  // The cases are read from +cases, so that a patched copy of the sources can give its own
   task automatic test_vectors();
+    string folder_root;
+    if (!$value$plusargs("cases=%s", folder_root)) folder_root = "tests/cases";
+    note($sformatf("cases from %s", folder_root));
     start_up(1'b0);
     wait_ready();
-    run_case("mixed", 1'b1);
-    run_case("wrap", 1'b0);
+    run_case(folder_root, "mixed", 1'b1);
+    run_case(folder_root, "wrap", 1'b0);
   endtask
 
   // Run selection
@@ -1495,7 +1759,7 @@ module mtc_tb;
     void'($urandom(seed));
     watchdog_us = 400.0;
     if (test == "wrap" || test == "vectors") watchdog_us = 1500.0;
-    if (test == "bist" || test == "bist_fault") watchdog_us = 800.0;
+    if (test == "bist" || test == "bist_fault" || test == "header") watchdog_us = 800.0;
 
     fork
       begin
@@ -1519,6 +1783,7 @@ module mtc_tb;
       "wrap": test_wrap();
       "alternate": test_alternate();
       "vectors": test_vectors();
+      "header": test_header();
       default: fail($sformatf("unknown test %s", test));
     endcase
 

@@ -10,6 +10,7 @@ package mtc_tb_model_pkg;
   // Sums of one period, kept per pixel so that the ring map can be chosen later
   class period_c;
     int index;
+    int number;
     int frames;
     longint events;
     int unsigned pixel_accum[PIXELS][BINS];
@@ -17,8 +18,9 @@ package mtc_tb_model_pkg;
     bit touched[PIXELS];
     int touched_list[$];
 
-    function new(int index_value, int frames_value);
+    function new(int index_value, int number_value, int frames_value);
       index = index_value;
+      number = number_value;
       frames = frames_value;
       events = 0;
       for (int p = 0; p < PIXELS; p++) begin
@@ -35,8 +37,8 @@ package mtc_tb_model_pkg;
       end
     endfunction
 
-    // Result packet of this period under one ring map
-    function void packet(config_t settings, output logic [63:0] beat[BEATS]);
+    // Result packet of this period under one ring map and set number
+    function void packet(config_t settings, int set_number, output logic [63:0] beat[BEATS]);
       int unsigned accum[RINGS][BINS];
       int unsigned intensity[RINGS];
       int ring;
@@ -50,19 +52,21 @@ package mtc_tb_model_pkg;
         intensity[ring] += pixel_intensity[touched_list[i]];
         for (int b = 0; b < BINS; b++) accum[ring][b] += pixel_accum[touched_list[i]][b];
       end
-      for (int n = 0; n < BEATS; n++) begin
+      beat[0] = header_beat(number, set_number);
+      for (int n = 0; n < BEATS - HEADER_BEATS; n++) begin
         if (n < 2 * HALF_BEATS) begin
           ring = n / 16;
           pair = n % 16;
-          beat[n] = {accum[ring][2 * pair + 1], accum[ring][2 * pair]};
+          beat[HEADER_BEATS + n] = {accum[ring][2 * pair + 1], accum[ring][2 * pair]};
         end else begin
-          beat[n] = {intensity[2 * (n - 256) + 1], intensity[2 * (n - 256)]};
+          beat[HEADER_BEATS + n] = {intensity[2 * (n - 256) + 1], intensity[2 * (n - 256)]};
         end
       end
     endfunction
   endclass
 
-  // A commit, applied from one period in first to last
+  // A commit, applied from one period in first to last. The window narrows as packets show
+  // which set they were summed under.
   typedef struct {
     int first;
     int last;
@@ -91,8 +95,10 @@ package mtc_tb_model_pkg;
     longint history_frame[PIXELS][HISTORY_DEPTH];
     int history_count[PIXELS][HISTORY_DEPTH];
 
-    // Periods and the commits that set them
+    // Periods and the commits that set them. Period numbers in the header count from the
+    // period that the opening commit began.
     int period_index;
+    int open_index;
     int frames_in_period;
     config_t opening;
     change_t changes[$];
@@ -107,6 +113,7 @@ package mtc_tb_model_pkg;
 
     function new();
       period_index = 0;
+      open_index = 0;
       serial_count = 0;
       words_discarded = 0;
       reset();
@@ -141,6 +148,7 @@ package mtc_tb_model_pkg;
     function void open(config_t settings);
       opened = 1'b1;
       opening = settings;
+      open_index = period_index;
       changes.delete();
       begin_period();
     endfunction
@@ -161,6 +169,33 @@ package mtc_tb_model_pkg;
         end
       end
       if (alternatives > 1) fail($sformatf("bench: period %0d has %0d undecided commits", index, alternatives));
+    endfunction
+
+    // Configuration set number of a period: the markers at which a commit was applied since the
+    // input opened, each counted once however many commits it applied. The commit with the given
+    // serial is taken as applied from its first possible period, or as not applied yet.
+    function int set_number(int index, int serial, bit applied);
+      bit markers[int];
+      int from;
+      foreach (changes[i]) begin
+        from = changes[i].first;
+        if (changes[i].serial == serial && !applied) from = changes[i].last;
+        if (from <= index) markers[from] = 1'b1;
+      end
+      return markers.num();
+    endfunction
+
+    // A packet showed whether the commit applied from its period
+    function void resolve(int serial, int index, bit applied);
+      foreach (changes[i]) begin
+        if (changes[i].serial != serial) continue;
+        if (applied) begin
+          changes[i].first = index;
+          changes[i].last = index;
+        end else if (changes[i].first <= index) begin
+          changes[i].first = index + 1;
+        end
+      end
     endfunction
 
     // Commit taken while running, applying from a period in first to last
@@ -195,7 +230,7 @@ package mtc_tb_model_pkg;
       frames = period_frames(definite);
       if (alternatives != 0 && period_frames(alternative) != frames)
         fail($sformatf("bench: period %0d length is undecided", period_index));
-      current = new(period_index, frames);
+      current = new(period_index, period_index - open_index, frames);
       frames_in_period = 0;
     endfunction
 

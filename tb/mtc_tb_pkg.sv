@@ -18,10 +18,14 @@ package mtc_tb_pkg;
   localparam int MAX_LAG = 512;
   localparam int HISTORY_DEPTH = 4;
 
-  // Result packet
-  localparam int BEATS = 264;
+  // Result packet: a header, two halves of sums and the intensity sums
+  localparam int HEADER_BEATS = 1;
   localparam int HALF_BEATS = 128;
+  localparam int INTENSITY_BEATS = 8;
+  localparam int BEATS = HEADER_BEATS + 2 * HALF_BEATS + INTENSITY_BEATS;
   localparam int LAST_BEAT = BEATS - 1;
+  localparam int FIRST_INTENSITY_BEAT = HEADER_BEATS + 2 * HALF_BEATS;
+  localparam int NUMBER_MODULUS = 65536;
 
   // Register map
   localparam logic [15:0] ADDR_CENTER_X = 16'h0000;
@@ -42,7 +46,7 @@ package mtc_tb_pkg;
   localparam logic [3:0] IR_BIST_STATUS = 4'b0011;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
   localparam logic [3:0] IR_CAPTURE = 4'b0001;
-  localparam logic [31:0] IDCODE_VALUE = 32'h14D5_4001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h24D5_4001;
   localparam int MACROS = 18;
   localparam int BIST_STATUS_LENGTH = 2 + 9 * MACROS;
   localparam int MACRO_WORDS = 256;
@@ -131,6 +135,11 @@ package mtc_tb_pkg;
     int distance;
     distance = (b - a) & (STAMP_MODULUS - 1);
     return distance >= 1 && distance <= 8191;
+  endfunction
+
+  // Header beat: period number in bits 15:0, configuration set number in bits 31:16
+  function automatic logic [63:0] header_beat(int period_number, int set_number);
+    return {32'd0, 16'(set_number), 16'(period_number)};
   endfunction
 
   function automatic int period_frames(config_t settings);

@@ -37,12 +37,22 @@ module mtc_tb_scoreboard
   bit live[2];
   bit packet_failed = 1'b0;
 
+  // Header of every packet, by period index
+  int header_period[int];
+  int header_set[int];
+
   // Progress
   int packets_started = 0;
   int packets_checked = 0;
+  int last_packet_index = -1;
   int packets_undecided_earlier = 0;
   int packets_undecided_later = 0;
   int applied_from[int];
+
+  // Beats between res_tlast, counted at the port alone
+  int port_beats = 0;
+  int packet_beats_min = 0;
+  int packet_beats_max = 0;
 
   // Held beat
   bit held = 1'b0;
@@ -73,6 +83,7 @@ module mtc_tb_scoreboard
     packet_period = null;
     packet_failed = 1'b0;
     held = 1'b0;
+    port_beats = 0;
     packets_started = model.period_index;
   endfunction
 
@@ -89,12 +100,12 @@ module mtc_tb_scoreboard
     packet_period = model.expected.pop_front();
     packets_started = packet_period.index + 1;
     model.settings_for(packet_period.index, definite, alternatives, alternative, serial);
-    packet_period.packet(definite, candidate_beat[0]);
+    packet_period.packet(definite, model.set_number(packet_period.index, serial, 1'b0), candidate_beat[0]);
     candidate_serial[0] = 0;
     live[0] = 1'b1;
     candidates = 1;
     if (alternatives != 0) begin
-      packet_period.packet(alternative, candidate_beat[1]);
+      packet_period.packet(alternative, model.set_number(packet_period.index, serial, 1'b1), candidate_beat[1]);
       candidate_serial[1] = serial;
       live[1] = 1'b1;
       candidates = 2;
@@ -110,16 +121,20 @@ module mtc_tb_scoreboard
       if (live[1] && !live[0]) begin
         packets_undecided_later++;
         if (!applied_from.exists(serial) || applied_from[serial] > packet_period.index) applied_from[serial] = packet_period.index;
+        model.resolve(serial, packet_period.index, 1'b1);
         note($sformatf("period %0d used the set committed near its marker", packet_period.index));
       end else if (live[0] && !live[1]) begin
         packets_undecided_earlier++;
         if (applied_from.exists(serial) && applied_from[serial] < packet_period.index)
           fail($sformatf("period %0d went back to the set in force before period %0d", packet_period.index, applied_from[serial]));
+        model.resolve(serial, packet_period.index, 1'b0);
         note($sformatf("period %0d kept the set in force before the commit near its marker", packet_period.index));
       end
     end
     if (!packet_failed)
-      note($sformatf("period %0d checked: %0d beats, %0d events, %0d frames", packet_period.index, BEATS, packet_period.events, packet_period.frames));
+      note($sformatf("period %0d checked: %0d beats, header period %0d set %0d, %0d events, %0d frames", packet_period.index, BEATS,
+                     header_period[packet_period.index], header_set[packet_period.index], packet_period.events, packet_period.frames));
+    last_packet_index = packet_period.index;
     packet_period = null;
     beat_index = 0;
   endfunction
@@ -167,6 +182,10 @@ module mtc_tb_scoreboard
       end
       start_packet();
     end
+    if (beat_index == 0) begin
+      header_period[packet_period.index] = int'(data[15:0]);
+      header_set[packet_period.index] = int'(data[31:16]);
+    end
     any = 1'b0;
     for (int c = 0; c < candidates; c++) begin
       if (live[c] && candidate_beat[c][beat_index] != data) live[c] = 1'b0;
@@ -174,7 +193,11 @@ module mtc_tb_scoreboard
     end
     if (!any && !packet_failed) begin
       packet_failed = 1'b1;
-      if (candidates == 1)
+      if (beat_index == 0)
+        fail($sformatf("period %0d header 0x%016h: period number %0d, set number %0d, bits 63:32 0x%08h, expected period number %0d, set number %0d%s and bits 63:32 zero",
+                       packet_period.index, data, data[15:0], data[31:16], data[63:32], candidate_beat[0][0][15:0], candidate_beat[0][0][31:16],
+                       candidates == 1 ? "" : $sformatf(" or %0d", candidate_beat[1][0][31:16])));
+      else if (candidates == 1)
         fail($sformatf("period %0d beat %0d: got 0x%016h, expected 0x%016h", packet_period.index, beat_index, data, candidate_beat[0][beat_index]));
       else
         fail($sformatf("period %0d beat %0d: got 0x%016h, expected 0x%016h or 0x%016h (one ring map for the whole period)", packet_period.index, beat_index, data, candidate_beat[0][beat_index], candidate_beat[1][beat_index]));
@@ -210,7 +233,15 @@ module mtc_tb_scoreboard
       held = res_tvalid && !res_tready;
       held_data = res_tdata;
       held_last = res_tlast;
-      if (res_tvalid && res_tready) check_beat(res_tdata, res_tlast);
+      if (res_tvalid && res_tready) begin
+        port_beats++;
+        if (res_tlast) begin
+          if (packet_beats_max == 0 || port_beats < packet_beats_min) packet_beats_min = port_beats;
+          if (port_beats > packet_beats_max) packet_beats_max = port_beats;
+          port_beats = 0;
+        end
+        check_beat(res_tdata, res_tlast);
+      end
     end
     beat_index_seen <= beat_index;
   end

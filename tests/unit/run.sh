@@ -1,6 +1,6 @@
 #!/bin/sh
-# Unit testbench of the history loop or the scatter-add
-# Usage: tests/unit/run.sh history|scatter_add [--mutant]
+# Unit testbench of the history loop, the scatter-add or the collector
+# Usage: tests/unit/run.sh history|scatter_add|collector [--mutant]
 
 set -u
 
@@ -35,9 +35,17 @@ case "$NAME" in
     MUTATED=rtl/mtc_accum_bank.sv
     SEEDS="1 2 3 4 5 6"
     ;;
+  collector)
+    TOP=mtc_collector_tb
+    MODELS="$SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $SRAM/RM_IHPSG13_2P_256x32_c2_bm_bist.v tests/latency/sg13g2_slgcp_1.v"
+    RTL="rtl/mtc_pkg.sv rtl/mtc_sram_tp256x32.sv rtl/mtc_clock_gate.sv rtl/mtc_bist_compare.sv rtl/mtc_result_queue.sv rtl/mtc_collector.sv"
+    PATCHES="tests/unit/collector_period_saturates.patch tests/unit/collector_set_kept_by_flush.patch tests/unit/collector_advance_late.patch"
+    MUTATED=rtl/mtc_collector.sv
+    SEEDS="1 2"
+    ;;
   *)
     NAME=unknown
-    fail "give history or scatter_add"
+    fail "give history, scatter_add or collector"
     ;;
 esac
 case "$MODE" in
