@@ -31,6 +31,9 @@ module mtc_accum_bank
   logic [QUEUE_DEPTH-1:0][7:0]       queue_address;
   logic [QUEUE_DEPTH-1:0][3:0]       queue_value;
   logic                              pop;
+  logic                              bypass;
+  logic [7:0]                        head_address;
+  logic [3:0]                        head_value;
   logic [COUNT_WIDTH-1:0]            fill;
   logic [COUNT_WIDTH-1:0]            pushes;
   logic [COUNT_WIDTH-1:0]            position;
@@ -60,8 +63,25 @@ module mtc_accum_bank
   logic [ACCUM_BITS-1:0]             write_data;
 
   // Drain one update per cycle from the head
-  assign pop = queue_count != '0;
+  // An empty queue issues the first lane push in the cycle that it arrives.
+  // Its fill then wraps to all ones, a slot number that no push is written
+  // to, so the next push takes slot 0.
+  assign bypass = (queue_count == '0) && (|push_valid);
+  assign pop = (queue_count != '0) || bypass;
   assign fill = queue_count - COUNT_WIDTH'(pop);
+
+  always_comb begin
+    head_address = queue_address[0];
+    head_value = queue_value[0];
+    if (queue_count == '0) begin
+      for (int lane = LANES - 1; lane >= 0; lane--) begin
+        if (push_valid[lane]) begin
+          head_address = push_address[lane];
+          head_value = push_value[lane];
+        end
+      end
+    end
+  end
 
   // Room for a full set of lane pushes after this cycle's pop
   assign space = queue_count <= COUNT_WIDTH'(QUEUE_DEPTH - LANES + 1);
@@ -105,7 +125,7 @@ module mtc_accum_bank
 
   // Read port A, except for the address that port B writes now
   assign issue_valid = pop || readout_valid;
-  assign issue_address = readout_valid ? readout_address : queue_address[0];
+  assign issue_address = readout_valid ? readout_address : head_address;
   assign collision = add_valid && (add_address == issue_address);
   assign a_men = issue_valid && !collision && !flush;
   assign a_addr = issue_address;
@@ -140,7 +160,7 @@ module mtc_accum_bank
       read_valid <= issue_valid && !flush;
       read_clear <= readout_valid;
       read_address <= issue_address;
-      read_value <= queue_value[0];
+      read_value <= head_value;
       add_valid <= read_valid && !flush;
       add_from_recent <= add_valid && add_address == read_address;
       add_from_older <= recent_valid && recent_address == read_address;
@@ -172,6 +192,6 @@ module mtc_accum_bank
   assign b_addr = clear_valid ? clear_address : add_address;
   assign b_din = clear_valid ? '0 : write_data;
 
-  assign idle = !pop && !read_valid && !add_valid;
+  assign idle = (queue_count == '0) && !read_valid && !add_valid;
 
 endmodule
