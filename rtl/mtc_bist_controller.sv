@@ -5,6 +5,7 @@ module mtc_bist_controller (
   input  logic       rst_n,
   input  logic       request,
   output logic       acknowledge,
+  output logic       request_armed,
   output logic       active,
   output logic       done,
   output logic       bist_mode,
@@ -48,7 +49,8 @@ module mtc_bist_controller (
     .rst_n       (rst_n),
     .request     (request),
     .execute     (start),
-    .acknowledge (acknowledge)
+    .acknowledge (acknowledge),
+    .ready       (request_armed)
   );
 
   // Decode the March C- element

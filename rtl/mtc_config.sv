@@ -9,6 +9,7 @@ module mtc_config (
   input  logic              request,
   input  logic              request_commit,
   output logic              acknowledge,
+  output logic              request_armed,
   output logic [2:0]        status,
   input  logic [11:0]       staged_center_x,
   input  logic [11:0]       staged_center_y,
@@ -58,7 +59,8 @@ module mtc_config (
     .rst_n       (rst_n),
     .request     (request),
     .execute     (execute),
-    .acknowledge (acknowledge)
+    .acknowledge (acknowledge),
+    .ready       (request_armed)
   );
 
   // A commit during a BIST run is acknowledged and dropped, as in reset

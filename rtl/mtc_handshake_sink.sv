@@ -5,29 +5,33 @@ module mtc_handshake_sink (
   input  logic rst_n,
   input  logic request,
   output logic execute,
-  output logic acknowledge
+  output logic acknowledge,
+  output logic ready
 );
 
   logic request_sync;
-  logic armed;
 
-  mtc_sync u_request_sync (
+  // Start the synchronizer high, so that a request still high from before
+  // this side's reset reads as old until it has been seen low once
+  mtc_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (request),
     .q     (request_sync)
   );
 
-  // Ignore a request left high from before this side's reset
+  // Arm on the first low request after reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      armed <= 1'b0;
+      ready <= 1'b0;
     end else if (!request_sync) begin
-      armed <= 1'b1;
+      ready <= 1'b1;
     end
   end
 
-  assign execute = armed & request_sync & !acknowledge;
+  assign execute = ready & request_sync & !acknowledge;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

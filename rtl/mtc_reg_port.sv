@@ -14,6 +14,7 @@ module mtc_reg_port (
   output logic          request,
   output logic          request_commit,
   input  logic          acknowledge,
+  input  logic          armed,
   input  logic [2:0]    status,
   output logic [11:0]   center_x,
   output logic [11:0]   center_y,
@@ -47,11 +48,11 @@ module mtc_reg_port (
   logic [17:0]   gated_clk;
   logic          unused_wdata;
 
-  // Follow the core reset into this domain
+  // Follow the core reset into this domain, until the core's side is armed
   mtc_sync u_core_alive_sync (
     .clk   (clk),
     .rst_n (core_rst_n),
-    .d     (1'b1),
+    .d     (armed),
     .q     (core_alive)
   );
 
@@ -90,8 +91,10 @@ module mtc_reg_port (
     end
   end
 
-  // Cross to the core
-  mtc_handshake_source u_request (
+  // Cross to the core, holding the access while the core is in reset
+  mtc_handshake_source #(
+    .HOLD (1'b1)
+  ) u_request (
     .clk         (clk),
     .rst_n       (rst_n),
     .start       (state == CROSS),
@@ -124,7 +127,7 @@ module mtc_reg_port (
           if (cross_done) begin
             state <= HOLD;
             reg_ack <= 1'b1;
-            reg_rdata <= (request_commit | !core_alive) ? 32'd0 : {29'd0, status};
+            reg_rdata <= request_commit ? 32'd0 : {29'd0, status};
           end
         end
         default: begin

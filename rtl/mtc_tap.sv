@@ -12,6 +12,7 @@ module mtc_tap
   output logic                  tdo,
   output logic                  bist_request,
   input  logic                  bist_acknowledge,
+  input  logic                  bist_armed,
   input  logic                  bist_done,
   input  logic [MACROS-1:0]     bist_fail,
   input  logic [MACROS*8-1:0]   bist_fail_addr
@@ -111,13 +112,15 @@ module mtc_tap
   assign select_bist_status = instruction == IR_BIST_STATUS;
   assign select_one_bit = !select_idcode & !select_bist_status;
 
-  // Bring the BIST results across, qualified by the synchronized done flag
+  // Follow the core reset into this domain, until the BIST start is armed
   mtc_sync u_core_alive_sync (
     .clk   (tck),
     .rst_n (core_rst_n),
-    .d     (1'b1),
+    .d     (bist_armed),
     .q     (core_alive)
   );
+
+  // Bring the BIST results across, qualified by the synchronized done flag
 
   mtc_sync u_done_sync (
     .clk   (tck),

@@ -124,10 +124,12 @@ module mtc_top (
   logic                bist_done;
   logic                bist_request;
   logic                bist_acknowledge;
+  logic                bist_armed;
 
   logic                config_request;
   logic                config_request_commit;
   logic                config_acknowledge;
+  logic                config_armed;
   logic [2:0]          config_status;
   logic [11:0]         staged_center_x;
   logic [11:0]         staged_center_y;
@@ -171,6 +173,7 @@ module mtc_top (
     .request        (config_request),
     .request_commit (config_request_commit),
     .acknowledge    (config_acknowledge),
+    .armed          (config_armed),
     .status         (config_status),
     .center_x       (staged_center_x),
     .center_y       (staged_center_y),
@@ -187,6 +190,7 @@ module mtc_top (
     .request          (config_request),
     .request_commit   (config_request_commit),
     .acknowledge      (config_acknowledge),
+    .request_armed    (config_armed),
     .status           (config_status),
     .staged_center_x  (staged_center_x),
     .staged_center_y  (staged_center_y),
@@ -214,26 +218,28 @@ module mtc_top (
     .tdo              (tdo),
     .bist_request     (bist_request),
     .bist_acknowledge (bist_acknowledge),
+    .bist_armed       (bist_armed),
     .bist_done        (bist_done),
     .bist_fail        ({collector_fail, partition_fail}),
     .bist_fail_addr   ({collector_fail_addr, partition_fail_addr})
   );
 
   mtc_bist_controller u_bist_controller (
-    .clk          (core_clk),
-    .rst_n        (core_reset_n),
-    .request      (bist_request),
-    .acknowledge  (bist_acknowledge),
-    .active       (flush),
-    .done         (bist_done),
-    .bist_mode    (bist_mode),
-    .bist_en      (bist_en),
-    .bist_men     (bist_men),
-    .bist_wen     (bist_wen),
-    .bist_port_b  (bist_port_b),
-    .bist_addr    (bist_addr),
-    .bist_value   (bist_value),
-    .bist_checker (bist_checker)
+    .clk           (core_clk),
+    .rst_n         (core_reset_n),
+    .request       (bist_request),
+    .acknowledge   (bist_acknowledge),
+    .request_armed (bist_armed),
+    .active        (flush),
+    .done          (bist_done),
+    .bist_mode     (bist_mode),
+    .bist_en       (bist_en),
+    .bist_men      (bist_men),
+    .bist_wen      (bist_wen),
+    .bist_port_b   (bist_port_b),
+    .bist_addr     (bist_addr),
+    .bist_value    (bist_value),
+    .bist_checker  (bist_checker)
   );
 
   // Event inputs
