@@ -85,11 +85,12 @@ module mtc_latency_tb;
     dut.u_partition0.u_accum0.b_men & dut.u_partition0.u_accum0.b_wen
   };
 
-  // Handshakes of events and the last write strobe after them
+  // Handshakes of events and the write strobes after them
   longint handshake_cycle = -1;
   longint last_write_cycle = -1;
   int writes = 0;
   bit watching = 1'b0;
+  bit readout_seen = 1'b0;
 
   always @(posedge core_clk) begin
     for (int s = 0; s < 4; s++) begin
@@ -103,6 +104,7 @@ module mtc_latency_tb;
       last_write_cycle = cycle;
       writes += $countones(accumulator_write);
     end
+    if (watching && res_tvalid) readout_seen = 1'b1;
   end
 
   // Words of one frame per stream, offered together
@@ -157,21 +159,126 @@ module mtc_latency_tb;
     while (pending[0].size() + pending[1].size() + pending[2].size() + pending[3].size() != 0) @(posedge core_clk);
   endtask
 
+  // Find the bank that an entry of this lag updates
+  function automatic bit bank_of_lag(int lag);
+    int offset;
+    int level;
+    int bin;
+    offset = lag - 1;
+    if (offset < 8) begin
+      bin = offset;
+    end else begin
+      level = $clog2(offset + 1) - 3;
+      bin = 4 * level + (offset >> level);
+    end
+    return bin[0] ^ bin[1] ^ bin[2];
+  endfunction
+
+  function automatic string list_text(int values[$]);
+    string text;
+    string separator;
+    text = $sformatf("%0d", values[0]);
+    for (int k = 1; k < values.size(); k++) begin
+      separator = (k == values.size() - 1) ? " and " : ", ";
+      text = {text, separator, $sformatf("%0d", values[k])};
+    end
+    return text;
+  endfunction
+
+  function automatic string entries_text(int lags[$], int banks[$]);
+    if (lags.size() == 1) return $sformatf("lag %0d in bank %0d", lags[0], banks[0]);
+    return {"lags ", list_text(lags), " in banks ", list_text(banks)};
+  endfunction
+
+  // Tally every event with an update
+  int limit;
+  int stamp;
+  int measured = 0;
+  int unmeasured = 0;
+  int over_limit = 0;
+  int worst = 0;
+  int worst_one_bank = 0;
+  int partition_worst[4] = '{0, 0, 0, 0};
+  int partition_events[4] = '{0, 0, 0, 0};
+
+  // Judge the last event, whose entries have these lags, newest first
+  task automatic judge(input int partition, input int pixel, input int lags[$]);
+    int banks[$];
+    int latency;
+    bit one_bank;
+    string verdict;
+
+    foreach (lags[k]) banks.push_back(int'(bank_of_lag(lags[k])));
+    one_bank = lags.size() == 4;
+    foreach (banks[k]) if (banks[k] != banks[0]) one_bank = 1'b0;
+
+    if (handshake_cycle < 0 || last_write_cycle < 0 || writes != lags.size()) begin
+      unmeasured++;
+      $display("latency: partition %0d pixel %0d, %s, %0d writes of %0d, not measured",
+               partition, pixel, entries_text(lags, banks), writes, lags.size());
+      $fflush();
+      return;
+    end
+
+    latency = int'(last_write_cycle - handshake_cycle);
+    measured++;
+    partition_events[partition]++;
+    if (latency > worst) worst = latency;
+    if (latency > partition_worst[partition]) partition_worst[partition] = latency;
+    if (one_bank && latency > worst_one_bank) worst_one_bank = latency;
+    verdict = "";
+    if (latency > limit) begin
+      over_limit++;
+      verdict = ", over the limit";
+    end
+    $display("latency: partition %0d pixel %0d, %s, last write %0d cycles after the handshake%s",
+             partition, pixel, entries_text(lags, banks), latency, verdict);
+    $fflush();
+  endtask
+
+  // Hit one pixel so that its last event has entries of these lags, newest first, and judge every event with an update
+  task automatic hit_pixel(input int partition, input int pixel, input int stream, input int lags[$]);
+    int span;
+    int hits[$];
+    int entry_lags[$];
+    bit hit;
+
+    span = lags[lags.size() - 1];
+    for (int frame = 0; frame <= span; frame++) begin
+      hit = frame == span;
+      foreach (lags[k]) if (frame == span - lags[k]) hit = 1'b1;
+
+      // Offer the frame and let the block go quiet, so that every event is alone in flight
+      handshake_cycle = -1;
+      last_write_cycle = -1;
+      writes = 0;
+      offer_frame(stamp, hit ? (stream + hits.size()) % 4 : -1, pixel);
+      stamp++;
+      repeat (60) @(posedge core_clk);
+      if (!hit) continue;
+
+      // Take the lags of the history entries that this event finds
+      entry_lags = {};
+      for (int k = hits.size() - 1; k >= 0 && entry_lags.size() < 4; k--) entry_lags.push_back(frame - hits[k]);
+      hits.push_back(frame);
+      if (entry_lags.size() != 0) begin
+        judge(partition, pixel, entry_lags);
+      end else if (writes != 0 || handshake_cycle < 0) begin
+        unmeasured++;
+        $display("latency: partition %0d pixel %0d, first hit with %0d writes, not measured", partition, pixel, writes);
+        $fflush();
+      end
+    end
+  endtask
+
   initial begin
     logic [31:0] value;
-    int limit;
-    int worst;
-    int measured;
-    int stamp;
+    int lags[$];
+    int lag;
     int pixel;
-    int latency;
-    int one_bank_worst;
-    bit failed;
+    int pixels_used;
 
     if (!$value$plusargs("limit=%d", limit)) limit = 14;
-    worst = 0;
-    measured = 0;
-    failed = 1'b0;
 
     // Reset after a few cycles of every clock, so that each synchronized reset falls
     #210.0;
@@ -191,7 +298,7 @@ module mtc_latency_tb;
     end
 
     // Long period, so that no readout falls into the measurement, and open the input
-    register_access(1'b1, 16'h0008, 32'd1000, value);
+    register_access(1'b1, 16'h0008, 32'd4000, value);
     register_access(1'b1, 16'h000C, 32'd1, value);
     $display("latency: input open");
 
@@ -202,84 +309,48 @@ module mtc_latency_tb;
     repeat (60) @(posedge core_clk);
     watching = 1'b1;
 
-    // Five hits on one pixel of each partition, one event in flight at a time
+    // Sweep every bank order of one to four entries at each partition, with the smallest lags
+    // that give it. Among them are hits in five frames in a row, lags 1, 4, 5 and 8 (two newest
+    // entries in bank 0) and lags 1, 4, 6 and 7 (all four in bank 0).
     for (int partition = 0; partition < 4; partition++) begin
-      pixel = 64 * (3 + partition) + 4 * (5 + partition) + partition;
-      for (int hit = 0; hit < 5; hit++) begin
-        offer_frame(stamp, (hit + partition) % 4, pixel);
-        stamp++;
-        repeat (60) @(posedge core_clk);
-        if (hit == 0) begin
-          if (writes != 0) $display("latency: pixel %0d first hit wrote %0d words", pixel, writes);
-          continue;
+      pixels_used = 0;
+      for (int entries = 1; entries <= 4; entries++) begin
+        for (int order = 0; order < (1 << entries); order++) begin
+          lags = {};
+          lag = 0;
+          for (int k = 0; k < entries; k++) begin
+            do lag++; while (lag <= 512 && bank_of_lag(lag) != order[k]);
+            lags.push_back(lag);
+          end
+          if (lag > 512) begin
+            unmeasured++;
+            $display("latency: no lags up to 512 give bank order %0d of %0d entries", order, entries);
+            continue;
+          end
+          pixel = 64 * (8 + pixels_used / 16) + 4 * (pixels_used % 16) + partition;
+          hit_pixel(partition, pixel, pixels_used % 4, lags);
+          pixels_used++;
         end
-        if (last_write_cycle < 0) begin
-          $display("latency: pixel %0d hit %0d with %0d entries gave no accumulator write", pixel, hit + 1, hit);
-          failed = 1'b1;
-          continue;
-        end
-        latency = int'(last_write_cycle - handshake_cycle);
-        measured++;
-        if (latency > worst) worst = latency;
-        $display("latency: partition %0d pixel %0d, %0d history entries, %0d writes, last write %0d cycles after the handshake",
-                 partition, pixel, hit, writes, latency);
       end
+      $display("latency: partition %0d, %0d events, worst %0d cycles", partition, partition_events[partition], partition_worst[partition]);
+      $fflush();
     end
 
-    // Hits at frames 0, 3, 4, 7 and 8 on one pixel of each partition. The last event then
-    // has lags 1, 4, 5 and 8, and its two newest entries fall in one bank.
-    for (int partition = 0; partition < 4; partition++) begin
-      pixel = 64 * (20 + partition) + 4 * (9 + partition) + partition;
-      for (int frame = 0; frame <= 8; frame++) begin
-        if (frame == 0 || frame == 3 || frame == 4 || frame == 7 || frame == 8) offer_frame(stamp, partition, pixel);
-        else offer_frame(stamp, -1, 0);
-        stamp++;
-        repeat (60) @(posedge core_clk);
-      end
-      if (last_write_cycle < 0) begin
-        $display("latency: pixel %0d gave no accumulator write for its lags 1, 4, 5 and 8", pixel);
-        failed = 1'b1;
-        continue;
-      end
-      latency = int'(last_write_cycle - handshake_cycle);
-      measured++;
-      if (latency > worst) worst = latency;
-      $display("latency: partition %0d pixel %0d, lags 1, 4, 5 and 8, %0d writes, last write %0d cycles after the handshake",
-               partition, pixel, writes, latency);
-    end
-
-    // Hits at frames 0, 1, 3, 6 and 7. The last event has lags 1, 4, 6 and 7, all in bank 0,
-    // so its four updates queue for one bank. That is contention, so it is reported only.
-    one_bank_worst = 0;
-    for (int partition = 0; partition < 4; partition++) begin
-      pixel = 64 * (26 + partition) + 4 * (2 + partition) + partition;
-      for (int frame = 0; frame <= 7; frame++) begin
-        if (frame == 0 || frame == 1 || frame == 3 || frame == 6 || frame == 7) offer_frame(stamp, partition, pixel);
-        else offer_frame(stamp, -1, 0);
-        stamp++;
-        repeat (60) @(posedge core_clk);
-      end
-      if (last_write_cycle < 0) begin
-        $display("latency: pixel %0d gave no accumulator write for its lags 1, 4, 6 and 7", pixel);
-        failed = 1'b1;
-        continue;
-      end
-      latency = int'(last_write_cycle - handshake_cycle);
-      if (latency > one_bank_worst) one_bank_worst = latency;
-      $display("latency: partition %0d pixel %0d, lags 1, 4, 6 and 7 in one bank, %0d writes, last write %0d cycles after the handshake",
-               partition, pixel, writes, latency);
-    end
-    $display("FIGURE latency_one_bank_cycles %0d", one_bank_worst);
-
+    // Report and judge
+    if (readout_seen) $display("latency: a readout fell into the measurement");
+    $display("FIGURE latency_one_bank_cycles %0d", worst_one_bank);
     $display("FIGURE latency_cycles %0d", worst);
-    if (measured != 20) failed = 1'b1;
-    if (failed || worst > limit) $display("LATENCY FAIL: %0d cycles over %0d events, limit %0d", worst, measured, limit);
-    else $display("LATENCY PASS: %0d cycles over %0d events, limit %0d", worst, measured, limit);
+    if (readout_seen || unmeasured != 0 || measured == 0 || over_limit != 0) begin
+      $display("LATENCY FAIL: %0d of %0d events over %0d cycles, %0d not measured, worst %0d cycles",
+               over_limit, measured, limit, unmeasured, worst);
+    end else begin
+      $display("LATENCY PASS: %0d cycles over %0d events, limit %0d", worst, measured, limit);
+    end
     $finish;
   end
 
   initial begin
-    #200us;
+    #1ms;
     $display("LATENCY FAIL: watchdog");
     $finish;
   end
