@@ -31,9 +31,16 @@ module mtc_tb;
     forever #(cfg_period_ns / 2.0) cfg_clk = ~cfg_clk;
   end
 
+  // Stop tck low while tck_running is clear, as a JTAG adapter that idles in Run-Test/Idle
+  // does. It resumes on its own grid.
+  bit tck_running = 1'b1;
+
   initial begin
     #11.0;
-    forever #(tck_period_ns / 2.0) tck = ~tck;
+    forever begin
+      #(tck_period_ns / 2.0);
+      if (tck || tck_running) tck = ~tck;
+    end
   end
 
   always @(posedge core_clk) cycle <= cycle + 1;
@@ -125,6 +132,35 @@ module mtc_tb;
   );
 
   mtc_tb_tap tap (.tck(tck), .core_cycle(cycle), .tms(tms), .tdi(tdi), .tdo(tdo));
+
+  // Mark a core reset in effect for the memory models, from its assertion to the second
+  // core_clk edge after its release, as the design's reset synchronizer holds it
+  logic [1:0] core_reset_stages = 2'b00;
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) core_reset_stages <= 2'b00;
+    else core_reset_stages <= {core_reset_stages[0], 1'b1};
+  end
+
+  always @(core_reset_stages) mtc_tb_memory_fault_pkg::core_reset_active = core_reset_stages != 2'b11;
+
+  // Acknowledge of a crossing access against the core reset
+  realtime reg_ack_rise_ns = 0.0;
+  bit ack_in_core_reset = 1'b0;
+
+  always @(posedge reg_ack) begin
+    reg_ack_rise_ns = $realtime;
+    if (!core_rst_n) ack_in_core_reset = 1'b1;
+  end
+
+  // Openings of the input, seen as rises of evN_ready while no stream offers a word
+  int ready_rises = 0;
+  logic ready_before = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (ev_ready[0] && !ready_before) ready_rises++;
+    ready_before = ev_ready[0];
+  end
 
   // Result stream back-pressure
 
@@ -1015,6 +1051,338 @@ module mtc_tb;
     drain(20000);
   endtask
 
+  // Core resets against the crossings
+
+  // Longest wait for a CONTROL write or STATUS read that a core reset of up to 300 core
+  // cycles holds off, in cfg_clk cycles
+  localparam int HELD_ACK_CYCLES = 160;
+
+  // Hold core_rst_n low for a number of core cycles, from and to a random phase of core_clk
+  task automatic core_reset(input int hold, output longint release_cycle);
+    @(posedge core_clk);
+    #(core_period_ns * $urandom_range(90, 10) / 100.0);
+    core_rst_n = 1'b0;
+    u_scoreboard.lose_all();
+    wait_cycles(hold);
+    #(core_period_ns * $urandom_range(90, 10) / 100.0);
+    core_rst_n = 1'b1;
+    release_cycle = cycle;
+  endtask
+
+  // Poll STATUS until core ready; gives the core cycles since a start, or -1 past the limit
+  task automatic cycles_to_ready(input longint from, input int limit, output int cycles);
+    logic [31:0] status;
+    cycles = -1;
+    do begin
+      read_status(status);
+      if (cycle - from > limit) return;
+    end while (!status[STATUS_READY]);
+    cycles = int'(cycle - from);
+  endtask
+
+  // Judge the acknowledge of an access that a core reset met. It must not rise while
+  // core_rst_n is low nor before the port's synchronizer has seen the release, and must
+  // come within the crossing's bound plus that synchronizer. An empty string passes.
+  function automatic string held_ack_fault(input bit completed, input realtime release_ns);
+    realtime delay;
+    delay = reg_ack_rise_ns - release_ns;
+    if (!completed) return "the access did not complete";
+    if (ack_in_core_reset) return $sformatf("reg_ack rose at %0t, while core_rst_n was low", reg_ack_rise_ns);
+    if (delay <= cfg_period_ns) return $sformatf("reg_ack rose %0.1f ns after the release, before the port's synchronizer had seen it", delay);
+    if (delay > (ACK_CORE_CYCLES + 2) * cfg_period_ns)
+      return $sformatf("reg_ack rose %0.1f ns after the release, later than %0d cfg_clk cycles", delay, ACK_CORE_CYCLES + 2);
+    return "";
+  endfunction
+
+  // Issue a CONTROL write or STATUS read while core_rst_n is low, and release the reset
+  // 20 to 300 core cycles after reg_req rises
+  task automatic access_in_core_reset(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                      output logic [31:0] read_value, output bit completed, output realtime release_ns);
+    int hold;
+    hold = $urandom_range(300, 20);
+    @(posedge core_clk);
+    #(core_period_ns * 0.37);
+    core_rst_n = 1'b0;
+    u_scoreboard.lose_all();
+    wait_cycles(2);
+    ack_in_core_reset = 1'b0;
+    fork
+      regs.transfer(write, address, data, HELD_ACK_CYCLES, read_value, completed);
+      begin
+        wait (reg_req);
+        wait_cycles(hold);
+        #(core_period_ns * 0.52);
+        core_rst_n = 1'b1;
+        release_ns = $realtime;
+      end
+    join
+  endtask
+
+  // A BIST start still requested when tck stops in Run-Test/Idle. The core runs it once, and
+  // core resets with tck still stopped give only the clear and lose the results.
+  task automatic bist_start_with_tck_stopped();
+    localparam int RESETS = 4;
+    logic [255:0] captured;
+    longint start;
+    longint release_cycle;
+    int edges;
+    int hold;
+    int cycles;
+    int restarts;
+    string gaps;
+
+    // Start a run and stop tck two or three rising edges later, while the request is still high
+    tap.check_ir_capture(IR_BIST_CTRL);
+    tap.shift_dr(1, 256'd1, captured);
+    start = tap.update_cycle;
+    u_scoreboard.lose_all();
+    edges = $urandom_range(3, 2);
+    repeat (edges) @(posedge tck);
+    tck_running = 1'b0;
+    note($sformatf("BIST started, tck stopped in Run-Test/Idle %0d rising edges after Update-DR", edges));
+
+    // Wait for the run and its clear
+    cycles_to_ready(start, BIST_RUN_CYCLES + 2 * READY_AFTER_RESET_CYCLES, cycles);
+    if (cycles < 0) fail("core ready not back after the BIST run started with tck stopped");
+    else if (cycles < BIST_RUN_CYCLES) fail($sformatf("core ready %0d cycles after a BIST start with tck stopped, so no run took place", cycles));
+    else note($sformatf("BIST run with tck stopped: core ready again %0d cycles after Update-DR", cycles));
+
+    // Reset the core several times with tck still stopped
+    restarts = 0;
+    gaps = "";
+    for (int i = 0; i < RESETS; i++) begin
+      hold = $urandom_range(300, 4);
+      core_reset(hold, release_cycle);
+      cycles_to_ready(release_cycle, BIST_RUN_CYCLES + 2 * READY_AFTER_RESET_CYCLES, cycles);
+      note($sformatf("core reset of %0d cycles with tck stopped: core ready %0d cycles after the release", hold, cycles));
+      if (cycles < 0 || cycles > READY_AFTER_RESET_CYCLES) restarts++;
+      gaps = {gaps, $sformatf(" %0d", cycles)};
+    end
+    if (restarts != 0)
+      fail($sformatf("%0d of %0d core resets with tck stopped started the BIST run again: core ready after%s cycles, limit %0d",
+                     restarts, RESETS, gaps, READY_AFTER_RESET_CYCLES));
+    expect_status(3'b100, "after the core resets with tck stopped");
+
+    // Resume tck; the resets lost both the run and the start
+    tck_running = 1'b1;
+    tap.idle(4);
+    tap.check_ir_capture(IR_BIST_STATUS);
+    tap.shift_dr(BIST_STATUS_LENGTH, '0, captured);
+    if (captured[BIST_STATUS_LENGTH-1:0] != '0)
+      fail($sformatf("BIST_STATUS reads done %0b pass %0b after core resets with tck stopped, expected all zero", captured[0], captured[1]));
+    wait_cycles(200);
+    expect_status(3'b100, "after tck resumed");
+    note("BIST start with tck stopped done");
+  endtask
+
+  // BIST starts that a core reset of 4 cycles cuts 10 to 24 core cycles after the falling
+  // tck edge in Update-DR. The release must give only the clear, never a run.
+  task automatic bist_starts_cut_by_core_reset();
+    localparam int ATTEMPTS = 100;
+    logic [255:0] captured;
+    longint release_cycle;
+    real after_update;
+    int cycles;
+    int restarts;
+    int slowest;
+
+    restarts = 0;
+    slowest = 0;
+    tap.check_ir_capture(IR_BIST_CTRL);
+    for (int i = 0; i < ATTEMPTS; i++) begin
+      tap.shift_dr(1, 256'd1, captured);
+
+      // The scan returns at the rising edge that leaves Update-DR, half a tck period after its falling edge
+      after_update = $urandom_range(2400, 1000) / 100.0;
+      #(after_update * core_period_ns - tck_period_ns / 2.0);
+      core_rst_n = 1'b0;
+      u_scoreboard.lose_all();
+      #(4.0 * core_period_ns);
+      core_rst_n = 1'b1;
+      release_cycle = cycle;
+
+      cycles_to_ready(release_cycle, BIST_RUN_CYCLES + 2 * READY_AFTER_RESET_CYCLES, cycles);
+      if (cycles < 0 || cycles > READY_AFTER_RESET_CYCLES) begin
+        restarts++;
+        note($sformatf("start %0d, core reset %0.2f core cycles after Update-DR: core ready %0d cycles after the release", i, after_update, cycles));
+      end else if (cycles > slowest) begin
+        slowest = cycles;
+      end
+      if (i % 25 == 24) note($sformatf("%0d BIST starts cut by core_rst_n, %0d runs started again", i + 1, restarts));
+    end
+    if (restarts != 0)
+      fail($sformatf("%0d of %0d BIST starts cut by core_rst_n ran after the release", restarts, ATTEMPTS));
+    else
+      note($sformatf("%0d BIST starts cut by core_rst_n: core ready at most %0d cycles after each release", ATTEMPTS, slowest));
+
+    // The last reset lost the results
+    tap.check_ir_capture(IR_BIST_STATUS);
+    tap.shift_dr(BIST_STATUS_LENGTH, '0, captured);
+    if (captured[BIST_STATUS_LENGTH-1:0] != '0)
+      fail($sformatf("BIST_STATUS reads done %0b pass %0b after BIST starts cut by core_rst_n, expected all zero", captured[0], captured[1]));
+  endtask
+
+  // Commits raised at the first cfg_clk edge after core_rst_n rises, each after a core reset
+  // of 4 to 300 cycles. Each must be taken and open the input after the clear.
+  task automatic commits_after_core_release();
+    localparam int ATTEMPTS = 6;
+    logic [31:0] value;
+    logic [31:0] lost_value;
+    logic [STREAMS-1:0] lost_ready;
+    bit completed;
+    int lost;
+
+    lost = 0;
+    lost_value = '0;
+    lost_ready = '0;
+    for (int i = 0; i < ATTEMPTS; i++) begin
+      @(posedge core_clk);
+      #(core_period_ns * 0.29);
+      core_rst_n = 1'b0;
+      u_scoreboard.lose_all();
+      wait_cycles($urandom_range(300, 4));
+
+      // Release between a rising edge of cfg_clk and the falling edge at which reg_req rises
+      @(posedge cfg_clk);
+      #(cfg_period_ns * $urandom_range(45, 5) / 100.0);
+      core_rst_n = 1'b1;
+      u_scoreboard.model.open(staging);
+      regs.transfer(1'b1, ADDR_CONTROL, 32'd1, ACK_CORE_CYCLES + 2, value, completed);
+      if (!completed) fail("CONTROL write in the first cfg_clk cycle after core reset did not complete");
+      wait_ready();
+      read_status(value);
+      @(posedge core_clk);
+      if (value !== 32'd6 || ev_ready !== '1) begin
+        lost++;
+        lost_value = value;
+        lost_ready = ev_ready;
+      end
+    end
+    if (lost != 0)
+      fail($sformatf("%0d of %0d commits raised at the first cfg_clk edge after core_rst_n rose were lost: STATUS 0x%08h after the clear, evN_ready 0b%04b",
+                     lost, ATTEMPTS, lost_value, lost_ready));
+    else
+      note($sformatf("%0d commits raised at the first cfg_clk edge after core_rst_n rose opened the input", ATTEMPTS));
+  endtask
+
+  // A STATUS read and then a CONTROL write, each issued while core_rst_n is low. Both wait
+  // for the release and then complete: the read gives the core's STATUS, and the write
+  // commits and opens the input after the clear.
+  task automatic accesses_in_core_reset();
+    logic [31:0] value;
+    logic [31:0] clearing;
+    bit completed;
+    realtime release_ns;
+    string fault;
+
+    // STATUS read; the core is still clearing its memories when it answers
+    access_in_core_reset(1'b0, ADDR_STATUS, '0, value, completed, release_ns);
+    fault = held_ack_fault(completed, release_ns);
+    if (fault != "") fail({"STATUS read issued in core reset: ", fault});
+    else if (value !== 32'd0) fail($sformatf("STATUS read issued in core reset returns 0x%08h, expected 0 during the clear", value));
+    else note($sformatf("STATUS read issued in core reset acknowledged %0.1f ns after the release", reg_ack_rise_ns - release_ns));
+    wait_ready();
+
+    // CONTROL write of 1
+    access_in_core_reset(1'b1, ADDR_CONTROL, 32'd1, value, completed, release_ns);
+    u_scoreboard.model.open(staging);
+    fault = held_ack_fault(completed, release_ns);
+    if (fault != "") fail({"CONTROL write issued in core reset: ", fault});
+    else note($sformatf("CONTROL write issued in core reset acknowledged %0.1f ns after the release", reg_ack_rise_ns - release_ns));
+    read_status(clearing);
+    wait_ready();
+    read_status(value);
+    @(posedge core_clk);
+    if (clearing !== 32'd1 || value !== 32'd6 || ev_ready !== '1)
+      fail($sformatf("after a commit issued in core reset STATUS reads 0x%08h during the clear and 0x%08h after it, evN_ready 0b%04b; expected 0x00000001, 0x00000006 and 0b1111",
+                     clearing, value, ev_ready));
+  endtask
+
+  // Commits whose crossing a core reset pulse of 0.5 to 5 ns meets, 55 to 95 ns after
+  // reg_req rises. Each must be carried out once after the pulse, and the headers of the
+  // last one's first two packets must show one commit.
+  task automatic commits_cut_by_reset_pulse();
+    localparam int ATTEMPTS = 10;
+    logic [31:0] value;
+    longint release_cycle;
+    realtime pulse_ns;
+    realtime release_ns;
+    realtime ack_ns;
+    real offset;
+    real width;
+    bit completed;
+    bit before_pulse;
+    string fault;
+    int rises;
+    int once;
+    int taken_before;
+    int wrong;
+    int base;
+
+    once = 0;
+    taken_before = 0;
+    wrong = 0;
+    for (int i = 0; i < ATTEMPTS; i++) begin
+      // Close the input
+      core_reset($urandom_range(20, 4), release_cycle);
+      wait_ready();
+
+      // Commit, and pulse core_rst_n during its crossing
+      offset = $urandom_range(950, 550) / 10.0;
+      width = $urandom_range(50, 5) / 10.0;
+      ack_in_core_reset = 1'b0;
+      rises = ready_rises;
+      fork
+        regs.transfer(1'b1, ADDR_CONTROL, 32'd1, 2 * ACK_CORE_CYCLES, value, completed);
+        begin
+          wait (reg_req);
+          #(offset);
+          core_rst_n = 1'b0;
+          pulse_ns = $realtime;
+          u_scoreboard.lose_all();
+          #(width);
+          core_rst_n = 1'b1;
+          release_ns = $realtime;
+        end
+      join
+      u_scoreboard.model.open(staging);
+      ack_ns = reg_ack_rise_ns;
+      before_pulse = completed && !ack_in_core_reset && ack_ns < pulse_ns;
+      fault = before_pulse ? "" : held_ack_fault(completed, release_ns);
+
+      // Count the openings well after the clear
+      wait_ready();
+      wait_cycles(100);
+      read_status(value);
+      @(posedge core_clk);
+      rises = ready_rises - rises;
+      note($sformatf("commit %0d, pulse of %0.1f ns %0.1f ns after reg_req: reg_ack %0.1f ns after the pulse, STATUS 0x%08h, input opened %0d times%s",
+                     i, width, offset, ack_ns - pulse_ns, value, rises, fault == "" ? "" : {", ", fault}));
+
+      // A commit acknowledged before the pulse is lost with the core state
+      if (before_pulse && value === 32'd4 && rises == 0) taken_before++;
+      else if (!before_pulse && fault == "" && value === 32'd6 && rises == 1) once++;
+      else wrong++;
+    end
+    if (wrong != 0)
+      fail($sformatf("%0d of %0d commits met by a core reset pulse were not carried out exactly once after it", wrong, ATTEMPTS));
+    else
+      note($sformatf("commits met by a core reset pulse: %0d carried out once after it, %0d acknowledged before it and lost", once, taken_before));
+
+    // Two periods from the last commit, with set number 0 in both headers
+    if (value === 32'd4) begin
+      u_scoreboard.model.open(staging);
+      regs.write(ADDR_CONTROL, 32'd1);
+    end
+    feeding = 1'b1;
+    wait_packets(2, 12000);
+    base = u_scoreboard.model.open_index;
+    expect_header(base, 0, 0, "of the first packet after a commit met by a reset pulse");
+    expect_header(base + 1, 1, 0, "of the second packet after a commit met by a reset pulse");
+    feeding = 1'b0;
+    drain(12000);
+  endtask
+
   // Each reset alone in mid-traffic
   task automatic test_resets();
     localparam int FRAMES = 3;
@@ -1025,7 +1393,10 @@ module mtc_tb;
     logic [255:0] expected_tdo;
     logic [31:0] value;
     logic [3:0] ir;
+    logic [31:0] clearing;
     bit completed;
+    realtime release_ns;
+    string fault;
     int packets_before;
     int base;
     int applied;
@@ -1115,12 +1486,16 @@ module mtc_tb;
     index = u_scoreboard.last_packet_index;
     expect_header(index, index - base, 1, "after trst_n");
 
-    // Core reset in mid-period, while the request of a commit is high at the core. The
-    // reset loses the commit, so the input must stay closed afterwards.
+    // Core reset in mid-period, while the request of a commit is high at the core. The port
+    // holds the commit over the reset and carries it out after the release, so the input
+    // opens again once the clear is done. A BIST start in the reset is dropped.
+    write_config(first_set);
     wait_frame_of_period(1, 4000);
     wait_cycles($urandom_range(40));
+    packets_before = u_scoreboard.packets_checked;
+    ack_in_core_reset = 1'b0;
     fork
-      regs.transfer(1'b1, ADDR_CONTROL, 32'd1, ACK_CORE_CYCLES, value, completed);
+      regs.transfer(1'b1, ADDR_CONTROL, 32'd1, HELD_ACK_CYCLES, value, completed);
       begin
         wait (reg_req);
         repeat (2) @(posedge cfg_clk);
@@ -1129,32 +1504,35 @@ module mtc_tb;
         u_scoreboard.lose_all();
         #0.5;
         if (ev_ready != '0 || res_tvalid) fail($sformatf("evN_ready 0b%04b res_tvalid %0b just after core_rst_n fell", ev_ready, res_tvalid));
+        tap.check_ir_capture(IR_BIST_CTRL);
+        tap.shift_dr(1, 256'd1, captured);
+        wait_cycles(10);
+
+        // Release with events offered
+        @(posedge core_clk);
+        #1.0 core_rst_n = 1'b1;
+        release_ns = $realtime;
       end
     join
-    if (!completed) fail("a commit cut by core_rst_n was not acknowledged");
-    packets_before = u_scoreboard.packets_checked;
-    regs.transfer(1'b0, ADDR_STATUS, '0, ACK_CORE_CYCLES, value, completed);
-    if (!completed || value !== 32'd0) fail($sformatf("STATUS in core reset: completed %0b, 0x%08h", completed, value));
-    regs.transfer(1'b1, ADDR_CONTROL, 32'd1, ACK_CORE_CYCLES, value, completed);
-    if (!completed) fail("CONTROL write in core reset was not acknowledged");
-
-    // A BIST start in core reset is dropped, so the core must come back ready without a run
-    tap.check_ir_capture(IR_BIST_CTRL);
-    tap.shift_dr(1, 256'd1, captured);
-    wait_cycles(10);
-
-    // Release with events offered, and read STATUS during the memory clear. The register
-    // port stays idle meanwhile, so that nothing hides a request left over from the reset.
-    @(posedge core_clk);
-    #1.0 core_rst_n = 1'b1;
-    repeat (20) @(posedge cfg_clk);
-    regs.transfer(1'b0, ADDR_STATUS, '0, ACK_CORE_CYCLES, value, completed);
-    if (!completed || value !== 32'd0) fail($sformatf("STATUS during the clear after core reset: completed %0b, 0x%08h", completed, value));
-    wait_cycles(400);
-    expect_status(3'b100, "400 cycles after core reset, before any commit");
+    u_scoreboard.model.open(staging);
+    fault = held_ack_fault(completed, release_ns);
+    if (fault != "") fail({"commit cut by core_rst_n: ", fault});
+    else note($sformatf("commit cut by core_rst_n acknowledged %0.1f ns after the release", reg_ack_rise_ns - release_ns));
     if (u_scoreboard.packets_checked != packets_before) fail("a packet was completed across core_rst_n");
-    write_config(first_set);
-    open_input();
+
+    // The commit waits for the clear, and no BIST run comes before the input opens
+    read_status(clearing);
+    wait_ready();
+    read_status(value);
+    if (clearing !== 32'd1 || value !== 32'd6)
+      fail($sformatf("STATUS reads 0x%08h during the clear and 0x%08h after it, following a commit cut by core_rst_n; expected 0x00000001 and 0x00000006",
+                     clearing, value));
+
+    // Commit again to go on if the commit was lost
+    if (value === 32'd4) begin
+      regs.write(ADDR_CONTROL, 32'd1);
+      expect_status(3'b110, "after the second commit");
+    end
     note("core_rst_n done");
     wait_packets(2, 12000);
 
@@ -1163,9 +1541,8 @@ module mtc_tb;
     expect_header(base, 0, 0, "of the first packet after core_rst_n");
     expect_header(base + 1, 1, 0, "of the second packet after core_rst_n");
 
-    // Core reset that leaves stream 0 one frame ahead, and a commit in the first
-    // cfg_clk cycle after the release. The register port still sees the core in reset
-    // then, so the commit must have no effect, and a later one opens the input.
+    // Core reset that leaves stream 0 one frame ahead, and a commit in the first cfg_clk
+    // cycle after the release, which must open the input after the clear
     wait_frame_of_period(2, 4000);
     #(core_period_ns * 0.61);
     core_rst_n = 1'b0;
@@ -1174,14 +1551,18 @@ module mtc_tb;
     wait_cycles(12);
     @(negedge cfg_clk);
     #3.0 core_rst_n = 1'b1;
+    u_scoreboard.model.open(staging);
     regs.transfer(1'b1, ADDR_CONTROL, 32'd1, ACK_CORE_CYCLES + 2, value, completed);
     if (!completed) fail("CONTROL write just after core reset did not complete");
     wait_ready();
     read_status(value);
-    if (value !== 32'd4) fail($sformatf("STATUS reads 0x%08h after a commit in the first cycle after core reset, expected 0x00000004 (not running)", value));
-    u_scoreboard.model.open(staging);
-    regs.write(ADDR_CONTROL, 32'd1);
-    expect_status(3'b110, "after the commit that follows the clear");
+    if (value !== 32'd6) fail($sformatf("STATUS reads 0x%08h after a commit in the first cycle after core reset, expected 0x00000006", value));
+
+    // Commit again to go on if the commit was lost
+    if (value === 32'd4) begin
+      regs.write(ADDR_CONTROL, 32'd1);
+      expect_status(3'b110, "after the second commit");
+    end
     note("second core_rst_n done, stream 0 one frame ahead");
     wait_packets(2, 12000);
     base = u_scoreboard.model.open_index;
@@ -1190,6 +1571,13 @@ module mtc_tb;
     feeding = 1'b0;
     drain(12000);
     if (u_scoreboard.model.words_discarded == 0) fail("bench: alignment discarded nothing");
+
+    // Core resets against the crossings from tck and cfg_clk
+    bist_start_with_tck_stopped();
+    bist_starts_cut_by_core_reset();
+    commits_after_core_release();
+    accesses_in_core_reset();
+    commits_cut_by_reset_pulse();
   endtask
 
   // Register map, staging, and where commits take effect
@@ -1759,6 +2147,7 @@ module mtc_tb;
     void'($urandom(seed));
     watchdog_us = 400.0;
     if (test == "wrap" || test == "vectors") watchdog_us = 1500.0;
+    if (test == "resets") watchdog_us = 2500.0;
     if (test == "bist" || test == "bist_fault" || test == "header") watchdog_us = 800.0;
 
     fork

@@ -103,6 +103,11 @@ package mtc_tb_memory_fault_pkg;
     end
   endfunction
 
+  // Set by the bench from a core reset's assertion to the second core_clk edge after its
+  // release. The reset drops BIST_EN at once, as an asynchronous reset must, so the models
+  // do not judge the enables around a change of BIST_EN in that time.
+  bit core_reset_active = 1'b0;
+
   // Number of BIST runs after which the faults disappear, 0 for never
   function automatic int fault_runs();
     int runs;

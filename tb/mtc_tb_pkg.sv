@@ -55,6 +55,10 @@ package mtc_tb_pkg;
   localparam int BIST_RUN_CYCLES = 10259;
   localparam int BIST_POLL_CYCLES = 1500;
 
+  // Core cycles from a core reset release to STATUS core ready: the clear of 256 cycles, the
+  // reset synchronizer and one STATUS read, far below a BIST run
+  localparam int READY_AFTER_RESET_CYCLES = 400;
+
   // Staging register set, as written through the register port
   typedef struct packed {
     logic [11:0] center_x;

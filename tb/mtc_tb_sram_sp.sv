@@ -84,13 +84,13 @@ module RM_IHPSG13_1P_256x64_c2_bm_bist (
 
   // Check the datasheet rule that the enables are low at the clock edges on either side of a
   // change of BIST_EN. The check starts after 1,000 cycles, so that a random start before
-  // reset is not judged.
+  // reset is not judged, and it pauses while the bench marks a core reset in effect.
   int clock_count = 0;
   logic bist_en_before = 1'b0;
   logic enabled_before = 1'b0;
 
   always @(posedge A_CLK) begin
-    if (clock_count >= 1000 && A_BIST_EN != bist_en_before && (enabled_before || A_MEN || A_BIST_MEN))
+    if (clock_count >= 1000 && !mtc_tb_memory_fault_pkg::core_reset_active && A_BIST_EN != bist_en_before && (enabled_before || A_MEN || A_BIST_MEN))
       $error("%m: memory enable high at a change of BIST_EN");
     if (clock_count < 1000) clock_count <= clock_count + 1;
     bist_en_before <= A_BIST_EN;

@@ -123,7 +123,8 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
 
   // Check the datasheet rule that the enables are low at the clock edges on either side of a
   // change of BIST_EN, on each port. The check starts after 1,000 cycles, so that a random
-  // start before reset is not judged.
+  // start before reset is not judged, and it pauses while the bench marks a core reset in
+  // effect.
   int clock_count = 0;
   logic a_bist_en_before = 1'b0;
   logic a_enabled_before = 1'b0;
@@ -131,7 +132,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   logic b_enabled_before = 1'b0;
 
   always @(posedge A_CLK) begin
-    if (clock_count >= 1000 && A_BIST_EN != a_bist_en_before && (a_enabled_before || A_MEN || A_BIST_MEN))
+    if (clock_count >= 1000 && !mtc_tb_memory_fault_pkg::core_reset_active && A_BIST_EN != a_bist_en_before && (a_enabled_before || A_MEN || A_BIST_MEN))
       $error("%m: port A enable high at a change of BIST_EN");
     if (clock_count < 1000) clock_count <= clock_count + 1;
     a_bist_en_before <= A_BIST_EN;
@@ -139,7 +140,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   end
 
   always @(posedge B_CLK) begin
-    if (clock_count >= 1000 && B_BIST_EN != b_bist_en_before && (b_enabled_before || B_MEN || B_BIST_MEN))
+    if (clock_count >= 1000 && !mtc_tb_memory_fault_pkg::core_reset_active && B_BIST_EN != b_bist_en_before && (b_enabled_before || B_MEN || B_BIST_MEN))
       $error("%m: port B enable high at a change of BIST_EN");
     b_bist_en_before <= B_BIST_EN;
     b_enabled_before <= B_MEN || B_BIST_MEN;
