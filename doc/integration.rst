@@ -167,9 +167,9 @@ Each reset belongs to one clock. It is asserted asynchronously and released thro
    * - ``cfg_rst_n``
      - The staging registers return to their reset values and ``reg_ack`` stays low. A request in progress is abandoned. The core keeps running with the set it has, and a commit that the core has already taken is applied.
    * - ``trst_n``
-     - The TAP enters Test-Logic-Reset with ``IDCODE`` selected. A BIST run in progress continues, and its results can be read once the TAP is out of reset.
+     - The TAP enters Test-Logic-Reset with ``IDCODE`` selected. A BIST run in progress continues, and its results can be read once the TAP is out of reset. The TAP follows ``tms`` from the third rising edge of ``tck`` after ``trst_n`` rises, so hold ``tms`` high for the first two.
 
-An access in the first cycle after a release is held off until the synchronizer releases the logic behind it, two cycles later, and then completes normally. Interface, section Resets, gives the full rules.
+The event inputs and the register port hold off an access in the first cycle after a release until the synchronizer releases the logic behind it, two cycles later, and then complete it normally. Interface, section Resets, gives the full rules.
 
 The sources may already be sending when the input opens. The block discards each stream's words up to its first end-of-frame word, and then whole frames until all four streams carry the same stamp, so no source needs to be synchronized with the reset. After that the block counts a frame when every stream has sent its end-of-frame word. Every stream must therefore end every frame, an empty one included, with exactly one end-of-frame word. If a stream skips a frame, the block pairs that stream's later frames with the wrong frames of the others until the next core reset or BIST run.
 
@@ -178,9 +178,9 @@ To change the configuration while running, write the staging registers and then 
 Throughput and readout stall
 ----------------------------
 
-The block takes one event per cycle when the pixels are spread evenly over the four partitions (``pixel[1:0]``). Traffic that falls on one partition runs at one event every two cycles, and a run of events on one hot pixel at 2.5 to 4 cycles per event. Once that partition's input buffer is full, the events of the other partitions wait behind it, because the merge keeps one order. Table Test gives the bench's rates.
+The block takes one event per cycle when the pixels are spread evenly over the four partitions (``pixel[1:0]``). A frame whose last end-of-frame word carries no photon takes one cycle more than its events. Traffic that falls on one partition runs at one event every two cycles, and a run of events on one hot pixel at 2.5 to 4 cycles per event. Once that partition's input buffer is full, the events of the other partitions wait behind it, because the merge keeps one order. Table Test gives the bench's rates.
 
-At each period end the block takes no event while the partitions are read out. With ``res_tready`` held high the stall lasts about 310 core cycles (2.3 us), counted from the RTL, and the bench measures 313 to 319 cycles at the ports. Under back-pressure it grows by as long as your sink holds off the previous period's packet, and no beat is lost. With ``res_tready`` high in half of the cycles the bench measures up to 950 cycles (6.9 us), where the sink has also held one beat for 600 cycles. Size the front-end's buffers for the longest stall that your sink can cause. Interface, section Periods, defines the stall at the ports, and table Test gives the runs. The rates in that table are counted between period ends and leave the stall out.
+At each period end the block takes no event while the partitions are read out. With ``res_tready`` held high the stall lasts 310 core cycles (2.3 us), counted from the RTL, plus the drain of the events still ahead of the period marker. That drain takes up to about 50 cycles, and a backlog of scrubs after a long run of empty frames can add up to 768 more, for a stall of about 1,100 cycles (8.0 us). The bench measures 313 to 319 cycles at the ports. Under back-pressure it grows by as long as your sink holds off the previous period's packet, and no beat is lost. With ``res_tready`` high in half of the cycles the bench measures up to 950 cycles (6.9 us), where the sink has also held one beat for 600 cycles. Size the front-end's buffers for the longest stall that your sink can cause. Interface, section Periods, defines the stall at the ports, and table Test gives the runs. The rates in that table are counted between period ends and leave the stall out.
 
 Memory BIST through the TAP
 ---------------------------
@@ -360,7 +360,7 @@ Test
      - Value
      - Limit
      - Run record
-   * - Input rate, pixels spread evenly
+   * - Input rate, frames of 128 events on evenly spread pixels, each stream ending its frame on an event
      - 1,000 events per 1,000 cycles
      - 990
      - ``runs/2026-12-22-release-1.1.rst``
@@ -377,7 +377,7 @@ Test
      -
      - ``runs/2026-12-22-top-view-clock-paths.rst``, from the release's bench
    * - Readout stall per period at the ports, ``res_tready`` high
-     - 313 to 319 cycles, against about 310 counted from the RTL (Specification, section Throughput)
+     - 313 to 319 cycles, against 310 and the drain of the events ahead of the marker, counted from the RTL (Interface, section Periods)
      -
      - ``runs/2026-12-21-readout-stall.rst``, run ``+test=workload``, and ``runs/2026-12-22-release-1.1.rst``
    * - The same with ``res_tready`` high in half of the cycles

@@ -51,15 +51,15 @@ Bits          Field
 24:14         Pixel address: column in bits 19:14 (0 to 63), row in bits 24:20 (0 to 31)
 26:25         Count of photons, 0 to 3
 27            End of frame
-31:28         Zero
+31:28         Ignored
 ============  =============================================================
 
-Within one frame a stream carries its words in rising pixel order (a pixel may repeat), all with the frame's stamp, and ends the frame with exactly one word that has bit 27 set. Each frame's stamp is that of the previous frame plus 1 (modulo 16,384), and the four streams stay within 8,191 frames of each other. A word with count 0 carries no photon, and its pixel field is ignored. It is normally the end-of-frame word of a stream that had no event in the frame, but a stream may also end a frame with a count-0 end-of-frame word after its events. A count-0 word without bit 27 is discarded. Bits 31:28 are ignored.
+Within one frame a stream carries its words in rising pixel order (a pixel may repeat), all with the frame's stamp, and ends the frame with exactly one word that has bit 27 set. Each frame's stamp is that of the previous frame plus 1 (modulo 16,384), and the four streams stay within 8,191 frames of each other. A word with count 0 carries no photon, and its pixel field is ignored. It is normally the end-of-frame word of a stream that had no event in the frame, but a stream may also end a frame with a count-0 end-of-frame word after its events. A count-0 word without bit 27 is discarded.
 
 Merge
 ~~~~~
 
-The merge passes on the events of one frame in rising pixel order. Events on one pixel in several streams go in rising stream number. It moves to the next frame only when every stream has ended the current one. In each cycle it takes at most one event, together with every no-photon word at a stream head, so an empty frame takes one cycle and evenly spread traffic runs at one event per cycle. A count-0 word without bit 27 takes a cycle of its own, and no event is taken while a stream that has not ended the frame offers no word.
+The merge passes on the events of one frame in rising pixel order. Events on one pixel in several streams go in rising stream number. It moves to the next frame only when every stream has ended the current one. In each cycle it takes at most one event, together with every no-photon word at a stream head, so an empty frame takes one cycle and evenly spread traffic runs at one event per cycle. A frame whose last end-of-frame word carries no photon takes one cycle more than its events, as an empty frame does. A count-0 word without bit 27 takes a cycle of its own, and no event is taken while a stream that has not ended the frame offers no word.
 
 After the input opens (see Configuration), and again after every core reset and BIST run, the streams are aligned before any event is used:
 
@@ -71,7 +71,9 @@ The first frame that all four streams then carry is the first frame of the first
 Periods
 ~~~~~~~
 
-The merge counts frames against the accumulation period ``PERIOD`` (frames). After the end-of-frame words of the last frame of a period it sends a period marker to all four partitions. It then takes no further word until the readout of that period has finished in all four partitions. The input stall at a period end is therefore the readout time, about 310 cycles when ``res_tready`` is held high, and longer under back-pressure (see Result stream). The input registers in front of the merge still take a few words from the streams after the marker, so at the ports the stall of a period end is the longest run of cycles in which at least one stream offers a word and no stream transfers one, counted from the cycle after the period's last end-of-frame word is transferred to the end of the next frame. A cycle in which no stream offers a word neither counts nor ends the run. The top-level testbench measures 313 to 319 cycles with ``res_tready`` held high (``+test=workload``) and 311 to 950 cycles with ``res_tready`` high in half of the cycles (``+test=backpressure``), in ``signoff run signoff/mtc_top.toml --only bench`` on the bench and RTL of commit b0ac670.
+The merge counts frames against the accumulation period ``PERIOD`` (frames). After the end-of-frame words of the last frame of a period it sends a period marker to all four partitions. It then takes no further word until the readout of that period has finished in all four partitions. The input stall at a period end is therefore the readout time, which grows under back-pressure (see Result stream). The input registers in front of the merge still take a few words from the streams after the marker, so at the ports the stall of a period end is the longest run of cycles in which at least one stream offers a word and no stream transfers one, counted from the cycle after the period's last end-of-frame word is transferred to the end of the next frame. A cycle in which no stream offers a word neither counts nor ends the run.
+
+With ``res_tready`` held high the stall at the ports is 310 cycles, counted from the RTL, plus the drain of the events and updates still ahead of the marker in the partitions. That drain takes up to about 50 cycles when bank conflicts slow those events. Scrubs take slots ahead of events (see Scrub), so a backlog of 256 scrubs after a long run of empty frames can hold such an event back by up to 768 cycles more, for a stall of about 1,100 cycles. The top-level testbench measures 313 to 319 cycles with ``res_tready`` held high (``+test=workload``) and 311 to 950 cycles with ``res_tready`` high in half of the cycles (``+test=backpressure``), in ``signoff run signoff/mtc_top.toml --only bench`` on the bench and RTL of commit b0ac670.
 
 Processing
 ----------
@@ -162,7 +164,7 @@ Back-pressure on the header beat            The header is held unchanged with ``
 
 The header of a packet is formed when the readout of its period starts, and it is sent ahead of the first sum beat. When ``res_tready`` is held high, it leaves while ring 0 to 7 are still collected, so it adds no cycle to the readout. Under back-pressure the stream carries one more beat per period, so the input stall at a period end can be longer by up to the time of one beat.
 
-The readout runs in three phases that follow from the two collector buffers (one per half) and the one set of intensity registers. Phase 0 collects rings 0 to 7 into buffer 0, phase 1 rings 8 to 15 into buffer 1, and phase 2 the intensity sums. Each phase starts only when its own store has been completely sent for the previous period. The partitions take no event from the period marker until phase 2 ends. With ``res_tready`` held high this takes about 310 cycles. With back-pressure it takes longer, and nothing is overwritten before it is sent.
+The readout runs in three phases that follow from the two collector buffers (one per half) and the one set of intensity registers. Phase 0 collects rings 0 to 7 into buffer 0, phase 1 rings 8 to 15 into buffer 1, and phase 2 the intensity sums. Each phase starts only when its own store has been completely sent for the previous period. The partitions take no event from the period marker until phase 2 ends, which takes the time given in Periods when ``res_tready`` is held high. With back-pressure it takes longer, and nothing is overwritten before it is sent.
 
 Register port
 -------------
@@ -176,7 +178,8 @@ Address     Name           Bits    Reset   Function
 ``0x0004``  CENTER_Y       11:0    0       Beam center row, signed, quarter pixels (staging)
 ``0x0008``  PERIOD         15:0    1       Frames per period, 0 meaning 65,536 (staging)
 ``0x000C``  CONTROL        0       --      Write 1 to commit the staging registers. Reads 0
-``0x0010``  STATUS         2:0     0       Bit 0 commit pending, bit 1 running, bit 2 core ready
+``0x0010``  STATUS         2:0     0       Bit 0 commit pending, bit 1 running, bit 2 core ready.
+                                           Read-only. A write is acknowledged and has no effect
 ``0x0040``  THRESHOLD1     23:0    0       Ring threshold 1 on ``r2`` (staging)
 ``...``     ...            23:0    0       Threshold k at ``0x0040 + 4*(k-1)``
 ``0x0078``  THRESHOLD15    23:0    0       Ring threshold 15 (staging)
@@ -192,9 +195,9 @@ The staging registers are only written and read back. Writing 1 to ``CONTROL`` t
 - After a core reset or a BIST run the input is closed (``evN_ready`` low). The first commit loads the center, thresholds and period into every partition and the merge, and then opens the input. ``STATUS`` bit 1 (running) is then set.
 - While running, a commit is held (``STATUS`` bit 0) and applied at the next period marker, so the whole of the next period uses the new set, in every partition and in the merge. A second commit before that replaces the first.
 
-A commit during the memory clear after a reset is taken and opens the input once the clear is done. A commit during a BIST run is acknowledged and has no effect. A commit copies the staging registers as they are when the core takes it, so the register port must not be reset during a commit.
+A commit during the memory clear after a reset is taken and opens the input once the clear is done. Several commits during the clear count as one. The last one's set opens the input, with set number 0. A commit during the clear after a BIST run is taken, as after a reset. A commit during a BIST run is acknowledged and has no effect. A commit copies the staging registers as they are when the core takes it, so the register port must not be reset during a commit.
 
-``STATUS`` bit 2 (core ready) is set when the core is out of reset, its memories are cleared and no BIST run is active.
+``STATUS`` bit 0 is set from a commit until its set is applied, which is at the next period marker while running. For the commit that opens the input, it stays set until the input opens. Bit 2 (core ready) is set once the core is out of reset, the memory clear has ended, every partition has begun to return its credits and no BIST run is active. After a core reset it is set within 262 core cycles after ``core_rst_n`` rises.
 
 Resets
 ------
@@ -216,15 +219,16 @@ Reset           Effect when asserted alone
                 running with the set it has. A request that is in progress is abandoned. A commit already taken
                 by the core is applied.
 ``trst_n``      The TAP enters Test-Logic-Reset with ``IDCODE`` selected. A BIST run in progress continues and
-                its results can be read once the TAP is out of reset.
+                its results can be read once the TAP is out of reset. The TAP follows ``tms`` from the third
+                rising edge of ``tck`` after ``trst_n`` rises. Hold ``tms`` high for the first two.
 ==============  ============================================================================================
 
-An access in the first cycle after a reset's release is held off until its synchronizer releases the logic (two cycles), and then completes normally.
+The event inputs and the register port hold off an access in the first cycle after a reset's release until its synchronizer releases the logic (two cycles), and then complete it normally.
 
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads ``0001``, Update-IR makes the shifted code the instruction, and Test-Logic-Reset selects ``IDCODE``. Each instruction selects one data register, as listed below. Data is shifted in and out least significant bit first, so a register of length n returns at ``tdo`` the bit that entered at ``tdi`` n shifts earlier. ``tdo`` is 0 outside Shift-IR and Shift-DR.
+The TAP controller, the 4-bit instruction register and the ``BYPASS`` and ``IDCODE`` registers follow IEEE 1149.1. Capture-IR loads ``0001``, Update-IR makes the shifted code the instruction, and Test-Logic-Reset selects ``IDCODE``. Each instruction selects one data register, as listed below. Data is shifted in and out least significant bit first, so a register of length n returns at ``tdo`` the bit that entered at ``tdi`` n shifts earlier. The block has no boundary-scan register and so no ``SAMPLE``, ``PRELOAD`` or ``EXTEST`` instruction, and it drives ``tdo`` to 0 outside Shift-IR and Shift-DR, where the standard puts it in high impedance.
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +265,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads 
      - 0
      - No effect. These codes act as ``BYPASS``
 
-A start crosses into ``core_clk`` by a handshake. A start while a run is active is dropped, and so is a start while the core is in reset or within three ``tck`` cycles after ``core_rst_n`` rises, while the release crosses into ``tck``. Neither is kept for later.
+A start crosses into ``core_clk`` by a handshake. A start while a run is active is dropped, and so is a start while the core is in reset. A start whose Update-DR comes within five ``core_clk`` cycles after ``core_rst_n`` rises may be dropped. A dropped start is not kept for later.
 
 ``BIST_STATUS``:
 
@@ -281,7 +285,7 @@ Memory BIST
 
 A run applies March C- to all 18 macros at once: write 0 up, read 0 and write 1 up, read 1 and write 0 up, read 0 and write 1 down, read 1 and write 0 down, read 0. It runs four passes: solid background through port A, solid through port B, checkerboard through port A and checkerboard through port B (solid means all ones for 1, and the checkerboard inverts bit ``i`` of address ``a`` where ``i + a`` is odd). A single-port macro runs the same operations in every pass. The final read-0 element runs upward. The controller runs 10,259 core cycles.
 
-A run stops the data path, and traffic in flight is lost. Start it with the input idle. At the end the memories are cleared, and the block is left as after a core reset but for the BIST results: the input stays closed until the next commit.
+A run stops the data path, and traffic in flight is lost. The run starts, and ``evN_ready`` falls, within two ``tck`` cycles and five ``core_clk`` cycles after the TAP enters Update-DR. Start it with the input idle. At the end the memories are cleared, and the block is left as after a core reset but for the BIST results: the input stays closed until the next commit.
 
 Partition ports
 ---------------

@@ -181,7 +181,7 @@ A period therefore runs with one complete set, the same in every partition and i
 Test access port
 ~~~~~~~~~~~~~~~~
 
-The TAP follows IEEE 1149.1 on ``tck`` with a 4-bit instruction register. Its instructions and data registers are given in Interface, section Test access port. A BIST start (Update-DR of ``BIST_CTRL`` with 1) crosses into ``core_clk`` by a request and acknowledge handshake. The done flag is synchronized into ``tck``, and the other ``BIST_STATUS`` fields, which are static once done is set, are captured only while the synchronized flag is set and read 0 otherwise. ``trst_n`` resets the TAP alone. The TAP and its registers are not scanned, so the TAP stays usable in test.
+The TAP runs on ``tck``. Its controller, its 4-bit instruction register and its ``BYPASS`` and ``IDCODE`` registers follow IEEE 1149.1, and it has no boundary-scan register. Its instructions and data registers, and where it departs from the standard, are given in Interface, section Test access port. A BIST start (Update-DR of ``BIST_CTRL`` with 1) crosses into ``core_clk`` by a request and acknowledge handshake. The done flag is synchronized into ``tck``, and the other ``BIST_STATUS`` fields, which are static once done is set, are captured only while the synchronized flag is set and read 0 otherwise. ``trst_n`` resets the TAP alone. The TAP and its registers are not scanned, so the TAP stays usable in test.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -431,7 +431,7 @@ The bench prints these figures, and the top's limits hold them. The measured col
      - Limit
      - Measured
    * - ``FIGURE event_rate_permille N``
-     - Events accepted per 1,000 cycles between period ends, with all four streams offering events on evenly spread pixels
+     - Events accepted per 1,000 cycles between period ends, with all four streams offering events on evenly spread pixels, in frames of 128 events that each stream ends on an event
      - at least 990
      - 1000
    * - ``FIGURE partition_cycles_per_event N``

@@ -16,7 +16,7 @@ Every figure is from the release 1.1 run, `make signoff SIGNOFF_FLAGS=--release`
 | Core clock, partition | 7.30 ns, slack at least 0 | setup +0.189 ns (slow), hold +0.075 ns (fast) | release 1.1 |
 | Core clock, top with partition views | slack at least 0 | setup +0.283 ns, hold +0.099 ns | release 1.1 |
 | Core clock, flat | slack at least 0 | setup +0.219 ns, hold +0.052 ns, 10 of 10 sessions | release 1.1 |
-| Input rate, evenly spread pixels | at least 990 per 1,000 cycles | 1,000 | release 1.1 |
+| Input rate, frames of 128 events on evenly spread pixels, each stream ending its frame on an event | at least 990 per 1,000 cycles | 1,000 | release 1.1 |
 | One partition / hot pixel | at most 2.0 / 4.0 cycles per event | 2.00 / 2.50 | release 1.1 |
 | Latency, input to last accumulator write | at most 14 cycles | 14 | release 1.1 |
 | Memory BIST through the TAP | pass within 50,000 cycles | 10,835 (RTL), 10,506 (routed netlists, zero delay and slow SDF) | release 1.1 |
