@@ -153,8 +153,7 @@ Each reset belongs to one clock. It is asserted asynchronously and released thro
 1. Assert ``core_rst_n``, ``cfg_rst_n`` and ``trst_n``. Keep ``scan_en`` and ``scan_mode`` low.
 2. Release ``cfg_rst_n`` and ``core_rst_n``, in either order. Keep ``trst_n`` low unless you use the TAP.
 3. Write ``CENTER_X``, ``CENTER_Y``, ``PERIOD`` and ``THRESHOLD1`` to ``THRESHOLD15``. The staging registers accept writes while the core is still in reset.
-4. Read ``STATUS`` until bit 2 (core ready) is set. After its release the core clears its memories in 256 cycles.
-5. Write 1 to ``CONTROL``. ``STATUS`` bit 1 (running) is set, and ``evN_ready`` rises.
+4. Write 1 to ``CONTROL``. While the core is in reset the write is held off (``reg_ack`` low). It is taken once the core is out of reset, and after the memory clear (256 cycles) ``STATUS`` bit 1 (running) is set and ``evN_ready`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -163,13 +162,13 @@ Each reset belongs to one clock. It is asserted asynchronously and released thro
    * - Reset
      - Effect when asserted alone
    * - ``core_rst_n``
-     - All core state is lost, including events in flight, sums, the history, a pending commit, a readout and the BIST results. ``evN_ready`` and ``res_tvalid`` fall at once. After the release the memories are cleared and the input stays closed until the next write of 1 to ``CONTROL``. The staging registers keep their values, so that one write restarts the block. A ``CONTROL`` write or ``STATUS`` read during the reset, and for up to three ``cfg_clk`` cycles after it, is acknowledged with no effect and reads 0.
+     - All core state is lost, including events in flight, sums, the history, a pending commit, a readout and the BIST results. ``evN_ready`` and ``res_tvalid`` fall at once. After the release the memories are cleared and the input stays closed until the next write of 1 to ``CONTROL``. The staging registers keep their values, so that one write restarts the block. A ``CONTROL`` write or ``STATUS`` read is held off (``reg_ack`` low) while the core is in reset and completes once it is out of reset. A commit so held, or one that a core reset met before its ``reg_ack``, is taken after the release and opens the input once the clear is done.
    * - ``cfg_rst_n``
      - The staging registers return to their reset values and ``reg_ack`` stays low. A request in progress is abandoned. The core keeps running with the set it has, and a commit that the core has already taken is applied.
    * - ``trst_n``
      - The TAP enters Test-Logic-Reset with ``IDCODE`` selected. A BIST run in progress continues, and its results can be read once the TAP is out of reset. The TAP follows ``tms`` from the third rising edge of ``tck`` after ``trst_n`` rises, so hold ``tms`` high for the first two.
 
-The event inputs and the register port hold off an access in the first cycle after a release until the synchronizer releases the logic behind it, two cycles later, and then complete it normally. Interface, section Resets, gives the full rules.
+The event inputs hold off an access in the first cycle after a core reset's release until the synchronizer releases the logic behind it, two cycles later, and the register port does the same after ``cfg_rst_n``. The access then completes normally. Interface, section Resets, gives the full rules.
 
 The sources may already be sending when the input opens. The block discards each stream's words up to its first end-of-frame word, and then whole frames until all four streams carry the same stamp, so no source needs to be synchronized with the reset. After that the block counts a frame when every stream has sent its end-of-frame word. Every stream must therefore end every frame, an empty one included, with exactly one end-of-frame word. If a stream skips a frame, the block pairs that stream's later frames with the wrong frames of the others until the next core reset or BIST run.
 

@@ -169,7 +169,7 @@ The readout runs in three phases that follow from the two collector buffers (one
 Register port
 -------------
 
-A transfer is a four-phase handshake on ``cfg_clk``. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until ``reg_ack`` rises. It then lowers ``reg_req``. ``reg_ack`` falls after ``reg_req`` has fallen, and the master must see ``reg_ack`` low before it raises ``reg_req`` again. ``reg_rdata`` is valid while ``reg_ack`` is high and zero otherwise. Registers in the ``cfg_clk`` domain acknowledge within 3 cycles. ``CONTROL`` and ``STATUS`` cross into the core and acknowledge within 16 ``cfg_clk`` cycles.
+A transfer is a four-phase handshake on ``cfg_clk``. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until ``reg_ack`` rises. It then lowers ``reg_req``. ``reg_ack`` falls after ``reg_req`` has fallen, and the master must see ``reg_ack`` low before it raises ``reg_req`` again. ``reg_rdata`` is valid while ``reg_ack`` is high and zero otherwise. Registers in the ``cfg_clk`` domain acknowledge within 3 cycles. ``CONTROL`` and ``STATUS`` cross into the core and acknowledge within 16 ``cfg_clk`` cycles while the core is out of reset (see Resets).
 
 ==========  =============  ======  ======  =======================================================
 Address     Name           Bits    Reset   Function
@@ -211,10 +211,10 @@ Reset           Effect when asserted alone
                 and the BIST results. ``evN_ready`` and ``res_tvalid`` fall at once. After release the memories
                 are cleared (256 cycles), and the input stays closed until the next commit. The staging registers
                 keep their values, so a single write of ``CONTROL`` restarts the block. A ``CONTROL`` write or
-                ``STATUS`` read while the core is in reset is acknowledged, the write has no effect and the read
-                returns 0. The register port sees the release through two ``cfg_clk`` flip-flops, so this also
-                holds for up to three ``cfg_clk`` cycles after ``core_rst_n`` rises. Poll ``STATUS`` until it
-                reads nonzero before the first commit.
+                ``STATUS`` read is held off (``reg_ack`` low) while the core is in reset and completes once it is
+                out of reset. A commit so held, or one that a core reset met before its ``reg_ack``, is taken
+                after the release and opens the input once the clear is done. A commit acknowledged before the
+                reset is lost with the core state.
 ``cfg_rst_n``   The staging registers return to their reset values and ``reg_ack`` stays low. The core keeps
                 running with the set it has. A request that is in progress is abandoned. A commit already taken
                 by the core is applied.
@@ -223,7 +223,7 @@ Reset           Effect when asserted alone
                 rising edge of ``tck`` after ``trst_n`` rises. Hold ``tms`` high for the first two.
 ==============  ============================================================================================
 
-The event inputs and the register port hold off an access in the first cycle after a reset's release until its synchronizer releases the logic (two cycles), and then complete it normally.
+The event inputs hold off an access in the first cycle after a core reset's release until the synchronizer releases the logic (two cycles), and the register port does the same after ``cfg_rst_n``. The access then completes normally.
 
 Test access port
 ----------------
