@@ -83,8 +83,8 @@ The changes that the implementation made to the plan were reviewed in the same w
      - Covered by
    * - Latency of 15 cycles with nothing else in flight. A pixel of ``u_partition0`` or ``u_partition3`` hit at frames f-7, f-6, f-4 and f-1 is hit again at frame f, with nothing else in flight. Its four updates have lags 1, 4, 6 and 7 (bins 0, 3, 5 and 6), all in bank 0. The lanes push two of them in cycle 9 and two in cycle 10, the bank issues one read per cycle from cycle 10 to 13, and the last write falls in cycle 15. ``u_partition1`` and ``u_partition2`` give 14. The pattern is the all-one-bank case that Specification, section Throughput, already names, and it is no more contended than the case of two newest entries in one bank, which that document counts inside the target.
      - Medium
-     - The target is kept for events whose updates form bank-disjoint pairs, which the plan's latency table assumes, and updates that meet in one bank are counted as contention (Specification, section Pipeline and latency). The case stays open as an improvement: a bank queue that starts a read in the cycle after the lanes push into it while empty, or lanes that push in the cycle the record is queued, would gain one cycle in every case, giving 14 here and 13 for two newest entries in one bank.
-     - ``tests/latency/run.sh``: lags 1, 4, 5 and 8 measure 14 (the target), lags 1, 4, 6 and 7 report ``latency_one_bank_cycles`` 15.
+     - An empty bank queue issues the read of the first update pushed into it in the same cycle (``rtl/mtc_accum_bank.sv``), which gains one cycle in every case. The event ends its last write in cycle 14 at ``u_partition0`` and ``u_partition3`` and in cycle 13 at the other two.
+     - ``tests/latency/run.sh`` runs every bank order of a lone event with one to four history entries at each partition, this one and lags 2, 3, 5 and 8 (all in bank 1) among them, and fails on any event over 14 cycles. It fails with 15 on the RTL before the change and passes with 14.
    * - Pixel history loop (change 1). Worked: a scrub, an event and a second event on one word in consecutive cycles, with both events' reads skipped and the first event forwarded from the scrub's write; an event forwarded from the last-write register while a scrub of another word updates; a scrub issued between an event's skipped read and its write-back. None failed.
      - None
      - No change. The unit testbench ``tests/unit/mtc_history_tb.sv`` drives ``mtc_history`` with both history macros, replays every issued event and scrub in issue order into a model of the words, and compares every record and every write-back. A third of the events fall on the word at the scrub pointer or the one just scrubbed, a third on one of the last four pixels, and frame ends come in phases from none to about one in two cycles. Eight seeds of 200,000 cycles passed, with 37,797 to 52,540 events (36% of their reads skipped), 66,112 to 85,170 scrub reads, 4,614 to 11,638 cycles with 256 scrubs pending, and a flush and clear halfway. With the ``fetch_loads_last`` term removed (``tests/unit/history_without_loads_last.patch``) every seed fails, with 15,055 to 20,759 mismatches. The figures are those that the testbench prints as committed at 400af8c, which added the count of cycles with 256 scrubs pending, and ``runs/`` keeps no record of the run. The other two mutated copies (``tests/unit/history_frame_end_lost.patch`` and ``tests/unit/history_idle_reads.patch``) must fail too, and their failing figures are not given here.

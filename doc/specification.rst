@@ -208,14 +208,14 @@ Cycle    Stage
 7        History read data registered at the macro pins, squares registered
 8        Lags formed, word forwarded and written back, thresholds compared,
          record mapped to banks, bins and products and queued
-9        Lanes take entries 0 and 1, ring counted, updates queued at the banks
-10       Reads issued for the first pair, lanes take entries 2 and 3
-11       First pair's read data registered, second pair's reads issued
-12       First pair added and written, second pair's read data registered
-13       Second pair added and written
+9        Lanes take entries 0 and 1, ring counted, reads issued for the first pair
+10       First pair's read data registered at the macro pins, lanes take entries 2
+         and 3, reads issued for the second pair
+11       First pair added and written, second pair's read data registered
+12       Second pair added and written
 =======  =========================================================================
 
-The table holds when entries 0 and 1 (the two newest) lie in different banks, as for a pixel hit in every frame. The latency simulation hits pixels that way and measures 13 cycles at ``u_partition0`` and ``u_partition3`` and 12 at the other two. When the two newest entries share a bank and the two older ones share the other, the bank queues serialize each pair, and the last write moves to cycle 14 at the outer partitions. Lags 1, 4, 5 and 8 (banks 0, 0, 1 and 1) are such a case. It meets the target with no cycle spare. The latency simulation covers this case and measures 14. The target counts an event without contention, which for the scatter-add means that its updates form bank-disjoint pairs, as the plan's two read cycles assume. Updates that meet in one bank are serialized, and that is contention: an event whose four updates all fall in bank 0 (lags 1, 4, 6 and 7) ends its last write in cycle 15 at ``u_partition0`` and ``u_partition3``, which the latency simulation reports as ``latency_one_bank_cycles``. An event that waits behind such a conflict, a hot pixel, a scrub, a full buffer or a stalled partition takes longer, and that case is outside the target. A bank queue that starts a read in the cycle after the lanes push into it while empty would gain one cycle in every case, and it is listed as open.
+A bank queue that is empty issues the read of the first update that the lanes push into it in the same cycle, and queues the rest, so the table holds when entries 0 and 1 (the two newest) lie in different banks and so do entries 2 and 3. The latency simulation measures 12 cycles for such an event at ``u_partition0`` and ``u_partition3`` and 11 at the other two. Updates that fall in one bank are read one per cycle. Lags 1, 4, 5 and 8 (banks 0, 0, 1 and 1) end their last write in cycle 13 at the outer partitions. An event whose four updates all fall in one bank (lags 1, 4, 6 and 7 in bank 0, or 2, 3, 5 and 8 in bank 1) ends it in cycle 14, which meets the target with no cycle spare, and in cycle 13 at the inner partitions. The latency simulation runs every bank order of a lone event with one to four history entries at each partition and fails on any event over 14 cycles. An event that waits behind another event's updates, a hot pixel, a scrub, a full buffer or a stalled partition meets contention and can take longer.
 
 Throughput
 ----------
@@ -455,7 +455,7 @@ The bench prints these figures, and the top's limits hold them. The measured col
      - none
      - 313, 319 (bench of commit b0ac670)
    * - ``FIGURE latency_cycles N``
-     - Cycles from the input handshake to the last accumulator write, the worst event without contention
+     - Cycles from the input handshake to the last accumulator write, the worst lone event
      - at most 14
      - 14
 
