@@ -199,38 +199,14 @@ The script builds the bench of ``designs/mtc_top.json`` (or of the description g
 - ``+test=workload``: 6,000 core cycles from the 200th cycle after the first accepted event, which hold four of the run's five accumulation periods with their readouts;
 - ``+test=bist``: from the rise of ``bist_mode`` at ``u_partition0`` to its fall.
 
-Verilator's SAIF covers a whole run, so each test is run twice, and ``scripts/saif_activity.py`` takes the window's activity as the difference of the two files, as a toggle density and a duty cycle for every cell pin. It fails when the two runs do not agree up to the start of the window. OpenSTA then sets that activity on the flat netlist (``set_power_activity``, because its SAIF reader takes no ``/`` inside a name, which the netlists' flat names hold) at the typical corner, with the ``func`` constraints, and reports the power of the whole block and of each level. The item of each configuration given with ``--config`` (by default both of ``signoff/``) passes when its ``[power] workload`` names ``test=`` of the heavier run.
+Verilator's SAIF covers a whole run, so each test is run twice, and ``scripts/saif_activity.py`` takes the window's activity as the difference of the two files, as a toggle density and a duty cycle for every cell pin. It fails when the two runs do not agree up to the start of the window. OpenSTA then sets that activity on the flat netlist (``set_power_activity``, because its SAIF reader takes no ``/`` inside a name, which the netlists' flat names hold) at the typical corner, with the ``func`` constraints, and reports the power of the whole block and of each level. The item of each configuration given with ``--config`` (by default ``signoff/mtc_top.toml`` and ``signoff/mtc_partition.toml``) passes when its ``[power] workload`` names ``test=`` of the heavier run.
 
 The power is an estimate: it is taken at the typical corner, on the parasitics of the chosen input, and without glitches.
 
 Checks of ECO 1
 ---------------
 
-ECO 1 changes only the top (Specification, section ECO 1: packet header), so its checks are release 1.1's checks of the top, run on the patched top with release 1.1's partition. ``mk/eco_checks.mk`` lists them:
-
-- ``make eco1-signoff-checks-layout`` runs ``check_scan``, ``scan_shift``, ``check_reset_x``, the latency simulation, ``bist_gatesim``, ``check_hold_buffers``, ``check_scan_wire`` and ``antenna_deck`` on the ECO's layout in ``build/eco1/flow/results/ihp-sg13g2/mtc_top/base`` (``6_final.odb``, ``6_final.v``, ``6_final.gds`` and ``scan_chains.txt``) and the partition's final database and netlist;
-- ``make eco1-signoff-checks-flat`` runs ``flat_timing``, ``clock_tree``, ``scan_enable_timing`` and ``ir_drop_workloads`` on the ECO's sign-off output (``build/signoff/mtc_top-eco1``) and the partition's (``build/signoff/mtc_partition``), so you run it after the ECO's sign-off run.
-
-The partition's own checks (``check_floorplan``, ``check_utilization``, and ``check_scan`` and ``scan_shift`` of the partition alone) are not repeated, because the ECO does not touch the partition. Scratch files go to ``build/eco1/checks/``, so that a check of the ECO can run beside the same check of the release. Hold buffers are compared with the ECO flow's logs (``build/eco1/flow/logs/ihp-sg13g2/mtc_top/base``).
-
-Four scripts read the design description or the ``IDCODE``. Their defaults are release 1.1's, and the ECO's targets pass the ECO's values:
-
-=============================  ===========================================  ==================================================
-Script                         Release 1.1 (default)                        ECO 1
-=============================  ===========================================  ==================================================
-``tests/latency/run.sh``       ``DESIGN=designs/mtc_top.json``,             ``DESIGN=build/eco1/mtc_top-eco1.json``,
-                               ``BENCH=tests/latency``                      ``BENCH=build/eco1/src/tests/latency``
-``scripts/check_reset_x``      ``--design designs/mtc_top.json``            The ECO's netlist, with ``--netlist``
-``scripts/bist_gatesim``       ``--design designs/mtc_top.json``,           ``--design build/eco1/mtc_top-eco1.json``,
-                               ``--idcode 0x14d54001``                      ``--idcode 0x24d54001``
-``scripts/ir_drop_workloads``  ``--design designs/mtc_top.json``, both      ``--design build/eco1/mtc_top-eco1.json``,
-                               configurations of release 1.1                ``--config signoff/mtc_top-eco1.toml``
-                                                                            ``--config signoff/mtc_partition.toml``
-=============================  ===========================================  ==================================================
-
-The latency simulation counts cycles from the input handshake of an event to its last accumulator write, and it holds the accumulation period at 1,000 frames, so no readout falls into it. The header beat that the ECO adds to each result packet therefore does not enter the figure. The simulation runs the patched RTL with the latency bench of the patched copy, which ``make eco1-source`` writes together with the RTL, and with the frozen ``tests/latency`` when there is no copy. ``ir_drop_workloads`` follows a configuration's includes to find its ``[power]`` table, so the ECO's configuration may take the table from the file that it shares with the release.
-
-Both targets have so far run with release 1.1's top in place of the ECO's, because the ECO's layout had not been built. Every check passed as in release 1.1 except three. ``bist_gatesim`` failed its ``IDCODE`` items as it must, ``check_scan_wire`` failed at 8.10% as in release 1.1, and ``ir_drop_workloads`` failed because ``signoff/mtc_top-eco1.toml`` was missing (``runs/2026-12-22-eco1-checks.rst``).
+ECO 1 was judged on its patched top and release 1.1's partition by ``make eco1-signoff-checks-layout`` and ``make eco1-signoff-checks-flat`` (``mk/eco_checks.mk``), which run at commit 28bda3e. They are not part of the build now, because the packet header is part of the RTL and the next layout is a new run of both levels (``runs/2026-12-22-eco1-checks.rst`` and ``runs/2026-12-22-eco1-layout.rst``).
 
 Failure cases
 -------------

@@ -171,7 +171,7 @@ The plan of the scan-wiring change of release 1.1 (chains along their runs with 
 Review of ECO 1
 ---------------
 
-The plan of ECO 1 was reviewed against Interface (sections Where requests meet, Result stream, Packet header, Resets and Test access port), Specification (section ECO 1: packet header, with the collector, commit, clock and reset sections), ``eco/eco1/rtl.patch``, ``scripts/eco_cones``, ``flow/common/eco_patch.tcl``, ``flow/common/eco.tcl``, ``signoff/mtc_top-eco1.toml`` and release 1.1's routed top (commit 6214846, its ``6_final.odb`` and ``scan_chains.txt``). The ECO's plan from ``scripts/eco_cones`` (808 gates, 37 registers, 283 rewired pins) was applied by ``flow/common/eco_patch.tcl`` as far as its placement and scan stitching, without legalization or routing, to release 1.1's ``6_final.odb`` in memory. The result was timed with release 1.1's ``6_final.sdc`` on placement parasitics from the platform's wire RC, so the figures below from that replay come before any repair and are estimates. The header cases were simulated on the patched RTL of ``mtc_top`` with the bench's memory models, in a testbench written for this review that is not kept in the repository. ``flow/common/eco.tcl``, routing, ``make eco1-final`` (not yet in ``mk/eco.mk``) and sign-off were not run, and the ``[frozen]`` table was judged from what the specification says it keeps.
+The plan of ECO 1 was reviewed against Interface (sections Where requests meet, Result stream, Packet header, Resets and Test access port), Specification (the section then named ECO 1: packet header, now Packet header, with the collector, commit, clock and reset sections), ``eco/eco1/rtl.patch``, ``scripts/eco_cones``, ``flow/common/eco_patch.tcl``, ``flow/common/eco.tcl``, ``signoff/mtc_top-eco1.toml`` and release 1.1's routed top (commit 6214846, its ``6_final.odb`` and ``scan_chains.txt``). The ECO's plan from ``scripts/eco_cones`` (808 gates, 37 registers, 283 rewired pins) was applied by ``flow/common/eco_patch.tcl`` as far as its placement and scan stitching, without legalization or routing, to release 1.1's ``6_final.odb`` in memory. The result was timed with release 1.1's ``6_final.sdc`` on placement parasitics from the platform's wire RC, so the figures below from that replay come before any repair and are estimates. The header cases were simulated on the patched RTL of ``mtc_top`` with the bench's memory models, in a testbench written for this review that is not kept in the repository. ``flow/common/eco.tcl``, routing, ``make eco1-final`` and sign-off were not run, and the ``[frozen]`` table was judged from what the specification then said it keeps. The header has since moved into ``rtl/`` (commit 57eb987), and the next layout is a new run of both levels. The ECO's scripts and ``signoff/mtc_top-eco1.toml`` run at commit 28bda3e and are not part of the current build. Every run below on that configuration or on the ECO's top was made on the ECO's layout as 28bda3e builds it (``runs/2026-12-22-eco1-layout.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -183,45 +183,45 @@ The plan of ECO 1 was reviewed against Interface (sections Where requests meet, 
      - Covered by
    * - A reused net on the wrong bit. ``scripts/eco_cones`` gives every bit of a macro or partition output bus one random value (its label is ``u_partition0.bist_fail_addr`` without the bit), so nets that differ only in the bus bit simulate alike and are taken as one function. The new cone of ``u_tap.data[28]`` needs the gate on ``u_partition0`` pin ``bist_fail_addr[23]`` (net ``u_tap._0633_``). The plan offers 32 such nets and ``flow/common/eco_patch.tcl`` takes the first by name, ``u_tap._0194_``, which reads bit 22. In the same way ``u_tap.data[29]`` gets ``bist_fail[2]`` in place of ``bist_fail[3]``. After the ECO, ``BIST_STATUS`` bit 28 reads bit 6 of macro 2's first failing address in place of bit 7, and bit 29 reads macro 2's fail flag in place of macro 3's. The sweep then leaves ``partition_fail_addr[23]`` with a driver and no load, and reports nothing. With the bit in the labels, 2 of the plan's 643 uses of old nets differ from their new cones. The same labels hide from the structural compare a change that only swaps bits of such a bus, which ECO 1 does not contain (checked again with the bit in the signatures).
      - High
-     - Fixed. ``scripts/eco_cones`` names bus pins bit by bit (``bist_fail_addr[23]``) in its labels, signatures and endpoints, and the new plan takes ``u_tap._0631_`` and ``u_tap._0633_``. ``flow/common/eco_patch.tcl`` stops when a register, clock gate or macro output loses every load. The specification says that a reused net agrees with the new one on the simulated patterns.
-     - Sign-off ``equiv`` on ``signoff/mtc_top-eco1.toml``. ``+test=bist_fault`` on the ECO's netlist would see bit 29 only, since its stuck cell in ``u_partition0.u_accum0`` fails at address 0, where bits 6 and 7 agree.
+     - Fixed. ``scripts/eco_cones`` names bus pins bit by bit (``bist_fail_addr[23]``) in its labels, signatures and endpoints, and the new plan takes ``u_tap._0631_`` and ``u_tap._0633_``. ``flow/common/eco_patch.tcl`` stops when a register, clock gate or macro output loses every load. It concerns only the ECO's method and does not apply to the current build.
+     - Sign-off ``equiv`` on ``signoff/mtc_top-eco1.toml`` at 28bda3e. ``+test=bist_fault`` on the ECO's netlist would see bit 29 only, since its stuck cell in ``u_partition0.u_accum0`` fails at address 0, where bits 6 and 7 agree.
    * - New cells pulled up to 2.3 mm west of the collector. Among equal nets the plan takes the first by name, so the collector's new logic takes ``!flush`` from ``u_bist_controller._138_`` (x = 855 um) and not from ``u_collector._0150_`` (x = 4,550 um), and it takes the flush register's own output ahead of its buffer tree. ``flow/common/eco_patch.tcl`` places each new cell at the mean of its neighbours' pins, so 276 new cells, 31 of them registers, land west of x = 4,400 um before legalization, the furthest at x = 2,298 um, with ``drain_body`` and ``header_full`` at x = 3,060 um. The path from ``u_bist_controller/active`` through ``eco1_cell_374`` (x = 2,771 um) to ``u_collector/u_queue/outstanding[2]`` has -12.45 ns of setup slack at the slow corner. Six old nets also take 27 to 128 new loads each (``u_collector.u_queue._0573_`` takes 128), against the kit's fanout limit of 8.
      - High
-     - Fixed. Among equal nets ``scripts/eco_cones`` takes one of the unit that drives the new net first, and it copies a buffer with its tree instead of replacing it by the net that it buffers, so the new plan (860 gates) reuses no net outside the collector and the TAP, and no new net drives more than 10 pins.
-     - Sign-off ``slack`` and ``electrical`` on ``signoff/mtc_top-eco1.toml``, ``scripts/flat_timing``
+     - Fixed. Among equal nets ``scripts/eco_cones`` takes one of the unit that drives the new net first, and it copies a buffer with its tree instead of replacing it by the net that it buffers, so the new plan (860 gates) reuses no net outside the collector and the TAP, and no new net drives more than 10 pins. It concerns only the ECO's method and does not apply to the current build.
+     - Sign-off ``slack`` and ``electrical`` on ``signoff/mtc_top-eco1.toml`` and ``scripts/flat_timing`` on the ECO's top, at 28bda3e
    * - The new registers on one clock leaf. All 37 take ``CLK`` and ``RESET_B`` from the nets of ``u_collector.collect_index[0]``. The leaf ``clknet_leaf_4_clock_tap_3_net_regs``, an ``sg13g2_buf_8`` at x = 4,596 um with 8 sinks, grows to 45 sinks reaching x = 3,070 um, where the kit's fanout limit of 8 holds on clocks too and the floorplan sets a repeater every 200 um. ``repair_design`` does not repair clock nets, and the clock-pin step of ``flow/common/eco.tcl`` puts one buffer in front of each pin over 0.15 ns, which keeps 45 loads on the leaf. All 37 new pins are over it, at 0.185 to 0.975 ns at the typical corner. The reset net ``net9406``, driven by an ``sg13g2_buf_1``, goes from 7 to 44 loads, and recovery at ``header_full`` is -1.89 ns at the slow corner, which ``repair_timing`` does not repair.
      - High
-     - Fixed otherwise. After legalization each new register takes its clock, reset and scan enable from the same pin's net of the nearest unchanged register whose net comes from the same source through buffers alone, has fewer than 8 loads (antenna diodes aside) and takes at most two new ones, so no branch goes over 8 loads. The patch of ECO 1 spreads the 37 clock pins over 20 branches.
-     - Sign-off ``clocks`` (clock-pin slew), ``electrical`` (fanout) and ``slack`` (recovery) on ``signoff/mtc_top-eco1.toml``, ``scripts/clock_tree``
-   * - No bench for the ECO. ``eco/eco1`` holds only ``rtl.patch``, although Specification, section ECO 1: packet header, has ``make eco1-source`` apply bench and model patches beside it. The bench still expects packets of 264 beats (``BEATS`` in ``tb/mtc_tb_pkg.sv``, ``PACKET_BEATS`` in ``model/mtc_model.py``) and ``IDCODE`` ``0x14D54001``, so every bench run of ``signoff/mtc_top-eco1.toml`` fails on the first packet, and no run checks a header.
+     - Fixed otherwise. After legalization each new register takes its clock, reset and scan enable from the same pin's net of the nearest unchanged register whose net comes from the same source through buffers alone, has fewer than 8 loads (antenna diodes aside) and takes at most two new ones, so no branch goes over 8 loads. The patch of ECO 1 spreads the 37 clock pins over 20 branches. It concerns only the ECO's method and does not apply to the current build.
+     - Sign-off ``clocks`` (clock-pin slew), ``electrical`` (fanout) and ``slack`` (recovery) on ``signoff/mtc_top-eco1.toml`` and ``scripts/clock_tree`` on the ECO's top, at 28bda3e
+   * - No bench for the ECO. ``eco/eco1`` holds only ``rtl.patch``, although the specification then had ``make eco1-source`` apply bench and model patches beside it. The bench still expects packets of 264 beats (``BEATS`` in ``tb/mtc_tb_pkg.sv``, ``PACKET_BEATS`` in ``model/mtc_model.py``) and ``IDCODE`` ``0x14D54001``, so every bench run of ``signoff/mtc_top-eco1.toml`` fails on the first packet, and no run checks a header.
      - High
-     - Fixed. ``eco/eco1/bench.patch`` and ``eco/eco1/model.patch`` check every packet's header and ``IDCODE`` version 2, and add ``+test=header`` and a collector unit testbench that wraps both numbers (``runs/2026-12-22-eco1-bench.rst``).
-     - Bench runs of ``signoff/mtc_top-eco1.toml``, which must be added with the patches
+     - Fixed. ``eco/eco1/bench.patch`` and ``eco/eco1/model.patch`` check every packet's header and ``IDCODE`` version 2, and add ``+test=header`` and a collector unit testbench that wraps both numbers (``runs/2026-12-22-eco1-bench.rst``). They are part of ``tb/``, ``model/`` and ``tests/unit/`` since commit 57eb987.
+     - Bench runs of ``signoff/mtc_top-eco1.toml`` at 28bda3e. In the current build, the bench runs of ``signoff/mtc_top.toml`` and ``make unit`` (``tests/unit/mtc_collector_tb.sv``)
    * - The goals against the plan. ``flow/common/eco_patch.tcl`` adds 846 cells (808 gates, 37 registers and one diode). The clock-pin step then adds a buffer for each new register (37), and the fanout limit needs at least 85 buffers for the 29 drivers over it (at least (n - 8) / 7 for n loads): the six reused nets, 21 copied gates and the new reset and scan-enable loads. That is 968 cells against the 950 allowed, before any slew, capacitance, setup or hold repair. ``flow/common/eco_patch.tcl`` removes 657 cells (611 synthesized gates and 46 of the flow's buffers, where the configuration's comment gives 635) of the 750 allowed, and it routes 1,441 nets again (845 of them new), which leaves 559 of the 2,000 for the repair.
      - Medium
-     - Fixed. The bounds are set from the fixed plan, whose buffer trees are copied with it: 898 cells, and up to 102 more for repair buffers and antenna diodes (``cells_added`` at most 1,000).
-     - The goals ``cells_added``, ``cells_removed`` and ``nets_rerouted`` of ``signoff/mtc_top-eco1.toml``
+     - Fixed. The bounds are set from the fixed plan, whose buffer trees are copied with it: 898 cells, and up to 102 more for repair buffers and antenna diodes (``cells_added`` at most 1,000). It concerns only the ECO's goals and does not apply to the current build.
+     - The goals ``cells_added``, ``cells_removed`` and ``nets_rerouted`` of ``signoff/mtc_top-eco1.toml`` at 28bda3e, where ``cells_added`` (1,042) and ``nets_rerouted`` (2,727) stayed open (``runs/2026-12-22-eco1-layout.rst``)
    * - Start cells that the flow can change outside the ``[frozen]`` exceptions. ``flow/common/eco.tcl`` unlocks every cell whose master changed, start cells too, for its detailed placement, so a start cell that the resizer sizes can move. The -12.45 ns path above runs through start cells (``u_bist_controller/_373_``, ``place10529``, ``place10480``, ``place10465``) that the ECO neither adds nor removes, and the leaf buffer ``clkbuf_leaf_4_clock_tap_3_net_regs``, a start cell, gains 37 sinks. Exceptions by name pattern cannot tell the repair's new cells from release 1.1's, because its start database already holds ``wire12062``, ``wire12063``, ``hold12088``, ``hold12089`` and 24 ``eco_clock_buffer`` cells from its own ECO stage.
      - Medium
-     - Fixed otherwise. ``set_dont_touch`` on release 1.1's cells stopped the repair, because the resizer inserts no buffer ahead of a pin of such a cell (RSZ-3006 on a memory pin, then on a register's reset pin). ``flow/mtc_top/eco1_settings.tcl`` instead locks every cell of release 1.1 through each legalization and keeps the resizer from removing buffers, swapping pins and cloning gates. ``flow/common/eco_frozen_list.tcl`` writes the exceptions by exact name, added and removed cells only, from the start and final databases.
-     - Sign-off ``frozen`` on ``signoff/mtc_top-eco1.toml`` (placement and clock tree)
+     - Fixed otherwise. ``set_dont_touch`` on release 1.1's cells stopped the repair, because the resizer inserts no buffer ahead of a pin of such a cell (RSZ-3006 on a memory pin, then on a register's reset pin). ``flow/mtc_top/eco1_settings.tcl`` instead locks every cell of release 1.1 through each legalization and keeps the resizer from removing buffers, swapping pins and cloning gates. ``flow/common/eco_frozen_list.tcl`` writes the exceptions by exact name, added and removed cells only, from the start and final databases. It concerns only the ECO's method and does not apply to the current build.
+     - Sign-off ``frozen`` on ``signoff/mtc_top-eco1.toml`` (placement and clock tree) at 28bda3e
    * - The chain file written twice. ``flow/common/eco_patch.tcl`` rewrites ``scan_chains.txt`` in its results folder before it routes. Run a second time from ``6_final.odb`` on the same folder, as after a failed route, it adds the 37 registers again. Replayed twice on one folder, the file read ``flops 3645`` and chain 12 ``length 905``, where the database holds 3,608 and 895.
      - Low
-     - Fixed. The patch reads the chain file from a copy of release 1.1's (``5_3_eco_start_chains.txt``) and writes ``scan_chains.txt`` afresh on every run.
-     - ``scripts/check_scan --chains`` on the ECO's top (definition and lengths)
+     - Fixed. The patch reads the chain file from a copy of release 1.1's (``5_3_eco_start_chains.txt``) and writes ``scan_chains.txt`` afresh on every run. It concerns only the ECO's method and does not apply to the current build.
+     - ``scripts/check_scan --chains`` on the ECO's top (definition and lengths) at 28bda3e
    * - Header cases worked: a commit taken in the marker's cycle, just before and just after it, two commits between markers, a commit during the opening writes and during a BIST run, each reset alone in mid-traffic, a BIST run between packets, ``res_tready`` held low for 2,500 cycles while markers fall due, and back-pressure on the header beat. None failed. A readout starts only when buffer 0 is empty, which needs the previous header sent first, so a header is never replaced before it is read, and the counters move only when a header lands, after its capture. In the review's testbench, 8 seeds gave 2,954 commits (20 in the marker's cycle, 75 within two cycles of it, 81 during the opening writes and 45 during BIST runs), with 45 BIST runs, 50 core resets in mid-traffic and 640 more ahead of the commits around the opening writes, 66 register port resets and 44 test resets. All 10,056 headers matched the set applied at each marker. A copy of the RTL whose header adds ``header_advance`` a packet early failed 34 headers in one seed.
      - None
      - No change.
-     - The header runs that the ECO's bench must add (row on the bench above)
+     - ``+test=header``, ``+test=resets`` and ``+test=registers``, and ``make unit`` (``tests/unit/mtc_collector_tb.sv``)
    * - Scan of the new registers, worked. Chains 12 to 15 become 895, 894, 894 and 894 flip-flops against 869 at the shortest, 2.9% apart against 5% allowed. Every new register and the register that it follows trace to ``core_clk``, so ``scripts/check_scan`` needs no new lockup latch, and a register is only stitched behind one whose output feeds exactly one ``SCD``, never ahead of a lockup latch or a partition pin. ``SCE`` comes from the scan-enable tree. The new links are 61 to 396 um long. None failed.
      - None
-     - No change.
-     - ``scripts/check_scan`` and ``scripts/scan_shift`` on the ECO's top, sign-off ``shift`` hold
+     - No change. It concerns only the ECO's stitching and does not apply to the current build, which stitches every register afresh.
+     - ``scripts/check_scan`` and ``scripts/scan_shift`` on the ECO's top and sign-off ``shift`` hold on ``signoff/mtc_top-eco1.toml``, at 28bda3e
    * - The ``armed`` path along the strip, worked. From ``u_config/armed`` (x = 812 um) through the new gates at x = 2,560 and 3,354 um to ``u_collector/header_advance`` at x = 3,854 um, unbuffered, the setup slack is 0.759 ns at the slow corner. It is one cycle from register to register, like ``dump_start`` and ``dump_phase`` the other way, and the collector samples the flag in the cycle in which ``u_config`` clears it, so both see the same readout start. None failed.
      - None
      - No change. With the cells placed in the collector the wire is about 3.8 mm long and needs buffers, which ``repair_design`` adds.
-     - Sign-off ``slack`` on ``signoff/mtc_top-eco1.toml``, ``scripts/flat_timing``
+     - Sign-off ``slack`` on ``signoff/mtc_top-eco1.toml`` and ``scripts/flat_timing`` on the ECO's top, at 28bda3e. In the next layout, sign-off ``slack`` on ``signoff/mtc_top.toml`` and ``scripts/flat_timing``
    * - An endpoint called unchanged after random simulation. An endpoint whose new cone differs from the old one only on patterns that the 65,536 do not reach is left as it was, and a new net that matches an old one on every pattern is replaced by it.
      - None
-     - No change. The simulation only chooses what to copy, and sign-off's equivalence check compares the routed ECO netlist with the ECO's synthesized netlist.
-     - Sign-off ``equiv`` on ``signoff/mtc_top-eco1.toml``
+     - No change. The simulation only chooses what to copy, and sign-off's equivalence check compares the routed ECO netlist with the ECO's synthesized netlist. It concerns only the ECO's method and does not apply to the current build.
+     - Sign-off ``equiv`` on ``signoff/mtc_top-eco1.toml`` at 28bda3e

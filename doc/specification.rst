@@ -22,7 +22,7 @@ The distributor sends each event to partition ``pixel[1:0]`` over one event bus,
 
 In a partition, each event reads its pixel's history word, forms the lag to each of the four earlier events, shifts itself into the word and writes the word back. The classifier finds the pixel's ring at the same time. Each lag of 1 to 512 frames is mapped to a bank, a bin and a count product, and the scatter-add adds the products to the accumulators (ring, bin) in two memory banks. The event's count also goes into its ring's intensity sum.
 
-At a period marker each partition finishes its updates and waits. The collector reads the four partitions out in three phases, adds their words in a reduction chain along the strip, and buffers the sums in two memories, from which it sends the 264-beat packet on the result stream. The partitions take events again when the third phase has ended.
+At a period marker each partition finishes its updates and waits. The collector reads the four partitions out in three phases, adds their words in a reduction chain along the strip, and buffers the sums in two memories, from which it sends the 265-beat packet, a header beat and the sums, on the result stream. The partitions take events again when the third phase has ended.
 
 Units
 -----
@@ -158,13 +158,26 @@ The reduction chain (``u_reduction0`` to ``u_reduction3``) adds the partitions' 
 Collector
 ~~~~~~~~~
 
-Each collector buffer is a 256 x 32 two-port memory that holds one half of the packet (8 rings x 32 bins). ``u_buffer0`` takes phase 0 (beats 0 to 127) and ``u_buffer1`` phase 1 (beats 128 to 255). During collection both ports write, which stores the two sums of a beat in one cycle, and during the drain both ports read, which gives one 64-bit beat per cycle. The read data is registered at the macro pins. The reduced intensity sums are shifted into eight 64-bit registers during phase 2 and out as beats 256 to 263, with ``res_tlast`` on the last.
+Each collector buffer is a 256 x 32 two-port memory that holds one half of the packet's sums (8 rings x 32 bins). ``u_buffer0`` takes phase 0 (beats 1 to 128) and ``u_buffer1`` phase 1 (beats 129 to 256). During collection both ports write, which stores the two sums of a beat in one cycle, and during the drain both ports read, which gives one 64-bit beat per cycle. The read data is registered at the macro pins. The reduced intensity sums are shifted into eight 64-bit registers during phase 2 and out as beats 257 to 264, with ``res_tlast`` on the last.
 
 While one buffer drains, the other fills. Each phase starts only when its own store (buffer 0, buffer 1 or the intensity registers) has been sent completely for the previous period. Phase 2 therefore waits until the sink has accepted all eight intensity beats of the previous period. No beat is overwritten before it is sent, and under back-pressure the input stalls instead.
 
 Beats leave through two port registers that are used in turn. ``res_tvalid``, ``res_tdata`` and ``res_tlast`` come from the register that a one-bit pointer selects, and a transfer flips the pointer and clears that register's valid flag. The registers are refilled in turn, from a queue of two entries or straight from the landed read data, and never from ``res_tready``. ``res_tready`` therefore drives only the pointer, the valid flags and the count of beats outstanding, a few flip-flops through a few gates, which keeps its path short against the 3.6 ns input budget. The collector issues a buffer read only while fewer than four beats are issued and not yet accepted, so every read that lands has a place, and the stream runs at one beat per cycle when ``res_tready`` stays high.
 
 The collector registers the BIST bus once more at the east end and forms the March data background (``bist_pattern``) ahead of that register, so the BIST data pins of both buffers see only the register's buffer tree. A comparator on each buffer checks the port under test.
+
+Packet header
+~~~~~~~~~~~~~
+
+Each packet starts with a header beat that carries the period number and the configuration set number (Interface, sections Result stream and Packet header). The collector drains a header store ahead of its three stores, so the drain order is header, buffer 0, buffer 1, intensity registers. A flag (``drain_body``) tells the header from the stores, which keep their numbers and encoding.
+
+The header is taken when the readout of a period starts (``dump_start`` with phase 0). The previous header has been read by then, because it goes out ahead of buffer 0, and a readout starts only when buffer 0 is empty.
+
+The period and set numbers are two 16-bit counters in the collector. They advance when the header beat lands in the result queue, so they hold still from the capture to the read, and the header beat is formed from them at the landing. The set number advances by one when a commit was applied at the marker that ended the period. The configuration logic shows this by its ``armed`` flag, which is set at the marker and cleared at the start of readout phase 0. The collector takes the flag on its ``set_advance`` port and samples it into ``header_advance`` at the readout start. A core reset and a BIST run (``flush``) clear both counters and the header flags, and ``cfg_rst_n`` does not reach them.
+
+The header takes 37 flip-flops on ``core_clk`` with the core reset, all in the collector: the two counters, ``drain_body``, ``header_full``, ``header_advance``, ``flight_header`` and ``land_header``. ``armed`` lies in the configuration logic at the west half of the strip and the collector at its east end, so that path crosses the strip, as ``dump_start`` and ``dump_phase`` do the other way. The TAP's ``IDCODE`` has version 2 (``0x24D54001``) with this packet format.
+
+The header was first laid out as ECO 1 on release 1.1's routed top, at commit 28bda3e, and ``runs/2026-12-22-eco1-layout.rst`` records that layout.
 
 Register port, configuration and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -419,6 +432,8 @@ The self-checking top-level testbench (``tb/``) drives ``mtc_top`` through its p
      - Pixels hit every second frame. Reports its rate.
    * - ``+test=vectors``
      - The cross-check cases in ``tests/cases``, with the model's expected beats.
+   * - ``+test=header``
+     - Periods of two frames with holds on header beats, commits taken on either side of a marker, a commit raced against a marker until both outcomes are seen, and a BIST run between packets, each checked against the headers around it.
 
 The bench prints these figures, and the top's limits hold them. The measured column comes from the bench checks of both sign-off runs of release 1.0 and the latency from ``tests/latency/run.sh`` in the same run (``runs/2026-12-21-release-1.0.rst``, RTL of commit dfcbcb5). The bench of commit b0ac670 also prints ``readout_stall_cycles_min`` and ``_max`` (``runs/2026-12-21-readout-stall.rst``).
 
@@ -461,40 +476,10 @@ The bench prints these figures, and the top's limits hold them. The measured col
 
 Sign-off is the ``signoff`` command, run on ``signoff/mtc_partition.toml`` and on ``signoff/mtc_top.toml``. The project's own checks are described in Project checks and in Test.
 
-ECO 1: packet header
---------------------
-
-Release 1.1 (commit 6214846) sends each period's sums without saying which period or configuration set they belong to. ECO 1 puts one header beat ahead of the sums of every packet and raises the TAP's ``IDCODE`` version to 2 (Interface, sections Result stream and Packet header). It is made as a late change on release 1.1's routed top. The partition is not touched, and release 1.1's RTL, bench and flow scripts stay as they are, so that ``make`` still rebuilds release 1.1.
-
-RTL
-~~~
-
-The change is ``eco/eco1/rtl.patch`` on release 1.1's ``rtl/``, and ``make eco1-source`` applies it, with the bench and model patches beside it, to a copy in ``build/eco1/src``.
-
-- The collector drains a header store ahead of its three stores, so the drain order is header, buffer 0, buffer 1, intensity registers. A flag (``drain_body``) tells the header from the stores, so the store numbers and their encoding are those of release 1.1.
-- The header is taken when the readout of a period starts (``dump_start`` with phase 0). The previous header has been read by then, because it goes out ahead of buffer 0, and a readout starts only when buffer 0 is empty.
-- The period and set numbers are two 16-bit counters in the collector. They advance when the header beat lands in the result queue, so they hold still from the capture to the read, and the header beat itself is formed from them at the landing. The set number advances by one if a commit was applied at the marker that ended the period, which the configuration logic shows by its ``armed`` flag (set at the marker, cleared at the start of readout phase 0). That flag is now a port of ``mtc_config``, and the collector samples it at the readout start.
-- A core reset and a BIST run (``flush``) clear both counters and the header flags. ``cfg_rst_n`` does not reach them.
-- ``IDCODE`` is ``0x24D54001``.
-
-The change adds 37 flip-flops on ``core_clk`` with the core reset, all in the collector: the two counters, ``drain_body``, ``header_full``, ``header_advance``, ``flight_header`` and ``land_header``. ``armed`` lies in the configuration logic at the west half of the strip and the collector at its east end, so that path crosses the strip, as ``dump_start`` and ``dump_phase`` already do the other way.
-
-Layout
-~~~~~~
-
-The ECO is a script on release 1.1's final top database (``make eco1-final``):
-
-#. The patched RTL is synthesized with release 1.1's settings (``build/eco1/flow/.../1_2_yosys.v``, which sign-off's equivalence check takes as the new netlist).
-#. ``scripts/eco_cones`` compares the old and new synthesized netlists endpoint by endpoint (register, clock gate and memory inputs and output ports). An endpoint whose cone is built differently is simulated on 65,536 random patterns in both netlists, and it is changed only where the two differ. Bus pins are compared bit by bit. The new cones are then copied, each down to the registers, ports and memories, or to a net of the old netlist of the same unit that agrees with the new one on every simulated pattern and is still in the layout. A buffer is copied with its tree, so that a reused net takes no more loads than synthesis gave it. The plan adds 860 gates and 37 registers and rewires 283 endpoint pins, and sign-off's equivalence check proves the result.
-#. ``flow/common/eco_patch.tcl`` applies the plan to a copy of release 1.1's ``6_final.odb``. New registers are scan flip-flops. Once placed, each takes its clock, reset and scan enable from the same pin's net of the nearest unchanged register whose net comes from the same source through buffers alone, has fewer than 8 loads, antenna diodes aside, and takes at most two new ones, so that no branch goes over the kit's fanout limit of 8. Gates that then drive nothing are removed. Every new cell is placed where the cells that it joins are and legalized with every other cell locked. Each new register goes into top chain 12, 13, 14 or 15, in turn, behind the nearest ``core_clk`` register of that chain, so no lockup latch is needed, and ``scan_chains.txt`` is written again. An antenna diode is put on the net of ``u_collector.u_buffer1`` pin ``B_DIN[21]``. The changed nets are routed again incrementally.
-#. The flow's own ECO stage (``flow/common/eco.tcl``) repairs slew, capacitance, setup and hold on extracted parasitics with the top's settings and ``flow/mtc_top/eco1_settings.tcl``, which locks every cell of release 1.1 through each legalization and keeps the resizer from removing buffers, swapping pins and cloning gates. The flow's final steps then write the GDS.
-
-``signoff/mtc_top-eco1.toml`` judges the result with the top's locked limits. Its ``[frozen]`` table starts from release 1.1's final database and keeps the pins, their order, the outline, the placement and the clock tree, except for the cells that the ECO adds and removes. Its goals bound the cells added and removed and the nets routed again, from the plan.
-
 Status
 ------
 
-RTL freeze. The RTL is frozen at commit dfcbcb5, the last commit that changed ``rtl/`` (the history update's one-hot source selects). Both levels were routed, taken through the ECO stage and signed off or judged on that RTL, and no report, review or failing test since has called for a change: the BIST comparator setup miss of the first routed partition closed in the flow (``runs/2026-12-21-partition-signoff-4.rst``). A later change to ``rtl/`` needs a reason from a report, a review or a failing test, named in its commit.
+RTL freeze. The RTL was frozen at commit dfcbcb5 (the history update's one-hot source selects), and releases 1.0 and 1.1 were routed, taken through the flow's ECO stage and judged by sign-off on that RTL. A change to ``rtl/`` after the freeze needs a reason from a report, a review or a failing test, named in its commit. Three have been made: the packet header (commit 57eb987), the reset crossings into the core (815bcbc) and the accumulator bank's bypass (5611042), which changes the partition. Together they reach both levels, so the next layout is a new run of both levels from ``rtl/``.
 
 The frozen outlines, from the routed databases (``runs/2026-12-21-partition-signoff-4.rst`` and ``runs/2026-12-21-top-signoff.rst``):
 

@@ -144,8 +144,7 @@ Command                                                         Checks
                                                                 ``res_tvalid``, ``res_tlast``, ``reg_ack``, ``tdo`` and every
                                                                 ``scan_out`` are 0 or 1 from 200 ns to 5.4 us.
 ``scripts/check_reset_x --design DESIGN.json``                  Runs the RTL that ``DESIGN.json`` lists instead of
-                                                                ``designs/mtc_top.json``, such as the patched copy of an ECO
-                                                                (``build/eco1/mtc_top-eco1.json``).
+                                                                ``designs/mtc_top.json``.
 ==============================================================  ===============================================================
 
 The simulations take the kit's cell models, with the timing checks left out and 0.1 ns on every flip-flop and latch output. The kit's models change ``Q`` in the same time step as their clock, so without that delay a flip-flop whose clock passes through tree buffers takes its neighbour's new value. The SRAMs take the kit's models with ``FUNCTIONAL`` defined.
@@ -198,7 +197,7 @@ The instruction codes, the ``BIST_STATUS`` fields and the macro numbering are gi
 Unit testbenches
 ----------------
 
-Two partition units have testbenches of their own in ``tests/unit/``, each with the unit's memories as the kit's models (``+define+FUNCTIONAL``) and a model of its own.
+Two partition units and the collector have testbenches of their own in ``tests/unit/``, each with the unit's memories as the kit's models (``+define+FUNCTIONAL``) and a model of its own.
 
 ======================  =====================  ==========================================================
 Testbench               Unit                   Checks
@@ -209,9 +208,13 @@ Testbench               Unit                   Checks
 ``mtc_scatter_add_tb``  ``mtc_scatter_add``    Random records over three rings at a time. Once
                                                ``drained`` is set, reads every accumulator out as the
                                                readout does and compares it with the model. Six seeds
+``mtc_collector_tb``    ``mtc_collector``      Stands in for the partitions and the configuration, and
+                                               checks every beat of the result stream, headers included,
+                                               under back-pressure, core resets and BIST runs, up to the
+                                               wrap of both header numbers. Two seeds
 ======================  =====================  ==========================================================
 
-``make unit`` (``mk/unit.mk``, ``tests/unit/run.sh``) runs both on the RTL, where every seed must pass, and on copies of the RTL mutated by the patches in ``tests/unit/``, where every seed must fail: three in ``mtc_history`` (the forwarding source, a frame end lost under a finishing scrub, and reads in idle cycles) and one in ``mtc_accum_bank`` (the forwarding from the older write). It prints its progress and took 62 s at commit 757018d (``runs/2026-12-21-readout-stall.rst``, section Not run). CI runs it as ``ci-unit`` (Constraints, section Checks in CI). Design review, section Review of the implementation changes, gives the figures of the RTL runs and of the first mutated copy of each unit.
+``make unit`` (``mk/unit.mk``, ``tests/unit/run.sh``) runs all three on the RTL, where every seed must pass, and on copies of the RTL mutated by the patches in ``tests/unit/``, where every seed must fail: three in ``mtc_history`` (the forwarding source, a frame end lost under a finishing scrub, and reads in idle cycles), one in ``mtc_accum_bank`` (the forwarding from the older write) and three in ``mtc_collector`` (a period number that stops at 65,535, a set number kept through a flush, and the set flag taken when the header lands instead of when the readout starts). It prints its progress. The same three testbenches and mutated copies took 176 s on ECO 1's patched copy at commit fbb22bf (``runs/2026-12-22-eco1-bench.rst``). CI runs it as ``ci-unit`` (Constraints, section Checks in CI). Design review, section Review of the implementation changes, gives the figures of the history and scatter-add runs and of their first mutated copies.
 
 Bench mutants
 -------------
@@ -229,4 +232,4 @@ Level              Draw         Bar    Caught
 
 The mutant checks of both sign-off runs of release 1.0, on the bench and RTL of commit 1c16ff9, gave the same four scores (``runs/2026-12-21-release-1.0.rst``).
 
-The testbench's README (``tb/README.rst``, section Mutants) names every survivor, with the reason that no port of its level shows it or the test that now catches it. ``make unit`` adds the unit testbenches of the history loop and the scatter-add, which also fail on two of the partition's survivors.
+The testbench's README (``tb/README.rst``, section Mutants) names every survivor, with the reason that no port of its level shows it or the test that now catches it. ``make unit`` adds the unit testbenches, and the history loop's also fails on two of the partition's survivors.
