@@ -156,7 +156,7 @@ Run             Simulator  Models                                          Passe
                            fault case                                      each at the case's address, every other macro 0
 ==============  =========  ==============================================  ===================================================
 
-Every run must also read the ``IDCODE`` of ``--idcode`` (release 1.1's ``0x14D54001`` by default) and see done within 50,000 core cycles. The count runs from the ``core_clk`` cycle of the Update-DR that starts the run to that of the Capture-DR that first shows done, so it includes up to one status scan (about 1,160 core cycles) after the run ends. The bench also prints how long ``bist_mode`` is high at ``u_partition0``, which is the controller's own run.
+Every run must also read the ``IDCODE`` of ``--idcode`` (``0x24D54001`` by default, version 2) and see done within 50,000 core cycles. The count runs from the ``core_clk`` cycle of the Update-DR that starts the run to that of the Capture-DR that first shows done, so it includes up to one status scan (about 1,160 core cycles) after the run ends. The bench also prints how long ``bist_mode`` is high at ``u_partition0``, which is the controller's own run.
 
 Two simulators are used because neither does both jobs. Icarus is four-state, so an unknown that reaches the status shows as a failure, but it cannot compile the bench's memory models (``tb/mtc_tb_sram_sp.sv``, ``tb/mtc_tb_sram_tp.sv``), whose fault package keeps its stuck cells in a queue of structures. Those models are the only ones that hold stuck cells, and Verilator takes them. It is two-state, so every register starts from a random value (``--x-initial unique`` and ``+verilator+rand+reset+2``, with the seed of ``--seed``, 1 by default). In the Icarus run the cell models are copied without their timing checks and with 0.1 ns on every flip-flop and latch output, because the kit's models change ``Q`` in the same time step as their clock and a netlist's clock passes through tree buffers. In the Verilator runs the clock gate takes the behavioural model of ``tests/latency/sg13g2_slgcp_1.v``, because Liberty gives it no function.
 
@@ -184,7 +184,7 @@ Option                         Effect
 ``--design DESIGN.json``       Takes the RTL of ``--rtl`` and the bench's memory models from
                                ``DESIGN.json`` and its bench folder instead of
                                ``designs/mtc_top.json`` and ``tb/``
-``--idcode HEX``               Expects ``HEX`` from ``IDCODE`` instead of ``0x14d54001``
+``--idcode HEX``               Expects ``HEX`` from ``IDCODE`` instead of ``0x24d54001``
 =============================  ===================================================================
 
 The Verilator build uses ``JOBS`` threads (4 by default), and the output goes to ``build/checks/bist_gatesim/`` unless ``OUT`` is set. A whole run takes about 9 minutes, of which the Icarus run takes about 5.5 and the Verilator build about 3.5. Each Verilator run takes about 1 s.

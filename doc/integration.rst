@@ -186,7 +186,7 @@ Memory BIST through the TAP
 
 A BIST run tests all 18 SRAM macros with March C- and is started and read through the TAP, with ``tck`` at 50 ns and ``scan_mode`` and ``scan_en`` low. It stops the data path and discards traffic in flight, so start it with the input idle.
 
-1. Release ``trst_n``. The TAP is in Test-Logic-Reset with ``IDCODE`` (``0001``) selected, whose data register reads ``0x14D54001``.
+1. Release ``trst_n``. The TAP is in Test-Logic-Reset with ``IDCODE`` (``0001``) selected, whose data register reads ``0x24D54001``.
 2. Load the instruction ``BIST_CTRL`` (``0010``), shift a 1 into its one-bit data register and pass through Update-DR. This starts the run.
 3. Load ``BIST_STATUS`` (``0011``) and read its 164 bits, least significant bit first, until bit 0 (done) is set. One read takes about 170 ``tck`` cycles (8.5 us).
 4. Read bit 1 (pass). For each macro m from 0 to 17, bit 2 + 9m is its fail flag and bits 10:3 + 9m hold its first failing address.
