@@ -172,16 +172,24 @@ $(STAMPS)/partition-route.done: $(STAMPS)/partition-grt.done $(STAMPS)/partition
 # ECO on the routed database: electrical and setup repair on extracted
 # parasitics, in three sessions (flow/common/eco.tcl). Its result replaces
 # 5_route.odb, which the final stage reads.
+# The second round starts from the first one's result: its rerouting left
+# one memory address over its slew limit, a memory output over its
+# capacitance limit and a hold miss of 0.029 ns that sign-off reads as
+# 0.0035 ns (runs/2026-12-23-layout.rst).
 $(STAMPS)/partition-eco.done: $(STAMPS)/partition-route.done $(STAMPS)/partition-eco.sha256
-	@echo "partition: ECO on the routed database"
-	rm -f $(PARTITION_OBJECTS)/eco_reroute.txt
-	for step in extract probe repair check; do \
-	  $(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$step \
-	    ECO_STEP=$$step ECO_SETTINGS=$(CURDIR)/flow/mtc_partition/eco_settings.tcl; \
-	  if [ $$step = probe ]; then \
-	    sed -n 's/.*DRT-1010.* on net \(.*\)$$/\1/p' $(PARTITION_LOGS)/5_4_eco_probe.log | sort -u > $(PARTITION_OBJECTS)/eco_reroute.txt; \
-	    echo "partition: $$(wc -l < $(PARTITION_OBJECTS)/eco_reroute.txt) wires that the router cannot read back"; \
-	  fi; \
+	@echo "partition: ECO on the routed database, two rounds"
+	for round in 1 2; do \
+	  start=$$([ $$round = 1 ] && echo 5_3_fillcell.odb || echo 5_4_eco.odb); \
+	  rm -f $(PARTITION_OBJECTS)/eco_reroute.txt; \
+	  for step in extract probe repair check; do \
+	    $(PARTITION_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco$${round}_$$step \
+	      ECO_STEP=$$step ECO_START=$$start ECO_SETTINGS=$(CURDIR)/flow/mtc_partition/eco_settings.tcl || exit 1; \
+	    if [ $$step = probe ]; then \
+	      sed -n 's/.*DRT-1010.* on net \(.*\)$$/\1/p' $(PARTITION_LOGS)/5_4_eco$${round}_probe.log | sort -u > $(PARTITION_OBJECTS)/eco_reroute.txt; \
+	      echo "partition: round $$round, $$(wc -l < $(PARTITION_OBJECTS)/eco_reroute.txt) wires that the router cannot read back"; \
+	    fi; \
+	  done; \
+	  cp $(PARTITION_REPORTS)/eco.rpt $(PARTITION_REPORTS)/eco_round$$round.rpt; \
 	done
 	cp $(PARTITION_RESULTS)/5_4_eco.odb $(PARTITION_RESULTS)/5_route.odb
 	cp $(PARTITION_RESULTS)/5_4_eco.sdc $(PARTITION_RESULTS)/5_route.sdc

@@ -5,11 +5,12 @@
 # drops the router's patch wires from the database that it reads (M2.d,
 # M3.d and M4.d minimum-area errors by the thousand at sign-off), so no
 # database is written from a session that has extracted:
-# - extract: reads 5_3_fillcell.odb (routed and filled) and writes its
+# - extract: reads 5_3_fillcell.odb (routed and filled), or the database
+#   that ECO_START names for a further round, and writes its
 #   extraction with the kit's rules, scaled by ::eco_cap_factor (1.12,
 #   sign-off's slow-corner factor) and by that factor times
 #   (1 + ::eco_margin / 100) for repair;
-# - repair: reads 5_3_fillcell.odb with the scaled extraction. Every memory
+# - repair: reads the same database with the scaled extraction. Every memory
 #   input over its slew limit gets a buffer beside its pins that drives
 #   only the memory's pins on that net, since the resizer takes the wire
 #   behind a buffer that it adds as none and left the long wire in front
@@ -32,7 +33,8 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(ECO_STEP)
-load_design [expr { $step eq "check" ? "5_4_eco.odb" : "5_3_fillcell.odb" }] 5_route.sdc
+set start [expr { [info exists ::env(ECO_START)] ? $::env(ECO_START) : "5_3_fillcell.odb" }]
+load_design [expr { $step eq "check" ? "5_4_eco.odb" : $start }] 5_route.sdc
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
@@ -86,7 +88,7 @@ if { $step eq "check" } {
   exit
 }
 
-puts $report "ECO on 5_3_fillcell.odb: repair on the extraction times $repair_factor, judged at $signoff_factor"
+puts $report "ECO on $start: repair on the extraction times $repair_factor, judged at $signoff_factor"
 
 # Take a record of every cell: master, place and nets
 proc cell_record { block } {
@@ -397,6 +399,32 @@ if { [info exists ::eco_upsize_buffers] && $::eco_upsize_buffers } {
     log_cmd replace_cell [get_cells [$inst getName]] $stronger
     puts $report "[$inst getName] from $master to $stronger, for its capacitance"
   }
+}
+
+# Every memory output still over its capacitance limit gets a buffer beside
+# the pin that takes over the whole net, since the resizer leaves the net
+# of a macro's output as it is (64.4 fF against 64 fF on a history
+# memory's read data at sign-off).
+set output_buffers 0
+foreach name [capacitance_violators] {
+  set iterm [find_iterm $block $name]
+  if { $iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal] } {
+    continue
+  }
+  set net [$iterm getNet]
+  set loads {}
+  foreach load [$net getITerms] {
+    if { [$load isInputSignal] } {
+      lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    }
+  }
+  set box [$iterm getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $units }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $units }]
+  incr output_buffers
+  log_cmd insert_buffer -buffer_cell $::eco_memory_buffer -net [get_nets [$net getName]] -load_pins [get_pins $loads] \
+    -location [list $x $y] -buffer_name eco_memory_output_buffer_$output_buffers -net_name eco_memory_output_net_$output_buffers
+  puts $report "memory output buffer eco_memory_output_buffer_$output_buffers on [$net getName] for $name"
 }
 
 # Where the level gives a limit (::eco_clock_pin_slew, ns), a register
