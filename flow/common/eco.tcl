@@ -411,20 +411,20 @@ foreach name [capacitance_violators] {
   if { $iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal] } {
     continue
   }
-  set net [$iterm getNet]
-  set loads {}
-  foreach load [$net getITerms] {
-    if { [$load isInputSignal] } {
-      lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
-    }
+  # Take the loads as timer objects, since get_pins reads the brackets of a
+  # name as a pattern and matched no load of the first round
+  set net [get_nets -of_objects [sta::find_pin $name]]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if { [llength $loads] == 0 } {
+    error "eco: no load found on the net of $name"
   }
   set box [$iterm getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $units }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $units }]
   incr output_buffers
-  log_cmd insert_buffer -buffer_cell $::eco_memory_buffer -net [get_nets [$net getName]] -load_pins [get_pins $loads] \
+  log_cmd insert_buffer -buffer_cell $::eco_memory_buffer -net $net -load_pins $loads \
     -location [list $x $y] -buffer_name eco_memory_output_buffer_$output_buffers -net_name eco_memory_output_net_$output_buffers
-  puts $report "memory output buffer eco_memory_output_buffer_$output_buffers on [$net getName] for $name"
+  puts $report "memory output buffer eco_memory_output_buffer_$output_buffers on [get_full_name $net] for $name, [llength $loads] loads"
 }
 
 # Where the level gives a limit (::eco_clock_pin_slew, ns), a register
