@@ -46,8 +46,8 @@ output_ns = [0.0, 1.0]
 # Register handshake, BIST start and BIST done
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.u_request.request", "u_config.u_request.acknowledge", "u_tap.u_bist_request.request", "u_bist_controller.u_start.acknowledge", "u_bist_controller.done"]
-reason = "four-phase request and acknowledge of register accesses and BIST starts, and the BIST done flag, each into a two-flop synchronizer"
+from = ["u_reg_port.u_request.request", "u_config.u_request.acknowledge", "u_tap.u_bist_request.request", "u_bist_controller.u_start.acknowledge", "u_bist_controller.done", "u_config.u_request.ready", "u_bist_controller.u_start.ready"]
+reason = "four-phase request and acknowledge of register accesses and BIST starts, the core's flags that each handshake is armed after a core reset, and the BIST done flag, each into a two-flop synchronizer"
 
 # Staging registers and the commit flag, into the core at a commit
 [[crossing]]
