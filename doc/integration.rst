@@ -430,13 +430,13 @@ Open items
    * - Antennas at the block's pins
      - The block puts no diode at its own ports beyond the few that the router's antenna repair adds. The hand-off LEF gives each pin's gate and diffusion area on its net inside the block, but not the block's own metal on that net (``ANTENNAPARTIALMETALAREA``). Where your check needs the partial metal area, put a diode on your nets at the input pins. Release 1.1's own hand-off LEFs, written at commit 6214846, carry no antenna areas.
 
-Release 1.2
------------
+Changes since release 1.1
+-------------------------
 
-.. note::
+The RTL now differs from release 1.1 in three ways, and both levels were laid out again from it on 2026-12-23 (``runs/2026-12-23-layout.rst``):
 
-   This section is reserved for release 1.2, which is not released. Every statement and figure above is release 1.1's.
+- Every result packet starts with a header beat (265 beats, Interface, section Packet header), and ``IDCODE`` reads version 2 (``0x24D54001``).
+- A ``CONTROL`` write or ``STATUS`` read is held off while the core is in reset, and a BIST start or commit left requested across a core reset is not carried out again (section Resets and start-up).
+- A lone event ends its last accumulator write at most 14 cycles after acceptance, also when its four updates fall in one bank (Specification, section Pipeline and latency).
 
-Release 1.2 will be ECO 1 on release 1.1's databases: a header beat ahead of every result packet, which takes a packet from 264 to 265 beats, and ``IDCODE`` version 2 (Interface, sections Result stream, Packet header and Test access port). This section will give its commit, its sign-off record and the figures of these notes that it changes.
-
-Its state at the time of writing: the ECO's layout on release 1.1's routed top meets setup (+0.466 ns) and hold (+0.099 ns) in every mode at both corners, with DRC and LVS clean, and its sign-off configuration ``signoff/mtc_top-eco1.toml`` is open only on the ECO's own goals for cells added and nets rerouted (``runs/2026-12-22-eco1-layout.rst``). The new flip-flops are in top chains 12 to 15, which grow to 894 and 895 flip-flops, so the chain lengths of section Test change for release 1.2. No hand-off view of the ECO'd top has been released.
+That layout is not released. Its partition misses one capacitance limit by 0.41 fF (``u_history0/u_macro/A_DOUT[35]``), and the scan-only wiring is 8.08% against 8%, both listed in ``signoff/pending``. Its scan chains are 871 to 888 flip-flops long, with 44 lockup latches, so the chain lengths of section Test change. The other tables of these notes give release 1.1's figures until a release replaces them.
