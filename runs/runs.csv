@@ -59,3 +59,5 @@ date,level,run,rtl,stage_reached,setup_worst_slack_ns,setup_tns_ns,hold_worst_sl
 2026-12-22,mtc_partition,rebuild of release 1.1 on a new machine: make all and make signoff-partition on 86d7d36,dfcbcb5,sign-off (SIGNOFF PASS: 30 checks),0.189,0.000,0.075,0,0,346393,,,2026-12-22-eco1-layout.rst
 2026-12-22,mtc_top-eco1,ECO 1 on release 1.1's routed top: make eco1-abstract and signoff run --record on d31a550's layout (patch d27ac56; repair f7235fb),3099f48,sign-off (SIGNOFF OPEN: 30 passed; open: goals cells_added 1042 of 1000 and nets_rerouted 2727 of 2000),0.466,0.000,0.099,0,0,424620,21568,,2026-12-22-eco1-layout.rst
 2026-12-22,mtc_top,release 1.1's top again after the partition's sign-off on this machine: make signoff-top SIGNOFF_FLAGS=--release on d31a550,dfcbcb5,sign-off (SIGNOFF PASS: 31 checks),0.283,0.000,0.099,0,0,417584,21158,,2026-12-22-eco1-layout.rst
+2026-12-23,mtc_partition,layout of 2026-12-23: make all at f67f857 (ECO in two rounds) and signoff run --record,815bcbc,sign-off (SIGNOFF FAIL: 28 passed; electrical fails on u_history0/u_macro/A_DOUT[35] 64.41 fF of 64),0.118,0.000,0.070,0,0,345333,20729,54.43,2026-12-23-layout.rst
+2026-12-23,mtc_top,layout of 2026-12-23: make all at f67f857 and signoff run --record at 0f2492d,815bcbc,sign-off incomplete (27 passed; drc still running when recorded),,,,0,,428253,,,2026-12-23-layout.rst

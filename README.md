@@ -2,36 +2,36 @@
 
 A sparse-event multi-tau correlator for an XPCS detector readout chip, in IHP SG13G2 at a 137 MHz core clock. The block reduces the photon events of one 64 x 32-pixel sensor tile to multi-tau correlation sums. Four sorted event streams are merged, each event is classified into one of 16 q-rings and paired with the last four events on its pixel, and the count products are added into 32 lag bins per ring. The sums leave on a 64-bit AXI4-Stream once per accumulation period. The partition `mtc_partition` (512 pixels, four SRAMs) is hardened once and placed four times. The top `mtc_top` holds the merge, the event bus, the result collector with its two SRAMs, the register port, an IEEE 1149.1 TAP and the memory BIST controller.
 
-![Routed top of release 1.1, drawn from its merged GDS: four partitions in a row over the south strip, the SRAMs in tan, the standard cells shaded by their share of each 20 um square](runs/2026-12-22-top-final-density.png)
+![Routed top of the layout of 2026-12-23, drawn from its merged GDS: four partitions in a row over the south strip, the SRAMs in tan, the standard cells shaded by their share of each 20 um square](runs/2026-12-23-top-final-density.png)
 
-**Status: not signed off.** Release 1.1 (commit 6214846) gives SIGNOFF PASS at both levels, and one of the project's own checks misses: the scan-only wiring is 8.10% of the routed wire against 8% (`runs/2026-12-22-release-1.1.rst`). The design counts as signed off only when every level and every project check passes.
+**Status: not signed off.** The current layout (2026-12-23) was built from the RTL of 815bcbc, with the packet header, the mended reset crossings and the bank bypass, by the flow of f67f857 (`runs/2026-12-23-layout.rst`). The partition gives SIGNOFF FAIL on one capacitance limit (64.41 fF against 64 fF), and the scan-only wiring is 8.08% against 8%. At the top, `signoff run --record` passed 27 checks, timing, electrical, crossings, LVS and IR drop among them, and its DRC with 862 rules was still running when this README was written, so the top has no verdict yet. Release 1.1 (commit 6214846) is the last release; it gave SIGNOFF PASS at both levels with the scan-wiring miss (`runs/2026-12-22-release-1.1.rst`). The design counts as signed off only when every level and every project check passes.
 
 ## Targets and results
 
-Every figure is from the release 1.1 run, `make signoff SIGNOFF_FLAGS=--release` and `make handoff` from a clean clone of 6214846 (`runs/2026-12-22-release-1.1.rst`), unless its row names another record.
+Every figure is from the layout of 2026-12-23 and its sign-off runs (`signoff run --record`, `runs/2026-12-23-layout.rst`), with the project checks run as the commands that `make signoff` lists, unless its row names another record.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, partition and top | SIGNOFF PASS | PASS, 30 and 31 checks, lock and record included | release 1.1 |
-| Core clock, partition | 7.30 ns, slack at least 0 | setup +0.189 ns (slow), hold +0.075 ns (fast) | release 1.1 |
-| Core clock, top with partition views | slack at least 0 | setup +0.283 ns, hold +0.099 ns | release 1.1 |
-| Core clock, flat | slack at least 0 | setup +0.219 ns, hold +0.052 ns, 10 of 10 sessions | release 1.1 |
-| Input rate, frames of 128 events on evenly spread pixels, each stream ending its frame on an event | at least 990 per 1,000 cycles | 1,000 | release 1.1 |
-| One partition / hot pixel | at most 2.0 / 4.0 cycles per event | 2.00 / 2.50 | release 1.1 |
-| Latency, input to last accumulator write | at most 14 cycles | 14 | release 1.1 |
-| Memory BIST through the TAP | pass within 50,000 cycles | 10,835 (RTL), 10,506 (routed netlists, zero delay and slow SDF) | release 1.1 |
-| Mutants caught, all and control | 85%, 70% | top 86.7%, 95.0%. Partition 93.3%, 85.0% | release 1.1 |
-| Coverage, lines and branches | 90% | top 100%, 99.6%. Partition 100%, 100% | release 1.1 |
-| Scan chains | 16, lengths within 5% | 869 to 885 flip-flops (1.8% apart) | release 1.1 |
-| Scan-only wiring | at most 8% | **fails**: 8.10% flat | release 1.1, `runs/2026-12-21-scan-wire-attempts.rst` |
-| Insertion delay, skew (flat, slow) | at most 5.1 ns, 0.6 ns | 4.445 ns, 0.506 ns | release 1.1 |
-| Partition utilization | 54% | 54.51% | release 1.1 |
-| Hold buffers | at most 10% of cell area | partition 1.81%, top 2.82% | release 1.1 |
-| Static IR drop | partition 0.6%, top 1.0% | 0.088%, 0.359% (estimate) | release 1.1 |
-| DRC, LVS, router violations | none | 0, clean, 0 at both levels | release 1.1 |
-| Cells placed | partition 32,000, top 24,000 | 20,706, 21,158 | release 1.1 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains | all written and checked | release 1.1 |
-| Top views' `core_clk` clock tree paths | the flat arrivals | within 0.030 ns of flat at every corner, from commit 54cab8b | `runs/2026-12-22-top-view-clock-paths.rst` |
+| Sign-off, partition and top | SIGNOFF PASS | partition SIGNOFF FAIL, 28 checks pass, electrical fails on one pin (64.41 fF against 64 fF). Top: 27 checks pass, DRC not finished, no verdict | 2026-12-23 |
+| Core clock, partition | 7.30 ns, slack at least 0 | setup +0.118 ns (slow), hold +0.070 ns (fast) | 2026-12-23 |
+| Core clock, top with partition views | slack at least 0 | sign-off's slack check passes 99 of 99 items in every mode at slow, typical and fast (worst figures not read from the unfinished run) | 2026-12-23 |
+| Core clock, flat | slack at least 0 | setup +0.295 ns, hold +0.043 ns, 10 of 10 sessions | 2026-12-23 |
+| Input rate, frames of 128 events on evenly spread pixels, each stream ending its frame on an event | at least 990 per 1,000 cycles | 1,000 | 2026-12-23 (bench) |
+| One partition / hot pixel | at most 2.0 / 4.0 cycles per event | 2.00 / 2.50 | 2026-12-23 (bench) |
+| Latency, input to last accumulator write | at most 14 cycles | 14 (392 lone events, 14 with all four updates in one bank) | 2026-12-23 |
+| Packet, readout stall with `res_tready` high | none | 265 beats, 312 to 318 cycles | 2026-12-23 (bench) |
+| Memory BIST through the TAP | pass within 50,000 cycles | 10,835 (RTL), 10,506 (routed netlists, zero delay) | 2026-12-23 |
+| Mutants caught, all and control | 85%, 70% | top 90.0%, 95.0%. Partition 93.3%, 85.0% | 2026-12-23 |
+| Coverage, lines and branches | 90% | top 100%, 99.6%. Partition 100%, 100% | 2026-12-23 |
+| Scan chains | 16, lengths within 5% | 871 to 888 flip-flops (1.9% apart), 44 lockup latches | 2026-12-23 |
+| Scan-only wiring | at most 8% | **fails**: 8.08% flat | 2026-12-23, `runs/2026-12-21-scan-wire-attempts.rst` |
+| Insertion delay, skew (flat, slow) | at most 5.1 ns, 0.6 ns | 4.404 ns, 0.456 ns | 2026-12-23 |
+| Partition utilization | 54% | 54.43% | 2026-12-23 |
+| Hold buffers | at most 10% of cell area | partition 1.37%, top 3.72% | 2026-12-23 |
+| Static IR drop | partition 0.6%, top 1.0% | partition 0.116%, top: check passes (figure in the unfinished run's report) | 2026-12-23 |
+| DRC, LVS | none | partition 0 (862 rules), LVS clean at both levels; top DRC not finished | 2026-12-23 |
+| Cells placed | partition 32,000, top 24,000 | 20,729, top not read | 2026-12-23 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains | not written for this layout (release 1.1's passed) | 2026-12-23 |
 
 ## Building and testing
 
@@ -42,24 +42,25 @@ CI runs `.ci/run`, which installs the system packages it needs and calls `make c
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model tests, latency simulation, unit testbenches with their mutated copies, `signoff run --only lock,design,bench,mutants,coverage` and `--early` at both levels, the partition's flow through global placement, the floorplan, scan and reset checks, each with a case that must fail, and the bench's memory models against the kit's |
-| `make unit` | The unit testbenches, each also on its mutated copy |
+| `make unit` | The unit testbenches of the history loop, the scatter-add and the collector, each also on its mutated copies |
 | `make partition-place`, `make top-place` | Synthesis, scan, floorplan, power grid and placement of a level |
-| `make all` | Both levels through routing, ECO and GDS |
+| `make all` | Both levels through routing, the ECO rounds on the routed databases and GDS |
 | `make top-abstract` | Both levels' LEF and Liberty views, the top's with the flat clock tree paths |
 | `make signoff` | Every level to GDS, `signoff run` at both levels and the project's checks. `SIGNOFF_FLAGS=--release` holds the figures to `runs/signoff.csv` |
 | `make handoff`, `make handoff-cases` | The hand-off views in `build/handoff/`, checked against the sign-off run that judged them, and each check failing on a broken input |
 | `make bist-sdf` | Gate-level BIST with the slow corner's delays |
-| `make eco1-source` | The sources of ECO 1, patched in `build/eco1/src` |
 
 The documents are in `doc/` (`doc/index.rst` lists them), and `doc/integration.rst` is the guide for chip integration. Each run that decided something has a record in `runs/`, with the run table `runs/runs.csv` and sign-off's recorded figures in `runs/signoff.csv`.
 
 ## Open items
 
-- Scan-only wiring, counted in full, is 8.10% of the block's routed wire against 8%, and stands in `signoff/pending`. Four levers were built and a fifth measured (`runs/2026-12-21-scan-wire-attempts.rst`).
-- Release 1.1's top views end the `core_clk` clock tree path at the partitions' pins (2.657 ns against 4.233 ns flat at slow). The views are written with the flat arrivals from commit 54cab8b on (`runs/2026-12-22-top-view-clock-paths.rst`).
-- The Liberty views of both levels are written on the nominal extraction at every corner, while sign-off scales the capacitance at slow and fast. No run has measured the effect on their port arcs (same record).
-- `scripts/scan_enable_timing` and `scripts/antenna_deck` were added after the release commit and ran by hand on its outputs. The stricter antenna deck finds one gate at 205.2 against 200, within the 1.1 times allowed (`runs/2026-12-22-release-1.1.rst`).
-- The gate-level BIST with delays ran at the slow corner only, in Icarus, which checks no setup or hold (`runs/2026-12-21-bist-sdf.rst`).
-- No run checked metal density, and the flow adds no fill. With `--release`, sign-off ran 590 DRC rules at each level; the candidate's run, 862 (`runs/2026-12-22-release-1.1-candidate.rst`).
+- The partition misses the capacitance limit of one memory output, `u_history0/u_macro/A_DOUT[35]` at 64.41 fF against 64 fF, in `signoff/pending`. The ECO's buffer for such an output found no load because of a pattern in the load's name; the fix (c873009) came after this layout, so the next `make all` rebuilds the partition's ECO and the top with it.
+- Scan-only wiring, counted in full, is 8.08% of the block's routed wire against 8% (8.10% in release 1.1), and stands in `signoff/pending`. Four levers were built and a fifth measured (`runs/2026-12-21-scan-wire-attempts.rst`).
+- This layout had no clean-clone `make signoff`. Its project checks ran as the commands that `make signoff` lists, and its hand-off through `make -o` on the stage records, because the ECO fix changes an input of the partition's ECO stage (`runs/2026-12-23-layout.rst`).
+- A core reset during a BIST run drops the memories' `BIST_EN` while an enable may be high, against the SRAM datasheet's rule. The memories are cleared after the reset, and the bench's memory models do not judge that rule during a core reset (`tb/README.rst`).
+- With `res_tready` held high the readout stall is 310 cycles plus the drain of the updates ahead of the marker, and a backlog of 256 scrubs after a long run of empty frames can make it about 1,100 cycles (Interface, section Periods). Interface, section Scrub, does not say that such a backlog can also stall the input within a period.
+- ECO 1, the header as a functional ECO on release 1.1's routed top, closed timing and missed its own goals, 1,042 cells added against 1,000 and 2,727 nets rerouted against 2,000 (`runs/2026-12-22-eco1-layout.rst`). Its change is now in the RTL and laid out in full. Its patches, scripts, make files and sign-off configuration stay in the tree, outside the build and CI, and run at commit 28bda3e.
+- The Liberty views of both levels are written on the nominal extraction at every corner, while sign-off scales the capacitance at slow and fast. No run has measured the effect on their port arcs (`runs/2026-12-22-top-view-clock-paths.rst`).
+- The gate-level BIST with delays (`make bist-sdf`) has run on release 1.1 only, at the slow corner, in Icarus, which checks no setup or hold (`runs/2026-12-21-bist-sdf.rst`).
+- No run checked metal density, and the flow adds no fill.
 - The flow and sign-off read the platform's cell Liberty, revision 0.1.3, and the flat and hand-off checks the kit's 0.1.4 (`doc/handoff.rst`).
-- Release 1.2 will be ECO 1: a header beat ahead of every result packet (265 beats) and `IDCODE` version 2 (`doc/interface.rst`, Packet header). Its RTL, bench and mutant checks pass on the patched copy (`runs/2026-12-22-eco1-bench.rst`). Its layout on release 1.1's routed top is closed in timing: `signoff run signoff/mtc_top-eco1.toml --record` on d31a550's layout gave SIGNOFF OPEN, 30 checks passed, setup +0.466 ns, hold +0.099 ns, DRC (862 rules) and LVS clean, IR drop 0.36%, `[frozen]` 6 of 6. It is open on its own goals: 1,042 cells added against 1,000 and 2,727 nets rerouted against 2,000, both in `signoff/pending`. On the ECO'd top the chains are 869 to 895 flip-flops (2.9% apart), the stricter antenna deck lists no gate over 200, and the scan-only wiring is 7.96% (`runs/2026-12-22-eco1-layout.rst`). The project's checks on the ECO'd top pass (8 layout, 4 flat: flat setup +0.219 ns, hold +0.052 ns), and `make handoff` passes on it. Release 1.2's commit, with its clean-clone `make signoff` and `make handoff`, has not been cut.
