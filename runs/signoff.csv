@@ -5,21 +5,22 @@ mtc_partition,bench_bist_done_ns,138636
 mtc_partition,bench_bist_start_ns,51286
 mtc_partition,bench_event_rate_permille,1000
 mtc_partition,bench_hot_pixel_cycles_per_event,2.5
+mtc_partition,bench_packet_beats,265
 mtc_partition,bench_partition_cycles_per_event,2
-mtc_partition,bench_readout_stall_cycles_max,319
-mtc_partition,bench_readout_stall_cycles_min,313
-mtc_partition,cell_area_um2,346393
+mtc_partition,bench_readout_stall_cycles_max,318
+mtc_partition,bench_readout_stall_cycles_min,312
+mtc_partition,cell_area_um2,345327
 mtc_partition,core_area_um2,1.33051e+06
 mtc_partition,die_area_um2,1.35033e+06
 mtc_partition,excepted_endpoints,0
 mtc_partition,exceptions,2
-mtc_partition,hold_slack_ns,0.07487
+mtc_partition,hold_slack_ns,0.069878
 mtc_partition,period_ns,7.3
-mtc_partition,power_mw,44.0437
-mtc_partition,setup_slack_ns,0.188791
-mtc_partition,synth_cells,16774
+mtc_partition,power_mw,43.4298
+mtc_partition,setup_slack_ns,0.105588
+mtc_partition,synth_cells,16904
 mtc_partition,timed_endpoints,34256
-mtc_partition,wire_length_um,1.01382e+06
+mtc_partition,wire_length_um,1.02261e+06
 mtc_top,bench_alternate_rate_permille,1000
 mtc_top,bench_bist_cycles,10835
 mtc_top,bench_bist_done_ns,138636
