@@ -12,10 +12,17 @@ set corner [lindex $::env(CORNERS) 0]
 
 # Read the constraints without the port drivers
 # write_timing_model would count an input's driving cell into every arc
-# of the view.
+# of the view, so set_driving_cell does nothing while they are read. The
+# partition's constraints also leave it out when sdc_views is set.
 set ::clock_tree_built [string match {[4-6]_*} $::env(VIEW_SOURCE)]
 set ::sdc_views 1
+set ::views_drivers_left_out 0
+rename set_driving_cell views_set_driving_cell
+proc set_driving_cell { args } { incr ::views_drivers_left_out }
 read_sdc $::env(FLOW_SDC_FILE)
+rename set_driving_cell {}
+rename views_set_driving_cell set_driving_cell
+puts "views: $::views_drivers_left_out set_driving_cell commands of the constraints left out"
 
 # Take the extracted parasitics of a routed database, else estimate them
 set spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
