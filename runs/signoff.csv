@@ -27,22 +27,23 @@ mtc_top,bench_bist_done_ns,138636
 mtc_top,bench_bist_start_ns,51286
 mtc_top,bench_event_rate_permille,1000
 mtc_top,bench_hot_pixel_cycles_per_event,2.5
+mtc_top,bench_packet_beats,265
 mtc_top,bench_partition_cycles_per_event,2
-mtc_top,bench_readout_stall_cycles_max,319
-mtc_top,bench_readout_stall_cycles_min,313
-mtc_top,cell_area_um2,417584
+mtc_top,bench_readout_stall_cycles_max,318
+mtc_top,bench_readout_stall_cycles_min,312
+mtc_top,cell_area_um2,428231
 mtc_top,core_area_um2,7.36953e+06
 mtc_top,die_area_um2,7.42604e+06
-mtc_top,excepted_endpoints,8029
+mtc_top,excepted_endpoints,8039
 mtc_top,exceptions,19
-mtc_top,hold_slack_ns,0.098577
+mtc_top,hold_slack_ns,0.096728
 mtc_top,max_delays_ns,77.3
 mtc_top,period_ns,7.3
-mtc_top,power_mw,204.585
-mtc_top,setup_slack_ns,0.283083
-mtc_top,synth_cells,15578
-mtc_top,timed_endpoints,53498
-mtc_top,wire_length_um,1.88115e+06
+mtc_top,power_mw,202.158
+mtc_top,setup_slack_ns,0.392817
+mtc_top,synth_cells,15808
+mtc_top,timed_endpoints,53984
+mtc_top,wire_length_um,1.89693e+06
 mtc_top-eco1,bench_alternate_rate_permille,1000
 mtc_top-eco1,bench_bist_cycles,10835
 mtc_top-eco1,bench_bist_done_ns,138636
