@@ -32,7 +32,7 @@ Where the views come from
 
 The GDS, LEF and Liberty are copied from the level's flow results. The flow writes the LEF with ``write_abstract_lef -bloat_occupied_layers``, which blocks each layer that the level uses over the whole block, pins included. It then cuts every pin shape out of the blockage on its layer, grown on all sides by that layer's spacing to a wide shape (0.21 um for the 0.72 um signal pins on Metal2 and Metal3, 1.64 um on TopMetal1 and 2.0 um on TopMetal2), so that your router can reach each pin from outside the block and nowhere else. ``write_abstract_lef`` gives the pins no antenna data, so ``make handoff`` writes the hand-off copy with ``scripts/lef_antenna``: each signal pin gets ``ANTENNAGATEAREA`` (under ``ANTENNAMODEL OXIDE1``), the sum of the kit's gate areas over the cell inputs on the pin's net in the final database, and ``ANTENNADIFFAREA``, the sum over its drivers and antenna diodes, so that your antenna check sees what your wire reaches behind each pin. A pin with no gate or no diffusion on its net gets no line of that kind. The metal inside the block on the pin's net (``ANTENNAPARTIALMETALAREA``) is not given; each level's own antenna check covers that wire. The flow's LEF, which the top's flow reads for the partition, stays without antenna data. The parasitics are copied from the level's sign-off output (``build/signoff/LEVEL/parasitics/``), because the flow's own SPEF holds one corner only. The netlist is written from the final database and keeps the antenna diodes, because the extracted parasitics name them. The flow's ``6_final.v`` leaves the diodes out, so a timer that reads it with these SPEF files would drop the parasitics of every net with a diode.
 
-The Liberty of each level is written by ``write_timing_model`` at one corner in a session of its own, because a session with several corners loaded gives every view the slow corner's delays. For the top, that command ends each clock's ``min_clock_tree_path`` and ``max_clock_tree_path`` at the partitions' clock pins and leaves out the partitions' own tree behind them, so in release 1.1 ``core_clk`` got a maximum path of 2.657 ns at the slow corner against 4.203 ns at the latest register (``runs/2026-12-22-top-view-clock-paths.rst``). The top's abstract stage therefore replaces every clock tree path of the top's views with the flat arrivals (``flow/mtc_top/view_clock_paths.tcl``). It reads both levels' final netlists with the flow's 6_final.spef of each level, its capacitance scaled by sign-off's factor for the corner (1.12 at slow, 1.0 at typ and 0.88 at fast), and the functional constraints with the tree built. The minimum path is the earliest arrival at any register or memory clock pin, which is a memory on the early branch, and the maximum path the latest arrival, which is a partition register. The arrivals carry no derate, like every other arc of the views, because your timing puts its own on-chip variation on the block. Each corner's change is printed in ``views_clock_paths_CORNER.log`` among the top's flow logs. ``cfg_clk`` and ``tck`` reach no partition, so their paths change only by the capacitance factor.
+The Liberty of each level is written by ``write_timing_model`` at one corner in a session of its own, because a session with several corners loaded gives every view the slow corner's delays. The session reads the level's constraints with ``set_driving_cell`` left out, because ``write_timing_model`` counts an input's driving cell into every arc that starts at that input, the clock's included. Release 1.1's top views were written with the ``sg13g2_buf_4`` of the top's constraints on every input, which made every clock-to-output arc 0.035 to 0.168 ns too long at the slow corner and moved the setup and hold arcs by up to 0.228 ns (``res_tready``). The views of the layout of 2026-12-23 and later leave it out (``runs/2026-12-23-layout-2.rst``); the partition's constraints already did. For the top, that command ends each clock's ``min_clock_tree_path`` and ``max_clock_tree_path`` at the partitions' clock pins and leaves out the partitions' own tree behind them, so in release 1.1 ``core_clk`` got a maximum path of 2.657 ns at the slow corner against 4.203 ns at the latest register (``runs/2026-12-22-top-view-clock-paths.rst``). The top's abstract stage therefore replaces every clock tree path of the top's views with the flat arrivals (``flow/mtc_top/view_clock_paths.tcl``). It reads both levels' final netlists with the flow's 6_final.spef of each level, its capacitance scaled by sign-off's factor for the corner (1.12 at slow, 1.0 at typ and 0.88 at fast), and the functional constraints with the tree built. The minimum path is the earliest arrival at any register or memory clock pin, which is a memory on the early branch, and the maximum path the latest arrival, which is a partition register. The arrivals carry no derate, like every other arc of the views, because your timing puts its own on-chip variation on the block. Each corner's change is printed in ``views_clock_paths_CORNER.log`` among the top's flow logs. ``cfg_clk`` and ``tck`` reach no partition, so their paths change only by the capacitance factor.
 
 Before it copies anything, ``make handoff`` checks that the views belong together, and stops with ``handoff: FAIL`` otherwise:
 

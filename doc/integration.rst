@@ -433,10 +433,11 @@ Open items
 Changes since release 1.1
 -------------------------
 
-The RTL now differs from release 1.1 in three ways, and both levels were laid out again from it on 2026-12-23 (``runs/2026-12-23-layout.rst``):
+The RTL now differs from release 1.1 in three ways, and both levels were laid out again from it on 2026-12-23, the second time with the partition's memory output buffered (``runs/2026-12-23-layout-2.rst``):
 
 - Every result packet starts with a header beat (265 beats, Interface, section Packet header), and ``IDCODE`` reads version 2 (``0x24D54001``).
 - A ``CONTROL`` write or ``STATUS`` read is held off while the core is in reset, and a BIST start or commit left requested across a core reset is not carried out again (section Resets and start-up).
 - A lone event ends its last accumulator write at most 14 cycles after acceptance, also when its four updates fall in one bank (Specification, section Pipeline and latency).
+- The top's Liberty views no longer count the constraints' input driver into their arcs. Release 1.1's top views did: their clock-to-output arcs are 0.035 to 0.168 ns too long at the slow corner, which hides hold margin at the outputs, and their input setup and hold arcs are off by up to 0.228 ns (Hand-off views, ``doc/handoff.rst``, section Where the views come from). Take the views of the next release.
 
-That layout is not released. Its partition misses one capacitance limit by 0.41 fF (``u_history0/u_macro/A_DOUT[35]``), and the scan-only wiring is 8.08% against 8%, both listed in ``signoff/pending``. Its scan chains are 871 to 888 flip-flops long, with 44 lockup latches, so the chain lengths of section Test change. The other tables of these notes give release 1.1's figures until a release replaces them.
+That layout is not released. Sign-off gives SIGNOFF PASS at both levels and ``make handoff`` passes, and the scan-only wiring is 8.08% against 8%, listed in ``signoff/pending``. Its scan chains are 871 to 888 flip-flops long, with 44 lockup latches, so the chain lengths of section Test change. The other tables of these notes give release 1.1's figures until a release replaces them.

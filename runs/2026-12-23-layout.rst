@@ -7,7 +7,7 @@ Three RTL changes reach both levels, so both were laid out again from ``rtl/`` i
 - 5611042 lets an empty accumulator bank queue issue the first lane push in the cycle it arrives (latency, partition).
 - 815bcbc mends the crossings from ``cfg_clk`` and ``tck`` into the core across a core reset (top).
 
-The layout is not signed off. The partition misses one capacitance limit by 0.41 fF, and the scan-only wiring is 8.08% against 8%. Both are rows of ``signoff/pending``.
+The layout is not signed off. The partition misses one capacitance limit by 0.41 fF, and the scan-only wiring is 8.08% against 8%. Both are rows of ``signoff/pending``. The second layout of the same day (``runs/2026-12-23-layout-2.rst``) buffers that memory output and takes both levels to SIGNOFF PASS.
 
 Runs
 ----

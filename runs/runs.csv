@@ -61,3 +61,5 @@ date,level,run,rtl,stage_reached,setup_worst_slack_ns,setup_tns_ns,hold_worst_sl
 2026-12-22,mtc_top,release 1.1's top again after the partition's sign-off on this machine: make signoff-top SIGNOFF_FLAGS=--release on d31a550,dfcbcb5,sign-off (SIGNOFF PASS: 31 checks),0.283,0.000,0.099,0,0,417584,21158,,2026-12-22-eco1-layout.rst
 2026-12-23,mtc_partition,layout of 2026-12-23: make all at f67f857 (ECO in two rounds) and signoff run --record,815bcbc,sign-off (SIGNOFF FAIL: 28 passed; electrical fails on u_history0/u_macro/A_DOUT[35] 64.41 fF of 64),0.118,0.000,0.070,0,0,345333,20729,54.43,2026-12-23-layout.rst
 2026-12-23,mtc_top,layout of 2026-12-23: make all at f67f857 and signoff run --record at 0f2492d,815bcbc,sign-off incomplete (27 passed; drc still running when recorded),,,,0,,428253,,,2026-12-23-layout.rst
+2026-12-23,mtc_partition,second layout of 2026-12-23: make all at 1b107a1 (ECO memory output buffer of c873009) and signoff run --record at 5c2eb5b,815bcbc,sign-off (SIGNOFF PASS: 29 checks),0.106,0.000,0.070,0,0,345327,20728,54.43,2026-12-23-layout-2.rst
+2026-12-23,mtc_top,second layout of 2026-12-23: make all at 1b107a1 (top again from its clock tree) and signoff run --record at 150c427,815bcbc,sign-off (SIGNOFF PASS: 30 checks),0.393,0.000,0.097,0,0,428231,21765,,2026-12-23-layout-2.rst
