@@ -236,7 +236,7 @@ Case                              Fault                                         
 Latest results
 --------------
 
-The scripts ran in release 1.1, ``make signoff --release`` from a clean clone of commit 6214846 (``runs/2026-12-22-release-1.1.rst``), on the final databases that it built and on both levels' sign-off output folders. Every script passed except ``check_scan_wire``, and every figure equals that of the release 1.1 candidate (``runs/2026-12-22-release-1.1-candidate.rst``). ``scan_enable_timing`` and ``antenna_deck`` were added after that commit and ran by hand on the release's outputs.
+The latest run of every script is on the second layout of 2026-12-23, not released, where every script passed except ``check_scan_wire`` (8.08%); its figures are in ``runs/2026-12-23-layout-2.rst``, section Project checks. The table below gives the last release's. The scripts ran in release 1.1, ``make signoff --release`` from a clean clone of commit 6214846 (``runs/2026-12-22-release-1.1.rst``), on the final databases that it built and on both levels' sign-off output folders. Every script passed except ``check_scan_wire``, and every figure equals that of the release 1.1 candidate (``runs/2026-12-22-release-1.1-candidate.rst``). ``scan_enable_timing`` and ``antenna_deck`` were added after that commit and ran by hand on the release's outputs.
 
 ==================================  ==================================================================
 Script                              Result
