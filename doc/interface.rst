@@ -265,7 +265,7 @@ The TAP controller, the 4-bit instruction register and the ``BYPASS`` and ``IDCO
      - 0
      - No effect. These codes act as ``BYPASS``
 
-A start crosses into ``core_clk`` by a handshake. A start while a run is active is dropped, and so is a start while the core is in reset. A start whose Update-DR comes within five ``core_clk`` cycles after ``core_rst_n`` rises may be dropped. A dropped start is not kept for later.
+A start crosses into ``core_clk`` by a handshake. A start while a run is active is dropped, and so is a start while the core is in reset. A start whose Update-DR state is entered within five ``core_clk`` cycles after ``core_rst_n`` rises may be dropped. A dropped start is not kept for later.
 
 ``BIST_STATUS``:
 

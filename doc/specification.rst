@@ -182,7 +182,7 @@ The header was first laid out as ECO 1 on release 1.1's routed top, at commit 28
 Register port, configuration and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The register port runs on ``cfg_clk`` and holds the staging registers for the center, the 15 thresholds and the period. A write of 1 to ``CONTROL`` and a read of ``STATUS`` are answered from the core, except while the core is in reset, when the port answers them itself. They cross into ``core_clk`` by a four-phase request and acknowledge with two-flop synchronizers, and the handshake holds address and data stable while they cross. The port answers every other access itself. The register map and the handshake are given in Interface, section Register port.
+The register port runs on ``cfg_clk`` and holds the staging registers for the center, the 15 thresholds and the period. A write of 1 to ``CONTROL`` and a read of ``STATUS`` are answered from the core, and are held off while the core is in reset (Interface, section Resets). They cross into ``core_clk`` by a four-phase request and acknowledge with two-flop synchronizers, and the handshake holds address and data stable while they cross. The port answers every other access itself. The register map and the handshake are given in Interface, section Register port.
 
 A write of 1 to ``CONTROL`` is a commit. The port takes one transfer at a time, so the staging registers cannot change while the commit crosses, and the core copies them as static data into its pending set. The core holds a second, applied set, which it writes into the partitions. What happens next depends on the state of the input:
 

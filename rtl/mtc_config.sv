@@ -63,7 +63,7 @@ module mtc_config (
     .ready       (request_armed)
   );
 
-  // A commit during a BIST run is acknowledged and dropped, as in reset
+  // A commit during a BIST run is acknowledged and dropped
   assign commit = execute & request_commit & !flush;
   assign core_ready = cleared & !flush;
 
