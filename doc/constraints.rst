@@ -138,6 +138,8 @@ Target                   Runs                                                   
                          of ``SIGNOFF_CHECKS``, ``lock,design,bench,mutants,coverage``
 ``ci-signoff-top``       The same on ``signoff/mtc_top.toml``                                 The verdict is not FAIL
 ``ci-latency``           ``tests/latency/run.sh``                                             It exits 0
+``ci-bench-mutants``     ``tests/bench/run.sh``: the top-level bench on the copies of the      Each copy fails its run with an
+                         RTL mutated by the patches that ``tests/bench/mutants.txt`` lists     ``ERROR`` line holding its message
 ``ci-model``             ``python3 model/test_mtc_model.py``                                  It exits 0
 ``ci-place``             ``make partition-gpl``: the partition to global placement and the    The flow stops on no check
                          flow's placement checks

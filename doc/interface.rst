@@ -71,7 +71,7 @@ The first frame that all four streams then carry is the first frame of the first
 Periods
 ~~~~~~~
 
-The merge counts frames against the accumulation period ``PERIOD`` (frames). After the end-of-frame words of the last frame of a period it sends a period marker to all four partitions. It then takes no further word until the readout of that period has finished in all four partitions. The input stall at a period end is therefore the readout time, which grows under back-pressure (see Result stream). The input registers in front of the merge still take a few words from the streams after the marker, so at the ports the stall of a period end is the longest run of cycles in which at least one stream offers a word and no stream transfers one, counted from the cycle after the period's last end-of-frame word is transferred to the end of the next frame. A cycle in which no stream offers a word neither counts nor ends the run.
+The merge counts frames against the accumulation period ``PERIOD`` (frames). After the end-of-frame words of the last frame of a period it sends a period marker to all four partitions. It then takes no further word until the readout of that period has finished in all four partitions. The input stall at a period end is therefore the readout time, which grows under back-pressure (see Result stream). Each stream's input register in front of the merge holds two words, so a stream may still transfer up to two words after the period's last end-of-frame word, and then none until that readout has finished. At the ports the stall of a period end is the longest run of cycles in which at least one stream offers a word and no stream transfers one, counted from the cycle after the period's last end-of-frame word is transferred to the end of the next frame. A cycle in which no stream offers a word neither counts nor ends the run.
 
 With ``res_tready`` held high the stall at the ports is 310 cycles, counted from the RTL, plus the drain of the events and updates still ahead of the marker in the partitions. That drain takes up to about 50 cycles when bank conflicts slow those events. Scrubs take slots ahead of events (see Scrub), so a backlog of 256 scrubs after a long run of empty frames can hold such an event back by up to 768 cycles more, for a stall of about 1,100 cycles. The top-level testbench measures 313 to 319 cycles with ``res_tready`` held high (``+test=workload``) and 311 to 950 cycles with ``res_tready`` high in half of the cycles (``+test=backpressure``), in ``signoff run signoff/mtc_top.toml --only bench`` on the bench and RTL of commit b0ac670.
 

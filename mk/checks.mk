@@ -14,10 +14,10 @@ step_time = echo "ci: $(1) took $$(( $$(date +%s) - start )) s"
 
 .PHONY: ci ci-count ci-signoff-partition ci-signoff-top ci-latency ci-model ci-place ci-top-synth \
   ci-early-partition ci-early-top ci-floorplan ci-floorplan-case ci-unit ci-scan ci-scan-case \
-  ci-reset-x ci-reset-x-case ci-sram-models lef-pins
+  ci-reset-x ci-reset-x-case ci-sram-models ci-bench-mutants bench-mutants lef-pins
 
 # Run everything that CI holds a landing to
-CI_STEPS = ci-model ci-latency ci-unit ci-signoff-partition ci-signoff-top ci-early-partition ci-early-top ci-floorplan \
+CI_STEPS = ci-model ci-latency ci-unit ci-bench-mutants ci-signoff-partition ci-signoff-top ci-early-partition ci-early-top ci-floorplan \
   ci-floorplan-case ci-scan ci-scan-case ci-reset-x ci-reset-x-case ci-sram-models
 
 ci: $(CI_STEPS)
@@ -48,6 +48,15 @@ ci-latency:
 ci-unit:
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory unit || status=$$?; \
+	$(call step_time,$@); exit $$status
+
+# Run the top-level bench on mutated copies of the RTL, each of which must fail its test
+bench-mutants:
+	tests/bench/run.sh
+
+ci-bench-mutants:
+	@start=$$(date +%s); status=0; \
+	tests/bench/run.sh || status=$$?; \
 	$(call step_time,$@); exit $$status
 
 # Run the reference model's unit tests

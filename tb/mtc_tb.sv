@@ -671,6 +671,8 @@ module mtc_tb;
     note($sformatf("%0d events in %0d cycles between period ends", events, cycles));
     $display("FIGURE event_rate_permille %0d", rate);
     report_stall();
+    if (u_scoreboard.hold_judged < PERIODS)
+      fail($sformatf("bench: the input hold was judged at %0d of %0d period ends", u_scoreboard.hold_judged, PERIODS));
   endtask
 
   // Every event to one partition, distinct pixels each hit in every frame
@@ -2177,6 +2179,8 @@ module mtc_tb;
     endcase
 
     note($sformatf("%0d packets checked, %0d cycles", u_scoreboard.packets_checked, cycle));
+    note($sformatf("input hold at %0d period ends with res_tready high: at most %0d words a stream after the last end-of-frame word, %0d period ends not judged (res_tready low)",
+                   u_scoreboard.hold_judged, u_scoreboard.hold_words_max, u_scoreboard.hold_unjudged));
     if (error_count() == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", error_count());
     $finish;

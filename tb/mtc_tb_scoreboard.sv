@@ -62,8 +62,8 @@ module mtc_tb_scoreboard
   // Readout stall of each period end. It is the longest run of cycles, from the period's
   // last end-of-frame word to the end of the next frame, in which a stream offers a word and
   // no stream transfers one. A cycle with nothing offered neither counts nor ends a run. The
-  // input registers still take a few words after the marker, so the run starts a few cycles
-  // after that word. Period ends at which the bench holds the inputs for a commit are left out.
+  // input registers still take up to two words a stream after that word, so the run starts a
+  // few cycles after it. Period ends at which the bench holds the inputs for a commit are left out.
   bit watching_stall = 1'b0;
   bit inputs_held = 1'b0;
   bit stall_open = 1'b0;
@@ -75,6 +75,21 @@ module mtc_tb_scoreboard
   int stall_cycles[$];
   int stall_held_periods = 0;
 
+  // Input hold at each period end (Interface, section Periods). After the period's last
+  // end-of-frame word the merge takes no word until the readout of that period has finished,
+  // so each stream's input register takes at most INPUT_HOLD_WORDS more words. The readout
+  // cannot have finished before the period's header beat is transferred while res_tready stays
+  // high, so the words are counted from the cycle after the end-of-frame word to that beat. A
+  // period end at which res_tready falls first is counted as not judged.
+  localparam int INPUT_HOLD_WORDS = 2;
+  bit hold_open = 1'b0;
+  bit hold_ready = 1'b0;
+  int hold_period = 0;
+  int hold_words[STREAMS];
+  int hold_judged = 0;
+  int hold_unjudged = 0;
+  int hold_words_max = 0;
+
   // Drop everything in flight, as a core reset or BIST run does
   function automatic void lose_all();
     model.reset();
@@ -85,6 +100,7 @@ module mtc_tb_scoreboard
     held = 1'b0;
     port_beats = 0;
     packets_started = model.period_index;
+    hold_open = 1'b0;
   endfunction
 
   // Packets that are closed in the model but not yet fully received
@@ -173,6 +189,36 @@ module mtc_tb_scoreboard
     end
   endfunction
 
+  // Count the words taken after a period's last end-of-frame word, and open a window at that word
+  function automatic void watch_hold(int periods_before, logic [STREAMS-1:0] taken, logic ready);
+    if (hold_open) begin
+      if (!ready) hold_ready = 1'b0;
+      for (int s = 0; s < STREAMS; s++) hold_words[s] += int'(taken[s]);
+    end else if (model.period_index != periods_before) begin
+      hold_open = 1'b1;
+      hold_ready = ready;
+      hold_period = periods_before;
+      for (int s = 0; s < STREAMS; s++) hold_words[s] = 0;
+    end
+  endfunction
+
+  // Judge the window when the period's header beat is transferred
+  function automatic void judge_hold(int index);
+    if (!hold_open || index != hold_period) return;
+    hold_open = 1'b0;
+    if (!hold_ready) begin
+      hold_unjudged++;
+      return;
+    end
+    hold_judged++;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (hold_words[s] > hold_words_max) hold_words_max = hold_words[s];
+      if (hold_words[s] > INPUT_HOLD_WORDS)
+        fail($sformatf("period %0d end: stream %0d transferred %0d words between the period's last end-of-frame word and its header beat, at most %0d may enter the input register before the readout has finished",
+                       hold_period, s, hold_words[s], INPUT_HOLD_WORDS));
+    end
+  endfunction
+
   function automatic void check_beat(logic [63:0] data, logic last);
     bit any;
     if (beat_index == 0) begin
@@ -183,6 +229,7 @@ module mtc_tb_scoreboard
       start_packet();
     end
     if (beat_index == 0) begin
+      judge_hold(packet_period.index);
       header_period[packet_period.index] = int'(data[15:0]);
       header_set[packet_period.index] = int'(data[31:16]);
     end
@@ -223,7 +270,9 @@ module mtc_tb_scoreboard
       end
     end
 
-    // Readout stall
+    // Input hold and readout stall
+    if (checking && core_rst_n && !dropping) watch_hold(periods_before, ev_valid & ev_ready, res_tready);
+    else hold_open = 1'b0;
     if (watching_stall && checking && core_rst_n && !dropping) measure_stall(periods_before, ev_valid, ev_valid & ev_ready);
 
     // Result beats

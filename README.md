@@ -41,8 +41,9 @@ CI runs `.ci/run`, which installs the system packages it needs and calls `make c
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, latency simulation, unit testbenches with their mutated copies, `signoff run --only lock,design,bench,mutants,coverage` and `--early` at both levels, the partition's flow through global placement, the floorplan, scan and reset checks, each with a case that must fail, and the bench's memory models against the kit's |
+| `make ci` | The test command: model tests, latency simulation, unit testbenches with their mutated copies, the top-level bench on its mutated RTL copies, `signoff run --only lock,design,bench,mutants,coverage` and `--early` at both levels, the partition's flow through global placement, the floorplan, scan and reset checks, each with a case that must fail, and the bench's memory models against the kit's |
 | `make unit` | The unit testbenches of the history loop, the scatter-add and the collector, each also on its mutated copies |
+| `make bench-mutants` | The top-level bench on the copies of the RTL mutated by the patches that `tests/bench/mutants.txt` lists, each of which must fail its run with its message |
 | `make partition-place`, `make top-place` | Synthesis, scan, floorplan, power grid and placement of a level |
 | `make all` | Both levels through routing, the ECO rounds on the routed databases and GDS |
 | `make top-abstract` | Both levels' LEF and Liberty views, the top's with the flat clock tree paths |
