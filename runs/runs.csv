@@ -63,3 +63,4 @@ date,level,run,rtl,stage_reached,setup_worst_slack_ns,setup_tns_ns,hold_worst_sl
 2026-12-23,mtc_top,layout of 2026-12-23: make all at f67f857 and signoff run --record at 0f2492d,815bcbc,sign-off incomplete (27 passed; drc still running when recorded),,,,0,,428253,,,2026-12-23-layout.rst
 2026-12-23,mtc_partition,second layout of 2026-12-23: make all at 1b107a1 (ECO memory output buffer of c873009) and signoff run --record at 5c2eb5b,815bcbc,sign-off (SIGNOFF PASS: 29 checks),0.106,0.000,0.070,0,0,345327,20728,54.43,2026-12-23-layout-2.rst
 2026-12-23,mtc_top,second layout of 2026-12-23: make all at 1b107a1 (top again from its clock tree) and signoff run --record at 150c427,815bcbc,sign-off (SIGNOFF PASS: 30 checks),0.393,0.000,0.097,0,0,428231,21765,,2026-12-23-layout-2.rst
+2026-12-24,mtc_top,bench checks the input hold at each period end and tests/bench/run.sh runs it on the merge copy with readout_done inverted at line 181,5eeb1f9,RTL bench (17 of 17 pass; at most 2 words a stream in every judged window; the mutated copy fails 9 of 12 runs; CI 15 passed in 495 s),,,,,,,,,2026-12-24-input-hold.rst
