@@ -232,6 +232,6 @@ Level              Draw         Bar    Caught
 
 The mutant checks of both sign-off runs of release 1.0, on the bench and RTL of commit 1c16ff9, gave the same four scores (``runs/2026-12-21-release-1.0.rst``).
 
-``make bench-mutants`` (``tests/bench/run.sh``) builds the top-level bench on copies of the RTL mutated by the patches that ``tests/bench/mutants.txt`` lists, and each copy must fail its run with an ``ERROR`` line that holds the message given there. The one patch inverts ``readout_done`` where it ends the merge's wait after a marker (``rtl/mtc_merge.sv``, line 181). Every result stays right, and only the input hold check of the bench (``tb/README.rst``, section Runs) shows it. The script took 92 s (``runs/2026-12-24-input-hold.rst``). CI runs it as ``ci-bench-mutants`` (Constraints, section Checks in CI).
+``make bench-mutants`` (``tests/bench/run.sh``) builds the top-level bench on copies of the RTL mutated by the patches that ``tests/bench/mutants.txt`` lists, and each copy must fail its run with an ``ERROR`` line that holds the message given there. The one patch inverts ``readout_done`` where it ends the merge's wait after a marker (``rtl/mtc_merge.sv``, line 181). The input hold check of the bench (``tb/README.rst``, section Runs) fails it in ``workload``. The script took 92 s (``runs/2026-12-24-input-hold.rst``). CI runs it as ``ci-bench-mutants`` (Constraints, section Checks in CI).
 
 The testbench's README (``tb/README.rst``, section Mutants) names every survivor, with the reason that no port of its level shows it or the test that now catches it. ``make unit`` adds the unit testbenches, and the history loop's also fails on two of the partition's survivors.
